@@ -1,0 +1,150 @@
+// ----------------------------------------------------------------------------
+// fbc_clock_root.sv : glitch-free selection of the core clock
+// ----------------------------------------------------------------------------
+
+module fbc_clock_root (
+  input  logic sys_clk,
+  input  logic vid_clk,
+  input  logic scan_clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic clk_sel,
+  input  logic hold_sel,
+  output logic core_clk,
+  output logic sys_enable,
+  output logic vid_enable
+);
+
+  // ==========================================================================
+  // sys_clk side
+  // ==========================================================================
+
+  logic sys_rst_n;
+  logic sys_select;
+  logic sys_hold;
+  logic sys_other;
+
+  fbc_reset_sync #(.FALLING(1'b1)) u_sys_reset (
+    .clk        (sys_clk),
+    .rst_n      (rst_n),
+    .test_mode  (1'b0),
+    .sync_rst_n (sys_rst_n)
+  );
+
+  fbc_sync2 #(.FALLING(1'b1)) u_sys_select (
+    .clk   (sys_clk),
+    .rst_n (sys_rst_n),
+    .d     (clk_sel),
+    .q     (sys_select)
+  );
+
+  fbc_sync2 #(.FALLING(1'b1)) u_sys_hold (
+    .clk   (sys_clk),
+    .rst_n (sys_rst_n),
+    .d     (hold_sel),
+    .q     (sys_hold)
+  );
+
+  fbc_sync2 #(.FALLING(1'b1)) u_sys_other (
+    .clk   (sys_clk),
+    .rst_n (sys_rst_n),
+    .d     (vid_enable),
+    .q     (sys_other)
+  );
+
+  // Opens only once the vid_clk gate is seen closed
+  always_ff @(negedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      sys_enable <= 1'b0;
+    end else if (!sys_hold) begin
+      sys_enable <= !sys_select && !sys_other;
+    end
+  end
+
+  // ==========================================================================
+  // vid_clk side
+  // ==========================================================================
+
+  logic vid_rst_n;
+  logic vid_select;
+  logic vid_hold;
+  logic vid_other;
+
+  fbc_reset_sync #(.FALLING(1'b1)) u_vid_reset (
+    .clk        (vid_clk),
+    .rst_n      (rst_n),
+    .test_mode  (1'b0),
+    .sync_rst_n (vid_rst_n)
+  );
+
+  fbc_sync2 #(.FALLING(1'b1)) u_vid_select (
+    .clk   (vid_clk),
+    .rst_n (vid_rst_n),
+    .d     (clk_sel),
+    .q     (vid_select)
+  );
+
+  fbc_sync2 #(.FALLING(1'b1)) u_vid_hold (
+    .clk   (vid_clk),
+    .rst_n (vid_rst_n),
+    .d     (hold_sel),
+    .q     (vid_hold)
+  );
+
+  fbc_sync2 #(.FALLING(1'b1)) u_vid_other (
+    .clk   (vid_clk),
+    .rst_n (vid_rst_n),
+    .d     (sys_enable),
+    .q     (vid_other)
+  );
+
+  // Opens only once the sys_clk gate is seen closed
+  always_ff @(negedge vid_clk or negedge vid_rst_n) begin
+    if (!vid_rst_n) begin
+      vid_enable <= 1'b0;
+    end else if (!vid_hold) begin
+      vid_enable <= vid_select && !vid_other;
+    end
+  end
+
+  // ==========================================================================
+  // Gates and combiner
+  // ==========================================================================
+
+  logic sys_gate_enable;
+  logic vid_gate_enable;
+  logic sys_gated;
+  logic vid_gated;
+  logic scan_gated;
+
+  assign sys_gate_enable = sys_enable && !test_mode;
+  assign vid_gate_enable = vid_enable && !test_mode;
+
+  // The latch inside each gate holds its enable while the clock is high, so
+  // an enable that changes on the falling edge never cuts a pulse short.
+  sky130_fd_sc_hd__dlclkp_4 u_gate_sys (
+    .CLK  (sys_clk),
+    .GATE (sys_gate_enable),
+    .GCLK (sys_gated)
+  );
+
+  sky130_fd_sc_hd__dlclkp_4 u_gate_vid (
+    .CLK  (vid_clk),
+    .GATE (vid_gate_enable),
+    .GCLK (vid_gated)
+  );
+
+  sky130_fd_sc_hd__dlclkp_4 u_gate_scan (
+    .CLK  (scan_clk),
+    .GATE (test_mode),
+    .GCLK (scan_gated)
+  );
+
+  sky130_fd_sc_hd__or3_4 u_clock_or (
+    .A (sys_gated),
+    .B (vid_gated),
+    .C (scan_gated),
+    .X (core_clk)
+  );
+
+endmodule
