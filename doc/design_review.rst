@@ -1,0 +1,188 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review results of the Pamba-FBC plan
+.. ----------------------------------------------------------------------------
+
+========================
+Pamba-FBC Design Review
+========================
+
+The architecture plan was reviewed before design work by reviewers who had only
+the requirements and the plan, and who worked concrete cases through it. The
+revised plan, with its port and mode-switch rules, was reviewed again in the
+same way. Findings R1 to R15 and S1 to S6 were fixed, and N1 to N3 were not
+taken. Testbench runs are named by their ``+test=NAME`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - Each verify slice held one tile and the dictionary was written on
+       arrival. A tile's second candidate was compared with the next tile, and
+       a tile could copy a slot that the decoder did not yet hold.
+     - High
+     - Two tiles held in each slice, each tile written into its slot within
+       its own verify window from the held copy, slot valid bits sampled with
+       the slot number and cleared at the first tile of a row
+     - ``verify_order``
+   * - R2
+     - A packet between frames moved the base address while the last tiles of
+       the previous frame were still in the pipeline, so they were written at
+       the new frame's base.
+     - High
+     - Two configuration banks and a bank tag on every tile, read by every
+       unit downstream
+     - ``back_to_back``, ``config_twice``
+   * - R3
+     - Rows started at content-dependent bit offsets, so scan-out could not
+       find a row, and the packer was never flushed, so ``stat_idle`` never
+       rose.
+     - High
+     - Each row padded to 128 bits, a short last burst, and a row table at a
+       second base address
+     - Model decoder row restart (model self-test), the row-table check of
+       every testbench run, ``stat_idle`` at the end
+   * - R4
+     - With ``m_axi_wready`` low for 8 us during noise, staging filled after
+       about 675 cycles and the lanes overwrote results not yet taken.
+     - High
+     - Ready/valid from each lane to the commit unit, two halves per lane, a
+       staging room check per tile, a verify FIFO of ``2 * LANES + 2`` and
+       ``s_axis_tready`` low when the next lane is full
+     - ``noise`` (2,000-cycle stalls)
+   * - R5
+     - The throughput figure counted reset release cycles and configuration
+       beats, so 10,000 beats gave 3.9992 against 4.0.
+     - High
+     - 4 x accepted tile beats over the cycles in which a tile beat was
+       offered, from the first accepted tile beat to the last
+     - ``workload``, ``FIGURE pixels_per_cycle``
+   * - R6
+     - A reset in mid-burst dropped the valids while the memory side still
+       expected beats, and late responses were counted against new bursts.
+     - High
+     - ``rst_n`` resets both ends of the memory link, the burst is abandoned,
+       ``m_axi_bready`` is low in reset
+     - ``reset``
+   * - R7
+     - While ``core_clk`` stopped for a switch, ``s_axis_tready`` stayed high
+       and a source on the new clock completed beats that the block never
+       sampled.
+     - High
+     - ``clk_sel`` is a request. The core stops input, completes bursts,
+       collects responses, switches and waits 16 cycles of the new source.
+     - ``switch`` and the netlist switch simulation
+   * - R8
+     - ``scan_en`` held by case analysis in every mode was timed in none.
+     - High
+     - In ``shift``, ``scan_en`` is timed as an input at 40% of the
+       ``scan_clk`` period
+     - Early sign-off of mode ``shift``
+   * - R9
+     - A gate and two mux cells, the derate, gated leaves and a far sink
+       3.8 mm away gave 4.2 ns of insertion delay against 4.0 ns.
+     - High
+     - A clock root of two cell levels, clock pins toward the die centre, no
+       registers in the far corners, a 3.5 ns budget (3.7 ns derated) and a
+       trial tree before RTL freeze
+     - Insertion-delay script on the trial tree and on every routed layout
+   * - R10
+     - The second tile after reset read an undefined bucket, and the unknown
+       slot reached ``m_axi_awvalid`` in four-state simulation.
+     - Medium
+     - 256 bucket valid bits in flip-flops, cleared by reset
+     - Four-state simulation after reset
+   * - R11
+     - With a lane count per frame, the frame after a 1024x768 frame (24,576
+       tiles) sent its first tile to the lane that had just taken the last one.
+     - Medium
+     - A round-robin pointer that runs across rows and frames and is cleared
+       only by reset
+     - ``frames36``
+   * - R12
+     - Coding state carried across a lane's tiles made the output depend on
+       ``LANES`` and prevented a row restart.
+     - Medium
+     - Every lane restarts its sums, parameters and edge rules at each tile
+     - Every testbench run against the model, which has no lanes
+   * - R13
+     - Macro pins lie on four faces, and the hash table's port 0 faced an
+       82 um channel that also held verify slice 3.
+     - Medium
+     - A channel on every face, an 80 um west margin and the hash table at
+       y = 700
+     - Floorplan check and global-route congestion
+   * - R14
+     - In ``shift``, paths on ``sys_clk`` were held to 0.28 ns of uncertainty
+       and not 1.0 ns.
+     - Medium
+     - One limit per clock and mode, taking the larger of the clock's own and
+       the mode's uncertainty
+     - Early sign-off in every mode
+   * - R15
+     - With a response latency of 100 cycles, one outstanding burst gave about
+       0.16 beats a cycle against the 0.76 that noise frames need.
+     - Low
+     - Up to 8 outstanding bursts
+     - ``latency100``
+   * - N1
+     - The ceiling of 170,000 cells was called twice the block's size.
+     - Not taken
+     - The ceiling bounds the synthesized netlist, and synthesis settings alone
+       move the count by half. The planned size stays 85,000.
+     - None
+   * - N2
+     - Insertion delay and skew were asked for as locked goals.
+     - Not taken
+     - The sign-off figures count registers only and omit the SRAM clock pins
+       that the targets include. The project's script measures both in every
+       mode and corner, and a miss is listed as pending with its figure.
+     - Insertion-delay script
+   * - N3
+     - A sixth lane was called logic added for size, and six lanes were also
+       asked for to gain slack.
+     - Not taken
+     - Five and six lanes both code tiles and are within the accepted range.
+       ``LANES`` is 5 or 6, whichever is nearer 85,000 cells.
+     - None
+   * - S1
+     - A tile could match its own slot, which it writes within the window in
+       which its candidates are read.
+     - High
+     - Own-slot rejection, so a copy reaches back at most 63 tiles
+     - ``wide``
+   * - S2
+     - During a switch the block and its neighbours could run on different
+       clocks while transfers were still offered.
+     - High
+     - ``drain_req`` and ``stat_drained`` handshake, with the ports idle
+       between the drain and the switch
+     - ``switch``
+   * - S3
+     - Two configuration packets within one frame left no free bank and held
+       the input for good.
+     - High
+     - A packet overwrites the pending bank
+     - ``config_twice``
+   * - S4
+     - A bank was freed while a later frame that used it was still in flight.
+     - High
+     - A count per bank of frames in flight
+     - ``config_twice``
+   * - S5
+     - A reset in mode B restarted the core on an undefined clock.
+     - High
+     - The clock root follows ``clk_sel`` directly during and after reset
+       until start-up ends
+     - ``switch``, reset in ``vid_clk`` mode
+   * - S6
+     - Tile beats after reset and before any configuration were coded with no
+       geometry.
+     - Medium
+     - Beats are discarded until a start of frame that follows a configuration
+     - ``reset``

@@ -1,0 +1,873 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : Pamba-FBC datasheet, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+=========================
+Pamba-FBC Specification
+=========================
+
+1 Design
+========
+
+Pamba-FBC is the lossless frame-buffer compressor on the write path of a
+display controller. It takes 8x4 tiles of 24-bit RGB pixels from a 96-bit
+AXI4-Stream input, four pixels a beat, and codes each tile as a copy of an
+earlier tile in the same tile row, as a Golomb-Rice residual code or as a raw
+escape. The coded rows are written through a 128-bit AXI4 write master
+together with a row table that lets scan-out start at any tile row. The block
+is one flat level in sky130hd with eleven SRAM macros and about 85,000 cells.
+It runs in three modes on one layout and one clock tree.
+
+The main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Top module
+     - ``pamba_fbc``, parameter ``LANES`` (2 to 6, planned 5)
+   * - Mode A
+     - ``sys_clk``, 108 MHz, 432 Mpixel/s capacity
+   * - Mode B
+     - ``vid_clk``, 74.25 MHz, 297 Mpixel/s (4K30 timing)
+   * - Scan shift
+     - ``scan_clk``, 25 MHz
+   * - Sustained rate
+     - 4 pixels a cycle with five lanes
+   * - Input
+     - AXI4-Stream, 96 bits, start of frame and configuration on ``tuser``
+   * - Output
+     - AXI4 write channels, 128 bits, one ID
+   * - Memories
+     - 11 macros, 2.47 mm\ :sup:`2`
+   * - Die
+     - 2830 x 2180 um (6.17 mm\ :sup:`2`)
+   * - Timing corners
+     - ss, 1.60 V, 100 C for setup, ss and ff for hold
+
+1.1 Features
+------------
+
+* Three tile forms per 8x4 tile, and the shortest one is kept.
+* A 64-tile dictionary of recent tiles in the current tile row, found by a
+  two-way hash table and confirmed by a full 768-bit compare.
+* Median edge prediction inside the tile and a Golomb-Rice code whose
+  parameter follows a running magnitude sum, one pixel a cycle in each lane.
+* Every tile row starts on a 128-bit word and has a row-table entry, so a
+  decoder can restart at any row with an empty dictionary.
+* Two configuration banks, so a frame finishes with its own settings while
+  the next frame enters.
+* Back-pressure from the memory port to the input without loss of data.
+* A glitch-free switch between two asynchronous sources under a drain
+  handshake.
+* Sixteen scan chains stitched by location.
+
+The ports and their protocols are specified in Pamba-FBC Interface.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+Every unit works on whole tiles. The units are listed below in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Work per tile
+   * - Ingress
+     - ``fbc_ingress``
+     - Registers the stream, splits configuration beats from tile beats,
+       fills short tiles, holds the two configuration banks and tags each
+       tile with its bank, column and row
+   * - Distributor
+     - ``fbc_distributor``
+     - Broadcasts the beats with a load enable for one lane, chosen round
+       robin, and copies them to the hash unit
+   * - Hash unit
+     - ``fbc_hash``
+     - Folds the tile to an 8-bit bucket and a 9-bit tag, reads and updates
+       the two-way bucket, and forwards an update to the next tile when both
+       use the same bucket
+   * - Verify unit
+     - ``fbc_verify``, six ``fbc_verify_slice``
+     - Reads both candidates from the dictionary, compares them with the
+       tile, writes the tile into its slot and queues one record per tile
+   * - Lanes
+     - ``fbc_lane`` x ``LANES``
+     - Two tile stores, prediction, residual mapping and Golomb-Rice coding
+       at one pixel a cycle
+   * - Commit unit
+     - ``fbc_commit``
+     - Takes tiles in order, chooses the form, writes the header, packs the
+       payload into 128-bit words and pads each row
+   * - Staging
+     - ``fbc_staging``
+     - 512 x 128-bit FIFO in four macros
+   * - AXI writer
+     - ``fbc_axi_writer``
+     - Sends data bursts and row-table writes, collects responses and reports
+       each written frame
+   * - Mode control
+     - ``fbc_mode_control``
+     - Start-up count, drain and clock switch sequence
+   * - Clock root
+     - ``fbc_clock_root``
+     - Glitch-free selection of ``sys_clk``, ``vid_clk`` and ``scan_clk``
+
+2.2 Cycle budgets
+-----------------
+
+At the full input rate a beat arrives every cycle, so a tile arrives every 8
+cycles. Every unit outside the lanes (ingress, distributor, hash, verify,
+commit, staging and AXI writer) therefore has a budget of 8 cycles a tile and
+must sustain it indefinitely. The lanes take tiles in turn, so each lane has ``8 * LANES``
+cycles a tile.
+
+A lane codes one pixel a cycle, which is 32 cycles for a tile, and needs 8
+more for loading and handing over its result. A lane therefore takes a new
+tile every 40 cycles. Five lanes code 5 x 32 = 160 pixels in 40 cycles, which
+is 4 pixels a cycle and equals the input rate. Mode B needs this rate, because
+297 Mpixel/s at 74.25 MHz is 4.0 pixels a cycle. Fewer than five lanes would
+miss it. A sixth lane gives each lane 48 cycles a tile.
+
+The commit unit must pass a raw tile (776 bits with its header) every 8
+cycles, which is 97 bits a cycle and fits within one 128-bit staging word a
+cycle.
+
+2.3 Lanes
+---------
+
+The distributor keeps a round-robin lane pointer. It advances after beat 7 of
+every tile, runs across rows and frames, and is cleared only by reset. The
+commit unit keeps a pointer of its own and takes the n-th tile since reset from
+lane n mod ``LANES``.
+
+Each lane has two halves, each with a 768-bit tile store and a code buffer. One
+half can load while the other codes or waits for the commit unit. Every lane
+restarts its coding state at each tile, so the code of a tile depends on the
+tile alone and not on the lane or on earlier tiles. Prediction uses the
+original neighbouring pixels, which is exact because coding is lossless, so the
+only loop in a lane is the running magnitude sum. The parameter of pixel p + 1
+comes from the sum after pixel p, and that loop closes in one cycle at ss.
+
+2.4 Back-pressure
+-----------------
+
+Back-pressure runs from the memory port to the input, and no unit drops or
+overwrites data. The chain is as follows:
+
+* The AXI writer takes words from staging only as the W channel accepts them.
+* The commit unit starts a tile only when staging has room for 8 words, which
+  is the most that a raw tile of 776 bits can touch at any bit offset.
+* A lane frees a half only when the commit unit has taken its result.
+* The distributor starts a tile in a lane only when that lane has a free half
+  and the verify path can take a whole tile.
+* ``s_axis_tready`` falls when the distributor cannot take the next beat.
+
+The verify records wait for the commit unit in a FIFO of ``2 * LANES + 2``
+entries (12 with five lanes), which covers two tiles in every lane and two in
+the verify pipeline. At 0.76 words a cycle of raw tiles, staging fills about
+675 cycles after the memory port stops accepting data.
+
+3 Tiles and coding
+==================
+
+3.1 Pixels, beats and tiles
+---------------------------
+
+A tile is 8x4 pixels of 24 bits, sent as 8 beats of 96 bits. Pixel p is
+numbered 8y + x (x = 0 to 7, y = 0 to 3). Beat b (0 to 7) carries pixels 4b to
+4b + 3, which are row y = b / 2 and x = 4 (b mod 2) to 4 (b mod 2) + 3. Pixel
+j of a beat (0 to 3) is ``tdata[24j+23:24j]``, and component c (0 to 2) of a
+pixel is its bits [8c+7:8c].
+
+The tile vector T[767:0] is {beat 7, ..., beat 0}. Beat b is T[96b+95:96b],
+pixel p is T[24p+23:24p] and row y is T[192y+191:192y].
+
+3.2 Lane coding
+---------------
+
+Each component c is coded on its own, with pixels taken in order p = 0 to 31
+(x = p mod 8, y = p / 8). For a pixel, v is its component value, a the value to
+the left, b the value above and cc the value above and to the left. The
+prediction P is:
+
+* 0 for p = 0,
+* a in the first row (y = 0, x > 0),
+* b in the first column (x = 0, y > 0),
+* otherwise the median edge predictor: min(a, b) if cc >= max(a, b), max(a, b)
+  if cc <= min(a, b), and a + b - cc in every other case.
+
+The residual is e = (v - P) mod 256. It is read as a signed value s = e for
+e < 128 and s = e - 256 otherwise, and mapped to m = 2s for s >= 0 and
+m = -2s - 1 for s < 0, so m is 0 to 255.
+
+The parameter starts at A\ :sub:`0` = 4. For pixel p, with N = p + 1, k is the
+smallest value in 0 to 7 for which (N << k) >= A\ :sub:`p`, or 7 if there is
+none. After the pixel, A\ :sub:`p+1` = A\ :sub:`p` + m. Each component has its
+own sum.
+
+The code of m with parameter k has quotient q = m >> k. For q < 12 the code has
+value (2\ :sup:`q` - 1) | ((m mod 2\ :sup:`k`) << (q + 1)) and length q + 1 + k.
+For q >= 12 it is the escape, with value 0xFFF | (m << 12) and length 20. (For
+m = 5 and k = 1, q is 2, the value is 0b1011 and the stream receives the bits
+1, 1, 0, 1.)
+
+A pixel's code is the code of component 0, then 1, then 2. The residual code of
+a tile is the codes of pixels 0 to 31 in order. Its length L is at most
+32 x 60 = 1920 bits.
+
+4 Output format
+===============
+
+4.1 Bit order
+-------------
+
+The output is a bit stream filled from the least significant bit. Appending a
+field of value v and length n at stream position P puts bit i of v at position
+P + i.
+
+4.2 Tile header and forms
+-------------------------
+
+Every tile is an 8-bit header followed by its payload. The header fields are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 1:0
+     - Form: 0 residual, 1 copy, 2 raw (3 is not used)
+   * - 7:2
+     - Dictionary slot for a copy, 0 for the other forms
+
+The form is chosen in this order:
+
+1. Copy, when the dictionary found a match (section 5.3) and the tile's bank
+   has the dictionary enabled. There is no payload.
+2. Residual, when L < 768. The payload is the residual code (L bits).
+3. Raw in every other case. The payload is T[767:0], bit 0 first (768 bits).
+
+A tile therefore takes 8 bits as a copy, 8 + L bits (at most 775) as a residual
+code and 776 bits raw.
+
+4.3 Rows
+--------
+
+A row of the stream holds the tiles of one tile row in column order, followed by
+zero bits up to the next multiple of 128. Stream bit n of the row is bit
+n mod 128 of word n / 128, and word w of the row is written at byte address
+row_addr + 16w. Row 0 of a frame starts at the frame's data base, and row r + 1
+starts at the word after the last word of row r, so the rows of a frame are
+contiguous. A row of W tiles takes at most ceil(776 W / 128) words.
+
+4.4 Row table
+-------------
+
+For each row r the block writes a 32-bit entry holding the byte address of the
+row's first word, at byte address table_base + 4r. A decoder starts a row at the
+address in its entry with an empty dictionary, because no copy refers outside
+its own row. The encoding of these writes on the memory port is given in
+Pamba-FBC Interface, section 4.2.
+
+5 Hash and dictionary
+=====================
+
+5.1 Fold
+--------
+
+The tile is folded to 32 bits. With W\ :sub:`i` = T[32i+31:32i] for i = 0 to 23,
+F is the XOR over i of rotl32(W\ :sub:`i`, (7i) mod 32), and
+G = F ^ (F >> 15) with a 32-bit logical shift. The bucket is G[7:0] and the tag
+is G[16:8].
+
+5.2 Tables
+----------
+
+The hash table has 256 words of 32 bits, one per bucket. Way 0 is bits 15:0 and
+holds the most recent entry, way 1 is bits 31:16. Each way holds a valid bit
+[15], a tag [14:6] and a slot [5:0]. Each bucket also has a valid bit in
+flip-flops, cleared by reset, and a bucket whose bit is 0 reads as all zero.
+
+The dictionary holds 64 slots of one tile each. Each slot has a valid bit in
+flip-flops, cleared by reset.
+
+5.3 Rule per tile
+-----------------
+
+The following steps are applied to every tile in tile order. The hardware
+overlaps the tiles in its pipeline, and its results must equal this sequence.
+
+1. The tile's own slot is own = column mod 64. At column 0 all 64 slot valid
+   bits are cleared first.
+2. The bucket is read, giving way 0 and way 1 (both zero if the bucket's valid
+   bit is 0).
+3. A candidate X, taken as way 0 and then way 1, is eligible when X.valid is 1,
+   X.tag equals the tile's tag, the valid bit of slot X.slot is 1 and X.slot is
+   not own.
+4. The match is the first eligible candidate whose slot holds a tile equal to T
+   in all 768 bits, and its slot is the match slot.
+5. T is written into slot own and the valid bit of slot own is set.
+6. The bucket is updated. The new way 0 is {1, tag, own}. The new way 1 is the
+   old way 1 if the old way 0 was valid with the same tag, and the old way 0
+   otherwise. The bucket's valid bit is set.
+
+Steps 5 and 6 happen for every tile, whatever the form and the dictionary
+enable.
+
+The write of step 5 falls in the same verify window as the candidate reads of
+step 4. Step 3 excludes slot own, so that the result never depends on the order
+of that read and write. A copy therefore reaches back at most 63 tiles (columns
+c - 63 to c - 1 for column c), and only within the current tile row, because
+the slot valid bits are cleared at column 0.
+
+6 Frames and configuration
+==========================
+
+6.1 Configuration packet
+------------------------
+
+A configuration packet is one beat flagged on ``tuser``. It sets the frame width
+and height in tiles, the dictionary enable, the data base address and the
+row-table base address for the frames that follow. Its fields and the rules for
+recognising it are given in Pamba-FBC Interface, sections 2 and 3.4.
+
+6.2 Banks
+---------
+
+The ingress holds two configuration banks, 0 and 1. It keeps an active bank
+(or none), a pending bank (or none) and, for each bank, the number of frames in
+flight. A frame is in flight from its start at the ingress until the last write
+response of its data and row table. A bank is free when it is neither active
+nor pending and has no frame in flight.
+
+The banks change as follows:
+
+* A configuration packet overwrites the pending bank if there is one. A second
+  packet before the next start of frame therefore replaces the first, which
+  is never used.
+* Otherwise the packet takes a free bank (bank 0 if both are free) and marks it
+  pending. If no bank is free, ``s_axis_tready`` stays low with the packet
+  waiting until a bank is freed.
+* At a start of frame the pending bank, if there is one, becomes active. The
+  frame uses the active bank and its count of frames in flight is incremented.
+* When the AXI writer reports a frame written, the count of the frame's bank is
+  decremented.
+
+Every tile carries its frame's bank, and every unit downstream reads the fields
+of that bank. A frame's tail is therefore finished with its own geometry,
+addresses and dictionary enable while the next frame enters. A bank is freed
+only when no frame in flight uses it.
+
+After reset there is no active and no pending bank, so tile beats are
+discarded until a configuration packet has been taken and a start of frame
+follows it.
+
+7 Reset and start-up
+====================
+
+The block has one reset, ``rst_n``, which is also the reset of the memory link
+at both ends, as AXI4 requires. There is no reset of one clock domain alone.
+``rst_n`` asserts asynchronously in all three domains (the core, and the
+``sys_clk`` and ``vid_clk`` halves of the clock root) and is released through a
+two-stage synchronizer in each. In test mode the core's synchronizer is
+bypassed, so ``rst_n`` drives the core flops directly.
+
+While the core is in reset, ``s_axis_tready``, ``m_axi_bready`` and every
+``m_axi_*valid`` are low, and a burst in progress is abandoned. No port accepts
+a transfer while the logic behind it is in reset.
+
+The core's ``hold_sel`` resets to 0, so during and after reset the clock root
+follows ``clk_sel`` directly, and the block restarts on the clock that
+``clk_sel`` names. ``clk_sel`` must be stable from the assertion of ``rst_n``
+until the end of start-up, and the source it names must be running.
+
+Start-up begins when the core reset is released. The core counts 16 cycles of
+``core_clk`` with every port closed, then loads ``stat_clock_sel`` from the
+synchronized ``vid_clk`` enable, sets ``hold_sel`` to 1 and opens the ports.
+
+Reset clears the banks, the frame counts, the lane pointers, the bucket and slot
+valid bits, every FIFO and ``stat_error``. The hash table and dictionary macros
+are not cleared, and their contents are masked by the valid bits.
+
+8 Mode switch
+=============
+
+8.1 Clock root
+--------------
+
+The clock root has three latch clock gates (``sky130_fd_sc_hd__dlclkp``), one
+on each source, and an OR3 cell that combines their outputs into ``core_clk``.
+It has two cell levels on every path, and its cells are instantiated by name in
+``fbc_clock_root``.
+
+Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
+reset by the domain's own reset synchronizer:
+
+* ``sel_X``, a two-stage synchronizer of ``clk_sel``,
+* ``hold_X``, a two-stage synchronizer of the core's ``hold_sel``,
+* ``other_X``, a two-stage synchronizer of the other domain's enable,
+* ``en_X``, which keeps its value while ``hold_X`` is 1 and otherwise becomes
+  ``want_X & ~other_X``, with ``want_sys = ~sel_sys`` and
+  ``want_vid = sel_vid``.
+
+A gate's enable is ``en_X & ~test_mode``, and the scan gate's enable is
+``test_mode``. The core receives ``en_sys`` and ``en_vid`` through two-stage
+synchronizers on ``core_clk``.
+
+An enable changes only on its clock's falling edge, and the gate's latch holds
+it while the clock is high, so every gated pulse is a whole high phase of its
+source. A gate opens only after the other domain's enable has been seen low, so
+the two gated clocks never overlap. No ``core_clk`` pulse is shorter than half a
+``sys_clk`` period (4.63 ns). Both sources must run during a switch.
+
+8.2 Sequence
+------------
+
+``fbc_mode_control`` runs the switch in the core domain. Its states are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - State
+     - Ports
+     - Leaves
+   * - RUN
+     - Open
+     - For DRAIN when ``drain_req`` is 1 or the synchronized ``clk_sel``
+       differs from ``stat_clock_sel``
+   * - DRAIN
+     - ``s_axis_tready`` low. The AXI writer starts no new burst, completes
+       every burst it has begun and collects every response.
+     - For DRAINED when nothing is outstanding
+   * - DRAINED
+     - ``s_axis_tready`` and the valids low, ``m_axi_bready`` high.
+       ``stat_drained`` is 1 while ``drain_req`` is 1 and the synchronized
+       ``clk_sel`` equals ``stat_clock_sel``.
+     - For SWITCH with ``hold_sel`` = 0 if the synchronized ``clk_sel``
+       differs from ``stat_clock_sel``, else for RUN when ``drain_req`` is 0
+   * - SWITCH
+     - Every port closed
+     - For DRAINED when the new source's synchronized enable is 1 and 16
+       cycles have passed, with ``stat_clock_sel`` updated and ``hold_sel``
+       = 1
+
+In SWITCH ``core_clk`` stops for a few cycles of each source and restarts on
+the new one. Tiles in the lanes, partly received tiles and the words in staging
+keep their contents across a switch, and a partly received tile resumes when
+the input opens again. The handshake seen by the display subsystem is given in
+Pamba-FBC Interface, section 6.
+
+9 Test mode and scan
+====================
+
+``test_mode`` = 1 opens the ``scan_clk`` gate, closes the other two, holds every
+SRAM chip select inactive in the wrappers so that shift never writes a macro,
+and bypasses the core reset synchronizer. ``test_mode`` is static during a
+test.
+
+Flip-flops are replaced by mux-scan flops after the floorplan and stitched by
+location into 16 chains after global placement. Clock gates in the core are
+``sky130_fd_sc_hd__sdlclkp`` cells with the test enable on ``test_mode``. The
+flip-flops of the clock root run on the source clocks and stay off the chains.
+No chain ends on a synchronizer's first stage, whose captured value follows an
+asynchronous input. ``scan_en`` drives only the inserted scan flops. In the
+RTL, ``scan_out`` is tied low until stitching.
+
+10 Memories
+===========
+
+10.1 Macros
+-----------
+
+Every memory uses the kit's dual-port macro, with port 0 read-write and port 1
+read-only, behind a wrapper (``fbc_sram_256x32`` or ``fbc_sram_512x32``). The
+eleven macros are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 20 20
+
+   * - Memory
+     - Macro
+     - Count
+     - Port 0
+     - Port 1
+   * - Dictionary, 64 slots x 4 rows x 192 bits
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 6
+     - Writes the tile in 4 cycles
+     - Reads candidate A, then B, in 8 cycles
+   * - Hash table, 256 buckets x 2 ways x 16 bits
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 1
+     - Bucket update
+     - Bucket read
+   * - Staging, 512 x 128 bits
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 4
+     - Commit unit writes
+     - AXI writer reads
+
+The macro instances are found by these names: dictionary
+``u_verify.g_slice[m].u_slice.u_sram.u_macro`` (m = 0 to 5), hash table
+``u_hash.u_sram.u_macro`` and staging ``u_staging.g_bank[m].u_sram.u_macro``
+(m = 0 to 3).
+
+10.2 Address maps
+-----------------
+
+The address maps are as follows:
+
+* Dictionary. Row y of slot s is at address 4s + y, and macro m holds bits
+  32m + 31 to 32m of the 192-bit row.
+* Hash table. The address is the bucket, and the word holds way 0 in bits 15:0
+  and way 1 in bits 31:16.
+* Staging. The address is the FIFO position, 0 to 511, and macro m holds bits
+  32m + 31 to 32m of the 128-bit word.
+
+Each ``fbc_verify_slice`` sits beside its dictionary macro. It holds that
+macro's 128 bits of two tiles, the one in verify and the one arriving, compares
+them locally and writes the dictionary from the held copy. Only one match bit
+per candidate leaves each slice. A tile's candidate reads and the write of its
+own slot fall in its 8-cycle verify window, and the own-slot rejection means
+they never use one address. No wrapper reads and writes one address in the same
+cycle.
+
+10.3 Read timing
+----------------
+
+The macros give read data after the falling clock edge. At 108 MHz the data
+arrive 5.2 to 5.7 ns after the rising edge, which leaves about 3 ns at ss
+within the 9.259 ns period. Every read data pin therefore goes straight to a
+register beside the macro, clocked at the next rising edge, and the read latency
+is one cycle. The macros have typical Liberty views only, so every figure that
+rests on them is an estimate.
+
+11 Clocks and modes
+===================
+
+11.1 Modes
+----------
+
+``core_clk`` is a net after the clock root, not an SDC clock, and there is no
+generated clock in the clock root. Each mode sets the clock root by case
+analysis, as given below. Hold uncertainty is 50 ps in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 36 10 11 11 12
+
+   * - Mode
+     - Core clock
+     - Case analysis
+     - Period
+     - Setup uncertainty
+     - Input delay (40%)
+     - Output delay (50%)
+   * - ``mode_a``
+     - ``sys_clk``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``vid_clk`` and ``scan_clk`` gate
+       outputs 0
+     - 9.259 ns
+     - 0.28 ns
+     - 3.704 ns
+     - 4.630 ns
+   * - ``mode_b``
+     - ``vid_clk``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``sys_clk`` and ``scan_clk`` gate
+       outputs 0
+     - 13.468 ns
+     - 0.40 ns
+     - 5.387 ns
+     - 6.734 ns
+   * - ``shift``
+     - ``scan_clk``
+     - ``test_mode`` = 1, ``sys_clk`` and ``vid_clk`` gate outputs 0
+     - 40.0 ns
+     - 1.0 ns
+     - 16.0 ns
+     - 20.0 ns
+
+Every mode creates ``sys_clk`` and ``vid_clk`` on their ports, because the
+clock root's synchronizers run on them in every mode. Only ``shift`` creates
+``scan_clk``. In ``shift``, ``scan_en`` is not set by case analysis. It is timed
+as an input at 40% of the ``scan_clk`` period, so its buffer tree and the
+capture paths are checked there.
+
+11.2 Uncertainty by clock
+-------------------------
+
+In each mode every clock takes the mode's setup uncertainty, or that of its own
+mode if it is larger. The resulting setup uncertainties are given below.
+
+=============  ==========  ==========  =========
+Clock          ``mode_a``  ``mode_b``  ``shift``
+=============  ==========  ==========  =========
+``sys_clk``    0.28 ns     0.40 ns     1.0 ns
+``vid_clk``    0.40 ns     0.40 ns     1.0 ns
+``scan_clk``                           1.0 ns
+=============  ==========  ==========  =========
+
+11.3 Ports and crossings
+------------------------
+
+Input delays are 40% and output delays 50% of the period of the mode's core
+clock, referred to the mean clock arrival at the port registers. A port
+register therefore has 60% of the period after the input delay and 50% before
+the output delay, so every port register sits at its own edge. Every output
+comes straight from a register, and the stream and AXI handshakes use register
+slices so that no ready signal is combinational.
+
+The synchronizers, ``clk_sel`` and ``rst_n`` are bounded by
+``set_max_delay -ignore_clock_latency`` of at most one ``sys_clk`` period
+(9.259 ns), with ``set_false_path -hold``. The clock-domain crossings are the
+synchronizers of sections 7 and 8.1 and no others.
+
+12 Floorplan
+============
+
+12.1 Die size
+-------------
+
+The macro area follows from the macro views:
+
+* 7 x 479.78 x 397.5 um = 1.335 mm\ :sup:`2` for the 256x32 macros,
+* 4 x 683.1 x 416.54 um = 1.138 mm\ :sup:`2` for the 512x32 macros,
+
+which is 2.47 mm\ :sup:`2`. With about 0.9 mm\ :sup:`2` of standard cells the
+placed area is 3.37 mm\ :sup:`2`, and 55% starting utilization gives
+6.13 mm\ :sup:`2`. At 1.30:1 that is 2823 x 2172 um, rounded up to
+2830 x 2180 um (6.17 mm\ :sup:`2`, 54.7% utilization), within the 7 mm\ :sup:`2`
+limit. The final outline is set from the trial synthesis area and fixed at RTL
+freeze.
+
+12.2 Macro placement
+--------------------
+
+Macros are placed from the data flow, which runs from west to east. Pixels
+enter on the west edge, the hash table sits near the ingress, the dictionary
+rows bound a centre band that holds the lanes, and the staging column stands
+before the memory port on the east edge. The first placement is given below,
+with lower-left corners in um. Trial placement may move them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Macros
+     - Place
+     - Orientation
+   * - Dictionary 0 to 2
+     - North row, x = 80, 620, 1160, y = 1702.5
+     - MX (R180 east of the die centre)
+   * - Dictionary 3 to 5
+     - South row, x = 80, 620, 1340, y = 80
+     - R0 (MY east of the die centre)
+   * - Hash table
+     - x = 80, y = 700
+     - R0 or MX
+   * - Staging 0 to 3
+     - East column, x = 1950, y = 1661.5, 1141, 620.5, 100 from the top
+     - MX, R0, MX, R0
+
+In R0 a macro has the read data and read clock of port 1 on the north face,
+the data of port 0 on the south face, and address and control pins on the
+south, west and east faces. The
+dictionary rows turn their read faces toward the core, where the verify slices
+sit along the inner faces, and bring their read clock pins toward the die
+centre to shorten the clock tree. The staging column alternates, so the
+channels between staging 0 and 1 and between 2 and 3 carry read data east to the
+AXI writer, and the top, middle and bottom channels carry write data from the
+commit unit. Only R0, MX, MY and R180 are used, because the macros' met4 supply
+stripes must stay vertical to cross the met5 straps.
+
+The AXI writer sits at the centre of the strip east of the staging column, next
+to its pins, and the commit unit sits west of the column. The verify slices lie
+along the inner faces of the dictionary rows, with slice 3 in the channel below
+the hash table.
+
+12.3 Channels
+-------------
+
+The pins of the two ports lie on all four faces of a macro, and both ports of
+every macro are used, so every face of every macro has a routing channel. The channels that
+follow from the placement are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Channel
+     - Width
+     - Use
+   * - North of the north row, south of the south row
+     - 80 um
+     - Dictionary write data
+   * - West margin
+     - 80 um
+     - Control pins of the west macros
+   * - Between macros of a dictionary row
+     - 60.2 um
+     - Control pins
+   * - Between the hash table and dictionary 3
+     - 222.5 um
+     - Verify slice 3
+   * - Between dictionary 4 and 5
+     - 240.2 um
+     - South pins and clock root
+   * - Above, between and below the staging macros
+     - 100 to 104 um
+     - Staging data
+   * - East of the staging column
+     - 196.9 um
+     - AXI writer
+   * - Between the north row and the staging column
+     - 310.2 um
+     - Commit unit to staging
+
+12.4 Pins
+---------
+
+Pins are placed by side and by interface, as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West, centre
+     - ``s_axis_*``
+     - 101
+   * - East, centre
+     - ``m_axi_*``
+     - 198
+   * - South, between dictionary 4 and 5
+     - ``sys_clk``, ``vid_clk``, ``scan_clk``, ``clk_sel``, ``drain_req``,
+       ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``stat_*``
+     - 45
+
+12.5 Layers and grid
+--------------------
+
+Signals route on met1 to met4. The power grid uses met4 and met5, with met5
+straps that end on the west and east edges, where the supply is fed.
+
+13 Budgets
+==========
+
+13.1 Insertion delay and skew
+-----------------------------
+
+The insertion delay must be 4.0 ns or less from each clock port to every
+register and SRAM clock pin in modes A and B, to match the trees of the
+neighbouring blocks. It is judged at ss with the 5% late derate. The farthest
+sinks are about 3.2 mm of Manhattan distance from the clock pins, so no register
+may sit in the far corners, and the clock root is placed within 50 um of the
+clock pins. The budget is given below.
+
+===============================================  ==========
+Stage at ss                                      Delay
+===============================================  ==========
+Clock root (gate and OR)                         0.7 ns
+Trunk, clkbuf_16 on met3 and met4, wide rule     2.0 ns
+Leaf levels, core clock gates included           0.8 ns
+Sum                                              3.5 ns
+With the 5% late derate                          3.7 ns
+===============================================  ==========
+
+This leaves 0.3 ns of margin. A trial tree on the placed trial netlist must
+confirm it before RTL freeze. Skew within ``core_clk`` must be 0.6 ns or less
+in each mode.
+
+13.2 Memory port bandwidth
+--------------------------
+
+Noise frames, coded raw, need 776 bits every 8 cycles, which is 0.76 words a
+cycle on the W channel. With a write response latency of 100 cycles one
+outstanding burst of 16 beats gives only 0.16 beats a cycle. The AXI writer
+keeps up to 8 bursts outstanding, which covers 128 beats in that latency and
+leaves the W channel as the limit at one beat a cycle.
+
+13.3 Power and IR drop
+----------------------
+
+The power estimate is 88 mW for the macros (8 mW each) and about 40 mW for the
+logic, which is about 71 mA at 1.8 V. Static drop must be 3% or less on each
+rail, which is 54 mV. The block is one level, so the whole limit applies to its
+own grid from the feed points. The macro figures rest on the typical-only views
+and are estimates.
+
+14 Size
+=======
+
+The plan's estimate of standard cells per unit is given below.
+
+=============================================  ===============
+Unit                                           Estimated cells
+=============================================  ===============
+Lanes, 5 x 11,000                              55,000
+Ingress, distributor, configuration            5,000
+Hash and verify                                9,000
+Commit, staging control, AXI writer            12,000
+Clock root, resets, status                     1,000
+Total                                          82,000
+=============================================  ===============
+
+``LANES`` is set to 5 or 6 after trial synthesis, whichever comes nearer the
+planned 85,000 cells. The synthesized netlist must stay below 170,000 cells.
+The trial synthesis figures, which replace this estimate, are recorded in the
+run records (``runs/``).
+
+15 Verification
+===============
+
+A reference model in Python codes frames as this specification states. A
+decoder in the model restores every row from its row-table entry with an empty
+dictionary, which shows that the format is lossless and restartable at any row.
+The model has no lanes.
+
+The self-checking testbench is written from this specification and from
+Pamba-FBC Interface. Every run checks every memory write, the row table and
+``stat_idle`` at the end against the model. The runs are selected by
+``+test=NAME``:
+
+* ``workload`` streams frames that mix flat, repeated and noise tiles with
+  ``s_axis_tvalid`` high on every cycle. It prints ``FIGURE pixels_per_cycle``,
+  which is 4 x accepted tile beats over the cycles in which a tile beat was
+  offered, from the first accepted tile beat to the last, and must be 4.0 or
+  more. Reset release and configuration beats are not counted.
+* ``verify_order`` codes rows ``B X X Y`` and a coloured bar over three tile
+  columns, decoded row by row from an empty dictionary.
+* ``back_to_back`` and ``config_twice`` change the configuration between frames
+  with continuous input and memory stalls.
+* ``noise`` stalls the memory port for over 2,000 cycles during noise frames.
+* ``reset`` resets in mid-burst and in mid-tile and accesses every port in the
+  first cycle after release.
+* ``switch`` switches modes under traffic, including a reset in ``vid_clk``
+  mode.
+* ``frames36`` sends back-to-back 72x16 frames of 36 tiles.
+* ``latency100`` answers every write 100 cycles late.
+* ``wide`` codes rows wider than 64 tiles.
+
+Other runs cover the dictionary disabled and malformed tiles. The project's
+own scripts cover a netlist simulation of repeated mode switches under traffic
+with a pulse-width monitor on ``core_clk``, a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, and the measurement of insertion delay, skew, utilization, pin
+sides, macro orientation, chains and routing layers.
