@@ -1,0 +1,80 @@
+// ----------------------------------------------------------------------------
+// fbc_fifo.sv : small first-in first-out buffer in flip-flops
+// ----------------------------------------------------------------------------
+
+module fbc_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // Write side, never pushed when full
+  input  logic                         push,
+  input  logic [WIDTH-1:0]             push_data,
+
+  // Read side, never popped when empty
+  input  logic                         pop,
+  output logic [WIDTH-1:0]             head,
+
+  // Occupancy
+  output logic                         empty,
+  output logic                         full,
+  output logic [$clog2(DEPTH+1)-1:0]   count
+);
+
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [WIDTH-1:0]        storage [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+
+  // --------------------------------------------------------------------------
+  // Pointers and count
+  // --------------------------------------------------------------------------
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    if (pointer == POINTER_BITS'(DEPTH - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= advance(write_pointer);
+      end
+
+      if (pop) begin
+        read_pointer <= advance(read_pointer);
+      end
+
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  assign empty = count == '0;
+  assign full  = count == ($clog2(DEPTH+1))'(DEPTH);
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      storage[write_pointer] <= push_data;
+    end
+  end
+
+  assign head = storage[read_pointer];
+
+endmodule
