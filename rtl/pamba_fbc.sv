@@ -5,7 +5,7 @@
 module pamba_fbc
   import fbc_pkg::*;
 #(
-  parameter int LANES = 5
+  parameter int LANES = 6
 ) (
   // Clocks, reset and mode
   input  logic          sys_clk,
