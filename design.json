@@ -49,15 +49,15 @@
     "top": "pamba_fbc_tb",
     "files": [
       "tb/fbc_tb_pkg.sv",
-      "tb/fbc_tb_memory.sv",
       "tb/fbc_tb_source.sv",
+      "tb/fbc_tb_memory.sv",
       "tb/pamba_fbc_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=noise",
@@ -71,7 +71,8 @@
       "+test=wide",
       "+test=config_twice",
       "+test=verify_order"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/fbc_model.py",
