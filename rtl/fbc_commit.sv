@@ -131,6 +131,20 @@ module fbc_commit
 
   logic [LANE_BITS-1:0] lane_pointer;
 
+  // Lane inputs padded to every pointer code; codes beyond the last lane
+  // never occur and read as zero
+  localparam int LANE_CODES = 2**LANE_BITS;
+
+  logic      [LANE_CODES-1:0]        valid_padded;
+  logic      [LANE_CODES-1:0][10:0]  length_padded;
+  tile_tag_t [LANE_CODES-1:0]        tag_padded;
+  logic      [LANE_CODES-1:0][127:0] data_padded;
+
+  assign valid_padded  = LANE_CODES'(result_valid);
+  assign length_padded = (LANE_CODES * 11)'(result_length);
+  assign tag_padded    = (LANE_CODES * $bits(tile_tag_t))'(result_tag);
+  assign data_padded   = (LANE_CODES * 128)'(read_data);
+
   logic                 queued_valid;
   logic [LANE_BITS-1:0] queued_lane;
   logic                 queued_raw;
@@ -158,7 +172,7 @@ module fbc_commit
   logic                 take_now;
   logic                 queue_load;
 
-  assign offered_length    = result_length[lane_pointer];
+  assign offered_length    = length_padded[lane_pointer];
   assign offered_copy      = vr_match && cfg_dict_en[vr_tag.bank];
   assign offered_short     = offered_length < 11'd768;
   assign length_last_bit   = offered_length[9:0] + 10'd7;
@@ -184,7 +198,7 @@ module fbc_commit
   // The queue is loaded only when empty, which keeps vr_take off the start
   // decision. It also means that the lane being released is never the one
   // offered in the same cycle, because the pointer is then one tile ahead.
-  assign queue_load = !queued_valid && vr_valid && result_valid[lane_pointer];
+  assign queue_load = !queued_valid && vr_valid && valid_padded[lane_pointer];
   assign vr_take    = queue_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -234,7 +248,7 @@ module fbc_commit
   // Tile order check
   always_ff @(posedge clk) begin
     if (rst_n && queue_load) begin
-      assert (result_tag[lane_pointer] == vr_tag)
+      assert (tag_padded[lane_pointer] == vr_tag)
         else $error("fbc_commit: lane %0d result does not belong to the verify record", lane_pointer);
     end
   end
@@ -423,7 +437,7 @@ module fbc_commit
     end
   end
 
-  assign lane_word = read_data[read_op.lane];
+  assign lane_word = data_padded[read_op.lane];
 
   always_comb begin
     if (read_op.use_header) begin

@@ -32,6 +32,11 @@ module fbc_distributor
   localparam int POINTER_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
   logic [POINTER_BITS-1:0] lane_pointer;
+
+  // Padded so that pointer codes beyond the last lane read as busy
+  logic [2**POINTER_BITS-1:0] free_padded;
+
+  assign free_padded = (2**POINTER_BITS)'(lane_free);
   logic [POINTER_BITS-1:0] lane_pointer_next;
   logic                    start_allowed;
   logic                    accept;
@@ -63,7 +68,7 @@ module fbc_distributor
       hv_beat_valid <= 1'b0;
     end else begin
       lane_pointer  <= lane_pointer_next;
-      start_allowed <= lane_free[lane_pointer_next] & hv_ready;
+      start_allowed <= free_padded[lane_pointer_next] & hv_ready;
       hv_beat_valid <= accept;
       for (int i = 0; i < LANES; i++) begin
         lane_load[i] <= accept & (lane_pointer == POINTER_BITS'(i));

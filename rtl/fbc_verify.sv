@@ -307,6 +307,7 @@ module fbc_verify
   tile_tag_t               fifo_tag   [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic                    read_in_range;
   logic [COUNT_BITS-1:0]   fifo_count;
   logic [COUNT_BITS-1:0]   reserved;
   logic [COUNT_BITS-1:0]   reserved_next;
@@ -349,8 +350,10 @@ module fbc_verify
   end
 
   assign vr_valid = (fifo_count != '0);
-  assign vr_match = fifo_match[read_pointer];
-  assign vr_slot  = fifo_slot[read_pointer];
-  assign vr_tag   = fifo_tag[read_pointer];
+  // Pointer codes beyond the last entry never occur; they read as zero
+  assign read_in_range = read_pointer < POINTER_BITS'(DEPTH);
+  assign vr_match      = read_in_range ? fifo_match[read_pointer] : 1'b0;
+  assign vr_slot       = read_in_range ? fifo_slot[read_pointer] : '0;
+  assign vr_tag        = read_in_range ? fifo_tag[read_pointer] : '0;
 
 endmodule

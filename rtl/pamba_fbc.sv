@@ -56,7 +56,8 @@ module pamba_fbc
   // Clock root, reset and mode control
   // ==========================================================================
 
-  logic core_clk;
+  // Kept by name: the layout and the switch simulation find the tree's root by it
+  (* keep *) logic core_clk;
   logic core_rst_n;
   logic hold_sel;
   logic sys_enable;
