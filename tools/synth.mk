@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------------
+# synth.mk : synthesis and equivalence targets
+# ----------------------------------------------------------------------------
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+KIT_LIB_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_LIB_SLOW    := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+KIT_LIB_TYPICAL := $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+KIT_LIB_FAST    := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+KIT_PLATFORM    := $(FLOW_HOME)/platforms/sky130hd
+KIT_CONFIG      := $(KIT_PLATFORM)/config.mk
+KIT_TECH_LEF    := $(KIT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
+KIT_CELL_LEF    := $(KIT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+
+SRAM_DIR        := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS     := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEFS       := $(SRAM_MACROS:%=$(SRAM_DIR)/lef/%.lef)
+SRAM_GDS        := $(SRAM_MACROS:%=$(SRAM_DIR)/gds/%.gds)
+SRAM_KIT_LIBS   := $(SRAM_MACROS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib)
+
+# Run-time copies of the SRAM views without their 0.04 ns limit on address and mask pins,
+# which no cell meets at the slow corner; the constraints set the limit instead
+SRAM_LIBS       := $(SRAM_MACROS:%=build/synth/lib/%_TT_1p8V_25C.lib)
+
+build/synth/lib/%.lib: $(SRAM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.part
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_TOP      := pamba_fbc
+SYNTH_DIR      := build/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(SYNTH_TOP).v
+SYNTH_SDC      := constraints/mode_a.sdc
+SYNTH_THREADS  := 4
+SYNTH_SIGNOFF  := /opt/signoff/sdc.tcl
+
+synth_words = out=$(1) reports=$(2) files=$(SYNTH_DIR)/design.f sdc=$(SYNTH_SDC) \
+              lib=$(KIT_LIB_SLOW) sram_libs="$(SRAM_LIBS)" tech_lef=$(KIT_TECH_LEF) \
+              cell_lef=$(KIT_CELL_LEF) platform_config=$(KIT_CONFIG) top=$(SYNTH_TOP) \
+              threads=$(SYNTH_THREADS)
+
+.PHONY: synth synth-lanes sdc-report eqcheck-synth FORCE
+
+synth: $(SYNTH_NETLIST)
+
+# Sources from design.json, else every file in rtl/ with the package first
+$(SYNTH_DIR)/design.f: FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, glob, os; \
+	d = json.load(open("design.json")) if os.path.exists("design.json") else None; \
+	files = d["files"] if d else sorted(glob.glob("rtl/*.sv"), key=lambda f: not f.endswith("_pkg.sv")); \
+	inc = (d.get("inc") or []) if d else []; \
+	print("\n".join(["+incdir+" + i for i in inc] + files))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Hash of everything that synthesis reads; the file changes only with its content
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_DIR)/design.f FORCE
+	@{ cat $<; \
+	   sha256sum $$(grep -v '^+incdir+' $<) $(wildcard design.json) tools/synth.tcl tools/synth.mk \
+	             constraints/*.sdc $(SYNTH_SIGNOFF) $(KIT_LIB_SLOW) $(SRAM_KIT_LIBS) \
+	             $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_CONFIG) || echo missing; \
+	   for folder in $$(sed -n 's/^+incdir+//p' $<); do find $$folder -type f -exec sha256sum {} +; done; \
+	   gatesyn --version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SRAM_LIBS)
+	rm -rf $(SYNTH_DIR)/stages $@
+	gatesyn tools/synth.tcl $(call synth_words,$@.part,$(SYNTH_DIR)/reports) \
+	        stages=$(SYNTH_DIR)/stages > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	mv $@.part $@
+	@cat $(SYNTH_DIR)/reports/cells.txt
+
+# Trial sizes: make synth-lanes LANES=6 writes build/synth/lanes_6
+synth-lanes: $(SYNTH_DIR)/inputs.sha256 $(SRAM_LIBS)
+	@test -n "$(LANES)" || { echo "synth-lanes: give LANES=N"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)/lanes_$(LANES)
+	gatesyn tools/synth.tcl $(call synth_words,$(SYNTH_DIR)/lanes_$(LANES)/$(SYNTH_TOP).v,$(SYNTH_DIR)/lanes_$(LANES)/reports) \
+	        lanes=$(LANES) > $(SYNTH_DIR)/lanes_$(LANES)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/lanes_$(LANES)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/lanes_$(LANES)/reports/cells.txt
+
+# OpenSTA reports of every mode on the synthesized netlist, in build/synth/modes
+SDC_MODES := mode_a mode_b shift flow
+
+sdc-report: $(SYNTH_NETLIST)
+	@mkdir -p $(SYNTH_DIR)/modes
+	@for mode in $(SDC_MODES); do \
+	    MODE_LIBS="$(KIT_LIB_SLOW) $(SRAM_LIBS)" MODE_NETLIST=$(SYNTH_NETLIST) MODE_TOP=$(SYNTH_TOP) \
+	    MODE_SDC=constraints/$$mode.sdc sta -no_init -exit constraints/report_modes.tcl \
+	        > $(SYNTH_DIR)/modes/$$mode.log 2>&1 || { echo "$$mode: sta failed"; exit 1; }; \
+	    echo "$$mode: $$(grep -c Warning $(SYNTH_DIR)/modes/$$mode.log) warnings," \
+	         "$$(grep 'worst slack' $(SYNTH_DIR)/modes/$$mode.log | tr '\n' ' ')"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real
+# folder with copies of its inputs one level below
+EQCHECK_DIR     := build/eqcheck/synth
+EQCHECK_JOB     := tools/eqcheck/synth.yaml.in
+EQCHECK_WALL    := 3600
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+
+# For a netlist with stitched scan chains: EQCHECK_CONSTANTS="scan_en: 0" and
+# EQCHECK_REMOVE_PORTS=scan_out, which leaves the chain outputs out of both designs
+EQCHECK_CONSTANTS    ?=
+EQCHECK_REMOVE_PORTS ?=
+
+eqcheck-synth: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_JOB)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	python3 -c 'import re, sys; \
+	text = open(sys.argv[1]).read(); \
+	head = text.index(");"); \
+	ports = sys.argv[2:]; \
+	text = re.sub(r"\b(" + "|".join(ports) + r")\b,?\s*", "", text[:head]) + text[head:] if ports else text; \
+	text = re.sub(r"^(\s*)output(\s+(\[[^]]*\]\s*)?(" + "|".join(ports) + r")\s*;)", r"\1wire\2", text, flags=re.M) if ports else text; \
+	open(sys.argv[1] + ".copy", "w").write(text)' $(EQCHECK_NETLIST) $(EQCHECK_REMOVE_PORTS)
+	mv $(EQCHECK_NETLIST).copy $(EQCHECK_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	cp $(KIT_LIB_SLOW) $(SRAM_LIBS) $(EQCHECK_DIR)/in/
+	gatesyn ref --top $(SYNTH_TOP) --lib $(KIT_LIB_SLOW) $(SRAM_LIBS:%=--lib %) \
+	        $(EQCHECK_REMOVE_PORTS:%=--remove-port %) \
+	        -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/ref.findings \
+	        -f $(SYNTH_DIR)/design.f > $(EQCHECK_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	sed -e '/^#/d' -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@WALL@|$(EQCHECK_WALL)|g' \
+	    -e 's|@THREADS@|$(SYNTH_THREADS)|g' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(notdir $(KIT_LIB_SLOW) $(SRAM_LIBS)),'in/$(lib)',)|" \
+	    -e 's|,\]|]|' \
+	    -e '$(if $(EQCHECK_CONSTANTS),s|@CONSTANTS@|$(EQCHECK_CONSTANTS)|,/@CONSTANTS@/d)' \
+	    $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) || exit 1; \
+	start=$$(date +%s); \
+	eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
+	tail -3 run.log; \
+	exit $$status
