@@ -84,9 +84,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/mode_a.sdc",
-      "constraints/mode_b.sdc",
-      "constraints/shift.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {
