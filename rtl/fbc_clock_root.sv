@@ -31,7 +31,12 @@ module fbc_clock_root (
     .sync_rst_n (sys_rst_n)
   );
 
-  fbc_sync2 #(.FALLING(1'b1)) u_sys_select (
+  // Leaves reset asking for vid_clk, so the sys_clk gate stays closed until
+  // clk_sel has really been sampled
+  fbc_sync2 #(
+    .FALLING     (1'b1),
+    .RESET_VALUE (1'b1)
+  ) u_sys_select (
     .clk   (sys_clk),
     .rst_n (sys_rst_n),
     .d     (clk_sel),
