@@ -67,7 +67,7 @@
       "+test=reset",
       "+test=switch",
       "+test=latency100",
-      "+test=frames36",
+      "+test=odd_frames",
       "+test=wide",
       "+test=config_twice",
       "+test=verify_order"

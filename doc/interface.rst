@@ -481,9 +481,23 @@ of the memory link at both ends, so the memory side must be reset by the same
 
 After ``rst_n`` rises, the clock root starts ``core_clk`` on the source that
 ``clk_sel`` names, the core reset is released by a two-stage synchronizer, and
-the core counts 16 cycles with every port closed. The ports therefore open no
-earlier than the 18th rising edge of ``core_clk`` after ``rst_n`` rises.
-``clk_sel`` must be stable from the assertion of ``rst_n`` until the ports open.
+the core counts 16 cycles with every port closed. The port enables are
+registered, so ``s_axis_tready`` and ``m_axi_bready`` rise together with
+exactly the 20th rising edge of ``core_clk`` after ``rst_n`` rises, and a beat
+or a response offered then is first taken at the 21st. ``s_axis_tready`` stays
+low instead while ``drain_req`` is 1 (section 6.2).
+
+``core_clk`` does not run while ``rst_n`` is low. It starts when the clock root
+has released its own reset, sampled ``clk_sel`` and opened the gate of the
+source that it names, which takes five falling edges of that source. Neither
+gate opens before ``clk_sel`` has been sampled, so no edge of the other source
+reaches the core. With ``rst_n`` rising while the source is low,
+``s_axis_tready`` and ``m_axi_bready`` therefore rise with the 25th rising edge
+of ``sys_clk`` (``clk_sel`` = 0) or of ``vid_clk`` (``clk_sel`` = 1). A rise of ``rst_n`` within a setup time of
+a falling edge of the source can delay the start of ``core_clk`` by one source
+cycle. ``clk_sel`` must be stable from the assertion of ``rst_n`` until the
+ports open.
+
 The first cycles behave as follows:
 
 * In the first cycle after ``rst_n`` rises, and up to the end of start-up, a
@@ -500,7 +514,9 @@ The first cycles behave as follows:
 
 A frame interrupted by reset is lost, and ``stat_frame_done`` does not pulse for
 it. In test mode the core reset synchronizer is bypassed, and ``rst_n`` acts on
-the core flops directly.
+the core flops directly. The ports then open with the 18th rising edge of
+``scan_clk`` after ``rst_n`` rises, and ``sys_clk`` and ``vid_clk`` never clock
+the core.
 
 8 Test ports
 ============

@@ -144,9 +144,53 @@ def same_hash_variant(tile):
     return tile ^ 1 ^ (model.rotate_left32(1, 32 - 7) << 32)
 
 
-def same_bucket_variant(tile):
-    # Flipping fold bit 8 changes only tag bit 0.
-    return tile ^ (1 << 8)
+def same_bucket_variant(tile, tag_bit=0):
+    # Flipping fold bit 8 + n changes only tag bit n.
+    return tile ^ (1 << (8 + tag_bit))
+
+
+def hash_difference(difference):
+    folded = model.tile_fold(difference)
+    return (folded ^ (folded >> 15)) & 0x1FFFF
+
+
+def hidden_differences(word):
+    # Changes inside tile word W_word that leave bucket and tag unchanged: the
+    # null space of the fold over GF(2), by elimination on the 32 bit images.
+    pivots = {}
+    hidden = []
+    for bit in range(32):
+        image = hash_difference(1 << (32 * word + bit))
+        combination = 1 << bit
+        while image:
+            top = image.bit_length() - 1
+            if top not in pivots:
+                pivots[top] = (image, combination)
+                break
+            pivot_image, pivot_combination = pivots[top]
+            image ^= pivot_image
+            combination ^= pivot_combination
+        if image == 0:
+            hidden.append(combination)
+    return hidden
+
+
+def macro_share_variant(tile, row, macro, choice=0):
+    # Dictionary macro m holds bits 32m+31:32m of each row, that is word 6y+m
+    word = 6 * row + macro
+    hidden = hidden_differences(word)
+    difference = hidden[choice % len(hidden)] ^ hidden[(choice + 5) % len(hidden)]
+    return tile ^ (difference << (32 * word))
+
+
+def last_code_position(tile):
+    # The lane packs one pixel code (three components) at a time into 64-bit
+    # words. Returns whether the last pixel code crosses into the next word,
+    # and the index of the word it starts in.
+    codes = [model.component_codes(values) for values in model.tile_components(tile)]
+    last = sum(codes[component][-1][1] for component in range(3))
+    start = model.residual_code(tile)[1] - last
+    return start % 64 + last >= 64, start // 64
 
 
 MIXED_WEIGHTS = [("flat",     18),
@@ -257,14 +301,45 @@ def case_workload():
     return Case("workload", [stream])
 
 
-# Noise frames, every tile raw
+# One-tile frames and a wide noise frame that fill the staging frame records
+# and words, then residual tiles that keep every lane's two halves busy
 def case_noise():
     rng = Random(0x5EED0002)
+    records = Stream()
+    records.config(1, 1, True, 0x00100000, 0x00200000)
+    for _ in range(10):
+        records.frame([noise_tile(rng)])
+    records.config(100, 2, True, 0x00110000, 0x00200100)
+    records.frame([noise_tile(rng) for _ in range(200)])
+    return Case("noise", [records, lane_halves_stream(rng, 20, 12)])
+
+
+def lane_halves_stream(rng, width, height, lanes=6):
+    # Tile n since reset goes to lane n mod 6, half (n / 6) mod 2. A half-0
+    # tile has a long code. The half-1 tile that follows it in the same lane
+    # is shorter and its last pixel code crosses a 64-bit word boundary, so
+    # its one-cycle-late tail write would land inside the half-0 code if it
+    # took the wrong half while that result waits for the commit unit.
+    tiles = []
+    for index in range(width * height):
+        if (index // lanes) % 2 == 0:
+            while True:
+                tile = textured_tile(rng, rng.between(16, 24))
+                if 640 <= model.residual_code(tile)[1] < 768:
+                    break
+        else:
+            limit = model.residual_code(tiles[index - lanes])[1]
+            while True:
+                tile = gradient_tile(rng)
+                crosses, word = last_code_position(tile)
+                if crosses and 64 * (word + 2) <= limit:
+                    break
+        tiles.append(tile)
+
     stream = Stream()
-    for index in range(2):
-        stream.config(8, 8, True, 0x00100000 + 0x10000 * index, 0x00200000 + 0x100 * index)
-        stream.frame([noise_tile(rng) for _ in range(64)])
-    return Case("noise", [stream])
+    stream.config(width, height, True, 0x00180000, 0x00280000)
+    stream.frame(tiles)
+    return stream
 
 
 # Back-to-back frames with new bases and dictionary enables
@@ -295,78 +370,113 @@ def case_dict_off():
     return Case("dict_off", [stream])
 
 
-# Early and late TLAST, stray start of frame, misplaced and illegal configuration
+# One input fault per phase, then a clean phase, with a reset between phases
 def case_malformed():
     rng = Random(0x5EED0005)
-    stream = Stream()
+    glyph = lambda: glyph_tile(rng, pixel(0, 0, 0), pixel(255, 255, 255))
+    phases = []
 
-    # Beats before any configuration
+    # Data beats while waiting: before any configuration, before the first
+    # start of frame and between frames
+    stream = Stream()
     stream.beat(rng.bits(96))
     stream.beat(rng.bits(96), model.TUSER_START)
     stream.beat(rng.bits(96), 0, 1)
-
-    # Legal, then illegal configurations
     stream.config(4, 2, True, 0x30000000, 0x31000000)
-    stream.config(0, 2, True, 0x32000000, 0x33000000)
-    stream.config(4, 0, True, 0x34000000, 0x35000000)
-
-    # Beats between frames without start of frame
     stream.beat(rng.bits(96))
     stream.beat(rng.bits(96), 0, 1)
+    stream.frame([glyph() for _ in range(8)])
+    stream.beat(rng.bits(96))
+    stream.beat(rng.bits(96), 0, 1)
+    stream.frame([glyph() for _ in range(8)])
+    phases.append(stream)
 
-    # Frame 1
-    tiles = [glyph_tile(rng, pixel(0, 0, 0), pixel(255, 255, 255)) for _ in range(8)]
+    # Start of frame inside a frame, on a tile boundary and in mid-tile
+    stream = Stream()
+    stream.config(4, 1, True, 0x30010000, 0x31000100)
+    tiles = [glyph() for _ in range(4)]
+    stream.tile(tiles[0], start=True)
+    stream.tile(tiles[1], start=True)
+    for index, tdata in enumerate(model.tile_beats(tiles[2])):
+        stream.beat(tdata, model.TUSER_START if index == 5 else 0, 1 if index == 7 else 0)
+    stream.tile(tiles[3])
+    stream.frames.append(tiles)
+    phases.append(stream)
+
+    # Configuration flag in mid-tile, taken as pixel data
+    stream = Stream()
+    stream.config(3, 1, True, 0x30020000, 0x31000200)
+    tiles = [glyph() for _ in range(3)]
+    stream.tile(tiles[0], start=True)
+    for index, tdata in enumerate(model.tile_beats(tiles[1])):
+        stream.beat(tdata, model.TUSER_CONFIG if index == 4 else 0, 1 if index == 7 else 0)
+    stream.tile(tiles[2])
+    stream.frames.append(tiles)
+    phases.append(stream)
+
+    # Configuration without TLAST, still taken
+    stream = Stream()
+    stream.config(5, 1, False, 0x3A000000, 0x3B000000, tlast=0)
+    repeated = textured_tile(rng, 6)
+    stream.frame([repeated, repeated, noise_tile(rng), repeated, gradient_tile(rng)])
+    phases.append(stream)
+
+    # Width 0 and height 0, ignored, so the frames use the legal packets
+    stream = Stream()
+    stream.config(4, 2, True, 0x30030000, 0x31000300)
+    stream.config(0, 2, True, 0x32000000, 0x33000000)
+    stream.config(4, 0, True, 0x34000000, 0x35000000)
+    stream.frame([glyph() for _ in range(8)])
+    stream.config(0, 0, False, 0x36000000, 0x37000000)
+    stream.frame([gradient_tile(rng), repeated, repeated, flat_tile(0)] * 2)
+    phases.append(stream)
+
+    # TLAST before beat 7: on beat 2, and a one-beat tile followed by its
+    # zero-filled form in full, which is then a copy
+    stream = Stream()
+    stream.config(4, 1, True, 0x30040000, 0x31000400)
+    tiles = [glyph() for _ in range(4)]
     expected = list(tiles)
     stream.tile(tiles[0], start=True)
-
-    # Early TLAST on beat 2
     beats = model.tile_beats(tiles[1])
     for index in range(3):
         stream.beat(beats[index], 0, 1 if index == 2 else 0)
     expected[1] = tiles[1] & ((1 << 288) - 1)
+    stream.beat(model.tile_beats(tiles[2])[0], 0, 1)
+    expected[2] = tiles[2] & model.MASK96
+    expected[3] = expected[2]
+    stream.tile(expected[3])
+    stream.frames.append(expected)
+    phases.append(stream)
 
-    # Start of frame on a tile boundary inside the frame
-    stream.tile(tiles[2], start=True)
-
-    # Missing TLAST, configuration and start beats discarded
-    beats = model.tile_beats(tiles[3])
-    for tdata in beats:
+    # No TLAST on beat 7: the beats up to the next TLAST are discarded, with
+    # configuration and start flags among them, also past the frame end
+    stream = Stream()
+    stream.config(3, 1, True, 0x30050000, 0x31000500)
+    tiles = [glyph() for _ in range(3)]
+    stream.tile(tiles[0], start=True)
+    for tdata in model.tile_beats(tiles[1]):
         stream.beat(tdata)
     stream.beat(model.config_beat(1, 1, False, 0x36000000, 0x37000000), model.TUSER_CONFIG)
     stream.beat(rng.bits(96), model.TUSER_START)
     stream.beat(rng.bits(96))
     stream.beat(rng.bits(96), 0, 1)
-
-    # Configuration and start flags in mid-tile
-    beats = model.tile_beats(tiles[4])
-    for index, tdata in enumerate(beats):
-        tuser = {4: model.TUSER_CONFIG, 5: model.TUSER_START}.get(index, 0)
-        stream.beat(tdata, tuser, 1 if index == 7 else 0)
-
-    # One-beat tile, then its zero-filled form in full
-    stream.beat(model.tile_beats(tiles[5])[0], 0, 1)
-    expected[5] = tiles[5] & model.MASK96
-    expected[6] = expected[5]
-    stream.tile(expected[6])
-
-    # Missing TLAST on the last tile, discarding past the frame end
-    for tdata in model.tile_beats(tiles[7]):
+    for tdata in model.tile_beats(tiles[2]):
         stream.beat(tdata)
     stream.beat(model.config_beat(2, 2, False, 0x38000000, 0x39000000), model.TUSER_CONFIG)
     stream.beat(rng.bits(96), model.TUSER_START)
     stream.beat(rng.bits(96), 0, 1)
-    stream.frames.append(expected)
+    stream.frames.append(tiles)
+    stream.frame([glyph() for _ in range(3)])
+    phases.append(stream)
 
-    # Configuration without TLAST
-    stream.config(5, 1, False, 0x3A000000, 0x3B000000, tlast=0)
-    repeated = textured_tile(rng, 6)
-    stream.frame([repeated, repeated, noise_tile(rng), repeated, gradient_tile(rng)])
-
-    # Stray beats, then a frame on the active configuration
-    stream.beat(rng.bits(96))
-    stream.beat(rng.bits(96), 0, 1)
-    stream.frame([gradient_tile(rng), repeated, repeated, flat_tile(0), flat_tile(0)])
-    return Case("malformed", [stream])
+    # Clean phase: the same kinds of frames with no fault
+    stream = Stream()
+    stream.config(4, 2, True, 0x30060000, 0x31000600)
+    stream.frame([glyph() for _ in range(8)])
+    stream.frame([repeated, repeated, noise_tile(rng), gradient_tile(rng)] * 2)
+    phases.append(stream)
+    return Case("malformed", phases)
 
 
 # Reset in mid-burst, then the tail of the cut tile and a new frame
@@ -381,7 +491,12 @@ def case_reset():
         after.beat(tdata, 0, 1 if index == 4 else 0)
     after.config(8, 4, True, 0x52000000, 0x53000000)
     after.frame(mixed_tiles(rng, 8, 4))
-    return Case("reset", [before, after])
+
+    # After the test-mode checks
+    last = Stream()
+    last.config(6, 2, True, 0x54000000, 0x55000000)
+    last.frame(mixed_tiles(rng, 6, 2))
+    return Case("reset", [before, after, last])
 
 
 # Small frames for the mode-switch run
@@ -400,14 +515,14 @@ def case_switch():
     return Case("switch", [stream])
 
 
-# Frames of 36 tiles on one configuration
-def case_frames36():
+# Frames of 35 tiles on one configuration, which do not line up with the lanes
+def case_odd_frames():
     rng = Random(0x5EED0008)
     stream = Stream()
-    stream.config(9, 4, True, 0x70000000, 0x71000000)
+    stream.config(7, 5, True, 0x70000000, 0x71000000)
     for _ in range(6):
-        stream.frame(mixed_tiles(rng, 9, 4))
-    return Case("frames36", [stream])
+        stream.frame(mixed_tiles(rng, 7, 5))
+    return Case("odd_frames", [stream])
 
 
 # Own-slot rejection and no copy across rows in a 66-tile row
@@ -489,7 +604,43 @@ def case_verify_order():
     stream = Stream()
     stream.config(8, 4, True, 0x00C00000, 0x00D00000)
     stream.frame(tiles)
+    stream.config(8, 4, True, 0x00C10000, 0x00D00100)
+    stream.frame(eviction_and_share_tiles(rng))
     return Case("verify_order", [stream])
+
+
+# Row 0: three tiles of one bucket with different tags, then the first and
+# second again, which the third has evicted, then both once more as copies
+# through way 1. Rows 1 and 2: pairs of one bucket and tag that differ only
+# in the share of one row that one dictionary macro holds, one pair for each
+# macro. Row 3 repeats a pair and then copies its second tile.
+def eviction_and_share_tiles(rng):
+    used = set()
+    first = unique_bucket_tile(lambda: noise_tile(rng), used)
+    second = same_bucket_variant(first, 0)
+    third = same_bucket_variant(first, 1)
+    other = unique_bucket_tile(lambda: textured_tile(rng, 10), used)
+    rows = [[first, second, third, first, second, first, other, second]]
+
+    pairs = []
+    for macro in range(6):
+        if macro % 3 == 0:
+            used = set()
+        make = (lambda: noise_tile(rng)) if macro % 2 == 0 else (lambda: textured_tile(rng, 12))
+        tile = unique_bucket_tile(make, used)
+        pairs.append((tile, macro_share_variant(tile, macro % 4, macro, macro)))
+
+    gradient = lambda used_here: unique_bucket_tile(lambda: gradient_tile(rng), used_here)
+    for group in (pairs[0:3], pairs[3:6]):
+        used = set(bucket_of(tile) for pair in group for tile in pair)
+        rows.append([group[0][0], group[0][1], group[1][0], group[1][1],
+                     group[2][0], group[2][1], group[0][0], gradient(used)])
+
+    tile, twin = pairs[4]
+    used = {bucket_of(tile)}
+    glyph = unique_bucket_tile(lambda: glyph_tile(rng, pixel(0, 0, 0), pixel(255, 255, 255)), used)
+    rows.append([glyph, gradient(used), glyph, tile, twin, gradient(used), twin, glyph])
+    return [tile for row in rows for tile in row]
 
 
 CASES = [case_workload,
@@ -499,7 +650,7 @@ CASES = [case_workload,
          case_malformed,
          case_reset,
          case_switch,
-         case_frames36,
+         case_odd_frames,
          case_wide,
          case_config_twice,
          case_verify_order]

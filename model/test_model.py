@@ -208,7 +208,9 @@ class CaseTests(unittest.TestCase):
         flags = {name: [result.error for result in results]
                  for name, results in self.results.items()}
         for name, values in flags.items():
-            expected = {"malformed": [True], "reset": [False, True]}.get(name, [False])
+            expected = {"malformed": [True] * 7 + [False],
+                        "noise": [False, False],
+                        "reset": [False, True, False]}.get(name, [False])
             self.assertEqual(values, expected, name)
 
     def test_wide_rows(self):
@@ -229,6 +231,38 @@ class CaseTests(unittest.TestCase):
         self.assertEqual(forms_of(frame), "RRCRCCCC" "RCCRRRCC" "RRCCCRCC" "WWWWWCCC")
         slots = [record.match_slot for record in frame.tiles if record.form == model.FORM_COPY]
         self.assertEqual(slots, [1, 0, 2, 5, 3, 0, 1, 4, 5, 0, 1, 3, 4, 5, 3, 4, 2])
+
+    def test_bucket_eviction(self):
+        frame = self.results["verify_order"][0].frames[1]
+        records = frame.tiles[0:8]
+        buckets = set(model.tile_hash(record.tile)[0] for record in records[0:6])
+        tags = set(model.tile_hash(record.tile)[1] for record in records[0:3])
+        self.assertEqual((len(buckets), len(tags)), (1, 3))
+        self.assertEqual([record.match_slot for record in records],
+                         [None, None, None, None, None, 3, None, 4])
+
+    def test_macro_share_pairs(self):
+        records = self.results["verify_order"][0].frames[1].tiles
+        macros = set()
+        for position in [8, 10, 12, 16, 18, 20, 27]:
+            tile, twin = records[position].tile, records[position + 1].tile
+            self.assertEqual(model.tile_hash(tile), model.tile_hash(twin))
+            self.assertIsNone(records[position + 1].match_slot)
+            word = ((tile ^ twin).bit_length() - 1) // 32
+            self.assertEqual((tile ^ twin) >> (32 * word) << (32 * word), tile ^ twin)
+            macros.add(word % 6)
+        self.assertEqual(macros, set(range(6)))
+        self.assertEqual(records[30].match_slot, 4)
+
+    def test_lane_halves(self):
+        records = self.results["noise"][1].frames[0].tiles
+        for index in range(6, len(records)):
+            if (index // 6) % 2 == 1:
+                crosses, word = gen_cases.last_code_position(records[index].tile)
+                self.assertTrue(crosses)
+                self.assertLessEqual(64 * (word + 2), records[index - 6].length)
+                self.assertLess(records[index].length, records[index - 6].length)
+        self.assertTrue(all(record.form == model.FORM_RESIDUAL for record in records))
 
     def test_dictionary_disabled(self):
         stream = self.cases["dict_off"].phases[0]
@@ -252,9 +286,10 @@ class CaseTests(unittest.TestCase):
                  for frame in frames]
         self.assertEqual(sizes, [(6, 2, True), (3, 4, True), (4, 2, True), (4, 2, True),
                                  (8, 1, False), (2, 3, True)])
-        frames = self.results["malformed"][0].frames
-        self.assertEqual([frame.config.data_base for frame in frames],
-                         [0x30000000, 0x3A000000, 0x3A000000])
+        phases = self.results["malformed"]
+        self.assertEqual([frame.config.data_base for frame in phases[3].frames], [0x3A000000])
+        self.assertEqual([frame.config.data_base for frame in phases[4].frames],
+                         [0x30030000, 0x30030000])
 
     def test_files_match_generator(self):
         self.assertTrue(os.path.isdir(CASES_DIRECTORY), "tests/cases is missing")
@@ -267,7 +302,8 @@ class CaseTests(unittest.TestCase):
                 finally:
                     sys.stdout = saved
             names = sorted(os.listdir(directory))
-            self.assertEqual(names, sorted(os.listdir(CASES_DIRECTORY)))
+            self.assertEqual(names, sorted(name for name in os.listdir(CASES_DIRECTORY)
+                                           if name.endswith(".hex")))
             _, mismatch, errors = filecmp.cmpfiles(directory, CASES_DIRECTORY, names, shallow=False)
             self.assertEqual(mismatch + errors, [])
 

@@ -55,6 +55,11 @@ module fbc_tb_source
     count = beat_count;
   endtask
 
+  // No beats, so s_axis_tvalid stays low from the next reset on
+  task automatic clear();
+    count = 0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Stream state
   // ---------------------------------------------------------------------------

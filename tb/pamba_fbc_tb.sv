@@ -30,7 +30,22 @@ module pamba_fbc_tb;
     forever #(vid_period / 2.0) vid_clk = ~vid_clk;
   end
 
-  initial forever #(scan_period / 2.0) scan_clk = ~scan_clk;
+  // scan_clk runs free except in the test-mode checks, which stop it low
+  // and then let single pulses through
+  logic scan_stopped = 1'b0;
+  int   scan_pulses  = 0;
+
+  initial forever begin
+    #(scan_period / 2.0);
+    if (scan_clk) begin
+      scan_clk = 1'b0;
+    end else if (!scan_stopped) begin
+      scan_clk = 1'b1;
+    end else if (scan_pulses > 0) begin
+      scan_clk = 1'b1;
+      scan_pulses--;
+    end
+  end
 
   // Subsystem clock. The models act where it rises, on the falling edge of the
   // selected source. model_sel changes only at such an edge, when both the old
@@ -45,6 +60,8 @@ module pamba_fbc_tb;
   logic         rst_n     = 1'b1;
   logic         clk_sel   = 1'b0;
   logic         drain_req = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
 
   logic [95:0]  s_axis_tdata;
   logic [1:0]   s_axis_tuser;
@@ -81,8 +98,8 @@ module pamba_fbc_tb;
     .rst_n           (rst_n),
     .clk_sel         (clk_sel),
     .drain_req       (drain_req),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .scan_in         (16'h0000),
     .scan_out        (scan_out),
     .s_axis_tdata    (s_axis_tdata),
@@ -249,6 +266,20 @@ module pamba_fbc_tb;
 
   localparam int STALL_LIMIT = 6000;
 
+  // Start-up length in rising edges of the selected source, from a release
+  // of rst_n in the source's low phase to the edge at which s_axis_tready
+  // and m_axi_bready rise. core_clk starts with the sixth edge, after the
+  // clock root's reset synchronizer, its select synchronizer and its enable
+  // register have taken five falling edges, and the ports open with its 20th
+  // rising edge: two for the core reset synchronizer, 16 start-up cycles and
+  // two for the registered port enables. A release within a setup time of a
+  // falling edge could add one source cycle. The bench releases rst_n 1 ns
+  // after one, so it cannot. The same count holds for vid_clk with
+  // clk_sel = 1, since neither gate opens before clk_sel has been sampled.
+  localparam int OPEN_EDGE_SYS = 25;
+  localparam int OPEN_EDGE_VID_FIRST = 25;
+  localparam int OPEN_EDGE_VID_LAST  = 25;
+
   int   ticks          = 0;
   int   tick_limit     = 100000;
   int   reset_ticks    = 0;
@@ -257,6 +288,8 @@ module pamba_fbc_tb;
   int   first_run_tick = -1;
   logic reset_acted    = 1'b0;
   logic ports_opened   = 1'b0;
+  logic release_sel    = 1'b0;
+  logic startup_drain  = 1'b0;
   logic clock_expected = 1'b0;
   logic switching      = 1'b0;
   logic drain_window   = 1'b0;
@@ -315,6 +348,8 @@ module pamba_fbc_tb;
       reset_ticks++;
       if (reset_ticks >= 2)
         reset_acted = 1'b1;
+      release_sel    = clk_sel;
+      startup_drain  = 1'b0;
       release_ticks  = 0;
       ports_opened   = 1'b0;
       error_seen     = 1'b0;
@@ -322,7 +357,7 @@ module pamba_fbc_tb;
       error_wait     = 0;
       idle_seen      = 1'b0;
       drained_seen   = 1'b0;
-    end else if (reset_acted) begin
+    end else if (reset_acted && !test_mode) begin
       reset_ticks = 0;
       release_ticks++;
 
@@ -333,11 +368,20 @@ module pamba_fbc_tb;
                                           s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, stat_idle,
                                           stat_frame_done, stat_clock_sel, stat_drained, stat_error));
 
-      // Start-up
+      // Start-up, to the exact edge. s_axis_tready opens with m_axi_bready
+      // unless drain_req has kept the input closed.
+      startup_drain = startup_drain || (drain_req === 1'b1);
       if (!ports_opened && (s_axis_tready === 1'b1 || m_axi_bready === 1'b1 || m_axi_awvalid === 1'b1 || m_axi_wvalid === 1'b1)) begin
         ports_opened = 1'b1;
-        if (release_ticks < 17)
-          report_error("start-up", $sformatf("ports opened %0d cycles after rst_n rose", release_ticks));
+        if (release_sel ? (release_ticks < OPEN_EDGE_VID_FIRST || release_ticks > OPEN_EDGE_VID_LAST)
+                        : release_ticks != OPEN_EDGE_SYS)
+          report_error("start-up", $sformatf("ports opened at rising edge %0d of %s after rst_n rose, expected %0d%s",
+                                             release_ticks, release_sel ? "vid_clk" : "sys_clk",
+                                             release_sel ? OPEN_EDGE_VID_FIRST : OPEN_EDGE_SYS,
+                                             release_sel ? $sformatf(" to %0d", OPEN_EDGE_VID_LAST) : ""));
+        if ((s_axis_tready !== 1'b1 && !startup_drain) || m_axi_bready !== 1'b1 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)
+          report_error("start-up", $sformatf("tready %b bready %b awvalid %b wvalid %b at the opening edge",
+                                             s_axis_tready, m_axi_bready, m_axi_awvalid, m_axi_wvalid));
         if (stat_clock_sel !== clock_expected)
           report_error("start-up", $sformatf("stat_clock_sel %b after start-up, expected %b", stat_clock_sel, clock_expected));
       end
@@ -651,7 +695,14 @@ module pamba_fbc_tb;
     long_stall_cycles = 2100;
     long_stall_first  = 16;
     long_stall_every  = 160;
-    run_phases("noise", 4 * 2100);
+    run_single("noise.p0", 4 * 2100);
+
+    // Residual tiles arrive faster than the memory takes their words, so the
+    // commit unit waits on staging and a lane codes one half while its other
+    // half holds a result, besides the long stalls
+    reset_block(8);
+    set_memory(10, 60, 0, 8);
+    run_single("noise.p1", 4 * 2100 + 4000);
   endtask
 
   task automatic run_reset();
@@ -682,6 +733,85 @@ module pamba_fbc_tb;
     set_limit(0);
     release_block();
     finish_case(case_error);
+
+    run_test_mode();
+
+    // Phase 2 in operation again, on sys_clk
+    reset_block(4);
+    test_mode    = 1'b0;
+    scan_stopped = 1'b0;
+    clk_sel      = 1'b0;
+    load_case("reset.p2");
+    wait_ticks(8);
+    set_limit(0);
+    release_block();
+    finish_case(case_error);
+  endtask
+
+  // Every output at its reset value
+  task automatic check_quiet(input string where);
+    if ({s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready} !== 4'b0000
+        || {stat_idle, stat_frame_done, stat_clock_sel, stat_drained, stat_error} !== 5'b10000
+        || scan_out !== 16'h0000)
+      report_error("test mode", $sformatf("%s: tready %b awvalid %b wvalid %b bready %b idle %b frame_done %b clock_sel %b drained %b error %b scan_out %h",
+                                          where, s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, stat_idle,
+                                          stat_frame_done, stat_clock_sel, stat_drained, stat_error, scan_out));
+  endtask
+
+  // In test mode only scan_clk may run the core. With scan_clk stopped the
+  // block keeps its reset state for microseconds after rst_n rises, on
+  // either clk_sel value, while sys_clk and vid_clk run. With single
+  // scan_clk pulses rst_n acts on the core directly, so the ports open at
+  // the 18th rising edge, two before they would in operation. No source
+  // beat is offered, so nothing else may move: the valids stay low, and
+  // stat_idle, stat_frame_done, stat_drained and stat_error keep their
+  // reset values. stat_clock_sel is loaded from the vid_clk enable at the
+  // end of start-up, which follows clk_sel in test mode too.
+  localparam int OPEN_EDGE_SCAN = 18;
+  localparam int QUIET_TICKS    = 320;
+
+  task automatic run_test_mode();
+    logic open;
+
+    reset_block(4);
+    u_source.clear();
+    scan_stopped = 1'b1;
+    wait (scan_clk === 1'b0);
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+
+    for (int select = 0; select < 2; select++) begin
+      clk_sel = 1'(select);
+      wait_ticks(8);
+      tick();
+      #(1.0);
+      rst_n = 1'b1;
+      $display("test mode, scan_clk stopped, clk_sel %0d", select);
+      for (int waited = 0; waited < QUIET_TICKS; waited++) begin
+        tick();
+        check_quiet($sformatf("clk_sel %0d, scan_clk stopped, %0d cycles after rst_n rose", select, waited + 1));
+      end
+      reset_block(4);
+    end
+
+    $display("test mode, single scan_clk pulses, clk_sel %0d", clk_sel);
+    tick();
+    #(1.0);
+    rst_n = 1'b1;
+    for (int pulse = 1; pulse <= OPEN_EDGE_SCAN + 6; pulse++) begin
+      scan_pulses = 1;
+      @(posedge scan_clk);
+      #(5.0);
+      open = (pulse >= OPEN_EDGE_SCAN);
+      if (s_axis_tready !== open || m_axi_bready !== open || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0
+          || {stat_idle, stat_frame_done, stat_drained, stat_error} !== 4'b1000 || scan_out !== 16'h0000)
+        report_error("test mode", $sformatf("scan_clk edge %0d: tready %b bready %b awvalid %b wvalid %b idle %b frame_done %b drained %b error %b scan_out %h, ports expected %s",
+                                            pulse, s_axis_tready, m_axi_bready, m_axi_awvalid, m_axi_wvalid, stat_idle,
+                                            stat_frame_done, stat_drained, stat_error, scan_out, open ? "open" : "closed"));
+      @(negedge scan_clk);
+    end
+    if (stat_clock_sel !== clk_sel)
+      report_error("test mode", $sformatf("stat_clock_sel %b after start-up, clk_sel %b", stat_clock_sel, clk_sel));
   endtask
 
   // Switches and drains at points spread over the stream, each one at the
@@ -777,7 +907,7 @@ module pamba_fbc_tb;
       "reset"        : run_reset();
       "switch"       : run_switch();
       "latency100"   : begin set_memory(0, 0, 100, 100); run_phases("noise", 20000); end
-      "frames36"     : begin gap_percent = 10; set_memory(10, 10, 0, 4); run_with_drains("frames36"); end
+      "odd_frames"   : begin gap_percent = 10; set_memory(10, 10, 0, 4); run_with_drains("odd_frames"); end
       "wide"         : begin set_memory(0, 10, 0, 4); run_phases("wide", 0); end
       "config_twice" : begin gap_percent = 20; set_memory(20, 20, 0, 20); run_phases("config_twice", 0); end
       "verify_order" : begin set_memory(0, 0, 0, 0); run_phases("verify_order", 0); end
