@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trunk, leaves and timing repair at both corners
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
+set_thread_count $thread_count
+open_stage 3_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Source clock branches
+# ----------------------------------------------------------------------------
+
+# The clock root's own registers hang on the source clock ports. Each port
+# gets one buffer for them, so that they sit behind a tree of their own and
+# the gate keeps the port to itself.
+foreach port {sys_clk vid_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set registers {}
+    foreach iterm [$port_net getITerms] {
+        if {![regexp {__s?dlclkp_} [[[$iterm getInst] getMaster] getName]] && ![$iterm isOutputSignal]} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $registers]} {
+        continue
+    }
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $source_clock_master] clock_root_${port}_buffer]
+    set branch [odb::dbNet_create $block clock_root_${port}]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $registers {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $branch
+        $inst setDoNotTouch $kept
+    }
+    $buffer setLocation [$pin xMin] [expr {[$pin yMax] + [um 30]}]
+    $buffer setPlacementStatus PLACED
+    stage_log "$port: buffer for [llength $registers] clock root registers"
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+set root_net [clock_root_net]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+    }
+}
+foreach iterm $sinks {
+    $iterm disconnect
+}
+
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set root_box [[$iterm getInst] getBBox]
+    }
+}
+set root_point [list [expr {([$root_box xMin] + [$root_box xMax]) / 2}] [$root_box yMax]]
+set core [$block getCoreArea]
+set core_region [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set trunk_keepout [macro_boxes [um [expr {$macro_halo + 2.0}]]]
+set trunk_step [um $trunk_step]
+set tap_count 0
+
+# The OR gate drives only the root buffer beside it, which drives the way
+# to the die's middle.
+set root_net [trunk_buffer $root_net {*}$root_point clock_root_buffer]
+set core_middle [list [expr {([lindex $core_region 0] + [lindex $core_region 2]) / 2.0}] \
+                      [expr {([lindex $core_region 1] + [lindex $core_region 3]) / 2.0}]]
+set root_net [trunk_path $root_net $root_point $core_middle $trunk_step]
+lassign [plan_sinks $sinks] planned owners
+set taps [grow_htree $root_net $core_region 0 $planned]
+set tap_nets [lmap tap $taps {lindex $tap 0}]
+set leaf_drivers [connect_taps $taps $owners]
+
+# taps whose region holds gated registers alone drive nothing
+foreach net $tap_nets {
+    if {[llength [$net getITerms]] > 1} {
+        continue
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $driver]
+    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+    set tap_nets [lsearch -all -inline -not -exact $tap_nets $net]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+set gate_count [llength [lsort -unique [dict values $owners]]]
+stage_log "trunk of [llength $trunk_cells] buffers, [llength $tap_nets] leaf taps"
+stage_log "$gate_count clock gates and their copies: [expr {[llength $leaf_drivers] - [llength $tap_nets]}] beside taps"
+
+# The trunk runs on met3 and met4 at twice their width and spacing.
+create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
+foreach net $trunk_nets {
+    if {$net ni $tap_nets} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Leaves
+# ----------------------------------------------------------------------------
+
+set leaf_count 0
+foreach item $leaf_drivers {
+    build_leaves {*}$item
+}
+size_taps $leaf_drivers
+stage_log "$leaf_count leaf buffers"
+
+set_placement_padding -masters $padding_masters -left 1 -right 1
+detailed_placement
+
+# Port budgets count from the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+set leaves {}
+foreach inst $trunk_cells {
+    if {[string match clock_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+set spread [balance_leaves $leaves $balance_rounds $balance_band $balance_delay_gap $delay_master]
+stage_log [format "leaf arrivals within %.3f ns" $spread]
+foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+report_clock_skew
+report_setup "clock tree"
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_setup "timing repair"
+report_hold "timing repair"
+report_clock_skew
+report_utilization "clock tree"
+
+save_stage 4_cts
