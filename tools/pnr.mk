@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------------
+# pnr.mk : layout stages run by laypnr, rebuilt by content
+# ----------------------------------------------------------------------------
+
+PNR           ?= laypnr
+OPENROAD      ?= openroad
+FLOW_BUILD    ?= build/flow
+FLOW_VIEWS    ?= $(FLOW_BUILD)/views
+FLOW_HOOKS    ?= tools/pnr_hooks.tcl
+SYNTH_NETLIST ?= build/synth/pamba_fbc.v
+FLOW_NETLIST  ?= $(SYNTH_NETLIST)
+FLOW_SDC      ?= constraints/flow.sdc
+MODE_A_SDC    ?= constraints/mode_a.sdc
+MODE_B_SDC    ?= constraints/mode_b.sdc
+
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_HOOKS=$(FLOW_HOOKS) \
+           FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)) $(FLOW_SDC)
+SRAM_VIEWS  = $(sort $(wildcard $(FLOW_VIEWS)/*.lef $(FLOW_VIEWS)/*.lib))
+
+# ----------------------------------------------------------------------------
+# One stage
+# ----------------------------------------------------------------------------
+
+# A stage runs only when the hash of its inputs' content differs from the one
+# in its stamp file; file dates play no part. $(1) stage, $(2) script,
+# $(3) further inputs.
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@stamp=$$(cat $(FLOW_COMMON) $(2) $(3) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(FLOW_BUILD)/$(1).odb ] && [ "$$stamp" = "$$(cat $(FLOW_BUILD)/$(1).stamp 2>/dev/null)" ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    rm -f $(FLOW_BUILD)/$(1).stamp; \
+	    log=$(FLOW_BUILD)/logs/$(1).$$(date +%Y%m%d-%H%M%S).log; \
+	    echo "$(1): running, log $$log"; \
+	    start=$$(date +%s); \
+	    if $(FLOW_ENV) $(PNR) -exit $(2) > $$log 2>&1; then \
+	        seconds=$$(( $$(date +%s) - start )); \
+	        ln -sf $$(basename $$log) $(FLOW_BUILD)/logs/$(1).log; \
+	        printf '%s\t%s\t%d\t%s\n' "$$(date +%F.%T)" $(1) $$seconds $(FLOW_NETLIST) >> $(FLOW_BUILD)/logs/times.tsv; \
+	        grep '^flow:' $$log | sed 's/^/    /'; \
+	        echo "$(1): done in $$seconds s"; \
+	        echo $$stamp > $(FLOW_BUILD)/$(1).stamp; \
+	    else \
+	        tail -30 $$log; \
+	        echo "$(1): failed, log $$log"; \
+	        exit 1; \
+	    fi; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: flow flow-views flow-floorplan flow-scan flow-place flow-cts flow-route flow-final flow-eco
+
+flow: flow-eco
+
+flow-views:
+	@python3 flow/sram_views.py $(FLOW_VIEWS) > /dev/null
+
+flow-floorplan: flow-views
+	@test -f $(FLOW_NETLIST) || { echo "1_floorplan: no netlist $(FLOW_NETLIST)"; exit 1; }
+	$(call run_stage,1_floorplan,flow/floorplan.tcl,$(FLOW_NETLIST) flow/sram_views.py $(SRAM_VIEWS))
+
+flow-scan: flow-floorplan
+	$(call run_stage,2_scan,flow/scan.tcl,flow/scan_chains.tcl $(FLOW_BUILD)/1_floorplan.odb)
+
+flow-place: flow-scan
+	$(call run_stage,3_place,flow/place.tcl,$(FLOW_BUILD)/2_scan.odb)
+
+flow-cts: flow-place
+	$(call run_stage,4_cts,flow/cts.tcl,flow/clock_trunk.tcl $(FLOW_BUILD)/3_place.odb)
+
+flow-route: flow-cts
+	$(call run_stage,5_route,flow/route.tcl,$(FLOW_BUILD)/4_cts.odb)
+
+flow-final: flow-route
+	$(call run_stage,6_final,flow/final.tcl,flow/gds_merge.py flow/scan_chains.tcl $(FLOW_BUILD)/5_route.odb)
+
+flow-eco: flow-final
+	$(call run_stage,7_eco,flow/eco.tcl,$(wildcard flow/eco/*.tcl) $(FLOW_BUILD)/6_final.odb)
+
+# ----------------------------------------------------------------------------
+# Checks and pictures of the layout
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-clock flow-report flow-image flow-congestion test-floorplan-check
+
+CHECK_DEF ?= $(FLOW_BUILD)/3_place.def
+
+check-floorplan:
+	python3 checks/floorplan_check.py --def $(CHECK_DEF) --netlist $(FLOW_NETLIST) \
+	    --chains $(FLOW_BUILD)/scan_chains.txt --views $(FLOW_VIEWS)
+
+CLOCK_DEF  ?= $(FLOW_BUILD)/6_final.def
+CLOCK_SPEF ?= $(wildcard $(CLOCK_DEF:.def=.spef))
+
+check-clock:
+	@status=0; \
+	for mode in mode_a mode_b; do \
+	    for corner in slow fast; do \
+	        FLOW_VIEWS=$(FLOW_VIEWS) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
+	        MODE_A_SDC=$(MODE_A_SDC) MODE_B_SDC=$(MODE_B_SDC) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	        $(OPENROAD) -no_init -exit checks/clock_latency.tcl \
+	            > $(FLOW_BUILD)/logs/clock_latency.$$mode.$$corner.log 2>&1 || status=1; \
+	        grep -E '^(mode_|core_clk|parasitics|clock latency|FAIL)' $(FLOW_BUILD)/logs/clock_latency.$$mode.$$corner.log; \
+	    done; \
+	done; \
+	exit $$status
+
+# timing of a saved stage under the constraints of one mode
+REPORT_STAGE ?= 3_place
+REPORT_SDC   ?= $(MODE_A_SDC)
+
+flow-report:
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(FLOW_ENV) REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=$(REPORT_SDC) \
+	$(PNR) -exit flow/report.tcl > $(FLOW_BUILD)/logs/report.$(REPORT_STAGE).$(notdir $(REPORT_SDC)).log 2>&1; \
+	status=$$?; grep '^flow:' $(FLOW_BUILD)/logs/report.$(REPORT_STAGE).$(notdir $(REPORT_SDC)).log; exit $$status
+
+IMAGE_DEF ?= $(lastword $(wildcard $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/6_final.def))
+IMAGE_PNG ?= $(FLOW_BUILD)/layout.png
+
+flow-image:
+	FLOW_VIEWS=$(FLOW_VIEWS) IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit checks/layout_image.tcl
+
+flow-congestion:
+	python3 checks/congestion_image.py --report $(FLOW_BUILD)/3_place.congestion.rpt \
+	    --def $(FLOW_BUILD)/3_place.def --png $(FLOW_BUILD)/congestion.png --scale 3
+
+test-floorplan-check:
+	python3 tests/cases/floorplan_moved_pin.py --def $(CHECK_DEF) --netlist $(FLOW_NETLIST) \
+	    --chains $(FLOW_BUILD)/scan_chains.txt --views $(FLOW_VIEWS) --work $(FLOW_BUILD)/tests
