@@ -423,13 +423,22 @@ module pamba_fbc
     end
   end
 
+  // The writer's idle flag is registered and lags a take of the commit unit
+  // by one cycle, so idle must hold for two cycles before it is shown
+  logic idle_now;
+  logic idle_held;
+
+  assign idle_now = writer_idle && tiles_in_flight == '0 && !ingress_busy && !beat_valid && !hv_beat_valid;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      idle_held       <= 1'b1;
       stat_idle       <= 1'b1;
       stat_frame_done <= 1'b0;
       stat_error      <= 1'b0;
     end else begin
-      stat_idle       <= writer_idle && tiles_in_flight == '0 && !ingress_busy && !beat_valid;
+      idle_held       <= idle_now;
+      stat_idle       <= idle_now && idle_held;
       stat_frame_done <= frame_written;
       stat_error      <= stat_error || ingress_error || writer_error;
     end
