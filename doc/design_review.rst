@@ -10,7 +10,9 @@ The architecture plan was reviewed before design work by reviewers who had only
 the requirements and the plan, and who worked concrete cases through it. The
 revised plan, with its port and mode-switch rules, was reviewed again in the
 same way. Findings R1 to R15 and S1 to S6 were fixed, and N1 to N3 were not
-taken. Testbench runs are named by their ``+test=NAME`` argument.
+taken. Testbench runs are named by their ``+test=NAME`` argument, and the
+project's own scripts by their folder or file. The fix column gives the design
+as built.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,8 @@ taken. Testbench runs are named by their ``+test=NAME`` argument.
      - Two tiles held in each slice, each tile written into its slot within
        its own verify window from the held copy, slot valid bits sampled with
        the slot number and cleared at the first tile of a row
-     - ``verify_order``
+     - ``verify_order``, with tile pairs that differ only in one dictionary
+       macro's share of a row
    * - R2
      - A packet between frames moved the base address while the last tiles of
        the previous frame were still in the pipeline, so they were written at
@@ -46,15 +49,16 @@ taken. Testbench runs are named by their ``+test=NAME`` argument.
      - Each row padded to 128 bits, a short last burst, and a row table at a
        second base address
      - Model decoder row restart (model self-test), the row-table check of
-       every testbench run, ``stat_idle`` at the end
+       every testbench run, ``stat_idle`` at the end of every run
    * - R4
      - With ``m_axi_wready`` low for 8 us during noise, staging filled after
        about 675 cycles and the lanes overwrote results not yet taken.
      - High
      - Ready/valid from each lane to the commit unit, two halves per lane, a
-       staging room check per tile, a verify FIFO of ``2 * LANES + 2`` and
-       ``s_axis_tready`` low when the next lane is full
-     - ``noise`` (2,000-cycle stalls)
+       staging room check of 10 words per tile, a verify FIFO of
+       ``2 * LANES + 2`` and ``s_axis_tready`` low when the next lane is full
+     - ``noise`` (four stalls of 2,100 cycles, and lanes holding a result in
+       one half while coding the other)
    * - R5
      - The throughput figure counted reset release cycles and configuration
        beats, so 10,000 beats gave 3.9992 against 4.0.
@@ -68,7 +72,8 @@ taken. Testbench runs are named by their ``+test=NAME`` argument.
      - High
      - ``rst_n`` resets both ends of the memory link, the burst is abandoned,
        ``m_axi_bready`` is low in reset
-     - ``reset``
+     - ``reset`` (reset in mid-burst, beats offered in the first cycle after
+       release)
    * - R7
      - While ``core_clk`` stopped for a switch, ``s_axis_tready`` stayed high
        and a source on the new clock completed beats that the block never
@@ -76,7 +81,8 @@ taken. Testbench runs are named by their ``+test=NAME`` argument.
      - High
      - ``clk_sel`` is a request. The core stops input, completes bursts,
        collects responses, switches and waits 16 cycles of the new source.
-     - ``switch`` and the netlist switch simulation
+     - ``switch``, and ``tests/switch`` (eight switches under traffic on the
+       synthesized netlist)
    * - R8
      - ``scan_en`` held by case analysis in every mode was timed in none.
      - High
@@ -90,20 +96,22 @@ taken. Testbench runs are named by their ``+test=NAME`` argument.
      - A clock root of two cell levels, clock pins toward the die centre, no
        registers in the far corners, a 3.5 ns budget (3.7 ns derated) and a
        trial tree before RTL freeze
-     - Insertion-delay script on the trial tree and on every routed layout
+     - ``checks/clock_latency.tcl`` on the trial tree and on every routed
+       layout
    * - R10
      - The second tile after reset read an undefined bucket, and the unknown
        slot reached ``m_axi_awvalid`` in four-state simulation.
      - Medium
      - 256 bucket valid bits in flip-flops, cleared by reset
-     - Four-state simulation after reset
+     - ``tests/xprop`` (four-state simulation of the RTL and the netlist)
    * - R11
      - With a lane count per frame, the frame after a 1024x768 frame (24,576
        tiles) sent its first tile to the lane that had just taken the last one.
      - Medium
      - A round-robin pointer that runs across rows and frames and is cleared
        only by reset
-     - ``frames36``
+     - ``odd_frames`` (frames of 35 tiles, which do not line up with six
+       lanes)
    * - R12
      - Coding state carried across a lane's tiles made the output depend on
        ``LANES`` and prevented a row restart.
@@ -115,8 +123,8 @@ taken. Testbench runs are named by their ``+test=NAME`` argument.
        82 um channel that also held verify slice 3.
      - Medium
      - A channel on every face, an 80 um west margin and the hash table at
-       y = 700
-     - Floorplan check and global-route congestion
+       y = 700.7 um, 223.5 um above dictionary 3
+     - ``checks/floorplan_check.py`` and the placement congestion map
    * - R14
      - In ``shift``, paths on ``sys_clk`` were held to 0.28 ns of uncertainty
        and not 1.0 ns.
@@ -129,7 +137,8 @@ taken. Testbench runs are named by their ``+test=NAME`` argument.
        0.16 beats a cycle against the 0.76 that noise frames need.
      - Low
      - Up to 8 outstanding bursts
-     - ``latency100``
+     - ``latency100`` (the ``noise`` cases with every response 100 cycles
+       late)
    * - N1
      - The ceiling of 170,000 cells was called twice the block's size.
      - Not taken
@@ -142,14 +151,16 @@ taken. Testbench runs are named by their ``+test=NAME`` argument.
      - The sign-off figures count registers only and omit the SRAM clock pins
        that the targets include. The project's script measures both in every
        mode and corner, and a miss is listed as pending with its figure.
-     - Insertion-delay script
+     - ``checks/clock_latency.tcl``
    * - N3
      - A sixth lane was called logic added for size, and six lanes were also
        asked for to gain slack.
      - Not taken
      - Five and six lanes both code tiles and are within the accepted range.
-       ``LANES`` is 5 or 6, whichever is nearer 85,000 cells.
-     - None
+       ``LANES`` is 5 or 6, whichever is nearer 85,000 cells. The trial
+       synthesis gave 65,944 cells with five lanes and 75,919 with six, so
+       ``LANES`` is 6.
+     - Trial synthesis (``runs/``)
    * - S1
      - A tile could match its own slot, which it writes within the window in
        which its candidates are read.
@@ -162,7 +173,7 @@ taken. Testbench runs are named by their ``+test=NAME`` argument.
      - High
      - ``drain_req`` and ``stat_drained`` handshake, with the ports idle
        between the drain and the switch
-     - ``switch``
+     - ``switch``, ``odd_frames`` (drains at random points), ``tests/switch``
    * - S3
      - Two configuration packets within one frame left no free bank and held
        the input for good.
@@ -178,8 +189,10 @@ taken. Testbench runs are named by their ``+test=NAME`` argument.
      - A reset in mode B restarted the core on an undefined clock.
      - High
      - The clock root follows ``clk_sel`` directly during and after reset
-       until start-up ends
-     - ``switch``, reset in ``vid_clk`` mode
+       until start-up ends, and neither gate opens before ``clk_sel`` has
+       been sampled on its side
+     - ``switch`` (reset with ``clk_sel`` = 1), ``reset`` (test-mode phase),
+       the exact start-up check of every run
    * - S6
      - Tile beats after reset and before any configuration were coded with no
        geometry.

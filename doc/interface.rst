@@ -277,7 +277,7 @@ A frame writes its coded rows from ``data_base`` upward, at most
 ``height * ceil(776 * width / 128) * 16`` bytes, and its row table from
 ``table_base`` upward, ``4 * height`` bytes. How the banks are taken, replaced
 and freed is given in Pamba-FBC Specification, section 6.2. An ignored packet
-changes no bank. It can be held like a legal packet while no bank is free.
+changes no bank, and it is taken at once, even while no bank is free.
 
 3 Pixel input
 =============
@@ -290,14 +290,21 @@ A beat is transferred at a rising edge of ``core_clk`` at which
 a register and does not depend on ``s_axis_tvalid`` in the same cycle. The
 source keeps a beat and its sidebands stable until it is taken, as AXI4-Stream
 requires. The input sustains one tile beat a cycle when the memory port accepts
-the output. ``s_axis_tready`` is low:
+the output.
+
+The ingress holds up to two beats. ``s_axis_tready`` is low:
 
 * in reset and during start-up (section 7),
-* in DRAIN, DRAINED and SWITCH (section 6),
-* while the next tile cannot start in its lane, because that lane has no free
-  half or the verify path has no room (Pamba-FBC Specification, section 2.4),
+* from the rising edge after the one at which the core first sees
+  ``drain_req`` = 1 or a changed ``clk_sel`` (after its synchronizer), through
+  DRAIN, DRAINED and SWITCH (section 6),
 * while the ingress fills a short tile with zeros (section 3.3),
-* while a configuration beat waits for a free bank.
+* while both places of the ingress are taken.
+
+Both places fill when the oldest beat cannot move on, because the next tile
+cannot start in its lane (that lane has no free half or the verify path has no
+room, Pamba-FBC Specification, section 2.4) or a configuration beat waits for a
+free bank.
 
 3.2 Frames
 ----------
@@ -352,7 +359,9 @@ Coded rows are written by INCR bursts with ``awsize`` = 4, ``awlen`` + 1 = 1 to
 never holds words of two frames. ``awaddr`` is the byte address of the burst's
 first word. The data words of all frames are written in stream order, which is
 address order within a frame and frame order between frames. Burst lengths are
-free, and a burst may hold the words of two rows of one frame.
+free, and a burst may hold the words of two rows of one frame. The block sends
+bursts of 16 beats, and shorter ones only before a 4 KB boundary and at the
+end of a frame.
 
 4.2 Row-table writes
 --------------------
@@ -366,11 +375,13 @@ the entry and are not checked. ``wlast`` is 1.
 4.3 Outstanding bursts and responses
 ------------------------------------
 
-A burst is outstanding from the acceptance of its address until its response
-is taken. At most 8 bursts, data and row-table writes together, are
-outstanding. The W beats of the bursts follow the order of their addresses, as
-AXI4 requires. Within a burst the order of the address and the W beats is free,
-so the memory side must accept W beats before their address.
+A burst is outstanding from the cycle in which the block raises
+``m_axi_awvalid`` for it until its response is taken. At most 8 bursts, data
+and row-table writes together, are outstanding. The W beats of the bursts
+follow the order of their addresses, as AXI4 requires. A burst's first W beat
+is offered after its ``m_axi_awvalid`` has risen and does not wait for
+``m_axi_awready``, so the memory side must accept W beats before their address
+is accepted.
 
 The responses come back in burst order, because the block uses one ID.
 ``m_axi_bready`` is high from the end of start-up in RUN, DRAIN and DRAINED,
@@ -493,10 +504,10 @@ source that it names, which takes five falling edges of that source. Neither
 gate opens before ``clk_sel`` has been sampled, so no edge of the other source
 reaches the core. With ``rst_n`` rising while the source is low,
 ``s_axis_tready`` and ``m_axi_bready`` therefore rise with the 25th rising edge
-of ``sys_clk`` (``clk_sel`` = 0) or of ``vid_clk`` (``clk_sel`` = 1). A rise of ``rst_n`` within a setup time of
-a falling edge of the source can delay the start of ``core_clk`` by one source
-cycle. ``clk_sel`` must be stable from the assertion of ``rst_n`` until the
-ports open.
+of ``sys_clk`` (``clk_sel`` = 0) or of ``vid_clk`` (``clk_sel`` = 1). A rise
+of ``rst_n`` within a setup time of a falling edge of the source can delay the
+start of ``core_clk`` by one source cycle. ``clk_sel`` must be stable from the
+assertion of ``rst_n`` until the ports open.
 
 The first cycles behave as follows:
 
@@ -543,9 +554,9 @@ every order.
    * - Case
      - Outcome
    * - A bucket updated by back-to-back tiles
-     - The second tile reads the bucket as the first one updated it. The
-       update is forwarded, and the result equals the sequential rule of
-       Pamba-FBC Specification, section 5.3.
+     - The second tile reads the bucket as the first one updated it, because
+       the update is written before the next tile reads. The result equals
+       the sequential rule of Pamba-FBC Specification, section 5.3.
    * - A slot written by one tile and read as a candidate by the next
      - The candidate holds the tile just written, as in the sequential rule.
    * - A dictionary slot written and read in one verify window
@@ -564,7 +575,7 @@ every order.
      - Beat order decides. A packet before the start beat applies to that
        frame, and a packet after it applies to the next.
    * - Staging full
-     - The commit unit waits for room for 8 words, the lanes keep their
+     - The commit unit waits for room for 10 words, the lanes keep their
        results, the distributor stops and ``s_axis_tready`` falls. No data are
        lost, and the output is the same as without the stall.
    * - A lane result while the commit unit is busy
@@ -590,8 +601,10 @@ every order.
      - The block drains and switches by itself (section 6.3). Tiles and words
        are kept, and ``stat_drained`` stays 0.
    * - ``drain_req`` while busy
-     - The input stops at once, a partly received tile waits, open bursts are
-       completed and responses collected, then ``stat_drained`` rises.
+     - A beat can still be taken at the edge that first samples
+       ``drain_req`` = 1 and at the next one, and none after. A partly
+       received tile waits, open bursts are completed and responses are
+       collected, then ``stat_drained`` rises.
    * - Reset in mid-burst
      - The burst is abandoned at both ends of the link, and its response is
        never awaited (section 7).

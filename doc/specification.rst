@@ -15,8 +15,9 @@ AXI4-Stream input, four pixels a beat, and codes each tile as a copy of an
 earlier tile in the same tile row, as a Golomb-Rice residual code or as a raw
 escape. The coded rows are written through a 128-bit AXI4 write master
 together with a row table that lets scan-out start at any tile row. The block
-is one flat level in sky130hd with eleven SRAM macros and about 85,000 cells.
-It runs in three modes on one layout and one clock tree.
+is one flat level in sky130hd with eleven SRAM macros and six coding lanes, and
+its synthesized netlist has about 76,000 cells (section 14). It runs in three
+modes on one layout and one clock tree.
 
 The main figures are listed below.
 
@@ -27,7 +28,7 @@ The main figures are listed below.
    * - Item
      - Value
    * - Top module
-     - ``pamba_fbc``, parameter ``LANES`` (2 to 6, planned 5)
+     - ``pamba_fbc``, parameter ``LANES`` = 6
    * - Mode A
      - ``sys_clk``, 108 MHz, 432 Mpixel/s capacity
    * - Mode B
@@ -35,7 +36,7 @@ The main figures are listed below.
    * - Scan shift
      - ``scan_clk``, 25 MHz
    * - Sustained rate
-     - 4 pixels a cycle with five lanes
+     - 4 pixels a cycle in either mode
    * - Input
      - AXI4-Stream, 96 bits, start of frame and configuration on ``tuser``
    * - Output
@@ -43,7 +44,7 @@ The main figures are listed below.
    * - Memories
      - 11 macros, 2.47 mm\ :sup:`2`
    * - Die
-     - 2830 x 2180 um (6.17 mm\ :sup:`2`)
+     - 2970 x 2285 um (6.79 mm\ :sup:`2`)
    * - Timing corners
      - ss, 1.60 V, 100 C for setup, ss and ff for hold
 
@@ -92,13 +93,13 @@ Every unit works on whole tiles. The units are listed below in data-flow order.
        robin, and copies them to the hash unit
    * - Hash unit
      - ``fbc_hash``
-     - Folds the tile to an 8-bit bucket and a 9-bit tag, reads and updates
-       the two-way bucket, and forwards an update to the next tile when both
-       use the same bucket
+     - Folds the tile to an 8-bit bucket and a 9-bit tag, reads the two-way
+       bucket and writes its update three cycles after the read
    * - Verify unit
      - ``fbc_verify``, six ``fbc_verify_slice``
-     - Reads both candidates from the dictionary, compares them with the
-       tile, writes the tile into its slot and queues one record per tile
+     - Reads both candidates from the dictionary row by row, compares them
+       with the tile, writes the tile into its slot and queues one record per
+       tile
    * - Lanes
      - ``fbc_lane`` x ``LANES``
      - Two tile stores, prediction, residual mapping and Golomb-Rice coding
@@ -109,7 +110,8 @@ Every unit works on whole tiles. The units are listed below in data-flow order.
        payload into 128-bit words and pads each row
    * - Staging
      - ``fbc_staging``
-     - 512 x 128-bit FIFO in four macros
+     - 512 x 128-bit FIFO in four macros, with four frame records that count
+       each frame's words
    * - AXI writer
      - ``fbc_axi_writer``
      - Sends data bursts and row-table writes, collects responses and reports
@@ -127,22 +129,37 @@ Every unit works on whole tiles. The units are listed below in data-flow order.
 At the full input rate a beat arrives every cycle, so a tile arrives every 8
 cycles. Every unit outside the lanes (ingress, distributor, hash, verify,
 commit, staging and AXI writer) therefore has a budget of 8 cycles a tile and
-must sustain it indefinitely. The lanes take tiles in turn, so each lane has ``8 * LANES``
-cycles a tile.
+must sustain it indefinitely. The lanes take tiles in turn, so each lane has
+``8 * LANES`` cycles a tile, which is 48 cycles with six lanes.
 
-A lane codes one pixel a cycle, which is 32 cycles for a tile, and needs 8
-more for loading and handing over its result. A lane therefore takes a new
-tile every 40 cycles. Five lanes code 5 x 32 = 160 pixels in 40 cycles, which
-is 4 pixels a cycle and equals the input rate. Mode B needs this rate, because
-297 Mpixel/s at 74.25 MHz is 4.0 pixels a cycle. Fewer than five lanes would
-miss it. A sixth lane gives each lane 48 cycles a tile.
+A lane codes one pixel a cycle, which is 32 cycles for a tile. It starts
+coding a tile while the tile is still loading, because pixel p needs only beat
+p / 4, and codes its two halves back to back. A lane can therefore take a tile
+every 32 cycles, within the 40 cycles that five lanes would allow and the 48
+that six lanes give. Mode B needs the full input rate, because 297 Mpixel/s at
+74.25 MHz is 4.0 pixels a cycle, so fewer than five lanes would miss it.
 
-The commit unit must pass a raw tile (776 bits with its header) every 8
-cycles, which is 97 bits a cycle and fits within one 128-bit staging word a
-cycle.
+The commit unit emits one 128-bit chunk of a tile a cycle, the 8-bit header
+included, and takes a new tile every second cycle at most. The cost of each
+form is given below, with L the length of the residual code in bits.
+
+===============  ==============================================
+Form             Commit cycles
+===============  ==============================================
+Copy             2
+Residual         max(2, ceil((8 + L) / 128)), at most 7
+Raw              7
+===============  ==============================================
+
+The last tile of a row takes one cycle more when its last chunk spills into a
+second word, because that word is written by a flush cycle. No tile therefore
+takes more than 8 cycles.
 
 2.3 Lanes
 ---------
+
+``LANES`` is 6. The plan accepts 2 to 6 and set it to 5 or 6, whichever came
+nearer 85,000 cells in the trial synthesis (section 14).
 
 The distributor keeps a round-robin lane pointer. It advances after beat 7 of
 every tile, runs across rows and frames, and is cleared only by reset. The
@@ -163,18 +180,31 @@ comes from the sum after pixel p, and that loop closes in one cycle at ss.
 Back-pressure runs from the memory port to the input, and no unit drops or
 overwrites data. The chain is as follows:
 
-* The AXI writer takes words from staging only as the W channel accepts them.
-* The commit unit starts a tile only when staging has room for 8 words, which
-  is the most that a raw tile of 776 bits can touch at any bit offset.
+* The AXI writer issues a data burst only when staging holds every word of it
+  (16 words, or fewer before a 4 KB boundary and at the end of a frame). It
+  reads the words of issued bursts into a prefetch buffer of 4 words, two
+  cycles after each request, and staging frees a word when it is read. A
+  stalled W channel therefore stops the reads after four words.
+* The commit unit starts a tile only when staging has room for 10 words beyond
+  the words still in its own pipeline. Eight are the most that a raw tile of
+  776 bits can touch at any bit offset, one is the word of the chunk in the
+  current cycle, and one covers the registered room check, because free room
+  falls by one word a cycle at most.
+* The commit unit also starts the first tile of a row only when the AXI
+  writer's queue of row-table requests (4 entries) has room, and the first
+  tile of a frame only when staging has a free frame record (4 records).
 * A lane frees a half only when the commit unit has taken its result.
 * The distributor starts a tile in a lane only when that lane has a free half
   and the verify path can take a whole tile.
-* ``s_axis_tready`` falls when the distributor cannot take the next beat.
+* The ingress holds up to two beats, and ``s_axis_tready`` falls when both
+  places are taken.
 
 The verify records wait for the commit unit in a FIFO of ``2 * LANES + 2``
-entries (12 with five lanes), which covers two tiles in every lane and two in
-the verify pipeline. At 0.76 words a cycle of raw tiles, staging fills about
-675 cycles after the memory port stops accepting data.
+entries (14 with six lanes), which covers two tiles in every lane and two in
+the verify pipeline. A place is reserved when a tile's first beat reaches the
+verify unit and released when the commit unit takes its record. At 0.76 words
+a cycle of raw tiles, staging fills about 675 cycles after the memory port
+stops accepting data.
 
 3 Tiles and coding
 ==================
@@ -325,9 +355,12 @@ overlaps the tiles in its pipeline, and its results must equal this sequence.
 Steps 5 and 6 happen for every tile, whatever the form and the dictionary
 enable.
 
-The write of step 5 falls in the same verify window as the candidate reads of
-step 4. Step 3 excludes slot own, so that the result never depends on the order
-of that read and write. A copy therefore reaches back at most 63 tiles (columns
+The hash unit writes a tile's bucket update three cycles after reading the
+bucket, and the next tile reads at least eight cycles later, so every tile
+reads its bucket as the tile before left it, without forwarding. The write of
+step 5 falls in the same verify window as the candidate reads of step 4
+(section 10.2). Step 3 excludes slot own, so that the result never depends on
+the order of that read and write. A copy therefore reaches back at most 63 tiles (columns
 c - 63 to c - 1 for column c), and only within the current tile row, because
 the slot valid bits are cleared at column 0.
 
@@ -388,13 +421,19 @@ While the core is in reset, ``s_axis_tready``, ``m_axi_bready`` and every
 a transfer while the logic behind it is in reset.
 
 The core's ``hold_sel`` resets to 0, so during and after reset the clock root
-follows ``clk_sel`` directly, and the block restarts on the clock that
-``clk_sel`` names. ``clk_sel`` must be stable from the assertion of ``rst_n``
-until the end of start-up, and the source it names must be running.
+follows ``clk_sel`` directly. Neither gate opens until ``clk_sel`` has been
+sampled on its own side, because the select synchronizer of the ``sys_clk``
+side leaves reset asking for ``vid_clk`` and that of the ``vid_clk`` side asks
+for ``sys_clk``. The block therefore restarts on the clock that ``clk_sel``
+names, and no edge of the other source reaches the core. ``clk_sel`` must be
+stable from the assertion of ``rst_n`` until the ports open, and the source it
+names must be running.
 
 Start-up begins when the core reset is released. The core counts 16 cycles of
 ``core_clk`` with every port closed, then loads ``stat_clock_sel`` from the
 synchronized ``vid_clk`` enable, sets ``hold_sel`` to 1 and opens the ports.
+The exact edge at which the ports open is given in Pamba-FBC Interface,
+section 7.
 
 Reset clears the banks, the frame counts, the lane pointers, the bucket and slot
 valid bits, every FIFO and ``stat_error``. The hash table and dictionary macros
@@ -406,15 +445,18 @@ are not cleared, and their contents are masked by the valid bits.
 8.1 Clock root
 --------------
 
-The clock root has three latch clock gates (``sky130_fd_sc_hd__dlclkp``), one
-on each source, and an OR3 cell that combines their outputs into ``core_clk``.
+The clock root has three latch clock gates (``sky130_fd_sc_hd__dlclkp_4``), one
+on each source, and an OR3 cell (``sky130_fd_sc_hd__or3_4``) that combines
+their outputs into ``core_clk``.
 It has two cell levels on every path, and its cells are instantiated by name in
 ``fbc_clock_root``.
 
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
 reset by the domain's own reset synchronizer:
 
-* ``sel_X``, a two-stage synchronizer of ``clk_sel``,
+* ``sel_X``, a two-stage synchronizer of ``clk_sel``, which resets to 1 on the
+  ``sys_clk`` side and to 0 on the ``vid_clk`` side, so that each side asks for
+  the other source until it has sampled ``clk_sel``,
 * ``hold_X``, a two-stage synchronizer of the core's ``hold_sel``,
 * ``other_X``, a two-stage synchronizer of the other domain's enable,
 * ``en_X``, which keeps its value while ``hold_X`` is 1 and otherwise becomes
@@ -434,8 +476,9 @@ the two gated clocks never overlap. No ``core_clk`` pulse is shorter than half a
 8.2 Sequence
 ------------
 
-``fbc_mode_control`` runs the switch in the core domain. Its states are given
-below.
+``fbc_mode_control`` runs start-up and the switch in the core domain. Its
+states are given below. SWITCH stands for two states of the RTL, a wait for the
+new source and a count of 16 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +487,10 @@ below.
    * - State
      - Ports
      - Leaves
+   * - STARTUP
+     - Every port closed
+     - For RUN after 16 cycles, with ``stat_clock_sel`` loaded and
+       ``hold_sel`` = 1
    * - RUN
      - Open
      - For DRAIN when ``drain_req`` is 1 or the synchronized ``clk_sel``
@@ -451,7 +498,9 @@ below.
    * - DRAIN
      - ``s_axis_tready`` low. The AXI writer starts no new burst, completes
        every burst it has begun and collects every response.
-     - For DRAINED when nothing is outstanding
+     - For DRAINED when nothing is outstanding, three cycles after entry at
+       the earliest, because a burst issued in the last open cycle is seen
+       one cycle late
    * - DRAINED
      - ``s_axis_tready`` and the valids low, ``m_axi_bready`` high.
        ``stat_drained`` is 1 while ``drain_req`` is 1 and the synchronized
@@ -460,9 +509,15 @@ below.
        differs from ``stat_clock_sel``, else for RUN when ``drain_req`` is 0
    * - SWITCH
      - Every port closed
-     - For DRAINED when the new source's synchronized enable is 1 and 16
-       cycles have passed, with ``stat_clock_sel`` updated and ``hold_sel``
-       = 1
+     - For DRAINED when the core sees the new source's enable at 1 and the
+       old source's at 0 and 16 more cycles have passed, with
+       ``stat_clock_sel`` updated and ``hold_sel`` = 1
+
+The port enables and ``stat_drained`` are registered from the state. The
+input enable also falls at once with ``drain_req`` or a changed ``clk_sel`` in
+RUN, so ``s_axis_tready`` falls at the rising edge after the one that first
+samples the request. ``stat_drained`` is 0 in SWITCH and returns to 1 in
+DRAINED while ``drain_req`` is 1.
 
 In SWITCH ``core_clk`` stops for a few cycles of each source and restarts on
 the new one. Tiles in the lanes, partly received tiles and the words in staging
@@ -479,12 +534,14 @@ and bypasses the core reset synchronizer. ``test_mode`` is static during a
 test.
 
 Flip-flops are replaced by mux-scan flops after the floorplan and stitched by
-location into 16 chains after global placement. Clock gates in the core are
-``sky130_fd_sc_hd__sdlclkp`` cells with the test enable on ``test_mode``. The
-flip-flops of the clock root run on the source clocks and stay off the chains.
-No chain ends on a synchronizer's first stage, whose captured value follows an
-asynchronous input. ``scan_en`` drives only the inserted scan flops. In the
-RTL, ``scan_out`` is tied low until stitching.
+location into 16 chains after a first global placement. Each chain snakes
+through its own region in bands from south to north, and the chains are
+numbered from west to east. The core has no clock gates, and the only gates
+on the clock are the three of the clock root. The flip-flops of the clock root run on the source clocks and stay off the chains.
+Both stages of every two-stage synchronizer into the core also stay off the
+chains, because a first stage captures an asynchronous input. ``scan_en``
+drives only the inserted scan flops. In the RTL, ``scan_out`` is tied low until
+stitching.
 
 10 Memories
 ===========
@@ -508,8 +565,8 @@ eleven macros are listed below.
    * - Dictionary, 64 slots x 4 rows x 192 bits
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 6
-     - Writes the tile in 4 cycles
-     - Reads candidate A, then B, in 8 cycles
+     - Writes the tile, one row every second cycle
+     - Reads the rows of candidates A and B in turn, in 8 cycles
    * - Hash table, 256 buckets x 2 ways x 16 bits
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - 1
@@ -541,10 +598,27 @@ The address maps are as follows:
 Each ``fbc_verify_slice`` sits beside its dictionary macro. It holds that
 macro's 128 bits of two tiles, the one in verify and the one arriving, compares
 them locally and writes the dictionary from the held copy. Only one match bit
-per candidate leaves each slice. A tile's candidate reads and the write of its
-own slot fall in its 8-cycle verify window, and the own-slot rejection means
-they never use one address. No wrapper reads and writes one address in the same
-cycle.
+per candidate leaves each slice.
+
+The verify accesses of a tile are timed from the cycle L in which the hash unit
+delivers its bucket, as given below.
+
+=================  ==========================================================
+Cycle              Action
+=================  ==========================================================
+L                  Candidate check, slot valid bits updated
+L + 1 to L + 8     Reads A0, B0, A1, B1, A2, B2, A3, B3 (candidate and row)
+L + 3 to L + 10    Row compares, one a cycle
+L + 3 + 2y         Row y of the tile written into its own slot
+L + 11             Record pushed into the verify FIFO
+=================  ==========================================================
+
+An ineligible candidate is not read. Every access of a tile to row y falls in
+cycles L + 1 + 2y to L + 3 + 2y, and tiles are at least 8 cycles apart, so the
+previous tile's write of a row is done before the next tile reads that row,
+and no bypass is needed. A tile's reads and the write of its own slot never use
+one address, because slot own is never a candidate, and no wrapper reads and
+writes one address in the same cycle.
 
 10.3 Read timing
 ----------------
@@ -602,10 +676,13 @@ analysis, as given below. Hold uncertainty is 50 ps in every mode.
      - 20.0 ns
 
 Every mode creates ``sys_clk`` and ``vid_clk`` on their ports, because the
-clock root's synchronizers run on them in every mode. Only ``shift`` creates
-``scan_clk``. In ``shift``, ``scan_en`` is not set by case analysis. It is timed
-as an input at 40% of the ``scan_clk`` period, so its buffer tree and the
-capture paths are checked there.
+clock root's synchronizers run on them in every mode. Of the three modes only
+``shift`` creates ``scan_clk``, and the other two hold the ``scan_clk`` port at
+0. In ``shift``, ``scan_en`` is not set by case analysis. It is timed as an
+input at 40% of the ``scan_clk`` period, so its buffer tree and the capture
+paths are checked there. The layout flow uses a fourth set of its own, which
+times the core on ``sys_clk`` as in ``mode_a``, also creates ``scan_clk``,
+times ``scan_en`` as an input and leaves ``test_mode`` untimed.
 
 11.2 Uncertainty by clock
 -------------------------
@@ -631,10 +708,21 @@ the output delay, so every port register sits at its own edge. Every output
 comes straight from a register, and the stream and AXI handshakes use register
 slices so that no ready signal is combinational.
 
+Inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and outputs carry 10 fF.
 The synchronizers, ``clk_sel`` and ``rst_n`` are bounded by
 ``set_max_delay -ignore_clock_latency`` of at most one ``sys_clk`` period
 (9.259 ns), with ``set_false_path -hold``. The clock-domain crossings are the
 synchronizers of sections 7 and 8.1 and no others.
+
+11.4 Derates and transitions
+----------------------------
+
+Cell and net delays take a derate of 5% either way. The SRAM macros have a
+typical view only, so their cell delays take 10% either way. Their address and
+mask pins are characterized for input transitions of up to 0.04 ns, which no
+cell meets at ss, so every net is held to a transition of 0.75 ns, half the
+limit of the cell library, and the sign-off configuration records those pins
+with that reason.
 
 12 Floorplan
 ============
@@ -647,12 +735,17 @@ The macro area follows from the macro views:
 * 7 x 479.78 x 397.5 um = 1.335 mm\ :sup:`2` for the 256x32 macros,
 * 4 x 683.1 x 416.54 um = 1.138 mm\ :sup:`2` for the 512x32 macros,
 
-which is 2.47 mm\ :sup:`2`. With about 0.9 mm\ :sup:`2` of standard cells the
-placed area is 3.37 mm\ :sup:`2`, and 55% starting utilization gives
-6.13 mm\ :sup:`2`. At 1.30:1 that is 2823 x 2172 um, rounded up to
-2830 x 2180 um (6.17 mm\ :sup:`2`, 54.7% utilization), within the 7 mm\ :sup:`2`
-limit. The final outline is set from the trial synthesis area and fixed at RTL
-freeze.
+which is 2.473 mm\ :sup:`2`. The plan sized the outline at 2830 x 2180 um for
+about 0.9 mm\ :sup:`2` of standard cells. The six-lane netlist of the trial
+synthesis has 1.213 mm\ :sup:`2` of cells (section 14), so the placed area is
+3.686 mm\ :sup:`2`, and 55% starting utilization needs a core of
+6.702 mm\ :sup:`2`. At 1.30:1 that is 2951.7 x 2270.6 um. The rows start
+5.06 um (11 sites) and 5.44 um (two rows) inside the die, which gives
+2961.8 x 2281.4 um, rounded up to 2970 x 2285 um (6.79 mm\ :sup:`2`, within the
+7 mm\ :sup:`2` limit). The core is then 2959.88 x 2274.12 um
+(6.731 mm\ :sup:`2`), and the starting utilization is 54.8%. The floorplan
+check holds it to 55% within one point, and the placed utilization to 68% at
+most. The outline is fixed at RTL freeze.
 
 12.2 Macro placement
 --------------------
@@ -660,8 +753,8 @@ freeze.
 Macros are placed from the data flow, which runs from west to east. Pixels
 enter on the west edge, the hash table sits near the ingress, the dictionary
 rows bound a centre band that holds the lanes, and the staging column stands
-before the memory port on the east edge. The first placement is given below,
-with lower-left corners in um. Trial placement may move them.
+before the memory port on the east edge. The placement is given below, with
+lower-left corners in um.
 
 .. list-table::
    :header-rows: 1
@@ -671,28 +764,30 @@ with lower-left corners in um. Trial placement may move them.
      - Place
      - Orientation
    * - Dictionary 0 to 2
-     - North row, x = 80, 620, 1160, y = 1702.5
-     - MX (R180 east of the die centre)
+     - North row, x = 80, 659.78, 1239.56, y = 1804.7
+     - MX
    * - Dictionary 3 to 5
-     - South row, x = 80, 620, 1340, y = 80
-     - R0 (MY east of the die centre)
+     - South row, x = 80, 659.78, 1530, y = 79.7
+     - R0, R0, MY
    * - Hash table
-     - x = 80, y = 700
-     - R0 or MX
+     - West edge, x = 80, y = 700.7
+     - R0
    * - Staging 0 to 3
-     - East column, x = 1950, y = 1661.5, 1141, 620.5, 100 from the top
+     - East column, x = 2090, y = 1737.36, 1199.16, 660.96, 122.76 from the top
      - MX, R0, MX, R0
 
 In R0 a macro has the read data and read clock of port 1 on the north face,
 the data of port 0 on the south face, and address and control pins on the
-south, west and east faces. The
-dictionary rows turn their read faces toward the core, where the verify slices
-sit along the inner faces, and bring their read clock pins toward the die
-centre to shorten the clock tree. The staging column alternates, so the
-channels between staging 0 and 1 and between 2 and 3 carry read data east to the
-AXI writer, and the top, middle and bottom channels carry write data from the
+south, west and east faces. The dictionary rows turn their read faces toward
+the core, where the verify slices sit along the inner faces, and dictionary 5,
+east of the die centre, is mirrored to bring its clock pins toward the centre
+and shorten the clock tree. The staging column alternates, so the channels
+between staging 0 and 1 and between 2 and 3 carry read data east to the AXI
+writer, and the top, middle and bottom channels carry write data from the
 commit unit. Only R0, MX, MY and R180 are used, because the macros' met4 supply
-stripes must stay vertical to cross the met5 straps.
+stripes must stay vertical to cross the met5 straps. The top edge of every
+macro lies 1.1 um above a multiple of the 6.9 um routing grid, where the SRAM
+pins were seen to route.
 
 The AXI writer sits at the centre of the strip east of the staging column, next
 to its pins, and the commit unit sits west of the column. The verify slices lie
@@ -703,8 +798,10 @@ the hash table.
 -------------
 
 The pins of the two ports lie on all four faces of a macro, and both ports of
-every macro are used, so every face of every macro has a routing channel. The channels that
-follow from the placement are listed below.
+every macro are used, so every face of every macro has a routing channel. The
+channels that follow from the placement are listed below. Every macro has a
+halo of 10 um, no channel is narrower than 60 um, and channels of 150 um or
+less get a soft placement blockage.
 
 .. list-table::
    :header-rows: 1
@@ -714,59 +811,85 @@ follow from the placement are listed below.
      - Width
      - Use
    * - North of the north row, south of the south row
-     - 80 um
+     - 82.8 um, 79.7 um
      - Dictionary write data
    * - West margin
      - 80 um
      - Control pins of the west macros
    * - Between macros of a dictionary row
-     - 60.2 um
+     - 100 um
      - Control pins
    * - Between the hash table and dictionary 3
-     - 222.5 um
+     - 223.5 um
      - Verify slice 3
+   * - Between the hash table and the north row
+     - 706.5 um
+     - West pins and ingress
    * - Between dictionary 4 and 5
-     - 240.2 um
+     - 390.4 um
      - South pins and clock root
-   * - Above, between and below the staging macros
-     - 100 to 104 um
+   * - Between dictionary 5 and staging 3
+     - 80.2 um
+     - Control pins
+   * - Between the staging macros
+     - 121.7 um
+     - Staging data
+   * - Above staging 0, below staging 3
+     - 131.1 um, 122.8 um
      - Staging data
    * - East of the staging column
      - 196.9 um
      - AXI writer
    * - Between the north row and the staging column
-     - 310.2 um
+     - 370.7 um
      - Commit unit to staging
 
 12.4 Pins
 ---------
 
-Pins are placed by side and by interface, as given below.
+Pins are placed by side and by interface, evenly over the spans given below.
+Pins on the west and east edges are on met3, and pins on the south edge are on
+met2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 55 15
+   :widths: 22 20 43 15
 
    * - Edge
+     - Span
      - Ports
      - Pins
-   * - West, centre
+   * - West, above the hash table
+     - y = 1210 to 1690 um
      - ``s_axis_*``
      - 101
    * - East, centre
+     - y = 943 to 1343 um
      - ``m_axi_*``
      - 198
    * - South, between dictionary 4 and 5
+     - x = 1233 to 1437 um
      - ``sys_clk``, ``vid_clk``, ``scan_clk``, ``clk_sel``, ``drain_req``,
        ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
        ``stat_*``
      - 45
 
+The clock root's cells are placed in the rows above the clock pins, within
+50 um of them.
+
 12.5 Layers and grid
 --------------------
 
-Signals route on met1 to met4. The power grid uses met4 and met5, with met5
-straps that end on the west and east edges, where the supply is fed.
+Signals route on met1 to met4. The power grid is built as follows:
+
+* met1 rails of 0.48 um along the cell rows,
+* met4 stripes of 1.60 um at a pitch of 54.28 um, offset 13.57 um,
+* met5 straps of 3.20 um at a pitch of 54.40 um, offset 27.20 um, which run
+  to the west and east edges,
+* a grid over each SRAM that joins its met4 supply rings to the met5 straps.
+
+``VPWR`` and ``VGND`` have a pin at each end of every met5 strap on the west and
+east edges, where the supply is fed.
 
 13 Budgets
 ==========
@@ -776,24 +899,30 @@ straps that end on the west and east edges, where the supply is fed.
 
 The insertion delay must be 4.0 ns or less from each clock port to every
 register and SRAM clock pin in modes A and B, to match the trees of the
-neighbouring blocks. It is judged at ss with the 5% late derate. The farthest
-sinks are about 3.2 mm of Manhattan distance from the clock pins, so no register
-may sit in the far corners, and the clock root is placed within 50 um of the
-clock pins. The budget is given below.
+neighbouring blocks. It is judged at ss with the 5% late derate. The clock
+root is placed within 50 um of the clock pins at the middle of the south edge.
+The northern corners lie 3.6 mm (west) and 3.9 mm (east) of Manhattan distance
+from those pins, so no register may sit in them. The plan's budget is given
+below.
 
 ===============================================  ==========
 Stage at ss                                      Delay
 ===============================================  ==========
 Clock root (gate and OR)                         0.7 ns
 Trunk, clkbuf_16 on met3 and met4, wide rule     2.0 ns
-Leaf levels, core clock gates included           0.8 ns
+Leaf levels                                      0.8 ns
 Sum                                              3.5 ns
 With the 5% late derate                          3.7 ns
 ===============================================  ==========
 
-This leaves 0.3 ns of margin. A trial tree on the placed trial netlist must
-confirm it before RTL freeze. Skew within ``core_clk`` must be 0.6 ns or less
-in each mode.
+This leaves 0.3 ns of margin. The trunk is an H-tree of
+``sky130_fd_sc_hd__clkbuf_16`` from the clock root, branching four ways at each
+of four levels into 256 leaf taps, on met3 and met4 at twice the usual width
+and spacing. Leaf buffers drive up to 20 sinks each, and leaves that arrive
+early are evened out by smaller buffers or delay cells. Skew within
+``core_clk`` must be 0.6 ns or less in each mode. Both figures are measured on
+every routed layout by the clock latency check, in modes A and B at both
+corners, and the results are kept in the run records (``runs/``).
 
 13.2 Memory port bandwidth
 --------------------------
@@ -829,10 +958,23 @@ Clock root, resets, status                     1,000
 Total                                          82,000
 =============================================  ===============
 
-``LANES`` is set to 5 or 6 after trial synthesis, whichever comes nearer the
-planned 85,000 cells. The synthesized netlist must stay below 170,000 cells.
-The trial synthesis figures, which replace this estimate, are recorded in the
-run records (``runs/``).
+``LANES`` was set to 5 or 6 after trial synthesis, whichever came nearer the
+planned 85,000 cells. The trial synthesis of the whole block at ss, 1.60 V,
+100 C gave the counts below.
+
+=========  ========  ===========  ======================  =======================
+``LANES``  Cells     Flip-flops   Cell area               Macro area
+=========  ========  ===========  ======================  =======================
+5          65,944    27,425       1,048,299 um\ :sup:`2`  2,473,142 um\ :sup:`2`
+6          75,919    31,793       1,212,992 um\ :sup:`2`  2,473,142 um\ :sup:`2`
+=========  ========  ===========  ======================  =======================
+
+Six lanes come nearer 85,000 cells, so ``LANES`` is 6, and each lane has 48
+cycles a tile. A lane adds 9,975 cells, most of them the flip-flops of its two
+tile stores and two code buffers. The cell area is 35% above the plan's
+0.9 mm\ :sup:`2`, which is why the outline of section 12.1 is larger than the
+plan's. The synthesized netlist must stay below 170,000 cells. The synthesis
+and layout records are kept in ``runs/``.
 
 15 Verification
 ===============
@@ -843,31 +985,87 @@ dictionary, which shows that the format is lossless and restartable at any row.
 The model has no lanes.
 
 The self-checking testbench is written from this specification and from
-Pamba-FBC Interface. Every run checks every memory write, the row table and
-``stat_idle`` at the end against the model. The runs are selected by
-``+test=NAME``:
+Pamba-FBC Interface, and runs the cases that the model generates. Every run
+checks every memory write and row-table write against the model, the AXI and
+stream protocol, the exact start-up length, that the ports stay closed in
+reset, that no control output is unknown after reset, the drain handshake, the
+``stat_frame_done`` count, ``stat_error`` and ``stat_idle`` at the end. A case
+split into phases runs them in order with a reset between phases. The runs are
+selected by ``+test=NAME`` and are listed below.
 
-* ``workload`` streams frames that mix flat, repeated and noise tiles with
-  ``s_axis_tvalid`` high on every cycle. It prints ``FIGURE pixels_per_cycle``,
-  which is 4 x accepted tile beats over the cycles in which a tile beat was
-  offered, from the first accepted tile beat to the last, and must be 4.0 or
-  more. Reset release and configuration beats are not counted.
-* ``verify_order`` codes rows ``B X X Y`` and a coloured bar over three tile
-  columns, decoded row by row from an empty dictionary.
-* ``back_to_back`` and ``config_twice`` change the configuration between frames
-  with continuous input and memory stalls.
-* ``noise`` stalls the memory port for over 2,000 cycles during noise frames.
-* ``reset`` resets in mid-burst and in mid-tile and accesses every port in the
-  first cycle after release.
-* ``switch`` switches modes under traffic, including a reset in ``vid_clk``
-  mode.
-* ``frames36`` sends back-to-back 72x16 frames of 36 tiles.
-* ``latency100`` answers every write 100 cycles late.
-* ``wide`` codes rows wider than 64 tiles.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
 
-Other runs cover the dictionary disabled and malformed tiles. The project's
-own scripts cover a netlist simulation of repeated mode switches under traffic
-with a pulse-width monitor on ``core_clk``, a scan shift simulation through
-every chain, a four-state simulation in which no control output is unknown
-after reset, and the measurement of insertion delay, skew, utilization, pin
-sides, macro orientation, chains and routing layers.
+   * - Run
+     - Stimulus and purpose
+   * - ``workload``
+     - Frames that mix flat, repeated, gradient and noise tiles with
+       ``s_axis_tvalid`` high on every cycle. It prints
+       ``FIGURE pixels_per_cycle``, which is 4 x accepted tile beats over the
+       cycles in which a tile beat was offered, from the first accepted tile
+       beat to the last, and must be 4.0 or more. Reset release and
+       configuration beats are not counted.
+   * - ``noise``
+     - Two phases. Noise frames and one-tile frames with four memory stalls of
+       2,100 cycles, which fill staging and its frame records. Then residual
+       tiles that arrive faster than the memory takes their words, so a lane
+       codes one half while its other half holds a result.
+   * - ``back_to_back``
+     - Back-to-back frames with new base addresses and dictionary enables,
+       input gaps and memory stalls
+   * - ``dict_off``
+     - Repeated tiles with the dictionary disabled, and an error response to
+       the fourth burst
+   * - ``malformed``
+     - Eight phases, one input fault each: data beats while waiting, a start
+       of frame inside a frame, a configuration flag in mid-tile, a
+       configuration beat without ``tlast``, a width or height of 0,
+       ``tlast`` before beat 7, no ``tlast`` on beat 7, and a clean phase
+   * - ``reset``
+     - A reset in mid-burst, then beats that wait at the ports through reset
+       and are offered in the first cycle after release. Then a test-mode phase
+       in which only ``scan_clk`` may clock the core and the ports open at its
+       18th edge, and a last phase in operation.
+   * - ``switch``
+     - Switches with ``drain_req`` in mid-tile, at a tile boundary and with
+       bursts outstanding, one switch by ``clk_sel`` alone, drains without a
+       switch on either clock, then a reset with ``clk_sel`` = 1
+   * - ``latency100``
+     - The ``noise`` cases with every write answered 100 cycles late
+   * - ``odd_frames``
+     - Frames of 35 tiles, which do not line up with six lanes, with drains at
+       random points
+   * - ``wide``
+     - Two rows of 66 tiles for the own-slot rule and no copy across rows
+   * - ``config_twice``
+     - A second configuration packet that overwrites the pending one, and one
+       configuration for two frames
+   * - ``verify_order``
+     - Rows ``B X X Y`` and a coloured bar over three tile columns, hash
+       collisions, a bucket eviction, and tile pairs of one bucket and tag that
+       differ only in one dictionary macro's share of one row
+
+The project's own scripts cover the rest:
+
+* ``tests/switch`` simulates the synthesized netlist through eight clock
+  switches under traffic, seven with ``drain_req`` and one by ``clk_sel``
+  alone. It checks every write on both sides of each switch and fails on any
+  ``core_clk`` phase shorter than half a ``sys_clk`` period (4.6295 ns).
+* ``tests/scan`` shifts patterns through all 16 chains of the stitched
+  netlist.
+* ``tests/xprop`` runs a four-state simulation of the RTL and of the netlist
+  from reset through one frame, and fails on any unknown control output after
+  reset.
+* ``checks/floorplan_check.py`` holds the placed layout and the flow's settings
+  to the utilization, keep-outs, pin sides, macro places and orientations,
+  chains and routing layers of section 12.
+* ``checks/clock_latency.tcl`` measures insertion delay and skew in modes A
+  and B at both corners.
+* ``checks/flow_gate.py`` fails a layout run on an unconstrained endpoint, a
+  constraint that matches nothing, an illegal macro, an unconnected supply, an
+  unrouted net, a router DRC violation or negative slack that the pending list
+  does not hold.
+
+Each of the three simulations has a variant with a known fault (clock gates
+replaced by AND gates, a cut chain, no reset of ``stat_error``) that must fail.
