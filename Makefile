@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, test and sign-off of the Pamba-FBC block
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+PYTHON         ?= python3
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/pamba_fbc.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: all test ci model-test cases-check bench early signoff signoff-slack
+.PHONY: layout handoff clean
+
+all: layout
+
+# ----------------------------------------------------------------------------
+# Tool steps
+# ----------------------------------------------------------------------------
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+
+# ----------------------------------------------------------------------------
+# Reference model and test cases
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m unittest model/test_model.py
+
+# The committed cases must equal a fresh run of their generator
+cases-check:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py build/cases > /dev/null
+	diff -r -q build/cases tests/cases --exclude='floorplan_*'
+
+# ----------------------------------------------------------------------------
+# Bench, coverage and mutants
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+layout: flow-final
+
+# Constraints and taps of the placed design, before routing
+early: flow-place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# Slack and electrical checks of the routed design, between layouts
+signoff-slack: flow-eco
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/slack
+
+# Equivalence of the last netlist of the flow with the RTL
+eqcheck-layout: flow-eco
+	$(MAKE) eqcheck-synth EQCHECK_NETLIST=$(FLOW_BUILD)/7_eco.v \
+	    EQCHECK_DIR=build/eqcheck/layout EQCHECK_CONSTANTS="scan_en: 0" EQCHECK_REMOVE_PORTS=scan_out
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+
+test: ci
+
+# Every step runs, and the closing line counts the steps that passed and failed
+CI_STEPS := model-test cases-check bench synth flow-final early check-floorplan \
+            test-floorplan-check flow-gate test-flow-gate eqcheck-layout sim sim-bad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: flow-eco
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) check-clock sim
+
+clean:
+	rm -rf build/*
