@@ -423,12 +423,29 @@ module pamba_fbc
     end
   end
 
+  // Frames between their first tile in the distributor and their last
+  // write response; a frame waiting for its next tile is not idle
+  logic [5:0] frames_open;
+  logic       frame_started;
+
+  assign frame_started = hv_beat_valid && lane_beat_index == 3'd0 && lane_beat_tag.first_col && lane_beat_tag.row == 12'd0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frames_open <= '0;
+    end else if (frame_started && !frame_written) begin
+      frames_open <= frames_open + 6'd1;
+    end else if (frame_written && !frame_started) begin
+      frames_open <= frames_open - 6'd1;
+    end
+  end
+
   // The writer's idle flag is registered and lags a take of the commit unit
   // by one cycle, so idle must hold for two cycles before it is shown
   logic idle_now;
   logic idle_held;
 
-  assign idle_now = writer_idle && tiles_in_flight == '0 && !ingress_busy && !beat_valid && !hv_beat_valid;
+  assign idle_now = writer_idle && tiles_in_flight == '0 && frames_open == '0 && !ingress_busy && !beat_valid && !hv_beat_valid;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
