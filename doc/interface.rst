@@ -411,8 +411,11 @@ The status outputs behave as given below.
      - Behaviour
    * - ``stat_idle``
      - 1 when no tile is partly received, no tile is in the lanes, verify,
-       commit unit or staging, no burst is open and no response is awaited. A
-       pending or active configuration does not make the block busy.
+       commit unit or staging, no frame has started without its last write
+       response, no burst is open and no response is awaited. It falls at the
+       edge after a beat is taken and rises two cycles after the
+       ``stat_frame_done`` pulse of the last open frame. A pending or active
+       configuration does not make the block busy.
    * - ``stat_frame_done``
      - One-cycle pulse per written frame (section 4.4)
    * - ``stat_clock_sel``

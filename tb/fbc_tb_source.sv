@@ -14,6 +14,7 @@ module fbc_tb_source
   input  logic        rst_n,
 
   input  int          gap_percent,
+  input  logic        hold,
 
   output logic [95:0] s_axis_tdata,
   output logic [1:0]  s_axis_tuser,
@@ -22,6 +23,7 @@ module fbc_tb_source
   input  logic        s_axis_tready,
 
   output int          accepted,
+  output logic [98:0] taken_beat,
   output logic        done,
   output logic [2:0]  tile_position,
   output int          tile_accepted,
@@ -75,6 +77,7 @@ module fbc_tb_source
     logic taken;
     logic resync;
     logic choose;
+    logic at_boundary;
 
     resync   = (model_sel != sel_seen);
     sel_seen = model_sel;
@@ -115,13 +118,16 @@ module fbc_tb_source
       if (taken) begin
         index++;
         accepted      <= index;
+        taken_beat    <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
         done          <= (index >= count);
         tile_position <= (s_axis_tlast || s_axis_tuser[1]) ? 3'd0 : tile_position + 3'd1;
       end
 
-      choose = !s_axis_tvalid || taken;
+      // A hold stops the stream before the next tile, never inside one
+      at_boundary = taken ? (s_axis_tlast || s_axis_tuser[1]) : (tile_position == 3'd0);
+      choose      = !s_axis_tvalid || taken;
       if (choose) begin
-        if (index < count && !(gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
+        if (index < count && !(hold && at_boundary) && !(gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
           s_axis_tvalid <= 1'b1;
           {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= beats[index][98:0];
         end else begin

@@ -133,6 +133,7 @@ module pamba_fbc_tb;
   // ===========================================================================
 
   int   gap_percent       = 0;
+  logic source_hold       = 1'b0;
   int   aw_stall_percent  = 0;
   int   w_stall_percent   = 0;
   int   long_stalls       = 0;
@@ -144,6 +145,7 @@ module pamba_fbc_tb;
   int   error_response_at = -1;
 
   int   source_accepted;
+  logic [98:0] source_taken_beat;
   logic source_done;
   logic [2:0] source_tile_position;
   int   source_tile_accepted;
@@ -163,12 +165,14 @@ module pamba_fbc_tb;
     .model_sel     (model_sel),
     .rst_n         (rst_n),
     .gap_percent   (gap_percent),
+    .hold          (source_hold),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .accepted      (source_accepted),
+    .taken_beat    (source_taken_beat),
     .done          (source_done),
     .tile_position (source_tile_position),
     .tile_accepted (source_tile_accepted),
@@ -261,10 +265,112 @@ module pamba_fbc_tb;
   endtask
 
   // ===========================================================================
+  // Input framing
+  // ===========================================================================
+
+  // The framing rules of Pamba-FBC Interface, sections 3.2 to 3.4, applied to
+  // the beats in the order they are taken. A configuration beat that waits
+  // for a free bank delays the beats behind it but does not reorder them, so
+  // the banks need not be followed, only the pending and active frame sizes.
+  // follow_closed marks that the last beat taken ended a frame.
+  logic follow_in_frame;
+  logic follow_discarding;
+  logic follow_pending;
+  logic follow_active;
+  logic follow_closed;
+  int   follow_position;
+  int   follow_tiles_left;
+  int   follow_pending_tiles;
+  int   follow_active_tiles;
+  int   frames_started;
+  int   frames_written;
+
+  task automatic follow_reset();
+    follow_in_frame      = 1'b0;
+    follow_discarding    = 1'b0;
+    follow_pending       = 1'b0;
+    follow_active        = 1'b0;
+    follow_closed        = 1'b0;
+    follow_position      = 0;
+    follow_tiles_left    = 0;
+    follow_pending_tiles = 0;
+    follow_active_tiles  = 0;
+    frames_started       = 0;
+    frames_written       = 0;
+  endtask
+
+  task automatic follow_beat(input logic [98:0] beat);
+    logic [1:0]  user;
+    logic        last;
+    logic [11:0] width;
+    logic [11:0] height;
+
+    user          = beat[98:97];
+    last          = beat[96];
+    width         = beat[11:0];
+    height        = beat[23:12];
+    follow_closed = 1'b0;
+
+    // Tail of an overlong tile
+    if (follow_discarding) begin
+      if (last)
+        follow_discarding = 1'b0;
+      return;
+    end
+
+    // Configuration packet, ignored with a zero size
+    if (follow_position == 0 && user[1]) begin
+      if (width != 12'd0 && height != 12'd0) begin
+        follow_pending       = 1'b1;
+        follow_pending_tiles = int'(width) * int'(height);
+      end
+      return;
+    end
+
+    // Data while waiting for a frame
+    if (!follow_in_frame && !(user[0] && (follow_pending || follow_active)))
+      return;
+
+    // Start of frame
+    if (!follow_in_frame) begin
+      if (follow_pending) begin
+        follow_active       = 1'b1;
+        follow_active_tiles = follow_pending_tiles;
+        follow_pending      = 1'b0;
+      end
+      follow_in_frame   = 1'b1;
+      follow_tiles_left = follow_active_tiles;
+      frames_started++;
+    end
+
+    // Tile end, short or overlong
+    if (follow_position == 7 || last) begin
+      follow_discarding = (follow_position == 7 && !last);
+      follow_position   = 0;
+      follow_tiles_left--;
+      if (follow_tiles_left == 0) begin
+        follow_in_frame = 1'b0;
+        follow_closed   = 1'b1;
+      end
+    end else begin
+      follow_position++;
+    end
+  endtask
+
+  // ===========================================================================
   // Port monitor
   // ===========================================================================
 
   localparam int STALL_LIMIT = 6000;
+
+  // Cycles from the last stat_frame_done pulse to the rise of stat_idle.
+  // The block takes the frame's last response at one edge and registers both
+  // the pulse and its own idle state at the next, and it shows stat_idle only
+  // after its idle state has held for two cycles, because the writer's idle
+  // flag lags a take of the commit unit by one. stat_idle therefore rises two
+  // cycles after the pulse. Pamba-FBC Interface, section 5, would allow it
+  // with the pulse, so the limit is the later of the two.
+  localparam int IDLE_RISE_LIMIT = 2;
 
   // Start-up length in rising edges of the selected source, from a release
   // of rst_n in the source's low phase to the edge at which s_axis_tready
@@ -301,6 +407,8 @@ module pamba_fbc_tb;
   int   error_wait     = 0;
   int   progress       = 0;
   int   progress_tick  = 0;
+  int   idle_accepted  = 0;
+  int   idle_deadline  = -1;
 
   function automatic int frames_done();
     return frame_pulses - frame_base;
@@ -317,6 +425,7 @@ module pamba_fbc_tb;
 
   always @(posedge model_clk) begin
     logic closed;
+    logic beat_taken;
 
     ticks++;
     closed = (s_axis_tready === 1'b0) && (m_axi_awvalid === 1'b0) && (m_axi_wvalid === 1'b0);
@@ -357,6 +466,9 @@ module pamba_fbc_tb;
       error_wait     = 0;
       idle_seen      = 1'b0;
       drained_seen   = 1'b0;
+      idle_accepted  = 0;
+      idle_deadline  = -1;
+      follow_reset();
     end else if (reset_acted && !test_mode) begin
       reset_ticks = 0;
       release_ticks++;
@@ -429,6 +541,44 @@ module pamba_fbc_tb;
       if (stat_idle === 1'b1 && (m_axi_awvalid === 1'b1 || m_axi_wvalid === 1'b1))
         report_error("idle", "stat_idle high while a write is offered");
       idle_seen = (stat_idle === 1'b1);
+
+      // Busy window. stat_idle is a register, so it may still be 1 at the
+      // edge that takes a beat, and must be 0 from the next edge on. The
+      // ingress holds every beat it takes for at least that cycle. A beat of
+      // a frame keeps stat_idle at 0 up to the stat_frame_done pulse of the
+      // last frame started, and stat_idle may rise together with that pulse,
+      // which is registered from the same response. A discarded beat or a
+      // configuration beat is judged in its first cycle only, because the
+      // ports do not show when the block lets it go.
+      beat_taken = (source_accepted != idle_accepted);
+      if (beat_taken) begin
+        idle_accepted = source_accepted;
+        idle_deadline = -1;
+        follow_beat(source_taken_beat);
+      end
+      if (stat_frame_done === 1'b1) begin
+        frames_written++;
+        if (frames_written == frames_started && follow_closed)
+          idle_deadline = ticks + IDLE_RISE_LIMIT;
+      end
+      if (stat_idle === 1'b1 && beat_taken)
+        report_error("idle", $sformatf("%s: stat_idle high in the cycle after beat %0d was taken", case_name,
+                                       source_accepted - 1));
+      else if (stat_idle === 1'b1 && frames_started > frames_written)
+        report_error("idle", $sformatf("%s: stat_idle high with %0d frames started and %0d written", case_name,
+                                       frames_started, frames_written));
+
+      // Rise after the last frame, when no beat has been taken since its
+      // last tile and none is offered, and the clock does not switch
+      if (s_axis_tvalid === 1'b1 || switching)
+        idle_deadline = -1;
+      if (stat_idle === 1'b1)
+        idle_deadline = -1;
+      else if (idle_deadline >= 0 && ticks >= idle_deadline) begin
+        report_error("idle", $sformatf("%s: stat_idle still low %0d cycles after the last stat_frame_done", case_name,
+                                       IDLE_RISE_LIMIT));
+        idle_deadline = -1;
+      end
     end
   end
 
@@ -474,6 +624,9 @@ module pamba_fbc_tb;
       report_error("end", $sformatf("%s: %0d table writes, expected %0d", case_name, memory_table_count, case_table));
     if (frames_done() != case_frames)
       report_error("end", $sformatf("%s: %0d stat_frame_done pulses, expected %0d", case_name, frames_done(), case_frames));
+    if (frames_started != case_frames)
+      report_error("end", $sformatf("%s: %0d frames started at the input, expected %0d", case_name, frames_started,
+                                    case_frames));
     if (memory_outstanding != 0 || memory_unpaired_beats != 0)
       report_error("end", $sformatf("%s: %0d bursts outstanding, %0d W beats without address", case_name,
                                     memory_outstanding, memory_unpaired_beats));
@@ -705,6 +858,30 @@ module pamba_fbc_tb;
     run_single("noise.p1", 4 * 2100 + 4000);
   endtask
 
+  // The stream stops at a tile boundary in mid-frame, for long enough that
+  // the block writes what it can of the tiles taken so far. The open frame
+  // alone must then keep stat_idle low.
+  localparam int PAUSE_TICKS = 400;
+
+  task automatic run_dict_off();
+    error_response_at = 3;
+    set_memory(10, 10, 0, 10);
+    load_case("dict_off");
+    set_limit(PAUSE_TICKS);
+    release_block();
+
+    wait_beats(case_beats / 2);
+    source_hold = 1'b1;
+    while (s_axis_tvalid !== 1'b0)
+      tick();
+    $display("stream paused after beat %0d for %0d cycles, frame %0d open: %b", source_accepted, PAUSE_TICKS,
+             frames_started, follow_in_frame);
+    wait_ticks(PAUSE_TICKS);
+    source_hold = 1'b0;
+
+    finish_case(case_error || error_response_at >= 0);
+  endtask
+
   task automatic run_reset();
     int waited;
 
@@ -902,7 +1079,7 @@ module pamba_fbc_tb;
       "workload"     : run_workload();
       "noise"        : run_noise();
       "back_to_back" : begin gap_percent = 30; set_memory(30, 30, 0, 30); run_phases("back_to_back", 0); end
-      "dict_off"     : begin error_response_at = 3; set_memory(10, 10, 0, 10); run_phases("dict_off", 0); end
+      "dict_off"     : run_dict_off();
       "malformed"    : begin gap_percent = 20; set_memory(0, 20, 0, 10); run_phases("malformed", 0); end
       "reset"        : run_reset();
       "switch"       : run_switch();
