@@ -925,14 +925,16 @@ module pamba_fbc_tb;
     finish_case(case_error);
   endtask
 
-  // Every output at its reset value
+  // Every output at its reset value except scan_out, which is left out here
+  // and in run_test_mode. It belongs to the inserted scan chains and carries
+  // the last flop of each chain on the layout netlist, so it is checked by the
+  // scan shift simulation in tests/scan instead.
   task automatic check_quiet(input string where);
     if ({s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready} !== 4'b0000
-        || {stat_idle, stat_frame_done, stat_clock_sel, stat_drained, stat_error} !== 5'b10000
-        || scan_out !== 16'h0000)
-      report_error("test mode", $sformatf("%s: tready %b awvalid %b wvalid %b bready %b idle %b frame_done %b clock_sel %b drained %b error %b scan_out %h",
+        || {stat_idle, stat_frame_done, stat_clock_sel, stat_drained, stat_error} !== 5'b10000)
+      report_error("test mode", $sformatf("%s: tready %b awvalid %b wvalid %b bready %b idle %b frame_done %b clock_sel %b drained %b error %b",
                                           where, s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, stat_idle,
-                                          stat_frame_done, stat_clock_sel, stat_drained, stat_error, scan_out));
+                                          stat_frame_done, stat_clock_sel, stat_drained, stat_error));
   endtask
 
   // In test mode only scan_clk may run the core. With scan_clk stopped the
@@ -981,10 +983,10 @@ module pamba_fbc_tb;
       #(5.0);
       open = (pulse >= OPEN_EDGE_SCAN);
       if (s_axis_tready !== open || m_axi_bready !== open || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0
-          || {stat_idle, stat_frame_done, stat_drained, stat_error} !== 4'b1000 || scan_out !== 16'h0000)
-        report_error("test mode", $sformatf("scan_clk edge %0d: tready %b bready %b awvalid %b wvalid %b idle %b frame_done %b drained %b error %b scan_out %h, ports expected %s",
+          || {stat_idle, stat_frame_done, stat_drained, stat_error} !== 4'b1000)
+        report_error("test mode", $sformatf("scan_clk edge %0d: tready %b bready %b awvalid %b wvalid %b idle %b frame_done %b drained %b error %b, ports expected %s",
                                             pulse, s_axis_tready, m_axi_bready, m_axi_awvalid, m_axi_wvalid, stat_idle,
-                                            stat_frame_done, stat_drained, stat_error, scan_out, open ? "open" : "closed"));
+                                            stat_frame_done, stat_drained, stat_error, open ? "open" : "closed"));
       @(negedge scan_clk);
     end
     if (stat_clock_sel !== clk_sel)
