@@ -26,6 +26,15 @@ set_false_path -hold -from [get_ports rst_n]
 # Clock root crossings
 # ----------------------------------------------------------------------------
 
+# In mode A (mode B) the core runs on sys_clk (vid_clk), so some of the hold
+# false paths below lie inside one clock. They are safe because each source is
+# a level of the switch handshake that changes at most once and then holds for
+# at least 16 core_clk cycles (start-up or settle count), and each target is
+# the first stage of a two-stage synchronizer. A capture one edge early or late
+# only moves the handshake by one cycle, which every side of it waits out: the
+# gate enables close before the other side opens them, and the core waits for
+# the new enable before it counts the settle cycles.
+
 set hold_source  [get_cells {u_mode_control.hold_sel*}]
 set hold_targets [get_pins {u_clock_root.u_sys_hold.stage1*/D u_clock_root.u_vid_hold.stage1*/D}]
 
