@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/pamba_fbc.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: all test ci model-test cases-check bench early signoff signoff-slack
-.PHONY: layout handoff clean
+.PHONY: layout clean sim-layout eqcheck-layout
 
 all: layout
 
@@ -53,13 +53,17 @@ early: flow-place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # Slack and electrical checks of the routed design, between layouts
-signoff-slack: flow-eco
+signoff-slack: flow-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/slack
 
 # Equivalence of the last netlist of the flow with the RTL
-eqcheck-layout: flow-eco
-	$(MAKE) eqcheck-synth EQCHECK_NETLIST=$(FLOW_BUILD)/7_eco.v \
+eqcheck-layout: flow-final
+	$(MAKE) eqcheck-synth EQCHECK_NETLIST=$(FLOW_BUILD)/7_final.v \
 	    EQCHECK_DIR=build/eqcheck/layout EQCHECK_CONSTANTS="scan_en: 0" EQCHECK_REMOVE_PORTS=scan_out
+
+# Switch, scan and four-state simulations of the routed netlist
+sim-layout: flow-final
+	$(MAKE) sim NETLIST=$(FLOW_BUILD)/7_final.v XPROP_NETLIST=$(FLOW_BUILD)/7_final.v
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -69,7 +73,7 @@ test: ci
 
 # Every step runs, and the closing line counts the steps that passed and failed
 CI_STEPS := model-test cases-check bench synth flow-final early check-floorplan \
-            test-floorplan-check flow-gate test-flow-gate eqcheck-layout sim sim-bad
+            test-floorplan-check flow-gate test-flow-gate eqcheck-layout sim-layout sim-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -84,9 +88,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: flow-eco
+signoff: flow-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
-	$(MAKE) check-clock sim
+	$(MAKE) check-clock sim-layout
 
 clean:
 	rm -rf build/*

@@ -118,8 +118,49 @@ foreach pin [all_registers -clock $clock_port -clock_pins] {
     }
 }
 
+# Inverters between the port and a clock pin, counted back through
+# buffers, inverters and clock gates; a register whose active edge comes
+# from the port's falling edge is timed from that edge.
+proc inversions {sink_name} {
+    set block [ord::get_db_block]
+    set inst_name [file dirname $sink_name]
+    set pin_name [file tail $sink_name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+    }
+    set iterm [$inst findITerm $pin_name]
+    set count 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(inv|clkinv)\w*_\d+$} $master]} {
+            incr count
+            set iterm [$inst findITerm A]
+        } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf)\w*_\d+$} $master]} {
+            set iterm [$inst findITerm A]
+        } elseif {[regexp {__(s?dlclkp)_} $master]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            break
+        }
+    }
+    return $count
+}
+
 set latest {}
 set core {}
+set half_period [expr {[get_property [get_clocks $clock_port] period] / 2.0}]
 foreach name $all_sinks {
     set pin [get_pins $name]
     set vertex [lindex [$pin vertices] 0]
@@ -134,8 +175,8 @@ foreach name $all_sinks {
         continue
     }
     set arrival [expr {[$path arrival] * 1e9}]
-    if {$edge eq "fall"} {
-        set arrival [expr {$arrival - [get_property [get_clocks $clock_port] period] / 2.0}]
+    if {($edge eq "fall") != ([inversions [string map {\\ ""} $name]] % 2)} {
+        set arrival [expr {$arrival - $half_period}]
     }
     lappend latest [list $arrival $name]
     if {[info exists is_core($name)]} {

@@ -50,20 +50,31 @@ set trunk_count 0
 set trunk_cells {}
 set trunk_nets {}
 
-# A trunk buffer at a point, driven by a net; returns its output net. No
-# net takes the name of an instance: parasitics files name a net's inner
-# nodes NET:N, which a reader would take for an instance's pin.
-proc trunk_buffer {input_net x y {name ""}} {
+# A trunk buffer or inverter at a point, driven by a net; returns its output
+# net. No net takes the name of an instance: parasitics files name a net's
+# inner nodes NET:N, which a reader would take for an instance's pin.
+proc trunk_buffer {input_net x y {name ""} {master ""}} {
     global trunk_master trunk_count trunk_cells trunk_nets
     set block [ord::get_db_block]
     if {$name eq ""} {
         set name clock_trunk_[incr trunk_count]
     }
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] $name]
+    if {$master eq ""} {
+        set master $trunk_master
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm X] connect $net
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        } else {
+            $iterm connect $input_net
+        }
+    }
     lassign [clear_of_macros $x $y] x y
     $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2.0)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
@@ -98,38 +109,64 @@ proc sink_point {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# H-tree over a region, reached by a net at the region's middle: there four
-# branch buffers, one for each quarter, each drive a wire to the middle of
-# their quarter, level by level. The branch buffers of the last level are
-# the leaf taps. Returns {tap net, sinks, region} for each leaf.
-proc grow_htree {net region level sinks} {
-    global htree_levels trunk_step tap_count
+# Quarters of a region, each cut again depth - 1 times.
+proc split_region {region depth} {
+    if {$depth == 0} {
+        return [list $region]
+    }
     lassign $region x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
-    set quarters [list \
+    set parts {}
+    foreach quarter [list \
         [list $x0 $y0 $x  $y ] [list $x  $y0 $x1 $y ] \
-        [list $x0 $y  $x  $y1] [list $x  $y  $x1 $y1]]
+        [list $x0 $y  $x  $y1] [list $x  $y  $x1 $y1]] {
+        lappend parts {*}[split_region $quarter [expr {$depth - 1}]]
+    }
+    return $parts
+}
+
+proc sinks_inside {sinks region} {
+    lassign $region x0 y0 x1 y1
+    set inside {}
+    foreach sink $sinks {
+        lassign [sink_point $sink] sx sy
+        if {$sx >= $x0 && $sx < $x1 && $sy >= $y0 && $sy < $y1} {
+            lappend inside $sink
+        }
+    }
+    return $inside
+}
+
+# H-tree over a region, reached by a net at the region's middle: there four
+# branch drivers, one for each quarter, each drive a wire to the middle of
+# their quarter, level by level. At the last level the leaf taps stand
+# together at the node, one for each region tap_depth cuts below it.
+# Returns {tap net, sinks, region} for each leaf.
+proc grow_htree {net region level sinks} {
+    global htree_levels tap_depth trunk_step tap_count branch_master
+    lassign $region x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
     set taps {}
-    foreach quarter $quarters {
-        lassign $quarter h0 g0 h1 g1
-        set inside {}
-        foreach sink $sinks {
-            lassign [sink_point $sink] sx sy
-            if {$sx >= $h0 && $sx < $h1 && $sy >= $g0 && $sy < $g1} {
-                lappend inside $sink
+    if {$level == $htree_levels} {
+        foreach part [split_region $region $tap_depth] {
+            set inside [sinks_inside $sinks $part]
+            if {[llength $inside]} {
+                set tap [trunk_buffer $net $x $y clock_tap_[incr tap_count]]
+                lappend taps [list $tap $inside $part]
             }
         }
+        return $taps
+    }
+    foreach quarter [split_region $region 1] {
+        set inside [sinks_inside $sinks $quarter]
         if {![llength $inside]} {
             continue
         }
+        lassign $quarter h0 g0 h1 g1
         set child [list [expr {($h0 + $h1) / 2.0}] [expr {($g0 + $g1) / 2.0}]]
-        if {$level + 1 == $htree_levels} {
-            set tap [trunk_buffer $net $x $y clock_tap_[incr tap_count]]
-            lappend taps [list $tap $inside $quarter]
-            continue
-        }
-        set branch [trunk_buffer $net $x $y]
+        set branch [trunk_buffer $net $x $y "" $branch_master]
         set branch [trunk_path $branch [list $x $y] $child $trunk_step]
         lappend taps {*}[grow_htree $branch $quarter [expr {$level + 1}] $inside]
     }
@@ -204,6 +241,9 @@ proc connect_taps {taps owners} {
         lassign $key gate tap_net
         set tap [net_driver_inst $tap_net]
         set branch [net_driver_inst [[$tap findITerm A] getNet]]
+        if {[string match *inv* [[$branch getMaster] getName]]} {
+            error "clock gate [$gate getName] would stand in for the inverting branch [$branch getName]"
+        }
         if {[dict exists $used $gate]} {
             set name "[$gate getName]_[$tap_net getName]"
             set copy [odb::dbInst_create $block [$gate getMaster] $name]
@@ -296,17 +336,63 @@ proc leaf_arrival {leaf} {
     get_property [get_pins [$leaf getName]/X] arrival_max_rise
 }
 
-# Leaves that the estimate shows early against the latest leaf of the first
-# look get a smaller size, or a delay cell ahead of them where the gap is
-# large, round by round; leaves within the band stay as they are, so the
-# latest arrival does not move. Returns the spread left, in ns.
-proc balance_leaves {leaves rounds band delay_gap delay_master} {
+proc leaf_slew {leaf} {
+    get_property [get_pins [$leaf getName]/X] slew_max
+}
+
+# A delay cell between a leaf and its tap.
+proc delay_leaf {leaf master} {
     global leaf_count trunk_cells
     set block [ord::get_db_block]
+    set name clock_delay_[incr leaf_count]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    set input [$leaf findITerm A]
+    set source [$input getNet]
+    $input disconnect
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $net
+    $input connect $net
+    set box [$leaf getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    lappend trunk_cells $cell
+}
+
+# A leaf whose edge leaves slower than the slew limit goes back to the next
+# larger size and stays there. Returns the count.
+proc restore_leaves {leaves held_name} {
+    global leaf_slew_limit
+    upvar $held_name held
+    set larger {
+        sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    }
+    set restored 0
+    foreach leaf $leaves {
+        set master [[$leaf getMaster] getName]
+        if {[dict exists $larger $master] && [leaf_slew $leaf] > $leaf_slew_limit} {
+            $leaf swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+            dict set held $leaf 1
+            incr restored
+        }
+    }
+    return $restored
+}
+
+# Leaves that the estimate shows early against the latest leaf of the first
+# look are slowed round by round, so that the latest arrival does not move:
+# a gap that a delay cell fits gets the largest that fits, a smaller gap a
+# smaller leaf. Each round first gives back the size of leaves that broke
+# the slew limit. Returns the spread left, in ns.
+proc balance_leaves {leaves rounds band} {
+    global delay_steps
     set smaller {
         sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
         sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__clkbuf_4
     }
+    set held [dict create]
     estimate_parasitics -placement
     set arrivals [lmap leaf $leaves {leaf_arrival $leaf}]
     set target [tcl::mathfunc::max {*}$arrivals]
@@ -314,42 +400,40 @@ proc balance_leaves {leaves rounds band delay_gap delay_master} {
         set earliest [tcl::mathfunc::min {*}$arrivals]
         stage_log [format "leaf balance round %d: arrivals %.3f to %.3f ns, aim %.3f" \
             $round $earliest [tcl::mathfunc::max {*}$arrivals] $target]
+        set restored [restore_leaves $leaves held]
         set delayed 0
         set resized 0
         foreach leaf $leaves arrival $arrivals {
-            set gap [expr {$target - $arrival}]
             set master [[$leaf getMaster] getName]
+            set gap [expr {$target - $arrival}]
             if {$gap <= $band} {
                 continue
             }
-            if {$gap < $delay_gap && [dict exists $smaller $master]} {
+            set step ""
+            foreach {delay cell} $delay_steps {
+                if {$delay <= $gap + $band / 2.0} {
+                    set step $cell
+                }
+            }
+            if {$step ne ""} {
+                delay_leaf $leaf $step
+                incr delayed
+            } elseif {![dict exists $held $leaf] && [dict exists $smaller $master]} {
                 $leaf swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
                 incr resized
-                continue
             }
-            if {$gap < $delay_gap} {
-                continue
-            }
-            set name clock_delay_[incr leaf_count]
-            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
-            set net [odb::dbNet_create $block ${name}_out]
-            $net setSigType CLOCK
-            set input [$leaf findITerm A]
-            set source [$input getNet]
-            $input disconnect
-            [$cell findITerm A] connect $source
-            [$cell findITerm X] connect $net
-            $input connect $net
-            set box [$leaf getBBox]
-            $cell setLocation [$box xMin] [$box yMin]
-            $cell setPlacementStatus PLACED
-            lappend trunk_cells $cell
-            incr delayed
         }
-        stage_log "leaf balance round $round: $delayed delay cells, $resized leaves made smaller"
-        if {$delayed + $resized == 0} {
+        stage_log "leaf balance round $round: $delayed delay cells, $resized leaves made smaller, $restored restored"
+        if {$delayed + $resized + $restored == 0} {
             break
         }
+        detailed_placement
+        estimate_parasitics -placement
+        set arrivals [lmap leaf $leaves {leaf_arrival $leaf}]
+    }
+    set restored [restore_leaves $leaves held]
+    if {$restored} {
+        stage_log "leaf balance: $restored leaves restored at the end"
         detailed_placement
         estimate_parasitics -placement
         set arrivals [lmap leaf $leaves {leaf_arrival $leaf}]

@@ -45,10 +45,12 @@ proc read_timing_views {} {
     }
 }
 
+# Estimates follow the slow corner's RC rules, which sign-off extracts with.
 proc read_constraints {} {
-    global sdc_file layer_rc_script dont_use_cells
+    global sdc_file layer_rc_script dont_use_cells rc_rules_dir corner_rc_rules
     read_sdc $sdc_file
     source $layer_rc_script
+    set_extraction_rules_file $rc_rules_dir/[dict get $corner_rc_rules slow]
     set_dont_use $dont_use_cells
 }
 

@@ -76,9 +76,13 @@ set trunk_keepout [macro_boxes [um [expr {$macro_halo + 2.0}]]]
 set trunk_step [um $trunk_step]
 set tap_count 0
 
-# The OR gate drives only the root buffer beside it, which drives the way
-# to the die's middle.
-set root_net [trunk_buffer $root_net {*}$root_point clock_root_buffer]
+# The OR gate drives only the root driver beside it, which drives the way
+# to the die's middle. The root and every branch level invert, so their
+# count must be even for the taps to see the clock's own edge.
+if {[string match *inv* $branch_master] && (1 + $htree_levels) % 2} {
+    error "an odd number of inverting trunk levels (root and $htree_levels branch levels)"
+}
+set root_net [trunk_buffer $root_net {*}$root_point clock_root_buffer $branch_master]
 set core_middle [list [expr {([lindex $core_region 0] + [lindex $core_region 2]) / 2.0}] \
                       [expr {([lindex $core_region 1] + [lindex $core_region 3]) / 2.0}]]
 set root_net [trunk_path $root_net $root_point $core_middle $trunk_step]
@@ -140,7 +144,7 @@ foreach inst $trunk_cells {
         lappend leaves $inst
     }
 }
-set spread [balance_leaves $leaves $balance_rounds $balance_band $balance_delay_gap $delay_master]
+set spread [balance_leaves $leaves $balance_rounds $balance_band]
 stage_log [format "leaf arrivals within %.3f ns" $spread]
 foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM

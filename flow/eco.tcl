@@ -5,10 +5,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set_thread_count $route_thread_count
-open_stage 6_final 1
+open_stage 5_route 1
 
 # Each script in the list edits the design and repairs its own wiring
-# (incremental global route, detailed route, fill); none is listed yet.
+# (incremental global route, detailed route); fillers come after, in the
+# final stage. None is listed yet.
 foreach script $eco_scripts {
     stage_log "ECO $script"
     source $script
@@ -16,5 +17,4 @@ foreach script $eco_scripts {
 
 report_setup "ECO"
 report_hold "ECO"
-save_stage 7_eco
-write_verilog $build_dir/7_eco.v
+save_stage 6_eco

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 
 set_thread_count $route_thread_count
-open_stage 5_route 1
+open_stage 6_eco 1
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -20,24 +20,44 @@ if {$density_fill} {
 check_placement
 
 # ----------------------------------------------------------------------------
-# Views
+# Database, netlist and chains
 # ----------------------------------------------------------------------------
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
-save_stage 6_final
-write_verilog $build_dir/6_final.v
-write_verilog -include_pwr_gnd $build_dir/6_final.pwr.v
-write_sdc $build_dir/6_final.sdc
-set broken [write_built_chains $build_dir/scan_chains.txt $build_dir/6_final.chains.txt]
-stage_log "scan chains as built in $build_dir/6_final.chains.txt, $broken links broken"
+save_stage 7_final
+write_verilog $build_dir/7_final.v
+write_verilog -include_pwr_gnd $build_dir/7_final.pwr.v
+write_sdc $build_dir/7_final.sdc
+set broken [write_built_chains $build_dir/scan_chains.txt $build_dir/7_final.chains.txt]
+stage_log "scan chains as built in $build_dir/7_final.chains.txt, $broken links broken"
 if {$broken} {
     error "$broken scan chain links no longer join what the chain file names"
 }
 
-set_extraction_rules_file $extract_rules
-extract_parasitics -ext_model_file $extract_rules
-write_spef $build_dir/6_final.spef
+# ----------------------------------------------------------------------------
+# Router checks
+# ----------------------------------------------------------------------------
+
+drt::check_drc -output_file $build_dir/7_final.drc.rpt
+set faults [check_wiring]
+set report [open $build_dir/7_final.wiring.rpt w]
+puts $report "wiring faults $faults"
+close $report
+stage_log "wiring faults: $faults"
+check_antennas -report_file $build_dir/7_final.antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Parasitics by corner
+# ----------------------------------------------------------------------------
+
+dict for {corner rules} $corner_rc_rules {
+    extract_parasitics -ext_model_file $rc_rules_dir/$rules
+    write_spef $build_dir/7_final.$corner.spef
+}
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build_dir/7_final.$corner.spef
+}
 report_setup "extracted"
 report_hold "extracted"
 report_utilization "final"
@@ -54,7 +74,7 @@ foreach master $sram_masters {
 }
 exec klayout -zz -r [file join [file dirname [info script]] gds_merge.py] \
     -rd tech=$klayout_tech \
-    -rd def_file=[file normalize $build_dir/6_final.def] \
+    -rd def_file=[file normalize $build_dir/7_final.def] \
     -rd lefs=[join [lmap file $lefs {file normalize $file}] ,] \
     -rd gds=[join [lmap file $gds_files {file normalize $file}] ,] \
-    -rd out=[file normalize $build_dir/6_final.gds] >@ stdout 2>@ stderr
+    -rd out=[file normalize $build_dir/7_final.gds] >@ stdout 2>@ stderr

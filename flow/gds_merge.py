@@ -13,7 +13,9 @@ config = options.lefdef_config
 config.lef_files = lefs.split(",")
 config.read_lef_with_def = False
 config.macro_layout_files = gds.split(",")
-config.macro_resolution_mode = 0
+# The SRAM LEFs name no FOREIGN cell, so every macro's layout is taken from
+# the GDS files by name and never drawn from its LEF.
+config.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(def_file, options)

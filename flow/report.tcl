@@ -9,13 +9,14 @@ set sdc_file $::env(REPORT_SDC)
 set tree_built [expr {[string index $stage 0] >= 4}]
 set_thread_count $thread_count
 open_stage $stage $tree_built
-if {$tree_built && [file exists $build_dir/$stage.spef]} {
-    read_spef $build_dir/$stage.spef
-    set parasitics "extracted"
+if {$tree_built && [file exists $build_dir/$stage.slow.spef]} {
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $build_dir/$stage.$corner.spef
+    }
+    set parasitics "extracted by corner"
 } elseif {[string index $stage 0] >= 5} {
-    set_extraction_rules_file $extract_rules
-    extract_parasitics -ext_model_file $extract_rules
-    set parasitics "extracted"
+    extract_parasitics -ext_model_file $rc_rules_dir/[dict get $corner_rc_rules slow]
+    set parasitics "extracted with the slow corner's rules"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"

@@ -16,7 +16,6 @@ set cell_lef        $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_gds        $platform_dir/gds/sky130_fd_sc_hd.gds
 set layer_rc_script $platform_dir/setRC.tcl
 set track_script    $platform_dir/make_tracks.tcl
-set extract_rules   $platform_dir/rcx_patterns.rules
 set klayout_tech    $platform_dir/sky130hd.lyt
 set fill_rules      $platform_dir/fill.json
 
@@ -53,32 +52,37 @@ set thread_count    4
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 2830 x 2180 um (1.30:1); rows start 5.06 um (11 sites) and 5.44 um (2 rows) in.
-set die_area        {0 0 2830 2180}
-set core_area       {5.06 5.44 2824.94 2174.56}
+# 2970 x 2285 um (1.30:1, 6.79 mm2): 1.216 mm2 of netlist cells and 2.473 mm2
+# of macros over 6.731 mm2 of core is 54.8%. Rows start 5.06 um (11 sites)
+# and 5.44 um (2 rows) in.
+set die_area        {0 0 2970 2285}
+set core_area       {5.06 5.44 2964.94 2279.56}
 
 # starting utilization: netlist cells and macros over the core
 set utilization_target     55.0
-set utilization_tolerance  3.0
+set utilization_tolerance  1.0
 set placed_utilization_max 68.0
 
-# Macro lower-left corners in um. Top edges lie 1.1 um above a multiple of the
-# 6.9 um routing grid, where SRAM pins were seen to route; the rows keep
-# 60 um or more between macros.
+# Macro lower-left corners in um, by data flow from west to east: dictionary
+# rows north and south with 100 um channels, the hash table on the west edge
+# with 223 um below it for verify slice 3, the pin gap between dictionaries
+# 4 and 5, and the staging column 197 um from the east edge with 122 um
+# channels. Top edges lie 1.1 um above a multiple of the 6.9 um routing grid,
+# where SRAM pins were seen to route.
 set macro_grid_pitch 6.9
 set macro_grid_lift  1.1
 set macro_places {
-    {u_verify.g_slice[0].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8    80.00  1701.20  MX}
-    {u_verify.g_slice[1].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8   620.00  1701.20  MX}
-    {u_verify.g_slice[2].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8  1160.00  1701.20  MX}
+    {u_verify.g_slice[0].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8    80.00  1804.70  MX}
+    {u_verify.g_slice[1].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8   659.78  1804.70  MX}
+    {u_verify.g_slice[2].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8  1239.56  1804.70  MX}
     {u_verify.g_slice[3].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8    80.00    79.70  R0}
-    {u_verify.g_slice[4].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8   620.00    79.70  R0}
-    {u_verify.g_slice[5].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8  1340.00    79.70  MY}
+    {u_verify.g_slice[4].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8   659.78    79.70  R0}
+    {u_verify.g_slice[5].u_slice.u_sram.u_macro     sky130_sram_1kbyte_1rw1r_32x256_8  1530.00    79.70  MY}
     {u_hash.u_sram.u_macro                          sky130_sram_1kbyte_1rw1r_32x256_8    80.00   700.70  R0}
-    {u_staging.g_bank[0].u_sram.u_macro             sky130_sram_2kbyte_1rw1r_32x512_8  1950.00  1661.46  MX}
-    {u_staging.g_bank[1].u_sram.u_macro             sky130_sram_2kbyte_1rw1r_32x512_8  1950.00  1143.96  R0}
-    {u_staging.g_bank[2].u_sram.u_macro             sky130_sram_2kbyte_1rw1r_32x512_8  1950.00   619.56  MX}
-    {u_staging.g_bank[3].u_sram.u_macro             sky130_sram_2kbyte_1rw1r_32x512_8  1950.00   102.06  R0}
+    {u_staging.g_bank[0].u_sram.u_macro             sky130_sram_2kbyte_1rw1r_32x512_8  2090.00  1737.36  MX}
+    {u_staging.g_bank[1].u_sram.u_macro             sky130_sram_2kbyte_1rw1r_32x512_8  2090.00  1199.16  R0}
+    {u_staging.g_bank[2].u_sram.u_macro             sky130_sram_2kbyte_1rw1r_32x512_8  2090.00   660.96  MX}
+    {u_staging.g_bank[3].u_sram.u_macro             sky130_sram_2kbyte_1rw1r_32x512_8  2090.00   122.76  R0}
 }
 set macro_orientations {R0 MX MY R180}
 set macro_halo          10.0
@@ -97,11 +101,13 @@ set tap_distance        14.0
 set pin_layer_horizontal met3
 set pin_layer_vertical   met2
 
-# edge, span from-to in um, ports in order
+# edge, span from-to in um, ports in order: pixel input above the hash
+# table, memory port at the middle of the AXI writer's strip, clocks and test
+# in the gap between dictionaries 4 and 5
 set pin_groups {
-    {west   1160 1640  {s_axis_tvalid s_axis_tuser* s_axis_tlast s_axis_tdata* s_axis_tready}}
-    {east    890 1290  {m_axi_aw* m_axi_w* m_axi_b*}}
-    {south  1118 1322  {scan_in* stat_* clk_sel rst_n test_mode sys_clk vid_clk scan_clk drain_req scan_en scan_out*}}
+    {west   1210 1690  {s_axis_tvalid s_axis_tuser* s_axis_tlast s_axis_tdata* s_axis_tready}}
+    {east    943 1343  {m_axi_aw* m_axi_w* m_axi_b*}}
+    {south  1233 1437  {scan_in* stat_* clk_sel rst_n test_mode sys_clk vid_clk scan_clk drain_req scan_en scan_out*}}
 }
 set clock_ports {sys_clk vid_clk scan_clk}
 
@@ -145,21 +151,29 @@ set scan_place_density 0.50
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density      0.50
+# A looser target spreads the lanes into the macro channels and the east
+# strip, where their wires run long and crowd the global routes.
+set place_density      0.68
 set padding_masters    {sky130_fd_sc_hd__conb_1}
+set port_buffer_master sky130_fd_sc_hd__buf_4
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 set trunk_master        sky130_fd_sc_hd__clkbuf_16
-set source_clock_master sky130_fd_sc_hd__clkbuf_2
-# Longest trunk step between two buffers, um. Each clkbuf_16 stage takes
-# 0.3 to 0.6 ns at the slow corner, so the trunk branches four ways at each
-# level: the root buffer, then four levels of branch buffers, the last of
-# which are the 256 leaf taps of regions about 176 by 136 um.
-set trunk_step          1300.0
-set htree_levels        4
+set branch_master       sky130_fd_sc_hd__clkinv_16
+set source_clock_master sky130_fd_sc_hd__clkbuf_8
+# The root and branch drivers are inverters, which take 0.3 to 0.55 ns a
+# stage at the slow corner on these loads where clkbuf_16 takes 0.5 to
+# 0.7 ns. Root and three branch levels give an even count of inversions.
+# The branches end at the middles of 370 by 284 um regions, where clkbuf_16
+# taps drive one region of 185 by 142 um each. No run is cut (the longest is
+# 1310 um), since a buffer costs more there than the wire.
+set trunk_step          1600.0
+set htree_levels        3
+set tap_depth           1
+
 # twice the width and spacing of met3 and met4
 set trunk_ndr_width     {met3 *2 met4 *2}
 set trunk_ndr_spacing   {met3 *2 met4 *2}
@@ -167,8 +181,7 @@ set clock_layers        met3-met4
 # leaf clusters: most sinks a buffer, buffer by sink count; taps by leaf count
 set leaf_fanout         20
 set leaf_sizes {
-    {8   sky130_fd_sc_hd__clkbuf_4}
-    {16  sky130_fd_sc_hd__clkbuf_8}
+    {8   sky130_fd_sc_hd__clkbuf_8}
     {24  sky130_fd_sc_hd__clkbuf_16}
 }
 set tap_sizes {
@@ -176,12 +189,18 @@ set tap_sizes {
     {7   sky130_fd_sc_hd__clkbuf_8}
     {99  sky130_fd_sc_hd__clkbuf_16}
 }
-# Leaves are evened out by the placement estimate: those more than the band
-# early get a smaller size, those more than the delay gap early a delay cell.
-set balance_rounds      3
-set balance_band        0.20
-set balance_delay_gap   0.40
-set delay_master        sky130_fd_sc_hd__clkdlybuf4s15_1
+# Leaves are evened out by the estimate with the slow corner's RC rules:
+# those more than the band early get the largest delay cell that fits the
+# gap, or a smaller size. Sign-off allows 150 ps of clock slew at the
+# typical corner, which is about 230 ps at the slow one; leaves keep under
+# the limit below at the slow corner, with room for the extraction.
+set balance_rounds      4
+set balance_band        0.10
+set delay_steps {
+    0.32  sky130_fd_sc_hd__clkbuf_2
+    0.50  sky130_fd_sc_hd__clkdlybuf4s15_1
+}
+set leaf_slew_limit     0.18
 set insertion_limit     4.0
 set skew_limit          0.6
 
@@ -202,8 +221,28 @@ set route_thread_count  8
 set density_fill        0
 
 # ----------------------------------------------------------------------------
+# Extraction and views
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts the slow corner with the kit's maximum RC rules and the
+# fast one with its minimum rules; the final views follow it.
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rc_rules {
+    slow     rules.openrcx.sky130A.max.calibre
+    typical  rules.openrcx.sky130A.nom.calibre
+    fast     rules.openrcx.sky130A.min.calibre
+}
+
+# corners of the hand-off timing models
+set view_corners {
+    slow     sky130_fd_sc_hd__ss_100C_1v60.lib
+    typical  sky130_fd_sc_hd__tt_025C_1v80.lib
+    fast     sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 
-# scripts applied in order to the final database; none yet
+# scripts applied in order to the routed database; none yet
 set eco_scripts {}

@@ -1,0 +1,70 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : table of layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The table gives
+the stage each reached and its main figures: setup WNS and TNS in mode A at ss,
+the worst hold slack, global-route overflow, router DRC markers and the
+utilization of the core (cells and macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Utilization
+   * - 001
+     - 5 and 6 lanes
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 002
+     - 5 lanes
+     - routed
+     - -0.482 (placed)
+     - -3.58 (placed)
+     - -
+     - not read
+     - 0
+     - 57.6% / 64.1%
+   * - 003
+     - 6 lanes, plan outline
+     - routed
+     - +0.242
+     - 0
+     - +0.101
+     - not read
+     - 0
+     - 60.3% / 68.5%
+   * - 004 layout 6
+     - 6 lanes, final outline
+     - routed
+     - +0.492
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 54.8% / 62.3%
+   * - 005
+     - 6 lanes, final outline
+     - sign-off
+     - +0.267
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 54.8% / 62.6%
