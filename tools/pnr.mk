@@ -55,9 +55,9 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: flow flow-views flow-floorplan flow-scan flow-place flow-cts flow-route flow-final flow-eco
+.PHONY: flow flow-views flow-floorplan flow-scan flow-place flow-cts flow-route flow-eco flow-final
 
-flow: flow-eco
+flow: flow-final
 
 flow-views:
 	@python3 flow/sram_views.py $(FLOW_VIEWS) > /dev/null
@@ -78,11 +78,56 @@ flow-cts: flow-place
 flow-route: flow-cts
 	$(call run_stage,5_route,flow/route.tcl,$(FLOW_BUILD)/4_cts.odb)
 
-flow-final: flow-route
-	$(call run_stage,6_final,flow/final.tcl,flow/gds_merge.py flow/scan_chains.tcl $(FLOW_BUILD)/5_route.odb)
+# ECO scripts act on the routed database, so that the final views follow them
+flow-eco: flow-route
+	$(call run_stage,6_eco,flow/eco.tcl,$(wildcard flow/eco/*.tcl) $(FLOW_BUILD)/5_route.odb)
 
-flow-eco: flow-final
-	$(call run_stage,7_eco,flow/eco.tcl,$(wildcard flow/eco/*.tcl) $(FLOW_BUILD)/6_final.odb)
+flow-final: flow-eco
+	$(call run_stage,7_final,flow/final.tcl,flow/gds_merge.py flow/scan_chains.tcl $(FLOW_BUILD)/6_eco.odb)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff
+
+HANDOFF_DIR        ?= build/handoff
+HANDOFF_MODES      ?= mode_a mode_b shift
+HANDOFF_MODEL_MODE ?= mode_a
+HANDOFF_CORNERS    ?= slow typical fast
+HANDOFF_ENV         = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+
+# Each view is written in a session of its own. The timing models come from
+# a copy of the constraints without set_driving_cell, which would count the
+# outside driver into every arc from an input.
+handoff: flow-final
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/model_constraints
+	@for file in constraints/*.sdc; do \
+	    sed '/^[[:space:]]*set_driving_cell/d' $$file > $(HANDOFF_DIR)/model_constraints/$$(basename $$file); \
+	done
+	cp $(FLOW_BUILD)/7_final.gds $(HANDOFF_DIR)/pamba_fbc.gds
+	cp $(FLOW_BUILD)/7_final.v $(HANDOFF_DIR)/pamba_fbc.v
+	@for corner in $(HANDOFF_CORNERS); do \
+	    cp $(FLOW_BUILD)/7_final.$$corner.spef $(HANDOFF_DIR)/pamba_fbc.$$corner.spef || exit 1; \
+	done
+	@pids=; \
+	$(HANDOFF_ENV) HANDOFF_KIND=abstract HANDOFF_CORNER=slow \
+	    $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 & pids="$$pids $$!"; \
+	for mode in $(HANDOFF_MODES); do \
+	    $(HANDOFF_ENV) HANDOFF_KIND=constraints HANDOFF_CORNER=slow HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$$mode.sdc \
+	        $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/logs/constraints.$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(HANDOFF_ENV) HANDOFF_KIND=model HANDOFF_CORNER=$$corner \
+	        HANDOFF_SDC=$(HANDOFF_DIR)/model_constraints/$(HANDOFF_MODEL_MODE).sdc \
+	        $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/logs/model.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^flow:' $(HANDOFF_DIR)/logs/model.*.log; \
+	[ $$status = 0 ] || { echo "handoff: a session failed, logs in $(HANDOFF_DIR)/logs"; exit 1; }
+	@ls -l $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures of the layout
@@ -96,18 +141,35 @@ check-floorplan:
 	python3 checks/floorplan_check.py --def $(CHECK_DEF) --netlist $(FLOW_NETLIST) \
 	    --chains $(FLOW_BUILD)/scan_chains.txt --views $(FLOW_VIEWS)
 
-CLOCK_DEF  ?= $(FLOW_BUILD)/6_final.def
-CLOCK_SPEF ?= $(wildcard $(CLOCK_DEF:.def=.spef))
+CLOCK_DEF ?= $(FLOW_BUILD)/7_final.def
+
+# Each corner takes its own parasitics, CLOCK_DEF's stem with the corner's
+# name, as the final stage writes them. A missing file fails the check,
+# unless CLOCK_ESTIMATE=1 lets the placement estimate stand in.
+CLOCK_ESTIMATE ?= 0
 
 check-clock:
-	@status=0; \
+	@mkdir -p $(FLOW_BUILD)/logs
+	@for mode in mode_a mode_b; do \
+	    for corner in slow fast; do \
+	        log=$(FLOW_BUILD)/logs/clock_latency.$$mode.$$corner.log; \
+	        spef=$(CLOCK_DEF:.def=).$$corner.spef; \
+	        if [ ! -f $$spef ]; then \
+	            spef=; \
+	            [ "$(CLOCK_ESTIMATE)" = 1 ] || { echo "FAIL: no parasitics $(CLOCK_DEF:.def=).$$corner.spef" > $$log; continue; }; \
+	        fi; \
+	        FLOW_VIEWS=$(FLOW_VIEWS) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef \
+	        MODE_A_SDC=$(MODE_A_SDC) MODE_B_SDC=$(MODE_B_SDC) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	        $(OPENROAD) -no_init -exit checks/clock_latency.tcl > $$log 2>&1 & \
+	    done; \
+	done; \
+	wait; \
+	status=0; \
 	for mode in mode_a mode_b; do \
 	    for corner in slow fast; do \
-	        FLOW_VIEWS=$(FLOW_VIEWS) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
-	        MODE_A_SDC=$(MODE_A_SDC) MODE_B_SDC=$(MODE_B_SDC) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
-	        $(OPENROAD) -no_init -exit checks/clock_latency.tcl \
-	            > $(FLOW_BUILD)/logs/clock_latency.$$mode.$$corner.log 2>&1 || status=1; \
-	        grep -E '^(mode_|core_clk|parasitics|clock latency|FAIL)' $(FLOW_BUILD)/logs/clock_latency.$$mode.$$corner.log; \
+	        log=$(FLOW_BUILD)/logs/clock_latency.$$mode.$$corner.log; \
+	        grep -E '^(mode_|core_clk|parasitics|clock latency|FAIL)' $$log; \
+	        grep -q '^clock latency: pass' $$log || status=1; \
 	    done; \
 	done; \
 	exit $$status
@@ -122,7 +184,7 @@ flow-report:
 	$(PNR) -exit flow/report.tcl > $(FLOW_BUILD)/logs/report.$(REPORT_STAGE).$(notdir $(REPORT_SDC)).log 2>&1; \
 	status=$$?; grep '^flow:' $(FLOW_BUILD)/logs/report.$(REPORT_STAGE).$(notdir $(REPORT_SDC)).log; exit $$status
 
-IMAGE_DEF ?= $(lastword $(wildcard $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/6_final.def))
+IMAGE_DEF ?= $(lastword $(wildcard $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/7_final.def))
 IMAGE_PNG ?= $(FLOW_BUILD)/layout.png
 
 flow-image:
@@ -132,6 +194,21 @@ flow-image:
 flow-congestion:
 	python3 checks/congestion_image.py --report $(FLOW_BUILD)/3_place.congestion.rpt \
 	    --def $(FLOW_BUILD)/3_place.def --png $(FLOW_BUILD)/congestion.png --scale 3
+
+# ----------------------------------------------------------------------------
+# Flow gate
+# ----------------------------------------------------------------------------
+
+.PHONY: flow-gate test-flow-gate
+
+GATE_STEM ?= $(FLOW_BUILD)/7_final
+
+flow-gate: flow-final
+	python3 checks/flow_gate.py --stem $(GATE_STEM) --views $(FLOW_VIEWS) --work $(FLOW_BUILD)/gate
+
+test-flow-gate: flow-final
+	python3 tests/cases/flow_gate_bad_layout.py --stem $(GATE_STEM) --views $(FLOW_VIEWS) \
+	    --work $(FLOW_BUILD)/tests/flow_gate
 
 test-floorplan-check:
 	python3 tests/cases/floorplan_moved_pin.py --def $(CHECK_DEF) --netlist $(FLOW_NETLIST) \

@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # Timing and limits are repaired once more on extracted wires after
-# detailed routing, where the estimates of global routing fall short.
+# detailed routing, where the estimates of global routing fall short. The
+# extraction takes the slow corner's rules, as sign-off does.
 proc hook_route_routed {} {
-    set_extraction_rules_file $::extract_rules
+    set rules $::rc_rules_dir/[dict get $::corner_rc_rules slow]
+    set_extraction_rules_file $rules
     repair_routed_timing \
         -setup_margin 0.0 \
         -hold_margin  0.05 \
-        -extract_args [list -ext_model_file $::extract_rules]
+        -extract_args [list -ext_model_file $rules]
 }

@@ -11,8 +11,8 @@ SIM_TIMEOUT  ?= 300
 
 # Netlists: switch run, stitched netlist with its chain file, X run
 NETLIST       ?= build/synth/pamba_fbc.v
-SCAN_NETLIST  ?= build/flow/6_final.v
-SCAN_CHAINS   ?= build/flow/6_final.chains.txt
+SCAN_NETLIST  ?= build/flow/7_final.v
+SCAN_CHAINS   ?= build/flow/7_final.chains.txt
 XPROP_NETLIST ?= build/synth/pamba_fbc.v
 
 SWITCH_OFFSET ?= 3.1173
