@@ -29,11 +29,12 @@ include tools/sim.mk
 model-test:
 	$(PYTHON) -m unittest model/test_model.py
 
-# The committed cases must equal a fresh run of their generator
+# The committed cases must equal a fresh run of their generator; the
+# scripts beside them make the layout checks' bad inputs
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py build/cases > /dev/null
-	diff -r -q build/cases tests/cases --exclude='floorplan_*'
+	diff -r -q build/cases tests/cases --exclude='*.py'
 
 # ----------------------------------------------------------------------------
 # Bench, coverage and mutants

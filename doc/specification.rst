@@ -976,6 +976,16 @@ tile stores and two code buffers. The cell area is 35% above the plan's
 plan's. The synthesized netlist must stay below 170,000 cells. The synthesis
 and layout records are kept in ``runs/``.
 
+14.1 RTL freeze
+---------------
+
+The RTL was frozen at commit 959e179. Its synthesized netlist at the slow
+corner has 76,055 cells with 1,215,249 um\ :sup:`2` of cell area beside the
+2,473,142 um\ :sup:`2` of macros. At 55% starting utilization and 1.3:1 that
+gives the outline of section 12.1, 2970 x 2285 um, with a core of
+6.731 mm\ :sup:`2` at 54.8%. The outline is fixed from this commit on. A later
+RTL change needs a reason from a report, a review or a failing test.
+
 15 Verification
 ===============
 
