@@ -362,7 +362,8 @@ proc write_chains {file chains excluded} {
 # ----------------------------------------------------------------------------
 
 # Source of a net through buffers and inverters: {port NAME count} or
-# {cell NAME PIN count}, count being the inverters passed.
+# {cell NAME PIN count}, count being the inverters passed. bufinv is an
+# inverter despite its name, so it is matched ahead of the buffers.
 proc trace_link {net} {
     set inversions 0
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -378,7 +379,7 @@ proc trace_link {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {__(inv|clkinv)\w*_\d+$} $master]} {
+        if {[regexp {__(inv|clkinv|bufinv)\w*_\d+$} $master]} {
             incr inversions
         } elseif {![regexp {__(buf|clkbuf|dlygate|clkdlybuf)\w*_\d+$} $master]} {
             return [list cell [plain_name $inst] [[$driver getMTerm] getName] $inversions]

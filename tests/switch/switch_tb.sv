@@ -130,7 +130,6 @@ module switch_tb;
   // ==========================================================================
 
   int   source_accepted;
-  int   source_total;
   logic source_done;
   logic [2:0] source_tile_position;
   int   source_tile_accepted;
@@ -139,7 +138,6 @@ module switch_tb;
   int   memory_data_count;
   int   memory_table_count;
   int   memory_outstanding;
-  int   memory_responses;
   int   memory_handshakes;
   int   memory_unpaired_beats;
   logic memory_data_mid_burst;
@@ -151,13 +149,14 @@ module switch_tb;
     .model_sel     (model_sel),
     .rst_n         (rst_n),
     .gap_percent   (25),
+    .hold          (1'b0),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .accepted      (source_accepted),
-    .total         (source_total),
+    .taken_beat    (),
     .done          (source_done),
     .tile_position (source_tile_position),
     .tile_accepted (source_tile_accepted),
@@ -173,6 +172,7 @@ module switch_tb;
     .w_stall_percent        (20),
     .long_stalls            (0),
     .long_stall_cycles      (0),
+    .long_stall_first       (0),
     .long_stall_every       (0),
     .b_latency_min          (6),
     .b_latency_max          (40),
@@ -194,7 +194,6 @@ module switch_tb;
     .data_count             (memory_data_count),
     .table_count            (memory_table_count),
     .outstanding            (memory_outstanding),
-    .responses              (memory_responses),
     .handshakes             (memory_handshakes),
     .unpaired_beats         (memory_unpaired_beats),
     .data_mid_burst         (memory_data_mid_burst),
