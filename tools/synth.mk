@@ -126,7 +126,7 @@ eqcheck-synth: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_JOB)
 	text = open(sys.argv[1]).read(); \
 	head = text.index(");"); \
 	ports = sys.argv[2:]; \
-	text = re.sub(r"\b(" + "|".join(ports) + r")\b,?\s*", "", text[:head]) + text[head:] if ports else text; \
+	text = re.sub(r",\s*$$", "\n", re.sub(r"\b(" + "|".join(ports) + r")\b,?\s*", "", text[:head]), count=1) + text[head:] if ports else text; \
 	text = re.sub(r"^(\s*)output(\s+(\[[^]]*\]\s*)?(" + "|".join(ports) + r")\s*;)", r"\1wire\2", text, flags=re.M) if ports else text; \
 	open(sys.argv[1] + ".copy", "w").write(text)' $(EQCHECK_NETLIST) $(EQCHECK_REMOVE_PORTS)
 	mv $(EQCHECK_NETLIST).copy $(EQCHECK_DIR)/in/net.v
