@@ -68,3 +68,12 @@ utilization of the core (cells and macros).
      - 0
      - 0
      - 54.8% / 62.6%
+   * - 006
+     - 6 lanes, frozen RTL
+     - sign-off, PASS
+     - +0.695
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 54.8% / 62.4%
