@@ -149,3 +149,16 @@ eqcheck-synth: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_JOB)
 	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
 	tail -3 run.log; \
 	exit $$status
+
+# Equivalence of the last netlist of the layout flow with the RTL
+.PHONY: equiv-layout tools-present
+
+equiv-layout: flow-final
+	$(MAKE) eqcheck-synth EQCHECK_NETLIST=$(FLOW_BUILD)/7_final.v \
+	    EQCHECK_DIR=build/eqcheck/layout EQCHECK_CONSTANTS="scan_en: 0" EQCHECK_REMOVE_PORTS=scan_out
+
+# The team's tools must be installed; a missing one fails here
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
