@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/pamba_fbc.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: all test ci model-test cases-check bench early signoff signoff-slack
-.PHONY: layout clean sim-layout eqcheck-layout
+.PHONY: layout clean sim-layout
 
 all: layout
 
@@ -57,11 +57,6 @@ early: flow-place
 signoff-slack: flow-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/slack
 
-# Equivalence of the last netlist of the flow with the RTL
-eqcheck-layout: flow-final
-	$(MAKE) eqcheck-synth EQCHECK_NETLIST=$(FLOW_BUILD)/7_final.v \
-	    EQCHECK_DIR=build/eqcheck/layout EQCHECK_CONSTANTS="scan_en: 0" EQCHECK_REMOVE_PORTS=scan_out
-
 # Switch, scan and four-state simulations of the routed netlist
 sim-layout: flow-final
 	$(MAKE) sim NETLIST=$(FLOW_BUILD)/7_final.v XPROP_NETLIST=$(FLOW_BUILD)/7_final.v
@@ -73,8 +68,8 @@ sim-layout: flow-final
 test: ci
 
 # Every step runs, and the closing line counts the steps that passed and failed
-CI_STEPS := model-test cases-check bench synth flow-final early check-floorplan \
-            test-floorplan-check flow-gate test-flow-gate eqcheck-layout sim-layout sim-bad
+CI_STEPS := tools-present model-test cases-check bench synth flow-final early check-floorplan \
+            test-floorplan-check flow-gate test-flow-gate equiv-layout sim-layout sim-bad
 
 ci:
 	@passed=0; failed=0; \

@@ -20,7 +20,7 @@ and none failed, in all three modes at the slow, typical and fast corners
 (run record `runs/006_signoff_pass.rst`). The project's own checks passed on the
 same layout: insertion delay and skew (`make check-clock`), the switch, scan
 shift and four-state simulations of the routed netlist (`make sim-layout`) and
-the equivalence of the routed netlist with the RTL (`make eqcheck-layout`).
+the equivalence of the routed netlist with the RTL (`make equiv-layout`).
 `signoff/pending` lists nothing.
 
 Open, and written down rather than checked: skew in `shift` is not measured by
