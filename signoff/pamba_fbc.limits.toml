@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 170000        # ceiling, twice the planned 85,000
+cells = 152000        # ceiling, twice the 76,000 cells that six lanes gave at trial synthesis
 
 [limits]
 ir_drop_pct = 3
@@ -82,6 +82,7 @@ against    = "mean"
 figure = "bench_pixels_per_cycle"
 min    = 4.0
 
+# the outline frozen with the RTL: 2970 x 2285 um, 55% starting utilization at 1.3:1
 [[goal]]
 figure = "die_area_um2"
-max    = 7000000
+max    = 6786450
