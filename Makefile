@@ -21,6 +21,7 @@ all: layout
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include $(sort $(wildcard checks/*.mk))
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
