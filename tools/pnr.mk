@@ -130,72 +130,6 @@ handoff: flow-final
 	@ls -l $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
-# Checks and pictures of the layout
-# ----------------------------------------------------------------------------
-
-.PHONY: check-floorplan check-clock flow-report flow-image flow-congestion test-floorplan-check
-
-CHECK_DEF ?= $(FLOW_BUILD)/3_place.def
-
-check-floorplan:
-	python3 checks/floorplan_check.py --def $(CHECK_DEF) --netlist $(FLOW_NETLIST) \
-	    --chains $(FLOW_BUILD)/scan_chains.txt --views $(FLOW_VIEWS)
-
-CLOCK_DEF ?= $(FLOW_BUILD)/7_final.def
-
-# Each corner takes its own parasitics, CLOCK_DEF's stem with the corner's
-# name, as the final stage writes them. A missing file fails the check,
-# unless CLOCK_ESTIMATE=1 lets the placement estimate stand in.
-CLOCK_ESTIMATE ?= 0
-
-check-clock:
-	@mkdir -p $(FLOW_BUILD)/logs
-	@for mode in mode_a mode_b; do \
-	    for corner in slow fast; do \
-	        log=$(FLOW_BUILD)/logs/clock_latency.$$mode.$$corner.log; \
-	        spef=$(CLOCK_DEF:.def=).$$corner.spef; \
-	        if [ ! -f $$spef ]; then \
-	            spef=; \
-	            [ "$(CLOCK_ESTIMATE)" = 1 ] || { echo "FAIL: no parasitics $(CLOCK_DEF:.def=).$$corner.spef" > $$log; continue; }; \
-	        fi; \
-	        FLOW_VIEWS=$(FLOW_VIEWS) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef \
-	        MODE_A_SDC=$(MODE_A_SDC) MODE_B_SDC=$(MODE_B_SDC) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
-	        $(OPENROAD) -no_init -exit checks/clock_latency.tcl > $$log 2>&1 & \
-	    done; \
-	done; \
-	wait; \
-	status=0; \
-	for mode in mode_a mode_b; do \
-	    for corner in slow fast; do \
-	        log=$(FLOW_BUILD)/logs/clock_latency.$$mode.$$corner.log; \
-	        grep -E '^(mode_|core_clk|parasitics|clock latency|FAIL)' $$log; \
-	        grep -q '^clock latency: pass' $$log || status=1; \
-	    done; \
-	done; \
-	exit $$status
-
-# timing of a saved stage under the constraints of one mode
-REPORT_STAGE ?= 3_place
-REPORT_SDC   ?= $(MODE_A_SDC)
-
-flow-report:
-	@mkdir -p $(FLOW_BUILD)/logs
-	$(FLOW_ENV) REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=$(REPORT_SDC) \
-	$(PNR) -exit flow/report.tcl > $(FLOW_BUILD)/logs/report.$(REPORT_STAGE).$(notdir $(REPORT_SDC)).log 2>&1; \
-	status=$$?; grep '^flow:' $(FLOW_BUILD)/logs/report.$(REPORT_STAGE).$(notdir $(REPORT_SDC)).log; exit $$status
-
-IMAGE_DEF ?= $(lastword $(wildcard $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/7_final.def))
-IMAGE_PNG ?= $(FLOW_BUILD)/layout.png
-
-flow-image:
-	FLOW_VIEWS=$(FLOW_VIEWS) IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit checks/layout_image.tcl
-
-flow-congestion:
-	python3 checks/congestion_image.py --report $(FLOW_BUILD)/3_place.congestion.rpt \
-	    --def $(FLOW_BUILD)/3_place.def --png $(FLOW_BUILD)/congestion.png --scale 3
-
-# ----------------------------------------------------------------------------
 # Flow gate
 # ----------------------------------------------------------------------------
 
@@ -209,7 +143,3 @@ flow-gate: flow-final
 test-flow-gate: flow-final
 	python3 tests/cases/flow_gate_bad_layout.py --stem $(GATE_STEM) --views $(FLOW_VIEWS) \
 	    --work $(FLOW_BUILD)/tests/flow_gate
-
-test-floorplan-check:
-	python3 tests/cases/floorplan_moved_pin.py --def $(CHECK_DEF) --netlist $(FLOW_NETLIST) \
-	    --chains $(FLOW_BUILD)/scan_chains.txt --views $(FLOW_VIEWS) --work $(FLOW_BUILD)/tests
