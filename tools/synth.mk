@@ -113,30 +113,34 @@ EQCHECK_DIR     := build/eqcheck/synth
 EQCHECK_JOB     := tools/eqcheck/synth.yaml.in
 EQCHECK_WALL    := 3600
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_EXPECT  ?= equivalent
 
 # For a netlist with stitched scan chains: EQCHECK_CONSTANTS="scan_en: 0" and
 # EQCHECK_REMOVE_PORTS=scan_out, which leaves the chain outputs out of both designs
 EQCHECK_CONSTANTS    ?=
 EQCHECK_REMOVE_PORTS ?=
 
-eqcheck-synth: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_JOB)
+# The budget in the job ends the search with exit 2; the time-out only stops a run that
+# overruns it. verdict.py reads the report and prints the PASS or FAIL line.
+eqcheck-synth: $(SYNTH_NETLIST) $(EQCHECK_JOB)
+	@test -f $(EQCHECK_NETLIST) || { echo "FAIL equivalence: no netlist $(EQCHECK_NETLIST)"; exit 1; }
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	python3 -c 'import re, sys; \
 	text = open(sys.argv[1]).read(); \
 	head = text.index(");"); \
-	ports = sys.argv[2:]; \
+	ports = sys.argv[3:]; \
 	text = re.sub(r",\s*$$", "\n", re.sub(r"\b(" + "|".join(ports) + r")\b,?\s*", "", text[:head]), count=1) + text[head:] if ports else text; \
 	text = re.sub(r"^(\s*)output(\s+(\[[^]]*\]\s*)?(" + "|".join(ports) + r")\s*;)", r"\1wire\2", text, flags=re.M) if ports else text; \
-	open(sys.argv[1] + ".copy", "w").write(text)' $(EQCHECK_NETLIST) $(EQCHECK_REMOVE_PORTS)
-	mv $(EQCHECK_NETLIST).copy $(EQCHECK_DIR)/in/net.v
+	open(sys.argv[2], "w").write(text)' $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v $(EQCHECK_REMOVE_PORTS) \
+	    || { echo "FAIL equivalence: no copy of $(EQCHECK_NETLIST)"; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	cp $(KIT_LIB_SLOW) $(SRAM_LIBS) $(EQCHECK_DIR)/in/
-	gatesyn ref --top $(SYNTH_TOP) --lib $(KIT_LIB_SLOW) $(SRAM_LIBS:%=--lib %) \
+	gatesyn ref --top $(SYNTH_TOP) --threads $(SYNTH_THREADS) --lib $(KIT_LIB_SLOW) $(SRAM_LIBS:%=--lib %) \
 	        $(EQCHECK_REMOVE_PORTS:%=--remove-port %) \
 	        -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/ref.findings \
 	        -f $(SYNTH_DIR)/design.f > $(EQCHECK_DIR)/ref.log 2>&1 \
-	    || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	    || { tail -20 $(EQCHECK_DIR)/ref.log; echo "FAIL equivalence: no reference, see $(EQCHECK_DIR)/ref.log"; exit 1; }
 	sed -e '/^#/d' -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@WALL@|$(EQCHECK_WALL)|g' \
 	    -e 's|@THREADS@|$(SYNTH_THREADS)|g' \
 	    -e "s|@LIBERTY@|$(foreach lib,$(notdir $(KIT_LIB_SLOW) $(SRAM_LIBS)),'in/$(lib)',)|" \
@@ -145,17 +149,28 @@ eqcheck-synth: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_JOB)
 	    $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) || exit 1; \
 	start=$$(date +%s); \
-	eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	timeout $$(( $(EQCHECK_WALL) + 300 )) eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt; \
 	tail -3 run.log; \
-	exit $$status
+	python3 $(CURDIR)/tools/eqcheck/verdict.py --status $$status --expect $(EQCHECK_EXPECT) report.json \
+	    | tee -a result.txt; \
+	exit $${PIPESTATUS[0]}
 
 # Equivalence of the last netlist of the layout flow with the RTL
-.PHONY: equiv-layout tools-present
+.PHONY: equiv-layout test-equiv-layout tools-present
+
+EQUIV_LAYOUT_WORDS = EQCHECK_CONSTANTS="scan_en: 0" EQCHECK_REMOVE_PORTS=scan_out
 
 equiv-layout: flow-final
-	$(MAKE) eqcheck-synth EQCHECK_NETLIST=$(FLOW_BUILD)/7_final.v \
-	    EQCHECK_DIR=build/eqcheck/layout EQCHECK_CONSTANTS="scan_en: 0" EQCHECK_REMOVE_PORTS=scan_out
+	$(MAKE) eqcheck-synth EQCHECK_NETLIST=$(FLOW_BUILD)/7_final.v EQCHECK_DIR=build/eqcheck/layout \
+	    $(EQUIV_LAYOUT_WORDS)
+
+# Bad input: one gate changed in a copy of the routed netlist, which the proof has to refute
+test-equiv-layout: flow-final
+	@mkdir -p build/eqcheck/flipped
+	python3 tests/cases/equiv_flipped_gate.py $(FLOW_BUILD)/7_final.v build/eqcheck/flipped/7_final.v
+	$(MAKE) eqcheck-synth EQCHECK_NETLIST=build/eqcheck/flipped/7_final.v \
+	    EQCHECK_DIR=build/eqcheck/layout_flipped EQCHECK_EXPECT=different $(EQUIV_LAYOUT_WORDS)
 
 # The team's tools must be installed; a missing one fails here
 tools-present:
