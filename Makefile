@@ -35,7 +35,7 @@ model-test:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py build/cases > /dev/null
-	diff -r -q build/cases tests/cases --exclude='*.py'
+	diff -r -q build/cases tests/cases --exclude='*.py' --exclude=__pycache__
 
 # ----------------------------------------------------------------------------
 # Bench, coverage and mutants

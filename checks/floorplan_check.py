@@ -1,89 +1,154 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# floorplan_check.py : placed layout held to the floorplan and scan targets
+# floorplan_check.py : layout held to the specification's floorplan and scan
 # ----------------------------------------------------------------------------
-"""Rules, each a line of the report:
-
-utilization  Starting utilization is the standard-cell area of the netlist
-             (before scan, taps, buffers and the clock tree) plus the macro
-             area, over the core area; it must lie within the target and its
-             tolerance. Placed utilization is every placed cell but fillers,
-             plus the macros, over the core area; it must stay under the
-             placed limit.
-keep-outs    Every macro has a halo of the set width on each side, no row
-             comes within that halo, and every channel between facing macros
-             narrower than the blocking width has a soft placement blockage.
-pins         Every port belongs to a pin group and stands on its group's edge,
-             within the group's span, on the group's layer; supply pins stand
-             on the west or east edge on met5.
-macros       Every macro stands where the table puts it, in an allowed
-             orientation, with the set channel to its neighbours and its top
-             edge the set lift above the routing grid.
-chains       The chain file holds the set number of chains, each from its
-             scan input to its scan output, of balanced lengths, with no
-             register twice, none that is kept off the chains, and each
-             link wired in the DEF from Q to SCD.
-layers       Signal and clock routing layers lie within met1 to met4, signal
-             pins too, and no routed signal wire or via uses met5.
-"""
 import argparse
 import os
 import re
 import subprocess
 import sys
+import traceback
 
-ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
-SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+# ----------------------------------------------------------------------------
+# Specification figures
+# ----------------------------------------------------------------------------
+
+# Pamba-FBC Specification, section 12.1 Die size
+DIE_AREA_MAX           = 7.0e6              # um2
+OUTLINE                = (2970.0, 2285.0)   # um, frozen at RTL freeze
+ASPECT                 = 1.30
+ASPECT_TOLERANCE       = 0.01
+CORE_ORIGIN            = (5.06, 5.44)       # um inside the die
+CORE_SIZE              = (2959.88, 2274.12)
+UTILIZATION            = 55.0               # %, cells and macros over core
+UTILIZATION_TOLERANCE  = 1.0
+PLACED_UTILIZATION_MAX = 68.0
+
+# Pamba-FBC Specification, section 12.1 Die size, from the macro views
+MACRO_SIZES = {
+    "sky130_sram_1kbyte_1rw1r_32x256_8": (479.78, 397.50),
+    "sky130_sram_2kbyte_1rw1r_32x512_8": (683.10, 416.54),
+}
+
+# Pamba-FBC Specification, section 10.1 Macros and section 12.2 Macro placement
+DICTIONARY = "sky130_sram_1kbyte_1rw1r_32x256_8"
+STAGING    = "sky130_sram_2kbyte_1rw1r_32x512_8"
+MACROS = {
+    "u_verify.g_slice[0].u_slice.u_sram.u_macro": (DICTIONARY,   80.00, 1804.70, "MX"),
+    "u_verify.g_slice[1].u_slice.u_sram.u_macro": (DICTIONARY,  659.78, 1804.70, "MX"),
+    "u_verify.g_slice[2].u_slice.u_sram.u_macro": (DICTIONARY, 1239.56, 1804.70, "MX"),
+    "u_verify.g_slice[3].u_slice.u_sram.u_macro": (DICTIONARY,   80.00,   79.70, "R0"),
+    "u_verify.g_slice[4].u_slice.u_sram.u_macro": (DICTIONARY,  659.78,   79.70, "R0"),
+    "u_verify.g_slice[5].u_slice.u_sram.u_macro": (DICTIONARY, 1530.00,   79.70, "MY"),
+    "u_hash.u_sram.u_macro":                      (DICTIONARY,   80.00,  700.70, "R0"),
+    "u_staging.g_bank[0].u_sram.u_macro":         (STAGING,    2090.00, 1737.36, "MX"),
+    "u_staging.g_bank[1].u_sram.u_macro":         (STAGING,    2090.00, 1199.16, "R0"),
+    "u_staging.g_bank[2].u_sram.u_macro":         (STAGING,    2090.00,  660.96, "MX"),
+    "u_staging.g_bank[3].u_sram.u_macro":         (STAGING,    2090.00,  122.76, "R0"),
+}
+PLACE_TOLERANCE = 0.005
+
+# Pamba-FBC Specification, section 12.2 Macro placement
+ORIENTATIONS   = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+GRID_PITCH     = 6.9
+GRID_LIFT      = 1.1
+LIFT_TOLERANCE = 0.01
+
+# Pamba-FBC Specification, section 12.3 Channels
+# The blockage rule is held to channels between two facing macros, as the
+# floorplan stage draws them, and not to the margins at the die edge.
+HALO            = 10.0
+CHANNEL_MIN     = 60.0
+CHANNEL_BLOCKED = 150.0
+
+# Pamba-FBC Specification, section 12.4 Pins
+# edge, span in um, layer, pin count, ports
+PIN_EDGES = [
+    ("west",  1210.0, 1690.0, "met3", 101, ["s_axis_*"]),
+    ("east",   943.0, 1343.0, "met3", 198, ["m_axi_*"]),
+    ("south", 1233.0, 1437.0, "met2",  45, ["sys_clk", "vid_clk", "scan_clk", "clk_sel", "drain_req", "rst_n",
+                                            "test_mode", "scan_en", "scan_in[*]", "scan_out[*]", "stat_*"]),
+]
+SPAN_TOLERANCE = 1.0
+
+# Pamba-FBC Specification, section 12.5 Layers and grid
+SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
+RAIL_LAYER    = "met1"
+RAIL_WIDTH    = 0.48
+# layer, width, pitch, offset from the core origin, direction
+STRIPES = [
+    ("met4", 1.60, 54.28, 13.57, "vertical"),
+    ("met5", 3.20, 54.40, 27.20, "horizontal"),
+]
+SUPPLY_NETS = ("VPWR", "VGND")
+
+# Pamba-FBC Specification, section 9 Test mode and scan
+CHAIN_COUNT = 16
+
+# Pamba-FBC Interface, section 1 Ports
+SCAN_IN  = "scan_in"
+SCAN_OUT = "scan_out"
+
+# ----------------------------------------------------------------------------
+# Cell classes
+# ----------------------------------------------------------------------------
+
+# bufinv is an inverter despite its name, so inverters are matched first
+INVERTER      = re.compile(r"__(inv|clkinv|bufinv)\w*_\d+$")
+BUFFER        = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+REGISTER      = re.compile(r"__s?e?df[a-z]*_\d+$")
+SCAN_REGISTER = re.compile(r"__s(e)?df[a-z]*_\d+$")
+
+
+class InputError(Exception):
+    pass
 
 
 # ----------------------------------------------------------------------------
-# Inputs
+# Views and netlist
 # ----------------------------------------------------------------------------
 
-def read_settings(path):
-    """Settings from the flow's Tcl file, as line records."""
+def read_paths(settings):
+    """LEF paths of the kit, and the router's layer settings."""
     script = f"""
-source {{{path}}}
-puts "die $die_area"
-puts "core $core_area"
-puts "utilization $utilization_target $utilization_tolerance $placed_utilization_max"
-puts "halo $macro_halo $macro_min_channel $channel_block_width"
-puts "grid $macro_grid_pitch $macro_grid_lift"
-puts "orientations $macro_orientations"
-foreach place $macro_places {{ puts "macro [join $place]" }}
-foreach group $pin_groups {{ lassign $group edge from to patterns; puts "pins $edge $from $to [join $patterns]" }}
-puts "pin_layers $pin_layer_horizontal $pin_layer_vertical"
-puts "scan $scan_chain_count $scan_in_pattern $scan_out_pattern"
-puts "layers $signal_layers $clock_layers"
+source {{{settings}}}
 puts "lefs $tech_lef $cell_lef"
-puts "srams [join $sram_masters]"
+puts "layers $signal_layers $clock_layers"
 """
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
-    settings = {"macros": [], "groups": []}
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise InputError(f"cannot read {settings}: {result.stderr.strip()[:200]}")
+    values = {}
     for line in result.stdout.splitlines():
-        key, *values = line.split()
-        if key == "macro":
-            settings["macros"].append(values)
-        elif key == "pins":
-            settings["groups"].append(values)
-        else:
-            settings[key] = values
-    return settings
+        key, *words = line.split()
+        values[key] = words
+    if len(values.get("lefs", [])) != 2 or len(values.get("layers", [])) != 2:
+        raise InputError(f"{settings} lacks the LEF paths or the routing layers")
+    return values
 
 
-def lef_sizes(paths):
+def read_lefs(paths):
     sizes = {}
+    outputs = {}
     for path in paths:
-        name = None
+        if not os.path.exists(path):
+            raise InputError(f"no LEF {path}")
+        macro = pin = None
         with open(path) as lef:
             for line in lef:
-                match = re.match(r"\s*MACRO\s+(\S+)", line)
-                if match:
-                    name = match.group(1)
-                match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-                if match and name:
-                    sizes[name] = (float(match.group(1)), float(match.group(2)))
-    return sizes
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    outputs.setdefault(macro, set())
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "SIZE" and macro and len(words) >= 4:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
+    return sizes, outputs
 
 
 def netlist_masters(path):
@@ -94,21 +159,55 @@ def netlist_masters(path):
             match = pattern.match(line)
             if match:
                 counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    if not counts:
+        raise InputError(f"no cells in {path}")
     return counts
 
 
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+
+NUMBER = re.compile(r"-?\d+$")
+POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+RECT = re.compile(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+PLACE = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
+
+CUT = re.compile(r"(mcon|via\d?)$")
+
+# via prefixes of the kit and the layers they join
+VIA_LAYERS = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"),
+              "M3M4": ("met3", "met4"), "M4M5": ("met4", "met5")}
+
+
 def statements(lines):
-    """DEF statements of a section, one string each, up to the ';'."""
     text = []
     for line in lines:
         text.append(line.strip())
         if line.rstrip().endswith(";"):
             yield " ".join(text)
             text = []
+    if any(text):
+        yield " ".join(text)
+
+
+def transform(rect, x, y, orient):
+    """Pin shape relative to its placement, turned and moved into place."""
+    x0, y0, x1, y1 = rect
+    corners = [(x0, y0), (x1, y1)]
+    turn = {"N": lambda a, b: (a, b), "S": lambda a, b: (-a, -b), "E": lambda a, b: (-b, a),
+            "W": lambda a, b: (b, -a), "FN": lambda a, b: (-a, b), "FS": lambda a, b: (a, -b),
+            "FE": lambda a, b: (b, a), "FW": lambda a, b: (-b, -a)}[orient]
+    moved = [turn(a, b) for a, b in corners]
+    xs = [a + x for a, _ in moved]
+    ys = [b + y for _, b in moved]
+    return (min(xs), min(ys), max(xs), max(ys))
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets": {}, "routed_layers": {}}
+    design = {"rows": [], "vias": {}, "components": {}, "pins": {}, "blockages": [], "special": {},
+              "nets": {}, "wiring": {"wire_layers": {}, "via_names": {}, "nets": 0}, "unparsed": [],
+              "counts": {}, "sections": set()}
     section = None
     buffer = []
     with open(path) as source:
@@ -120,338 +219,760 @@ def read_def(path):
                     design["dbu"] = int(match.group(1))
                 match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", stripped)
                 if match:
-                    design["die"] = [int(value) for value in match.groups()]
+                    design["die"] = tuple(int(value) for value in match.groups())
                 match = re.match(r"ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", stripped)
                 if match:
-                    design["rows"].append([int(value) for value in match.groups()])
-                match = re.match(r"(COMPONENTS|PINS|BLOCKAGES|NETS) \d+ ;", stripped)
+                    design["rows"].append(tuple(int(value) for value in match.groups()))
+                match = re.match(r"([A-Z]+) (\d+) ;$", stripped)
                 if match:
                     section = match.group(1)
+                    design["counts"][section] = int(match.group(2))
                     buffer = []
                 continue
-            if stripped.startswith("END " + section):
+            if stripped == "END " + section:
+                design["sections"].add(section)
                 parse_section(design, section, buffer)
                 section = None
                 continue
             buffer.append(line)
+    if section is not None:
+        raise InputError(f"{path} ends inside its {section} section")
+    for key, statement in (("dbu", "UNITS DISTANCE MICRONS"), ("die", "DIEAREA")):
+        if key not in design:
+            raise InputError(f"{path} has no {statement} line")
+    if not design["rows"]:
+        raise InputError(f"{path} has no rows")
+    missing = {"COMPONENTS", "PINS", "SPECIALNETS", "NETS"} - design["sections"]
+    if missing:
+        raise InputError(f"{path} lacks the sections {sorted(missing)}")
     return design
 
 
 def parse_section(design, section, lines):
+    parsed = 0
     for text in statements(lines):
-        if section == "COMPONENTS":
-            match = re.match(r"- (\S+) (\S+)(.*);", text)
-            if not match:
+        if section == "VIAS":
+            match = re.match(r"- (\S+)", text)
+            if match:
+                layers = re.search(r"\+ LAYERS (\w+) \w+ (\w+)", text)
+                metals = layers.groups() if layers else \
+                    tuple(layer for layer in re.findall(r"\+ RECT (\w+)", text) if not CUT.match(layer))
+                design["vias"][match.group(1)] = metals
+                parsed += 1
                 continue
-            name, master, rest = match.groups()
-            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
-            halo = re.search(r"\+ HALO (?:SOFT )?(-?\d+) (-?\d+) (-?\d+) (-?\d+)", rest)
-            design["components"][name] = {
-                "master": master,
-                "place": (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None,
-                "halo": [int(value) for value in halo.groups()] if halo else None,
-            }
+        elif section == "COMPONENTS":
+            match = re.match(r"- (\S+) (\S+)(.*);", text)
+            if match:
+                name, master, rest = match.groups()
+                place = PLACE.search(rest)
+                halo = re.search(r"\+ HALO (?:SOFT )?(-?\d+) (-?\d+) (-?\d+) (-?\d+)", rest)
+                design["components"][name.replace("\\", "")] = {
+                    "master": master,
+                    "place": (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None,
+                    "halo": tuple(int(value) for value in halo.groups()) if halo else None,
+                }
+                parsed += 1
+                continue
         elif section == "PINS":
             match = re.match(r"- (\S+) \+ NET (\S+)(.*);", text)
-            if not match:
+            if match:
+                name, net, rest = match.groups()
+                direction = re.search(r"\+ DIRECTION (\w+)", rest)
+                use = re.search(r"\+ USE (\w+)", rest)
+                ports = []
+                for port in re.split(r"\+ PORT\b", rest):
+                    rects = re.findall(r"\+ LAYER (\w+)(?: \w+ \d+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                       port)
+                    place = PLACE.search(port)
+                    if not rects:
+                        continue
+                    shapes = []
+                    for layer, *corners in rects:
+                        if place:
+                            box = transform(tuple(int(value) for value in corners),
+                                            int(place.group(2)), int(place.group(3)), place.group(4))
+                        else:
+                            box = None
+                        shapes.append((layer, box))
+                    ports.append(shapes)
+                design["pins"][name.replace("\\", "")] = {
+                    "net": net.replace("\\", ""),
+                    "direction": direction.group(1) if direction else None,
+                    "use": use.group(1) if use else "SIGNAL",
+                    "shapes": [shape for port in ports for shape in port],
+                }
+                parsed += 1
                 continue
-            name, net, rest = match.groups()
-            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
-            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
-            use = re.search(r"\+ USE (\S+)", rest)
-            design["pins"].setdefault(name, []).append({
-                "net": net,
-                "use": use.group(1) if use else "SIGNAL",
-                "layer": layer.group(1) if layer else None,
-                "at": (int(place.group(2)), int(place.group(3))) if place else None,
-            })
         elif section == "BLOCKAGES":
-            if "PLACEMENT" not in text:
+            rects = RECT.findall(text)
+            if text.startswith("-") and rects:
+                if "PLACEMENT" in text:
+                    soft = "+ SOFT" in text
+                    for rect in rects:
+                        design["blockages"].append((soft, tuple(int(value) for value in rect)))
+                parsed += 1
                 continue
-            soft = "+ SOFT" in text
-            for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
-                design["blockages"].append((soft, [int(value) for value in rect]))
+        elif section == "SPECIALNETS":
+            match = re.match(r"- (\S+)(.*);", text)
+            if match:
+                name, rest = match.groups()
+                parts = re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)\b", rest, maxsplit=1)
+                segments = []
+                if len(parts) > 1:
+                    for segment in re.split(r"\bNEW\b", parts[1]):
+                        segments.append(special_segment(segment))
+                design["special"][name] = segments
+                parsed += 1
+                continue
         elif section == "NETS":
             match = re.match(r"- (\S+)(.*);", text)
-            if not match:
+            if match:
+                name, rest = match.groups()
+                name = name.replace("\\", "")
+                parts = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", rest, maxsplit=1)
+                connections = re.findall(r"\( (\S+) (\S+) \)", parts[0].split("+", 1)[0])
+                design["nets"][name] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
+                if len(parts) > 1:
+                    net_wiring(design["wiring"], name, parts[1])
+                parsed += 1
                 continue
-            name, rest = match.groups()
-            wiring = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)", rest, maxsplit=1)
-            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", wiring[0])
-            if len(wiring) > 1:
-                layers = set(re.findall(r"(?:^|NEW )\s*(\w+)", wiring[1]))
-                layers |= set(re.findall(r"\bM(\d)M(\d)", wiring[1]) and
-                              [f"via{a}" for a, b in re.findall(r"\bM(\d)M(\d)", wiring[1])])
-                design["routed_layers"][name] = layers
+        else:
+            parsed += 1
+            continue
+        design["unparsed"].append(f"{section}: {text[:80]}")
+    if section in design["counts"] and parsed != design["counts"][section]:
+        design["unparsed"].append(f"{section}: {parsed} statements read, the header gives {design['counts'][section]}")
+
+
+def special_segment(text):
+    """One piece of special wiring: layer, width, shape, points, via."""
+    words = text.split()
+    segment = {"layer": words[0] if words else None, "width": None, "shape": None, "points": [], "via": None}
+    if len(words) > 1 and NUMBER.match(words[1]):
+        segment["width"] = int(words[1])
+    shape = re.search(r"\+ SHAPE (\w+)", text)
+    segment["shape"] = shape.group(1) if shape else None
+    last = None
+    for x, y in POINT.findall(text):
+        x = last[0] if x == "*" else int(x)
+        y = last[1] if y == "*" else int(y)
+        last = (x, y)
+        segment["points"].append(last)
+    via = re.search(r"\) (\w+)(?: [NSEWF]{1,2})?\s*$", text.strip())
+    if via and not via.group(1).isdigit():
+        segment["via"] = via.group(1)
+    return segment
+
+
+def net_wiring(wiring, name, text):
+    wiring["nets"] += 1
+    for segment in re.split(r"\bNEW\b", text):
+        words = segment.split()
+        if not words:
+            continue
+        layer = words[0]
+        points = len(POINT.findall(segment))
+        via = re.search(r"\) (\w+)(?: [NSEWF]{1,2})?\s*$", segment.strip())
+        if points >= 2 or "RECT" in words:
+            wiring["wire_layers"].setdefault(layer, name)
+        if via and not via.group(1).isdigit():
+            wiring["via_names"].setdefault(via.group(1), name)
 
 
 # ----------------------------------------------------------------------------
-# Checks
+# Report
 # ----------------------------------------------------------------------------
 
 class Report:
     def __init__(self):
         self.failures = 0
+        self.items = 0
 
     def item(self, ok, name, text):
+        self.items += 1
         if not ok:
             self.failures += 1
         print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
 
 
-def unescape(name):
-    return name.replace("\\", "")
+def um(value, design):
+    return value / design["dbu"]
 
 
-def check_utilization(report, settings, design, sizes, netlist):
-    x0, y0, x1, y1 = [float(value) for value in settings["core"]]
-    core = (x1 - x0) * (y1 - y0)
-    srams = set(settings["srams"])
-    target, tolerance, placed_max = [float(value) for value in settings["utilization"]]
+def core_box(design):
+    """Core as the rows span it, in um."""
+    dbu = design["dbu"]
+    height = row_height(design)
+    x0 = min(x for x, y, count, _, step, _ in design["rows"])
+    y0 = min(y for x, y, count, _, step, _ in design["rows"])
+    x1 = max(x + count * step for x, y, count, _, step, _ in design["rows"])
+    y1 = max(y for x, y, count, _, step, _ in design["rows"]) + height
+    return (x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu)
 
-    macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
-                     for c in design["components"].values() if c["master"] in srams)
+
+def row_height(design):
+    ys = sorted({y for _, y, *_ in design["rows"]})
+    steps = [b - a for a, b in zip(ys, ys[1:]) if b > a]
+    if not steps:
+        raise InputError("a single row gives no row height")
+    return min(steps)
+
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+
+def check_outline(report, design):
+    x0, y0, x1, y1 = [um(value, design) for value in design["die"]]
+    width, height = x1 - x0, y1 - y0
+    area = width * height
+    report.item(area <= DIE_AREA_MAX, "outline/area",
+                f"{area:.0f} um2, limit {DIE_AREA_MAX:.0f} um2")
+    frozen = abs(width - OUTLINE[0]) < 0.005 and abs(height - OUTLINE[1]) < 0.005 and x0 == 0 and y0 == 0
+    report.item(frozen, "outline/frozen",
+                f"die {width:.2f} x {height:.2f} um at ({x0:g}, {y0:g}), frozen outline {OUTLINE[0]:g} x {OUTLINE[1]:g} um")
+
+    core = core_box(design)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    die_aspect = width / height
+    core_aspect = core_width / core_height
+    report.item(abs(die_aspect - ASPECT) <= ASPECT_TOLERANCE and abs(core_aspect - ASPECT) <= ASPECT_TOLERANCE,
+                "outline/aspect",
+                f"die {die_aspect:.4f}:1, core {core_aspect:.4f}:1, target {ASPECT:.2f} +- {ASPECT_TOLERANCE}")
+
+    site = min(step for *_, step, _ in design["rows"]) / design["dbu"]
+    height_row = row_height(design) / design["dbu"]
+    problems = []
+    if abs(core[0] - CORE_ORIGIN[0]) > 0.005 or abs(core[1] - CORE_ORIGIN[1]) > 0.005:
+        problems.append(f"rows start at ({core[0]:.2f}, {core[1]:.2f})")
+    if not CORE_SIZE[0] - site < core_width <= CORE_SIZE[0] + 0.005:
+        problems.append(f"rows span {core_width:.2f} um across, not within a site of {CORE_SIZE[0]}")
+    if not CORE_SIZE[1] - height_row < core_height <= CORE_SIZE[1] + 0.005:
+        problems.append(f"rows span {core_height:.2f} um up, not within a row of {CORE_SIZE[1]}")
+    report.item(not problems, "outline/core",
+                "; ".join(problems) if problems else
+                f"rows span {core_width:.2f} x {core_height:.2f} um from ({core[0]:.2f}, {core[1]:.2f}), "
+                f"core {CORE_SIZE[0]} x {CORE_SIZE[1]} um")
+
+
+def check_utilization(report, design, sizes, netlist):
+    core = core_box(design)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = 0.0
+    for component in design["components"].values():
+        if component["master"] in MACRO_SIZES:
+            width, height = sizes[component["master"]]
+            macro_area += width * height
+
     cell_area = 0.0
     unknown = set()
     for master, count in netlist.items():
-        if master in srams:
+        if master in MACRO_SIZES:
             continue
         if master not in sizes:
             unknown.add(master)
             continue
         cell_area += sizes[master][0] * sizes[master][1] * count
-    starting = 100.0 * (cell_area + macro_area) / core
-    report.item(not unknown and abs(starting - target) <= tolerance, "utilization/starting",
-                f"{starting:.1f}% ({cell_area:.0f} um2 of netlist cells and {macro_area:.0f} um2 of macros "
-                f"over {core:.0f} um2 of core), target {target:.1f} +- {tolerance:.1f}"
+    starting = 100.0 * (cell_area + macro_area) / core_area
+    report.item(not unknown and abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization/starting",
+                f"{starting:.2f}% ({cell_area:.0f} um2 of synthesized cells and {macro_area:.0f} um2 of macros "
+                f"over {core_area:.0f} um2 of rows), target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}"
                 + (f", masters without a LEF: {sorted(unknown)[:5]}" if unknown else ""))
 
     placed = 0.0
+    unknown = set()
     for component in design["components"].values():
         master = component["master"]
-        if master in srams or "__fill_" in master or "__decap_" in master:
+        if master in MACRO_SIZES or "__fill_" in master or "__decap_" in master:
             continue
-        width, height = sizes.get(master, (0.0, 0.0))
-        placed += width * height
-    placed_pct = 100.0 * (placed + macro_area) / core
-    report.item(placed_pct <= placed_max, "utilization/placed",
-                f"{placed_pct:.1f}% (limit {placed_max:.1f})")
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        placed += sizes[master][0] * sizes[master][1]
+    placed_pct = 100.0 * (placed + macro_area) / core_area
+    report.item(not unknown and placed_pct <= PLACED_UTILIZATION_MAX, "utilization/placed",
+                f"{placed_pct:.2f}% ({placed:.0f} um2 of placed cells but fill and decap, and the macros), "
+                f"limit {PLACED_UTILIZATION_MAX:.0f}"
+                + (f", masters without a LEF: {sorted(unknown)[:5]}" if unknown else ""))
 
 
-def macro_boxes(settings, design, sizes):
+# ----------------------------------------------------------------------------
+# Macros and channels
+# ----------------------------------------------------------------------------
+
+def macro_boxes(design, sizes):
     dbu = design["dbu"]
-    srams = set(settings["srams"])
     boxes = {}
     for name, component in design["components"].items():
-        if component["master"] not in srams or not component["place"]:
+        if component["master"] not in MACRO_SIZES:
+            continue
+        if not component["place"]:
+            boxes[name] = None
             continue
         x, y, orient = component["place"]
         width, height = sizes[component["master"]]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        boxes[unescape(name)] = (x / dbu, y / dbu, x / dbu + width, y / dbu + height, orient, component)
+        boxes[name] = (x / dbu, y / dbu, x / dbu + width, y / dbu + height, orient, component)
     return boxes
 
 
-def facing_channels(boxes):
-    names = sorted(boxes)
+def check_macros(report, design, sizes, boxes):
+    wrong = [f"{master} {sizes.get(master)}" for master, size in MACRO_SIZES.items()
+             if master not in sizes or abs(sizes[master][0] - size[0]) > 0.005 or abs(sizes[master][1] - size[1]) > 0.005]
+    report.item(not wrong, "macros/views",
+                "; ".join(f"LEF size of {item} differs" for item in wrong) if wrong else
+                "; ".join(f"{master} {w} x {h} um" for master, (w, h) in MACRO_SIZES.items()))
+
+    for name in sorted(set(boxes) | set(MACROS)):
+        box = boxes.get(name)
+        problems = []
+        if name not in MACROS:
+            problems.append("not a macro of the specification")
+        elif name not in boxes:
+            problems.append("missing from the layout")
+        elif box is None:
+            problems.append("not placed")
+        else:
+            master, x, y, orient = MACROS[name]
+            if box[5]["master"] != master:
+                problems.append(f"master {box[5]['master']}, not {master}")
+            if box[4] not in ORIENTATIONS.values():
+                problems.append(f"orientation {box[4]} is none of {', '.join(ORIENTATIONS)}")
+            elif box[4] != ORIENTATIONS[orient]:
+                problems.append(f"orientation {box[4]}, the specification gives {orient} ({ORIENTATIONS[orient]})")
+            if abs(box[0] - x) > PLACE_TOLERANCE or abs(box[1] - y) > PLACE_TOLERANCE:
+                problems.append(f"at ({box[0]:.3f}, {box[1]:.3f}), the specification gives ({x}, {y})")
+            lift = box[3] % GRID_PITCH
+            if abs(lift - GRID_LIFT) > LIFT_TOLERANCE:
+                problems.append(f"top edge {lift:.2f} um above the {GRID_PITCH} um grid, not {GRID_LIFT}")
+        text = "; ".join(problems) if problems else \
+            f"{box[4]} at ({box[0]:.2f}, {box[1]:.2f}), top {box[3]:.2f} um"
+        report.item(not problems, f"macros/{name}", text)
+
+
+def face_channels(boxes, die):
+    """Free width in front of each face of each macro, to the nearest macro
+    whose side overlaps the face or to the die edge."""
+    placed = {name: box for name, box in boxes.items() if box}
+    for name, box in sorted(placed.items()):
+        x0, y0, x1, y1 = box[:4]
+        faces = {"north": (die[3] - y1, "the die edge"), "south": (y0 - die[1], "the die edge"),
+                 "west": (x0 - die[0], "the die edge"), "east": (die[2] - x1, "the die edge")}
+        for other, obox in placed.items():
+            if other == name:
+                continue
+            ox0, oy0, ox1, oy1 = obox[:4]
+            if min(x1, ox1) > max(x0, ox0):
+                if oy0 >= y1 and oy0 - y1 < faces["north"][0]:
+                    faces["north"] = (oy0 - y1, other)
+                if oy1 <= y0 and y0 - oy1 < faces["south"][0]:
+                    faces["south"] = (y0 - oy1, other)
+            if min(y1, oy1) > max(y0, oy0):
+                if ox0 >= x1 and ox0 - x1 < faces["east"][0]:
+                    faces["east"] = (ox0 - x1, other)
+                if ox1 <= x0 and x0 - ox1 < faces["west"][0]:
+                    faces["west"] = (x0 - ox1, other)
+        yield name, faces
+
+
+def facing_pairs(boxes):
+    placed = {name: box for name, box in boxes.items() if box}
+    names = sorted(placed)
     for first in names:
         for second in names:
-            a, b = boxes[first], boxes[second]
+            a, b = placed[first], placed[second]
             if first == second:
                 continue
-            if min(a[3], b[3]) > max(a[1], b[1]) and b[0] > a[2]:
+            if min(a[3], b[3]) > max(a[1], b[1]) and b[0] >= a[2]:
                 yield first, second, b[0] - a[2], (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
-            elif min(a[2], b[2]) > max(a[0], b[0]) and b[1] > a[3]:
+            elif min(a[2], b[2]) > max(a[0], b[0]) and b[1] >= a[3]:
                 yield first, second, b[1] - a[3], (max(a[0], b[0]), a[3], min(a[2], b[2]), b[1])
 
 
-def check_keepouts(report, settings, design, boxes):
+def check_channels(report, design, boxes):
     dbu = design["dbu"]
-    halo, min_channel, block_width = [float(value) for value in settings["halo"]]
-    for name, box in sorted(boxes.items()):
+    die = [um(value, design) for value in design["die"]]
+    height = row_height(design) / dbu
+    for name, box in sorted((name, box) for name, box in boxes.items() if box):
         component = box[5]
-        ok = component["halo"] is not None and min(component["halo"]) >= round(halo * dbu)
-        report.item(ok, f"keep-outs/halo/{name}",
-                    f"halo {[v / dbu for v in component['halo']] if component['halo'] else 'none'} um, "
-                    f"least {halo} um")
+        halo = component["halo"]
+        ok = halo is not None and min(halo) >= round(HALO * dbu)
+        report.item(ok, f"channels/halo/{name}",
+                    f"halo {[value / dbu for value in halo] if halo else 'none'} um, at least {HALO:g} um")
         near = 0
         for x, y, count, _, step_x, _ in design["rows"]:
-            row = (x / dbu, y / dbu, (x + count * step_x) / dbu, y / dbu + 2.72)
-            if (row[0] < box[2] + halo - 0.01 and row[2] > box[0] - halo + 0.01 and
-                    row[1] < box[3] + halo - 0.01 and row[3] > box[1] - halo + 0.01):
+            row = (x / dbu, y / dbu, (x + count * step_x) / dbu, y / dbu + height)
+            if (row[0] < box[2] + HALO - 0.01 and row[2] > box[0] - HALO + 0.01 and
+                    row[1] < box[3] + HALO - 0.01 and row[3] > box[1] - HALO + 0.01):
                 near += 1
-        report.item(near == 0, f"keep-outs/rows/{name}", f"{near} rows within the halo")
+        report.item(near == 0, f"channels/rows/{name}", f"{near} rows within the halo")
 
-    soft = [[v / dbu for v in rect] for is_soft, rect in design["blockages"] if is_soft]
-    for first, second, gap, region in facing_channels(boxes):
-        if gap > block_width:
+    for name, faces in face_channels(boxes, die):
+        narrow = [f"{side} {gap:.1f} um to {other}" for side, (gap, other) in faces.items() if gap < CHANNEL_MIN]
+        report.item(not narrow, f"channels/faces/{name}",
+                    "; ".join(narrow) + f", least {CHANNEL_MIN:g} um" if narrow else
+                    ", ".join(f"{side} {gap:.1f}" for side, (gap, _) in faces.items()) +
+                    f" um, least {CHANNEL_MIN:g} um")
+
+    soft = [[value / dbu for value in rect] for is_soft, rect in design["blockages"] if is_soft]
+    for first, second, gap, region in facing_pairs(boxes):
+        if gap > CHANNEL_BLOCKED:
             continue
         covered = any(rect[0] <= region[0] + 0.01 and rect[2] >= region[2] - 0.01 and
                       rect[1] <= region[1] + 0.01 and rect[3] >= region[3] - 0.01 for rect in soft)
-        report.item(covered, f"keep-outs/channel/{first}/{second}",
-                    f"{gap:.1f} um channel {'has' if covered else 'lacks'} a soft blockage")
+        report.item(covered, f"channels/blockage/{first}/{second}",
+                    f"{gap:.1f} um channel {'has' if covered else 'lacks'} a soft placement blockage "
+                    f"(needed at {CHANNEL_BLOCKED:g} um or less)")
+
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+def pin_edge(box, die):
+    """Edges that a pin shape stands on, with its position along the edge."""
+    x0, y0, x1, y1 = box
+    edges = {}
+    if x0 == die[0]:
+        edges["west"] = (y0 + y1) / 2
+    if x1 == die[2]:
+        edges["east"] = (y0 + y1) / 2
+    if y0 == die[1]:
+        edges["south"] = (x0 + x1) / 2
+    if y1 == die[3]:
+        edges["north"] = (x0 + x1) / 2
+    return edges
 
 
 def port_matches(name, pattern):
-    base = re.sub(r"\[\d+\]$", "", name)
-    return re.fullmatch(pattern.replace("*", ".*"), name) is not None or \
-        re.fullmatch(pattern.replace("*", ".*"), base) is not None
+    return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
 
 
-def check_pins(report, settings, design):
+def check_pins(report, design):
     dbu = design["dbu"]
-    die = [value / dbu for value in design["die"]]
-    horizontal, vertical = settings["pin_layers"]
-    groups = []
-    for edge, low, high, *patterns in settings["groups"]:
-        groups.append((edge, float(low), float(high), patterns))
+    die = design["die"]
+    signal = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     owner = {}
-    for name in design["pins"]:
-        plain = unescape(name)
-        for group in groups:
-            if any(port_matches(plain, pattern) for pattern in group[3]):
-                owner.setdefault(plain, group)
-                break
+    for name in signal:
+        for edge, *_, patterns in PIN_EDGES:
+            if any(port_matches(name, pattern) for pattern in patterns):
+                owner.setdefault(name, edge)
 
-    bad = []
-    count = 0
-    for name, shapes in sorted(design["pins"].items()):
-        plain = unescape(name)
-        for shape in shapes:
-            if shape["use"] in ("POWER", "GROUND"):
-                x = shape["at"][0] / dbu if shape["at"] else None
-                ok = shape["layer"] == "met5" and x is not None and (abs(x - die[0]) < 5 or abs(x - die[2]) < 5)
-                if not ok:
-                    bad.append(f"{plain} (supply) at {shape['at']} on {shape['layer']}")
+    stray = sorted(name for name in signal if name not in owner)
+    report.item(not stray, "pins/ports",
+                f"{len(stray)} ports on no edge of the specification: {stray[:8]}" if stray else
+                f"{len(signal)} signal ports, each on an edge of the specification")
+
+    for edge, low, high, layer, count, patterns in PIN_EDGES:
+        names = sorted(name for name in signal if owner.get(name) == edge)
+        bad = []
+        positions = []
+        for name in names:
+            shapes = signal[name]["shapes"]
+            if not shapes:
+                bad.append(f"{name} has no shape")
                 continue
-            count += 1
-            if plain not in owner:
-                bad.append(f"{plain} belongs to no pin group")
+            if any(box is None for _, box in shapes):
+                bad.append(f"{name} is not placed")
                 continue
-            edge, low, high, _ = owner[plain]
-            if not shape["at"]:
-                bad.append(f"{plain} is not placed")
+            for shape_layer, box in shapes:
+                edges = pin_edge(box, die)
+                centre = ((box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu)
+                if edge not in edges:
+                    where = " and ".join(f"the {side} edge" for side in edges) or "no edge"
+                    bad.append(f"{name} at ({centre[0]:.2f}, {centre[1]:.2f}) on {where}, not the {edge}")
+                    continue
+                along = edges[edge] / dbu
+                positions.append(along)
+                if not low - SPAN_TOLERANCE <= along <= high + SPAN_TOLERANCE:
+                    bad.append(f"{name} at {along:.2f} um, outside {low:g} to {high:g}")
+                if shape_layer != layer:
+                    bad.append(f"{name} on {shape_layer}, not {layer}")
+        if len(names) != count:
+            bad.insert(0, f"{len(names)} ports, the specification gives {count}")
+        positions.sort()
+        gaps = [b - a for a, b in zip(positions, positions[1:])]
+        spread = f", pitch {min(gaps):.2f} to {max(gaps):.2f} um" if gaps else ""
+        text = (f"{len(bad)} faults: " + "; ".join(bad[:6])) if bad else \
+            f"{len(names)} pins of {' '.join(patterns)} on {layer}, {positions[0]:.2f} to {positions[-1]:.2f} um{spread}"
+        report.item(not bad, f"pins/{edge}", text)
+
+
+def supply_straps(design):
+    """met5 straps of each supply net: (y0, y1, x0, x1) in DBU."""
+    layer, width, *_ = [stripe for stripe in STRIPES if stripe[0] == "met5"][0]
+    straps = {}
+    for net in SUPPLY_NETS:
+        for segment in design["special"].get(net, []):
+            if segment["layer"] == layer and segment["via"] is None and len(segment["points"]) == 2:
+                (ax, ay), (bx, by) = segment["points"]
+                half = (segment["width"] or 0) // 2
+                if ay == by:
+                    straps.setdefault(net, []).append((ay - half, ay + half, min(ax, bx), max(ax, bx)))
+    return straps
+
+
+def check_supply_pins(report, design):
+    die = design["die"]
+    dbu = design["dbu"]
+    straps = supply_straps(design)
+    problems = []
+    total = 0
+    for net in SUPPLY_NETS:
+        pin = design["pins"].get(net)
+        if not pin or pin["use"] not in ("POWER", "GROUND"):
+            problems.append(f"no supply pin {net}")
+            continue
+        shapes = [box for layer, box in pin["shapes"] if layer == "met5" and box]
+        others = [layer for layer, box in pin["shapes"] if layer != "met5"]
+        if others:
+            problems.append(f"{net} has pins on {sorted(set(others))}")
+        for box in shapes:
+            if not pin_edge(box, die).keys() & {"west", "east"}:
+                problems.append(f"{net} pin at ({box[0] / dbu:.1f}, {box[1] / dbu:.1f}) on neither the west nor the east edge")
+        if not straps.get(net):
+            problems.append(f"{net} has no met5 straps")
+        for y0, y1, x0, x1 in straps.get(net, []):
+            for side, x_edge in (("west", die[0]), ("east", die[2])):
+                total += 1
+                if not any((box[0] == x_edge or box[2] == x_edge) and box[1] <= y0 and box[3] >= y1 for box in shapes):
+                    problems.append(f"{net} strap at y {(y0 + y1) / 2 / dbu:.2f} has no pin on the {side} edge")
+    report.item(not problems, "pins/supply",
+                ("; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "")) if problems
+                else f"{total} met5 feed pins, one at each end of every strap of {' and '.join(SUPPLY_NETS)}")
+
+
+# ----------------------------------------------------------------------------
+# Layers and power grid
+# ----------------------------------------------------------------------------
+
+def via_layers(design, name):
+    if name in design["vias"]:
+        return design["vias"][name]
+    for prefix, layers in VIA_LAYERS.items():
+        if name.startswith(prefix + "_"):
+            return layers
+    return None
+
+
+def check_signal_layers(report, design, settings_layers):
+    problems = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, _ in pin["shapes"]:
+            if layer not in SIGNAL_LAYERS:
+                problems.append(f"pin {name} on {layer}")
+    wiring = design["wiring"]
+    if wiring["nets"]:
+        for layer, net in sorted(wiring["wire_layers"].items()):
+            if layer not in SIGNAL_LAYERS:
+                problems.append(f"wires on {layer} (net {net}, among others)")
+        for via, net in sorted(wiring["via_names"].items()):
+            layers = via_layers(design, via)
+            if layers is None:
+                problems.append(f"via {via} of net {net} joins unknown layers")
+            elif any(layer not in SIGNAL_LAYERS for layer in layers) and layers != VIA_LAYERS["L1M1"]:
+                problems.append(f"via {via} joins {layers[0]} and {layers[-1]} (net {net}, among others)")
+        text = (f"{wiring['nets']} routed nets with wires on {', '.join(sorted(wiring['wire_layers']))}, "
+                f"li1 only under pin-access vias")
+    else:
+        for label, span in zip(("signal", "clock"), settings_layers):
+            low, _, high = span.partition("-")
+            if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
+                problems.append(f"the router's {label} layers {span} leave met1 to met4")
+        text = (f"no signal wiring in the DEF; pins, and the router's layer settings "
+                f"(signal {settings_layers[0]}, clock {settings_layers[1]}), lie within met1 to met4")
+    report.item(not problems, "layers/signal", "; ".join(problems[:8]) if problems else text)
+
+
+def check_power_grid(report, design):
+    dbu = design["dbu"]
+    die = design["die"]
+    core = [round(value * dbu) for value in core_box(design)]
+    height = row_height(design)
+    boundaries = {y for _, y, *_ in design["rows"]} | {y + height for _, y, *_ in design["rows"]}
+    stripe_layers = {stripe[0]: stripe for stripe in STRIPES}
+    allowed = {RAIL_LAYER} | set(stripe_layers)
+    patch_limit = round(STRIPES[0][1] * dbu)
+
+    problems = []
+    rails = 0
+    centres = {layer: {} for layer in stripe_layers}
+    for net in SUPPLY_NETS:
+        segments = design["special"].get(net)
+        if not segments:
+            problems.append(f"no special wiring of {net}")
+            continue
+        for segment in segments:
+            layer = segment["layer"]
+            if segment["via"] is not None:
+                if via_layers(design, segment["via"]) is None:
+                    problems.append(f"{net} via {segment['via']} joins unknown layers")
                 continue
-            x, y = shape["at"][0] / dbu, shape["at"][1] / dbu
-            on_edge = {"west": abs(x - die[0]) < 1, "east": abs(x - die[2]) < 1,
-                       "south": abs(y - die[1]) < 1, "north": abs(y - die[3]) < 1}[edge]
-            along = y if edge in ("west", "east") else x
-            layer = horizontal if edge in ("west", "east") else vertical
-            if not on_edge:
-                bad.append(f"{plain} at ({x:.2f}, {y:.2f}) is off the {edge} edge")
-            elif not low - 1 <= along <= high + 1:
-                bad.append(f"{plain} at {along:.2f} um is outside {low:.0f} to {high:.0f} on the {edge} edge")
-            elif shape["layer"] != layer:
-                bad.append(f"{plain} on {shape['layer']}, not {layer}")
-    report.item(not bad, "pins", f"{count} signal pins" + ("; " + "; ".join(bad[:10]) if bad else " on their sides"))
+            if len(segment["points"]) != 2:
+                problems.append(f"{net} wire on {layer} with {len(segment['points'])} points")
+                continue
+            (ax, ay), (bx, by) = segment["points"]
+            length = abs(bx - ax) + abs(by - ay)
+            width = segment["width"] or 0
+            if layer not in allowed:
+                if segment["shape"] == "DRCFILL" and length <= patch_limit:
+                    continue
+                problems.append(f"{net} {segment['shape']} on {layer}, {length / dbu:.2f} um long")
+                continue
+            if layer == RAIL_LAYER:
+                rails += 1
+                if segment["shape"] != "FOLLOWPIN" or width != round(RAIL_WIDTH * dbu) or ay != by or ay not in boundaries:
+                    problems.append(f"{net} {segment['shape']} on {layer} of {width / dbu:.2f} um at y {ay / dbu:.2f} "
+                                    f"is not a {RAIL_WIDTH} um rail on a row edge")
+                continue
+            _, stripe_width, pitch, offset, direction = stripe_layers[layer]
+            vertical = ax == bx
+            if segment["shape"] != "STRIPE" or width != round(stripe_width * dbu) or \
+                    vertical != (direction == "vertical") or (not vertical and ay != by):
+                problems.append(f"{net} {segment['shape']} on {layer} of {width / dbu:.2f} um from "
+                                f"({ax / dbu:.2f}, {ay / dbu:.2f}) to ({bx / dbu:.2f}, {by / dbu:.2f})")
+                continue
+            if direction == "horizontal" and (min(ax, bx) != die[0] or max(ax, bx) != die[2]):
+                problems.append(f"{net} {layer} strap at y {ay / dbu:.2f} runs from {min(ax, bx) / dbu:.2f} "
+                                f"to {max(ax, bx) / dbu:.2f}, not edge to edge")
+            position = ax if vertical else ay
+            centres[layer].setdefault(net, set()).add(position)
+    if not rails:
+        problems.append(f"no {RAIL_LAYER} rails")
+
+    summary = []
+    for layer, stripe_width, pitch, offset, direction in STRIPES:
+        origin = core[0] if direction == "vertical" else core[1]
+        pitch_dbu = round(pitch * dbu)
+        phases = {}
+        for net in SUPPLY_NETS:
+            found = sorted(centres[layer].get(net, ()))
+            if not found:
+                problems.append(f"no {layer} {'stripes' if direction == 'vertical' else 'straps'} of {net}")
+                continue
+            steps = {b - a for a, b in zip(found, found[1:])}
+            if steps - {pitch_dbu}:
+                problems.append(f"{net} {layer} steps of {sorted(step / dbu for step in steps)} um, "
+                                f"not {pitch} um throughout")
+            phases[net] = (found[0] - origin) % pitch_dbu
+            summary.append(f"{len(found)} {layer} {net}")
+        wanted = sorted([round(offset * dbu) % pitch_dbu, round((offset + pitch / 2) * dbu) % pitch_dbu])
+        if len(phases) == 2 and sorted(phases.values()) != wanted:
+            problems.append(f"{layer} lies {sorted(phase / dbu for phase in phases.values())} um into its pitch "
+                            f"from the core origin, not {offset} and {offset + pitch / 2:g}")
+    report.item(not problems, "layers/power",
+                ("; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "")) if problems
+                else f"{rails} {RAIL_LAYER} rails of {RAIL_WIDTH} um; " +
+                "; ".join(f"{layer} {width} um at {pitch} um pitch, offset {offset}" for layer, width, pitch, offset, _ in STRIPES)
+                + f"; {', '.join(summary)}; met2 and met3 only in via stacks")
 
 
-def check_macros(report, settings, boxes):
-    allowed = {ORIENT[name] for name in settings["orientations"]}
-    halo, min_channel, _ = [float(value) for value in settings["halo"]]
-    pitch, lift = [float(value) for value in settings["grid"]]
-    table = {name: (master, float(x), float(y), orient) for name, master, x, y, orient in settings["macros"]}
-    for name, box in sorted(boxes.items()):
-        problems = []
-        if box[4] not in allowed:
-            problems.append(f"orientation {box[4]} not allowed")
-        if name not in table:
-            problems.append("not in the macro table")
-        else:
-            master, x, y, orient = table[name]
-            if abs(box[0] - x) > 0.005 or abs(box[1] - y) > 0.005:
-                problems.append(f"at ({box[0]:.3f}, {box[1]:.3f}), table ({x}, {y})")
-            if box[4] != ORIENT[orient]:
-                problems.append(f"orientation {box[4]}, table {ORIENT[orient]}")
-        top_lift = box[3] % pitch
-        if not 0.8 <= top_lift <= 1.5:
-            problems.append(f"top edge {top_lift:.2f} um above the {pitch} um grid")
-        report.item(not problems, f"macros/{name}",
-                    "; ".join(problems) if problems else f"{box[4]} at ({box[0]:.2f}, {box[1]:.2f})")
-    missing = sorted(set(table) - set(boxes))
-    report.item(not missing, "macros/table", f"missing {missing}" if missing else f"{len(table)} macros placed")
-    narrow = [(a, b, gap) for a, b, gap, _ in facing_channels(boxes) if gap < min_channel]
-    report.item(not narrow, "macros/channels",
-                "; ".join(f"{a} to {b} {gap:.1f} um" for a, b, gap in narrow) or f"every channel {min_channel} um or more")
-
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
 
 def read_chains(path):
+    """Chains, registers off the chains, and whether inversions are recorded.
+    Each link carries the recorded parity, or None where the file has none."""
     chains = []
     off = {}
+    flags = set()
     with open(path) as source:
-        for line in source:
-            if line.startswith("#") or not line.strip():
-                continue
+        for number, line in enumerate(source, 1):
             words = line.split()
-            if words[0] == "chain":
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain" and len(words) == 5 and words[1].isdigit() and words[2].isdigit():
                 chains.append({"index": int(words[1]), "length": int(words[2]), "input": words[3],
-                               "output": words[4], "registers": []})
-            elif words[0] == "off":
+                               "output": words[4], "registers": [], "end": None})
+            elif words[0] == "off" and len(words) >= 2:
                 off[words[1]] = " ".join(words[2:])
+            elif words[0] == "end" and len(words) == 3 and words[2] in ("0", "1") and chains:
+                if words[1] != chains[-1]["output"] or chains[-1]["end"] is not None:
+                    raise InputError(f"{path}:{number}: end line does not close chain {chains[-1]['index']}")
+                chains[-1]["end"] = int(words[2])
+                flags.add("recorded")
+            elif len(words) in (2, 3) and chains and chains[-1]["end"] is None and words[0] not in ("chain", "off", "end"):
+                if len(words) == 3 and words[2] not in ("0", "1"):
+                    raise InputError(f"{path}:{number}: inversion flag {words[2]!r}")
+                flag = int(words[2]) if len(words) == 3 else None
+                flags.add("recorded" if flag is not None else "plain")
+                chains[-1]["registers"].append((words[0], words[1], flag))
             else:
-                chains[-1]["registers"].append((words[0], words[1]))
-    return chains, off
+                raise InputError(f"{path}:{number}: cannot read {line.strip()[:80]!r}")
+    if flags == {"recorded", "plain"}:
+        raise InputError(f"{path} records inversions for some links only")
+    if not chains:
+        raise InputError(f"{path} holds no chain")
+    if "recorded" in flags and any(chain["end"] is None for chain in chains):
+        raise InputError(f"{path} records inversions but lacks an end line")
+    return chains, off, "recorded" in flags
 
 
-def check_chains(report, settings, design, path):
-    count, scan_in, scan_out = settings["scan"]
-    count = int(count)
+class Netlist:
+    def __init__(self, design, outputs):
+        self.components = design["components"]
+        self.net_of = {}
+        self.drivers = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    port = design["pins"].get(pin)
+                    if port and port["direction"] == "INPUT":
+                        self.drivers.setdefault(net, []).append(("port", pin))
+                elif pin in outputs.get(self.components.get(inst, {}).get("master"), ()):
+                    self.drivers.setdefault(net, []).append(("cell", inst, pin))
+        self.port_net = {name: pin["net"] for name, pin in design["pins"].items()}
+
+    def trace(self, net):
+        """Source of a net through buffers and inverters, and the inverters passed."""
+        inverters = []
+        for _ in range(64):
+            if net is None:
+                return None, inverters
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return (f"{len(drivers)} drivers of {net}",), inverters
+            driver = drivers[0]
+            if driver[0] == "port":
+                return driver, inverters
+            master = self.components[driver[1]]["master"]
+            if INVERTER.search(master):
+                inverters.append(master.split("__")[-1])
+            elif not BUFFER.search(master):
+                return driver, inverters
+            net = self.net_of.get((driver[1], "A"))
+        return ("a loop of 64 buffers",), inverters
+
+
+def check_chains(report, design, outputs, path):
     if not os.path.exists(path):
         report.item(False, "chains", f"no chain file {path}")
         return
-    chains, off = read_chains(path)
-    report.item(len(chains) == count, "chains/count", f"{len(chains)} chains, {count} wanted")
+    chains, off, recorded = read_chains(path)
+    report.item(len(chains) == CHAIN_COUNT and [chain["index"] for chain in chains] == list(range(len(chains))),
+                "chains/count", f"{len(chains)} chains numbered {chains[0]['index']} to {chains[-1]['index']}, "
+                f"{CHAIN_COUNT} wanted")
     lengths = [len(chain["registers"]) for chain in chains]
-    if lengths:
-        report.item(max(lengths) - min(lengths) <= 1, "chains/balance", f"lengths {min(lengths)} to {max(lengths)}")
+    report.item(max(lengths) - min(lengths) <= 1, "chains/balance", f"lengths {min(lengths)} to {max(lengths)}")
 
-    components = {unescape(name): component for name, component in design["components"].items()}
-    pin_net = {}
-    for name, shapes in design["pins"].items():
-        pin_net[unescape(name)] = unescape(shapes[0]["net"])
-    net_of = {}
-    pins_of = {}
-    for net, pins in design["nets"].items():
-        net = unescape(net)
-        for inst, pin in pins:
-            net_of[(unescape(inst), pin)] = net
-            pins_of.setdefault(net, []).append((unescape(inst), pin))
-
-    def trace_back(net):
-        """Source of a net through buffers and inverters, and the count of inversions."""
-        inversions = 0
-        for _ in range(64):
-            if net is None:
-                return None, inversions
-            driver = None
-            for inst, pin in pins_of.get(net, []):
-                if inst != "PIN" and pin in ("X", "Y", "Q", "Q_N", "LO", "HI"):
-                    driver = (inst, pin)
-            if driver is None:
-                ports = [pin for inst, pin in pins_of.get(net, []) if inst == "PIN"]
-                return (("port", ports[0]) if ports else None), inversions
-            master = components.get(driver[0], {}).get("master", "")
-            if re.search(r"__(buf|clkbuf|dlygate|clkdlybuf)\w*_\d+$", master):
-                net = net_of.get((driver[0], "A"))
-            elif re.search(r"__(inv|clkinv)\w*_\d+$", master):
-                inversions += 1
-                net = net_of.get((driver[0], "A"))
-            else:
-                return ("cell", driver[0], driver[1]), inversions
-        return None, inversions
-
+    netlist = Netlist(design, outputs)
+    components = design["components"]
     seen = set()
-    inverted_links = 0
+    links = []
     for chain in chains:
         index = chain["index"]
         problems = []
-        if chain["input"] != f"{scan_in}[{index}]" or chain["output"] != f"{scan_out}[{index}]":
+        if chain["input"] != f"{SCAN_IN}[{index}]" or chain["output"] != f"{SCAN_OUT}[{index}]":
             problems.append(f"ends {chain['input']} and {chain['output']}")
         if chain["length"] != len(chain["registers"]):
             problems.append("length line differs from its registers")
-        registers = [name for name, _ in chain["registers"]]
-        for name in registers:
+        names = [name for name, _, _ in chain["registers"]]
+        for name in names:
             if name in seen:
                 problems.append(f"{name} twice")
             seen.add(name)
@@ -459,78 +980,105 @@ def check_chains(report, settings, design, path):
                 problems.append(f"{name} is kept off the chains ({off[name]})")
             if name not in components:
                 problems.append(f"{name} not in the layout")
-            elif "__sdf" not in components[name]["master"] and "__sedf" not in components[name]["master"]:
+                continue
+            if not SCAN_REGISTER.search(components[name]["master"]):
                 problems.append(f"{name} is a {components[name]['master']}")
-        if registers:
-            last = registers[-1]
-            if "first stage" in off.get(last, ""):
-                problems.append(f"ends on a synchronizer's first stage {last}")
-            expected = [("port", chain["input"])] + [("cell", name, "Q") for name in registers[:-1]]
-            for source, register in zip(expected, registers):
-                found, inversions = trace_back(net_of.get((register, "SCD")))
-                inverted_links += inversions % 2
+        if names:
+            if "first stage" in off.get(names[-1], ""):
+                problems.append(f"ends on a synchronizer's first stage {names[-1]}")
+            expected = [("port", chain["input"])] + [("cell", name, "Q") for name in names[:-1]]
+            for source, (name, _, flag) in zip(expected, chain["registers"]):
+                found, inverters = netlist.trace(netlist.net_of.get((name, "SCD")))
+                links.append((index, f"into {name}", inverters, flag))
                 if found != source:
-                    problems.append(f"{register}/SCD comes from {found}, not {source}")
-                    break
-            found, inversions = trace_back(pin_net.get(chain["output"]))
-            inverted_links += inversions % 2
-            if found != ("cell", last, "Q"):
-                problems.append(f"{chain['output']} comes from {found}, not {last}/Q")
+                    problems.append(f"{name}/SCD comes from {found}, not {source}")
+            found, inverters = netlist.trace(netlist.port_net.get(chain["output"]))
+            links.append((index, f"out to {chain['output']}", inverters, chain["end"]))
+            if found != ("cell", names[-1], "Q"):
+                problems.append(f"{chain['output']} comes from {found}, not {names[-1]}/Q")
         report.item(not problems, f"chains/{index}",
-                    "; ".join(problems[:5]) if problems else f"{len(registers)} registers, wired in order")
-    report.item(True, "chains/inversions", f"{inverted_links} links pass an odd number of inverters")
+                    "; ".join(problems[:5]) if problems else f"{len(names)} registers, wired in order")
+
+    registers = {name: component["master"] for name, component in components.items()
+                 if REGISTER.search(component["master"])}
+    unchained = sorted(name for name, master in registers.items()
+                       if name not in seen and name not in off)
+    stray_off = sorted(name for name in off if name not in registers)
+    report.item(not unchained and not stray_off, "chains/coverage",
+                (f"{len(unchained)} registers neither on a chain nor kept off: {unchained[:4]}" if unchained else "") +
+                (f"; kept-off registers missing from the layout: {stray_off[:4]}" if stray_off else "")
+                if unchained or stray_off else
+                f"{len(seen)} registers on the chains and {len(off)} kept off, of {len(registers)} in the layout")
+
+    odd = [link for link in links if len(link[2]) % 2]
+    wrong = [link for link in links if len(link[2]) % 2 != (link[3] or 0)]
+    marked = sum(1 for link in links if link[3])
+    detail = "; ".join(f"chain {index} {where} passes {len(inverters)} inverters ({' '.join(inverters) or 'none'}), "
+                       f"recorded {'inverted' if flag else 'not inverted' if flag == 0 else 'nothing'}"
+                       for index, where, inverters, flag in wrong[:4])
+    report.item(not wrong, "chains/inversions",
+                (f"{len(wrong)} of {len(links)} links disagree with the chain file: {detail}" if wrong else
+                 f"{len(links)} links, {len(odd)} pass an odd number of inverters, "
+                 + (f"{marked} recorded as inverted in the chain file" if recorded else
+                    "the chain file records no inversions")))
 
 
-def check_layers(report, settings, design):
-    order = SIGNAL_LAYERS
-    problems = []
-    for label, span in (("signal", settings["layers"][0]), ("clock", settings["layers"][1])):
-        low, high = span.split("-")
-        if low not in order or high not in order:
-            problems.append(f"{label} layers {span} leave met1 to met4")
-    for name, shapes in design["pins"].items():
-        for shape in shapes:
-            if shape["use"] not in ("POWER", "GROUND") and shape["layer"] not in order:
-                problems.append(f"pin {unescape(name)} on {shape['layer']}")
-    routed = 0
-    for net, layers in design["routed_layers"].items():
-        routed += 1
-        if "met5" in layers or "via4" in layers:
-            problems.append(f"net {unescape(net)} routed on met5")
-    text = f"{routed} routed signal nets checked" if routed else "no signal wiring yet; settings and pins checked"
-    report.item(not problems, "layers", "; ".join(problems[:10]) if problems else text)
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
 
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--views", required=True)
-    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
-    args = parser.parse_args()
-
+def run(args):
     for path in (args.def_file, args.netlist, args.settings):
         if not os.path.exists(path):
-            print(f"FAIL input: no file {path}")
-            return 1
-
-    settings = read_settings(args.settings)
-    lefs = settings["lefs"] + [os.path.join(args.views, f"{name}.lef") for name in settings["srams"]]
-    sizes = lef_sizes(lefs)
+            raise InputError(f"no file {path}")
+    paths = read_paths(args.settings)
+    lefs = paths["lefs"] + [os.path.join(args.views, f"{master}.lef") for master in MACRO_SIZES]
+    sizes, outputs = read_lefs(lefs)
     design = read_def(args.def_file)
     netlist = netlist_masters(args.netlist)
 
     report = Report()
-    boxes = macro_boxes(settings, design, sizes)
-    check_utilization(report, settings, design, sizes, netlist)
-    check_keepouts(report, settings, design, boxes)
-    check_pins(report, settings, design)
-    check_macros(report, settings, boxes)
-    check_chains(report, settings, design, args.chains)
-    check_layers(report, settings, design)
+    report.item(not design["unparsed"], "input",
+                "; ".join(design["unparsed"][:4]) if design["unparsed"] else
+                f"{args.def_file}: {len(design['components'])} components, {len(design['pins'])} pins, "
+                f"{len(design['nets'])} nets, {design['wiring']['nets']} of them routed")
+    boxes = macro_boxes(design, sizes)
+    check_outline(report, design)
+    check_utilization(report, design, sizes, netlist)
+    check_macros(report, design, sizes, boxes)
+    check_channels(report, design, boxes)
+    check_pins(report, design)
+    check_supply_pins(report, design)
+    check_signal_layers(report, design, paths["layers"])
+    check_power_grid(report, design)
+    check_chains(report, design, outputs, args.chains)
+    return report
 
-    print(f"floorplan check: {'FAIL' if report.failures else 'pass'} ({report.failures} failed)")
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan, pin, grid and scan chain check of a layout DEF.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--views", required=True, help="folder of the SRAM LEF views")
+    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"),
+                        help="flow settings, read for the kit's LEF paths and the router's layers only")
+    args = parser.parse_args()
+
+    try:
+        report = run(args)
+    except InputError as error:
+        print(f"FAIL input: {error}")
+        print("floorplan check: FAIL (could not run)")
+        return 1
+    except Exception:
+        traceback.print_exc()
+        print("FAIL check: the floorplan check crashed")
+        print("floorplan check: FAIL (could not run)")
+        return 1
+
+    print(f"floorplan check: {'FAIL' if report.failures else 'pass'} "
+          f"({report.items} items, {report.failures} failed)")
     return 1 if report.failures else 0
 
 
