@@ -18,15 +18,19 @@ module switch_tb;
   // ==========================================================================
 
   localparam realtime SYS_HALF    = 4.6295;
-  localparam realtime VID_HALF    = 6.734;
   localparam realtime SCAN_HALF   = 20.0;
-  localparam realtime PULSE_LIMIT = SYS_HALF;
+
+  // Half a sys_clk period, the shortest core_clk phase that the specification allows
+  localparam realtime PULSE_LIMIT = 4.6295;
 
   // Differences of real times carry rounding far below the 100 fs step
   localparam realtime ROUNDING    = 0.00001;
 
-  // The vid_clk offset is not a multiple of any step of the bench, so the
-  // phase between the sources differs at every switch.
+  // vid_clk runs 0.07% slow of 74.25 MHz. Sixteen sys_clk periods then last
+  // 0.105 ns less than eleven vid_clk periods, so the offsets between the two
+  // sources' edges move through every value in steps of about 0.1 ns within
+  // 1.3 us, and each switch can be placed on the edge pair it is meant to test.
+  realtime vid_half   = 6.7386;
   realtime vid_offset = 3.1173;
 
   logic sys_clk  = 1'b0;
@@ -36,12 +40,14 @@ module switch_tb;
   initial forever #(SYS_HALF) sys_clk = ~sys_clk;
 
   initial begin
-    real offset_ns;
+    real value;
 
-    if ($value$plusargs("vid_offset_ns=%f", offset_ns))
-      vid_offset = offset_ns;
+    if ($value$plusargs("vid_offset_ns=%f", value))
+      vid_offset = value;
+    if ($value$plusargs("vid_half_ns=%f", value))
+      vid_half = value;
     #(vid_offset);
-    forever #(VID_HALF) vid_clk = ~vid_clk;
+    forever #(vid_half) vid_clk = ~vid_clk;
   end
 
   initial forever #(SCAN_HALF) scan_clk = ~scan_clk;
@@ -51,6 +57,41 @@ module switch_tb;
   // never makes an extra edge.
   logic model_sel = 1'b0;
   wire  model_clk = model_sel ? ~vid_clk : ~sys_clk;
+
+  // Source 0 is sys_clk and source 1 is vid_clk. Each source rises first half
+  // a period after it starts, and falls half a period after each rise.
+  function automatic realtime clock_period(input logic source);
+    return source ? 2.0 * vid_half : 2.0 * SYS_HALF;
+  endfunction
+
+  function automatic realtime edge_origin(input logic source, input logic falling);
+    realtime origin;
+
+    origin = source ? vid_offset + vid_half : SYS_HALF;
+    return falling ? origin + clock_period(source) / 2.0 : origin;
+  endfunction
+
+  function automatic realtime nearest_edge(input logic source, input logic falling, input realtime when);
+    realtime origin;
+    realtime period;
+
+    origin = edge_origin(source, falling);
+    period = clock_period(source);
+    return origin + $floor((when - origin) / period + 0.5) * period;
+  endfunction
+
+  function automatic realtime latest_edge(input logic source, input logic falling, input realtime when);
+    realtime origin;
+    realtime period;
+
+    origin = edge_origin(source, falling);
+    period = clock_period(source);
+    return origin + $floor((when - origin) / period + ROUNDING) * period;
+  endfunction
+
+  function automatic string source_name(input logic source);
+    return source ? "vid_clk" : "sys_clk";
+  endfunction
 
   // ==========================================================================
   // Netlist
@@ -202,10 +243,14 @@ module switch_tb;
   );
 
   // ==========================================================================
-  // core_clk pulse monitor
+  // core_clk phase monitor
   // ==========================================================================
 
   wire core_clk = `CORE_CLK_NET;
+
+  // Only the first short phases are reported one by one, so that a run with
+  // real delays still reaches its last switch and prints every phase.
+  localparam int SHORT_REPORTS = 3;
 
   logic    started       = 1'b0;
   logic    edge_known    = 1'b0;
@@ -214,6 +259,24 @@ module switch_tb;
   realtime shortest_low  = 1.0e9;
   int      short_pulses  = 0;
   int      core_rises    = 0;
+
+  // Phases outside the switches, by source
+  realtime steady_high [2] = '{1.0e9, 1.0e9};
+  realtime steady_low  [2] = '{1.0e9, 1.0e9};
+  logic    running_sel     = 1'b0;
+
+  // Phases and stops of core_clk within the switch in progress
+  logic    in_switch     = 1'b0;
+  realtime window_high   = 1.0e9;
+  realtime window_low    = 1.0e9;
+  int      window_stops  = 0;
+  realtime stop_fall     = 0.0;
+  realtime stop_rise     = 0.0;
+  realtime drained_fall  = -1.0;
+
+  function automatic realtime stop_limit();
+    return 1.5 * ((clock_period(1'b0) > clock_period(1'b1)) ? clock_period(1'b0) : clock_period(1'b1));
+  endfunction
 
   always @(core_clk) begin
     realtime width;
@@ -227,8 +290,26 @@ module switch_tb;
           shortest_low = width;
         if (width < PULSE_LIMIT - ROUNDING) begin
           short_pulses++;
-          report_error("core_clk", $sformatf("%s phase of %0.4f ns ends at %0.4f ns, the limit is %0.4f ns",
-                                             core_clk ? "low" : "high", width, $realtime, PULSE_LIMIT));
+          if (short_pulses <= SHORT_REPORTS)
+            report_error("core_clk", $sformatf("%s phase of %0.4f ns ends at %0.4f ns, the limit is %0.4f ns",
+                                               core_clk ? "low" : "high", width, $realtime, PULSE_LIMIT));
+        end
+
+        if (in_switch) begin
+          if (core_clk === 1'b0 && width < window_high)
+            window_high = width;
+          if (core_clk === 1'b1 && width < window_low)
+            window_low = width;
+          if (core_clk === 1'b1 && width > stop_limit()) begin
+            window_stops++;
+            stop_fall = last_edge;
+            stop_rise = $realtime;
+          end
+        end else if (started) begin
+          if (core_clk === 1'b0 && width < steady_high[running_sel])
+            steady_high[running_sel] = width;
+          if (core_clk === 1'b1 && width < steady_low[running_sel])
+            steady_low[running_sel] = width;
         end
       end
       if (core_clk === 1'b1)
@@ -241,6 +322,11 @@ module switch_tb;
         report_error("core_clk", $sformatf("core_clk is %b at %0.4f ns", core_clk, $realtime));
     end
   end
+
+  // stat_drained falls on the core_clk edge that lowers hold_sel
+  always @(negedge stat_drained)
+    if (in_switch && stat_drained === 1'b0 && drained_fall < 0.0)
+      drained_fall = $realtime;
 
   // ==========================================================================
   // Port monitor
@@ -400,17 +486,195 @@ module switch_tb;
   // Switches
   // ==========================================================================
 
-  localparam int SWITCH_MAX = 16;
+  localparam int SWITCH_COUNT = 12;
+  localparam int SWITCH_MAX   = 16;
 
-  int   switch_count     = 0;
-  int   drained_switches = 0;
-  int   select_switches  = 0;
-  int   mid_tile         = 0;
-  int   mid_frame        = 0;
-  int   with_outstanding = 0;
-  int   writes_before    [SWITCH_MAX];
-  int   writes_after_end [SWITCH_MAX];
-  logic expected_sel     = 1'b0;
+  // Cycles of the old source after a clk_sel change on its falling edge, with
+  // the block drained. The core lowers hold_sel after its two synchronizer
+  // stages and the state register, and the old gate's enable falls after two
+  // falling-edge stages and the enable register.
+  localparam real HOLD_CYCLES = 2.5;
+  localparam real GATE_CYCLES = 2.5;
+
+  // The new side samples the old gate's enable on its falling edges after the
+  // closing edge, and hold_sel after the rising edge that launched it.
+  typedef enum int {EDGE_CLOSE, EDGE_HOLD, EDGE_NONE} edge_kind_t;
+
+  localparam realtime CLOSE_LIMIT = 0.5;
+  localparam int      AIM_TICKS   = 160;
+
+  int         switch_count     = 0;
+  int         drained_switches = 0;
+  int         select_switches  = 0;
+  int         mid_tile         = 0;
+  int         mid_frame        = 0;
+  int         with_outstanding = 0;
+  int         writes_before    [SWITCH_MAX];
+  int         writes_after_end [SWITCH_MAX];
+  logic       expected_sel     = 1'b0;
+
+  logic       switch_target    [SWITCH_MAX];
+  logic       switch_drain     [SWITCH_MAX];
+  edge_kind_t aim_edge         [SWITCH_MAX];
+  realtime    aim_offset       [SWITCH_MAX];
+  realtime    switch_high      [SWITCH_MAX];
+  realtime    switch_low       [SWITCH_MAX];
+  realtime    switch_stop      [SWITCH_MAX];
+  realtime    close_offsets    [SWITCH_MAX];
+  realtime    hold_offsets     [SWITCH_MAX];
+  realtime    open_offsets     [SWITCH_MAX];
+
+  // Close edge pairs seen, by new source, edge pair and whether the old edge came first
+  int         close_pairs      [2][2][2] = '{default: 0};
+  realtime    closest_pair     [2][2][2] = '{default: 1.0e9};
+
+  function automatic realtime magnitude(input realtime value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  function automatic string signed_ns(input realtime value);
+    return $sformatf("%s%0.4f ns", (value < -ROUNDING) ? "-" : "+", magnitude(value));
+  endfunction
+
+  function automatic string pair_name(input logic target, input edge_kind_t edge_kind, input logic old_first);
+    string old_edge;
+    string new_edge;
+
+    old_edge = {source_name(!target), (edge_kind == EDGE_HOLD) ? " rise" : " fall"};
+    new_edge = {source_name(target), " fall"};
+    return $sformatf("%s to %s, %s: %s just before %s", source_name(!target), source_name(target),
+                     (edge_kind == EDGE_HOLD) ? "hold_sel" : "gate closing",
+                     old_first ? old_edge : new_edge, old_first ? new_edge : old_edge);
+  endfunction
+
+  // Waits on the old source until a clk_sel change puts the aimed edge pair
+  // nearest the wanted offset, with its sign and within CLOSE_LIMIT if any
+  // tick can, and returns the offset that the change should give.
+  task automatic aim_switch(input logic target, input edge_kind_t edge_kind, input realtime wanted,
+                            output realtime predicted);
+    realtime period;
+    realtime start;
+    realtime edge_time;
+    realtime offset;
+    realtime error;
+    realtime best_error;
+    int      best_wait;
+    logic    fits;
+    logic    best_fits;
+
+    period = clock_period(!target);
+    start  = $realtime;
+    if (magnitude(start - latest_edge(!target, 1'b1, start)) > ROUNDING)
+      report_error("aim", $sformatf("%0.4f ns is no falling edge of %s", start, source_name(!target)));
+
+    best_error = 1.0e9;
+    best_fits  = 1'b0;
+    best_wait  = 0;
+    predicted  = 0.0;
+    for (int waited = 0; waited < AIM_TICKS; waited++) begin
+      edge_time = start + period * (waited + HOLD_CYCLES + ((edge_kind == EDGE_CLOSE) ? GATE_CYCLES : 0.0));
+      offset    = nearest_edge(target, 1'b1, edge_time) - edge_time;
+      error     = magnitude(offset - wanted);
+      fits      = (offset > ROUNDING) == (wanted > 0.0) && magnitude(offset) > ROUNDING
+                  && magnitude(offset) <= CLOSE_LIMIT;
+      if ((fits && !best_fits) || (fits == best_fits && error < best_error)) begin
+        best_error = error;
+        best_fits  = fits;
+        best_wait  = waited;
+        predicted  = offset;
+      end
+    end
+    repeat (best_wait) tick();
+  endtask
+
+  task automatic open_window();
+    window_high  = 1.0e9;
+    window_low   = 1.0e9;
+    window_stops = 0;
+    drained_fall = -1.0;
+    in_switch    = 1'b1;
+  endtask
+
+  // Edges at the same instant have no order and count for neither side
+  task automatic note_pair(input logic target, input edge_kind_t edge_kind, input realtime offset);
+    if (magnitude(offset) > ROUNDING && magnitude(offset) <= CLOSE_LIMIT + ROUNDING) begin
+      close_pairs[target][edge_kind][offset > 0.0]++;
+      if (magnitude(offset) < closest_pair[target][edge_kind][offset > 0.0])
+        closest_pair[target][edge_kind][offset > 0.0] = magnitude(offset);
+    end
+  endtask
+
+  // The edges of the switch follow from where core_clk stopped and restarted
+  task automatic close_window(input int index);
+    logic    target;
+    logic    old_source;
+    realtime close_edge;
+    realtime hold_edge;
+    realtime open_edge;
+    realtime held_edge;
+    realtime close_offset;
+    realtime hold_offset;
+    realtime open_offset;
+    realtime aimed;
+    string   aim_text;
+
+    in_switch          = 1'b0;
+    running_sel        = switch_target[index];
+    switch_high[index] = window_high;
+    switch_low[index]  = window_low;
+    switch_stop[index] = -1.0;
+    target             = switch_target[index];
+    old_source         = !target;
+
+    if (window_stops != 1) begin
+      report_error("switch", $sformatf("core_clk stopped %0d times in switch %0d, once expected",
+                                       window_stops, index + 1));
+      return;
+    end
+
+    close_edge = latest_edge(old_source, 1'b1, stop_fall);
+    open_edge  = latest_edge(target, 1'b0, stop_rise) - clock_period(target) / 2.0;
+    hold_edge  = close_edge - GATE_CYCLES * clock_period(old_source);
+
+    if (switch_drain[index]) begin
+      held_edge = latest_edge(old_source, 1'b0, drained_fall);
+      if (drained_fall < 0.0)
+        report_error("switch", $sformatf("stat_drained did not fall in switch %0d", index + 1));
+      else if (magnitude(held_edge - hold_edge) > ROUNDING)
+        report_error("switch", $sformatf("switch %0d: the old gate closed %0.2f cycles after hold_sel fell, %0.1f expected",
+                                         index + 1, (close_edge - held_edge) / clock_period(old_source), GATE_CYCLES));
+    end
+
+    close_offset = nearest_edge(target, 1'b1, close_edge) - close_edge;
+    hold_offset  = nearest_edge(target, 1'b1, hold_edge) - hold_edge;
+    open_offset  = nearest_edge(old_source, 1'b1, open_edge) - open_edge;
+    note_pair(target, EDGE_CLOSE, close_offset);
+    note_pair(target, EDGE_HOLD, hold_offset);
+    switch_stop[index]   = stop_rise - stop_fall;
+    close_offsets[index] = close_offset;
+    hold_offsets[index]  = hold_offset;
+    open_offsets[index]  = open_offset;
+
+    aim_text = "";
+    if (aim_edge[index] != EDGE_NONE) begin
+      aimed    = (aim_edge[index] == EDGE_CLOSE) ? close_offset : hold_offset;
+      aim_text = $sformatf(", placed for %s at %s", signed_ns(aim_offset[index]),
+                           (aim_edge[index] == EDGE_CLOSE) ? "the gate closing" : "hold_sel");
+      if (magnitude(aimed - aim_offset[index]) > ROUNDING)
+        report_error("switch", $sformatf("switch %0d was placed for %s at %s and came at %s",
+                                         index + 1, signed_ns(aim_offset[index]),
+                                         (aim_edge[index] == EDGE_CLOSE) ? "the gate closing" : "hold_sel",
+                                         signed_ns(aimed)));
+    end
+
+    $display("switch %0d phase: %s fall %0.4f ns closes its gate, nearest %s fall %s; hold_sel from %s rise %0.4f ns, nearest %s fall %s; %s fall %0.4f ns opens its gate, nearest %s fall %s",
+             index + 1, source_name(old_source), close_edge, source_name(target), signed_ns(close_offset),
+             source_name(old_source), hold_edge, source_name(target), signed_ns(hold_offset),
+             source_name(target), open_edge, source_name(old_source), signed_ns(open_offset));
+    $display("switch %0d core_clk: stopped %0.4f ns (fall %s, rise %s after the source edges), shortest high %0.4f ns, low %0.4f ns%s",
+             index + 1, stop_rise - stop_fall, signed_ns(stop_fall - close_edge),
+             signed_ns(stop_rise - open_edge - clock_period(target) / 2.0), window_high, window_low, aim_text);
+  endtask
 
   task automatic note_switch(input logic target, input logic drained, input string point);
     logic inside_tile;
@@ -422,21 +686,32 @@ module switch_tb;
     mid_frame        += int'(inside_frame);
     with_outstanding += int'(memory_outstanding > 0);
     writes_before[switch_count] = memory_data_count;
+    switch_target[switch_count] = target;
+    switch_drain[switch_count]  = drained;
+    aim_edge[switch_count]      = EDGE_NONE;
     $display("switch %0d to %s %s at %0.3f ns, %s: beat %0d, tile beat %0d, frames started %0d done %0d, %0d bursts outstanding, %0d data writes checked",
-             switch_count + 1, target ? "vid_clk" : "sys_clk", drained ? "with drain_req" : "by clk_sel alone",
+             switch_count + 1, source_name(target), drained ? "with drain_req" : "by clk_sel alone",
              $realtime, point, source_accepted, source_tile_position, frames_started, frames_done,
              memory_outstanding, memory_data_count);
   endtask
 
-  task automatic switch_drained(input logic target, input string point);
+  task automatic switch_drained(input logic target, input string point, input edge_kind_t edge_kind,
+                                input realtime wanted);
+    realtime predicted;
+
     note_switch(target, 1'b1, point);
     drain_req = 1'b1;
     wait_drained(1'b1, "stat_drained did not rise");
 
     tick();
+    aim_switch(target, edge_kind, wanted, predicted);
+    aim_edge[switch_count]   = edge_kind;
+    aim_offset[switch_count] = predicted;
+    open_window();
     clk_sel = target;
     move_models(target);
     wait_clock_sel(target);
+    close_window(switch_count);
     expected_sel = target;
 
     // The block is back in its drained state on the new clock
@@ -451,12 +726,15 @@ module switch_tb;
     drained_switches++;
   endtask
 
-  // The block drains by itself. The models move once stat_clock_sel shows the
-  // new clock, at least two cycles before the ports reopen.
+  // The block drains by itself, so the edges of this switch are not chosen.
+  // The models move once stat_clock_sel shows the new clock, at least two
+  // cycles before the ports reopen.
   task automatic switch_by_select(input logic target, input string point);
     note_switch(target, 1'b0, point);
+    open_window();
     clk_sel = target;
     follow_clock_sel(target);
+    close_window(switch_count);
     move_models(target);
     expected_sel = target;
 
@@ -543,7 +821,9 @@ module switch_tb;
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("case=%s", case_name));
     load_case();
-    $display("vid_clk offset %0.4f ns", vid_offset);
+    #0;
+    $display("sys_clk period %0.4f ns, vid_clk period %0.4f ns from %0.4f ns", clock_period(1'b0),
+             clock_period(1'b1), vid_offset);
 
     // Reset with both sources running
     repeat (12) tick();
@@ -560,46 +840,68 @@ module switch_tb;
     if (stat_clock_sel !== 1'b0)
       report_error("start-up", "stat_clock_sel is not 0 after start-up on sys_clk");
 
-    // Seven switches on request and one by clk_sel alone
-    wait_beats(10);
+    // Eleven switches on request, each placed on a close edge pair, and one
+    // by clk_sel alone. Every pair is taken with each source first in both
+    // directions, at the gate closing also 0.05 ns and 0.4 ns apart.
+    wait_beats(8);
     wait_new_write();
     wait_tile_beat(3, 6);
-    switch_drained(1'b1, "mid-tile");
+    switch_drained(1'b1, "mid-tile", EDGE_CLOSE, 0.05);
 
-    wait_beats(22);
+    wait_beats(16);
     wait_new_write();
     wait_outstanding(2);
-    switch_drained(1'b0, "bursts outstanding");
+    switch_drained(1'b0, "bursts outstanding", EDGE_CLOSE, 0.05);
 
-    wait_beats(34);
+    wait_beats(24);
     wait_new_write();
     wait_tile_beat(0, 0);
-    switch_drained(1'b1, "tile boundary");
+    switch_drained(1'b1, "tile boundary", EDGE_CLOSE, -0.05);
 
-    wait_beats(46);
+    wait_beats(32);
     wait_new_write();
     wait_mid_burst();
     switch_by_select(1'b0, "W beats in progress");
 
-    wait_beats(58);
+    wait_beats(40);
     wait_new_write();
     wait_tile_beat(1, 1);
-    switch_drained(1'b1, "after the first beat of a tile");
+    switch_drained(1'b1, "after the first beat of a tile", EDGE_HOLD, 0.25);
 
-    wait_beats(70);
+    wait_beats(48);
     wait_new_write();
     wait_outstanding(3);
-    switch_drained(1'b0, "bursts outstanding");
+    switch_drained(1'b0, "bursts outstanding", EDGE_CLOSE, -0.05);
 
-    wait_beats(82);
+    wait_beats(56);
     wait_new_write();
     wait_tile_beat(6, 7);
-    switch_drained(1'b1, "late in a tile");
+    switch_drained(1'b1, "late in a tile", EDGE_HOLD, -0.25);
+
+    wait_beats(64);
+    wait_new_write();
+    wait_tile_beat(3, 6);
+    switch_drained(1'b0, "mid-tile", EDGE_HOLD, 0.25);
+
+    wait_beats(72);
+    wait_new_write();
+    wait_outstanding(2);
+    switch_drained(1'b1, "bursts outstanding", EDGE_CLOSE, 0.4);
+
+    wait_beats(80);
+    wait_new_write();
+    wait_tile_beat(0, 0);
+    switch_drained(1'b0, "tile boundary", EDGE_HOLD, -0.25);
+
+    wait_beats(88);
+    wait_new_write();
+    wait_mid_burst();
+    switch_drained(1'b1, "W beats in progress", EDGE_CLOSE, -0.4);
 
     wait_beats(100);
     wait_new_write();
     wait_outstanding(1);
-    switch_drained(1'b0, "stream sent, last frame in flight");
+    switch_drained(1'b0, "stream sent, last frame in flight", EDGE_CLOSE, 0.4);
 
     // End of the case
     for (int waited = 0;
@@ -627,10 +929,23 @@ module switch_tb;
       report_error("end", "stat_idle is low at the end");
     if (stat_clock_sel !== expected_sel)
       report_error("end", $sformatf("stat_clock_sel %b, expected %b", stat_clock_sel, expected_sel));
+    if (short_pulses > SHORT_REPORTS)
+      report_error("core_clk", $sformatf("%0d phases shorter than %0.4f ns in all, the shortest %0.4f ns",
+                                         short_pulses, PULSE_LIMIT,
+                                         (shortest_high < shortest_low) ? shortest_high : shortest_low));
+
+    // A switch may not cut a phase shorter than the source's own phases
+    for (int index = 0; index < switch_count; index++) begin
+      if (switch_high[index] < ((steady_high[0] < steady_high[1]) ? steady_high[0] : steady_high[1]) - ROUNDING
+          || switch_low[index] < ((steady_low[0] < steady_low[1]) ? steady_low[0] : steady_low[1]) - ROUNDING)
+        report_error("core_clk", $sformatf("switch %0d has a high phase of %0.4f ns and a low phase of %0.4f ns, shorter than outside the switches",
+                                           index + 1, switch_high[index], switch_low[index]));
+    end
 
     // Coverage of the switch points
-    if (switch_count < 6 || select_switches < 1)
-      report_error("coverage", $sformatf("%0d switches, %0d without drain_req", switch_count, select_switches));
+    if (switch_count != SWITCH_COUNT || select_switches < 1)
+      report_error("coverage", $sformatf("%0d switches, %0d without drain_req, %0d expected",
+                                         switch_count, select_switches, SWITCH_COUNT));
     if (mid_tile < 1 || mid_frame < 1 || with_outstanding < 1)
       report_error("coverage", $sformatf("switches mid-tile %0d, mid-frame %0d, with bursts outstanding %0d",
                                          mid_tile, mid_frame, with_outstanding));
@@ -643,6 +958,17 @@ module switch_tb;
     if (core_rises < 1000)
       report_error("coverage", $sformatf("only %0d core_clk cycles seen", core_rises));
 
+    // Coverage of the close edge pairs
+    for (int target = 0; target < 2; target++) begin
+      for (int edge_kind = EDGE_CLOSE; edge_kind <= EDGE_HOLD; edge_kind++) begin
+        for (int old_first = 1; old_first >= 0; old_first--) begin
+          if (close_pairs[target][edge_kind][old_first] == 0)
+            report_error("coverage", $sformatf("no switch %s by %0.1f ns or less",
+                                               pair_name(target, edge_kind_t'(edge_kind), old_first), CLOSE_LIMIT));
+        end
+      end
+    end
+
     if (errors > 0)
       $fatal(1, "%0d errors", errors);
     $finish;
@@ -654,19 +980,51 @@ module switch_tb;
 
   final begin
     realtime shortest;
+    int      pairs_seen;
 
-    shortest = (shortest_high < shortest_low) ? shortest_high : shortest_low;
+    shortest   = (shortest_high < shortest_low) ? shortest_high : shortest_low;
+    pairs_seen = 0;
     $display("switches %0d (%0d with drain_req, %0d by clk_sel), mid-tile %0d, mid-frame %0d, with bursts outstanding %0d",
              switch_count, drained_switches, select_switches, mid_tile, mid_frame, with_outstanding);
     $display("frames %0d of %0d, data writes %0d of %0d, table writes %0d of %0d, core_clk cycles %0d",
              frames_done, case_frames, memory_data_count, case_data, memory_table_count, case_table, core_rises);
-    $display("shortest core_clk high %0.4f ns, low %0.4f ns, limit %0.4f ns, short pulses %0d, handshakes while drained %0d",
+    $display("offsets of the other source's nearest falling edge from the closing fall, the hold_sel rise and the opening fall");
+    $display("switch  from     gate closing   hold_sel       gate opening   stopped     high       low");
+    for (int index = 0; index < switch_count; index++) begin
+      if (switch_stop[index] < 0.0)
+        $display("%6d  %s  no single stop of core_clk", index + 1, source_name(!switch_target[index]));
+      else
+        $display("%6d  %s  %-13s  %-13s  %-13s  %7.3f ns  %6.4f ns  %6.4f ns", index + 1,
+                 source_name(!switch_target[index]), signed_ns(close_offsets[index]), signed_ns(hold_offsets[index]),
+                 signed_ns(open_offsets[index]), switch_stop[index], switch_high[index], switch_low[index]);
+    end
+    for (int target = 0; target < 2; target++) begin
+      for (int edge_kind = EDGE_CLOSE; edge_kind <= EDGE_HOLD; edge_kind++) begin
+        for (int old_first = 1; old_first >= 0; old_first--) begin
+          pairs_seen += int'(close_pairs[target][edge_kind][old_first] > 0);
+          if (close_pairs[target][edge_kind][old_first] > 0)
+            $display("close edges, %s: %0d switches, closest %0.4f ns", pair_name(target, edge_kind_t'(edge_kind), old_first),
+                     close_pairs[target][edge_kind][old_first], closest_pair[target][edge_kind][old_first]);
+          else
+            $display("close edges, %s: no switch", pair_name(target, edge_kind_t'(edge_kind), old_first));
+        end
+      end
+    end
+    for (int source = 0; source < 2; source++) begin
+      if (steady_high[source] < 1.0e9 && steady_low[source] < 1.0e9)
+        $display("core_clk phases on %s outside the switches: high %0.4f ns, low %0.4f ns",
+                 source_name(source), steady_high[source], steady_low[source]);
+      else
+        $display("core_clk phases on %s outside the switches: none seen", source_name(source));
+    end
+    $display("shortest core_clk high %0.4f ns, low %0.4f ns, limit %0.4f ns, short phases %0d, handshakes while drained %0d",
              shortest_high, shortest_low, PULSE_LIMIT, short_pulses, window_handshakes);
-    if (errors == 0 && switch_count >= 6) begin
-      $display("SWITCH PASS: %0d switches, %0d frames, shortest pulse %0.4f ns", switch_count, frames_done, shortest);
+    if (errors == 0 && switch_count == SWITCH_COUNT) begin
+      $display("SWITCH PASS: %0d switches, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns",
+               switch_count, pairs_seen, frames_done, shortest);
     end else begin
-      $display("SWITCH FAIL: %0d errors, %0d switches, %0d frames, shortest pulse %0.4f ns",
-               errors, switch_count, frames_done, shortest);
+      $display("SWITCH FAIL: %0d errors, %0d switches, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns",
+               errors, switch_count, pairs_seen, frames_done, shortest);
       $error("switch run failed");
     end
   end
