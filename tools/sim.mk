@@ -15,7 +15,8 @@ SCAN_NETLIST  ?= build/flow/7_final.v
 SCAN_CHAINS   ?= build/flow/7_final.chains.txt
 XPROP_NETLIST ?= build/synth/pamba_fbc.v
 
-SWITCH_OFFSET ?= 3.1173
+SWITCH_OFFSET   ?= 3.1173
+SWITCH_VID_HALF ?= 6.7386
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -70,7 +71,8 @@ define expect_fail
 endef
 
 .PHONY: sim switch-sim scan-sim xprop-rtl xprop-netlist
-.PHONY: sim-bad switch-sim-bad scan-sim-bad xprop-bad
+.PHONY: switch-sim-slow switch-sim-fast switch-root-slow switch-root-fast
+.PHONY: sim-bad switch-sim-bad switch-sim-phase-bad switch-timing-bad scan-sim-bad xprop-bad
 
 sim: switch-sim scan-sim xprop-rtl xprop-netlist
 
@@ -79,7 +81,7 @@ sim: switch-sim scan-sim xprop-rtl xprop-netlist
 # ----------------------------------------------------------------------------
 
 SWITCH_SOURCES = $(KIT_MODELS) $(SRAM_MODELS) $(1) $(BENCH_MODELS) tests/switch/switch_tb.sv
-SWITCH_ARGS    = +cases=tests/cases +vid_offset_ns=$(SWITCH_OFFSET)
+SWITCH_ARGS    = +cases=tests/cases +vid_offset_ns=$(SWITCH_OFFSET) +vid_half_ns=$(SWITCH_VID_HALF)
 
 switch-sim:
 	$(call sim_run,$(SIM_BUILD)/switch,$(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS),SWITCH)
@@ -95,6 +97,84 @@ switch-sim-bad:
 	    echo "switch-sim-bad: the variant changed $$gates gates and $$enables enables, 3 and 2 expected"; exit 1; \
 	fi
 	$(call sim_run,$(SIM_BUILD)/switch-bad,$(call SWITCH_SOURCES,$(SIM_BUILD)/switch-bad/netlist.v),switch_tb,$(SWITCH_ARGS),SWITCH)
+
+# Source clocks whose falling edges never come within 2 ns of each other
+switch-sim-phase-bad:
+	$(call sim_run,$(SIM_BUILD)/switch-phase-bad,$(call SWITCH_SOURCES,$(NETLIST)),switch_tb,+cases=tests/cases -f tests/switch/far_edges.f,SWITCH)
+
+# ----------------------------------------------------------------------------
+# Clock switches with the routed layout's delays
+# ----------------------------------------------------------------------------
+
+STA                  ?= sta
+SWITCH_TIMED_NETLIST ?= build/flow/7_final.v
+SWITCH_TIMED_VIEWS   ?= $(dir $(SWITCH_TIMED_NETLIST))views
+SWITCH_TIMED_TIMEOUT ?= 1800
+
+# $(1) corner, $(2) run folder, $(3) 1 to keep the clock root's delays alone.
+# OpenSTA writes the corner's delays from the final netlist and its
+# parasitics. The kit's cell models keep their specify blocks and take those
+# delays, and the SRAM models are timed at their pins. Timing checks only
+# report (+no_notifier), so that a synchronizer never turns unknown, and
+# the report may list violations at synchronizer inputs alone.
+define switch_timed_run
+	@mkdir -p $(2)
+	@rm -f $(2)/run.log $(2)/timing_checks.tsv $(2)/pamba_fbc.sdf $(2)/clock_root.sdf
+	@echo "$@: writing the $(1) corner's delays, log $(2)/sdf.log"
+	@SDF_CORNER=$(1) SDF_NETLIST=$(SWITCH_TIMED_NETLIST) SDF_SPEF=$(basename $(SWITCH_TIMED_NETLIST)).$(1).spef \
+	SDF_FILE=$(2)/pamba_fbc.sdf FLOW_VIEWS=$(SWITCH_TIMED_VIEWS) \
+	timeout 900 $(STA) -no_init -no_splash -threads $(SIM_THREADS) -exit tests/switch/write_sdf.tcl > $(2)/sdf.log 2>&1; \
+	if ! grep -q '^sdf: ' $(2)/sdf.log; then \
+	    grep -E -i 'fail|error' $(2)/sdf.log | head -5; \
+	    echo "$@: FAIL (no delays written)"; exit 1; \
+	fi
+	@if [ "$(3)" = 1 ]; then \
+	    python3 tests/switch/clock_root_sdf.py $(2)/pamba_fbc.sdf $(2)/clock_root.sdf || { echo "$@: FAIL"; exit 1; }; \
+	fi
+	@printf '%s\n' -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODELS) \
+	    $(SWITCH_TIMED_NETLIST) $(BENCH_MODELS) tests/switch/switch_tb.sv > $(2)/files.f
+	@echo "$@: running, log $(2)/run.log"
+	@log=$(2)/run.log; status=0; checks=0; start=$$(date +%s); \
+	timeout $(SWITCH_TIMED_TIMEOUT) $(POPPY) sim -f $(2)/files.f --top switch_tb --seed $(SIM_SEED) \
+	    --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	    -sdf max:switch_tb.dut=$(2)/$(if $(filter 1,$(3)),clock_root,pamba_fbc).sdf \
+	    +no_notifier -tchk_report $(2)/timing_checks.tsv $(SWITCH_ARGS) > $$log 2>&1 || status=$$?; \
+	grep -v -i 'warning' $$log | sed 's/^/    /' | tail -70; \
+	echo "$@: simulation took $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -eq 124 ]; then echo "$@: time-out after $(SWITCH_TIMED_TIMEOUT) s"; fi; \
+	if ! grep -q '^\[sdf\] .*(0 not found, 0 CELLTYPE mismatch).* 0 unresolved).* parse errors 0' $$log; then \
+	    echo "$@: the delays did not reach every cell that they name"; checks=1; \
+	fi; \
+	count=$$(sed -n 's/^\[tchk\] timing checks (report-only, unit 100fs): \([0-9]*\) violation.*/\1/p' $$log); \
+	if [ -z "$$count" ]; then \
+	    echo "$@: no timing check summary in 100 fs"; checks=1; \
+	elif ! python3 tests/switch/timing_checks.py $(2)/timing_checks.tsv --unit-ps 0.1 --expect $$count; then \
+	    checks=1; \
+	fi; \
+	if [ $$status -ne 0 ] || [ $$checks -ne 0 ] || ! grep -q '^SWITCH PASS' $$log; then \
+	    echo "$@: FAIL (exit $$status)"; exit 1; \
+	fi
+endef
+
+switch-sim-slow switch-sim-fast: switch-sim-%:
+	$(call switch_timed_run,$*,$(SIM_BUILD)/switch-$*,0)
+
+# The clock root and the cells between its registers take the corner's
+# delays, the core and the SRAMs run without delays
+switch-root-slow switch-root-fast: switch-root-%:
+	$(call switch_timed_run,$*,$(SIM_BUILD)/switch-root-$*,1)
+
+# Violations at a core register and a pulse width violation at a synchronizer
+switch-timing-bad:
+	@mkdir -p $(SIM_BUILD)/switch-timing-bad
+	@if python3 tests/switch/timing_checks.py tests/switch/core_violations.tsv --unit-ps 0.1 --expect 4 \
+	    > $(SIM_BUILD)/switch-timing-bad/run.log 2>&1; then \
+	    cat $(SIM_BUILD)/switch-timing-bad/run.log; echo "switch-timing-bad: passed, a failure was expected"; exit 1; \
+	elif grep -q '^timing checks: FAIL: 2 of 4 violations are not at a synchronizer' $(SIM_BUILD)/switch-timing-bad/run.log; then \
+	    cat $(SIM_BUILD)/switch-timing-bad/run.log; echo "switch-timing-bad: failed as expected"; \
+	else \
+	    cat $(SIM_BUILD)/switch-timing-bad/run.log; echo "switch-timing-bad: failed for another reason"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Scan shift on the stitched netlist
@@ -144,5 +224,9 @@ xprop-bad:
 # Passes when each bad input fails its bench with the bench's own FAIL line
 sim-bad:
 	$(call expect_fail,switch-sim-bad,$(SIM_BUILD)/switch-bad,SWITCH)
+	$(call expect_fail,switch-sim-phase-bad,$(SIM_BUILD)/switch-phase-bad,SWITCH)
+	@grep -q 'coverage: no switch .* by 0.5 ns or less' $(SIM_BUILD)/switch-phase-bad/run.log || \
+	    { echo "switch-sim-phase-bad: failed without a missing close edge pair"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-timing-bad
 	$(call expect_fail,scan-sim-bad,$(SIM_BUILD)/scan-bad,SCAN)
 	$(call expect_fail,xprop-bad,$(SIM_BUILD)/xprop-bad,XPROP)
