@@ -70,7 +70,7 @@ test: ci
 
 # Every step runs, and the closing line counts the steps that passed and failed
 CI_STEPS := tools-present model-test cases-check bench synth flow-final early check-floorplan \
-            test-floorplan-check flow-gate test-flow-gate equiv-layout test-equiv-layout sim-layout sim-bad
+            test-floorplan-check flow-gate test-flow-gate check-clock test-clock-check equiv-layout test-equiv-layout sim-layout sim-bad
 
 ci:
 	@passed=0; failed=0; \

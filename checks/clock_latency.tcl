@@ -9,11 +9,68 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
+set session ""
+proc fail {message} {
+    puts "FAIL: $::session$message"
+    puts "clock latency: FAIL"
+    exit 1
+}
+
 # mode, source clock port, constraints
 set modes {
-    mode_a  {sys_clk  MODE_A_SDC}
-    mode_b  {vid_clk  MODE_B_SDC}
+    mode_a  {sys_clk   MODE_A_SDC}
+    mode_b  {vid_clk   MODE_B_SDC}
+    shift   {scan_clk  SHIFT_SDC}
 }
+# The insertion limit matches the trees of the neighbouring blocks, which
+# meet this one in modes A and B only. Skew binds in every mode.
+set insertion_modes {mode_a mode_b}
+
+# The layout's corner dict holds only the corners it repairs timing at, so
+# the corners here are those of the hand-off views, typical included.
+set clock_corners $view_corners
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+foreach variable {CLOCK_MODE CLOCK_CORNER CLOCK_DEF FLOW_VIEWS} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        fail "$variable is not set"
+    }
+}
+set mode   $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+if {![dict exists $modes $mode] || ![dict exists $clock_corners $corner]} {
+    fail "give a mode ([dict keys $modes]) and a corner ([dict keys $clock_corners])"
+}
+set session "$mode $corner: "
+lassign [dict get $modes $mode] clock_port sdc_variable
+if {![info exists ::env($sdc_variable)] || ![file readable $::env($sdc_variable)]} {
+    fail "no constraints in $sdc_variable"
+}
+set spef ""
+if {[info exists ::env(CLOCK_SPEF)]} {
+    set spef $::env(CLOCK_SPEF)
+}
+set inputs [list $tech_lef $cell_lef $::env(CLOCK_DEF) $cell_lib_dir/[dict get $clock_corners $corner]]
+foreach master $sram_masters {
+    lappend inputs $::env(FLOW_VIEWS)/$master.lef $::env(FLOW_VIEWS)/${master}_TT_1p8V_25C.lib
+}
+if {$spef ne ""} {
+    lappend inputs $spef
+}
+foreach path $inputs {
+    if {![file readable $path]} {
+        fail "cannot read $path"
+    }
+}
+
+set_thread_count $thread_count
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -22,14 +79,8 @@ foreach master $sram_masters {
 }
 read_def $::env(CLOCK_DEF)
 
-# one mode and one corner a session, as sign-off times them
-set mode   $::env(CLOCK_MODE)
-set corner $::env(CLOCK_CORNER)
-if {![dict exists $modes $mode] || ![dict exists $corners $corner]} {
-    puts "FAIL: give a mode ([dict keys $modes]) and a corner ([dict keys $corners])"
-    exit 1
-}
-read_liberty $cell_lib_dir/[dict get $corners $corner]
+# The SRAMs have a typical view only, which serves every corner.
+read_liberty $cell_lib_dir/[dict get $clock_corners $corner]
 foreach master $sram_masters {
     read_liberty $::env(FLOW_VIEWS)/${master}_TT_1p8V_25C.lib
 }
@@ -47,17 +98,18 @@ foreach inst [$block getInsts] {
     }
 }
 if {$root eq ""} {
-    puts "FAIL: no OR gate in the clock root"
-    exit 1
+    fail "no OR gate in the clock root"
 }
 
 # forward through buffers, inverters and clock gates to the clock pins;
 # antenna diodes on the clock nets are no sinks
 set core_sinks {}
+set tree_drivers {}
 set frontier {}
 foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} {
         lappend frontier [$iterm getNet]
+        lappend tree_drivers "[string map {\\ ""} [$root getName]]/[[$iterm getMTerm] getName]"
     }
 }
 while {[llength $frontier]} {
@@ -70,40 +122,76 @@ while {[llength $frontier]} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
+        set next ""
         if {[regexp {__(s?dlclkp)_} $master] && $pin eq "CLK"} {
-            lappend frontier [[$inst findITerm GCLK] getNet]
+            set next [$inst findITerm GCLK]
         } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)\w*_\d+$} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend frontier [$out getNet]
+                    set next $out
                 }
             }
         } elseif {![string match *__diode_* $master]} {
             lappend core_sinks "[string map {\\ ""} [$inst getName]]/$pin"
         }
+        if {$next ne "" && [$next getNet] ne "NULL"} {
+            lappend frontier [$next getNet]
+            lappend tree_drivers "[string map {\\ ""} [$inst getName]]/[[$next getMTerm] getName]"
+        }
     }
 }
-puts "core_clk: [llength $core_sinks] sinks"
+if {[llength $core_sinks] == 0} {
+    fail "no sinks behind [$root getName]"
+}
 
 # ----------------------------------------------------------------------------
-# Latency by mode and corner
+# Constraints and parasitics
 # ----------------------------------------------------------------------------
 
-set failures 0
-set clock_port [lindex [dict get $modes $mode] 0]
-set sdc_variable [lindex [dict get $modes $mode] 1]
 set ::clock_tree_built 1
 read_sdc $::env($sdc_variable)
+if {[llength [get_clocks -quiet $clock_port]] != 1} {
+    fail "$::env($sdc_variable) defines no clock $clock_port"
+}
 set_propagated_clock [all_clocks]
 source $layer_rc_script
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
-    set parasitics "extracted"
-} else {
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "extracted, $spef"
+} elseif {[info exists ::env(CLOCK_ESTIMATE)] && $::env(CLOCK_ESTIMATE) eq "1"} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
+} else {
+    fail "no parasitics: give CLOCK_SPEF, or CLOCK_ESTIMATE=1 for the placement estimate"
 }
 sta::worst_slack_cmd max
+
+# A stale or foreign SPEF leaves tree nets without parasitics, which would
+# time them as bare pins.
+if {$spef ne ""} {
+    sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found \d+ unannotated drivers} $report]} {
+        fail "no parasitic annotation report"
+    }
+    array set is_tree_driver {}
+    foreach name $tree_drivers {
+        set is_tree_driver($name) 1
+    }
+    set bare {}
+    foreach line [split $report "\n"] {
+        set name [string map {\\ ""} [string trim $line]]
+        if {[info exists is_tree_driver($name)]} {
+            lappend bare $name
+        }
+    }
+    if {[llength $bare]} {
+        fail "[llength $bare] clock tree nets have no parasitics in $spef, first at [lindex $bare 0]"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Late arrivals
+# ----------------------------------------------------------------------------
 
 # registers and SRAMs clocked from the source port, the clock root's too
 array set is_core {}
@@ -117,6 +205,8 @@ foreach pin [all_registers -clock $clock_port -clock_pins] {
         lappend all_sinks $name
     }
 }
+puts [format "core_clk: %d sinks behind %s, %d more of %s" [llength $core_sinks] \
+    [string map {\\ ""} [$root getName]] [expr {[llength $all_sinks] - [llength $core_sinks]}] $clock_port]
 
 # Inverters between the port and a clock pin, counted back through
 # buffers, inverters and clock gates; a register whose active edge comes
@@ -158,11 +248,28 @@ proc inversions {sink_name} {
     return $count
 }
 
+# Every core sink must see the source clock and no other, since the mode's
+# case analysis closes the other two gates.
+set failures 0
 set latest {}
 set core {}
+set foreign 0
 set half_period [expr {[get_property [get_clocks $clock_port] period] / 2.0}]
 foreach name $all_sinks {
     set pin [get_pins $name]
+    if {[info exists is_core($name)]} {
+        set clocks {}
+        foreach clock [get_property $pin clocks] {
+            lappend clocks [get_name $clock]
+        }
+        if {$clocks ne $clock_port} {
+            if {$foreign < 5} {
+                puts "FAIL: $mode $corner: $name is clocked by {$clocks}, not $clock_port"
+            }
+            incr foreign
+            continue
+        }
+    }
     set vertex [lindex [$pin vertices] 0]
     set edge rise
     if {[string match *CLK_N $name]} {
@@ -170,7 +277,7 @@ foreach name $all_sinks {
     }
     set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
     if {$path eq "NULL"} {
-        puts "  $mode $corner: no clock arrival at $name"
+        puts "FAIL: $mode $corner: no clock arrival at $name"
         incr failures
         continue
     }
@@ -183,20 +290,54 @@ foreach name $all_sinks {
         lappend core [list $arrival $name]
     }
 }
+if {$foreign} {
+    puts "FAIL: $mode $corner: $foreign of [llength $core_sinks] core_clk sinks are not clocked by $clock_port alone"
+    incr failures
+}
+if {[llength $core] == 0} {
+    fail "no arrival at any core_clk sink"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
 set latest [lsort -real -index 0 $latest]
 set core [lsort -real -index 0 $core]
-lassign [lindex $latest end] insertion worst
-set skew [expr {[lindex $core end 0] - [lindex $core 0 0]}]
-set verdict_insertion [expr {$insertion <= $insertion_limit ? "pass" : "FAIL"}]
+lassign [lindex $latest end] insertion insertion_pin
+lassign [lindex $core 0] earliest earliest_pin
+lassign [lindex $core end] last last_pin
+set total 0.0
+foreach entry $core {
+    set total [expr {$total + [lindex $entry 0]}]
+}
+set mean [expr {$total / [llength $core]}]
+set skew [expr {$last - $earliest}]
+
+if {$mode in $insertion_modes} {
+    set verdict_insertion [expr {$insertion <= $insertion_limit ? "pass" : "FAIL"}]
+    set relation [expr {$verdict_insertion eq "pass" ? "<=" : ">"}]
+    set insertion_text [format "insertion %.3f %s %.1f ns %s" $insertion $relation $insertion_limit $verdict_insertion]
+} else {
+    set verdict_insertion pass
+    set insertion_text [format "insertion %.3f ns unlimited in %s" $insertion $mode]
+}
 set verdict_skew [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
-puts [format "%s %s: insertion %.3f ns at %s (limit %.1f) %s" $mode $corner $insertion $worst $insertion_limit $verdict_insertion]
-puts [format "%s %s: core_clk skew %.3f ns, %.3f ns at %s to %.3f ns, over %d sinks (limit %.1f) %s" $mode $corner \
-    $skew [lindex $core 0 0] [lindex $core 0 1] [lindex $core end 0] [llength $core] $skew_limit $verdict_skew]
+set relation [expr {$verdict_skew eq "pass" ? "<=" : ">"}]
+set skew_text [format "skew %.3f %s %.1f ns %s" $skew $relation $skew_limit $verdict_skew]
+
+puts [format "%s %s: earliest %.3f ns at %s" $mode $corner $earliest $earliest_pin]
+puts [format "%s %s: latest %.3f ns at %s" $mode $corner $last $last_pin]
+if {$insertion_pin ne $last_pin} {
+    puts [format "%s %s: insertion %.3f ns at %s" $mode $corner $insertion $insertion_pin]
+}
+puts [format "%s %s: arrival min %.3f mean %.3f max %.3f ns, %s, %s" $mode $corner \
+    $earliest $mean $last $insertion_text $skew_text]
+puts "parasitics $parasitics"
 if {$verdict_insertion ne "pass" || $verdict_skew ne "pass"} {
     incr failures
 }
 
-puts "parasitics $parasitics"
 if {$failures} {
     puts "clock latency: FAIL"
     exit 1
