@@ -499,6 +499,16 @@ def case_reset():
     return Case("reset", [before, after, last])
 
 
+# Rows of one tile for the reset replay, so that a row starts about every
+# eight cycles while the stream flows
+def case_replay():
+    rng = Random(0x5EED000C)
+    stream = Stream()
+    stream.config(1, 32, True, 0x56000000, 0x57000000)
+    stream.frame(mixed_tiles(rng, 1, 32))
+    return Case("replay", [stream])
+
+
 # Small frames for the mode-switch run
 def case_switch():
     rng = Random(0x5EED0007)
@@ -653,7 +663,8 @@ CASES = [case_workload,
          case_odd_frames,
          case_wide,
          case_config_twice,
-         case_verify_order]
+         case_verify_order,
+         case_replay]
 
 
 def build_cases():

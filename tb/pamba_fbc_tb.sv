@@ -410,6 +410,24 @@ module pamba_fbc_tb;
   int   idle_accepted  = 0;
   int   idle_deadline  = -1;
 
+  // Port activity from the release of rst_n, one word a cycle, for the
+  // reset replay
+  logic        trace_on = 1'b0;
+  logic [63:0] trace [$];
+  logic [63:0] trace_reference [$];
+
+  function automatic logic [63:0] port_word();
+    return {(m_axi_awvalid === 1'b1) ? m_axi_awaddr : 32'd0, m_axi_awlen[3:0], m_axi_awsize,
+            m_axi_awvalid, m_axi_wvalid, m_axi_wlast, m_axi_bready, s_axis_tready,
+            stat_idle, stat_frame_done, stat_error, stat_drained, stat_clock_sel, 15'd0};
+  endfunction
+
+  function automatic string port_text(input logic [63:0] word);
+    return $sformatf("awvalid %b awaddr %h awlen %0d wvalid %b wlast %b bready %b tready %b idle %b frame_done %b error %b",
+                     word[24], word[63:32], word[31:28], word[23], word[22], word[21], word[20], word[19],
+                     word[18], word[17]);
+  endfunction
+
   function automatic int frames_done();
     return frame_pulses - frame_base;
   endfunction
@@ -429,6 +447,9 @@ module pamba_fbc_tb;
 
     ticks++;
     closed = (s_axis_tready === 1'b0) && (m_axi_awvalid === 1'b0) && (m_axi_wvalid === 1'b0);
+
+    if (trace_on && rst_n === 1'b1)
+      trace.push_back(port_word());
 
     // Watchdog
     if (ticks > tick_limit) begin
@@ -911,6 +932,8 @@ module pamba_fbc_tb;
     release_block();
     finish_case(case_error);
 
+    run_replay();
+    freeze_written_frame();
     run_test_mode();
 
     // Phase 2 in operation again, on sys_clk
@@ -923,6 +946,99 @@ module pamba_fbc_tb;
     set_limit(0);
     release_block();
     finish_case(case_error);
+  endtask
+
+  // A reset leaves nothing of what went before it, so the replay case must
+  // give the same port activity, cycle for cycle, after a reset at any point
+  // as after a reset of the idle block. The cuts fall on REPLAY_POINTS
+  // consecutive cycles from beat REPLAY_BEAT on, where a row of one tile
+  // starts every eight cycles, so each phase of a row's way to the writer is
+  // cut twice. A W stall of 300 cycles then fills the writer's row requests,
+  // and a row count kept from before the reset would stop the commit unit
+  // one row early.
+  localparam int REPLAY_POINTS = 16;
+  localparam int REPLAY_BEAT   = 64;
+
+  task automatic replay_start();
+    set_memory(0, 0, 4, 4);
+    long_stalls       = 1;
+    long_stall_cycles = 300;
+    long_stall_first  = 48;
+    long_stall_every  = 0;
+    load_case("replay");
+    set_limit(300);
+    release_block();
+  endtask
+
+  task automatic replay_recorded();
+    trace.delete();
+    trace_on = 1'b1;
+    replay_start();
+    finish_case(case_error);
+    trace_on = 1'b0;
+  endtask
+
+  task automatic compare_trace(input string where);
+    int length;
+
+    if (trace_reference.size() == 0) begin
+      report_error("replay", "no clean run recorded");
+      return;
+    end
+    length = (trace.size() < trace_reference.size()) ? trace.size() : trace_reference.size();
+    for (int index = 0; index < length; index++) begin
+      if (trace[index] !== trace_reference[index]) begin
+        report_error("replay", $sformatf("%s: cycle %0d after rst_n rose differs from the clean run", where, index + 1));
+        $display("  seen:     %s", port_text(trace[index]));
+        $display("  expected: %s", port_text(trace_reference[index]));
+        return;
+      end
+    end
+    if (trace.size() != trace_reference.size())
+      report_error("replay", $sformatf("%s: %0d cycles from rst_n to the end, the clean run took %0d", where,
+                                       trace.size(), trace_reference.size()));
+  endtask
+
+  task automatic run_replay();
+    reset_block(4);
+    replay_recorded();
+    trace_reference = trace;
+
+    for (int point = 1; point <= REPLAY_POINTS; point++) begin
+      reset_block(4);
+      replay_start();
+      wait_beats(REPLAY_BEAT);
+      wait_ticks(point - 1);
+      reset_block(4);
+      replay_recorded();
+      compare_trace($sformatf("reset %0d cycles after beat %0d", point, REPLAY_BEAT));
+    end
+    $display("replay: %0d resets in mid-frame, each followed by the %0d cycles of the clean run", REPLAY_POINTS,
+             trace_reference.size());
+  endtask
+
+  // The last response of the replay frame is taken at a rising edge of
+  // sys_clk, and test_mode rises in the high phase that follows, with
+  // scan_clk stopped low. The core stops with the frame written and its
+  // stat_frame_done pulse not yet registered. The test-mode checks then
+  // reset the core with no clock edge, and the pulse must not appear.
+  task automatic freeze_written_frame();
+    reset_block(4);
+    scan_stopped = 1'b1;
+    replay_start();
+    do begin
+      @(negedge sys_clk);
+      #(1.0);
+    end while (!(m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1 && memory_outstanding == 1
+                 && memory_data_count == case_data && memory_table_count == case_table));
+    if (scan_clk !== 1'b0)
+      report_error("test mode", "scan_clk did not stop before the frozen frame");
+    @(posedge sys_clk);
+    #(1.0);
+    test_mode = 1'b1;
+    if (frames_done() != 0 || stat_frame_done !== 1'b0)
+      report_error("test mode", "stat_frame_done pulsed before the core stopped");
+    $display("test mode raised after the last response of %s", case_name);
   endtask
 
   // Every output at its reset value except scan_out, which is left out here
@@ -945,7 +1061,10 @@ module pamba_fbc_tb;
   // beat is offered, so nothing else may move: the valids stay low, and
   // stat_idle, stat_frame_done, stat_drained and stat_error keep their
   // reset values. stat_clock_sel is loaded from the vid_clk enable at the
-  // end of start-up, which follows clk_sel in test mode too.
+  // end of start-up, which follows clk_sel in test mode too. The core enters
+  // these checks stopped by freeze_written_frame, and its first reset has no
+  // clock edge, so the frame written just before must not pulse
+  // stat_frame_done.
   localparam int OPEN_EDGE_SCAN = 18;
   localparam int QUIET_TICKS    = 320;
 
