@@ -527,7 +527,8 @@ The first cycles behave as follows:
   of frame follows it.
 
 A frame interrupted by reset is lost, and ``stat_frame_done`` does not pulse for
-it. In test mode the core reset synchronizer is bypassed, and ``rst_n`` acts on
+it. This includes a frame whose last response is taken in the cycle before
+``rst_n`` falls. In test mode the core reset synchronizer is bypassed, and ``rst_n`` acts on
 the core flops directly. The ports then open with the 18th rising edge of
 ``scan_clk`` after ``rst_n`` rises, and ``sys_clk`` and ``vid_clk`` never clock
 the core.

@@ -439,6 +439,10 @@ Reset clears the banks, the frame counts, the lane pointers, the bucket and slot
 valid bits, every FIFO and ``stat_error``. The hash table and dictionary macros
 are not cleared, and their contents are masked by the valid bits.
 
+After ``rst_n`` rises, the outputs depend only on the inputs since then. A reset
+at any point gives the same behaviour, cycle for cycle, as a reset of the idle
+block.
+
 8 Mode switch
 =============
 
@@ -531,7 +535,9 @@ Pamba-FBC Interface, section 6.
 ``test_mode`` = 1 opens the ``scan_clk`` gate, closes the other two, holds every
 SRAM chip select inactive in the wrappers so that shift never writes a macro,
 and bypasses the core reset synchronizer. ``test_mode`` is static during a
-test.
+test. It may rise in operation while ``scan_clk`` is low. The core then stops
+with no short pulse, because each gate's latch holds its enable while its
+clock is high.
 
 Flip-flops are replaced by mux-scan flops after the floorplan and stitched by
 location into 16 chains after a first global placement. Each chain snakes
@@ -920,9 +926,13 @@ This leaves 0.3 ns of margin. The trunk is an H-tree of
 of four levels into 256 leaf taps, on met3 and met4 at twice the usual width
 and spacing. Leaf buffers drive up to 20 sinks each, and leaves that arrive
 early are evened out by smaller buffers or delay cells. Skew within
-``core_clk`` must be 0.6 ns or less in each mode. Both figures are measured on
-every routed layout by the clock latency check, in modes A and B at both
-corners, and the results are kept in the run records (``runs/``).
+``core_clk`` must be 0.6 ns or less in each mode, shift included. Both figures
+are measured on every routed layout by the clock latency check, in modes A and
+B and in shift at the slow, typical and fast corners, each with its own
+extracted parasitics. The insertion limit binds in modes A and B, and in shift
+the insertion delay is reported for information. The results are kept in the
+run records (``runs/``), and the measured arrivals are published in Pamba-FBC
+Integration Notes, section 6.
 
 13.2 Memory port bandwidth
 --------------------------
@@ -973,7 +983,8 @@ Six lanes come nearer 85,000 cells, so ``LANES`` is 6, and each lane has 48
 cycles a tile. A lane adds 9,975 cells, most of them the flip-flops of its two
 tile stores and two code buffers. The cell area is 35% above the plan's
 0.9 mm\ :sup:`2`, which is why the outline of section 12.1 is larger than the
-plan's. The synthesized netlist must stay below 170,000 cells. The synthesis
+plan's. The synthesized netlist must stay below 152,000 cells, twice the
+76,000 cells that six lanes gave at trial synthesis. The synthesis
 and layout records are kept in ``runs/``.
 
 14.1 RTL freeze
@@ -1034,9 +1045,14 @@ selected by ``+test=NAME`` and are listed below.
        ``tlast`` before beat 7, no ``tlast`` on beat 7, and a clean phase
    * - ``reset``
      - A reset in mid-burst, then beats that wait at the ports through reset
-       and are offered in the first cycle after release. Then a test-mode phase
-       in which only ``scan_clk`` may clock the core and the ports open at its
-       18th edge, and a last phase in operation.
+       and are offered in the first cycle after release. Then the ``replay``
+       case (32 rows of one tile, with a W stall of 300 cycles), first after a
+       reset of the idle block and then after a reset at each of 16
+       consecutive cycles in mid-frame. Every run is compared with the first,
+       output by output and cycle by cycle. Then a frame whose last response
+       is taken just before ``test_mode`` rises, a test-mode phase in which
+       only ``scan_clk`` may clock the core, its first reset has no clock edge
+       and the ports open at its 18th edge, and a last phase in operation.
    * - ``switch``
      - Switches with ``drain_req`` in mid-tile, at a tile boundary and with
        bursts outstanding, one switch by ``clk_sel`` alone, drains without a
@@ -1067,11 +1083,18 @@ The project's own scripts cover the rest:
 * ``tests/xprop`` runs a four-state simulation of the RTL and of the netlist
   from reset through one frame, and fails on any unknown control output after
   reset.
-* ``checks/floorplan_check.py`` holds the placed layout and the flow's settings
-  to the utilization, keep-outs, pin sides, macro places and orientations,
-  chains and routing layers of section 12.
+* ``checks/floorplan_check.py`` holds a placed or routed layout to the figures
+  of section 12 and the scan rules of section 9, which stand in the script:
+  the outline, utilization, macro places and orientations, channels, pin
+  sides and spans, routing layers, power grid and scan chains. A chain link
+  must pass an even number of inverters, or the chain file must record its
+  inversion. The check reads the flow's settings only for the kit's LEF paths,
+  and for the routing layers of a layout that is not yet routed. Pixel pins
+  moved to the east edge, one pin moved to the north edge and an extra
+  inverter in a chain link must each make it fail.
 * ``checks/clock_latency.tcl`` measures insertion delay and skew in modes A
-  and B at both corners.
+  and B and in shift at the slow, typical and fast corners. A chain of delay
+  cells in front of one register must make it fail.
 * ``checks/flow_gate.py`` fails a layout run on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro, an unconnected supply, an
   unrouted net, a router DRC violation or negative slack that the pending list
@@ -1079,3 +1102,74 @@ The project's own scripts cover the rest:
 
 Each of the three simulations has a variant with a known fault (clock gates
 replaced by AND gates, a cut chain, no reset of ``stat_error``) that must fail.
+
+Equivalence checking proves the synthesized netlist and the routed netlist
+equal to the RTL at every primary output and at every pin of the eleven SRAM
+macros, which are compared as black boxes. Registers are matched from any
+power-up state, all three clocks are declared, and in the routed netlist
+``scan_en`` is held at 0 and ``scan_out`` is left out of both designs. No
+unknown value of the RTL is taken as a don't-care, so the netlist must agree
+for every value of every unknown in the reference. The RTL needs no unknown
+handling for this, because its only unknowns are the unused default arms of
+if and else-if chains and the verify FIFO read past its last entry, which
+``fbc_verify`` forces to zero. Glitches and clock-domain crossings are outside
+this proof. A routed netlist with one gate changed must fail it.
+
+15.1 Mutant survivors
+---------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic. The bench catches 29 and 19 of them. The two survivors are listed
+below, and neither can change an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - 13
+     - In ``fbc_hash``, bit 7 of the fold inverted where it is rotated by 19
+     - Every tag is XORed with one constant
+   * - 104
+     - In ``fbc_commit``, ``first_pending`` not reset
+     - Its reset is redundant
+
+The hash-fold mutant inverts bit 26 of the rotated fold for every tile, so the
+fold G has bits 26 and 11 inverted. The bucket G[7:0] is unchanged and bit 26
+is not used, so each tag is its true value XOR 0x008. A tag is only compared
+with the tag fields of way 0 and way 1, and written into way 0 (section 5.3,
+steps 3 and 6). A way reads as valid only if it was written since reset,
+because the bucket valid bits are cleared by reset and a new way 1 is either
+an old valid way or zero. Every stored tag therefore carries the same constant
+as every compared tag, and A XOR c equals B XOR c exactly when A equals B.
+Matches, slots, forms and writes are unchanged under any input. The sign-off
+check's own proof cuts the hash table macro out, so it cannot follow a tag
+through it, and it gave no answer within its time limit.
+
+``first_pending`` carries a frame's first-word mark from the frame's first
+chunk to the first word that the commit unit emits. It is read only where it is
+ORed with the mark of a frame's first chunk, and it reaches an output only
+through an emitted word. After reset no word is emitted before the first chunk
+of the first tile, and that tile always starts a frame, because the ingress
+discards beats until a configuration packet and a start of frame have been
+taken and tiles reach the commit unit in order. In that cycle the first-chunk
+mark is 1, so the emitted mark and the register's next value do not depend on
+what it held before reset, in operation and in test mode.
+
+Two lost resets were caught only after the ``reset`` run was extended.
+``rows_in_flight`` counts row-table requests that the commit unit has
+registered and the AXI writer has not yet queued, and it is 1 for one cycle in
+each row. ``core_clk`` stops while ``rst_n`` is low, and the count holds
+through the two cycles of the core reset synchronizer, so a count without
+reset keeps 1 through a reset in that cycle. The commit unit then waits for
+two free row requests instead of one, which changes only timing, and the
+cycle-exact replay catches it. ``frame_written`` is the writer's one-cycle
+pulse for a frame's last response. In operation a kept value is cleared at the
+first ``core_clk`` edge after release, while the core is still held in reset
+and ``m_axi_bready`` is 0. In test mode ``rst_n`` acts on the core directly, so
+a reset with no ``scan_clk`` edge keeps the pulse, and the frozen frame of the
+``reset`` run catches it as a ``stat_frame_done`` pulse for no frame. The
+simulator runs both variants of the RTL in ``make sim-bad``, and each must
+fail the ``reset`` run.
