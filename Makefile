@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/pamba_fbc.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: all test ci model-test cases-check bench early signoff signoff-slack
-.PHONY: layout clean sim-layout
+.PHONY: layout clean sim-layout flow-parasitics
 
 all: layout
 
@@ -48,7 +48,34 @@ bench:
 # Layout
 # ----------------------------------------------------------------------------
 
-layout: flow-final
+layout: flow-parasitics
+
+# Parasitics of the final layout at each corner, rebuilt when the final DEF,
+# the script or the settings change
+EXTRACT_CORNERS ?= slow typical fast
+
+flow-parasitics: flow-final
+	@stamp=$$(cat $(FLOW_BUILD)/7_final.def flow/extract.tcl flow/settings.tcl $(SRAM_VIEWS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$stamp" = "$$(cat $(FLOW_BUILD)/7_final.parasitics.stamp 2>/dev/null)" ] && \
+	   ls $(EXTRACT_CORNERS:%=$(FLOW_BUILD)/7_final.%.spef) > /dev/null 2>&1; then \
+	    echo "parasitics: up to date"; exit 0; \
+	fi; \
+	rm -f $(FLOW_BUILD)/7_final.parasitics.stamp; \
+	pids=; \
+	for corner in $(EXTRACT_CORNERS); do \
+	    FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) EXTRACT_CORNER=$$corner \
+	    $(OPENROAD) -no_init -threads 4 -exit flow/extract.tcl > $(FLOW_BUILD)/logs/extract.$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(EXTRACT_CORNERS); do \
+	    grep -q "^flow: $$corner parasitics" $(FLOW_BUILD)/logs/extract.$$corner.log || \
+	        { echo "parasitics: $$corner failed, log $(FLOW_BUILD)/logs/extract.$$corner.log"; status=1; }; \
+	done; \
+	[ $$status = 0 ] || exit 1; \
+	echo $$stamp > $(FLOW_BUILD)/7_final.parasitics.stamp; \
+	echo "parasitics: $(EXTRACT_CORNERS) written"
 
 # Constraints and taps of the placed design, before routing
 early: flow-place
@@ -69,7 +96,7 @@ sim-layout: flow-final
 test: ci
 
 # Every step runs, and the closing line counts the steps that passed and failed
-CI_STEPS := tools-present model-test cases-check bench synth flow-final early check-floorplan \
+CI_STEPS := tools-present model-test cases-check bench synth flow-final flow-parasitics early check-floorplan \
             test-floorplan-check flow-gate test-flow-gate check-clock test-clock-check equiv-layout test-equiv-layout sim-layout sim-bad
 
 ci:

@@ -51,12 +51,15 @@ check_antennas -report_file $build_dir/7_final.antenna.rpt
 # Parasitics by corner
 # ----------------------------------------------------------------------------
 
+# These estimates serve this stage's report alone. The router's extractor
+# gives about 10% more wire capacitance than sign-off's, so the parasitics of
+# the final views come from flow/extract.tcl.
 dict for {corner rules} $corner_rc_rules {
     extract_parasitics -ext_model_file $rc_rules_dir/$rules
-    write_spef $build_dir/7_final.$corner.spef
+    write_spef $build_dir/7_final.$corner.router.spef
 }
 foreach corner [dict keys $corners] {
-    read_spef -corner $corner $build_dir/7_final.$corner.spef
+    read_spef -corner $corner $build_dir/7_final.$corner.router.spef
 }
 report_setup "extracted"
 report_hold "extracted"
