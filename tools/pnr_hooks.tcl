@@ -13,3 +13,10 @@ proc hook_route_routed {} {
         -hold_margin  0.05 \
         -extract_args [list -ext_model_file $rules]
 }
+
+# Hand-off models are timed as sign-off times the flat layout, with the
+# inputs of a gate switching one at a time. Joint switching added 84 ps of
+# hold to the m_axi_bvalid arc at the slow corner.
+proc hook_handoff_model {} {
+    set_joint_inputs 0
+}
