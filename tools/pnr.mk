@@ -62,7 +62,9 @@ flow: flow-final
 flow-views:
 	@python3 flow/sram_views.py $(FLOW_VIEWS) > /dev/null
 
-flow-floorplan: flow-views
+# The synthesized netlist is made here when the flow takes it, so that a
+# clean checkout builds the layout with one make
+flow-floorplan: flow-views $(filter $(SYNTH_NETLIST),$(FLOW_NETLIST))
 	@test -f $(FLOW_NETLIST) || { echo "1_floorplan: no netlist $(FLOW_NETLIST)"; exit 1; }
 	$(call run_stage,1_floorplan,flow/floorplan.tcl,$(FLOW_NETLIST) flow/sram_views.py $(SRAM_VIEWS))
 
