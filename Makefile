@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/pamba_fbc.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: all test ci model-test cases-check bench early signoff signoff-slack
-.PHONY: layout clean sim-layout flow-parasitics
+.PHONY: layout clean sim-layout flow-parasitics handoff-ci
 
 all: layout
 
@@ -97,7 +97,7 @@ test: ci
 
 # Every step runs, and the closing line counts the steps that passed and failed
 CI_STEPS := tools-present model-test cases-check bench synth flow-final flow-parasitics early check-floorplan \
-            test-floorplan-check flow-gate test-flow-gate check-clock test-clock-check equiv-layout test-equiv-layout sim-layout sim-bad
+            test-floorplan-check flow-gate test-flow-gate check-clock test-clock-check handoff-ci test-model-check equiv-layout test-equiv-layout sim-layout sim-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -112,9 +112,20 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: flow-final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# The views go first, since the sign-off compares them with the committed
+# ones; the constraints check then compares each mode with the report.
+SIGNOFF_ARGS ?=
+
+signoff: flow-parasitics
+	$(MAKE) handoff HANDOFF_CHECKS="check-models check-abstract"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
+	$(MAKE) check-constraints SIGNOFF_REPORT=$(SIGNOFF_OUT)/full/report.json
 	$(MAKE) check-clock sim-layout
+
+# Views of CI's own layout with their checks; the constraints check needs a
+# sign-off report and runs in the sign-off target
+handoff-ci: flow-parasitics
+	$(MAKE) handoff HANDOFF_CHECKS="check-models check-abstract test-abstract-check"
 
 clean:
 	rm -rf build/*

@@ -1,18 +1,19 @@
 .. ----------------------------------------------------------------------------
-.. design_review.rst : review results of the Pamba-FBC plan
+.. design_review.rst : findings on the Pamba-FBC plan and first pass
 .. ----------------------------------------------------------------------------
 
 ========================
 Pamba-FBC Design Review
 ========================
 
-The architecture plan was reviewed before design work by reviewers who had only
-the requirements and the plan, and who worked concrete cases through it. The
-revised plan, with its port and mode-switch rules, was reviewed again in the
-same way. Findings R1 to R15 and S1 to S6 were fixed, and N1 to N3 were not
-taken. Testbench runs are named by their ``+test=NAME`` argument, and the
-project's own scripts by their folder or file. The fix column gives the design
-as built.
+The architecture plan was read against the requirements case by case before
+design work, by working concrete cases through it, and the revised plan, with
+its port and mode-switch rules, was read again in the same way. Findings R1 to
+R15 and S1 to S6 were fixed, and N1 to N3 were not taken. The first full pass
+(sign-off run 006) was then read against the requirements in the same way,
+which gave findings F1 to F8. Testbench runs are named by their
+``+test=NAME`` argument, and the project's own scripts by their folder or
+file. The fix column gives the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +144,9 @@ as built.
      - The ceiling of 170,000 cells was called twice the block's size.
      - Not taken
      - The ceiling bounds the synthesized netlist, and synthesis settings alone
-       move the count by half. The planned size stays 85,000.
+       move the count by half. The planned size stays 85,000. The
+       specification's ceiling is now 152,000, twice the 76,044 cells that six
+       lanes gave.
      - None
    * - N2
      - Insertion delay and skew were asked for as locked goals.
@@ -199,3 +202,68 @@ as built.
      - Medium
      - Beats are discarded until a start of frame that follows a configuration
      - ``reset``
+   * - F1
+     - The timing models were all written from the mode A constraints, so the
+       ``vid_clk`` arcs of mode B and every scan port arc were missing.
+     - High
+     - Nine models, one for each mode at each corner, each written in a
+       session of its own from that corner's parasitics and from constraints
+       without a driving cell
+     - ``make check-models`` (model against flat timing of the routed netlist,
+       9 of 9 within tolerance), ``make test-model-check`` (a slow model with
+       the fast parasitics fails)
+   * - F2
+     - The hand-off views were built in neither CI nor the sign-off target,
+       and no run had checked them.
+     - High
+     - ``make handoff`` runs in ``make signoff`` and in CI with its checks,
+       and the committed abstract, models and constraints are compared with
+       the built ones under ``[[rebuilt]]``
+     - ``make check-models``, ``make check-abstract`` with five planted faults,
+       ``make check-constraints`` against the sign-off report
+   * - F3
+     - The integration notes gave 128 mW where the sign-off runs measured 413
+       and 432 mW.
+     - High
+     - Power by group in modes A and B from the workload's activity, with the
+       supply current, in the specification, the grid settings and the
+       integration notes
+     - ``make report-power``, sign-off power report
+   * - F4
+     - The integration notes gave the 4.0 ns cap as the block's clock latency.
+     - Medium
+     - Minimum, mean and maximum arrival in each mode and corner are published
+       from the clock check
+     - ``make check-clock``
+   * - F5
+     - Skew in ``shift`` and the typical corner were not measured.
+     - Medium
+     - The clock check measures all three modes at all three corners, each on
+       its own parasitics
+     - ``make check-clock``, ``make test-clock-check`` (a delay cell on one
+       leaf fails)
+   * - F6
+     - The slow and fast corners read the typical SRAM view with a 10% derate,
+       well under the standard cells' own ratio between corners.
+     - Medium
+     - The SRAM paths are timed again with the SRAM scaled by the cells'
+       measured ratio, as an analysis. The locked derate stays the sign-off
+       basis, and the typical-only view is listed as a limitation.
+     - ``make report-sram-corners``
+   * - F7
+     - The floorplan check read its targets from the flow's own settings, its
+       chain inversion item could not fail, and ``bufinv`` counted as a
+       buffer.
+     - Medium
+     - The check holds the specification's own figures, the chain rule counts
+       inverters with ``bufinv`` among them, and an inversion must be recorded
+     - ``make check-floorplan``, ``make test-floorplan-check`` (pixel pins on
+       the east edge, a moved pin, an extra inverter in a chain link)
+   * - F8
+     - Mutant survivors were not named, and equivalence took the reference's
+       unknowns as don't-care.
+     - Medium
+     - Each survivor is named with its cause, the lost resets of
+       ``rows_in_flight`` and ``frame_written`` are killed by the reset replay,
+       and the proof takes the unknowns as free
+     - ``make equiv-layout``, ``make test-equiv-layout``, ``reset``

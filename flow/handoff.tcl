@@ -30,15 +30,27 @@ switch $kind {
         write_sdc $handoff_dir/$design_name.$mode.sdc
     }
     model {
-        # The model's constraints leave out the input drivers, which would
-        # otherwise be counted into every arc from an input.
+        set mode $::env(HANDOFF_MODE)
+        set spef $build_dir/7_final.$corner.spef
+        if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
+            set spef $::env(HANDOFF_SPEF)
+        }
+
+        # The parasitics go in ahead of the constraints, so that the port
+        # budgets' reference register is chosen on extracted clock arrivals.
+        read_spef $spef
         read_sdc $::env(HANDOFF_SDC)
         set_propagated_clock [all_clocks]
-        read_spef $build_dir/7_final.$corner.spef
-        report_setup "model $corner"
-        report_hold "model $corner"
-        write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
-            $handoff_dir/${design_name}_$corner.lib
+
+        # Models are timed as sign-off times the flat layout. Settings that
+        # only the place-and-route tool has for that stand in the hook.
+        run_hook handoff_model
+        report_setup "model $mode $corner"
+        report_hold "model $mode $corner"
+
+        set name ${design_name}_${mode}_$corner
+        write_timing_model -library_name $name -cell_name $design_name $handoff_dir/$name.lib
+        stage_log "model $mode $corner: $name.lib from [file tail $spef]"
     }
     default {
         error "unknown hand-off view $kind"

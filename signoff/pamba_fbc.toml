@@ -101,6 +101,24 @@ names  = ["m_axi_awburst"]
 reason = "every burst is INCR, so the burst type is a constant 2'b01"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract, the nine timing models and the constraints of the release
+# are committed; make handoff builds them again from the routed layout.
+[[rebuilt]]
+committed = "handoff/pamba_fbc.lef"
+built     = "build/handoff/pamba_fbc.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built     = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built     = "build/handoff/*.sdc"
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
