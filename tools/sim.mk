@@ -71,7 +71,7 @@ define expect_fail
 endef
 
 .PHONY: sim switch-sim scan-sim xprop-rtl xprop-netlist
-.PHONY: switch-sim-slow switch-sim-fast switch-root-slow switch-root-fast
+.PHONY: switch-sim-slow switch-sim-fast switch-root-slow switch-root-fast switch-root-bad
 .PHONY: sim-bad switch-sim-bad switch-sim-phase-bad switch-timing-bad scan-sim-bad xprop-bad
 
 sim: switch-sim scan-sim xprop-rtl xprop-netlist
@@ -106,40 +106,49 @@ switch-sim-phase-bad:
 # Clock switches with the routed layout's delays
 # ----------------------------------------------------------------------------
 
-STA                  ?= sta
-SWITCH_TIMED_NETLIST ?= build/flow/7_final.v
-SWITCH_TIMED_VIEWS   ?= $(dir $(SWITCH_TIMED_NETLIST))views
-SWITCH_TIMED_TIMEOUT ?= 1800
+STA                    ?= sta
+SWITCH_TIMED_NETLIST   ?= build/flow/7_final.v
+SWITCH_TIMED_VIEWS     ?= $(dir $(SWITCH_TIMED_NETLIST))views
+SWITCH_TIMED_TIMEOUT   ?= 1800
+SWITCH_PHASE_TOLERANCE ?= 0.010
+SWITCH_SRAM_DERATES    ?= constraints/design_rules.sdc
 
-# $(1) corner, $(2) run folder, $(3) 1 to keep the clock root's delays alone.
-# OpenSTA writes the corner's delays from the final netlist and its
-# parasitics. The kit's cell models keep their specify blocks and take those
-# delays, and the SRAM models are timed at their pins. Timing checks only
-# report (+no_notifier), so that a synchronizer never turns unknown, and
-# the report may list violations at synchronizer inputs alone.
+# $(1) corner, $(2) run folder, $(3) 1 to keep the clock root's delays alone,
+# $(4) netlist. OpenSTA writes the corner's delays from the netlist and the
+# final layout's parasitics. The SRAM read arcs take the constraints' SRAM
+# derate, and the SRAM models take the derated read delay. The kit's cell
+# models keep their specify blocks and take those delays, and the SRAM models
+# are timed at their pins. Timing checks only report (+no_notifier), so that
+# a synchronizer never turns unknown, and the report may list violations at
+# synchronizer inputs alone. The bench holds each switch phase to the steady
+# phase of its source (+timed).
 define switch_timed_run
 	@mkdir -p $(2)
-	@rm -f $(2)/run.log $(2)/timing_checks.tsv $(2)/pamba_fbc.sdf $(2)/clock_root.sdf
+	@rm -f $(2)/run.log $(2)/timing_checks.tsv $(2)/layout.sdf $(2)/pamba_fbc.sdf $(2)/clock_root.sdf $(2)/sram_read.f
 	@echo "$@: writing the $(1) corner's delays, log $(2)/sdf.log"
-	@SDF_CORNER=$(1) SDF_NETLIST=$(SWITCH_TIMED_NETLIST) SDF_SPEF=$(basename $(SWITCH_TIMED_NETLIST)).$(1).spef \
-	SDF_FILE=$(2)/pamba_fbc.sdf FLOW_VIEWS=$(SWITCH_TIMED_VIEWS) \
+	@SDF_CORNER=$(1) SDF_NETLIST=$(4) SDF_SPEF=$(basename $(SWITCH_TIMED_NETLIST)).$(1).spef \
+	SDF_FILE=$(2)/layout.sdf FLOW_VIEWS=$(SWITCH_TIMED_VIEWS) \
 	timeout 900 $(STA) -no_init -no_splash -threads $(SIM_THREADS) -exit tests/switch/write_sdf.tcl > $(2)/sdf.log 2>&1; \
 	if ! grep -q '^sdf: ' $(2)/sdf.log; then \
 	    grep -E -i 'fail|error' $(2)/sdf.log | head -5; \
 	    echo "$@: FAIL (no delays written)"; exit 1; \
 	fi
+	@python3 tests/switch/sram_read_delay.py $(2)/layout.sdf $(2)/pamba_fbc.sdf --corner $(1) \
+	    --constraints $(SWITCH_SRAM_DERATES) --plusargs $(2)/sram_read.f || { echo "$@: FAIL"; exit 1; }
+	@rm -f $(2)/layout.sdf
 	@if [ "$(3)" = 1 ]; then \
 	    python3 tests/switch/clock_root_sdf.py $(2)/pamba_fbc.sdf $(2)/clock_root.sdf || { echo "$@: FAIL"; exit 1; }; \
 	fi
 	@printf '%s\n' -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODELS) \
-	    $(SWITCH_TIMED_NETLIST) $(BENCH_MODELS) tests/switch/switch_tb.sv > $(2)/files.f
+	    $(4) $(BENCH_MODELS) tests/switch/switch_tb.sv > $(2)/files.f
 	@echo "$@: running, log $(2)/run.log"
 	@log=$(2)/run.log; status=0; checks=0; start=$$(date +%s); \
 	timeout $(SWITCH_TIMED_TIMEOUT) $(POPPY) sim -f $(2)/files.f --top switch_tb --seed $(SIM_SEED) \
 	    --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	    -sdf max:switch_tb.dut=$(2)/$(if $(filter 1,$(3)),clock_root,pamba_fbc).sdf \
-	    +no_notifier -tchk_report $(2)/timing_checks.tsv $(SWITCH_ARGS) > $$log 2>&1 || status=$$?; \
-	grep -v -i 'warning' $$log | sed 's/^/    /' | tail -70; \
+	    +no_notifier -tchk_report $(2)/timing_checks.tsv $(SWITCH_ARGS) -f $(2)/sram_read.f \
+	    +timed +phase_tolerance_ns=$(SWITCH_PHASE_TOLERANCE) > $$log 2>&1 || status=$$?; \
+	grep -v -i 'warning' $$log | sed 's/^/    /' | tail -75; \
 	echo "$@: simulation took $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -eq 124 ]; then echo "$@: time-out after $(SWITCH_TIMED_TIMEOUT) s"; fi; \
 	if ! grep -q '^\[sdf\] .*(0 not found, 0 CELLTYPE mismatch).* 0 unresolved).* parse errors 0' $$log; then \
@@ -157,14 +166,30 @@ define switch_timed_run
 endef
 
 switch-sim-slow switch-sim-fast: switch-sim-%:
-	$(call switch_timed_run,$*,$(SIM_BUILD)/switch-$*,0)
+	$(call switch_timed_run,$*,$(SIM_BUILD)/switch-$*,0,$(SWITCH_TIMED_NETLIST))
 
 # The clock root and the cells between its registers take the corner's
 # delays, the core and the SRAMs run without delays
 switch-root-slow switch-root-fast: switch-root-%:
-	$(call switch_timed_run,$*,$(SIM_BUILD)/switch-root-$*,1)
+	$(call switch_timed_run,$*,$(SIM_BUILD)/switch-root-$*,1,$(SWITCH_TIMED_NETLIST))
 
-# Violations at a core register and a pulse width violation at a synchronizer
+# AND gates in place of the latch clock gates, with the slow corner's clock
+# root delays. Without a latch an enable that falls while its clock is high
+# cuts that phase short, and only the steady-phase rule can see it, because
+# the timed bench drops the fixed limit.
+switch-root-bad:
+	@mkdir -p $(SIM_BUILD)/switch-root-bad
+	@test -f $(SWITCH_TIMED_NETLIST) || { echo "$@: missing $(SWITCH_TIMED_NETLIST)"; exit 1; }
+	sed -f tests/switch/plain_clock_gates.sed $(SWITCH_TIMED_NETLIST) > $(SIM_BUILD)/switch-root-bad/netlist.v
+	@gates=$$(grep -c 'sky130_fd_sc_hd__and2_4 \\u_clock_root\.u_gate_' $(SIM_BUILD)/switch-root-bad/netlist.v); \
+	enables=$$(grep -c 'sky130_fd_sc_hd__dfrtp_1 \\u_clock_root\.\(sys\|vid\)_enable' $(SIM_BUILD)/switch-root-bad/netlist.v); \
+	if [ "$$gates" != 3 ] || [ "$$enables" != 2 ]; then \
+	    echo "$@: the variant changed $$gates gates and $$enables enables, 3 and 2 expected"; exit 1; \
+	fi
+	$(call switch_timed_run,slow,$(SIM_BUILD)/switch-root-bad,1,$(SIM_BUILD)/switch-root-bad/netlist.v)
+
+# Violations at a core register and a pulse width violation at a synchronizer,
+# then a cut phase in a timed run
 switch-timing-bad:
 	@mkdir -p $(SIM_BUILD)/switch-timing-bad
 	@if python3 tests/switch/timing_checks.py tests/switch/core_violations.tsv --unit-ps 0.1 --expect 4 \
@@ -175,6 +200,9 @@ switch-timing-bad:
 	else \
 	    cat $(SIM_BUILD)/switch-timing-bad/run.log; echo "switch-timing-bad: failed for another reason"; exit 1; \
 	fi
+	$(call expect_fail,switch-root-bad,$(SIM_BUILD)/switch-root-bad,SWITCH)
+	@grep -q '^ERROR, core_clk: switch [0-9].* phase of .* shorter than the steady' $(SIM_BUILD)/switch-root-bad/run.log || \
+	    { echo "switch-root-bad: failed without a switch phase under the steady one"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Scan shift on the stitched netlist
