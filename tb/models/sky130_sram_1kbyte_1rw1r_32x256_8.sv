@@ -5,7 +5,14 @@
 // Inputs are sampled on the rising edge; writes and reads happen at the falling
 // edge and read data settle 3 ns later, as in the kit's own model. Data outputs
 // go unknown 1 ns after each rising edge, so a read taken in the wrong cycle fails.
+// Timed runs give the read delay of the Liberty's falling-edge clk->dout arc
+// with +sram_32x256_read_ns (or SRAM_READ_NS for both models).
 `timescale 1ns/1ps
+
+`ifndef SRAM_READ_NS
+`define SRAM_READ_NS 3.0
+`endif
+
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -19,6 +26,15 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  logic [7:0]  addr1,
   output logic [31:0] dout1
 );
+
+  realtime read_delay = `SRAM_READ_NS;
+
+  initial begin
+    real value;
+
+    if ($value$plusargs("sram_32x256_read_ns=%f", value))
+      read_delay = value;
+  end
 
   logic [31:0] memory [0:255];
 
@@ -50,7 +66,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
       end
     end
     if (!csb0_held && web0_held) begin
-      dout0 <= #3 memory[addr0_held];
+      dout0 <= #(read_delay) memory[addr0_held];
     end
   end
 
@@ -64,7 +80,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   // Port 1 read
   always @(negedge clk1) begin
     if (!csb1_held) begin
-      dout1 <= #3 memory[addr1_held];
+      dout1 <= #(read_delay) memory[addr1_held];
     end
   end
 

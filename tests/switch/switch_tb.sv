@@ -20,7 +20,8 @@ module switch_tb;
   localparam realtime SYS_HALF    = 4.6295;
   localparam realtime SCAN_HALF   = 20.0;
 
-  // Half a sys_clk period, the shortest core_clk phase that the specification allows
+  // Half a sys_clk period, the shortest core_clk phase that the specification
+  // allows in a run without delays
   localparam realtime PULSE_LIMIT = 4.6295;
 
   // Differences of real times carry rounding far below the 100 fs step
@@ -248,9 +249,17 @@ module switch_tb;
 
   wire core_clk = `CORE_CLK_NET;
 
-  // Only the first short phases are reported one by one, so that a run with
-  // real delays still reaches its last switch and prints every phase.
+  // Only the first short phases are reported one by one
   localparam int SHORT_REPORTS = 3;
+
+  // With the layout's delays (+timed) the clock root's OR gate rises faster
+  // than it falls, so every phase at its output differs from the source's
+  // half period. A timed run then holds each switch phase to the steady phase
+  // of its own source at the same point, less the tolerance, in place of
+  // PULSE_LIMIT. The 10 ps default lies far above the 0.1 ps rounding of the
+  // annotated delays and far below any pulse that a gate could cut.
+  logic    timed           = 1'b0;
+  realtime phase_tolerance = ROUNDING;
 
   logic    started       = 1'b0;
   logic    edge_known    = 1'b0;
@@ -260,15 +269,20 @@ module switch_tb;
   int      short_pulses  = 0;
   int      core_rises    = 0;
 
-  // Phases outside the switches, by source
-  realtime steady_high [2] = '{1.0e9, 1.0e9};
-  realtime steady_low  [2] = '{1.0e9, 1.0e9};
-  logic    running_sel     = 1'b0;
+  // Shortest and longest phases outside the switches, by source
+  realtime steady_high      [2] = '{1.0e9, 1.0e9};
+  realtime steady_low       [2] = '{1.0e9, 1.0e9};
+  realtime steady_high_most [2] = '{0.0, 0.0};
+  realtime steady_low_most  [2] = '{0.0, 0.0};
+  logic    running_sel          = 1'b0;
 
-  // Phases and stops of core_clk within the switch in progress
+  // Phases and stops of core_clk within the switch in progress. Phases before
+  // the stop belong to the old source, those after it to the new one.
   logic    in_switch     = 1'b0;
-  realtime window_high   = 1.0e9;
-  realtime window_low    = 1.0e9;
+  logic    window_source = 1'b0;
+  logic    window_target = 1'b0;
+  realtime window_high   [2];
+  realtime window_low    [2];
   int      window_stops  = 0;
   realtime stop_fall     = 0.0;
   realtime stop_rise     = 0.0;
@@ -290,26 +304,31 @@ module switch_tb;
           shortest_low = width;
         if (width < PULSE_LIMIT - ROUNDING) begin
           short_pulses++;
-          if (short_pulses <= SHORT_REPORTS)
+          if (!timed && short_pulses <= SHORT_REPORTS)
             report_error("core_clk", $sformatf("%s phase of %0.4f ns ends at %0.4f ns, the limit is %0.4f ns",
                                                core_clk ? "low" : "high", width, $realtime, PULSE_LIMIT));
         end
 
         if (in_switch) begin
-          if (core_clk === 1'b0 && width < window_high)
-            window_high = width;
-          if (core_clk === 1'b1 && width < window_low)
-            window_low = width;
           if (core_clk === 1'b1 && width > stop_limit()) begin
             window_stops++;
-            stop_fall = last_edge;
-            stop_rise = $realtime;
+            stop_fall     = last_edge;
+            stop_rise     = $realtime;
+            window_source = window_target;
+          end else if (core_clk === 1'b0 && width < window_high[window_source]) begin
+            window_high[window_source] = width;
+          end else if (core_clk === 1'b1 && width < window_low[window_source]) begin
+            window_low[window_source] = width;
           end
         end else if (started) begin
           if (core_clk === 1'b0 && width < steady_high[running_sel])
             steady_high[running_sel] = width;
+          if (core_clk === 1'b0 && width > steady_high_most[running_sel])
+            steady_high_most[running_sel] = width;
           if (core_clk === 1'b1 && width < steady_low[running_sel])
             steady_low[running_sel] = width;
+          if (core_clk === 1'b1 && width > steady_low_most[running_sel])
+            steady_low_most[running_sel] = width;
         end
       end
       if (core_clk === 1'b1)
@@ -517,8 +536,8 @@ module switch_tb;
   logic       switch_drain     [SWITCH_MAX];
   edge_kind_t aim_edge         [SWITCH_MAX];
   realtime    aim_offset       [SWITCH_MAX];
-  realtime    switch_high      [SWITCH_MAX];
-  realtime    switch_low       [SWITCH_MAX];
+  realtime    switch_high      [SWITCH_MAX][2];
+  realtime    switch_low       [SWITCH_MAX][2];
   realtime    switch_stop      [SWITCH_MAX];
   realtime    close_offsets    [SWITCH_MAX];
   realtime    hold_offsets     [SWITCH_MAX];
@@ -534,6 +553,14 @@ module switch_tb;
 
   function automatic string signed_ns(input realtime value);
     return $sformatf("%s%0.4f ns", (value < -ROUNDING) ? "-" : "+", magnitude(value));
+  endfunction
+
+  function automatic string phase_ns(input realtime value);
+    return (value < 1.0e9) ? $sformatf("%0.4f ns", value) : "none";
+  endfunction
+
+  function automatic string phase_text(input logic source, input realtime high, input realtime low);
+    return $sformatf("%s high %s low %s", source_name(source), phase_ns(high), phase_ns(low));
   endfunction
 
   function automatic string pair_name(input logic target, input edge_kind_t edge_kind, input logic old_first);
@@ -588,9 +615,11 @@ module switch_tb;
   endtask
 
   task automatic open_window();
-    window_high  = 1.0e9;
-    window_low   = 1.0e9;
-    window_stops = 0;
+    window_high   = '{1.0e9, 1.0e9};
+    window_low    = '{1.0e9, 1.0e9};
+    window_target = switch_target[switch_count];
+    window_source = !window_target;
+    window_stops  = 0;
     drained_fall = -1.0;
     in_switch    = 1'b1;
   endtask
@@ -671,9 +700,11 @@ module switch_tb;
              index + 1, source_name(old_source), close_edge, source_name(target), signed_ns(close_offset),
              source_name(old_source), hold_edge, source_name(target), signed_ns(hold_offset),
              source_name(target), open_edge, source_name(old_source), signed_ns(open_offset));
-    $display("switch %0d core_clk: stopped %0.4f ns (fall %s, rise %s after the source edges), shortest high %0.4f ns, low %0.4f ns%s",
+    $display("switch %0d core_clk: stopped %0.4f ns (fall %s, rise %s after the source edges), shortest phases %s, %s%s",
              index + 1, stop_rise - stop_fall, signed_ns(stop_fall - close_edge),
-             signed_ns(stop_rise - open_edge - clock_period(target) / 2.0), window_high, window_low, aim_text);
+             signed_ns(stop_rise - open_edge - clock_period(target) / 2.0),
+             phase_text(old_source, window_high[old_source], window_low[old_source]),
+             phase_text(target, window_high[target], window_low[target]), aim_text);
   endtask
 
   task automatic note_switch(input logic target, input logic drained, input string point);
@@ -817,7 +848,19 @@ module switch_tb;
   end
 
   initial begin
+    real tolerance;
+
     errors = 0;
+    timed  = $test$plusargs("timed");
+    if (timed)
+      phase_tolerance = 0.010;
+    if ($value$plusargs("phase_tolerance_ns=%f", tolerance))
+      phase_tolerance = tolerance;
+    if (timed)
+      $display("phase rule: no switch phase shorter than its source's steady phase less %0.4f ns", phase_tolerance);
+    else
+      $display("phase rule: no phase shorter than %0.4f ns, no switch phase shorter than its source's steady phase",
+               PULSE_LIMIT);
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("case=%s", case_name));
     load_case();
@@ -929,18 +972,10 @@ module switch_tb;
       report_error("end", "stat_idle is low at the end");
     if (stat_clock_sel !== expected_sel)
       report_error("end", $sformatf("stat_clock_sel %b, expected %b", stat_clock_sel, expected_sel));
-    if (short_pulses > SHORT_REPORTS)
+    if (!timed && short_pulses > SHORT_REPORTS)
       report_error("core_clk", $sformatf("%0d phases shorter than %0.4f ns in all, the shortest %0.4f ns",
                                          short_pulses, PULSE_LIMIT,
                                          (shortest_high < shortest_low) ? shortest_high : shortest_low));
-
-    // A switch may not cut a phase shorter than the source's own phases
-    for (int index = 0; index < switch_count; index++) begin
-      if (switch_high[index] < ((steady_high[0] < steady_high[1]) ? steady_high[0] : steady_high[1]) - ROUNDING
-          || switch_low[index] < ((steady_low[0] < steady_low[1]) ? steady_low[0] : steady_low[1]) - ROUNDING)
-        report_error("core_clk", $sformatf("switch %0d has a high phase of %0.4f ns and a low phase of %0.4f ns, shorter than outside the switches",
-                                           index + 1, switch_high[index], switch_low[index]));
-    end
 
     // Coverage of the switch points
     if (switch_count != SWITCH_COUNT || select_switches < 1)
@@ -975,28 +1010,108 @@ module switch_tb;
   end
 
   // ==========================================================================
+  // Switch phases against the steady phases
+  // ==========================================================================
+
+  // Counted apart from errors, because the checks run in the final block,
+  // after a stopped run too
+  int phase_faults = 0;
+
+  function automatic void check_phase(input string label, input logic source, input logic high,
+                                      input realtime width);
+    realtime steady;
+
+    steady = high ? steady_high[source] : steady_low[source];
+    if (width >= 1.0e9)
+      return;
+    if (steady >= 1.0e9) begin
+      phase_faults++;
+      $display("ERROR, core_clk: %s has a %s %s phase of %0.4f ns, and %s never ran steady",
+               label, source_name(source), high ? "high" : "low", width, source_name(source));
+    end else if (width < steady - phase_tolerance) begin
+      phase_faults++;
+      $display("ERROR, core_clk: %s has a %s %s phase of %0.4f ns, %0.4f ns shorter than the steady %0.4f ns (tolerance %0.4f ns)",
+               label, source_name(source), high ? "high" : "low", width, steady - width, steady, phase_tolerance);
+    end
+  endfunction
+
+  // Smallest difference between a switch phase and its source's steady phase
+  function automatic realtime phase_margin(input realtime highs [2], input realtime lows [2]);
+    realtime margin;
+
+    margin = 1.0e9;
+    for (int source = 0; source < 2; source++) begin
+      if (highs[source] < 1.0e9 && steady_high[source] < 1.0e9 && highs[source] - steady_high[source] < margin)
+        margin = highs[source] - steady_high[source];
+      if (lows[source] < 1.0e9 && steady_low[source] < 1.0e9 && lows[source] - steady_low[source] < margin)
+        margin = lows[source] - steady_low[source];
+    end
+    return margin;
+  endfunction
+
+  // ==========================================================================
   // Result
   // ==========================================================================
 
   final begin
     realtime shortest;
+    realtime spread;
+    realtime fewest_high [2];
+    realtime fewest_low  [2];
     int      pairs_seen;
 
     shortest   = (shortest_high < shortest_low) ? shortest_high : shortest_low;
     pairs_seen = 0;
+
+    // Steady phases must agree, or a glitch outside the switches would lower the reference
+    for (int source = 0; source < 2; source++) begin
+      spread = steady_high_most[source] - steady_high[source];
+      if (steady_low_most[source] - steady_low[source] > spread)
+        spread = steady_low_most[source] - steady_low[source];
+      if (steady_high[source] < 1.0e9 && steady_low[source] < 1.0e9 && spread > phase_tolerance) begin
+        phase_faults++;
+        $display("ERROR, core_clk: steady %s phases vary by %0.4f ns, high %0.4f to %0.4f ns, low %0.4f to %0.4f ns",
+                 source_name(source), spread, steady_high[source], steady_high_most[source],
+                 steady_low[source], steady_low_most[source]);
+      end
+    end
+
+    fewest_high = '{1.0e9, 1.0e9};
+    fewest_low  = '{1.0e9, 1.0e9};
+    for (int index = 0; index < switch_count; index++) begin
+      for (int source = 0; source < 2; source++) begin
+        check_phase($sformatf("switch %0d", index + 1), source, 1'b1, switch_high[index][source]);
+        check_phase($sformatf("switch %0d", index + 1), source, 1'b0, switch_low[index][source]);
+        if (switch_high[index][source] < fewest_high[source])
+          fewest_high[source] = switch_high[index][source];
+        if (switch_low[index][source] < fewest_low[source])
+          fewest_low[source] = switch_low[index][source];
+      end
+    end
+    if (in_switch) begin
+      for (int source = 0; source < 2; source++) begin
+        check_phase($sformatf("switch %0d, unfinished,", switch_count + 1), source, 1'b1, window_high[source]);
+        check_phase($sformatf("switch %0d, unfinished,", switch_count + 1), source, 1'b0, window_low[source]);
+      end
+    end
+
     $display("switches %0d (%0d with drain_req, %0d by clk_sel), mid-tile %0d, mid-frame %0d, with bursts outstanding %0d",
              switch_count, drained_switches, select_switches, mid_tile, mid_frame, with_outstanding);
     $display("frames %0d of %0d, data writes %0d of %0d, table writes %0d of %0d, core_clk cycles %0d",
              frames_done, case_frames, memory_data_count, case_data, memory_table_count, case_table, core_rises);
     $display("offsets of the other source's nearest falling edge from the closing fall, the hold_sel rise and the opening fall");
-    $display("switch  from     gate closing   hold_sel       gate opening   stopped     high       low");
+    $display("shortest phases of the old and the new source in each switch, and the least margin to their steady phases");
+    $display("switch  from     gate closing   hold_sel       gate opening   stopped     old high   old low    new high   new low    margin");
     for (int index = 0; index < switch_count; index++) begin
       if (switch_stop[index] < 0.0)
         $display("%6d  %s  no single stop of core_clk", index + 1, source_name(!switch_target[index]));
       else
-        $display("%6d  %s  %-13s  %-13s  %-13s  %7.3f ns  %6.4f ns  %6.4f ns", index + 1,
+        $display("%6d  %s  %-13s  %-13s  %-13s  %7.3f ns  %-9s  %-9s  %-9s  %-9s  %s", index + 1,
                  source_name(!switch_target[index]), signed_ns(close_offsets[index]), signed_ns(hold_offsets[index]),
-                 signed_ns(open_offsets[index]), switch_stop[index], switch_high[index], switch_low[index]);
+                 signed_ns(open_offsets[index]), switch_stop[index],
+                 phase_ns(switch_high[index][!switch_target[index]]), phase_ns(switch_low[index][!switch_target[index]]),
+                 phase_ns(switch_high[index][switch_target[index]]), phase_ns(switch_low[index][switch_target[index]]),
+                 signed_ns(phase_margin(switch_high[index], switch_low[index])));
     end
     for (int target = 0; target < 2; target++) begin
       for (int edge_kind = EDGE_CLOSE; edge_kind <= EDGE_HOLD; edge_kind++) begin
@@ -1010,21 +1125,28 @@ module switch_tb;
         end
       end
     end
+    // Duty-cycle distortion is the high phase less the low phase
     for (int source = 0; source < 2; source++) begin
       if (steady_high[source] < 1.0e9 && steady_low[source] < 1.0e9)
-        $display("core_clk phases on %s outside the switches: high %0.4f ns, low %0.4f ns",
-                 source_name(source), steady_high[source], steady_low[source]);
+        $display("steady %s at core_clk: high %0.4f ns, low %0.4f ns, duty cycle %0.2f%%, distortion %s",
+                 source_name(source), steady_high[source], steady_low[source],
+                 100.0 * steady_high[source] / (steady_high[source] + steady_low[source]),
+                 signed_ns(steady_high[source] - steady_low[source]));
       else
-        $display("core_clk phases on %s outside the switches: none seen", source_name(source));
+        $display("steady %s at core_clk: none seen", source_name(source));
     end
-    $display("shortest core_clk high %0.4f ns, low %0.4f ns, limit %0.4f ns, short phases %0d, handshakes while drained %0d",
-             shortest_high, shortest_low, PULSE_LIMIT, short_pulses, window_handshakes);
-    if (errors == 0 && switch_count == SWITCH_COUNT) begin
-      $display("SWITCH PASS: %0d switches, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns",
-               switch_count, pairs_seen, frames_done, shortest);
+    for (int source = 0; source < 2; source++)
+      $display("shortest switch phases of %s: high %s, low %s", source_name(source), phase_ns(fewest_high[source]),
+               phase_ns(fewest_low[source]));
+    $display("shortest core_clk high %0.4f ns, low %0.4f ns, under %0.4f ns %0d%s, handshakes while drained %0d",
+             shortest_high, shortest_low, PULSE_LIMIT, short_pulses, timed ? " (not a fault with delays)" : "",
+             window_handshakes);
+    if (errors == 0 && phase_faults == 0 && switch_count == SWITCH_COUNT) begin
+      $display("SWITCH PASS: %0d switches, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns%s",
+               switch_count, pairs_seen, frames_done, shortest, timed ? ", switch phases within the steady ones" : "");
     end else begin
-      $display("SWITCH FAIL: %0d errors, %0d switches, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns",
-               errors, switch_count, pairs_seen, frames_done, shortest);
+      $display("SWITCH FAIL: %0d errors, %0d phase faults, %0d switches, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns",
+               errors, phase_faults, switch_count, pairs_seen, frames_done, shortest);
       $error("switch run failed");
     end
   end
