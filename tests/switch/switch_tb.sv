@@ -9,6 +9,12 @@
 `define CORE_CLK_NET dut.\u_clock_root.u_clock_or .X
 `endif
 
+// Clock pin of an SRAM macro, whose clock arrives within 0.04 ns of the mean
+// arrival at the core's registers in the layout
+`ifndef CORE_SINK_NET
+`define CORE_SINK_NET dut.\u_hash.u_sram.u_macro .clk1
+`endif
+
 module switch_tb;
 
   import fbc_tb_pkg::*;
@@ -58,6 +64,21 @@ module switch_tb;
   // never makes an extra edge.
   logic model_sel = 1'b0;
   wire  model_clk = model_sel ? ~vid_clk : ~sys_clk;
+
+  // The port budgets are set against the mean arrival of the core clock, so
+  // in a timed run the stream and memory models follow the source delayed by
+  // the clock latency measured at CORE_SINK_NET. The bench's own ticks stay
+  // on the source, where the switches are aimed.
+  realtime model_latency = 0.0;
+  logic    models_late   = 1'b0;
+  logic    late_clk;
+  logic    late_sel      = 1'b0;
+
+  always @(model_clk) late_clk <= #(model_latency) model_clk;
+  always @(model_sel) late_sel <= #(model_latency) model_sel;
+
+  wire models_clk = models_late ? late_clk : model_clk;
+  wire models_sel = models_late ? late_sel : model_sel;
 
   // Source 0 is sys_clk and source 1 is vid_clk. Each source rises first half
   // a period after it starts, and falls half a period after each rise.
@@ -187,8 +208,8 @@ module switch_tb;
   logic memory_error_sent;
 
   fbc_tb_source u_source (
-    .model_clk     (model_clk),
-    .model_sel     (model_sel),
+    .model_clk     (models_clk),
+    .model_sel     (models_sel),
     .rst_n         (rst_n),
     .gap_percent   (25),
     .hold          (1'b0),
@@ -207,8 +228,8 @@ module switch_tb;
 
   // Slow responses keep several bursts outstanding when a drain begins
   fbc_tb_memory u_memory (
-    .model_clk              (model_clk),
-    .model_sel              (model_sel),
+    .model_clk              (models_clk),
+    .model_sel              (models_sel),
     .rst_n                  (rst_n),
     .aw_stall_percent       (20),
     .w_stall_percent        (20),
@@ -260,6 +281,31 @@ module switch_tb;
   // annotated delays and far below any pulse that a gate could cut.
   logic    timed           = 1'b0;
   realtime phase_tolerance = ROUNDING;
+
+  // Model clock latency
+  // The delay starts in a low phase of the models' clock, where the delayed
+  // clock is low too, so that no edge is lost or repeated.
+  realtime sys_rise = 0.0;
+
+  always @(posedge sys_clk)
+    sys_rise = $realtime;
+
+  initial begin
+    realtime latency;
+
+    wait (timed === 1'b1 && rst_n === 1'b1);
+    @(posedge `CORE_SINK_NET);
+    latency = $realtime - sys_rise;
+    if (model_sel !== 1'b0 || latency + 0.01 >= SYS_HALF) begin
+      report_error("models", $sformatf("clock latency %0.4f ns at %0.4f ns, under %0.4f ns on sys_clk expected",
+                                       latency, $realtime, SYS_HALF - 0.01));
+    end else begin
+      #(0.01);
+      model_latency = latency;
+      models_late   = 1'b1;
+      $display("models: clock latency %0.4f ns at the core, models delayed from %0.4f ns", latency, $realtime);
+    end
+  end
 
   logic    started       = 1'b0;
   logic    edge_known    = 1'b0;
