@@ -1,0 +1,217 @@
+# ----------------------------------------------------------------------------
+# power_groups.tcl : workload power by group in one mode
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+proc fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
+foreach name {FLOW_VIEWS POWER_DEF POWER_SPEF POWER_SDC POWER_MODE POWER_ACTIVITY POWER_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+}
+set mode $::env(POWER_MODE)
+if {$mode ni {mode_a mode_b}} {
+    fail "mode $mode: give mode_a or mode_b"
+}
+foreach file [list $::env(POWER_DEF) $::env(POWER_SPEF) $::env(POWER_SDC) $::env(POWER_ACTIVITY)] {
+    if {![file readable $file]} {
+        fail "cannot read $file"
+    }
+}
+set out $::env(POWER_OUT)
+file mkdir $out
+set_thread_count $thread_count
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $::env(FLOW_VIEWS)/$master.lef
+}
+read_def $::env(POWER_DEF)
+read_liberty $cell_lib_dir/[dict get $view_corners typical]
+
+# The SRAM views are read from copies whose read arcs are combinational.
+# With the falling-edge arcs the timer drops the annotated activity of the
+# read data.
+set power_views [file join $out views]
+file mkdir $power_views
+foreach master $sram_masters {
+    set view ${master}_TT_1p8V_25C.lib
+    set handle [open $::env(FLOW_VIEWS)/$view]
+    set text [read $handle]
+    close $handle
+    if {![regsub -all {timing_type\s*:\s*falling_edge\s*;} $text {timing_type : combinational;} text]} {
+        fail "$view has no falling-edge read arcs"
+    }
+    set handle [open $power_views/$view w]
+    puts -nonewline $handle $text
+    close $handle
+    read_liberty $power_views/$view
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(POWER_SDC)
+foreach clock [all_clocks] {
+    set_propagated_clock $clock
+}
+
+# Clocks stop at the read data, which the combinational arcs would otherwise
+# carry into the logic behind the SRAMs.
+set srams [get_cells -filter "ref_name =~ sky130_sram_*" *]
+if {[llength $srams] != 11} {
+    fail "[llength $srams] SRAM macros, not 11"
+}
+set_sense -type clock -stop_propagation [get_pins -of_objects $srams -filter "direction == output"]
+
+read_spef $::env(POWER_SPEF)
+set_cmd_units -time ns -capacitance pF
+
+foreach master $sram_masters {
+    puts "sram: $master [llength [get_cells -filter "ref_name == $master" *]]"
+}
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+
+namespace eval ::so {}
+source $::env(POWER_ACTIVITY)
+if {![array exists ::so::activity] || ![info exists ::so::activity(sys_clk)] || ![info exists ::so::activity(vid_clk)]} {
+    fail "$::env(POWER_ACTIVITY) gives no activity of sys_clk and vid_clk"
+}
+
+proc activity_key {object} {
+    string map {\\ {} / .} [get_full_name $object]
+}
+
+# Mode B carries the workload over cycle for cycle: every pin keeps its duty
+# and toggles as often per core_clk cycle as in the run on sys_clk. A pin on
+# a clock takes the rate and duty measured at that clock's port, and a pin
+# that the mode holds constant (the closed sys_clk gate) does not toggle.
+set sys_period [get_property [get_clocks sys_clk] period]
+set vid_period [get_property [get_clocks vid_clk] period]
+set scale [expr {$sys_period / $vid_period}]
+set carried {}
+if {$mode eq "mode_b"} {
+    set states {}
+    foreach pin [get_pins -hierarchical *] {
+        lappend states [list $pin [sta::pin_sim_logic_value $pin] [lmap clock [get_property $pin clocks] { get_name $clock }]]
+    }
+    foreach state $states {
+        lassign $state pin value clocks
+        set key [activity_key $pin]
+        if {$value in {0 1}} {
+            sta::set_power_pin_activity $pin 0 $value
+            dict incr carried constant
+        } elseif {[llength $clocks]} {
+            lassign $::so::activity([lindex $clocks 0]) density duty
+            sta::set_power_pin_activity $pin $density $duty
+            dict incr carried clock
+        } elseif {[info exists ::so::activity($key)]} {
+            lassign $::so::activity($key) density duty
+            sta::set_power_pin_activity $pin [expr {$density * $scale}] $duty
+            dict incr carried scaled
+        }
+    }
+    foreach port [get_ports -filter "direction == input" *] {
+        set key [activity_key $port]
+        if {[info exists ::so::activity($key)] && [get_full_name $port] ni {sys_clk vid_clk scan_clk}} {
+            lassign $::so::activity($key) density duty
+            sta::set_power_input_port_activity $port [expr {$density * $scale}] $duty
+        }
+    }
+    puts [format "activity: mode_b scale %.5f (%.3f / %.3f ns), pins %s" $scale $sys_period $vid_period $carried]
+}
+
+# Each change of activity starts the propagation afresh, so the origins are
+# read only once every pin is set.
+set origins {}
+foreach pin [get_pins -hierarchical *] {
+    dict incr origins [lindex [get_property $pin activity] 2]
+}
+puts "activity: origins $origins"
+set pins [tcl::mathop::+ {*}[dict values $origins]]
+set measured [expr {[dict exists $origins user] ? [dict get $origins user] : 0}]
+if {$measured < 0.99 * $pins} {
+    fail "$measured of $pins pins carry the workload's activity, under 99%"
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+set scene [sta::cmd_scene]
+report_power -digits 6
+
+# report_power takes its clock group from the timer's clock network, which
+# ignores the stop at the read data. The cells there that no clock reaches
+# are counted again, to be moved to the other logic.
+set moved {}
+set sums {0 0 0 0}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {![sta::is_clock $pin] || [llength [get_property $pin clocks]]} {
+        continue
+    }
+    set inst [$pin instance]
+    if {[dict exists $moved $inst] || [string match sky130_sram_* [get_property $inst ref_name]]} {
+        continue
+    }
+    dict set moved $inst 1
+    set sums [lmap sum $sums power [sta::instance_power $inst $scene] { expr {$sum + $power} }]
+}
+puts [format "power: %s clock network without a clock %d cells %s" $mode [dict size $moved] $sums]
+puts [format "power: %s periods sys_clk %.3f vid_clk %.3f core_clk %.3f" $mode $sys_period $vid_period \
+    [expr {$mode eq "mode_a" ? $sys_period : $vid_period}]]
+
+# ----------------------------------------------------------------------------
+# Registers' clock pins
+# ----------------------------------------------------------------------------
+
+# A second pass holds every register's data pins still, so what is left of
+# its internal power is what its clock pin draws.
+set registers [all_registers -cells]
+set table {}
+set data_pins {}
+foreach register $registers {
+    set q_density 0
+    set clock_density 0
+    set enable -
+    foreach pin [get_pins -of_objects $register] {
+        set name [get_property $pin lib_pin_name]
+        lassign [get_property $pin activity] density duty
+        switch -- $name {
+            CLK - CLK_N { set clock_density $density }
+            Q           { set q_density $density }
+            DE          { set enable $duty }
+        }
+        if {$name ni {CLK CLK_N}} {
+            lappend data_pins $pin
+        }
+    }
+    set toggles [expr {$clock_density > 0 ? $q_density / ($clock_density / 2.0) : 0}]
+    lappend table [list [string map {\\ {}} [get_full_name $register]] [get_property $register ref_name] \
+        $toggles $enable [lindex [sta::instance_power $register $scene] 0]]
+}
+set_power_activity -pins $data_pins -density 0 -duty 0
+
+set handle [open [file join $out $mode.registers.tsv] w]
+puts $handle "register\tcell\tq_toggles_per_cycle\tenable_duty\tinternal_w\tclock_pin_w"
+foreach register $registers row $table {
+    puts $handle [join [concat $row [lindex [sta::instance_power $register $scene] 0]] \t]
+}
+close $handle
+puts "registers: $mode [llength $registers] written"
+puts "power groups: done"
