@@ -72,7 +72,7 @@ endef
 
 .PHONY: sim switch-sim scan-sim xprop-rtl xprop-netlist
 .PHONY: switch-sim-slow switch-sim-fast switch-root-slow switch-root-fast switch-root-bad
-.PHONY: sim-bad switch-sim-bad switch-sim-phase-bad switch-timing-bad scan-sim-bad xprop-bad
+.PHONY: sim-bad switch-sim-bad switch-sim-phase-bad switch-sim-handshake-bad switch-timing-bad scan-sim-bad xprop-bad
 
 sim: switch-sim scan-sim xprop-rtl xprop-netlist
 
@@ -101,6 +101,11 @@ switch-sim-bad:
 # Source clocks whose falling edges never come within 2 ns of each other
 switch-sim-phase-bad:
 	$(call sim_run,$(SIM_BUILD)/switch-phase-bad,$(call SWITCH_SOURCES,$(NETLIST)),switch_tb,+cases=tests/cases -f tests/switch/far_edges.f,SWITCH)
+
+# The handshake levels asked to hold one core_clk cycle longer than the
+# shortest hold that the design gives (21 cycles)
+switch-sim-handshake-bad:
+	$(call sim_run,$(SIM_BUILD)/switch-handshake-bad,$(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS) +handshake_hold=22,SWITCH)
 
 # ----------------------------------------------------------------------------
 # Clock switches with the routed layout's delays
@@ -255,6 +260,10 @@ sim-bad:
 	$(call expect_fail,switch-sim-phase-bad,$(SIM_BUILD)/switch-phase-bad,SWITCH)
 	@grep -q 'coverage: no switch .* by 0.5 ns or less' $(SIM_BUILD)/switch-phase-bad/run.log || \
 	    { echo "switch-sim-phase-bad: failed without a missing close edge pair"; exit 1; }
+	$(call expect_fail,switch-sim-handshake-bad,$(SIM_BUILD)/switch-handshake-bad,SWITCH)
+	@grep -q 'handshake: .* changed 21 core_clk cycles after its last change, 22 required' \
+	    $(SIM_BUILD)/switch-handshake-bad/run.log || \
+	    { echo "switch-sim-handshake-bad: failed without a short handshake hold"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-timing-bad
 	$(call expect_fail,scan-sim-bad,$(SIM_BUILD)/scan-bad,SCAN)
 	$(call expect_fail,xprop-bad,$(SIM_BUILD)/xprop-bad,XPROP)
