@@ -33,7 +33,8 @@ set_false_path -hold -from [get_ports rst_n]
 # the first stage of a two-stage synchronizer. A capture one edge early or late
 # only moves the handshake by one cycle, which every side of it waits out: the
 # gate enables close before the other side opens them, and the core waits for
-# the new enable before it counts the settle cycles.
+# the new enable before it counts the settle cycles. The switch bench asserts
+# the 16-cycle hold of all three levels on the netlist.
 
 set hold_source  [get_cells {u_mode_control.hold_sel*}]
 set hold_targets [get_pins {u_clock_root.u_sys_hold.stage1*/D u_clock_root.u_vid_hold.stage1*/D}]

@@ -11,6 +11,16 @@
 
 // Clock pin of an SRAM macro, whose clock arrives within 0.04 ns of the mean
 // arrival at the core's registers in the layout
+`ifndef HOLD_SEL_NET
+`define HOLD_SEL_NET dut.\u_mode_control.hold_sel 
+`endif
+`ifndef SYS_ENABLE_NET
+`define SYS_ENABLE_NET dut.\u_clock_root.sys_enable 
+`endif
+`ifndef VID_ENABLE_NET
+`define VID_ENABLE_NET dut.\u_clock_root.vid_enable 
+`endif
+
 `ifndef CORE_SINK_NET
 `define CORE_SINK_NET dut.\u_hash.u_sram.u_macro .clk1
 `endif
@@ -385,6 +395,52 @@ module switch_tb;
       edge_known = 1'b0;
       if (started)
         report_error("core_clk", $sformatf("core_clk is %b at %0.4f ns", core_clk, $realtime));
+    end
+  end
+
+  // ==========================================================================
+  // Handshake levels under cut hold checks
+  // ==========================================================================
+
+  // The constraints cut the hold checks from hold_sel, sys_enable and
+  // vid_enable into the first stages of their synchronizers, some of which run
+  // on the same clock. That holds only while each level, once changed, stays
+  // for at least HANDSHAKE_HOLD core_clk cycles.
+  localparam int HANDSHAKE_HOLD = 16;
+
+  // A space must follow each escaped name
+  wire [2:0] handshake_level = {`VID_ENABLE_NET , `SYS_ENABLE_NET , `HOLD_SEL_NET };
+
+  int   handshake_hold       = HANDSHAKE_HOLD;
+  int   handshake_changes    = 0;
+  int   handshake_shortest   = 1 << 30;
+  logic [2:0] handshake_seen = 3'bxxx;
+  int   handshake_last [3];
+
+  function automatic string handshake_name(input int index);
+    return (index == 0) ? "hold_sel" : (index == 1) ? "sys_enable" : "vid_enable";
+  endfunction
+
+  always @(handshake_level or rst_n) begin
+    for (int index = 0; index < 3; index++) begin
+      if (rst_n !== 1'b1 || !started) begin
+        handshake_seen[index] = handshake_level[index];
+        handshake_last[index] = -1;
+      end else if (handshake_level[index] !== handshake_seen[index]) begin
+        if (handshake_level[index] !== 1'b0 && handshake_level[index] !== 1'b1)
+          report_error("handshake", $sformatf("%s is %b", handshake_name(index), handshake_level[index]));
+        if (handshake_last[index] >= 0) begin
+          if (core_rises - handshake_last[index] < handshake_shortest)
+            handshake_shortest = core_rises - handshake_last[index];
+          if (core_rises - handshake_last[index] < handshake_hold)
+            report_error("handshake", $sformatf("%s changed %0d core_clk cycles after its last change, %0d required",
+                                                handshake_name(index), core_rises - handshake_last[index],
+                                                handshake_hold));
+        end
+        handshake_changes++;
+        handshake_seen[index] = handshake_level[index];
+        handshake_last[index] = core_rises;
+      end
     end
   end
 
@@ -907,6 +963,7 @@ module switch_tb;
     else
       $display("phase rule: no phase shorter than %0.4f ns, no switch phase shorter than its source's steady phase",
                PULSE_LIMIT);
+    void'($value$plusargs("handshake_hold=%d", handshake_hold));
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("case=%s", case_name));
     load_case();
@@ -1180,6 +1237,13 @@ module switch_tb;
                  signed_ns(steady_high[source] - steady_low[source]));
       else
         $display("steady %s at core_clk: none seen", source_name(source));
+    end
+    $display("handshake levels: %0d changes, the shortest hold %0d core_clk cycles, %0d required",
+             handshake_changes, handshake_shortest, handshake_hold);
+    if (handshake_changes < 2 * SWITCH_COUNT) begin
+      phase_faults++;
+      $display("ERROR, handshake: %0d changes of the handshake levels, at least %0d expected",
+               handshake_changes, 2 * SWITCH_COUNT);
     end
     for (int source = 0; source < 2; source++)
       $display("shortest switch phases of %s: high %s, low %s", source_name(source), phase_ns(fewest_high[source]),
