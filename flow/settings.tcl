@@ -119,9 +119,10 @@ set clock_root_reach    50.0
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Drop budget 54 mV (3%) at 130 mW, fed at the met5 strap ends on the
-# west and east edges. The straps are sized for about 6 mV of it, leaving
-# the rest to the vias and rails near dense logic.
+# Drop budget 54 mV (3%), fed at the met5 strap ends on the west and east
+# edges. The straps were sized at the plan's 130 mW for about 6 mV of it.
+# The mode A workload draws 432 mW (240 mA), mostly at register clock pins,
+# and the grid then drops 18.9 mV (1.05%) at sign-off.
 set rail_width       0.48
 set met4_width       1.60
 set met4_pitch      54.28
