@@ -730,6 +730,20 @@ cell meets at ss, so every net is held to a transition of 0.75 ns, half the
 limit of the cell library, and the sign-off configuration records those pins
 with that reason.
 
+The 10% derate is the sign-off basis, but the kit's standard cells move much
+further between corners. Their delays, read from the kit's Liberty for the
+cell types on the SRAM paths, are 1.653 times the typical at ss and 0.681
+times at ff. With the macro's delays and checks scaled by those ratios, and
+the 5% derate on top, every path into and out of an SRAM still has positive
+slack in every mode (run 007, ``make report-sram-corners``). The smallest
+margin is +1.471 ns, on setup from a macro's read data in mode A at ss,
+against +1.768 ns with the 10% derate. That path class would fail only if the
+macro's clock-to-output delay at ss reached about 4.9 times its typical value.
+Hold into a macro at ff keeps +0.202 ns, and would fail only if the macro's
+true hold time at ff exceeded +0.164 ns. The block needs no change for either
+figure, but they rest on the standard cells' ratio and not on a view of the
+macro at those corners.
+
 12 Floorplan
 ============
 
@@ -946,11 +960,37 @@ leaves the W channel as the limit at one beat a cycle.
 13.3 Power and IR drop
 ----------------------
 
-The power estimate is 88 mW for the macros (8 mW each) and about 40 mW for the
-logic, which is about 71 mA at 1.8 V. Static drop must be 3% or less on each
-rail, which is 54 mV. The block is one level, so the whole limit applies to its
-own grid from the feed points. The macro figures rest on the typical-only views
-and are estimates.
+The plan estimated 128 mW, 88 mW for the macros (8 mW each) and about 40 mW
+for the logic. The routed block draws far more, mostly at the clock pins of
+its 31,800 registers. The power measured on the testbench's workload at the
+typical corner is given below (run 008). The activity comes from the
+sign-off's gate-level simulation of the workload test in mode A, 6310 cycles
+at 108 MHz. Mode B carries the same work in every ``core_clk`` cycle at
+74.25 MHz, since the core takes a beat a cycle whichever source drives it. Each
+SRAM counts what its typical view gives and the 8 mW that the specification allows it
+for IR analysis.
+
+==================================  ============  ============
+Group                               Mode A        Mode B
+==================================  ============  ============
+SRAMs                               141.0 mW      124.5 mW
+Clock tree                          81.6 mW       56.3 mW
+Registers                           175.8 mW      121.1 mW
+Other logic                         33.6 mW       23.1 mW
+Total                               432.0 mW      325.0 mW
+Supply current at 1.80 V            240.0 mA      180.6 mA
+==================================  ============  ============
+
+The registers are the largest consumer, and 93% of their power is drawn at
+their clock pins. 23,730 of them are enable flops that hold their value
+through a data-enable mux and are clocked on every edge. Clock gates driven by
+the existing enables could recover about 116 mW in mode A and 80 mW in mode B,
+an estimate that leaves out the gates' own power. The gates are later work.
+
+Static drop must be 3% or less on each rail, which is 54 mV. The block is one
+level, so the whole limit applies to its own grid from the feed points. At the
+mode A power the sign-off measures 18.9 mV (1.05%). The macro figures rest on
+the typical-only views and are estimates.
 
 14 Size
 =======
@@ -1074,10 +1114,38 @@ selected by ``+test=NAME`` and are listed below.
 
 The project's own scripts cover the rest:
 
-* ``tests/switch`` simulates the synthesized netlist through eight clock
-  switches under traffic, seven with ``drain_req`` and one by ``clk_sel``
-  alone. It checks every write on both sides of each switch and fails on any
-  ``core_clk`` phase shorter than half a ``sys_clk`` period (4.6295 ns).
+* ``tests/switch`` simulates the synthesized and the routed netlist through
+  twelve clock switches under traffic, with ``drain_req`` and by ``clk_sel``
+  alone. Eight of them are placed where an edge of one source falls within
+  0.5 ns of an edge of the other, one for each order of the two edges at the
+  gate closing and at ``hold_sel``, from either source. It checks every write
+  on both sides of each switch, prints the phases of every switch, and fails
+  on any ``core_clk`` phase shorter than half a ``sys_clk`` period (4.6295 ns)
+  and on any switch phase shorter than the steady phase of its source. It also
+  asserts that ``hold_sel``, ``sys_enable`` and ``vid_enable``, whose hold
+  checks into their synchronizers the constraints cut, each hold for at least
+  16 ``core_clk`` cycles after every change (the shortest seen is 21). Source
+  clocks whose edges never come within 2 ns of each other must fail its
+  coverage, and a run that asks for 22 cycles of hold must fail.
+* The same bench also runs the routed netlist with the layout's delays, written
+  as SDF by the timing tool from the extracted parasitics of the slow or the
+  fast corner. The SRAM models then give read data after the derated read arc
+  of their Liberty view. With delays, the OR gate of the clock root rises
+  faster than it falls, so every steady phase at its output differs from half
+  the source period (at ss a ``sys_clk`` low phase of 4.108 ns and a high
+  phase of 5.151 ns). The timed runs therefore hold each switch phase to the
+  steady phase of its own source, less 10 ps, in place of the fixed limit.
+  Timing checks only report, and a violation counts as a failure unless it is
+  at a synchronizer's input. A variant with plain AND gates in place of the
+  latch clock gates must fail the timed run on a cut phase. The port budgets
+  are set against the mean clock arrival at the registers, so in a timed run
+  the stream and memory models follow the source delayed by the clock latency
+  that the bench measures at one SRAM clock pin (3.303 ns at ss, 1.284 ns at
+  ff). The models then drive the inputs half a period after the core clock
+  edge, which leaves the block less time than its input budget. The whole routed netlist passes at ss and at ff, and
+  the run with only the clock root timed passes at ss. The SRAM read delay of
+  these runs is the typical arc with the 10% derate, not the ratio of section
+  11.4.
 * ``tests/scan`` shifts patterns through all 16 chains of the stitched
   netlist.
 * ``tests/xprop`` runs a four-state simulation of the RTL and of the netlist
