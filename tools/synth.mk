@@ -5,6 +5,9 @@
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
+# The layout and check scripts read both from the environment
+export PDK_ROOT FLOW_HOME
+
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
