@@ -946,7 +946,7 @@ B and in shift at the slow, typical and fast corners, each with its own
 extracted parasitics. The insertion limit binds in modes A and B, and in shift
 the insertion delay is reported for information. The results are kept in the
 run records (``runs/``), and the measured arrivals are published in Pamba-FBC
-Integration Notes, section 6.
+Integration Notes, section 5.
 
 13.2 Memory port bandwidth
 --------------------------
