@@ -77,3 +77,16 @@ utilization of the core (cells and macros).
      - 0
      - 0
      - 54.8% / 62.4%
+   * - 009
+     - 6 lanes, frozen RTL, clean checkout
+     - sign-off and release, PASS
+     - +0.695
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 54.8% / 62.4%
+
+Runs 007 and 008 are analyses of the layout of run 009 and reached no new
+stage: SRAM paths with the macro scaled by the standard cells' corner ratio,
+and power by group in modes A and B.
