@@ -34,8 +34,8 @@ the constraints of the release are committed under `handoff/`, where the
 sign-off compares them with the ones just built. `doc/integration.rst` gives
 what the chip needs, each figure with its run.
 
-`signoff/pending` lists nothing. The limitations are listed below, and the
-commits after 9e78205 are described under Status.
+No item is pending, so the project has no `signoff/pending`. The limitations
+are listed below, and the commits after 9e78205 are described under Status.
 
 ## Status
 
@@ -50,14 +50,15 @@ flow is the same file as that of run 006, byte for byte. The whole sign-off run
   (`make sim-layout`), and the switch simulation with the layout's delays at
   ss and ff (`make switch-sim-slow`, `make switch-sim-fast`)
 * equivalence of the routed netlist with the RTL, with the reference's
-  unknowns free rather than don't-care (`make equiv-layout`)
+  unknowns free rather than don't-care (`make equiv-layout`, in CI of the same
+  layout)
 * the nine timing models against flat timing, the abstract against the final
   DEF and the written constraints against the sign-off report
   (`make check-models`, `make check-abstract`, `make check-constraints`)
 * the floorplan check against the specification's figures
   (`make check-floorplan`)
 
-`signoff/pending` lists nothing. Every check written here has a failing input
+No item is pending. Every check written here has a failing input
 that it is seen to reject, run in CI or named beside it.
 
 The analyses below were run on the same layout and are not checks with a
@@ -79,8 +80,9 @@ The targets of the specification and the measured results are listed below.
 Sign-off figures come from run 009, the whole sign-off run of the release at
 commit 9e78205 (`build/signoff/full` of its clean checkout). The clock
 figures, the simulations and the model and constraints checks come from
-`make signoff` in the same checkout, the timed switch runs and the analyses
-(runs 007 and 008) from commits b7e862b to cddd361 on the same layout.
+`make signoff` in the same checkout. The timed switch runs were made at commit
+9a92884, and the analyses at 9e78205 (run 007) and b7e862b (run 008), each
+on a build whose final DEF is the same file.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
