@@ -70,9 +70,10 @@ Commits after the release change no RTL and no view. They add the handshake
 assertion and the timed-run fix of the switch bench, the two analyses, an
 export of the kit paths for an empty environment, comments in the constraints
 and the grid settings, and the documents. CI of commit 507c712, run from a
-clean checkout with an empty environment, passed all 20 steps in 65 minutes
-on a machine shared with the release run, and its flow gave the same final DEF
-byte for byte and the same committed views.
+clean checkout with an empty environment, passed all 20 steps, and its flow
+gave the same final DEF byte for byte and the same committed views. CI of
+commit 21abf09, which differs from this one only in this paragraph, passed all
+20 steps in 60 minutes in the same way.
 
 ## Targets and results
 
@@ -169,9 +170,8 @@ sign-off on the placed design, the floorplan check and the flow gate, the clock
 check, builds and checks the hand-off views, proves the routed netlist equal
 to the RTL, and runs the switch, scan shift and four-state simulations. Each
 check runs once more on a bad input, on which it must fail. The run closes
-with a line `N passed, N failed`. It took 65 minutes on the build machine
-while a sign-off ran beside it, most of it in the flow, the clock check and
-the hand-off views.
+with a line `N passed, N failed`. It takes about an hour on the build
+machine, most of it in the flow, the clock check and the hand-off views.
 
 | Command | Result |
 |---|---|
