@@ -44,7 +44,7 @@ if {$constraint_mode in {shift flow}} {
 # Clock root
 # ----------------------------------------------------------------------------
 
-# core_clk is the OR of three gated sources and carries exactly one of them in each mode.
+# core_clk is the OR of three gated sources (inverters into a NAND3) and carries exactly one of them in each mode.
 # The closed gates are held low, so each mode times one clock on the core and no generated
 # clock is needed.
 set gate_sys  [get_pins u_clock_root.u_gate_sys/GCLK]
@@ -70,7 +70,7 @@ switch $constraint_mode {
     flow {
         # Layout times the core on sys_clk, the tightest core clock (mode A), and holds the
         # vid_clk and scan_clk gates closed. Hold within the core does not depend on the
-        # source, because the tree below the OR gate is shared by all three.
+        # source, because the tree below the combiner is shared by all three.
         set_case_analysis 0 [list $gate_vid $gate_scan]
         set core_clock sys_clk
     }

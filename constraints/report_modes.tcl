@@ -15,7 +15,7 @@ read_sdc     $env(MODE_SDC)
 puts "=== check_setup"
 check_setup -verbose
 puts "=== clocks at core_clk"
-foreach clock [get_property [get_pins u_clock_root.u_clock_or/X] clocks] {
+foreach clock [get_property [get_pins u_clock_root.u_clock_nand/Y] clocks] {
     puts [get_name $clock]
 }
 

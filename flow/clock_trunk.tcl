@@ -2,11 +2,11 @@
 # clock_trunk.tcl : core clock trunk from the clock root to leaf taps
 # ----------------------------------------------------------------------------
 
-# core_clk: the output net of the clock root's OR gate
+# core_clk: the output net of the clock root's combiner
 proc clock_root_net {} {
-    global clock_root_pattern
+    global clock_root_combiner
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $clock_root_pattern [plain_name $inst]] && [string match *__or* [[$inst getMaster] getName]]} {
+        if {[plain_name $inst] eq $clock_root_combiner} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal]} {
                     return [$iterm getNet]
@@ -14,7 +14,7 @@ proc clock_root_net {} {
             }
         }
     }
-    error "no OR gate in the clock root"
+    error "no combiner $clock_root_combiner in the clock root"
 }
 
 proc macro_boxes {margin} {

@@ -76,7 +76,7 @@ set trunk_keepout [macro_boxes [um [expr {$macro_halo + 2.0}]]]
 set trunk_step [um $trunk_step]
 set tap_count 0
 
-# The OR gate drives only the root driver beside it, which drives the way
+# The combiner drives only the root driver beside it, which drives the way
 # to the die's middle. The root and every branch level invert, so their
 # count must be even for the taps to see the clock's own edge.
 if {[string match *inv* $branch_master] && (1 + $htree_levels) % 2} {

@@ -57,10 +57,10 @@ proc source_of {iterm} {
     return ""
 }
 
-# Clock domain of a register: core behind the clock root's OR gate, else the
+# Clock domain of a register: core behind the clock root's combiner, else the
 # name of the port that clocks it.
 proc clock_domain {inst} {
-    global clock_root_pattern
+    global clock_root_combiner
     set clock_pin ""
     foreach name {CLK CLK_N GATE_N} {
         set clock_pin [$inst findITerm $name]
@@ -79,7 +79,7 @@ proc clock_domain {inst} {
         return [$source getName]
     }
     set driver [$source getInst]
-    if {[string match $clock_root_pattern [plain_name $driver]] && [string match *__or* [[$driver getMaster] getName]]} {
+    if {[plain_name $driver] eq $clock_root_combiner} {
         return core
     }
     return [plain_name $driver]

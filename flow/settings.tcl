@@ -113,6 +113,8 @@ set clock_ports {sys_clk vid_clk scan_clk}
 
 # the clock root's cells stand in a box above the clock pins
 set clock_root_pattern  u_clock_root.*
+# the combiner of the gated clocks, whose output is core_clk
+set clock_root_combiner u_clock_root.u_clock_nand
 set clock_root_reach    50.0
 
 # ----------------------------------------------------------------------------

@@ -145,11 +145,37 @@ module fbc_clock_root (
     .GCLK (scan_gated)
   );
 
-  sky130_fd_sc_hd__or3_4 u_clock_or (
+  // The combiner is an OR of the three gated clocks, built as inverters into
+  // a NAND3. The NAND's pull-downs stand in series, where the NMOS devices
+  // are strong, so its output rises and falls in about equal times; an OR3
+  // cell pulls up through three PMOS devices in series and its output falls
+  // about 0.55 ns later than it rises at the slow corner, which shortened
+  // the low phase of core_clk from sys_clk by that much. sys_clk, the
+  // fastest source, takes the NAND input nearest the output.
+  logic sys_gated_n;
+  logic vid_gated_n;
+  logic scan_gated_n;
+
+  sky130_fd_sc_hd__clkinv_2 u_clock_inv_sys (
     .A (sys_gated),
-    .B (vid_gated),
-    .C (scan_gated),
-    .X (core_clk)
+    .Y (sys_gated_n)
+  );
+
+  sky130_fd_sc_hd__clkinv_2 u_clock_inv_vid (
+    .A (vid_gated),
+    .Y (vid_gated_n)
+  );
+
+  sky130_fd_sc_hd__clkinv_2 u_clock_inv_scan (
+    .A (scan_gated),
+    .Y (scan_gated_n)
+  );
+
+  sky130_fd_sc_hd__nand3_4 u_clock_nand (
+    .A (scan_gated_n),
+    .B (vid_gated_n),
+    .C (sys_gated_n),
+    .Y (core_clk)
   );
 
 endmodule
