@@ -40,7 +40,7 @@ check-clock:
 	    for corner in $(CLOCK_CORNERS); do \
 	        log=$(CLOCK_LOGS)/clock_latency.$$mode.$$corner.log; \
 	        sessions=$$((sessions + 1)); \
-	        grep -E "^($$mode $$corner: arrival|FAIL|clock latency)" $$log; \
+	        grep -E "^($$mode $$corner: (arrival|steady phases|shortest phase)|FAIL|clock latency)" $$log; \
 	        if ! grep -q '^clock latency: pass$$' $$log; then \
 	            failed=$$((failed + 1)); \
 	            grep -q '^clock latency: FAIL$$' $$log || { echo "FAIL: $$mode $$corner: no verdict in $$log"; tail -5 $$log; }; \

@@ -5,7 +5,7 @@
 # Insertion delay is the late arrival of the rising edge at each register and
 # SRAM clock pin, from the mode's source clock port, with the constraints'
 # derates. Skew is the spread of those late arrivals over the sinks behind
-# the clock root's OR gate (core_clk), at one corner at a time.
+# the clock root's combiner (core_clk), at one corner at a time.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -93,12 +93,12 @@ set block [ord::get_db_block]
 set root ""
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[string match $clock_root_pattern $name] && [string match *__or* [[$inst getMaster] getName]]} {
+    if {$name eq $clock_root_combiner} {
         set root $inst
     }
 }
 if {$root eq ""} {
-    fail "no OR gate in the clock root"
+    fail "no combiner $clock_root_combiner in the clock root"
 }
 
 # forward through buffers, inverters and clock gates to the clock pins;
@@ -297,6 +297,68 @@ if {$foreign} {
 if {[llength $core] == 0} {
     fail "no arrival at any core_clk sink"
 }
+
+# ----------------------------------------------------------------------------
+# Steady phases
+# ----------------------------------------------------------------------------
+
+# High phase of a clock pin from the late arrivals of its rising and falling
+# edges, folded into one period, so that a pin behind an odd number of
+# inverters needs no special case
+set period [get_property [get_clocks $clock_port] period]
+proc high_phase {pin_name} {
+    global period
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set arrivals {}
+    foreach edge {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+        if {$path eq "NULL"} {
+            return ""
+        }
+        lappend arrivals [expr {[$path arrival] * 1e9}]
+    }
+    lassign $arrivals rise fall
+    set high [expr {fmod($fall - $rise, $period)}]
+    if {$high < 0} {
+        set high [expr {$high + $period}]
+    }
+    return $high
+}
+
+set root_pin [lindex $tree_drivers 0]
+set root_high [high_phase $root_pin]
+if {$root_high eq ""} {
+    fail "no rise and fall arrivals at $root_pin"
+}
+set root_low [expr {$period - $root_high}]
+set shortest $period
+set shortest_pin ""
+set shortest_kind ""
+foreach name $core_sinks {
+    set high [high_phase $name]
+    if {$high eq ""} {
+        puts "FAIL: $mode $corner: no rise and fall arrivals at $name"
+        incr failures
+        continue
+    }
+    foreach kind {high low} phase [list $high [expr {$period - $high}]] {
+        if {$phase < $shortest} {
+            set shortest $phase
+            set shortest_pin $name
+            set shortest_kind $kind
+        }
+    }
+}
+set half [expr {$period / 2.0}]
+puts [format "%s %s: steady phases at %s: high %.3f ns, low %.3f ns, %.1f%% high" $mode $corner \
+    $root_pin $root_high $root_low [expr {100.0 * $root_high / $period}]]
+set under [expr {$half - min($root_high, $root_low)}]
+puts [format "%s %s: shortest phase at the root's output %.3f ns, %s" $mode $corner \
+    [expr {min($root_high, $root_low)}] \
+    [expr {$under > 0.0005 ? [format "%.3f ns under the half period %.4f ns" $under $half] : [format "at least the half period %.4f ns" $half]}]]
+set under [expr {$half - $shortest}]
+puts [format "%s %s: shortest phase at a sink %.3f ns (%s) at %s, %s" $mode $corner $shortest $shortest_kind $shortest_pin \
+    [expr {$under > 0.0005 ? [format "%.3f ns under the half period %.4f ns" $under $half] : [format "at least the half period %.4f ns" $half]}]]
 
 # ----------------------------------------------------------------------------
 # Verdict
