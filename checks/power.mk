@@ -1,35 +1,48 @@
 # ----------------------------------------------------------------------------
-# power.mk : workload power by group in modes A and B
+# power.mk : workload power by group per mode and corner
 # ----------------------------------------------------------------------------
 
-.PHONY: report-power test-power
+.PHONY: report-power test-power test-power-fast
 
-POWER_OUT      ?= build/power
-POWER_DEF      ?= $(FLOW_BUILD)/7_final.def
-POWER_MODES    ?= mode_a mode_b
-POWER_ACTIVITY ?= build/signoff/power/activity/activity.tcl
-POWER_LIMITS   ?= signoff/pamba_fbc.limits.toml
-POWER_TIMEOUT  ?= 900
+POWER_OUT        ?= build/power
+POWER_DEF        ?= $(FLOW_BUILD)/7_final.def
+POWER_PARASITICS ?= $(POWER_DEF:.def=)
+POWER_MODES      ?= mode_a mode_b
+POWER_CORNERS     = typical fast
+POWER_ACTIVITY   ?= build/signoff/power/activity/activity.tcl
+POWER_LIMITS     ?= signoff/pamba_fbc.limits.toml
+POWER_TIMEOUT    ?= 900
 
 # The activity is the sign-off's count of the workload run on the final
 # netlist: make it with "signoff run signoff/pamba_fbc.toml --only power
-# --out build/signoff/power". Power is taken at the typical corner, as in
-# sign-off, and the two modes run side by side.
+# --out build/signoff/power". The typical corner is that of sign-off. Each
+# corner reads its own parasitics (POWER_PARASITICS.CORNER.spef), and every
+# input is looked for before the first session starts, so that a missing
+# fast corner fails at once. The corners run one after the other to bound
+# memory, the two modes of a corner side by side.
 report-power:
 	@set -o pipefail; \
-	out=$(POWER_OUT); mkdir -p $$out; rm -f $$out/*.log $$out/*.tsv $$out/tables.txt; \
-	for mode in $(POWER_MODES); do \
-	    FLOW_VIEWS=$(FLOW_VIEWS) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_DEF:.def=).typical.spef \
-	    POWER_SDC=constraints/$$mode.sdc POWER_MODE=$$mode POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_OUT=$$out \
-	    timeout $(POWER_TIMEOUT) $(OPENROAD) -no_init -threads 4 -exit checks/power_groups.tcl \
-	        > $$out/$$mode.log 2>&1 & \
+	out=$(POWER_OUT); mkdir -p $$out; \
+	rm -f $$out/tables.txt; rm -rf $(POWER_CORNERS:%=$$out/%); \
+	for file in $(POWER_DEF) $(POWER_ACTIVITY) $(POWER_CORNERS:%=$(POWER_PARASITICS).%.spef); do \
+	    [ -r $$file ] || { echo "FAIL: cannot read $$file"; exit 1; }; \
 	done; \
-	wait; \
-	python3 checks/power_tables.py --dir $$out --modes $(POWER_MODES) --limits $(POWER_LIMITS) \
-	    --activity $(POWER_ACTIVITY) | tee $$out/tables.txt
+	for corner in $(POWER_CORNERS); do \
+	    mkdir -p $$out/$$corner; \
+	    for mode in $(POWER_MODES); do \
+	        FLOW_VIEWS=$(FLOW_VIEWS) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_PARASITICS).$$corner.spef \
+	        POWER_SDC=constraints/$$mode.sdc POWER_MODE=$$mode POWER_CORNER=$$corner \
+	        POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_OUT=$$out/$$corner \
+	        timeout $(POWER_TIMEOUT) $(OPENROAD) -no_init -threads 4 -exit checks/power_groups.tcl \
+	            > $$out/$$corner/$$mode.log 2>&1 & \
+	    done; \
+	    wait; \
+	done; \
+	python3 checks/power_tables.py --dir $$out --corners $(POWER_CORNERS) --modes $(POWER_MODES) \
+	    --limits $(POWER_LIMITS) --activity $(POWER_ACTIVITY) | tee $$out/tables.txt
 
 # ----------------------------------------------------------------------------
-# Failing input
+# Failing inputs
 # ----------------------------------------------------------------------------
 
 # The report must fail when the activity file is missing
@@ -43,3 +56,16 @@ test-power:
 	    { echo "test-power: FAIL, the report failed for another reason"; tail -5 $(POWER_OUT)/test.log; exit 1; }; \
 	grep '^FAIL' $(POWER_OUT)/test.log | head -3; \
 	echo "test-power: pass, a missing activity file fails the report"
+
+# The report must fail when only the typical parasitics are there
+test-power-fast:
+	@layout=$(POWER_OUT)/test_fast/layout; rm -rf $$layout; mkdir -p $$layout; \
+	ln -s $(abspath $(POWER_PARASITICS)).typical.spef $$layout/7_final.typical.spef; \
+	if $(MAKE) --no-print-directory report-power POWER_MODES=mode_a POWER_OUT=$(POWER_OUT)/test_fast \
+	        POWER_PARASITICS=$$layout/7_final > $(POWER_OUT)/test_fast.log 2>&1; then \
+	    echo "test-power-fast: FAIL, the report passed without fast parasitics"; exit 1; \
+	fi; \
+	grep -q '^FAIL: .*layout/7_final.fast.spef' $(POWER_OUT)/test_fast.log || \
+	    { echo "test-power-fast: FAIL, the report failed for another reason"; tail -5 $(POWER_OUT)/test_fast.log; exit 1; }; \
+	grep '^FAIL' $(POWER_OUT)/test_fast.log | head -3; \
+	echo "test-power-fast: pass, missing fast parasitics fail the report"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# power_groups.tcl : workload power by group in one mode
+# power_groups.tcl : workload power by group in one mode and corner
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -9,7 +9,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {FLOW_VIEWS POWER_DEF POWER_SPEF POWER_SDC POWER_MODE POWER_ACTIVITY POWER_OUT} {
+foreach name {FLOW_VIEWS POWER_DEF POWER_SPEF POWER_SDC POWER_MODE POWER_CORNER POWER_ACTIVITY POWER_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -17,6 +17,10 @@ foreach name {FLOW_VIEWS POWER_DEF POWER_SPEF POWER_SDC POWER_MODE POWER_ACTIVIT
 set mode $::env(POWER_MODE)
 if {$mode ni {mode_a mode_b}} {
     fail "mode $mode: give mode_a or mode_b"
+}
+set corner $::env(POWER_CORNER)
+if {$corner ni {typical fast}} {
+    fail "corner $corner: give typical or fast"
 }
 foreach file [list $::env(POWER_DEF) $::env(POWER_SPEF) $::env(POWER_SDC) $::env(POWER_ACTIVITY)] {
     if {![file readable $file]} {
@@ -37,11 +41,13 @@ foreach master $sram_masters {
     read_lef $::env(FLOW_VIEWS)/$master.lef
 }
 read_def $::env(POWER_DEF)
-read_liberty $cell_lib_dir/[dict get $view_corners typical]
+set cell_lib $cell_lib_dir/[dict get $view_corners $corner]
+read_liberty $cell_lib
 
 # The SRAM views are read from copies whose read arcs are combinational.
 # With the falling-edge arcs the timer drops the annotated activity of the
-# read data.
+# read data. The kit has the typical view only, so the fast session reads it
+# too and its SRAM figures stay at 1.8 V until the tables scale them.
 set power_views [file join $out views]
 file mkdir $power_views
 foreach master $sram_masters {
@@ -57,6 +63,19 @@ foreach master $sram_masters {
     close $handle
     read_liberty $power_views/$view
 }
+
+# supply of each library
+proc nominal_voltage {path} {
+    set handle [open $path]
+    set head [read $handle 65536]
+    close $handle
+    if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $head -> voltage]} {
+        fail "no nom_voltage in $path"
+    }
+    return $voltage
+}
+puts [format "corner: %s %s cells %.3f V srams %.3f V" $corner [file rootname [file tail $cell_lib]] \
+    [nominal_voltage $cell_lib] [nominal_voltage $power_views/[lindex $sram_masters 0]_TT_1p8V_25C.lib]]
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# power_tables.py : power tables from the mode sessions
+# power_tables.py : power tables from the mode and corner sessions
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -13,6 +13,8 @@ GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Total")
 
 # A register counts as idle when its output changes in fewer cycles than this
 RARE_TOGGLES = 0.05
+
+CORNERS = ("typical", "fast")
 
 
 class Missing(Exception):
@@ -60,7 +62,8 @@ def activity_source(directory):
 # One mode
 # ----------------------------------------------------------------------------
 
-def read_mode(directory, mode):
+def read_mode(directory, corner, mode):
+    directory = os.path.join(directory, corner)
     path = os.path.join(directory, f"{mode}.log")
     lines = read_lines(path)
     failures = [line for line in lines if line.startswith(("FAIL", "Error", "[ERROR"))]
@@ -76,6 +79,11 @@ def read_mode(directory, mode):
             data["groups"][fields[0]] = [float(value) * 1e3 for value in fields[1:5]]
         elif line.startswith("sram: "):
             data["srams"][fields[1]] = int(fields[2])
+        elif line.startswith("corner: ") and len(fields) == 9:
+            data["corner"] = fields[1]
+            data["library"] = fields[2]
+            data["supply"] = float(fields[4])
+            data["sram_supply"] = float(fields[7])
         elif line.startswith(f"power: {mode} periods "):
             data["core_period"] = float(fields[8])
         elif line.startswith("activity: mode_b scale "):
@@ -84,6 +92,8 @@ def read_mode(directory, mode):
             data["moved"] = (int(fields[7]), [float(value) * 1e3 for value in fields[9:13]])
         elif line.startswith(f"registers: {mode} "):
             data["register_count"] = int(fields[2])
+    if data.get("corner") != corner:
+        raise Missing(f"{path}: no line for the {corner} corner's libraries")
     for group in GROUPS:
         if group not in data["groups"]:
             raise Missing(f"{path}: no {group} line in the power report")
@@ -138,18 +148,36 @@ def gating(rows):
 # Tables
 # ----------------------------------------------------------------------------
 
+def sram_share(data, adders):
+    missing = [master for master in data["srams"] if master not in adders]
+    if missing:
+        raise Missing(f"no macro_mw for {missing[0]} in the limits")
+    allowance = sum(adders[master] * count for master, count in data["srams"].items())
+
+    # Only typical SRAM views exist. Away from their supply, their dynamic
+    # power and the allowance are scaled by the square of the voltage ratio,
+    # and their leakage is kept, so the figure is an estimate.
+    scale = (data["supply"] / data["sram_supply"]) ** 2
+    internal, switching, _, total = data["groups"]["Macro"]
+    data["sram_scale"] = scale
+    data["sram_views"] = total + (internal + switching) * (scale - 1)
+    data["adder"] = allowance * scale
+    data["total"] = data["groups"]["Total"][3] - total + data["sram_views"] + data["adder"]
+    data["current"] = data["total"] / data["supply"]
+
+
 def tables(args):
+    if sorted(args.corners) != sorted(CORNERS):
+        raise Missing(f"corners {' '.join(args.corners)}: the report needs {' and '.join(CORNERS)}")
     with open(args.limits, "rb") as handle:
         adders = tomllib.load(handle).get("power", {}).get("macro_mw", {})
-    results = {mode: read_mode(args.dir, mode) for mode in args.modes}
     source = activity_source(os.path.dirname(args.activity))
-    for mode, data in results.items():
-        missing = [master for master in data["srams"] if master not in adders]
-        if missing:
-            raise Missing(f"{args.limits}: no macro_mw for {missing[0]}")
-        data["adder"] = sum(adders[master] * count for master, count in data["srams"].items())
-        data["total"] = data["groups"]["Total"][3] + data["adder"]
-        data["gating"] = gating(data["registers"])
+    results = {}
+    for corner in args.corners:
+        results[corner] = {mode: read_mode(args.dir, corner, mode) for mode in args.modes}
+        for data in results[corner].values():
+            sram_share(data, adders)
+            data["gating"] = gating(data["registers"])
 
     clocks = source["clocks"]
     print("Workload activity")
@@ -157,7 +185,7 @@ def tables(args):
           f"{source['cycles']} workload cycles, run ends at {source['end_ns']:.1f} ns")
     print("  clock edges: " + ", ".join(f"{name} {period:.3f} ns x {count}" for name, (period, count) in clocks.items()))
     print(f"  file {args.activity}")
-    for mode, data in results.items():
+    for mode, data in results[args.corners[0]].items():
         if "scale" in data:
             print(f"  {mode}: toggle rates times {data['scale']:.4f}, clock pins at their own clock's rate")
     print()
@@ -165,65 +193,75 @@ def tables(args):
     modes = args.modes
     width = 36
 
-    def row(label, values, digits=2):
-        print(f"  {label:<{width}}" + "".join(f" {value:>9.{digits}f}" for value in values))
+    for corner in args.corners:
+        found = results[corner]
+        first = found[modes[0]]
 
-    print("Power by group, mW, typical corner (tt_025C_1v80)")
-    print(f"  {'':<{width}}" + "".join(f" {mode:>9}" for mode in modes))
-    row("core_clk period, ns", [results[mode]["core_period"] for mode in modes], 3)
-    row("SRAMs, from their views", [results[mode]["groups"]["Macro"][3] for mode in modes])
-    row("SRAMs, macro_mw of the limits", [results[mode]["adder"] for mode in modes])
-    row("clock tree", [results[mode]["groups"]["Clock"][3] for mode in modes])
-    row("registers", [results[mode]["groups"]["Sequential"][3] for mode in modes])
-    row("  of which their clock pins", [results[mode]["gating"]["clock_pins"] for mode in modes])
-    row("other logic", [results[mode]["groups"]["Combinational"][3] for mode in modes])
-    row("  of which cells moved from the clock", [results[mode]["moved"][1][3] for mode in modes])
-    row("total", [results[mode]["total"] for mode in modes])
-    row("  internal", [results[mode]["groups"]["Total"][0] for mode in modes])
-    row("  switching", [results[mode]["groups"]["Total"][1] for mode in modes])
-    row("  leakage", [results[mode]["groups"]["Total"][2] for mode in modes], 3)
-    row(f"supply current at {args.supply:.2f} V, mA", [results[mode]["total"] / args.supply for mode in modes], 1)
-    print()
+        def row(label, values, digits=2):
+            print(f"  {label:<{width}}" + "".join(f" {value:>9.{digits}f}" for value in values))
 
-    print(f"Clock gating estimate, mW (register clock pins only, no gate cost, no tree savings)")
-    print(f"  {'':<{width}}" + "".join(f" {mode:>9}" for mode in modes))
+        def group(name, index=3):
+            return [found[mode]["groups"][name][index] for mode in modes]
 
-    def gating_row(label, key, digits=2):
-        values = [results[mode]["gating"][key] for mode in modes]
-        print(f"  {label:<{width}}" + "".join(f" {value:>9d}" if isinstance(value, int) else f" {value:>9.{digits}f}"
-                                             for value in values))
+        print(f"Power by group, mW, {corner} corner ({first['library']}, {first['supply']:.2f} V)")
+        print(f"  {'':<{width}}" + "".join(f" {mode:>9}" for mode in modes))
+        row("core_clk period, ns", [found[mode]["core_period"] for mode in modes], 3)
+        row("SRAMs, from their views", [found[mode]["sram_views"] for mode in modes])
+        row(f"  as read at {first['sram_supply']:.2f} V", group("Macro"))
+        row("SRAMs, macro_mw of the limits", [found[mode]["adder"] for mode in modes])
+        row("  dynamic scale (V / Vsram)^2", [found[mode]["sram_scale"] for mode in modes], 4)
+        row("clock tree", group("Clock"))
+        row("registers", group("Sequential"))
+        row("  of which their clock pins", [found[mode]["gating"]["clock_pins"] for mode in modes])
+        row("other logic", group("Combinational"))
+        row("  of which cells moved from the clock", [found[mode]["moved"][1][3] for mode in modes])
+        row("total", [found[mode]["total"] for mode in modes])
+        row("  internal, SRAM views as read", group("Total", 0))
+        row("  switching, SRAM views as read", group("Total", 1))
+        row("  leakage", group("Total", 2), 3)
+        row(f"supply current at {first['supply']:.2f} V, mA", [found[mode]["current"] for mode in modes], 1)
+        print()
 
-    gating_row("registers", "registers")
-    gating_row(f"  output changes in <{RARE_TOGGLES:.0%} of cycles", "idle")
-    gating_row("  their clock pins", "idle_pins")
-    gating_row("  saved if gated while idle", "idle_saved")
-    gating_row("enable flops (DE pin)", "enabled")
-    gating_row("  mean enable duty", "enable_duty", 3)
-    gating_row("  their clock pins", "enabled_pins")
-    gating_row("  saved if gated while DE is low", "enabled_saved")
-    print()
+        print(f"Clock gating estimate, mW, {corner} corner (register clock pins only, no gate cost, no tree savings)")
+        print(f"  {'':<{width}}" + "".join(f" {mode:>9}" for mode in modes))
+
+        def gating_row(label, key, digits=2):
+            values = [found[mode]["gating"][key] for mode in modes]
+            print(f"  {label:<{width}}" + "".join(f" {value:>9d}" if isinstance(value, int) else f" {value:>9.{digits}f}"
+                                                 for value in values))
+
+        gating_row("registers", "registers")
+        gating_row(f"  output changes in <{RARE_TOGGLES:.0%} of cycles", "idle")
+        gating_row("  their clock pins", "idle_pins")
+        gating_row("  saved if gated while idle", "idle_saved")
+        gating_row("enable flops (DE pin)", "enabled")
+        gating_row("  mean enable duty", "enable_duty", 3)
+        gating_row("  their clock pins", "enabled_pins")
+        gating_row("  saved if gated while DE is low", "enabled_saved")
+        print()
 
     # The macro_mw allowance is a flat figure per macro, so the largest group
     # is named from the measured figures alone.
-    for mode in modes:
-        data = results[mode]
-        groups = data["groups"]
-        largest = max((("SRAMs", groups["Macro"][3]), ("clock tree", groups["Clock"][3]),
-                       ("registers", groups["Sequential"][3]), ("other logic", groups["Combinational"][3])),
-                      key=lambda item: item[1])
-        print(f"{mode}: total {data['total']:.1f} mW, {data['total'] / args.supply:.1f} mA at {args.supply:.2f} V, "
-              f"largest measured group {largest[0]} {largest[1]:.1f} mW, "
-              f"SRAMs with macro_mw {groups['Macro'][3] + data['adder']:.1f} mW")
-    print(f"power: {len(modes)} modes, all figures present")
+    for corner in args.corners:
+        for mode in modes:
+            data = results[corner][mode]
+            groups = data["groups"]
+            largest = max((("SRAMs", data["sram_views"]), ("clock tree", groups["Clock"][3]),
+                           ("registers", groups["Sequential"][3]), ("other logic", groups["Combinational"][3])),
+                          key=lambda item: item[1])
+            print(f"{mode} {corner}: total {data['total']:.1f} mW, {data['current']:.1f} mA at {data['supply']:.2f} V, "
+                  f"largest measured group {largest[0]} {largest[1]:.1f} mW, "
+                  f"SRAMs with macro_mw {data['sram_views'] + data['adder']:.1f} mW")
+    print(f"power: {len(args.corners)} corners, {len(modes)} modes, all figures present")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--activity", required=True)
-    parser.add_argument("--supply", type=float, default=1.8)
     args = parser.parse_args()
     try:
         tables(args)

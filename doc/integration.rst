@@ -402,33 +402,45 @@ edge.
 6.2 Power and drop
 ------------------
 
-The power of the block on the testbench's workload is given below, at the
-typical corner, from run 008 (``make report-power``). The activity is that of
-the sign-off's power check, a gate-level simulation of the workload test in
-mode A (6310 cycles at 108 MHz). Mode B carries the same work in every
-``core_clk`` cycle at 74.25 MHz. Each SRAM adds the 8 mW that the
-specification allows for it in IR analysis to what its typical view gives.
+The power of the block on the testbench's workload is given below for the
+1.0.1 layout at the typical and fast corners, from run 008 (``make
+report-power``). The activity is that of the sign-off's power check, a
+gate-level simulation of the workload test in mode A (6310 cycles at
+108 MHz) on the 1.0.1 netlist. Mode B was not simulated. It carries the same
+work in every ``core_clk`` cycle at 74.25 MHz, scaled from the mode A
+workload. Each SRAM adds the 8 mW that the specification allows for it in IR
+analysis to what its typical view gives.
 
-==================================  ============  ============
-Group                               Mode A        Mode B
-==================================  ============  ============
-SRAMs, views and 8 mW allowance     141.0 mW      124.5 mW
-Clock tree                          81.6 mW       56.3 mW
-Registers                           175.8 mW      121.1 mW
-Other logic                         33.6 mW       23.1 mW
-Total                               432.0 mW      325.0 mW
-Supply current at 1.80 V            240.0 mA      180.6 mA
-==================================  ============  ============
+The kit has a typical view only of the SRAMs. At the fast corner their share
+is the typical view's figure at 1.8 V with its dynamic power and the 8 mW
+allowance scaled by (1.95 / 1.8)^2, so it is an estimate.
 
-The registers draw the most, 93% of it at their clock pins. The chip grid must
-be sized for 240 mA through the feed points of section 6.1.
+The following table gives the power by group in mW and the supply current.
+
+==================================  =========  =========  =========  =========
+Group                               Mode A tt  Mode B tt  Mode A ff  Mode B ff
+==================================  =========  =========  =========  =========
+Supply                              1.80 V     1.80 V     1.95 V     1.95 V
+SRAMs, views and 8 mW allowance     141.0      124.6      165.4      146.1
+Clock tree                          80.1       55.2       92.0       63.4
+Registers                           175.9      121.2      203.2      140.0
+Other logic                         32.9       22.6       36.1       24.8
+Total                               429.8      323.5      496.8      374.4
+Supply current                      238.8 mA   179.7 mA   254.8 mA   192.0 mA
+==================================  =========  =========  =========  =========
+
+The typical corner is ``tt_025C_1v80`` with ``7_final.typical.spef``, and the
+fast corner ``ff_n40C_1v95`` (-40 C) with ``7_final.fast.spef``. The registers
+draw the most, 93% of it at their clock pins. The chip grid must be sized for
+254.8 mA, mode A at the fast corner, through the feed points of section 6.1.
 
 Static IR drop on each rail is limited to 3% of 1.8 V, which is 54 mV. The
 block is flat, so it owns the whole of that share, from its feed points to its
-cells and macros. At the mode A power, run 009 measured 18.9 mV (1.05%) on
-``VPWR`` and 18.7 mV (1.04%) on ``VGND``, both near the clock taps at the
-middle of the block. The drop of the chip grid up to the feed points adds to
-it and must be budgeted at the chip level.
+cells and macros. At the mode A typical power of the release 1.0 layout
+(432.0 mW), run 009 measured 18.9 mV (1.05%) on ``VPWR`` and 18.7 mV (1.04%)
+on ``VGND``, both near the clock taps at the middle of the block. The drop was
+not analysed at the fast corner's current. The drop of the chip grid up to the
+feed points adds to it and must be budgeted at the chip level.
 
 7 Test
 ======

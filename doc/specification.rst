@@ -450,10 +450,23 @@ block.
 --------------
 
 The clock root has three latch clock gates (``sky130_fd_sc_hd__dlclkp_4``), one
-on each source, and an OR3 cell (``sky130_fd_sc_hd__or3_4``) that combines
-their outputs into ``core_clk``.
-It has two cell levels on every path, and its cells are instantiated by name in
-``fbc_clock_root``.
+on each source, and a combiner that forms the OR of their outputs as
+``core_clk``: an inverter on each gate's output (``sky130_fd_sc_hd__clkinv_2``)
+into a three-input NAND (``sky130_fd_sc_hd__nand3_4``), with ``sys_clk`` on the
+input nearest the output. It has three cell levels on every path, and its cells
+are instantiated by name in ``fbc_clock_root``.
+
+The NAND pulls down through NMOS devices in series and up through one PMOS
+device, so its output rises and falls in about equal times. An OR3 cell pulls
+up through three PMOS devices in series and, at ss, falls 0.55 ns later than it
+rises, which shortens one phase of ``core_clk`` by as much. On the routed
+layout the steady phases at the combiner's output from ``sys_clk`` are
+4.630/4.629 ns (high/low) at ss, 4.618/4.641 ns at tt and 4.612/4.647 ns at
+ff (``make check-clock``, run 010). The shortest phase at a register clock pin
+is 4.550 ns at ss, since the buffers of the tree add their own difference
+between rise and fall. Both fall short of half a ``sys_clk`` period by up to
+17 ps at the root and 80 ps at the registers, and the shortfall is listed as
+open.
 
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
 reset by the domain's own reset synchronizer:
@@ -962,35 +975,48 @@ leaves the W channel as the limit at one beat a cycle.
 
 The plan estimated 128 mW, 88 mW for the macros (8 mW each) and about 40 mW
 for the logic. The routed block draws far more, mostly at the clock pins of
-its 31,800 registers. The power measured on the testbench's workload at the
-typical corner is given below (run 008). The activity comes from the
-sign-off's gate-level simulation of the workload test in mode A, 6310 cycles
-at 108 MHz. Mode B carries the same work in every ``core_clk`` cycle at
-74.25 MHz, since the core takes a beat a cycle whichever source drives it. Each
-SRAM counts what its typical view gives and the 8 mW that the specification allows it
-for IR analysis.
+its 31,800 registers. The power measured on the testbench's workload is given
+below for the 1.0.1 layout at the typical corner (``tt_025C_1v80``, 1.80 V)
+and the fast corner (``ff_n40C_1v95``, 1.95 V, -40 C), from run 008. The
+activity comes from the sign-off's gate-level simulation of the workload test
+in mode A, 6310 cycles at 108 MHz. Mode B was not simulated. Its figures are
+scaled from the mode A workload, with the same work in every ``core_clk``
+cycle at 74.25 MHz, since the core takes a beat a cycle whichever source
+drives it. Each SRAM counts what its typical view gives and the 8 mW that the
+specification allows it for IR analysis.
 
-==================================  ============  ============
-Group                               Mode A        Mode B
-==================================  ============  ============
-SRAMs                               141.0 mW      124.5 mW
-Clock tree                          81.6 mW       56.3 mW
-Registers                           175.8 mW      121.1 mW
-Other logic                         33.6 mW       23.1 mW
-Total                               432.0 mW      325.0 mW
-Supply current at 1.80 V            240.0 mA      180.6 mA
-==================================  ============  ============
+The following table gives the power by group in mW and the supply current,
+which is the power over the corner's supply.
+
+==================================  =========  =========  =========  =========
+Group                               Mode A tt  Mode B tt  Mode A ff  Mode B ff
+==================================  =========  =========  =========  =========
+SRAMs                               141.0      124.6      165.4      146.1
+Clock tree                          80.1       55.2       92.0       63.4
+Registers                           175.9      121.2      203.2      140.0
+Other logic                         32.9       22.6       36.1       24.8
+Total                               429.8      323.5      496.8      374.4
+Supply current                      238.8 mA   179.7 mA   254.8 mA   192.0 mA
+==================================  =========  =========  =========  =========
+
+The SRAMs have a typical view only. At the fast corner their share is the
+view's figure at 1.8 V with its dynamic power and the 8 mW allowance scaled by
+(1.95 / 1.8)^2, and it is an estimate. The standard cells draw 14.7% more at
+the fast corner than at the typical one, and the current of mode A rises from
+238.8 to 254.8 mA, the largest of the four.
 
 The registers are the largest consumer, and 93% of their power is drawn at
 their clock pins. 23,730 of them are enable flops that hold their value
 through a data-enable mux and are clocked on every edge. Clock gates driven by
-the existing enables could recover about 116 mW in mode A and 80 mW in mode B,
-an estimate that leaves out the gates' own power. The gates are later work.
+the existing enables could recover about 116 mW in mode A and 80 mW in mode B
+at the typical corner, an estimate that leaves out the gates' own power. The
+gates are later work.
 
 Static drop must be 3% or less on each rail, which is 54 mV. The block is one
 level, so the whole limit applies to its own grid from the feed points. At the
-mode A power the sign-off measures 18.9 mV (1.05%). The macro figures rest on
-the typical-only views and are estimates.
+mode A typical power of the release 1.0 layout the sign-off measured 18.9 mV
+(1.05%, run 009), and the drop was not analysed at the fast corner's current.
+The macro figures rest on the typical-only views and are estimates.
 
 14 Size
 =======

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. 008_power.rst : workload power by group in modes A and B
+.. 008_power.rst : workload power by group per mode and corner
 .. ----------------------------------------------------------------------------
 
 ===================================
@@ -12,6 +12,11 @@ This run breaks the figure into the SRAMs, the clock tree, the registers and
 the other logic in mode A and mode B, gives the supply current at 1.8 V and
 estimates what clock gates at the registers could recover. The gates
 themselves are later work.
+
+The run was first made on the release 1.0 layout at the typical corner. It was
+repeated on the 1.0.1 layout, whose clock root differs in four cells with the
+rest of the RTL unchanged, at the typical corner and at the fast corner (ff,
+1.95 V, -40 C), which the chip's power grid must also carry.
 
 Activity
 ========
@@ -33,6 +38,18 @@ took 502 s, the whole command 8 min 24 s, and it gave the same total as run
    annotated: 100 % (at least 95), of 445872 pins
    total: 432 mW on the run test=workload, mode mode_a, corner tt_025C_1v80
 
+For the 1.0.1 layout the activity was made again from its own netlist, with
+the same test, seed and periods. The check took 676 s and the whole command
+11 min 19 s, of which the gate simulation's build took about 5.5 min and the
+run itself 20 s. It annotated every one of 444,850 pins and gave 429.84 mW.
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 676 s
+   figures: power_mw=429.84
+   annotated: 100 % (at least 95), of 444850 pins
+   total: 429.8 mW on the run test=workload, mode mode_a, corner tt_025C_1v80
+
 The workload runs the core on sys_clk, which is mode A. Mode B was given the
 same work in every core_clk cycle at the slower clock, because the core's
 logic is the same whichever source drives it and the bench has no mode B
@@ -41,22 +58,28 @@ workload. Every pin keeps its measured duty, and its toggle rate is scaled by
 and duty measured at that clock's port, which gives the core tree the rate of
 vid_clk and leaves the sys_clk branch up to its closed gate at the rate of
 sys_clk. A pin that the mode B constraints hold constant, such as the output
-of the closed sys_clk gate, is set still. Of 446,019 pins, 370,958 were
-scaled, 37,049 took a clock's rate and 38,012 were held constant.
+of the closed sys_clk gate, is set still. Of 446,019 pins of the 1.0 layout,
+370,958 were scaled, 37,049 took a clock's rate and 38,012 were held constant.
+Of 445,017 pins of the 1.0.1 layout, 369,949 were scaled, 36,887 took a clock's
+rate and 38,181 were held constant.
 
 Method
 ======
 
-``make report-power`` runs one OpenROAD session a mode, both at once with four
-threads each. A session reads the routed DEF, the typical cell Liberty
-(``tt_025C_1v80``, the corner of sign-off's power check), the SRAM typical
-views, the mode's constraints with propagated clocks, the parasitics
-``7_final.typical.spef`` and the activity. ``report_power`` then gives the
-groups. Macro is taken as the SRAMs, Clock as the clock tree (buffers,
-inverters and gates of the clock nets), Sequential as the registers and
-Combinational as the other logic. The limits' ``macro_mw`` of 8 mW a macro,
-which sign-off adds to every SRAM, is added to the SRAM group. The sessions
-took about 6.5 min each side by side, and the whole target 6 min 42 s.
+``make report-power`` runs one OpenROAD session for each mode and corner, the
+two modes of a corner at once with four threads each and the corners one after
+the other. A session reads the routed DEF, the corner's cell Liberty
+(``tt_025C_1v80`` at the typical corner, that of sign-off's power check, and
+``ff_n40C_1v95`` at the fast corner), the SRAM typical views, the mode's
+constraints with propagated clocks, the corner's parasitics
+(``7_final.typical.spef`` or ``7_final.fast.spef``) and the activity.
+``report_power`` then gives the groups. Macro is taken as the SRAMs, Clock as
+the clock tree (buffers, inverters and gates of the clock nets), Sequential as
+the registers and Combinational as the other logic. The limits' ``macro_mw`` of 8 mW a macro,
+which sign-off adds to every SRAM, is added to the SRAM group. On the 1.0
+layout the two typical sessions took about 6.5 min side by side and the target
+6 min 42 s. On the 1.0.1 layout each pair took 5.7 min and the whole target
+with both corners 11 min 22 s, at most 2.6 GB a session.
 
 Two changes were needed to keep the measured activity. The SRAM views give
 the read data ``falling_edge`` arcs, and with them a first session left 1,750
@@ -70,67 +93,149 @@ still follows the combinational arcs when it finds the clock network, and put
 counts the cells whose output is on that network but has no clock arrival, and
 the table moves their power (0.78 mW in mode A) to the other logic.
 
-A session fails when a file is missing, when fewer than 99% of the pins carry
-the workload's activity, or when it does not reach its last line. The table
-script fails on a missing group, a group sum that differs from the total, a
-missing register or an unread line. ``make test-power`` runs the report
-without an activity file and sees it fail.
+The target looks for the DEF, the activity and the parasitics of both corners
+before it starts a session. A session fails when a file is missing, when fewer
+than 99% of the pins carry the workload's activity, or when it does not reach
+its last line. The table script fails unless both corners are given, and on a
+session log without its corner's libraries, a missing group, a group sum that
+differs from the total, a missing register or an unread line. ``make
+test-power`` runs the report without an activity file, and ``make
+test-power-fast`` with the typical parasitics alone, and sees each fail.
 
-Results
-=======
+Results at the typical corner
+=============================
 
 The measured power in both modes is given in the following table, in mW at the
-typical corner.
+typical corner, on the release 1.0 layout and again on the 1.0.1 layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Mode A
-     - Mode B
+     - Mode A, 1.0
+     - Mode A, 1.0.1
+     - Mode B, 1.0
+     - Mode B, 1.0.1
    * - core_clk
      - sys_clk, 9.259 ns
+     - sys_clk, 9.259 ns
+     - vid_clk, 13.468 ns
      - vid_clk, 13.468 ns
    * - SRAMs, by their views
      - 52.97
+     - 52.99
      - 36.54
+     - 36.55
    * - SRAMs, macro_mw (11 x 8 mW)
+     - 88.00
+     - 88.00
      - 88.00
      - 88.00
    * - Clock tree
      - 81.62
+     - 80.07
      - 56.25
+     - 55.18
    * - Registers
      - 175.77
+     - 175.87
      - 121.11
+     - 121.18
    * - Registers, clock pins only
      - 162.85
+     - 162.86
+     - 112.23
      - 112.23
    * - Other logic
      - 33.61
+     - 32.92
      - 23.10
+     - 22.63
    * - Total
      - 431.96
+     - 429.84
      - 325.01
+     - 323.54
    * - Internal / switching / leakage
      - 268.46 / 75.37 / 0.138
+     - 267.48 / 74.23 / 0.138
      - 184.98 / 51.89 / 0.138
+     - 184.30 / 51.10 / 0.138
    * - Supply current at 1.80 V
      - 240.0 mA
+     - 238.8 mA
      - 180.6 mA
+     - 179.7 mA
+
+The typical figures of the 1.0.1 layout differ from those of 1.0, so they
+replace them in the documents. The clock tree draws 1.55 mW less in mode A and
+the other logic 0.69 mW less, while the registers and SRAMs are within
+0.1 mW. The total falls by 2.1 mW (0.5%) in mode A and 1.5 mW in mode B.
 
 The registers are the largest consumer in both modes, and 93% of their power
 is drawn at their clock pins. In mode B the SRAMs with the flat 8 mW allowance
-come to 124.5 mW, slightly above the registers, but only because the allowance
+come to 124.6 mW, slightly above the registers, but only because the allowance
 is not scaled with the clock. Of the 31,800 registers, 23,730 are enable flops
 (``sedfxtp``), which hold their value through the data-enable mux, so they are
 clocked on every edge.
 
-Mode A agrees with sign-off within 0.01 mW in every figure: the total
-(431.96 against 431.97 mW), internal, switching and leakage power, and each
-group. Before the 342 read-data cells were moved, the clock tree was 0.78 mW
+Mode A agrees with sign-off within 0.01 mW in every figure on both layouts:
+the total (431.96 against 431.97 mW on 1.0, 429.84 against 429.84 mW on
+1.0.1), internal, switching and leakage power, and each group. Before the 342
+read-data cells were moved, the clock tree of the 1.0 layout was 0.78 mW
 (1.0%) above sign-off's 81.62 mW and the other logic as much (2.3%) below its
-33.61 mW.
+33.61 mW. On the 1.0.1 layout 239 cells (0.73 mW in mode A) were moved.
+
+Results at the fast corner
+==========================
+
+The fast sessions read ``sky130_fd_sc_hd__ff_n40C_1v95`` and
+``7_final.fast.spef`` of the 1.0.1 layout with the same activity, constraints
+and method as the typical ones. The supply current is the power over 1.95 V.
+
+The kit has a typical view only of the two SRAM macros, so the fast sessions
+read that view, and their SRAM figure is the one at 1.8 V (52.98 mW in mode A,
+against 52.99 mW in the typical session). The tables scale its internal and
+switching power and the 8 mW allowance by (1.95 / 1.8)^2 = 1.1736 and keep its
+leakage (0.14 mW) as read. The SRAM share at ff is therefore an estimate, not a
+measurement, and it rests on the same typical view as the typical figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, fast corner, 1.0.1 layout
+     - Mode A
+     - Mode B
+   * - SRAMs, by their views, scaled
+     - 62.16
+     - 42.87
+   * - SRAMs, macro_mw scaled (11 x 9.39 mW)
+     - 103.28
+     - 103.28
+   * - Clock tree
+     - 92.04
+     - 63.43
+   * - Registers
+     - 203.24
+     - 140.04
+   * - Registers, clock pins only
+     - 188.12
+     - 129.64
+   * - Other logic
+     - 36.06
+     - 24.79
+   * - Total
+     - 496.76
+     - 374.40
+   * - Supply current at 1.95 V
+     - 254.8 mA
+     - 192.0 mA
+
+At ff the standard cells draw 14.7% more than at the typical corner in mode A
+(331.3 against 288.9 mW), a little under the 17.4% of the square of the
+voltage ratio, and the total rises by 15.6%. The current rises less, by 6.7%
+from 238.8 to 254.8 mA in mode A, because the power is divided by the higher
+supply. Mode B at ff carries the same scaled activity as at the typical corner.
 
 Clock gating estimate
 =====================
@@ -139,6 +244,8 @@ The register clock-pin power was found by a second pass that holds the data
 pins of every register still, so that what is left of its internal power is
 drawn at its clock pin. These are estimates. They leave out the cost of the
 gates, and the clock tree leaves that a gate would also stop are not counted.
+The table gives the typical corner. On the 1.0.1 layout every figure is within
+0.01 mW of the 1.0 figures below.
 
 .. list-table::
    :header-rows: 1
@@ -168,15 +275,16 @@ gates, and the clock tree leaves that a gate would also stop are not counted.
 Gates driven by the existing data enables could thus recover about 116 mW in
 mode A and 80 mW in mode B, a quarter of the block's power. The first figure
 is an upper bound, because a register whose value does not change still needs
-an enable that says so.
+an enable that says so. At the fast corner the same gates would recover
+134 mW in mode A and 92 mW in mode B.
 
 Command
 =======
 
-The run was made at commit b7e862b on the layout that the flow of commit
-90f7de7 built from a clean folder. No RTL, constraint or layout script changed
-between the two, the final DEF is the same file as that of run 006, and the
-sign-off's power check gave the same total.
+The first run was made at commit b7e862b on the layout that the flow of
+commit 90f7de7 built from a clean folder. No RTL, constraint or layout script
+changed between the two, the final DEF is the same file as that of run 006,
+and the sign-off's power check gave the same total.
 
 .. code-block:: text
 
@@ -184,7 +292,7 @@ sign-off's power check gave the same total.
    make report-power
    make test-power
 
-The closing lines of the report are below.
+The closing lines of that report are below.
 
 .. code-block:: text
 
@@ -193,11 +301,45 @@ The closing lines of the report are below.
    power: 2 modes, all figures present
    test-power: pass, a missing activity file fails the report
 
+The second run was made on the 1.0.1 layout, with the routed DEF, both SPEF
+files and the SRAM views copied out of the flow folder first (DEF sha256
+``f3bf7446...``, the file that the sign-off read). The two-corner report was
+also run in mode A alone on the copy of the 1.0 layout with its own activity.
+Its typical figures came out as before (431.96 mW, 240.0 mA), and the fast
+corner gave 499.04 mW and 255.9 mA.
+
+.. code-block:: text
+
+   signoff run signoff/pamba_fbc.toml --only power --out /var/cache/pamba/power_work/signoff
+   make report-power FLOW_VIEWS=/var/cache/pamba/power_work/layout/views \
+       POWER_DEF=/var/cache/pamba/power_work/layout/7_final.def \
+       POWER_ACTIVITY=/var/cache/pamba/power_work/signoff/activity/activity.tcl \
+       POWER_OUT=/var/cache/pamba/power_work/out
+   make test-power
+   make test-power-fast
+
+The closing lines of that report are below.
+
+.. code-block:: text
+
+   mode_a typical: total 429.8 mW, 238.8 mA at 1.80 V, largest measured group registers 175.9 mW, SRAMs with macro_mw 141.0 mW
+   mode_b typical: total 323.5 mW, 179.7 mA at 1.80 V, largest measured group registers 121.2 mW, SRAMs with macro_mw 124.6 mW
+   mode_a fast: total 496.8 mW, 254.8 mA at 1.95 V, largest measured group registers 203.2 mW, SRAMs with macro_mw 165.4 mW
+   mode_b fast: total 374.4 mW, 192.0 mA at 1.95 V, largest measured group registers 140.0 mW, SRAMs with macro_mw 146.1 mW
+   power: 2 corners, 2 modes, all figures present
+   FAIL: cannot read build/power/test/missing/activity.tcl
+   test-power: pass, a missing activity file fails the report
+   FAIL: cannot read build/power/test_fast/layout/7_final.fast.spef
+   test-power-fast: pass, missing fast parasitics fail the report
+
 Not checked
 ===========
 
 Mode B was not simulated. Its figures rest on the assumption of equal work in
 every core_clk cycle, and the enables of the clock root's gates keep their
 mode A values. The SRAM figures rest on typical-only views and a flat
-allowance. Glitch power, the slow and fast corners and the shift mode were not
-measured. The specification's power section was not updated in this run.
+allowance, and at the fast corner on a scaling by the square of the supply, so
+they are estimates. Glitch power, the slow corner and the shift mode were not
+measured. The static IR drop was not analysed again on the 1.0.1 layout nor at
+the fast corner's current. The fast corner was not compared with a sign-off
+figure, because the sign-off's power check runs at the typical corner only.
