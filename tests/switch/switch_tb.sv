@@ -4,13 +4,17 @@
 
 `timescale 1ns/100fs
 
-// Output pin of the clock root's OR gate, which is core_clk in every netlist
+// Output pin of the clock root's combiner, which is core_clk in every netlist.
+// CORE_CLK_OR3 selects the single OR3 combiner of earlier layouts.
 `ifndef CORE_CLK_NET
+`ifdef CORE_CLK_OR3
 `define CORE_CLK_NET dut.\u_clock_root.u_clock_or .X
+`else
+`define CORE_CLK_NET dut.\u_clock_root.u_clock_nand .Y
+`endif
 `endif
 
-// Clock pin of an SRAM macro, whose clock arrives within 0.04 ns of the mean
-// arrival at the core's registers in the layout
+// Handshake levels
 `ifndef HOLD_SEL_NET
 `define HOLD_SEL_NET dut.\u_mode_control.hold_sel 
 `endif
@@ -19,10 +23,6 @@
 `endif
 `ifndef VID_ENABLE_NET
 `define VID_ENABLE_NET dut.\u_clock_root.vid_enable 
-`endif
-
-`ifndef CORE_SINK_NET
-`define CORE_SINK_NET dut.\u_hash.u_sram.u_macro .clk1
 `endif
 
 module switch_tb;
@@ -75,10 +75,11 @@ module switch_tb;
   logic model_sel = 1'b0;
   wire  model_clk = model_sel ? ~vid_clk : ~sys_clk;
 
-  // The port budgets are set against the mean arrival of the core clock, so
-  // in a timed run the stream and memory models follow the source delayed by
-  // the clock latency measured at CORE_SINK_NET. The bench's own ticks stay
-  // on the source, where the switches are aimed.
+  // The port budgets are set against the mean clock arrival at the port
+  // registers, so in a timed run the stream and memory models follow the
+  // source delayed by that arrival, which the timing tool measures at the
+  // run's corner (+model_latency_ns). The bench's own ticks stay on the
+  // source, where the switches are aimed.
   realtime model_latency = 0.0;
   logic    models_late   = 1'b0;
   logic    late_clk;
@@ -283,37 +284,35 @@ module switch_tb;
   // Only the first short phases are reported one by one
   localparam int SHORT_REPORTS = 3;
 
-  // With the layout's delays (+timed) the clock root's OR gate rises faster
-  // than it falls, so every phase at its output differs from the source's
-  // half period. A timed run then holds each switch phase to the steady phase
-  // of its own source at the same point, less the tolerance, in place of
-  // PULSE_LIMIT. The 10 ps default lies far above the 0.1 ps rounding of the
-  // annotated delays and far below any pulse that a gate could cut.
+  // With the layout's delays (+timed) the clock root's combiner rises and
+  // falls at different speeds, so a phase at its output differs from the
+  // source's half period. A timed run holds every phase to PULSE_LIMIT as a
+  // run without delays does, and in addition each switch phase to the steady
+  // phase of its own source at the same point, less the tolerance. The 10 ps
+  // default lies far above the 0.1 ps rounding of the annotated delays and far
+  // below any pulse that a gate could cut.
   logic    timed           = 1'b0;
   realtime phase_tolerance = ROUNDING;
 
   // Model clock latency
-  // The delay starts in a low phase of the models' clock, where the delayed
-  // clock is low too, so that no edge is lost or repeated.
-  realtime sys_rise = 0.0;
-
-  always @(posedge sys_clk)
-    sys_rise = $realtime;
-
+  // The delay starts just after a rise of sys_clk, in a low phase of the
+  // models' clock, where the delayed clock is low too, so that no edge is
+  // lost or repeated.
   initial begin
-    realtime latency;
+    real latency;
 
     wait (timed === 1'b1 && rst_n === 1'b1);
-    @(posedge `CORE_SINK_NET);
-    latency = $realtime - sys_rise;
-    if (model_sel !== 1'b0 || latency + 0.01 >= SYS_HALF) begin
-      report_error("models", $sformatf("clock latency %0.4f ns at %0.4f ns, under %0.4f ns on sys_clk expected",
+    if (!$value$plusargs("model_latency_ns=%f", latency)) begin
+      report_error("models", "no clock latency for the models in a timed run (+model_latency_ns)");
+    end else if (model_sel !== 1'b0 || latency < 0.0 || latency + 0.01 >= SYS_HALF) begin
+      report_error("models", $sformatf("clock latency %0.4f ns on sys_clk at %0.4f ns, 0 to %0.4f ns expected",
                                        latency, $realtime, SYS_HALF - 0.01));
     end else begin
-      #(0.01);
+      @(posedge sys_clk);
+      #(latency + 0.01);
       model_latency = latency;
       models_late   = 1'b1;
-      $display("models: clock latency %0.4f ns at the core, models delayed from %0.4f ns", latency, $realtime);
+      $display("models: clock latency %0.4f ns, models delayed from %0.4f ns", latency, $realtime);
     end
   end
 
@@ -360,7 +359,7 @@ module switch_tb;
           shortest_low = width;
         if (width < PULSE_LIMIT - ROUNDING) begin
           short_pulses++;
-          if (!timed && short_pulses <= SHORT_REPORTS)
+          if (short_pulses <= SHORT_REPORTS)
             report_error("core_clk", $sformatf("%s phase of %0.4f ns ends at %0.4f ns, the limit is %0.4f ns",
                                                core_clk ? "low" : "high", width, $realtime, PULSE_LIMIT));
         end
@@ -413,6 +412,7 @@ module switch_tb;
 
   int   handshake_hold       = HANDSHAKE_HOLD;
   int   handshake_changes    = 0;
+  int   handshake_checked    = 0;
   int   handshake_shortest   = 1 << 30;
   logic [2:0] handshake_seen = 3'bxxx;
   int   handshake_last [3];
@@ -430,6 +430,7 @@ module switch_tb;
         if (handshake_level[index] !== 1'b0 && handshake_level[index] !== 1'b1)
           report_error("handshake", $sformatf("%s is %b", handshake_name(index), handshake_level[index]));
         if (handshake_last[index] >= 0) begin
+          handshake_checked++;
           if (core_rises - handshake_last[index] < handshake_shortest)
             handshake_shortest = core_rises - handshake_last[index];
           if (core_rises - handshake_last[index] < handshake_hold)
@@ -958,11 +959,8 @@ module switch_tb;
       phase_tolerance = 0.010;
     if ($value$plusargs("phase_tolerance_ns=%f", tolerance))
       phase_tolerance = tolerance;
-    if (timed)
-      $display("phase rule: no switch phase shorter than its source's steady phase less %0.4f ns", phase_tolerance);
-    else
-      $display("phase rule: no phase shorter than %0.4f ns, no switch phase shorter than its source's steady phase",
-               PULSE_LIMIT);
+    $display("phase rule: no phase shorter than %0.4f ns, no switch phase shorter than its source's steady phase less %0.4f ns",
+             PULSE_LIMIT, phase_tolerance);
     void'($value$plusargs("handshake_hold=%d", handshake_hold));
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("case=%s", case_name));
@@ -1075,7 +1073,7 @@ module switch_tb;
       report_error("end", "stat_idle is low at the end");
     if (stat_clock_sel !== expected_sel)
       report_error("end", $sformatf("stat_clock_sel %b, expected %b", stat_clock_sel, expected_sel));
-    if (!timed && short_pulses > SHORT_REPORTS)
+    if (short_pulses > SHORT_REPORTS)
       report_error("core_clk", $sformatf("%0d phases shorter than %0.4f ns in all, the shortest %0.4f ns",
                                          short_pulses, PULSE_LIMIT,
                                          (shortest_high < shortest_low) ? shortest_high : shortest_low));
@@ -1162,6 +1160,9 @@ module switch_tb;
     realtime fewest_high [2];
     realtime fewest_low  [2];
     int      pairs_seen;
+    int      steady_faults;
+    string   pulse_text;
+    string   steady_text;
 
     shortest   = (shortest_high < shortest_low) ? shortest_high : shortest_low;
     pairs_seen = 0;
@@ -1197,6 +1198,7 @@ module switch_tb;
         check_phase($sformatf("switch %0d, unfinished,", switch_count + 1), source, 1'b0, window_low[source]);
       end
     end
+    steady_faults = phase_faults;
 
     $display("switches %0d (%0d with drain_req, %0d by clk_sel), mid-tile %0d, mid-frame %0d, with bursts outstanding %0d",
              switch_count, drained_switches, select_switches, mid_tile, mid_frame, with_outstanding);
@@ -1238,19 +1240,41 @@ module switch_tb;
       else
         $display("steady %s at core_clk: none seen", source_name(source));
     end
-    $display("handshake levels: %0d changes, the shortest hold %0d core_clk cycles, %0d required",
-             handshake_changes, handshake_shortest, handshake_hold);
-    if (handshake_changes < 2 * SWITCH_COUNT) begin
+    // The first change of each level has no hold before it
+    if (handshake_checked > 0)
+      $display("handshake: %0d changes checked, shortest hold %0d core_clk cycles, %0d required",
+               handshake_checked, handshake_shortest, handshake_hold);
+    else
+      $display("handshake: 0 changes checked, %0d required", handshake_hold);
+    if (handshake_checked < 2 * SWITCH_COUNT) begin
       phase_faults++;
-      $display("ERROR, handshake: %0d changes of the handshake levels, at least %0d expected",
-               handshake_changes, 2 * SWITCH_COUNT);
+      $display("ERROR, handshake: %0d of %0d changes of the handshake levels checked, at least %0d expected",
+               handshake_checked, handshake_changes, 2 * SWITCH_COUNT);
     end
     for (int source = 0; source < 2; source++)
       $display("shortest switch phases of %s: high %s, low %s", source_name(source), phase_ns(fewest_high[source]),
                phase_ns(fewest_low[source]));
-    $display("shortest core_clk high %0.4f ns, low %0.4f ns, under %0.4f ns %0d%s, handshakes while drained %0d",
-             shortest_high, shortest_low, PULSE_LIMIT, short_pulses, timed ? " (not a fault with delays)" : "",
-             window_handshakes);
+
+    // Rules at the combiner's output
+    pulse_text = $sformatf("pulse rule: shortest core_clk high %s, low %s against %0.4f ns, ",
+                           phase_ns(shortest_high), phase_ns(shortest_low), PULSE_LIMIT);
+    if (shortest_high >= 1.0e9 || shortest_low >= 1.0e9) begin
+      phase_faults++;
+      $display("%sno whole phase seen: FAIL", pulse_text);
+    end else if (shortest < PULSE_LIMIT - ROUNDING) begin
+      phase_faults++;
+      $display("%s%0d phases under it, the shortest %0.1f ps under: FAIL", pulse_text, short_pulses,
+               1000.0 * (PULSE_LIMIT - shortest));
+    end else
+      $display("%spass", pulse_text);
+    steady_text = "steady-phase rule:";
+    for (int source = 0; source < 2; source++)
+      steady_text = {steady_text, $sformatf(" %s high %s of steady %s, low %s of steady %s;", source_name(source),
+                                            phase_ns(fewest_high[source]), phase_ns(steady_high[source]),
+                                            phase_ns(fewest_low[source]), phase_ns(steady_low[source]))};
+    $display("%s tolerance %0.2f ps, %0d faults: %s", steady_text, 1000.0 * phase_tolerance, steady_faults,
+             (steady_faults == 0) ? "pass" : "FAIL");
+    $display("handshakes while drained %0d", window_handshakes);
     if (errors == 0 && phase_faults == 0 && switch_count == SWITCH_COUNT) begin
       $display("SWITCH PASS: %0d switches, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns%s",
                switch_count, pairs_seen, frames_done, shortest, timed ? ", switch phases within the steady ones" : "");
