@@ -18,6 +18,9 @@ XPROP_NETLIST ?= build/synth/pamba_fbc.v
 SWITCH_OFFSET   ?= 3.1173
 SWITCH_VID_HALF ?= 6.7386
 
+# -DCORE_CLK_OR3 for a netlist with the earlier OR3 combiner in the clock root
+SWITCH_DEFINES  ?=
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -48,10 +51,11 @@ define sim_run
 	done
 	@printf '%s\n' $(2) > $(1)/files.f
 	@echo "$(3): running, log $(1)/run.log"
-	@status=0; \
+	@status=0; start=$$(date +%s); \
 	timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(1)/files.f --top $(3) --seed $(SIM_SEED) -nospecify \
 	    --timescale 1ns/1ps --threads $(SIM_THREADS) $(4) > $(1)/run.log 2>&1 || status=$$?; \
 	grep -v -i 'warning' $(1)/run.log | sed 's/^/    /' | tail -40; \
+	echo "$(3): wall time $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -eq 124 ]; then echo "$(3): time-out after $(SIM_TIMEOUT) s"; fi; \
 	if [ $$status -ne 0 ] || ! grep -q '^$(5) PASS' $(1)/run.log; then \
 	    echo "$(3): FAIL (exit $$status)"; exit 1; \
@@ -72,7 +76,8 @@ endef
 
 .PHONY: sim switch-sim scan-sim xprop-rtl xprop-netlist
 .PHONY: switch-sim-slow switch-sim-fast switch-root-slow switch-root-fast switch-root-bad
-.PHONY: sim-bad switch-sim-bad switch-sim-phase-bad switch-sim-handshake-bad switch-timing-bad scan-sim-bad xprop-bad
+.PHONY: sim-bad switch-sim-bad switch-sim-phase-bad switch-sim-handshake-bad switch-sim-handshake-idle-bad
+.PHONY: switch-timing-bad switch-pulse-bad scan-sim-bad xprop-bad
 
 sim: switch-sim scan-sim xprop-rtl xprop-netlist
 
@@ -80,7 +85,7 @@ sim: switch-sim scan-sim xprop-rtl xprop-netlist
 # Clock switches on the netlist
 # ----------------------------------------------------------------------------
 
-SWITCH_SOURCES = $(KIT_MODELS) $(SRAM_MODELS) $(1) $(BENCH_MODELS) tests/switch/switch_tb.sv
+SWITCH_SOURCES = $(SWITCH_DEFINES) $(KIT_MODELS) $(SRAM_MODELS) $(1) $(BENCH_MODELS) tests/switch/switch_tb.sv
 SWITCH_ARGS    = +cases=tests/cases +vid_offset_ns=$(SWITCH_OFFSET) +vid_half_ns=$(SWITCH_VID_HALF)
 
 switch-sim:
@@ -107,6 +112,11 @@ switch-sim-phase-bad:
 switch-sim-handshake-bad:
 	$(call sim_run,$(SIM_BUILD)/switch-handshake-bad,$(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS) +handshake_hold=22,SWITCH)
 
+# The handshake probes moved to rst_n, which never changes after reset, so
+# that no change is checked
+switch-sim-handshake-idle-bad:
+	$(call sim_run,$(SIM_BUILD)/switch-handshake-idle-bad,-DHOLD_SEL_NET=rst_n -DSYS_ENABLE_NET=rst_n -DVID_ENABLE_NET=rst_n $(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS),SWITCH)
+
 # ----------------------------------------------------------------------------
 # Clock switches with the routed layout's delays
 # ----------------------------------------------------------------------------
@@ -117,44 +127,51 @@ SWITCH_TIMED_VIEWS     ?= $(dir $(SWITCH_TIMED_NETLIST))views
 SWITCH_TIMED_TIMEOUT   ?= 1800
 SWITCH_PHASE_TOLERANCE ?= 0.010
 SWITCH_SRAM_DERATES    ?= constraints/design_rules.sdc
+SWITCH_MODE_SDC        ?= constraints/mode_a.sdc
 
 # $(1) corner, $(2) run folder, $(3) 1 to keep the clock root's delays alone,
 # $(4) netlist. OpenSTA writes the corner's delays from the netlist and the
-# final layout's parasitics. The SRAM read arcs take the constraints' SRAM
+# final layout's parasitics, and in the same session measures the mean clock
+# arrival at the port registers with the mode's constraints, which the stream
+# and memory models follow (with the clock root's delays alone, the arrival
+# at the combiner's output). The SRAM read arcs take the constraints' SRAM
 # derate, and the SRAM models take the derated read delay. The kit's cell
 # models keep their specify blocks and take those delays, and the SRAM models
 # are timed at their pins. Timing checks only report (+no_notifier), so that
 # a synchronizer never turns unknown, and the report may list violations at
-# synchronizer inputs alone. The bench holds each switch phase to the steady
-# phase of its source (+timed).
+# synchronizer inputs alone. The bench holds every core_clk phase to half a
+# sys_clk period and each switch phase to the steady phase of its source.
 define switch_timed_run
 	@mkdir -p $(2)
-	@rm -f $(2)/run.log $(2)/timing_checks.tsv $(2)/layout.sdf $(2)/pamba_fbc.sdf $(2)/clock_root.sdf $(2)/sram_read.f
+	@rm -f $(2)/run.log $(2)/timing_checks.tsv $(2)/layout.sdf $(2)/pamba_fbc.sdf $(2)/clock_root.sdf $(2)/sram_read.f $(2)/model_latency.f
+	@date +%s > $(2)/start
 	@echo "$@: writing the $(1) corner's delays, log $(2)/sdf.log"
 	@SDF_CORNER=$(1) SDF_NETLIST=$(4) SDF_SPEF=$(basename $(SWITCH_TIMED_NETLIST)).$(1).spef \
-	SDF_FILE=$(2)/layout.sdf FLOW_VIEWS=$(SWITCH_TIMED_VIEWS) \
+	SDF_FILE=$(2)/layout.sdf FLOW_VIEWS=$(SWITCH_TIMED_VIEWS) SDF_MODE_SDC=$(SWITCH_MODE_SDC) \
+	SDF_LATENCY_FILE=$(2)/model_latency.f SDF_LATENCY_AT=$(if $(filter 1,$(3)),root,ports) \
 	timeout 900 $(STA) -no_init -no_splash -threads $(SIM_THREADS) -exit tests/switch/write_sdf.tcl > $(2)/sdf.log 2>&1; \
-	if ! grep -q '^sdf: ' $(2)/sdf.log; then \
+	if ! grep -q '^sdf: ' $(2)/sdf.log || ! grep -q '^models: ' $(2)/sdf.log || ! test -s $(2)/model_latency.f; then \
 	    grep -E -i 'fail|error' $(2)/sdf.log | head -5; \
-	    echo "$@: FAIL (no delays written)"; exit 1; \
-	fi
+	    echo "$@: FAIL (no delays or no clock arrival written)"; exit 1; \
+	fi; \
+	grep -E '^(arrival|models): ' $(2)/sdf.log | sed 's/^/    /'
 	@python3 tests/switch/sram_read_delay.py $(2)/layout.sdf $(2)/pamba_fbc.sdf --corner $(1) \
 	    --constraints $(SWITCH_SRAM_DERATES) --plusargs $(2)/sram_read.f || { echo "$@: FAIL"; exit 1; }
 	@rm -f $(2)/layout.sdf
 	@if [ "$(3)" = 1 ]; then \
 	    python3 tests/switch/clock_root_sdf.py $(2)/pamba_fbc.sdf $(2)/clock_root.sdf || { echo "$@: FAIL"; exit 1; }; \
 	fi
-	@printf '%s\n' -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MODELS) \
-	    $(4) $(BENCH_MODELS) tests/switch/switch_tb.sv > $(2)/files.f
+	@printf '%s\n' $(SWITCH_DEFINES) -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	    $(SRAM_MODELS) $(4) $(BENCH_MODELS) tests/switch/switch_tb.sv > $(2)/files.f
 	@echo "$@: running, log $(2)/run.log"
 	@log=$(2)/run.log; status=0; checks=0; start=$$(date +%s); \
 	timeout $(SWITCH_TIMED_TIMEOUT) $(POPPY) sim -f $(2)/files.f --top switch_tb --seed $(SIM_SEED) \
 	    --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	    -sdf max:switch_tb.dut=$(2)/$(if $(filter 1,$(3)),clock_root,pamba_fbc).sdf \
-	    +no_notifier -tchk_report $(2)/timing_checks.tsv $(SWITCH_ARGS) -f $(2)/sram_read.f \
+	    +no_notifier -tchk_report $(2)/timing_checks.tsv $(SWITCH_ARGS) -f $(2)/sram_read.f -f $(2)/model_latency.f \
 	    +timed +phase_tolerance_ns=$(SWITCH_PHASE_TOLERANCE) > $$log 2>&1 || status=$$?; \
 	grep -v -i 'warning' $$log | sed 's/^/    /' | tail -75; \
-	echo "$@: simulation took $$(( $$(date +%s) - start )) s"; \
+	echo "$@: simulation took $$(( $$(date +%s) - start )) s, wall time with the delays $$(( $$(date +%s) - $$(cat $(2)/start) )) s"; \
 	if [ $$status -eq 124 ]; then echo "$@: time-out after $(SWITCH_TIMED_TIMEOUT) s"; fi; \
 	if ! grep -q '^\[sdf\] .*(0 not found, 0 CELLTYPE mismatch).* 0 unresolved).* parse errors 0' $$log; then \
 	    echo "$@: the delays did not reach every cell that they name"; checks=1; \
@@ -192,6 +209,16 @@ switch-root-bad:
 	    echo "$@: the variant changed $$gates gates and $$enables enables, 3 and 2 expected"; exit 1; \
 	fi
 	$(call switch_timed_run,slow,$(SIM_BUILD)/switch-root-bad,1,$(SIM_BUILD)/switch-root-bad/netlist.v)
+
+# The earlier OR3 combiner in place of the inverters and NAND3, with the slow
+# corner's delays. Its output falls later than it rises, which shortens every
+# low phase of core_clk from sys_clk below half a period alike, so only the
+# half-period rule can see it.
+switch-pulse-bad: SWITCH_DEFINES += -DCORE_CLK_OR3
+switch-pulse-bad:
+	@mkdir -p $(SIM_BUILD)/switch-pulse-bad
+	python3 tests/switch/or3_root.py $(SWITCH_TIMED_NETLIST) $(SIM_BUILD)/switch-pulse-bad/netlist.v
+	$(call switch_timed_run,slow,$(SIM_BUILD)/switch-pulse-bad,0,$(SIM_BUILD)/switch-pulse-bad/netlist.v)
 
 # Violations at a core register and a pulse width violation at a synchronizer,
 # then a cut phase in a timed run
@@ -264,6 +291,14 @@ sim-bad:
 	@grep -q 'handshake: .* changed 21 core_clk cycles after its last change, 22 required' \
 	    $(SIM_BUILD)/switch-handshake-bad/run.log || \
 	    { echo "switch-sim-handshake-bad: failed without a short handshake hold"; exit 1; }
+	$(call expect_fail,switch-sim-handshake-idle-bad,$(SIM_BUILD)/switch-handshake-idle-bad,SWITCH)
+	@grep -q '^ERROR, handshake: 0 of 0 changes of the handshake levels checked' \
+	    $(SIM_BUILD)/switch-handshake-idle-bad/run.log || \
+	    { echo "switch-sim-handshake-idle-bad: failed without a missing handshake check"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-timing-bad
+	$(call expect_fail,switch-pulse-bad,$(SIM_BUILD)/switch-pulse-bad,SWITCH)
+	@grep -q '^pulse rule: .* under: FAIL' $(SIM_BUILD)/switch-pulse-bad/run.log && \
+	grep -q '^steady-phase rule: .* 0 faults: pass' $(SIM_BUILD)/switch-pulse-bad/run.log || \
+	    { echo "switch-pulse-bad: failed without a pulse under half a period alone"; exit 1; }
 	$(call expect_fail,scan-sim-bad,$(SIM_BUILD)/scan-bad,SCAN)
 	$(call expect_fail,xprop-bad,$(SIM_BUILD)/xprop-bad,XPROP)
