@@ -15,10 +15,19 @@ min_clock_tree_path and max_clock_tree_path tables at the flat clock port's
 transition (0, since no driver is set) and compared with the flat latency
 without derates, because OpenSTA applies none to a model's latency.
 
+Inputs bounded by a path delay exception (the asynchronous inputs'
+set_max_delay -ignore_clock_latency) can only be held by a model as clocked
+checks that count the clock latency, so the models carry no arc on them and
+the bound goes to the chip in the asynchronous inputs fragment. For such an
+input the model must have no timing group, neither in its Liberty nor
+through the wrapper, and the fragment, sourced for the model's mode and
+corner, must bound the chip's delay to the pin by the flat bound less the
+flat internal delay (the latest arrival at a register less the arrival at
+the port), with -ignore_clock_latency and no hold check.
+
 A difference fails beyond the tolerance below. An arc that only one side
-has fails. Arcs bounded by a path delay exception in the constraints (the
-asynchronous inputs' set_max_delay -ignore_clock_latency) are listed and
-not compared, since a model can only hold them as clocked checks.
+has fails, and so does an exception that the fragment does not cover or a
+fragment bound without an exception.
 """
 import argparse
 import concurrent.futures
@@ -42,6 +51,8 @@ TOLERANCE_NS = 0.020
 TOLERANCE_FRACTION = 0.02
 
 SESSION_TIMEOUT_S = 1800
+FRAGMENT_NAME = f"{DESIGN}.async_inputs.sdc"
+FRAGMENT_INSTANCE = "u_block"
 CHECK_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "model_check.tcl")
 
 # session warnings that change no figure
@@ -292,7 +303,7 @@ def run_session(sta, environment, log_path):
 def read_figures(path):
     if not os.path.exists(path):
         raise CheckError(f"no figures {path}")
-    ports, latency = {}, {}
+    ports, latency, internal = {}, {}, {}
     complete = False
     with open(path) as figures:
         for number, line in enumerate(figures, 1):
@@ -310,11 +321,52 @@ def read_figures(path):
                 if key in latency:
                     raise CheckError(f"{path}:{number}: latency {' '.join(key)} twice")
                 latency[key] = [float(fields[4]), float(fields[5])]
+            elif fields[0] == "internal" and len(fields) == 4:
+                if fields[1] in internal:
+                    raise CheckError(f"{path}:{number}: internal {fields[1]} twice")
+                internal[fields[1]] = (float(fields[2]), fields[3])
             else:
                 raise CheckError(f"{path}:{number}: can't read '{line.strip()}'")
     if not complete:
         raise CheckError(f"{path} ends early")
-    return ports, latency
+    return ports, latency, internal
+
+
+def read_port_bounds(port_sdc):
+    """set_max_delay -ignore_clock_latency values by port, from the flat
+    session's written constraints."""
+    with open(port_sdc) as constraints:
+        text = constraints.read().replace("\\\n", " ")
+    bounds = {}
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0] != "set_max_delay" or "-from" not in words:
+            continue
+        if "-to" in words or "-through" in words or "get_ports" not in line:
+            continue
+        if "-ignore_clock_latency" not in words:
+            continue
+        for port in re.findall(r"get_ports \{?([^}\]\s]+)\}?\]", line):
+            bounds[port] = float(words[-1])
+    return bounds
+
+
+def source_fragment(path, mode, corner):
+    """Commands that the fragment gives for one mode and corner, each as a
+    list of its words."""
+    script = f"""
+proc get_pins {{pattern}} {{ return "pin $pattern" }}
+proc set_max_delay {{args}} {{ puts [join [concat set_max_delay $args] "\\t"] }}
+proc set_false_path {{args}} {{ puts [join [concat set_false_path $args] "\\t"] }}
+set pamba_fbc_instance {FRAGMENT_INSTANCE}
+set pamba_fbc_mode {mode}
+set pamba_fbc_corner {corner}
+source {{{path}}}
+"""
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode:
+        raise CheckError(f"can't source {path} for {mode} {corner}: {result.stderr.strip()}")
+    return [line.split("\t") for line in result.stdout.splitlines()]
 
 
 # ----------------------------------------------------------------------------
@@ -332,8 +384,10 @@ def kind_of(key):
 
 
 def compare(model, flat_ports, flat_latency, model_ports):
-    rows, failures, exceptions = [], [], []
-    counts = {"setup": 0, "hold": 0, "clock to output": 0, "latency": 0}
+    """Clocked arcs against the model; arcs under a path delay exception
+    must be absent from it and are returned for the fragment."""
+    rows, failures, bounded = [], [], []
+    counts = {"setup": 0, "hold": 0, "clock to output": 0, "latency": 0, "bounded": 0}
 
     for key in sorted(set(flat_ports) | set(model_ports)):
         label = " ".join(key[1:])
@@ -341,11 +395,19 @@ def compare(model, flat_ports, flat_latency, model_ports):
         if flat is None:
             failures.append(f"{key[0]} {label}: in the model, not in the flat timing")
             continue
+        if flat["class"] == "exception":
+            counts["bounded"] += 1
+            bounded.append((f"{key[0]} {label}", flat["value"], modeled["value"] if modeled else None))
+            if modeled is not None:
+                failures.append(f"{key[0]} {label}: the model has an arc ({flat['role']}) under the path delay "
+                                f"exception, flat {flat['value']:.4f} model {modeled['value']:.4f}, "
+                                f"expected none")
+            continue
         if modeled is None:
             failures.append(f"{key[0]} {label}: in the flat timing ({flat['role']}), not in the model")
             continue
-        if "exception" in (flat["class"], modeled["class"]):
-            exceptions.append((f"{key[0]} {label}", flat["value"], modeled["value"]))
+        if modeled["class"] == "exception":
+            failures.append(f"{key[0]} {label}: under a path delay exception in the model only")
             continue
         if key[0] == "input":
             arc_value = modeled["extra"]
@@ -381,7 +443,71 @@ def compare(model, flat_ports, flat_latency, model_ports):
         if ratio > 1.0:
             failures.append(f"{label}: flat {flat:.4f} model {modeled:.4f} differs by "
                             f"{difference * 1000:+.1f} ps (limit {limit * 1000:.1f} ps)")
-    return rows, failures, counts, exceptions
+    return rows, failures, counts, bounded
+
+
+def check_bounded_inputs(model, mode, corner, flat_ports, flat_internal, port_bounds, fragment):
+    """Inputs under a path delay exception: no arc in the model, and the
+    fragment's chip bound equal to the flat bound less the flat internal
+    delay."""
+    failures, rows = [], []
+    bounded = sorted({key[1] for key, flat in flat_ports.items() if flat["class"] == "exception"})
+    for port in bounded:
+        arcs = model["arcs"].get(port)
+        if arcs is None:
+            failures.append(f"{port}: no pin in the model")
+        elif arcs:
+            kinds = sorted({f"{kind} of {related}" for related, kind in arcs})
+            failures.append(f"{port}: the model has {len(arcs)} timing arcs ({', '.join(kinds)}), "
+                            f"expected none under the path delay exception")
+
+    if not os.path.exists(fragment):
+        failures.append(f"no fragment {fragment}")
+        return failures, rows
+    commands = source_fragment(fragment, mode, corner)
+    limits, hold_cut = {}, set()
+    for words in commands:
+        pins = [word.split()[1] for word in words if word.startswith("pin ")]
+        target = pins[0].split("/", 1)[1] if len(pins) == 1 and "/" in pins[0] else None
+        instance_ok = len(pins) == 1 and pins[0].split("/", 1)[0] == FRAGMENT_INSTANCE
+        if words[0] == "set_max_delay" and instance_ok:
+            if "-ignore_clock_latency" not in words or "-to" not in words or "-from" in words \
+                    or "-through" in words:
+                failures.append(f"fragment: '{' '.join(words)}' is not a bound to the pin with "
+                                f"-ignore_clock_latency")
+                continue
+            values = [word for word in words[1:] if re.fullmatch(r"-?[0-9.]+(e-?\d+)?", word)]
+            if len(values) != 1 or target in limits:
+                failures.append(f"fragment: can't read '{' '.join(words)}'")
+                continue
+            limits[target] = float(values[0])
+        elif words[0] == "set_false_path" and words[1:3] == ["-hold", "-to"] and instance_ok and len(words) == 4:
+            hold_cut.add(target)
+        else:
+            failures.append(f"fragment: unexpected command '{' '.join(words)}'")
+
+    for port in sorted(set(limits) - set(bounded)):
+        failures.append(f"{port}: bounded in the fragment, no path delay exception in the flat timing")
+    for port in bounded:
+        if port not in limits:
+            failures.append(f"{port}: under a path delay exception, not bounded in the fragment")
+            continue
+        if port not in hold_cut:
+            failures.append(f"{port}: the fragment leaves a hold check on the pin")
+        if port not in flat_internal or port not in port_bounds:
+            failures.append(f"{port}: no flat internal delay or bound")
+            continue
+        internal, register = flat_internal[port]
+        fragment_internal = port_bounds[port] - limits[port]
+        difference = fragment_internal - internal
+        limit = tolerance(internal)
+        rows.append((abs(difference) / limit, f"internal {port} to {register}", internal, fragment_internal,
+                     difference, limit, limits[port]))
+        if abs(difference) > limit:
+            failures.append(f"{port}: fragment internal delay {fragment_internal:.4f} (bound {port_bounds[port]:.4f} "
+                            f"less {limits[port]:.4f}), flat {internal:.4f} to {register}, differs by "
+                            f"{difference * 1000:+.1f} ps (limit {limit * 1000:.1f} ps)")
+    return failures, rows
 
 
 def check_inventory(mode, model, expected_name):
@@ -443,10 +569,12 @@ def check_one(args, settings, mode, corner):
         "MODEL_CHECK_LIBERTY": model_path, "MODEL_CHECK_NETLIST": wrapper, "MODEL_CHECK_SDC": wrapper_sdc,
     }, os.path.join(work, "model.log"))
 
-    flat_ports, flat_latency = read_figures(flat_figures)
-    model_ports, _ = read_figures(model_figures)
-    rows, compare_failures, counts, exceptions = compare(model, flat_ports, flat_latency, model_ports)
-    failures += compare_failures
+    flat_ports, flat_latency, flat_internal = read_figures(flat_figures)
+    model_ports, _, _ = read_figures(model_figures)
+    rows, compare_failures, counts, bounded = compare(model, flat_ports, flat_latency, model_ports)
+    bounded_failures, internal_rows = check_bounded_inputs(model, mode, corner, flat_ports, flat_internal,
+                                                           read_port_bounds(port_sdc), args.fragment)
+    failures += bounded_failures + compare_failures
     if not rows:
         failures.append("no arc compared")
 
@@ -454,19 +582,25 @@ def check_one(args, settings, mode, corner):
         report.write(f"{'arc':60s} {'flat':>10s} {'model':>10s} {'diff ps':>9s} {'limit ps':>9s}\n")
         for ratio, label, flat, modeled, difference, limit in sorted(rows, reverse=True):
             report.write(f"{label:60s} {flat:10.4f} {modeled:10.4f} {difference * 1000:9.1f} {limit * 1000:9.1f}\n")
-        for label, flat, modeled in exceptions:
-            report.write(f"{label:60s} {flat:10.4f} {modeled:10.4f} {(modeled - flat) * 1000:9.1f} "
-                         f"{'not compared, path delay exception':>9s}\n")
+        report.write(f"\n{'under a path delay exception':60s} {'flat':>10s} {'model':>10s}\n")
+        for label, flat, modeled in bounded:
+            report.write(f"{label:60s} {flat:10.4f} {'none' if modeled is None else f'{modeled:.4f}':>10s}\n")
+        report.write(f"\n{'fragment':60s} {'flat':>10s} {'fragment':>10s} {'diff ps':>9s} {'limit ps':>9s} "
+                     f"{'chip bound':>10s}\n")
+        for ratio, label, flat, modeled, difference, limit, chip in internal_rows:
+            report.write(f"{label:60s} {flat:10.4f} {modeled:10.4f} {difference * 1000:9.1f} {limit * 1000:9.1f} "
+                         f"{chip:10.4f}\n")
 
     total = sum(counts.values())
     summary = (f"{mode} {corner}: {total} arcs compared ({counts['setup']} setup, {counts['hold']} hold, "
-               f"{counts['clock to output']} clock to output, {counts['latency']} latency)")
+               f"{counts['clock to output']} clock to output, {counts['latency']} latency, "
+               f"{counts['bounded']} under path delay exceptions against the fragment)")
     if rows:
         worst = max(rows, key=lambda row: abs(row[4]))
         summary += f", worst difference {worst[4] * 1000:+.1f} ps at {worst[1]} (limit {worst[5] * 1000:.1f} ps)"
-    if exceptions:
-        ports = sorted({label.split()[1] for label, _, _ in exceptions})
-        summary += f", {len(exceptions)} under path delay exceptions not compared ({' '.join(ports)})"
+    for ratio, label, flat, modeled, difference, limit, chip in internal_rows:
+        summary += (f", {label.split()[1]} internal {modeled:.4f} flat {flat:.4f} "
+                    f"({difference * 1000:+.1f} ps), chip bound {chip:.4f}")
     summary += f", flat session {flat_seconds:.0f} s"
     return {"summary": summary, "failures": failures, "bare": bare}
 
@@ -479,6 +613,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--models", required=True, help="folder of the models and model_constraints")
     parser.add_argument("--constraints", help="mode constraints without set_driving_cell; default MODELS/model_constraints")
+    parser.add_argument("--fragment", help=f"chip bounds of the asynchronous inputs; default MODELS/{FRAGMENT_NAME}")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef-stem", required=True, help="parasitics are STEM.CORNER.spef")
     parser.add_argument("--views", required=True, help="folder of the SRAM Liberty views")
@@ -490,6 +625,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     args = parser.parse_args()
     args.constraints = args.constraints or os.path.join(args.models, "model_constraints")
+    args.fragment = args.fragment or os.path.join(args.models, FRAGMENT_NAME)
 
     try:
         settings = read_settings(args.settings)

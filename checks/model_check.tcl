@@ -7,7 +7,8 @@
 # the same figures for both. Input figures are independent of the input
 # delays: the latest (max) or earliest (min) arrival at the port that meets
 # every check, that is slack plus arrival or arrival minus slack. Output
-# figures are the arrivals at the port.
+# figures are the arrivals at the port. The flat side also writes the
+# internal delay of each input under a path delay exception.
 
 set side     $::env(MODEL_CHECK_SIDE)
 set figures  $::env(MODEL_CHECK_FIGURES)
@@ -81,6 +82,12 @@ foreach port [lsort [lmap pin [all_inputs] {get_full_name $pin}]] {
             }
             set edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
             set arrival [[[$path_end path] start_path] arrival]
+            if {$analysis eq "max" && [$path_end is_path_delay]} {
+                set delay [expr {[$path_end data_arrival_time] - $arrival}]
+                if {![info exists internal($port)] || $delay > [lindex $internal($port) 0]} {
+                    set internal($port) [list $delay [get_full_name [[$path_end path] pin]]]
+                }
+            }
             if {$analysis eq "max"} {
                 set value [expr {[$path_end slack] + $arrival}]
             } else {
@@ -99,6 +106,14 @@ foreach port [lsort [lmap pin [all_inputs] {get_full_name $pin}]] {
             lassign $worst($key) value class role margin
             puts $out [join [list input $port {*}$key $analysis [ns $value] $class $role [ns $margin]] "\t"]
         }
+    }
+}
+
+# Internal delay of each port under a path delay exception, the latest
+# arrival at a register less the arrival at the port
+if {$side eq "flat"} {
+    foreach port [lsort [array names internal]] {
+        puts $out [join [list internal $port [ns [lindex $internal($port) 0]] [lindex $internal($port) 1]] "\t"]
     }
 }
 
