@@ -2,7 +2,8 @@
 # views.mk : hand-off abstract and constraints held to the layout
 # ----------------------------------------------------------------------------
 
-.PHONY: check-abstract test-abstract-check check-constraints test-constraints-check
+.PHONY: check-abstract test-abstract-check check-constraints test-constraints-check \
+        test-constraints-check-exception
 
 OPENROAD       ?= openroad
 FLOW_BUILD     ?= build/flow
@@ -45,10 +46,13 @@ CONSTRAINTS_SPEF_FAST ?= $(HANDOFF_DIR)/pamba_fbc.fast.spef
 CONSTRAINTS_WORK      ?= $(VIEWS_BUILD)/constraints
 CONSTRAINTS_TOLERANCE ?= 0.002
 CONSTRAINTS_SECONDS   ?= 1800
+SIGNOFF_TIMING        ?= $(dir $(SIGNOFF_REPORT))timing
 
 # Each mode is timed under the written and under the original constraints,
-# one corner a session, slow for setup and fast for hold. The two corners of
-# one pair of constraints run side by side.
+# one corner a session, slow for setup and fast for hold, and the four
+# sessions of one mode run side by side. Besides each mode's worst slack,
+# every port's worst slack and the endpoints that the path exceptions reach
+# are compared with sign-off's per-endpoint tables and exception audit.
 check-constraints:
 	@rm -rf $(CONSTRAINTS_WORK)
 	@mkdir -p $(CONSTRAINTS_WORK)/inputs
@@ -74,12 +78,12 @@ check-constraints:
 	              $(OPENROAD) -no_init -threads 4 -exit checks/constraints_check.tcl > $$log 2>&1; \
 	              echo "exit $$?" >> $$log ) & \
 	        done; \
-	        wait; \
-	        echo "constraints: $$mode timed under the $$kind constraints"; \
 	    done; \
+	    wait; \
+	    echo "constraints: $$mode timed under the original and the written constraints"; \
 	done
 	@CHECK_STEP=compare CHECK_LOGS=$(CONSTRAINTS_WORK) CHECK_MODES="$(CONSTRAINTS_MODES)" \
-	    CHECK_REPORT=$(SIGNOFF_REPORT) CHECK_TOLERANCE=$(CONSTRAINTS_TOLERANCE) \
+	    CHECK_REPORT=$(SIGNOFF_REPORT) CHECK_SIGNOFF_TIMING=$(SIGNOFF_TIMING) CHECK_TOLERANCE=$(CONSTRAINTS_TOLERANCE) \
 	    tclsh checks/constraints_check.tcl | tee $(CONSTRAINTS_WORK)/result.txt; \
 	exit $${PIPESTATUS[0]}
 
@@ -101,5 +105,26 @@ test-constraints-check:
 	    echo "pass: the constraints check rejects mode A's constraints without their derates"; \
 	else \
 	    echo "FAIL: the constraints check did not reject mode A's constraints without their derates (exit $$status)"; \
+	    exit 1; \
+	fi
+
+# Mode A's written constraints without the hold false path from clk_sel and
+# rst_n must fail, because the endpoints under false paths drop from 16 to 6.
+test-constraints-check-exception:
+	@rm -rf $(VIEWS_BUILD)/tests/constraints_exception
+	@mkdir -p $(VIEWS_BUILD)/tests/constraints_exception/sdc
+	@python3 tests/cases/constraints_drop_exception.py $(CONSTRAINTS_SDC_DIR)/pamba_fbc.mode_a.sdc \
+	    $(VIEWS_BUILD)/tests/constraints_exception/sdc/pamba_fbc.mode_a.sdc
+	@$(MAKE) --no-print-directory check-constraints CONSTRAINTS_MODES=mode_a \
+	    CONSTRAINTS_SDC_DIR=$(VIEWS_BUILD)/tests/constraints_exception/sdc \
+	    CONSTRAINTS_WORK=$(VIEWS_BUILD)/tests/constraints_exception/run \
+	    > $(VIEWS_BUILD)/tests/constraints_exception/check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|constraints check)' $(VIEWS_BUILD)/tests/constraints_exception/check.log; \
+	if [ $$status -ne 0 ] && grep -qE '^FAIL mode_a: exceptions: set_false_path reaches [0-9]+ endpoints under the written constraints' \
+	        $(VIEWS_BUILD)/tests/constraints_exception/check.log; then \
+	    echo "pass: the constraints check rejects mode A's constraints without the false path from clk_sel and rst_n"; \
+	else \
+	    echo "FAIL: the constraints check did not reject mode A's constraints without the false path from clk_sel and rst_n (exit $$status)"; \
 	    exit 1; \
 	fi

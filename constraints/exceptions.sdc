@@ -13,13 +13,14 @@ set crossing_bound $sys_period
 # (sys_clk and vid_clk sides of the clock root, and the core's mode control), so its wire
 # delay is bounded instead of timed against a clock.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports clk_sel]
-# No hold check on the asynchronous clk_sel
+# clk_sel is asynchronous and reaches only synchronizer first stages, so it takes no hold check
 set_false_path -hold -from [get_ports clk_sel]
 
 # rst_n asserts asynchronously in every domain and is released through a two-stage
 # synchronizer in each (in test mode straight to the core flops), so its delay is bounded.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
-# No hold or removal check on the asynchronous rst_n
+# rst_n asserts asynchronously and its release is synchronized, so it takes no hold or
+# removal check
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
@@ -33,15 +34,20 @@ set_false_path -hold -from [get_ports rst_n]
 # the first stage of a two-stage synchronizer. A capture one edge early or late
 # only moves the handshake by one cycle, which every side of it waits out: the
 # gate enables close before the other side opens them, and the core waits for
-# the new enable before it counts the settle cycles. The switch bench asserts
-# the 16-cycle hold of all three levels on the netlist.
+# the new enable before it counts the settle cycles. The switch testbench's
+# handshake check fails any level that changes again within 16 core_clk cycles.
+# It runs on the routed netlist without delays (make sim-layout) and with the
+# slow and fast corner delays (make switch-sim-slow, make switch-sim-fast), and
+# make signoff runs all three.
 
 set hold_source  [get_cells {u_mode_control.hold_sel*}]
 set hold_targets [get_pins {u_clock_root.u_sys_hold.stage1*/D u_clock_root.u_vid_hold.stage1*/D}]
 
 # hold_sel leaves the core and is synchronized on the falling edges of sys_clk and vid_clk
 set_max_delay $crossing_bound -ignore_clock_latency -from $hold_source -to $hold_targets
-# No hold check into the hold_sel synchronizers
+# hold_sel holds for at least 16 core_clk cycles after each change, so its synchronizers
+# take no hold check. Checked by the switch testbench in make sim-layout,
+# switch-sim-slow and switch-sim-fast.
 set_false_path -hold -from $hold_source -to $hold_targets
 
 set sys_enable         [get_cells {u_clock_root.sys_enable*}]
@@ -49,7 +55,9 @@ set sys_enable_targets [get_pins {u_clock_root.u_vid_other.stage1*/D u_mode_cont
 
 # The sys_clk gate enable is synchronized into the vid_clk side and into the core
 set_max_delay $crossing_bound -ignore_clock_latency -from $sys_enable -to $sys_enable_targets
-# No hold check into the sys_clk enable synchronizers
+# sys_enable holds for at least 16 core_clk cycles after each change, so its synchronizers
+# take no hold check. Checked by the switch testbench in make sim-layout,
+# switch-sim-slow and switch-sim-fast.
 set_false_path -hold -from $sys_enable -to $sys_enable_targets
 
 set vid_enable         [get_cells {u_clock_root.vid_enable*}]
@@ -57,5 +65,7 @@ set vid_enable_targets [get_pins {u_clock_root.u_sys_other.stage1*/D u_mode_cont
 
 # The vid_clk gate enable is synchronized into the sys_clk side and into the core
 set_max_delay $crossing_bound -ignore_clock_latency -from $vid_enable -to $vid_enable_targets
-# No hold check into the vid_clk enable synchronizers
+# vid_enable holds for at least 16 core_clk cycles after each change, so its synchronizers
+# take no hold check. Checked by the switch testbench in make sim-layout,
+# switch-sim-slow and switch-sim-fast.
 set_false_path -hold -from $vid_enable -to $vid_enable_targets

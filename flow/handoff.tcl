@@ -31,6 +31,10 @@ switch $kind {
     }
     constraints {
         set mode $::env(HANDOFF_MODE)
+
+        # As for the models, the parasitics go in first, so that the budgets'
+        # reference register is the one that sign-off picks at this corner.
+        read_spef $build_dir/7_final.$corner.spef
         read_sdc $::env(HANDOFF_SDC)
         set_propagated_clock [all_clocks]
         write_sdc $handoff_dir/$design_name.$mode.sdc
