@@ -150,6 +150,10 @@ handoff: flow-parasitics
 	    || { echo "handoff: async_inputs failed, log $(HANDOFF_DIR)/logs/async_inputs.log"; exit 1; }; \
 	grep -h '^flow:' $(HANDOFF_DIR)/logs/async_inputs.log; \
 	echo "handoff: $$(( $$(echo $$jobs | wc -w) + 1 )) sessions in $$(( $$(date +%s) - start )) s"
+	@for mode in $(HANDOFF_MODES); do \
+	    python3 flow/sdc_reasons.py $(HANDOFF_DIR)/pamba_fbc.$$mode.sdc --source constraints/$$mode.sdc \
+	        --output $(HANDOFF_DIR)/pamba_fbc.$$mode.sdc || { echo "handoff: an exception of $$mode has no reason"; exit 1; }; \
+	done
 	@for file in $(HANDOFF_DIR)/*.lef $(HANDOFF_DIR)/*.sdc $(HANDOFF_DIR)/*.lib; do \
 	    case $$file in \
 	        *.lib) header="/* $(HANDOFF_HEADER) */" ;; \
