@@ -251,12 +251,15 @@ proc pin_distance {x y} {
     return $best
 }
 
+# gates first, then the combiner and its inverters, then the registers
 set root_cells {}
 foreach inst [$block getInsts] {
-    if {[string match $clock_root_pattern [plain_name $inst]]} {
+    set name [plain_name $inst]
+    if {[string match $clock_root_pattern $name]} {
         set master [[$inst getMaster] getName]
-        set rank [expr {[string match *dlclkp* $master] ? 0 : ([string match *or3* $master] ? 1 : 2)}]
-        lappend root_cells [list $rank [plain_name $inst] $inst]
+        set combiner [expr {$name eq $clock_root_combiner || [string match *clkinv* $master]}]
+        set rank [expr {[string match *dlclkp* $master] ? 0 : ($combiner ? 1 : 2)}]
+        lappend root_cells [list $rank $name $inst]
     }
 }
 set root_cells [lsort -index 1 $root_cells]
