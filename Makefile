@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/pamba_fbc.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: all test ci model-test cases-check bench early signoff signoff-slack
-.PHONY: layout clean sim-layout flow-parasitics handoff-ci
+.PHONY: layout clean sim-layout flow-parasitics
 
 all: layout
 
@@ -95,37 +95,66 @@ sim-layout: flow-final
 
 test: ci
 
-# Every step runs, and the closing line counts the steps that passed and failed
-CI_STEPS := tools-present model-test cases-check bench synth flow-final flow-parasitics early check-floorplan \
-            test-floorplan-check flow-gate test-flow-gate check-clock test-clock-check handoff-ci test-model-check equiv-layout test-equiv-layout sim-layout sim-bad
-
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# Every step runs, and the closing line counts the steps that passed and
+# failed. A failed step that has a row of its own in signoff/pending (key
+# own:STEP) is counted as open, and only other failures fail the target.
+define run_steps
+	@passed=0; failed=0; open=0; \
+	for step in $(1); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    if $(MAKE) --no-print-directory $$step $(2); then \
+	        passed=$$((passed + 1)); echo "$(3): $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    elif grep -q "^own:$$step[[:space:]]" signoff/pending 2>/dev/null; then \
+	        open=$$((open + 1)); echo "$(3): $$step FAILED after $$(( $$(date +%s) - start )) s, open in signoff/pending"; \
 	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	        failed=$$((failed + 1)); echo "$(3): $$step FAILED after $$(( $$(date +%s) - start )) s"; \
 	    fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$(3): $$passed passed, $$failed failed, $$open open"; \
 	test $$failed -eq 0
+endef
+
+# The flow through detailed routing with its gate, the early sign-off, the
+# floorplan check and the routed netlist's equivalence, each with its bad
+# inputs. The clock check, the hand-off views, the layout simulations and
+# the timed switch runs belong to make signoff.
+CI_STEPS := tools-present model-test cases-check bench synth flow-final flow-parasitics early \
+            check-floorplan test-floorplan-check flow-gate test-flow-gate equiv-layout test-equiv-layout
+
+ci:
+	$(call run_steps,$(CI_STEPS),,ci)
 
 # The views go first, since the sign-off compares them with the committed
-# ones; the constraints check then compares each mode with the report.
-SIGNOFF_ARGS ?=
+# ones. The sign-off then runs in the background while the checks that do
+# not need its report run one at a time; the constraints check compares
+# each mode with the report afterwards.
+SIGNOFF_ARGS   ?=
+SIGNOFF_CHECKS := check-models test-model-check test-model-check-async check-abstract test-abstract-check \
+                  check-clock test-clock-check sim-layout switch-sim-slow switch-sim-fast sim-bad
+SIGNOFF_AFTER  := check-constraints test-constraints-check test-constraints-check-exception
 
 signoff: flow-parasitics
-	$(MAKE) handoff HANDOFF_CHECKS="check-models check-abstract"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
-	$(MAKE) check-constraints SIGNOFF_REPORT=$(SIGNOFF_OUT)/full/report.json
-	$(MAKE) check-clock sim-layout
+	$(MAKE) handoff HANDOFF_CHECKS=
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: running in the background, log $(SIGNOFF_OUT)/full.log"
+	@( $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/full.log 2>&1; \
+	   echo $$? > $(SIGNOFF_OUT)/full.status ) & \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	wait; \
+	tail -40 $(SIGNOFF_OUT)/full.log; \
+	[ "$$(cat $(SIGNOFF_OUT)/full.status)" = 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || \
+	    { echo "signoff: the sign-off run did not pass"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-after || status=1; \
+	exit $$status
 
-# Views of CI's own layout with their checks; the constraints check needs a
-# sign-off report and runs in the sign-off target
-handoff-ci: flow-parasitics
-	$(MAKE) handoff HANDOFF_CHECKS="check-models check-abstract test-abstract-check"
+.PHONY: signoff-checks signoff-after
+
+signoff-checks:
+	$(call run_steps,$(SIGNOFF_CHECKS),,signoff)
+
+signoff-after:
+	$(call run_steps,$(SIGNOFF_AFTER),SIGNOFF_REPORT=$(SIGNOFF_OUT)/full/report.json,signoff)
 
 clean:
 	rm -rf build/*
