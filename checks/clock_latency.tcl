@@ -350,15 +350,15 @@ foreach name $core_sinks {
     }
 }
 set half [expr {$period / 2.0}]
-puts [format "%s %s: steady phases at %s: high %.3f ns, low %.3f ns, %.1f%% high" $mode $corner \
+puts [format "%s %s: steady phases at %s: high %.4f ns, low %.4f ns, %.1f%% high" $mode $corner \
     $root_pin $root_high $root_low [expr {100.0 * $root_high / $period}]]
 set under [expr {$half - min($root_high, $root_low)}]
-puts [format "%s %s: shortest phase at the root's output %.3f ns, %s" $mode $corner \
+puts [format "%s %s: shortest phase at the root's output %.4f ns, %s" $mode $corner \
     [expr {min($root_high, $root_low)}] \
-    [expr {$under > 0.0005 ? [format "%.3f ns under the half period %.4f ns" $under $half] : [format "at least the half period %.4f ns" $half]}]]
+    [expr {$under > 0.0 ? [format "%.4f ns under the half period %.4f ns" $under $half] : [format "at least the half period %.4f ns" $half]}]]
 set under [expr {$half - $shortest}]
-puts [format "%s %s: shortest phase at a sink %.3f ns (%s) at %s, %s" $mode $corner $shortest $shortest_kind $shortest_pin \
-    [expr {$under > 0.0005 ? [format "%.3f ns under the half period %.4f ns" $under $half] : [format "at least the half period %.4f ns" $half]}]]
+puts [format "%s %s: shortest phase at a sink %.4f ns (%s) at %s, %s" $mode $corner $shortest $shortest_kind $shortest_pin \
+    [expr {$under > 0.0 ? [format "%.4f ns under the half period %.4f ns" $under $half] : [format "at least the half period %.4f ns" $half]}]]
 
 # ----------------------------------------------------------------------------
 # Verdict
