@@ -85,6 +85,7 @@ proc time_session {} {
         } $command $cuts]
     }
     cd $repository
+    set ::pamba_fbc_corner $corner
     read_sdc $sdc
 
     puts "=== exceptions"

@@ -37,7 +37,8 @@ switch $kind {
         read_spef $build_dir/7_final.$corner.spef
         read_sdc $::env(HANDOFF_SDC)
         set_propagated_clock [all_clocks]
-        write_sdc $handoff_dir/$design_name.$mode.sdc
+        file mkdir $handoff_dir/constraints_by_corner
+        write_sdc $handoff_dir/constraints_by_corner/$design_name.$mode.$corner.sdc
     }
     model {
         set mode $::env(HANDOFF_MODE)
