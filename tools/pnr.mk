@@ -124,14 +124,16 @@ handoff: flow-parasitics
 	for corner in $(HANDOFF_CORNERS); do \
 	    for mode in $(HANDOFF_MODES); do jobs="$$jobs model:$$corner:$$mode"; done; \
 	done; \
-	for mode in $(HANDOFF_MODES); do jobs="$$jobs constraints:slow:$$mode"; done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do jobs="$$jobs constraints:$$corner:$$mode"; done; \
+	done; \
 	jobs="$$jobs abstract:slow:all"; \
 	status=0; running=0; \
 	for job in $$jobs; do \
 	    IFS=: read kind corner mode <<< "$$job"; \
 	    case $$kind in \
 	        model)       name=model.$$mode.$$corner ;; \
-	        constraints) name=constraints.$$mode ;; \
+	        constraints) name=constraints.$$mode.$$corner ;; \
 	        *)           name=$$kind ;; \
 	    esac; \
 	    sdc=constraints/$$mode.sdc; \
@@ -151,6 +153,8 @@ handoff: flow-parasitics
 	grep -h '^flow:' $(HANDOFF_DIR)/logs/async_inputs.log; \
 	echo "handoff: $$(( $$(echo $$jobs | wc -w) + 1 )) sessions in $$(( $$(date +%s) - start )) s"
 	@for mode in $(HANDOFF_MODES); do \
+	    python3 flow/sdc_corners.py $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/constraints_by_corner/pamba_fbc.$$mode.%.sdc) \
+	        --output $(HANDOFF_DIR)/pamba_fbc.$$mode.sdc || { echo "handoff: the constraints of $$mode differ by corner"; exit 1; }; \
 	    python3 flow/sdc_reasons.py $(HANDOFF_DIR)/pamba_fbc.$$mode.sdc --source constraints/$$mode.sdc \
 	        --output $(HANDOFF_DIR)/pamba_fbc.$$mode.sdc || { echo "handoff: an exception of $$mode has no reason"; exit 1; }; \
 	done
