@@ -11,7 +11,8 @@ design work, by working concrete cases through it, and the revised plan, with
 its port and mode-switch rules, was read again in the same way. Findings R1 to
 R15 and S1 to S6 were fixed, and N1 to N3 were not taken. The first full pass
 (sign-off run 006) was then read against the requirements in the same way,
-which gave findings F1 to F8. Testbench runs are named by their
+which gave findings F1 to F8. Release 1.0 was then read as a chip integrator
+reads a hand-off, which gave findings G1 to G8 for release 1.0.1. Testbench runs are named by their
 ``+test=NAME`` argument, and the project's own scripts by their folder or
 file. The fix column gives the design as built.
 
@@ -267,3 +268,72 @@ file. The fix column gives the design as built.
        ``rows_in_flight`` and ``frame_written`` are killed by the reset replay,
        and the proof takes the unknowns as free
      - ``make equiv-layout``, ``make test-equiv-layout``, ``reset``
+   * - G1
+     - With the layout's delays at ss the OR3 of the clock root gave
+       ``core_clk`` from ``sys_clk`` a 5.151 ns high and a 4.108 ns low phase,
+       0.52 ns under half a ``sys_clk`` period, and the timed switch runs were
+       held to the steady phase instead.
+     - High
+     - The combiner is three ``clkinv_2`` into a ``nand3_4``, whose Liberty
+       arcs rise and fall in about equal times. The clock check prints the
+       steady phases at the root's output and the shortest phase at any sink
+       in every mode and corner, and the timed runs are held to 4.6295 ns as
+       well. What remains under 4.6295 ns is listed in ``signoff/pending``.
+     - ``make check-clock``, ``make switch-sim-slow``,
+       ``make switch-sim-fast``, run 010
+   * - G2
+     - The release commit of 1.0 failed the timed switch run at ss, and the
+       handshake assertion came after it.
+     - High
+     - Release 1.0.1 is one clean run of ``make signoff`` and the release run
+       at one commit. Only records and documents follow it.
+     - run 010
+   * - G3
+     - The timing models gave ``clk_sel`` and ``rst_n`` arcs that include the
+       clock latency, up to 3.2 ns optimistic against the block's bound, and
+       the model check left those arcs out.
+     - High
+     - The models carry no arc on those pins, and a constraints fragment under
+       ``handoff/`` gives the chip the bound with the block's internal delay
+       at each corner. The model check compares every arc of every pin.
+     - ``make check-models``, ``make test-model-check-async`` (models with
+       the 1.0 arcs fail)
+   * - G4
+     - The written constraints carried no reasons, and their check compared
+       only each mode's worst slack.
+     - Medium
+     - A reason stands beside every exception of the written constraints. The
+       check compares each port's worst setup and hold slack and the count of
+       excepted endpoints with the sign-off report.
+     - ``make check-constraints``,
+       ``make test-constraints-check-exception`` (one exception dropped)
+   * - G5
+     - The block has no clock gates below the root, and the registers draw
+       176 of 432 mW, 93% of it at their clock pins.
+     - Medium
+     - Not in 1.0.1. The gates at the leaves are the next release, with the
+       workload's power as its target.
+     - none yet
+   * - G6
+     - The supply figures were given at the typical corner only.
+     - Medium
+     - Power and supply current per mode at ff beside the typical figures,
+       from the same workload activity, with the measured drop as the
+       block's own share.
+     - ``make report-power``, run 008
+   * - G7
+     - The handshake assertion behind the hold false paths inside one clock
+       was not part of the sign-off target.
+     - Medium
+     - It runs in the zero-delay and the timed switch runs of the routed
+       netlist, all part of ``make signoff``, and the constraints name them.
+     - ``make sim-layout``, ``make switch-sim-slow``,
+       ``make switch-sim-fast``, ``make sim-bad``
+   * - G8
+     - The timed bench delayed its stream and memory models by the latency at
+       one SRAM clock pin, not the mean arrival at the port registers that the
+       budgets use.
+     - Low
+     - The bench takes the mean clock arrival at the port registers at each
+       corner from the timing tool.
+     - ``make switch-sim-slow``, ``make switch-sim-fast``

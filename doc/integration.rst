@@ -17,9 +17,9 @@ Specification and Pamba-FBC Interface, and these notes give only what the
 chip needs at the boundary.
 
 Every measured figure below names the run that made it. The sign-off figures
-come from the whole sign-off run of release 1.0 (run 009 in the project's run
-records), the clock figures from the clock latency check and the power figures
-from the workload power report, each on the same routed layout.
+come from the whole sign-off run of release 1.0.1 (run 010 in the project's
+run records), the clock figures from the clock latency check and the power
+figures from the workload power report, each on the same routed layout.
 
 2 Deliverables
 ==============
@@ -52,9 +52,11 @@ the ones just built.
      - Timing model of each mode at the slow (ss, 1.60 V, 100 C), typical
        (tt, 1.80 V, 25 C) and fast (ff, 1.95 V, -40 C) corners, each written
        in a session of its own from that corner's parasitics
-     - ``make check-models``: every arc against flat timing of the routed
-       netlist with the same parasitics and constraints. A slow model written
-       with the fast parasitics must fail it (``make test-model-check``).
+     - ``make check-models``: every arc of every pin against flat timing of
+       the routed netlist with the same parasitics and constraints, and no arc
+       on ``clk_sel`` and ``rst_n``. A slow model written with the fast
+       parasitics and a model with the 1.0 arcs on those pins must fail it
+       (``make test-model-check``, ``make test-model-check-async``).
    * - Netlist
      - Verilog of the routed block, with and without supply pins
      - Proved equal to the RTL (``make equiv-layout``)
@@ -64,21 +66,29 @@ the ones just built.
        minimum for the fast
      - Equal to the sign-off's own extraction
    * - SDC (``pamba_fbc.MODE.sdc``)
-     - Constraints of ``mode_a``, ``mode_b`` and ``shift``
+     - Constraints of ``mode_a``, ``mode_b`` and ``shift``, with the reason
+       beside every exception. The port budgets refer to one register at each
+       corner, which the file selects by ``pamba_fbc_corner``.
      - ``make check-constraints``: each read back onto the routed netlist
-       with no warning, and within 2 ps of the sign-off's worst setup and hold
-       slack of its mode
+       with no warning. Every port's worst setup (ss) and hold (ff) slack,
+       each mode's worst slack and the endpoints that each kind of exception
+       reaches equal the sign-off's within 2 ps. A file with one exception
+       dropped must fail it (``make test-constraints-check-exception``).
+   * - SDC (``pamba_fbc.async_inputs.sdc``)
+     - Chip-level bound of ``clk_sel`` and ``rst_n`` (section 4.3)
+     - Its internal delays against flat timing, in ``make check-models``
 
 The model check compares input setup and hold, clock to output and the clock
 latency that each model carries, within 20 ps or 2% of the flat figure,
-whichever is larger. The results on the release layout are given below.
+whichever is larger, and the six figures of the asynchronous inputs'
+fragment. The results on the release layout are given below.
 
 ========  ===========  =====================  =====================================
 Mode      Arcs         Worst difference, ss   Worst difference, tt and ff
 ========  ===========  =====================  =====================================
-mode_a    682          +12.2 ps               +6.8 ps (tt), +3.7 ps (ff)
-mode_b    682          +11.8 ps               +6.7 ps (tt), +3.7 ps (ff)
-shift     688          +12.0 ps               +6.8 ps (tt), +3.8 ps (ff)
+mode_a    688          +18.5 ps               +12.7 ps (tt), +8.4 ps (ff)
+mode_b    688          +15.0 ps               +10.3 ps (tt), +6.6 ps (ff)
+shift     694          -18.7 ps               -13.0 ps (tt), -9.1 ps (ff)
 ========  ===========  =====================  =====================================
 
 3 Clocks and reset
@@ -131,15 +141,26 @@ conditions at the boundary:
   of ``clk_sel`` until ``stat_clock_sel`` equals it.
 * ``sys_clk`` and ``vid_clk`` may run in scan test. They never clock the core
   while ``test_mode`` is 1.
-* The source clocks should have a 50% duty cycle. The OR gate of the clock
-  root rises faster than it falls, and at ss it stretches the high phase of
-  ``core_clk`` by 1.04 ns at its output (55.6% duty from ``sys_clk``), as the
-  timed switch simulation measured.
+* The source clocks should have a 50% duty cycle. The clock root's combiner
+  rises and falls in about equal times. The steady phases of ``core_clk``
+  from ``sys_clk`` at its output and the shortest phase at a register clock
+  pin are given below (``make check-clock``, run 010).
+
+=======  ========================  =========================
+Corner   Root output, high / low   Shortest at a register
+=======  ========================  =========================
+ss       4.6300 / 4.6290 ns        4.5363 ns
+tt       4.6175 / 4.6415 ns        4.5501 ns
+ff       4.6118 / 4.6472 ns        4.5708 ns
+=======  ========================  =========================
 
 Without delays, no ``core_clk`` pulse is shorter than half a ``sys_clk``
 period (4.6295 ns) in twelve switches, including switches where an edge of
 one source falls within 0.5 ns of an edge of the other. With the layout's
-delays, no switch phase is shorter than the steady phase of its source.
+delays, no switch phase is shorter than the steady phase of its source, but
+the steady phases themselves fall short of 4.6295 ns at the root's output by
+0.5 ps at ss and 16.8 ps at ff, and by up to 93 ps at the registers. These
+shortfalls are open items of the release.
 
 3.2 Reset
 ---------
@@ -334,29 +355,52 @@ Mode           Core clock    Period     Input delay (40%)       Output delay (50
 =============  ============  =========  ======================  =======================
 
 Every output comes straight from a register, and no ready signal depends
-combinationally on a valid. The worst slack of the routed block against these
-budgets, from run 009, is given below.
+combinationally on a valid. The worst slack of the routed block, from the
+sign-off report of run 010, and the worst slack at an input and an output port
+against these budgets, from the constraints check of the same run, are given
+below.
 
-========  ===========================  ===========================  ======================
-Mode      Setup, ss (internal)         Output setup, ss             Hold, ff
-========  ===========================  ===========================  ======================
-mode_a    +0.695 ns                    +1.390 ns                    +0.109 ns
-mode_b    +2.531 ns                    +3.375 ns                    +0.109 ns
-shift     +6.455 ns                    +16.041 ns                   +0.109 ns
-========  ===========================  ===========================  ======================
+========  ==================  ==================  ==================  ==============
+Mode      Setup, ss           Input setup, ss     Output setup, ss    Hold, ff
+========  ==================  ==================  ==================  ==============
+mode_a    +0.626 ns           +0.922 ns           +1.353 ns           +0.097 ns
+mode_b    +2.509 ns           +3.328 ns           +3.338 ns           +0.097 ns
+shift     +1.465 ns           +18.607 ns          +16.005 ns          +0.101 ns
+========  ==================  ==================  ==================  ==============
+
+The worst setup slack of mode A is a reset recovery path inside the block, of
+mode B a clock gate's enable in the clock root, and of ``shift`` the one-period
+bound of ``rst_n`` (section 4.3). The worst hold slack is at ``scan_in[3]`` in
+every mode.
 
 4.3 Asynchronous inputs
 -----------------------
 
 ``clk_sel`` and ``rst_n`` are asynchronous. Inside the block each is taken by
 a two-stage synchronizer, and its paths are bounded to one ``sys_clk`` period
-(9.259 ns) from the port, clock latency not counted. The timing models give
-these two ports setup and recovery arcs that include the block's clock latency,
-which makes them up to 3.2 ns optimistic against that bound. The chip must
-treat both as asynchronous and cut their arcs at the top, with the same
-bound on the wire from its own source to the pin. ``test_mode`` is static and
-has no arc. ``scan_en`` and ``scan_clk`` have no arc in the models of modes A
-and B, where case analysis holds them.
+(9.259 ns) from the port, clock latency not counted. The timing models carry
+no arc on these two pins, since a clocked arc would count the block's clock
+latency into that bound. The bound reaches the chip as constraints instead:
+``handoff/pamba_fbc.async_inputs.sdc`` gives, for each pin, mode and corner,
+the block's internal delay from the pin to its farthest synchronizer and the
+``set_max_delay -ignore_clock_latency`` that the chip's own path to the pin
+must meet, which is one ``sys_clk`` period less that delay. The chip sets
+``pamba_fbc_instance``, ``pamba_fbc_mode`` and ``pamba_fbc_corner`` before it
+sources the file. The internal delays of run 010 are given below.
+
+========================  ==========  ==========  ==========
+Pin and modes             ss          tt          ff
+========================  ==========  ==========  ==========
+``clk_sel``, every mode    0.424 ns    0.221 ns    0.141 ns
+``rst_n``, modes A and B   0.632 ns    0.359 ns    0.244 ns
+``rst_n``, ``shift``       8.130 ns    4.503 ns    3.012 ns
+========================  ==========  ==========  ==========
+
+In test mode ``rst_n`` acts on the core flops directly, so in ``shift`` its
+internal delay is that of the reset net to the core registers, and the chip's
+path to the pin has 1.129 ns at ss. ``test_mode`` is static and has no arc.
+``scan_en`` and ``scan_clk`` have no arc in the models of modes A and B,
+where case analysis holds them.
 
 5 Clock latency
 ===============
@@ -370,21 +414,21 @@ skew within ``core_clk`` is limited to 0.6 ns in every mode.
 ========  ========  =========  =========  =========  =========
 Mode      Corner    Minimum    Mean       Maximum    Skew
 ========  ========  =========  =========  =========  =========
-mode_a    ss        3.359 ns   3.501 ns   3.684 ns   0.325 ns
-mode_a    tt        1.874 ns   1.995 ns   2.125 ns   0.251 ns
-mode_a    ff        1.277 ns   1.366 ns   1.446 ns   0.169 ns
-mode_b    ss        3.353 ns   3.495 ns   3.678 ns   0.325 ns
-mode_b    tt        1.872 ns   1.993 ns   2.123 ns   0.251 ns
-mode_b    ff        1.276 ns   1.366 ns   1.445 ns   0.169 ns
-shift     ss        3.297 ns   3.439 ns   3.622 ns   0.325 ns
-shift     tt        1.841 ns   1.962 ns   2.092 ns   0.251 ns
-shift     ff        1.256 ns   1.345 ns   1.425 ns   0.169 ns
+mode_a    ss        3.380 ns   3.547 ns   3.664 ns   0.283 ns
+mode_a    tt        1.916 ns   2.036 ns   2.105 ns   0.189 ns
+mode_a    ff        1.308 ns   1.401 ns   1.450 ns   0.141 ns
+mode_b    ss        3.374 ns   3.541 ns   3.658 ns   0.283 ns
+mode_b    tt        1.911 ns   2.031 ns   2.100 ns   0.189 ns
+mode_b    ff        1.304 ns   1.397 ns   1.446 ns   0.141 ns
+shift     ss        3.279 ns   3.446 ns   3.563 ns   0.283 ns
+shift     tt        1.858 ns   1.978 ns   2.047 ns   0.189 ns
+shift     ff        1.268 ns   1.361 ns   1.409 ns   0.141 ns
 ========  ========  =========  =========  =========  =========
 
-The port registers alone arrive at a mean of 3.333 ns in mode A and 3.328 ns
-in mode B at ss, with 0.130 ns of skew among them (run 009). The timing models
-carry the clock latency of their port registers, so a chip that times with
-them sees the same figures.
+The 441 port registers alone arrive at a mean of 3.345 ns in mode A at ss and
+1.318 ns at ff (the timing session of the timed switch runs, run 010). The
+timing models carry the clock latency of their port registers, so a chip that
+times with them sees the same figures.
 
 6 Supply and power
 ==================
@@ -402,14 +446,14 @@ edge.
 6.2 Power and drop
 ------------------
 
-The power of the block on the testbench's workload is given below for the
-1.0.1 layout at the typical and fast corners, from run 008 (``make
-report-power``). The activity is that of the sign-off's power check, a
-gate-level simulation of the workload test in mode A (6310 cycles at
-108 MHz) on the 1.0.1 netlist. Mode B was not simulated. It carries the same
-work in every ``core_clk`` cycle at 74.25 MHz, scaled from the mode A
-workload. Each SRAM adds the 8 mW that the specification allows for it in IR
-analysis to what its typical view gives.
+The power of the block on the testbench's workload is given below for the 1.0.1
+layout at the typical and fast corners, from run 008 (``make report-power``) on
+the release build (run 010, commit e41f351). The activity is that of the
+release sign-off's power check, a gate-level simulation of the workload test in
+mode A (6310 cycles at 108 MHz) on the 1.0.1 netlist. Mode B was not simulated.
+It carries the same work in every ``core_clk`` cycle at 74.25 MHz, scaled from
+the mode A workload. Each SRAM adds the 8 mW that the specification allows for
+it in IR analysis to what its typical view gives.
 
 The kit has a typical view only of the SRAMs. At the fast corner their share
 is the typical view's figure at 1.8 V with its dynamic power and the 8 mW
@@ -421,24 +465,24 @@ The following table gives the power by group in mW and the supply current.
 Group                               Mode A tt  Mode B tt  Mode A ff  Mode B ff
 ==================================  =========  =========  =========  =========
 Supply                              1.80 V     1.80 V     1.95 V     1.95 V
-SRAMs, views and 8 mW allowance     141.0      124.6      165.4      146.1
-Clock tree                          80.1       55.2       92.0       63.4
+SRAMs, views and 8 mW allowance     141.0      124.5      165.4      146.1
+Clock tree                          81.4       56.1       93.5       64.5
 Registers                           175.9      121.2      203.2      140.0
-Other logic                         32.9       22.6       36.1       24.8
-Total                               429.8      323.5      496.8      374.4
-Supply current                      238.8 mA   179.7 mA   254.8 mA   192.0 mA
+Other logic                         33.9       23.3       37.1       25.5
+Total                               432.2      325.1      499.3      376.1
+Supply current                      240.1 mA   180.6 mA   256.0 mA   192.9 mA
 ==================================  =========  =========  =========  =========
 
 The typical corner is ``tt_025C_1v80`` with ``7_final.typical.spef``, and the
 fast corner ``ff_n40C_1v95`` (-40 C) with ``7_final.fast.spef``. The registers
 draw the most, 93% of it at their clock pins. The chip grid must be sized for
-254.8 mA, mode A at the fast corner, through the feed points of section 6.1.
+256.0 mA, mode A at the fast corner, through the feed points of section 6.1.
 
 Static IR drop on each rail is limited to 3% of 1.8 V, which is 54 mV. The
 block is flat, so it owns the whole of that share, from its feed points to its
-cells and macros. At the mode A typical power of the release 1.0 layout
-(432.0 mW), run 009 measured 18.9 mV (1.05%) on ``VPWR`` and 18.7 mV (1.04%)
-on ``VGND``, both near the clock taps at the middle of the block. The drop was
+cells and macros. At the mode A typical power of the release 1.0.1 layout
+(432.1 mW), run 010 measured 19.0 mV (1.06%) on ``VPWR`` and 18.7 mV (1.04%)
+on ``VGND``, both near the clock tree at the middle of the block. The drop was
 not analysed at the fast corner's current. The drop of the chip grid up to the
 feed points adds to it and must be budgeted at the chip level.
 
@@ -485,10 +529,15 @@ The limitations below apply to every view and figure of the release.
   corners read it with a 10% derate, so every path into or out of an SRAM, in
   the block and in its models, is an estimate at those corners. Timed again
   with the macro scaled by the standard cells' own ratio between corners
-  (1.653 at ss, 0.681 at ff), every SRAM path keeps positive slack, the least
-  +1.471 ns (run 007).
+  (1.653 at ss, 0.681 at ff), every SRAM path of the release 1.0 layout kept
+  positive slack, the least +1.471 ns (run 007). That analysis was not
+  repeated on the 1.0.1 layout.
 * Power rests on the workload of the testbench in mode A and on the typical
   SRAM view. The mode B figure carries the same activity per ``core_clk``
-  cycle at the lower frequency.
-* The timing models give ``clk_sel`` and ``rst_n`` arcs that include internal
-  clock latency (section 4.3).
+  cycle at the lower frequency, and the SRAMs' share at ff is scaled from
+  their typical figure.
+* With the layout's delays the steady ``core_clk`` phases fall short of half a
+  ``sys_clk`` period, by up to 18 ps at the clock root's output and 93 ps at
+  the registers (section 3.1). These are open items of the release.
+* In ``shift`` the chip's path to ``rst_n`` has only 1.129 ns at ss
+  (section 4.3).

@@ -461,11 +461,11 @@ device, so its output rises and falls in about equal times. An OR3 cell pulls
 up through three PMOS devices in series and, at ss, falls 0.55 ns later than it
 rises, which shortens one phase of ``core_clk`` by as much. On the routed
 layout the steady phases at the combiner's output from ``sys_clk`` are
-4.630/4.629 ns (high/low) at ss, 4.618/4.641 ns at tt and 4.612/4.647 ns at
-ff (``make check-clock``, run 010). The shortest phase at a register clock pin
-is 4.550 ns at ss, since the buffers of the tree add their own difference
-between rise and fall. Both fall short of half a ``sys_clk`` period by up to
-17 ps at the root and 80 ps at the registers, and the shortfall is listed as
+4.6300/4.6290 ns (high/low) at ss, 4.6175/4.6415 ns at tt and 4.6118/4.6472 ns
+at ff (``make check-clock``, run 010). The shortest phase at a register clock
+pin is 4.5363 ns at ss, since the buffers of the tree add their own difference
+between rise and fall. Both fall short of half a ``sys_clk`` period, by up to
+18 ps at the root and 93 ps at the registers, and the shortfall is listed as
 open.
 
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
@@ -973,17 +973,17 @@ leaves the W channel as the limit at one beat a cycle.
 13.3 Power and IR drop
 ----------------------
 
-The plan estimated 128 mW, 88 mW for the macros (8 mW each) and about 40 mW
-for the logic. The routed block draws far more, mostly at the clock pins of
-its 31,800 registers. The power measured on the testbench's workload is given
-below for the 1.0.1 layout at the typical corner (``tt_025C_1v80``, 1.80 V)
-and the fast corner (``ff_n40C_1v95``, 1.95 V, -40 C), from run 008. The
-activity comes from the sign-off's gate-level simulation of the workload test
-in mode A, 6310 cycles at 108 MHz. Mode B was not simulated. Its figures are
-scaled from the mode A workload, with the same work in every ``core_clk``
-cycle at 74.25 MHz, since the core takes a beat a cycle whichever source
-drives it. Each SRAM counts what its typical view gives and the 8 mW that the
-specification allows it for IR analysis.
+The plan estimated 128 mW, 88 mW for the macros (8 mW each) and about 40 mW for
+the logic. The routed block draws far more, mostly at the clock pins of its
+31,800 registers. The power measured on the testbench's workload is given below
+for the 1.0.1 layout at the typical corner (``tt_025C_1v80``, 1.80 V) and the
+fast corner (``ff_n40C_1v95``, 1.95 V, -40 C), from run 008 on the release
+build (run 010, commit e41f351). The activity comes from that build's sign-off,
+a gate-level simulation of the workload test in mode A, 6310 cycles at 108 MHz.
+Mode B was not simulated. Its figures are scaled from the mode A workload, with
+the same work in every ``core_clk`` cycle at 74.25 MHz, since the core takes a
+beat a cycle whichever source drives it. Each SRAM counts what its typical view
+gives and the 8 mW that the specification allows it for IR analysis.
 
 The following table gives the power by group in mW and the supply current,
 which is the power over the corner's supply.
@@ -991,19 +991,19 @@ which is the power over the corner's supply.
 ==================================  =========  =========  =========  =========
 Group                               Mode A tt  Mode B tt  Mode A ff  Mode B ff
 ==================================  =========  =========  =========  =========
-SRAMs                               141.0      124.6      165.4      146.1
-Clock tree                          80.1       55.2       92.0       63.4
+SRAMs                               141.0      124.5      165.4      146.1
+Clock tree                          81.4       56.1       93.5       64.5
 Registers                           175.9      121.2      203.2      140.0
-Other logic                         32.9       22.6       36.1       24.8
-Total                               429.8      323.5      496.8      374.4
-Supply current                      238.8 mA   179.7 mA   254.8 mA   192.0 mA
+Other logic                         33.9       23.3       37.1       25.5
+Total                               432.2      325.1      499.3      376.1
+Supply current                      240.1 mA   180.6 mA   256.0 mA   192.9 mA
 ==================================  =========  =========  =========  =========
 
 The SRAMs have a typical view only. At the fast corner their share is the
 view's figure at 1.8 V with its dynamic power and the 8 mW allowance scaled by
 (1.95 / 1.8)^2, and it is an estimate. The standard cells draw 14.7% more at
 the fast corner than at the typical one, and the current of mode A rises from
-238.8 to 254.8 mA, the largest of the four.
+240.1 to 256.0 mA, the largest of the four.
 
 The registers are the largest consumer, and 93% of their power is drawn at
 their clock pins. 23,730 of them are enable flops that hold their value
@@ -1014,8 +1014,8 @@ gates are later work.
 
 Static drop must be 3% or less on each rail, which is 54 mV. The block is one
 level, so the whole limit applies to its own grid from the feed points. At the
-mode A typical power of the release 1.0 layout the sign-off measured 18.9 mV
-(1.05%, run 009), and the drop was not analysed at the fast corner's current.
+mode A typical power of the release 1.0.1 layout the sign-off measured 19.0 mV
+(1.06%, run 010), and the drop was not analysed at the fast corner's current.
 The macro figures rest on the typical-only views and are estimates.
 
 14 Size
@@ -1156,22 +1156,26 @@ The project's own scripts cover the rest:
 * The same bench also runs the routed netlist with the layout's delays, written
   as SDF by the timing tool from the extracted parasitics of the slow or the
   fast corner. The SRAM models then give read data after the derated read arc
-  of their Liberty view. With delays, the OR gate of the clock root rises
-  faster than it falls, so every steady phase at its output differs from half
-  the source period (at ss a ``sys_clk`` low phase of 4.108 ns and a high
-  phase of 5.151 ns). The timed runs therefore hold each switch phase to the
-  steady phase of its own source, less 10 ps, in place of the fixed limit.
-  Timing checks only report, and a violation counts as a failure unless it is
-  at a synchronizer's input. A variant with plain AND gates in place of the
-  latch clock gates must fail the timed run on a cut phase. The port budgets
-  are set against the mean clock arrival at the registers, so in a timed run
-  the stream and memory models follow the source delayed by the clock latency
-  that the bench measures at one SRAM clock pin (3.303 ns at ss, 1.284 ns at
-  ff). The models then drive the inputs half a period after the core clock
-  edge, which leaves the block less time than its input budget. The whole routed netlist passes at ss and at ff, and
-  the run with only the clock root timed passes at ss. The SRAM read delay of
-  these runs is the typical arc with the 10% derate, not the ratio of section
-  11.4.
+  of their Liberty view. With delays, every steady phase at the clock root's
+  output differs slightly from half the source period. The timed runs fail
+  on any ``core_clk`` phase under 4.6295 ns, as the zero-delay runs do, and
+  also on any switch phase under the steady phase of its own source, less
+  10 ps, and they print the figures of both rules. Timing checks only report,
+  and a violation counts as a failure unless it is at a synchronizer's input.
+  A variant with plain AND gates in place of the latch clock gates must fail
+  the steady-phase rule on a cut phase, and a variant with the OR3 combiner
+  of release 1.0 must fail the half-period rule. The port budgets are set
+  against the mean clock arrival at the port registers, so in a timed run the
+  stream and memory models follow the source delayed by that mean, which the
+  timing session that writes the delays measures at the corner (3.345 ns at
+  ss and 1.318 ns at ff over 441 registers, run 010). The models then drive
+  the inputs half a period after the core clock edge, which leaves the block
+  less time than its input budget. The handshake assertion runs in these
+  runs too, and a run in which it checks fewer than 24 changes fails. At ss
+  and ff the routed netlist passes every check but the half-period rule: the
+  steady ``sys_clk`` low phase is 4.6290 ns at ss and the high phase
+  4.6127 ns at ff. The SRAM read delay of these runs is the typical arc with
+  the 10% derate, not the ratio of section 11.4.
 * ``tests/scan`` shifts patterns through all 16 chains of the stitched
   netlist.
 * ``tests/xprop`` runs a four-state simulation of the RTL and of the netlist

@@ -1,16 +1,16 @@
 name,figure,value
 pamba_fbc,bench_cycles,6310
 pamba_fbc,bench_pixels_per_cycle,4
-pamba_fbc,cell_area_um2,1.65948e+06
+pamba_fbc,cell_area_um2,1.66443e+06
 pamba_fbc,core_area_um2,6.72998e+06
 pamba_fbc,die_area_um2,6.78645e+06
 pamba_fbc,excepted_endpoints,6162
 pamba_fbc,exceptions,16
-pamba_fbc,hold_slack_ns,0.108845
+pamba_fbc,hold_slack_ns,0.09653
 pamba_fbc,max_delays_ns,9.259
 pamba_fbc,period_ns,9.259
-pamba_fbc,power_mw,431.966
-pamba_fbc,setup_slack_ns,0.694854
-pamba_fbc,synth_cells,76044
+pamba_fbc,power_mw,432.15
+pamba_fbc,setup_slack_ns,0.625618
+pamba_fbc,synth_cells,76195
 pamba_fbc,timed_endpoints,305127
-pamba_fbc,wire_length_um,6.63331e+06
+pamba_fbc,wire_length_um,6.70877e+06
