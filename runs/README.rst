@@ -86,7 +86,17 @@ utilization of the core (cells and macros).
      - 0
      - 0
      - 54.8% / 62.4%
+   * - 010
+     - 6 lanes, NAND3 clock root, clean checkout
+     - sign-off and release, PASS
+     - +0.626
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 54.8% / 62.5%
 
-Runs 007 and 008 are analyses of the layout of run 009 and reached no new
-stage: SRAM paths with the macro scaled by the standard cells' corner ratio,
-and power by group in modes A and B.
+Runs 007 and 008 are analyses and reached no new stage: SRAM paths with the
+macro scaled by the standard cells' corner ratio, on the layout of run 009,
+and power by group in modes A and B at the typical and fast corners, on the
+layouts of runs 009 and 010.

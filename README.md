@@ -12,105 +12,98 @@ and three modes on one layout and one clock tree: `mode_a` (core on `sys_clk`,
 
 ![Routed layout, 2970 x 2285 um](doc/images/layout.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 9e78205. A clean checkout of that commit with an empty
-build folder ran `make signoff SIGNOFF_ARGS=--record`, which built the block
-from the RTL, built and checked the hand-off views, ended the whole sign-off
-run with **SIGNOFF PASS** (30 checks passed, none failed) and passed the
-constraints check, the clock check and the simulations of the routed netlist.
-The same checkout then ran `signoff run signoff/pamba_fbc.toml --release`,
-which ended **SIGNOFF PASS** with the release bars (31 checks passed, the
-recorded figures among them, none failed, 94 minutes). Both runs are recorded in
-`runs/009_release_signoff.rst`, and the figures of `runs/signoff.csv` did not
-change. The figures against every target are in the table below, and
-`doc/release_notes.rst` states the release for the integrator.
+Release 1.0.1 is commit e41f351. A clean checkout of that commit with an empty
+build folder ran `make signoff SIGNOFF_ARGS=--record` in an empty environment.
+It built the block from the RTL, built the hand-off views, ran the whole
+sign-off, which ended **SIGNOFF PASS** (30 checks passed, none failed), and ran the project's own
+checks beside it: every check and bad input passed except the two timed switch runs, which
+failed only on the half-period rule and are open (below), and the constraints
+check then matched every port of every mode within 0.8 ps. The same checkout then ran `signoff run
+signoff/pamba_fbc.toml --release`, which ended **SIGNOFF PASS** with the
+release bars (31 checks passed, the 17 recorded figures among them, none failed, 82 minutes). Both runs are recorded as run 010 in
+`runs/010_release_signoff.rst`, and `doc/release_notes.rst` states the release
+for the integrator. Commits after e41f351 change only `runs/`, `doc/` and this
+file.
 
-The views delivered are the GDS, the LEF abstract, nine Liberty timing models
-(`mode_a`, `mode_b` and `shift` at the slow, typical and fast corners), the
-routed netlist with and without supply pins, SPEF at each corner and the SDC of
-each mode. `make handoff` builds them all, and the abstract, the models and
-the constraints of the release are committed under `handoff/`, where the
-sign-off compares them with the ones just built. `doc/integration.rst` gives
-what the chip needs, each figure with its run.
+Release 1.0 (commit 9e78205) lacked the following, which 1.0.1 adds:
 
-No item is pending, so the project has no `signoff/pending`. The limitations
-are listed below, and the commits after 9e78205 are described under Status.
+* Its clock root's OR3 gave `core_clk` from `sys_clk` a 4.108 ns low phase at
+  ss, and the timed switch run at ss failed at 9e78205. The handshake
+  assertion behind the three hold false paths inside one clock came two
+  commits after it. 1.0.1 has a NAND3 combiner, and `make signoff` runs the
+  timed switch runs and the assertion.
+* Its timing models gave `clk_sel` and `rst_n` arcs that include the clock
+  latency, up to 3.2 ns optimistic, and its model check left them out. The
+  1.0.1 models have no arc there, and `handoff/pamba_fbc.async_inputs.sdc`
+  gives the chip the bound. The check compares every arc.
+* Its written constraints carried no reasons, named a reference register that
+  sign-off does not use, and were compared only by each mode's worst slack.
+  1.0.1 writes the reason beside every exception and the reference register
+  of each corner, and compares every port and the excepted endpoints.
+* Its power was given at the typical corner only. 1.0.1 adds the fast corner.
+
+Two items of the release are open, each with a row in `signoff/pending`. With
+the layout's delays the steady `core_clk` phases fall short of half a
+`sys_clk` period (4.6295 ns): 4.6290 ns at the clock root's output at ss and
+4.6127 ns at ff, and down to 4.5363 ns at the register clock pins. The timed
+switch runs fail on it (`make switch-sim-slow`, `make switch-sim-fast`),
+and `make signoff` counts them as open.
 
 ## Status
 
-The block is signed off on the layout that HEAD builds. The final DEF of the
-flow is the same file as that of run 006, byte for byte. The whole sign-off run
-009 of a clean checkout ended SIGNOFF PASS and was recorded in
-`runs/signoff.csv`, and the project's own checks passed on the same layout:
+The block is signed off on the layout of release 1.0.1. Closed: every check of
+the sign-off command, the clock check (9 of 9 sessions within the insertion
+and skew limits), the hand-off views and their checks, the zero-delay switch,
+scan and four-state simulations of the routed netlist, equivalence of the
+routed netlist with the RTL, and the bad inputs of every check that CI and
+`make signoff` run. The power and SRAM-corner reports (runs 008 and 007) are
+analyses outside both, and their bad inputs were not run on this build. Open: the two `core_clk` phase shortfalls above. Not done: clock gates
+below the clock root (the next release, whose target is the workload's
+power).
 
-* insertion delay and skew in `mode_a`, `mode_b` and `shift` at ss, tt and ff
-  (`make check-clock`, 9 of 9)
-* the switch, scan shift and four-state simulations of the routed netlist
-  (`make sim-layout`), and the switch simulation with the layout's delays at
-  ss and ff (`make switch-sim-slow`, `make switch-sim-fast`)
-* equivalence of the routed netlist with the RTL, with the reference's
-  unknowns free rather than don't-care (`make equiv-layout`, in CI of the same
-  layout)
-* the nine timing models against flat timing, the abstract against the final
-  DEF and the written constraints against the sign-off report
-  (`make check-models`, `make check-abstract`, `make check-constraints`)
-* the floorplan check against the specification's figures
-  (`make check-floorplan`)
-
-No item is pending. Every check written here has a failing input
-that it is seen to reject, run in CI or named beside it.
-
-The analyses below were run on the same layout and are not checks with a
-limit. Run 007 timed every SRAM path with the macro scaled by the standard
-cells' measured ratio between corners, and every path kept positive slack.
-Run 008 broke the workload power into groups in both modes.
-
-Commits after the release change no RTL and no view. They add the handshake
-assertion and the timed-run fix of the switch bench, the two analyses, an
-export of the kit paths for an empty environment, comments in the constraints
-and the grid settings, and the documents. CI of commit 507c712, run from a
-clean checkout with an empty environment, passed all 20 steps, and its flow
-gave the same final DEF byte for byte and the same committed views. CI of
-commit 21abf09, which differs from this one only in this paragraph, passed all
-20 steps in 60 minutes in the same way.
+CI (`make ci`) of commit e41f351, run from a clean checkout in an empty
+environment, passed all 14 steps in 24 minutes (1437 s, while the release run of the same commit used the machine).
 
 ## Targets and results
 
 The targets of the specification and the measured results are listed below.
-Sign-off figures come from run 009, the whole sign-off run of the release at
-commit 9e78205 (`build/signoff/full` of its clean checkout). The clock
-figures, the simulations and the model and constraints checks come from
-`make signoff` in the same checkout. The timed switch runs were made at commit
-9a92884, and the analyses at 9e78205 (run 007) and b7e862b (run 008), each
-on a build whose final DEF is the same file.
+Sign-off figures come from the whole sign-off run of release 1.0.1 (run 010,
+`build/signoff/full` of its clean checkout), and the project's own figures
+from `make signoff` in the same checkout. Power per group and at ff comes from
+`make report-power` on the same layout (run 008).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, mode A (108 MHz), ss | >= 0 ns with 0.28 ns uncertainty | +0.695 ns | sign-off, run 009 |
-| Setup, mode B (74.25 MHz), ss | >= 0 ns with 0.40 ns | +2.531 ns | sign-off, run 009 |
-| Setup, shift (25 MHz), ss | >= 0 ns with 1.0 ns | +6.455 ns | sign-off, run 009 |
-| Hold, every mode, ss and ff | >= 0 ns with 50 ps | +0.109 ns (ff), +0.536 ns (ss) | sign-off, run 009 |
-| Insertion delay, `sys_clk` in mode A, ss, late derate | <= 4.0 ns | 3.684 ns (min 3.359, mean 3.501) | `make check-clock` |
-| Insertion delay, `vid_clk` in mode B, ss, late derate | <= 4.0 ns | 3.678 ns (min 3.353, mean 3.495) | `make check-clock` |
-| Skew within `core_clk`, every mode, ss / tt / ff | <= 0.6 ns | 0.325 / 0.251 / 0.169 ns | `make check-clock` |
-| Insertion delay, `scan_clk` in shift, ss | reported only | 3.622 ns (min 3.297, mean 3.439) | `make check-clock` |
-| Port register skew, modes A and B / shift, ss | <= 0.5 / 1.2 ns | 0.130 / 0.174 ns | sign-off, run 009 |
-| Clock-pin slew at tt | <= 150 ps | 103.5 ps | sign-off, run 009 |
-| Static IR drop per rail | <= 3% | 1.05% (18.9 mV) on VPWR, 1.04% (18.7 mV) on VGND | sign-off, run 009 |
-| Power, workload, mode A / mode B | reported | 432.0 / 325.0 mW (240.0 / 180.6 mA at 1.8 V) | sign-off, run 009 (mode A); `make report-power`, run 008 |
-| Throughput, workload | >= 4.0 pixels a cycle | 4.0000 | bench, run 009 |
-| Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 009 |
+| Setup, mode A (108 MHz), ss | >= 0 ns with 0.28 ns uncertainty | +0.626 ns (reset recovery into `u_axi_writer`) | sign-off, run 010 |
+| Setup, mode B (74.25 MHz), ss | >= 0 ns with 0.40 ns | +2.509 ns | sign-off, run 010 |
+| Setup, shift (25 MHz), ss | >= 0 ns with 1.0 ns | +1.465 ns (the `rst_n` bound) | sign-off, run 010 |
+| Hold, every mode, ss and ff | >= 0 ns with 50 ps | +0.097 ns (ff), +0.471 ns (ss) | sign-off, run 010 |
+| Insertion delay, `sys_clk` in mode A, ss, late derate | <= 4.0 ns | 3.664 ns (min 3.380, mean 3.547) | `make check-clock`, run 010 |
+| Insertion delay, `vid_clk` in mode B, ss, late derate | <= 4.0 ns | 3.658 ns (min 3.374, mean 3.541) | `make check-clock`, run 010 |
+| Skew within `core_clk`, every mode, ss / tt / ff | <= 0.6 ns | 0.283 / 0.189 / 0.141 ns | `make check-clock`, run 010 |
+| Insertion delay, `scan_clk` in shift, ss | reported only | 3.563 ns (min 3.279, mean 3.446) | `make check-clock`, run 010 |
+| Port register skew, modes A and B / shift, ss | <= 0.5 / 1.2 ns | 0.143 / 0.158 ns | sign-off, run 010 |
+| Clock-pin slew at tt | <= 150 ps | 107.2 ps | sign-off, run 010 |
+| Static IR drop per rail | <= 3% | 1.06% (19.0 mV) on VPWR, 1.04% (18.7 mV) on VGND | sign-off, run 010 |
+| Power, workload, mode A | reported | 432.1 mW | sign-off, run 010 |
+| Power and supply current, mode A / mode B, tt | reported | 432.2 / 325.1 mW (240.1 / 180.6 mA at 1.8 V) | `make report-power`, run 008 on the run 010 build |
+| Power and supply current, mode A / mode B, ff | reported | 499.3 / 376.1 mW (256.0 / 192.9 mA at 1.95 V) | `make report-power`, run 008 on the run 010 build |
+| Throughput, workload | >= 4.0 pixels a cycle | 4.0000 | bench, run 010 |
+| Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 010 |
 | Starting utilization | 55% within one point | 54.81% | `make check-floorplan` |
-| Synthesized cells | <= 152,000 | 76,044 | sign-off, run 009 |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 009 |
-| `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 12 switches | `make sim-layout` |
-| Switch phases with the layout's delays, ss and ff | >= the source's steady phase | 12 switches, no phase short (margin +0.000 ns) at ss and ff | `make switch-sim-slow`, `make switch-sim-fast` at 9a92884 |
-| Coverage, lines and branches | >= 90% | 99.8% (1149 of 1151), 98.9% (449 of 454) | sign-off, run 009 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, run 009 |
-| Timing models against flat timing | max(20 ps, 2%) | +12.2 ps worst (mode A, ss) | `make check-models` |
-| Written constraints against sign-off slack | 2 ps | 0.0 ps in every mode | `make check-constraints` |
-| SRAM paths with the cells' ratio (1.653 ss, 0.681 ff) | analysis | +1.471 ns least (setup out of an SRAM, mode A, ss) | `make report-sram-corners`, run 007 |
+| Synthesized cells | <= 152,000 | 76,195 | sign-off, run 010 |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 010 |
+| `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 12 switches | `make sim-layout`, run 010 |
+| `core_clk` phases with the layout's delays, at the clock root's output, ss / ff | >= 4.6295 ns | **miss**: 4.6290 / 4.6127 ns (0.5 / 16.8 ps under) | `make switch-sim-slow`, `make switch-sim-fast`, run 010 |
+| `core_clk` phases at the register clock pins, ss / tt / ff | >= 4.6295 ns | **miss**: 4.5363 / 4.5501 / 4.5708 ns | `make check-clock`, run 010 |
+| Switch phases with the layout's delays, ss and ff | >= the source's steady phase | 12 switches, no phase short | `make switch-sim-slow`, `make switch-sim-fast`, run 010 |
+| Coverage, lines and branches | >= 90% | 99.8% (1149 of 1151), 98.9% (449 of 454) | sign-off, run 010 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, run 010 |
+| Timing models against flat timing, every arc | max(20 ps, 2%) | +18.5 ps worst (mode A, ss), no arc on `clk_sel` and `rst_n` | `make check-models`, run 010 |
+| Written constraints against sign-off, every port | 2 ps | within 0.8 ps on every port (668 to 671 a mode), excepted endpoints equal | `make check-constraints`, run 010 |
+| SRAM paths with the cells' ratio (1.653 ss, 0.681 ff) | analysis | +1.471 ns least, on the 1.0 layout (not repeated) | `make report-sram-corners`, run 007 |
 
 ## Mutant survivors
 
@@ -135,24 +128,32 @@ mode.
   and ff with the specification's 10% derate, so every figure that touches an
   SRAM (its paths, the timing models' arcs through it, its power and the IR
   drop) is an estimate. With the macro scaled by the standard cells' own
-  ratio (1.653 at ss, 0.681 at ff) the least SRAM-path slack is +1.471 ns
-  (run 007), but no view of the macro at those corners confirms the ratio.
+  ratio (1.653 at ss, 0.681 at ff) the least SRAM-path slack was +1.471 ns
+  on the 1.0 layout (run 007), which was not repeated on this one, and no
+  view of the macro at those corners confirms the ratio.
 * Power rests on the testbench's workload in mode A. Mode B was not simulated,
-  and its figure assumes the same work in every `core_clk` cycle. Glitch power
-  and the slow and fast corners are not counted.
-* The registers draw 176 mW of the 432 mW, 93% of it at their clock pins, and
-  the block has no clock gates below the clock root. Gates on the existing
-  enables could recover about 116 mW in mode A (an estimate, run 008). That
-  is later work.
-* The OR gate of the clock root rises faster than it falls, so at ss the
-  steady `core_clk` from `sys_clk` has a 55.6% duty cycle at its output (a
-  4.108 ns low phase). Sign-off's pulse-width checks pass with it.
-* The timing models give `clk_sel` and `rst_n` setup and recovery arcs that
-  include the block's clock latency, up to 3.2 ns optimistic against the
-  block's one-period bound. The integration notes ask the chip to cut them.
-* The SRAM read delay of the timed switch runs is the typical arc with the 10%
-  derate, and the bench delays its stream and memory models by the clock
-  latency at one SRAM clock pin rather than the mean of every register.
+  and its figure assumes the same work in every `core_clk` cycle. The SRAMs'
+  share at ff is their typical figure scaled by (1.95/1.8)^2. Glitch power and
+  the slow corner are not counted, and the drop was not analysed at the fast
+  corner's current.
+* The registers draw about 176 mW of the 430 mW, 93% of it at their clock
+  pins, and the block has no clock gates below the clock root. Gates on the
+  existing enables could recover about 116 mW in mode A (an estimate, run
+  008). That is the next release.
+* The steady `core_clk` phases with the layout's delays fall short of half a
+  `sys_clk` period by up to 18 ps at the root's output and 93 ps at the
+  registers (open, above). The combiner's rising delay at ss is 0.733 ns,
+  about 30 ps more than the OR3's, and the insertion delay fell from 3.684 to
+  3.664 ns with the new layout.
+* In `shift`, `rst_n` acts on the core registers directly, and the chip's path
+  to the pin has only 1.13 ns at ss (the fragment's bound).
+* The timed switch runs take the SRAM read arc from the typical view with the
+  10% derate. Their stream and memory models follow `vid_clk` with the mode A
+  figure of the port registers' mean arrival, since mode B was not measured.
+* The constraints check compares the excepted endpoints per kind of exception
+  at ss, where the sign-off writes its exception audit, and a port whose
+  paths are never the worst to any endpoint has no sign-off figure and is
+  held to the original constraints only.
 * The release run's DRC notes that metal density was not checked. The flow
   inserts no metal fill (the kit's fill rules draw on mask layers), so density
   is left to the chip's fill.
@@ -165,25 +166,30 @@ The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 reference model's self-test, checks the committed test cases against their
 generator, runs the sign-off command's lock, design, bench, coverage and
 mutant checks, synthesizes, takes the full-size layout through detailed
-routing to the final views and extracts its parasitics, runs the early
-sign-off on the placed design, the floorplan check and the flow gate, the clock
-check, builds and checks the hand-off views, proves the routed netlist equal
-to the RTL, and runs the switch, scan shift and four-state simulations. Each
-check runs once more on a bad input, on which it must fail. The run closes
-with a line `N passed, N failed`. It takes about an hour on the build
-machine, most of it in the flow, the clock check and the hand-off views.
+routing to the final views and extracts its parasitics, and runs the early
+sign-off on the placed design, the floorplan check, the flow gate and the
+equivalence of the routed netlist with the RTL. Each of those checks runs once
+more on its bad inputs, on which it must fail. The run closes with a line
+`N passed, N failed, N open`, and took 24 minutes (1437 s, while the release run of the same commit used the machine) on the build machine.
+
+`make signoff` runs the rest: it builds the hand-off views, starts the whole
+sign-off in the background, and meanwhile runs the model, abstract and clock
+checks, the zero-delay and timed switch runs, the scan shift and four-state
+simulations of the routed netlist and every bad input of those. The
+constraints check and its bad inputs follow the sign-off's report. A step that
+fails counts as open only where `signoff/pending` has a row `own:STEP` for it.
 
 | Command | Result |
 |---|---|
 | `make synth` | netlist in `build/synth/` |
 | `make flow-final` | floorplan to final DEF, GDS, netlist and router SPEF in `build/flow/` |
 | `make flow-parasitics` | SPEF of the final layout at each corner, extracted as the sign-off does |
-| `make handoff` | GDS, LEF, nine Liberty models, netlists, SPEF and SDC in `build/handoff/`, with their checks |
-| `make signoff` | the views, the whole sign-off run, the constraints and clock checks and the simulations |
-| `make check-clock` | insertion delay and skew in three modes at three corners |
+| `make handoff` | GDS, LEF, nine Liberty models, the asynchronous inputs' constraints, netlists, SPEF and SDC in `build/handoff/` |
+| `make signoff` | the views, the whole sign-off run and every check of the project that CI leaves out |
+| `make check-clock` | insertion delay, skew and steady `core_clk` phases in three modes at three corners |
 | `make sim-layout` | switch, scan and four-state simulations of the routed netlist |
 | `make switch-sim-slow`, `make switch-sim-fast` | switch simulation with the layout's delays |
-| `make report-sram-corners`, `make report-power` | SRAM paths with the cells' corner ratio, power by group per mode |
+| `make report-sram-corners`, `make report-power` | SRAM paths with the cells' corner ratio, power by group per mode at tt and ff |
 | `make bench` | bench, coverage and mutants through the sign-off command |
 
 Every result is rebuilt from the committed files, and `build/` is never
