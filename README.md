@@ -92,7 +92,7 @@ from `make signoff` in the same checkout. Power per group and at ff comes from
 | Power and supply current, mode A / mode B, ff | reported | 499.3 / 376.1 mW (256.0 / 192.9 mA at 1.95 V) | `make report-power`, run 008 on the run 010 build |
 | Throughput, workload | >= 4.0 pixels a cycle | 4.0000 | bench, run 010 |
 | Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 010 |
-| Starting utilization | 55% within one point | 54.81% | `make check-floorplan` |
+| Starting utilization | 55% within one point | 54.81% | `make check-floorplan`, CI of e41f351 |
 | Synthesized cells | <= 152,000 | 76,195 | sign-off, run 010 |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 010 |
 | `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 12 switches | `make sim-layout`, run 010 |
