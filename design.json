@@ -6,6 +6,7 @@
     "rtl/fbc_reset_sync.sv",
     "rtl/fbc_clock_root.sv",
     "rtl/fbc_mode_control.sv",
+    "rtl/fbc_clock_gate.sv",
     "rtl/fbc_sram_256x32.sv",
     "rtl/fbc_sram_512x32.sv",
     "rtl/fbc_fifo.sv",

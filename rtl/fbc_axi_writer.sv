@@ -7,6 +7,7 @@ module fbc_axi_writer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // AXI4 write address
   output logic [31:0]      m_axi_awaddr,
@@ -95,6 +96,7 @@ module fbc_axi_writer #(
   ) u_row_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (row_valid),
     .push_data ({row_bank, row_index == 12'd0, row_address[31:4], row_last}),
     .pop       (row_pop),
@@ -286,6 +288,7 @@ module fbc_axi_writer #(
   ) u_command_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (issue),
     .push_data ({candidate_table, candidate_last_beat, head_entry, candidate_address[3:2]}),
     .pop       (command_pop),
@@ -345,6 +348,7 @@ module fbc_axi_writer #(
   ) u_prefetch_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (read_valid),
     .push_data (read_data),
     .pop       (send_data),
@@ -425,6 +429,7 @@ module fbc_axi_writer #(
   ) u_response_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (issue),
     .push_data ({candidate_complete, candidate_bank}),
     .pop       (response_fire),

@@ -11,6 +11,7 @@ module fbc_commit
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Verify records, one per tile in tile order
   input  logic                    vr_valid,
@@ -568,14 +569,29 @@ module fbc_commit
   assign chunk_mask      = {128{1'b1}} << merge_fill;
   assign merged_word     = (merge_data & chunk_mask) | (accumulator & ~chunk_mask);
 
-  always_ff @(posedge clk) begin
-    if (merge_valid) begin
-      accumulator <= merge_emit ? merge_data : merged_word;
-    end
+  logic merge_clk;
+  logic push_clk;
 
-    if (merge_valid && merge_emit) begin
-      push_data <= merged_word;
-    end
+  fbc_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (merge_valid),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
+
+  fbc_clock_gate u_push_gate (
+    .clk       (clk),
+    .enable    (merge_valid && merge_emit),
+    .scan_en   (scan_en),
+    .gated_clk (push_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    accumulator <= merge_emit ? merge_data : merged_word;
+  end
+
+  always_ff @(posedge push_clk) begin
+    push_data <= merged_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

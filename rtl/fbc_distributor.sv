@@ -9,6 +9,7 @@ module fbc_distributor
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Beat stream from the ingress
   input  logic             beat_valid,
@@ -77,12 +78,19 @@ module fbc_distributor
   end
 
   // Broadcast beat
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      lane_beat_data  <= beat_data;
-      lane_beat_index <= beat_index;
-      lane_beat_tag   <= beat_tag;
-    end
+  logic beat_clk;
+
+  fbc_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    lane_beat_data  <= beat_data;
+    lane_beat_index <= beat_index;
+    lane_beat_tag   <= beat_tag;
   end
 
 endmodule

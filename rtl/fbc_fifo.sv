@@ -8,6 +8,7 @@ module fbc_fifo #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Write side, never pushed when full
   input  logic                         push,
@@ -69,9 +70,27 @@ module fbc_fifo #(
   // Storage
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= push_data;
+  // Entries of 16 bits or more are gated one by one
+  if (WIDTH >= 16) begin : g_gated
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic entry_clk;
+
+      fbc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push && write_pointer == POINTER_BITS'(entry)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        storage[entry] <= push_data;
+      end
+    end
+  end else begin : g_enabled
+    always_ff @(posedge clk) begin
+      if (push) begin
+        storage[write_pointer] <= push_data;
+      end
     end
   end
 

@@ -8,6 +8,7 @@ module fbc_hash
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // Tile beats
   input  logic        hv_beat_valid,
@@ -43,13 +44,20 @@ module fbc_hash
                    ^ rotate_left(hv_beat_data[63:32], 7)
                    ^ rotate_left(hv_beat_data[95:64], 14);
 
-  always_ff @(posedge clk) begin
-    if (hv_beat_valid) begin
-      if (hv_beat_index == 3'd0) begin
-        fold <= beat_fold;
-      end else begin
-        fold <= rotate_left(fold, 11) ^ beat_fold;
-      end
+  logic fold_clk;
+
+  fbc_clock_gate u_fold_gate (
+    .clk       (clk),
+    .enable    (hv_beat_valid),
+    .scan_en   (scan_en),
+    .gated_clk (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
+    if (hv_beat_index == 3'd0) begin
+      fold <= beat_fold;
+    end else begin
+      fold <= rotate_left(fold, 11) ^ beat_fold;
     end
   end
 
@@ -87,10 +95,20 @@ module fbc_hash
     if (hv_beat_valid & (hv_beat_index == 3'd7)) begin
       own_slot <= hv_beat_tag.column[5:0];
     end
-    if (tile_done) begin
-      bucket <= mixed[7:0];
-      tag    <= mixed[16:8];
-    end
+  end
+
+  logic bucket_clk;
+
+  fbc_clock_gate u_bucket_gate (
+    .clk       (clk),
+    .enable    (tile_done),
+    .scan_en   (scan_en),
+    .gated_clk (bucket_clk)
+  );
+
+  always_ff @(posedge bucket_clk) begin
+    bucket <= mixed[7:0];
+    tag    <= mixed[16:8];
   end
 
   // Read data go straight to a register
@@ -138,11 +156,18 @@ module fbc_hash
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (check_step) begin
-      update_addr <= bucket;
-      update_data <= {same_tag ? lookup_way1 : lookup_way0, 1'b1, tag, own_slot};
-    end
+  logic update_clk;
+
+  fbc_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (check_step),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_addr <= bucket;
+    update_data <= {same_tag ? lookup_way1 : lookup_way0, 1'b1, tag, own_slot};
   end
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module fbc_lane
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Tile load
   input  logic         load,
@@ -137,17 +138,28 @@ module fbc_lane
 
   logic [767:0] tile_store [2];
   tile_tag_t    slot_tag [2];
-  logic         beat_slot;
 
-  assign beat_slot = (beat_index == 3'd0) ? fill_slot : load_slot;
+  // One gate per slot and beat. Beat 0 goes to the fill slot and later beats
+  // to the load slot, so each enable is a single AND of registers.
+  for (genvar s = 0; s < 2; s++) begin : g_tile_slot
+    for (genvar b = 0; b < 8; b++) begin : g_beat
+      logic beat_clk;
+
+      fbc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (load && beat_index == 3'(b) && (b == 0 ? fill_slot : load_slot) == 1'(s)),
+        .scan_en   (scan_en),
+        .gated_clk (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        tile_store[s][96*b +: 96] <= beat_data;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      for (int b = 0; b < 8; b++) begin
-        if (load && beat_slot == 1'(s) && beat_index == 3'(b))
-          tile_store[s][96*b +: 96] <= beat_data;
-      end
-
       if (first_beat && fill_slot == 1'(s))
         slot_tag[s] <= beat_tag;
     end
@@ -224,6 +236,7 @@ module fbc_lane
   fbc_lane_coder u_coder (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .pixel_valid (pixel_valid),
     .pixel_slot  (pixel_slot),
     .pixel_index (pixel_index),
@@ -242,6 +255,7 @@ module fbc_lane
   fbc_lane_packer u_packer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .code_valid   (code_valid),
     .code_slot    (code_slot),
     .code_first   (code_first),
@@ -262,11 +276,19 @@ module fbc_lane
   logic [11:0][63:0] code_buffer [2];
   logic [10:0]       slot_length [2];
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int w = 0; w < 12; w++) begin
-        if (write_select[12*s + w])
-          code_buffer[s][w] <= write_data;
+  for (genvar s = 0; s < 2; s++) begin : g_code_slot
+    for (genvar w = 0; w < 12; w++) begin : g_word
+      logic word_clk;
+
+      fbc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write_select[12*s + w]),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        code_buffer[s][w] <= write_data;
       end
     end
   end

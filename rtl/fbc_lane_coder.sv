@@ -5,6 +5,7 @@
 module fbc_lane_coder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Pixels in raster order
   input  logic        pixel_valid,
@@ -61,12 +62,19 @@ module fbc_lane_coder (
   logic [8:0][23:0] history;
   logic [23:0]      gradient;
 
-  always_ff @(posedge clk) begin
-    if (pixel_valid) begin
-      history <= {history[7:0], pixel_value};
-      for (int c = 0; c < 3; c++)
-        gradient[8*c +: 8] <= pixel_value[8*c +: 8] + history[6][8*c +: 8] - history[7][8*c +: 8];
-    end
+  logic pixel_clk;
+
+  fbc_clock_gate u_pixel_gate (
+    .clk       (clk),
+    .enable    (pixel_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    history <= {history[7:0], pixel_value};
+    for (int c = 0; c < 3; c++)
+      gradient[8*c +: 8] <= pixel_value[8*c +: 8] + history[6][8*c +: 8] - history[7][8*c +: 8];
   end
 
   function automatic logic [7:0] median_edge(input logic [7:0] left,

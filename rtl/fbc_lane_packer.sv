@@ -5,6 +5,7 @@
 module fbc_lane_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Pixel codes
   input  logic        code_valid,
@@ -101,9 +102,17 @@ module fbc_lane_packer (
 
   assign merged = (place_first ? 64'd0 : accumulator) | place_low;
 
-  always_ff @(posedge clk) begin
-    if (place_valid)
-      accumulator <= place_cross ? 64'(place_high) : merged;
+  logic place_clk;
+
+  fbc_clock_gate u_place_gate (
+    .clk       (clk),
+    .enable    (place_valid),
+    .scan_en   (scan_en),
+    .gated_clk (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
+    accumulator <= place_cross ? 64'(place_high) : merged;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -10,6 +10,7 @@ module fbc_verify
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // Tile beats
   input  logic        hv_beat_valid,
@@ -70,9 +71,22 @@ module fbc_verify
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hv_beat_valid & (hv_beat_index == 3'd7)) begin
-      tile_tag[arrival_buffer] <= hv_beat_tag;
+  // Held rows, one gate per buffer and beat, shared by the three slices that
+  // load the beat. Beat 7 also carries the tile tag.
+  logic [1:0][3:0][1:0] held_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar beat = 0; beat < 8; beat++) begin : g_beat
+      fbc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (hv_beat_valid && hv_beat_index == 3'(beat) && arrival_buffer == 1'(b)),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk[b][beat / 2][beat % 2])
+      );
+    end
+
+    always_ff @(posedge held_clk[b][3][1]) begin
+      tile_tag[b] <= hv_beat_tag;
     end
   end
 
@@ -260,13 +274,19 @@ module fbc_verify
   genvar m;
 
   for (m = 0; m < 6; m++) begin : g_slice
+    logic [1:0][3:0] load_clk;
+
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        assign load_clk[b][row] = held_clk[b][row][m >= 3];
+      end
+    end
+
     fbc_verify_slice u_slice (
       .clk               (clk),
       .rst_n             (rst_n),
       .test_mode         (test_mode),
-      .load_en           (hv_beat_valid & (hv_beat_index[0] == (m >= 3))),
-      .load_buffer       (arrival_buffer),
-      .load_row          (hv_beat_index[2:1]),
+      .load_clk          (load_clk),
       .load_data         (hv_beat_data[32*(m%3) +: 32]),
       .write_en          (write_en),
       .write_addr        (write_addr),
@@ -317,11 +337,20 @@ module fbc_verify
   assign fifo_pop   = vr_take & vr_valid;
   assign tile_start = hv_beat_valid & (hv_beat_index == 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (combine_valid) begin
-      fifo_match[write_pointer] <= record_match;
-      fifo_slot[write_pointer]  <= record_slot;
-      fifo_tag[write_pointer]   <= tile_tag[combine_buffer];
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    fbc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (combine_valid && write_pointer == POINTER_BITS'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_match[entry] <= record_match;
+      fifo_slot[entry]  <= record_slot;
+      fifo_tag[entry]   <= tile_tag[combine_buffer];
     end
   end
 

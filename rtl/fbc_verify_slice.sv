@@ -7,11 +7,9 @@ module fbc_verify_slice (
   input  logic        rst_n,
   input  logic        test_mode,
 
-  // Arriving tile
-  input  logic        load_en,
-  input  logic        load_buffer,
-  input  logic [1:0]  load_row,
-  input  logic [31:0] load_data,
+  // Arriving tile, one gated clock per buffer and row
+  input  logic [1:0][3:0] load_clk,
+  input  logic [31:0]     load_data,
 
   // Dictionary write of the row held for compare
   input  logic        write_en,
@@ -40,9 +38,11 @@ module fbc_verify_slice (
   // Two tiles of four rows: the one being received and the one in verify
   logic [31:0] held [2][4];
 
-  always_ff @(posedge clk) begin
-    if (load_en) begin
-      held[load_buffer][load_row] <= load_data;
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      always_ff @(posedge load_clk[b][row]) begin
+        held[b][row] <= load_data;
+      end
     end
   end
 

@@ -163,6 +163,7 @@ module pamba_fbc
   ) u_distributor (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_index      (beat_index),
@@ -194,6 +195,7 @@ module pamba_fbc
   fbc_hash u_hash (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .hv_beat_valid (hv_beat_valid),
     .hv_beat_data  (lane_beat_data),
@@ -210,6 +212,7 @@ module pamba_fbc
   ) u_verify (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .hv_beat_valid (hv_beat_valid),
     .hv_beat_data  (lane_beat_data),
@@ -243,6 +246,7 @@ module pamba_fbc
     fbc_lane u_lane (
       .clk           (core_clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .load          (lane_load[lane]),
       .beat_data     (lane_beat_data),
       .beat_index    (lane_beat_index),
@@ -284,6 +288,7 @@ module pamba_fbc
   ) u_commit (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .vr_valid           (vr_valid),
     .vr_match           (vr_match),
     .vr_slot            (vr_slot),
@@ -360,6 +365,7 @@ module pamba_fbc
   fbc_axi_writer u_axi_writer (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .m_axi_awaddr       (m_axi_awaddr),
     .m_axi_awlen        (m_axi_awlen),
     .m_axi_awsize       (m_axi_awsize),
