@@ -2,7 +2,7 @@
 # clock.mk : clock latency and skew by mode and corner
 # ----------------------------------------------------------------------------
 
-.PHONY: check-clock test-clock-check
+.PHONY: check-clock test-clock-check report-clock-root test-clock-root
 
 CLOCK_DEF     ?= $(FLOW_BUILD)/7_final.def
 SHIFT_SDC     ?= constraints/shift.sdc
@@ -54,6 +54,73 @@ check-clock:
 	fi
 
 # ----------------------------------------------------------------------------
+# Clock root variants
+# ----------------------------------------------------------------------------
+
+# Steady core_clk phases from sys_clk at the combiner's output, in mode A,
+# for each NAND3 input that sys_clk can take and each size of the NAND and
+# its inverters, on the routed layout and its parasitics. One session a
+# corner times every variant in turn. The table fails unless every variant
+# has a row at every corner.
+CLOCK_ROOT_OUT       ?= build/clock/root_sweep
+CLOCK_ROOT_CORNERS   ?= slow typical fast
+CLOCK_ROOT_PINS      ?= A B C
+CLOCK_ROOT_NANDS     ?= nand3_2 nand3_4
+CLOCK_ROOT_INVERTERS ?= clkinv_2 clkinv_4
+
+report-clock-root:
+	@out=$(CLOCK_ROOT_OUT); mkdir -p $$out; rm -f $$out/*.log $$out/*.spef $$out/table.txt; \
+	for corner in $(CLOCK_ROOT_CORNERS); do \
+	    SWEEP_CORNER=$$corner SWEEP_SPEF=$(CLOCK_DEF:.def=).$$corner.spef SWEEP_WORK=$$out \
+	    SWEEP_PINS="$(CLOCK_ROOT_PINS)" SWEEP_NANDS="$(CLOCK_ROOT_NANDS)" SWEEP_INVERTERS="$(CLOCK_ROOT_INVERTERS)" \
+	    CLOCK_DEF=$(CLOCK_DEF) FLOW_VIEWS=$(FLOW_VIEWS) MODE_A_SDC=$(MODE_A_SDC) \
+	    timeout 1800 $(OPENROAD) -no_init -exit checks/clock_root_sweep.tcl > $$out/$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	failed=0; \
+	for corner in $(CLOCK_ROOT_CORNERS); do \
+	    log=$$out/$$corner.log; \
+	    grep -E '^(FAIL|[a-z]+: as built)' $$log; \
+	    if ! grep -q '^clock root sweep: pass$$' $$log; then \
+	        failed=$$((failed + 1)); \
+	        grep -q '^clock root sweep: FAIL$$' $$log || { echo "FAIL: $$corner: no verdict in $$log"; tail -5 $$log; }; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "report-clock-root: FAIL, $$failed sessions"; exit 1; }; \
+	variants=$$(( $(words $(CLOCK_ROOT_PINS)) * $(words $(CLOCK_ROOT_NANDS)) * $(words $(CLOCK_ROOT_INVERTERS)) )); \
+	cat $(CLOCK_ROOT_CORNERS:%=$$out/%.log) | awk -v corners="$(CLOCK_ROOT_CORNERS)" -v variants=$$variants ' \
+	    $$1 == "variant" { \
+	        key = $$3 " " $$4 " " substr($$5, 1, length($$5) - 1); \
+	        if (!(key in seen)) { seen[key] = 1; order[++keys] = key } \
+	        high[key, $$2] = $$7; low[key, $$2] = $$10; \
+	    } \
+	    END { \
+	        count = split(corners, corner, " "); \
+	        printf "%-4s %-8s %-9s", "pin", "nand", "inverter"; \
+	        for (c = 1; c <= count; c++) printf "  %-17s", corner[c] " high/low"; \
+	        printf "  %s\n", "shortest"; \
+	        best = ""; \
+	        for (k = 1; k <= keys; k++) { \
+	            key = order[k]; split(key, part, " "); shortest = ""; \
+	            printf "%-4s %-8s %-9s", part[1], part[2], part[3]; \
+	            for (c = 1; c <= count; c++) { \
+	                if (!((key, corner[c]) in high)) { print ""; print "FAIL: " key " has no " corner[c] " row"; exit 1 } \
+	                printf "  %.4f / %.4f  ", high[key, corner[c]], low[key, corner[c]]; \
+	                for (p = 0; p < 2; p++) { \
+	                    phase = p ? low[key, corner[c]] : high[key, corner[c]]; \
+	                    if (shortest == "" || phase + 0 < shortest + 0) shortest = phase; \
+	                } \
+	            } \
+	            printf "  %.4f\n", shortest; \
+	            if (best == "" || shortest + 0 > best_phase + 0) { best = key; best_phase = shortest } \
+	        } \
+	        if (keys != variants) { print "FAIL: " keys " of " variants " variants timed"; exit 1 } \
+	        printf "best: sys_clk on %s, shortest phase %.4f ns over the corners\n", best, best_phase; \
+	    }' > $$out/table.txt || { cat $$out/table.txt; echo "report-clock-root: FAIL"; exit 1; }; \
+	cat $$out/table.txt; \
+	echo "report-clock-root: pass, table in $$out/table.txt"
+
+# ----------------------------------------------------------------------------
 # Failing input
 # ----------------------------------------------------------------------------
 
@@ -64,3 +131,15 @@ test-clock-check:
 	python3 tests/cases/clock_bad_layout.py --def $(CLOCK_DEF) --views $(FLOW_VIEWS) \
 	    --sdc $(MODE_A_SDC) --spef $(CLOCK_DEF:.def=).fast.spef --openroad $(OPENROAD) \
 	    --work $(CLOCK_TEST_DIR)
+
+# A NAND size that the kit lacks leaves a variant untimed, which must fail
+test-clock-root:
+	@out=$(CLOCK_ROOT_OUT)/test; mkdir -p $$out; \
+	if $(MAKE) --no-print-directory report-clock-root CLOCK_ROOT_OUT=$$out CLOCK_ROOT_CORNERS=fast \
+	        CLOCK_ROOT_PINS=C CLOCK_ROOT_NANDS="nand3_4 nand3_3" > $$out.log 2>&1; then \
+	    echo "test-clock-root: FAIL, the report passed with a missing cell"; exit 1; \
+	fi; \
+	grep -q '^FAIL: fast: sys_clk on C, nand3_3' $$out.log || \
+	    { echo "test-clock-root: FAIL, the report failed for another reason"; tail -5 $$out.log; exit 1; }; \
+	grep '^FAIL' $$out.log | head -3; \
+	echo "test-clock-root: pass, an untimed variant fails the report"

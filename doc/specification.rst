@@ -452,21 +452,40 @@ block.
 The clock root has three latch clock gates (``sky130_fd_sc_hd__dlclkp_4``), one
 on each source, and a combiner that forms the OR of their outputs as
 ``core_clk``: an inverter on each gate's output (``sky130_fd_sc_hd__clkinv_2``)
-into a three-input NAND (``sky130_fd_sc_hd__nand3_4``), with ``sys_clk`` on the
-input nearest the output. It has three cell levels on every path, and its cells
-are instantiated by name in ``fbc_clock_root``.
+into a three-input NAND (``sky130_fd_sc_hd__nand3_4``), with ``sys_clk`` on
+input ``A``. It has three cell levels on every path, and its cells are
+instantiated by name in ``fbc_clock_root``.
 
 The NAND pulls down through NMOS devices in series and up through one PMOS
 device, so its output rises and falls in about equal times. An OR3 cell pulls
 up through three PMOS devices in series and, at ss, falls 0.55 ns later than it
-rises, which shortens one phase of ``core_clk`` by as much. On the routed
-layout the steady phases at the combiner's output from ``sys_clk`` are
-4.6300/4.6290 ns (high/low) at ss, 4.6175/4.6415 ns at tt and 4.6118/4.6472 ns
-at ff (``make check-clock``, run 010). The shortest phase at a register clock
-pin is 4.5363 ns at ss, since the buffers of the tree add their own difference
-between rise and fall. Both fall short of half a ``sys_clk`` period, by up to
-18 ps at the root and 93 ps at the registers, and the shortfall is listed as
-open.
+rises, which shortens one phase of ``core_clk`` by as much.
+
+In the NAND's series stack the device driven by ``A`` is next to the output and
+the one driven by ``C`` is next to ground. When ``C`` falls while ``A`` and
+``B`` are high, the output must also charge the inner nodes of the stack, so it
+rises late and the high phase of ``core_clk`` is shortened. Release 1.0.1 had
+``sys_clk`` on ``C``. Its routed layout was timed again with the NAND's inputs
+rewired and the cell sizes swapped (run 012), and ``sys_clk`` on ``A`` with the
+``nand3_4`` and ``clkinv_2`` cells gave the longest shorter phase over the three
+corners. The steady phases at the combiner's output from ``sys_clk`` are given
+below for both inputs (run 012). The figures with ``C`` equal those of the
+clock check on the same layout (``make check-clock``, run 010).
+
+=======  ==============================  ==============================
+Corner   ``sys_clk`` on A (high / low)   ``sys_clk`` on C (high / low)
+=======  ==============================  ==============================
+ss       4.6336 / 4.6254 ns              4.6300 / 4.6290 ns
+tt       4.6277 / 4.6313 ns              4.6175 / 4.6415 ns
+ff       4.6229 / 4.6361 ns              4.6118 / 4.6472 ns
+=======  ==============================  ==============================
+
+With ``sys_clk`` on ``A`` every corner still falls short of half a ``sys_clk``
+period (4.6295 ns), by 4.1 ps at ss, 1.8 ps at tt and 6.6 ps at ff. With
+``sys_clk`` on ``C`` the shortest phase at a register clock pin was 4.5363 ns at
+ss (``make check-clock``, run 010), since the buffers of the tree add their own
+difference between rise and fall. The register pins have not been timed with
+``sys_clk`` on ``A``. The shortfall is listed as open.
 
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
 reset by the domain's own reset synchronizer:
@@ -555,11 +574,11 @@ clock is high.
 Flip-flops are replaced by mux-scan flops after the floorplan and stitched by
 location into 16 chains after a first global placement. Each chain snakes
 through its own region in bands from south to north, and the chains are
-numbered from west to east. The core has no clock gates, and the only gates
-on the clock are the three of the clock root. The flip-flops of the clock root run on the source clocks and stay off the chains.
+numbered from west to east. The core's register groups are clock gated as
+section 11.5 describes, and every core gate is open while ``scan_en`` is 1. The flip-flops of the clock root run on the source clocks and stay off the chains.
 Both stages of every two-stage synchronizer into the core also stay off the
 chains, because a first stage captures an asynchronous input. ``scan_en``
-drives only the inserted scan flops. In the RTL, ``scan_out`` is tied low until
+drives the inserted scan flops and the test pin of every core clock gate. In the RTL, ``scan_out`` is tied low until
 stitching.
 
 10 Memories
@@ -756,6 +775,49 @@ Hold into a macro at ff keeps +0.202 ns, and would fail only if the macro's
 true hold time at ff exceeded +0.164 ns. The block needs no change for either
 figure, but they rest on the standard cells' ratio and not on a view of the
 macro at those corners.
+
+11.5 Clock gating
+-----------------
+
+Every group of 16 or more core registers that load on one common enable is
+clocked through its own latch clock gate (``sky130_fd_sc_hd__sdlclkp_4``,
+wrapped by ``fbc_clock_gate``) on ``core_clk``, and its registers are plain
+flip-flops with no enable. The gated groups are given below.
+
+==============  ==========================================  =========  =====
+Unit            Enable                                      Registers  Gates
+==============  ==========================================  =========  =====
+Lane            ``load``, beat index and slot (tile store)  96         96
+Lane            ``write_select`` bit (code buffer)          64         144
+Lane coder      ``pixel_valid`` (history, gradient)         240        6
+Lane packer     ``place_valid`` (accumulator)               64         6
+Distributor     ``accept`` (lane beat)                      121        1
+Hash            ``hv_beat_valid`` (fold)                    32         1
+Hash            ``tile_done`` (tag, bucket)                 17         1
+Hash            ``check_step`` (update)                     40         1
+Verify          ``hv_beat_valid``, beat index, buffer       96, 118    16
+Verify          ``combine_valid``, write pointer (FIFO)     23         14
+Commit          ``merge_valid`` (accumulator)               127        1
+Commit          ``merge_valid`` and ``merge_emit`` (push)   128        1
+AXI writer      ``push``, write pointer (prefetch FIFO)     128        4
+AXI writer      ``push``, write pointer (command FIFO)      35         4
+AXI writer      ``push``, write pointer (row FIFO)          31         4
+==============  ==========================================  =========  =====
+
+The synthesis of release 1.1 has 300 such gates, which clock 23,399 of its
+31,800 registers. The two verify gates of beat 7 also clock the tile tags,
+hence 118 registers. Groups under 16 registers keep their enable flip-flops,
+and so do the ingress holding registers and ``m_axi_wdata``, whose enables are
+deeper than the rule below allows. A FIFO gates its entries only when they are
+16 bits wide or more, so the response FIFO is not gated. Registers with a reset
+are not gated.
+
+Each gate's test pin is ``scan_en``, so every core gate is open in shift.
+``test_mode`` reaches no core gate, and no gate is clocked by another. An
+enable must come from registers or ports through at most two levels of logic,
+not counting buffers and inverters, so that it settles early in the low phase
+of ``core_clk``. ``make check-gate-enables`` checks these rules on the
+synthesized netlist.
 
 12 Floorplan
 ============

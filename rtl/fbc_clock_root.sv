@@ -150,8 +150,14 @@ module fbc_clock_root (
   // are strong, so its output rises and falls in about equal times; an OR3
   // cell pulls up through three PMOS devices in series and its output falls
   // about 0.55 ns later than it rises at the slow corner, which shortened
-  // the low phase of core_clk from sys_clk by that much. sys_clk, the
-  // fastest source, takes the NAND input nearest the output.
+  // the low phase of core_clk from sys_clk by that much.
+  //
+  // sys_clk takes input A, whose NMOS device is next to the output (C is
+  // next to ground). When C falls, the output must also charge the inner
+  // nodes of the stack, so it rises late and shortens the high phase of
+  // core_clk. With sys_clk on A the shorter phase is 4.6254, 4.6277 and
+  // 4.6229 ns at ss, tt and ff (run 012), still up to 6.6 ps under half a
+  // period.
   logic sys_gated_n;
   logic vid_gated_n;
   logic scan_gated_n;
@@ -172,9 +178,9 @@ module fbc_clock_root (
   );
 
   sky130_fd_sc_hd__nand3_4 u_clock_nand (
-    .A (scan_gated_n),
+    .A (sys_gated_n),
     .B (vid_gated_n),
-    .C (sys_gated_n),
+    .C (scan_gated_n),
     .Y (core_clk)
   );
 

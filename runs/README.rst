@@ -100,3 +100,9 @@ Runs 007 and 008 are analyses and reached no new stage: SRAM paths with the
 macro scaled by the standard cells' corner ratio, on the layout of run 009,
 and power by group in modes A and B at the typical and fast corners, on the
 layouts of runs 009 and 010.
+
+Run 012 is an analysis too. It timed the clock root's combiner on the routed
+layout of 1.0.1 with ``sys_clk`` on each NAND3 input and two sizes of the NAND
+and its inverters. The RTL then moved ``sys_clk`` to input ``A``, which on that
+layout leaves the shortest ``core_clk`` phase at the combiner's output 6.6 ps
+under half a period (ff), against 17.7 ps as built.
