@@ -96,42 +96,45 @@ sim-layout: flow-final
 test: ci
 
 # Every step runs, and the closing line counts the steps that passed and
-# failed. A failed step that has a row of its own in signoff/pending (key
-# own:STEP) is counted as open, and only other failures fail the target.
+# failed. A step whose miss is a figure reads its own row in signoff/pending
+# itself, so a row can excuse that figure and nothing else of the step.
 define run_steps
-	@passed=0; failed=0; open=0; \
+	@passed=0; failed=0; \
 	for step in $(1); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step $(2); then \
 	        passed=$$((passed + 1)); echo "$(3): $$step passed in $$(( $$(date +%s) - start )) s"; \
-	    elif grep -q "^own:$$step[[:space:]]" signoff/pending 2>/dev/null; then \
-	        open=$$((open + 1)); echo "$(3): $$step FAILED after $$(( $$(date +%s) - start )) s, open in signoff/pending"; \
 	    else \
 	        failed=$$((failed + 1)); echo "$(3): $$step FAILED after $$(( $$(date +%s) - start )) s"; \
 	    fi; \
 	done; \
-	echo "$(3): $$passed passed, $$failed failed, $$open open"; \
+	echo "$(3): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
 # The flow through detailed routing with its gate, the early sign-off, the
 # floorplan check and the routed netlist's equivalence, each with its bad
-# inputs. The clock check, the hand-off views, the layout simulations and
-# the timed switch runs belong to make signoff.
-CI_STEPS := tools-present model-test cases-check bench synth flow-final flow-parasitics early \
-            check-floorplan test-floorplan-check flow-gate test-flow-gate equiv-layout test-equiv-layout
+# inputs, and the rows of signoff/pending. The clock check, the hand-off
+# views, the layout simulations and the timed switch runs belong to make
+# signoff.
+CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows bench synth \
+            flow-final flow-parasitics early check-floorplan test-floorplan-check flow-gate test-flow-gate \
+            equiv-layout test-equiv-layout
 
 ci:
 	$(call run_steps,$(CI_STEPS),,ci)
 
 # The views go first, since the sign-off compares them with the committed
 # ones. The sign-off then runs in the background while the checks that do
-# not need its report run one at a time; the constraints check compares
-# each mode with the report afterwards.
+# not need its report run one at a time. The figure steps follow the run
+# that prints their figure. The constraints check compares each mode with
+# the report afterwards, and the power report takes the sign-off's activity.
 SIGNOFF_ARGS   ?=
 SIGNOFF_CHECKS := check-models test-model-check test-model-check-async check-abstract test-abstract-check \
-                  check-clock test-clock-check sim-layout switch-sim-slow switch-sim-fast sim-bad
-SIGNOFF_AFTER  := check-constraints test-constraints-check test-constraints-check-exception
+                  check-clock clock-sink-phase clock-root-phase test-clock-check test-clock-sink-phase \
+                  sim-layout switch-sim-slow switch-pulse-slow switch-sim-fast switch-pulse-fast sim-bad \
+                  report-sram-corners
+SIGNOFF_AFTER  := check-constraints test-constraints-check test-constraints-check-exception report-power
 
 signoff: flow-parasitics
 	$(MAKE) handoff HANDOFF_CHECKS=
@@ -154,7 +157,8 @@ signoff-checks:
 	$(call run_steps,$(SIGNOFF_CHECKS),,signoff)
 
 signoff-after:
-	$(call run_steps,$(SIGNOFF_AFTER),SIGNOFF_REPORT=$(SIGNOFF_OUT)/full/report.json,signoff)
+	$(call run_steps,$(SIGNOFF_AFTER),SIGNOFF_REPORT=$(SIGNOFF_OUT)/full/report.json \
+	    POWER_ACTIVITY=$(SIGNOFF_OUT)/full/activity/activity.tcl,signoff)
 
 clean:
 	rm -rf build/*

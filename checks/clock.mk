@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: check-clock test-clock-check report-clock-root test-clock-root
+.PHONY: clock-sink-phase clock-root-phase test-clock-sink-phase
 
 CLOCK_DEF     ?= $(FLOW_BUILD)/7_final.def
 SHIFT_SDC     ?= constraints/shift.sdc
@@ -40,7 +41,7 @@ check-clock:
 	    for corner in $(CLOCK_CORNERS); do \
 	        log=$(CLOCK_LOGS)/clock_latency.$$mode.$$corner.log; \
 	        sessions=$$((sessions + 1)); \
-	        grep -E "^($$mode $$corner: (arrival|steady phases|shortest phase)|FAIL|clock latency)" $$log; \
+	        grep -E "^($$mode $$corner: (arrival|steady phases|shortest phase|clock gates)|FAIL|clock latency)" $$log; \
 	        if ! grep -q '^clock latency: pass$$' $$log; then \
 	            failed=$$((failed + 1)); \
 	            grep -q '^clock latency: FAIL$$' $$log || { echo "FAIL: $$mode $$corner: no verdict in $$log"; tail -5 $$log; }; \
@@ -121,7 +122,34 @@ report-clock-root:
 	echo "report-clock-root: pass, table in $$out/table.txt"
 
 # ----------------------------------------------------------------------------
-# Failing input
+# Steady core_clk phases from sys_clk
+# ----------------------------------------------------------------------------
+
+# Each corner's figure is read from the mode A session of the last clock
+# check. The register clock pins are held to the figures of the 1.0.1
+# layout (run 010), which no later layout may fall below. The root's
+# output is held to half a sys_clk period.
+CLOCK_SINK_PHASE := slow:4.5363 typical:4.5501 fast:4.5708
+CLOCK_ROOT_PHASE := slow:4.6295 typical:4.6295 fast:4.6295
+
+# $(1) step, $(2) corners with their bounds, $(3) place in the log line
+define clock_phase_step
+	@status=0; \
+	for entry in $(2); do \
+	    corner=$${entry%%:*}; \
+	    $(call judge_figure,$(1)-$$corner,$(CLOCK_LOGS)/clock_latency.mode_a.$$corner.log,^mode_a $$corner: shortest phase $(3) ([0-9.]+) ns,$${entry#*:},$(CLOCK_DEF)) || status=1; \
+	done; \
+	exit $$status
+endef
+
+clock-sink-phase:
+	$(call clock_phase_step,clock-sink-phase,$(CLOCK_SINK_PHASE),at a sink)
+
+clock-root-phase:
+	$(call clock_phase_step,clock-root-phase,$(CLOCK_ROOT_PHASE),at the root's output)
+
+# ----------------------------------------------------------------------------
+# Failing inputs
 # ----------------------------------------------------------------------------
 
 # A chain of delay cells in front of one leaf register must fail the skew
@@ -143,3 +171,29 @@ test-clock-root:
 	    { echo "test-clock-root: FAIL, the report failed for another reason"; tail -5 $$out.log; exit 1; }; \
 	grep '^FAIL' $$out.log | head -3; \
 	echo "test-clock-root: pass, an untimed variant fails the report"
+
+# The delayed register of the layout above must fail the fast sink-phase
+# figure without a row and with a row better than its figure, while the
+# unchanged layout under the same estimate passes with that row
+CLOCK_PHASE_TEST = $(MAKE) --no-print-directory clock-sink-phase CLOCK_SINK_PHASE=fast:4.5708 \
+                   FIGURE_ROWS=$(CLOCK_TEST_DIR)/phase/$(1) CLOCK_LOGS=$(CLOCK_TEST_DIR)/phase/$(2) \
+                   CLOCK_DEF=$(3) > $(CLOCK_TEST_DIR)/phase/$(2).$(1).log 2>&1
+
+test-clock-sink-phase:
+	@out=$(CLOCK_TEST_DIR)/phase; mkdir -p $$out/clean $$out/delayed; \
+	for layout in clean delayed; do \
+	    test -f $(CLOCK_TEST_DIR)/$${layout}_estimate.log || { echo "$@: no $${layout}_estimate.log, run test-clock-check first"; exit 1; }; \
+	    cp $(CLOCK_TEST_DIR)/$${layout}_estimate.log $$out/$$layout/clock_latency.mode_a.fast.log; \
+	done; \
+	: > $$out/no_row; \
+	echo 'clock-sink-phase-fast  4.5000  row better than the delayed register' > $$out/row; \
+	status=0; \
+	$(call CLOCK_PHASE_TEST,no_row,delayed,$(CLOCK_TEST_DIR)/delayed_register.def) && status=1; \
+	$(call CLOCK_PHASE_TEST,row,delayed,$(CLOCK_TEST_DIR)/delayed_register.def) && status=1; \
+	$(call CLOCK_PHASE_TEST,row,clean,$(CLOCK_DEF)) || status=1; \
+	cat $$out/delayed.no_row.log $$out/delayed.row.log $$out/clean.row.log; \
+	grep -q '^clock-sink-phase-fast: .* no row in .*: FAIL' $$out/delayed.no_row.log || status=1; \
+	grep -q "^clock-sink-phase-fast: .* worse than the row's 4.5000 ns: FAIL" $$out/delayed.row.log || status=1; \
+	grep -q "^clock-sink-phase-fast: .* no worse than the row's 4.5000 ns: open" $$out/clean.row.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL, the sink-phase step did not tell the delayed register apart"; exit 1; fi; \
+	echo "$@: pass, the delayed register fails the sink-phase figure with and without a row"

@@ -102,8 +102,10 @@ if {$root eq ""} {
 }
 
 # forward through buffers, inverters and clock gates to the clock pins;
-# antenna diodes on the clock nets are no sinks
+# antenna diodes on the clock nets are no sinks. A clock gate's CLK pin is
+# kept apart: the registers behind it are the sinks, timed through it.
 set core_sinks {}
+set core_gates {}
 set tree_drivers {}
 set frontier {}
 foreach iterm [$root getITerms] {
@@ -125,6 +127,7 @@ while {[llength $frontier]} {
         set next ""
         if {[regexp {__(s?dlclkp)_} $master] && $pin eq "CLK"} {
             set next [$inst findITerm GCLK]
+            lappend core_gates "[string map {\\ ""} [$inst getName]]/$pin"
         } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)\w*_\d+$} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -193,7 +196,8 @@ if {$spef ne ""} {
 # Late arrivals
 # ----------------------------------------------------------------------------
 
-# registers and SRAMs clocked from the source port, the clock root's too
+# registers and SRAMs clocked from the source port, the clock root's too;
+# all_registers leaves the clock gates out
 array set is_core {}
 foreach name $core_sinks {
     set is_core($name) 1
@@ -205,8 +209,9 @@ foreach pin [all_registers -clock $clock_port -clock_pins] {
         lappend all_sinks $name
     }
 }
-puts [format "core_clk: %d sinks behind %s, %d more of %s" [llength $core_sinks] \
-    [string map {\\ ""} [$root getName]] [expr {[llength $all_sinks] - [llength $core_sinks]}] $clock_port]
+puts [format "core_clk: %d sinks behind %s through %d clock gates, %d more sinks of %s" \
+    [llength $core_sinks] [string map {\\ ""} [$root getName]] [llength $core_gates] \
+    [expr {[llength $all_sinks] - [llength $core_sinks]}] $clock_port]
 
 # Inverters between the port and a clock pin, counted back through
 # buffers, inverters and clock gates; a register whose active edge comes
@@ -349,6 +354,27 @@ foreach name $core_sinks {
         }
     }
 }
+
+# clock gates behind the root, reported and not judged
+set gate_shortest $period
+set gate_pin ""
+set gate_kind ""
+foreach name $core_gates {
+    set high [high_phase $name]
+    if {$high eq ""} {
+        puts "FAIL: $mode $corner: no rise and fall arrivals at $name"
+        incr failures
+        continue
+    }
+    foreach kind {high low} phase [list $high [expr {$period - $high}]] {
+        if {$phase < $gate_shortest} {
+            set gate_shortest $phase
+            set gate_pin $name
+            set gate_kind $kind
+        }
+    }
+}
+
 set half [expr {$period / 2.0}]
 puts [format "%s %s: steady phases at %s: high %.4f ns, low %.4f ns, %.1f%% high" $mode $corner \
     $root_pin $root_high $root_low [expr {100.0 * $root_high / $period}]]
@@ -359,6 +385,12 @@ puts [format "%s %s: shortest phase at the root's output %.4f ns, %s" $mode $cor
 set under [expr {$half - $shortest}]
 puts [format "%s %s: shortest phase at a sink %.4f ns (%s) at %s, %s" $mode $corner $shortest $shortest_kind $shortest_pin \
     [expr {$under > 0.0 ? [format "%.4f ns under the half period %.4f ns" $under $half] : [format "at least the half period %.4f ns" $half]}]]
+if {$gate_pin ne ""} {
+    puts [format "%s %s: clock gates behind the root: %d CLK pins, shortest phase %.4f ns (%s) at %s" $mode $corner \
+        [llength $core_gates] $gate_shortest $gate_kind $gate_pin]
+} else {
+    puts "$mode $corner: clock gates behind the root: none"
+}
 
 # ----------------------------------------------------------------------------
 # Verdict

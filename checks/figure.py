@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# figure.py : one measured figure against its rule and row
+# ----------------------------------------------------------------------------
+"""Rows of the project's own in signoff/pending:
+
+    KEY  FIGURE  REASON
+
+The key has no colon, and the figure is in the rule's unit. Every such row
+must read, and a key stands in one row only.
+"""
+import argparse
+import os
+import re
+import sys
+from decimal import Decimal, InvalidOperation
+
+
+class Unreadable(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+
+def read_rows(path):
+    rows = {}
+    if not os.path.exists(path):
+        return rows
+    with open(path) as pending:
+        for number, line in enumerate(pending, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split(None, 2)
+            if ":" in words[0]:
+                continue
+            where = f"{path} line {number}"
+            if len(words) < 3:
+                raise Unreadable(f"{where}: row {words[0]} needs a figure and a reason")
+            key, figure, reason = words
+            if not re.fullmatch(r"\d+(\.\d+)?", figure):
+                raise Unreadable(f"{where}: row {key} has no readable figure ({figure})")
+            if key in rows:
+                raise Unreadable(f"{where}: row {key} stands twice")
+            rows[key] = (Decimal(figure), reason)
+    return rows
+
+
+# ----------------------------------------------------------------------------
+# Figure
+# ----------------------------------------------------------------------------
+
+def read_figure(log, pattern, newer):
+    if not os.path.exists(log):
+        raise Unreadable(f"no log {log}")
+    if newer:
+        if not os.path.exists(newer):
+            raise Unreadable(f"no input {newer}")
+        if os.path.getmtime(log) < os.path.getmtime(newer):
+            raise Unreadable(f"{log} is older than {newer}")
+    with open(log, errors="replace") as log_in:
+        found = re.findall(pattern, log_in.read(), re.M)
+    if len(found) != 1:
+        raise Unreadable(f"{len(found)} figures in {log} where one was expected ({pattern})")
+    try:
+        return Decimal(found[0])
+    except InvalidOperation:
+        raise Unreadable(f"unreadable figure {found[0]} in {log}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("key", nargs="?")
+    parser.add_argument("--log")
+    parser.add_argument("--pattern", help="regular expression with the figure as its one group")
+    parser.add_argument("--at-least", type=Decimal, dest="bound")
+    parser.add_argument("--unit", default="ns")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--newer", help="input that the log must be newer than")
+    args = parser.parse_args()
+    key = args.key
+
+    # rows alone
+    if key is None:
+        try:
+            rows = read_rows(args.pending)
+        except Unreadable as problem:
+            print(f"rows: {problem}: FAIL")
+            return 1
+        for row_key, (figure, _) in sorted(rows.items()):
+            print(f"rows: {row_key} {figure} {args.unit}")
+        print(f"rows: {len(rows)} rows of the project's own in {args.pending}: pass")
+        return 0
+
+    if ":" in key or None in (args.log, args.pattern, args.bound):
+        parser.error("a key without a colon, --log, --pattern and --at-least are needed")
+    try:
+        rows = read_rows(args.pending)
+        figure = read_figure(args.log, args.pattern, args.newer)
+    except Unreadable as problem:
+        print(f"{key}: {problem}: FAIL")
+        return 1
+
+    text = f"{key}: {figure} {args.unit}, rule at least {args.bound} {args.unit}"
+    row = rows.get(key)
+    if figure >= args.bound:
+        if row:
+            print(f"{text}: meets the rule, remove the row ({row[0]} {args.unit}) from {args.pending}: pass")
+        else:
+            print(f"{text}: meets the rule: pass")
+        return 0
+    short = f"misses it by {args.bound - figure} {args.unit}"
+    if not row:
+        print(f"{text}: {short}, no row in {args.pending}: FAIL")
+        return 1
+    if figure < row[0]:
+        print(f"{text}: {short}, worse than the row's {row[0]} {args.unit}: FAIL")
+        return 1
+    print(f"{text}: {short}, no worse than the row's {row[0]} {args.unit}: open")
+    print(f"{key}: row: {row[1]}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

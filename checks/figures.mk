@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# figures.mk : measured figures held to their rules and rows
+# ----------------------------------------------------------------------------
+
+.PHONY: check-figure-rows test-figure-rows switch-pulse-slow switch-pulse-fast
+
+FIGURE_ROWS ?= signoff/pending
+FIGURE_WORK ?= build/figures
+
+# $(1) key, $(2) log, $(3) pattern with the figure as its one group, $(4)
+# lower bound in ns, $(5) input that the log must be newer than
+define judge_figure
+python3 checks/figure.py $(1) --log $(2) --pattern "$(3)" --at-least $(4) --pending $(FIGURE_ROWS) --newer $(5)
+endef
+
+check-figure-rows:
+	@python3 checks/figure.py --pending $(FIGURE_ROWS)
+
+# ----------------------------------------------------------------------------
+# Shortest core_clk phase of the timed switch runs
+# ----------------------------------------------------------------------------
+
+# Half a sys_clk period. The figure is read from the PASS line, so that a
+# run that failed for another reason gives no figure.
+SWITCH_PULSE_LIMIT   := 4.6295
+SWITCH_PULSE_PATTERN := ^SWITCH PASS: .*, shortest pulse ([0-9.]+) ns
+SWITCH_PULSE_LOG     ?= $(SIM_BUILD)/switch-$*/run.log
+
+switch-pulse-slow switch-pulse-fast: switch-pulse-%:
+	@$(call judge_figure,switch-pulse-$*,$(SWITCH_PULSE_LOG),$(SWITCH_PULSE_PATTERN),$(SWITCH_PULSE_LIMIT),$(SWITCH_TIMED_NETLIST))
+
+# ----------------------------------------------------------------------------
+# Failing input
+# ----------------------------------------------------------------------------
+
+# A row whose figure does not read must fail the row reader and every step
+# that reads the rows
+test-figure-rows:
+	@mkdir -p $(FIGURE_WORK)/test
+	@printf '%s\n' 'pamba_fbc:goals:core_area_um2  sign-off row, left alone' \
+	    'switch-pulse-slow  4.62.90  figure with two points' > $(FIGURE_WORK)/test/pending
+	@if python3 checks/figure.py --pending $(FIGURE_WORK)/test/pending > $(FIGURE_WORK)/test/rows.log 2>&1; then \
+	    cat $(FIGURE_WORK)/test/rows.log; echo "$@: the row reader passed a bad row"; exit 1; \
+	fi
+	@grep -q '^rows: .* line 2: row switch-pulse-slow has no readable figure (4.62.90): FAIL' $(FIGURE_WORK)/test/rows.log || \
+	    { cat $(FIGURE_WORK)/test/rows.log; echo "$@: the row reader failed for another reason"; exit 1; }
+	@echo 'clock-sink-phase-fast: figure of a step 4.6000 ns' > $(FIGURE_WORK)/test/figure.log
+	@if python3 checks/figure.py clock-sink-phase-fast --log $(FIGURE_WORK)/test/figure.log \
+	        --pattern '^clock-sink-phase-fast: figure of a step ([0-9.]+) ns' --at-least 4.5708 \
+	        --pending $(FIGURE_WORK)/test/pending > $(FIGURE_WORK)/test/step.log 2>&1; then \
+	    cat $(FIGURE_WORK)/test/step.log; echo "$@: a step passed with a bad row beside its own"; exit 1; \
+	fi
+	@grep -q '^clock-sink-phase-fast: .* has no readable figure (4.62.90): FAIL' $(FIGURE_WORK)/test/step.log || \
+	    { cat $(FIGURE_WORK)/test/step.log; echo "$@: the step failed for another reason"; exit 1; }
+	@cat $(FIGURE_WORK)/test/rows.log $(FIGURE_WORK)/test/step.log
+	@echo "$@: pass, a row without a readable figure fails the reader and a step"

@@ -48,8 +48,8 @@ Two items of the release are open, each with a row in `signoff/pending`. With
 the layout's delays the steady `core_clk` phases fall short of half a
 `sys_clk` period (4.6295 ns): 4.6290 ns at the clock root's output at ss and
 4.6127 ns at ff, and down to 4.5363 ns at the register clock pins. The timed
-switch runs fail on it (`make switch-sim-slow`, `make switch-sim-fast`),
-and `make signoff` counts them as open.
+switch runs of 1.0.1 failed on it (`make switch-sim-slow`, `make switch-sim-fast`),
+and its `make signoff` counted them as open.
 
 ## Status
 
@@ -169,15 +169,39 @@ mutant checks, synthesizes, takes the full-size layout through detailed
 routing to the final views and extracts its parasitics, and runs the early
 sign-off on the placed design, the floorplan check, the flow gate and the
 equivalence of the routed netlist with the RTL. Each of those checks runs once
-more on its bad inputs, on which it must fail. The run closes with a line
-`N passed, N failed, N open`, and took 24 minutes (1437 s, while the release run of the same commit used the machine) on the build machine.
+more on its bad inputs, on which it must fail, and so does the reader of the
+rows in `signoff/pending`. The run closes with a line `N passed, N failed`,
+and took 24 minutes (1437 s, while the release run of the same commit used the machine) on the build machine.
 
 `make signoff` runs the rest: it builds the hand-off views, starts the whole
 sign-off in the background, and meanwhile runs the model, abstract and clock
 checks, the zero-delay and timed switch runs, the scan shift and four-state
-simulations of the routed netlist and every bad input of those. The
-constraints check and its bad inputs follow the sign-off's report. A step that
-fails counts as open only where `signoff/pending` has a row `own:STEP` for it.
+simulations of the routed netlist, the SRAM-corner report and every bad input
+of those. The constraints check and its bad inputs follow the sign-off's
+report, and the power report takes the sign-off's activity. Every step either
+passes or fails, and each closing line reads `N passed, N failed`.
+
+A figure step judges one measured figure against a lower bound, given in the
+following table.
+
+| Step | Figure | Rule |
+|---|---|---|
+| `switch-pulse-slow`, `switch-pulse-fast` | shortest `core_clk` phase of the timed switch run at ss or ff | 4.6295 ns or more (half a `sys_clk` period) |
+| `clock-root-phase` | shorter steady phase from `sys_clk` at the combiner's output, at ss, tt and ff | 4.6295 ns or more |
+| `clock-sink-phase` | shortest steady phase from `sys_clk` at a register clock pin, at ss, tt and ff | 4.5363, 4.5501 and 4.5708 ns or more (the 1.0.1 layout, run 010) |
+
+The clock steps read the mode A sessions of the last clock check, one figure
+per corner (key `clock-root-phase-slow` and so on). A figure that meets its
+rule passes, and the step asks for the removal of a row that still stands for
+it. A figure that misses its rule passes as open only where `signoff/pending`
+has a row for the key and the figure is no worse than the row's. A figure
+worse than its row, a missing row or a figure that cannot be read fails the
+step. Rows of the project's own hold a key without a colon, the figure in ns
+and the reason, for example
+
+    switch-pulse-fast        4.6127  high phase of core_clk from sys_clk ...
+
+Every such row must read. Keys with a colon belong to the sign-off command.
 
 | Command | Result |
 |---|---|
@@ -189,6 +213,7 @@ fails counts as open only where `signoff/pending` has a row `own:STEP` for it.
 | `make check-clock` | insertion delay, skew and steady `core_clk` phases in three modes at three corners |
 | `make sim-layout` | switch, scan and four-state simulations of the routed netlist |
 | `make switch-sim-slow`, `make switch-sim-fast` | switch simulation with the layout's delays |
+| `make switch-pulse-slow`, `make clock-sink-phase`, ... | one figure step, after the run that prints its figure |
 | `make report-sram-corners`, `make report-power` | SRAM paths with the cells' corner ratio, power by group per mode at tt and ff |
 | `make bench` | bench, coverage and mutants through the sign-off command |
 
