@@ -77,7 +77,7 @@ endef
 .PHONY: sim switch-sim scan-sim xprop-rtl xprop-netlist
 .PHONY: switch-sim-slow switch-sim-fast switch-root-slow switch-root-fast switch-root-bad
 .PHONY: sim-bad switch-sim-bad switch-sim-phase-bad switch-sim-handshake-bad switch-sim-handshake-idle-bad
-.PHONY: switch-timing-bad switch-pulse-bad scan-sim-bad xprop-bad
+.PHONY: switch-timing-bad switch-pulse-or3 switch-pulse-bad scan-sim-bad xprop-bad
 
 sim: switch-sim scan-sim xprop-rtl xprop-netlist
 
@@ -139,8 +139,9 @@ SWITCH_MODE_SDC        ?= constraints/mode_a.sdc
 # models keep their specify blocks and take those delays, and the SRAM models
 # are timed at their pins. Timing checks only report (+no_notifier), so that
 # a synchronizer never turns unknown, and the report may list violations at
-# synchronizer inputs alone. The bench holds every core_clk phase to half a
-# sys_clk period and each switch phase to the steady phase of its source.
+# synchronizer inputs alone. The bench holds each switch phase to the steady
+# phase of its source and prints the shortest core_clk phase, which the
+# corner's pulse step holds to half a sys_clk period.
 define switch_timed_run
 	@mkdir -p $(2)
 	@rm -f $(2)/run.log $(2)/timing_checks.tsv $(2)/layout.sdf $(2)/pamba_fbc.sdf $(2)/clock_root.sdf $(2)/sram_read.f $(2)/model_latency.f
@@ -182,6 +183,8 @@ define switch_timed_run
 	elif ! python3 tests/switch/timing_checks.py $(2)/timing_checks.tsv --unit-ps 0.1 --expect $$count; then \
 	    checks=1; \
 	fi; \
+	figure=$$(sed -n 's/^SWITCH [A-Z]*: .*, shortest pulse \([0-9.]*\) ns.*/\1/p' $$log); \
+	echo "$@: shortest core_clk phase $${figure:-not printed} ns, against half a sys_clk period in the pulse step"; \
 	if [ $$status -ne 0 ] || [ $$checks -ne 0 ] || ! grep -q '^SWITCH PASS' $$log; then \
 	    echo "$@: FAIL (exit $$status)"; exit 1; \
 	fi
@@ -212,13 +215,28 @@ switch-root-bad:
 
 # The earlier OR3 combiner in place of the inverters and NAND3, with the slow
 # corner's delays. Its output falls later than it rises, which shortens every
-# low phase of core_clk from sys_clk below half a period alike, so only the
-# half-period rule can see it.
-switch-pulse-bad: SWITCH_DEFINES += -DCORE_CLK_OR3
-switch-pulse-bad:
+# low phase of core_clk from sys_clk below half a period alike, so the timed
+# run passes and only the slow pulse step can see it.
+switch-pulse-or3: SWITCH_DEFINES += -DCORE_CLK_OR3
+switch-pulse-or3:
 	@mkdir -p $(SIM_BUILD)/switch-pulse-bad
 	python3 tests/switch/or3_root.py $(SWITCH_TIMED_NETLIST) $(SIM_BUILD)/switch-pulse-bad/netlist.v
 	$(call switch_timed_run,slow,$(SIM_BUILD)/switch-pulse-bad,0,$(SIM_BUILD)/switch-pulse-bad/netlist.v)
+
+switch-pulse-bad:
+	@rm -f $(SIM_BUILD)/switch-pulse-bad/run.log $(SIM_BUILD)/switch-pulse-bad/pulse.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-pulse-or3 || \
+	    { echo "$@: the timed run of the OR3 root failed, only its pulse figure should"; exit 1; }
+	@grep -q '^steady-phase rule: .* 0 faults: pass' $(SIM_BUILD)/switch-pulse-bad/run.log || \
+	    { echo "$@: the OR3 root broke the steady-phase rule too"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-pulse-slow \
+	        SWITCH_PULSE_LOG=$(SIM_BUILD)/switch-pulse-bad/run.log > $(SIM_BUILD)/switch-pulse-bad/pulse.log 2>&1; then \
+	    cat $(SIM_BUILD)/switch-pulse-bad/pulse.log; echo "$@: the pulse step passed, a failure was expected"; exit 1; \
+	elif grep -q '^switch-pulse-slow: .* misses it by .*: FAIL' $(SIM_BUILD)/switch-pulse-bad/pulse.log; then \
+	    cat $(SIM_BUILD)/switch-pulse-bad/pulse.log; echo "$@: the pulse step failed as expected"; \
+	else \
+	    cat $(SIM_BUILD)/switch-pulse-bad/pulse.log; echo "$@: the pulse step failed for another reason"; exit 1; \
+	fi
 
 # Violations at a core register and a pulse width violation at a synchronizer,
 # then a cut phase in a timed run
@@ -296,9 +314,6 @@ sim-bad:
 	    $(SIM_BUILD)/switch-handshake-idle-bad/run.log || \
 	    { echo "switch-sim-handshake-idle-bad: failed without a missing handshake check"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-timing-bad
-	$(call expect_fail,switch-pulse-bad,$(SIM_BUILD)/switch-pulse-bad,SWITCH)
-	@grep -q '^pulse rule: .* under: FAIL' $(SIM_BUILD)/switch-pulse-bad/run.log && \
-	grep -q '^steady-phase rule: .* 0 faults: pass' $(SIM_BUILD)/switch-pulse-bad/run.log || \
-	    { echo "switch-pulse-bad: failed without a pulse under half a period alone"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-pulse-bad
 	$(call expect_fail,scan-sim-bad,$(SIM_BUILD)/scan-bad,SCAN)
 	$(call expect_fail,xprop-bad,$(SIM_BUILD)/xprop-bad,XPROP)
