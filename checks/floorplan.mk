@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: check-floorplan test-floorplan-check test-floorplan-moved-pin test-floorplan-pixel-east
-.PHONY: test-floorplan-chain-inversion
+.PHONY: test-floorplan-chain-inversion test-floorplan-moved-outline
 
 CHECK_DEF       ?= $(FLOW_BUILD)/3_place.def
 # the final stage writes its chains beside its DEF, with the inversions recorded
@@ -31,10 +31,14 @@ check-floorplan:
 # Failing inputs
 # ----------------------------------------------------------------------------
 
-test-floorplan-check: test-floorplan-moved-pin test-floorplan-pixel-east test-floorplan-chain-inversion
+test-floorplan-check: test-floorplan-moved-pin test-floorplan-pixel-east test-floorplan-chain-inversion \
+                      test-floorplan-moved-outline
 
 test-floorplan-moved-pin:
 	$(call floorplan_run,tests/cases/floorplan_moved_pin.py $(FLOORPLAN_INPUTS) --work $(FLOORPLAN_WORK)/moved_pin)
+
+test-floorplan-moved-outline:
+	$(call floorplan_run,tests/cases/floorplan_moved_outline.py $(FLOORPLAN_INPUTS) --work $(FLOORPLAN_WORK)/moved_outline)
 
 # The floorplan stage is rerun on a copy of the settings, outside the flow's
 # own build folder.

@@ -177,23 +177,105 @@ report_power -digits 6
 
 # report_power takes its clock group from the timer's clock network, which
 # ignores the stop at the read data. The cells there that no clock reaches
-# are counted again, to be moved to the other logic.
+# are counted again, to be moved to the other logic. The clock gates are
+# counted apart, wherever report_power put them.
+proc is_gate {master} {
+    string match sky130_fd_sc_hd__sdlclkp_* $master
+}
+
+proc add_power {sums inst} {
+    lmap sum $sums power [sta::instance_power $inst $::scene] { expr {$sum + $power} }
+}
+
 set moved {}
+set tree {}
 set sums {0 0 0 0}
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-    if {![sta::is_clock $pin] || [llength [get_property $pin clocks]]} {
+    if {![sta::is_clock $pin]} {
         continue
     }
     set inst [$pin instance]
-    if {[dict exists $moved $inst] || [string match sky130_sram_* [get_property $inst ref_name]]} {
+    set master [get_property $inst ref_name]
+    if {[string match sky130_sram_* $master] || [is_gate $master]} {
         continue
     }
-    dict set moved $inst 1
-    set sums [lmap sum $sums power [sta::instance_power $inst $scene] { expr {$sum + $power} }]
+    if {[llength [get_property $pin clocks]]} {
+        dict set tree [get_full_name $inst] $inst
+    } elseif {![dict exists $moved $inst]} {
+        dict set moved $inst 1
+        set sums [add_power $sums $inst]
+    }
 }
+set tree [dict filter $tree script {name inst} { expr {![dict exists $moved $inst]} }]
 puts [format "power: %s clock network without a clock %d cells %s" $mode [dict size $moved] $sums]
+
+# gates on the clock network sit in report_power's clock group, others
+# among the registers
+set gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]
+set gate_sums {network {0 0 0 0} registers {0 0 0 0}}
+set gate_counts {network 0 registers 0}
+foreach gate $gates {
+    set side registers
+    foreach pin [get_pins -of_objects $gate -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+            set side network
+        }
+    }
+    dict set gate_sums $side [add_power [dict get $gate_sums $side] $gate]
+    dict incr gate_counts $side
+}
+foreach side {network registers} {
+    puts [format "power: %s clock gates in the %s group %d cells %s" $mode \
+        [expr {$side eq "network" ? "clock" : "register"}] [dict get $gate_counts $side] [dict get $gate_sums $side]]
+}
+
+set root_sums {0 0 0 0}
+set root_count 0
+dict for {name inst} $tree {
+    if {[regexp {^u_clock_root[./]} [string map {\\ {}} $name]]} {
+        set root_sums [add_power $root_sums $inst]
+        incr root_count
+    }
+}
+puts [format "power: %s clock root %d cells %s" $mode $root_count $root_sums]
 puts [format "power: %s periods sys_clk %.3f vid_clk %.3f core_clk %.3f" $mode $sys_period $vid_period \
     [expr {$mode eq "mode_a" ? $sys_period : $vid_period}]]
+
+# ----------------------------------------------------------------------------
+# Cells of each group
+# ----------------------------------------------------------------------------
+
+# Registers leave out every latch gate, those of the clock root included.
+set registers {}
+foreach register [all_registers -cells] {
+    if {![regexp {__s?dlclkp_} [get_property $register ref_name]]} {
+        lappend registers $register
+    }
+}
+set register_names {}
+foreach register $registers {
+    dict set register_names [get_full_name $register] 1
+}
+
+set counts {srams 0 gates 0 tree 0 registers 0 other 0 physical 0}
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    set name [get_full_name $cell]
+    if {[string match sky130_sram_* $master]} {
+        dict incr counts srams
+    } elseif {[is_gate $master]} {
+        dict incr counts gates
+    } elseif {[dict exists $tree $name]} {
+        dict incr counts tree
+    } elseif {[dict exists $register_names $name]} {
+        dict incr counts registers
+    } elseif {[regexp {__(fill|decap|tapvpwrvgnd|diode)_} $master]} {
+        dict incr counts physical
+    } else {
+        dict incr counts other
+    }
+}
+puts "cells: $mode $counts"
 
 # ----------------------------------------------------------------------------
 # Registers' clock pins
@@ -201,7 +283,6 @@ puts [format "power: %s periods sys_clk %.3f vid_clk %.3f core_clk %.3f" $mode $
 
 # A second pass holds every register's data pins still, so what is left of
 # its internal power is what its clock pin draws.
-set registers [all_registers -cells]
 set table {}
 set data_pins {}
 foreach register $registers {

@@ -16,6 +16,32 @@ RARE_TOGGLES = 0.05
 
 CORNERS = ("typical", "fast")
 
+# Lines of a session log that the tables read
+PREFIXES = ("corner: ", "sram: ", "activity: ", "power: ", "cells: ", "registers: ")
+NUMBER = r"-?[0-9.]+(?:e[-+]?\d+)?"
+SUMS = rf"(?P<sums>{NUMBER} {NUMBER} {NUMBER} {NUMBER})"
+LINES = [
+    (re.compile(r"corner: \S+ \S+ cells [0-9.]+ V srams [0-9.]+ V"), "corner"),
+    (re.compile(r"sram: \S+ \d+"), "sram"),
+    (re.compile(r"activity: origins .*"), "origins"),
+    (re.compile(rf"activity: mode_b scale (?P<scale>{NUMBER}) \(.*"), "scale"),
+    (re.compile(rf"power: (?P<mode>\w+) periods sys_clk {NUMBER} vid_clk {NUMBER} core_clk (?P<core>{NUMBER})"),
+     "periods"),
+    (re.compile(rf"power: (?P<mode>\w+) (?P<part>clock network without a clock|clock gates in the clock group|"
+                rf"clock gates in the register group|clock root) (?P<count>\d+) cells {SUMS}"), "part"),
+    (re.compile(r"cells: (?P<mode>\w+) (?P<counts>(?:\w+ \d+ ?)+)"), "cells"),
+    (re.compile(r"registers: (?P<mode>\w+) (?P<count>\d+) written"), "registers"),
+]
+PARTS = ("clock network without a clock", "clock gates in the clock group", "clock gates in the register group",
+         "clock root")
+CELL_GROUPS = ("srams", "gates", "tree", "registers", "other", "physical")
+GATE_CELLS = "sky130_fd_sc_hd__sdlclkp_*"
+
+# Baseline rows: the groups of the tables beside which the earlier figures
+# are printed
+BASELINE_GROUPS = ("sram_views", "sram_allowance", "clock_tree", "clock_gates", "registers",
+                   "register_clock_pins", "other_logic", "total", "current")
+
 
 class Missing(Exception):
     pass
@@ -72,26 +98,39 @@ def read_mode(directory, corner, mode):
     if "power groups: done" not in lines:
         raise Missing(f"{path}: the session did not finish")
 
-    data = {"groups": {}, "srams": {}}
+    data = {"groups": {}, "srams": {}, "parts": {}}
     for line in lines:
         fields = line.split()
         if fields and fields[0] in GROUPS and len(fields) == 6:
             data["groups"][fields[0]] = [float(value) * 1e3 for value in fields[1:5]]
-        elif line.startswith("sram: "):
-            data["srams"][fields[1]] = int(fields[2])
-        elif line.startswith("corner: ") and len(fields) == 9:
+            continue
+        if not line.startswith(PREFIXES):
+            continue
+        for pattern, name in LINES:
+            match = pattern.fullmatch(line)
+            if match:
+                break
+        else:
+            raise Missing(f"{path}: unparsed line '{line}'")
+        if name == "corner" and len(fields) == 9:
             data["corner"] = fields[1]
             data["library"] = fields[2]
             data["supply"] = float(fields[4])
             data["sram_supply"] = float(fields[7])
-        elif line.startswith(f"power: {mode} periods "):
-            data["core_period"] = float(fields[8])
-        elif line.startswith("activity: mode_b scale "):
-            data["scale"] = float(fields[3])
-        elif line.startswith(f"power: {mode} clock network without a clock "):
-            data["moved"] = (int(fields[7]), [float(value) * 1e3 for value in fields[9:13]])
-        elif line.startswith(f"registers: {mode} "):
-            data["register_count"] = int(fields[2])
+        elif name == "sram":
+            data["srams"][fields[1]] = int(fields[2])
+        elif name == "periods" and match.group("mode") == mode:
+            data["core_period"] = float(match.group("core"))
+        elif name == "scale":
+            data["scale"] = float(match.group("scale"))
+        elif name == "part" and match.group("mode") == mode:
+            sums = [float(value) * 1e3 for value in match.group("sums").split()]
+            data["parts"][match.group("part")] = (int(match.group("count")), sums)
+        elif name == "cells" and match.group("mode") == mode:
+            words = match.group("counts").split()
+            data["cells"] = {key: int(value) for key, value in zip(words[::2], words[1::2])}
+        elif name == "registers" and match.group("mode") == mode:
+            data["register_count"] = int(match.group("count"))
     if data.get("corner") != corner:
         raise Missing(f"{path}: no line for the {corner} corner's libraries")
     for group in GROUPS:
@@ -101,14 +140,29 @@ def read_mode(directory, corner, mode):
         raise Missing(f"{path}: no clock periods or not 11 SRAMs")
     if mode == "mode_b" and "scale" not in data:
         raise Missing(f"{path}: no activity scale")
-    if "moved" not in data:
-        raise Missing(f"{path}: no count of the clock network's cells without a clock")
-    data["groups"]["Clock"] = [clock - moved for clock, moved in zip(data["groups"]["Clock"], data["moved"][1])]
-    data["groups"]["Combinational"] = [logic + moved for logic, moved in zip(data["groups"]["Combinational"], data["moved"][1])]
+    missing = [part for part in PARTS if part not in data["parts"]]
+    if missing:
+        raise Missing(f"{path}: no power line for the {missing[0]}")
+    if sorted(data.get("cells", {})) != sorted(CELL_GROUPS):
+        raise Missing(f"{path}: no count of cells by group")
+    data["moved"] = data["parts"]["clock network without a clock"]
+    parts = data["parts"]
+    data["groups"]["Clock"] = [clock - moved - gates for clock, moved, gates in
+                               zip(data["groups"]["Clock"], parts["clock network without a clock"][1],
+                                   parts["clock gates in the clock group"][1])]
+    data["groups"]["Combinational"] = [logic + moved for logic, moved in
+                                       zip(data["groups"]["Combinational"], parts["clock network without a clock"][1])]
+    data["groups"]["Sequential"] = [registers - gates for registers, gates in
+                                    zip(data["groups"]["Sequential"], parts["clock gates in the register group"][1])]
+    data["gates"] = [inside + outside for inside, outside in
+                     zip(parts["clock gates in the clock group"][1], parts["clock gates in the register group"][1])]
+    data["gate_count"] = parts["clock gates in the clock group"][0] + parts["clock gates in the register group"][0]
+    if data["gate_count"] != data["cells"]["gates"]:
+        raise Missing(f"{path}: {data['gate_count']} clock gates with power, {data['cells']['gates']} counted")
     total = data["groups"]["Total"][3]
-    parts = sum(data["groups"][group][3] for group in GROUPS[:-1])
-    if abs(parts - total) > 1e-3 * total:
-        raise Missing(f"{path}: groups add up to {parts:.3f} mW, not {total:.3f}")
+    found = sum(data["groups"][group][3] for group in GROUPS[:-1]) + data["gates"][3]
+    if abs(found - total) > 1e-3 * total:
+        raise Missing(f"{path}: groups add up to {found:.3f} mW, not {total:.3f}")
 
     registers = read_lines(os.path.join(directory, f"{mode}.registers.tsv"))
     if len(registers) < 2 or registers[0].split("\t")[0] != "register":
@@ -166,18 +220,55 @@ def sram_share(data, adders):
     data["current"] = data["total"] / data["supply"]
 
 
+def read_baseline(path, corners, modes):
+    lines = read_lines(path)
+    if not lines or not lines[0].startswith("# ") or lines[1:2] != ["corner\tmode\tgroup\tvalue"]:
+        raise Missing(f"{path}: no title line naming its run, or no column line")
+    values = {}
+    for line in lines[2:]:
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[2] not in BASELINE_GROUPS:
+            raise Missing(f"{path}: unparsed line '{line}'")
+        values[tuple(fields[:3])] = float(fields[3])
+    missing = [(corner, mode, group) for corner in corners for mode in modes for group in BASELINE_GROUPS
+               if (corner, mode, group) not in values]
+    if missing:
+        raise Missing(f"{path}: no {' '.join(missing[0])}")
+    return lines[0][2:], values
+
+
+def check_groups(results, gates_required):
+    """Every group but the gates must hold cells; the gates must too where
+    the RTL has them."""
+    for corner, found in results.items():
+        for mode, data in found.items():
+            cells = data["cells"]
+            empty = [name for name, key in (("clock tree", "tree"), ("registers", "registers"),
+                                            ("other logic", "other")) if cells[key] == 0]
+            if data["parts"]["clock root"][0] == 0:
+                empty.append("clock root")
+            if cells["srams"] != 11:
+                empty.append(f"SRAMs ({cells['srams']} cells, not 11)")
+            if gates_required and cells["gates"] == 0:
+                empty.append(f"clock gates ({GATE_CELLS}), which the RTL instantiates")
+            if empty:
+                raise Missing(f"{mode} {corner}: no cells in the group of the {empty[0]}")
+
+
 def tables(args):
     if sorted(args.corners) != sorted(CORNERS):
         raise Missing(f"corners {' '.join(args.corners)}: the report needs {' and '.join(CORNERS)}")
     with open(args.limits, "rb") as handle:
         adders = tomllib.load(handle).get("power", {}).get("macro_mw", {})
     source = activity_source(os.path.dirname(args.activity))
+    baseline_run, baseline = read_baseline(args.baseline, args.corners, args.modes)
     results = {}
     for corner in args.corners:
         results[corner] = {mode: read_mode(args.dir, corner, mode) for mode in args.modes}
         for data in results[corner].values():
             sram_share(data, adders)
             data["gating"] = gating(data["registers"])
+    check_groups(results, args.gates == "required")
 
     clocks = source["clocks"]
     print("Workload activity")
@@ -188,47 +279,72 @@ def tables(args):
     for mode, data in results[args.corners[0]].items():
         if "scale" in data:
             print(f"  {mode}: toggle rates times {data['scale']:.4f}, clock pins at their own clock's rate")
+    print(f"  {args.label} columns: {baseline_run}")
     print()
 
     modes = args.modes
     width = 36
+    label = args.label
 
     for corner in args.corners:
         found = results[corner]
         first = found[modes[0]]
 
-        def row(label, values, digits=2):
-            print(f"  {label:<{width}}" + "".join(f" {value:>9.{digits}f}" for value in values))
+        def row(name, values, digits=2, key=None):
+            cells = []
+            for mode, value in zip(modes, values):
+                cells.append(f" {value:>9.{digits}f}")
+                if key:
+                    cells.append(f" {baseline[(corner, mode, key)]:>9.{digits}f}")
+                else:
+                    cells.append(f" {'':>9}")
+            print((f"  {name:<{width}}" + "".join(cells)).rstrip())
 
         def group(name, index=3):
             return [found[mode]["groups"][name][index] for mode in modes]
 
         print(f"Power by group, mW, {corner} corner ({first['library']}, {first['supply']:.2f} V)")
-        print(f"  {'':<{width}}" + "".join(f" {mode:>9}" for mode in modes))
+        print(f"  {'':<{width}}" + "".join(f" {mode:>9} {label:>9}" for mode in modes))
         row("core_clk period, ns", [found[mode]["core_period"] for mode in modes], 3)
-        row("SRAMs, from their views", [found[mode]["sram_views"] for mode in modes])
+        row("SRAMs, from their views", [found[mode]["sram_views"] for mode in modes], key="sram_views")
         row(f"  as read at {first['sram_supply']:.2f} V", group("Macro"))
-        row("SRAMs, macro_mw of the limits", [found[mode]["adder"] for mode in modes])
+        row("SRAMs, macro_mw of the limits", [found[mode]["adder"] for mode in modes], key="sram_allowance")
         row("  dynamic scale (V / Vsram)^2", [found[mode]["sram_scale"] for mode in modes], 4)
-        row("clock tree", group("Clock"))
-        row("registers", group("Sequential"))
-        row("  of which their clock pins", [found[mode]["gating"]["clock_pins"] for mode in modes])
-        row("other logic", group("Combinational"))
+        row("clock tree", group("Clock"), key="clock_tree")
+        row("  of which the clock root", [found[mode]["parts"]["clock root"][1][3] for mode in modes])
+        row("clock gates", [found[mode]["gates"][3] for mode in modes], key="clock_gates")
+        row("registers", group("Sequential"), key="registers")
+        row("  of which their clock pins", [found[mode]["gating"]["clock_pins"] for mode in modes],
+            key="register_clock_pins")
+        row("other logic", group("Combinational"), key="other_logic")
         row("  of which cells moved from the clock", [found[mode]["moved"][1][3] for mode in modes])
-        row("total", [found[mode]["total"] for mode in modes])
+        row("total", [found[mode]["total"] for mode in modes], key="total")
         row("  internal, SRAM views as read", group("Total", 0))
         row("  switching, SRAM views as read", group("Total", 1))
         row("  leakage", group("Total", 2), 3)
-        row(f"supply current at {first['supply']:.2f} V, mA", [found[mode]["current"] for mode in modes], 1)
+        row(f"supply current at {first['supply']:.2f} V, mA", [found[mode]["current"] for mode in modes], 1,
+            key="current")
+        print()
+
+        print(f"Cells by group, {corner} corner")
+        print(f"  {'':<{width}}" + "".join(f" {mode:>9}" for mode in modes))
+        for name, key in (("SRAMs", "srams"), ("clock tree", "tree"), ("clock gates", "gates"),
+                          ("registers", "registers"), ("other logic", "other"),
+                          ("fill, decap, tap and diode", "physical")):
+            print(f"  {name:<{width}}" + "".join(f" {found[mode]['cells'][key]:>9d}" for mode in modes))
+        print(f"  {'  of the clock tree, the clock root':<{width}}"
+              + "".join(f" {found[mode]['parts']['clock root'][0]:>9d}" for mode in modes))
+        print(f"  {'  moved from the clock to other logic':<{width}}"
+              + "".join(f" {found[mode]['moved'][0]:>9d}" for mode in modes))
         print()
 
         print(f"Clock gating estimate, mW, {corner} corner (register clock pins only, no gate cost, no tree savings)")
         print(f"  {'':<{width}}" + "".join(f" {mode:>9}" for mode in modes))
 
-        def gating_row(label, key, digits=2):
+        def gating_row(name, key, digits=2):
             values = [found[mode]["gating"][key] for mode in modes]
-            print(f"  {label:<{width}}" + "".join(f" {value:>9d}" if isinstance(value, int) else f" {value:>9.{digits}f}"
-                                                 for value in values))
+            print(f"  {name:<{width}}" + "".join(f" {value:>9d}" if isinstance(value, int) else f" {value:>9.{digits}f}"
+                                                for value in values))
 
         gating_row("registers", "registers")
         gating_row(f"  output changes in <{RARE_TOGGLES:.0%} of cycles", "idle")
@@ -240,6 +356,12 @@ def tables(args):
         gating_row("  saved if gated while DE is low", "enabled_saved")
         print()
 
+    gates = results[args.corners[0]][modes[0]]["cells"]["gates"]
+    if gates:
+        print(f"clock gates: {gates} {GATE_CELLS} cells in the layout")
+    else:
+        print(f"clock gates: none found, the layout has no {GATE_CELLS} cells, so their group is 0")
+
     # The macro_mw allowance is a flat figure per macro, so the largest group
     # is named from the measured figures alone.
     for corner in args.corners:
@@ -247,9 +369,12 @@ def tables(args):
             data = results[corner][mode]
             groups = data["groups"]
             largest = max((("SRAMs", data["sram_views"]), ("clock tree", groups["Clock"][3]),
-                           ("registers", groups["Sequential"][3]), ("other logic", groups["Combinational"][3])),
+                           ("clock gates", data["gates"][3]), ("registers", groups["Sequential"][3]),
+                           ("other logic", groups["Combinational"][3])),
                           key=lambda item: item[1])
-            print(f"{mode} {corner}: total {data['total']:.1f} mW, {data['current']:.1f} mA at {data['supply']:.2f} V, "
+            earlier = baseline[(corner, mode, "total")]
+            print(f"{mode} {corner}: total {data['total']:.2f} mW ({label} {earlier:.2f} mW, "
+                  f"{100 * (data['total'] / earlier - 1):+.1f}%), {data['current']:.1f} mA at {data['supply']:.2f} V, "
                   f"largest measured group {largest[0]} {largest[1]:.1f} mW, "
                   f"SRAMs with macro_mw {data['sram_views'] + data['adder']:.1f} mW")
     print(f"power: {len(args.corners)} corners, {len(modes)} modes, all figures present")
@@ -262,6 +387,10 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--activity", required=True)
+    parser.add_argument("--baseline", required=True, help="earlier figures, printed beside the new ones")
+    parser.add_argument("--label", default="1.0.1", help="heading of the earlier figures")
+    parser.add_argument("--gates", choices=("required", "optional"), required=True,
+                        help="whether the layout must hold clock gates")
     args = parser.parse_args()
     try:
         tables(args)
