@@ -112,12 +112,14 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-# The flow through detailed routing with its gate, the early sign-off, the
-# floorplan check and the routed netlist's equivalence, each with its bad
-# inputs, and the rows of signoff/pending. The clock check, the hand-off
-# views, the layout simulations and the timed switch runs belong to make
-# signoff.
+# The clock gate checks of the synthesized netlist, the flow through
+# detailed routing with its gate, the early sign-off, the floorplan check and
+# the routed netlist's equivalence, each with its bad inputs, and the rows of
+# signoff/pending. The depth step reads the gate check's log, so it follows
+# it. The clock check, the hand-off views, the layout simulations and the
+# timed switch runs belong to make signoff.
 CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows bench synth \
+            check-gate-enables gate-enable-depth test-gate-enables \
             flow-final flow-parasitics early check-floorplan test-floorplan-check flow-gate test-flow-gate \
             equiv-layout test-equiv-layout
 

@@ -75,7 +75,9 @@ def main():
     parser.add_argument("key", nargs="?")
     parser.add_argument("--log")
     parser.add_argument("--pattern", help="regular expression with the figure as its one group")
-    parser.add_argument("--at-least", type=Decimal, dest="bound")
+    bounds = parser.add_mutually_exclusive_group()
+    bounds.add_argument("--at-least", type=Decimal, dest="least", metavar="BOUND")
+    bounds.add_argument("--at-most", type=Decimal, dest="most", metavar="BOUND")
     parser.add_argument("--unit", default="ns")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--newer", help="input that the log must be newer than")
@@ -89,13 +91,14 @@ def main():
         except Unreadable as problem:
             print(f"rows: {problem}: FAIL")
             return 1
+        # A row holds no unit, so its figure is printed bare
         for row_key, (figure, _) in sorted(rows.items()):
-            print(f"rows: {row_key} {figure} {args.unit}")
+            print(f"rows: {row_key} {figure}")
         print(f"rows: {len(rows)} rows of the project's own in {args.pending}: pass")
         return 0
 
-    if ":" in key or None in (args.log, args.pattern, args.bound):
-        parser.error("a key without a colon, --log, --pattern and --at-least are needed")
+    if ":" in key or None in (args.log, args.pattern) or (args.least, args.most) == (None, None):
+        parser.error("a key without a colon, --log, --pattern and --at-least or --at-most are needed")
     try:
         rows = read_rows(args.pending)
         figure = read_figure(args.log, args.pattern, args.newer)
@@ -103,19 +106,25 @@ def main():
         print(f"{key}: {problem}: FAIL")
         return 1
 
-    text = f"{key}: {figure} {args.unit}, rule at least {args.bound} {args.unit}"
+    # Side of the rule
+    at_least = args.least is not None
+    bound = args.least if at_least else args.most
+    side = "at least" if at_least else "at most"
+    meets = figure >= bound if at_least else figure <= bound
+
+    text = f"{key}: {figure} {args.unit}, rule {side} {bound} {args.unit}"
     row = rows.get(key)
-    if figure >= args.bound:
+    if meets:
         if row:
             print(f"{text}: meets the rule, remove the row ({row[0]} {args.unit}) from {args.pending}: pass")
         else:
             print(f"{text}: meets the rule: pass")
         return 0
-    short = f"misses it by {args.bound - figure} {args.unit}"
+    short = f"misses it by {abs(bound - figure)} {args.unit}"
     if not row:
         print(f"{text}: {short}, no row in {args.pending}: FAIL")
         return 1
-    if figure < row[0]:
+    if (figure < row[0]) if at_least else (figure > row[0]):
         print(f"{text}: {short}, worse than the row's {row[0]} {args.unit}: FAIL")
         return 1
     print(f"{text}: {short}, no worse than the row's {row[0]} {args.unit}: open")

@@ -8,9 +8,10 @@ FIGURE_ROWS ?= signoff/pending
 FIGURE_WORK ?= build/figures
 
 # $(1) key, $(2) log, $(3) pattern with the figure as its one group, $(4)
-# lower bound in ns, $(5) input that the log must be newer than
+# bound, $(5) input that the log must be newer than, $(6) side of the bound
+# and $(7) unit, at-least and ns when left out
 define judge_figure
-python3 checks/figure.py $(1) --log $(2) --pattern "$(3)" --at-least $(4) --pending $(FIGURE_ROWS) --newer $(5)
+python3 checks/figure.py $(1) --log $(2) --pattern "$(3)" --$(or $(6),at-least) $(4) --unit $(or $(7),ns) --pending $(FIGURE_ROWS) --newer $(5)
 endef
 
 check-figure-rows:
@@ -34,7 +35,12 @@ switch-pulse-slow switch-pulse-fast: switch-pulse-%:
 # ----------------------------------------------------------------------------
 
 # A row whose figure does not read must fail the row reader and every step
-# that reads the rows
+# that reads the rows. A figure held to an upper bound must fail when it is
+# above its row and stay open when it equals it.
+FIGURE_UPPER = python3 checks/figure.py gate-enable-depth --log $(FIGURE_WORK)/test/upper.$(1).log \
+               --pattern '^gate-enable-depth: figure of a step ([0-9]+) levels' --at-most 2 --unit levels \
+               --pending $(FIGURE_WORK)/test/upper_rows > $(FIGURE_WORK)/test/upper.$(1).out 2>&1
+
 test-figure-rows:
 	@mkdir -p $(FIGURE_WORK)/test
 	@printf '%s\n' 'pamba_fbc:goals:core_area_um2  sign-off row, left alone' \
@@ -52,5 +58,14 @@ test-figure-rows:
 	fi
 	@grep -q '^clock-sink-phase-fast: .* has no readable figure (4.62.90): FAIL' $(FIGURE_WORK)/test/step.log || \
 	    { cat $(FIGURE_WORK)/test/step.log; echo "$@: the step failed for another reason"; exit 1; }
-	@cat $(FIGURE_WORK)/test/rows.log $(FIGURE_WORK)/test/step.log
-	@echo "$@: pass, a row without a readable figure fails the reader and a step"
+	@echo 'gate-enable-depth  5  row of a step with an upper bound' > $(FIGURE_WORK)/test/upper_rows
+	@for figure in 5 6; do echo "gate-enable-depth: figure of a step $$figure levels" > $(FIGURE_WORK)/test/upper.$$figure.log; done
+	@if $(call FIGURE_UPPER,6); then \
+	    cat $(FIGURE_WORK)/test/upper.6.out; echo "$@: a figure above its row passed the upper bound"; exit 1; \
+	fi
+	@grep -q "^gate-enable-depth: 6 levels, rule at most 2 levels: misses it by 4 levels, worse than the row's 5 levels: FAIL" \
+	    $(FIGURE_WORK)/test/upper.6.out || { cat $(FIGURE_WORK)/test/upper.6.out; echo "$@: the upper bound failed for another reason"; exit 1; }
+	@$(call FIGURE_UPPER,5) && grep -q "^gate-enable-depth: .* no worse than the row's 5 levels: open" $(FIGURE_WORK)/test/upper.5.out || \
+	    { cat $(FIGURE_WORK)/test/upper.5.out; echo "$@: a figure equal to its row did not stay open"; exit 1; }
+	@cat $(FIGURE_WORK)/test/rows.log $(FIGURE_WORK)/test/step.log $(FIGURE_WORK)/test/upper.6.out $(FIGURE_WORK)/test/upper.5.out
+	@echo "$@: pass, a row without a readable figure fails the reader and a step, and a figure above its row fails the upper bound"

@@ -299,7 +299,7 @@ def check(args):
         if missing:
             raise CheckError(f"{cell_name} of {name} lacks the clock gate pins {sorted(missing)}")
 
-    deepest = (-1, None)
+    depths = {}
     for name, (cell_name, pins) in sorted(gates.items()):
         if name in skipped:
             continue
@@ -311,10 +311,7 @@ def check(args):
             faults.append(f"{name}: {gating['enable']} is not connected")
         else:
             depth, sources = walker.depth(enable[0])
-            if depth > deepest[0]:
-                deepest = (depth, name)
-            if depth > args.max_depth:
-                faults.append(f"{name}: enable {enable[0]} is {depth} levels deep, {args.max_depth} allowed")
+            depths[name] = (depth, enable[0])
             for kind, source in sorted(sources):
                 if kind == "port" and source in args.forbid:
                     faults.append(f"{name}: enable {enable[0]} is reached from {source}")
@@ -358,17 +355,30 @@ def check(args):
 
     checked = len(gates) - len(skipped)
     print(f"gate enables: {checked} gates, {gated} of {registers} registers gated, {len(skipped)} gates left out")
-    if deepest[1]:
-        print(f"gate enables: deepest enable {deepest[0]} levels, at {deepest[1]}")
-    histogram = collections.Counter()
-    for name, (cell_name, pins) in gates.items():
-        if name in skipped:
-            continue
-        net = pins.get(cells[cell_name].gating["enable"])
-        if net:
-            histogram[walker.depth(net[0])[0]] += 1
-    for depth in sorted(histogram):
-        print(f"gate enables: {histogram[depth]:6d} gates with enables {depth} levels deep")
+
+    # Enable depth figure, with the gates deeper than the rule by unit. The
+    # depth is judged apart from this check against its rule and its row, so
+    # a deep enable is listed and does not fail here.
+    if depths:
+        deeper = {name: entry for name, entry in depths.items() if entry[0] > args.max_depth}
+        print(f"gate enables: deepest enable {max(depth for depth, _ in depths.values())} levels, "
+              f"{len(deeper)} of {len(depths)} gates deeper than {args.max_depth} levels")
+        histogram = collections.Counter(depth for depth, _ in depths.values())
+        for depth in sorted(histogram):
+            print(f"gate enables: {histogram[depth]:6d} gates with enables {depth} levels deep")
+        units = collections.defaultdict(list)
+        for name in depths:
+            units[re.sub(r"\[\d+\]", "[*]", name)].append(name)
+        for unit, names in sorted(units.items()):
+            listed = sorted(name for name in names if name in deeper)
+            if not listed:
+                continue
+            spread = collections.Counter(deeper[name][0] for name in listed)
+            levels = ", ".join(f"{spread[depth]} at {depth}" for depth in sorted(spread))
+            print(f"gate enables: {unit}: {len(listed)} of {len(names)} gates deeper than "
+                  f"{args.max_depth} levels ({levels})")
+            for name in listed:
+                print(f"gate enables:   {deeper[name][0]} levels  {name}  enable {deeper[name][1]}")
 
     if checked < args.min_gates:
         faults.append(f"{checked} gates, at least {args.min_gates} expected")
@@ -382,7 +392,7 @@ def main():
     parser = argparse.ArgumentParser(description="Checks the enables, clocks and test pins of clock gates")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", action="append", required=True)
-    parser.add_argument("--max-depth", type=int, default=2)
+    parser.add_argument("--max-depth", type=int, default=2, help="levels of the rule, above which gates are listed")
     parser.add_argument("--clock", default="", help="net that every gate's clock must come from")
     parser.add_argument("--test-enable", default="scan_en")
     parser.add_argument("--forbid", action="append", default=[], help="port that must not reach an enable")

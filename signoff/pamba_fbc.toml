@@ -101,6 +101,15 @@ names  = ["m_axi_awburst"]
 reason = "every burst is INCR, so the burst type is a constant 2'b01"
 
 # ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# workload power in mode A at the typical corner, with the core clock gates
+[[goal]]
+figure = "power_mw"
+max    = 330
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

@@ -3,6 +3,7 @@
 # gate_enables_bad.py : netlist with three clock gate faults
 # ----------------------------------------------------------------------------
 
+import argparse
 import re
 import sys
 
@@ -14,7 +15,12 @@ def pins(body):
 
 
 def main():
-    source, target = sys.argv[1:3]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--levels", type=int, default=3, help="AND cells added in front of the first enable")
+    args = parser.parse_args()
+    source, target = args.source, args.target
     text = open(source).read()
     gates = [match for match in GATE.finditer(text)
              if {"GATE", "SCE", "CLK", "GCLK"} <= set(pins(match.group(4)))]
@@ -22,11 +28,11 @@ def main():
         sys.exit(f"gate_enables_bad.py: {len(gates)} clock gates with a test pin in {source}, 3 needed")
     first, second, third = gates[0], gates[1], gates[2]
 
-    # Enable of the first gate behind three AND cells
+    # Enable of the first gate behind a chain of AND cells
     enable = pins(first.group(4))["GATE"]
     chain = []
     previous = enable
-    for step in range(3):
+    for step in range(args.levels):
         net = f"bad_enable_{step}"
         chain.append(f"  wire {net};\n  sky130_fd_sc_hd__and2_1 bad_and_{step} (.A({previous}), .B({previous}), .X({net}));\n")
         previous = net
@@ -47,7 +53,7 @@ def main():
         last = match.end()
     pieces.append(text[last:])
     open(target, "w").write("".join(pieces))
-    print(f"gate_enables_bad.py: {first.group(3).strip()} enable three levels deeper, "
+    print(f"gate_enables_bad.py: {first.group(3).strip()} enable {args.levels} levels deeper, "
           f"{second.group(3).strip()} clocked by it, {third.group(3).strip()} tested by test_mode")
 
 
