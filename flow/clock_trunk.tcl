@@ -177,27 +177,87 @@ proc is_clock_gate {inst} {
     regexp {__s?dlclkp_} [[$inst getMaster] getName]
 }
 
-# The registers behind a clock gate are planned with the plain sinks, so
-# that each leaf region knows its gated registers too. Returns the planned
-# pins and a dict of gated register pin to gate.
-proc plan_sinks {sinks} {
+# Each clock gate's registers are cut by location into clusters of at most
+# gate_cluster_size within gate_cluster_span, and each cluster gets its own
+# copy of the gate at its middle, in place of a leaf buffer, so that gated
+# and plain registers see the same number of stages. The copies share the
+# gate's enable and test enable, so each is the same function as the gate.
+# Returns the sinks with every gate's clock pin in place of the gate's, and
+# the gates.
+proc clone_gates {sinks} {
+    global gate_cluster_size gate_cluster_span
     set planned {}
-    set owners [dict create]
+    set gates {}
     foreach sink $sinks {
-        set inst [$sink getInst]
-        if {![is_clock_gate $inst]} {
+        set gate [$sink getInst]
+        if {![is_clock_gate $gate]} {
             lappend planned $sink
             continue
         }
-        set gated [[$inst findITerm GCLK] getNet]
-        foreach load [$gated getITerms] {
+        set net [[$gate findITerm GCLK] getNet]
+        set items {}
+        foreach load [$net getITerms] {
             if {![$load isOutputSignal]} {
-                lappend planned $load
-                dict set owners $load $inst
+                lappend items [list $load {*}[sink_point $load]]
             }
         }
+        set count [expr {int(ceil([llength $items] / double($gate_cluster_size)))}]
+        set copies 0
+        foreach cluster [narrow_groups [split_groups $items $count] [um $gate_cluster_span]] {
+            set leaf $gate
+            if {$copies} {
+                set leaf [copy_gate $gate "[$gate getName]_copy_$copies"]
+            }
+            incr copies
+            place_leaf $leaf $cluster [[$leaf findITerm GCLK] getNet]
+            size_gate $leaf [llength $cluster]
+            lappend planned [$leaf findITerm CLK]
+            lappend gates $leaf
+        }
+        set ::gate_copies([$gate getName]) $copies
     }
-    list $planned $owners
+    list $planned $gates
+}
+
+# A gate of the largest size whose edge leaves slower than the leaf slew
+# limit shares its registers, cut in two by location, with a further copy
+# on the same tap. Returns the new copies.
+proc split_gates {gates} {
+    global leaf_slew_limit gate_sizes
+    set largest [lindex $gate_sizes end 1]
+    set slow {}
+    foreach gate $gates {
+        if {[[$gate getMaster] getName] eq $largest && [leaf_slew $gate] > $leaf_slew_limit} {
+            lappend slow $gate
+        }
+    }
+    set added {}
+    foreach gate $slow {
+        set net [[$gate findITerm GCLK] getNet]
+        set items {}
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend items [list $load {*}[sink_point $load]]
+            }
+        }
+        if {[llength $items] < 2} {
+            continue
+        }
+        regsub {_copy_[0-9]+$} [$gate getName] {} original
+        if {![info exists ::gate_copies($original)]} {
+            set ::gate_copies($original) 1
+        }
+        set copy [copy_gate $gate "${original}_copy_$::gate_copies($original)"]
+        incr ::gate_copies($original)
+        [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+        lassign [split_groups $items 2] first second
+        place_leaf $gate $first $net
+        place_leaf $copy $second [[$copy findITerm GCLK] getNet]
+        size_gate $gate [llength $first]
+        size_gate $copy [llength $second]
+        lappend added $copy
+    }
+    return $added
 }
 
 proc net_driver_inst {net} {
@@ -209,26 +269,17 @@ proc net_driver_inst {net} {
     return ""
 }
 
-# Plain sinks join their region's tap. A clock gate whose registers lie in
-# several regions gets a copy for each further region, with the same
-# enables. Each gate or copy stands in for the branch buffer above its tap:
-# it hangs on that buffer's input beside it, and drives a gate tap beside
-# the region's tap, so that gated and plain registers see the same number
-# of stages and wires. Returns {driver net, sinks} for each tap and each
-# gate tap.
-proc connect_taps {taps owners} {
-    global trunk_master
-    set block [ord::get_db_block]
-    set groups [dict create]
+# Clock gates hang on their region's tap, in place of a leaf buffer, and
+# plain sinks join it too. Returns {tap net, plain sinks} for each tap
+# with plain sinks.
+proc connect_taps {taps} {
     set drivers {}
     foreach tap $taps {
         lassign $tap tap_net tap_sinks
         set plain {}
         foreach sink $tap_sinks {
-            if {[dict exists $owners $sink]} {
-                dict lappend groups [list [dict get $owners $sink] $tap_net] $sink
-            } else {
-                $sink connect $tap_net
+            $sink connect $tap_net
+            if {![is_clock_gate [$sink getInst]]} {
                 lappend plain $sink
             }
         }
@@ -236,87 +287,172 @@ proc connect_taps {taps owners} {
             lappend drivers [list $tap_net $plain]
         }
     }
-    set used [dict create]
-    dict for {key loads} $groups {
-        lassign $key gate tap_net
-        set tap [net_driver_inst $tap_net]
-        set branch [net_driver_inst [[$tap findITerm A] getNet]]
-        if {[string match *inv* [[$branch getMaster] getName]]} {
-            error "clock gate [$gate getName] would stand in for the inverting branch [$branch getName]"
-        }
-        if {[dict exists $used $gate]} {
-            set name "[$gate getName]_[$tap_net getName]"
-            set copy [odb::dbInst_create $block [$gate getMaster] $name]
-            foreach iterm [$gate getITerms] {
-                set net [$iterm getNet]
-                set pin [[$iterm getMTerm] getName]
-                if {$net ne "NULL" && $pin ni {CLK GCLK} && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-                    [$copy findITerm $pin] connect $net
-                }
-            }
-            set gated [odb::dbNet_create $block ${name}_out]
-            $gated setSigType CLOCK
-            [$copy findITerm GCLK] connect $gated
-            set gate $copy
-        }
-        dict set used $gate 1
-        [$gate findITerm CLK] connect [[$branch findITerm A] getNet]
-        set box [$branch getBBox]
-        $gate setLocation [$box xMin] [$box yMin]
-        $gate setPlacementStatus PLACED
-        set box [$tap getBBox]
-        set gate_tap [trunk_buffer [[$gate findITerm GCLK] getNet] \
-            [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] "[$tap getName]_[$gate getName]"]
-        lappend drivers [list $gate_tap $loads]
-    }
     return $drivers
+}
+
+# A gate's copy: every pin but the clocks joins the gate's own net.
+proc copy_gate {gate name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net ne "NULL" && $pin ni {CLK GCLK} && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            [$copy findITerm $pin] connect $net
+        }
+    }
+    set gated [odb::dbNet_create $block ${name}_out]
+    $gated setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated
+    return $copy
+}
+
+# Moves a cluster's sinks onto a leaf's output net and puts the leaf at the
+# cluster's middle.
+proc place_leaf {inst cluster net} {
+    set xs {}
+    set ys {}
+    foreach member $cluster {
+        lassign $member sink x y
+        if {[$sink getNet] ne $net} {
+            $sink disconnect
+            $sink connect $net
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    lassign [clear_of_macros [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                             [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] x y
+    $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2.0)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Gate size by register count, from the size whose rise and fall differ
+# least at that load over the three corners
+proc size_gate {gate count} {
+    global gate_sizes
+    set master [lindex $gate_sizes end 1]
+    foreach {limit name} [concat {*}$gate_sizes] {
+        if {$count <= $limit} {
+            set master $name
+            break
+        }
+    }
+    if {[[$gate getMaster] getName] ne $master} {
+        $gate swapMaster [[ord::get_db] findMaster $master]
+    }
 }
 
 # Leaf clusters: the sinks of one driver are split into groups of nearly
 # equal count, each no larger than the fanout limit, by cuts across the
-# longer side; each group gets a buffer at its middle, sized by its count.
+# longer side; each group gets a leaf at its middle, sized by its count.
+# With leaf_gate set, every leaf is that clock gate with its enable tied
+# high, so that plain and gated registers see the same cell.
 proc build_leaves {driver_net sinks} {
-    global leaf_fanout leaf_sizes leaf_count trunk_cells
+    global leaf_fanout leaf_sizes leaf_count trunk_cells leaf_cells leaf_gate gates gate_cluster_size
     set block [ord::get_db_block]
     set items [lmap sink $sinks {list $sink {*}[sink_point $sink]}]
-    set count [expr {int(ceil([llength $items] / double($leaf_fanout)))}]
+    set fanout [expr {$leaf_gate eq "" ? $leaf_fanout : $gate_cluster_size}]
+    set count [expr {int(ceil([llength $items] / double($fanout)))}]
     foreach cluster [split_groups $items $count] {
-        set master [lindex $leaf_sizes end 1]
-        foreach {limit name} [concat {*}$leaf_sizes] {
-            if {[llength $cluster] <= $limit} {
-                set master $name
-                break
-            }
-        }
         set name clock_leaf_[incr leaf_count]
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         set net [odb::dbNet_create $block ${name}_out]
         $net setSigType CLOCK
-        [$inst findITerm A] connect $driver_net
-        [$inst findITerm X] connect $net
-        set xs {}
-        set ys {}
-        foreach member $cluster {
-            lassign $member sink x y
-            $sink disconnect
-            $sink connect $net
-            lappend xs $x
-            lappend ys $y
+        if {$leaf_gate ne ""} {
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_gate] $name]
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] ${name}_tie]
+            set high [odb::dbNet_create $block ${name}_enable]
+            set low [odb::dbNet_create $block ${name}_test]
+            [$tie findITerm HI] connect $high
+            [$tie findITerm LO] connect $low
+            [$inst findITerm GATE] connect $high
+            [$inst findITerm SCE] connect $low
+            [$inst findITerm CLK] connect $driver_net
+            [$inst findITerm GCLK] connect $net
+            place_leaf $inst $cluster $net
+            size_gate $inst [llength $cluster]
+            set box [$inst getBBox]
+            $tie setLocation [$box xMax] [$box yMin]
+            $tie setPlacementStatus PLACED
+            lappend gates $inst
+        } else {
+            set master [lindex $leaf_sizes end 1]
+            foreach {limit cell} [concat {*}$leaf_sizes] {
+                if {[llength $cluster] <= $limit} {
+                    set master $cell
+                    break
+                }
+            }
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            [$inst findITerm A] connect $driver_net
+            [$inst findITerm X] connect $net
+            place_leaf $inst $cluster $net
         }
-        lassign [clear_of_macros [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] x y
-        $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2.0)}] [expr {round($y)}]
-        $inst setPlacementStatus PLACED
         lappend trunk_cells $inst
+        lappend leaf_cells $inst
     }
 }
 
-# Each tap, plain or gated, is sized by the leaf buffers it drives, so that
-# light and heavy taps take about the same time.
-proc size_taps {drivers} {
+# Groups whose sinks spread wider than the span, half width plus half
+# height, are cut in two until none does.
+proc narrow_groups {groups span} {
+    set narrow {}
+    foreach group $groups {
+        set xs [lmap item $group {lindex $item 1}]
+        set ys [lmap item $group {lindex $item 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] > 1 && $width > $span} {
+            lappend narrow {*}[narrow_groups [split_groups $group 2] $span]
+        } else {
+            lappend narrow $group
+        }
+    }
+    return $narrow
+}
+
+# A tap with more loads than tap_max_loads shares them, cut by location,
+# with further taps beside it on the same input. Returns every tap net.
+proc split_taps {tap_nets} {
+    global tap_max_loads
+    set nets {}
+    foreach net $tap_nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [list $iterm {*}[sink_point $iterm]]
+            }
+        }
+        set count [expr {int(ceil([llength $loads] / double($tap_max_loads)))}]
+        set tap [net_driver_inst $net]
+        set input [[$tap findITerm A] getNet]
+        set box [$tap getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [$box yMin]
+        set part 0
+        foreach group [split_groups $loads $count] {
+            if {$part} {
+                set group_net [trunk_buffer $input $x $y "[$tap getName]_$part"]
+                foreach item $group {
+                    set iterm [lindex $item 0]
+                    $iterm disconnect
+                    $iterm connect $group_net
+                }
+                lappend nets $group_net
+            } else {
+                lappend nets $net
+            }
+            incr part
+        }
+    }
+    return $nets
+}
+
+# Each tap is sized by the leaves and gates it drives, so that light and
+# heavy taps take about the same time.
+proc size_taps {tap_nets} {
     global tap_sizes
-    foreach item $drivers {
-        set net [lindex $item 0]
+    foreach net $tap_nets {
         set tap [net_driver_inst $net]
         set leaves [expr {[llength [$net getITerms]] - 1}]
         foreach {limit name} [concat {*}$tap_sizes] {
@@ -332,12 +468,40 @@ proc size_taps {drivers} {
 # Balance
 # ----------------------------------------------------------------------------
 
-proc leaf_arrival {leaf} {
-    get_property [get_pins [$leaf getName]/X] arrival_max_rise
+proc leaf_output {leaf} {
+    if {[is_clock_gate $leaf]} {
+        return [$leaf getName]/GCLK
+    }
+    return [$leaf getName]/X
+}
+
+proc leaf_input {leaf} {
+    if {[is_clock_gate $leaf]} {
+        return [$leaf findITerm CLK]
+    }
+    return [$leaf findITerm A]
+}
+
+# The falling edge's arrival counts from the clock's falling edge: the
+# offset between the edges at the combiner's output is taken off, so that
+# a leaf's two figures compare.
+proc root_edge_offset {} {
+    foreach iterm [[clock_root_net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            return [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise]}]
+        }
+    }
+    error "no driver of the clock root net"
+}
+
+proc leaf_arrivals {leaf offset} {
+    set pin [get_pins [leaf_output $leaf]]
+    list [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_fall] - $offset}]
 }
 
 proc leaf_slew {leaf} {
-    get_property [get_pins [$leaf getName]/X] slew_max
+    get_property [get_pins [leaf_output $leaf]] slew_max
 }
 
 # A delay cell between a leaf and its tap.
@@ -348,7 +512,7 @@ proc delay_leaf {leaf master} {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
-    set input [$leaf findITerm A]
+    set input [leaf_input $leaf]
     set source [$input getNet]
     $input disconnect
     [$cell findITerm A] connect $source
@@ -366,8 +530,10 @@ proc restore_leaves {leaves held_name} {
     global leaf_slew_limit
     upvar $held_name held
     set larger {
-        sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+        sky130_fd_sc_hd__clkbuf_4    sky130_fd_sc_hd__clkbuf_8
+        sky130_fd_sc_hd__clkbuf_8    sky130_fd_sc_hd__clkbuf_16
+        sky130_fd_sc_hd__sdlclkp_1   sky130_fd_sc_hd__sdlclkp_2
+        sky130_fd_sc_hd__sdlclkp_2   sky130_fd_sc_hd__sdlclkp_4
     }
     set restored 0
     foreach leaf $leaves {
@@ -384,8 +550,11 @@ proc restore_leaves {leaves held_name} {
 # Leaves that the estimate shows early against the latest leaf of the first
 # look are slowed round by round, so that the latest arrival does not move:
 # a gap that a delay cell fits gets the largest that fits, a smaller gap a
-# smaller leaf. Each round first gives back the size of leaves that broke
-# the slew limit. Returns the spread left, in ns.
+# smaller leaf. Both edges count: each has its aim, the latest of that edge
+# at any leaf, and a leaf's gap is the smaller of its two leads, so that
+# neither edge is pushed past its aim. Each round first
+# gives back the size of leaves that broke the slew limit. Returns the
+# spread left, in ns.
 proc balance_leaves {leaves rounds band} {
     global delay_steps
     set smaller {
@@ -394,18 +563,23 @@ proc balance_leaves {leaves rounds band} {
     }
     set held [dict create]
     estimate_parasitics -placement
-    set arrivals [lmap leaf $leaves {leaf_arrival $leaf}]
-    set target [tcl::mathfunc::max {*}$arrivals]
+    set offset [root_edge_offset]
+    set arrivals [lmap leaf $leaves {leaf_arrivals $leaf $offset}]
+    set target_rise [tcl::mathfunc::max {*}[lmap pair $arrivals {lindex $pair 0}]]
+    set target_fall [tcl::mathfunc::max {*}[lmap pair $arrivals {lindex $pair 1}]]
     for {set round 1} {$round <= $rounds} {incr round} {
-        set earliest [tcl::mathfunc::min {*}$arrivals]
-        stage_log [format "leaf balance round %d: arrivals %.3f to %.3f ns, aim %.3f" \
-            $round $earliest [tcl::mathfunc::max {*}$arrivals] $target]
+        set rises [lmap pair $arrivals {lindex $pair 0}]
+        set falls [lmap pair $arrivals {lindex $pair 1}]
+        stage_log [format "leaf balance round %d: rising %.3f to %.3f ns, falling %.3f to %.3f ns, aims %.3f and %.3f" \
+            $round [tcl::mathfunc::min {*}$rises] [tcl::mathfunc::max {*}$rises] \
+            [tcl::mathfunc::min {*}$falls] [tcl::mathfunc::max {*}$falls] $target_rise $target_fall]
         set restored [restore_leaves $leaves held]
         set delayed 0
         set resized 0
-        foreach leaf $leaves arrival $arrivals {
+        foreach leaf $leaves pair $arrivals {
             set master [[$leaf getMaster] getName]
-            set gap [expr {$target - $arrival}]
+            lassign $pair rise fall
+            set gap [expr {min($target_rise - $rise, $target_fall - $fall)}]
             if {$gap <= $band} {
                 continue
             }
@@ -429,14 +603,37 @@ proc balance_leaves {leaves rounds band} {
         }
         detailed_placement
         estimate_parasitics -placement
-        set arrivals [lmap leaf $leaves {leaf_arrival $leaf}]
+        set arrivals [lmap leaf $leaves {leaf_arrivals $leaf $offset}]
     }
     set restored [restore_leaves $leaves held]
     if {$restored} {
         stage_log "leaf balance: $restored leaves restored at the end"
         detailed_placement
         estimate_parasitics -placement
-        set arrivals [lmap leaf $leaves {leaf_arrival $leaf}]
+        set arrivals [lmap leaf $leaves {leaf_arrivals $leaf $offset}]
     }
-    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+    set rises [lmap pair $arrivals {lindex $pair 0}]
+    set falls [lmap pair $arrivals {lindex $pair 1}]
+    set lags [lmap rise $rises fall $falls {expr {$fall - $rise}}]
+    stage_log [format "leaf edges: falling edge %.3f to %.3f ns after the rising one" \
+        [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags]]
+    expr {[tcl::mathfunc::max {*}$rises] - [tcl::mathfunc::min {*}$rises]}
+}
+
+# Rising arrivals at the leaves' outputs and at the register clock pins
+# behind them, in the estimate
+proc log_tree_estimate {title leaves} {
+    set outputs {}
+    set pins {}
+    foreach leaf $leaves {
+        lappend outputs [get_property [get_pins [leaf_output $leaf]] arrival_max_rise]
+        foreach iterm [[[$leaf findITerm [lindex [split [leaf_output $leaf] /] end]] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend pins [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            }
+        }
+    }
+    stage_log [format "%s: leaf outputs %.3f to %.3f ns, %d register clock pins %.3f to %.3f ns" $title \
+        [tcl::mathfunc::min {*}$outputs] [tcl::mathfunc::max {*}$outputs] [llength $pins] \
+        [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
 }

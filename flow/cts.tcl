@@ -82,30 +82,18 @@ set tap_count 0
 if {[string match *inv* $branch_master] && (1 + $htree_levels) % 2} {
     error "an odd number of inverting trunk levels (root and $htree_levels branch levels)"
 }
-set root_net [trunk_buffer $root_net {*}$root_point clock_root_buffer $branch_master]
+set root_net [trunk_buffer $root_net {*}$root_point clock_root_buffer $root_buffer_master]
 set core_middle [list [expr {([lindex $core_region 0] + [lindex $core_region 2]) / 2.0}] \
                       [expr {([lindex $core_region 1] + [lindex $core_region 3]) / 2.0}]]
 set root_net [trunk_path $root_net $root_point $core_middle $trunk_step]
-lassign [plan_sinks $sinks] planned owners
+lassign [clone_gates $sinks] planned gates
 set taps [grow_htree $root_net $core_region 0 $planned]
 set tap_nets [lmap tap $taps {lindex $tap 0}]
-set leaf_drivers [connect_taps $taps $owners]
-
-# taps whose region holds gated registers alone drive nothing
-foreach net $tap_nets {
-    if {[llength [$net getITerms]] > 1} {
-        continue
-    }
-    set driver [[lindex [$net getITerms] 0] getInst]
-    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $driver]
-    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
-    set tap_nets [lsearch -all -inline -not -exact $tap_nets $net]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-}
-set gate_count [llength [lsort -unique [dict values $owners]]]
 stage_log "trunk of [llength $trunk_cells] buffers, [llength $tap_nets] leaf taps"
-stage_log "$gate_count clock gates and their copies: [expr {[llength $leaf_drivers] - [llength $tap_nets]}] beside taps"
+set leaf_drivers [connect_taps $taps]
+set leaf_cells $gates
+lappend trunk_cells {*}$gates
+stage_log "[llength [lsearch -all -inline -not -glob [lmap gate $gates {$gate getName}] *_copy_*]] clock gates, [llength $gates] with their copies"
 
 # The trunk runs on met3 and met4 at twice their width and spacing.
 create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
@@ -123,9 +111,27 @@ set leaf_count 0
 foreach item $leaf_drivers {
     build_leaves {*}$item
 }
-size_taps $leaf_drivers
-stage_log "$leaf_count leaf buffers"
+# Gates over the slew limit at the first look get smaller clusters, before
+# the taps are shared out.
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set added [split_gates $gates]
+    if {![llength $added]} {
+        break
+    }
+    lappend gates {*}$added
+    lappend leaf_cells {*}$added
+    lappend trunk_cells {*}$added
+    stage_log "[llength $added] clock gates over the slew limit split in two"
+}
+set tap_nets [split_taps $tap_nets]
+size_taps $tap_nets
+stage_log "$leaf_count leaves on plain registers, [llength $tap_nets] taps"
 
+# The gates' copies hang on the gates' enable nets, which now reach across
+# the die.
+repair_design
 set_placement_padding -masters $padding_masters -left 1 -right 1
 detailed_placement
 
@@ -138,19 +144,13 @@ set_propagated_clock [all_clocks]
 # Balance
 # ----------------------------------------------------------------------------
 
-set leaves {}
-foreach inst $trunk_cells {
-    if {[string match clock_leaf_* [$inst getName]]} {
-        lappend leaves $inst
-    }
-}
-set spread [balance_leaves $leaves $balance_rounds $balance_band]
+set spread [balance_leaves $leaf_cells $balance_rounds $balance_band]
 stage_log [format "leaf arrivals within %.3f ns" $spread]
 foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }
 estimate_parasitics -placement
-report_clock_skew
+log_tree_estimate "clock tree estimate" $leaf_cells
 report_setup "clock tree"
 
 # ----------------------------------------------------------------------------
@@ -164,7 +164,7 @@ check_placement
 estimate_parasitics -placement
 report_setup "timing repair"
 report_hold "timing repair"
-report_clock_skew
+log_tree_estimate "clock tree after repair" $leaf_cells
 report_utilization "clock tree"
 
 save_stage 4_cts

@@ -166,6 +166,7 @@ set port_buffer_master sky130_fd_sc_hd__buf_4
 
 set trunk_master        sky130_fd_sc_hd__clkbuf_16
 set branch_master       sky130_fd_sc_hd__clkinv_16
+set root_buffer_master  sky130_fd_sc_hd__clkinv_16
 set source_clock_master sky130_fd_sc_hd__clkbuf_8
 # The root and branch drivers are inverters, which take 0.3 to 0.55 ns a
 # stage at the slow corner on these loads where clkbuf_16 takes 0.5 to
@@ -181,12 +182,38 @@ set tap_depth           1
 set trunk_ndr_width     {met3 *2 met4 *2}
 set trunk_ndr_spacing   {met3 *2 met4 *2}
 set clock_layers        met3-met4
-# leaf clusters: most sinks a buffer, buffer by sink count; taps by leaf count
-set leaf_fanout         20
+# Every leaf is a clock gate: each RTL gate is copied once for every cluster
+# of its registers, and plain registers get the same cell with its enable
+# tied high. A clock buffer's fall lags its rise at light load, while the
+# gate's rise lags its fall at 20 to 40 fF at the slow corner, which takes
+# back the lag of the root driver there. With gates at every leaf, the low
+# phase at the registers came within the 1.0.1 figures at all three corners
+# in the estimate, and clkbuf_8 leaves missed it at the slow corner by about
+# 25 ps. Plain buffer leaves stay for leaf_gate "".
+set leaf_gate           sky130_fd_sc_hd__sdlclkp_4
+set leaf_fanout         14
 set leaf_sizes {
-    {8   sky130_fd_sc_hd__clkbuf_8}
-    {24  sky130_fd_sc_hd__clkbuf_16}
+    {6   sky130_fd_sc_hd__clkbuf_4}
+    {14  sky130_fd_sc_hd__clkbuf_8}
 }
+# sdlclkp_4 at 8 registers and their wire (about 30 fF) leaves in 177 ps at
+# the slow corner and 106 ps at the typical one. A cluster spans at most
+# 150 um, half width plus half height; a gate still over the leaf slew limit
+# at the first look is split in two. sdlclkp_2 has the smaller rise-fall
+# difference up to about 12 fF.
+set gate_cluster_size   8
+set gate_cluster_span   150.0
+set gate_sizes {
+    {3   sky130_fd_sc_hd__sdlclkp_2}
+    {8   sky130_fd_sc_hd__sdlclkp_4}
+}
+# Most leaves a tap drives; a region with more gets further taps beside it.
+# The last-level branch nets are long and, once routed, have several times
+# the resistance of the estimate, so the taps that crowd the densest nodes
+# (up to 34 of 16 leaves) came out 0.25 ns later than estimated. With 28
+# the latest register was 0.12 ns earlier once extracted; 36 gave the same
+# and 44 was later again.
+set tap_max_loads       28
 set tap_sizes {
     {3   sky130_fd_sc_hd__clkbuf_4}
     {7   sky130_fd_sc_hd__clkbuf_8}
