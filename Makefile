@@ -116,8 +116,8 @@ endef
 # detailed routing with its gate, the early sign-off, the floorplan check and
 # the routed netlist's equivalence, each with its bad inputs, and the rows of
 # signoff/pending. The depth step reads the gate check's log, so it follows
-# it. The clock check, the hand-off views, the layout simulations and the
-# timed switch runs belong to make signoff.
+# it. The clock check, the clock gates' enable timing, the hand-off views,
+# the layout simulations and the timed switch runs belong to make signoff.
 CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows bench synth \
             check-gate-enables gate-enable-depth test-gate-enables \
             flow-final flow-parasitics early check-floorplan test-floorplan-check flow-gate test-flow-gate \
@@ -133,7 +133,8 @@ ci:
 # the report afterwards, and the power report takes the sign-off's activity.
 SIGNOFF_ARGS   ?=
 SIGNOFF_CHECKS := check-models test-model-check test-model-check-async check-abstract test-abstract-check \
-                  check-clock clock-sink-phase clock-root-phase test-clock-check test-clock-sink-phase \
+                  check-clock check-gate-timing test-gate-timing \
+                  clock-sink-phase clock-root-phase test-clock-check test-clock-sink-phase \
                   sim-layout switch-sim-slow switch-pulse-slow switch-sim-fast switch-pulse-fast sim-bad \
                   report-sram-corners
 SIGNOFF_AFTER  := check-constraints test-constraints-check test-constraints-check-exception report-power

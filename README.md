@@ -211,6 +211,7 @@ Every such row must read. Keys with a colon belong to the sign-off command.
 | `make handoff` | GDS, LEF, nine Liberty models, the asynchronous inputs' constraints, netlists, SPEF and SDC in `build/handoff/` |
 | `make signoff` | the views, the whole sign-off run and every check of the project that CI leaves out |
 | `make check-clock` | insertion delay, skew and steady `core_clk` phases in three modes at three corners |
+| `make check-gate-timing` | setup and hold of the clock gates' enables on the routed layout in three modes at the slow and fast corners |
 | `make sim-layout` | switch, scan and four-state simulations of the routed netlist |
 | `make switch-sim-slow`, `make switch-sim-fast` | switch simulation with the layout's delays |
 | `make switch-pulse-slow`, `make clock-sink-phase`, ... | one figure step, after the run that prints its figure |
