@@ -95,6 +95,15 @@ utilization of the core (cells and macros).
      - 0
      - 0
      - 54.8% / 62.5%
+   * - 013
+     - 6 lanes, clock gates, gated tree
+     - routed, clock check
+     - +0.266
+     - 0
+     - +0.082
+     - 0 (497 tracks over the adjusted capacity)
+     - 0
+     - 51.4% / 60.6%
 
 Runs 007 and 008 are analyses and reached no new stage: SRAM paths with the
 macro scaled by the standard cells' corner ratio, on the layout of run 009,
