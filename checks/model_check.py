@@ -20,17 +20,24 @@ set_max_delay -ignore_clock_latency) can only be held by a model as clocked
 checks that count the clock latency, so the models carry no arc on them and
 the bound goes to the chip in the asynchronous inputs fragment. For such an
 input the model must have no timing group, neither in its Liberty nor
-through the wrapper, and the fragment, sourced for the model's mode and
-corner, must bound the chip's delay to the pin by the flat bound less the
-flat internal delay (the latest arrival at a register less the arrival at
-the port), with -ignore_clock_latency and no hold check.
+through the wrapper. The wrapper session reads the fragment for the
+model's mode and corner in place of the block's own bounds, as a chip
+would, and lists the path ends of every asynchronous input. A bounded
+input must end at the model pin under the flat bound less the flat
+internal delay (the latest arrival at a register less the arrival at the
+pin, with the pin's driver as the mode's constraints set it), with no hold
+check. An asynchronous input that the mode times against a clock (rst_n in
+shift) must end at the model's own checks, and the fragment must not bound
+it.
 
 A difference fails beyond the tolerance below. An arc that only one side
-has fails, and so does an exception that the fragment does not cover or a
-fragment bound without an exception.
+has fails, and so does an exception that the fragment does not cover, a
+fragment bound without an exception, a missing path end, a warning of the
+wrapper session and an unconstrained endpoint.
 """
 import argparse
 import concurrent.futures
+import glob
 import os
 import re
 import subprocess
@@ -52,13 +59,19 @@ TOLERANCE_FRACTION = 0.02
 
 SESSION_TIMEOUT_S = 1800
 FRAGMENT_NAME = f"{DESIGN}.async_inputs.sdc"
-FRAGMENT_INSTANCE = "u_block"
+MODEL_INSTANCE = "u_model"
+ASYNC_INPUTS = ["clk_sel", "rst_n"]
 CHECK_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "model_check.tcl")
 
 # session warnings that change no figure
 HARMLESS_WARNINGS = [
     re.compile(r"module sky130_fd_sc_hd__(fill|tapvpwrvgnd)_\d+ not found\. Creating black box"),
     re.compile(r"No common period was found between clocks"),
+    # The model has no arc on a bounded pin, so the timer calls the fragment's
+    # pin no valid endpoint, and it still ends the bound there. The path ends
+    # that the check reads show whether it did.
+    re.compile(rf"Warning 1551: .*{re.escape(FRAGMENT_NAME)} line \d+, "
+               rf"'{MODEL_INSTANCE}/({'|'.join(ASYNC_INPUTS)})' is not a valid endpoint\."),
 ]
 
 
@@ -229,7 +242,7 @@ def write_wrapper(netlist, path):
     names, declarations = port_declarations(netlist)
     lines = [f"module {WRAPPER} ({', '.join(names)});"]
     lines += [f"  {declaration};" for declaration in declarations]
-    lines.append(f"  {DESIGN} u_model ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {DESIGN} {MODEL_INSTANCE} ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     with open(path, "w") as wrapper:
         wrapper.write("\n".join(lines) + "\n")
@@ -240,14 +253,17 @@ def write_wrapper(netlist, path):
 # cells are dropped, and so are the reference pins of port budgets, since
 # the figures do not depend on the input and output delays. The design's
 # derates stay, because the model's delay arcs are written without them.
+# The block's own path exceptions from its ports are the asynchronous
+# inputs' bounds, which the fragment replaces at the chip.
 PORT_COMMANDS = {
     "create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay",
     "set_output_delay", "set_load", "set_case_analysis", "set_max_delay", "set_min_delay",
     "set_false_path", "set_multicycle_path", "set_timing_derate", "set_input_transition",
     "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_clock_transition",
-    "set_clock_latency",
+    "set_clock_latency", "set_disable_timing",
 }
 SKIPPED_COMMANDS = {"current_design"}
+PORT_EXCEPTIONS = {"set_max_delay", "set_min_delay", "set_false_path"}
 INTERNAL = re.compile(r"\[get_(pins|cells|lib_cells|nets)\b")
 
 
@@ -268,11 +284,42 @@ def write_port_constraints(flat_sdc, path):
             line = re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]\s*", "", line)
         if INTERNAL.search(line):
             continue
+        if command in PORT_EXCEPTIONS and "-from" in line.split() and "get_ports" in line:
+            continue
         kept.append(line)
     if not any(line.startswith("create_clock") for line in kept):
         raise CheckError(f"{flat_sdc}: no clock on a port")
     with open(path, "w") as port_sdc:
         port_sdc.write("\n".join(kept) + "\n")
+
+
+DRIVER_COMMANDS = ("set_driving_cell", "set_input_transition")
+DRIVER_OBJECTS = re.compile(r"^(set_driving_cell|set_input_transition)\s+(.*?)\s*"
+                            r"\[(all_inputs|get_ports\s+\{?([^}\]]*)\}?)\]\s*$")
+
+
+def driver_commands(folder, ports):
+    """The drivers and input transitions that the constraints in the folder
+    set on each of the ports, later commands replacing earlier ones, as
+    commands on that port alone."""
+    found = {}
+    for path in sorted(glob.glob(os.path.join(folder, "*.sdc"))):
+        with open(path) as sdc:
+            for number, line in enumerate(sdc.read().replace("\\\n", " ").splitlines(), 1):
+                words = line.split()
+                if not words or words[0] not in DRIVER_COMMANDS:
+                    continue
+                match = DRIVER_OBJECTS.match(line.strip())
+                if line[:1].isspace() or not match:
+                    raise CheckError(f"{path}:{number}: no rule for '{line.strip()}'")
+                command, options, objects, names = match.groups()
+                targets = ports if objects == "all_inputs" else [port for port in ports if port in names.split()]
+                for port in targets:
+                    found.setdefault(port, {})[command] = f"{command} {options} [get_ports {{{port}}}]"
+    missing = [port for port in ports if port not in found]
+    if missing:
+        raise CheckError(f"the constraints in {folder} set no driver or transition on {' '.join(missing)}")
+    return "\n".join(command for port in ports for command in found[port].values())
 
 
 # ----------------------------------------------------------------------------
@@ -303,7 +350,7 @@ def run_session(sta, environment, log_path):
 def read_figures(path):
     if not os.path.exists(path):
         raise CheckError(f"no figures {path}")
-    ports, latency, internal = {}, {}, {}
+    ports, latency, internal, ends, unconstrained = {}, {}, {}, {}, []
     complete = False
     with open(path) as figures:
         for number, line in enumerate(figures, 1):
@@ -325,11 +372,17 @@ def read_figures(path):
                 if fields[1] in internal:
                     raise CheckError(f"{path}:{number}: internal {fields[1]} twice")
                 internal[fields[1]] = (float(fields[2]), fields[3])
+            elif fields[0] == "end" and len(fields) == 8:
+                ends.setdefault(fields[1], []).append({
+                    "analysis": fields[2], "pin": fields[3], "class": fields[4], "role": fields[5],
+                    "clock": fields[6], "required": float(fields[7])})
+            elif fields[0] == "unconstrained" and len(fields) == 2:
+                unconstrained.append(fields[1])
             else:
                 raise CheckError(f"{path}:{number}: can't read '{line.strip()}'")
     if not complete:
         raise CheckError(f"{path} ends early")
-    return ports, latency, internal
+    return {"ports": ports, "latency": latency, "internal": internal, "ends": ends, "unconstrained": unconstrained}
 
 
 def read_port_bounds(port_sdc):
@@ -349,24 +402,6 @@ def read_port_bounds(port_sdc):
         for port in re.findall(r"get_ports \{?([^}\]\s]+)\}?\]", line):
             bounds[port] = float(words[-1])
     return bounds
-
-
-def source_fragment(path, mode, corner):
-    """Commands that the fragment gives for one mode and corner, each as a
-    list of its words."""
-    script = f"""
-proc get_pins {{pattern}} {{ return "pin $pattern" }}
-proc set_max_delay {{args}} {{ puts [join [concat set_max_delay $args] "\\t"] }}
-proc set_false_path {{args}} {{ puts [join [concat set_false_path $args] "\\t"] }}
-set pamba_fbc_instance {FRAGMENT_INSTANCE}
-set pamba_fbc_mode {mode}
-set pamba_fbc_corner {corner}
-source {{{path}}}
-"""
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
-    if result.returncode:
-        raise CheckError(f"can't source {path} for {mode} {corner}: {result.stderr.strip()}")
-    return [line.split("\t") for line in result.stdout.splitlines()]
 
 
 # ----------------------------------------------------------------------------
@@ -446,68 +481,74 @@ def compare(model, flat_ports, flat_latency, model_ports):
     return rows, failures, counts, bounded
 
 
-def check_bounded_inputs(model, mode, corner, flat_ports, flat_internal, port_bounds, fragment):
-    """Inputs under a path delay exception: no arc in the model, and the
-    fragment's chip bound equal to the flat bound less the flat internal
-    delay."""
-    failures, rows = [], []
-    bounded = sorted({key[1] for key, flat in flat_ports.items() if flat["class"] == "exception"})
-    for port in bounded:
-        arcs = model["arcs"].get(port)
-        if arcs is None:
-            failures.append(f"{port}: no pin in the model")
-        elif arcs:
-            kinds = sorted({f"{kind} of {related}" for related, kind in arcs})
-            failures.append(f"{port}: the model has {len(arcs)} timing arcs ({', '.join(kinds)}), "
-                            f"expected none under the path delay exception")
+def check_async_inputs(model, flat_ports, flat_internal, port_bounds, model_ends, unconstrained):
+    """Each asynchronous input in the wrapper session with the fragment:
+    a bounded one has no arc in the model and ends at the model pin under
+    the flat bound less the flat internal delay, with no hold check; one
+    that the mode times against a clock ends at the model's checks and has
+    no bound of the fragment."""
+    failures, rows, ends_seen = [], [], []
+    pin_of = {port: f"{MODEL_INSTANCE}/{port}" for port in ASYNC_INPUTS}
+    for port in ASYNC_INPUTS:
+        flat = [row for key, row in flat_ports.items() if key[0] == "input" and key[1] == port]
+        classes = {row["class"] for row in flat}
+        ends = model_ends.get(port, [])
+        bounds = [end for end in ends if end["class"] == "exception"]
+        checks = [end for end in ends if end["class"] == "clocked"]
+        ends_seen.append(f"{port}: " + (", ".join(sorted({f"{end['analysis']} {end['role']} at {end['pin']}"
+                                                            + (f" of {end['clock']}" if end["clock"] != "none" else "")
+                                                            for end in ends})) or "no path end"))
+        if not classes:
+            failures.append(f"{port}: no path end in the flat timing")
+            continue
+        if classes == {"exception", "clocked"}:
+            failures.append(f"{port}: both bounded and timed against a clock in the flat timing")
+            continue
 
-    if not os.path.exists(fragment):
-        failures.append(f"no fragment {fragment}")
-        return failures, rows
-    commands = source_fragment(fragment, mode, corner)
-    limits, hold_cut = {}, set()
-    for words in commands:
-        pins = [word.split()[1] for word in words if word.startswith("pin ")]
-        target = pins[0].split("/", 1)[1] if len(pins) == 1 and "/" in pins[0] else None
-        instance_ok = len(pins) == 1 and pins[0].split("/", 1)[0] == FRAGMENT_INSTANCE
-        if words[0] == "set_max_delay" and instance_ok:
-            if "-ignore_clock_latency" not in words or "-to" not in words or "-from" in words \
-                    or "-through" in words:
-                failures.append(f"fragment: '{' '.join(words)}' is not a bound to the pin with "
-                                f"-ignore_clock_latency")
+        if "exception" in classes:
+            arcs = model["arcs"].get(port)
+            if arcs is None:
+                failures.append(f"{port}: no pin in the model")
+            elif arcs:
+                kinds = sorted({f"{kind} of {related}" for related, kind in arcs})
+                failures.append(f"{port}: the model has {len(arcs)} timing arcs ({', '.join(kinds)}), "
+                                f"expected none under the path delay exception")
+            at_pin = [end for end in bounds if end["analysis"] == "max" and end["pin"] == pin_of[port]]
+            if not at_pin:
+                failures.append(f"{port}: under a path delay exception, no bound of the fragment ends at "
+                                f"{pin_of[port]}")
                 continue
-            values = [word for word in words[1:] if re.fullmatch(r"-?[0-9.]+(e-?\d+)?", word)]
-            if len(values) != 1 or target in limits:
-                failures.append(f"fragment: can't read '{' '.join(words)}'")
+            others = [end for end in bounds if end not in at_pin]
+            if others:
+                failures.append(f"{port}: the fragment bounds {len(others)} other path ends, first "
+                                f"{others[0]['analysis']} at {others[0]['pin']}")
+            if any(end["analysis"] == "min" for end in ends):
+                failures.append(f"{port}: the fragment leaves a hold check on the pin")
+            if port not in flat_internal or port not in port_bounds:
+                failures.append(f"{port}: no flat internal delay or bound")
                 continue
-            limits[target] = float(values[0])
-        elif words[0] == "set_false_path" and words[1:3] == ["-hold", "-to"] and instance_ok and len(words) == 4:
-            hold_cut.add(target)
+            internal, register = flat_internal[port]
+            chip = min(end["required"] for end in at_pin)
+            fragment_internal = port_bounds[port] - chip
+            difference = fragment_internal - internal
+            limit = tolerance(internal)
+            rows.append((abs(difference) / limit, f"internal {port} to {register}", internal, fragment_internal,
+                         difference, limit, chip))
+            if abs(difference) > limit:
+                failures.append(f"{port}: fragment internal delay {fragment_internal:.4f} (bound {port_bounds[port]:.4f} "
+                                f"less {chip:.4f}), flat {internal:.4f} to {register}, differs by "
+                                f"{difference * 1000:+.1f} ps (limit {limit * 1000:.1f} ps)")
         else:
-            failures.append(f"fragment: unexpected command '{' '.join(words)}'")
-
-    for port in sorted(set(limits) - set(bounded)):
-        failures.append(f"{port}: bounded in the fragment, no path delay exception in the flat timing")
-    for port in bounded:
-        if port not in limits:
-            failures.append(f"{port}: under a path delay exception, not bounded in the fragment")
-            continue
-        if port not in hold_cut:
-            failures.append(f"{port}: the fragment leaves a hold check on the pin")
-        if port not in flat_internal or port not in port_bounds:
-            failures.append(f"{port}: no flat internal delay or bound")
-            continue
-        internal, register = flat_internal[port]
-        fragment_internal = port_bounds[port] - limits[port]
-        difference = fragment_internal - internal
-        limit = tolerance(internal)
-        rows.append((abs(difference) / limit, f"internal {port} to {register}", internal, fragment_internal,
-                     difference, limit, limits[port]))
-        if abs(difference) > limit:
-            failures.append(f"{port}: fragment internal delay {fragment_internal:.4f} (bound {port_bounds[port]:.4f} "
-                            f"less {limits[port]:.4f}), flat {internal:.4f} to {register}, differs by "
-                            f"{difference * 1000:+.1f} ps (limit {limit * 1000:.1f} ps)")
-    return failures, rows
+            if bounds:
+                failures.append(f"{port}: timed against a clock in the flat timing, and the fragment bounds it at "
+                                f"{bounds[0]['pin']}, which would override the model's checks")
+            for analysis in ("max", "min"):
+                if not any(end["analysis"] == analysis for end in checks):
+                    failures.append(f"{port}: timed against a clock in the flat timing, and no {analysis} path end "
+                                    f"at the model's checks")
+    for pin in unconstrained:
+        failures.append(f"unconstrained endpoint {pin} with the fragment applied")
+    return failures, rows, ends_seen
 
 
 def check_inventory(mode, model, expected_name):
@@ -543,6 +584,9 @@ def check_one(args, settings, mode, corner):
 
     model = read_model(model_path)
     failures, bare = check_inventory(mode, model, name)
+    if not os.path.exists(args.fragment):
+        raise CheckError(f"missing {args.fragment}")
+    drivers = driver_commands(args.source_constraints, ASYNC_INPUTS)
 
     cell_lib = os.path.join(settings["lib_dir"][0], settings["corners"][corner])
     srams = [os.path.join(args.views, f"{master}_TT_1p8V_25C.lib") for master in settings["srams"]]
@@ -555,6 +599,7 @@ def check_one(args, settings, mode, corner):
         "MODEL_CHECK_SIDE": "flat", "MODEL_CHECK_FIGURES": flat_figures, "MODEL_CHECK_TOP": DESIGN,
         "MODEL_CHECK_LIBERTY": " ".join([cell_lib] + srams), "MODEL_CHECK_NETLIST": args.netlist,
         "MODEL_CHECK_SPEF": spef, "MODEL_CHECK_SDC": sdc, "MODEL_CHECK_PORT_SDC": port_sdc,
+        "MODEL_CHECK_DRIVERS": drivers, "MODEL_CHECK_ASYNC": " ".join(ASYNC_INPUTS),
     }, os.path.join(work, "flat.log"))
 
     wrapper = os.path.join(work, "wrapper.v")
@@ -567,14 +612,16 @@ def check_one(args, settings, mode, corner):
     run_session(args.sta, {
         "MODEL_CHECK_SIDE": "model", "MODEL_CHECK_FIGURES": model_figures, "MODEL_CHECK_TOP": WRAPPER,
         "MODEL_CHECK_LIBERTY": model_path, "MODEL_CHECK_NETLIST": wrapper, "MODEL_CHECK_SDC": wrapper_sdc,
+        "MODEL_CHECK_FRAGMENT": args.fragment, "MODEL_CHECK_INSTANCE": MODEL_INSTANCE, "MODEL_CHECK_MODE": mode,
+        "MODEL_CHECK_CORNER": corner, "MODEL_CHECK_ASYNC": " ".join(ASYNC_INPUTS),
     }, os.path.join(work, "model.log"))
 
-    flat_ports, flat_latency, flat_internal = read_figures(flat_figures)
-    model_ports, _, _ = read_figures(model_figures)
-    rows, compare_failures, counts, bounded = compare(model, flat_ports, flat_latency, model_ports)
-    bounded_failures, internal_rows = check_bounded_inputs(model, mode, corner, flat_ports, flat_internal,
-                                                           read_port_bounds(port_sdc), args.fragment)
-    failures += bounded_failures + compare_failures
+    flat = read_figures(flat_figures)
+    modeled = read_figures(model_figures)
+    rows, compare_failures, counts, bounded = compare(model, flat["ports"], flat["latency"], modeled["ports"])
+    async_failures, internal_rows, ends_seen = check_async_inputs(
+        model, flat["ports"], flat["internal"], read_port_bounds(port_sdc), modeled["ends"], modeled["unconstrained"])
+    failures += async_failures + compare_failures
     if not rows:
         failures.append("no arc compared")
 
@@ -583,13 +630,17 @@ def check_one(args, settings, mode, corner):
         for ratio, label, flat, modeled, difference, limit in sorted(rows, reverse=True):
             report.write(f"{label:60s} {flat:10.4f} {modeled:10.4f} {difference * 1000:9.1f} {limit * 1000:9.1f}\n")
         report.write(f"\n{'under a path delay exception':60s} {'flat':>10s} {'model':>10s}\n")
-        for label, flat, modeled in bounded:
-            report.write(f"{label:60s} {flat:10.4f} {'none' if modeled is None else f'{modeled:.4f}':>10s}\n")
+        for label, flat_value, model_value in bounded:
+            report.write(f"{label:60s} {flat_value:10.4f} "
+                         f"{'none' if model_value is None else f'{model_value:.4f}':>10s}\n")
         report.write(f"\n{'fragment':60s} {'flat':>10s} {'fragment':>10s} {'diff ps':>9s} {'limit ps':>9s} "
                      f"{'chip bound':>10s}\n")
-        for ratio, label, flat, modeled, difference, limit, chip in internal_rows:
-            report.write(f"{label:60s} {flat:10.4f} {modeled:10.4f} {difference * 1000:9.1f} {limit * 1000:9.1f} "
-                         f"{chip:10.4f}\n")
+        for ratio, label, flat_value, fragment_value, difference, limit, chip in internal_rows:
+            report.write(f"{label:60s} {flat_value:10.4f} {fragment_value:10.4f} {difference * 1000:9.1f} "
+                         f"{limit * 1000:9.1f} {chip:10.4f}\n")
+        report.write("\npath ends of the asynchronous inputs with the fragment\n")
+        for line in ends_seen:
+            report.write(f"{line}\n")
 
     total = sum(counts.values())
     summary = (f"{mode} {corner}: {total} arcs compared ({counts['setup']} setup, {counts['hold']} hold, "
@@ -598,11 +649,11 @@ def check_one(args, settings, mode, corner):
     if rows:
         worst = max(rows, key=lambda row: abs(row[4]))
         summary += f", worst difference {worst[4] * 1000:+.1f} ps at {worst[1]} (limit {worst[5] * 1000:.1f} ps)"
-    for ratio, label, flat, modeled, difference, limit, chip in internal_rows:
-        summary += (f", {label.split()[1]} internal {modeled:.4f} flat {flat:.4f} "
+    for ratio, label, flat_value, fragment_value, difference, limit, chip in internal_rows:
+        summary += (f", {label.split()[1]} internal {fragment_value:.4f} flat {flat_value:.4f} "
                     f"({difference * 1000:+.1f} ps), chip bound {chip:.4f}")
     summary += f", flat session {flat_seconds:.0f} s"
-    return {"summary": summary, "failures": failures, "bare": bare}
+    return {"summary": summary, "failures": failures, "bare": bare, "ends": ends_seen}
 
 
 # ----------------------------------------------------------------------------
@@ -614,6 +665,8 @@ def main():
     parser.add_argument("--models", required=True, help="folder of the models and model_constraints")
     parser.add_argument("--constraints", help="mode constraints without set_driving_cell; default MODELS/model_constraints")
     parser.add_argument("--fragment", help=f"chip bounds of the asynchronous inputs; default MODELS/{FRAGMENT_NAME}")
+    parser.add_argument("--source-constraints", default="constraints",
+                        help="the modes' own constraints, whose drivers the internal delays take")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef-stem", required=True, help="parasitics are STEM.CORNER.spef")
     parser.add_argument("--views", required=True, help="folder of the SRAM Liberty views")
@@ -650,6 +703,8 @@ def main():
             if len(result["failures"]) > 20:
                 print(f"    and {len(result['failures']) - 20} more")
             print(f"    ports without arcs: {' '.join(result['bare']) or 'none'}")
+            for line in result["ends"]:
+                print(f"    path ends of {line}")
             failed += bool(result["failures"])
     print(f"model check: {len(jobs) - failed} of {len(jobs)} models pass" + (", FAIL" if failed else ""))
     return 1 if failed else 0

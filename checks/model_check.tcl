@@ -8,7 +8,10 @@
 # delays: the latest (max) or earliest (min) arrival at the port that meets
 # every check, that is slack plus arrival or arrival minus slack. Output
 # figures are the arrivals at the port. The flat side also writes the
-# internal delay of each input under a path delay exception.
+# internal delay of each input under a path delay exception, with the
+# input's driver as the mode's constraints set it. The model side reads the
+# asynchronous inputs' fragment as a chip would and writes the path ends of
+# those inputs and the unconstrained endpoints.
 
 set side     $::env(MODEL_CHECK_SIDE)
 set figures  $::env(MODEL_CHECK_FIGURES)
@@ -28,6 +31,10 @@ if {$side eq "flat"} {
     write_sdc -no_timestamp -digits 6 $::env(MODEL_CHECK_PORT_SDC)
 } elseif {$side eq "model"} {
     read_sdc $::env(MODEL_CHECK_SDC)
+    set pamba_fbc_instance $::env(MODEL_CHECK_INSTANCE)
+    set pamba_fbc_mode     $::env(MODEL_CHECK_MODE)
+    set pamba_fbc_corner   $::env(MODEL_CHECK_CORNER)
+    source $::env(MODEL_CHECK_FRAGMENT)
 } else {
     puts "FAIL: unknown side $side"
     exit 1
@@ -82,12 +89,6 @@ foreach port [lsort [lmap pin [all_inputs] {get_full_name $pin}]] {
             }
             set edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
             set arrival [[[$path_end path] start_path] arrival]
-            if {$analysis eq "max" && [$path_end is_path_delay]} {
-                set delay [expr {[$path_end data_arrival_time] - $arrival}]
-                if {![info exists internal($port)] || $delay > [lindex $internal($port) 0]} {
-                    set internal($port) [list $delay [get_full_name [[$path_end path] pin]]]
-                }
-            }
             if {$analysis eq "max"} {
                 set value [expr {[$path_end slack] + $arrival}]
             } else {
@@ -106,14 +107,6 @@ foreach port [lsort [lmap pin [all_inputs] {get_full_name $pin}]] {
             lassign $worst($key) value class role margin
             puts $out [join [list input $port {*}$key $analysis [ns $value] $class $role [ns $margin]] "\t"]
         }
-    }
-}
-
-# Internal delay of each port under a path delay exception, the latest
-# arrival at a register less the arrival at the port
-if {$side eq "flat"} {
-    foreach port [lsort [array names internal]] {
-        puts $out [join [list internal $port [ns [lindex $internal($port) 0]] [lindex $internal($port) 1]] "\t"]
     }
 }
 
@@ -136,6 +129,58 @@ foreach port [lsort [lmap pin [all_outputs] {get_full_name $pin}]] {
                         [ns $launch_time]] "\t"]
                 }
             }
+        }
+    }
+}
+
+# Internal delay of each asynchronous input under a path delay exception,
+# the latest arrival at a register less the arrival at the pin. The drivers
+# that the mode's constraints set on those inputs go in first, after every
+# figure above, so that the first cells see the pin's real transition.
+if {$side eq "flat"} {
+    foreach command [split $::env(MODEL_CHECK_DRIVERS) "\n"] {
+        if {[string trim $command] ne ""} {
+            eval $command
+        }
+    }
+    foreach port $::env(MODEL_CHECK_ASYNC) {
+        set worst {}
+        foreach path_end [find_timing_paths -from [get_ports $port] -path_delay max \
+                              -group_path_count $endpoint_limit -endpoint_path_count $paths_per_endpoint] {
+            if {[$path_end target_clk] eq "NULL" || ![$path_end is_path_delay]} {
+                continue
+            }
+            set delay [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
+            if {$worst eq {} || $delay > [lindex $worst 0]} {
+                set worst [list $delay [get_full_name [[$path_end path] pin]]]
+            }
+        }
+        if {$worst ne {}} {
+            puts $out [join [list internal $port [ns [lindex $worst 0]] [lindex $worst 1]] "\t"]
+        }
+    }
+}
+
+# Path ends of the asynchronous inputs with the fragment applied: the
+# chip's bound at the model pin, or the model's own checks where the mode
+# times the input against a clock
+if {$side eq "model"} {
+    foreach port $::env(MODEL_CHECK_ASYNC) {
+        foreach analysis {max min} {
+            foreach path_end [find_timing_paths -from [get_ports $port] -path_delay $analysis \
+                                  -group_path_count $endpoint_limit -endpoint_path_count $paths_per_endpoint] {
+                set clock [$path_end target_clk]
+                set clock_name [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
+                puts $out [join [list end $port $analysis [get_full_name [[$path_end path] pin]] \
+                    [path_class $path_end] [$path_end check_role] $clock_name \
+                    [ns [$path_end data_required_time]]] "\t"]
+            }
+        }
+    }
+    with_output_to_variable text { check_setup -unconstrained_endpoints }
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s+(\S+)$} $line -> pin]} {
+            puts $out [join [list unconstrained $pin] "\t"]
         }
     }
 }

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: check-abstract test-abstract-check check-constraints test-constraints-check \
-        test-constraints-check-exception
+        test-constraints-check-exception test-handoff-corner
 
 OPENROAD       ?= openroad
 FLOW_BUILD     ?= build/flow
@@ -128,3 +128,9 @@ test-constraints-check-exception:
 	    echo "FAIL: the constraints check did not reject mode A's constraints without the false path from clk_sel and rst_n (exit $$status)"; \
 	    exit 1; \
 	fi
+
+# Written constraints merged from three corners must stop a reader that
+# names no corner or an unknown one, and a file without a corner in its name
+# must not be merged.
+test-handoff-corner:
+	python3 tests/cases/handoff_no_corner.py --work $(VIEWS_BUILD)/tests/handoff_corner

@@ -16,12 +16,22 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports clk_sel]
 # clk_sel is asynchronous and reaches only synchronizer first stages, so it takes no hold check
 set_false_path -hold -from [get_ports clk_sel]
 
-# rst_n asserts asynchronously in every domain and is released through a two-stage
-# synchronizer in each (in test mode straight to the core flops), so its delay is bounded.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
-# rst_n asserts asynchronously and its release is synchronized, so it takes no hold or
-# removal check
-set_false_path -hold -from [get_ports rst_n]
+if {$constraint_mode ne "shift"} {
+    # rst_n asserts asynchronously in every domain and is released through a two-stage
+    # synchronizer in each, so its delay is bounded.
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+    # rst_n asserts asynchronously and its release is synchronized, so it takes no hold or
+    # removal check
+    set_false_path -hold -from [get_ports rst_n]
+} else {
+    set reset_synchronizers [get_cells -of_objects [get_pins {u_core_reset.u_sync.*/RESET_B \
+        u_clock_root.u_sys_reset.u_sync.*/RESET_B u_clock_root.u_vid_reset.u_sync.*/RESET_B}]]
+    # In shift rst_n is a scan_clk input. The three reset synchronizers take its release
+    # asynchronously, and test mode bypasses the core's. A bound from the port would count the
+    # 16 ns input delay, so their recovery and removal arcs are disabled in shift, and the core
+    # flops' checks on the same net bound it.
+    set_disable_timing -to RESET_B $reset_synchronizers
+}
 
 # ----------------------------------------------------------------------------
 # Clock root crossings

@@ -48,7 +48,7 @@ set_output_delay {*}$outside -min 0.0            [get_ports stat_*]
 set_input_delay {*}$outside -max $input_budget [get_ports drain_req]
 set_input_delay {*}$outside -min 0.0           [get_ports drain_req]
 
-# clk_sel and rst_n are asynchronous and bounded in exceptions.sdc
+# clk_sel, and rst_n outside shift, are asynchronous and bounded in exceptions.sdc
 
 # ----------------------------------------------------------------------------
 # Test
@@ -65,6 +65,10 @@ switch $constraint_mode {
         set_case_analysis 1 [get_ports test_mode]
         set_input_delay {*}$outside -max $input_budget [get_ports scan_en]
         set_input_delay {*}$outside -min 0.0           [get_ports scan_en]
+        # test_mode bypasses the core reset synchronizer, so rst_n acts on the core flops
+        # directly and is timed as a scan_clk input, with recovery and removal checks
+        set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+        set_input_delay {*}$outside -min 0.0           [get_ports rst_n]
     }
     flow {
         # test_mode changes only while the clocks are stopped, so layout leaves it untimed

@@ -54,9 +54,10 @@ the ones just built.
        in a session of its own from that corner's parasitics
      - ``make check-models``: every arc of every pin against flat timing of
        the routed netlist with the same parasitics and constraints, and no arc
-       on ``clk_sel`` and ``rst_n``. A slow model written with the fast
-       parasitics and a model with the 1.0 arcs on those pins must fail it
-       (``make test-model-check``, ``make test-model-check-async``).
+       on ``clk_sel``, nor on ``rst_n`` in modes A and B. A slow model written
+       with the fast parasitics and a model with the 1.0 arcs on those pins
+       must fail it (``make test-model-check``,
+       ``make test-model-check-async``).
    * - Netlist
      - Verilog of the routed block, with and without supply pins
      - Proved equal to the RTL (``make equiv-layout``)
@@ -68,20 +69,27 @@ the ones just built.
    * - SDC (``pamba_fbc.MODE.sdc``)
      - Constraints of ``mode_a``, ``mode_b`` and ``shift``, with the reason
        beside every exception. The port budgets refer to one register at each
-       corner, which the file selects by ``pamba_fbc_corner``.
+       corner, which the file selects by ``pamba_fbc_corner``. A file read
+       without ``pamba_fbc_corner``, or with an unknown corner, stops with an
+       error (``make test-handoff-corner``).
      - ``make check-constraints``: each read back onto the routed netlist
        with no warning. Every port's worst setup (ss) and hold (ff) slack,
        each mode's worst slack and the endpoints that each kind of exception
        reaches equal the sign-off's within 2 ps. A file with one exception
        dropped must fail it (``make test-constraints-check-exception``).
    * - SDC (``pamba_fbc.async_inputs.sdc``)
-     - Chip-level bound of ``clk_sel`` and ``rst_n`` (section 4.3)
-     - Its internal delays against flat timing, in ``make check-models``
+     - Chip-level bound of ``clk_sel``, and of ``rst_n`` in modes A and B
+       (section 4.3)
+     - ``make check-models`` reads it with each model in a timing session, as
+       a chip would. It must read without a warning on an object, leave no
+       endpoint unconstrained, end each bound at the model pin and match the
+       internal delays of flat timing.
 
 The model check compares input setup and hold, clock to output and the clock
 latency that each model carries, within 20 ps or 2% of the flat figure,
-whichever is larger, and the six figures of the asynchronous inputs'
-fragment. The results on the release layout are given below.
+whichever is larger, and the internal delays of the asynchronous inputs'
+fragment. It lists the path ends of ``clk_sel`` and ``rst_n`` in each mode
+with the fragment applied. The results on the release layout are given below.
 
 ========  ===========  =====================  =====================================
 Mode      Arcs         Worst difference, ss   Worst difference, tt and ff
@@ -166,7 +174,9 @@ shortfalls are open items of the release.
 ---------
 
 ``rst_n`` is active low and asserts asynchronously. It is released through a
-two-stage synchronizer in each of the three domains of the block. It is also
+two-stage synchronizer in each of the three domains of the block. In test mode
+the core's synchronizer is bypassed, and in scan shift ``rst_n`` is a
+``scan_clk`` input (section 4.3). It is also
 the reset of the memory link, so the memory side of the AXI4 port must be reset
 by the same ``rst_n``. While ``rst_n`` is low, ``s_axis_tready``,
 ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0 and a burst in
@@ -298,8 +308,8 @@ are given 40% and outputs 50% of the core clock period of the mode (section
      - in
      - South
      - x = 1330.5, 1335.2
-     - asynchronous
-     - Section 4.3
+     - asynchronous, ``rst_n`` on ``scan_clk`` in shift
+     - Section 4.3, ``rst_n`` input 40% in shift
    * - ``test_mode``
      - 1
      - in
@@ -342,9 +352,14 @@ mode A, ``vid_clk`` in mode B and ``scan_clk`` in shift.
 4.2 Timing budgets
 ------------------
 
-Each budget is referred to the mean clock arrival at the block's port
-registers. The budgets of each mode are given below. Minimum delays are 0 ns,
-inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and outputs carry 10 fF.
+Each budget is referred to the mean clock arrival over every register of the
+mode's core clock, as the sign-off measures it. Each register counts with the
+arrival of its active edge at its clock pin, midway between the early and the
+late arrival with the 5% derates, and the clock gates and SRAM macros are left
+out. The block's constraints name the register nearest that mean at each corner as the
+reference of their input and output delays. The budgets of each mode are given
+below. Minimum delays are 0 ns, inputs are driven by a
+``sky130_fd_sc_hd__buf_4`` and outputs carry 10 fF.
 
 =============  ============  =========  ======================  =======================
 Mode           Core clock    Period     Input delay (40%)       Output delay (50%)
@@ -353,6 +368,16 @@ Mode           Core clock    Period     Input delay (40%)       Output delay (50
 ``mode_b``     ``vid_clk``   13.468 ns  5.387 ns                6.734 ns
 ``shift``      ``scan_clk``  40.0 ns    16.0 ns                 20.0 ns
 =============  ============  =========  ======================  =======================
+
+The mean arrival of each mode and corner on the routed layout is given below.
+
+==========  ============  ==========  ==========  ==========
+Mode        Clock         ss          tt          ff
+==========  ============  ==========  ==========  ==========
+``mode_a``  ``sys_clk``   3.492 ns    1.977 ns    1.352 ns
+``mode_b``  ``vid_clk``   3.536 ns    2.005 ns    1.371 ns
+``shift``   ``scan_clk``  3.488 ns    1.981 ns    1.357 ns
+==========  ============  ==========  ==========  ==========
 
 Every output comes straight from a register, and no ready signal depends
 combinationally on a valid. The worst slack of the routed block, from the
@@ -365,40 +390,52 @@ Mode      Setup, ss           Input setup, ss     Output setup, ss    Hold, ff
 ========  ==================  ==================  ==================  ==============
 mode_a    +0.626 ns           +0.922 ns           +1.353 ns           +0.097 ns
 mode_b    +2.509 ns           +3.328 ns           +3.338 ns           +0.097 ns
-shift     +1.465 ns           +18.607 ns          +16.005 ns          +0.101 ns
+shift     see run 011         see run 011         +16.005 ns          +0.101 ns
 ========  ==================  ==================  ==================  ==============
 
-The worst setup slack of mode A is a reset recovery path inside the block, of
-mode B a clock gate's enable in the clock root, and of ``shift`` the one-period
-bound of ``rst_n`` (section 4.3). The worst hold slack is at ``scan_in[3]`` in
-every mode.
+The worst setup slack of mode A is a reset recovery path inside the block, and
+of mode B a clock gate's enable in the clock root. In run 010 the worst setup
+slack of ``shift`` was the one-period bound of ``rst_n``, which ``shift`` no
+longer has (section 4.3). The worst hold slack is at ``scan_in[3]`` in every
+mode.
 
 4.3 Asynchronous inputs
 -----------------------
 
-``clk_sel`` and ``rst_n`` are asynchronous. Inside the block each is taken by
-a two-stage synchronizer, and its paths are bounded to one ``sys_clk`` period
-(9.259 ns) from the port, clock latency not counted. The timing models carry
-no arc on these two pins, since a clocked arc would count the block's clock
-latency into that bound. The bound reaches the chip as constraints instead:
-``handoff/pamba_fbc.async_inputs.sdc`` gives, for each pin, mode and corner,
-the block's internal delay from the pin to its farthest synchronizer and the
+``clk_sel`` is asynchronous in every mode, and ``rst_n`` in modes A and B.
+Inside the block each is taken by a two-stage synchronizer, and its paths are
+bounded to one ``sys_clk`` period (9.259 ns) from the port, clock latency not
+counted. The timing models carry no arc on a pin where it is bounded, since a
+clocked arc would count the block's clock latency into that bound. The bound
+reaches the chip as constraints instead: ``handoff/pamba_fbc.async_inputs.sdc``
+gives, for each bounded pin, mode and corner, the block's internal delay from
+the pin to its farthest synchronizer and the
 ``set_max_delay -ignore_clock_latency`` that the chip's own path to the pin
-must meet, which is one ``sys_clk`` period less that delay. The chip sets
+must meet, which is one ``sys_clk`` period less that delay. The internal delay
+is timed with the pin driven by a ``sky130_fd_sc_hd__buf_4``, as the block's
+constraints drive it, so the first cells see a real transition. The chip sets
 ``pamba_fbc_instance``, ``pamba_fbc_mode`` and ``pamba_fbc_corner`` before it
-sources the file. The internal delays of run 010 are given below.
+sources the file, which stops with an error where one of them is missing or
+unknown. OpenSTA warns that the model pin is no valid endpoint, since the model
+has no arc there, and still ends the bound at the pin. The internal delays of
+the routed layout are given below.
 
 ========================  ==========  ==========  ==========
 Pin and modes             ss          tt          ff
 ========================  ==========  ==========  ==========
-``clk_sel``, every mode    0.424 ns    0.221 ns    0.141 ns
-``rst_n``, modes A and B   0.632 ns    0.359 ns    0.244 ns
-``rst_n``, ``shift``       8.130 ns    4.503 ns    3.012 ns
+``clk_sel``, every mode   0.4299 ns   0.2306 ns   0.1514 ns
+``rst_n``, modes A and B  0.7223 ns   0.3890 ns   0.2515 ns
 ========================  ==========  ==========  ==========
 
-In test mode ``rst_n`` acts on the core flops directly, so in ``shift`` its
-internal delay is that of the reset net to the core registers, and the chip's
-path to the pin has 1.129 ns at ss. ``test_mode`` is static and has no arc.
+In test mode ``rst_n`` acts on the core flops directly. In ``shift`` it is
+therefore a ``scan_clk`` input with the input budget of section 4.2, the
+models of ``shift`` carry its recovery and removal arcs against ``scan_clk``,
+and the fragment sets nothing on it. Its release reaches the three reset
+synchronizers asynchronously in ``shift`` too, and test mode bypasses the
+core's, so their recovery and removal arcs are disabled in that mode only. On
+the routed layout of run 011 ``rst_n`` keeps +15.70 ns of recovery and
++1.52 ns of removal slack at the core flops at ss, and +20.37 and +0.50 ns at
+ff. ``test_mode`` is static and has no arc.
 ``scan_en`` and ``scan_clk`` have no arc in the models of modes A and B,
 where case analysis holds them.
 
@@ -425,10 +462,10 @@ shift     tt        1.858 ns   1.978 ns   2.047 ns   0.189 ns
 shift     ff        1.268 ns   1.361 ns   1.409 ns   0.141 ns
 ========  ========  =========  =========  =========  =========
 
-The 441 port registers alone arrive at a mean of 3.345 ns in mode A at ss and
-1.318 ns at ff (the timing session of the timed switch runs, run 010). The
-timing models carry the clock latency of their port registers, so a chip that
-times with them sees the same figures.
+The port budgets count from the mean arrival of section 4.2, which takes the
+early and late arrivals with their derates and so lies below the late means of
+this table. The timing models carry the clock latency of their port registers,
+so a chip that times with them sees the same figures.
 
 6 Supply and power
 ==================
@@ -539,5 +576,6 @@ The limitations below apply to every view and figure of the release.
 * With the layout's delays the steady ``core_clk`` phases fall short of half a
   ``sys_clk`` period, by up to 18 ps at the clock root's output and 93 ps at
   the registers (section 3.1). These are open items of the release.
-* In ``shift`` the chip's path to ``rst_n`` has only 1.129 ns at ss
-  (section 4.3).
+* In ``shift`` the three reset synchronizers take ``rst_n`` with no bound and
+  no recovery or removal check (section 4.3). The core flops' checks against
+  ``scan_clk`` hold the same net.

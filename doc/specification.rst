@@ -414,7 +414,8 @@ at both ends, as AXI4 requires. There is no reset of one clock domain alone.
 ``rst_n`` asserts asynchronously in all three domains (the core, and the
 ``sys_clk`` and ``vid_clk`` halves of the clock root) and is released through a
 two-stage synchronizer in each. In test mode the core's synchronizer is
-bypassed, so ``rst_n`` drives the core flops directly.
+bypassed, so ``rst_n`` drives the core flops directly, and in ``shift`` it is
+timed as a ``scan_clk`` input (section 11.3).
 
 While the core is in reset, ``s_axis_tready``, ``m_axi_bready`` and every
 ``m_axi_*valid`` are low, and a burst in progress is abandoned. No port accepts
@@ -718,7 +719,9 @@ clock root's synchronizers run on them in every mode. Of the three modes only
 ``shift`` creates ``scan_clk``, and the other two hold the ``scan_clk`` port at
 0. In ``shift``, ``scan_en`` is not set by case analysis. It is timed as an
 input at 40% of the ``scan_clk`` period, so its buffer tree and the capture
-paths are checked there. The layout flow uses a fourth set of its own, which
+paths are checked there. ``rst_n`` is timed in the same way in ``shift``,
+where test mode lets it act on the core flops directly, so its reset tree is
+checked for recovery and removal against ``scan_clk``. The layout flow uses a fourth set of its own, which
 times the core on ``sys_clk`` as in ``mode_a``, also creates ``scan_clk``,
 times ``scan_en`` as an input and leaves ``test_mode`` untimed.
 
@@ -740,17 +743,38 @@ Clock          ``mode_a``  ``mode_b``  ``shift``
 ------------------------
 
 Input delays are 40% and output delays 50% of the period of the mode's core
-clock, referred to the mean clock arrival at the port registers. A port
-register therefore has 60% of the period after the input delay and 50% before
-the output delay, so every port register sits at its own edge. Every output
-comes straight from a register, and the stream and AXI handshakes use register
-slices so that no ready signal is combinational.
+clock, referred to the mean clock arrival over every register of that clock,
+as the sign-off measures it. A register's arrival is that of its active edge
+at the clock pin, midway between the early and the late arrival with the
+derates of section 11.4, and the clock gates and SRAM macros are not counted.
+The constraints refer each budget to the register whose arrival lies nearest
+that mean at every corner. The mean arrivals of the routed layout are given
+below, each with the mode's own constraints and the corner's parasitics.
+
+==========  ============  ==========  ==========  ==========
+Mode        Clock         ss          tt          ff
+==========  ============  ==========  ==========  ==========
+``mode_a``  ``sys_clk``   3.492 ns    1.977 ns    1.352 ns
+``mode_b``  ``vid_clk``   3.536 ns    2.005 ns    1.371 ns
+``shift``   ``scan_clk``  3.488 ns    1.981 ns    1.357 ns
+==========  ============  ==========  ==========  ==========
+
+A port register therefore has about 60% of the period after the input delay
+and 50% before the output delay, less its own distance from the mean. Every
+output comes straight from a register, and the stream and AXI handshakes use
+register slices so that no ready signal is combinational.
 
 Inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and outputs carry 10 fF.
-The synchronizers, ``clk_sel`` and ``rst_n`` are bounded by
+The synchronizers and ``clk_sel`` are bounded by
 ``set_max_delay -ignore_clock_latency`` of at most one ``sys_clk`` period
-(9.259 ns), with ``set_false_path -hold``. The clock-domain crossings are the
-synchronizers of sections 7 and 8.1 and no others.
+(9.259 ns), with ``set_false_path -hold``, and so is ``rst_n`` in modes A and
+B. In ``shift``, ``rst_n`` is a ``scan_clk`` input with the 40% input delay,
+and the core flops, which it reaches directly in test mode, check its recovery
+and removal. It also reaches the three reset synchronizers, which take its
+release asynchronously, and test mode bypasses the core's. A bound from the
+port would count the 16 ns input delay there, so the recovery and removal arcs
+of their six flops are disabled in ``shift``. The clock-domain crossings are
+the synchronizers of sections 7 and 8.1 and no others.
 
 11.4 Derates and transitions
 ----------------------------
@@ -1226,11 +1250,12 @@ The project's own scripts cover the rest:
   and a violation counts as a failure unless it is at a synchronizer's input.
   A variant with plain AND gates in place of the latch clock gates must fail
   the steady-phase rule on a cut phase, and a variant with the OR3 combiner
-  of release 1.0 must fail the half-period rule. The port budgets are set
-  against the mean clock arrival at the port registers, so in a timed run the
-  stream and memory models follow the source delayed by that mean, which the
-  timing session that writes the delays measures at the corner (3.345 ns at
-  ss and 1.318 ns at ff over 441 registers, run 010). The models then drive
+  of release 1.0 must fail the half-period rule. The port budgets count from
+  the mean clock arrival over every register of the core clock (section
+  11.3), so in a timed run the stream and memory models follow each source
+  delayed by that mean, which the timing session that writes the delays
+  measures at the corner with the constraints of the mode that runs on the
+  source, mode A for ``sys_clk`` and mode B for ``vid_clk``. The models then drive
   the inputs half a period after the core clock edge, which leaves the block
   less time than its input budget. The handshake assertion runs in these
   runs too, and a run in which it checks fewer than 24 changes fails. At ss

@@ -8,11 +8,8 @@ set handoff_dir $::env(HANDOFF_DIR)
 set kind        $::env(HANDOFF_KIND)
 set corner      $::env(HANDOFF_CORNER)
 
-# Asynchronous inputs, each with the reason for its chip bound
-set async_inputs {
-    clk_sel {clk_sel changes at any time and is captured only by the first stages of its synchronizers.}
-    rst_n   {rst_n asserts asynchronously and is released through a synchronizer in each domain (in shift straight to the core flops).}
-}
+# Asynchronous inputs, whose chip bounds flow/async_inputs.py writes
+set async_inputs {clk_sel rst_n}
 
 # One corner a session: with several loaded, a model takes the slow
 # corner's clock-to-output at every corner.
@@ -59,39 +56,28 @@ switch $kind {
 
         # Asynchronous inputs
         # Their set_max_delay -ignore_clock_latency would reach the model as
-        # setup and recovery arcs that count the clock latency. The internal
-        # delay to the farthest receiving register is written out for the
-        # chip's constraints instead, and the arcs are cut. Pins where case
-        # analysis stops a path have no register and are passed over. Each
-        # endpoint keeps several paths, because the worst slack can fall on
-        # the edge with the larger setup time rather than the later arrival.
-        file mkdir $handoff_dir/async_inputs
-        set figures [open $handoff_dir/async_inputs/$mode.$corner.tsv w]
-        foreach port [dict keys $async_inputs] {
-            set worst {}
+        # setup and recovery arcs that count the clock latency, so the arcs
+        # are cut where the constraints bound an input, and make handoff
+        # writes the chip's bounds (flow/async_inputs.py). Where a mode times
+        # the input against a clock instead (rst_n in shift), the model keeps
+        # its checks. Pins where case analysis stops a path have no register
+        # and are passed over.
+        set bounded {}
+        foreach port $async_inputs {
+            set kinds {}
             foreach path_end [find_timing_paths -from [get_ports $port] -path_delay max \
                                   -group_path_count 1000000 -endpoint_path_count 16] {
-                set pin [get_full_name [[$path_end path] pin]]
-                if {[$path_end target_clk] eq "NULL"} {
-                    continue
-                }
-                if {![$path_end is_path_delay]} {
-                    error "$port reaches $pin by a clocked path, which the cut would drop"
-                }
-                set delay [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
-                set bound [expr {[$path_end data_required_time] + [$path_end margin]}]
-                if {$worst eq {} || $delay > [lindex $worst 0]} {
-                    set worst [list $delay $bound $pin]
+                if {[$path_end target_clk] ne "NULL"} {
+                    dict set kinds [expr {[$path_end is_path_delay] ? "bounded" : "clocked"}] 1
                 }
             }
-            if {$worst eq {}} {
-                error "no bounded path from $port to a register"
+            if {[dict size $kinds] != 1} {
+                error "$port reaches [expr {[dict size $kinds] ? "bounded and clocked" : "no"}] registers"
             }
-            lassign $worst delay bound pin
-            puts $figures [join [list $port $mode $corner [format %.4f [expr {$delay * 1e9}]] \
-                                     [format %.4f [expr {$bound * 1e9}]] $pin] "\t"]
+            if {[dict exists $kinds bounded]} {
+                lappend bounded $port
+            }
         }
-        close $figures
 
         # HANDOFF_ASYNC_ARCS=keep writes the arcs as release 1.0 did, for the
         # model check's bad input.
@@ -100,11 +86,11 @@ switch $kind {
             set async_arcs $::env(HANDOFF_ASYNC_ARCS)
         }
         switch $async_arcs {
-            cut     { set_false_path -from [get_ports [dict keys $async_inputs]] }
+            cut     { if {[llength $bounded]} { set_false_path -from [get_ports $bounded] } }
             keep    {}
             default { error "HANDOFF_ASYNC_ARCS is $async_arcs, expected cut or keep" }
         }
-        stage_log "model $mode $corner: arcs of [join [dict keys $async_inputs] {, }] $async_arcs"
+        stage_log "model $mode $corner: arcs of [join [expr {[llength $bounded] ? $bounded : "none"}] {, }] $async_arcs"
 
         report_setup "model $mode $corner"
         report_hold "model $mode $corner"
@@ -112,105 +98,6 @@ switch $kind {
         set name ${design_name}_${mode}_$corner
         write_timing_model -library_name $name -cell_name $design_name $handoff_dir/$name.lib
         stage_log "model $mode $corner: $name.lib from [file tail $spef]"
-    }
-    async_inputs {
-        set figures {}
-        set bounds {}
-        foreach mode $::env(HANDOFF_MODES) {
-            foreach figure_corner $::env(HANDOFF_CORNERS) {
-                set path $handoff_dir/async_inputs/$mode.$figure_corner.tsv
-                if {![file exists $path]} {
-                    error "no figures $path"
-                }
-                set file [open $path]
-                foreach line [split [string trim [read $file]] "\n"] {
-                    lassign [split $line "\t"] port row_mode row_corner delay bound pin
-                    if {[list $row_mode $row_corner] ne [list $mode $figure_corner] || $pin eq ""} {
-                        error "$path: can't read '$line'"
-                    }
-                    dict set figures $port $mode $figure_corner [list $delay $pin]
-                    lappend bounds $bound
-                }
-                close $file
-            }
-        }
-        if {[lsort [dict keys $figures]] ne [lsort [dict keys $async_inputs]]} {
-            error "figures for [dict keys $figures], expected [dict keys $async_inputs]"
-        }
-        set bounds [lsort -unique $bounds]
-        if {[llength $bounds] != 1} {
-            error "asynchronous inputs are bounded by [join $bounds {, }] ns, expected one bound"
-        }
-
-        # Chip fragment, from templates with @ fields
-        set header {
-# ----------------------------------------------------------------------------
-# @design.async_inputs.sdc : chip bounds of the asynchronous inputs
-# ----------------------------------------------------------------------------
-
-# The timing models carry no arcs on @ports.
-# The block bounds each of them by @bound ns from its pin to every
-# receiving register, clock latency aside, and the chip must hold its own
-# delay to the pin within what the block's internal delay leaves of that
-# bound.
-#
-# Set before sourcing:
-#   pamba_fbc_instance  hierarchical name of the block instance
-#   pamba_fbc_mode      one of @modes
-#   pamba_fbc_corner    one of @corners
-
-set pamba_fbc_async_bound @bound
-
-# Internal delay in ns from the pin to its farthest receiving register (D or
-# RESET_B), derated and with no driver on the pin, as sign-off times the
-# routed layout
-}
-        set selection {
-set pamba_fbc_async_key $pamba_fbc_mode,$pamba_fbc_corner
-if {![info exists pamba_fbc_internal_delay(@first,$pamba_fbc_async_key)]} {
-    error "@design.async_inputs.sdc: no figures for mode $pamba_fbc_mode, corner $pamba_fbc_corner"
-}
-}
-        set bound_template {
-# ----------------------------------------------------------------------------
-# @port
-# ----------------------------------------------------------------------------
-
-# @reason
-set pamba_fbc_budget [expr {$pamba_fbc_async_bound - $pamba_fbc_internal_delay(@port,$pamba_fbc_async_key)}]
-set_max_delay $pamba_fbc_budget -ignore_clock_latency -to [get_pins $pamba_fbc_instance/@port]
-# No hold check on the asynchronous @port
-set_false_path -hold -to [get_pins $pamba_fbc_instance/@port]
-}
-
-        set ports [dict keys $async_inputs]
-        set fragment [open $handoff_dir/$design_name.async_inputs.sdc w]
-        puts -nonewline $fragment [string trimleft [string map [list @design $design_name \
-            @ports [join $ports { and }] @bound $bounds @modes [join $::env(HANDOFF_MODES) {, }] \
-            @corners [join $::env(HANDOFF_CORNERS) {, }]] $header]]
-        puts $fragment [format "#   %-8s %-7s %-8s %7s  %s" pin mode corner delay register]
-        dict for {port by_mode} $figures {
-            dict for {mode by_corner} $by_mode {
-                dict for {figure_corner row} $by_corner {
-                    puts $fragment [format "#   %-8s %-7s %-8s %7s  %s" $port $mode $figure_corner {*}$row]
-                }
-            }
-        }
-        puts $fragment "array set pamba_fbc_internal_delay {"
-        dict for {port by_mode} $figures {
-            dict for {mode by_corner} $by_mode {
-                dict for {figure_corner row} $by_corner {
-                    puts $fragment [format "    %-24s %s" $port,$mode,$figure_corner [lindex $row 0]]
-                }
-            }
-        }
-        puts $fragment "}"
-        puts -nonewline $fragment [string map [list @first [lindex $ports 0] @design $design_name] $selection]
-        dict for {port reason} $async_inputs {
-            puts -nonewline $fragment [string map [list @port $port @reason $reason] $bound_template]
-        }
-        close $fragment
-        stage_log "async inputs: $design_name.async_inputs.sdc, bound $bounds ns"
     }
     default {
         error "unknown hand-off view $kind"

@@ -25,6 +25,21 @@ def run_session(args, environment, log_path):
         return session.returncode, log.read()
 
 
+def write_fragment(args, fragment):
+    """The chip fragment of the mode and corner, as make handoff writes it."""
+    log_path = os.path.join(args.work, "async_inputs.log")
+    with open(log_path, "w") as log:
+        result = subprocess.run([sys.executable, "flow/async_inputs.py", "--netlist", args.netlist,
+                                 "--spef-stem", args.spef_stem, "--views", args.views, "--modes", MODE,
+                                 "--corners", CORNER, "--work", os.path.join(args.work, "async_inputs"),
+                                 "--output", fragment, "--jobs", "1"],
+                                stdout=log, stderr=subprocess.STDOUT, timeout=1800)
+    if result.returncode or not os.path.exists(fragment):
+        print(f"FAIL: the fragment was not written, log {log_path}")
+        return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
@@ -56,10 +71,7 @@ def main():
     if status or not os.path.exists(model) or not kept:
         print(f"FAIL: the bad model was not written, log {os.path.join(args.work, 'model.log')}")
         return 1
-    status, log = run_session(args, {**common, "HANDOFF_KIND": "async_inputs", "HANDOFF_MODE": "all"},
-                              os.path.join(args.work, "async_inputs.log"))
-    if status or not os.path.exists(fragment):
-        print(f"FAIL: the fragment was not written, log {os.path.join(args.work, 'async_inputs.log')}")
+    if not write_fragment(args, fragment):
         return 1
 
     arcs = model_check.read_model(model)["arcs"]

@@ -53,6 +53,21 @@ def main():
         return 1
     print(f"bad input: {model}, {CORNER} Liberty with {written.group(1)}")
 
+    # the fragment of the same mode and corner, with the right parasitics
+    fragment = os.path.join(args.work, "pamba_fbc.async_inputs.sdc")
+    if os.path.exists(fragment):
+        os.remove(fragment)
+    fragment_log = os.path.join(args.work, "async_inputs.log")
+    with open(fragment_log, "w") as log:
+        result = subprocess.run([sys.executable, "flow/async_inputs.py", "--netlist", args.netlist,
+                                 "--spef-stem", args.spef_stem, "--views", args.views, "--modes", MODE,
+                                 "--corners", CORNER, "--work", os.path.join(args.work, "async_inputs"),
+                                 "--output", fragment, "--jobs", "1"],
+                                stdout=log, stderr=subprocess.STDOUT, timeout=1800)
+    if result.returncode or not os.path.exists(fragment):
+        print(f"FAIL: the fragment was not written, log {fragment_log}")
+        return 1
+
     check = subprocess.run([sys.executable, "checks/model_check.py", "--models", args.work,
                             "--netlist", args.netlist, "--spef-stem", args.spef_stem, "--views", args.views,
                             "--work", os.path.join(args.work, "check"), "--modes", MODE, "--corners", CORNER,

@@ -75,19 +75,31 @@ module switch_tb;
   logic model_sel = 1'b0;
   wire  model_clk = model_sel ? ~vid_clk : ~sys_clk;
 
-  // The port budgets are set against the mean clock arrival at the port
-  // registers, so in a timed run the stream and memory models follow the
-  // source delayed by that arrival, which the timing tool measures at the
-  // run's corner (+model_latency_ns). The bench's own ticks stay on the
-  // source, where the switches are aimed.
-  realtime model_latency = 0.0;
-  logic    models_late   = 1'b0;
-  logic    late_clk;
-  logic    late_sel      = 1'b0;
+  // The port budgets count from the mean clock arrival over every register
+  // of the core clock, as sign-off measures it, so in a timed run the stream
+  // and memory models follow each source delayed by the mean of the mode
+  // that runs on it, which the timing tool measures at the run's corner
+  // (+sys_clk_latency_ns in mode A, +vid_clk_latency_ns in mode B). The
+  // bench's own ticks stay on the sources, where the switches are aimed.
+  realtime sys_latency = 0.0;
+  realtime vid_latency = 0.0;
+  logic    models_late = 1'b0;
+  logic    late_sys;
+  logic    late_vid;
+  logic    late_sel    = 1'b0;
 
-  always @(model_clk) late_clk <= #(model_latency) model_clk;
-  always @(model_sel) late_sel <= #(model_latency) model_sel;
+  always @(sys_clk) late_sys <= #(sys_latency) ~sys_clk;
+  always @(vid_clk) late_vid <= #(vid_latency) ~vid_clk;
 
+  // The delayed models move once the source they leave has played out its
+  // delay, at the next instant both delayed sources agree
+  always @(model_sel) begin
+    #(model_sel ? sys_latency : vid_latency);
+    wait (late_sys === late_vid);
+    late_sel = model_sel;
+  end
+
+  wire late_clk   = late_sel ? late_vid : late_sys;
   wire models_clk = models_late ? late_clk : model_clk;
   wire models_sel = models_late ? late_sel : model_sel;
 
@@ -298,22 +310,27 @@ module switch_tb;
   // Model clock latency
   // The delay starts just after a rise of sys_clk, in a low phase of the
   // models' clock, where the delayed clock is low too, so that no edge is
-  // lost or repeated.
+  // lost or repeated. The vid_clk line is not followed until a switch.
   initial begin
-    real latency;
+    real sys_value;
+    real vid_value;
 
     wait (timed === 1'b1 && rst_n === 1'b1);
-    if (!$value$plusargs("model_latency_ns=%f", latency)) begin
-      report_error("models", "no clock latency for the models in a timed run (+model_latency_ns)");
-    end else if (model_sel !== 1'b0 || latency < 0.0 || latency + 0.01 >= SYS_HALF) begin
-      report_error("models", $sformatf("clock latency %0.4f ns on sys_clk at %0.4f ns, 0 to %0.4f ns expected",
-                                       latency, $realtime, SYS_HALF - 0.01));
+    if (!$value$plusargs("sys_clk_latency_ns=%f", sys_value) ||
+        !$value$plusargs("vid_clk_latency_ns=%f", vid_value)) begin
+      report_error("models", "no clock latency for the models in a timed run (+sys_clk_latency_ns, +vid_clk_latency_ns)");
+    end else if (model_sel !== 1'b0 || sys_value < 0.0 || sys_value + 0.01 >= SYS_HALF ||
+                 vid_value < 0.0 || vid_value + 0.01 >= vid_half) begin
+      report_error("models", $sformatf("clock latency %0.4f ns on sys_clk and %0.4f ns on vid_clk at %0.4f ns, 0 to %0.4f and %0.4f ns expected",
+                                       sys_value, vid_value, $realtime, SYS_HALF - 0.01, vid_half - 0.01));
     end else begin
       @(posedge sys_clk);
-      #(latency + 0.01);
-      model_latency = latency;
-      models_late   = 1'b1;
-      $display("models: clock latency %0.4f ns, models delayed from %0.4f ns", latency, $realtime);
+      #(sys_value + 0.01);
+      sys_latency = sys_value;
+      vid_latency = vid_value;
+      models_late = 1'b1;
+      $display("models: clock latency %0.4f ns on sys_clk and %0.4f ns on vid_clk, models delayed from %0.4f ns",
+               sys_value, vid_value, $realtime);
     end
   end
 
