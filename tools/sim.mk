@@ -128,13 +128,16 @@ SWITCH_TIMED_TIMEOUT   ?= 1800
 SWITCH_PHASE_TOLERANCE ?= 0.010
 SWITCH_SRAM_DERATES    ?= constraints/design_rules.sdc
 SWITCH_MODE_SDC        ?= constraints/mode_a.sdc
+SWITCH_MODE_B_SDC      ?= constraints/mode_b.sdc
 
 # $(1) corner, $(2) run folder, $(3) 1 to keep the clock root's delays alone,
 # $(4) netlist. OpenSTA writes the corner's delays from the netlist and the
 # final layout's parasitics, and in the same session measures the mean clock
-# arrival at the port registers with the mode's constraints, which the stream
-# and memory models follow (with the clock root's delays alone, the arrival
-# at the combiner's output). The SRAM read arcs take the constraints' SRAM
+# arrival over every register of sys_clk with mode A's constraints, as
+# sign-off measures the port budgets' reference. A second session measures
+# that of vid_clk with mode B's. The stream and memory models follow each
+# source late by its own mean (with the clock root's delays alone, by the
+# arrival at the combiner's output). The SRAM read arcs take the constraints' SRAM
 # derate, and the SRAM models take the derated read delay. The kit's cell
 # models keep their specify blocks and take those delays, and the SRAM models
 # are timed at their pins. Timing checks only report (+no_notifier), so that
@@ -144,16 +147,21 @@ SWITCH_MODE_SDC        ?= constraints/mode_a.sdc
 # corner's pulse step holds to half a sys_clk period.
 define switch_timed_run
 	@mkdir -p $(2)
-	@rm -f $(2)/run.log $(2)/timing_checks.tsv $(2)/layout.sdf $(2)/pamba_fbc.sdf $(2)/clock_root.sdf $(2)/sram_read.f $(2)/model_latency.f
+	@rm -f $(2)/run.log $(2)/timing_checks.tsv $(2)/layout.sdf $(2)/pamba_fbc.sdf $(2)/clock_root.sdf $(2)/sram_read.f $(2)/model_latency.f $(2)/sdf.log
 	@date +%s > $(2)/start
 	@echo "$@: writing the $(1) corner's delays, log $(2)/sdf.log"
-	@SDF_CORNER=$(1) SDF_NETLIST=$(4) SDF_SPEF=$(basename $(SWITCH_TIMED_NETLIST)).$(1).spef \
-	SDF_FILE=$(2)/layout.sdf FLOW_VIEWS=$(SWITCH_TIMED_VIEWS) SDF_MODE_SDC=$(SWITCH_MODE_SDC) \
-	SDF_LATENCY_FILE=$(2)/model_latency.f SDF_LATENCY_AT=$(if $(filter 1,$(3)),root,ports) \
-	timeout 900 $(STA) -no_init -no_splash -threads $(SIM_THREADS) -exit tests/switch/write_sdf.tcl > $(2)/sdf.log 2>&1; \
-	if ! grep -q '^sdf: ' $(2)/sdf.log || ! grep -q '^models: ' $(2)/sdf.log || ! test -s $(2)/model_latency.f; then \
+	@for mode_sdc in $(SWITCH_MODE_SDC) $(SWITCH_MODE_B_SDC); do \
+	    sdf=; [ $$mode_sdc = $(SWITCH_MODE_SDC) ] && sdf=$(2)/layout.sdf; \
+	    SDF_CORNER=$(1) SDF_NETLIST=$(4) SDF_SPEF=$(basename $(SWITCH_TIMED_NETLIST)).$(1).spef \
+	    SDF_FILE=$$sdf FLOW_VIEWS=$(SWITCH_TIMED_VIEWS) SDF_MODE_SDC=$$mode_sdc \
+	    SDF_LATENCY_FILE=$(2)/model_latency.f SDF_LATENCY_AT=$(if $(filter 1,$(3)),root,registers) \
+	    timeout 900 $(STA) -no_init -no_splash -threads $(SIM_THREADS) -exit tests/switch/write_sdf.tcl \
+	        >> $(2)/sdf.log 2>&1; \
+	done; \
+	if ! grep -q '^sdf: ' $(2)/sdf.log || [ "$$(grep -c '^models: ' $(2)/sdf.log)" != 2 ] || \
+	   [ "$$(grep -c '_latency_ns=' $(2)/model_latency.f 2>/dev/null)" != 2 ]; then \
 	    grep -E -i 'fail|error' $(2)/sdf.log | head -5; \
-	    echo "$@: FAIL (no delays or no clock arrival written)"; exit 1; \
+	    echo "$@: FAIL (no delays or not both clock arrivals written)"; exit 1; \
 	fi; \
 	grep -E '^(arrival|models): ' $(2)/sdf.log | sed 's/^/    /'
 	@python3 tests/switch/sram_read_delay.py $(2)/layout.sdf $(2)/pamba_fbc.sdf --corner $(1) \
