@@ -133,7 +133,8 @@ ci:
 # that prints their figure. The constraints check compares each mode with
 # the report afterwards, and the power report takes the sign-off's activity.
 SIGNOFF_ARGS   ?=
-SIGNOFF_CHECKS := check-models test-model-check test-model-check-async check-abstract test-abstract-check \
+SIGNOFF_CHECKS := check-models model-arc-excess test-model-arc-excess test-model-check test-model-check-async \
+                  check-abstract test-abstract-check \
                   check-clock check-gate-timing test-gate-timing \
                   clock-sink-phase clock-root-phase test-clock-check test-clock-sink-phase \
                   sim-layout switch-sim-slow switch-pulse-slow switch-sim-fast switch-pulse-fast sim-bad \

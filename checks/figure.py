@@ -55,11 +55,11 @@ def read_rows(path):
 def read_figure(log, pattern, newer):
     if not os.path.exists(log):
         raise Unreadable(f"no log {log}")
-    if newer:
-        if not os.path.exists(newer):
-            raise Unreadable(f"no input {newer}")
-        if os.path.getmtime(log) < os.path.getmtime(newer):
-            raise Unreadable(f"{log} is older than {newer}")
+    for path in newer or []:
+        if not os.path.exists(path):
+            raise Unreadable(f"no input {path}")
+        if os.path.getmtime(log) < os.path.getmtime(path):
+            raise Unreadable(f"{log} is older than {path}")
     with open(log, errors="replace") as log_in:
         found = re.findall(pattern, log_in.read(), re.M)
     if len(found) != 1:
@@ -80,7 +80,7 @@ def main():
     bounds.add_argument("--at-most", type=Decimal, dest="most", metavar="BOUND")
     parser.add_argument("--unit", default="ns")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--newer", help="input that the log must be newer than")
+    parser.add_argument("--newer", nargs="+", help="inputs that the log must be newer than")
     args = parser.parse_args()
     key = args.key
 

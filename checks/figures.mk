@@ -8,7 +8,7 @@ FIGURE_ROWS ?= signoff/pending
 FIGURE_WORK ?= build/figures
 
 # $(1) key, $(2) log, $(3) pattern with the figure as its one group, $(4)
-# bound, $(5) input that the log must be newer than, $(6) side of the bound
+# bound, $(5) inputs that the log must be newer than, $(6) side of the bound
 # and $(7) unit, at-least and ns when left out
 define judge_figure
 python3 checks/figure.py $(1) --log $(2) --pattern "$(3)" --$(or $(6),at-least) $(4) --unit $(or $(7),ns) --pending $(FIGURE_ROWS) --newer $(5)

@@ -30,14 +30,17 @@ check. An asynchronous input that the mode times against a clock (rst_n in
 shift) must end at the model's own checks, and the fragment must not bound
 it.
 
-A difference fails beyond the tolerance below. An arc that only one side
-has fails, and so does an exception that the fragment does not cover, a
-fragment bound without an exception, a missing path end, a warning of the
-wrapper session and an unconstrained endpoint.
+An arc that only one side has fails, and so does an exception that the
+fragment does not cover, a fragment bound without an exception, a missing
+path end, a warning of the wrapper session and an unconstrained endpoint.
+An arc beyond the tolerance below is listed under its session, and the run
+ends with the largest excess of any arc over its tolerance as a figure,
+which the model-arc-excess step holds to its row in signoff/pending.
 """
 import argparse
 import concurrent.futures
 import glob
+import math
 import os
 import re
 import subprocess
@@ -420,8 +423,10 @@ def kind_of(key):
 
 def compare(model, flat_ports, flat_latency, model_ports):
     """Clocked arcs against the model; arcs under a path delay exception
-    must be absent from it and are returned for the fragment."""
-    rows, failures, bounded = [], [], []
+    must be absent from it and are returned for the fragment. Arcs beyond
+    the tolerance are returned apart from the failures, as their excess in
+    ns, label and text."""
+    rows, failures, bounded, beyond = [], [], [], []
     counts = {"setup": 0, "hold": 0, "clock to output": 0, "latency": 0, "bounded": 0}
 
     for key in sorted(set(flat_ports) | set(model_ports)):
@@ -476,9 +481,10 @@ def compare(model, flat_ports, flat_latency, model_ports):
 
     for ratio, label, flat, modeled, difference, limit in sorted(rows, reverse=True):
         if ratio > 1.0:
-            failures.append(f"{label}: flat {flat:.4f} model {modeled:.4f} differs by "
-                            f"{difference * 1000:+.1f} ps (limit {limit * 1000:.1f} ps)")
-    return rows, failures, counts, bounded
+            beyond.append((abs(difference) - limit, label,
+                           f"{label}: flat {flat:.4f} model {modeled:.4f} differs by "
+                           f"{difference * 1000:+.1f} ps (limit {limit * 1000:.1f} ps)"))
+    return rows, failures, counts, bounded, beyond
 
 
 def check_async_inputs(model, flat_ports, flat_internal, port_bounds, model_ends, unconstrained):
@@ -618,7 +624,8 @@ def check_one(args, settings, mode, corner):
 
     flat = read_figures(flat_figures)
     modeled = read_figures(model_figures)
-    rows, compare_failures, counts, bounded = compare(model, flat["ports"], flat["latency"], modeled["ports"])
+    rows, compare_failures, counts, bounded, beyond = compare(model, flat["ports"], flat["latency"],
+                                                              modeled["ports"])
     async_failures, internal_rows, ends_seen = check_async_inputs(
         model, flat["ports"], flat["internal"], read_port_bounds(port_sdc), modeled["ends"], modeled["unconstrained"])
     failures += async_failures + compare_failures
@@ -653,12 +660,25 @@ def check_one(args, settings, mode, corner):
         summary += (f", {label.split()[1]} internal {fragment_value:.4f} flat {flat_value:.4f} "
                     f"({difference * 1000:+.1f} ps), chip bound {chip:.4f}")
     summary += f", flat session {flat_seconds:.0f} s"
-    return {"summary": summary, "failures": failures, "bare": bare, "ends": ends_seen}
+    return {"summary": summary, "failures": failures, "beyond": beyond, "bare": bare, "ends": ends_seen}
 
 
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+
+def excess_figure(excess):
+    """Excess in ps to the figures' resolution of 1 fs, rounded up so that
+    an arc just beyond its tolerance still reads above zero."""
+    return f"{max(1, math.ceil(round(excess * 1e7) / 10)) / 1000:.3f}"
+
+
+def print_list(lines, more):
+    for line in lines[:20]:
+        print(f"    {line}")
+    if len(lines) > 20:
+        print(f"    and {len(lines) - 20} more{more}")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -685,7 +705,8 @@ def main():
     except CheckError as error:
         print(f"FAIL: {error}")
         return 1
-    failed = 0
+    failed = unchecked = 0
+    over, worst = [], None
     jobs = [(mode, corner) for mode in args.modes for corner in args.corners]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {job: pool.submit(check_one, args, settings, *job) for job in jobs}
@@ -695,18 +716,32 @@ def main():
             except Exception as error:
                 print(f"{mode} {corner}: could not be checked: {error}: FAIL")
                 failed += 1
+                unchecked += 1
                 continue
-            verdict = "FAIL" if result["failures"] else "pass"
-            print(f"{result['summary']}: {verdict}")
-            for failure in result["failures"][:20]:
-                print(f"    {failure}")
-            if len(result["failures"]) > 20:
-                print(f"    and {len(result['failures']) - 20} more")
+            beyond = result["beyond"]
+            verdicts = [f"{len(beyond)} arcs over the tolerance"] * bool(beyond) + ["FAIL"] * bool(result["failures"])
+            print(f"{result['summary']}: {', '.join(verdicts) or 'pass'}")
+            print_list(result["failures"], "")
+            print_list([text for _, _, text in beyond], " arcs over the tolerance")
             print(f"    ports without arcs: {' '.join(result['bare']) or 'none'}")
             for line in result["ends"]:
                 print(f"    path ends of {line}")
             failed += bool(result["failures"])
-    print(f"model check: {len(jobs) - failed} of {len(jobs)} models pass" + (", FAIL" if failed else ""))
+            if beyond:
+                over.append(f"{mode} {corner}")
+                excess, _, text = max(beyond)
+                if worst is None or excess > worst[0]:
+                    worst = (excess, f"{mode} {corner} {text}")
+
+    # Excess figure, over every session or none
+    if unchecked:
+        print(f"model check: no excess figure, {unchecked} of {len(jobs)} sessions not checked")
+    elif worst:
+        print(f"model check: largest excess over the tolerance {excess_figure(worst[0])} ps, {worst[1]}")
+    else:
+        print("model check: largest excess over the tolerance 0.000 ps, every arc within it")
+    print(f"model check: {len(jobs) - failed} of {len(jobs)} models meet the rules, {len(over)} with arcs over "
+          f"the tolerance" + (f" ({', '.join(over)})" if over else "") + (", FAIL" if failed else ""))
     return 1 if failed else 0
 
 

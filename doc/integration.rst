@@ -54,10 +54,12 @@ the ones just built.
        in a session of its own from that corner's parasitics
      - ``make check-models``: every arc of every pin against flat timing of
        the routed netlist with the same parasitics and constraints, and no arc
-       on ``clk_sel``, nor on ``rst_n`` in modes A and B. A slow model written
-       with the fast parasitics and a model with the 1.0 arcs on those pins
-       must fail it (``make test-model-check``,
-       ``make test-model-check-async``).
+       on ``clk_sel``, nor on ``rst_n`` in modes A and B. ``make
+       model-arc-excess`` holds the largest excess of an arc over the
+       tolerance to its row of open figures. A slow model written with the
+       fast parasitics must fail the excess step (``make test-model-check``),
+       and a model with the 1.0 arcs on those pins must fail the check
+       (``make test-model-check-async``).
    * - Netlist
      - Verilog of the routed block, with and without supply pins
      - Proved equal to the RTL (``make equiv-layout``)

@@ -90,7 +90,8 @@ def main():
     print(check.stderr, end="")
 
     # It must fail on each pin's arcs, after comparing the model and the fragment.
-    compared = re.search(rf"^{MODE} {CORNER}: \d+ arcs compared.*: FAIL$", check.stdout, re.M)
+    compared = re.search(rf"^{MODE} {CORNER}: \d+ arcs compared.*: (\d+ arcs over the tolerance, )?FAIL$",
+                         check.stdout, re.M)
     if check.returncode == 0:
         print("FAIL: the model check passed a model with arcs on the asynchronous inputs")
         return 1

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# model_bad_corner.py : model check must reject a model with wrong parasitics
+# model_bad_corner.py : model check must list a model with wrong parasitics
 # ----------------------------------------------------------------------------
 import argparse
 import glob
@@ -17,6 +17,7 @@ WRONG_CORNER = "fast"
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
+    parser.add_argument("--log", required=True, help="output of the check, for the excess step")
     parser.add_argument("--session", required=True, help="shell command that runs flow/handoff.tcl")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef-stem", required=True)
@@ -72,21 +73,26 @@ def main():
                             "--netlist", args.netlist, "--spef-stem", args.spef_stem, "--views", args.views,
                             "--work", os.path.join(args.work, "check"), "--modes", MODE, "--corners", CORNER,
                             "--jobs", "1"], capture_output=True, text=True, timeout=3600)
+    with open(args.log, "w") as log:
+        log.write(check.stdout)
     print(check.stdout, end="")
     print(check.stderr, end="")
 
-    # It must fail on the comparison itself, not for want of running.
-    compared = re.search(rf"^{MODE} {CORNER}: \d+ arcs compared.*: FAIL$", check.stdout, re.M)
+    # It must list arcs over the tolerance after comparing the model, and
+    # write the figure that the excess step judges.
+    compared = re.search(rf"^{MODE} {CORNER}: \d+ arcs compared.*: (\d+) arcs over the tolerance(, FAIL)?$",
+                         check.stdout, re.M)
     differences = re.findall(r"^    .* differs by ", check.stdout, re.M)
-    if check.returncode == 0:
-        print(f"FAIL: the model check passed a model written with the {WRONG_CORNER} parasitics")
-        return 1
+    figure = re.search(r"^model check: largest excess over the tolerance ([0-9.]+) ps, ", check.stdout, re.M)
     if not compared or not differences:
-        print("FAIL: the model check failed without comparing the model")
+        print(f"FAIL: the model check listed no arc over the tolerance for a model written with the "
+              f"{WRONG_CORNER} parasitics")
         return 1
-    more = re.search(r"^    and (\d+) more$", check.stdout, re.M)
-    beyond = len(differences) + (int(more.group(1)) if more else 0)
-    print(f"test-model-check: pass, the check rejected the model with {beyond} failures")
+    if not figure:
+        print("FAIL: the model check wrote no excess figure")
+        return 1
+    print(f"bad model: {compared.group(1)} arcs over the tolerance, largest excess {figure.group(1)} ps"
+          + (", and other failures" if compared.group(2) else ""))
     return 0
 
 
