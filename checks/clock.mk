@@ -174,7 +174,8 @@ test-clock-root:
 
 # The delayed register of the layout above must fail the fast sink-phase
 # figure without a row and with a row better than its figure, while the
-# unchanged layout under the same estimate passes with that row
+# unchanged layout under the same estimate passes with that row, open or
+# meeting the rule
 CLOCK_PHASE_TEST = $(MAKE) --no-print-directory clock-sink-phase CLOCK_SINK_PHASE=fast:4.5708 \
                    FIGURE_ROWS=$(CLOCK_TEST_DIR)/phase/$(1) CLOCK_LOGS=$(CLOCK_TEST_DIR)/phase/$(2) \
                    CLOCK_DEF=$(3) > $(CLOCK_TEST_DIR)/phase/$(2).$(1).log 2>&1
@@ -194,6 +195,6 @@ test-clock-sink-phase:
 	cat $$out/delayed.no_row.log $$out/delayed.row.log $$out/clean.row.log; \
 	grep -q '^clock-sink-phase-fast: .* no row in .*: FAIL' $$out/delayed.no_row.log || status=1; \
 	grep -q "^clock-sink-phase-fast: .* worse than the row's 4.5000 ns: FAIL" $$out/delayed.row.log || status=1; \
-	grep -q "^clock-sink-phase-fast: .* no worse than the row's 4.5000 ns: open" $$out/clean.row.log || status=1; \
+	grep -Eq "^clock-sink-phase-fast: .* (no worse than the row's 4.5000 ns: open|meets the rule, remove the row .*: pass)" $$out/clean.row.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, the sink-phase step did not tell the delayed register apart"; exit 1; fi; \
 	echo "$@: pass, the delayed register fails the sink-phase figure with and without a row"

@@ -24,7 +24,8 @@ def section(text, name):
 
 def delay_register(source, target):
     """Copies a DEF with a chain of delay cells between one leaf register's
-    clock pin and its leaf buffer. Returns the register's clock pin."""
+    clock pin and its leaf buffer or clock gate. Returns the register's
+    clock pin."""
     with open(source) as def_in:
         text = def_in.read()
 
@@ -39,8 +40,8 @@ def delay_register(source, target):
     chosen = None
     for match in re.finditer(r"^\s*- \S+ ((?:\( \S+ \S+ \)\s+)+)\+ USE CLOCK", nets, re.M):
         pins = re.findall(r"\( (\S+) (\S+) \)", match.group(1))
-        drivers = [name for name, pin in pins if pin in ("X", "Y")]
-        if len(drivers) != 1 or not re.search(r"__clk(buf|inv)_", places.get(drivers[0], ("",))[0]):
+        drivers = [name for name, pin in pins if pin in ("X", "Y", "GCLK")]
+        if len(drivers) != 1 or not re.search(r"__(clk(buf|inv)|s?dlclkp)_", places.get(drivers[0], ("",))[0]):
             continue
         for name, pin in pins:
             if pin == "CLK" and not name.startswith("u_clock_root") and \
