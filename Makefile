@@ -122,7 +122,7 @@ endef
 CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows test-handoff-corner bench synth \
             check-gate-enables gate-enable-depth test-gate-enables \
             flow-final flow-parasitics early check-floorplan test-floorplan-check flow-gate test-flow-gate \
-            equiv-layout test-equiv-layout
+            test-fold-clock-gates equiv-layout test-equiv-layout
 
 ci:
 	$(call run_steps,$(CI_STEPS),,ci)

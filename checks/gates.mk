@@ -74,3 +74,24 @@ test-gate-enables: $(GATE_NETLIST)
 	grep -Eq '^gate-enable-depth: .*: (open|pass)$$' $(GATE_TEST)/depth.good.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, a fault was not reported where expected"; exit 1; fi; \
 	echo "$@: pass, the check fails the gate and test pin faults and the depth step the deeper enable"
+
+# ----------------------------------------------------------------------------
+# Fold of the tree's gates for the equivalence proof
+# ----------------------------------------------------------------------------
+
+# Bad inputs: a gate copy on another gate's enable and a leaf on a register
+# enable in place of its tie cell, each of which the fold must refuse
+test-fold-clock-gates: flow-final
+	@mkdir -p $(GATE_BUILD)/fold
+	python3 tests/cases/fold_clock_gates_bad.py $(FLOW_BUILD)/7_final.v $(GATE_BUILD)/fold/copy.v $(GATE_BUILD)/fold/leaf.v
+	@for case in copy leaf; do \
+	    if python3 checks/fold_clock_gates.py $(GATE_BUILD)/fold/$$case.v $(GATE_BUILD)/fold/$$case.folded.v \
+	            > $(GATE_BUILD)/fold/$$case.log 2>&1; then \
+	        cat $(GATE_BUILD)/fold/$$case.log; echo "$@: the fold took the bad $$case netlist"; exit 1; \
+	    fi; \
+	    cat $(GATE_BUILD)/fold/$$case.log; \
+	done
+	@grep -q '^FAIL fold: copy .*: GATE comes from' $(GATE_BUILD)/fold/copy.log && \
+	    grep -q '^FAIL fold: leaf .*: GATE is not tied high' $(GATE_BUILD)/fold/leaf.log || \
+	    { echo "$@: the fold failed for another reason"; exit 1; }
+	@echo "$@: pass, the fold refuses both bad netlists"
