@@ -164,14 +164,20 @@ eqcheck-synth: $(SYNTH_NETLIST) $(EQCHECK_JOB)
 
 EQUIV_LAYOUT_WORDS = EQCHECK_CONSTANTS="scan_en: 0" EQCHECK_REMOVE_PORTS=scan_out
 
+# The proof reads the routed netlist with the clock tree's gate copies and
+# tied-high leaves folded back (checks/fold_clock_gates.py), since the tool
+# finds no partner for their latches.
 equiv-layout: flow-final
-	$(MAKE) eqcheck-synth EQCHECK_NETLIST=$(FLOW_BUILD)/7_final.v EQCHECK_DIR=build/eqcheck/layout \
+	@mkdir -p build/eqcheck/fold
+	python3 checks/fold_clock_gates.py $(FLOW_BUILD)/7_final.v build/eqcheck/fold/7_final.v
+	$(MAKE) eqcheck-synth EQCHECK_NETLIST=build/eqcheck/fold/7_final.v EQCHECK_DIR=build/eqcheck/layout \
 	    $(EQUIV_LAYOUT_WORDS)
 
 # Bad input: one gate changed in a copy of the routed netlist, which the proof has to refute
 test-equiv-layout: flow-final
 	@mkdir -p build/eqcheck/flipped
-	python3 tests/cases/equiv_flipped_gate.py $(FLOW_BUILD)/7_final.v build/eqcheck/flipped/7_final.v
+	python3 tests/cases/equiv_flipped_gate.py $(FLOW_BUILD)/7_final.v build/eqcheck/flipped/flipped.v
+	python3 checks/fold_clock_gates.py build/eqcheck/flipped/flipped.v build/eqcheck/flipped/7_final.v
 	$(MAKE) eqcheck-synth EQCHECK_NETLIST=build/eqcheck/flipped/7_final.v \
 	    EQCHECK_DIR=build/eqcheck/layout_flipped EQCHECK_EXPECT=different $(EQUIV_LAYOUT_WORDS)
 
