@@ -12,6 +12,32 @@ and three modes on one layout and one clock tree: `mode_a` (core on `sys_clk`,
 
 ![Routed layout, 2970 x 2285 um](doc/images/layout.png)
 
+## Main after release 1.0.1
+
+Main holds the work of release 1.1, core clock gating, which is not signed
+off yet; release 1.0.1 below is the last signed-off release. At commit
+3adb497 the RTL gates 23,399 of its 31,800 registers behind 300 clock gates,
+and every leaf of the clock tree is a clock gate (run 013). The figures of
+that layout below come from runs of the project's own checks on it, before
+the release run of the same commit, which is under way.
+
+* Clock check: 9 of 9 sessions pass, insertion 3.862 ns (mode A) and
+  3.911 ns (mode B) at ss with the late derate, skew 0.389 ns at ss.
+* Shortest steady `core_clk` phase at a register 4.5491, 4.5908 and
+  4.5970 ns at ss, tt and ff, at or above 1.0.1's figures.
+* Sign-off slack and electrical checks (`--only slack,electrical`): pass,
+  setup 0.266 ns, hold 0.082 ns. Clock gate enables: setup 1.722 ns, hold
+  0.266 ns (`make check-gate-timing`).
+* Sign-off power check (`--only power`): 225.7 mW on the workload in mode A
+  at tt, against the goal of 330 mW (432.1 mW in 1.0.1).
+* Equivalence of the routed netlist with the RTL, with the tree's gate
+  copies folded: equivalent (`make equiv-layout`).
+* Open, each a row of `signoff/pending` with its figure: the steady phases
+  at the clock root's output (4.6036, 4.6265 and 4.6236 ns at ss, tt and ff)
+  and of the timed switch runs (4.6049 and 4.6240 ns at ss and ff) against
+  4.6295 ns, the clock gates' enable depth (5 levels against 2), and the
+  largest excess of a timing model's arc over its tolerance (1.0 ps).
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit e41f351. A clean checkout of that commit with an empty
