@@ -12,9 +12,13 @@ its port and mode-switch rules, was read again in the same way. Findings R1 to
 R15 and S1 to S6 were fixed, and N1 to N3 were not taken. The first full pass
 (sign-off run 006) was then read against the requirements in the same way,
 which gave findings F1 to F8. Release 1.0 was then read as a chip integrator
-reads a hand-off, which gave findings G1 to G8 for release 1.0.1. Testbench runs are named by their
-``+test=NAME`` argument, and the project's own scripts by their folder or
-file. The fix column gives the design as built.
+reads a hand-off, which gave findings G1 to G8 for release 1.0.1. The plan
+of clock gates for release 1.1 was read in the same way before the RTL
+changed, which gave findings H1 to H5, and release 1.0.1 was read again as an
+integrator reads it, which gave findings J1 to J7. J7 is the case of J1 in
+the timed switch runs and is counted with it. Testbench runs are named by
+their ``+test=NAME`` argument, and the project's own scripts by their folder
+or file. The fix column gives the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +282,8 @@ file. The fix column gives the design as built.
        arcs rise and fall in about equal times. The clock check prints the
        steady phases at the root's output and the shortest phase at any sink
        in every mode and corner, and the timed runs are held to 4.6295 ns as
-       well. What remains under 4.6295 ns is listed in ``signoff/pending``.
+       well, by the pulse steps of J1. What remains under 4.6295 ns is listed
+       in ``signoff/pending``.
      - ``make check-clock``, ``make switch-sim-slow``,
        ``make switch-sim-fast``, run 010
    * - G2
@@ -311,9 +316,10 @@ file. The fix column gives the design as built.
      - The block has no clock gates below the root, and the registers draw
        176 of 432 mW, 93% of it at their clock pins.
      - Medium
-     - Not in 1.0.1. The gates at the leaves are the next release, with the
-       workload's power as its target.
-     - none yet
+     - Release 1.1 gates every group of 16 or more registers with a common
+       enable, 300 gates for 23,399 of 31,800 registers (Pamba-FBC
+       Specification, section 11.5), with a goal of 330 mW in mode A at tt.
+     - ``make report-power``, run 011 (313.7 mW)
    * - G6
      - The supply figures were given at the typical corner only.
      - Medium
@@ -334,6 +340,157 @@ file. The fix column gives the design as built.
        one SRAM clock pin, not the mean arrival at the port registers that the
        budgets use.
      - Low
-     - The bench takes the mean clock arrival at the port registers at each
-       corner from the timing tool.
+     - The bench takes the budgets' reference arrival at each corner from the
+       timing tool, as J6 gives it.
      - ``make switch-sim-slow``, ``make switch-sim-fast``
+   * - H1
+     - A latch gate driving its whole group, up to 240 registers of a lane,
+       would exceed the clock slew limits, 150 ps at tt in the sign-off and
+       the flow's 0.18 ns for a leaf at ss. A gate ahead of the leaf buffers
+       would add a stage to an insertion delay that had 0.34 ns left under
+       4.0 ns at ss (run 010).
+     - High
+     - Each RTL gate is copied in the tree once for every cluster of at most
+       8 of its registers within 150 um, placed at the cluster's middle in
+       place of the leaf buffer, so the tree gains no stage. A copy still
+       over 0.18 ns at ss in the first estimate is split in two.
+     - ``make check-clock``, the sign-off's clock-pin slew at tt, run 011
+       (3.862 ns in mode A at ss, 121.2 ps at
+       tt)
+   * - H2
+     - The gates take the enable muxes out of 23,399 registers, and the cell
+       area at synthesis falls from 1,215,877 to 986,784 um\ :sup:`2`. In the
+       frozen outline the gated netlist falls below the floorplan check's
+       55% starting utilization within one point.
+     - Medium
+     - The outline stays frozen at 2970 x 2285 um. The check applies the 55%
+       rule to the netlist that the outline was frozen on (54.82%) and prints
+       the given netlist's utilization beside it.
+     - ``make check-floorplan``, ``make test-floorplan-check`` (a moved
+       outline among the bad inputs), CI of the built commit
+       (51.41% for the gated netlist)
+   * - H3
+     - The plan drove the gates' test pins from ``test_mode``, which holds
+       every gate open through capture as well as shift, so no scan pattern
+       would reach the 300 enables.
+     - High
+     - The test pin of every core gate is ``scan_en``, so the gates are open
+       while the chains shift and follow their enables in capture.
+       ``test_mode`` reaches no core gate.
+     - ``make check-gate-enables``, ``make test-gate-enables`` (a test pin on
+       ``test_mode``), the scan shift and four-state simulations of the gated
+       routed netlist in ``make sim-layout``, run 011
+   * - H4
+     - The plan asked for a trial tree with the gates before the layout but
+       set it no bar, so a trial with no margin under the 4.0 ns cap would
+       have let the layout go ahead.
+     - Medium
+     - The trial tree must reach 3.70 ns or less at ss in the placement
+       estimate, the plan's budget with the late derate (Pamba-FBC
+       Specification, section 13.1).
+     - The trial tree's record, run 013 (3.658 ns in the estimate, 3.862 ns
+       extracted in mode A at ss)
+   * - H5
+     - The plan's fallbacks for a gate over the slew limit or a tree over its
+       bar changed the count of stages, a stage added after a gate or a trunk
+       level less. With an inverting trunk an odd count clocks the registers
+       on the falling edge of the source.
+     - High
+     - A gate over the limit is split in two, and no stage follows a
+       gate. The root driver stands beside the clock root, and with
+       the three H-tree levels of ``clkinv_16`` the trunk inverts an even
+       number of times. The flow stops on an odd count of inversions.
+     - The flow's clock tree stage in ``make flow-final``,
+       ``make check-clock``, ``make sim-layout``, run 011
+   * - J1
+     - A row of the project's own in ``signoff/pending`` excused every
+       failure of the step that it named, so the step could not fail while
+       the row stood.
+     - High
+     - An own row holds a key without a colon, the measured figure and the
+       reason. A figure step judges one figure. It passes when the figure
+       meets its rule, stays open when it misses by no more than its row, and
+       fails when it is worse than the row, has no row or cannot be read. The
+       runs that print the figures fail on every other rule.
+     - ``make check-figure-rows``, ``make test-figure-rows``,
+       ``make test-clock-sink-phase``, ``make test-gate-enables``, run 011
+   * - J2
+     - Release 1.0.1 was called signed off while two of the project's own
+       checks failed. The release named the built commit although its
+       documents came later, and the exit status of ``make signoff`` was not
+       kept, because the script around it was stopped (run 010).
+     - High
+     - The README and the release notes say that the block is not signed off
+       unless the sign-off and every own check passed. The release is the
+       commit of its documents, which differs from the built commit only in
+       ``doc/``, ``runs/`` and the README. ``make signoff`` runs to its end,
+       and the run record keeps its exit status.
+     - Run 011 (exit status 2)
+   * - J3
+     - ``sys_clk`` took the NAND3's input ``C``, which the specification
+       called the input nearest the output. The device of ``C`` is next to
+       ground, so the output rose late after a falling ``sys_clk``, and the
+       high phase of ``core_clk`` was 12.0 ps short at tt and 17.7 ps at ff
+       (run 010). The typical corner had no row.
+     - Medium
+     - ``sys_clk`` is on input ``A`` with the ``nand3_4`` and ``clkinv_2``,
+       the best of 12 variants timed at ss, tt and ff on the 1.0.1 layout.
+       ``clock-root-phase`` judges the combiner's output at each corner, tt
+       included, against a row of its own.
+     - ``make report-clock-root``, ``make test-clock-root``, run 012,
+       ``make clock-root-phase``, run 011 (4.6036,
+       4.6265 and 4.6236 ns)
+   * - J4
+     - The clock check printed the shortest ``core_clk`` phase at a register
+       clock pin, 4.5363 ns at ss in run 010, but no rule held it, so a later
+       tree could shorten it unseen.
+     - Medium
+     - ``clock-sink-phase`` holds that phase at each corner to the figures of
+       the 1.0.1 layout, 4.5363, 4.5501 and 4.5708 ns at ss, tt and ff.
+       Every leaf is a clock gate, whose rise lags its fall at ss and takes
+       back the root driver's lag, and the balance counts both edges of every
+       leaf.
+     - ``make clock-sink-phase``, ``make test-clock-sink-phase`` (a delayed
+       register), run 011 (4.5491, 4.5908 and
+       4.5970 ns)
+   * - J5
+     - In ``shift`` ``rst_n`` drives the core registers directly, yet it was
+       bounded as an asynchronous input to one ``sys_clk`` period. That left
+       the chip's path 1.129 ns at ss and checked no recovery or removal
+       against ``scan_clk``. The fragment's internal delays were timed with
+       no driver on the pin, and the model check compared its figures without
+       reading it in a timing session.
+     - Medium
+     - In ``shift`` ``rst_n`` is a ``scan_clk`` input at 40% of the period,
+       and the core registers check its recovery and removal. The one-period
+       bound and its reasons stay for modes A and B. The fragment follows,
+       timed with the pin's driver and transition, and the model check
+       applies it with each model in a timing session.
+     - Sign-off of ``shift``, ``make check-models``,
+       ``make check-constraints``, run 011 (recovery +16.28 ns
+       at ss, removal +0.43 ns at ff)
+   * - J6
+     - The specification and the timed bench took the port budgets from the
+       mean clock arrival at the 441 port registers, while the sign-off and
+       the written constraints count from the mean over every register. The
+       timed bench delayed the models of ``vid_clk`` by the mode A figure,
+       and the hand-off constraints took the slow corner when none was named.
+     - Medium
+     - The budgets count from the sign-off's mean clock arrival over every
+       register at each corner. The timed bench delays its models by that
+       reference per corner, ``vid_clk`` in mode B by mode B's own figure.
+       Hand-off constraints with no corner named stop with an error.
+     - ``make check-constraints``, ``make test-handoff-corner``,
+       ``make switch-sim-slow``, ``make switch-sim-fast``, run 011
+   * - J7
+     - The timed switch runs of 1.0.1 failed on the half-period rule and were
+       counted open as whole runs, so a wrong write, a short switch phase or a
+       failed handshake assertion in them would not have failed
+       ``make signoff``.
+     - High
+     - Counted as J1. The timed runs fail on every rule but the half period,
+       and ``switch-pulse-slow`` and ``switch-pulse-fast`` judge their
+       shortest pulse against 4.6295 ns and its row.
+     - ``make switch-sim-slow``, ``make switch-sim-fast``,
+       ``make switch-pulse-slow``, ``make switch-pulse-fast``,
+       ``make sim-bad``, run 011

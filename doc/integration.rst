@@ -17,9 +17,10 @@ Specification and Pamba-FBC Interface, and these notes give only what the
 chip needs at the boundary.
 
 Every measured figure below names the run that made it. The sign-off figures
-come from the whole sign-off run of release 1.0.1 (run 010 in the project's
-run records), the clock figures from the clock latency check and the power
-figures from the workload power report, each on the same routed layout.
+come from the whole sign-off run of release 1.1 (run 011 in the project's run
+records), the clock figures from the clock latency check and the power figures
+from the workload power report, each on the same routed layout. Section 8
+gives what changed for the chip from release 1.0.1.
 
 2 Deliverables
 ==============
@@ -62,7 +63,10 @@ the ones just built.
        (``make test-model-check-async``).
    * - Netlist
      - Verilog of the routed block, with and without supply pins
-     - Proved equal to the RTL (``make equiv-layout``)
+     - Equivalence with the RTL (``make equiv-layout``),
+       no difference at any of its 1740 compare points, with the tree's
+       5,620 gate copies folded into the 300 RTL gates and its 1,562
+       tied-high leaves made wires (CI run of the built commit)
    * - SPEF
      - Parasitics of the routed block at each corner, extracted with the
        kit's maximum RC rules for the slow corner, nominal for the typical and
@@ -91,15 +95,20 @@ The model check compares input setup and hold, clock to output and the clock
 latency that each model carries, within 20 ps or 2% of the flat figure,
 whichever is larger, and the internal delays of the asynchronous inputs'
 fragment. It lists the path ends of ``clk_sel`` and ``rst_n`` in each mode
-with the fragment applied. The results on the release layout are given below.
+with the fragment applied. The results on the release layout are given below
+(run 011).
 
-========  ===========  =====================  =====================================
-Mode      Arcs         Worst difference, ss   Worst difference, tt and ff
-========  ===========  =====================  =====================================
-mode_a    688          +18.5 ps               +12.7 ps (tt), +8.4 ps (ff)
-mode_b    688          +15.0 ps               +10.3 ps (tt), +6.6 ps (ff)
-shift     694          -18.7 ps               -13.0 ps (tt), -9.1 ps (ff)
-========  ===========  =====================  =====================================
+======  ====  ====================  ===========================
+Mode    Arcs  Worst difference, ss  Worst difference, tt and ff
+======  ====  ====================  ===========================
+mode_a  688   -21.3 ps              -12.8 ps (tt), -8.8 ps (ff)
+mode_b  688   +18.6 ps              +10.9 ps (tt), +7.1 ps (ff)
+shift   693   +22.0 ps              +12.9 ps (tt), +8.7 ps (ff)
+======  ====  ====================  ===========================
+
+In ``shift`` at ss 32 input setup arcs exceed the tolerance of 20 ps by
+up to 0.934 ps. This is an open item of the release
+(Pamba-FBC Release Notes, section 1.2).
 
 3 Clocks and reset
 ==================
@@ -151,26 +160,32 @@ conditions at the boundary:
   of ``clk_sel`` until ``stat_clock_sel`` equals it.
 * ``sys_clk`` and ``vid_clk`` may run in scan test. They never clock the core
   while ``test_mode`` is 1.
-* The source clocks should have a 50% duty cycle. The clock root's combiner
-  rises and falls in about equal times. The steady phases of ``core_clk``
-  from ``sys_clk`` at its output and the shortest phase at a register clock
-  pin are given below (``make check-clock``, run 010).
+* The source clocks should have a 50% duty cycle. Every leaf of the clock
+  tree is a clock gate, whose rise lags its fall at ss and so takes back the
+  lag of the root driver, and the balance reads both edges. The steady phases of ``core_clk`` from ``sys_clk`` at
+  the combiner's output and the shortest phase at a register clock pin are
+  given below (``make check-clock``, run 011), with the shortest phase at a
+  register of release 1.0.1 beside them (run 010).
 
-=======  ========================  =========================
-Corner   Root output, high / low   Shortest at a register
-=======  ========================  =========================
-ss       4.6300 / 4.6290 ns        4.5363 ns
-tt       4.6175 / 4.6415 ns        4.5501 ns
-ff       4.6118 / 4.6472 ns        4.5708 ns
-=======  ========================  =========================
+======  =======================  ======================  =============================
+Corner  Root output, high / low  Shortest at a register  Shortest at a register, 1.0.1
+======  =======================  ======================  =============================
+ss      4.6554 / 4.6036 ns       4.5491 ns               4.5363 ns
+tt      4.6325 / 4.6265 ns       4.5908 ns               4.5501 ns
+ff      4.6236 / 4.6354 ns       4.5970 ns               4.5708 ns
+======  =======================  ======================  =============================
 
-Without delays, no ``core_clk`` pulse is shorter than half a ``sys_clk``
-period (4.6295 ns) in twelve switches, including switches where an edge of
-one source falls within 0.5 ns of an edge of the other. With the layout's
-delays, no switch phase is shorter than the steady phase of its source, but
-the steady phases themselves fall short of 4.6295 ns at the root's output by
-0.5 ps at ss and 16.8 ps at ff, and by up to 93 ps at the registers. These
-shortfalls are open items of the release.
+Without delays, the shortest ``core_clk`` pulse in twelve switches is
+4.6295 ns against half a ``sys_clk`` period (4.6295 ns),
+including switches where an edge of one source falls within 0.5 ns of an edge
+of the other. With the layout's delays, the switch runs hold every switch
+phase to the steady phase of its source, and their shortest ``core_clk``
+phase is 4.6049 ns at ss and 4.6240 ns at ff
+(run 011).
+A phase under 4.6295 ns at the combiner's output or in a timed switch run is
+an open item of the release, given with its figure in Pamba-FBC Release
+Notes, section 1.2. The phase at a register may not fall below the figure of
+the 1.0.1 layout at its corner.
 
 3.2 Reset
 ---------
@@ -178,9 +193,9 @@ shortfalls are open items of the release.
 ``rst_n`` is active low and asserts asynchronously. It is released through a
 two-stage synchronizer in each of the three domains of the block. In test mode
 the core's synchronizer is bypassed, and in scan shift ``rst_n`` is a
-``scan_clk`` input (section 4.3). It is also
-the reset of the memory link, so the memory side of the AXI4 port must be reset
-by the same ``rst_n``. While ``rst_n`` is low, ``s_axis_tready``,
+``scan_clk`` input (section 4.3). It is also the reset of the memory link, so
+the memory side of the AXI4 port must be reset by the same ``rst_n``. While
+``rst_n`` is low, ``s_axis_tready``,
 ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0 and a burst in
 progress is abandoned. The block has no reset of one clock domain alone. After
 reset the block discards pixel beats until a configuration packet and a start
@@ -355,12 +370,12 @@ mode A, ``vid_clk`` in mode B and ``scan_clk`` in shift.
 ------------------
 
 Each budget is referred to the mean clock arrival over every register of the
-mode's core clock, as the sign-off measures it. Each register counts with the
-arrival of its active edge at its clock pin, midway between the early and the
-late arrival with the 5% derates, and the clock gates and SRAM macros are left
-out. The block's constraints name the register nearest that mean at each corner as the
-reference of their input and output delays. The budgets of each mode are given
-below. Minimum delays are 0 ns, inputs are driven by a
+mode's core clock, as the sign-off measures it. A register's arrival is that of
+its active edge at its clock pin, midway between the early and the late
+arrival with the 5% derates, and the clock gates and SRAM macros are left
+out. The block's constraints name the register nearest that mean at each
+corner as the reference of their input and output delays. The budgets of each
+mode are given below. Minimum delays are 0 ns, inputs are driven by a
 ``sky130_fd_sc_hd__buf_4`` and outputs carry 10 fF.
 
 =============  ============  =========  ======================  =======================
@@ -372,34 +387,38 @@ Mode           Core clock    Period     Input delay (40%)       Output delay (50
 =============  ============  =========  ======================  =======================
 
 The mean arrival of each mode and corner on the routed layout is given below.
+The timing models carry the block's clock latency, so a chip that times the
+block with them counts its own budget of a port from the same figure. Release
+1.0.1 documented the mean at its 441 port registers instead, 3.345 ns in mode
+A at ss, while its constraints and the sign-off already counted from the mean
+over every register.
 
 ==========  ============  ==========  ==========  ==========
 Mode        Clock         ss          tt          ff
 ==========  ============  ==========  ==========  ==========
-``mode_a``  ``sys_clk``   3.492 ns    1.977 ns    1.352 ns
-``mode_b``  ``vid_clk``   3.536 ns    2.005 ns    1.371 ns
-``shift``   ``scan_clk``  3.488 ns    1.981 ns    1.357 ns
+``mode_a``  ``sys_clk``   3.483 ns    1.980 ns    1.360 ns
+``mode_b``  ``vid_clk``   3.529 ns    2.008 ns    1.380 ns
+``shift``   ``scan_clk``  3.481 ns    1.984 ns    1.366 ns
 ==========  ============  ==========  ==========  ==========
 
 Every output comes straight from a register, and no ready signal depends
 combinationally on a valid. The worst slack of the routed block, from the
-sign-off report of run 010, and the worst slack at an input and an output port
+sign-off report of run 011, and the worst slack at an input and an output port
 against these budgets, from the constraints check of the same run, are given
 below.
 
-========  ==================  ==================  ==================  ==============
-Mode      Setup, ss           Input setup, ss     Output setup, ss    Hold, ff
-========  ==================  ==================  ==================  ==============
-mode_a    +0.626 ns           +0.922 ns           +1.353 ns           +0.097 ns
-mode_b    +2.509 ns           +3.328 ns           +3.338 ns           +0.097 ns
-shift     see run 011         see run 011         +16.005 ns          +0.101 ns
-========  ==================  ==================  ==================  ==============
+======  =========  ===============  ================  =========
+Mode    Setup, ss  Input setup, ss  Output setup, ss  Hold, ff
+======  =========  ===============  ================  =========
+mode_a  +0.266 ns  +0.505 ns        +1.154 ns         +0.082 ns
+mode_b  +2.442 ns  +2.906 ns        +3.139 ns         +0.082 ns
+shift   +6.459 ns  +16.282 ns       +15.805 ns        +0.082 ns
+======  =========  ===============  ================  =========
 
-The worst setup slack of mode A is a reset recovery path inside the block, and
-of mode B a clock gate's enable in the clock root. In run 010 the worst setup
-slack of ``shift`` was the one-period bound of ``rst_n``, which ``shift`` no
-longer has (section 4.3). The worst hold slack is at ``scan_in[3]`` in every
-mode.
+The path behind each worst slack is named in the record of run 011. In
+``shift`` the input setup includes ``rst_n``, which is a ``scan_clk`` input
+there (section 4.3). In release 1.0.1 the worst setup slack of ``shift`` was
+the one-period bound of ``rst_n``, which ``shift`` no longer has.
 
 4.3 Asynchronous inputs
 -----------------------
@@ -425,8 +444,8 @@ the routed layout are given below.
 ========================  ==========  ==========  ==========
 Pin and modes             ss          tt          ff
 ========================  ==========  ==========  ==========
-``clk_sel``, every mode   0.4299 ns   0.2306 ns   0.1514 ns
-``rst_n``, modes A and B  0.7223 ns   0.3890 ns   0.2515 ns
+``clk_sel``, every mode   0.4177 ns   0.2240 ns   0.1473 ns
+``rst_n``, modes A and B  0.6238 ns   0.3414 ns   0.2236 ns
 ========================  ==========  ==========  ==========
 
 In test mode ``rst_n`` acts on the core flops directly. In ``shift`` it is
@@ -435,11 +454,11 @@ models of ``shift`` carry its recovery and removal arcs against ``scan_clk``,
 and the fragment sets nothing on it. Its release reaches the three reset
 synchronizers asynchronously in ``shift`` too, and test mode bypasses the
 core's, so their recovery and removal arcs are disabled in that mode only. On
-the routed layout of run 011 ``rst_n`` keeps +15.70 ns of recovery and
-+1.52 ns of removal slack at the core flops at ss, and +20.37 and +0.50 ns at
-ff. ``test_mode`` is static and has no arc.
-``scan_en`` and ``scan_clk`` have no arc in the models of modes A and B,
-where case analysis holds them.
+the routed layout of run 011 ``rst_n`` keeps +16.28 ns of
+recovery and +1.29 ns of removal slack at the core flops
+at ss, and +20.59 and +0.43 ns at
+ff. ``test_mode`` is static and has no arc. ``scan_en`` and ``scan_clk`` have
+no arc in the models of modes A and B, where case analysis holds them.
 
 5 Clock latency
 ===============
@@ -447,27 +466,31 @@ where case analysis holds them.
 The tree of each neighbouring block is balanced against the latency below,
 not against the 4.0 ns cap. The clock latency check measured the late arrival
 at every register and SRAM clock pin with the 5% late derate, each mode and
-corner on its own extracted parasitics. The cap binds in modes A and B, and
-skew within ``core_clk`` is limited to 0.6 ns in every mode.
+corner on its own extracted parasitics (run 011). The check reports the clock
+pins of the clock gates apart from the registers. The cap binds in modes A and
+B, and skew within ``core_clk`` is limited to 0.6 ns in every mode.
 
-========  ========  =========  =========  =========  =========
-Mode      Corner    Minimum    Mean       Maximum    Skew
-========  ========  =========  =========  =========  =========
-mode_a    ss        3.380 ns   3.547 ns   3.664 ns   0.283 ns
-mode_a    tt        1.916 ns   2.036 ns   2.105 ns   0.189 ns
-mode_a    ff        1.308 ns   1.401 ns   1.450 ns   0.141 ns
-mode_b    ss        3.374 ns   3.541 ns   3.658 ns   0.283 ns
-mode_b    tt        1.911 ns   2.031 ns   2.100 ns   0.189 ns
-mode_b    ff        1.304 ns   1.397 ns   1.446 ns   0.141 ns
-shift     ss        3.279 ns   3.446 ns   3.563 ns   0.283 ns
-shift     tt        1.858 ns   1.978 ns   2.047 ns   0.189 ns
-shift     ff        1.268 ns   1.361 ns   1.409 ns   0.141 ns
-========  ========  =========  =========  =========  =========
+======  ======  ========  ========  ========  ========
+Mode    Corner  Minimum   Mean      Maximum   Skew
+======  ======  ========  ========  ========  ========
+mode_a  ss      3.473 ns  3.668 ns  3.862 ns  0.389 ns
+mode_a  tt      1.952 ns  2.086 ns  2.199 ns  0.247 ns
+mode_a  ff      1.329 ns  1.433 ns  1.514 ns  0.185 ns
+mode_b  ss      3.522 ns  3.717 ns  3.911 ns  0.389 ns
+mode_b  tt      1.981 ns  2.115 ns  2.229 ns  0.247 ns
+mode_b  ff      1.349 ns  1.453 ns  1.535 ns  0.185 ns
+shift   ss      3.470 ns  3.665 ns  3.859 ns  0.389 ns
+shift   tt      1.956 ns  2.090 ns  2.203 ns  0.247 ns
+shift   ff      1.334 ns  1.438 ns  1.519 ns  0.185 ns
+======  ======  ========  ========  ========  ========
 
-The port budgets count from the mean arrival of section 4.2, which takes the
-early and late arrivals with their derates and so lies below the late means of
-this table. The timing models carry the clock latency of their port registers,
-so a chip that times with them sees the same figures.
+The latencies of release 1.0.1 were 3.380, 3.547 and 3.664 ns (minimum, mean
+and maximum) in mode A at ss, and the tree of each neighbouring block must be
+balanced again against the figures above. The port budgets count from the
+mean arrival of section 4.2, which takes the early and the late arrival with
+their derates and so lies below the late means of this table. The timing
+models carry the clock latency of their port registers, so a chip that times
+with them sees the same figures.
 
 6 Supply and power
 ==================
@@ -485,44 +508,59 @@ edge.
 6.2 Power and drop
 ------------------
 
-The power of the block on the testbench's workload is given below for the 1.0.1
-layout at the typical and fast corners, from run 008 (``make report-power``) on
-the release build (run 010, commit e41f351). The activity is that of the
-release sign-off's power check, a gate-level simulation of the workload test in
-mode A (6310 cycles at 108 MHz) on the 1.0.1 netlist. Mode B was not simulated.
-It carries the same work in every ``core_clk`` cycle at 74.25 MHz, scaled from
-the mode A workload. Each SRAM adds the 8 mW that the specification allows for
-it in IR analysis to what its typical view gives.
+The power of the block on the testbench's workload is given below for the
+release 1.1 layout at the typical and fast corners, from ``make report-power``
+on the release build (run 011), with the totals of release 1.0.1 (run 008)
+beneath. The activity is that of the release sign-off's power check, a
+gate-level simulation of the workload test in mode A at 108 MHz on the
+release netlist. Mode B was not simulated. It carries the same work in every
+``core_clk`` cycle at 74.25 MHz, scaled from the mode A workload. The mode B
+figures come from the corrected report on the release layout (commit after
+the release), with the same activity. Run 011's report printed 347.4 mW at
+tt and 408.8 mW at ff for mode B, because its mode B rule gave every pin on
+a clock the full rate of the clock's port and so took the clock pins behind
+the gates as always running. The corrected rule keeps the measured activity
+of such pins, scaled per ``core_clk`` cycle like the data pins, and leaves
+mode A unchanged. Each SRAM
+adds the 8 mW that the specification allows for it in IR analysis to what its
+typical view gives.
 
 The kit has a typical view only of the SRAMs. At the fast corner their share
 is the typical view's figure at 1.8 V with its dynamic power and the 8 mW
 allowance scaled by (1.95 / 1.8)^2, so it is an estimate.
 
 The following table gives the power by group in mW and the supply current.
+The clock tree group holds the trunk, the delay cells of the balance and the
+clock root, and the clock gates group every gate of the tree, the copies of
+the 300 core gates and the leaves with their enable tied high.
 
-==================================  =========  =========  =========  =========
-Group                               Mode A tt  Mode B tt  Mode A ff  Mode B ff
-==================================  =========  =========  =========  =========
-Supply                              1.80 V     1.80 V     1.95 V     1.95 V
-SRAMs, views and 8 mW allowance     141.0      124.5      165.4      146.1
-Clock tree                          81.4       56.1       93.5       64.5
-Registers                           175.9      121.2      203.2      140.0
-Other logic                         33.9       23.3       37.1       25.5
-Total                               432.2      325.1      499.3      376.1
-Supply current                      240.1 mA   180.6 mA   256.0 mA   192.9 mA
-==================================  =========  =========  =========  =========
+===============================  =========  =========  =========  =========
+Group                            Mode A tt  Mode B tt  Mode A ff  Mode B ff
+===============================  =========  =========  =========  =========
+Supply                           1.80 V     1.80 V     1.95 V     1.95 V
+SRAMs, views and 8 mW allowance  141.0      124.5      165.4      146.0
+Clock tree and clock root        43.4       29.9       49.5       34.0
+Clock gates                      44.0       30.2       53.5       36.8
+Registers                        54.6       37.6       63.1       43.4
+Other logic                      30.6       21.1       33.4       23.0
+Total                            313.7      243.2      364.9      283.2
+Supply current                   174.3 mA   135.1 mA   187.1 mA   145.2 mA
+Total, release 1.0.1             432.2      325.1      499.3      376.1
+Supply current, release 1.0.1    240.1 mA   180.6 mA   256.0 mA   192.9 mA
+===============================  =========  =========  =========  =========
 
 The typical corner is ``tt_025C_1v80`` with ``7_final.typical.spef``, and the
-fast corner ``ff_n40C_1v95`` (-40 C) with ``7_final.fast.spef``. The registers
-draw the most, 93% of it at their clock pins. The chip grid must be sized for
-256.0 mA, mode A at the fast corner, through the feed points of section 6.1.
+fast corner ``ff_n40C_1v95`` (-40 C) with ``7_final.fast.spef``. The chip grid
+must be sized for 187.1 mA, mode A at the fast corner, through
+the feed points of section 6.1.
 
 Static IR drop on each rail is limited to 3% of 1.8 V, which is 54 mV. The
 block is flat, so it owns the whole of that share, from its feed points to its
-cells and macros. At the mode A typical power of the release 1.0.1 layout
-(432.1 mW), run 010 measured 19.0 mV (1.06%) on ``VPWR`` and 18.7 mV (1.04%)
-on ``VGND``, both near the clock tree at the middle of the block. The drop was
-not analysed at the fast corner's current. The drop of the chip grid up to the
+cells and macros. At the mode A typical power of the release 1.1 layout
+(313.7 mW), run 011 measured 13.0 mV
+(0.72%) on ``VPWR`` and 12.8 mV (0.71%) on
+``VGND``. Release 1.0.1 gave 19.0 mV on ``VPWR`` at 432.1 mW. The drop was not
+analysed at the fast corner's current. The drop of the chip grid up to the
 feed points adds to it and must be budgeted at the chip level.
 
 7 Test
@@ -542,24 +580,56 @@ be 0, and ``scan_in`` is ignored.
        closes the other two sources, holds every SRAM chip select inactive and
        lets ``rst_n`` act on the core flops directly.
    * - ``scan_en``
-     - Shift enable of the mux-scan flops, timed at 40% of the ``scan_clk``
-       period
+     - Shift enable of the mux-scan flops and test enable of every core clock
+       gate, timed at 40% of the ``scan_clk`` period
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - One input and one output of each of the 16 chains
    * - ``scan_clk``
      - 25 MHz shift clock
 
 The chains are stitched by location after placement, and their order is
-written with the final views. The 16 chains hold 31,774 registers, 1985 or
-1986 each, and the scan shift simulation of the routed netlist passes all of
-them. The registers of the clock root and both stages of every synchronizer
+written with the final views. The 16 chains hold 31,774
+registers, 1985 to 1986 each, and the scan shift simulation of the routed
+netlist passes all of them (run 011). Every core clock gate is open while
+``scan_en`` is 1, so a shift clocks every register on the chains, and in
+capture each gate follows its own enable. The registers of the clock root and both stages of every synchronizer
 into the core are off the chains, and the SRAMs are not reached by scan. In
 test mode the ports open with the 18th rising edge of ``scan_clk`` after
 ``rst_n`` rises. ``test_mode`` is static during a test. It may rise in
 operation while ``scan_clk`` is low, and the core then stops with no short
 pulse.
 
-8 Limitations
+8 Changes from release 1.0.1
+============================
+
+The ports, their protocols, the outline, the pin sides and spans and the
+supply feed points are those of release 1.0.1. What changes for the chip is
+listed below.
+
+* The core's register groups are clock gated. Power in mode A at the typical
+  corner falls from 432.2 to 313.7 mW and the current at the fast
+  corner from 256.0 to 187.1 mA (section 6.2). In mode B the
+  power at the typical corner falls from 325.1 to 243.2 mW and the current
+  at the fast corner from 192.9 to 145.2 mA, by the corrected report on the
+  release layout (commit after the release). The largest current is mode A's
+  at the fast corner, 187.1 mA.
+* The clock tree is new, and every leaf is a clock gate. The neighbouring
+  trees must be balanced against the latencies of section 5, not those of
+  1.0.1.
+* ``sys_clk`` is on the clock root's NAND3 input ``A``, which changes the
+  steady phases of ``core_clk`` (section 3.1).
+* The port budgets count from the mean clock arrival over every register
+  (section 4.2), as the constraints and the sign-off of 1.0.1 already did.
+  The constraints stop with an error when ``pamba_fbc_corner`` is not set,
+  where 1.0.1 took the slow corner.
+* In ``shift``, ``rst_n`` is a ``scan_clk`` input with the 40% budget, and the
+  models of ``shift`` carry its recovery and removal arcs. The asynchronous
+  inputs' constraints no longer bound ``rst_n`` in ``shift``, and their
+  internal delays are timed with the pin's driver (section 4.3).
+* The timing models, the constraints and the asynchronous inputs' fragment are
+  written again from the new layout and must all be replaced together.
+
+9 Limitations
 =============
 
 The limitations below apply to every view and figure of the release.
@@ -568,16 +638,25 @@ The limitations below apply to every view and figure of the release.
   corners read it with a 10% derate, so every path into or out of an SRAM, in
   the block and in its models, is an estimate at those corners. Timed again
   with the macro scaled by the standard cells' own ratio between corners
-  (1.653 at ss, 0.681 at ff), every SRAM path of the release 1.0 layout kept
-  positive slack, the least +1.471 ns (run 007). That analysis was not
-  repeated on the 1.0.1 layout.
+  (1.653 at ss, 0.681 at ff), the SRAM paths of the release 1.1 layout keep a
+  least setup margin of +2.249 ns and a least hold margin of
+  +0.152 ns (run 011), an analysis beside the sign-off.
 * Power rests on the workload of the testbench in mode A and on the typical
   SRAM view. The mode B figure carries the same activity per ``core_clk``
-  cycle at the lower frequency, and the SRAMs' share at ff is scaled from
-  their typical figure.
-* With the layout's delays the steady ``core_clk`` phases fall short of half a
-  ``sys_clk`` period, by up to 18 ps at the clock root's output and 93 ps at
-  the registers (section 3.1). These are open items of the release.
+  cycle at the lower frequency and comes from the corrected report on the
+  release layout, not from run 011, and the SRAMs' share at ff is scaled from
+  their typical figure. Glitch power and the slow corner are not counted.
+* With the layout's delays the steady ``core_clk`` phases may fall short of
+  half a ``sys_clk`` period (section 3.1). A shortfall at the clock root's
+  output is an open item of the release with its figure. At the register
+  clock pins the phases are held only to the figures of the 1.0.1 layout,
+  which lie up to 93 ps under half a period.
+* 113 of the 300 clock gates have enables 3 to 5 levels of logic deep, where
+  the design plan allows two. The sign-off times each as a clock gating
+  check, and the depth is an open item of the release.
 * In ``shift`` the three reset synchronizers take ``rst_n`` with no bound and
   no recovery or removal check (section 4.3). The core flops' checks against
   ``scan_clk`` hold the same net.
+* In ``shift`` at ss 32 input setup arcs of the timing models miss the
+  model check's tolerance by up to 0.934 ps (section 2).
+* Metal density was not checked, and the block has no metal fill.

@@ -482,11 +482,29 @@ ff       4.6229 / 4.6361 ns              4.6118 / 4.6472 ns
 =======  ==============================  ==============================
 
 With ``sys_clk`` on ``A`` every corner still falls short of half a ``sys_clk``
-period (4.6295 ns), by 4.1 ps at ss, 1.8 ps at tt and 6.6 ps at ff. With
-``sys_clk`` on ``C`` the shortest phase at a register clock pin was 4.5363 ns at
-ss (``make check-clock``, run 010), since the buffers of the tree add their own
-difference between rise and fall. The register pins have not been timed with
-``sys_clk`` on ``A``. The shortfall is listed as open.
+period (4.6295 ns) on that layout, by 4.1 ps at ss, 1.8 ps at tt and 6.6 ps at
+ff. The cells of the tree add their own difference between rise and fall.
+The root driver lags the falling edge at ss, and every leaf of the release 1.1
+tree is a clock gate, whose rise lags its fall at ss and so takes that lag
+back (section 13.2). On the gated layout ``sys_clk`` on ``B`` would give a
+shortest phase of 4.6122 ns over the corners against 4.6036 ns on ``A``
+(run 013). The root stays as run 012 chose it, since this release changes the
+RTL only by its gates. The phases of the
+release 1.1 layout, with ``sys_clk`` on ``A`` and the gates in the tree, are
+given below beside the shortest phase at a register of the 1.0.1 layout
+(``make check-clock``, runs 011 and 010).
+
+======  =============================  ==================  ====================
+Corner  Root output, 1.1 (high / low)  At a register, 1.1  At a register, 1.0.1
+======  =============================  ==================  ====================
+ss      4.6554 / 4.6036 ns             4.5491 ns           4.5363 ns
+tt      4.6325 / 4.6265 ns             4.5908 ns           4.5501 ns
+ff      4.6236 / 4.6354 ns             4.5970 ns           4.5708 ns
+======  =============================  ==================  ====================
+
+The phase at a register may not fall below the figure of the 1.0.1 layout at
+any corner. A phase at the combiner's output under half a ``sys_clk`` period
+is listed as open with its figure.
 
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
 reset by the domain's own reset synchronizer:
@@ -721,7 +739,8 @@ clock root's synchronizers run on them in every mode. Of the three modes only
 input at 40% of the ``scan_clk`` period, so its buffer tree and the capture
 paths are checked there. ``rst_n`` is timed in the same way in ``shift``,
 where test mode lets it act on the core flops directly, so its reset tree is
-checked for recovery and removal against ``scan_clk``. The layout flow uses a fourth set of its own, which
+checked for recovery and removal against ``scan_clk``. The layout flow uses a
+fourth set of its own, which
 times the core on ``sys_clk`` as in ``mode_a``, also creates ``scan_clk``,
 times ``scan_en`` as an input and leaves ``test_mode`` untimed.
 
@@ -744,19 +763,21 @@ Clock          ``mode_a``  ``mode_b``  ``shift``
 
 Input delays are 40% and output delays 50% of the period of the mode's core
 clock, referred to the mean clock arrival over every register of that clock,
-as the sign-off measures it. A register's arrival is that of its active edge
-at the clock pin, midway between the early and the late arrival with the
-derates of section 11.4, and the clock gates and SRAM macros are not counted.
-The constraints refer each budget to the register whose arrival lies nearest
-that mean at every corner. The mean arrivals of the routed layout are given
-below, each with the mode's own constraints and the corner's parasitics.
+as the sign-off measures it at each corner. A register's arrival is that of
+its active edge at the clock pin, midway between the early and the late
+arrival with the derates of section 11.4, and the clock gates and SRAM macros
+are not counted. The constraints name the register whose arrival lies nearest
+that mean at each corner as the reference of their input and output delays,
+and the hand-off constraints stop with an error when the reader names no
+corner. The mean arrivals of the routed layout are given below, each with the
+mode's own constraints and the corner's parasitics.
 
 ==========  ============  ==========  ==========  ==========
 Mode        Clock         ss          tt          ff
 ==========  ============  ==========  ==========  ==========
-``mode_a``  ``sys_clk``   3.492 ns    1.977 ns    1.352 ns
-``mode_b``  ``vid_clk``   3.536 ns    2.005 ns    1.371 ns
-``shift``   ``scan_clk``  3.488 ns    1.981 ns    1.357 ns
+``mode_a``  ``sys_clk``   3.483 ns    1.980 ns    1.360 ns
+``mode_b``  ``vid_clk``   3.529 ns    2.008 ns    1.380 ns
+``shift``   ``scan_clk``  3.481 ns    1.984 ns    1.366 ns
 ==========  ============  ==========  ==========  ==========
 
 A port register therefore has about 60% of the period after the input delay
@@ -798,7 +819,10 @@ macro's clock-to-output delay at ss reached about 4.9 times its typical value.
 Hold into a macro at ff keeps +0.202 ns, and would fail only if the macro's
 true hold time at ff exceeded +0.164 ns. The block needs no change for either
 figure, but they rest on the standard cells' ratio and not on a view of the
-macro at those corners.
+macro at those corners. Those figures are of the release 1.0 layout. The
+analysis is now a step of ``make signoff``, and on the release 1.1 layout its
+least setup margin is +2.249 ns and its least hold margin
++0.152 ns (run 011).
 
 11.5 Clock gating
 -----------------
@@ -806,42 +830,63 @@ macro at those corners.
 Every group of 16 or more core registers that load on one common enable is
 clocked through its own latch clock gate (``sky130_fd_sc_hd__sdlclkp_4``,
 wrapped by ``fbc_clock_gate``) on ``core_clk``, and its registers are plain
-flip-flops with no enable. The gated groups are given below.
+flip-flops with no enable. The gate's ``GATE`` pin takes the enable, ``SCE``
+takes ``scan_en`` and ``CLK`` takes ``core_clk``. The gated groups are given
+below with the registers behind each gate.
 
-==============  ==========================================  =========  =====
-Unit            Enable                                      Registers  Gates
-==============  ==========================================  =========  =====
-Lane            ``load``, beat index and slot (tile store)  96         96
-Lane            ``write_select`` bit (code buffer)          64         144
-Lane coder      ``pixel_valid`` (history, gradient)         240        6
-Lane packer     ``place_valid`` (accumulator)               64         6
-Distributor     ``accept`` (lane beat)                      121        1
-Hash            ``hv_beat_valid`` (fold)                    32         1
-Hash            ``tile_done`` (tag, bucket)                 17         1
-Hash            ``check_step`` (update)                     40         1
-Verify          ``hv_beat_valid``, beat index, buffer       96, 118    16
-Verify          ``combine_valid``, write pointer (FIFO)     23         14
-Commit          ``merge_valid`` (accumulator)               127        1
-Commit          ``merge_valid`` and ``merge_emit`` (push)   128        1
-AXI writer      ``push``, write pointer (prefetch FIFO)     128        4
-AXI writer      ``push``, write pointer (command FIFO)      35         4
-AXI writer      ``push``, write pointer (row FIFO)          31         4
-==============  ==========================================  =========  =====
+===========  ==========================================  ================  =====
+Unit         Enable                                      Registers a gate  Gates
+===========  ==========================================  ================  =====
+Lane         ``load``, beat index and slot (tile store)  96                96
+Lane         ``write_select`` bit (code buffer)          64                144
+Lane coder   ``pixel_valid`` (history, gradient)         240               6
+Lane packer  ``place_valid`` (accumulator)               64                6
+Distributor  ``accept`` (lane beat)                      121               1
+Hash         ``hv_beat_valid`` (fold)                    32                1
+Hash         ``tile_done`` (tag, bucket)                 17                1
+Hash         ``check_step`` (update)                     40                1
+Verify       ``hv_beat_valid``, beat index, buffer       96 or 118         16
+Verify       ``combine_valid``, write pointer (FIFO)     23                14
+Commit       ``merge_valid`` (accumulator)               127               1
+Commit       ``merge_valid`` and ``merge_emit`` (push)   128               1
+AXI writer   ``push``, write pointer (prefetch FIFO)     128               4
+AXI writer   ``push``, write pointer (command FIFO)      35                4
+AXI writer   ``push``, write pointer (row FIFO)          31                4
+===========  ==========================================  ================  =====
 
 The synthesis of release 1.1 has 300 such gates, which clock 23,399 of its
 31,800 registers. The two verify gates of beat 7 also clock the tile tags,
-hence 118 registers. Groups under 16 registers keep their enable flip-flops,
-and so do the ingress holding registers and ``m_axi_wdata``, whose enables are
-deeper than the rule below allows. A FIFO gates its entries only when they are
-16 bits wide or more, so the response FIFO is not gated. Registers with a reset
-are not gated.
+hence 118 registers. The registers below are not gated and keep their enable
+flip-flops where they have an enable:
 
-Each gate's test pin is ``scan_en``, so every core gate is open in shift.
-``test_mode`` reaches no core gate, and no gate is clocked by another. An
-enable must come from registers or ports through at most two levels of logic,
-not counting buffers and inverters, so that it settles early in the low phase
-of ``core_clk``. ``make check-gate-enables`` checks these rules on the
-synthesized netlist.
+* groups under 16 registers,
+* the ingress skid and head registers and ``m_axi_wdata``, whose enables run
+  6 to 8 levels of logic deep,
+* FIFO entries under 16 bits wide, so the response FIFO is not gated,
+* registers with a reset.
+
+Each gate's test pin is ``scan_en``, so every core gate is open while the
+chains shift and follows its enable in capture. ``test_mode`` reaches no core
+gate, and no gate is clocked by another. The design plan asks that an enable
+come from registers or ports through at most two levels of logic, not
+counting buffers and inverters, so that it settles early in the low phase of
+``core_clk``. Synthesis maps 113 of the 300 enables, each a valid ANDed with
+the decode of an index or pointer, into 3 to 5 levels. These are 89 of the 96
+tile store gates, 14 of the 16 verify held-buffer gates, 6 of the 14 verify
+FIFO gates and the 4 gates of the AXI writer's command FIFO. The depth is an
+open item with its figure of 5 levels.
+
+``make check-gate-enables`` checks the synthesized netlist. It fails on a test
+pin other than ``scan_en``, a test pin on ``test_mode``, a gate clocked by
+anything but ``core_clk`` or fewer than 300 gates, and prints the deepest
+enable, which ``make gate-enable-depth`` holds to two levels against its row
+in the list of open items.
+
+``make check-gate-timing`` times the enables of the gates in the routed
+layout against the clock at their pins, setup at ss and hold at ff in each of
+the three modes. On the release 1.1 layout the worst setup slack is
++1.722 ns, in mode A, and the worst hold slack +0.266 ns, and
+6 of 6 sessions pass (run 011).
 
 12 Floorplan
 ============
@@ -862,9 +907,13 @@ synthesis has 1.213 mm\ :sup:`2` of cells (section 14), so the placed area is
 5.06 um (11 sites) and 5.44 um (two rows) inside the die, which gives
 2961.8 x 2281.4 um, rounded up to 2970 x 2285 um (6.79 mm\ :sup:`2`, within the
 7 mm\ :sup:`2` limit). The core is then 2959.88 x 2274.12 um
-(6.731 mm\ :sup:`2`), and the starting utilization is 54.8%. The floorplan
-check holds it to 55% within one point, and the placed utilization to 68% at
-most. The outline is fixed at RTL freeze.
+(6.731 mm\ :sup:`2`), and the starting utilization is 54.8%. The outline is
+fixed at RTL freeze. The floorplan check holds the die and core to it, applies
+the rule of 55% within one point to the netlist that the outline was frozen
+on (54.82%), and holds the placed utilization to 68% at most. It prints the
+utilization of the netlist that it is given beside that figure. The clock
+gates of release 1.1 take the enable muxes out of 23,399 registers, and its
+gated netlist starts at 51.41% in the same outline.
 
 12.2 Macro placement
 --------------------
@@ -1034,12 +1083,18 @@ Sum                                              3.5 ns
 With the 5% late derate                          3.7 ns
 ===============================================  ==========
 
-This leaves 0.3 ns of margin. The trunk is an H-tree of
-``sky130_fd_sc_hd__clkbuf_16`` from the clock root, branching four ways at each
-of four levels into 256 leaf taps, on met3 and met4 at twice the usual width
-and spacing. Leaf buffers drive up to 20 sinks each, and leaves that arrive
-early are evened out by smaller buffers or delay cells. Skew within
-``core_clk`` must be 0.6 ns or less in each mode, shift included. Both figures
+This leaves 0.3 ns of margin. The trunk is built of
+``sky130_fd_sc_hd__clkinv_16``, which takes 0.3 to 0.55 ns a stage at ss on
+these loads where a ``clkbuf_16`` takes 0.5 to 0.7 ns. A root driver beside
+the clock root drives the way to the middle of the die, and an H-tree of three
+levels branches from there to the taps, on met3 and met4 at twice the usual
+width and spacing. The root driver and the three levels invert four times,
+so the taps see the clock's own edge, and the flow stops on an odd count of
+inversions. The trunk of the release 1.1 layout has 210 cells. The leaf
+level with its clock gates is given in section 13.2. Leaves that arrive early
+are evened out by delay cells, judged on both the rising and the falling
+edge. Skew within ``core_clk`` must
+be 0.6 ns or less in each mode, shift included. Both figures
 are measured on every routed layout by the clock latency check, in modes A and
 B and in shift at the slow, typical and fast corners, each with its own
 extracted parasitics. The insertion limit binds in modes A and B, and in shift
@@ -1047,7 +1102,48 @@ the insertion delay is reported for information. The results are kept in the
 run records (``runs/``), and the measured arrivals are published in Pamba-FBC
 Integration Notes, section 5.
 
-13.2 Memory port bandwidth
+13.2 Clock gates in the tree
+----------------------------
+
+Every leaf of the tree is a clock gate. Each of the 300 RTL gates of section
+11.5 is copied once for every cluster of at most 8 of its registers within
+150 um (half the width plus half the height of the cluster), and each copy is
+placed at its cluster's middle in place of the leaf buffer that the cluster
+would otherwise have. A gated register therefore passes as many stages as a
+plain one, and the gates add no stage to the insertion delay. The copies of
+one gate share its enable and test pin, so they open and close together.
+
+A ``sdlclkp_4`` with 8 registers and their wire leaves in 177 ps at ss and
+106 ps at tt, inside the flow's leaf limit of 0.18 ns at ss and the
+sign-off's 150 ps of clock slew at tt. A copy still over the leaf limit in
+the first estimate of the tree is split in two. No buffer or inverter follows
+a gate, since a stage there would delay its registers against the others and
+an inverter would hand them the falling edge.
+
+The registers without a gate and the SRAM clock pins hang on the same cell,
+``sdlclkp_4``, or ``sdlclkp_2`` for 3 registers or fewer, with its enable tied
+high through a ``conb_1``. The root driver's large input slows the combiner's
+falling edge, and with buffer leaves the falling edge reached the leaves 15 to
+128 ps after the rising one at ss in the placement estimate (run 013). The
+gate's rise lags its fall at ss and takes that lag back, where ``clkbuf_8``
+leaves left the low phase at ss about 20 to 25 ps short. The balance reads
+both edges and adds delay cells to early leaves.
+
+The tree of the release 1.1 layout holds 7,482 clock gates, the 300 RTL gates
+with their copies (5,920 gates whose enables are timed) and 1,562 leaves with
+the enable tied high, on 347 taps of at most 28 leaves each. In mode A at ss
+its insertion delay is 3.862 ns (minimum 3.473 ns, mean 3.668 ns), the skew
+0.389 ns and the worst clock-pin slew at tt 121.2 ps (run 011).
+
+The trial tree reached 3.658 ns at the register clock pins in the placement
+estimate, against a bar of 3.70 ns. Routed and extracted, its latest register
+arrived at 3.862 ns in mode A and 3.911 ns in mode B at ss with the late
+derate (run 013). The first layout, with taps of 20 leaves, gave 3.981 and
+4.027 ns, because the crowded branch nets of the last level extract at
+0.71 ohm/um against the estimate's 0.16 ohm/um. Taps of 28 leaves took that
+back.
+
+13.3 Memory port bandwidth
 --------------------------
 
 Noise frames, coded raw, need 776 bits every 8 cycles, which is 0.76 words a
@@ -1056,53 +1152,84 @@ outstanding burst of 16 beats gives only 0.16 beats a cycle. The AXI writer
 keeps up to 8 bursts outstanding, which covers 128 beats in that latency and
 leaves the W channel as the limit at one beat a cycle.
 
-13.3 Power and IR drop
+13.4 Power and IR drop
 ----------------------
 
 The plan estimated 128 mW, 88 mW for the macros (8 mW each) and about 40 mW for
-the logic. The routed block draws far more, mostly at the clock pins of its
-31,800 registers. The power measured on the testbench's workload is given below
-for the 1.0.1 layout at the typical corner (``tt_025C_1v80``, 1.80 V) and the
-fast corner (``ff_n40C_1v95``, 1.95 V, -40 C), from run 008 on the release
-build (run 010, commit e41f351). The activity comes from that build's sign-off,
-a gate-level simulation of the workload test in mode A, 6310 cycles at 108 MHz.
-Mode B was not simulated. Its figures are scaled from the mode A workload, with
-the same work in every ``core_clk`` cycle at 74.25 MHz, since the core takes a
-beat a cycle whichever source drives it. Each SRAM counts what its typical view
-gives and the 8 mW that the specification allows it for IR analysis.
+the logic. The routed block of release 1.0.1 drew 432.2 mW on the workload in
+mode A at the typical corner, 175.9 mW of it in its 31,800 registers and 93%
+of that at their clock pins, since 23,730 of them were enable flops clocked on
+every edge. Release 1.1 therefore gates the core's register groups (section
+11.5). Its goal is 330 mW or less in mode A at the typical corner, a goal of
+the sign-off configuration and not a locked limit.
 
-The following table gives the power by group in mW and the supply current,
-which is the power over the corner's supply.
+The power measured on the testbench's workload is given below for the release
+1.1 layout at the typical corner (``tt_025C_1v80``, 1.80 V) and the fast corner
+(``ff_n40C_1v95``, 1.95 V, -40 C), from ``make report-power`` on the release
+build (run 011), beside the figures of the 1.0.1 layout (run 008). The
+activity comes from the same build's sign-off, a gate-level simulation of the
+workload test in mode A at 108 MHz. Mode B was not simulated. Its figures are
+scaled from the mode A workload, with the same work in every ``core_clk``
+cycle at 74.25 MHz, since the core takes a beat a cycle whichever source
+drives it. The mode B figures of release 1.1 come from the corrected report
+on the release layout (commit after the release) with the same activity,
+where a pin on a clock that has a measured activity keeps it, scaled per
+``core_clk`` cycle like the data pins. Run 011's report gave every pin on a
+clock the full rate of the clock's port, which took the clock pins behind the
+gates as always running, and printed 347.4 mW at tt and 408.8 mW at ff for
+mode B. Each SRAM counts what its typical view gives and the 8 mW
+that the specification allows it for IR analysis. The clock tree group holds the
+trunk, the delay cells of the balance and the clock root with its three gates,
+and the clock gates group holds every gate of the tree, the copies of the 300
+core gates and the leaves with their enable tied high.
 
-==================================  =========  =========  =========  =========
-Group                               Mode A tt  Mode B tt  Mode A ff  Mode B ff
-==================================  =========  =========  =========  =========
-SRAMs                               141.0      124.5      165.4      146.1
-Clock tree                          81.4       56.1       93.5       64.5
-Registers                           175.9      121.2      203.2      140.0
-Other logic                         33.9       23.3       37.1       25.5
-Total                               432.2      325.1      499.3      376.1
-Supply current                      240.1 mA   180.6 mA   256.0 mA   192.9 mA
-==================================  =========  =========  =========  =========
+The following table gives the power by group in mW and the supply current at
+the typical corner.
+
+===============================  ===========  =============  ===========  =============
+Group                            Mode A, 1.1  Mode A, 1.0.1  Mode B, 1.1  Mode B, 1.0.1
+===============================  ===========  =============  ===========  =============
+SRAMs, views and 8 mW allowance  141.0        141.0          124.5        124.5
+Clock tree and clock root        43.4         81.4           29.9         56.1
+Clock gates                      44.0         0.0            30.2         0.0
+Registers                        54.6         175.9          37.6         121.2
+Registers, at their clock pins   46.2         162.9          31.8         112.2
+Other logic                      30.6         33.9           21.1         23.3
+Total                            313.7        432.2          243.2        325.1
+Supply current                   174.3 mA     240.1 mA       135.1 mA     180.6 mA
+===============================  ===========  =============  ===========  =============
+
+The following table gives the same figures at the fast corner.
+
+===============================  ===========  =============  ===========  =============
+Group                            Mode A, 1.1  Mode A, 1.0.1  Mode B, 1.1  Mode B, 1.0.1
+===============================  ===========  =============  ===========  =============
+SRAMs, views and 8 mW allowance  165.4        165.4          146.0        146.1
+Clock tree and clock root        49.5         93.5           34.0         64.5
+Clock gates                      53.5         0.0            36.8         0.0
+Registers                        63.1         203.2          43.4         140.0
+Registers, at their clock pins   53.6         188.1          36.9         129.6
+Other logic                      33.4         37.1           23.0         25.5
+Total                            364.9        499.3          283.2        376.1
+Supply current                   187.1 mA     256.0 mA       145.2 mA     192.9 mA
+===============================  ===========  =============  ===========  =============
 
 The SRAMs have a typical view only. At the fast corner their share is the
 view's figure at 1.8 V with its dynamic power and the 8 mW allowance scaled by
-(1.95 / 1.8)^2, and it is an estimate. The standard cells draw 14.7% more at
-the fast corner than at the typical one, and the current of mode A rises from
-240.1 to 256.0 mA, the largest of the four.
-
-The registers are the largest consumer, and 93% of their power is drawn at
-their clock pins. 23,730 of them are enable flops that hold their value
-through a data-enable mux and are clocked on every edge. Clock gates driven by
-the existing enables could recover about 116 mW in mode A and 80 mW in mode B
-at the typical corner, an estimate that leaves out the gates' own power. The
-gates are later work.
+(1.95 / 1.8)^2, and it is an estimate. The current of mode A at the fast
+corner, 187.1 mA, is the largest of the four. Mode B draws 25.2% less than
+release 1.0.1 at the typical corner and 24.7% less at the fast corner. The
+sign-off's own figure for mode A at the typical corner is 313.7 mW (run 011),
+against 432.1 mW for release 1.0.1 (run 010) and the goal of 330 mW.
 
 Static drop must be 3% or less on each rail, which is 54 mV. The block is one
 level, so the whole limit applies to its own grid from the feed points. At the
-mode A typical power of the release 1.0.1 layout the sign-off measured 19.0 mV
-(1.06%, run 010), and the drop was not analysed at the fast corner's current.
-The macro figures rest on the typical-only views and are estimates.
+mode A typical power of the release 1.1 layout the sign-off measured
+13.0 mV (0.72%) on ``VPWR`` and 12.8 mV
+(0.71%) on ``VGND`` (run 011), against 19.0 mV (1.06%) on
+``VPWR`` at 432.1 mW on the 1.0.1 layout (run 010). The drop was not analysed
+at the fast corner's current. The macro figures rest on the typical-only views
+and are estimates.
 
 14 Size
 =======
@@ -1244,25 +1371,27 @@ The project's own scripts cover the rest:
   fast corner. The SRAM models then give read data after the derated read arc
   of their Liberty view. With delays, every steady phase at the clock root's
   output differs slightly from half the source period. The timed runs fail
-  on any ``core_clk`` phase under 4.6295 ns, as the zero-delay runs do, and
-  also on any switch phase under the steady phase of its own source, less
-  10 ps, and they print the figures of both rules. Timing checks only report,
-  and a violation counts as a failure unless it is at a synchronizer's input.
-  A variant with plain AND gates in place of the latch clock gates must fail
-  the steady-phase rule on a cut phase, and a variant with the OR3 combiner
-  of release 1.0 must fail the half-period rule. The port budgets count from
-  the mean clock arrival over every register of the core clock (section
-  11.3), so in a timed run the stream and memory models follow each source
-  delayed by that mean, which the timing session that writes the delays
-  measures at the corner with the constraints of the mode that runs on the
-  source, mode A for ``sys_clk`` and mode B for ``vid_clk``. The models then drive
-  the inputs half a period after the core clock edge, which leaves the block
-  less time than its input budget. The handshake assertion runs in these
-  runs too, and a run in which it checks fewer than 24 changes fails. At ss
-  and ff the routed netlist passes every check but the half-period rule: the
-  steady ``sys_clk`` low phase is 4.6290 ns at ss and the high phase
-  4.6127 ns at ff. The SRAM read delay of these runs is the typical arc with
-  the 10% derate, not the ratio of section 11.4.
+  on any switch phase under the steady phase of its own source, less 10 ps,
+  and on every other check of the bench, and print the shortest ``core_clk``
+  phase. The steps ``switch-pulse-slow`` and ``switch-pulse-fast`` hold that
+  phase to 4.6295 ns, and a shortfall stays open only where the list of open
+  items holds a row for it with a figure no better than the run's. Timing
+  checks only report, and a violation counts as a failure unless it is at a
+  synchronizer's input. A variant with plain AND gates in place of the latch
+  clock gates must fail the steady-phase rule on a cut phase, and a variant
+  with the OR3 combiner of release 1.0 must fail the half-period step. The
+  port budgets count from the mean clock arrival over every register of the
+  core clock (section 11.3), so in a timed run the stream and memory models
+  follow each source delayed by that mean, which the timing session that
+  writes the delays measures at the corner with the constraints of the mode
+  that runs on the source, mode A for ``sys_clk`` and mode B for
+  ``vid_clk``. The models then drive the inputs half a period after the core
+  clock edge, which leaves the block less time than its input budget. The
+  handshake assertion runs in these runs too, and a run in which it checks
+  fewer than 24 changes fails. On the release 1.1 layout the shortest
+  ``core_clk`` phase is 4.6049 ns at ss and
+  4.6240 ns at ff (run 011). The SRAM read delay of these runs
+  is the typical arc with the 10% derate, not the ratio of section 11.4.
 * ``tests/scan`` shifts patterns through all 16 chains of the stitched
   netlist.
 * ``tests/xprop`` runs a four-state simulation of the RTL and of the netlist
@@ -1278,8 +1407,17 @@ The project's own scripts cover the rest:
   moved to the east edge, one pin moved to the north edge and an extra
   inverter in a chain link must each make it fail.
 * ``checks/clock_latency.tcl`` measures insertion delay and skew in modes A
-  and B and in shift at the slow, typical and fast corners. A chain of delay
-  cells in front of one register must make it fail.
+  and B and in shift at the slow, typical and fast corners, with the clock
+  pins of the clock gates apart from the registers. It also prints the steady
+  ``core_clk`` phases from ``sys_clk`` at the combiner's output and the
+  shortest at any register. The steps ``clock-root-phase`` and
+  ``clock-sink-phase`` hold these at each corner to half a ``sys_clk`` period
+  and to the figures of the 1.0.1 layout (section 8.1). A chain of delay cells
+  in front of one register must make the check and the sink-phase step fail.
+* ``checks/gate_enables.py`` holds the clock gates of the synthesized netlist
+  to the rules of section 11.5. A gate clocked by another gate, a test pin on
+  ``test_mode`` and an enable deeper than the netlist's deepest must each
+  make it or its depth step fail.
 * ``checks/flow_gate.py`` fails a layout run on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro, an unconnected supply, an
   unrouted net, a router DRC violation or negative slack that the pending list
@@ -1298,14 +1436,19 @@ for every value of every unknown in the reference. The RTL needs no unknown
 handling for this, because its only unknowns are the unused default arms of
 if and else-if chains and the verify FIFO read past its last entry, which
 ``fbc_verify`` forces to zero. Glitches and clock-domain crossings are outside
-this proof. A routed netlist with one gate changed must fail it.
+this proof. A routed netlist with one gate changed must fail it. The routed
+netlist of the release 1.1 layout gave no difference at any of its 1740
+compare points, with the tree's 5,620 gate copies folded into the 300 RTL
+gates and its 1,562 tied-high leaves made wires (``make equiv-layout`` in the
+CI run of the built commit).
 
 15.1 Mutant survivors
 ---------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic. The bench catches 29 and 19 of them. The two survivors are listed
-below, and neither can change an output.
+logic. On the gated RTL of release 1.1 the bench catches 27 and 19 of them,
+against bars of 26 and 14. The four survivors are listed below, and none can
+change an output.
 
 .. list-table::
    :header-rows: 1
@@ -1314,10 +1457,19 @@ below, and neither can change an output.
    * - Mutant
      - Change
      - Reason it survives
-   * - 13
+   * - 14
      - In ``fbc_hash``, bit 7 of the fold inverted where it is rotated by 19
      - Every tag is XORed with one constant
-   * - 104
+   * - 20
+     - In verify slice 4, one data bit of a write port of the held rows tied
+       to 0
+     - The port never writes that bit, since its write enable covers another
+       row
+   * - 22
+     - In ``fbc_commit``, ``row_bank`` loaded in every cycle instead of at row
+       entry
+     - It loads the value that it already holds
+   * - 105
      - In ``fbc_commit``, ``first_pending`` not reset
      - Its reset is redundant
 
@@ -1329,9 +1481,17 @@ steps 3 and 6). A way reads as valid only if it was written since reset,
 because the bucket valid bits are cleared by reset and a new way 1 is either
 an old valid way or zero. Every stored tag therefore carries the same constant
 as every compared tag, and A XOR c equals B XOR c exactly when A equals B.
-Matches, slots, forms and writes are unchanged under any input. The sign-off
-check's own proof cuts the hash table macro out, so it cannot follow a tag
-through it, and it gave no answer within its time limit.
+Matches, slots, forms and writes are unchanged under any input.
+
+Synthesis turns the gated held rows of a verify slice into an array with
+write ports. Mutant 20 ties to 0 a data bit of one such port in slice 4 at a
+position that the port never writes, since its write enable covers another
+row, so no register changes.
+
+``row_bank`` holds the bank of the row that the commit unit is filling. A
+tile's bank changes only when a frame's first tile starts, and that tile
+always enters a new row. Loaded in every cycle, the register therefore holds
+the same value in every cycle as when it is loaded at row entry.
 
 ``first_pending`` carries a frame's first-word mark from the frame's first
 chunk to the first word that the commit unit emits. It is read only where it is
@@ -1342,6 +1502,13 @@ discards beats until a configuration packet and a start of frame have been
 taken and tiles reach the commit unit in order. In that cycle the first-chunk
 mark is 1, so the emitted mark and the register's next value do not depend on
 what it held before reset, in operation and in test mode.
+
+The reasons above hold with ``scan_en`` at 0. Each survivor was also
+simulated in 12 runs of the bench against the unchanged RTL, and the traces at
+every port were equal. The sign-off check's own proof of survivors cannot run
+on the gated RTL, because synthesis turns the gated register arrays into
+memories, which the proof does not take. The simulations cover the bench's
+workloads only.
 
 Two lost resets were caught only after the ``reset`` run was extended.
 ``rows_in_flight`` counts row-table requests that the commit unit has
