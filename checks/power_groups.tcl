@@ -117,9 +117,11 @@ proc activity_key {object} {
 }
 
 # Mode B carries the workload over cycle for cycle: every pin keeps its duty
-# and toggles as often per core_clk cycle as in the run on sys_clk. A pin on
-# a clock takes the rate and duty measured at that clock's port, and a pin
-# that the mode holds constant (the closed sys_clk gate) does not toggle.
+# and toggles as often per core_clk cycle as in the run on sys_clk. That
+# holds for the clock pins behind the clock gates too, whose gates open in
+# the same cycles. A pin on a clock with no measured activity takes the rate
+# and duty measured at that clock's port, and a pin that the mode holds
+# constant (the closed sys_clk gate) does not toggle.
 set sys_period [get_property [get_clocks sys_clk] period]
 set vid_period [get_property [get_clocks vid_clk] period]
 set scale [expr {$sys_period / $vid_period}]
@@ -135,7 +137,7 @@ if {$mode eq "mode_b"} {
         if {$value in {0 1}} {
             sta::set_power_pin_activity $pin 0 $value
             dict incr carried constant
-        } elseif {[llength $clocks]} {
+        } elseif {[llength $clocks] && ![info exists ::so::activity($key)]} {
             lassign $::so::activity([lindex $clocks 0]) density duty
             sta::set_power_pin_activity $pin $density $duty
             dict incr carried clock
