@@ -26,7 +26,7 @@ module fbc_fifo #(
 
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
-  logic [WIDTH-1:0]        storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 

@@ -136,7 +136,7 @@ module fbc_lane
   // Tile stores
   // --------------------------------------------------------------------------
 
-  logic [767:0] tile_store [2];
+  logic [1:0][767:0] tile_store;
   tile_tag_t    slot_tag [2];
 
   // One gate per slot and beat. Beat 0 goes to the fill slot and later beats
@@ -273,7 +273,7 @@ module fbc_lane
   // Code buffers
   // --------------------------------------------------------------------------
 
-  logic [11:0][63:0] code_buffer [2];
+  logic [1:0][11:0][63:0] code_buffer;
   logic [10:0]       slot_length [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_code_slot

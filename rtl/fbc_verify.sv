@@ -55,7 +55,7 @@ module fbc_verify
 
   logic      arrival_buffer;
   logic      lookup_buffer;
-  tile_tag_t tile_tag [2];
+  tile_tag_t [1:0] tile_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,9 +322,9 @@ module fbc_verify
   // Verify FIFO
   // --------------------------------------------------------------------------
 
-  logic                    fifo_match [DEPTH];
-  logic [5:0]              fifo_slot  [DEPTH];
-  tile_tag_t               fifo_tag   [DEPTH];
+  logic [DEPTH-1:0]        fifo_match;
+  logic [DEPTH-1:0][5:0]   fifo_slot;
+  tile_tag_t [DEPTH-1:0]   fifo_tag;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic                    read_in_range;

@@ -36,7 +36,7 @@ module fbc_verify_slice (
   // --------------------------------------------------------------------------
 
   // Two tiles of four rows: the one being received and the one in verify
-  logic [31:0] held [2][4];
+  logic [1:0][3:0][31:0] held;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar row = 0; row < 4; row++) begin : g_row
