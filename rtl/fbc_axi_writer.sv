@@ -198,7 +198,10 @@ module fbc_axi_writer #(
     end
   end
 
-  assign issue       = candidate_valid && !m_axi_awvalid && port_open && !axi_hold;
+  // Mode control lowers axi_hold only in its run state, in which port_open
+  // is high, so !axi_hold implies port_open and the issue is one AND of three
+  // registers (the command FIFO's gates take it with one more bit)
+  assign issue       = candidate_valid && !m_axi_awvalid && !axi_hold;
   assign row_pop     = issue && candidate_table;
   assign data_issue  = issue && !candidate_table;
 

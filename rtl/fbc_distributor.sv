@@ -15,6 +15,7 @@ module fbc_distributor
   input  logic             beat_valid,
   input  logic [95:0]      beat_data,
   input  logic [2:0]       beat_index,
+  input  logic             beat_first,
   input  tile_tag_t        beat_tag,
   output logic             beat_ready,
 
@@ -23,6 +24,7 @@ module fbc_distributor
   output logic [LANES-1:0] lane_load,
   output logic [95:0]      lane_beat_data,
   output logic [2:0]       lane_beat_index,
+  output logic [7:0]       lane_beat_hot,
   output tile_tag_t        lane_beat_tag,
 
   // Hash and verify, which share the lane beat bus
@@ -47,7 +49,9 @@ module fbc_distributor
   // stale in the unsafe direction, because only a tile started here takes
   // room from a lane or the verify path, and the next start is at least
   // eight cycles later.
-  assign beat_ready = (beat_index != 3'd0) | start_allowed;
+  // beat_first is the ingress register that equals beat_index == 0, so the
+  // beat gate's enable is one level of logic from registers
+  assign beat_ready = ~beat_first | start_allowed;
   assign accept     = beat_valid & beat_ready;
 
   always_comb begin
@@ -78,6 +82,9 @@ module fbc_distributor
   end
 
   // Broadcast beat
+  // The beat registers hang on one gate. lane_beat_hot is the one-hot decode
+  // of lane_beat_index, written with it, so the clock gates of the lanes' tile
+  // stores and of the verify held rows take their beat as one register bit.
   logic beat_clk;
 
   fbc_clock_gate u_beat_gate (
@@ -90,6 +97,7 @@ module fbc_distributor
   always_ff @(posedge beat_clk) begin
     lane_beat_data  <= beat_data;
     lane_beat_index <= beat_index;
+    lane_beat_hot   <= 8'b1 << beat_index;
     lane_beat_tag   <= beat_tag;
   end
 

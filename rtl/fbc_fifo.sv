@@ -72,12 +72,24 @@ module fbc_fifo #(
 
   // Entries of 16 bits or more are gated one by one
   if (WIDTH >= 16) begin : g_gated
+    // One-hot copy of the write pointer, advanced with it, so each entry's
+    // gate takes the push and one register bit
+    logic [DEPTH-1:0] write_hot;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_hot <= DEPTH'(1);
+      end else if (push) begin
+        write_hot <= DEPTH'({write_hot, write_hot[DEPTH-1]});
+      end
+    end
+
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
       logic entry_clk;
 
       fbc_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push && write_pointer == POINTER_BITS'(entry)),
+        .enable    (push && write_hot[entry]),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );

@@ -20,6 +20,7 @@ module fbc_ingress
   output logic             beat_valid,
   output logic [95:0]      beat_data,
   output logic [2:0]       beat_index,
+  output logic             beat_first,
   output tile_tag_t        beat_tag,
   input  logic             beat_ready,
 
@@ -295,10 +296,12 @@ module fbc_ingress
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_index <= 3'd0;
+      beat_first <= 1'b1;
     end else begin
       beat_valid <= emit | (beat_valid & ~beat_ready);
       if (emit) begin
         beat_index <= beat_count;
+        beat_first <= beat_count == 3'd0;
       end
     end
   end

@@ -13,6 +13,7 @@ module fbc_lane
   input  logic         load,
   input  logic [95:0]  beat_data,
   input  logic [2:0]   beat_index,
+  input  logic [7:0]   beat_hot,
   input  tile_tag_t    beat_tag,
   output logic         free,
 
@@ -140,14 +141,15 @@ module fbc_lane
   tile_tag_t    slot_tag [2];
 
   // One gate per slot and beat. Beat 0 goes to the fill slot and later beats
-  // to the load slot, so each enable is a single AND of registers.
+  // to the load slot, so each enable is a single AND of registers: the load,
+  // the beat's bit of beat_hot (the one-hot decode of beat_index) and the slot.
   for (genvar s = 0; s < 2; s++) begin : g_tile_slot
     for (genvar b = 0; b < 8; b++) begin : g_beat
       logic beat_clk;
 
       fbc_clock_gate u_gate (
         .clk       (clk),
-        .enable    (load && beat_index == 3'(b) && (b == 0 ? fill_slot : load_slot) == 1'(s)),
+        .enable    (load && beat_hot[b] && (b == 0 ? fill_slot : load_slot) == 1'(s)),
         .scan_en   (scan_en),
         .gated_clk (beat_clk)
       );

@@ -16,6 +16,7 @@ module fbc_verify
   input  logic        hv_beat_valid,
   input  logic [95:0] hv_beat_data,
   input  logic [2:0]  hv_beat_index,
+  input  logic [7:0]  hv_beat_hot,
   input  tile_tag_t   hv_beat_tag,
   output logic        hv_ready,
 
@@ -79,7 +80,7 @@ module fbc_verify
     for (genvar beat = 0; beat < 8; beat++) begin : g_beat
       fbc_clock_gate u_gate (
         .clk       (clk),
-        .enable    (hv_beat_valid && hv_beat_index == 3'(beat) && arrival_buffer == 1'(b)),
+        .enable    (hv_beat_valid && hv_beat_hot[beat] && arrival_buffer == 1'(b)),
         .scan_en   (scan_en),
         .gated_clk (held_clk[b][beat / 2][beat % 2])
       );
@@ -326,6 +327,7 @@ module fbc_verify
   logic [DEPTH-1:0][5:0]   fifo_slot;
   tile_tag_t [DEPTH-1:0]   fifo_tag;
   logic [POINTER_BITS-1:0] write_pointer;
+  logic [DEPTH-1:0]        write_hot;      // one-hot copy of write_pointer, for the entries' gates
   logic [POINTER_BITS-1:0] read_pointer;
   logic                    read_in_range;
   logic [COUNT_BITS-1:0]   fifo_count;
@@ -342,7 +344,7 @@ module fbc_verify
 
     fbc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (combine_valid && write_pointer == POINTER_BITS'(entry)),
+      .enable    (combine_valid && write_hot[entry]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -361,6 +363,7 @@ module fbc_verify
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
+      write_hot     <= DEPTH'(1);
       read_pointer  <= '0;
       fifo_count    <= '0;
       reserved      <= '0;
@@ -368,6 +371,7 @@ module fbc_verify
     end else begin
       if (combine_valid) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_hot     <= DEPTH'({write_hot, write_hot[DEPTH-1]});
       end
       if (fifo_pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;

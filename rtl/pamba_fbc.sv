@@ -113,6 +113,7 @@ module pamba_fbc
   logic             beat_valid;
   logic [95:0]      beat_data;
   logic [2:0]       beat_index;
+  logic             beat_first;
   tile_tag_t        beat_tag;
   logic             beat_ready;
   logic [1:0][11:0] cfg_width;
@@ -137,6 +138,7 @@ module pamba_fbc
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_index         (beat_index),
+    .beat_first         (beat_first),
     .beat_tag           (beat_tag),
     .beat_ready         (beat_ready),
     .cfg_width          (cfg_width),
@@ -154,6 +156,7 @@ module pamba_fbc
   logic [LANES-1:0] lane_load;
   logic [95:0]      lane_beat_data;
   logic [2:0]       lane_beat_index;
+  logic [7:0]       lane_beat_hot;
   tile_tag_t        lane_beat_tag;
   logic             hv_ready;
   logic             hv_beat_valid;
@@ -167,12 +170,14 @@ module pamba_fbc
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_index      (beat_index),
+    .beat_first      (beat_first),
     .beat_tag        (beat_tag),
     .beat_ready      (beat_ready),
     .lane_free       (lane_free),
     .lane_load       (lane_load),
     .lane_beat_data  (lane_beat_data),
     .lane_beat_index (lane_beat_index),
+    .lane_beat_hot   (lane_beat_hot),
     .lane_beat_tag   (lane_beat_tag),
     .hv_ready        (hv_ready),
     .hv_beat_valid   (hv_beat_valid)
@@ -217,6 +222,7 @@ module pamba_fbc
     .hv_beat_valid (hv_beat_valid),
     .hv_beat_data  (lane_beat_data),
     .hv_beat_index (lane_beat_index),
+    .hv_beat_hot   (lane_beat_hot),
     .hv_beat_tag   (lane_beat_tag),
     .hv_ready      (hv_ready),
     .lookup_valid  (lookup_valid),
@@ -250,6 +256,7 @@ module pamba_fbc
       .load          (lane_load[lane]),
       .beat_data     (lane_beat_data),
       .beat_index    (lane_beat_index),
+      .beat_hot      (lane_beat_hot),
       .beat_tag      (lane_beat_tag),
       .free          (lane_free[lane]),
       .result_valid  (result_valid[lane]),
