@@ -112,14 +112,16 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-# The clock gate checks of the synthesized netlist, the flow through
+# The induction proofs of the registers that stand for decodes in the gate
+# enables, the clock gate checks of the synthesized netlist, the flow through
 # detailed routing with its gate, the early sign-off, the floorplan check and
 # the routed netlist's equivalence, each with its bad inputs, the rows of
 # signoff/pending and the corner rule of the written constraints. The depth
 # step reads the gate check's log, so it follows it. The clock check, the
 # clock gates' enable timing, the hand-off views, the layout simulations and
 # the timed switch runs belong to make signoff.
-CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows test-handoff-corner bench synth \
+CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows test-handoff-corner bench \
+            check-invariants test-invariants synth \
             check-gate-enables gate-enable-depth test-gate-enables \
             flow-final flow-parasitics early check-floorplan test-floorplan-check flow-gate test-flow-gate \
             test-fold-clock-gates equiv-layout test-equiv-layout
