@@ -173,13 +173,27 @@ equiv-layout: flow-final
 	$(MAKE) eqcheck-synth EQCHECK_NETLIST=build/eqcheck/fold/7_final.v EQCHECK_DIR=build/eqcheck/layout \
 	    $(EQUIV_LAYOUT_WORDS)
 
-# Bad input: one gate changed in a copy of the routed netlist, which the proof has to refute
+# Bad inputs: one gate changed in a copy of the routed netlist. The first
+# NAND2 in file order feeds lane 5's coder state, whose change reaches a
+# port only many cycles later, and there the search ends with no answer
+# (exit 2). That fails the proof but refutes nothing, so this case only has
+# to fail. The first NAND2 within three levels of an output register has to
+# be refuted.
+EQUIV_FLIPS := first:no-pass observable:different
+
 test-equiv-layout: flow-final
-	@mkdir -p build/eqcheck/flipped
-	python3 tests/cases/equiv_flipped_gate.py $(FLOW_BUILD)/7_final.v build/eqcheck/flipped/flipped.v
-	python3 checks/fold_clock_gates.py build/eqcheck/flipped/flipped.v build/eqcheck/flipped/7_final.v
-	$(MAKE) eqcheck-synth EQCHECK_NETLIST=build/eqcheck/flipped/7_final.v \
-	    EQCHECK_DIR=build/eqcheck/layout_flipped EQCHECK_EXPECT=different $(EQUIV_LAYOUT_WORDS)
+	@status=0; \
+	for flip in $(EQUIV_FLIPS); do \
+	    case=$${flip%%:*}; expect=$${flip##*:}; \
+	    mkdir -p build/eqcheck/flipped_$$case; \
+	    python3 tests/cases/equiv_flipped_gate.py $(FLOW_BUILD)/7_final.v build/eqcheck/flipped_$$case/flipped.v \
+	        $$([ $$case = observable ] && echo --observable) || { status=1; continue; }; \
+	    python3 checks/fold_clock_gates.py build/eqcheck/flipped_$$case/flipped.v \
+	        build/eqcheck/flipped_$$case/7_final.v || { status=1; continue; }; \
+	    $(MAKE) --no-print-directory eqcheck-synth EQCHECK_NETLIST=build/eqcheck/flipped_$$case/7_final.v \
+	        EQCHECK_DIR=build/eqcheck/layout_flipped_$$case EQCHECK_EXPECT=$$expect $(EQUIV_LAYOUT_WORDS) || status=1; \
+	done; \
+	exit $$status
 
 # The team's tools must be installed; a missing one fails here
 tools-present:

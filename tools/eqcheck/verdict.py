@@ -27,7 +27,7 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--status", type=int, required=True)
-    parser.add_argument("--expect", choices=["equivalent", "different"], required=True)
+    parser.add_argument("--expect", choices=["equivalent", "different", "no-pass"], required=True)
     parser.add_argument("report")
     args = parser.parse_args()
 
@@ -45,6 +45,15 @@ def main():
 
     if code != args.status:
         return fail(f"the report says exit {code}, the run ended with {args.status}")
+
+    # Bad input whose change the search may not reach: any end but a pass,
+    # a refusal or a run that could not start
+    if args.expect == "no-pass":
+        if args.status not in (1, 2) or verdict not in ("NOT-EQUIVALENT", "INCONCLUSIVE"):
+            return fail(f"the changed netlist ended {verdict} (exit {args.status}) after {wall:.0f} s")
+        print(f"PASS equivalence: the changed netlist did not pass, {verdict} (exit {args.status}) "
+              f"after {wall:.0f} s, {report.get('why', '')}")
+        return 0
 
     # Bad input: the proof has to find the change, not just give up
     if args.expect == "different":
