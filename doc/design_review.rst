@@ -317,9 +317,9 @@ or file. The fix column gives the design as built.
        176 of 432 mW, 93% of it at their clock pins.
      - Medium
      - Release 1.1 gates every group of 16 or more registers with a common
-       enable, 300 gates for 23,399 of 31,800 registers (Pamba-FBC
+       enable, 300 gates for 23,407 of 31,825 registers (Pamba-FBC
        Specification, section 11.5), with a goal of 330 mW in mode A at tt.
-     - ``make report-power``, run 011 (313.7 mW)
+     - ``make report-power``, run 011 (312.7 mW)
    * - G6
      - The supply figures were given at the typical corner only.
      - Medium
@@ -355,10 +355,10 @@ or file. The fix column gives the design as built.
        place of the leaf buffer, so the tree gains no stage. A copy still
        over 0.18 ns at ss in the first estimate is split in two.
      - ``make check-clock``, the sign-off's clock-pin slew at tt, run 011
-       (3.862 ns in mode A at ss, 121.2 ps at
+       (3.845 ns in mode A at ss, 142.1 ps at
        tt)
    * - H2
-     - The gates take the enable muxes out of 23,399 registers, and the cell
+     - The gates take the enable muxes out of about 23,400 registers, and the cell
        area at synthesis falls from 1,215,877 to 986,784 um\ :sup:`2`. In the
        frozen outline the gated netlist falls below the floorplan check's
        55% starting utilization within one point.
@@ -368,7 +368,7 @@ or file. The fix column gives the design as built.
        the given netlist's utilization beside it.
      - ``make check-floorplan``, ``make test-floorplan-check`` (a moved
        outline among the bad inputs), CI of the built commit
-       (51.41% for the gated netlist)
+       (51.43% for the gated netlist of the release)
    * - H3
      - The plan drove the gates' test pins from ``test_mode``, which holds
        every gate open through capture as well as shift, so no scan pattern
@@ -425,7 +425,8 @@ or file. The fix column gives the design as built.
        commit of its documents, which differs from the built commit only in
        ``doc/``, ``runs/`` and the README. ``make signoff`` runs to its end,
        and the run record keeps its exit status.
-     - Run 011 (exit status 2)
+     - Run 011 (exit status 0, with seven own figures open under their
+       rows, so not signed off)
    * - J3
      - ``sys_clk`` took the NAND3's input ``C``, which the specification
        called the input nearest the output. The device of ``C`` is next to
@@ -437,9 +438,11 @@ or file. The fix column gives the design as built.
        the best of 12 variants timed at ss, tt and ff on the 1.0.1 layout.
        ``clock-root-phase`` judges the combiner's output at each corner, tt
        included, against a row of its own.
-     - ``make report-clock-root``, ``make test-clock-root``, run 012,
-       ``make clock-root-phase``, run 011 (4.6036,
-       4.6265 and 4.6236 ns)
+     - ``make report-clock-root``, ``make test-clock-root``, runs 012 and
+       014 (on the release layout ``B`` was best by 12.5 ps at ss, but its
+       own layout failed the timed switch run),
+       ``make clock-root-phase``, run 011 (4.5956,
+       4.6251 and 4.6233 ns)
    * - J4
      - The clock check printed the shortest ``core_clk`` phase at a register
        clock pin, 4.5363 ns at ss in run 010, but no rule held it, so a later
@@ -451,8 +454,8 @@ or file. The fix column gives the design as built.
        back the root driver's lag, and the balance counts both edges of every
        leaf.
      - ``make clock-sink-phase``, ``make test-clock-sink-phase`` (a delayed
-       register), run 011 (4.5491, 4.5908 and
-       4.5970 ns)
+       register), run 011 (4.5317 ns at ss, open under its row, 4.5862 and
+       4.6037 ns at tt and ff)
    * - J5
      - In ``shift`` ``rst_n`` drives the core registers directly, yet it was
        bounded as an asynchronous input to one ``sys_clk`` period. That left
@@ -467,8 +470,8 @@ or file. The fix column gives the design as built.
        timed with the pin's driver and transition, and the model check
        applies it with each model in a timing session.
      - Sign-off of ``shift``, ``make check-models``,
-       ``make check-constraints``, run 011 (recovery +16.28 ns
-       at ss, removal +0.43 ns at ff)
+       ``make check-constraints``, run 011 (recovery +15.16 ns
+       at ss, removal +0.34 ns at ff)
    * - J6
      - The specification and the timed bench took the port budgets from the
        mean clock arrival at the 441 port registers, while the sign-off and

@@ -65,7 +65,7 @@ the ones just built.
      - Verilog of the routed block, with and without supply pins
      - Equivalence with the RTL (``make equiv-layout``),
        no difference at any of its 1740 compare points, with the tree's
-       5,620 gate copies folded into the 300 RTL gates and its 1,562
+       5,639 gate copies folded into the 300 RTL gates and its 1,559
        tied-high leaves made wires (CI run of the built commit)
    * - SPEF
      - Parasitics of the routed block at each corner, extracted with the
@@ -101,13 +101,13 @@ with the fragment applied. The results on the release layout are given below
 ======  ====  ====================  ===========================
 Mode    Arcs  Worst difference, ss  Worst difference, tt and ff
 ======  ====  ====================  ===========================
-mode_a  688   -21.3 ps              -12.8 ps (tt), -8.8 ps (ff)
-mode_b  688   +18.6 ps              +10.9 ps (tt), +7.1 ps (ff)
-shift   693   +22.0 ps              +12.9 ps (tt), +8.7 ps (ff)
+mode_a  688   -21.2 ps              -14.1 ps (tt), -9.7 ps (ff)
+mode_b  688   +19.1 ps              +11.6 ps (tt), +7.6 ps (ff)
+shift   693   +21.8 ps              +13.5 ps (tt), +9.1 ps (ff)
 ======  ====  ====================  ===========================
 
-In ``shift`` at ss 32 input setup arcs exceed the tolerance of 20 ps by
-up to 0.934 ps. This is an open item of the release
+In ``shift`` at ss 30 input setup arcs exceed the tolerance of 20 ps by
+up to 1.064 ps. This is an open item of the release
 (Pamba-FBC Release Notes, section 1.2).
 
 3 Clocks and reset
@@ -170,9 +170,9 @@ conditions at the boundary:
 ======  =======================  ======================  =============================
 Corner  Root output, high / low  Shortest at a register  Shortest at a register, 1.0.1
 ======  =======================  ======================  =============================
-ss      4.6554 / 4.6036 ns       4.5491 ns               4.5363 ns
-tt      4.6325 / 4.6265 ns       4.5908 ns               4.5501 ns
-ff      4.6236 / 4.6354 ns       4.5970 ns               4.5708 ns
+ss      4.6634 / 4.5956 ns       4.5317 ns               4.5363 ns
+tt      4.6339 / 4.6251 ns       4.5862 ns               4.5501 ns
+ff      4.6233 / 4.6357 ns       4.6037 ns               4.5708 ns
 ======  =======================  ======================  =============================
 
 Without delays, the shortest ``core_clk`` pulse in twelve switches is
@@ -180,12 +180,13 @@ Without delays, the shortest ``core_clk`` pulse in twelve switches is
 including switches where an edge of one source falls within 0.5 ns of an edge
 of the other. With the layout's delays, the switch runs hold every switch
 phase to the steady phase of its source, and their shortest ``core_clk``
-phase is 4.6049 ns at ss and 4.6240 ns at ff
+phase is 4.5974 ns at ss and 4.6236 ns at ff
 (run 011).
 A phase under 4.6295 ns at the combiner's output or in a timed switch run is
 an open item of the release, given with its figure in Pamba-FBC Release
 Notes, section 1.2. The phase at a register may not fall below the figure of
-the 1.0.1 layout at its corner.
+the 1.0.1 layout at its corner. At ss it does by 4.6 ps, which is also an
+open item.
 
 3.2 Reset
 ---------
@@ -396,9 +397,9 @@ over every register.
 ==========  ============  ==========  ==========  ==========
 Mode        Clock         ss          tt          ff
 ==========  ============  ==========  ==========  ==========
-``mode_a``  ``sys_clk``   3.483 ns    1.980 ns    1.360 ns
-``mode_b``  ``vid_clk``   3.529 ns    2.008 ns    1.380 ns
-``shift``   ``scan_clk``  3.481 ns    1.984 ns    1.366 ns
+``mode_a``  ``sys_clk``   3.471 ns    1.965 ns    1.346 ns
+``mode_b``  ``vid_clk``   3.520 ns    1.995 ns    1.367 ns
+``shift``   ``scan_clk``  3.469 ns    1.969 ns    1.352 ns
 ==========  ============  ==========  ==========  ==========
 
 Every output comes straight from a register, and no ready signal depends
@@ -410,9 +411,9 @@ below.
 ======  =========  ===============  ================  =========
 Mode    Setup, ss  Input setup, ss  Output setup, ss  Hold, ff
 ======  =========  ===============  ================  =========
-mode_a  +0.266 ns  +0.505 ns        +1.154 ns         +0.082 ns
-mode_b  +2.442 ns  +2.906 ns        +3.139 ns         +0.082 ns
-shift   +6.459 ns  +16.282 ns       +15.805 ns        +0.082 ns
+mode_a  +0.508 ns  +0.770 ns        +1.103 ns         +0.075 ns
+mode_b  +2.480 ns  +3.171 ns        +3.087 ns         +0.074 ns
+shift   +6.288 ns  +15.162 ns       +15.753 ns        +0.075 ns
 ======  =========  ===============  ================  =========
 
 The path behind each worst slack is named in the record of run 011. In
@@ -444,8 +445,8 @@ the routed layout are given below.
 ========================  ==========  ==========  ==========
 Pin and modes             ss          tt          ff
 ========================  ==========  ==========  ==========
-``clk_sel``, every mode   0.4177 ns   0.2240 ns   0.1473 ns
-``rst_n``, modes A and B  0.6238 ns   0.3414 ns   0.2236 ns
+``clk_sel``, every mode   0.2452 ns   0.1330 ns   0.0881 ns
+``rst_n``, modes A and B  0.5552 ns   0.3099 ns   0.2063 ns
 ========================  ==========  ==========  ==========
 
 In test mode ``rst_n`` acts on the core flops directly. In ``shift`` it is
@@ -454,10 +455,9 @@ models of ``shift`` carry its recovery and removal arcs against ``scan_clk``,
 and the fragment sets nothing on it. Its release reaches the three reset
 synchronizers asynchronously in ``shift`` too, and test mode bypasses the
 core's, so their recovery and removal arcs are disabled in that mode only. On
-the routed layout of run 011 ``rst_n`` keeps +16.28 ns of
-recovery and +1.29 ns of removal slack at the core flops
-at ss, and +20.59 and +0.43 ns at
-ff. ``test_mode`` is static and has no arc. ``scan_en`` and ``scan_clk`` have
+the routed layout of run 011 ``rst_n`` keeps +15.16 ns of
+recovery slack at the core flops at ss and +0.34 ns of removal slack at ff
+(``make check-constraints``). ``test_mode`` is static and has no arc. ``scan_en`` and ``scan_clk`` have
 no arc in the models of modes A and B, where case analysis holds them.
 
 5 Clock latency
@@ -473,15 +473,15 @@ B, and skew within ``core_clk`` is limited to 0.6 ns in every mode.
 ======  ======  ========  ========  ========  ========
 Mode    Corner  Minimum   Mean      Maximum   Skew
 ======  ======  ========  ========  ========  ========
-mode_a  ss      3.473 ns  3.668 ns  3.862 ns  0.389 ns
-mode_a  tt      1.952 ns  2.086 ns  2.199 ns  0.247 ns
-mode_a  ff      1.329 ns  1.433 ns  1.514 ns  0.185 ns
-mode_b  ss      3.522 ns  3.717 ns  3.911 ns  0.389 ns
-mode_b  tt      1.981 ns  2.115 ns  2.229 ns  0.247 ns
-mode_b  ff      1.349 ns  1.453 ns  1.535 ns  0.185 ns
-shift   ss      3.470 ns  3.665 ns  3.859 ns  0.389 ns
-shift   tt      1.956 ns  2.090 ns  2.203 ns  0.247 ns
-shift   ff      1.334 ns  1.438 ns  1.519 ns  0.185 ns
+mode_a  ss      3.472 ns  3.655 ns  3.845 ns  0.373 ns
+mode_a  tt      1.937 ns  2.070 ns  2.180 ns  0.242 ns
+mode_a  ff      1.317 ns  1.418 ns  1.493 ns  0.176 ns
+mode_b  ss      3.523 ns  3.707 ns  3.897 ns  0.373 ns
+mode_b  tt      1.968 ns  2.101 ns  2.211 ns  0.242 ns
+mode_b  ff      1.339 ns  1.440 ns  1.514 ns  0.176 ns
+shift   ss      3.469 ns  3.652 ns  3.842 ns  0.373 ns
+shift   tt      1.941 ns  2.074 ns  2.184 ns  0.242 ns
+shift   ff      1.323 ns  1.424 ns  1.498 ns  0.176 ns
 ======  ======  ========  ========  ========  ========
 
 The latencies of release 1.0.1 were 3.380, 3.547 and 3.664 ns (minimum, mean
@@ -514,14 +514,10 @@ on the release build (run 011), with the totals of release 1.0.1 (run 008)
 beneath. The activity is that of the release sign-off's power check, a
 gate-level simulation of the workload test in mode A at 108 MHz on the
 release netlist. Mode B was not simulated. It carries the same work in every
-``core_clk`` cycle at 74.25 MHz, scaled from the mode A workload. The mode B
-figures come from the corrected report on the release layout (commit after
-the release), with the same activity. Run 011's report printed 347.4 mW at
-tt and 408.8 mW at ff for mode B, because its mode B rule gave every pin on
-a clock the full rate of the clock's port and so took the clock pins behind
-the gates as always running. The corrected rule keeps the measured activity
-of such pins, scaled per ``core_clk`` cycle like the data pins, and leaves
-mode A unchanged. Each SRAM
+``core_clk`` cycle at 74.25 MHz, scaled from the mode A workload, and a
+clock pin keeps its measured activity per ``core_clk`` cycle like the data
+pins, so the clock pins behind the gates are not taken as always running.
+Each SRAM
 adds the 8 mW that the specification allows for it in IR analysis to what its
 typical view gives.
 
@@ -539,26 +535,26 @@ Group                            Mode A tt  Mode B tt  Mode A ff  Mode B ff
 ===============================  =========  =========  =========  =========
 Supply                           1.80 V     1.80 V     1.95 V     1.95 V
 SRAMs, views and 8 mW allowance  141.0      124.5      165.4      146.0
-Clock tree and clock root        43.4       29.9       49.5       34.0
-Clock gates                      44.0       30.2       53.5       36.8
-Registers                        54.6       37.6       63.1       43.4
-Other logic                      30.6       21.1       33.4       23.0
-Total                            313.7      243.2      364.9      283.2
-Supply current                   174.3 mA   135.1 mA   187.1 mA   145.2 mA
+Clock tree and clock root        42.3       29.1       48.2       33.1
+Clock gates                      44.1       30.3       53.6       36.9
+Registers                        54.8       37.7       63.3       43.6
+Other logic                      30.5       21.0       33.3       22.9
+Total                            312.7      242.5      363.9      282.5
+Supply current                   173.7 mA   134.7 mA   186.6 mA   144.9 mA
 Total, release 1.0.1             432.2      325.1      499.3      376.1
 Supply current, release 1.0.1    240.1 mA   180.6 mA   256.0 mA   192.9 mA
 ===============================  =========  =========  =========  =========
 
 The typical corner is ``tt_025C_1v80`` with ``7_final.typical.spef``, and the
 fast corner ``ff_n40C_1v95`` (-40 C) with ``7_final.fast.spef``. The chip grid
-must be sized for 187.1 mA, mode A at the fast corner, through
+must be sized for 186.6 mA, mode A at the fast corner, through
 the feed points of section 6.1.
 
 Static IR drop on each rail is limited to 3% of 1.8 V, which is 54 mV. The
 block is flat, so it owns the whole of that share, from its feed points to its
 cells and macros. At the mode A typical power of the release 1.1 layout
-(313.7 mW), run 011 measured 13.0 mV
-(0.72%) on ``VPWR`` and 12.8 mV (0.71%) on
+(312.7 mW), run 011 measured 13.0 mV
+(0.72%) on ``VPWR`` and 12.7 mV (0.71%) on
 ``VGND``. Release 1.0.1 gave 19.0 mV on ``VPWR`` at 432.1 mW. The drop was not
 analysed at the fast corner's current. The drop of the chip grid up to the
 feed points adds to it and must be budgeted at the chip level.
@@ -588,8 +584,8 @@ be 0, and ``scan_in`` is ignored.
      - 25 MHz shift clock
 
 The chains are stitched by location after placement, and their order is
-written with the final views. The 16 chains hold 31,774
-registers, 1985 to 1986 each, and the scan shift simulation of the routed
+written with the final views. The 16 chains hold 31,799
+registers, 1987 to 1988 each, and the scan shift simulation of the routed
 netlist passes all of them (run 011). Every core clock gate is open while
 ``scan_en`` is 1, so a shift clocks every register on the chains, and in
 capture each gate follows its own enable. The registers of the clock root and both stages of every synchronizer
@@ -607,17 +603,16 @@ supply feed points are those of release 1.0.1. What changes for the chip is
 listed below.
 
 * The core's register groups are clock gated. Power in mode A at the typical
-  corner falls from 432.2 to 313.7 mW and the current at the fast
-  corner from 256.0 to 187.1 mA (section 6.2). In mode B the
-  power at the typical corner falls from 325.1 to 243.2 mW and the current
-  at the fast corner from 192.9 to 145.2 mA, by the corrected report on the
-  release layout (commit after the release). The largest current is mode A's
-  at the fast corner, 187.1 mA.
+  corner falls from 432.2 to 312.7 mW and the current at the fast
+  corner from 256.0 to 186.6 mA (section 6.2). In mode B the
+  power at the typical corner falls from 325.1 to 242.5 mW and the current
+  at the fast corner from 192.9 to 144.9 mA. The largest current is mode A's
+  at the fast corner, 186.6 mA.
 * The clock tree is new, and every leaf is a clock gate. The neighbouring
   trees must be balanced against the latencies of section 5, not those of
   1.0.1.
 * ``sys_clk`` is on the clock root's NAND3 input ``A``, which changes the
-  steady phases of ``core_clk`` (section 3.1).
+  steady phases of ``core_clk`` (section 3.1). ``vid_clk`` is on ``B``.
 * The port budgets count from the mean clock arrival over every register
   (section 4.2), as the constraints and the sign-off of 1.0.1 already did.
   The constraints stop with an error when ``pamba_fbc_corner`` is not set,
@@ -638,25 +633,22 @@ The limitations below apply to every view and figure of the release.
   corners read it with a 10% derate, so every path into or out of an SRAM, in
   the block and in its models, is an estimate at those corners. Timed again
   with the macro scaled by the standard cells' own ratio between corners
-  (1.653 at ss, 0.681 at ff), the SRAM paths of the release 1.1 layout keep a
-  least setup margin of +2.249 ns and a least hold margin of
-  +0.152 ns (run 011), an analysis beside the sign-off.
+  (1.584 at ss, 0.693 at ff), the SRAM paths of the release 1.1 layout keep a
+  least setup margin of +1.875 ns and a least hold margin of
+  +0.165 ns (run 011), an analysis beside the sign-off.
 * Power rests on the workload of the testbench in mode A and on the typical
   SRAM view. The mode B figure carries the same activity per ``core_clk``
-  cycle at the lower frequency and comes from the corrected report on the
-  release layout, not from run 011, and the SRAMs' share at ff is scaled from
+  cycle at the lower frequency, and the SRAMs' share at ff is scaled from
   their typical figure. Glitch power and the slow corner are not counted.
 * With the layout's delays the steady ``core_clk`` phases may fall short of
   half a ``sys_clk`` period (section 3.1). A shortfall at the clock root's
   output is an open item of the release with its figure. At the register
   clock pins the phases are held only to the figures of the 1.0.1 layout,
-  which lie up to 93 ps under half a period.
-* 113 of the 300 clock gates have enables 3 to 5 levels of logic deep, where
-  the design plan allows two. The sign-off times each as a clock gating
-  check, and the depth is an open item of the release.
+  which lie up to 93 ps under half a period, and at ss this layout misses
+  that figure by 4.6 ps, an open item with its figure.
 * In ``shift`` the three reset synchronizers take ``rst_n`` with no bound and
   no recovery or removal check (section 4.3). The core flops' checks against
   ``scan_clk`` hold the same net.
-* In ``shift`` at ss 32 input setup arcs of the timing models miss the
-  model check's tolerance by up to 0.934 ps (section 2).
+* In ``shift`` at ss 30 input setup arcs of the timing models miss the
+  model check's tolerance by up to 1.064 ps (section 2).
 * Metal density was not checked, and the block has no metal fill.

@@ -10,32 +10,30 @@ Pamba-FBC Release Notes
 =============
 
 Release 1.1 of Pamba-FBC is the commit of the repository that adds these notes. It
-differs from the built commit c68118d only in ``doc/``, ``runs/`` and
+differs from the built commit 3b6cceb only in ``doc/``, ``runs/`` and
 ``README.md``, which hold the records and documents of the release. A clean
 checkout of the built commit, built from an empty folder with
 ``make signoff SIGNOFF_ARGS=--record``, gave the routed block and its views,
-ran the whole sign-off, which ended SIGNOFF OPEN (29 checks passed, the lock
-among them, and the ``rtl`` check open under its ``tool:`` row), and ran the project's own checks beside
-and after it, which closed with ``signoff: 21 passed, 0 failed`` and
-``signoff: 4 passed, 0 failed``. ``make signoff`` ran to its end and exited
-with status 2. The same checkout then started the release run
-(``signoff run signoff/pamba_fbc.toml --release``), which had not ended when
-these notes were written, so no verdict of the release bars is given. Both
-runs are recorded as run 011.
+ran the whole sign-off, which ended SIGNOFF PASS (30 checks passed, the lock
+among them), and ran the project's own checks beside and after it, which
+closed with ``signoff: 21 passed, 0 failed`` and ``signoff: 4 passed, 0
+failed``. ``make signoff`` ran to its end and exited with status 0. The same
+checkout then ran the release run (``signoff run signoff/pamba_fbc.toml
+--release``), which ended SIGNOFF PASS (31 checks, with the 17 recorded
+figures) and exited with status 0. Both runs are recorded as run 011.
 
-Release 1.1 is not signed off, because the sign-off ended SIGNOFF OPEN with
-its ``rtl`` check open under a ``tool:`` row, the release run gave no
-verdict, and seven figures of the project's own are open.
-They are ``switch-pulse-slow`` at 4.6049 ns and ``switch-pulse-fast`` at
-4.6240 ns, ``clock-root-phase-slow``, ``-typical`` and ``-fast`` at 4.6036,
-4.6265 and 4.6236 ns, each against the rule of 4.6295 ns or more,
-``gate-enable-depth`` at 5 levels against 2 levels or fewer, and
-``model-arc-excess`` at 0.934 ps over the model check's tolerance, where the
-rule allows none.
+Release 1.1 is not signed off, because seven figures of the project's own
+are open, each under its row. They are ``switch-pulse-slow`` at 4.5974 ns
+and ``switch-pulse-fast`` at 4.6236 ns, ``clock-root-phase-slow``,
+``-typical`` and ``-fast`` at 4.5956, 4.6251 and 4.6233 ns, each against the
+rule of 4.6295 ns or more, ``clock-sink-phase-slow`` at 4.5317 ns against
+the 1.0.1 figure of 4.5363 ns, and ``model-arc-excess`` at 1.064 ps over the
+model check's tolerance, where the rule allows none. Every check of the
+sign-off command passed.
 
 Release 1.1 gates the core's register groups, 300 latch clock gates for
-23,399 of the 31,800 registers. On the workload in mode A at the typical
-corner the block draws 313.7 mW, against 432.2 mW for release
+23,407 of the 31,825 registers. On the workload in mode A at the typical
+corner the block draws 312.7 mW, against 432.2 mW for release
 1.0.1 and a goal of 330 mW.
 
 1.1 Changes from release 1.0.1
@@ -48,7 +46,10 @@ unchanged on the gated RTL.
 * Every group of 16 or more core registers with a common enable is clocked
   through a latch clock gate (``sky130_fd_sc_hd__sdlclkp_4``), whose ``GATE``
   pin takes the enable and ``SCE`` takes ``scan_en``. The 300 gates clock
-  23,399 of the 31,800 registers. Groups under 16, groups with a reset, the
+  23,407 of the 31,825 registers. Where an enable needs the decode of a beat
+  index or a write pointer, a register holds that decode, and
+  ``make check-invariants`` proves it equal to what it stands for, so no
+  enable is deeper than two levels of logic. Groups under 16, groups with a reset, the
   ingress skid and head registers and ``m_axi_wdata`` keep their enable
   flip-flops.
 * Every leaf of the clock tree is a clock gate. Each RTL gate is copied once
@@ -56,17 +57,19 @@ unchanged on the gated RTL.
   where the cluster's leaf buffer would, so the tree gains no stage. The plain
   registers and the SRAM clock pins hang on the same cell with its enable tied
   high, since its rise lags its fall at ss and so takes back the lag of the
-  root driver. The tree holds 7,482 gates on 347 taps, and its balance reads
+  root driver. The tree holds 7,498 gates on 340 taps, and its balance reads
   both edges.
 * ``make check-gate-timing`` times the gates' enables on the routed layout,
   setup at ss and hold at ff in every mode, as a step of ``make signoff``.
 * ``sys_clk`` takes input ``A`` of the clock root's NAND3 in place of ``C``,
-  the best of 12 variants timed on the 1.0.1 layout (run 012).
+  the best of 12 variants timed on the 1.0.1 layout (run 012). On the
+  release layout ``B`` gave a longer shortest phase at ss, but its own layout
+  failed the timed switch run (run 014).
 * A row of the project's own in ``signoff/pending`` now holds a measured
   figure and excuses that figure alone. The timed switch runs fail on every
   other rule, and figure steps judge the shortest switch pulse, the steady
-  phases at the combiner's output and at the registers per corner, and the
-  clock gates' enable depth.
+  phases at the combiner's output and at the registers per corner, the
+  model arcs and the clock gates' enable depth.
 * ``make check-gate-enables`` holds every gate's test pin, clock and count in
   the synthesized netlist, and ``make gate-enable-depth`` its deepest enable.
 * ``make report-power`` gives power and supply current by group, with the
@@ -85,6 +88,10 @@ unchanged on the gated RTL.
   an error when no corner is named.
 * The testbench files and the test cases stand in the sign-off's lock, and the
   unused kit-cell models of the testbench are removed.
+* The arrays that the clock gates clock are declared as packed vectors, so
+  the sign-off's ``rtl`` check reads the RTL.
+* The equivalence check of the routed netlist has a second bad input, a gate
+  next to an output register, which it must refute.
 
 1.2 Open items
 --------------
@@ -92,8 +99,7 @@ unchanged on the gated RTL.
 Each open item is a row of ``signoff/pending``. A row of the project's own
 holds the figure of the release layout (run 011). Its step stays open while
 the measured figure is no worse than the row's and fails when it is worse,
-and the run behind the figure fails on every other rule. The row of the
-sign-off's ``rtl`` check is a tool row with no figure. The rows are given
+and the run behind the figure fails on every other rule. The rows are given
 below.
 
 .. list-table::
@@ -104,61 +110,55 @@ below.
      - Figure
      - Rule
      - Item
-   * - ``pamba_fbc:rtl``
-     - none (tool row)
-     - the sign-off's ``rtl`` check
-     - The check cannot read the gated RTL. The proof of
-       ``make equiv-layout`` stands in for it.
    * - ``switch-pulse-slow``
-     - 4.6049 ns
+     - 4.5974 ns
      - 4.6295 ns or more
      - Shortest ``core_clk`` phase of the timed switch run with the layout's
        ss delays
    * - ``switch-pulse-fast``
-     - 4.6240 ns
+     - 4.6236 ns
      - 4.6295 ns or more
      - The same with the ff delays
    * - ``clock-root-phase-slow``
-     - 4.6036 ns
+     - 4.5956 ns
      - 4.6295 ns or more
      - Shorter steady ``core_clk`` phase from ``sys_clk`` at the combiner's
        output at ss
    * - ``clock-root-phase-typical``
-     - 4.6265 ns
+     - 4.6251 ns
      - 4.6295 ns or more
      - The same at tt
    * - ``clock-root-phase-fast``
-     - 4.6236 ns
+     - 4.6233 ns
      - 4.6295 ns or more
      - The same at ff
-   * - ``gate-enable-depth``
-     - 5 levels
-     - 2 levels or fewer
-     - 113 of the 300 clock gates have enables 3 to 5 levels deep. They are
-       89 of the 96 tile store gates, 14 of the 16 verify held-buffer gates, 6
-       of the 14 verify FIFO gates and the 4 gates of the AXI writer's command
-       FIFO.
+   * - ``clock-sink-phase-slow``
+     - 4.5317 ns
+     - 4.5363 ns or more
+     - Shortest steady ``core_clk`` phase from ``sys_clk`` at a register at
+       ss, against the figure of the 1.0.1 layout
    * - ``model-arc-excess``
-     - 0.934 ps
+     - 1.064 ps
      - 0 ps over max(20 ps, 2%)
-     - 32 input setup arcs of the ``shift`` models at ss differ from
+     - 30 input setup arcs of the ``shift`` models at ss differ from
        flat timing by more than the model check's tolerance.
 
 The steady phases reach half a ``sys_clk`` period only when a 50% source
-passes the clock root and the tree with no duty distortion. On the gated
-layout ``sys_clk`` on input ``B`` would give a shortest phase of 4.6122 ns
-over the corners against 4.6036 ns on ``A`` (run 013). The root stays as run
-012 chose it, since this release changes the RTL only by its gates.
+passes the clock root and the tree with no duty distortion. On the release
+layout ``sys_clk`` on input ``B`` gave a shortest phase of 4.6081 ns over the
+corners against 4.5956 ns on ``A``. The RTL with ``sys_clk`` on ``B`` gave
+a layout whose timed switch run at ss failed the bench's gate-closing rule,
+where ``clk_sel`` met its synchronizer inside the setup window, for a gain
+of 10 ps at the root and 3 ps at the registers, so the root stays on ``A``
+(run 014). At ss the tree takes 64 ps more off the root's low phase, and
+the shortest register phase falls 4.6 ps under the 1.0.1 figure.
 
-The sign-off's ``rtl`` check leaves the arrays whose rows are written on the
-clock gates' own clocks as memory cells that no Liberty file holds, and its
-fallback reader stops at SystemVerilog syntax in ``rtl/fbc_fifo.sv``. The
-proof of ``make equiv-layout`` stands in for it. The equivalence of the routed
-netlist with the RTL gave no difference at any of its 1740 compare points,
-with the tree's 5,620 gate copies folded into the 300 RTL gates and its 1,562
-tied-high leaves made wires (``make equiv-layout`` in the CI run of the built
-commit). The sign-off's own ``equiv`` check compares the routed netlist with
-the synthesized one.
+The equivalence of the routed netlist with the RTL gave no difference at any
+of its 1740 compare points, with the tree's 5,639 gate copies folded into the
+300 RTL gates and its 1,559 tied-high leaves made wires (``make
+equiv-layout`` in the CI run of the built commit). The sign-off's ``rtl``
+check compares the routed netlist with the RTL, and its ``equiv`` check
+the routed netlist with the synthesized one.
 
 2 Release 1.0.1
 ===============
@@ -245,12 +245,7 @@ Notes, section 2, describes.
 
 The figures of run 011 are given below beside those of release 1.0.1 (run
 010). Sign-off figures are the sign-off report's own, and the power by group
-comes from ``make report-power`` on the same build. Mode B's power and current
-of release 1.1 come from the corrected report on the release layout (commit
-after the release) with the same activity. Run 011's report printed 347.4 mW
-at tt and 408.8 mW at ff for mode B, because its mode B rule gave every pin
-on a clock the full rate of the clock's port and so took the clock pins
-behind the gates as always running. The 1.0.1 figures of the
+comes from ``make report-power`` on the same build. The 1.0.1 figures of the
 phases at tt and at the registers come from its clock check.
 
 .. list-table::
@@ -264,71 +259,71 @@ phases at tt and at the registers come from its clock check.
    * - Setup slack at ss, mode A / B / shift
      - 0 ns or more
      - +0.626 / +2.509 / +1.465 ns
-     - +0.266 / +2.442 / +6.459 ns
+     - +0.508 / +2.480 / +6.288 ns
    * - Hold slack at ff / ss, every mode
      - 0 ns or more
      - +0.097 / +0.471 ns
-     - +0.082 / +0.464 ns
+     - +0.074 / +0.348 ns
    * - Clock latency at ss, mode A, min / mean / max
      - 4.0 ns or less
      - 3.380 / 3.547 / 3.664 ns
-     - 3.473 / 3.668 / 3.862 ns
+     - 3.472 / 3.655 / 3.845 ns
    * - Clock latency at ss, mode B, min / mean / max
      - 4.0 ns or less
      - 3.374 / 3.541 / 3.658 ns
-     - 3.522 / 3.717 / 3.911 ns
+     - 3.523 / 3.707 / 3.897 ns
    * - Skew within ``core_clk`` at ss, mode A / B / shift
      - 0.6 ns or less
      - 0.283 / 0.283 / 0.283 ns
-     - 0.389 / 0.389 / 0.389 ns
+     - 0.373 / 0.373 / 0.373 ns
    * - Clock-pin slew at tt
      - 150 ps or less
      - 107.2 ps
-     - 121.2 ps
+     - 142.1 ps
    * - Shorter ``core_clk`` phase at the root's output, ss / tt / ff
      - 4.6295 ns or more
      - 4.6290 / 4.6175 / 4.6118 ns
-     - 4.6036 / 4.6265 / 4.6236 ns
+     - 4.5956 / 4.6251 / 4.6233 ns (open)
    * - Shortest ``core_clk`` phase at a register, ss / tt / ff
      - 1.0.1 figure or more
      - 4.5363 / 4.5501 / 4.5708 ns
-     - 4.5491 / 4.5908 / 4.5970 ns
+     - 4.5317 (open) / 4.5862 / 4.6037 ns
    * - Shortest ``core_clk`` phase of the timed switch runs, ss / ff
      - 4.6295 ns or more
      - 4.6290 / 4.6127 ns
-     - 4.6049 / 4.6240 ns
+     - 4.5974 / 4.6236 ns (open)
    * - Deepest clock gate enable
      - 2 levels or fewer
      - no core gates
-     - 5 levels (open)
+     - 2 levels
    * - Clock gate enables, setup at ss / hold at ff
      - 0 ns or more
      - no core gates
-     - +1.722 (mode A) / +0.266 ns
+     - +2.866 (mode A) / +0.232 ns
    * - Power, mode A, tt, sign-off
      - 330 mW or less (goal)
      - 432.1 mW
-     - 313.7 mW
+     - 312.7 mW
    * - Power, mode A / mode B, tt (workload)
      - reported
      - 432.2 / 325.1 mW
-     - 313.7 / 243.2 mW
+     - 312.7 / 242.5 mW
    * - Supply current, mode A / mode B, tt
      - reported
      - 240.1 / 180.6 mA
-     - 174.3 / 135.1 mA
+     - 173.7 / 134.7 mA
    * - Power and current, mode A / mode B, ff
      - reported
      - 499.3 / 376.1 mW, 256.0 / 192.9 mA
-     - 364.9 / 283.2 mW, 187.1 / 145.2 mA
+     - 363.9 / 282.5 mW, 186.6 / 144.9 mA
    * - Static drop, VPWR / VGND
      - 3% or less
      - 1.06% / 1.04% (19.0 / 18.7 mV)
-     - 0.72% / 0.71% (13.0 / 12.8 mV)
+     - 0.72% / 0.71% (13.0 / 12.7 mV)
    * - Clock gates, registers gated
      - none
      - none
-     - 300 gates, 23,399 of 31,800 registers
+     - 300 gates, 23,407 of 31,825 registers
    * - Area
      - frozen outline
      - 2970 x 2285 um
@@ -336,11 +331,11 @@ phases at tt and at the registers come from its clock check.
    * - Starting utilization
      - 55% within one point on the frozen netlist
      - 54.81%
-     - 54.82% frozen netlist, 51.41% gated netlist
+     - 54.82% frozen netlist, 51.43% gated netlist
    * - Synthesized cells
      - 152,000 or fewer
      - 76,195
-     - 76,111
+     - 75,871
    * - Coverage, lines / branches
      - 90% or more
      - 99.8% / 98.9%
@@ -348,14 +343,14 @@ phases at tt and at the registers come from its clock check.
    * - Mutants caught, all / control
      - 26 of 30 / 14 of 20
      - 29 of 30 / 19 of 20
-     - 27 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
    * - DRC, LVS
      - clean
      - clean
      - 0 markers, LVS clean
 
-The mutant figures of release 1.1 are those of the gated RTL. The survivors
-and the reason none can change an output are given in Pamba-FBC
+The mutant figures of release 1.1 are those of the release RTL. The two
+survivors and the reason neither can change an output are given in Pamba-FBC
 Specification, section 15.1.
 
 5 Integration
@@ -369,7 +364,7 @@ block's instance, mode and corner. In ``shift`` it times ``rst_n`` as a
 ``scan_clk`` input against the block's 40% budget. It must set
 ``pamba_fbc_corner`` before it reads the block's constraints, which stop with
 an error otherwise. Its supply grid must reach the feed points on the west and
-east edges for the current of section 6 of those notes, 187.1 mA in mode A at
+east edges for the current of section 6 of those notes, 186.6 mA in mode A at
 the fast corner. Section 8 of those notes lists what changed for the chip from
 release 1.0.1.
 
@@ -381,11 +376,12 @@ The rows of section 1.2 are open. The limitations below apply.
 * The SRAM macros have a typical view only, so every figure that touches an
   SRAM at ss or ff is an estimate.
 * Power comes from the workload in mode A, and the mode B figure assumes the
-  same work in every cycle and comes from the corrected report on the release
-  layout, not from run 011. The SRAMs' share at ff is scaled from their
+  same work in every cycle. The SRAMs' share at ff is scaled from their
   typical figure, and the drop was not analysed at the fast corner's current.
-* The sign-off's own proof of the mutant survivors cannot run on the gated
-  RTL, whose gated register arrays synthesis turns into memories. The four
-  survivors rest on the reasons of Pamba-FBC Specification, section 15.1, and
-  on equal port traces in 12 bench runs.
+* The two mutant survivors rest on the reasons of Pamba-FBC Specification,
+  section 15.1, and on equal port traces in 12 bench runs on the RTL of the
+  second attempt at this release, which were not repeated on the release RTL.
+* The timed switch bench expects the old gate to close 2.5 cycles after
+  ``hold_sel`` falls, which holds only while ``clk_sel`` reaches its
+  synchronizer clear of the setup window (run 014).
 * Metal density was not checked, and the block has no metal fill.

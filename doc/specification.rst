@@ -486,25 +486,27 @@ period (4.6295 ns) on that layout, by 4.1 ps at ss, 1.8 ps at tt and 6.6 ps at
 ff. The cells of the tree add their own difference between rise and fall.
 The root driver lags the falling edge at ss, and every leaf of the release 1.1
 tree is a clock gate, whose rise lags its fall at ss and so takes that lag
-back (section 13.2). On the gated layout ``sys_clk`` on ``B`` would give a
-shortest phase of 4.6122 ns over the corners against 4.6036 ns on ``A``
-(run 013). The root stays as run 012 chose it, since this release changes the
-RTL only by its gates. The phases of the
-release 1.1 layout, with ``sys_clk`` on ``A`` and the gates in the tree, are
-given below beside the shortest phase at a register of the 1.0.1 layout
+back (section 13.2). On the release layout ``sys_clk`` on ``B`` gave a
+shortest phase of 4.6081 ns over the corners against 4.5956 ns on ``A``
+(run 014). The RTL with ``sys_clk`` on ``B`` gave a layout of its own whose
+timed switch run at ss failed the bench's gate-closing rule on the switches
+from ``sys_clk``, while gaining 10 ps at the root and 3 ps at the registers,
+so the root stays as run 012 chose it. The phases of the release 1.1
+layout, with ``sys_clk`` on ``A`` and the gates in the tree, are given below
+beside the shortest phase at a register of the 1.0.1 layout
 (``make check-clock``, runs 011 and 010).
 
 ======  =============================  ==================  ====================
 Corner  Root output, 1.1 (high / low)  At a register, 1.1  At a register, 1.0.1
 ======  =============================  ==================  ====================
-ss      4.6554 / 4.6036 ns             4.5491 ns           4.5363 ns
-tt      4.6325 / 4.6265 ns             4.5908 ns           4.5501 ns
-ff      4.6236 / 4.6354 ns             4.5970 ns           4.5708 ns
+ss      4.6634 / 4.5956 ns             4.5317 ns           4.5363 ns
+tt      4.6339 / 4.6251 ns             4.5862 ns           4.5501 ns
+ff      4.6233 / 4.6357 ns             4.6037 ns           4.5708 ns
 ======  =============================  ==================  ====================
 
 The phase at a register may not fall below the figure of the 1.0.1 layout at
-any corner. A phase at the combiner's output under half a ``sys_clk`` period
-is listed as open with its figure.
+any corner. At ss it does by 4.6 ps, and like a phase at the combiner's
+output under half a ``sys_clk`` period it is listed as open with its figure.
 
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
 reset by the domain's own reset synchronizer:
@@ -769,15 +771,15 @@ arrival with the derates of section 11.4, and the clock gates and SRAM macros
 are not counted. The constraints name the register whose arrival lies nearest
 that mean at each corner as the reference of their input and output delays,
 and the hand-off constraints stop with an error when the reader names no
-corner. The mean arrivals of the routed layout are given below, each with the
-mode's own constraints and the corner's parasitics.
+corner. The mean arrivals of the release layout are given below, each with
+the mode's own constraints and the corner's parasitics (sign-off, run 011).
 
 ==========  ============  ==========  ==========  ==========
 Mode        Clock         ss          tt          ff
 ==========  ============  ==========  ==========  ==========
-``mode_a``  ``sys_clk``   3.483 ns    1.980 ns    1.360 ns
-``mode_b``  ``vid_clk``   3.529 ns    2.008 ns    1.380 ns
-``shift``   ``scan_clk``  3.481 ns    1.984 ns    1.366 ns
+``mode_a``  ``sys_clk``   3.471 ns    1.965 ns    1.346 ns
+``mode_b``  ``vid_clk``   3.520 ns    1.995 ns    1.367 ns
+``shift``   ``scan_clk``  3.469 ns    1.969 ns    1.352 ns
 ==========  ============  ==========  ==========  ==========
 
 A port register therefore has about 60% of the period after the input delay
@@ -821,8 +823,8 @@ true hold time at ff exceeded +0.164 ns. The block needs no change for either
 figure, but they rest on the standard cells' ratio and not on a view of the
 macro at those corners. Those figures are of the release 1.0 layout. The
 analysis is now a step of ``make signoff``, and on the release 1.1 layout its
-least setup margin is +2.249 ns and its least hold margin
-+0.152 ns (run 011).
+least setup margin is +1.875 ns and its least hold margin
++0.165 ns, with the cells' ratio of 1.584 at ss and 0.693 at ff (run 011).
 
 11.5 Clock gating
 -----------------
@@ -837,25 +839,25 @@ below with the registers behind each gate.
 ===========  ==========================================  ================  =====
 Unit         Enable                                      Registers a gate  Gates
 ===========  ==========================================  ================  =====
-Lane         ``load``, beat index and slot (tile store)  96                96
+Lane         ``load``, beat bit and slot (tile store)    96                96
 Lane         ``write_select`` bit (code buffer)          64                144
 Lane coder   ``pixel_valid`` (history, gradient)         240               6
 Lane packer  ``place_valid`` (accumulator)               64                6
-Distributor  ``accept`` (lane beat)                      121               1
+Distributor  ``accept`` (lane beat)                      129               1
 Hash         ``hv_beat_valid`` (fold)                    32                1
 Hash         ``tile_done`` (tag, bucket)                 17                1
 Hash         ``check_step`` (update)                     40                1
-Verify       ``hv_beat_valid``, beat index, buffer       96 or 118         16
-Verify       ``combine_valid``, write pointer (FIFO)     23                14
+Verify       ``hv_beat_valid``, beat bit, buffer         96 or 118         16
+Verify       ``combine_valid``, entry bit (FIFO)         23                14
 Commit       ``merge_valid`` (accumulator)               127               1
 Commit       ``merge_valid`` and ``merge_emit`` (push)   128               1
-AXI writer   ``push``, write pointer (prefetch FIFO)     128               4
-AXI writer   ``push``, write pointer (command FIFO)      35                4
-AXI writer   ``push``, write pointer (row FIFO)          31                4
+AXI writer   ``push``, entry bit (prefetch FIFO)         128               4
+AXI writer   ``push``, entry bit (command FIFO)          35                4
+AXI writer   ``push``, entry bit (row FIFO)              31                4
 ===========  ==========================================  ================  =====
 
-The synthesis of release 1.1 has 300 such gates, which clock 23,399 of its
-31,800 registers. The two verify gates of beat 7 also clock the tile tags,
+The synthesis of release 1.1 has 300 such gates, which clock 23,407 of its
+31,825 registers. The two verify gates of beat 7 also clock the tile tags,
 hence 118 registers. The registers below are not gated and keep their enable
 flip-flops where they have an enable:
 
@@ -870,22 +872,34 @@ chains shift and follows its enable in capture. ``test_mode`` reaches no core
 gate, and no gate is clocked by another. The design plan asks that an enable
 come from registers or ports through at most two levels of logic, not
 counting buffers and inverters, so that it settles early in the low phase of
-``core_clk``. Synthesis maps 113 of the 300 enables, each a valid ANDed with
-the decode of an index or pointer, into 3 to 5 levels. These are 89 of the 96
-tile store gates, 14 of the 16 verify held-buffer gates, 6 of the 14 verify
-FIFO gates and the 4 gates of the AXI writer's command FIFO. The depth is an
-open item with its figure of 5 levels.
+``core_clk``. An enable that would need the decode of an index or a pointer
+takes one bit of a register that holds that decode instead:
+
+* ``lane_beat_hot``, the one-hot decode of the lane beat index, is written
+  with ``lane_beat_index`` in the distributor, and the tile store and held
+  row gates take its bit of their beat,
+* ``write_hot``, a one-hot copy of the write pointer, advances with the
+  pointer in the verify FIFO and in each gated FIFO, and each entry's gate
+  takes its bit,
+* ``beat_first``, which is ``beat_index`` equal to 0, is written with
+  ``beat_index`` in the ingress and opens the distributor's beat gate,
+* the AXI writer issues on ``axi_hold`` low alone, since mode control lowers
+  it only in its run state, in which ``port_open`` is high.
+
+Every register of the design before these copies holds the same value in
+every cycle, and ``make check-invariants`` proves by induction, unit by unit
+with free inputs, that each copy equals what it stands for (section 15). The
+deepest enable of the synthesized netlist is then 2 levels.
 
 ``make check-gate-enables`` checks the synthesized netlist. It fails on a test
 pin other than ``scan_en``, a test pin on ``test_mode``, a gate clocked by
 anything but ``core_clk`` or fewer than 300 gates, and prints the deepest
-enable, which ``make gate-enable-depth`` holds to two levels against its row
-in the list of open items.
+enable, which ``make gate-enable-depth`` holds to two levels.
 
 ``make check-gate-timing`` times the enables of the gates in the routed
 layout against the clock at their pins, setup at ss and hold at ff in each of
 the three modes. On the release 1.1 layout the worst setup slack is
-+1.722 ns, in mode A, and the worst hold slack +0.266 ns, and
++2.866 ns, in mode A, and the worst hold slack +0.232 ns, and
 6 of 6 sessions pass (run 011).
 
 12 Floorplan
@@ -912,8 +926,8 @@ fixed at RTL freeze. The floorplan check holds the die and core to it, applies
 the rule of 55% within one point to the netlist that the outline was frozen
 on (54.82%), and holds the placed utilization to 68% at most. It prints the
 utilization of the netlist that it is given beside that figure. The clock
-gates of release 1.1 take the enable muxes out of 23,399 registers, and its
-gated netlist starts at 51.41% in the same outline.
+gates of release 1.1 take the enable muxes out of 23,407 registers, and its
+gated netlist starts at 51.43% in the same outline.
 
 12.2 Macro placement
 --------------------
@@ -1129,11 +1143,11 @@ gate's rise lags its fall at ss and takes that lag back, where ``clkbuf_8``
 leaves left the low phase at ss about 20 to 25 ps short. The balance reads
 both edges and adds delay cells to early leaves.
 
-The tree of the release 1.1 layout holds 7,482 clock gates, the 300 RTL gates
-with their copies (5,920 gates whose enables are timed) and 1,562 leaves with
-the enable tied high, on 347 taps of at most 28 leaves each. In mode A at ss
-its insertion delay is 3.862 ns (minimum 3.473 ns, mean 3.668 ns), the skew
-0.389 ns and the worst clock-pin slew at tt 121.2 ps (run 011).
+The tree of the release 1.1 layout holds 7,498 clock gates, the 300 RTL gates
+with their copies (5,939 gates whose enables are timed) and 1,559 leaves with
+the enable tied high, on 340 taps of at most 28 leaves each. In mode A at ss
+its insertion delay is 3.845 ns (minimum 3.472 ns, mean 3.655 ns), the skew
+0.373 ns and the worst clock-pin slew at tt 142.1 ps (run 011).
 
 The trial tree reached 3.658 ns at the register clock pins in the placement
 estimate, against a bar of 3.70 ns. Routed and extracted, its latest register
@@ -1141,7 +1155,8 @@ arrived at 3.862 ns in mode A and 3.911 ns in mode B at ss with the late
 derate (run 013). The first layout, with taps of 20 leaves, gave 3.981 and
 4.027 ns, because the crowded branch nets of the last level extract at
 0.71 ohm/um against the estimate's 0.16 ohm/um. Taps of 28 leaves took that
-back.
+back. The release layout, with the one-hot enables, reaches 3.845 and
+3.897 ns (run 011).
 
 13.3 Memory port bandwidth
 --------------------------
@@ -1171,13 +1186,9 @@ activity comes from the same build's sign-off, a gate-level simulation of the
 workload test in mode A at 108 MHz. Mode B was not simulated. Its figures are
 scaled from the mode A workload, with the same work in every ``core_clk``
 cycle at 74.25 MHz, since the core takes a beat a cycle whichever source
-drives it. The mode B figures of release 1.1 come from the corrected report
-on the release layout (commit after the release) with the same activity,
-where a pin on a clock that has a measured activity keeps it, scaled per
-``core_clk`` cycle like the data pins. Run 011's report gave every pin on a
-clock the full rate of the clock's port, which took the clock pins behind the
-gates as always running, and printed 347.4 mW at tt and 408.8 mW at ff for
-mode B. Each SRAM counts what its typical view gives and the 8 mW
+drives it. A pin on a clock that has a measured activity keeps it in mode
+B, scaled per ``core_clk`` cycle like the data pins, so the clock pins behind
+the gates are not taken as always running. Each SRAM counts what its typical view gives and the 8 mW
 that the specification allows it for IR analysis. The clock tree group holds the
 trunk, the delay cells of the balance and the clock root with its three gates,
 and the clock gates group holds every gate of the tree, the copies of the 300
@@ -1190,13 +1201,13 @@ the typical corner.
 Group                            Mode A, 1.1  Mode A, 1.0.1  Mode B, 1.1  Mode B, 1.0.1
 ===============================  ===========  =============  ===========  =============
 SRAMs, views and 8 mW allowance  141.0        141.0          124.5        124.5
-Clock tree and clock root        43.4         81.4           29.9         56.1
-Clock gates                      44.0         0.0            30.2         0.0
-Registers                        54.6         175.9          37.6         121.2
-Registers, at their clock pins   46.2         162.9          31.8         112.2
-Other logic                      30.6         33.9           21.1         23.3
-Total                            313.7        432.2          243.2        325.1
-Supply current                   174.3 mA     240.1 mA       135.1 mA     180.6 mA
+Clock tree and clock root        42.3         81.4           29.1         56.1
+Clock gates                      44.1         0.0            30.3         0.0
+Registers                        54.8         175.9          37.7         121.2
+Registers, at their clock pins   46.3         162.9          31.9         112.2
+Other logic                      30.5         33.9           21.0         23.3
+Total                            312.7        432.2          242.5        325.1
+Supply current                   173.7 mA     240.1 mA       134.7 mA     180.6 mA
 ===============================  ===========  =============  ===========  =============
 
 The following table gives the same figures at the fast corner.
@@ -1205,27 +1216,27 @@ The following table gives the same figures at the fast corner.
 Group                            Mode A, 1.1  Mode A, 1.0.1  Mode B, 1.1  Mode B, 1.0.1
 ===============================  ===========  =============  ===========  =============
 SRAMs, views and 8 mW allowance  165.4        165.4          146.0        146.1
-Clock tree and clock root        49.5         93.5           34.0         64.5
-Clock gates                      53.5         0.0            36.8         0.0
-Registers                        63.1         203.2          43.4         140.0
-Registers, at their clock pins   53.6         188.1          36.9         129.6
-Other logic                      33.4         37.1           23.0         25.5
-Total                            364.9        499.3          283.2        376.1
-Supply current                   187.1 mA     256.0 mA       145.2 mA     192.9 mA
+Clock tree and clock root        48.2         93.5           33.1         64.5
+Clock gates                      53.6         0.0            36.9         0.0
+Registers                        63.3         203.2          43.6         140.0
+Registers, at their clock pins   53.7         188.1          37.0         129.6
+Other logic                      33.3         37.1           22.9         25.5
+Total                            363.9        499.3          282.5        376.1
+Supply current                   186.6 mA     256.0 mA       144.9 mA     192.9 mA
 ===============================  ===========  =============  ===========  =============
 
 The SRAMs have a typical view only. At the fast corner their share is the
 view's figure at 1.8 V with its dynamic power and the 8 mW allowance scaled by
 (1.95 / 1.8)^2, and it is an estimate. The current of mode A at the fast
-corner, 187.1 mA, is the largest of the four. Mode B draws 25.2% less than
-release 1.0.1 at the typical corner and 24.7% less at the fast corner. The
-sign-off's own figure for mode A at the typical corner is 313.7 mW (run 011),
+corner, 186.6 mA, is the largest of the four. Mode B draws 25.4% less than
+release 1.0.1 at the typical corner and 24.9% less at the fast corner. The
+sign-off's own figure for mode A at the typical corner is 312.7 mW (run 011),
 against 432.1 mW for release 1.0.1 (run 010) and the goal of 330 mW.
 
 Static drop must be 3% or less on each rail, which is 54 mV. The block is one
 level, so the whole limit applies to its own grid from the feed points. At the
 mode A typical power of the release 1.1 layout the sign-off measured
-13.0 mV (0.72%) on ``VPWR`` and 12.8 mV
+13.0 mV (0.72%) on ``VPWR`` and 12.7 mV
 (0.71%) on ``VGND`` (run 011), against 19.0 mV (1.06%) on
 ``VPWR`` at 432.1 mW on the 1.0.1 layout (run 010). The drop was not analysed
 at the fast corner's current. The macro figures rest on the typical-only views
@@ -1389,8 +1400,8 @@ The project's own scripts cover the rest:
   clock edge, which leaves the block less time than its input budget. The
   handshake assertion runs in these runs too, and a run in which it checks
   fewer than 24 changes fails. On the release 1.1 layout the shortest
-  ``core_clk`` phase is 4.6049 ns at ss and
-  4.6240 ns at ff (run 011). The SRAM read delay of these runs
+  ``core_clk`` phase is 4.5974 ns at ss and
+  4.6236 ns at ff (run 011). The SRAM read delay of these runs
   is the typical arc with the 10% derate, not the ratio of section 11.4.
 * ``tests/scan`` shifts patterns through all 16 chains of the stitched
   netlist.
@@ -1418,6 +1429,13 @@ The project's own scripts cover the rest:
   to the rules of section 11.5. A gate clocked by another gate, a test pin on
   ``test_mode`` and an enable deeper than the netlist's deepest must each
   make it or its depth step fail.
+* ``checks/invariants`` proves by induction that the registers that stand
+  for decodes in clock gate enables (section 11.5) equal those decodes in
+  every cycle out of reset. Each proof takes one unit with its inputs free,
+  the three gated FIFOs of the AXI writer at their sizes, the verify unit,
+  the distributor, the ingress and mode control, and models the clock gate
+  as a latch and an AND. A copy of the RTL with each equality broken must
+  fail every proof in its induction.
 * ``checks/flow_gate.py`` fails a layout run on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro, an unconnected supply, an
   unrouted net, a router DRC violation or negative slack that the pending list
@@ -1436,19 +1454,22 @@ for every value of every unknown in the reference. The RTL needs no unknown
 handling for this, because its only unknowns are the unused default arms of
 if and else-if chains and the verify FIFO read past its last entry, which
 ``fbc_verify`` forces to zero. Glitches and clock-domain crossings are outside
-this proof. A routed netlist with one gate changed must fail it. The routed
-netlist of the release 1.1 layout gave no difference at any of its 1740
-compare points, with the tree's 5,620 gate copies folded into the 300 RTL
-gates and its 1,562 tied-high leaves made wires (``make equiv-layout`` in the
-CI run of the built commit).
+this proof. Two routed netlists with one gate changed must each fail it: the
+first NAND2 in file order, which on the release layout feeds a lane coder's
+state and ends the search with no answer, and the first NAND2 within three
+levels of an output register, which the proof must refute with a trace. The
+routed netlist of the release 1.1 layout gave no difference at any of its
+1740 compare points, with the tree's 5,639 gate copies folded into the 300
+RTL gates and its 1,559 tied-high leaves made wires (``make equiv-layout`` in
+the CI run of the built commit).
 
 15.1 Mutant survivors
 ---------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic. On the gated RTL of release 1.1 the bench catches 27 and 19 of them,
-against bars of 26 and 14. The four survivors are listed below, and none can
-change an output.
+logic. On the RTL of release 1.1 the bench catches 29 and 19 of them,
+against bars of 26 and 14. The two survivors are listed below, and neither
+can change an output.
 
 .. list-table::
    :header-rows: 1
@@ -1460,16 +1481,7 @@ change an output.
    * - 14
      - In ``fbc_hash``, bit 7 of the fold inverted where it is rotated by 19
      - Every tag is XORed with one constant
-   * - 20
-     - In verify slice 4, one data bit of a write port of the held rows tied
-       to 0
-     - The port never writes that bit, since its write enable covers another
-       row
-   * - 22
-     - In ``fbc_commit``, ``row_bank`` loaded in every cycle instead of at row
-       entry
-     - It loads the value that it already holds
-   * - 105
+   * - 104
      - In ``fbc_commit``, ``first_pending`` not reset
      - Its reset is redundant
 
@@ -1483,16 +1495,6 @@ an old valid way or zero. Every stored tag therefore carries the same constant
 as every compared tag, and A XOR c equals B XOR c exactly when A equals B.
 Matches, slots, forms and writes are unchanged under any input.
 
-Synthesis turns the gated held rows of a verify slice into an array with
-write ports. Mutant 20 ties to 0 a data bit of one such port in slice 4 at a
-position that the port never writes, since its write enable covers another
-row, so no register changes.
-
-``row_bank`` holds the bank of the row that the commit unit is filling. A
-tile's bank changes only when a frame's first tile starts, and that tile
-always enters a new row. Loaded in every cycle, the register therefore holds
-the same value in every cycle as when it is loaded at row entry.
-
 ``first_pending`` carries a frame's first-word mark from the frame's first
 chunk to the first word that the commit unit emits. It is read only where it is
 ORed with the mark of a frame's first chunk, and it reaches an output only
@@ -1503,12 +1505,13 @@ taken and tiles reach the commit unit in order. In that cycle the first-chunk
 mark is 1, so the emitted mark and the register's next value do not depend on
 what it held before reset, in operation and in test mode.
 
-The reasons above hold with ``scan_en`` at 0. Each survivor was also
-simulated in 12 runs of the bench against the unchanged RTL, and the traces at
-every port were equal. The sign-off check's own proof of survivors cannot run
-on the gated RTL, because synthesis turns the gated register arrays into
-memories, which the proof does not take. The simulations cover the bench's
-workloads only.
+The reasons above hold with ``scan_en`` at 0. The same two changes survived
+the draw on the RTL of the second attempt at release 1.1 (commit c68118d), as
+mutants 14 and 105, and there each was simulated in 12 runs of the bench
+against the unchanged RTL with equal traces at every port. That simulation
+was not repeated on the release RTL, whose ``fbc_hash`` and ``fbc_commit``
+are unchanged. One mutant of the draw, ``row_entry`` held at 1 in
+``fbc_commit``, was set aside by the check's rule and redrawn.
 
 Two lost resets were caught only after the ``reset`` run was extended.
 ``rows_in_flight`` counts row-table requests that the commit unit has

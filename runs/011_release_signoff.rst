@@ -6,44 +6,49 @@
 Run 011: whole sign-off and release run, 1.1
 =============================================
 
-Commit c68118d was checked out into an empty folder beside the project's
+Commit 3b6cceb was checked out into an empty folder beside the project's
 own, with an empty build folder, and ``make signoff SIGNOFF_ARGS=--record``
-was run there in an empty environment. It synthesized the gated RTL, took
-the flow from the floorplan to the final views, extracted the parasitics at
+was run there in an empty environment. It synthesized the RTL, took the
+flow from the floorplan to the final views, extracted the parasitics at
 each corner and built the hand-off views, then ran the whole sign-off with
 ``--record`` in the background, the project's own checks beside it one at a
 time, and the constraints checks and the power report after it. It ran to
-its end in 57 minutes and exited with status
-2, since the sign-off did not end SIGNOFF PASS. Its closing lines were:
+its end in 55 minutes and exited with status 0. Its closing lines were:
 
 .. code-block:: text
 
    signoff: 21 passed, 0 failed
-   signoff: the sign-off run did not pass
+   SIGNOFF PASS pamba_fbc: 30 passed; not applicable: frozen, levels, faults, record
    signoff: 4 passed, 0 failed
-   make signoff exit status 2 after 3419 s
+   make signoff exit status 0 after 3329 s
 
 The same checkout then ran ``signoff run signoff/pamba_fbc.toml --release``,
-which had not ended when this record was written; it gives no verdict here,
-and with the ``rtl`` row open the release bars cannot pass.
-CI of the same commit, from a clean checkout in an empty environment beside
-the release run, passed 21 of 21 steps in 893 s.
+which ended as follows.
 
-A first attempt at commit 3adb497 ran in a folder outside the project's
-parent, so the sign-off found no lock to compare (N/A). Its sign-off failed
-one check, ``rtl``, and passed the other 28. The ``rtl`` check reads the RTL
-with read_slang and maps its memories, and the arrays whose rows write on
-the clock gates' own clocks stay ``$mem_v2`` cells, which it finds in no
-Liberty file; its fallback reader stops at SystemVerilog syntax
-(``rtl/fbc_fifo.sv`` line 39). Commit c68118d adds that check's row to
-``signoff/pending``, with a reason that starts with ``tool:``, and nothing
-else. The proof of ``make equiv-layout`` stands in for it: the routed
-netlist, with the tree's 5,620 gate copies and 1,562 tied-high leaves folded
-back, is equivalent to the RTL (1,740 compare points, 24 s), and the
-sign-off's own ``equiv`` check compares the routed netlist with the
-synthesized one. The layout of both attempts is the same, byte for byte
-(``7_final.def``), and so are every figure below that does not name the
-attempt.
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed, 3 s
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  rtl          6 of 6 items passed, 390 s
+   PASS  drc          3 of 3 items passed, 2177 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pamba_fbc: 31 passed; not applicable: frozen, levels, faults
+   signoff --release exit status 0 after 2191 s
+
+CI of the same commit, from a clean checkout in an empty environment beside
+the sign-off run, passed 23 of 23 steps in 1132 s.
+
+This is the third attempt at run 011. The first, at commit 3adb497, ran in
+a folder outside the project's parent, so the sign-off found no lock to
+compare. The second, at commit c68118d, ended SIGNOFF OPEN with the
+sign-off's ``rtl`` check open under a ``tool:`` row, because the check could
+not read the arrays that the clock gates clock, and its release run ended
+SIGNOFF FAIL on that check after 1844 s. Run 014 gives the changes since
+then: the arrays declared as packed vectors, one-hot register copies behind
+the deep gate enables with their induction proofs, a second bad input of
+the routed netlist's equivalence, and a trial of the clock root's input.
+The built commit adds the hand-off views of the new layout and the rows of
+its open figures.
 
 Sign-off
 ========
@@ -52,48 +57,63 @@ The main lines of the whole sign-off's report are below.
 
 .. code-block:: text
 
-   PASS  lock         3 of 3 items passed, 4 s
-   PASS  rebuilt      14 of 14 items passed, 5 s
-   PASS  bench        17 of 17 items passed, 20 s
-   PASS  mutants      2 of 2 items passed, 77 s
-   OPEN  rtl          0 of 1 items passed, 118 s
-   PASS  equiv        6 of 6 items passed, 227 s
-   PASS  slack        72 of 72 items passed, 645 s
-   PASS  power        5 of 5 items passed, 762 s
-   PASS  clocks       15 of 15 items passed, 979 s
-   PASS  lvs          11 of 11 items passed, 1216 s
-   PASS  drc          3 of 3 items passed, 2204 s
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      14 of 14 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 2141 s
    PASS  goals        3 of 3 items passed, 0 s
-   figures: synth_cells=76111 power_mw=313.66 period_ns=9.259 setup_slack_ns=0.26594 hold_slack_ns=0.081683
-   SIGNOFF OPEN pamba_fbc (not signed off): 29 passed; open: rtl; not applicable: frozen, levels, faults, record
+   figures: synth_cells=75871 power_mw=312.65 period_ns=9.259 setup_slack_ns=0.50764 hold_slack_ns=0.073951
+   SIGNOFF PASS pamba_fbc: 30 passed; not applicable: frozen, levels, faults, record
 
-The release run had printed no verdict when this record was written.
+The mutant check caught 29 of 30 mutants over all modules and 19 of 20 in
+control logic. The survivors are 14 (the hash fold) and 104
+(``first_pending`` not reset), and one mutant of the draw was set aside by
+the check's rule and redrawn. Coverage is 99.8% of lines (1155 of 1157)
+and 98.8% of branches (424 of 429). The static drop is 13.0 mV (0.72%) on
+``VPWR`` and 12.7 mV (0.71%) on ``VGND``, the worst clock-pin slew at tt
+142.1 ps, and the port register skew 0.140 ns in modes A and B and
+0.181 ns in ``shift`` at ss.
 
 Own checks
 ==========
 
 Every own step of ``make signoff`` passed: the 21 steps beside the sign-off
-and the 4 after it. Seven own figures stand open under their rows, each at
-the figure of this layout and none worse than its row:
+and the 4 after it. Seven figures stand open under their rows, each at the
+figure of this layout and none worse than its row:
 
 =============================  ===========  ==================  ================
 Row                            Figure       Rule                Step
 =============================  ===========  ==================  ================
-``switch-pulse-slow``          4.6049 ns    4.6295 ns or more   timed run, ss
-``switch-pulse-fast``          4.6240 ns    4.6295 ns or more   timed run, ff
-``clock-root-phase-slow``      4.6036 ns    4.6295 ns or more   clock check, ss
-``clock-root-phase-typical``   4.6265 ns    4.6295 ns or more   clock check, tt
-``clock-root-phase-fast``      4.6236 ns    4.6295 ns or more   clock check, ff
-``gate-enable-depth``          5 levels     2 levels or fewer   gate check
-``model-arc-excess``           0.934 ps     0 ps                model check
+``switch-pulse-slow``          4.5974 ns    4.6295 ns or more   timed run, ss
+``switch-pulse-fast``          4.6236 ns    4.6295 ns or more   timed run, ff
+``clock-root-phase-slow``      4.5956 ns    4.6295 ns or more   clock check, ss
+``clock-root-phase-typical``   4.6251 ns    4.6295 ns or more   clock check, tt
+``clock-root-phase-fast``      4.6233 ns    4.6295 ns or more   clock check, ff
+``clock-sink-phase-slow``      4.5317 ns    4.5363 ns or more   clock check, ss
+``model-arc-excess``           1.064 ps     0 ps                model check
 =============================  ===========  ==================  ================
 
-The shortest steady ``core_clk`` phase at a register met the 1.0.1 figure
-at every corner, so ``clock-sink-phase`` has no row. The timed switch runs
-passed every other rule, 12 switches with every switch phase within the
-steady ones, with their models delayed by the mean clock arrival over every
-register (3.492 ns for ``sys_clk`` and 3.536 ns for ``vid_clk`` at ss). The
-constraints check matched every port of the three modes within 2.0 ps.
+The register phases at tt and ff, 4.5862 and 4.6037 ns, meet the 1.0.1
+figures. The deepest clock gate enable is 2 levels, so
+``gate-enable-depth`` passes without a row. The timed switch runs passed
+every other rule, 12 switches with every switch phase within the steady
+ones and every timing violation at a synchronizer input, with their models
+delayed by the mean clock arrival over every register (3.4705 ns for
+``sys_clk`` and 3.5196 ns for ``vid_clk`` at ss, 1.3461 and 1.3667 ns at
+ff). The constraints check matched every port of the three modes within
+2.0 ps, and ``rst_n`` in ``shift`` keeps +15.16 ns of recovery and +0.34 ns
+of removal slack. The SRAM-corner report, with the cells' ratio of 1.584
+at ss and 0.693 at ff, left +1.875 ns of setup and +0.165 ns of hold on the
+SRAM paths.
 
 Worst paths
 ===========
@@ -105,61 +125,59 @@ enable paths at ff, from the sign-off's timing reports and
 =========================  =======  ====================================================  ====================================================
 Check                      Slack    Start                                                 End
 =========================  =======  ====================================================  ====================================================
-Setup, mode A, ss          0.266    ``g_lane[3].u_lane.pixel_value[17]``                  ``g_lane[3].u_lane.u_coder.gradient[23]``
-Setup, mode B, ss          2.442    ``u_clock_root.sys_enable``                           ``u_clock_root.u_gate_sys`` (enable)
-Setup, shift, ss           6.459    ``u_clock_root.u_sys_select.q``                       ``u_clock_root.sys_enable``
-Hold, every mode, ff       0.082    ``g_lane[3].u_lane.code_buffer[1][681]``              ``g_lane[3].u_lane.tile_store[0][198]``
-Gate enable setup, ss      1.722    ``u_distributor.lane_beat_index[1]`` (mode A)         ``...g_tile_slot[0].g_beat[5].u_gate.u_cell_copy_23/GATE``
-Gate enable hold, ff       0.266    ``g_lane[3].u_lane.u_packer.tail_select[11]``         ``...g_code_slot[0].g_word[11].u_gate.u_cell_copy_6/GATE``
+Setup, mode A, ss          0.508    ``u_axi_writer.frame_written``                        ``u_ingress.frames_in_flight[9]``
+Setup, mode B, ss          2.480    ``u_clock_root.sys_enable``                           ``u_clock_root.u_gate_sys`` (enable)
+Setup, shift, ss           6.288    ``u_clock_root.u_sys_select.q``                       ``u_clock_root.sys_enable``
+Hold, every mode, ff       0.074    ``scan_in[7]`` (mode B)                               ``g_lane[3].u_lane.u_coder.history[83]``
+Gate enable setup, ss      2.866    ``u_verify.arrival_buffer`` (mode A)                  ``u_verify.g_buffer[1].g_beat[7].u_gate.u_cell_copy_23/GATE``
+Gate enable hold, ff       0.232    ``g_lane[3].u_lane.u_packer.place_valid``             ``g_lane[3].u_lane.u_packer.u_place_gate.u_cell_copy_12/GATE``
 =========================  =======  ====================================================  ====================================================
 
 Mode B's core paths have 4.2 ns more period than mode A's, so its worst
-setup path lies in the clock root.
+setup path lies in the clock root. The worst hold in mode A at ff is
++0.075 ns, between two registers of lane 3's coder.
 
 Before and after
 ================
 
 The table compares this run with run 010 (release 1.0.1). Power is the
-workload's in mode A at tt from ``make report-power``, with the SRAMs'
-``macro_mw`` allowance of 88 mW in both totals.
+workload's from ``make report-power``, with the SRAMs' ``macro_mw``
+allowance of 88 mW in every total.
 
 ==================================  ====================  ====================
 Figure                              Run 010 (1.0.1)       Run 011 (1.1)
 ==================================  ====================  ====================
-Power, mode A, tt                   432.15 mW             313.66 mW
-  clock tree                        81.44 mW              43.43 mW
-  clock gates                       0.00 mW               43.99 mW
-  registers                         175.88 mW             54.64 mW
-  other logic                       33.85 mW              30.62 mW
+Power, mode A, tt                   432.15 mW             312.65 mW
+  clock tree and clock root         81.44 mW              42.31 mW
+  clock gates                       0.00 mW               44.06 mW
+  registers                         175.88 mW             54.82 mW
+  other logic                       33.85 mW              30.50 mW
   SRAMs (views and allowance)       140.97 mW             140.97 mW
-Power, mode B, tt (see below)       325.13 mW             347.39 mW
-Supply current, mode A, tt          240.1 mA              174.3 mA
-Insertion, mode A / B, ss           3.664 / 3.658 ns      3.862 / 3.911 ns
-Skew, ss / tt / ff                  0.283 ns at ss        0.389 / 0.247 / 0.185 ns
-Root phase (shorter), ss/tt/ff      4.6290 / 4.6175 /     4.6036 / 4.6265 /
-                                    4.6118 ns             4.6236 ns
-Register phase, ss/tt/ff            4.5363 / 4.5501 /     4.5491 / 4.5908 /
-                                    4.5708 ns             4.5970 ns
-Setup slack, sign-off               0.626 ns              0.266 ns
-Hold slack, sign-off                0.097 ns              0.082 ns
-Synthesized cells                   76,195                76,111
-Cell area, sign-off                 1,664,430 um2         1,536,480 um2
-Utilization, start / final          54.8% / 62.5%         51.4% / 60.6%
+Power, mode B, tt                   325.13 mW             242.51 mW
+Supply current, mode A / B, tt      240.1 / 180.6 mA      173.7 / 134.7 mA
+Power, mode A / B, ff               499.26 / 376.12 mW    363.87 / 282.50 mW
+Supply current, mode A / B, ff      256.0 / 192.9 mA      186.6 / 144.9 mA
+Insertion, mode A / B, ss           3.664 / 3.658 ns      3.845 / 3.897 ns
+Skew, ss / tt / ff                  0.283 ns at ss        0.373 / 0.242 / 0.176 ns
+Root phase (shorter), ss/tt/ff      4.6290 / 4.6175 /     4.5956 / 4.6251 /
+                                    4.6118 ns             4.6233 ns
+Register phase, ss/tt/ff            4.5363 / 4.5501 /     4.5317 / 4.5862 /
+                                    4.5708 ns             4.6037 ns
+Setup slack, sign-off               0.626 ns              0.508 ns
+Hold slack, sign-off                0.097 ns              0.074 ns
+Synthesized cells                   76,195                75,871
+Cell area, sign-off                 1,664,430 um2         1,551,244 um2
+Utilization, start / final          54.8% / 62.5%         51.4% / 60.8%
 ==================================  ====================  ====================
 
-In mode B the report gave 22.3 mW more than 1.0.1, with 70.2 mW in the
-gates and 95.9 mW at the register clock pins, against 44.0 and 46.2 mW in
-mode A at a higher clock rate. The cause is the report's rule for mode B,
-which gave every pin on a clock the rate of the clock's port, so the clock
-pins behind the gates were taken as always running. The commit after the
-release keeps the measured activity of such pins, scaled to the mode's
-cycle like the data pins. The corrected report on this layout with the same
-workload activity, a run outside run 011, gives mode B 243.20 mW at tt
-(135.1 mA, 25.2% under 1.0.1) and 283.23 mW at ff (145.2 mA), with mode A
-unchanged.
+The report of this run takes a clock pin's measured activity in mode B,
+scaled per ``core_clk`` cycle like the data pins, so the mode B figures
+come from run 011 itself. The second attempt's report gave every pin on a
+clock the rate of the clock's port and printed 347.4 mW for mode B.
 
 Not checked here
 ================
 
-The sign-off's ``rtl`` check stands open under its ``tool:`` row. The lock
-of the first attempt was not compared; that of this run was.
+The power rests on the workload in mode A; mode B was not simulated. The
+drop was not analysed at the fast corner's current. Metal density was not
+checked.

@@ -104,6 +104,15 @@ utilization of the core (cells and macros).
      - 0 (497 tracks over the adjusted capacity)
      - 0
      - 51.4% / 60.6%
+   * - 011
+     - 6 lanes, one-hot gate enables, clean checkout
+     - sign-off and release, PASS
+     - +0.508
+     - 0
+     - +0.074
+     - not read
+     - 0
+     - 51.4% / 60.8%
 
 Runs 007 and 008 are analyses and reached no new stage: SRAM paths with the
 macro scaled by the standard cells' corner ratio, on the layout of run 009,
@@ -115,3 +124,10 @@ layout of 1.0.1 with ``sys_clk`` on each NAND3 input and two sizes of the NAND
 and its inverters. The RTL then moved ``sys_clk`` to input ``A``, which on that
 layout leaves the shortest ``core_clk`` phase at the combiner's output 6.6 ps
 under half a period (ff), against 17.7 ps as built.
+
+Run 011 is the release run of 1.1. Its first two attempts, at commits
+3adb497 and c68118d, had the layout of run 013 and did not pass, and its
+third is at commit 3b6cceb. Run 014 covers the RTL changes between the
+second and the third attempt, and a trial of the clock root's input on the
+new layout. Its trial layout, with ``sys_clk`` on input ``B``, failed the
+timed switch run and was not taken.
