@@ -82,7 +82,26 @@ set tap_count 0
 if {[string match *inv* $branch_master] && (1 + $htree_levels) % 2} {
     error "an odd number of inverting trunk levels (root and $htree_levels branch levels)"
 }
+set site [odb::dbStringProperty_find $block clock_root_driver_site]
+if {$site eq "NULL"} {
+    error "the floorplan kept no site for the root driver"
+}
+lassign [$site getValue] site_x site_y site_orient
+set site_width [[[ord::get_db] findMaster $root_buffer_master] getWidth]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] == $site_x && [$box yMin] == $site_y && [$box xMax] == $site_x + $site_width} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 set root_net [trunk_buffer $root_net {*}$root_point clock_root_buffer $root_buffer_master]
+set driver [$block findInst clock_root_buffer]
+$driver setOrient $site_orient
+$driver setLocation $site_x $site_y
+$driver setPlacementStatus FIRM
+set root_box [$driver getBBox]
+set root_point [list [expr {([$root_box xMin] + [$root_box xMax]) / 2}] [$root_box yMax]]
+stage_log [format "root driver at %.2f %.2f, in its kept site" [expr {$site_x / double($dbu)}] [expr {$site_y / double($dbu)}]]
 set core_middle [list [expr {([lindex $core_region 0] + [lindex $core_region 2]) / 2.0}] \
                       [expr {([lindex $core_region 1] + [lindex $core_region 3]) / 2.0}]]
 set root_net [trunk_path $root_net $root_point $core_middle $trunk_step]

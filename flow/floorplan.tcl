@@ -298,7 +298,62 @@ proc site_free {x y width height} {
     return 1
 }
 
+# The tree step makes the root driver, in a site kept here beside the
+# combiner by a hard blockage and filled before any legalization. Placed
+# later, the driver was legalized 91 um away, and the combiner's falling
+# edge into that wire came late at ss.
+proc reserve_driver_site {} {
+    global block rows taken root_buffer_master clock_root_combiner dbu
+    set master   [[ord::get_db] findMaster $root_buffer_master]
+    set width    [$master getWidth]
+    set height   [$master getHeight]
+    set combiner [$block findInst $clock_root_combiner]
+    set box      [$combiner getBBox]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set best {}
+    foreach row $rows {
+        set row_box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set y [$row_box yMin]
+        if {$y == [$box yMin]} {
+            set starts [list [$box xMax] [expr {[$box xMin] - $width}]]
+        } elseif {$y == [$box yMax] || $y + $height == [$box yMin]} {
+            set starts {}
+            for {set x [expr {[$box xMin] - $width + $site}]} {$x < [$box xMax]} {incr x $site} {
+                lappend starts $x
+            }
+        } else {
+            continue
+        }
+        foreach x $starts {
+            set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+            if {$x < [$row_box xMin] || $x + $width > [$row_box xMax] || ![site_free $x $y $width $height]} {
+                continue
+            }
+            set distance [expr {hypot($x + $width / 2.0 - $middle_x, $y + $height / 2.0 - $middle_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $x $y [$row getOrient]]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no free site abutting the combiner for the root driver"
+    }
+    lassign $best distance x y orient
+    lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    odb::dbBlockage_create $block $x $y [expr {$x + $width}] [expr {$y + $height}]
+    odb::dbStringProperty_create $block clock_root_driver_site "$x $y $orient"
+    stage_log [format "clock root driver site at %8.2f %7.2f %s, abutting the combiner" \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient]
+}
+
+set driver_site 0
 foreach item $root_cells {
+    if {[lindex $item 0] == 2 && !$driver_site} {
+        reserve_driver_site
+        set driver_site 1
+    }
     set inst [lindex $item 2]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
@@ -339,6 +394,9 @@ foreach item $root_cells {
     lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
     stage_log [format "clock root %-40s at %8.2f %7.2f, %5.1f um from its pin" \
         [plain_name $inst] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}]]
+}
+if {!$driver_site} {
+    reserve_driver_site
 }
 foreach item $root_cells {
     [lindex $item 2] setPlacementStatus FIRM
