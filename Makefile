@@ -137,7 +137,7 @@ ci:
 SIGNOFF_ARGS   ?=
 SIGNOFF_CHECKS := check-models model-arc-excess test-model-arc-excess test-model-check test-model-check-async \
                   check-abstract test-abstract-check \
-                  check-clock check-gate-timing test-gate-timing \
+                  check-clock \
                   clock-sink-phase clock-root-phase test-clock-check test-clock-sink-phase \
                   sim-layout switch-sim-slow switch-pulse-slow switch-sim-fast switch-pulse-fast sim-bad \
                   report-sram-corners

@@ -58,65 +58,68 @@ check-clock:
 # Clock root variants
 # ----------------------------------------------------------------------------
 
-# Steady core_clk phases from sys_clk at the combiner's output, in mode A,
-# for each NAND3 input that sys_clk can take and each size of the NAND and
-# its inverters, on the routed layout and its parasitics. One session a
-# corner times every variant in turn. The table fails unless every variant
-# has a row at every corner.
+# Each variant puts sys_clk on one NAND3 input and one cell in each input
+# stage ahead of the combiner, on the routed layout and its parasitics. Mode
+# A gives the steady core_clk phases at the combiner's output and the
+# shortest at the registers, one session a corner; mode B at ss gives the
+# latest register with the late derate, which rejects a variant over the
+# insertion limit. The table fails unless every variant has every figure.
 CLOCK_ROOT_OUT       ?= build/clock/root_sweep
 CLOCK_ROOT_CORNERS   ?= slow typical fast
 CLOCK_ROOT_PINS      ?= A B C
-CLOCK_ROOT_NANDS     ?= nand3_2 nand3_4
-CLOCK_ROOT_INVERTERS ?= clkinv_2 clkinv_4
+CLOCK_ROOT_STAGES    ?= clkinv_2 clkinv_4 nand3_2 nand3_4
+CLOCK_ROOT_SESSIONS   = $(CLOCK_ROOT_CORNERS:%=mode_a:%) mode_b:slow
+CLOCK_ROOT_INSERTION := 4.0
 
 report-clock-root:
 	@out=$(CLOCK_ROOT_OUT); mkdir -p $$out; rm -f $$out/*.log $$out/*.spef $$out/table.txt; \
-	for corner in $(CLOCK_ROOT_CORNERS); do \
-	    SWEEP_CORNER=$$corner SWEEP_SPEF=$(CLOCK_DEF:.def=).$$corner.spef SWEEP_WORK=$$out \
-	    SWEEP_PINS="$(CLOCK_ROOT_PINS)" SWEEP_NANDS="$(CLOCK_ROOT_NANDS)" SWEEP_INVERTERS="$(CLOCK_ROOT_INVERTERS)" \
-	    CLOCK_DEF=$(CLOCK_DEF) FLOW_VIEWS=$(FLOW_VIEWS) MODE_A_SDC=$(MODE_A_SDC) \
-	    timeout 1800 $(OPENROAD) -no_init -exit checks/clock_root_sweep.tcl > $$out/$$corner.log 2>&1 & \
+	for session in $(CLOCK_ROOT_SESSIONS); do \
+	    mode=$${session%%:*}; corner=$${session#*:}; sdc=$(MODE_A_SDC); [ $$mode = mode_b ] && sdc=$(MODE_B_SDC); \
+	    mkdir -p $$out/$$mode; \
+	    SWEEP_MODE=$$mode SWEEP_SDC=$$sdc SWEEP_CORNER=$$corner SWEEP_SPEF=$(CLOCK_DEF:.def=).$$corner.spef SWEEP_WORK=$$out/$$mode \
+	    SWEEP_PINS="$(CLOCK_ROOT_PINS)" SWEEP_STAGES="$(CLOCK_ROOT_STAGES)" \
+	    CLOCK_DEF=$(CLOCK_DEF) FLOW_VIEWS=$(FLOW_VIEWS) \
+	    timeout 1800 $(OPENROAD) -no_init -exit checks/clock_root_sweep.tcl > $$out/$$mode.$$corner.log 2>&1 & \
 	done; \
 	wait; \
 	failed=0; \
-	for corner in $(CLOCK_ROOT_CORNERS); do \
-	    log=$$out/$$corner.log; \
+	for session in $(CLOCK_ROOT_SESSIONS); do \
+	    log=$(CLOCK_ROOT_OUT)/$${session%%:*}.$${session#*:}.log; \
 	    grep -E '^(FAIL|[a-z]+: as built)' $$log; \
 	    if ! grep -q '^clock root sweep: pass$$' $$log; then \
 	        failed=$$((failed + 1)); \
-	        grep -q '^clock root sweep: FAIL$$' $$log || { echo "FAIL: $$corner: no verdict in $$log"; tail -5 $$log; }; \
+	        grep -q '^clock root sweep: FAIL$$' $$log || { echo "FAIL: $$session: no verdict in $$log"; tail -5 $$log; }; \
 	    fi; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "report-clock-root: FAIL, $$failed sessions"; exit 1; }; \
-	variants=$$(( $(words $(CLOCK_ROOT_PINS)) * $(words $(CLOCK_ROOT_NANDS)) * $(words $(CLOCK_ROOT_INVERTERS)) )); \
-	cat $(CLOCK_ROOT_CORNERS:%=$$out/%.log) | awk -v corners="$(CLOCK_ROOT_CORNERS)" -v variants=$$variants ' \
+	variants=$$(( $(words $(CLOCK_ROOT_PINS)) * $(words $(CLOCK_ROOT_STAGES)) )); \
+	cat $$out/*.log | awk -v corners="$(CLOCK_ROOT_CORNERS)" -v variants=$$variants -v limit=$(CLOCK_ROOT_INSERTION) ' \
 	    $$1 == "variant" { \
-	        key = $$3 " " $$4 " " substr($$5, 1, length($$5) - 1); \
+	        key = $$4 " " substr($$5, 1, length($$5) - 1); \
+	        if ($$2 == "mode_b") { insertion[key] = $$(NF - 1); next } \
 	        if (!(key in seen)) { seen[key] = 1; order[++keys] = key } \
-	        high[key, $$2] = $$7; low[key, $$2] = $$10; \
+	        root[key, $$3] = $$13; sink[key, $$3] = $$(NF - 4); \
 	    } \
 	    END { \
 	        count = split(corners, corner, " "); \
-	        printf "%-4s %-8s %-9s", "pin", "nand", "inverter"; \
-	        for (c = 1; c <= count; c++) printf "  %-17s", corner[c] " high/low"; \
-	        printf "  %s\n", "shortest"; \
-	        best = ""; \
+	        printf "%-4s %-9s", "pin", "stage"; \
+	        for (c = 1; c <= count; c++) printf "  %-17s", corner[c] " root/registers"; \
+	        printf "  %-14s %s\n", "B ss latest", "verdict"; \
+	        base = "A clkinv_2"; \
 	        for (k = 1; k <= keys; k++) { \
-	            key = order[k]; split(key, part, " "); shortest = ""; \
-	            printf "%-4s %-8s %-9s", part[1], part[2], part[3]; \
+	            key = order[k]; split(key, part, " "); \
+	            printf "%-4s %-9s", part[1], part[2]; \
+	            good = 1; \
 	            for (c = 1; c <= count; c++) { \
-	                if (!((key, corner[c]) in high)) { print ""; print "FAIL: " key " has no " corner[c] " row"; exit 1 } \
-	                printf "  %.4f / %.4f  ", high[key, corner[c]], low[key, corner[c]]; \
-	                for (p = 0; p < 2; p++) { \
-	                    phase = p ? low[key, corner[c]] : high[key, corner[c]]; \
-	                    if (shortest == "" || phase + 0 < shortest + 0) shortest = phase; \
-	                } \
+	                if (!((key, corner[c]) in root)) { print ""; print "FAIL: " key " has no " corner[c] " row"; exit 1 } \
+	                printf "  %.4f / %.4f  ", root[key, corner[c]], sink[key, corner[c]]; \
+	                if (sink[key, corner[c]] + 0 < sink[base, corner[c]] + 0 || root[key, corner[c]] + 0 < root[base, corner[c]] + 0) good = 0; \
 	            } \
-	            printf "  %.4f\n", shortest; \
-	            if (best == "" || shortest + 0 > best_phase + 0) { best = key; best_phase = shortest } \
+	            if (!(key in insertion)) { print ""; print "FAIL: " key " has no mode B insertion"; exit 1 } \
+	            verdict = (insertion[key] + 0 > limit) ? "rejected, over " limit " ns" : (key == base ? "as planned" : (good ? "at least as good at every corner" : "worse at some corner")); \
+	            printf "  %-14s %s\n", insertion[key] " ns", verdict; \
 	        } \
 	        if (keys != variants) { print "FAIL: " keys " of " variants " variants timed"; exit 1 } \
-	        printf "best: sys_clk on %s, shortest phase %.4f ns over the corners\n", best, best_phase; \
 	    }' > $$out/table.txt || { cat $$out/table.txt; echo "report-clock-root: FAIL"; exit 1; }; \
 	cat $$out/table.txt; \
 	echo "report-clock-root: pass, table in $$out/table.txt"
@@ -126,10 +129,10 @@ report-clock-root:
 # ----------------------------------------------------------------------------
 
 # Each corner's figure is read from the mode A session of the last clock
-# check. The register clock pins are held to the figures of the 1.0.1
-# layout (run 010), which no later layout may fall below. The root's
-# output is held to half a sys_clk period.
-CLOCK_SINK_PHASE := slow:4.5363 typical:4.5501 fast:4.5708
+# check. The combiner's output and the register clock pins are both held to
+# half a sys_clk period; a figure under it needs a row, which holds the best
+# figure that a built layout has reached.
+CLOCK_SINK_PHASE := slow:4.6295 typical:4.6295 fast:4.6295
 CLOCK_ROOT_PHASE := slow:4.6295 typical:4.6295 fast:4.6295
 
 # $(1) step, $(2) corners with their bounds, $(3) place in the log line
@@ -160,14 +163,14 @@ test-clock-check:
 	    --sdc $(MODE_A_SDC) --spef $(CLOCK_DEF:.def=).fast.spef --openroad $(OPENROAD) \
 	    --work $(CLOCK_TEST_DIR)
 
-# A NAND size that the kit lacks leaves a variant untimed, which must fail
+# A stage cell that the kit lacks leaves a variant untimed, which must fail
 test-clock-root:
 	@out=$(CLOCK_ROOT_OUT)/test; mkdir -p $$out; \
 	if $(MAKE) --no-print-directory report-clock-root CLOCK_ROOT_OUT=$$out CLOCK_ROOT_CORNERS=fast \
-	        CLOCK_ROOT_PINS=C CLOCK_ROOT_NANDS="nand3_4 nand3_3" > $$out.log 2>&1; then \
+	        CLOCK_ROOT_PINS=C CLOCK_ROOT_STAGES="clkinv_2 clkinv_3" > $$out.log 2>&1; then \
 	    echo "test-clock-root: FAIL, the report passed with a missing cell"; exit 1; \
 	fi; \
-	grep -q '^FAIL: fast: sys_clk on C, nand3_3' $$out.log || \
+	grep -q '^FAIL: fast: sys_clk on C, clkinv_3' $$out.log || \
 	    { echo "test-clock-root: FAIL, the report failed for another reason"; tail -5 $$out.log; exit 1; }; \
 	grep '^FAIL' $$out.log | head -3; \
 	echo "test-clock-root: pass, an untimed variant fails the report"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_root_sweep.tcl : core_clk phases by combiner pin and cell size
+# clock_root_sweep.tcl : core_clk by combiner pin and input stage
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -15,7 +15,7 @@ proc fail {message} {
 # Inputs
 # ----------------------------------------------------------------------------
 
-foreach variable {SWEEP_CORNER SWEEP_SPEF SWEEP_WORK CLOCK_DEF FLOW_VIEWS MODE_A_SDC} {
+foreach variable {SWEEP_CORNER SWEEP_MODE SWEEP_SDC SWEEP_SPEF SWEEP_WORK CLOCK_DEF FLOW_VIEWS} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         fail "$variable is not set"
     }
@@ -24,12 +24,20 @@ set corner $::env(SWEEP_CORNER)
 if {![dict exists $view_corners $corner]} {
     fail "give a corner ([dict keys $view_corners])"
 }
-set session "$corner: "
+set mode $::env(SWEEP_MODE)
+set modes {mode_a sys_clk mode_b vid_clk}
+if {![dict exists $modes $mode]} {
+    fail "give a mode ([dict keys $modes])"
+}
+set clock_port [dict get $modes $mode]
+set session "$mode $corner: "
 
-set pins      {A B C}
-set nands     {nand3_2 nand3_4}
-set inverters {clkinv_2 clkinv_4}
-foreach {variable name} {SWEEP_PINS pins SWEEP_NANDS nands SWEEP_INVERTERS inverters} {
+# Each input stage ahead of the combiner takes the cell, at its own load. A
+# NAND3 takes the clock on A and its other inputs stand open, which times as
+# if they were tied high.
+set pins   {A B C}
+set stages {clkinv_2 clkinv_4 nand3_2 nand3_4}
+foreach {variable name} {SWEEP_PINS pins SWEEP_STAGES stages} {
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
         set $name $::env($variable)
     }
@@ -37,7 +45,7 @@ foreach {variable name} {SWEEP_PINS pins SWEEP_NANDS nands SWEEP_INVERTERS inver
 
 set spef $::env(SWEEP_SPEF)
 set inputs [list $tech_lef $cell_lef $::env(CLOCK_DEF) $cell_lib_dir/[dict get $view_corners $corner] \
-    $::env(MODE_A_SDC) $spef]
+    $::env(SWEEP_SDC) $spef]
 foreach master $sram_masters {
     lappend inputs $::env(FLOW_VIEWS)/$master.lef $::env(FLOW_VIEWS)/${master}_TT_1p8V_25C.lib
 }
@@ -51,7 +59,7 @@ file mkdir $::env(SWEEP_WORK)
 set_thread_count $thread_count
 
 # ----------------------------------------------------------------------------
-# Design, mode A constraints and parasitics
+# Design, constraints and parasitics
 # ----------------------------------------------------------------------------
 
 read_lef $tech_lef
@@ -67,9 +75,9 @@ foreach master $sram_masters {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(MODE_A_SDC)
-if {[llength [get_clocks -quiet sys_clk]] != 1} {
-    fail "$::env(MODE_A_SDC) defines no clock sys_clk"
+read_sdc $::env(SWEEP_SDC)
+if {[llength [get_clocks -quiet $clock_port]] != 1} {
+    fail "$::env(SWEEP_SDC) defines no clock $clock_port"
 }
 set_propagated_clock [all_clocks]
 source $layer_rc_script
@@ -77,7 +85,7 @@ read_spef $spef
 sta::worst_slack_cmd max
 
 # ----------------------------------------------------------------------------
-# Combiner and its inverters
+# Combiner and its input stages
 # ----------------------------------------------------------------------------
 
 set db    [ord::get_db]
@@ -115,9 +123,10 @@ foreach pin {A B C} {
     }
     set input_net($pin) [$iterm getNet]
     set inverter($pin) [input_driver $iterm]
-    if {$inverter($pin) eq "" || ![string match *clkinv_* [[$inverter($pin) getMaster] getName]]} {
-        fail "combiner pin $pin is not driven by a clock inverter"
+    if {$inverter($pin) eq "" || ![regexp {__(clkinv|nand3)_} [[$inverter($pin) getMaster] getName]]} {
+        fail "combiner pin $pin is not driven by an input stage"
     }
+    set stage_name($pin) [$inverter($pin) getName]
     set gate [input_driver [$inverter($pin) findITerm A]]
     if {$gate ne ""} {
         set clock_net [[$gate findITerm CLK] getNet]
@@ -129,11 +138,49 @@ foreach pin {A B C} {
 if {$sys_pin eq ""} {
     fail "no combiner input traces back to the sys_clk gate"
 }
-set built [list $sys_pin [regsub {^.*__} $root_master ""] \
-    [regsub {^.*__} [[$inverter($sys_pin) getMaster] getName] ""]]
+set built [list $sys_pin [regsub {^.*__} [[$inverter($sys_pin) getMaster] getName] ""]]
 set root_name [string map {\\ ""} [$root getName]]
 set root_output $root_name/Y
 puts "$corner: combiner $root_name ($root_master), sys_clk on $sys_pin"
+
+# ----------------------------------------------------------------------------
+# Sinks of core_clk
+# ----------------------------------------------------------------------------
+
+# forward through buffers, inverters and clock gates to the register and
+# SRAM clock pins, as the clock check finds them
+set core_sinks {}
+set frontier [list [[$root findITerm Y] getNet]]
+while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set next ""
+        if {[regexp {__(s?dlclkp)_} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set next [$inst findITerm GCLK]
+        } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)\w*_\d+$} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    set next $out
+                }
+            }
+        } elseif {![string match *__diode_* $master]} {
+            lappend core_sinks "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
+        }
+        if {$next ne "" && [$next getNet] ne "NULL"} {
+            lappend frontier [$next getNet]
+        }
+    }
+}
+if {![llength $core_sinks]} {
+    fail "no sinks behind $root_name"
+}
+set sink_vertices [lmap name $core_sinks {lindex [[get_pins $name] vertices] 0}]
 
 # ----------------------------------------------------------------------------
 # Parasitics of the combiner's inputs
@@ -141,10 +188,12 @@ puts "$corner: combiner $root_name ($root_master), sys_clk on $sys_pin"
 
 # The three input nets keep their extracted networks when they move between
 # pins. Each variant reads them again with the NAND's pin names exchanged,
-# since a pin that changes nets loses its node in the loaded network.
+# since a pin that changes nets loses its node in the loaded network, and
+# the input stages' input nets with them, since a stage made again loses its
+# pins' nodes too.
 set spef_nets {}
 foreach pin {A B C} {
-    lappend spef_nets [$input_net($pin) getName]
+    lappend spef_nets [$input_net($pin) getName] [[[$inverter($pin) findITerm A] getNet] getName]
 }
 array set name_map {}
 array set index_of {}
@@ -242,17 +291,17 @@ proc write_input_spef {path swap} {
 # ----------------------------------------------------------------------------
 
 # As the clock check: late arrivals of both edges, folded into one period
-set period [get_property [get_clocks sys_clk] period]
+set period [get_property [get_clocks $clock_port] period]
 set half   [expr {$period / 2.0}]
 proc root_phases {} {
-    global period root_output
+    global period root_output clock_port
     sta::worst_slack_cmd max
     set pin [get_pins $root_output]
     set clocks {}
     foreach clock [get_property $pin clocks] {
         lappend clocks [get_name $clock]
     }
-    if {$clocks ne "sys_clk"} {
+    if {$clocks ne $clock_port} {
         return ""
     }
     set vertex [lindex [$pin vertices] 0]
@@ -272,26 +321,67 @@ proc root_phases {} {
     return [list $high [expr {$period - $high}]]
 }
 
+# Shortest steady phase over the sinks, and the latest rising edge
+proc sink_figures {} {
+    global period sink_vertices
+    set shortest $period
+    set latest 0.0
+    foreach vertex $sink_vertices {
+        set arrivals {}
+        foreach edge {rise fall} {
+            set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+            if {$path eq "NULL"} {
+                return ""
+            }
+            lappend arrivals [expr {[$path arrival] * 1e9}]
+        }
+        lassign $arrivals rise fall
+        set high [expr {fmod($fall - $rise, $period)}]
+        if {$high < 0} {
+            set high [expr {$high + $period}]
+        }
+        set shortest [expr {min($shortest, $high, $period - $high)}]
+        set latest [expr {max($latest, $rise)}]
+    }
+    return [list $shortest $latest]
+}
+
 set built_phases [root_phases]
 if {$built_phases eq ""} {
-    fail "no sys_clk arrivals of both edges at $root_output"
+    fail "no $clock_port arrivals of both edges at $root_output"
+}
+set built_sinks [sink_figures]
+if {$built_sinks eq ""} {
+    fail "no arrivals of both edges at every sink"
 }
 
 # ----------------------------------------------------------------------------
 # Variants
 # ----------------------------------------------------------------------------
 
-proc set_master {inst cell} {
-    global db cell_prefix
+# A stage whose cell has other pins is made again under its name, with A
+# and Y on their nets
+proc set_stage {name cell} {
+    global db block cell_prefix
     set master [$db findMaster $cell_prefix$cell]
-    if {$master eq "NULL"} {
+    set inst [$block findInst $name]
+    if {$master eq "NULL" || $inst eq "NULL"} {
         return 0
     }
-    if {[[$inst getMaster] getName] ne "$cell_prefix$cell"} {
-        if {![$inst swapMaster $master]} {
-            return 0
-        }
+    if {[[$inst getMaster] getName] eq "$cell_prefix$cell" || [$inst swapMaster $master]} {
+        return 1
     }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set place  [$inst getLocation]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setOrient $orient
+    $inst setLocation {*}$place
+    $inst setPlacementStatus FIRM
     return 1
 }
 
@@ -326,69 +416,69 @@ foreach pin $pins {
         }
     }
 
-    foreach nand $nands {
-        foreach inverter_cell $inverters {
-            incr count
-            set name "sys_clk on $pin, $nand, $inverter_cell"
-            set ok [set_master $root $nand]
-            foreach pin_now {A B C} {
-                if {$ok} {
-                    set ok [set_master $inverter($pin_now) $inverter_cell]
-                }
+    foreach stage_cell $stages {
+        incr count
+        set name "sys_clk on $pin, $stage_cell"
+        set ok 1
+        foreach pin_now {A B C} {
+            if {$ok} {
+                set ok [set_stage $stage_name($pin_now) $stage_cell]
             }
-            if {!$ok} {
-                puts "FAIL: $corner: $name: no such cell or the swap was refused"
-                incr failures
-                continue
-            }
+        }
+        if {!$ok} {
+            puts "FAIL: $corner: $name: no such cell or the swap was refused"
+            incr failures
+            continue
+        }
 
-            write_input_spef $spef_path $swap
-            read_spef $spef_path
-            sta::worst_slack_cmd max
-            sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
-            if {![regexp {Found \d+ unannotated drivers} $report]} {
-                fail "no parasitic annotation report"
+        write_input_spef $spef_path $swap
+        read_spef $spef_path
+        sta::worst_slack_cmd max
+        sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+        if {![regexp {Found \d+ unannotated drivers} $report]} {
+            fail "no parasitic annotation report"
+        }
+        set bare {}
+        foreach line [split $report "\n"] {
+            set driver [string map {\\ ""} [string trim $line]]
+            if {[regexp {u_clock_root\.u_(clock_\w+|gate_\w+)/} $driver]} {
+                lappend bare $driver
             }
-            set bare {}
-            foreach line [split $report "\n"] {
-                set driver [string map {\\ ""} [string trim $line]]
-                if {[regexp {u_clock_root\.u_clock_(nand|inv_\w+)/} $driver]} {
-                    lappend bare $driver
-                }
-            }
-            if {[llength $bare]} {
-                puts "FAIL: $corner: $name: no parasitics at [join $bare {, }]"
-                incr failures
-                continue
-            }
+        }
+        if {[llength $bare]} {
+            puts "FAIL: $corner: $name: no parasitics at [join $bare {, }]"
+            incr failures
+            continue
+        }
 
-            set phases [root_phases]
-            if {$phases eq ""} {
-                puts "FAIL: $corner: $name: no sys_clk arrivals of both edges at $root_output"
-                incr failures
-                continue
-            }
-            lassign $phases high low
-            set shorter [expr {min($high, $low)}]
-            puts [format "variant %s %s %s %s: high %.4f ns, low %.4f ns, shorter %.4f ns, %+.4f ns from the half period" \
-                $corner $pin $nand $inverter_cell $high $low $shorter [expr {$shorter - $half}]]
+        set phases [root_phases]
+        set sinks [sink_figures]
+        if {$phases eq "" || $sinks eq ""} {
+            puts "FAIL: $corner: $name: no $clock_port arrivals of both edges at $root_output or a sink"
+            incr failures
+            continue
+        }
+        lassign $phases high low
+        lassign $sinks sink_shortest latest
+        set shorter [expr {min($high, $low)}]
+        puts [format "variant %s %s %s %s: high %.4f ns, low %.4f ns, shorter %.4f ns, %+.4f ns from the half period, registers %.4f ns, latest %.3f ns" \
+            $mode $corner $pin $stage_cell $high $low $shorter [expr {$shorter - $half}] $sink_shortest $latest]
 
-            # The layout as built, rewired back, must time as it did at the start
-            if {[list $pin $nand $inverter_cell] eq $built} {
-                lassign $built_phases built_high built_low
-                if {abs($high - $built_high) > 5e-5 || abs($low - $built_low) > 5e-5} {
-                    puts [format "FAIL: %s: %s: %.4f / %.4f ns after rewiring, %.4f / %.4f ns as loaded" \
-                        $corner $name $high $low $built_high $built_low]
-                    incr failures
-                }
+        # The layout as built, rewired back, must time as it did at the start
+        if {[list $pin $stage_cell] eq $built} {
+            lassign $built_phases built_high built_low
+            if {abs($high - $built_high) > 5e-5 || abs($low - $built_low) > 5e-5 || abs($latest - [lindex $built_sinks 1]) > 5e-4} {
+                puts [format "FAIL: %s: %s: %.4f / %.4f ns, latest %.3f ns after rewiring, %.4f / %.4f ns, latest %.3f ns as loaded" \
+                    $corner $name $high $low $latest $built_high $built_low [lindex $built_sinks 1]]
+                incr failures
             }
         }
     }
 }
 
 lassign $built_phases built_high built_low
-puts [format "%s: as built (sys_clk on %s, %s, %s) high %.4f ns, low %.4f ns, %d variants" \
-    $corner {*}$built $built_high $built_low $count]
+puts [format "%s: as built (sys_clk on %s, %s) high %.4f ns, low %.4f ns, registers %.4f ns, latest %.3f ns, %d variants" \
+    $corner {*}$built $built_high $built_low {*}$built_sinks $count]
 if {$failures} {
     puts "clock root sweep: FAIL"
     exit 1

@@ -2,7 +2,7 @@
 # figures.mk : measured figures held to their rules and rows
 # ----------------------------------------------------------------------------
 
-.PHONY: check-figure-rows test-figure-rows switch-pulse-slow switch-pulse-fast
+.PHONY: check-figure-rows test-figure-rows test-figure-bars switch-pulse-slow switch-pulse-fast
 
 FIGURE_ROWS ?= signoff/pending
 FIGURE_WORK ?= build/figures
@@ -69,3 +69,23 @@ test-figure-rows:
 	    { cat $(FIGURE_WORK)/test/upper.5.out; echo "$@: a figure equal to its row did not stay open"; exit 1; }
 	@cat $(FIGURE_WORK)/test/rows.log $(FIGURE_WORK)/test/step.log $(FIGURE_WORK)/test/upper.6.out $(FIGURE_WORK)/test/upper.5.out
 	@echo "$@: pass, a row without a readable figure fails the reader and a step, and a figure above its row fails the upper bound"
+
+# The slow-corner figures of the release 1.1 layout (tests/cases/release_1_1)
+# must fail the root, register and pulse steps against the rows
+FIGURE_BARS_CASE := tests/cases/release_1_1
+
+test-figure-bars:
+	@mkdir -p $(FIGURE_WORK)/bars
+	@status=0; \
+	for step in clock-root-phase clock-sink-phase switch-pulse-slow; do \
+	    if $(MAKE) --no-print-directory $$step CLOCK_LOGS=$(FIGURE_BARS_CASE) CLOCK_DEF=$(FIGURE_BARS_CASE)/clock_latency.mode_a.slow.log \
+	            CLOCK_ROOT_PHASE=slow:4.6295 CLOCK_SINK_PHASE=slow:4.6295 \
+	            SWITCH_PULSE_LOG=$(FIGURE_BARS_CASE)/switch-slow.log SWITCH_TIMED_NETLIST=$(FIGURE_BARS_CASE)/switch-slow.log \
+	            > $(FIGURE_WORK)/bars/$$step.log 2>&1; then \
+	        echo "$@: $$step passed the release 1.1 figure"; status=1; \
+	    fi; \
+	    grep -h "worse than the row's" $(FIGURE_WORK)/bars/$$step.log || \
+	        { cat $(FIGURE_WORK)/bars/$$step.log; echo "$@: $$step failed for another reason"; status=1; }; \
+	done; \
+	[ $$status = 0 ] || { echo "$@: FAIL"; exit 1; }; \
+	echo "$@: pass, the release 1.1 figures fail the slow-corner steps"
