@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/pamba_fbc.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: all test ci model-test cases-check bench early signoff signoff-slack
-.PHONY: layout clean sim-layout flow-parasitics
+.PHONY: layout clean sim-layout flow-parasitics flow-leaf-edges
 
 all: layout
 
@@ -77,6 +77,26 @@ flow-parasitics: flow-final
 	echo $$stamp > $(FLOW_BUILD)/7_final.parasitics.stamp; \
 	echo "parasitics: $(EXTRACT_CORNERS) written"
 
+# Clock gate leaves that lag at tt on the routed layout, for the ECO stage.
+# The list follows the routed DEF, the scripts, the settings and the
+# constraints by content.
+LEAF_EDGES := $(FLOW_BUILD)/5_route.leaf_edges.txt
+
+flow-leaf-edges: flow-route
+	@stamp=$$(cat $(FLOW_BUILD)/5_route.def flow/extract.tcl flow/leaf_edges.tcl flow/settings.tcl constraints/*.sdc $(SRAM_VIEWS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$stamp" = "$$(cat $(LEAF_EDGES).stamp 2>/dev/null)" ] && [ -f $(LEAF_EDGES) ]; then \
+	    echo "leaf edges: up to date"; exit 0; \
+	fi; \
+	rm -f $(LEAF_EDGES).stamp $(LEAF_EDGES); \
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) EXTRACT_STAGE=5_route EXTRACT_CORNER=typical \
+	    $(OPENROAD) -no_init -threads 4 -exit flow/extract.tcl > $(FLOW_BUILD)/logs/leaf_edges.log 2>&1 && \
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) LEAF_STAGE=5_route LEAF_LIST=$(LEAF_EDGES) LEAF_SDC=$(MODE_A_SDC) \
+	    $(OPENROAD) -no_init -threads 4 -exit flow/leaf_edges.tcl >> $(FLOW_BUILD)/logs/leaf_edges.log 2>&1 && \
+	grep -q '^flow: .* leaves lag by more than' $(FLOW_BUILD)/logs/leaf_edges.log || \
+	    { tail -5 $(FLOW_BUILD)/logs/leaf_edges.log; echo "leaf edges: failed, log $(FLOW_BUILD)/logs/leaf_edges.log"; exit 1; }; \
+	grep '^flow: ' $(FLOW_BUILD)/logs/leaf_edges.log | sed 's/^/    /'; \
+	echo $$stamp > $(LEAF_EDGES).stamp
+
 # Constraints and taps of the placed design, before routing
 early: flow-place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
@@ -120,7 +140,7 @@ endef
 # step reads the gate check's log, so it follows it. The clock check, the
 # clock gates' enable timing, the hand-off views, the layout simulations and
 # the timed switch runs belong to make signoff.
-CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows test-handoff-corner bench \
+CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows test-figure-bars test-handoff-corner bench \
             check-invariants test-invariants synth \
             check-gate-enables gate-enable-depth test-gate-enables \
             flow-final flow-parasitics early check-floorplan test-floorplan-check flow-gate test-flow-gate \

@@ -6,10 +6,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 set_thread_count $route_thread_count
 open_stage 5_route 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Each script in the list edits the design and repairs its own wiring
 # (incremental global route, detailed route); fillers come after, in the
-# final stage. None is listed yet.
+# final stage.
 foreach script $eco_scripts {
     stage_log "ECO $script"
     source $script

@@ -20,6 +20,18 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_route.congestion.rpt
 estimate_parasitics -global_routing
 report_setup "global route"
+
+# The tree is judged on global-route parasitics, which follow the clock
+# nets' real layers and jogs; the placement estimate came out 0.11 to 0.39 ns
+# early against extraction.
+set latest 0.0
+foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+        set latest $arrival
+    }
+}
+stage_log [format "clock tree at global route: latest register clock pin %.3f ns" $latest]
 report_hold "global route"
 
 # ----------------------------------------------------------------------------

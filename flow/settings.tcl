@@ -274,5 +274,12 @@ set view_corners {
 # ECO
 # ----------------------------------------------------------------------------
 
-# scripts applied in order to the routed database; none yet
-set eco_scripts {}
+# Small clock gate leaves whose rising output lags the falling one at tt by
+# more than the limit become the next size up on the routed database. The
+# lag is measured on the routed layout's own extraction (make flow-eco).
+set leaf_small_master   sky130_fd_sc_hd__sdlclkp_2
+set leaf_large_master   sky130_fd_sc_hd__sdlclkp_4
+set leaf_lag_limit      10.0
+
+# scripts applied in order to the routed database
+set eco_scripts {flow/eco/leaf_gates.tcl}
