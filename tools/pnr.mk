@@ -81,8 +81,8 @@ flow-route: flow-cts
 	$(call run_stage,5_route,flow/route.tcl,$(FLOW_BUILD)/4_cts.odb)
 
 # ECO scripts act on the routed database, so that the final views follow them
-flow-eco: flow-route
-	$(call run_stage,6_eco,flow/eco.tcl,$(wildcard flow/eco/*.tcl) $(FLOW_BUILD)/5_route.odb)
+flow-eco: flow-route flow-leaf-edges
+	$(call run_stage,6_eco,flow/eco.tcl,$(wildcard flow/eco/*.tcl) $(FLOW_BUILD)/5_route.leaf_edges.txt $(FLOW_BUILD)/5_route.odb)
 
 flow-final: flow-eco
 	$(call run_stage,7_final,flow/final.tcl,flow/gds_merge.py flow/scan_chains.tcl $(FLOW_BUILD)/6_eco.odb)
