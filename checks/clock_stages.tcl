@@ -167,4 +167,58 @@ foreach sink $::env(STAGES_SINKS) {
     set last [core_high $sink $inverted]
     puts [format "stage %s %-50s %-32s at the pin %.4f, shortest phase %.4f" $corner $sink register $last [expr {min($last, $period - $last)}]]
 }
+# Every stage of the tree behind the combiner, by kind and cell: the change
+# in the high phase of core_clk from its input to its output
+if {[info exists ::env(STAGES_SUMMARY)] && $::env(STAGES_SUMMARY) eq "1"} {
+    set block [ord::get_db_block]
+    set combiner [$block findInst $clock_root_combiner]
+    set frontier [list [list [[$combiner findITerm Y] getNet] 0]]
+    array set changes {}
+    while {[llength $frontier]} {
+        lassign [lindex $frontier 0] net inverted
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set name [string map {\\ ""} [$inst getName]]
+            if {[regexp {__(s?dlclkp)_} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set input CLK
+                set output GCLK
+            } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)\w*_\d+$} $master]} {
+                set input A
+                set output [expr {[string match *inv* $master] ? "Y" : "X"}]
+            } else {
+                continue
+            }
+            set next [$inst findITerm $output]
+            if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+                continue
+            }
+            set out_inverted [expr {$inverted + [string match *inv* $master]}]
+            set change [expr {([core_high $name/$output $out_inverted] - [core_high $name/$input $inverted]) * 1000.0}]
+            switch -glob -- $name {
+                clock_root_buffer { set kind "root driver" }
+                clock_trunk_*     { set kind "branch" }
+                clock_tap_*       { set kind "tap" }
+                clock_delay_*     { set kind "balancing" }
+                default           { set kind [expr {[string match *sdlclkp* $master] ? "leaf gate" : "other"}] }
+            }
+            lappend changes($kind,[string map {sky130_fd_sc_hd__ ""} $master]) $change
+            lappend frontier [list [$next getNet] $out_inverted]
+        }
+    }
+    foreach key [lsort [array names changes]] {
+        lassign [split $key ,] kind master
+        set values $changes($key)
+        set total 0.0
+        foreach value $values {
+            set total [expr {$total + $value}]
+        }
+        puts [format "kind %s %-12s %-18s %5d stages, change mean %+6.1f min %+6.1f max %+6.1f ps" $corner $kind $master \
+            [llength $values] [expr {$total / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+}
 puts "clock stages: pass"

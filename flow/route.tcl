@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 report_setup "global route"
 
 # The tree is judged on global-route parasitics, which follow the clock
-# nets' real layers and jogs; the placement estimate came out 0.11 to 0.39 ns
+# nets' real layers and jogs. The placement estimate came out 0.11 to 0.39 ns
 # early against extraction.
 set latest 0.0
 foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
@@ -31,7 +31,8 @@ foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
         set latest $arrival
     }
 }
-stage_log [format "clock tree at global route: latest register clock pin %.3f ns" $latest]
+stage_log [format "clock tree at global route: latest register clock pin %.3f ns, %s the trial bar of %.2f ns" \
+    $latest [expr {$latest <= $tree_trial_bar ? "within" : "over"}] $tree_trial_bar]
 report_hold "global route"
 
 # ----------------------------------------------------------------------------

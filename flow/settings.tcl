@@ -232,6 +232,9 @@ set delay_steps {
 }
 set leaf_slew_limit     0.18
 set insertion_limit     4.0
+# Trial trees are judged at global route. The extracted tree came 0.06 to
+# 0.10 ns later than that estimate, and the leaf ECO adds up to 0.09 ns.
+set tree_trial_bar      3.80
 set skew_limit          0.6
 
 # timing repair after the tree and on global routes, ns
