@@ -488,10 +488,11 @@ The root driver lags the falling edge at ss, and every leaf of the release 1.1
 tree is a clock gate, whose rise lags its fall at ss and so takes that lag
 back (section 13.2). On the release layout ``sys_clk`` on ``B`` gave a
 shortest phase of 4.6081 ns over the corners against 4.5956 ns on ``A``
-(run 014). The RTL with ``sys_clk`` on ``B`` gave a layout of its own whose
-timed switch run at ss failed the bench's gate-closing rule on the switches
-from ``sys_clk``, while gaining 10 ps at the root and 3 ps at the registers,
-so the root stays as run 012 chose it. The phases of the release 1.1
+(run 014). The RTL with ``sys_clk`` on ``B`` gave a layout of its own that
+gained 10 ps at the root and 3 ps at the registers, and the root stays as
+run 012 chose it. In that layout's timed switch run at ss every switch from
+``sys_clk`` closed its gate at the later of the two edges given below, which
+the bench of run 014 did not accept. The phases of the release 1.1
 layout, with ``sys_clk`` on ``A`` and the gates in the tree, are given below
 beside the shortest phase at a register of the 1.0.1 layout
 (``make check-clock``, runs 011 and 010).
@@ -523,6 +524,13 @@ reset by the domain's own reset synchronizer:
 A gate's enable is ``en_X & ~test_mode``, and the scan gate's enable is
 ``test_mode``. The core receives ``en_sys`` and ``en_vid`` through two-stage
 synchronizers on ``core_clk``.
+
+The core lowers ``hold_sel`` on a rising edge of the old source, and the old
+gate closes 2.5 cycles of the old source later, or 3.5 cycles when
+``hold_sel`` reaches the first stage of ``hold_X`` after the first falling
+edge. ``hold_sel`` comes from a ``core_clk`` register and arrives late by the
+core clock's insertion delay, which the bound of section 11.3 leaves out, so
+at ss it can miss that edge. The gate never closes at another edge.
 
 An enable changes only on its clock's falling edge, and the gate's latch holds
 it while the clock is high, so every gated pulse is a whole high phase of its
@@ -1368,15 +1376,20 @@ The project's own scripts cover the rest:
   twelve clock switches under traffic, with ``drain_req`` and by ``clk_sel``
   alone. Eight of them are placed where an edge of one source falls within
   0.5 ns of an edge of the other, one for each order of the two edges at the
-  gate closing and at ``hold_sel``, from either source. It checks every write
-  on both sides of each switch, prints the phases of every switch, and fails
-  on any ``core_clk`` phase shorter than half a ``sys_clk`` period (4.6295 ns)
+  gate closing and at ``hold_sel``, from either source. A switch placed at the
+  gate closing assumes the closing last seen on its old source, and the
+  earlier edge before any was seen. It checks every write on both sides of
+  each switch, prints the phases of every switch and the edge at which its old
+  gate closed, and fails on a closing outside the two edges of section 8.1, on
+  any ``core_clk`` phase shorter than half a ``sys_clk`` period (4.6295 ns)
   and on any switch phase shorter than the steady phase of its source. It also
   asserts that ``hold_sel``, ``sys_enable`` and ``vid_enable``, whose hold
   checks into their synchronizers the constraints cut, each hold for at least
   16 ``core_clk`` cycles after every change (the shortest seen is 21). Source
   clocks whose edges never come within 2 ns of each other must fail its
-  coverage, and a run that asks for 22 cycles of hold must fail.
+  coverage, a run that asks for 22 cycles of hold must fail, and so must a
+  netlist with four stages in the ``sys_clk`` side's ``hold_sel``
+  synchronizer, whose gate closes 4.5 cycles after ``hold_sel`` falls.
 * The same bench also runs the routed netlist with the layout's delays, written
   as SDF by the timing tool from the extracted parasitics of the slow or the
   fast corner. The SRAM models then give read data after the derated read arc

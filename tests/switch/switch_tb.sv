@@ -360,6 +360,7 @@ module switch_tb;
   realtime stop_fall     = 0.0;
   realtime stop_rise     = 0.0;
   realtime drained_fall  = -1.0;
+  realtime hold_fall     = -1.0;
 
   function automatic realtime stop_limit();
     return 1.5 * ((clock_period(1'b0) > clock_period(1'b1)) ? clock_period(1'b0) : clock_period(1'b1));
@@ -467,6 +468,14 @@ module switch_tb;
   always @(negedge stat_drained)
     if (in_switch && stat_drained === 1'b0 && drained_fall < 0.0)
       drained_fall = $realtime;
+
+  // hold_sel falls on a core_clk edge from a rising edge of the old source.
+  // The handshake probes can be moved for a bad input, this one stays.
+  wire hold_sel = dut.\u_mode_control.hold_sel ;
+
+  always @(hold_sel)
+    if (in_switch && hold_sel === 1'b0 && hold_fall < 0.0)
+      hold_fall = $realtime;
 
   // ==========================================================================
   // Port monitor
@@ -630,11 +639,17 @@ module switch_tb;
   localparam int SWITCH_MAX   = 16;
 
   // Cycles of the old source after a clk_sel change on its falling edge, with
-  // the block drained. The core lowers hold_sel after its two synchronizer
-  // stages and the state register, and the old gate's enable falls after two
-  // falling-edge stages and the enable register.
+  // the block drained, until the core lowers hold_sel after its two
+  // synchronizer stages and the state register
   localparam real HOLD_CYCLES = 2.5;
-  localparam real GATE_CYCLES = 2.5;
+
+  // Cycles of the old source from the rising edge that lowers hold_sel to the
+  // falling edge that closes the old gate: two falling-edge stages and the
+  // enable register. hold_sel leaves a core_clk register, so it reaches the
+  // first stage late by the core's insertion delay. Where that passes the
+  // first falling edge, the gate closes one edge later.
+  localparam real GATE_CYCLES      = 2.5;
+  localparam real GATE_CYCLES_LATE = 3.5;
 
   // The new side samples the old gate's enable on its falling edges after the
   // closing edge, and hold_sel after the rising edge that launched it.
@@ -663,6 +678,15 @@ module switch_tb;
   realtime    close_offsets    [SWITCH_MAX];
   realtime    hold_offsets     [SWITCH_MAX];
   realtime    open_offsets     [SWITCH_MAX];
+  realtime    switch_start     [SWITCH_MAX];
+
+  // Gate closing after hold_sel, in cycles of the old source: as each switch
+  // was aimed, as it came (0 where it was not measured), and as the next
+  // switch from each source is aimed. The first switch from a source has
+  // seen no closing and assumes the earlier edge.
+  real        gate_assumed     [SWITCH_MAX];
+  real        gate_cycles      [SWITCH_MAX];
+  real        gate_expected    [2] = '{GATE_CYCLES, GATE_CYCLES};
 
   // Close edge pairs seen, by new source, edge pair and whether the old edge came first
   int         close_pairs      [2][2][2] = '{default: 0};
@@ -720,7 +744,7 @@ module switch_tb;
     best_wait  = 0;
     predicted  = 0.0;
     for (int waited = 0; waited < AIM_TICKS; waited++) begin
-      edge_time = start + period * (waited + HOLD_CYCLES + ((edge_kind == EDGE_CLOSE) ? GATE_CYCLES : 0.0));
+      edge_time = start + period * (waited + HOLD_CYCLES + ((edge_kind == EDGE_CLOSE) ? gate_expected[!target] : 0.0));
       offset    = nearest_edge(target, 1'b1, edge_time) - edge_time;
       error     = magnitude(offset - wanted);
       fits      = (offset > ROUNDING) == (wanted > 0.0) && magnitude(offset) > ROUNDING
@@ -742,6 +766,7 @@ module switch_tb;
     window_source = !window_target;
     window_stops  = 0;
     drained_fall = -1.0;
+    hold_fall    = -1.0;
     in_switch    = 1'b1;
   endtask
 
@@ -761,7 +786,7 @@ module switch_tb;
     realtime close_edge;
     realtime hold_edge;
     realtime open_edge;
-    realtime held_edge;
+    realtime period;
     realtime close_offset;
     realtime hold_offset;
     realtime open_offset;
@@ -782,17 +807,37 @@ module switch_tb;
       return;
     end
 
+    period     = clock_period(old_source);
     close_edge = latest_edge(old_source, 1'b1, stop_fall);
     open_edge  = latest_edge(target, 1'b0, stop_rise) - clock_period(target) / 2.0;
-    hold_edge  = close_edge - GATE_CYCLES * clock_period(old_source);
+
+    // Gate closing, counted from the old source's rise that lowered hold_sel
+    if (hold_fall < 0.0) begin
+      report_error("switch", $sformatf("hold_sel did not fall in switch %0d", index + 1));
+      hold_edge = close_edge - GATE_CYCLES * period;
+    end else begin
+      hold_edge = latest_edge(old_source, 1'b0, hold_fall);
+      if (magnitude(close_edge - hold_edge - GATE_CYCLES * period) <= ROUNDING)
+        gate_cycles[index] = GATE_CYCLES;
+      else if (magnitude(close_edge - hold_edge - GATE_CYCLES_LATE * period) <= ROUNDING)
+        gate_cycles[index] = GATE_CYCLES_LATE;
+      else
+        report_error("switch", $sformatf("switch %0d: the old gate closed %0.2f cycles after hold_sel fell, %0.1f or %0.1f expected",
+                                         index + 1, (close_edge - hold_edge) / period, GATE_CYCLES, GATE_CYCLES_LATE));
+      if (gate_cycles[index] > 0.0)
+        gate_expected[old_source] = gate_cycles[index];
+    end
 
     if (switch_drain[index]) begin
-      held_edge = latest_edge(old_source, 1'b0, drained_fall);
       if (drained_fall < 0.0)
         report_error("switch", $sformatf("stat_drained did not fall in switch %0d", index + 1));
-      else if (magnitude(held_edge - hold_edge) > ROUNDING)
-        report_error("switch", $sformatf("switch %0d: the old gate closed %0.2f cycles after hold_sel fell, %0.1f expected",
-                                         index + 1, (close_edge - held_edge) / clock_period(old_source), GATE_CYCLES));
+      else if (hold_fall >= 0.0 && magnitude(latest_edge(old_source, 1'b0, drained_fall) - hold_edge) > ROUNDING)
+        report_error("switch", $sformatf("switch %0d: stat_drained fell after the %s rise at %0.4f ns, hold_sel after the one at %0.4f ns",
+                                         index + 1, source_name(old_source), latest_edge(old_source, 1'b0, drained_fall),
+                                         hold_edge));
+      if (hold_fall >= 0.0 && magnitude(hold_edge - switch_start[index] - HOLD_CYCLES * period) > ROUNDING)
+        report_error("switch", $sformatf("switch %0d: hold_sel fell %0.2f cycles after clk_sel changed, %0.1f expected",
+                                         index + 1, (hold_edge - switch_start[index]) / period, HOLD_CYCLES));
     end
 
     close_offset = nearest_edge(target, 1'b1, close_edge) - close_edge;
@@ -805,18 +850,26 @@ module switch_tb;
     hold_offsets[index]  = hold_offset;
     open_offsets[index]  = open_offset;
 
+    // A switch placed at the gate closing can only be held to its place when
+    // the gate closed as the aim assumed
     aim_text = "";
     if (aim_edge[index] != EDGE_NONE) begin
       aimed    = (aim_edge[index] == EDGE_CLOSE) ? close_offset : hold_offset;
       aim_text = $sformatf(", placed for %s at %s", signed_ns(aim_offset[index]),
                            (aim_edge[index] == EDGE_CLOSE) ? "the gate closing" : "hold_sel");
-      if (magnitude(aimed - aim_offset[index]) > ROUNDING)
+      if (aim_edge[index] == EDGE_CLOSE && gate_cycles[index] != gate_assumed[index])
+        aim_text = $sformatf("%s %0.1f cycles after hold_sel, came at %s", aim_text, gate_assumed[index],
+                             signed_ns(aimed));
+      else if (magnitude(aimed - aim_offset[index]) > ROUNDING)
         report_error("switch", $sformatf("switch %0d was placed for %s at %s and came at %s",
                                          index + 1, signed_ns(aim_offset[index]),
                                          (aim_edge[index] == EDGE_CLOSE) ? "the gate closing" : "hold_sel",
                                          signed_ns(aimed)));
     end
 
+    if (gate_cycles[index] > 0.0)
+      $display("switch %0d gate: the %s gate closed %0.1f cycles after hold_sel fell", index + 1,
+               source_name(old_source), gate_cycles[index]);
     $display("switch %0d phase: %s fall %0.4f ns closes its gate, nearest %s fall %s; hold_sel from %s rise %0.4f ns, nearest %s fall %s; %s fall %0.4f ns opens its gate, nearest %s fall %s",
              index + 1, source_name(old_source), close_edge, source_name(target), signed_ns(close_offset),
              source_name(old_source), hold_edge, source_name(target), signed_ns(hold_offset),
@@ -841,6 +894,9 @@ module switch_tb;
     switch_target[switch_count] = target;
     switch_drain[switch_count]  = drained;
     aim_edge[switch_count]      = EDGE_NONE;
+    switch_start[switch_count]  = -1.0;
+    gate_assumed[switch_count]  = gate_expected[!target];
+    gate_cycles[switch_count]   = 0.0;
     $display("switch %0d to %s %s at %0.3f ns, %s: beat %0d, tile beat %0d, frames started %0d done %0d, %0d bursts outstanding, %0d data writes checked",
              switch_count + 1, source_name(target), drained ? "with drain_req" : "by clk_sel alone",
              $realtime, point, source_accepted, source_tile_position, frames_started, frames_done,
@@ -857,8 +913,9 @@ module switch_tb;
 
     tick();
     aim_switch(target, edge_kind, wanted, predicted);
-    aim_edge[switch_count]   = edge_kind;
-    aim_offset[switch_count] = predicted;
+    aim_edge[switch_count]     = edge_kind;
+    aim_offset[switch_count]   = predicted;
+    switch_start[switch_count] = $realtime;
     open_window();
     clk_sel = target;
     move_models(target);
@@ -1181,6 +1238,7 @@ module switch_tb;
     int      steady_faults;
     string   pulse_text;
     string   steady_text;
+    string   closings;
 
     shortest   = (shortest_high < shortest_low) ? shortest_high : shortest_low;
     pairs_seen = 0;
@@ -1222,19 +1280,31 @@ module switch_tb;
              switch_count, drained_switches, select_switches, mid_tile, mid_frame, with_outstanding);
     $display("frames %0d of %0d, data writes %0d of %0d, table writes %0d of %0d, core_clk cycles %0d",
              frames_done, case_frames, memory_data_count, case_data, memory_table_count, case_table, core_rises);
+    $display("cycles of the old source from the hold_sel rise to the closing fall");
     $display("offsets of the other source's nearest falling edge from the closing fall, the hold_sel rise and the opening fall");
     $display("shortest phases of the old and the new source in each switch, and the least margin to their steady phases");
-    $display("switch  from     gate closing   hold_sel       gate opening   stopped     old high   old low    new high   new low    margin");
+    $display("switch  from     closes  gate closing   hold_sel       gate opening   stopped     old high   old low    new high   new low    margin");
     for (int index = 0; index < switch_count; index++) begin
       if (switch_stop[index] < 0.0)
         $display("%6d  %s  no single stop of core_clk", index + 1, source_name(!switch_target[index]));
       else
-        $display("%6d  %s  %-13s  %-13s  %-13s  %7.3f ns  %-9s  %-9s  %-9s  %-9s  %s", index + 1,
-                 source_name(!switch_target[index]), signed_ns(close_offsets[index]), signed_ns(hold_offsets[index]),
+        $display("%6d  %s  %-6s  %-13s  %-13s  %-13s  %7.3f ns  %-9s  %-9s  %-9s  %-9s  %s", index + 1,
+                 source_name(!switch_target[index]),
+                 (gate_cycles[index] > 0.0) ? $sformatf("%0.1f", gate_cycles[index]) : "-",
+                 signed_ns(close_offsets[index]), signed_ns(hold_offsets[index]),
                  signed_ns(open_offsets[index]), switch_stop[index],
                  phase_ns(switch_high[index][!switch_target[index]]), phase_ns(switch_low[index][!switch_target[index]]),
                  phase_ns(switch_high[index][switch_target[index]]), phase_ns(switch_low[index][switch_target[index]]),
                  signed_ns(phase_margin(switch_high[index], switch_low[index])));
+    end
+    for (int source = 0; source < 2; source++) begin
+      closings = "";
+      for (int index = 0; index < switch_count; index++) begin
+        if (switch_target[index] != source && gate_cycles[index] > 0.0)
+          closings = {closings, $sformatf(" %0.1f", gate_cycles[index])};
+      end
+      $display("gate closing after hold_sel, switches from %s:%s cycles", source_name(source),
+               (closings == "") ? " no" : closings);
     end
     for (int target = 0; target < 2; target++) begin
       for (int edge_kind = EDGE_CLOSE; edge_kind <= EDGE_HOLD; edge_kind++) begin
