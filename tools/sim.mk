@@ -77,6 +77,7 @@ endef
 .PHONY: sim switch-sim scan-sim xprop-rtl xprop-netlist
 .PHONY: switch-sim-slow switch-sim-fast switch-root-slow switch-root-fast switch-root-bad
 .PHONY: sim-bad switch-sim-bad switch-sim-phase-bad switch-sim-handshake-bad switch-sim-handshake-idle-bad
+.PHONY: switch-sim-hold-bad
 .PHONY: switch-timing-bad switch-pulse-or3 switch-pulse-bad scan-sim-bad xprop-bad
 
 sim: switch-sim scan-sim xprop-rtl xprop-netlist
@@ -106,6 +107,13 @@ switch-sim-bad:
 # Source clocks whose falling edges never come within 2 ns of each other
 switch-sim-phase-bad:
 	$(call sim_run,$(SIM_BUILD)/switch-phase-bad,$(call SWITCH_SOURCES,$(NETLIST)),switch_tb,+cases=tests/cases -f tests/switch/far_edges.f,SWITCH)
+
+# Four stages in the sys_clk side's hold_sel synchronizer, so that its gate
+# closes 4.5 cycles after hold_sel falls, one edge past the latest allowed
+switch-sim-hold-bad:
+	@mkdir -p $(SIM_BUILD)/switch-hold-bad
+	python3 tests/switch/hold_sync_stages.py $(NETLIST) $(SIM_BUILD)/switch-hold-bad/netlist.v --side sys --stages 4
+	$(call sim_run,$(SIM_BUILD)/switch-hold-bad,$(call SWITCH_SOURCES,$(SIM_BUILD)/switch-hold-bad/netlist.v),switch_tb,$(SWITCH_ARGS),SWITCH)
 
 # The handshake levels asked to hold one core_clk cycle longer than the
 # shortest hold that the design gives (21 cycles)
@@ -313,6 +321,10 @@ sim-bad:
 	$(call expect_fail,switch-sim-phase-bad,$(SIM_BUILD)/switch-phase-bad,SWITCH)
 	@grep -q 'coverage: no switch .* by 0.5 ns or less' $(SIM_BUILD)/switch-phase-bad/run.log || \
 	    { echo "switch-sim-phase-bad: failed without a missing close edge pair"; exit 1; }
+	$(call expect_fail,switch-sim-hold-bad,$(SIM_BUILD)/switch-hold-bad,SWITCH)
+	@grep -q 'switch: switch [0-9]*: the old gate closed 4.50 cycles after hold_sel fell, 2.5 or 3.5 expected' \
+	    $(SIM_BUILD)/switch-hold-bad/run.log || \
+	    { echo "switch-sim-hold-bad: failed without a gate closing 4.5 cycles after hold_sel"; exit 1; }
 	$(call expect_fail,switch-sim-handshake-bad,$(SIM_BUILD)/switch-handshake-bad,SWITCH)
 	@grep -q 'handshake: .* changed 21 core_clk cycles after its last change, 22 required' \
 	    $(SIM_BUILD)/switch-handshake-bad/run.log || \
