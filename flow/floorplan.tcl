@@ -251,7 +251,21 @@ proc pin_distance {x y} {
     return $best
 }
 
-# gates first, then the combiner and its inverters, then the registers
+# cell driving an input pin of an instance
+proc input_driver {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# gates first, then the input stages and the combiner, then the registers
 set root_cells {}
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
@@ -357,12 +371,27 @@ foreach item $root_cells {
     set inst [lindex $item 2]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
+
+    # An input stage stands beside its gate and the combiner beside the
+    # stage on A (sys_clk's), so that the sys_clk path's wires stay short;
+    # every other root cell stands nearest the clock pins.
+    set targets $clock_pins
+    if {[lindex $item 0] == 1} {
+        set source [input_driver $inst A]
+        if {$source eq ""} {
+            error "[plain_name $inst] has no driver on A"
+        }
+        set source_box [$source getBBox]
+        set targets [list [list [expr {([$source_box xMin] + [$source_box xMax]) / 2}] \
+                                [expr {([$source_box yMin] + [$source_box yMax]) / 2}]]]
+    }
+
     set best {}
     foreach row $rows {
         set box [$row getBBox]
         set site [[$row getSite] getWidth]
         set y [$box yMin]
-        foreach pin $clock_pins {
+        foreach pin $targets {
             set start [expr {[$box xMin] + (([lindex $pin 0] - $width / 2 - [$box xMin]) / $site) * $site}]
             set x ""
             for {set k 0} {$k < 400} {incr k} {
@@ -378,16 +407,21 @@ foreach item $root_cells {
             if {$x eq ""} {
                 continue
             }
-            set distance [pin_distance [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $x $y [$row getOrient]]
+            set middle_x [expr {$x + $width / 2.0}]
+            set middle_y [expr {$y + $height / 2.0}]
+            set distance 1e12
+            foreach target $targets {
+                set distance [expr {min($distance, hypot($middle_x - [lindex $target 0], $middle_y - [lindex $target 1]))}]
+            }
+            if {[pin_distance $middle_x $middle_y] <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+                set best [list $distance $x $y [$row getOrient] [pin_distance $middle_x $middle_y]]
             }
         }
     }
-    if {$best eq "" || [lindex $best 0] > $reach} {
+    if {$best eq ""} {
         error "no place within $clock_root_reach um of the clock pins for [plain_name $inst]"
     }
-    lassign $best distance x y orient
+    lassign $best target_distance x y orient distance
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setDoNotTouch 1
