@@ -54,6 +54,43 @@ switch $kind {
         # only the place-and-route tool has for that stand in the hook.
         run_hook handoff_model
 
+        # Clock combiner slews
+        # Sign-off's timer takes the slew at the combiner's output from all
+        # three of its arcs, those of the two inputs that the closed gates
+        # hold included, and the place-and-route tool's timer from the open
+        # input alone. The output is given the early and late slews of all
+        # three arcs, as sign-off computes them. Without that the shift
+        # model's early scan_clk latency was 21.8 ps later than flat timing
+        # at ss, and mode A's late sys_clk latency 19.3 ps earlier.
+        set combiner_output [get_pins -of_objects [get_cells $clock_root_combiner] -filter "direction == output"]
+        set combiner_inputs [get_pins -of_objects [get_cells $clock_root_combiner] -filter "direction == input"]
+        set assigned {}
+        foreach analysis {min max} {
+            set slews {rise {} fall {}}
+            foreach input $combiner_inputs {
+                with_output_to_variable text {
+                    report_dcalc -from $input -to $combiner_output -$analysis -digits 6
+                }
+                foreach line [split $text "\n"] {
+                    if {[regexp {^\S+ [v^] -> \S+ ([v^])$} [string trim $line] -> mark]} {
+                        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                    } elseif {[regexp {^Driver waveform slew = (\S+)$} [string trim $line] -> slew]} {
+                        dict lappend slews $edge $slew
+                    }
+                }
+            }
+            foreach edge {rise fall} {
+                set values [dict get $slews $edge]
+                if {[llength $values] != [llength $combiner_inputs]} {
+                    error "$clock_root_combiner: [llength $values] $analysis $edge slews for [llength $combiner_inputs] inputs"
+                }
+                set slew [tcl::mathfunc::$analysis {*}$values]
+                set_assigned_transition -$analysis -$edge $slew $combiner_output
+                lappend assigned "$analysis $edge [format %.4f $slew]"
+            }
+        }
+        stage_log "model $mode $corner: [get_full_name $combiner_output] slews [join $assigned {, }] ns"
+
         # Asynchronous inputs
         # Their set_max_delay -ignore_clock_latency would reach the model as
         # setup and recovery arcs that count the clock latency, so the arcs
