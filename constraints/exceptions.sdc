@@ -24,13 +24,14 @@ if {$constraint_mode ne "shift"} {
     # removal check
     set_false_path -hold -from [get_ports rst_n]
 } else {
-    set reset_synchronizers [get_cells -of_objects [get_pins {u_core_reset.u_sync.*/RESET_B \
-        u_clock_root.u_sys_reset.u_sync.*/RESET_B u_clock_root.u_vid_reset.u_sync.*/RESET_B}]]
-    # In shift rst_n is a scan_clk input. The three reset synchronizers take its release
-    # asynchronously, and test mode bypasses the core's. A bound from the port would count the
-    # 16 ns input delay, so their recovery and removal arcs are disabled in shift, and the core
-    # flops' checks on the same net bound it.
-    set_disable_timing -to RESET_B $reset_synchronizers
+    set gated_reset_synchronizers [get_cells -of_objects [get_pins {u_clock_root.u_sys_reset.u_sync.*/RESET_B \
+        u_clock_root.u_vid_reset.u_sync.*/RESET_B}]]
+    # In shift test_mode holds the sys_clk and vid_clk gate enables low, so the release of the
+    # clock root's reset synchronizers on those clocks opens no gate and reaches no register
+    # that shift clocks. Their recovery and removal arcs from rst_n, a scan_clk input here,
+    # are disabled. The core's synchronizer is bypassed by test_mode and keeps its checks
+    # against scan_clk, beside those of the core flops on the same net.
+    set_disable_timing -to RESET_B $gated_reset_synchronizers
 }
 
 # ----------------------------------------------------------------------------
