@@ -39,7 +39,7 @@ model-arc-excess:
 
 # The slow model of mode A is written with the fast corner's parasitics.
 # Its arcs are beyond the tolerance, so the check must list them and the
-# excess step must fail them against the project's row.
+# excess step must fail them, with or without a row of the project's.
 MODEL_BAD_CORNER := $(MODEL_TEST_WORK)/test
 
 test-model-check:
@@ -50,7 +50,7 @@ test-model-check:
 	    MODEL_EXCESS_INPUTS=$(MODEL_BAD_CORNER)/pamba_fbc_mode_a_slow.lib > $(MODEL_BAD_CORNER)/excess.log 2>&1 && \
 	    { cat $(MODEL_BAD_CORNER)/excess.log; echo "$@: the excess step passed the bad model"; exit 1; }; \
 	cat $(MODEL_BAD_CORNER)/excess.log; \
-	grep -q "^model-arc-excess: .* worse than the row's .*: FAIL" $(MODEL_BAD_CORNER)/excess.log || \
+	grep -q "^model-arc-excess: .* misses it by .*\(no row in .*\|worse than the row's .*\): FAIL" $(MODEL_BAD_CORNER)/excess.log || \
 	    { echo "$@: the excess step failed for another reason"; exit 1; }
 	@echo "$@: pass, the check lists the bad model's arcs and the excess step fails them"
 
