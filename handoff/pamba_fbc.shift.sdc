@@ -711,36 +711,30 @@ set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -referenc
 set_output_delay 20.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins $pamba_fbc_reference_pin] [get_ports {stat_frame_done}]
 set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins $pamba_fbc_reference_pin] [get_ports {stat_idle}]
 set_output_delay 20.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins $pamba_fbc_reference_pin] [get_ports {stat_idle}]
-# In shift rst_n is a scan_clk input. The three reset synchronizers take its release
-# asynchronously, and test mode bypasses the core's. A bound from the port would count the
-# 16 ns input delay, so their recovery and removal arcs are disabled in shift, and the core
-# flops' checks on the same net bound it.
+# In shift test_mode holds the sys_clk and vid_clk gate enables low, so the release of the
+# clock root's reset synchronizers on those clocks opens no gate and reaches no register
+# that shift clocks. Their recovery and removal arcs from rst_n, a scan_clk input here,
+# are disabled. The core's synchronizer is bypassed by test_mode and keeps its checks
+# against scan_clk, beside those of the core flops on the same net.
 set_disable_timing -to {RESET_B} [get_cells {u_clock_root.u_sys_reset.u_sync.q$_DFF_NN0_}]
-# In shift rst_n is a scan_clk input. The three reset synchronizers take its release
-# asynchronously, and test mode bypasses the core's. A bound from the port would count the
-# 16 ns input delay, so their recovery and removal arcs are disabled in shift, and the core
-# flops' checks on the same net bound it.
+# In shift test_mode holds the sys_clk and vid_clk gate enables low, so the release of the
+# clock root's reset synchronizers on those clocks opens no gate and reaches no register
+# that shift clocks. Their recovery and removal arcs from rst_n, a scan_clk input here,
+# are disabled. The core's synchronizer is bypassed by test_mode and keeps its checks
+# against scan_clk, beside those of the core flops on the same net.
 set_disable_timing -to {RESET_B} [get_cells {u_clock_root.u_sys_reset.u_sync.stage1$_DFF_NN0_}]
-# In shift rst_n is a scan_clk input. The three reset synchronizers take its release
-# asynchronously, and test mode bypasses the core's. A bound from the port would count the
-# 16 ns input delay, so their recovery and removal arcs are disabled in shift, and the core
-# flops' checks on the same net bound it.
+# In shift test_mode holds the sys_clk and vid_clk gate enables low, so the release of the
+# clock root's reset synchronizers on those clocks opens no gate and reaches no register
+# that shift clocks. Their recovery and removal arcs from rst_n, a scan_clk input here,
+# are disabled. The core's synchronizer is bypassed by test_mode and keeps its checks
+# against scan_clk, beside those of the core flops on the same net.
 set_disable_timing -to {RESET_B} [get_cells {u_clock_root.u_vid_reset.u_sync.q$_DFF_NN0_}]
-# In shift rst_n is a scan_clk input. The three reset synchronizers take its release
-# asynchronously, and test mode bypasses the core's. A bound from the port would count the
-# 16 ns input delay, so their recovery and removal arcs are disabled in shift, and the core
-# flops' checks on the same net bound it.
+# In shift test_mode holds the sys_clk and vid_clk gate enables low, so the release of the
+# clock root's reset synchronizers on those clocks opens no gate and reaches no register
+# that shift clocks. Their recovery and removal arcs from rst_n, a scan_clk input here,
+# are disabled. The core's synchronizer is bypassed by test_mode and keeps its checks
+# against scan_clk, beside those of the core flops on the same net.
 set_disable_timing -to {RESET_B} [get_cells {u_clock_root.u_vid_reset.u_sync.stage1$_DFF_NN0_}]
-# In shift rst_n is a scan_clk input. The three reset synchronizers take its release
-# asynchronously, and test mode bypasses the core's. A bound from the port would count the
-# 16 ns input delay, so their recovery and removal arcs are disabled in shift, and the core
-# flops' checks on the same net bound it.
-set_disable_timing -to {RESET_B} [get_cells {u_core_reset.u_sync.q$_DFF_PN0_}]
-# In shift rst_n is a scan_clk input. The three reset synchronizers take its release
-# asynchronously, and test mode bypasses the core's. A bound from the port would count the
-# 16 ns input delay, so their recovery and removal arcs are disabled in shift, and the core
-# flops' checks on the same net bound it.
-set_disable_timing -to {RESET_B} [get_cells {u_core_reset.u_sync.stage1$_DFF_PN0_}]
 # The sys_clk gate enable is synchronized into the vid_clk side and into the core
 set_max_delay -ignore_clock_latency\
     -from [get_cells {u_clock_root.sys_enable$_DFFE_NN0P_}]\
