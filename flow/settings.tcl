@@ -284,5 +284,12 @@ set leaf_small_master   sky130_fd_sc_hd__sdlclkp_2
 set leaf_large_master   sky130_fd_sc_hd__sdlclkp_4
 set leaf_lag_limit      10.0
 
+# The core reset synchronizer's release must come a removal time after
+# scan_clk in shift, where rst_n may change at the clock edge: 0.89 ns
+# at ss and 0.29 ns at ff were missing on the input buffer alone.
+set reset_delay_pattern u_core_reset.u_sync.*
+set reset_delay_master  sky130_fd_sc_hd__clkdlybuf4s50_1
+set reset_delay_count   2
+
 # scripts applied in order to the routed database
-set eco_scripts {flow/eco/leaf_gates.tcl}
+set eco_scripts {flow/eco/reset_removal.tcl flow/eco/leaf_gates.tcl}
