@@ -31,11 +31,12 @@ model-test:
 	$(PYTHON) -m unittest model/test_model.py
 
 # The committed cases must equal a fresh run of their generator; the
-# scripts beside them make the layout checks' bad inputs
+# scripts beside them make the layout checks' bad inputs, and release_1_1
+# holds the figures of an earlier layout for the figure steps' bad input
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py build/cases > /dev/null
-	diff -r -q build/cases tests/cases --exclude='*.py' --exclude=__pycache__
+	diff -r -q build/cases tests/cases --exclude='*.py' --exclude=__pycache__ --exclude=release_1_1
 
 # ----------------------------------------------------------------------------
 # Bench, coverage and mutants
