@@ -16,7 +16,9 @@ reads a hand-off, which gave findings G1 to G8 for release 1.0.1. The plan
 of clock gates for release 1.1 was read in the same way before the RTL
 changed, which gave findings H1 to H5, and release 1.0.1 was read again as an
 integrator reads it, which gave findings J1 to J7. J7 is the case of J1 in
-the timed switch runs and is counted with it. Testbench runs are named by
+the timed switch runs and is counted with it. Release 1.1 was read in the
+same way, which gave findings K1 to K7 for release 1.1.1, and the plan of
+the clock duty work for that release gave L1 to L5. Testbench runs are named by
 their ``+test=NAME`` argument, and the project's own scripts by their folder
 or file. The fix column gives the design as built.
 
@@ -497,3 +499,120 @@ or file. The fix column gives the design as built.
      - ``make switch-sim-slow``, ``make switch-sim-fast``,
        ``make switch-pulse-slow``, ``make switch-pulse-fast``,
        ``make sim-bad``, run 011
+   * - K1
+     - The rows of the open clock figures were rewritten to each new
+       layout's figure, so a step that fails only when its figure is worse
+       than its row judged nothing, and the register figure at ss fell 4.6 ps
+       under that of release 1.0.1 with a new row.
+     - High
+     - Each row holds the best figures that one built layout has reached,
+       never the latest, and a figure under its row fails its step. The
+       bars of release 1.1.1 are those of the gated layout of run 013. The
+       register clock pins are held to half a ``sys_clk`` period, as the
+       root is.
+     - ``make test-figure-bars`` (the release 1.1 figures fail the slow
+       corner steps), ``make clock-root-phase``, ``make clock-sink-phase``,
+       ``make switch-pulse-slow``, ``make switch-pulse-fast``, run 016
+   * - K2
+     - The combiner's low phase at ss was 8 ps shorter than on the gated
+       layout before it, without a known cause. The root driver was created
+       by the tree step and legalized 91 um from the combiner.
+     - High
+     - The cause was confirmed on the release 1.1 layout: with the driver
+       moved back beside the combiner and its nets routed and extracted
+       again, the low phase at ss rose from 4.5956 to 4.6250 ns. The
+       floorplan keeps a site abutting the combiner with a hard blockage,
+       and the tree step fills it before any legalization.
+     - ``checks/root_driver_move.tcl`` on the release 1.1 layout,
+       ``make check-clock``, run 015
+   * - K3
+     - The trial tree's placement estimate came 0.11 to 0.39 ns under the
+       extracted tree, so a tree that passed its 3.70 ns bar could break
+       the 4.0 ns insertion limit, and the basis of the 0.18 ns leaf limit
+       was not given.
+     - Medium
+     - The trial tree is judged at global route, whose estimate came 0.06
+       to 0.10 ns under extraction; the trial bar is 3.80 ns, which leaves
+       that gap and the leaf ECO's 0.09 ns. The leaf limit at ss stands for
+       the sign-off's 150 ps at tt with room for the extracted wire, and
+       was not changed.
+     - Route stage log, ``make check-clock``, runs 015 and 016
+   * - K4
+     - The timed switch bench fixed the old gate's closing at 2.5 cycles
+       after ``hold_sel`` fell, and a correct switch that closed one edge
+       later failed it.
+     - Medium
+     - The old gate closes 2.5 cycles of the old source after ``hold_sel``
+       falls, or 3.5 when ``hold_sel`` reaches its synchronizer after the
+       first falling edge's setup window. The bench accepts either, aims
+       each switch from the closing it saw, and fails any other.
+     - ``make switch-sim-slow``, ``make switch-sim-fast`` on the release
+       1.1 layout and on ``sys_clk`` on ``B``, ``make sim-bad`` with
+       ``switch-sim-hold-bad`` (a closing at 4.5 cycles), run 016
+   * - K5
+     - The project re-timed the clock gate enables, which the sign-off's
+       slack check already times in every mode and corner.
+     - Medium
+     - The own gate timing steps are removed. The release run quotes the
+       worst enable paths from the sign-off's own reports.
+     - Sign-off ``slack``, run 016
+   * - K6
+     - The release notes claimed a removed file that was still present, the
+       README called every group of 16 or more registers gated although
+       three are not, and CI's tool list left out Yosys.
+     - Medium
+     - The file is removed, the README names the ungated groups and why,
+       and CI checks for Yosys before it starts.
+     - ``make ci``, ``make check-gate-enables``
+   * - K7
+     - Timing of the reset pins was disabled on all three reset
+       synchronizers in ``shift``, though the core one runs on
+       ``scan_clk``, against which ``rst_n`` is timed.
+     - Low
+     - The disable stays on the ``sys_clk`` and ``vid_clk`` synchronizers,
+       whose gates ``test_mode`` closes. The core synchronizer's reset pins
+       are timed in ``shift``, where they missed removal by 0.89 ns at ss,
+       since ``rst_n`` may change at the ``scan_clk`` edge. Two delay cells
+       ahead of each reset pin, added by an ECO stage, meet it.
+     - Sign-off ``slack`` in ``shift``, run 016
+   * - L1
+     - Two equal cells do not cancel their rise and fall difference, since
+       each sees a different input slew.
+     - High
+     - Each stage is measured by the change in the high phase from its
+       input to its output on the extracted network at ss, tt and ff, and
+       the result is judged at the registers. The small leaf gates that lag
+       by more than 10 ps at tt become the next size up.
+     - ``checks/clock_stages.tcl``, ``make check-clock``, run 015
+   * - L2
+     - A NAND3 input stage and the driver's place would each correct the
+       root at ss, and both together would overshoot.
+     - High
+     - The driver's site was fixed first and the input stage swept on that
+       layout. No variant was as good as ``clkinv_2`` on ``A`` at all three
+       corners.
+     - ``make report-clock-root``, run 015
+   * - L3
+     - An input stage loaded like the combiner, or a smaller root driver,
+       would push the tree over the insertion limit.
+     - High
+     - The driver stays ``clkinv_16`` and each input stage has its natural
+       load. The sweep rejects a variant over 4.0 ns in mode B at ss.
+     - ``make report-clock-root``, ``make check-clock``, run 015
+   * - L4
+     - The root driver could not be placed by the floorplan, since the
+       tree step created it.
+     - High
+     - A site is kept for it by a hard blockage abutting the combiner, and
+       the tree step fills it before any legalization. The cause was
+       confirmed with the nets routed and extracted again.
+     - Floorplan and tree stage logs, ``checks/root_driver_move.tcl``,
+       run 015
+   * - L5
+     - The bars of the plan came from cells swapped in place on an older
+       layout, which no built layout had reached.
+     - Medium
+     - The bars are those of the built layout of run 013, at the root and
+       at the registers, and the rows hold the figures of the release
+       layout, which is no worse at any of them.
+     - ``make clock-root-phase``, ``make clock-sink-phase``, run 016

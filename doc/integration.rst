@@ -17,10 +17,10 @@ Specification and Pamba-FBC Interface, and these notes give only what the
 chip needs at the boundary.
 
 Every measured figure below names the run that made it. The sign-off figures
-come from the whole sign-off run of release 1.1 (run 011 in the project's run
+come from the whole sign-off run of release 1.1.1 (run 016 in the project's run
 records), the clock figures from the clock latency check and the power figures
 from the workload power report, each on the same routed layout. Section 8
-gives what changed for the chip from release 1.0.1.
+gives what changed for the chip from release 1.1.
 
 2 Deliverables
 ==============
@@ -57,7 +57,7 @@ the ones just built.
        the routed netlist with the same parasitics and constraints, and no arc
        on ``clk_sel``, nor on ``rst_n`` in modes A and B. ``make
        model-arc-excess`` holds the largest excess of an arc over the
-       tolerance to its row of open figures. A slow model written with the
+       tolerance to zero. A slow model written with the
        fast parasitics must fail the excess step (``make test-model-check``),
        and a model with the 1.0 arcs on those pins must fail the check
        (``make test-model-check-async``).
@@ -65,8 +65,8 @@ the ones just built.
      - Verilog of the routed block, with and without supply pins
      - Equivalence with the RTL (``make equiv-layout``),
        no difference at any of its 1740 compare points, with the tree's
-       5,639 gate copies folded into the 300 RTL gates and its 1,559
-       tied-high leaves made wires (CI run of the built commit)
+       5,511 gate copies folded into the 300 RTL gates and its 1,562
+       tied-high leaves made wires (CI run of commit 21b968b)
    * - SPEF
      - Parasitics of the routed block at each corner, extracted with the
        kit's maximum RC rules for the slow corner, nominal for the typical and
@@ -96,19 +96,20 @@ latency that each model carries, within 20 ps or 2% of the flat figure,
 whichever is larger, and the internal delays of the asynchronous inputs'
 fragment. It lists the path ends of ``clk_sel`` and ``rst_n`` in each mode
 with the fragment applied. The results on the release layout are given below
-(run 011).
+(run 016).
 
 ======  ====  ====================  ===========================
 Mode    Arcs  Worst difference, ss  Worst difference, tt and ff
 ======  ====  ====================  ===========================
-mode_a  688   -21.2 ps              -14.1 ps (tt), -9.7 ps (ff)
-mode_b  688   +19.1 ps              +11.6 ps (tt), +7.6 ps (ff)
-shift   693   +21.8 ps              +13.5 ps (tt), +9.1 ps (ff)
+mode_a  688   +10.5 ps              +6.0 ps (tt), +3.2 ps (ff)
+mode_b  688   +10.5 ps              +6.0 ps (tt), +3.2 ps (ff)
+shift   693   +10.6 ps              +5.9 ps (tt), +3.3 ps (ff)
 ======  ====  ====================  ===========================
 
-In ``shift`` at ss 30 input setup arcs exceed the tolerance of 20 ps by
-up to 1.064 ps. This is an open item of the release
-(Pamba-FBC Release Notes, section 1.2).
+Every arc of the nine models is within the tolerance of 20 ps. The models
+take the slews at the clock combiner's output from all three of its input
+arcs, as flat timing does, where the models of release 1.1 took them from
+the open input alone and came 21.8 ps early in ``shift`` at ss.
 
 3 Clocks and reset
 ==================
@@ -160,19 +161,19 @@ conditions at the boundary:
   of ``clk_sel`` until ``stat_clock_sel`` equals it.
 * ``sys_clk`` and ``vid_clk`` may run in scan test. They never clock the core
   while ``test_mode`` is 1.
-* The source clocks should have a 50% duty cycle. Every leaf of the clock
-  tree is a clock gate, whose rise lags its fall at ss and so takes back the
-  lag of the root driver, and the balance reads both edges. The steady phases of ``core_clk`` from ``sys_clk`` at
+* The source clocks should have a 50% duty cycle. The root driver abuts the
+  combiner, every leaf of the clock tree is a clock gate, and the balance
+  reads both edges. The steady phases of ``core_clk`` from ``sys_clk`` at
   the combiner's output and the shortest phase at a register clock pin are
-  given below (``make check-clock``, run 011), with the shortest phase at a
-  register of release 1.0.1 beside them (run 010).
+  given below (``make check-clock``, run 016), with those of release 1.1
+  beside them (run 011).
 
 ======  =======================  ======================  =============================
-Corner  Root output, high / low  Shortest at a register  Shortest at a register, 1.0.1
+Corner  Root output, high / low  Shortest at a register  Shortest at a register, 1.1
 ======  =======================  ======================  =============================
-ss      4.6634 / 4.5956 ns       4.5317 ns               4.5363 ns
-tt      4.6339 / 4.6251 ns       4.5862 ns               4.5501 ns
-ff      4.6233 / 4.6357 ns       4.6037 ns               4.5708 ns
+ss      4.6351 / 4.6239 ns       4.5597 ns               4.5317 ns
+tt      4.6295 / 4.6295 ns       4.5924 ns               4.5862 ns
+ff      4.6241 / 4.6349 ns       4.5998 ns               4.6037 ns
 ======  =======================  ======================  =============================
 
 Without delays, the shortest ``core_clk`` pulse in twelve switches is
@@ -180,13 +181,11 @@ Without delays, the shortest ``core_clk`` pulse in twelve switches is
 including switches where an edge of one source falls within 0.5 ns of an edge
 of the other. With the layout's delays, the switch runs hold every switch
 phase to the steady phase of its source, and their shortest ``core_clk``
-phase is 4.5974 ns at ss and 4.6236 ns at ff
-(run 011).
-A phase under 4.6295 ns at the combiner's output or in a timed switch run is
-an open item of the release, given with its figure in Pamba-FBC Release
-Notes, section 1.2. The phase at a register may not fall below the figure of
-the 1.0.1 layout at its corner. At ss it does by 4.6 ps, which is also an
-open item.
+phase is 4.6242 ns at ss and 4.6243 ns at ff
+(run 016).
+A phase under 4.6295 ns at the combiner's output, at a register or in a timed
+switch run is an open item of the release, given with its figure in
+Pamba-FBC Release Notes, section 1.2.
 
 3.2 Reset
 ---------
@@ -397,26 +396,26 @@ over every register.
 ==========  ============  ==========  ==========  ==========
 Mode        Clock         ss          tt          ff
 ==========  ============  ==========  ==========  ==========
-``mode_a``  ``sys_clk``   3.471 ns    1.965 ns    1.346 ns
-``mode_b``  ``vid_clk``   3.520 ns    1.995 ns    1.367 ns
-``shift``   ``scan_clk``  3.469 ns    1.969 ns    1.352 ns
+``mode_a``  ``sys_clk``   3.380 ns    1.918 ns    1.316 ns
+``mode_b``  ``vid_clk``   3.415 ns    1.940 ns    1.332 ns
+``shift``   ``scan_clk``  3.397 ns    1.931 ns    1.327 ns
 ==========  ============  ==========  ==========  ==========
 
 Every output comes straight from a register, and no ready signal depends
 combinationally on a valid. The worst slack of the routed block, from the
-sign-off report of run 011, and the worst slack at an input and an output port
+sign-off report of run 016, and the worst slack at an input and an output port
 against these budgets, from the constraints check of the same run, are given
 below.
 
 ======  =========  ===============  ================  =========
 Mode    Setup, ss  Input setup, ss  Output setup, ss  Hold, ff
 ======  =========  ===============  ================  =========
-mode_a  +0.508 ns  +0.770 ns        +1.103 ns         +0.075 ns
-mode_b  +2.480 ns  +3.171 ns        +3.087 ns         +0.074 ns
-shift   +6.288 ns  +15.162 ns       +15.753 ns        +0.075 ns
+mode_a  +0.844 ns  +0.875 ns        +1.385 ns         +0.086 ns
+mode_b  +2.502 ns  +3.277 ns        +3.369 ns         +0.084 ns
+shift   +6.353 ns  +15.952 ns       +16.036 ns        +0.085 ns
 ======  =========  ===============  ================  =========
 
-The path behind each worst slack is named in the record of run 011. In
+The path behind each worst slack is named in the record of run 016. In
 ``shift`` the input setup includes ``rst_n``, which is a ``scan_clk`` input
 there (section 4.3). In release 1.0.1 the worst setup slack of ``shift`` was
 the one-period bound of ``rst_n``, which ``shift`` no longer has.
@@ -454,10 +453,13 @@ therefore a ``scan_clk`` input with the input budget of section 4.2, the
 models of ``shift`` carry its recovery and removal arcs against ``scan_clk``,
 and the fragment sets nothing on it. Its release reaches the three reset
 synchronizers asynchronously in ``shift`` too, and test mode bypasses the
-core's, so their recovery and removal arcs are disabled in that mode only. On
-the routed layout of run 011 ``rst_n`` keeps +15.16 ns of
-recovery slack at the core flops at ss and +0.34 ns of removal slack at ff
-(``make check-constraints``). ``test_mode`` is static and has no arc. ``scan_en`` and ``scan_clk`` have
+core's, so the recovery and removal arcs of the ``sys_clk`` and ``vid_clk``
+synchronizers, whose gates ``test_mode`` closes, are disabled in that mode
+only. The core's synchronizer runs on ``scan_clk`` in ``shift`` and its reset
+pins are timed, each behind two delay cells that meet removal. On
+the routed layout of run 016 ``rst_n`` keeps +15.95 ns of
+recovery slack at the core flops at ss and +0.32 ns of removal slack at ff,
+at the core synchronizer (``make check-constraints``). ``test_mode`` is static and has no arc. ``scan_en`` and ``scan_clk`` have
 no arc in the models of modes A and B, where case analysis holds them.
 
 5 Clock latency
@@ -466,25 +468,25 @@ no arc in the models of modes A and B, where case analysis holds them.
 The tree of each neighbouring block is balanced against the latency below,
 not against the 4.0 ns cap. The clock latency check measured the late arrival
 at every register and SRAM clock pin with the 5% late derate, each mode and
-corner on its own extracted parasitics (run 011). The check reports the clock
+corner on its own extracted parasitics (run 016). The check reports the clock
 pins of the clock gates apart from the registers. The cap binds in modes A and
 B, and skew within ``core_clk`` is limited to 0.6 ns in every mode.
 
 ======  ======  ========  ========  ========  ========
 Mode    Corner  Minimum   Mean      Maximum   Skew
 ======  ======  ========  ========  ========  ========
-mode_a  ss      3.472 ns  3.655 ns  3.845 ns  0.373 ns
-mode_a  tt      1.937 ns  2.070 ns  2.180 ns  0.242 ns
-mode_a  ff      1.317 ns  1.418 ns  1.493 ns  0.176 ns
-mode_b  ss      3.523 ns  3.707 ns  3.897 ns  0.373 ns
-mode_b  tt      1.968 ns  2.101 ns  2.211 ns  0.242 ns
-mode_b  ff      1.339 ns  1.440 ns  1.514 ns  0.176 ns
-shift   ss      3.469 ns  3.652 ns  3.842 ns  0.373 ns
-shift   tt      1.941 ns  2.074 ns  2.184 ns  0.242 ns
-shift   ff      1.323 ns  1.424 ns  1.498 ns  0.176 ns
+mode_a  ss      3.375 ns  3.558 ns  3.762 ns  0.387 ns
+mode_a  tt      1.893 ns  2.020 ns  2.139 ns  0.246 ns
+mode_a  ff      1.287 ns  1.386 ns  1.470 ns  0.183 ns
+mode_b  ss      3.412 ns  3.595 ns  3.799 ns  0.387 ns
+mode_b  tt      1.917 ns  2.044 ns  2.163 ns  0.246 ns
+mode_b  ff      1.304 ns  1.403 ns  1.487 ns  0.183 ns
+shift   ss      3.392 ns  3.575 ns  3.779 ns  0.387 ns
+shift   tt      1.907 ns  2.033 ns  2.152 ns  0.246 ns
+shift   ff      1.298 ns  1.397 ns  1.481 ns  0.183 ns
 ======  ======  ========  ========  ========  ========
 
-The latencies of release 1.0.1 were 3.380, 3.547 and 3.664 ns (minimum, mean
+The latencies of release 1.1 were 3.472, 3.655 and 3.845 ns (minimum, mean
 and maximum) in mode A at ss, and the tree of each neighbouring block must be
 balanced again against the figures above. The port budgets count from the
 mean arrival of section 4.2, which takes the early and the late arrival with
@@ -509,8 +511,8 @@ edge.
 ------------------
 
 The power of the block on the testbench's workload is given below for the
-release 1.1 layout at the typical and fast corners, from ``make report-power``
-on the release build (run 011), with the totals of release 1.0.1 (run 008)
+release 1.1.1 layout at the typical and fast corners, from ``make report-power``
+on the release build (run 016), with the totals of release 1.0.1 (run 008)
 beneath. The activity is that of the release sign-off's power check, a
 gate-level simulation of the workload test in mode A at 108 MHz on the
 release netlist. Mode B was not simulated. It carries the same work in every
@@ -535,26 +537,26 @@ Group                            Mode A tt  Mode B tt  Mode A ff  Mode B ff
 ===============================  =========  =========  =========  =========
 Supply                           1.80 V     1.80 V     1.95 V     1.95 V
 SRAMs, views and 8 mW allowance  141.0      124.5      165.4      146.0
-Clock tree and clock root        42.3       29.1       48.2       33.1
-Clock gates                      44.1       30.3       53.6       36.9
-Registers                        54.8       37.7       63.3       43.6
-Other logic                      30.5       21.0       33.3       22.9
-Total                            312.7      242.5      363.9      282.5
-Supply current                   173.7 mA   134.7 mA   186.6 mA   144.9 mA
+Clock tree and clock root        41.7       28.7       47.6       32.7
+Clock gates                      43.8       30.1       53.3       36.6
+Registers                        54.8       37.7       63.3       43.5
+Other logic                      30.0       20.6       32.8       22.5
+Total                            311.3      241.6      362.4      281.5
+Supply current                   172.9 mA   134.2 mA   185.8 mA   144.3 mA
 Total, release 1.0.1             432.2      325.1      499.3      376.1
 Supply current, release 1.0.1    240.1 mA   180.6 mA   256.0 mA   192.9 mA
 ===============================  =========  =========  =========  =========
 
 The typical corner is ``tt_025C_1v80`` with ``7_final.typical.spef``, and the
 fast corner ``ff_n40C_1v95`` (-40 C) with ``7_final.fast.spef``. The chip grid
-must be sized for 186.6 mA, mode A at the fast corner, through
+must be sized for 185.8 mA, mode A at the fast corner, through
 the feed points of section 6.1.
 
 Static IR drop on each rail is limited to 3% of 1.8 V, which is 54 mV. The
 block is flat, so it owns the whole of that share, from its feed points to its
-cells and macros. At the mode A typical power of the release 1.1 layout
-(312.7 mW), run 011 measured 13.0 mV
-(0.72%) on ``VPWR`` and 12.7 mV (0.71%) on
+cells and macros. At the mode A typical power of the release 1.1.1 layout
+(311.3 mW), run 016 measured 12.9 mV
+(0.72%) on ``VPWR`` and 12.9 mV (0.72%) on
 ``VGND``. Release 1.0.1 gave 19.0 mV on ``VPWR`` at 432.1 mW. The drop was not
 analysed at the fast corner's current. The drop of the chip grid up to the
 feed points adds to it and must be budgeted at the chip level.
@@ -586,7 +588,7 @@ be 0, and ``scan_in`` is ignored.
 The chains are stitched by location after placement, and their order is
 written with the final views. The 16 chains hold 31,799
 registers, 1987 to 1988 each, and the scan shift simulation of the routed
-netlist passes all of them (run 011). Every core clock gate is open while
+netlist passes all of them (run 016). Every core clock gate is open while
 ``scan_en`` is 1, so a shift clocks every register on the chains, and in
 capture each gate follows its own enable. The registers of the clock root and both stages of every synchronizer
 into the core are off the chains, and the SRAMs are not reached by scan. In
@@ -595,34 +597,29 @@ test mode the ports open with the 18th rising edge of ``scan_clk`` after
 operation while ``scan_clk`` is low, and the core then stops with no short
 pulse.
 
-8 Changes from release 1.0.1
-============================
+8 Changes from release 1.1
+==========================
 
 The ports, their protocols, the outline, the pin sides and spans and the
-supply feed points are those of release 1.0.1. What changes for the chip is
-listed below.
+supply feed points are those of release 1.1, and the RTL is unchanged. What
+changes for the chip is listed below. The changes of release 1.1 from 1.0.1
+are given in Pamba-FBC Release Notes, section 2.1.
 
-* The core's register groups are clock gated. Power in mode A at the typical
-  corner falls from 432.2 to 312.7 mW and the current at the fast
-  corner from 256.0 to 186.6 mA (section 6.2). In mode B the
-  power at the typical corner falls from 325.1 to 242.5 mW and the current
-  at the fast corner from 192.9 to 144.9 mA. The largest current is mode A's
-  at the fast corner, 186.6 mA.
-* The clock tree is new, and every leaf is a clock gate. The neighbouring
-  trees must be balanced against the latencies of section 5, not those of
-  1.0.1.
-* ``sys_clk`` is on the clock root's NAND3 input ``A``, which changes the
-  steady phases of ``core_clk`` (section 3.1). ``vid_clk`` is on ``B``.
-* The port budgets count from the mean clock arrival over every register
-  (section 4.2), as the constraints and the sign-off of 1.0.1 already did.
-  The constraints stop with an error when ``pamba_fbc_corner`` is not set,
-  where 1.0.1 took the slow corner.
-* In ``shift``, ``rst_n`` is a ``scan_clk`` input with the 40% budget, and the
-  models of ``shift`` carry its recovery and removal arcs. The asynchronous
-  inputs' constraints no longer bound ``rst_n`` in ``shift``, and their
-  internal delays are timed with the pin's driver (section 4.3).
-* The timing models, the constraints and the asynchronous inputs' fragment are
-  written again from the new layout and must all be replaced together.
+* The clock tree is built again, with the root driver beside the combiner
+  and a part of the small leaf gates made larger. The latency in mode A at
+  ss falls from 3.845 to 3.762 ns at the latest register, and the
+  neighbouring trees must be balanced against the latencies of section 5.
+* The steady ``core_clk`` phases are nearer half a ``sys_clk`` period at every
+  corner (section 3.1), and the combiner's output meets it at tt.
+* Power in mode A at the typical corner is 311.3 mW, against 312.7 mW, and
+  the largest current is mode A's at the fast corner, 185.8 mA.
+* In ``shift`` the core's reset synchronizer is timed against ``scan_clk``
+  behind delay cells, so the models of ``shift`` carry the same ``rst_n``
+  arcs with new figures (section 4.3).
+* The timing models now take the slews of the clock combiner as flat timing
+  does, and every arc is within 20 ps of it. The models, the constraints and
+  the asynchronous inputs' fragment are written again from the new layout
+  and must all be replaced together.
 
 9 Limitations
 =============
@@ -633,22 +630,18 @@ The limitations below apply to every view and figure of the release.
   corners read it with a 10% derate, so every path into or out of an SRAM, in
   the block and in its models, is an estimate at those corners. Timed again
   with the macro scaled by the standard cells' own ratio between corners
-  (1.584 at ss, 0.693 at ff), the SRAM paths of the release 1.1 layout keep a
-  least setup margin of +1.875 ns and a least hold margin of
-  +0.165 ns (run 011), an analysis beside the sign-off.
+  (1.575 at ss, 0.693 at ff), the SRAM paths of the release 1.1.1 layout keep a
+  least setup margin of +1.774 ns and a least hold margin of
+  +0.155 ns (run 016), an analysis beside the sign-off.
 * Power rests on the workload of the testbench in mode A and on the typical
   SRAM view. The mode B figure carries the same activity per ``core_clk``
   cycle at the lower frequency, and the SRAMs' share at ff is scaled from
   their typical figure. Glitch power and the slow corner are not counted.
-* With the layout's delays the steady ``core_clk`` phases may fall short of
-  half a ``sys_clk`` period (section 3.1). A shortfall at the clock root's
-  output is an open item of the release with its figure. At the register
-  clock pins the phases are held only to the figures of the 1.0.1 layout,
-  which lie up to 93 ps under half a period, and at ss this layout misses
-  that figure by 4.6 ps, an open item with its figure.
-* In ``shift`` the three reset synchronizers take ``rst_n`` with no bound and
-  no recovery or removal check (section 4.3). The core flops' checks against
-  ``scan_clk`` hold the same net.
-* In ``shift`` at ss 30 input setup arcs of the timing models miss the
-  model check's tolerance by up to 1.064 ps (section 2).
+* With the layout's delays the steady ``core_clk`` phases fall short of
+  half a ``sys_clk`` period (section 3.1), by up to 5.6 ps at the clock
+  root's output and up to 70 ps at a register. Each shortfall is an open item
+  of the release with its figure.
+* In ``shift`` the reset synchronizers of the ``sys_clk`` and ``vid_clk``
+  halves of the clock root take ``rst_n`` with no bound and no recovery or
+  removal check (section 4.3), since ``test_mode`` closes their gates.
 * Metal density was not checked, and the block has no metal fill.

@@ -6,7 +6,104 @@
 Pamba-FBC Release Notes
 ==========================
 
-1 Release 1.1
+1 Release 1.1.1
+===============
+
+Release 1.1.1 of Pamba-FBC is the commit of the repository that adds these
+notes. It differs from the built commit 144ffdc in ``doc/``, ``runs/`` and
+``README.md``, which hold the records and documents of the release, in
+commit 21b968b, which changes only CI's case check (section 1.2), and in
+commit 35141f1, which adds a row to ``tools/README.rst``. A clean
+checkout of the built commit, built from an empty folder with
+``make signoff SIGNOFF_ARGS=--record``, gave the routed block and its views,
+ran the whole sign-off, which ended SIGNOFF PASS (30 checks passed, the lock among them), and ran the project's
+own checks beside and after it, which closed with ``signoff: 19 passed, 0 failed`` and ``signoff: 4 passed, 0
+failed``.
+``make signoff`` ran to its end and exited with status 0. The
+same checkout then ran the release run (``signoff run signoff/pamba_fbc.toml
+--release``), which ended SIGNOFF PASS (31 checks,
+with the 17 recorded figures) and exited with status 0. Both runs are recorded as run
+016, and the clock work behind the release as run 015.
+
+Release 1.1.1 is not signed off, because seven figures of the project's own
+are open, each under its row (section 1.2). Every one of them is no worse
+than the layout of run 013, which was the bar of this release, and the
+steady phase at the combiner's output meets half a ``sys_clk`` period at tt.
+Release 1.1 remains the previous release.
+
+1.1 Changes from release 1.1
+----------------------------
+
+Release 1.1.1 differs from release 1.1 (commit 1ba289f, built 3b6cceb) in the
+items below. The function, the ports, the SRAMs, the gated groups and the
+outline are unchanged, and so are the RTL, the testbench and the case data.
+
+* The tree's root driver stands in a site abutting the combiner, which the
+  floorplan keeps by a hard blockage and the tree step fills before any
+  legalization. Each input stage of the combiner stands beside its gate, and
+  the combiner beside the ``sys_clk`` stage. The driver had been legalized
+  91 um away, which slowed the combiner's falling edge at ss.
+* The small clock gate leaves whose rising output lags at tt by more than
+  10 ps become ``sdlclkp_4`` in an ECO stage on the routed database, measured
+  on the layout's own extraction (88 of 635).
+* The steady ``core_clk`` phases at the registers are held to half a
+  ``sys_clk`` period, as at the combiner's output, and every row holds the
+  figures of the release layout, no worse than those of run 013. The release
+  1.1 figures must fail the slow-corner steps (``make test-figure-bars``).
+* The timed switch bench accepts the old gate closing 2.5 or 3.5 cycles of
+  the old source after ``hold_sel`` falls, the later when ``hold_sel`` reaches
+  its synchronizer after the first falling edge, and fails any other.
+* The core reset synchronizer's reset pins are timed in ``shift`` against
+  ``scan_clk``, each behind two delay cells that an ECO stage adds to meet
+  removal. The ``sys_clk`` and ``vid_clk`` synchronizers keep their disabled
+  reset arcs in ``shift``, since ``test_mode`` closes their gates.
+* The timing models take the slews at the clock combiner's output from all
+  three of its input arcs, as flat timing does, and every arc is within the
+  model check's tolerance.
+* The own timing of the clock gates' enables is removed, since the
+  sign-off's slack check times them in every mode and corner.
+* ``tb/models/fbc_kit_cells.sv``, which the notes of release 1.1 gave as
+  removed, is removed, and CI checks for Yosys, which the induction proofs
+  need.
+* The tree is judged at global route against a trial bar of 3.80 ns, and
+  ``make report-clock-root`` sweeps the combiner's input stage with the
+  phases at the registers and the insertion delay in mode B.
+
+1.2 Open items
+--------------
+
+Each open item is a row of ``signoff/pending``, which holds the figure of the
+release layout (runs 015 and 016). Its step stays open while the measured
+figure is no worse than the row's and fails when it is worse, and the run
+behind the figure fails on every other rule. The bar is the figure of the
+layout of run 013. The rows are given below, each against the rule of
+4.6295 ns or more.
+
+=============================  ==========  ==========
+Row                            Figure      Bar
+=============================  ==========  ==========
+``switch-pulse-slow``          4.6242 ns   4.6049 ns
+``switch-pulse-fast``          4.6243 ns   4.6240 ns
+``clock-root-phase-slow``      4.6239 ns   4.6036 ns
+``clock-root-phase-fast``      4.6241 ns   4.6236 ns
+``clock-sink-phase-slow``      4.5597 ns   4.5491 ns
+``clock-sink-phase-typical``   4.5924 ns   4.5908 ns
+``clock-sink-phase-fast``      4.5998 ns   4.5970 ns
+=============================  ==========  ==========
+
+The steady phases reach half a ``sys_clk`` period only when a 50% source
+passes the clock root and the tree with no duty distortion. At the root the
+NAND3's falling edge lags at ss and its rising edge at ff, and no input stage
+or combiner input was as good as ``clkinv_2`` on ``A`` at all three corners
+(run 015). At the registers the leaf gates add -84 to +37 ps over the
+corners, which no kit cell pairs.
+
+CI of the built commit failed one step of 24, ``cases-check``, on the folder
+of release 1.1 figures that the figure steps' bad input reads, since the
+case generator does not make it. Commit 21b968b leaves that folder out of the
+comparison; CI of a clean checkout of it passed 24 of 24 steps in 1312 s.
+
+2 Release 1.1
 =============
 
 Release 1.1 of Pamba-FBC is the commit of the repository that adds these notes. It
@@ -36,7 +133,7 @@ Release 1.1 gates the core's register groups, 300 latch clock gates for
 corner the block draws 312.7 mW, against 432.2 mW for release
 1.0.1 and a goal of 330 mW.
 
-1.1 Changes from release 1.0.1
+2.1 Changes from release 1.0.1
 ------------------------------
 
 Release 1.1 differs from release 1.0.1 (commit e41f351) in the items below.
@@ -93,7 +190,7 @@ unchanged on the gated RTL.
 * The equivalence check of the routed netlist has a second bad input, a gate
   next to an output register, which it must refute.
 
-1.2 Open items
+2.2 Open items
 --------------
 
 Each open item is a row of ``signoff/pending``. A row of the project's own
@@ -160,7 +257,7 @@ equiv-layout`` in the CI run of the built commit). The sign-off's ``rtl``
 check compares the routed netlist with the RTL, and its ``equiv`` check
 the routed netlist with the synthesized one.
 
-2 Release 1.0.1
+3 Release 1.0.1
 ===============
 
 Release 1.0.1 of Pamba-FBC is commit e41f351 of the repository. A clean
@@ -178,7 +275,7 @@ fail on this rule and pass every other check. Two of the project's own checks
 therefore failed, and by the rule of release 1.1 the block was not signed off
 on this release.
 
-2.1 Changes from release 1.0
+3.1 Changes from release 1.0
 ----------------------------
 
 Release 1.0 (commit 9e78205) lacked the items below. The timed switch run at
@@ -204,7 +301,7 @@ release run.
   handshake assertion, and every bad input of the project's own checks that
   CI leaves out.
 
-3 Views
+4 Views
 =======
 
 The release delivers the views below. The abstract, the nine timing models,
@@ -240,13 +337,12 @@ again from the committed files.
 Each view was checked against the routed layout as Pamba-FBC Integration
 Notes, section 2, describes.
 
-4 Main figures
+5 Main figures
 ==============
 
-The figures of run 011 are given below beside those of release 1.0.1 (run
-010). Sign-off figures are the sign-off report's own, and the power by group
-comes from ``make report-power`` on the same build. The 1.0.1 figures of the
-phases at tt and at the registers come from its clock check.
+The figures of run 016 are given below beside those of release 1.1 (run
+011). Sign-off figures are the sign-off report's own, and the power by group
+comes from ``make report-power`` on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -254,91 +350,87 @@ phases at tt and at the registers come from its clock check.
 
    * - Figure
      - Limit
-     - Release 1.0.1 (run 010)
      - Release 1.1 (run 011)
+     - Release 1.1.1 (run 016)
    * - Setup slack at ss, mode A / B / shift
      - 0 ns or more
-     - +0.626 / +2.509 / +1.465 ns
      - +0.508 / +2.480 / +6.288 ns
+     - +0.844 / +2.502 / +6.353 ns
    * - Hold slack at ff / ss, every mode
      - 0 ns or more
-     - +0.097 / +0.471 ns
      - +0.074 / +0.348 ns
-   * - Clock latency at ss, mode A, min / mean / max
-     - 4.0 ns or less
-     - 3.380 / 3.547 / 3.664 ns
-     - 3.472 / 3.655 / 3.845 ns
-   * - Clock latency at ss, mode B, min / mean / max
-     - 4.0 ns or less
-     - 3.374 / 3.541 / 3.658 ns
-     - 3.523 / 3.707 / 3.897 ns
-   * - Skew within ``core_clk`` at ss, mode A / B / shift
-     - 0.6 ns or less
-     - 0.283 / 0.283 / 0.283 ns
-     - 0.373 / 0.373 / 0.373 ns
-   * - Clock-pin slew at tt
-     - 150 ps or less
-     - 107.2 ps
-     - 142.1 ps
-   * - Shorter ``core_clk`` phase at the root's output, ss / tt / ff
-     - 4.6295 ns or more
-     - 4.6290 / 4.6175 / 4.6118 ns
-     - 4.5956 / 4.6251 / 4.6233 ns (open)
-   * - Shortest ``core_clk`` phase at a register, ss / tt / ff
-     - 1.0.1 figure or more
-     - 4.5363 / 4.5501 / 4.5708 ns
-     - 4.5317 (open) / 4.5862 / 4.6037 ns
-   * - Shortest ``core_clk`` phase of the timed switch runs, ss / ff
-     - 4.6295 ns or more
-     - 4.6290 / 4.6127 ns
-     - 4.5974 / 4.6236 ns (open)
-   * - Deepest clock gate enable
-     - 2 levels or fewer
-     - no core gates
-     - 2 levels
+     - +0.084 / +0.380 ns
    * - Clock gate enables, setup at ss / hold at ff
      - 0 ns or more
-     - no core gates
      - +2.866 (mode A) / +0.232 ns
+     - +2.502 (mode B, ``sys_clk`` gate), +2.573 (mode A, core gates) / +0.203 ns
+   * - Clock latency at ss, mode A, min / mean / max
+     - 4.0 ns or less
+     - 3.472 / 3.655 / 3.845 ns
+     - 3.375 / 3.558 / 3.762 ns
+   * - Clock latency at ss, mode B, min / mean / max
+     - 4.0 ns or less
+     - 3.523 / 3.707 / 3.897 ns
+     - 3.412 / 3.595 / 3.799 ns
+   * - Skew within ``core_clk``, ss / tt / ff
+     - 0.6 ns or less
+     - 0.373 / 0.242 / 0.176 ns
+     - 0.387 / 0.246 / 0.183 ns
+   * - Clock-pin slew at tt
+     - 150 ps or less
+     - 142.1 ps
+     - 148.5 ps
+   * - Shorter ``core_clk`` phase at the root's output, ss / tt / ff
+     - 4.6295 ns or more
+     - 4.5956 / 4.6251 / 4.6233 ns
+     - 4.6239 (open) / 4.6295 / 4.6241 ns (open)
+   * - Shortest ``core_clk`` phase at a register, ss / tt / ff
+     - 4.6295 ns or more (1.1: the 1.0.1 figure)
+     - 4.5317 / 4.5862 / 4.6037 ns
+     - 4.5597 / 4.5924 / 4.5998 ns (open)
+   * - Shortest ``core_clk`` phase of the timed switch runs, ss / ff
+     - 4.6295 ns or more
+     - 4.5974 / 4.6236 ns
+     - 4.6242 / 4.6243 ns (open)
+   * - Timing models, largest excess over the tolerance
+     - 0 ps
+     - 1.064 ps (open)
+     - 0 ps
    * - Power, mode A, tt, sign-off
      - 330 mW or less (goal)
-     - 432.1 mW
      - 312.7 mW
+     - 311.3 mW
    * - Power, mode A / mode B, tt (workload)
      - reported
-     - 432.2 / 325.1 mW
      - 312.7 / 242.5 mW
+     - 311.3 / 241.6 mW
    * - Supply current, mode A / mode B, tt
      - reported
-     - 240.1 / 180.6 mA
      - 173.7 / 134.7 mA
+     - 172.9 / 134.2 mA
    * - Power and current, mode A / mode B, ff
      - reported
-     - 499.3 / 376.1 mW, 256.0 / 192.9 mA
      - 363.9 / 282.5 mW, 186.6 / 144.9 mA
+     - 362.4 / 281.5 mW, 185.8 / 144.3 mA
    * - Static drop, VPWR / VGND
      - 3% or less
-     - 1.06% / 1.04% (19.0 / 18.7 mV)
      - 0.72% / 0.71% (13.0 / 12.7 mV)
-   * - Clock gates, registers gated
-     - none
-     - none
-     - 300 gates, 23,407 of 31,825 registers
-   * - Area
-     - frozen outline
-     - 2970 x 2285 um
-     - 2970 x 2285 um
-   * - Starting utilization
-     - 55% within one point on the frozen netlist
-     - 54.81%
-     - 54.82% frozen netlist, 51.43% gated netlist
+     - 0.72% / 0.72% (12.9 / 12.9 mV)
+   * - Clock gates in the tree
+     - reported
+     - 7,498 on 340 taps
+     - 7,373 on 347 taps
    * - Synthesized cells
      - 152,000 or fewer
-     - 76,195
      - 75,871
+     - 75,871
+   * - Cell area, sign-off, and final utilization
+     - reported
+     - 1,551,244 um2, 60.8%
+     - 1,531,043 um2, 60.5%
    * - Coverage, lines / branches
      - 90% or more
-     - 99.8% / 98.9%
+     - 99.8% / 98.8%
      - 99.8% / 98.8%
    * - Mutants caught, all / control
      - 26 of 30 / 14 of 20
@@ -346,29 +438,29 @@ phases at tt and at the registers come from its clock check.
      - 29 of 30 / 19 of 20
    * - DRC, LVS
      - clean
-     - clean
+     - 0 markers, LVS clean
      - 0 markers, LVS clean
 
-The mutant figures of release 1.1 are those of the release RTL. The two
+The mutant figures of release 1.1.1 are those of the release RTL, which is that of release 1.1. The two
 survivors and the reason neither can change an output are given in Pamba-FBC
 Specification, section 15.1.
 
-5 Integration
+6 Integration
 =============
 
 The chip must balance its clock tree against the measured latency of Pamba-FBC
 Integration Notes, section 5, and not against the 4.0 ns cap or the latencies
-of 1.0.1. It must treat ``clk_sel`` as asynchronous in every mode and
+of earlier releases. It must treat ``clk_sel`` as asynchronous in every mode and
 ``rst_n`` in modes A and B, and source ``pamba_fbc.async_inputs.sdc`` with the
 block's instance, mode and corner. In ``shift`` it times ``rst_n`` as a
 ``scan_clk`` input against the block's 40% budget. It must set
 ``pamba_fbc_corner`` before it reads the block's constraints, which stop with
 an error otherwise. Its supply grid must reach the feed points on the west and
-east edges for the current of section 6 of those notes, 186.6 mA in mode A at
+east edges for the current of section 6 of those notes, 185.8 mA in mode A at
 the fast corner. Section 8 of those notes lists what changed for the chip from
-release 1.0.1.
+release 1.1.
 
-6 Open items and limitations
+7 Open items and limitations
 ============================
 
 The rows of section 1.2 are open. The limitations below apply.
@@ -380,8 +472,8 @@ The rows of section 1.2 are open. The limitations below apply.
   typical figure, and the drop was not analysed at the fast corner's current.
 * The two mutant survivors rest on the reasons of Pamba-FBC Specification,
   section 15.1, and on equal port traces in 12 bench runs on the RTL of the
-  second attempt at this release, which were not repeated on the release RTL.
-* The timed switch bench expects the old gate to close 2.5 cycles after
-  ``hold_sel`` falls, which holds only while ``clk_sel`` reaches its
-  synchronizer clear of the setup window (run 014).
+  second attempt at release 1.1, which were not repeated on the release RTL.
+* The leaf ECO's threshold of 10 ps at tt and the placement of the
+  combiner's input stages were judged on the release layout alone, and the
+  register phase at tt keeps 1.6 ps over its bar.
 * Metal density was not checked, and the block has no metal fill.

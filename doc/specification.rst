@@ -483,31 +483,43 @@ ff       4.6229 / 4.6361 ns              4.6118 / 4.6472 ns
 
 With ``sys_clk`` on ``A`` every corner still falls short of half a ``sys_clk``
 period (4.6295 ns) on that layout, by 4.1 ps at ss, 1.8 ps at tt and 6.6 ps at
-ff. The cells of the tree add their own difference between rise and fall.
-The root driver lags the falling edge at ss, and every leaf of the release 1.1
-tree is a clock gate, whose rise lags its fall at ss and so takes that lag
-back (section 13.2). On the release layout ``sys_clk`` on ``B`` gave a
-shortest phase of 4.6081 ns over the corners against 4.5956 ns on ``A``
-(run 014). The RTL with ``sys_clk`` on ``B`` gave a layout of its own that
-gained 10 ps at the root and 3 ps at the registers, and the root stays as
-run 012 chose it. In that layout's timed switch run at ss every switch from
-``sys_clk`` closed its gate at the later of the two edges given below, which
-the bench of run 014 did not accept. The phases of the release 1.1
-layout, with ``sys_clk`` on ``A`` and the gates in the tree, are given below
-beside the shortest phase at a register of the 1.0.1 layout
-(``make check-clock``, runs 011 and 010).
+ff. The cells of the tree add their own difference between rise and fall
+(section 13.2).
 
-======  =============================  ==================  ====================
-Corner  Root output, 1.1 (high / low)  At a register, 1.1  At a register, 1.0.1
-======  =============================  ==================  ====================
-ss      4.6634 / 4.5956 ns             4.5317 ns           4.5363 ns
-tt      4.6339 / 4.6251 ns             4.5862 ns           4.5501 ns
-ff      4.6233 / 4.6357 ns             4.6037 ns           4.5708 ns
-======  =============================  ==================  ====================
+The root's cells are placed by the floorplan within 50 um of the clock pins:
+the three gates nearest the pins, each input stage at the free site nearest
+its gate, the combiner nearest the stage on its ``A`` input, and a site for
+the tree's root driver (``sky130_fd_sc_hd__clkinv_16``) abutting the
+combiner, kept by a hard blockage and filled by the tree step before any
+legalization. The combiner's falling edge, through three NMOS devices in
+series, is the one that a longer load slows most at ss. In release 1.1 the
+driver was legalized 91 um away, and moved back beside the combiner on that
+layout it took the low phase at ss from 4.5956 to 4.6250 ns (run 015).
 
-The phase at a register may not fall below the figure of the 1.0.1 layout at
-any corner. At ss it does by 4.6 ps, and like a phase at the combiner's
-output under half a ``sys_clk`` period it is listed as open with its figure.
+On the release 1.1.1 layout each input stage (``clkinv_2``, ``clkinv_4``, or
+``nand3_2`` or ``nand3_4`` with its other inputs open) was timed on each NAND
+input at its natural load (``make report-clock-root``, run 015). No variant
+was at least as good as ``clkinv_2`` on ``A`` at all three corners, so the
+root keeps it. The steady phases from ``sys_clk`` at the combiner's output and
+the shortest at a register clock pin are given below for the layout of run
+013, release 1.1 and release 1.1.1 (``make check-clock``, runs 013, 011 and
+016).
+
+======  ==================  ==================  ==================
+Corner  Run 013             Release 1.1         Release 1.1.1
+        (root / register)   (root / register)   (root / register)
+======  ==================  ==================  ==================
+ss      4.6036 / 4.5491 ns  4.5956 / 4.5317 ns  4.6239 / 4.5597 ns
+tt      4.6265 / 4.5908 ns  4.6251 / 4.5862 ns  4.6295 / 4.5924 ns
+ff      4.6236 / 4.5970 ns  4.6233 / 4.6037 ns  4.6241 / 4.5998 ns
+======  ==================  ==================  ==================
+
+Every steady phase, at the combiner's output and at the registers, is held
+to half a ``sys_clk`` period. A phase under it is open, with a row in
+``signoff/pending`` that holds the best figure that one built layout has
+reached, and may not fall under that row. The rows may not fall under the
+layout of run 013. Release 1.1.1 meets the rule at the combiner's output at
+tt. The other five phases and the timed switch runs at ss and ff are open.
 
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
 reset by the domain's own reset synchronizer:
@@ -780,14 +792,14 @@ are not counted. The constraints name the register whose arrival lies nearest
 that mean at each corner as the reference of their input and output delays,
 and the hand-off constraints stop with an error when the reader names no
 corner. The mean arrivals of the release layout are given below, each with
-the mode's own constraints and the corner's parasitics (sign-off, run 011).
+the mode's own constraints and the corner's parasitics (sign-off, run 016).
 
 ==========  ============  ==========  ==========  ==========
 Mode        Clock         ss          tt          ff
 ==========  ============  ==========  ==========  ==========
-``mode_a``  ``sys_clk``   3.471 ns    1.965 ns    1.346 ns
-``mode_b``  ``vid_clk``   3.520 ns    1.995 ns    1.367 ns
-``shift``   ``scan_clk``  3.469 ns    1.969 ns    1.352 ns
+``mode_a``  ``sys_clk``   3.380 ns    1.918 ns    1.316 ns
+``mode_b``  ``vid_clk``   3.415 ns    1.940 ns    1.332 ns
+``shift``   ``scan_clk``  3.397 ns    1.931 ns    1.327 ns
 ==========  ============  ==========  ==========  ==========
 
 A port register therefore has about 60% of the period after the input delay
@@ -801,10 +813,13 @@ The synchronizers and ``clk_sel`` are bounded by
 (9.259 ns), with ``set_false_path -hold``, and so is ``rst_n`` in modes A and
 B. In ``shift``, ``rst_n`` is a ``scan_clk`` input with the 40% input delay,
 and the core flops, which it reaches directly in test mode, check its recovery
-and removal. It also reaches the three reset synchronizers, which take its
-release asynchronously, and test mode bypasses the core's. A bound from the
-port would count the 16 ns input delay there, so the recovery and removal arcs
-of their six flops are disabled in ``shift``. The clock-domain crossings are
+and removal. So do the two flops of the core's reset synchronizer, which run
+on ``scan_clk`` in ``shift``. Since ``rst_n`` may change at the ``scan_clk``
+edge, each of their reset pins takes two ``clkdlybuf4s50_1`` delay cells,
+added by the layout's ECO stage, to meet removal. The reset synchronizers of
+the ``sys_clk`` and ``vid_clk`` halves of the clock root take the release
+asynchronously, and ``test_mode`` closes their gates, so the recovery and
+removal arcs of their four flops are disabled in ``shift``. The clock-domain crossings are
 the synchronizers of sections 7 and 8.1 and no others.
 
 11.4 Derates and transitions
@@ -830,9 +845,9 @@ Hold into a macro at ff keeps +0.202 ns, and would fail only if the macro's
 true hold time at ff exceeded +0.164 ns. The block needs no change for either
 figure, but they rest on the standard cells' ratio and not on a view of the
 macro at those corners. Those figures are of the release 1.0 layout. The
-analysis is now a step of ``make signoff``, and on the release 1.1 layout its
-least setup margin is +1.875 ns and its least hold margin
-+0.165 ns, with the cells' ratio of 1.584 at ss and 0.693 at ff (run 011).
+analysis is now a step of ``make signoff``, and on the release 1.1.1 layout its
+least setup margin is +1.774 ns and its least hold margin
++0.155 ns, with the cells' ratio of 1.575 at ss and 0.693 at ff (run 016).
 
 11.5 Clock gating
 -----------------
@@ -904,11 +919,14 @@ pin other than ``scan_en``, a test pin on ``test_mode``, a gate clocked by
 anything but ``core_clk`` or fewer than 300 gates, and prints the deepest
 enable, which ``make gate-enable-depth`` holds to two levels.
 
-``make check-gate-timing`` times the enables of the gates in the routed
-layout against the clock at their pins, setup at ss and hold at ff in each of
-the three modes. On the release 1.1 layout the worst setup slack is
-+2.866 ns, in mode A, and the worst hold slack +0.232 ns, and
-6 of 6 sessions pass (run 011).
+The sign-off's slack check times every gate's enable against the clock at
+its pin, in every mode and at every corner. On the
+release 1.1.1 layout the worst enable setup slack is +2.502 ns, in mode B at
+ss at the clock root's ``sys_clk`` gate, from ``sys_enable``. Among the core
+gates it is +2.573 ns, in mode A at ss, from ``u_distributor.lane_load[0]``
+to a copy of a tile slot gate of lane 0. The worst enable hold slack is
++0.203 ns at ff in every mode, from ``place_valid`` of lane 3's packer to a
+copy of its gate (sign-off timing reports, run 016).
 
 12 Floorplan
 ============
@@ -1107,12 +1125,12 @@ With the 5% late derate                          3.7 ns
 
 This leaves 0.3 ns of margin. The trunk is built of
 ``sky130_fd_sc_hd__clkinv_16``, which takes 0.3 to 0.55 ns a stage at ss on
-these loads where a ``clkbuf_16`` takes 0.5 to 0.7 ns. A root driver beside
-the clock root drives the way to the middle of the die, and an H-tree of three
+these loads where a ``clkbuf_16`` takes 0.5 to 0.7 ns. A root driver abutting
+the combiner (section 8.1) drives the way to the middle of the die, and an H-tree of three
 levels branches from there to the taps, on met3 and met4 at twice the usual
 width and spacing. The root driver and the three levels invert four times,
 so the taps see the clock's own edge, and the flow stops on an odd count of
-inversions. The trunk of the release 1.1 layout has 210 cells. The leaf
+inversions. The trunk of the release 1.1.1 layout has 216 cells. The leaf
 level with its clock gates is given in section 13.2. Leaves that arrive early
 are evened out by delay cells, judged on both the rising and the falling
 edge. Skew within ``core_clk`` must
@@ -1144,27 +1162,34 @@ an inverter would hand them the falling edge.
 
 The registers without a gate and the SRAM clock pins hang on the same cell,
 ``sdlclkp_4``, or ``sdlclkp_2`` for 3 registers or fewer, with its enable tied
-high through a ``conb_1``. The root driver's large input slows the combiner's
-falling edge, and with buffer leaves the falling edge reached the leaves 15 to
-128 ps after the rising one at ss in the placement estimate (run 013). The
-gate's rise lags its fall at ss and takes that lag back, where ``clkbuf_8``
-leaves left the low phase at ss about 20 to 25 ps short. The balance reads
-both edges and adds delay cells to early leaves.
+high through a ``conb_1``. The balance reads both edges and adds delay cells
+to early leaves.
 
-The tree of the release 1.1 layout holds 7,498 clock gates, the 300 RTL gates
-with their copies (5,939 gates whose enables are timed) and 1,559 leaves with
-the enable tied high, on 340 taps of at most 28 leaves each. In mode A at ss
-its insertion delay is 3.845 ns (minimum 3.472 ns, mean 3.655 ns), the skew
-0.373 ns and the worst clock-pin slew at tt 142.1 ps (run 011).
+Each stage changes the duty of ``core_clk`` by the difference between its two
+edges, which depends on its input slew and its load, so two equal cells do
+not cancel. On the release 1.1.1 layout a ``sdlclkp_4`` leaf takes -84 to
+-4 ps off the high phase at ss and adds -15 to +31 ps at tt and +1 to
++37 ps at ff, and the branch inverters -37 to +49 ps over the corners
+(``checks/clock_stages.tcl``, run 015). A ``sdlclkp_2`` whose rising output
+lags its falling one by more than 10 ps at tt shortens its registers' high
+phase there, and ``sdlclkp_4`` at that load lags the other way. The layout's
+ECO stage therefore measures every ``sdlclkp_2`` leaf on the routed layout's
+own extraction at tt and makes those that lag by more than 10 ps
+``sdlclkp_4`` (88 of 635 on the release layout).
 
-The trial tree reached 3.658 ns at the register clock pins in the placement
-estimate, against a bar of 3.70 ns. Routed and extracted, its latest register
-arrived at 3.862 ns in mode A and 3.911 ns in mode B at ss with the late
-derate (run 013). The first layout, with taps of 20 leaves, gave 3.981 and
-4.027 ns, because the crowded branch nets of the last level extract at
-0.71 ohm/um against the estimate's 0.16 ohm/um. Taps of 28 leaves took that
-back. The release layout, with the one-hot enables, reaches 3.845 and
-3.897 ns (run 011).
+The tree of the release 1.1.1 layout holds 7,373 clock gates on 347 taps of
+at most 28 leaves each. In mode A at ss its insertion delay is 3.762 ns
+(minimum 3.375 ns, mean 3.558 ns), in mode B 3.799 ns, and the skew 0.387,
+0.246 and 0.183 ns at ss, tt and ff (``make check-clock``, run 016).
+
+The tree is judged at global route, where the flow logs its latest register
+clock pin against a trial bar of 3.80 ns. That estimate came 0.06 to 0.10 ns
+under the extracted tree, and the leaf ECO added up to 0.09 ns, where the
+placement estimate had come 0.11 to 0.39 ns under it, since the branch nets
+extract at several times the estimate's resistance (runs 013 and 015). The
+flow's leaf slew limit of 0.18 ns at ss stands for the sign-off's 150 ps at
+tt: a leaf that leaves in 177 ps at ss leaves in 106 ps at tt, and the rest is
+kept for the extracted wire.
 
 13.3 Memory port bandwidth
 --------------------------
@@ -1187,9 +1212,9 @@ every edge. Release 1.1 therefore gates the core's register groups (section
 the sign-off configuration and not a locked limit.
 
 The power measured on the testbench's workload is given below for the release
-1.1 layout at the typical corner (``tt_025C_1v80``, 1.80 V) and the fast corner
+1.1.1 layout at the typical corner (``tt_025C_1v80``, 1.80 V) and the fast corner
 (``ff_n40C_1v95``, 1.95 V, -40 C), from ``make report-power`` on the release
-build (run 011), beside the figures of the 1.0.1 layout (run 008). The
+build (run 016), beside the figures of the 1.0.1 layout (run 008). The
 activity comes from the same build's sign-off, a gate-level simulation of the
 workload test in mode A at 108 MHz. Mode B was not simulated. Its figures are
 scaled from the mode A workload, with the same work in every ``core_clk``
@@ -1206,46 +1231,46 @@ The following table gives the power by group in mW and the supply current at
 the typical corner.
 
 ===============================  ===========  =============  ===========  =============
-Group                            Mode A, 1.1  Mode A, 1.0.1  Mode B, 1.1  Mode B, 1.0.1
+Group                            Mode A       Mode A, 1.0.1  Mode B       Mode B, 1.0.1
 ===============================  ===========  =============  ===========  =============
 SRAMs, views and 8 mW allowance  141.0        141.0          124.5        124.5
-Clock tree and clock root        42.3         81.4           29.1         56.1
-Clock gates                      44.1         0.0            30.3         0.0
+Clock tree and clock root        41.7         81.4           28.7         56.1
+Clock gates                      43.8         0.0            30.1         0.0
 Registers                        54.8         175.9          37.7         121.2
 Registers, at their clock pins   46.3         162.9          31.9         112.2
-Other logic                      30.5         33.9           21.0         23.3
-Total                            312.7        432.2          242.5        325.1
-Supply current                   173.7 mA     240.1 mA       134.7 mA     180.6 mA
+Other logic                      30.0         33.9           20.6         23.3
+Total                            311.3        432.2          241.6        325.1
+Supply current                   172.9 mA     240.1 mA       134.2 mA     180.6 mA
 ===============================  ===========  =============  ===========  =============
 
 The following table gives the same figures at the fast corner.
 
 ===============================  ===========  =============  ===========  =============
-Group                            Mode A, 1.1  Mode A, 1.0.1  Mode B, 1.1  Mode B, 1.0.1
+Group                            Mode A       Mode A, 1.0.1  Mode B       Mode B, 1.0.1
 ===============================  ===========  =============  ===========  =============
 SRAMs, views and 8 mW allowance  165.4        165.4          146.0        146.1
-Clock tree and clock root        48.2         93.5           33.1         64.5
-Clock gates                      53.6         0.0            36.9         0.0
-Registers                        63.3         203.2          43.6         140.0
+Clock tree and clock root        47.6         93.5           32.7         64.5
+Clock gates                      53.3         0.0            36.6         0.0
+Registers                        63.3         203.2          43.5         140.0
 Registers, at their clock pins   53.7         188.1          37.0         129.6
-Other logic                      33.3         37.1           22.9         25.5
-Total                            363.9        499.3          282.5        376.1
-Supply current                   186.6 mA     256.0 mA       144.9 mA     192.9 mA
+Other logic                      32.8         37.1           22.5         25.5
+Total                            362.4        499.3          281.5        376.1
+Supply current                   185.8 mA     256.0 mA       144.3 mA     192.9 mA
 ===============================  ===========  =============  ===========  =============
 
 The SRAMs have a typical view only. At the fast corner their share is the
 view's figure at 1.8 V with its dynamic power and the 8 mW allowance scaled by
 (1.95 / 1.8)^2, and it is an estimate. The current of mode A at the fast
-corner, 186.6 mA, is the largest of the four. Mode B draws 25.4% less than
-release 1.0.1 at the typical corner and 24.9% less at the fast corner. The
-sign-off's own figure for mode A at the typical corner is 312.7 mW (run 011),
+corner, 185.8 mA, is the largest of the four. Mode B draws 25.7% less than
+release 1.0.1 at the typical corner and 25.2% less at the fast corner. The
+sign-off's own figure for mode A at the typical corner is 311.3 mW (run 016),
 against 432.1 mW for release 1.0.1 (run 010) and the goal of 330 mW.
 
 Static drop must be 3% or less on each rail, which is 54 mV. The block is one
 level, so the whole limit applies to its own grid from the feed points. At the
-mode A typical power of the release 1.1 layout the sign-off measured
-13.0 mV (0.72%) on ``VPWR`` and 12.7 mV
-(0.71%) on ``VGND`` (run 011), against 19.0 mV (1.06%) on
+mode A typical power of the release 1.1.1 layout the sign-off measured
+12.9 mV (0.72%) on ``VPWR`` and 12.9 mV
+(0.72%) on ``VGND`` (run 016), against 19.0 mV (1.06%) on
 ``VPWR`` at 432.1 mW on the 1.0.1 layout (run 010). The drop was not analysed
 at the fast corner's current. The macro figures rest on the typical-only views
 and are estimates.
@@ -1412,9 +1437,9 @@ The project's own scripts cover the rest:
   ``vid_clk``. The models then drive the inputs half a period after the core
   clock edge, which leaves the block less time than its input budget. The
   handshake assertion runs in these runs too, and a run in which it checks
-  fewer than 24 changes fails. On the release 1.1 layout the shortest
-  ``core_clk`` phase is 4.5974 ns at ss and
-  4.6236 ns at ff (run 011). The SRAM read delay of these runs
+  fewer than 24 changes fails. On the release 1.1.1 layout the shortest
+  ``core_clk`` phase is 4.6242 ns at ss and
+  4.6243 ns at ff (run 016). The SRAM read delay of these runs
   is the typical arc with the 10% derate, not the ratio of section 11.4.
 * ``tests/scan`` shifts patterns through all 16 chains of the stitched
   netlist.
@@ -1435,9 +1460,15 @@ The project's own scripts cover the rest:
   pins of the clock gates apart from the registers. It also prints the steady
   ``core_clk`` phases from ``sys_clk`` at the combiner's output and the
   shortest at any register. The steps ``clock-root-phase`` and
-  ``clock-sink-phase`` hold these at each corner to half a ``sys_clk`` period
-  and to the figures of the 1.0.1 layout (section 8.1). A chain of delay cells
-  in front of one register must make the check and the sink-phase step fail.
+  ``clock-sink-phase`` hold both at each corner to half a ``sys_clk`` period
+  and to their rows (section 8.1). A chain of delay cells in front of one
+  register must make the check and the sink-phase step fail, and the release
+  1.1 figures must fail the slow-corner steps (``make test-figure-bars``).
+* ``checks/clock_stages.tcl`` gives both edges' arrivals through each clock
+  stage and the change each makes in the duty, and ``make
+  report-clock-root`` times every input stage of the combiner on each input,
+  in place on the routed layout. The sweep fails when a variant has no
+  figure, for example a cell that the kit lacks.
 * ``checks/gate_enables.py`` holds the clock gates of the synthesized netlist
   to the rules of section 11.5. A gate clocked by another gate, a test pin on
   ``test_mode`` and an enable deeper than the netlist's deepest must each
@@ -1471,16 +1502,16 @@ this proof. Two routed netlists with one gate changed must each fail it: the
 first NAND2 in file order, which on the release layout feeds a lane coder's
 state and ends the search with no answer, and the first NAND2 within three
 levels of an output register, which the proof must refute with a trace. The
-routed netlist of the release 1.1 layout gave no difference at any of its
-1740 compare points, with the tree's 5,639 gate copies folded into the 300
-RTL gates and its 1,559 tied-high leaves made wires (``make equiv-layout`` in
-the CI run of the built commit).
+routed netlist of the release 1.1.1 layout gave no difference at any of its
+1740 compare points, with the tree's 5,511 gate copies folded into the 300
+RTL gates and its 1,562 tied-high leaves made wires (``make equiv-layout`` in
+the CI run of commit 21b968b, whose layout is that of the built commit).
 
 15.1 Mutant survivors
 ---------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic. On the RTL of release 1.1 the bench catches 29 and 19 of them,
+logic. On the RTL of releases 1.1 and 1.1.1 the bench catches 29 and 19 of them,
 against bars of 26 and 14. The two survivors are listed below, and neither
 can change an output.
 

@@ -113,6 +113,24 @@ utilization of the core (cells and macros).
      - not read
      - 0
      - 51.4% / 60.8%
+   * - 015
+     - 6 lanes, root driver site, leaf ECO
+     - routed, clock check, slack
+     - +0.844
+     - 0
+     - +0.084
+     - not read
+     - 0
+     - 51.4% / 60.5%
+   * - 016
+     - 6 lanes, root driver site, leaf and reset ECO, clean checkout
+     - sign-off and release, PASS
+     - +0.844
+     - 0
+     - +0.084
+     - not read
+     - 0
+     - 51.4% / 60.5%
 
 Runs 007 and 008 are analyses and reached no new stage: SRAM paths with the
 macro scaled by the standard cells' corner ratio, on the layout of run 009,
@@ -131,3 +149,10 @@ third is at commit 3b6cceb. Run 014 covers the RTL changes between the
 second and the third attempt, and a trial of the clock root's input on the
 new layout. Its trial layout, with ``sys_clk`` on input ``B``, failed the
 timed switch run and was not taken.
+
+Run 015 is the third attempt at the half-period rule at the clock root: the
+cause of release 1.1's loss at ss confirmed on its layout, the root driver
+in a site kept beside the combiner, every clock stage measured by its two
+edges, the combiner's input stage swept, and the small leaf gates that lag
+made larger. Its final layout is the one that run 016, the release run of
+1.1.1 at commit 144ffdc, built again from a clean checkout.

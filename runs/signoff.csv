@@ -1,16 +1,16 @@
 name,figure,value
 pamba_fbc,bench_cycles,6310
 pamba_fbc,bench_pixels_per_cycle,4
-pamba_fbc,cell_area_um2,1.55124e+06
+pamba_fbc,cell_area_um2,1.53104e+06
 pamba_fbc,core_area_um2,6.72998e+06
 pamba_fbc,die_area_um2,6.78645e+06
 pamba_fbc,excepted_endpoints,82
 pamba_fbc,exceptions,17
-pamba_fbc,hold_slack_ns,0.073951
+pamba_fbc,hold_slack_ns,0.084019
 pamba_fbc,max_delays_ns,9.259
 pamba_fbc,period_ns,9.259
-pamba_fbc,power_mw,312.652
-pamba_fbc,setup_slack_ns,0.507637
+pamba_fbc,power_mw,311.282
+pamba_fbc,setup_slack_ns,0.843708
 pamba_fbc,synth_cells,75871
-pamba_fbc,timed_endpoints,258996
-pamba_fbc,wire_length_um,6.34674e+06
+pamba_fbc,timed_endpoints,258486
+pamba_fbc,wire_length_um,6.13856e+06
