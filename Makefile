@@ -9,6 +9,12 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/pamba_fbc.toml
 SIGNOFF_OUT    := build/signoff
 
+# ECO 1 builds in a folder of its own from patched copies of rtl/ and tb/
+ECO_DIR        := build/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_DESIGN     := $(ECO_DIR)/design.json
+ECO_PATCHES    := eco/rtl.patch eco/tb.patch
+
 .PHONY: all test ci model-test cases-check bench early signoff signoff-slack
 .PHONY: layout clean sim-layout flow-parasitics flow-leaf-edges
 
@@ -21,6 +27,7 @@ all: layout
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/eco.mk
 include $(sort $(wildcard checks/*.mk))
 
 # ----------------------------------------------------------------------------
@@ -44,6 +51,35 @@ cases-check:
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
+# ----------------------------------------------------------------------------
+# ECO 1 sources
+# ----------------------------------------------------------------------------
+
+# The patches in eco/ apply to a copy of rtl/ and tb/ in build/eco/src, and
+# the copy's design file names it. The copy is replaced only when its content
+# changes.
+
+.PHONY: eco-source
+
+eco-source:
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $(ECO_SRC).new < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	done
+	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
+	    rm -rf $(ECO_SRC).new; echo "eco-source: up to date"; \
+	else \
+	    rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "eco-source: $(ECO_PATCHES) applied in $(ECO_SRC)"; \
+	fi
+	@python3 -c 'import json, sys; \
+	d = json.load(open("design.json")); \
+	d["files"] = ["$(ECO_SRC)/" + f for f in d["files"]]; \
+	d["bench"]["files"] = ["$(ECO_SRC)/" + f for f in d["bench"]["files"]]; \
+	print(json.dumps(d, indent=2))' > $(ECO_DESIGN).new
+	@if cmp -s $(ECO_DESIGN).new $(ECO_DESIGN); then rm $(ECO_DESIGN).new; else mv $(ECO_DESIGN).new $(ECO_DESIGN); fi
 
 # ----------------------------------------------------------------------------
 # Layout

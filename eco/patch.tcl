@@ -1,0 +1,388 @@
+# ----------------------------------------------------------------------------
+# patch.tcl : ECO 1 gates on the routed release 1.1.1
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set eco_dir $::env(ECO_BUILD)
+open_stage 7_final 1
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc register {name} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string first "$name\$" [plain_name $inst]] == 0 && [$inst findITerm CLK] ne "NULL"} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] registers match $name"
+    }
+    return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "[plain_name $inst]/$pin is open"
+    }
+    return [$iterm getNet]
+}
+
+proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    return $nets
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "[plain_name $inst] has no output"
+}
+
+# The single cell that takes every one of the given nets and one more
+proc gate_of {names} {
+    global block
+    set found {}
+    foreach iterm [[$block findNet [lindex $names 0]] getITerms] {
+        set inst [$iterm getInst]
+        set inputs [input_nets $inst]
+        set others [lmap name $inputs {expr {$name in $names ? [continue] : $name}}]
+        if {[llength $inputs] == [llength $names] + 1 && [llength $others] == 1} {
+            lappend found [list $inst [lindex $others 0]]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] cells take $names and one more net"
+    }
+    return [lindex $found 0]
+}
+
+# The net behind any chain of buffers that drives this one
+proc buffered_source {net} {
+    while {1} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match *buf_* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+}
+
+set writer u_axi_writer
+set candidate   [register $writer.candidate_valid]
+set error_flop  [register $writer.error_pulse]
+set bready_flop [register $writer.m_axi_bready]
+set count_nets  {}
+foreach bit {0 1 2 3} {
+    lappend count_nets [[pin_net [register $writer.u_response_fifo.count\[$bit\]] Q] getName]
+}
+set outstanding_1 [pin_net [register $writer.outstanding\[1\]] Q]
+set outstanding_2 [pin_net [register $writer.outstanding\[2\]] Q]
+
+# m_axi_bvalid enters through one input buffer
+set bvalid_port [[$block findBTerm m_axi_bvalid] getNet]
+set port_loads  [$bvalid_port getITerms]
+if {[llength $port_loads] != 1} {
+    error "m_axi_bvalid has [llength $port_loads] loads, one input buffer expected"
+}
+set bvalid [output_net [[lindex $port_loads 0] getInst]]
+
+# The response FIFO holds an entry and bready is high: (count != 0) && bready,
+# with bready through the buffer that feeds this gate
+lassign [gate_of $count_nets] occupied_gate bready_name
+set bready [$block findNet $bready_name]
+if {[buffered_source $bready] ne [pin_net $bready_flop Q]} {
+    error "[plain_name $occupied_gate] takes $bready_name, which m_axi_bready does not drive"
+}
+set occupied [output_net $occupied_gate]
+
+# ----------------------------------------------------------------------------
+# Free sites
+# ----------------------------------------------------------------------------
+
+# Boxes of the metal that shuts a cell's pins in: met1 and li1 wiring and
+# every via that lands on them, within reach of the gates' targets
+proc pin_cover {boxes_x boxes_y reach} {
+    global block
+    set low_x [expr {[tcl::mathfunc::min {*}$boxes_x] - $reach}]
+    set high_x [expr {[tcl::mathfunc::max {*}$boxes_x] + $reach}]
+    set low_y [expr {[tcl::mathfunc::min {*}$boxes_y] - $reach}]
+    set high_y [expr {[tcl::mathfunc::max {*}$boxes_y] + $reach}]
+    set cover {}
+    set itr [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set box [$wire getBBox]
+        if {[$box xMax] < $low_x || [$box xMin] > $high_x || [$box yMax] < $low_y || [$box yMin] > $high_y} {
+            continue
+        }
+        odb::dbWireShapeItr_begin $itr $wire
+        while {[odb::dbWireShapeItr_next $itr $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set layers [list [[[$shape getVia] getBottomLayer] getName] [[[$shape getVia] getTopLayer] getName]]
+                } else {
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                }
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            if {"met1" in $layers || "li1" in $layers} {
+                lappend cover [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $cover
+}
+
+proc covered {cover x1 y1 x2 y2} {
+    set count 0
+    foreach box $cover {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# A new cell replaces a run of abutting fillers in one row whose widths add
+# up to its own. The router keeps every other wire, so a run with no met1
+# above it comes first, then the fewest fillers, then the nearest to the
+# given point.
+proc filler_run {master x y cover} {
+    global block
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set reach  [um 40]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            continue
+        }
+        lassign [$inst getLocation] fx fy
+        if {abs($fx - $x) > $reach || abs($fy - $y) > $reach} {
+            continue
+        }
+        dict lappend rows $fy [list $fx [[$inst getMaster] getWidth] $inst]
+    }
+    set best {}
+    set best_score {}
+    dict for {fy fillers} $rows {
+        set fillers [lsort -integer -index 0 $fillers]
+        set count [llength $fillers]
+        for {set first 0} {$first < $count} {incr first} {
+            set start [lindex $fillers $first 0]
+            set end $start
+            set run {}
+            for {set next $first} {$next < $count && [llength $run] < 3} {incr next} {
+                lassign [lindex $fillers $next] fx fw inst
+                if {$fx != $end} {
+                    break
+                }
+                lappend run $inst
+                set end [expr {$fx + $fw}]
+                if {$end - $start == $width} {
+                    set centre [expr {$start + $width / 2}]
+                    set score [list [covered $cover $start $fy $end [expr {$fy + $height}]] [llength $run] \
+                                    [expr {abs($centre - $x) + abs($fy - $y)}]]
+                    if {$best eq "" || [score_less $score $best_score]} {
+                        set best [list $start $fy $run]
+                        set best_score $score
+                    }
+                    break
+                }
+                if {$end - $start > $width} {
+                    break
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no run of fillers as wide as [$master getName] near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+    }
+    stage_log [format "%s: %d wiring shapes over the chosen run of %d fillers" [$master getName] \
+        [lindex $best_score 0] [lindex $best_score 1]]
+    return $best
+}
+
+proc score_less {score best} {
+    foreach a $score b $best {
+        if {$a < $b} {
+            return 1
+        }
+        if {$a > $b} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Centre of the cells on the given nets
+proc centre_of {nets} {
+    set xs {}
+    set ys {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+
+set start_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend start_cells [$inst getName]
+    }
+}
+
+set target_x {}
+set target_y {}
+foreach flop [list $candidate $error_flop $bready_flop] {
+    lassign [$flop getLocation] x y
+    lappend target_x $x
+    lappend target_y $y
+}
+set cover [pin_cover $target_x $target_y [um 160]]
+stage_log "[llength $cover] met1 and li1 shapes near the ECO's cells"
+
+set changed_nets {}
+set removed_fillers {}
+set report [open $eco_dir/eco_gates.txt w]
+
+# $name of master $master_name, its inputs {pin net} and its output net,
+# placed beside the cells on those nets
+proc add_gate {name master_name inputs output} {
+    global block db changed_nets removed_fillers report cover
+    set master [$db findMaster $master_name]
+    set nets [list $output]
+    foreach {pin net} $inputs {
+        lappend nets $net
+    }
+    lassign [centre_of $nets] x y
+    lassign [filler_run $master $x $y $cover] site_x site_y fillers
+    set orient [[lindex $fillers 0] getOrient]
+    foreach filler $fillers {
+        lappend removed_fillers [$filler getName]
+        odb::dbInst_destroy $filler
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net} $inputs {
+        [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm [[output_net_mterm $master] getName]] connect $output
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus LOCKED
+    foreach net $nets {
+        dict set changed_nets [$net getName] $net
+    }
+    puts $report [format "%-16s %-28s %10.3f %10.3f %-3s in place of %s" $name $master_name \
+        [expr {$site_x / 1000.0}] [expr {$site_y / 1000.0}] $orient [llength $fillers]]
+    stage_log [format "%s (%s) at %.3f %.3f um" $name $master_name [expr {$site_x / 1000.0}] [expr {$site_y / 1000.0}]]
+    return $inst
+}
+
+proc output_net_mterm {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            return $mterm
+        }
+    }
+    error "[$master getName] has no output"
+}
+
+# The flop's D pin moves to a new net that the gate will drive
+proc split_d_pin {flop} {
+    global block changed_nets
+    set pin [$flop findITerm D]
+    set old [$pin getNet]
+    set kept [$flop isDoNotTouch]
+    $flop setDoNotTouch 0
+    set new [odb::dbNet_create $block eco_[string map {. _ \[ _ \] _ $ _} [plain_name $flop]]_d]
+    $pin disconnect
+    $pin connect $new
+    $flop setDoNotTouch $kept
+    dict set changed_nets [$old getName] $old
+    return [list $old $new]
+}
+
+# Issue limit: candidate_valid is also held while outstanding >= 6
+lassign [split_d_pin $candidate] held_before held_after
+add_gate eco_issue_limit sky130_fd_sc_hd__a21boi_1 \
+    [list A1 $outstanding_2 A2 $outstanding_1 B1_N $held_before] $held_after
+
+# Stray response: bvalid && bready with the response FIFO empty
+set stray [odb::dbNet_create $block eco_response_stray]
+add_gate eco_stray_detect sky130_fd_sc_hd__and3b_1 \
+    [list A_N $occupied B $bvalid C $bready] $stray
+lassign [split_d_pin $error_flop] error_before error_after
+add_gate eco_stray_error sky130_fd_sc_hd__or2_1 \
+    [list A $error_before B $stray] $error_after
+close $report
+
+# Start cells return to their own status, but for the fillers that gave way
+global_connect
+foreach name $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+
+# ----------------------------------------------------------------------------
+# Nets whose pins changed
+# ----------------------------------------------------------------------------
+
+set list [open $eco_dir/eco_nets.txt w]
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts $list $name
+}
+close $list
+set list [open $eco_dir/eco_removed.txt w]
+puts $list [join $removed_fillers \n]
+close $list
+stage_log "[dict size $changed_nets] nets to route, [llength $removed_fillers] fillers removed"
+
+write_db  $eco_dir/eco_patched.odb
+write_def $eco_dir/eco_patched.def
