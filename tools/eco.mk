@@ -31,3 +31,60 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256 $(SRAM_LIBS)
 	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	mv $@.part $@
 	@cat $(ECO_SYNTH_DIR)/reports/cells.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The ECO works on a copy of the base's final database in its own folder;
+# each step runs when the hash of its inputs' content changes.
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_ENV   = ECO_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_NETLIST=$(ECO_SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC)
+
+.PHONY: eco-patch eco-route eco-final eco-parasitics eco-layout
+
+# $(1) step, $(2) stamp inputs, $(3) commands, $(4) file that the step writes
+define eco_step
+	@mkdir -p $(ECO_FLOW)/logs
+	@stamp=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(4) ] && [ "$$stamp" = "$$(cat $(ECO_FLOW)/$(1).stamp 2>/dev/null)" ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    rm -f $(ECO_FLOW)/$(1).stamp; \
+	    log=$(ECO_FLOW)/logs/$(1).log; \
+	    echo "$(1): running, log $$log"; \
+	    start=$$(date +%s); \
+	    if ( $(3) ) > $$log 2>&1; then \
+	        grep -h '^flow:\|^hold_nets:\|^splice:' $$log | sed 's/^/    /'; \
+	        echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	        echo $$stamp > $(ECO_FLOW)/$(1).stamp; \
+	    else \
+	        tail -20 $$log; echo "$(1): failed, log $$log"; exit 1; \
+	    fi; \
+	fi
+endef
+
+eco-patch: flow-final
+	$(call eco_step,eco_patch,eco/patch.tcl $(FLOW_COMMON) $(FLOW_BUILD)/7_final.odb,\
+	    $(ECO_ENV) FLOW_BUILD=$(FLOW_BUILD) $(PNR) -exit eco/patch.tcl,$(ECO_FLOW)/eco_patched.def)
+
+eco-route: eco-patch
+	$(call eco_step,eco_route,eco/hold_nets.py eco/route.tcl eco/splice.py flow/settings.tcl $(ECO_FLOW)/eco_patched.def $(ECO_FLOW)/eco_nets.txt,\
+	    python3 eco/hold_nets.py $(ECO_FLOW)/eco_patched.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_scratch.def && \
+	    $(ECO_ENV) $(PNR) -exit eco/route.tcl && \
+	    python3 eco/splice.py $(ECO_FLOW)/eco_patched.def $(ECO_FLOW)/eco_scratch_routed.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_spliced.def && \
+	    rm -f $(ECO_FLOW)/eco_scratch.def $(ECO_FLOW)/eco_scratch_routed.def,$(ECO_FLOW)/eco_spliced.def)
+
+# After the splice only the final stage's fill and checks and the
+# extraction run; the final stage is the base's own script.
+eco-final: eco-route eco-synth
+	@cp $(FLOW_BUILD)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
+	$(call eco_step,eco_load,eco/load.tcl $(FLOW_COMMON) $(ECO_FLOW)/eco_spliced.def,\
+	    $(ECO_ENV) FLOW_BUILD=$(ECO_FLOW) $(PNR) -exit eco/load.tcl,$(ECO_FLOW)/6_eco.odb)
+	$(call eco_step,eco_final,flow/final.tcl flow/gds_merge.py flow/scan_chains.tcl $(FLOW_COMMON) $(ECO_FLOW)/6_eco.odb,\
+	    $(ECO_ENV) FLOW_BUILD=$(ECO_FLOW) $(PNR) -exit flow/final.tcl,$(ECO_FLOW)/7_final.gds)
+
+eco-parasitics: eco-final
+	@$(MAKE) --no-print-directory -o flow-final flow-parasitics FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS)
+
+eco-layout: eco-parasitics
