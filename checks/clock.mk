@@ -129,9 +129,10 @@ report-clock-root:
 # ----------------------------------------------------------------------------
 
 # Each corner's figure is read from the mode A session of the last clock
-# check. The combiner's output and the register clock pins are both held to
-# half a sys_clk period; a figure under it needs a row, which holds the best
-# figure that a built layout has reached.
+# check, printed to 0.01 ps. The combiner's output and the register clock
+# pins are both held to half a sys_clk period. A figure under it, or over it
+# by less than the resolution, needs a row, which holds the figure of the
+# best built layout that met every bar. The bars are in checks/figure.py.
 CLOCK_SINK_PHASE := slow:4.6295 typical:4.6295 fast:4.6295
 CLOCK_ROOT_PHASE := slow:4.6295 typical:4.6295 fast:4.6295
 
@@ -176,9 +177,10 @@ test-clock-root:
 	echo "test-clock-root: pass, an untimed variant fails the report"
 
 # The delayed register of the layout above must fail the fast sink-phase
-# figure without a row and with a row better than its figure, while the
-# unchanged layout under the same estimate passes with that row, open or
-# meeting the rule
+# figure without a row and with a row at the key's bar, which is better than
+# its figure, while the unchanged layout under the same estimate passes with
+# that row, open or meeting the test's rule. No lower row reads, since a row
+# under its bar fails every step.
 CLOCK_PHASE_TEST = $(MAKE) --no-print-directory clock-sink-phase CLOCK_SINK_PHASE=fast:4.5708 \
                    FIGURE_ROWS=$(CLOCK_TEST_DIR)/phase/$(1) CLOCK_LOGS=$(CLOCK_TEST_DIR)/phase/$(2) \
                    CLOCK_DEF=$(3) > $(CLOCK_TEST_DIR)/phase/$(2).$(1).log 2>&1
@@ -190,14 +192,15 @@ test-clock-sink-phase:
 	    cp $(CLOCK_TEST_DIR)/$${layout}_estimate.log $$out/$$layout/clock_latency.mode_a.fast.log; \
 	done; \
 	: > $$out/no_row; \
-	echo 'clock-sink-phase-fast  4.5000  row better than the delayed register' > $$out/row; \
+	bar=$$(python3 checks/figure.py clock-sink-phase-fast --bar) || { echo "$@: FAIL, $$bar"; exit 1; }; \
+	echo "clock-sink-phase-fast  $$bar  row at the bar, better than the delayed register" > $$out/row; \
 	status=0; \
 	$(call CLOCK_PHASE_TEST,no_row,delayed,$(CLOCK_TEST_DIR)/delayed_register.def) && status=1; \
 	$(call CLOCK_PHASE_TEST,row,delayed,$(CLOCK_TEST_DIR)/delayed_register.def) && status=1; \
 	$(call CLOCK_PHASE_TEST,row,clean,$(CLOCK_DEF)) || status=1; \
 	cat $$out/delayed.no_row.log $$out/delayed.row.log $$out/clean.row.log; \
 	grep -q '^clock-sink-phase-fast: .* no row in .*: FAIL' $$out/delayed.no_row.log || status=1; \
-	grep -q "^clock-sink-phase-fast: .* worse than the row's 4.5000 ns: FAIL" $$out/delayed.row.log || status=1; \
-	grep -Eq "^clock-sink-phase-fast: .* (no worse than the row's 4.5000 ns: open|meets the rule, remove the row .*: pass)" $$out/clean.row.log || status=1; \
+	grep -q "^clock-sink-phase-fast: .* worse than the row's $$bar ns: FAIL" $$out/delayed.row.log || status=1; \
+	grep -Eq "^clock-sink-phase-fast: .* (no worse than the row's $$bar ns: open|meets the rule, remove the row .*: pass)" $$out/clean.row.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, the sink-phase step did not tell the delayed register apart"; exit 1; fi; \
 	echo "$@: pass, the delayed register fails the sink-phase figure with and without a row"

@@ -376,17 +376,17 @@ foreach name $core_gates {
 }
 
 set half [expr {$period / 2.0}]
-puts [format "%s %s: steady phases at %s: high %.4f ns, low %.4f ns, %.1f%% high" $mode $corner \
+puts [format "%s %s: steady phases at %s: high %.5f ns, low %.5f ns, %.1f%% high" $mode $corner \
     $root_pin $root_high $root_low [expr {100.0 * $root_high / $period}]]
 set under [expr {$half - min($root_high, $root_low)}]
-puts [format "%s %s: shortest phase at the root's output %.4f ns, %s" $mode $corner \
+puts [format "%s %s: shortest phase at the root's output %.5f ns, %s" $mode $corner \
     [expr {min($root_high, $root_low)}] \
-    [expr {$under > 0.0 ? [format "%.4f ns under the half period %.4f ns" $under $half] : [format "at least the half period %.4f ns" $half]}]]
+    [expr {$under > 0.0 ? [format "%.5f ns under the half period %.5f ns" $under $half] : [format "at least the half period %.5f ns" $half]}]]
 set under [expr {$half - $shortest}]
-puts [format "%s %s: shortest phase at a sink %.4f ns (%s) at %s, %s" $mode $corner $shortest $shortest_kind $shortest_pin \
-    [expr {$under > 0.0 ? [format "%.4f ns under the half period %.4f ns" $under $half] : [format "at least the half period %.4f ns" $half]}]]
+puts [format "%s %s: shortest phase at a sink %.5f ns (%s) at %s, %s" $mode $corner $shortest $shortest_kind $shortest_pin \
+    [expr {$under > 0.0 ? [format "%.5f ns under the half period %.5f ns" $under $half] : [format "at least the half period %.5f ns" $half]}]]
 if {$gate_pin ne ""} {
-    puts [format "%s %s: clock gates behind the root: %d CLK pins, shortest phase %.4f ns (%s) at %s" $mode $corner \
+    puts [format "%s %s: clock gates behind the root: %d CLK pins, shortest phase %.5f ns (%s) at %s" $mode $corner \
         [llength $core_gates] $gate_shortest $gate_kind $gate_pin]
 } else {
     puts "$mode $corner: clock gates behind the root: none"
@@ -411,21 +411,21 @@ set skew [expr {$last - $earliest}]
 if {$mode in $insertion_modes} {
     set verdict_insertion [expr {$insertion <= $insertion_limit ? "pass" : "FAIL"}]
     set relation [expr {$verdict_insertion eq "pass" ? "<=" : ">"}]
-    set insertion_text [format "insertion %.3f %s %.1f ns %s" $insertion $relation $insertion_limit $verdict_insertion]
+    set insertion_text [format "insertion %.5f %s %.1f ns %s" $insertion $relation $insertion_limit $verdict_insertion]
 } else {
     set verdict_insertion pass
-    set insertion_text [format "insertion %.3f ns unlimited in %s" $insertion $mode]
+    set insertion_text [format "insertion %.5f ns unlimited in %s" $insertion $mode]
 }
 set verdict_skew [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
 set relation [expr {$verdict_skew eq "pass" ? "<=" : ">"}]
-set skew_text [format "skew %.3f %s %.1f ns %s" $skew $relation $skew_limit $verdict_skew]
+set skew_text [format "skew %.5f %s %.1f ns %s" $skew $relation $skew_limit $verdict_skew]
 
-puts [format "%s %s: earliest %.3f ns at %s" $mode $corner $earliest $earliest_pin]
-puts [format "%s %s: latest %.3f ns at %s" $mode $corner $last $last_pin]
+puts [format "%s %s: earliest %.5f ns at %s" $mode $corner $earliest $earliest_pin]
+puts [format "%s %s: latest %.5f ns at %s" $mode $corner $last $last_pin]
 if {$insertion_pin ne $last_pin} {
-    puts [format "%s %s: insertion %.3f ns at %s" $mode $corner $insertion $insertion_pin]
+    puts [format "%s %s: insertion %.5f ns at %s" $mode $corner $insertion $insertion_pin]
 }
-puts [format "%s %s: arrival min %.3f mean %.3f max %.3f ns, %s, %s" $mode $corner \
+puts [format "%s %s: arrival min %.5f mean %.5f max %.5f ns, %s, %s" $mode $corner \
     $earliest $mean $last $insertion_text $skew_text]
 puts "parasitics $parasitics"
 if {$verdict_insertion ne "pass" || $verdict_skew ne "pass"} {

@@ -7,7 +7,8 @@
     KEY  FIGURE  REASON
 
 The key has no colon, and the figure is in the rule's unit. Every such row
-must read, and a key stands in one row only.
+must read, a key stands in one row only, and a row of a key with a bar
+holds a figure no lower than the bar.
 """
 import argparse
 import os
@@ -18,6 +19,38 @@ from decimal import Decimal, InvalidOperation
 
 class Unreadable(Exception):
     pass
+
+
+# ----------------------------------------------------------------------------
+# Bars
+# ----------------------------------------------------------------------------
+
+# Run 013 figures, held as floors under the rows of their keys. A clock
+# check phase is judged at the 0.01 ps that clock_latency.tcl prints. A
+# switch run's pulse is judged at 0.1 ps, the simulator's resolution there,
+# because the SDF holds each delay to 0.1 ps and the simulator keeps it on
+# the 100 fs step of the bench's timescale, not on the kit models' 1 ps.
+# A figure printed more coarsely is judged at its own print.
+BARS = {
+    #  key                         bar, ns   resolution, ns
+    "clock-root-phase-slow":     ("4.6036", "0.00001"),
+    "clock-root-phase-typical":  ("4.6265", "0.00001"),
+    "clock-root-phase-fast":     ("4.6236", "0.00001"),
+    "clock-sink-phase-slow":     ("4.5491", "0.00001"),
+    "clock-sink-phase-typical":  ("4.5908", "0.00001"),
+    "clock-sink-phase-fast":     ("4.5970", "0.00001"),
+    "switch-pulse-slow":         ("4.6049", "0.0001"),
+    "switch-pulse-fast":         ("4.6240", "0.0001"),
+}
+BARS = {key: (Decimal(bar), Decimal(step)) for key, (bar, step) in BARS.items()}
+
+
+def printed_step(figure):
+    return Decimal(1).scaleb(min(figure.as_tuple().exponent, 0))
+
+
+def in_ps(value):
+    return f"{(value * 1000).normalize():f} ps"
 
 
 # ----------------------------------------------------------------------------
@@ -44,6 +77,8 @@ def read_rows(path):
                 raise Unreadable(f"{where}: row {key} has no readable figure ({figure})")
             if key in rows:
                 raise Unreadable(f"{where}: row {key} stands twice")
+            if key in BARS and Decimal(figure) < BARS[key][0]:
+                raise Unreadable(f"{where}: row {key} holds {figure}, under its bar {BARS[key][0]}")
             rows[key] = (Decimal(figure), reason)
     return rows
 
@@ -81,8 +116,16 @@ def main():
     parser.add_argument("--unit", default="ns")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--newer", nargs="+", help="inputs that the log must be newer than")
+    parser.add_argument("--bar", action="store_true", help="print the key's bar alone")
     args = parser.parse_args()
     key = args.key
+
+    if args.bar:
+        if key not in BARS:
+            print(f"{key}: no bar: FAIL")
+            return 1
+        print(BARS[key][0])
+        return 0
 
     # rows alone
     if key is None:
@@ -93,7 +136,8 @@ def main():
             return 1
         # A row holds no unit, so its figure is printed bare
         for row_key, (figure, _) in sorted(rows.items()):
-            print(f"rows: {row_key} {figure}")
+            bar = f", bar {BARS[row_key][0]}" if row_key in BARS else ""
+            print(f"rows: {row_key} {figure}{bar}")
         print(f"rows: {len(rows)} rows of the project's own in {args.pending}: pass")
         return 0
 
@@ -110,9 +154,17 @@ def main():
     at_least = args.least is not None
     bound = args.least if at_least else args.most
     side = "at least" if at_least else "at most"
-    meets = figure >= bound if at_least else figure <= bound
+    margin = figure - bound if at_least else bound - figure
 
+    # A margin under the figure's resolution shows nothing either way
     text = f"{key}: {figure} {args.unit}, rule {side} {bound} {args.unit}"
+    step = Decimal(0)
+    if key in BARS:
+        bar, step = BARS[key]
+        step = max(step, printed_step(figure))
+        text = f"{key}: {figure} {args.unit} at {in_ps(step)} resolution, rule {side} {bound} {args.unit}, bar {bar} {args.unit}"
+    meets = margin >= step
+
     row = rows.get(key)
     if meets:
         if row:
@@ -120,7 +172,10 @@ def main():
         else:
             print(f"{text}: meets the rule: pass")
         return 0
-    short = f"misses it by {abs(bound - figure)} {args.unit}"
+    if margin >= 0:
+        short = f"not shown to meet it, since {margin} {args.unit} over it is within the resolution"
+    else:
+        short = f"misses it by {-margin} {args.unit}"
     if not row:
         print(f"{text}: {short}, no row in {args.pending}: FAIL")
         return 1
@@ -129,6 +184,12 @@ def main():
         return 1
     print(f"{text}: {short}, no worse than the row's {row[0]} {args.unit}: open")
     print(f"{key}: row: {row[1]}")
+
+    # Open mark for the closing line of a run of steps
+    marks = os.environ.get("FIGURE_OPEN_MARKS")
+    if marks:
+        with open(marks, "a") as marks_out:
+            marks_out.write(f"{key}\t{os.path.realpath(args.pending)}\n")
     return 0
 
 

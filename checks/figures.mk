@@ -2,7 +2,8 @@
 # figures.mk : measured figures held to their rules and rows
 # ----------------------------------------------------------------------------
 
-.PHONY: check-figure-rows test-figure-rows test-figure-bars switch-pulse-slow switch-pulse-fast
+.PHONY: check-figure-rows test-figure-rows test-figure-bars test-figure-floors switch-pulse-slow switch-pulse-fast
+.PHONY: eco-clock-delta test-eco-clock-delta
 
 FIGURE_ROWS ?= signoff/pending
 FIGURE_WORK ?= build/figures
@@ -74,7 +75,7 @@ test-figure-rows:
 # must fail the root, register and pulse steps against the rows
 FIGURE_BARS_CASE := tests/cases/release_1_1
 
-test-figure-bars:
+test-figure-bars: test-figure-floors
 	@mkdir -p $(FIGURE_WORK)/bars
 	@status=0; \
 	for step in clock-root-phase clock-sink-phase switch-pulse-slow; do \
@@ -89,3 +90,143 @@ test-figure-bars:
 	done; \
 	[ $$status = 0 ] || { echo "$@: FAIL"; exit 1; }; \
 	echo "$@: pass, the release 1.1 figures fail the slow-corner steps"
+
+# ----------------------------------------------------------------------------
+# Rows held to their bars
+# ----------------------------------------------------------------------------
+
+# Each row of a phase or pulse step is tried with a figure 0.1 ps under it,
+# which must fail as worse than the row, and with the row moved 0.1 ps
+# under the bar of its key, which must fail the rows and the step with a
+# figure that meets the rule. The row's own figure must stay open. The
+# figures come from the rows as they stand, so a new row is tried too. The
+# runs take no open mark, because the open case reads the project's rows and
+# would count this test as open.
+FIGURE_FLOORS := $(FIGURE_WORK)/floors
+
+# $(1) step, $(2) folder of the log, $(3) rule entry of the corner, $(4) rows
+FLOOR_STEP = $(MAKE) --no-print-directory $(1) FIGURE_ROWS=$(4) \
+             CLOCK_LOGS=$(2) CLOCK_DEF=$(FIGURE_FLOORS)/input CLOCK_ROOT_PHASE=$(3) CLOCK_SINK_PHASE=$(3) \
+             SWITCH_PULSE_LOG=$(2)/run.log SWITCH_TIMED_NETLIST=$(FIGURE_FLOORS)/input
+
+test-figure-floors:
+	@out=$(FIGURE_FLOORS); rm -rf $$out; mkdir -p $$out; touch -d '1 minute ago' $$out/input; \
+	add () { python3 -c 'import sys; from decimal import Decimal; print(Decimal(sys.argv[1]) + Decimal(sys.argv[2]))' $$1 $$2; }; \
+	python3 checks/figure.py --pending $(FIGURE_ROWS) > $$out/rows.log || { cat $$out/rows.log; echo "$@: FAIL, the rows do not read"; exit 1; }; \
+	sed -n 's/^rows: \([^ ]*\) \([0-9.]*\), bar \([0-9.]*\)$$/\1 \2 \3/p' $$out/rows.log > $$out/barred; \
+	status=0; tried=0; \
+	for key in $$(sed -n 's/^rows: \(clock-root-phase-[^ ]*\|clock-sink-phase-[^ ]*\|switch-pulse-[^ ]*\) .*/\1/p' $$out/rows.log); do \
+	    grep -q "^$$key " $$out/barred || { echo "$@: row $$key has no bar"; status=1; }; \
+	done; \
+	while read key figure bar; do \
+	    corner=$${key##*-}; \
+	    case $$key in \
+	        clock-root-phase-*) step=clock-root-phase; rule=$$(printf '%s\n' $(CLOCK_ROOT_PHASE) | grep "^$$corner:"); \
+	            line="mode_a $$corner: shortest phase at the root's output %s ns, figure of a test";; \
+	        clock-sink-phase-*) step=clock-sink-phase; rule=$$(printf '%s\n' $(CLOCK_SINK_PHASE) | grep "^$$corner:"); \
+	            line="mode_a $$corner: shortest phase at a sink %s ns (high) at test/CLK, figure of a test";; \
+	        switch-pulse-*) step=$$key; rule=$$corner:$(SWITCH_PULSE_LIMIT); \
+	            line="SWITCH PASS: 12 switches, 8 of 8 close edge pairs, 6 frames, shortest pulse %s ns, figure of a test";; \
+	        *) echo "$@: no step for the row $$key"; status=1; continue;; \
+	    esac; \
+	    [ -n "$$rule" ] || { echo "$@: $$step has no rule at $$corner"; status=1; continue; }; \
+	    tried=$$((tried + 1)); \
+	    for case in under floor row; do \
+	        mkdir -p $$out/$$key/$$case; \
+	        log=$$out/$$key/$$case/clock_latency.mode_a.$$corner.log; \
+	        [ $$step = $$key ] && log=$$out/$$key/$$case/run.log; \
+	        rows=$(FIGURE_ROWS); \
+	        case $$case in \
+	            under) value=$$(add $$figure -0.0001);; \
+	            floor) value=$$(add $${rule#*:} 0.001); rows=$$out/$$key/$$case/rows; \
+	                   awk -v key=$$key -v low=$$(add $$bar -0.0001) '$$1 == key { $$2 = low } 1' $(FIGURE_ROWS) > $$rows;; \
+	            row) value=$$figure;; \
+	        esac; \
+	        printf "$$line\n" $$value > $$log; \
+	        FIGURE_OPEN_MARKS= $(call FLOOR_STEP,$$step,$$out/$$key/$$case,$$rule,$$rows) > $$out/$$key/$$case.log 2>&1; \
+	        echo $$? > $$out/$$key/$$case.status; \
+	    done; \
+	    python3 checks/figure.py --pending $$out/$$key/floor/rows > $$out/$$key/floor_rows.log 2>&1 && \
+	        { echo "$@: the rows passed $$key under its bar"; status=1; }; \
+	    under=$$(add $$figure -0.0001); low=$$(add $$bar -0.0001); \
+	    { [ "$$(cat $$out/$$key/under.status)" != 0 ] && \
+	      grep -q "^$$key: $$under ns .* worse than the row's $$figure ns: FAIL$$" $$out/$$key/under.log; } || \
+	        { sed 's/^/    /' $$out/$$key/under.log; echo "$@: $$key at $$under ns did not fail as worse than its row"; status=1; }; \
+	    { [ "$$(cat $$out/$$key/floor.status)" != 0 ] && \
+	      grep -q "^$$key: .* row $$key holds $$low, under its bar $$bar: FAIL$$" $$out/$$key/floor.log && \
+	      grep -q "^rows: .* row $$key holds $$low, under its bar $$bar: FAIL$$" $$out/$$key/floor_rows.log; } || \
+	        { sed 's/^/    /' $$out/$$key/floor.log $$out/$$key/floor_rows.log; echo "$@: a $$key row at $$low ns did not fail under its bar"; status=1; }; \
+	    { [ "$$(cat $$out/$$key/row.status)" = 0 ] && grep -q "^$$key: $$figure ns .*: open$$" $$out/$$key/row.log; } || \
+	        { sed 's/^/    /' $$out/$$key/row.log; echo "$@: $$key at its row's $$figure ns did not stay open"; status=1; }; \
+	    grep -h "^$$key: .*: \(FAIL\|open\)$$" $$out/$$key/under.log $$out/$$key/floor.log $$out/$$key/row.log | sed 's/^/    /'; \
+	done < $$out/barred; \
+	[ $$tried -gt 0 ] || { echo "$@: no row with a bar in $(FIGURE_ROWS)"; status=1; }; \
+	[ $$status = 0 ] || { echo "$@: FAIL"; exit 1; }; \
+	echo "$@: pass, $$tried rows, each failed 0.1 ps under its figure and under its bar, and open at its figure"
+
+# ----------------------------------------------------------------------------
+# Clock figures of the ECO against the base
+# ----------------------------------------------------------------------------
+
+# Every figure of the clock check sessions and the timed switch runs is
+# paired at its printed resolution. A pair over 1 ps apart, or a missing
+# log or figure, fails the step, and every pair that moved at all is listed.
+ECO_CLOCK_BASE_LOGS ?= build/flow/logs
+ECO_CLOCK_LOGS      ?= build/eco/flow/logs
+ECO_CLOCK_BASE_RUNS ?= build/sim
+ECO_CLOCK_RUNS      ?= build/eco/sim
+ECO_CLOCK_BASE_DEF  ?= build/flow/7_final.def
+ECO_CLOCK_DEF       ?= build/eco/flow/7_final.def
+ECO_CLOCK_LIMIT     := 1
+
+ECO_CLOCK_DELTA = python3 checks/clock_delta.py --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) \
+                  --switch-corners slow fast --limit-ps $(ECO_CLOCK_LIMIT) \
+                  --base-logs $(ECO_CLOCK_BASE_LOGS) --base-runs $(ECO_CLOCK_BASE_RUNS) \
+                  --base-inputs $(ECO_CLOCK_BASE_DEF) --base-netlists $(ECO_CLOCK_BASE_DEF:.def=.v)
+
+eco-clock-delta:
+	@$(ECO_CLOCK_DELTA) --eco-logs $(ECO_CLOCK_LOGS) --eco-runs $(ECO_CLOCK_RUNS) \
+	    --eco-inputs $(ECO_CLOCK_DEF) --eco-netlists $(ECO_CLOCK_DEF:.def=.v)
+
+# Copies of the base's logs stand in for the ECO's. One root phase moved by
+# 2 ps must fail, one sink phase moved by 0.01 ps must pass as a finding, and
+# a missing session log must fail.
+ECO_CLOCK_TEST := $(FIGURE_WORK)/eco_delta
+
+# $(1) case
+ECO_CLOCK_CASE = $(ECO_CLOCK_DELTA) --eco-logs $(ECO_CLOCK_TEST)/$(1)/logs --eco-runs $(ECO_CLOCK_TEST)/$(1)/sim \
+                 > $(ECO_CLOCK_TEST)/$(1).log 2>&1
+
+test-eco-clock-delta:
+	@out=$(ECO_CLOCK_TEST); rm -rf $$out; \
+	for case in moved finding missing; do \
+	    mkdir -p $$out/$$case/logs; \
+	    cp $(ECO_CLOCK_BASE_LOGS)/clock_latency.*.log $$out/$$case/logs/ || exit 1; \
+	    for corner in slow fast; do \
+	        mkdir -p $$out/$$case/sim/switch-$$corner; \
+	        cp $(ECO_CLOCK_BASE_RUNS)/switch-$$corner/run.log $$out/$$case/sim/switch-$$corner/ || exit 1; \
+	    done; \
+	done; \
+	move () { python3 -c 'import re, sys; from decimal import Decimal; \
+	    path, pattern, delta = sys.argv[1:]; text = open(path).read(); \
+	    moved, count = re.subn(pattern, lambda m: m.group(1) + str(Decimal(m.group(2)) + Decimal(delta)), text, flags=re.M); \
+	    count == 1 or sys.exit(f"{count} figures of {pattern} in {path}"); open(path, "w").write(moved)' "$$@"; }; \
+	move $$out/moved/logs/clock_latency.mode_a.slow.log "^(mode_a slow: shortest phase at the root's output )([0-9.]+)" 0.002 || exit 1; \
+	move $$out/finding/logs/clock_latency.mode_a.fast.log "^(mode_a fast: shortest phase at a sink )([0-9.]+)" 0.00001 || exit 1; \
+	rm $$out/missing/logs/clock_latency.shift.typical.log; \
+	status=0; \
+	$(call ECO_CLOCK_CASE,moved) && status=1; \
+	$(call ECO_CLOCK_CASE,finding) || status=1; \
+	$(call ECO_CLOCK_CASE,missing) && status=1; \
+	grep -q "^FAIL: eco-clock-delta: mode_a slow root phase +2 ps, over $(ECO_CLOCK_LIMIT) ps$$" $$out/moved.log && \
+	    grep -q "^eco-clock-delta: FAIL, 1 of [0-9]* figures moved by more than $(ECO_CLOCK_LIMIT) ps, 0 missing, 1 moved at all$$" $$out/moved.log || \
+	    { tail -n 5 $$out/moved.log; echo "$@: the 2 ps move did not fail alone"; status=1; }; \
+	grep -q "^eco-clock-delta: moved: mode_a fast sink phase +0.01 ps$$" $$out/finding.log && \
+	    grep -q "^eco-clock-delta: pass, .* 1 moved at all$$" $$out/finding.log || \
+	    { tail -n 5 $$out/finding.log; echo "$@: the 0.01 ps move did not pass as a finding"; status=1; }; \
+	grep -q "^FAIL: eco-clock-delta: missing shift typical root phase: ECO: no log .*clock_latency.shift.typical.log$$" $$out/missing.log && \
+	    grep -q "^eco-clock-delta: FAIL, 0 of [0-9]* figures .*, 10 missing, 0 moved at all$$" $$out/missing.log || \
+	    { tail -n 5 $$out/missing.log; echo "$@: the missing log did not fail"; status=1; }; \
+	grep -h "^\(FAIL: \|eco-clock-delta: \(moved: \|pass\|FAIL\)\)" $$out/moved.log $$out/finding.log $$out/missing.log | sed 's/^/    /'; \
+	[ $$status = 0 ] || { echo "$@: FAIL"; exit 1; }; \
+	echo "$@: pass, a 2 ps move and a missing log fail, a 0.01 ps move passes as a finding"
