@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/pamba_fbc.toml
 SIGNOFF_OUT    := build/signoff
 
 # ECO 1 builds in a folder of its own from patched copies of rtl/ and tb/
+ECO_CONFIG     := signoff/pamba_fbc_eco1.toml
 ECO_DIR        := build/eco
 ECO_SRC        := $(ECO_DIR)/src
 ECO_DESIGN     := $(ECO_DIR)/design.json
@@ -51,6 +52,13 @@ cases-check:
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
+# The ECO's bench on its copy of the RTL; its coverage and mutants run in
+# make signoff
+.PHONY: eco-bench
+
+eco-bench: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
 
 # ----------------------------------------------------------------------------
 # ECO 1 sources
@@ -152,20 +160,30 @@ sim-layout: flow-final
 
 test: ci
 
-# Every step runs, and the closing line counts the steps that passed and
-# failed. A step whose miss is a figure reads its own row in signoff/pending
-# itself, so a row can excuse that figure and nothing else of the step.
+# Every step runs, and the closing line counts the steps that passed, stayed
+# open and failed. A step whose miss is a figure reads its own row in
+# signoff/pending itself, so a row can excuse that figure and nothing else of
+# the step. A step that passed with such a figure is open. figure.py marks
+# each excused figure, with the rows file it read, in the file that
+# FIGURE_OPEN_MARKS names, and only marks of $(FIGURE_ROWS) count, because
+# the bad-input tests excuse their own figures with rows of their own.
 define run_steps
-	@passed=0; failed=0; \
+	@passed=0; open=0; failed=0; marks=$$(mktemp); rows=$$(realpath -m $(FIGURE_ROWS)); \
 	for step in $(1); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step $(2); then \
-	        passed=$$((passed + 1)); echo "$(3): $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    start=$$(date +%s); : > $$marks; \
+	    if FIGURE_OPEN_MARKS=$$marks $(MAKE) --no-print-directory $$step $(2); then \
+	        excused=$$(awk -F '\t' -v rows="$$rows" '$$2 == rows { print $$1 }' $$marks | sort -u | paste -sd ' '); \
+	        if [ -n "$$excused" ]; then \
+	            open=$$((open + 1)); echo "$(3): $$step open after $$(( $$(date +%s) - start )) s, rows excuse $$excused"; \
+	        else \
+	            passed=$$((passed + 1)); echo "$(3): $$step passed in $$(( $$(date +%s) - start )) s"; \
+	        fi; \
 	    else \
 	        failed=$$((failed + 1)); echo "$(3): $$step FAILED after $$(( $$(date +%s) - start )) s"; \
 	    fi; \
 	done; \
-	echo "$(3): $$passed passed, $$failed failed"; \
+	rm -f $$marks; \
+	echo "$(3): $$passed passed, $$failed failed, $$open open"; \
 	test $$failed -eq 0
 endef
 
@@ -174,23 +192,29 @@ endef
 # detailed routing with its gate, the early sign-off, the floorplan check and
 # the routed netlist's equivalence, each with its bad inputs, the rows of
 # signoff/pending and the corner rule of the written constraints. The depth
-# step reads the gate check's log, so it follows it. The clock check, the
-# clock gates' enable timing, the hand-off views, the layout simulations and
-# the timed switch runs belong to make signoff.
+# step reads the gate check's log, so it follows it. ECO 1 follows with the
+# lock, design and bench checks of its configuration, its layout on the
+# base's, the equivalence of its routed netlist, and the patched bench on
+# the base RTL, each with its bad input. The clock check, the hand-off
+# views, the layout simulations and the timed switch runs of both layouts
+# belong to make signoff.
 CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows test-figure-bars test-handoff-corner bench \
             check-invariants test-invariants synth \
             check-gate-enables gate-enable-depth test-gate-enables \
             flow-final flow-parasitics early check-floorplan test-floorplan-check flow-gate test-flow-gate \
-            test-fold-clock-gates equiv-layout test-equiv-layout
+            test-fold-clock-gates equiv-layout test-equiv-layout \
+            eco-bench eco-layout eco-equiv-layout test-eco-equiv-layout eco-bench-base test-eco-bench-base
 
 ci:
 	$(call run_steps,$(CI_STEPS),,ci)
 
 # The views go first, since the sign-off compares them with the committed
-# ones. The sign-off then runs in the background while the checks that do
-# not need its report run one at a time. The figure steps follow the run
-# that prints their figure. The constraints check compares each mode with
-# the report afterwards, and the power report takes the sign-off's activity.
+# ones. Each configuration's sign-off runs in the background while the
+# checks that do not need its report run one at a time on its layout: the
+# base's first, then ECO 1's, since one sign-off at a time fits in memory.
+# The figure steps follow the run that prints their figure. The constraints
+# check compares each mode with the report afterwards, and the power report
+# takes the sign-off's activity.
 SIGNOFF_ARGS   ?=
 SIGNOFF_CHECKS := check-models model-arc-excess test-model-arc-excess test-model-check test-model-check-async \
                   check-abstract test-abstract-check \
@@ -200,20 +224,68 @@ SIGNOFF_CHECKS := check-models model-arc-excess test-model-arc-excess test-model
                   report-sram-corners
 SIGNOFF_AFTER  := check-constraints test-constraints-check test-constraints-check-exception report-power
 
-signoff: flow-parasitics
-	$(MAKE) handoff HANDOFF_CHECKS=
-	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: running in the background, log $(SIGNOFF_OUT)/full.log"
-	@( $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/full.log 2>&1; \
-	   echo $$? > $(SIGNOFF_OUT)/full.status ) & \
+# $(1) configuration, $(2) output folder, $(3) make target of its checks
+define signoff_run
+	@mkdir -p $(2)
+	@echo "signoff: $(1) running in the background, log $(2).log"
+	@( $(SIGNOFF) run $(1) --out $(2) $(SIGNOFF_ARGS) > $(2).log 2>&1; \
+	   echo $$? > $(2).status ) & \
 	status=0; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory $(3) || status=1; \
 	wait; \
-	tail -40 $(SIGNOFF_OUT)/full.log; \
-	[ "$$(cat $(SIGNOFF_OUT)/full.status)" = 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || \
-	    { echo "signoff: the sign-off run did not pass"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-after || status=1; \
+	tail -40 $(2).log; \
+	[ "$$(cat $(2).status)" = 0 ] && grep -q '^SIGNOFF PASS' $(2).log || \
+	    { echo "signoff: the sign-off run of $(1) did not pass"; status=1; }; \
 	exit $$status
+endef
+
+signoff: flow-parasitics eco-parasitics
+	$(MAKE) handoff HANDOFF_CHECKS=
+	$(MAKE) eco-handoff
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-after || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-after || status=1; \
+	exit $$status
+
+.PHONY: signoff-base signoff-eco eco-handoff eco-signoff-checks eco-signoff-after
+
+signoff-base:
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT)/full,signoff-checks)
+
+signoff-eco:
+	$(call signoff_run,$(ECO_CONFIG),$(SIGNOFF_OUT)/eco1,eco-signoff-checks)
+
+# ----------------------------------------------------------------------------
+# ECO 1 hand-off and checks
+# ----------------------------------------------------------------------------
+
+# The same steps as the base's, on the ECO's layout, views and bench copy,
+# with the ECO's own steps after them: the equivalence of its routed
+# netlist, the patched bench on the base RTL, and its clock figures against
+# the base's.
+ECO_HANDOFF     := $(ECO_DIR)/handoff
+ECO_CHECK_WORDS  = FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_DIR=$(ECO_HANDOFF) \
+                   SIM_BUILD=$(ECO_DIR)/sim NETLIST=$(ECO_FLOW)/7_final.v XPROP_NETLIST=$(ECO_FLOW)/7_final.v \
+                   SCAN_NETLIST=$(ECO_FLOW)/7_final.v SCAN_CHAINS=$(ECO_FLOW)/7_final.chains.txt \
+                   SWITCH_TIMED_NETLIST=$(ECO_FLOW)/7_final.v \
+                   BENCH_MODELS="$(BENCH_MODELS:tb/%=$(ECO_SRC)/tb/%)" \
+                   MODEL_CHECK_WORK=$(ECO_DIR)/models/check MODEL_LOG=$(ECO_DIR)/models/check.log \
+                   MODEL_TEST_WORK=$(ECO_DIR)/models CLOCK_TEST_DIR=$(ECO_DIR)/clock/bad_layout \
+                   FIGURE_WORK=$(ECO_DIR)/figures POWER_OUT=$(ECO_DIR)/power VIEWS_BUILD=$(ECO_DIR)/views \
+                   SRAM_REPORT=$(ECO_DIR)/analysis/sram
+ECO_SIGNOFF_CHECKS := $(subst sim-layout,sim,$(SIGNOFF_CHECKS)) eco-equiv-layout eco-bench-base test-eco-bench-base eco-clock-delta
+
+eco-handoff: eco-parasitics
+	$(MAKE) -o flow-parasitics handoff HANDOFF_CHECKS= FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_DIR=$(ECO_HANDOFF)
+
+eco-signoff-checks:
+	$(call run_steps,$(ECO_SIGNOFF_CHECKS),$(ECO_CHECK_WORDS),eco)
+
+eco-signoff-after:
+	$(call run_steps,$(SIGNOFF_AFTER),$(ECO_CHECK_WORDS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/eco1/report.json \
+	    POWER_ACTIVITY=$(SIGNOFF_OUT)/eco1/activity/activity.tcl,eco)
 
 .PHONY: signoff-checks signoff-after
 

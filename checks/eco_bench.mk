@@ -8,8 +8,8 @@ ECO_BENCH_BUILD ?= $(SIM_BUILD)/eco-bench-base
 ECO_BENCH_RTL   ?= $(RTL_FILES)
 ECO_BENCH_CASES ?= tests/cases
 
-ECO_BENCH_SOURCES = $(KIT_MODELS) $(addprefix $(ECO_SRC)/,$(SRAM_MODELS)) $(ECO_BENCH_RTL) \
-                    $(addprefix $(ECO_SRC)/,$(BENCH_MODELS) tb/pamba_fbc_tb.sv)
+ECO_BENCH_TB      := $(addprefix $(ECO_SRC)/tb/,fbc_tb_pkg.sv fbc_tb_source.sv fbc_tb_memory.sv pamba_fbc_tb.sv)
+ECO_BENCH_SOURCES  = $(KIT_MODELS) $(addprefix $(ECO_SRC)/,$(SRAM_MODELS)) $(ECO_BENCH_RTL) $(ECO_BENCH_TB)
 
 # Expected first error of each run, and the errors that may follow it
 ECO_BENCH_SWITCH_ERROR := monitor: stat_error still low 8 cycles after a stray response

@@ -73,8 +73,9 @@ proc gate_of {names} {
     return [lindex $found 0]
 }
 
-# The net behind any chain of buffers that drives this one
-proc buffered_source {net} {
+# The nets from the source through any chain of buffers to this one
+proc buffer_chain {net} {
+    set chain [list $net]
     while {1} {
         set driver {}
         foreach iterm [$net getITerms] {
@@ -83,10 +84,34 @@ proc buffered_source {net} {
             }
         }
         if {$driver eq "" || ![string match *buf_* [[$driver getMaster] getName]]} {
-            return $net
+            return $chain
         }
         set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        set chain [linsert $chain 0 $net]
     }
+}
+
+# Whether a net has wires or vias on met4 or above
+proc above_met3 {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set itr [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    odb::dbWireShapeItr_begin $itr $wire
+    while {[odb::dbWireShapeItr_next $itr $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > 3} {
+            return 1
+        }
+    }
+    return 0
 }
 
 set writer u_axi_writer
@@ -108,14 +133,28 @@ if {[llength $port_loads] != 1} {
 }
 set bvalid [output_net [[lindex $port_loads 0] getInst]]
 
-# The response FIFO holds an entry and bready is high: (count != 0) && bready,
-# with bready through the buffer that feeds this gate
+# The response FIFO holds an entry and bready is high: (count != 0) && bready
 lassign [gate_of $count_nets] occupied_gate bready_name
-set bready [$block findNet $bready_name]
-if {[buffered_source $bready] ne [pin_net $bready_flop Q]} {
+set occupied [output_net $occupied_gate]
+
+# bready reaches that gate through buffers. The new gate takes the copy
+# nearest to it whose wiring stays on met3 and below, since the layers above
+# are frozen and a rerouted net keeps to met1 to met3.
+set chain [buffer_chain [$block findNet $bready_name]]
+if {[lindex $chain 0] ne [pin_net $bready_flop Q]} {
     error "[plain_name $occupied_gate] takes $bready_name, which m_axi_bready does not drive"
 }
-set occupied [output_net $occupied_gate]
+set bready {}
+foreach net [lreverse $chain] {
+    if {![above_met3 $net]} {
+        set bready $net
+        break
+    }
+}
+if {$bready eq ""} {
+    error "every copy of m_axi_bready is wired above met3"
+}
+stage_log "bready taken from [$bready getName], [llength $chain] nets from the register"
 
 # ----------------------------------------------------------------------------
 # Free sites
@@ -370,6 +409,11 @@ check_placement
 # Nets whose pins changed
 # ----------------------------------------------------------------------------
 
+dict for {name net} $changed_nets {
+    if {[above_met3 $net]} {
+        error "$name is wired above met3, which the ECO keeps"
+    }
+}
 set list [open $eco_dir/eco_nets.txt w]
 dict for {name net} $changed_nets {
     set wire [$net getWire]

@@ -120,8 +120,6 @@ max    = 330
 start  = "build/flow/7_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["FILLER_*"]
-reason = "fillers give way to the ECO's gates and any diode, which are placed in their sites"
 
 # Bounds set from the patch before its first run: three gates and room for
 # one diode on each of their two inputs from the farthest nets; at most three
@@ -153,15 +151,15 @@ max    = 10
 # The views of release 1.2 are the hand-off; make eco-handoff builds them
 # again from the ECO's layout.
 [[rebuilt]]
-committed = "handoff/pamba_fbc.lef"
+committed = "handoff/release_1.2/pamba_fbc.lef"
 built     = "build/eco/handoff/pamba_fbc.lef"
 
 [[rebuilt]]
-committed = "handoff/*.lib"
+committed = "handoff/release_1.2/*.lib"
 built     = "build/eco/handoff/*.lib"
 
 [[rebuilt]]
-committed = "handoff/*.sdc"
+committed = "handoff/release_1.2/*.sdc"
 built     = "build/eco/handoff/*.sdc"
 
 # ----------------------------------------------------------------------------
