@@ -88,3 +88,28 @@ eco-parasitics: eco-final
 	@$(MAKE) --no-print-directory -o flow-final flow-parasitics FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS)
 
 eco-layout: eco-parasitics
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO's routed netlist with the copy's RTL
+# ----------------------------------------------------------------------------
+
+# The base's proof, with the copy's sources and synthesis stages; the
+# synthesized netlist is taken as built, so that the base's rules for it
+# never run on the copy's folder.
+.PHONY: eco-equiv-layout
+
+eco-equiv-layout: eco-final
+	@mkdir -p $(ECO_DIR)/eqcheck/fold
+	python3 checks/fold_clock_gates.py $(ECO_FLOW)/7_final.v $(ECO_DIR)/eqcheck/fold/7_final.v
+	$(MAKE) -o $(ECO_SYNTH_NETLIST) eqcheck-synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    EQCHECK_NETLIST=$(ECO_DIR)/eqcheck/fold/7_final.v EQCHECK_DIR=$(ECO_DIR)/eqcheck/layout $(EQUIV_LAYOUT_WORDS)
+
+# Bad input: the base's routed netlist, without the ECO's gates, must be
+# refuted against the copy's RTL
+.PHONY: test-eco-equiv-layout
+
+test-eco-equiv-layout: eco-final
+	@mkdir -p $(ECO_DIR)/eqcheck/fold_base
+	python3 checks/fold_clock_gates.py $(FLOW_BUILD)/7_final.v $(ECO_DIR)/eqcheck/fold_base/7_final.v
+	$(MAKE) -o $(ECO_SYNTH_NETLIST) eqcheck-synth SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_EXPECT=different \
+	    EQCHECK_NETLIST=$(ECO_DIR)/eqcheck/fold_base/7_final.v EQCHECK_DIR=$(ECO_DIR)/eqcheck/layout_base $(EQUIV_LAYOUT_WORDS)
