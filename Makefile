@@ -275,7 +275,8 @@ ECO_CHECK_WORDS  = FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_DIR=$
                    MODEL_TEST_WORK=$(ECO_DIR)/models CLOCK_TEST_DIR=$(ECO_DIR)/clock/bad_layout \
                    FIGURE_WORK=$(ECO_DIR)/figures POWER_OUT=$(ECO_DIR)/power VIEWS_BUILD=$(ECO_DIR)/views \
                    SRAM_REPORT=$(ECO_DIR)/analysis/sram
-ECO_SIGNOFF_CHECKS := $(subst sim-layout,sim,$(SIGNOFF_CHECKS)) eco-equiv-layout eco-bench-base test-eco-bench-base eco-clock-delta
+ECO_SIGNOFF_CHECKS := $(subst sim-layout,sim,$(SIGNOFF_CHECKS)) eco-equiv-layout eco-bench-base test-eco-bench-base \
+                      eco-clock-delta test-eco-clock-delta
 
 eco-handoff: eco-parasitics
 	$(MAKE) -o flow-parasitics handoff HANDOFF_CHECKS= FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_DIR=$(ECO_HANDOFF)

@@ -212,11 +212,12 @@ proc covered {cover x1 y1 x2 y2} {
 }
 
 # A new cell replaces a run of abutting fillers in one row whose widths add
-# up to its own. The router keeps every other wire, so a run with no met1
-# above it comes first, then the fewest fillers, then the nearest to the
-# given point.
+# up to its own, the nearest to the given point with the fewest fillers. The
+# router keeps every other wire, so each met1 or li1 shape over the run,
+# which may shut a pin in, counts as a few microns more distance.
+set shape_cost [um 8]
 proc filler_run {master x y cover} {
-    global block
+    global block shape_cost
     set width  [$master getWidth]
     set height [$master getHeight]
     set reach  [um 40]
@@ -249,8 +250,9 @@ proc filler_run {master x y cover} {
                 set end [expr {$fx + $fw}]
                 if {$end - $start == $width} {
                     set centre [expr {$start + $width / 2}]
-                    set score [list [covered $cover $start $fy $end [expr {$fy + $height}]] [llength $run] \
-                                    [expr {abs($centre - $x) + abs($fy - $y)}]]
+                    set shapes [covered $cover $start $fy $end [expr {$fy + $height}]]
+                    set score [list [expr {abs($centre - $x) + abs($fy - $y) + $shapes * $shape_cost}] \
+                                    [llength $run] $shapes]
                     if {$best eq "" || [score_less $score $best_score]} {
                         set best [list $start $fy $run]
                         set best_score $score
@@ -266,8 +268,9 @@ proc filler_run {master x y cover} {
     if {$best eq ""} {
         error "no run of fillers as wide as [$master getName] near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
     }
-    stage_log [format "%s: %d wiring shapes over the chosen run of %d fillers" [$master getName] \
-        [lindex $best_score 0] [lindex $best_score 1]]
+    stage_log [format "%s: %d wiring shapes over the chosen run of %d fillers, %.1f um from its target" \
+        [$master getName] [lindex $best_score 2] [lindex $best_score 1] \
+        [expr {([lindex $best_score 0] - [lindex $best_score 2] * $shape_cost) / 1000.0}]]
     return $best
 }
 
@@ -325,15 +328,15 @@ set removed_fillers {}
 set report [open $eco_dir/eco_gates.txt w]
 
 # $name of master $master_name, its inputs {pin net} and its output net,
-# placed beside the cells on those nets
-proc add_gate {name master_name inputs output} {
+# placed beside the cells on the nets of its critical side
+proc add_gate {name master_name inputs output critical} {
     global block db changed_nets removed_fillers report cover
     set master [$db findMaster $master_name]
     set nets [list $output]
     foreach {pin net} $inputs {
         lappend nets $net
     }
-    lassign [centre_of $nets] x y
+    lassign [centre_of $critical] x y
     lassign [filler_run $master $x $y $cover] site_x site_y fillers
     set orient [[lindex $fillers 0] getOrient]
     foreach filler $fillers {
@@ -383,16 +386,21 @@ proc split_d_pin {flop} {
 
 # Issue limit: candidate_valid is also held while outstanding >= 6
 lassign [split_d_pin $candidate] held_before held_after
+# Each gate stands by the cells of its slowest input, so that the counters
+# and bready, whose registers have time to spare, take the longer wires
 add_gate eco_issue_limit sky130_fd_sc_hd__a21boi_1 \
-    [list A1 $outstanding_2 A2 $outstanding_1 B1_N $held_before] $held_after
+    [list A1 $outstanding_2 A2 $outstanding_1 B1_N $held_before] $held_after \
+    [list $held_before $held_after]
 
 # Stray response: bvalid && bready with the response FIFO empty
 set stray [odb::dbNet_create $block eco_response_stray]
 add_gate eco_stray_detect sky130_fd_sc_hd__and3b_1 \
-    [list A_N $occupied B $bvalid C $bready] $stray
+    [list A_N $occupied B $bvalid C $bready] $stray \
+    [list $bvalid]
 lassign [split_d_pin $error_flop] error_before error_after
 add_gate eco_stray_error sky130_fd_sc_hd__or2_1 \
-    [list A $error_before B $stray] $error_after
+    [list A $error_before B $stray] $error_after \
+    [list $error_before $error_after]
 close $report
 
 # Start cells return to their own status, but for the fillers that gave way
