@@ -21,9 +21,28 @@ if {![info exists ::env(IMAGE_SUPPLY)] || !$::env(IMAGE_SUPPLY)} {
     }
 }
 
+# With a list of nets, every other net's wiring is dropped, so that those
+# nets stand out over the cells
+if {[info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) ne ""} {
+    set keep {}
+    foreach name [split [string trim [read [open $::env(IMAGE_NETS)]]] \n] {
+        dict set keep $name 1
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {![dict exists $keep [$net getName]] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 set width 1400
 if {[info exists ::env(IMAGE_WIDTH)]} {
     set width $::env(IMAGE_WIDTH)
 }
-save_image -width $width -display_option {Misc/Instances/Names false} [file normalize $::env(IMAGE_PNG)]
+# A window in microns, x1 y1 x2 y2, in place of the whole die
+set area {}
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+    set area [list -area $::env(IMAGE_AREA)]
+}
+save_image -width $width {*}$area -display_option {Misc/Instances/Names false} [file normalize $::env(IMAGE_PNG)]
 puts "layout picture: $::env(IMAGE_PNG)"
