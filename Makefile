@@ -269,20 +269,36 @@ ECO_HANDOFF     := $(ECO_DIR)/handoff
 ECO_CHECK_WORDS  = FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_DIR=$(ECO_HANDOFF) \
                    SIM_BUILD=$(ECO_DIR)/sim NETLIST=$(ECO_FLOW)/7_final.v XPROP_NETLIST=$(ECO_FLOW)/7_final.v \
                    SCAN_NETLIST=$(ECO_FLOW)/7_final.v SCAN_CHAINS=$(ECO_FLOW)/7_final.chains.txt \
-                   SWITCH_TIMED_NETLIST=$(ECO_FLOW)/7_final.v \
+                   SWITCH_TIMED_NETLIST=$(ECO_FLOW)/7_final.v SWITCH_TIMED_VIEWS=$(FLOW_VIEWS) \
                    BENCH_MODELS="$(BENCH_MODELS:tb/%=$(ECO_SRC)/tb/%)" \
                    MODEL_CHECK_WORK=$(ECO_DIR)/models/check MODEL_LOG=$(ECO_DIR)/models/check.log \
                    MODEL_TEST_WORK=$(ECO_DIR)/models CLOCK_TEST_DIR=$(ECO_DIR)/clock/bad_layout \
                    FIGURE_WORK=$(ECO_DIR)/figures POWER_OUT=$(ECO_DIR)/power VIEWS_BUILD=$(ECO_DIR)/views \
                    SRAM_REPORT=$(ECO_DIR)/analysis/sram
-ECO_SIGNOFF_CHECKS := $(subst sim-layout,sim,$(SIGNOFF_CHECKS)) eco-equiv-layout eco-bench-base test-eco-bench-base \
-                      eco-clock-delta test-eco-clock-delta
+ECO_SIGNOFF_CHECKS := $(subst sim-layout,sim,$(SIGNOFF_CHECKS))
+
+# The ECO's own steps name both layouts themselves, so they run without the
+# words above, under which the base's stages would be built in the ECO's
+# folder
+ECO_OWN_CHECKS := eco-equiv-layout test-eco-equiv-layout eco-bench-base test-eco-bench-base \
+                  eco-clock-delta test-eco-clock-delta
 
 eco-handoff: eco-parasitics
 	$(MAKE) -o flow-parasitics handoff HANDOFF_CHECKS= FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_DIR=$(ECO_HANDOFF)
 
 eco-signoff-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-layout-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+.PHONY: eco-layout-checks eco-own-checks
+
+eco-layout-checks:
 	$(call run_steps,$(ECO_SIGNOFF_CHECKS),$(ECO_CHECK_WORDS),eco)
+
+eco-own-checks:
+	$(call run_steps,$(ECO_OWN_CHECKS),,eco)
 
 eco-signoff-after:
 	$(call run_steps,$(SIGNOFF_AFTER),$(ECO_CHECK_WORDS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/eco1/report.json \
