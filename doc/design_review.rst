@@ -18,9 +18,15 @@ changed, which gave findings H1 to H5, and release 1.0.1 was read again as an
 integrator reads it, which gave findings J1 to J7. J7 is the case of J1 in
 the timed switch runs and is counted with it. Release 1.1 was read in the
 same way, which gave findings K1 to K7 for release 1.1.1, and the plan of
-the clock duty work for that release gave L1 to L5. Testbench runs are named by
-their ``+test=NAME`` argument, and the project's own scripts by their folder
-or file. The fix column gives the design as built.
+the clock duty work for that release gave L1 to L5. Release 1.1.1 was read
+in the same way, which gave findings M1 to M8. M1, M2, M5 and M7 are fixed in
+release 1.2, and M3, M4 and M6 change the base layout, which ECO 1 keeps
+frozen, so they stay open for the next base release. The plan of ECO 1 for
+release 1.2 gave N1 to N5, which stand at the end of the table and are
+distinct from the first plan's N1 to N3. Testbench runs are named by their
+``+test=NAME`` argument, and the project's own scripts by their folder or
+file. The fix column gives the design as built, or the planned fix where a
+finding is open.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +150,9 @@ or file. The fix column gives the design as built.
      - With a response latency of 100 cycles, one outstanding burst gave about
        0.16 beats a cycle against the 0.76 that noise frames need.
      - Low
-     - Up to 8 outstanding bursts
+     - Up to 8 outstanding bursts, 6 from release 1.2, which still carry
+       about 0.83 beats a cycle at that latency (Pamba-FBC Specification,
+       section 13.3)
      - ``latency100`` (the ``noise`` cases with every response 100 cycles
        late)
    * - N1
@@ -531,11 +539,13 @@ or file. The fix column gives the design as built.
        the 4.0 ns insertion limit, and the basis of the 0.18 ns leaf limit
        was not given.
      - Medium
-     - The trial tree is judged at global route, whose estimate came 0.06
-       to 0.10 ns under extraction; the trial bar is 3.80 ns, which leaves
-       that gap and the leaf ECO's 0.09 ns. The leaf limit at ss stands for
-       the sign-off's 150 ps at tt with room for the extracted wire, and
-       was not changed.
+     - The flow logs the trial tree's latest register clock pin at global
+       route against a trial bar of 3.80 ns. That estimate came 0.06 to
+       0.10 ns under extraction, and the bar leaves that gap and the leaf
+       ECO's 0.09 ns under the limit. The bar is logged and is not a stop,
+       and the placement estimate was not calibrated (M5). The leaf limit at
+       ss stands for the sign-off's 150 ps at tt with room for the extracted
+       wire, and was not changed.
      - Route stage log, ``make check-clock``, runs 015 and 016
    * - K4
      - The timed switch bench fixed the old gate's closing at 2.5 cycles
@@ -616,3 +626,179 @@ or file. The fix column gives the design as built.
        at the registers, and the rows hold the figures of the release
        layout, which is no worse at any of them.
      - ``make clock-root-phase``, ``make clock-sink-phase``, run 016
+   * - M1
+     - Every row held the release layout's figure, while the layout of
+       commit 19d662a, with the same root cells, was better at five of the
+       seven figures and missed only the bar of the timed switch run at ff,
+       by 0.1 ps. The bars stood only in the rows' text, a figure step
+       compared its figure with its row alone, and the bad input lay 8 to
+       28 ps under the rows, so a row lowered by a few ps, even under its
+       bar, passed every test.
+     - High
+     - Each figure step holds its bar as a floor, and a row under its bar
+       fails the step and the row check. The rows say that they hold the
+       best built layout that met every bar, and the better figures of
+       commit 19d662a are listed beside them with the bar that it missed.
+     - The bad inputs of the figure steps, 0.1 ps under each row at every
+       corner and a row under its bar (``make test-figure-bars``, ``make
+       test-figure-floors``), run 017
+   * - M2
+     - The phases were printed and judged at 0.1 ps. The root's phases at
+       tt, 4.6295 / 4.6295 ns, sum to the period, so the shorter one lies
+       anywhere from 4.62945 to 4.6295 ns, and its row was removed on a
+       rounded figure. The ff pulse keeps 0.3 ps, about the gap between the
+       simulator's and the timer's phases.
+     - Medium
+     - The clock check prints its phases at 0.01 ps or finer, each step
+       gives the resolution of its figure, and a pass within that
+       resolution counts as not shown, so the step stays open with its row.
+     - ``make clock-root-phase`` at tt, run 017
+   * - M3
+     - The leaf ECO is chosen at tt alone. It swaps every ``sdlclkp_2``
+       that shortens the high phase by more than 10 ps at tt, while
+       ``sdlclkp_4`` takes more high phase off at ss than ``sdlclkp_2``
+       (-26.6 against -17.3 ps on the mean, run 015). On the layout of
+       commit 19d662a the ECO cost 2.4 ps of register phase at ss and put
+       0.083 ns on insertion in mode B (3.800 to 3.883 ns) and on the skew
+       (0.347 to 0.430 ns), and the release layout was not timed without
+       it.
+     - High
+     - Open for the next base release, since ECO 1 keeps the base layout
+       frozen. A leaf is to be swapped only where the shortest register
+       phase over ss, tt and ff rises, and the layout is to be recorded with
+       and without the ECO.
+     - Open for the next base release
+   * - M4
+     - The clock-pin slew at tt is 148.5 ps against the sign-off's 150 ps,
+       at the leaf of ``g_lane[5].u_lane.slot_length[1][3]``, which also
+       gives the shortest phase at ss. The basis of the leaf limit, about
+       108 ps at tt and the extracted wire, no longer holds, and leaves are
+       split on the placement estimate alone.
+     - Medium
+     - Open for the next base release. Leaf slew is to be judged on
+       global-route or routed extraction, leaves above about 140 ps at tt
+       split or made larger, and the worst slew of every layout given in its
+       record. ECO 1 keeps every clock wire.
+     - Open for the next base release. The sign-off's electrical check on
+       the ECO's layout, run 017.
+   * - M5
+     - The trial bar was logged and not judged. The route stage prints
+       "within" or "over" and goes on, no check reads the line, the
+       estimate was not calibrated, and the specification, the release notes
+       and row K3 said that the tree was judged. Mode B keeps 0.201 ns under
+       the 4.0 ns limit as built, and ``make check-clock`` fails anything
+       over it, so the database was safe but the flow was not.
+     - Medium
+     - The documents say that the bar is logged and is not a stop, and that
+       the calibration was not done. The flow is frozen for ECO 1, so the
+       stop comes with the next base release.
+     - None until the next base release
+   * - M6
+     - The core reset synchronizer's removal fix is sized by hand. Two
+       ``clkdlybuf4s50_1`` cells a pin are fixed in the settings rather than
+       taken from the slack, and the flow's own constraints cut the hold of
+       ``rst_n``, so no stage before the ECO stage sees the check. The cause
+       and the cell are right (removal +0.325 ns at ff, run 016).
+     - Low
+     - Open for the next base release. Removal is to be timed in the flow's
+       constraints so that repair inserts the delay, or the chain sized
+       from the measured slack.
+     - Open for the next base release
+   * - M7
+     - Records disagreed. The rows gave leaf spreads of -66 to +6, -13 to
+       +24 and -6 to +30 ps, where the stage table of run 015 gives -84.4 to
+       +5.9, -14.8 to +30.6 and -4.6 to +37.4 ps. The README and the release
+       notes said that the leaf ECO was judged on the release layout alone,
+       while run 015 judged
+       it on the layout of commit 19d662a. The run table's row for run 015
+       left out the reset ECO, and no overflow was given for runs 015 and
+       016. The Makefile still named the enable timing that K5 removed. The
+       clock root's RTL comment (``rtl/fbc_clock_root.sv``) quotes the
+       figures of run 012, which no built layout reached. ``make signoff``
+       closed with "19 passed, 0 failed" while seven figures were open.
+     - Medium
+     - The rows take the stage table's spreads, the README and the release
+       notes name the layout on which the leaf ECO was judged, the run
+       table names the reset ECO (``flow/eco/reset_removal.tcl``) and says
+       where no overflow was recorded, the Makefile no longer names the
+       removed step, and every closing line counts its open steps. The RTL
+       comment stays, since the RTL is frozen for ECO 1.
+     - None
+   * - M8
+     - The register phases miss half a period by 70 ps at ss, twelve times
+       the root's 5.6 ps. The miss sits in the leaf gates, whose heaviest
+       clusters also carry the slew of M4, and the root partly cancels the
+       leaves at ss.
+     - Note
+     - The next base release starts at the leaves, with leaf sizing over the
+       three corners and the heaviest clusters split, and gives their gate
+       count and power.
+     - Note
+   * - N1
+     - The plan defined the stray response at the wrong cycle. The response
+       FIFO takes a burst's entry at the end of its issue cycle, so in the
+       first cycle with ``m_axi_awvalid`` high the FIFO is not empty. A
+       response offered there was taken as that burst's response, freed its
+       bank early where the burst ended a frame and let the writer look
+       idle in DRAIN with the write still open, and the burst's real
+       response was then flagged as the stray. A stray held back in SWITCH
+       is taken in DRAINED, not in RUN.
+     - High
+     - A stray is a response taken while the FIFO is empty at the start of
+       its cycle, which at the ports is ``m_axi_awvalid`` low with every
+       issued burst answered, the issue cycle included. A response between
+       a burst's issue and its address and last W handshakes breaks AXI4
+       and stays unspecified. The testbench offers strays only in cycles of
+       the first kind.
+     - The ``switch`` run of the ECO's testbench, with a stray taken in an
+       issue cycle and one offered in SWITCH and taken in DRAINED, run 017
+   * - N2
+     - The plan added a thirteenth bench run. The bench already had twelve,
+       the most that the sign-off allows, and another bench counts at no
+       release, so a new run would fail the design check of the ECO's configuration in CI and at
+       sign-off.
+     - High
+     - The strays go into the ``switch`` run, which checks ``stat_error``
+       low before the first stray and high within 8 cycles after it.
+     - The design and bench checks of the ECO's configuration (``make
+       eco-bench``), run 017
+   * - N3
+     - Not every new check could fail on the base. The base RTL already
+       discards a stray response without changing a count or a frame, so
+       the count and completion checks pass on it.
+     - Medium
+     - Only the changed behaviour must fail on the base, the ``stat_error``
+       check of ``switch`` and the six-burst limit in ``latency100``, which
+       opens seven or more bursts on the base. The count checks are
+       regression checks.
+     - ``make eco-bench-base``, and ``make test-eco-bench-base`` on the
+       patched RTL, run 017
+   * - N4
+     - An antenna repair after the splice would route the held wires again.
+       The base flow's antenna step ends with a detailed route of the whole
+       design, which moves neighbours and clock trunks on met3 and met4, so
+       the frozen layers, the ``nets_rerouted`` goal and the clock figures
+       would all fail, and a diode is a cell that ``cells_added`` must
+       allow. Coupling in the sign-off's extraction moves the clock figures
+       slightly even with every wire held.
+     - Medium
+     - The ECO's nets are routed on met1 to met3 and checked for antennas
+       in the session that holds every other wire, and only the final
+       stage's fill and checks and the extraction run after the splice. The
+       clock tree is judged by the ``[frozen]`` items, and its figures are
+       held within 1 ps of the base's and against the rows.
+     - The ``[frozen]`` check of the ECO's sign-off, ``make check-clock``
+       and ``make eco-clock-delta`` on the ECO's layout, run 017
+   * - N5
+     - The plan kept one hand-off folder for two configurations. The ECO's
+       views would
+       overwrite the base's in ``build/handoff``, and the new gate on
+       the ``m_axi_bresp`` path moves its arcs in every timing model beyond
+       the ``[[rebuilt]]`` tolerance, so the two configurations could not
+       both pass against one committed set.
+     - Medium-high
+     - The ECO writes its views in ``build/eco/handoff`` and compares them
+       with the committed views of release 1.2 in ``handoff/release_1.2/``,
+       which are the hand-off. The base's ``[[rebuilt]]`` entries point at
+       the views of release 1.1.1 in ``handoff/release_1.1.1/``.
+     - The ``rebuilt`` check of both configurations, run 017

@@ -16,20 +16,34 @@ in scan shift. Its function, ports and protocols are specified in Pamba-FBC
 Specification and Pamba-FBC Interface, and these notes give only what the
 chip needs at the boundary.
 
-Every measured figure below names the run that made it. The sign-off figures
-come from the whole sign-off run of release 1.1.1 (run 016 in the project's run
-records), the clock figures from the clock latency check and the power figures
-from the workload power report, each on the same routed layout. Section 8
-gives what changed for the chip from release 1.1.
+These notes are of release 1.2, which is the routed layout of release 1.1.1
+with ECO 1 on the memory write port (Pamba-FBC Specification, section 16).
+ECO 1 adds three gates in filler sites and routes ten nets again on met1 to
+met3. Every other cell keeps its place, and the clock tree and every other
+wire are kept.
+
+Every measured figure below names the run that made it. Run 017 signed off
+the layout of release 1.2 and, beside it, the base of release 1.1.1, which
+it rebuilt with the figures of run 016 exactly. Figures named by run 016 are
+those of the 1.1.1 layout; the ECO changes none of them, as run 017 showed
+for the clock, power, drop and port skew, except the port timing of
+``m_axi_bvalid`` given in section 4.2.
+Section 8 gives what changed for the chip in release 1.2 and in release 1.1.1.
 
 2 Deliverables
 ==============
 
-``make handoff`` builds the views below from the routed database into
-``build/handoff/``, and ``make signoff`` builds and checks them before the
-sign-off run. The abstract, the timing models and the constraints of the
-release are also kept under ``handoff/``, and the sign-off compares them with
-the ones just built.
+The hand-off of release 1.2 is ``handoff/release_1.2/``, which holds the
+abstract, the nine timing models and the constraints built from the ECO's
+routed layout. ``make eco-handoff`` builds every view below from that layout
+into ``build/eco/handoff/``, the GDS, netlists and parasitics included, and
+the ECO's sign-off compares the abstract, models and constraints with the
+committed ones. The views of release 1.1.1 stay in ``handoff/release_1.1.1/``,
+and ``make handoff`` builds them again from the base's layout into
+``build/handoff/`` for the base's sign-off. ``make signoff`` builds both sets
+before the two sign-off runs. The two sets must not be mixed, since the timing
+arcs of ``m_axi_bvalid`` and ``m_axi_bresp`` differ between them (section
+8.1).
 
 .. list-table::
    :header-rows: 1
@@ -63,10 +77,11 @@ the ones just built.
        (``make test-model-check-async``).
    * - Netlist
      - Verilog of the routed block, with and without supply pins
-     - Equivalence with the RTL (``make equiv-layout``),
-       no difference at any of its 1740 compare points, with the tree's
+     - Equivalence with the RTL, of release 1.2 with the patched RTL
+       (``make eco-equiv-layout``). Release 1.1.1 (``make equiv-layout``)
+       gave no difference at any of its 1740 compare points, with the tree's
        5,511 gate copies folded into the 300 RTL gates and its 1,562
-       tied-high leaves made wires (CI run of commit 21b968b)
+       tied-high leaves made wires (CI run of commit 21b968b).
    * - SPEF
      - Parasitics of the routed block at each corner, extracted with the
        kit's maximum RC rules for the slow corner, nominal for the typical and
@@ -95,8 +110,8 @@ The model check compares input setup and hold, clock to output and the clock
 latency that each model carries, within 20 ps or 2% of the flat figure,
 whichever is larger, and the internal delays of the asynchronous inputs'
 fragment. It lists the path ends of ``clk_sel`` and ``rst_n`` in each mode
-with the fragment applied. The results on the release layout are given below
-(run 016).
+with the fragment applied. The results on the release 1.1.1 layout are given
+below (run 016).
 
 ======  ====  ====================  ===========================
 Mode    Arcs  Worst difference, ss  Worst difference, tt and ff
@@ -165,16 +180,17 @@ conditions at the boundary:
   combiner, every leaf of the clock tree is a clock gate, and the balance
   reads both edges. The steady phases of ``core_clk`` from ``sys_clk`` at
   the combiner's output and the shortest phase at a register clock pin are
-  given below (``make check-clock``, run 016), with those of release 1.1
-  beside them (run 011).
+  given below (``make check-clock`` on the ECO's layout, run 017, read at
+  0.01 ps, which equal the base's), with those of release 1.1 beside them
+  (run 011).
 
-======  =======================  ======================  =============================
-Corner  Root output, high / low  Shortest at a register  Shortest at a register, 1.1
-======  =======================  ======================  =============================
-ss      4.6351 / 4.6239 ns       4.5597 ns               4.5317 ns
-tt      4.6295 / 4.6295 ns       4.5924 ns               4.5862 ns
-ff      4.6241 / 4.6349 ns       4.5998 ns               4.6037 ns
-======  =======================  ======================  =============================
+======  =========================  ======================  =============================
+Corner  Root output, high / low    Shortest at a register  Shortest at a register, 1.1
+======  =========================  ======================  =============================
+ss      4.63512 / 4.62388 ns       4.55966 ns              4.5317 ns
+tt      4.62955 / 4.62945 ns       4.59239 ns              4.5862 ns
+ff      4.62408 / 4.63492 ns       4.59976 ns              4.6037 ns
+======  =========================  ======================  =============================
 
 Without delays, the shortest ``core_clk`` pulse in twelve switches is
 4.6295 ns against half a ``sys_clk`` period (4.6295 ns),
@@ -182,10 +198,10 @@ including switches where an edge of one source falls within 0.5 ns of an edge
 of the other. With the layout's delays, the switch runs hold every switch
 phase to the steady phase of its source, and their shortest ``core_clk``
 phase is 4.6242 ns at ss and 4.6243 ns at ff
-(run 016).
+(run 017, on both layouts).
 A phase under 4.6295 ns at the combiner's output, at a register or in a timed
 switch run is an open item of the release, given with its figure in
-Pamba-FBC Release Notes, section 1.2.
+Pamba-FBC Release Notes, sections 1.5 and 2.2.
 
 3.2 Reset
 ---------
@@ -402,20 +418,23 @@ Mode        Clock         ss          tt          ff
 ==========  ============  ==========  ==========  ==========
 
 Every output comes straight from a register, and no ready signal depends
-combinationally on a valid. The worst slack of the routed block, from the
-sign-off report of run 016, and the worst slack at an input and an output port
-against these budgets, from the constraints check of the same run, are given
-below.
+combinationally on a valid. The worst slack of the routed block of release
+1.2, from the ECO's sign-off report of run 017, and the worst slack at an
+input and an output port against these budgets, from the constraints check
+of the same run, are given below.
 
 ======  =========  ===============  ================  =========
 Mode    Setup, ss  Input setup, ss  Output setup, ss  Hold, ff
 ======  =========  ===============  ================  =========
-mode_a  +0.844 ns  +0.875 ns        +1.385 ns         +0.086 ns
-mode_b  +2.502 ns  +3.277 ns        +3.369 ns         +0.084 ns
+mode_a  +0.799 ns  +0.799 ns        +1.385 ns         +0.086 ns
+mode_b  +2.502 ns  +3.201 ns        +3.369 ns         +0.084 ns
 shift   +6.353 ns  +15.952 ns       +16.036 ns        +0.085 ns
 ======  =========  ===============  ================  =========
 
-The path behind each worst slack is named in the record of run 016. In
+The worst input setup in modes A and B is at ``m_axi_bvalid``, whose input
+buffer also drives the ECO's stray detector; on release 1.1.1 it was
++0.875 and +3.277 ns (run 016). The paths behind the worst slacks are named
+in the records of runs 016 and 017. In
 ``shift`` the input setup includes ``rst_n``, which is a ``scan_clk`` input
 there (section 4.3). In release 1.0.1 the worst setup slack of ``shift`` was
 the one-period bound of ``rst_n``, which ``shift`` no longer has.
@@ -428,8 +447,8 @@ Inside the block each is taken by a two-stage synchronizer, and its paths are
 bounded to one ``sys_clk`` period (9.259 ns) from the port, clock latency not
 counted. The timing models carry no arc on a pin where it is bounded, since a
 clocked arc would count the block's clock latency into that bound. The bound
-reaches the chip as constraints instead: ``handoff/pamba_fbc.async_inputs.sdc``
-gives, for each bounded pin, mode and corner, the block's internal delay from
+reaches the chip as constraints instead: ``pamba_fbc.async_inputs.sdc`` of the
+hand-off gives, for each bounded pin, mode and corner, the block's internal delay from
 the pin to its farthest synchronizer and the
 ``set_max_delay -ignore_clock_latency`` that the chip's own path to the pin
 must meet, which is one ``sys_clk`` period less that delay. The internal delay
@@ -597,20 +616,49 @@ test mode the ports open with the 18th rising edge of ``scan_clk`` after
 operation while ``scan_clk`` is low, and the core then stops with no short
 pulse.
 
-8 Changes from release 1.1
-==========================
+8 Changes
+=========
+
+8.1 Release 1.2
+---------------
+
+Release 1.2 keeps the pins, their sides, spans and layers, the outline, the
+supply feed points, the clocks, the modes and the port budgets of release
+1.1.1. What changes for the chip is listed below.
+
+* At most 6 write bursts are outstanding in place of 8 (Pamba-FBC Interface,
+  section 4.3). At a response latency of 100 cycles the port still carries
+  about 0.83 beats a cycle, above the 0.76 of raw tiles (Pamba-FBC
+  Specification, section 13.3).
+* A stray write response, one taken while ``m_axi_awvalid`` is low and every
+  issued burst has had its response, sets ``stat_error``. Release 1.1.1
+  discarded it without a flag. A memory side that keeps to AXI4 sends no
+  stray, so a raised ``stat_error`` can now also mean one that does not.
+* ECO 1 puts a gate on the paths from ``m_axi_bvalid`` and ``m_axi_bresp``
+  into the AXI writer's registers. The setup and hold arcs of those pins in
+  the timing models of release 1.2 therefore differ from those of release
+  1.1.1, and the models, the abstract and the constraints of
+  ``handoff/release_1.2/`` must replace those of release 1.1.1 together.
+* The clock tree and its wiring are those of release 1.1.1. ``make signoff``
+  holds every clock figure of the ECO's layout within 1 ps of the base's, so
+  the neighbouring trees are balanced against the latencies of section 5 as
+  before.
+
+8.2 Release 1.1.1
+-----------------
 
 The ports, their protocols, the outline, the pin sides and spans and the
-supply feed points are those of release 1.1, and the RTL is unchanged. What
-changes for the chip is listed below. The changes of release 1.1 from 1.0.1
-are given in Pamba-FBC Release Notes, section 2.1.
+supply feed points were those of release 1.1, and the RTL was unchanged. What
+changed for the chip is listed below. The changes of release 1.1 from 1.0.1
+are given in Pamba-FBC Release Notes, section 3.1.
 
 * The clock tree is built again, with the root driver beside the combiner
   and a part of the small leaf gates made larger. The latency in mode A at
   ss falls from 3.845 to 3.762 ns at the latest register, and the
   neighbouring trees must be balanced against the latencies of section 5.
 * The steady ``core_clk`` phases are nearer half a ``sys_clk`` period at every
-  corner (section 3.1), and the combiner's output meets it at tt.
+  corner (section 3.1). At tt the combiner's output is 0.05 ps short of it
+  (4.62945 ns), which release 1.1.1 printed as 4.6295 ns and counted as met.
 * Power in mode A at the typical corner is 311.3 mW, against 312.7 mW, and
   the largest current is mode A's at the fast corner, 185.8 mA.
 * In ``shift`` the core's reset synchronizer is timed against ``scan_clk``

@@ -230,7 +230,8 @@ are not defined while that valid is 0.
      - 1
      - core
      - 0
-     - Malformed input or an error response seen, held until reset
+     - Malformed input, an error response or a stray response seen, held
+       until reset
 
 The memory port has the AXI4 write channels only, with a single ID. There are
 no ID ports and no ``awcache``, ``awprot``, ``awlock``, ``awqos`` or
@@ -375,20 +376,50 @@ the entry and are not checked. ``wlast`` is 1.
 4.3 Outstanding bursts and responses
 ------------------------------------
 
-A burst is outstanding from the cycle in which the block raises
-``m_axi_awvalid`` for it until its response is taken. At most 8 bursts, data
-and row-table writes together, are outstanding. The W beats of the bursts
-follow the order of their addresses, as AXI4 requires. A burst's first W beat
-is offered after its ``m_axi_awvalid`` has risen and does not wait for
-``m_axi_awready``, so the memory side must accept W beats before their address
-is accepted.
+A burst is issued in the cycle at whose end the block raises
+``m_axi_awvalid`` for it, and it is outstanding from the end of that cycle
+until its response is taken. The block issues a burst only while fewer than
+6 are outstanding, so at most 6 bursts, data and row-table writes together,
+are outstanding at once. The W beats of the bursts follow the order of their
+addresses, as AXI4 requires. A burst's first W beat is offered after its ``m_axi_awvalid`` has risen and
+does not wait for ``m_axi_awready``, so the memory side must accept W beats
+before their address is accepted.
 
 The responses come back in burst order, because the block uses one ID.
 ``m_axi_bready`` is high from the end of start-up in RUN, DRAIN and DRAINED,
 and low in reset, during start-up and in SWITCH, when nothing is outstanding. A
 response other than OKAY sets ``stat_error``. The write is not repeated, and
-it counts as done for its frame. A response with no burst outstanding breaks
-AXI4, and the outcome is not specified.
+it counts as done for its frame.
+
+A response taken while ``m_axi_awvalid`` is low and every issued burst has
+had its response is a stray. The block discards it and sets ``stat_error``,
+whatever its code, and the stray changes no count and completes no frame. A
+response taken in the issue cycle of a burst, with every earlier burst
+answered, is a stray too, because the block records the burst only at the
+end of that cycle. The burst still
+counts as outstanding and takes a later response as its own. A stray offered
+while ``m_axi_bready`` is low, in SWITCH or in reset, waits and is taken when
+``m_axi_bready`` rises, in DRAINED after a switch or in RUN after start-up. A
+response offered after a burst's issue cycle and before both its address and
+its last W beat have been accepted breaks AXI4, and the outcome is not
+specified.
+
+Release 1.1.1 differs from this behaviour in the two points below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1.1
+     - Release 1.2
+   * - Bursts outstanding at most
+     - 8
+     - 6
+   * - Stray response
+     - Discarded, with ``stat_error`` unchanged. The outcome was not
+       specified.
+     - Discarded, with ``stat_error`` set. No count or frame changes.
 
 4.4 Frame completion
 --------------------
@@ -434,7 +465,8 @@ The status outputs behave as given below.
 * a configuration beat with ``tlast`` = 0,
 * a configuration packet with ``width`` or ``height`` of 0,
 * ``tlast`` = 1 before beat 7, or ``tlast`` = 0 on beat 7,
-* a write response other than OKAY.
+* a write response other than OKAY,
+* a stray write response (section 4.3).
 
 6 Clock selection and drain
 ===========================
@@ -588,7 +620,12 @@ every order.
        for that lane waits. Tiles are committed in tile order.
    * - Write responses
      - They come back in burst order. An error response sets ``stat_error``,
-       the write is not repeated, and the frame still counts as written.
+       the write is not repeated, and the frame still counts as written. A
+       stray response, taken while ``m_axi_awvalid`` is low and every issued
+       burst has had its response, is discarded and sets ``stat_error``. It
+       changes no count and completes no frame. A response in the issue
+       cycle of a burst, with every earlier burst answered, is such a stray,
+       and the burst waits for its own response (section 4.3).
    * - Row-table and data writes
      - The interleaving is free. The data words keep stream order, and the
        row-table writes of a frame may come before, between or after its data

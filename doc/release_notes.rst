@@ -6,13 +6,167 @@
 Pamba-FBC Release Notes
 ==========================
 
-1 Release 1.1.1
+1 Release 1.2
+=============
+
+Release 1.2 of Pamba-FBC is release 1.1.1 with ECO 1, which changes two rules
+of the memory write port on the routed database of release 1.1.1. The RTL,
+the flow and the constraints of release 1.1.1 are unchanged and frozen, and
+``make`` still builds that release as the base of the ECO. Release 1.1.1
+(section 2) is the previous release.
+
+1.1 Changes from release 1.1.1
+------------------------------
+
+The ports, registers, clock gates, scan cells and SRAMs are those of release
+1.1.1, and so are the pins, the outline and the clocks. The changes are listed
+below.
+
+* At most 6 bursts are outstanding, data and row-table writes together, in
+  place of 8. The response FIFO keeps its 8 entries.
+* A stray write response, taken while ``m_axi_awvalid`` is low and every
+  issued burst has had its response, is discarded and sets ``stat_error``. It
+  changes no count and completes no frame. A response in the issue cycle of a
+  burst, with every earlier burst answered, is a stray, and the burst gets
+  its own response later. Release 1.1.1
+  discarded a stray without a flag, and the outcome was not specified. A
+  stray offered in SWITCH or in reset waits until ``m_axi_bready`` rises.
+* The views of release 1.2 are built from the ECO's layout and kept in
+  ``handoff/release_1.2/``, and those of release 1.1.1 move to
+  ``handoff/release_1.1.1/``. The new gates lie on the paths from
+  ``m_axi_bvalid`` and ``m_axi_bresp``, so the timing arcs of those pins
+  differ between the two sets.
+* Each figure step holds the bar of its row as a floor, so a row under its
+  bar fails, and the bad inputs lie 0.1 ps under each row. The clock check
+  prints its phases at 0.01 ps or finer, and a pass within a figure's
+  resolution is counted as open. Every closing line of ``make ci`` and
+  ``make signoff`` counts its open steps.
+* The documents now say that the trial bar of the clock tree at global route
+  is logged and is not a stop, and that the placement estimate was not
+  calibrated. The flow is frozen for ECO 1, so the stop waits for the next
+  base release.
+
+The port rules are given in Pamba-FBC Interface, section 4.3, and the ECO in
+Pamba-FBC Specification, section 16.
+
+1.2 ECO method
+--------------
+
+``eco/rtl.patch`` and ``eco/tb.patch`` apply to a copy of ``rtl/`` and
+``tb/`` in ``build/eco/src`` (``make eco-source``), and ``make eco-synth``
+synthesizes the copy with the base's script and settings. ``eco/patch.tcl``
+adds three gates to a copy of the base's final database, each in a run of
+filler sites beside the cells of its slowest input, with every start cell
+locked.
+An ``a21boi_1`` at the D pin of ``candidate_valid`` also holds it low while
+``outstanding[2]`` and ``outstanding[1]`` are both set. An ``and3b_1``
+detects ``m_axi_bvalid`` and ``m_axi_bready`` with the response FIFO empty,
+and an ``or2_1`` at the D pin of ``error_pulse`` adds that stray to the
+error pulse.
+
+The ten nets whose pins changed are routed again on met1 to met3, in a
+session in which every other net is special wiring and which checks their
+antennas (``eco/hold_nets.py``, ``eco/route.tcl``). ``eco/splice.py`` puts
+their wiring into the patched DEF, ``eco/load.tcl`` makes it the database of
+the base's own final stage, with its fill and checks, and the base's
+extraction runs at every corner. ``make eco-equiv-layout`` proves the ECO's
+routed netlist equal to the patched RTL.
+
+1.3 Sign-off configuration
+--------------------------
+
+The ECO is signed off with ``signoff/pamba_fbc_eco1.toml`` (name
+``pamba_fbc-eco1``). It includes the locked limits unchanged and keeps the
+base's modes, corners, crossings and exceptions. Its ``[frozen]`` table starts
+from the base's final DEF, keeps the ports, pins, pin order, outline, clock
+tree and placement and the layers ``via3``, ``met4``, ``via4`` and ``met5``.
+The frozen check does not count fillers as cells, so the fillers under the
+new gates need no ``except`` entry. Its goals, set from the patch before its
+first run, are at most 5 cells added, 15 removed, none resized or moved and
+10 nets routed again. The clock figures
+of the ECO's layout are held within 1 ps of the base's
+(``make eco-clock-delta``).
+
+The ECO's ``[[rebuilt]]`` entries compare the views that ``make
+eco-handoff`` builds in ``build/eco/handoff`` with ``handoff/release_1.2/``,
+and the base's compare its views with ``handoff/release_1.1.1/``. ``make
+signoff`` builds the base, applies the ECO and signs off both configurations
+one after the other, each with its own checks beside it.
+
+The testbench keeps its twelve runs. The strays are offered in the
+``switch`` run, which checks ``stat_error`` low before the first and high
+within 8 cycles after it, and the memory model fails a run with more than 6
+bursts open. ``make eco-bench-base`` runs the patched testbench on the base
+RTL and passes only when ``switch`` fails on the ``stat_error`` check and
+``latency100`` on the six-burst limit.
+
+1.4 Sign-off run
+----------------
+
+Release 1.2 is the commit whose message begins "Release 1.2". Its figures
+come from run 017, made from the built commit e333036, from which the
+release commit differs in ``doc/``, ``runs/`` and ``README.md`` only.
+
+A clean checkout of e333036 with an empty build folder ran ``make signoff
+SIGNOFF_ARGS=--record`` in an empty environment. It built the base, applied
+the ECO, and signed off both configurations, each with the project's own
+checks beside and after it, and exited with status 0 after 134 minutes.
+The sign-off ended SIGNOFF PASS for ``pamba_fbc`` (30 checks) and for
+``pamba_fbc-eco1`` (31 checks, ``frozen`` among them). The own checks closed
+with ``signoff: 15 passed, 0 failed, 4 open`` and ``eco: 15 passed, 0
+failed, 4 open`` on the two layouts, ``eco: 6 passed, 0 failed, 0 open`` for
+the ECO's own steps, and ``4 passed, 0 failed, 0 open`` after each sign-off.
+The open steps are the figure steps of section 1.5.
+
+The ECO added 3 cells, removed, resized and moved none, and routed 10 nets
+again, and the ``[frozen]`` check passed 10 of 10 items. Every clock figure
+of the ECO's layout was within 0.01 ps of the base's, over 92 figures
+(``make eco-clock-delta``). The ECO's routed netlist was proved equal to the
+patched RTL at 1740 compare points, and the base's routed netlist was
+refuted against it. The ``switch`` run took 9 strays, one of them in an
+issue cycle and one held in SWITCH and taken in DRAINED. ``make
+eco-bench-base`` failed ``switch`` on "stat_error still low 8 cycles after a
+stray response" and ``latency100``, the only run that opens seven or more
+bursts on the base, on "7 bursts outstanding, at most 6 allowed". The
+workload run gave 4.0 pixels a cycle with the limit of six bursts.
+
+The worst setup slack at ss is +0.799 / +2.502 / +6.353 ns in modes A, B and
+``shift`` (the base's +0.844 / +2.502 / +6.353 ns) and the worst hold slack
++0.084 ns at ff. The worst path in mode A runs from ``m_axi_bvalid`` to
+``u_axi_writer.idle``, since the input buffer of ``m_axi_bvalid`` also drives
+the stray detector, and the first setup value of that pin in the mode A
+model at ss rose from 2.034 to 2.249 ns. The timing models agree with flat
+timing within the tolerance (worst +10.6 ps, ``shift`` at ss). Power in mode
+A at tt is 311.3 mW and the drop 0.72%, as on the base. The worst signal
+slew at ss is now the stray detector's input from the ``m_axi_bready``
+register, 0.688 ns against 0.75 ns.
+
+1.5 Open items
+--------------
+
+Release 1.2 is not signed off. The clock figures that release 1.1.1 left
+open (section 2.2) stay open in release 1.2, each under its row of
+``signoff/pending``, since ECO 1 keeps the clock tree and its wiring. At the
+finer resolution the root's phase at tt, 4.62945 ns, is 0.05 ps short of
+4.6295 ns and has a row too, so eight figures are open: the timed switch
+pulses 4.6242 / 4.6243 ns (ss / ff), the root's phases 4.62388 / 4.62945 /
+4.62408 ns and the register phases 4.55966 / 4.59239 / 4.59976 ns (ss / tt
+/ ff). Each row holds the figure of the release 1.1.1
+layout, the best built layout that met every bar. The layout of commit
+19d662a was better at five of the seven figures, but its timed switch run at
+ff missed the bar by 0.1 ps, and its figures are listed beside the rows. The
+findings of the review of release 1.1.1 that change the base layout (the
+leaf ECO's choice at one corner, the clock-pin slew at tt and the hand-sized
+removal fix) wait for the next base release (Pamba-FBC Design Review,
+findings M3, M4 and M6).
+
+2 Release 1.1.1
 ===============
 
-Release 1.1.1 of Pamba-FBC is the commit of the repository that adds these
-notes. It differs from the built commit 144ffdc in ``doc/``, ``runs/`` and
-``README.md``, which hold the records and documents of the release, in
-commit 21b968b, which changes only CI's case check (section 1.2), and in
+Release 1.1.1 of Pamba-FBC is commit 7dfb74b of the repository. It differs
+from the built commit 144ffdc in ``doc/``, ``runs/`` and ``README.md``, which
+hold the records and documents of the release, in
+commit 21b968b, which changes only CI's case check (section 2.2), and in
 commit 35141f1, which adds a row to ``tools/README.rst``. A clean
 checkout of the built commit, built from an empty folder with
 ``make signoff SIGNOFF_ARGS=--record``, gave the routed block and its views,
@@ -26,12 +180,12 @@ with the 17 recorded figures) and exited with status 0. Both runs are recorded a
 016, and the clock work behind the release as run 015.
 
 Release 1.1.1 is not signed off, because seven figures of the project's own
-are open, each under its row (section 1.2). Every one of them is no worse
+are open, each under its row (section 2.2). Every one of them is no worse
 than the layout of run 013, which was the bar of this release, and the
 steady phase at the combiner's output meets half a ``sys_clk`` period at tt.
-Release 1.1 remains the previous release.
+Release 1.1 remained the previous release.
 
-1.1 Changes from release 1.1
+2.1 Changes from release 1.1
 ----------------------------
 
 Release 1.1.1 differs from release 1.1 (commit 1ba289f, built 3b6cceb) in the
@@ -65,11 +219,13 @@ outline are unchanged, and so are the RTL, the testbench and the case data.
 * ``tb/models/fbc_kit_cells.sv``, which the notes of release 1.1 gave as
   removed, is removed, and CI checks for Yosys, which the induction proofs
   need.
-* The tree is judged at global route against a trial bar of 3.80 ns, and
+* The flow logs the tree's latest register clock pin at global route
+  against a trial bar of 3.80 ns. The line is logged and is not a stop, and
+  the placement estimate was not calibrated (section 1.1).
   ``make report-clock-root`` sweeps the combiner's input stage with the
   phases at the registers and the insertion delay in mode B.
 
-1.2 Open items
+2.2 Open items
 --------------
 
 Each open item is a row of ``signoff/pending``, which holds the figure of the
@@ -103,10 +259,10 @@ of release 1.1 figures that the figure steps' bad input reads, since the
 case generator does not make it. Commit 21b968b leaves that folder out of the
 comparison; CI of a clean checkout of it passed 24 of 24 steps in 1312 s.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-Release 1.1 of Pamba-FBC is the commit of the repository that adds these notes. It
+Release 1.1 of Pamba-FBC is commit 1ba289f of the repository. It
 differs from the built commit 3b6cceb only in ``doc/``, ``runs/`` and
 ``README.md``, which hold the records and documents of the release. A clean
 checkout of the built commit, built from an empty folder with
@@ -133,7 +289,7 @@ Release 1.1 gates the core's register groups, 300 latch clock gates for
 corner the block draws 312.7 mW, against 432.2 mW for release
 1.0.1 and a goal of 330 mW.
 
-2.1 Changes from release 1.0.1
+3.1 Changes from release 1.0.1
 ------------------------------
 
 Release 1.1 differs from release 1.0.1 (commit e41f351) in the items below.
@@ -190,7 +346,7 @@ unchanged on the gated RTL.
 * The equivalence check of the routed netlist has a second bad input, a gate
   next to an output register, which it must refute.
 
-2.2 Open items
+3.2 Open items
 --------------
 
 Each open item is a row of ``signoff/pending``. A row of the project's own
@@ -257,7 +413,7 @@ equiv-layout`` in the CI run of the built commit). The sign-off's ``rtl``
 check compares the routed netlist with the RTL, and its ``equiv`` check
 the routed netlist with the synthesized one.
 
-3 Release 1.0.1
+4 Release 1.0.1
 ===============
 
 Release 1.0.1 of Pamba-FBC is commit e41f351 of the repository. A clean
@@ -275,7 +431,7 @@ fail on this rule and pass every other check. Two of the project's own checks
 therefore failed, and by the rule of release 1.1 the block was not signed off
 on this release.
 
-3.1 Changes from release 1.0
+4.1 Changes from release 1.0
 ----------------------------
 
 Release 1.0 (commit 9e78205) lacked the items below. The timed switch run at
@@ -301,13 +457,15 @@ release run.
   handshake assertion, and every bad input of the project's own checks that
   CI leaves out.
 
-4 Views
+5 Views
 =======
 
 The release delivers the views below. The abstract, the nine timing models,
-the three constraint files and the asynchronous inputs' constraints are kept
-under ``handoff/`` in the repository, and ``make handoff`` builds every view
-again from the committed files.
+the three constraint files and the asynchronous inputs' constraints of
+release 1.2 are kept in ``handoff/release_1.2/`` in the repository, and
+those of release 1.1.1 in ``handoff/release_1.1.1/``. ``make eco-handoff``
+builds every view of release 1.2 again from the committed files, and
+``make handoff`` every view of release 1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +492,10 @@ again from the committed files.
        chip, which bounds ``clk_sel`` in every mode and ``rst_n`` in modes A
        and B
 
-Each view was checked against the routed layout as Pamba-FBC Integration
+Each view is checked against its own routed layout as Pamba-FBC Integration
 Notes, section 2, describes.
 
-5 Main figures
+6 Main figures
 ==============
 
 The figures of run 016 are given below beside those of release 1.1 (run
@@ -445,7 +603,7 @@ The mutant figures of release 1.1.1 are those of the release RTL, which is that 
 survivors and the reason neither can change an output are given in Pamba-FBC
 Specification, section 15.1.
 
-6 Integration
+7 Integration
 =============
 
 The chip must balance its clock tree against the measured latency of Pamba-FBC
@@ -457,13 +615,17 @@ block's instance, mode and corner. In ``shift`` it times ``rst_n`` as a
 ``pamba_fbc_corner`` before it reads the block's constraints, which stop with
 an error otherwise. Its supply grid must reach the feed points on the west and
 east edges for the current of section 6 of those notes, 185.8 mA in mode A at
-the fast corner. Section 8 of those notes lists what changed for the chip from
-release 1.1.
+the fast corner. It must take the views of release 1.2 from
+``handoff/release_1.2/`` together, since the arcs of ``m_axi_bvalid`` and
+``m_axi_bresp`` differ from those of release 1.1.1, allow for at most 6
+outstanding write bursts, and read ``stat_error`` as also flagging a stray
+write response. Section 8 of those notes lists what changed for the chip in
+releases 1.2 and 1.1.1.
 
-7 Open items and limitations
+8 Open items and limitations
 ============================
 
-The rows of section 1.2 are open. The limitations below apply.
+The rows of section 1.5 are open. The limitations below apply.
 
 * The SRAM macros have a typical view only, so every figure that touches an
   SRAM at ss or ff is an estimate.
@@ -473,7 +635,15 @@ The rows of section 1.2 are open. The limitations below apply.
 * The two mutant survivors rest on the reasons of Pamba-FBC Specification,
   section 15.1, and on equal port traces in 12 bench runs on the RTL of the
   second attempt at release 1.1, which were not repeated on the release RTL.
-* The leaf ECO's threshold of 10 ps at tt and the placement of the
-  combiner's input stages were judged on the release layout alone, and the
-  register phase at tt keeps 1.6 ps over its bar.
+* The leaf ECO was judged on the layout of commit 19d662a, where it made
+  148 of 806 ``sdlclkp_2`` leaves larger and took the shortest register
+  phase at tt from 4.5864 to 4.5964 ns, but put 0.083 ns on the latest
+  register and took the skew at ss from 0.347 to 0.430 ns (run 015). On the
+  release 1.1.1 layout it made 88 of 635 larger, and that layout was not
+  timed without it. The placement of the combiner's input stages was judged
+  on the release 1.1.1 layout alone, and the register phase at tt keeps
+  1.6 ps over its bar.
+* The trial bar of the clock tree at global route is logged and is not a
+  stop, and the placement estimate was not calibrated. The clock latency
+  check holds the insertion limit on the extracted layout.
 * Metal density was not checked, and the block has no metal fill.

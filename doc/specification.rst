@@ -65,7 +65,9 @@ The main figures are listed below.
   handshake.
 * Sixteen scan chains stitched by location.
 
-The ports and their protocols are specified in Pamba-FBC Interface.
+The ports and their protocols are specified in Pamba-FBC Interface. Release
+1.2 is the routed layout of release 1.1.1 with ECO 1, which limits the memory
+port to 6 outstanding bursts and flags stray write responses (section 16).
 
 2 Units and pipeline
 ====================
@@ -1182,14 +1184,21 @@ at most 28 leaves each. In mode A at ss its insertion delay is 3.762 ns
 (minimum 3.375 ns, mean 3.558 ns), in mode B 3.799 ns, and the skew 0.387,
 0.246 and 0.183 ns at ss, tt and ff (``make check-clock``, run 016).
 
-The tree is judged at global route, where the flow logs its latest register
-clock pin against a trial bar of 3.80 ns. That estimate came 0.06 to 0.10 ns
-under the extracted tree, and the leaf ECO added up to 0.09 ns, where the
-placement estimate had come 0.11 to 0.39 ns under it, since the branch nets
-extract at several times the estimate's resistance (runs 013 and 015). The
-flow's leaf slew limit of 0.18 ns at ss stands for the sign-off's 150 ps at
-tt: a leaf that leaves in 177 ps at ss leaves in 106 ps at tt, and the rest is
-kept for the extracted wire.
+At global route the flow logs the latest register clock pin of the tree
+against a trial bar of 3.80 ns. The line is logged and is not a stop, since
+the flow goes on whether the tree is within the bar or over it, and no check
+reads it. The bar leaves room under the 4.0 ns limit for the 0.06 to 0.10 ns
+by which the global-route estimate came under the extracted tree and for the
+0.09 ns that the leaf ECO added. The placement estimate came 0.11 to 0.39 ns
+under the extracted tree, since the branch nets extract at several times the
+estimate's resistance (runs 013 and 015), and it was not calibrated. The
+insertion limit is held on the extracted layout by the clock latency check.
+The flow is frozen for ECO 1 (section 16), so a stop on the bar waits for the
+next base release.
+
+The flow's leaf slew limit of 0.18 ns at ss stands for the sign-off's 150 ps
+at tt. A leaf that leaves in 177 ps at ss leaves in 106 ps at tt, and the rest
+is kept for the extracted wire.
 
 13.3 Memory port bandwidth
 --------------------------
@@ -1197,8 +1206,12 @@ kept for the extracted wire.
 Noise frames, coded raw, need 776 bits every 8 cycles, which is 0.76 words a
 cycle on the W channel. With a write response latency of 100 cycles one
 outstanding burst of 16 beats gives only 0.16 beats a cycle. The AXI writer
-keeps up to 8 bursts outstanding, which covers 128 beats in that latency and
-leaves the W channel as the limit at one beat a cycle.
+keeps up to 6 bursts outstanding (Pamba-FBC Interface, section 4.3). Each
+burst then holds its place for its 16 beats and the 100 cycles of latency,
+so 6 bursts carry 96 beats in about 116 cycles, 0.83 beats a cycle, which
+still covers the 0.76 of raw tiles. The 8 bursts of release 1.1.1 covered
+128 beats in that time and left the W channel as the limit at one beat a
+cycle.
 
 13.4 Power and IR drop
 ----------------------
@@ -1572,3 +1585,169 @@ a reset with no ``scan_clk`` edge keeps the pulse, and the frozen frame of the
 ``reset`` run catches it as a ``stat_frame_done`` pulse for no frame. The
 simulator runs both variants of the RTL in ``make sim-bad``, and each must
 fail the ``reset`` run.
+
+16 ECO 1 (release 1.2)
+======================
+
+16.1 Changes
+------------
+
+Release 1.2 changes two rules of the memory write port by a functional ECO
+on the routed database of release 1.1.1. The rules as they stand at the ports
+are given in Pamba-FBC Interface, section 4.3.
+
+* At most 6 bursts are outstanding, data and row-table writes together, in
+  place of 8. The response FIFO keeps its 8 entries, and only the issue
+  condition changes, to fewer than 6 outstanding. Section 13.3 gives the
+  bandwidth that remains.
+* A write response taken while the response FIFO is empty at the start of
+  its cycle is a stray. It is discarded and sets ``stat_error``, changes no
+  count and completes no frame. The FIFO takes a burst's entry at the end of
+  its issue cycle, so a response in that cycle with the FIFO empty is a stray
+  too, and the burst gets its own response later.
+
+``m_axi_bready`` keeps its rules, so a stray offered in SWITCH or in reset
+waits until ``m_axi_bready`` rises in DRAINED or RUN. No port, register,
+clock gate, scan cell or SRAM is added or removed.
+
+16.2 Patch
+----------
+
+The RTL and testbench of release 1.1.1 stay as they are. ``eco/rtl.patch``
+and ``eco/tb.patch`` apply to a copy of ``rtl/`` and ``tb/`` in
+``build/eco/src`` (``make eco-source``), and that copy is the design of the
+ECO's sign-off configuration. ``make eco-synth`` synthesizes the copy with
+the base's script and settings.
+
+The layout starts from a copy of the base's final database.
+``eco/patch.tcl`` finds its registers, nets and the response FIFO's gate
+by query, locks every cell that it finds placed, and adds the three gates
+listed below. Each gate takes the place of a run of abutting fillers whose
+widths add up to its own, beside the cells of its slowest input: the old
+driver of the D pin and the register for the two gates at D pins, and the
+input buffer of ``m_axi_bvalid`` for the stray detector. Every met1 or li1
+shape over a run counts as 8 um more distance, since the router keeps that
+wiring and it can shut a pin in. Registers with time to spare take the
+longer wires: ``outstanding[2]``, ``outstanding[1]`` and ``m_axi_bready``.
+The buffered copy of ``m_axi_bready`` that feeds the FIFO's gate reaches
+met4 on its way to the port, so the detector takes the register's own net,
+which stays on met1, and the patch stops if any net that it changes is
+wired above met3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Instance
+     - Cell
+     - Function
+   * - ``eco_issue_limit``
+     - ``sky130_fd_sc_hd__a21boi_1``
+     - At the D pin of ``candidate_valid``. It passes the old next value and
+       holds the register low while ``outstanding[2]`` and
+       ``outstanding[1]`` are both set.
+   * - ``eco_stray_detect``
+     - ``sky130_fd_sc_hd__and3b_1``
+     - ``m_axi_bvalid`` and ``m_axi_bready`` with the response FIFO empty
+   * - ``eco_stray_error``
+     - ``sky130_fd_sc_hd__or2_1``
+     - At the D pin of ``error_pulse``, the stray ORed with the old next
+       value
+
+The gates change the pins of ten nets, and only those ten are routed again.
+``eco/hold_nets.py`` writes a scratch DEF in which every other net is special
+wiring, which the router keeps. ``eco/route.tcl`` routes the ten nets on met1
+to met3 and checks their antennas in that session, where a repair can move
+nothing else, and the step fails on any antenna fault. ``eco/splice.py``
+writes their wiring into the patched DEF, and ``eco/load.tcl`` makes it the
+database of the base's own final stage (``flow/final.tcl``, with fill and
+checks). No other layout stage runs after the splice, because the antenna
+repair of the base's route stage ends in a detailed route of the whole
+design, which would move held wiring on met3 and met4. The base's extraction
+then runs at every corner. ``make eco-equiv-layout`` proves the ECO's routed
+netlist equal to the copy's RTL, as section 15 gives for the base.
+
+16.3 Sign-off configuration
+---------------------------
+
+The ECO is signed off with ``signoff/pamba_fbc_eco1.toml`` (name
+``pamba_fbc-eco1``). It includes the locked limits unchanged and keeps the
+base's modes, corners, crossings and exceptions. Its ``[frozen]`` table holds
+the ECO's layout to the base's, as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Key
+     - Value
+   * - ``start``
+     - The base's final DEF, ``build/flow/7_final.def``, built in the same
+       checkout
+   * - ``keep``
+     - Ports, pins, pin order, outline, clock tree and placement
+   * - ``layers``
+     - ``via3``, ``met4``, ``via4`` and ``met5`` unchanged
+
+The frozen check does not count fillers as cells, so the fillers that give
+way to the new gates need no ``except`` entry. The patch lists them in
+``build/eco/flow/eco_removed.txt``.
+
+Its goals were set from the patch before its first run. They allow the three
+gates and two diodes, at most three fillers under each added cell, and the
+ten nets whose pins change. The routing session has no antenna repair, so a
+diode would first need one, and the step fails on an antenna fault instead.
+
+==================  =====
+Goal                Bound
+==================  =====
+``cells_added``     5
+``cells_removed``   15
+``cells_resized``   0
+``cells_moved``     0
+``nets_rerouted``   10
+==================  =====
+
+The clock tree is judged by the ``[frozen]`` items. Coupling in the
+extraction can still move a clock figure slightly with every wire held, so
+``make eco-clock-delta`` compares every clock figure of the ECO's clock check
+and timed switch runs with the base's, and fails on a difference of more than
+1 ps. The figure steps and their rows apply to the ECO's layout as they do to
+the base's.
+
+The views of release 1.2 are the hand-off. ``make eco-handoff`` builds them
+from the ECO's layout in ``build/eco/handoff``, and the configuration's
+``[[rebuilt]]`` entries compare them with those committed in
+``handoff/release_1.2/``. The base configuration's ``[[rebuilt]]`` entries
+compare the base's views with those of release 1.1.1 in
+``handoff/release_1.1.1/``. The new gates lie on the paths from
+``m_axi_bvalid`` and ``m_axi_bresp``, so the timing arcs of those pins differ
+between the two sets.
+
+16.4 Testbench
+--------------
+
+The ECO's testbench keeps its twelve runs, the most that the sign-off
+allows. The strays are offered in the ``switch`` run, in RUN, DRAIN
+and DRAINED with OKAY and SLVERR codes, and one is offered in SWITCH and
+taken when ``m_axi_bready`` rises in DRAINED. A stray is offered only in a
+cycle with ``m_axi_awvalid`` low and every burst answered, and the run fails
+unless one of them is taken in an issue cycle. The run checks that
+``stat_error`` is low before the first stray and high within 8 cycles after
+it, and then checks every count and every frame as before. The memory model
+fails a run with more than 6 bursts open.
+
+The count and completion checks pass on the base RTL too, since it already
+discards a stray without changing a count or a frame. Only the changed
+behaviour must fail on the base. ``make eco-bench-base`` runs the patched
+testbench on the base RTL, and passes only when ``switch`` fails on the
+``stat_error`` check and ``latency100`` on the six-burst limit.
+
+16.5 Build
+----------
+
+The base is still built by ``make`` from ``rtl/``, ``constraints/`` and
+``flow/``, which are frozen, into ``build/flow``. ``make signoff`` builds the
+base, applies the ECO to it, and signs off both configurations one after the
+other, each with its own checks beside it. A change to the base's RTL, flow
+or constraints waits for the next base release.

@@ -9,7 +9,9 @@ Runs
 Each run that decided something has a record in this folder. The table gives
 the stage each reached and its main figures: setup WNS and TNS in mode A at ss,
 the worst hold slack, global-route overflow, router DRC markers and the
-utilization of the core (cells and macros).
+utilization of the core (cells and macros). The overflow is the figure of
+the run's log where the record or this table kept it, and "not recorded"
+where neither did.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,7 @@ utilization of the core (cells and macros).
      - -0.482 (placed)
      - -3.58 (placed)
      - -
-     - not read
+     - not recorded
      - 0
      - 57.6% / 64.1%
    * - 003
@@ -47,7 +49,7 @@ utilization of the core (cells and macros).
      - +0.242
      - 0
      - +0.101
-     - not read
+     - not recorded (placement 0.0996)
      - 0
      - 60.3% / 68.5%
    * - 004 layout 6
@@ -110,16 +112,17 @@ utilization of the core (cells and macros).
      - +0.508
      - 0
      - +0.074
-     - not read
+     - not recorded
      - 0
      - 51.4% / 60.8%
    * - 015
-     - 6 lanes, root driver site, leaf ECO
+     - 6 lanes, root driver site, leaf ECO, reset ECO
+       (``flow/eco/reset_removal.tcl``)
      - routed, clock check, slack
      - +0.844
      - 0
      - +0.084
-     - not read
+     - not recorded
      - 0
      - 51.4% / 60.5%
    * - 016
@@ -128,7 +131,25 @@ utilization of the core (cells and macros).
      - +0.844
      - 0
      - +0.084
-     - not read
+     - not recorded; 0 in run 017's rebuild of the same layout
+     - 0
+     - 51.4% / 60.5%
+   * - 017 base
+     - release 1.1.1 rebuilt, clean checkout
+     - sign-off, PASS
+     - +0.844
+     - 0
+     - +0.084
+     - 0 (309 tracks over the adjusted capacity, all with free tracks)
+     - 0
+     - 51.4% / 60.5%
+   * - 017 ECO
+     - ECO 1 on the base's final database, 3 gates, 10 nets
+     - sign-off, PASS
+     - +0.799
+     - 0
+     - +0.084
+     - the base's; the ten nets routed alone
      - 0
      - 51.4% / 60.5%
 
@@ -154,5 +175,11 @@ Run 015 is the third attempt at the half-period rule at the clock root: the
 cause of release 1.1's loss at ss confirmed on its layout, the root driver
 in a site kept beside the combiner, every clock stage measured by its two
 edges, the combiner's input stage swept, and the small leaf gates that lag
-made larger. Its final layout is the one that run 016, the release run of
-1.1.1 at commit 144ffdc, built again from a clean checkout.
+made larger. Its final layout, with the delay cells that the reset ECO
+(``flow/eco/reset_removal.tcl``) puts ahead of the core reset synchronizer,
+is the one that run 016, the release run of 1.1.1 at commit 144ffdc, built
+again from a clean checkout.
+
+Run 017 is the release run of 1.2 at commit e333036. It rebuilt the base,
+which gave the figures and views of run 016 exactly, applied ECO 1 to a copy
+of its final database, and signed off both configurations.

@@ -11,142 +11,148 @@ runs in three modes on one layout and one clock tree: `mode_a` (core on
 `sys_clk`, 108 MHz), `mode_b` (core on `vid_clk`, 74.25 MHz) and `shift`
 (`scan_clk`, 25 MHz).
 
-![Routed layout of release 1.1.1, 2970 x 2285 um](doc/images/layout.png)
+![Routed layout of release 1.2, 2970 x 2285 um](doc/images/layout.png)
 
-## Release 1.1.1
+## Release 1.2
 
-Release 1.1.1 is the commit that adds these documents, whose message begins
-"Release 1.1.1". The previous release is 1.1 (commit 1ba289f, built 3b6cceb,
-run 011). The release commit differs from the built commit 144ffdc in
-`doc/`, `runs/` and this README, which hold the records and documents of the
-release, in commit 21b968b, which leaves the folder of release 1.1 figures
-out of CI's case check and changes nothing else, and in commit 35141f1,
-which adds a row to `tools/README.rst`.
+Release 1.2 is release 1.1.1 with ECO 1, a functional change of the memory
+write port made on the routed database of 1.1.1. At most 6 bursts are now
+outstanding (8 before), and a write response taken while no burst is open
+(`m_axi_awvalid` low and every issued burst answered, the issue cycle
+included) is discarded and sets `stat_error` (Pamba-FBC Interface, section
+4.3). The RTL, constraints and flow of 1.1.1 are frozen, and `make` still
+builds that release as the base. `eco/` holds the RTL and testbench patches,
+which `make` applies to a copy, and the scripts that add three gates to a
+copy of the base's final database and route only the ten nets whose pins
+changed, on met1 to met3, with every other wire held (Pamba-FBC
+Specification, section 16). The ECO is signed off with
+`signoff/pamba_fbc_eco1.toml`, whose `[frozen]` table holds it to the base's
+ports, pins, outline, clock tree, placement and the layers above met3. The
+previous release is 1.1.1 (commit 7dfb74b, built 144ffdc, run 016).
 
-A clean checkout of the built commit with an empty build folder ran
+![ECO 1 gates and their ten nets at the east edge, 180 x 370 um](doc/images/eco1_gates.png)
+
+The figures of this README come from run 017, made from the built commit
+e333036. The release commit, whose message begins "Release 1.2", differs from
+it in `doc/`, `runs/` and this README only.
+
+A clean checkout of e333036 with an empty build folder ran
 `make signoff SIGNOFF_ARGS=--record` in an empty environment. It built the
-block from the RTL, built the hand-off views, ran the whole sign-off, which
-ended **SIGNOFF PASS (30 checks passed, the lock among them)**, and ran the project's own checks beside and after
-it, which closed with `signoff: 19 passed, 0 failed` and `signoff: 4 passed, 0 failed`. It ran to its end in 68
-minutes and exited with status 0. The same checkout then ran
-`signoff run signoff/pamba_fbc.toml --release`, which ended
-**SIGNOFF PASS** (31 checks passed, the 17 recorded figures among
-them) and exited with status 0 after 43 minutes. The runs are recorded as run 016 in `runs/`, the clock
-work behind the release as run 015, and `doc/release_notes.rst` states the
-release for the integrator.
+base, applied the ECO, and signed off both configurations, each with the
+project's own checks beside and after it. It ended **SIGNOFF PASS** for
+`pamba_fbc` (30 checks) and for `pamba_fbc-eco1` (31 checks, the frozen
+check among them), closed its own checks with `signoff: 15 passed, 0 failed,
+4 open`, `eco: 15 passed, 0 failed, 4 open`, `eco: 6 passed, 0 failed, 0
+open`, `signoff: 4 passed, 0 failed, 0 open` and `eco: 4 passed, 0 failed,
+0 open`, and exited with status 0 after 134 minutes. The release runs are
+given under Status.
 
-Release 1.1.1 changes the layout and its checks, not the RTL.
-
-* The tree's root driver stands in a site abutting the combiner, kept by a
-  hard blockage from the floorplan on and filled by the tree step before
-  any legalization, and each input stage of the combiner stands beside its
-  gate. In release 1.1 the driver was legalized 91 um away, and the
-  combiner's low phase at ss was 4.5956 ns. It is now 4.6239 ns.
-* The clock stages were measured by the change each makes in the duty of
-  `core_clk` on the extracted network at ss, tt and ff. The small clock gate
-  leaves that lag by more than 10 ps at tt become the next size up in an ECO
-  stage, and the sweep of the combiner's input stage kept `clkinv_2` on `A`.
-  This is the third attempt at the half-period rule at the root (run 015).
-* Every steady phase, at the combiner's output and at the registers, is held
-  to half a `sys_clk` period, and every row holds the figures of the
-  release layout, none of them worse than the gated layout of run 013.
-* The timed switch bench accepts the old gate closing 2.5 or 3.5 cycles
-  after `hold_sel` falls, and fails any other closing.
-* The core reset synchronizer's reset pins are timed in `shift` against
-  `scan_clk`, behind delay cells that an ECO stage adds to meet removal.
-* The timing models now match flat timing on every arc, with no row.
-* The own re-timing of the clock gate enables is gone, since the sign-off
-  times them; the release run quotes its worst enable paths.
+The ECO added 3 cells and removed, resized and moved none, and routed 10
+nets again, within its goals (5, 15, 0, 0 and 10). Every clock figure of
+the ECO's layout is within 0.01 ps of the base's (92 figures compared). The
+worst setup path in mode A at ss is now `m_axi_bvalid` to
+`u_axi_writer.idle`, +0.799 ns against the base's +0.844 ns on another path.
+On the base RTL the patched testbench fails `switch` on the `stat_error`
+check and `latency100` on the six-burst limit (`make eco-bench-base`).
 
 ## Status
 
-Release 1.1.1 is not signed off. The sign-off command passed, SIGNOFF PASS
-in the whole run and SIGNOFF PASS in the release run, and every step of
-the project's own passed, but seven figures of the
-project's own stand open under their rows, each at the figure of the
-release layout and each no worse than its bar, the figure of the layout of
-run 013. Their rule is 4.6295 ns or more, half a `sys_clk` period.
+Release 1.2 is not signed off. Both configurations passed the sign-off
+command, and every step of the project's own passed on both layouts, but
+eight figures of the project's own stand open under their rows. The ECO
+keeps every clock cell and wire of 1.1.1, so they are the figures of 1.1.1,
+the best built layout that met every bar, and they are the same on both
+layouts. Their rule is 4.6295 ns or more, half a `sys_clk` period, and each
+row is held to its bar, the figure of the layout of run 013.
 
 | Row | Figure | Bar | Cause |
 |---|---|---|---|
-| `switch-pulse-slow`, `switch-pulse-fast` | 4.6242 / 4.6243 ns | 4.6049 / 4.6240 ns | the combiner's phases below, in the timed runs at ss and ff |
-| `clock-root-phase-slow`, `-fast` | 4.6239 / 4.6241 ns | 4.6036 / 4.6236 ns | the NAND3's falling edge lags at ss and its rising edge at ff; no input stage or input was as good at all three corners |
-| `clock-sink-phase-slow`, `-typical`, `-fast` | 4.5597 / 4.5924 / 4.5998 ns | 4.5491 / 4.5908 / 4.5970 ns | the leaf gates and balancing cells spread the root's phase by -84 to +37 ps over the corners, and no kit cell pairs them |
+| `switch-pulse-slow`, `switch-pulse-fast` | 4.6242 / 4.6243 ns (0.1 ps resolution) | 4.6049 / 4.6240 ns | the combiner's phases below, in the timed runs at ss and ff |
+| `clock-root-phase-slow`, `-typical`, `-fast` | 4.62388 / 4.62945 / 4.62408 ns | 4.6036 / 4.6265 / 4.6236 ns | the NAND3's falling edge lags at ss and its rising edge at ff; at tt the phase is 0.05 ps short, which the clock check of 1.1.1 printed as 4.6295 ns |
+| `clock-sink-phase-slow`, `-typical`, `-fast` | 4.55966 / 4.59239 / 4.59976 ns | 4.5491 / 4.5908 / 4.5970 ns | the leaf gates and balancing cells spread the root's phase by -84.4 to +37.4 ps over the corners, and no kit cell pairs them |
 
-The combiner's output meets the rule at tt (4.6295 ns), so
-`clock-root-phase-typical` has no row. The steady phases reach half a
-`sys_clk` period only when a 50% source passes the clock root and the tree
-with no duty distortion at all (run 015).
+The layout of commit 19d662a reached better figures at five of these (root
+at ss 4.6250 ns, registers 4.5604 / 4.5964 / 4.6009 ns, pulse at ss
+4.6254 ns), but its timed run at ff gave 4.6239 ns, under that row's bar of
+4.6240 ns, so no row holds its figures. The fixes that the review of 1.1.1
+asks of the leaves, the clock-pin slew and the reset removal change the base
+layout, which ECO 1 keeps frozen, and wait for the next base release.
 
-The items below were closed in run 016 and the CI run of commit 21b968b.
-They are every check of the sign-off command, the clock check (9 of 9
-sessions within the insertion and skew limits), the clock gates' enable
-depth (2 levels), the hand-off views and every one of their checks, the model
-arcs among them, the zero-delay switch, scan and four-state simulations of
-the routed netlist, every rule of the timed switch runs but the half period,
-the clock gate check, the power and SRAM-corner reports, the induction proofs
-of the enable copies (7 of 7), the steady phase at the combiner's output at
-tt, and the bad inputs of every check that CI and `make signoff` run. The
-equivalence of the routed netlist with the RTL gave no difference at any of
-its 1740 compare points (`make equiv-layout`), and the sign-off's own `rtl`
-check compared the routed netlist with the RTL and passed.
+The same checkout then runs `signoff run --release` on each configuration,
+as run 017 records. At this commit those runs had not ended, and no
+release-run result is claimed here.
+
+CI (`make ci`) of the built commit e333036, from a clean checkout in an empty
+environment, passed 30 of 30 steps in 1755 s (29 minutes) while the record
+run used the machine. It now also runs the ECO configuration's lock, design
+and bench checks, the ECO's layout on the base's, the equivalence of the
+ECO's routed netlist with its bad input, and the patched bench on the base
+RTL with its bad input.
+
+The items below were closed in run 017 on both layouts. They are every
+check of the sign-off command, the clock check (9 of 9 sessions within the
+insertion and skew limits), the hand-off views and every one of their
+checks, the model arcs among them, the zero-delay switch, scan and
+four-state simulations of the routed netlist, every rule of the timed switch
+runs but the half period, the power and SRAM-corner reports, the
+constraints check, and the bad inputs of every check that CI and `make
+signoff` run. The ECO's routed netlist was proved equal to the copy's RTL at
+1740 compare points (`make eco-equiv-layout`), and the base's routed netlist
+is refuted against it. The clock gates' enable depth (2 levels) and the
+induction proofs of the enable copies (7 of 7) passed in CI on the base's
+synthesized netlist, which the ECO does not change.
 
 The clock gates clock every group of 16 or more registers with a common
 enable except the ingress skid and head registers and `m_axi_wdata`, whose
 enables run 6 to 8 levels of logic deep, above the plan's 2 levels, and
 groups with a reset or FIFO entries under 16 bits wide.
 
-CI (`make ci`) of the built commit 144ffdc, from a clean checkout in an
-empty environment, passed 23 of 24 steps in 22 minutes and failed
-`cases-check` on the folder of release 1.1 figures, which the case
-generator does not make. Commit 21b968b leaves that folder out of the
-comparison and changes nothing else, and CI of a clean checkout of it
-passed 24 of 24 steps in 22 minutes (1312 s), both while the release run
-used the machine.
-
 ## Targets and results
 
 The targets of the specification and the measured results are listed below.
-Sign-off figures come from the whole sign-off run of release 1.1.1 (run 016,
-`build/signoff/full` of its clean checkout), and the project's own figures,
-the power by group among them, from `make signoff` in the same checkout.
+They are the figures of the ECO's layout, the hand-off of release 1.2, from
+run 017: sign-off figures from its whole run of `pamba_fbc-eco1`
+(`build/signoff/eco1` of the clean checkout of e333036) and the project's
+own from `make signoff` in the same checkout. Where the base's figure
+differs, it is given beside it. Figures that CI measures on the base's
+synthesized netlist name the CI run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, mode A (108 MHz), ss | >= 0 ns with 0.28 ns uncertainty | +0.844 ns | sign-off, run 016 |
-| Setup, mode B (74.25 MHz), ss | >= 0 ns with 0.40 ns | +2.502 ns | sign-off, run 016 |
-| Setup, shift (25 MHz), ss | >= 0 ns with 1.0 ns | +6.353 ns | sign-off, run 016 |
-| Hold, every mode, ff and ss | >= 0 ns with 50 ps | +0.084 ns (ff), +0.380 ns (ss) | sign-off, run 016 |
-| Clock gate enables, setup and hold, every mode and corner | >= 0 ns | +2.502 ns setup (`sys_clk` gate, mode B, ss), +2.573 ns among the core gates (mode A, ss), +0.203 ns hold (ff) | sign-off timing reports, run 016 |
-| Core reset synchronizer in shift, removal and recovery | >= 0 ns | +0.325 ns removal (ff), +20.882 ns recovery (ss) | sign-off timing reports, run 016 |
-| Insertion delay, `sys_clk` in mode A, ss, late derate | <= 4.0 ns | 3.762 ns (min 3.375, mean 3.558) | `make check-clock`, run 016 |
-| Insertion delay, `vid_clk` in mode B, ss, late derate | <= 4.0 ns | 3.799 ns (min 3.412, mean 3.595) | `make check-clock`, run 016 |
-| Skew within `core_clk`, mode A, ss / tt / ff | <= 0.6 ns | 0.387 / 0.246 / 0.183 ns | `make check-clock`, run 016 |
-| Insertion delay, `scan_clk` in shift, ss | reported only | 3.779 ns (min 3.392, mean 3.575) | `make check-clock`, run 016 |
-| Port register skew, modes A and B / shift, ss | <= 0.5 / 1.2 ns | 0.155 / 0.195 ns | sign-off, run 016 |
-| Clock-pin slew at tt | <= 150 ps | 148.5 ps | sign-off, run 016 |
-| Static IR drop per rail | <= 3% | 0.72% (12.9 mV) on VPWR and on VGND | sign-off, run 016 |
-| Power, workload, mode A, tt | goal <= 330 mW | 311.3 mW (312.7 mW in 1.1) | sign-off, run 016 |
-| Power and supply current, mode A / mode B, tt | reported | 311.3 / 241.6 mW (172.9 / 134.2 mA at 1.8 V) | `make report-power`, run 016 |
-| Power and supply current, mode A / mode B, ff | reported | 362.4 / 281.5 mW (185.8 / 144.3 mA at 1.95 V) | `make report-power`, run 016 |
-| Throughput, workload | >= 4.0 pixels a cycle | 4.0 | bench, run 016 |
-| Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 016 |
-| Starting utilization | 55% within one point, on the netlist the outline was frozen on | 54.82% (gated netlist 51.43%) | `make check-floorplan`, CI of commit 21b968b |
-| Synthesized cells | <= 152,000 | 75,871 | sign-off, run 016 |
-| Clock gates | groups of 16 or more with a common enable, but those listed under Status | 300 gates, 23,407 of 31,825 registers | `make check-gate-enables`, CI of commit 21b968b |
-| Clock gate enable depth | <= 2 levels | 2 levels (0 of 300 gates deeper) | `make gate-enable-depth`, CI of commit 21b968b |
-| Registers behind the gate enables | equal to the decodes they stand for | 7 of 7 induction proofs | `make check-invariants`, CI of commit 21b968b |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 016 |
-| `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 12 switches | `make sim-layout`, run 016 |
-| `core_clk` phases of the timed switch runs, ss / ff | >= 4.6295 ns | **open**, 4.6242 / 4.6243 ns | `make switch-pulse-slow`, `make switch-pulse-fast`, run 016 |
-| `core_clk` phases at the clock root's output, ss / tt / ff | >= 4.6295 ns | 4.6239 (**open**) / 4.6295 / 4.6241 (**open**) ns | `make clock-root-phase`, run 016 |
-| `core_clk` phases at the register clock pins, ss / tt / ff | >= 4.6295 ns | **open**, 4.5597 / 4.5924 / 4.5998 ns | `make clock-sink-phase`, run 016 |
-| Switch phases with the layout's delays, ss and ff | >= the source's steady phase | 12 switches, no phase short, every gate closed 2.5 cycles after `hold_sel` | `make switch-sim-slow`, `make switch-sim-fast`, run 016 |
-| Coverage, lines and branches | >= 90% | 99.8% (1155 of 1157), 98.8% (424 of 429) | sign-off, run 016 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, run 016 |
-| Timing models against flat timing, every arc | max(20 ps, 2%) | within it, +10.6 ps worst (shift, ss) | `make check-models`, run 016 |
-| Written constraints against sign-off, every port | 2 ps | within 1.3 ps on every port, excepted endpoints equal | `make check-constraints`, run 016 |
-| SRAM paths with the cells' ratio (1.575 ss, 0.693 ff) | analysis | +1.774 ns setup, +0.155 ns hold, least | `make report-sram-corners`, run 016 |
+| Setup, mode A (108 MHz), ss | >= 0 ns with 0.28 ns uncertainty | +0.799 ns (base +0.844 ns) | sign-off, run 017 |
+| Setup, mode B (74.25 MHz), ss | >= 0 ns with 0.40 ns | +2.502 ns | sign-off, run 017 |
+| Setup, shift (25 MHz), ss | >= 0 ns with 1.0 ns | +6.353 ns | sign-off, run 017 |
+| Hold, every mode, ff and ss | >= 0 ns with 50 ps | +0.084 ns (ff), +0.380 ns (ss) | sign-off, run 017 |
+| Clock gate enables, setup and hold, every mode and corner | >= 0 ns | met on both layouts; +2.502 ns setup at the `sys_clk` gate (mode B, ss) in run 017; +2.573 ns among the core gates (mode A, ss) and +0.203 ns hold (ff) on the base in run 016 | sign-off, runs 016 and 017 |
+| Core reset synchronizer in shift, removal and recovery | >= 0 ns | met on both layouts; +0.325 ns removal (ff) and +20.882 ns recovery (ss) on the base in run 016 | sign-off, runs 016 and 017 |
+| Insertion delay, `sys_clk` in mode A, ss, late derate | <= 4.0 ns | 3.762 ns (min 3.375, mean 3.558) | `make check-clock`, run 017 |
+| Insertion delay, `vid_clk` in mode B, ss, late derate | <= 4.0 ns | 3.799 ns (min 3.412, mean 3.595) | `make check-clock`, run 017 |
+| Skew within `core_clk`, mode A, ss / tt / ff | <= 0.6 ns | 0.387 / 0.246 / 0.183 ns | `make check-clock`, run 017 |
+| Insertion delay, `scan_clk` in shift, ss | reported only | 3.779 ns (min 3.392, mean 3.575) | `make check-clock`, run 017 |
+| Port register skew, modes A and B / shift, ss | <= 0.5 / 1.2 ns | 0.155 / 0.195 ns | sign-off, run 017 |
+| Clock-pin slew at tt | <= 150 ps | 148.5 ps | sign-off, run 017 |
+| Static IR drop per rail | <= 3% | 0.72% (12.9 mV) on VPWR and on VGND | sign-off, run 017 |
+| Power, workload, mode A, tt | goal <= 330 mW | 311.3 mW | sign-off, run 017 |
+| Power and supply current, mode A / mode B, tt | reported | 311.3 / 241.6 mW (172.9 / 134.2 mA at 1.8 V) | `make report-power`, run 017 |
+| Power and supply current, mode A / mode B, ff | reported | 362.4 / 281.5 mW (185.8 / 144.3 mA at 1.95 V) | `make report-power`, run 017 |
+| Throughput, workload | >= 4.0 pixels a cycle | 4.0, with 6 bursts at most | bench, run 017 |
+| Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 017 |
+| Starting utilization | 55% within one point, on the netlist the outline was frozen on | 54.82% (gated netlist 51.43%) | `make check-floorplan`, CI of commit e333036 |
+| Synthesized cells | <= 152,000 | 76,034 for the ECO's copy (base 75,871) | sign-off, run 017 |
+| Clock gates | groups of 16 or more with a common enable, but those listed under Status | 300 gates, 23,407 of 31,825 registers | `make check-gate-enables`, CI of commit e333036 |
+| Clock gate enable depth | <= 2 levels | 2 levels (0 of 300 gates deeper) | `make gate-enable-depth`, CI of commit e333036 |
+| Registers behind the gate enables | equal to the decodes they stand for | 7 of 7 induction proofs | `make check-invariants`, CI of commit e333036 |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 017 |
+| `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 12 switches | `make sim`, run 017 |
+| `core_clk` phases of the timed switch runs, ss / ff | >= 4.6295 ns | **open**, 4.6242 / 4.6243 ns | `make switch-pulse-slow`, `make switch-pulse-fast`, run 017 |
+| `core_clk` phases at the clock root's output, ss / tt / ff | >= 4.6295 ns | **open**, 4.62388 / 4.62945 / 4.62408 ns | `make clock-root-phase`, run 017 |
+| `core_clk` phases at the register clock pins, ss / tt / ff | >= 4.6295 ns | **open**, 4.55966 / 4.59239 / 4.59976 ns | `make clock-sink-phase`, run 017 |
+| Switch phases with the layout's delays, ss and ff | >= the source's steady phase | 12 switches, no phase short, every gate closed 2.5 cycles after `hold_sel` | `make switch-sim-slow`, `make switch-sim-fast`, run 017 |
+| Coverage, lines and branches | >= 90% | 99.8% (1155 of 1157), 98.8% (424 of 429) on the copy | sign-off, run 017 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on the copy | sign-off, run 017 |
+| Timing models against flat timing, every arc | max(20 ps, 2%) | within it, +10.6 ps worst (shift, ss) | `make check-models`, run 017 |
+| Written constraints against sign-off, every port | 2 ps | within 1.5 ps on every port, excepted endpoints equal | `make check-constraints`, run 017 |
+| SRAM paths with the cells' ratio (1.575 ss, 0.693 ff) | analysis | +1.774 ns setup, +0.155 ns hold, least | `make report-sram-corners`, run 017 |
 
 ## Mutant survivors
 
@@ -193,9 +199,15 @@ unchanged. The reasons hold with `scan_en` at 0.
   aimed for a gate closing at 2.5 cycles and closed at 3.5, so the close edge
   pair it aimed at was reached only at 0.379 ns. The bench aims each later
   switch from the closing it saw.
-* The leaf ECO and the combiner's input placement were judged on the release
-  layout alone. The leaf threshold of 10 ps at tt was taken from one layout's
-  measured edges, and the register phase at tt keeps 1.6 ps over its bar.
+* The leaf ECO was judged on the layout of commit 19d662a, not on the
+  release layout alone. There it made 148 of 806 `sdlclkp_2` leaves larger
+  and took the shortest register phase at tt from 4.5864 to 4.5964 ns, and
+  put 0.083 ns on the latest register and took the skew at ss from 0.347 to
+  0.430 ns (run 015). On the release layout it made 88 of 635 larger, and
+  that layout was not timed without it. The combiner's input placement was
+  judged on the release layout alone. The leaf threshold of 10 ps at tt was
+  taken from one layout's measured edges, and the register phase at tt keeps
+  1.6 ps over its bar.
 * The timing models take the slews at the clock combiner's output from its
   three input arcs by an assigned transition in the hand-off session. A
   second cell with held inputs on a clock path would need the same, and the
@@ -216,7 +228,24 @@ unchanged. The reasons hold with `scan_en` at 0.
   inserts no metal fill (the kit's fill rules draw on mask layers), so density
   is left to the chip's fill.
 * The two mutant survivors rest on reasoning, and on port traces taken on the
-  RTL of the second attempt at release 1.1.
+  RTL of the second attempt at release 1.1. The mutant draw of run 017 on the
+  ECO's copy caught 29 of 30 and 19 of 20, as on the base.
+* The ECO's stray detector takes `m_axi_bready` from the register's own net,
+  since the buffered copy reaches met4, which the ECO keeps. That net now runs
+  about 250 um to the detector, and its input has the worst signal slew at
+  ss, 0.688 ns against the 0.75 ns limit (run 017).
+* The ECO's routing session checks the antennas of its ten nets but has no
+  repair. None broke the rule, and a fault would stop the step rather than
+  add a diode, for which the `cells_added` goal leaves room.
+* The ECO's goals were written before the first session of the patch and
+  route scripts and committed, unchanged, right after those first sessions
+  (commit 87a5053); no bound was changed afterwards.
+* The switch run finds a stray in an issue cycle with a train of strays, not
+  by forcing one, and fails if none lands there. A stray offered in reset is
+  not exercised.
+* The figure rows hold the base's figures, which the ECO's layout repeats to
+  0.01 ps. The root's phase at tt is 0.05 ps short of the rule and now has a
+  row; release 1.1.1 counted it as met on a figure rounded to 0.1 ps.
 
 ## Building and testing
 
@@ -233,19 +262,28 @@ stage measures the small clock gate leaves on the routed layout's own
 extraction at tt, makes those that lag larger, and puts delay cells ahead of
 the core reset synchronizer. Each of those
 checks runs once more on its bad inputs, on which it must fail, and so does
-the reader of the rows in `signoff/pending`. The run closes with a line
-`N passed, N failed`, and took 22 minutes on the build machine (CI of
-commit 21b968b, beside the release run).
+the reader of the rows in `signoff/pending`. It then runs the ECO's lock,
+design and bench checks on the patched copy, builds the ECO on the base's
+layout, proves its routed netlist equal to the copy's RTL and refutes the
+base's netlist against it, and runs the patched bench on the base RTL, which
+must fail, and on the patched RTL, where that step must fail. The run closes
+with a line `N passed, N failed, N open`, and took 29 minutes on the build
+machine (CI of commit e333036, beside the record run).
 
-`make signoff` runs the rest: it builds the hand-off views, starts the whole
-sign-off in the background, and meanwhile runs the model, abstract and clock
-checks, the zero-delay and timed switch runs, the scan shift and four-state
-simulations of the routed netlist, the figure steps of the clock and the
-switch runs, the SRAM-corner report and every bad input of those. The
-constraints check and its bad inputs follow the sign-off's report, and the
-power report takes the sign-off's activity. Every step either passes or
-fails, each closing line reads `N passed, N failed`, and `make signoff` exits
-with a failure if any step or the sign-off failed.
+`make signoff` runs the rest for the base and then for the ECO: it builds
+both layouts and their hand-off views, starts each configuration's whole
+sign-off in the background, and meanwhile runs on that layout the model,
+abstract and clock checks, the zero-delay and timed switch runs, the scan
+shift and four-state simulations of the routed netlist, the figure steps of
+the clock and the switch runs, the SRAM-corner report and every bad input of
+those. On the ECO it also runs the ECO's own steps: the equivalence of its
+routed netlist, the patched bench on the base RTL and the comparison of its
+clock figures with the base's (`make eco-clock-delta`, 1 ps at most), each
+with its bad input. The constraints check and its bad inputs follow each
+sign-off's report, and the power report takes its activity. A step passes,
+stays open (it passed only because a row excused its figure) or fails, each
+closing line reads `N passed, N failed, N open`, and `make signoff` exits
+with a failure if any step or either sign-off failed.
 
 A figure step judges one measured figure against a bound, given in the
 following table.
@@ -261,14 +299,18 @@ following table.
 The clock steps read the mode A sessions of the last clock check, one figure
 per corner (key `clock-root-phase-slow` and so on), and the depth step reads
 the log of the clock gate check and the excess step that of the model check.
-A figure that meets its rule passes, and the
-step asks for the removal of a row that still stands for it. A figure that
-misses its rule passes as open only where `signoff/pending` has a row for the
-key and the figure is no worse than the row's. A figure worse than its row, a
-missing row or a figure that cannot be read fails the step. A row holds the
-best figure that one built layout has reached, never the latest, and is
-never lowered to let a step pass; `make test-figure-bars` feeds the release
-1.1 figures to the slow-corner steps, which must fail them. Rows of the
+The clock check prints phases at 0.01 ps, and the simulator's pulses are
+read at 0.1 ps. A figure that clears its rule by at least its resolution
+passes, and the step asks for the removal of a row that still stands for
+it. A figure that misses its rule, or meets it within its resolution,
+passes as open only where `signoff/pending` has a row for the key and the
+figure is no worse than the row's. A figure worse than its row, a missing
+row, a row under its bar (the run 013 figure, held in `checks/figure.py`)
+or a figure that cannot be read fails the step. A row holds the figure of
+the best built layout that met every bar, and is never lowered to let a step
+pass. `make test-figure-bars` feeds the release 1.1 figures to the
+slow-corner steps and `make test-figure-floors` figures 0.1 ps under each
+row and rows under their bars, and every one of them must fail. Rows of the
 project's own hold a key without a colon, the figure in the step's unit (ns
 or levels) and the reason, for example
 
@@ -292,6 +334,12 @@ Every such row must read. Keys with a colon belong to the sign-off command.
 | `make switch-pulse-slow`, `make clock-sink-phase`, ... | one figure step, after the run that prints its figure |
 | `make report-sram-corners`, `make report-power` | SRAM paths with the cells' corner ratio, power by group per mode at tt and ff |
 | `make bench` | bench, coverage and mutants through the sign-off command |
+| `make eco-source`, `make eco-synth` | the patched copy of `rtl/` and `tb/` in `build/eco/src`, and its netlist |
+| `make eco-layout` | ECO 1 on a copy of the base's final database, its final views and parasitics in `build/eco/flow` |
+| `make eco-handoff` | the views of release 1.2 in `build/eco/handoff` |
+| `make eco-bench` | the ECO configuration's lock, design and bench checks |
+| `make eco-equiv-layout`, `make eco-bench-base`, `make eco-clock-delta` | the ECO's own steps |
+| `make eco-image` | picture of the ECO's gates and nets |
 
 Every result is rebuilt from the committed files, and `build/` is never
 committed. The project needs the installed sign-off command `signoff`, whose
@@ -312,7 +360,7 @@ Python 3. The invariant proofs run in Yosys.
 | `constraints/` | SDC of `mode_a`, `mode_b`, `shift` and the layout flow |
 | `flow/` | layout stages in OpenROAD Tcl and their settings |
 | `checks/` | floorplan, clock, abstract, model, constraints, SRAM and power checks, invariant proofs, flow gate |
-| `handoff/` | abstract, timing models and constraints of the release |
+| `handoff/` | abstract, timing models and constraints of release 1.2 in `release_1.2/` and of release 1.1.1 in `release_1.1.1/` |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, release notes, design review |
 | `runs/` | run table and records |
