@@ -141,6 +141,13 @@ A at tt is 311.3 mW and the drop 0.72%, as on the base. The worst signal
 slew at ss is now the stray detector's input from the ``m_axi_bready``
 register, 0.688 ns against 0.75 ns.
 
+The same checkout then ran the release runs. ``signoff run
+signoff/pamba_fbc.toml --release`` ended SIGNOFF PASS (31 checks, with the
+17 recorded figures) and exited with status 0 after 2829 s, and ``signoff
+run signoff/pamba_fbc_eco1.toml --release`` ended SIGNOFF PASS (32 checks,
+with its 17 recorded figures, ``frozen`` and its goals) and exited with
+status 0 after 3115 s.
+
 1.5 Open items
 --------------
 

@@ -30,8 +30,8 @@ their figures (``clock-sink-phase``, ``clock-root-phase``,
 ``switch-pulse-slow`` and ``switch-pulse-fast``). The own checks ran on both
 layouts in this run.
 
-The same checkout then ran ``signoff run --release`` on each configuration;
-section 6 gives the result.
+The same checkout then ran ``signoff run --release`` on each configuration,
+and both ended SIGNOFF PASS (section 6).
 
 1 ECO
 =====
@@ -314,7 +314,28 @@ run 016 exactly, and its views equal the committed views of 1.1.1.
 6 Release runs
 ==============
 
-The release runs of both configurations followed in the same checkout.
+The release runs of both configurations followed in the same checkout and
+ended as follows.
+
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed, 4 s
+   PASS  lock         3 of 3 items passed, 4 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pamba_fbc: 31 passed; not applicable: frozen, levels, faults
+   signoff --release exit status 0 after 2829 s
+
+   PASS  rebuilt      14 of 14 items passed, 7 s
+   PASS  lock         2 of 2 items passed, 7 s
+   PASS  frozen       10 of 10 items passed, 629 s
+   PASS  drc          3 of 3 items passed, 3097 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pamba_fbc-eco1: 32 passed; not applicable: levels, faults
+   signoff --release exit status 0 after 3115 s
+
+CI of the built commit, from a clean checkout in an empty environment while
+the record run used the machine, passed 30 of 30 steps in 1755 s.
 
 7 Not checked
 =============

@@ -136,7 +136,7 @@ where neither did.
      - 51.4% / 60.5%
    * - 017 base
      - release 1.1.1 rebuilt, clean checkout
-     - sign-off, PASS
+     - sign-off and release, PASS
      - +0.844
      - 0
      - +0.084
@@ -145,7 +145,7 @@ where neither did.
      - 51.4% / 60.5%
    * - 017 ECO
      - ECO 1 on the base's final database, 3 gates, 10 nets
-     - sign-off, PASS
+     - sign-off and release, PASS
      - +0.799
      - 0
      - +0.084

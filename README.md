@@ -44,8 +44,8 @@ project's own checks beside and after it. It ended **SIGNOFF PASS** for
 check among them), closed its own checks with `signoff: 15 passed, 0 failed,
 4 open`, `eco: 15 passed, 0 failed, 4 open`, `eco: 6 passed, 0 failed, 0
 open`, `signoff: 4 passed, 0 failed, 0 open` and `eco: 4 passed, 0 failed,
-0 open`, and exited with status 0 after 134 minutes. The release runs are
-given under Status.
+0 open`, and exited with status 0 after 134 minutes. The release runs of
+both configurations then ended SIGNOFF PASS (see Status).
 
 The ECO added 3 cells and removed, resized and moved none, and routed 10
 nets again, within its goals (5, 15, 0, 0 and 10). Every clock figure of
@@ -78,9 +78,11 @@ at ss 4.6250 ns, registers 4.5604 / 4.5964 / 4.6009 ns, pulse at ss
 asks of the leaves, the clock-pin slew and the reset removal change the base
 layout, which ECO 1 keeps frozen, and wait for the next base release.
 
-The same checkout then runs `signoff run --release` on each configuration,
-as run 017 records. At this commit those runs had not ended, and no
-release-run result is claimed here.
+The same checkout then ran `signoff run --release` on each configuration.
+`pamba_fbc` ended **SIGNOFF PASS** (31 checks, the 17 recorded figures
+among them) and exited with status 0 after 47 minutes, and `pamba_fbc-eco1`
+ended **SIGNOFF PASS** (32 checks, its 17 recorded figures, the frozen check
+and its goals among them) and exited with status 0 after 52 minutes.
 
 CI (`make ci`) of the built commit e333036, from a clean checkout in an empty
 environment, passed 30 of 30 steps in 1755 s (29 minutes) while the record
