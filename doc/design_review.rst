@@ -22,10 +22,9 @@ the clock duty work for that release gave L1 to L5. Release 1.1.1 was read
 in the same way, which gave findings M1 to M8. M1, M2, M5 and M7 are fixed in
 release 1.2, and M3, M4 and M6 change the base layout, which ECO 1 keeps
 frozen, so they stay open for the next base release. The plan of ECO 1 for
-release 1.2 gave N1 to N5, which stand at the end of the table and are
-distinct from the first plan's N1 to N3. Testbench runs are named by their
-``+test=NAME`` argument, and the project's own scripts by their folder or
-file. The fix column gives the design as built, or the planned fix where a
+release 1.2 gave P1 to P5, which stand at the end of the table. Testbench
+runs are named by their ``+test=NAME`` argument, and the project's own
+scripts by their folder or file. The fix column gives the design as built, or the planned fix where a
 finding is open.
 
 .. list-table::
@@ -734,7 +733,7 @@ finding is open.
        three corners and the heaviest clusters split, and gives their gate
        count and power.
      - Note
-   * - N1
+   * - P1
      - The plan defined the stray response at the wrong cycle. The response
        FIFO takes a burst's entry at the end of its issue cycle, so in the
        first cycle with ``m_axi_awvalid`` high the FIFO is not empty. A
@@ -750,19 +749,24 @@ finding is open.
        a burst's issue and its address and last W handshakes breaks AXI4
        and stays unspecified. The testbench offers strays only in cycles of
        the first kind.
-     - The ``switch`` run of the ECO's testbench, with a stray taken in an
-       issue cycle and one offered in SWITCH and taken in DRAINED, run 017
-   * - N2
+     - The ``switch`` run of the ECO's testbench, in which the issue-cycle
+       stray, forced by the memory model, and the stray offered in SWITCH
+       and taken in DRAINED are each the first stray after a reset of their
+       own and must set ``stat_error`` two cycles after they are taken. The
+       run fails on a copy of the patched RTL whose stray condition leaves
+       out the issue cycle (``make eco-bench-base``)
+   * - P2
      - The plan added a thirteenth bench run. The bench already had twelve,
        the most that the sign-off allows, and another bench counts at no
        release, so a new run would fail the design check of the ECO's configuration in CI and at
        sign-off.
      - High
      - The strays go into the ``switch`` run, which checks ``stat_error``
-       low before the first stray and high within 8 cycles after it.
+       low before each stray that is the first after a reset and high
+       exactly at the latency of the interface, section 4.3.
      - The design and bench checks of the ECO's configuration (``make
        eco-bench``), run 017
-   * - N3
+   * - P3
      - Not every new check could fail on the base. The base RTL already
        discards a stray response without changing a count or a frame, so
        the count and completion checks pass on it.
@@ -773,7 +777,7 @@ finding is open.
        regression checks.
      - ``make eco-bench-base``, and ``make test-eco-bench-base`` on the
        patched RTL, run 017
-   * - N4
+   * - P4
      - An antenna repair after the splice would route the held wires again.
        The base flow's antenna step ends with a detailed route of the whole
        design, which moves neighbours and clock trunks on met3 and met4, so
@@ -789,7 +793,7 @@ finding is open.
        held within 1 ps of the base's and against the rows.
      - The ``[frozen]`` check of the ECO's sign-off, ``make check-clock``
        and ``make eco-clock-delta`` on the ECO's layout, run 017
-   * - N5
+   * - P5
      - The plan kept one hand-off folder for two configurations. The ECO's
        views would
        overwrite the base's in ``build/handoff``, and the new gate on

@@ -404,6 +404,21 @@ response offered after a burst's issue cycle and before both its address and
 its last W beat have been accepted breaks AXI4, and the outcome is not
 specified.
 
+``stat_error`` follows a stray with a fixed latency. If the stray is taken in
+cycle n of ``core_clk``, that is, ``m_axi_bvalid`` and ``m_axi_bready`` are
+both high at the rising edge that ends cycle n, ``stat_error`` is still low in
+cycle n + 1 and is high from cycle n + 2 on. A response other than OKAY sets
+it with the same latency. ``stat_error`` then stays high until the next
+reset.
+
+Reset clears ``stat_error`` and drops ``m_axi_bready`` at once, so a stray
+offered while ``rst_n`` is low is not taken. ``m_axi_bready`` stays low after
+the reset ends, through start-up, so no response is taken in the first cycle
+after a reset. A stray offered during reset or start-up keeps waiting, is
+taken in the first cycle in which ``m_axi_bready`` is high, and sets
+``stat_error`` two cycles later, as above. Such a stray is the first response
+that the block takes after the reset, and it changes no count.
+
 Release 1.1.1 differs from this behaviour in the two points below.
 
 .. list-table::
@@ -412,7 +427,7 @@ Release 1.1.1 differs from this behaviour in the two points below.
 
    * - Item
      - Release 1.1.1
-     - Release 1.2
+     - Releases 1.2 and 1.2.1
    * - Bursts outstanding at most
      - 8
      - 6
