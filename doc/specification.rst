@@ -1693,20 +1693,28 @@ The frozen check does not count fillers as cells, so the fillers that give
 way to the new gates need no ``except`` entry. The patch lists them in
 ``build/eco/flow/eco_removed.txt``.
 
-Its goals were set from the patch before its first run. They allow the three
-gates and two diodes, at most three fillers under each added cell, and the
-ten nets whose pins change. The routing session has no antenna repair, so a
-diode would first need one, and the step fails on an antenna fault instead.
+The goals of release 1.2.1 were set from its patch and committed before its
+first layout session. They allow the five cells of the patch and one diode
+on each of the twelve nets whose pins change, which the routing session may
+place in free sites to mend an antenna fault. The patch removes, resizes and
+moves no cell.
 
 ==================  =====
 Goal                Bound
 ==================  =====
-``cells_added``     5
-``cells_removed``   15
+``cells_added``     17
+``cells_removed``   0
 ``cells_resized``   0
 ``cells_moved``     0
-``nets_rerouted``   10
+``nets_rerouted``   12
 ==================  =====
+
+The clock nets' wires on met4 and met5 are held by the frozen layers, and
+the ``clock_tree`` item holds the clock cells, their places and their sinks.
+Their wires on met1 to met3 are held in the routing session, where every net
+but the ECO's is special wiring that the router keeps, and the routing step
+fails if a clock net is among the nets that it routes. The
+``nets_rerouted`` goal then counts only the nets of the patch.
 
 The clock tree is judged by the ``[frozen]`` items. Coupling in the
 extraction can still move a clock figure slightly with every wire held, so

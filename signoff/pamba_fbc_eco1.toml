@@ -121,16 +121,23 @@ start  = "build/flow/7_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["via3", "met4", "via4", "met5"]
 
-# Bounds set from the patch before its first run: three gates and room for
-# one diode on each of their two inputs from the farthest nets; at most three
-# fillers under each added cell; ten nets whose pins change.
+# Bounds set from the patch of release 1.2.1 before its first session. Five
+# cells: the issue-limit gate, the stray detector, its two input buffers and
+# the OR gate ahead of the error register's hold buffer. The routing session
+# may add one diode on each of the twelve nets that it routes, and fails on
+# any fault left after that. The patch removes and resizes no cell and moves
+# none; the fillers that give way are not cells to this check. Twelve nets
+# change pins: the port net of m_axi_bvalid, the register net of
+# m_axi_bready, the FIFO gate's output, the net into the hold buffer, the
+# counter bits outstanding[2] and outstanding[1], the old D net of
+# candidate_valid, and five new nets.
 [[goal]]
 figure = "cells_added"
-max    = 5
+max    = 17
 
 [[goal]]
 figure = "cells_removed"
-max    = 15
+max    = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -142,7 +149,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 10
+max    = 12
 
 # ----------------------------------------------------------------------------
 # Hand-off views
