@@ -8,7 +8,7 @@
 
 The key has no colon, and the figure is in the rule's unit. Every such row
 must read, a key stands in one row only, and a row of a key with a bar
-holds a figure no lower than the bar.
+(figure_bars.tsv beside this script) holds a figure no lower than the bar.
 """
 import argparse
 import os
@@ -25,24 +25,47 @@ class Unreadable(Exception):
 # Bars
 # ----------------------------------------------------------------------------
 
-# Run 013 figures, held as floors under the rows of their keys. A clock
-# check phase is judged at the 0.01 ps that clock_latency.tcl prints. A
-# switch run's pulse is judged at 0.1 ps, the simulator's resolution there,
-# because the SDF holds each delay to 0.1 ps and the simulator keeps it on
-# the 100 fs step of the bench's timescale, not on the kit models' 1 ps.
-# A figure printed more coarsely is judged at its own print.
-BARS = {
-    #  key                         bar, ns   resolution, ns
-    "clock-root-phase-slow":     ("4.6036", "0.00001"),
-    "clock-root-phase-typical":  ("4.6265", "0.00001"),
-    "clock-root-phase-fast":     ("4.6236", "0.00001"),
-    "clock-sink-phase-slow":     ("4.5491", "0.00001"),
-    "clock-sink-phase-typical":  ("4.5908", "0.00001"),
-    "clock-sink-phase-fast":     ("4.5970", "0.00001"),
-    "switch-pulse-slow":         ("4.6049", "0.0001"),
-    "switch-pulse-fast":         ("4.6240", "0.0001"),
-}
-BARS = {key: (Decimal(bar), Decimal(step)) for key, (bar, step) in BARS.items()}
+# Run 013 figures, held as floors under the rows of their keys. A switch
+# run's pulse is judged at 0.1 ps although the simulator runs on the 100 fs
+# step of the bench's timescale, because the SDF holds each delay to 0.1 ps.
+# A figure printed more coarsely is judged at its own print. A key of a
+# family with bars (its name less the corner) must have a bar of its own.
+BARS_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "figure_bars.tsv")
+NUMBER = r"\d+(\.\d+)?"
+
+
+def read_bars(path):
+    if not os.path.exists(path):
+        raise Unreadable(f"no bars file {path}")
+    bars = {}
+    with open(path) as bars_in:
+        for number, line in enumerate(bars_in, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            where = f"{path} line {number}"
+            words = text.split(None, 4)
+            if len(words) < 5:
+                raise Unreadable(f"{where}: a bar needs a name, bar, unit, resolution and reason")
+            key, bar, unit, step, _ = words
+            if ":" in key or not re.fullmatch(NUMBER, bar) or not re.fullmatch(f"{NUMBER}|-", step):
+                raise Unreadable(f"{where}: bar of {key} does not read ({bar} {unit} {step})")
+            if key in bars:
+                raise Unreadable(f"{where}: {key} stands twice")
+            bars[key] = (Decimal(bar), unit, Decimal(0) if step == "-" else Decimal(step))
+    if not bars:
+        raise Unreadable(f"no bar in {path}")
+    return bars
+
+
+def bar_of(key, bars, path):
+    """The key's bar, unit and resolution, or None for a key of no family
+    with bars."""
+    if key in bars:
+        return bars[key]
+    if "-" in key and any(name.rsplit("-", 1)[0] == key.rsplit("-", 1)[0] for name in bars):
+        raise Unreadable(f"no bar for {key} in {path}")
+    return None
 
 
 def printed_step(figure):
@@ -57,7 +80,7 @@ def in_ps(value):
 # Rows
 # ----------------------------------------------------------------------------
 
-def read_rows(path):
+def read_rows(path, bars, bars_path):
     rows = {}
     if not os.path.exists(path):
         return rows
@@ -77,8 +100,9 @@ def read_rows(path):
                 raise Unreadable(f"{where}: row {key} has no readable figure ({figure})")
             if key in rows:
                 raise Unreadable(f"{where}: row {key} stands twice")
-            if key in BARS and Decimal(figure) < BARS[key][0]:
-                raise Unreadable(f"{where}: row {key} holds {figure}, under its bar {BARS[key][0]}")
+            bar = bar_of(key, bars, bars_path)
+            if bar and Decimal(figure) < bar[0]:
+                raise Unreadable(f"{where}: row {key} holds {figure}, under its bar {bar[0]}")
             rows[key] = (Decimal(figure), reason)
     return rows
 
@@ -117,26 +141,33 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--newer", nargs="+", help="inputs that the log must be newer than")
     parser.add_argument("--bar", action="store_true", help="print the key's bar alone")
+    parser.add_argument("--bars", default=BARS_FILE, help="bars of the keys")
     args = parser.parse_args()
     key = args.key
 
+    try:
+        bars = read_bars(args.bars)
+    except Unreadable as problem:
+        print(f"{key or 'rows'}: {problem}: FAIL")
+        return 1
+
     if args.bar:
-        if key not in BARS:
+        if key not in bars:
             print(f"{key}: no bar: FAIL")
             return 1
-        print(BARS[key][0])
+        print(bars[key][0])
         return 0
 
     # rows alone
     if key is None:
         try:
-            rows = read_rows(args.pending)
+            rows = read_rows(args.pending, bars, args.bars)
         except Unreadable as problem:
             print(f"rows: {problem}: FAIL")
             return 1
         # A row holds no unit, so its figure is printed bare
         for row_key, (figure, _) in sorted(rows.items()):
-            bar = f", bar {BARS[row_key][0]}" if row_key in BARS else ""
+            bar = f", bar {bars[row_key][0]}" if row_key in bars else ""
             print(f"rows: {row_key} {figure}{bar}")
         print(f"rows: {len(rows)} rows of the project's own in {args.pending}: pass")
         return 0
@@ -144,8 +175,11 @@ def main():
     if ":" in key or None in (args.log, args.pattern) or (args.least, args.most) == (None, None):
         parser.error("a key without a colon, --log, --pattern and --at-least or --at-most are needed")
     try:
-        rows = read_rows(args.pending)
+        rows = read_rows(args.pending, bars, args.bars)
         figure = read_figure(args.log, args.pattern, args.newer)
+        bar = bar_of(key, bars, args.bars)
+        if bar and bar[1] != args.unit:
+            raise Unreadable(f"bar in {bar[1]} in {args.bars}, figure in {args.unit}")
     except Unreadable as problem:
         print(f"{key}: {problem}: FAIL")
         return 1
@@ -159,10 +193,10 @@ def main():
     # A margin under the figure's resolution shows nothing either way
     text = f"{key}: {figure} {args.unit}, rule {side} {bound} {args.unit}"
     step = Decimal(0)
-    if key in BARS:
-        bar, step = BARS[key]
-        step = max(step, printed_step(figure))
-        text = f"{key}: {figure} {args.unit} at {in_ps(step)} resolution, rule {side} {bound} {args.unit}, bar {bar} {args.unit}"
+    if bar:
+        step = max(bar[2], printed_step(figure))
+        text = (f"{key}: {figure} {args.unit} at {in_ps(step)} resolution, rule {side} {bound} {args.unit}, "
+                f"bar {bar[0]} {args.unit}")
     meets = margin >= step
 
     row = rows.get(key)

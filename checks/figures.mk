@@ -37,7 +37,10 @@ switch-pulse-slow switch-pulse-fast: switch-pulse-%:
 
 # A row whose figure does not read must fail the row reader and every step
 # that reads the rows. A figure held to an upper bound must fail when it is
-# above its row and stay open when it equals it.
+# above its row and stay open when it equals it. A root phase at exactly its
+# rule is within the resolution, so it must fail the step when the rows hold
+# none for it. A missing bars file, a bar that does not read and a key of a
+# barred family without a bar must fail too.
 FIGURE_UPPER = python3 checks/figure.py gate-enable-depth --log $(FIGURE_WORK)/test/upper.$(1).log \
                --pattern '^gate-enable-depth: figure of a step ([0-9]+) levels' --at-most 2 --unit levels \
                --pending $(FIGURE_WORK)/test/upper_rows > $(FIGURE_WORK)/test/upper.$(1).out 2>&1
@@ -68,7 +71,31 @@ test-figure-rows:
 	    $(FIGURE_WORK)/test/upper.6.out || { cat $(FIGURE_WORK)/test/upper.6.out; echo "$@: the upper bound failed for another reason"; exit 1; }
 	@$(call FIGURE_UPPER,5) && grep -q "^gate-enable-depth: .* no worse than the row's 5 levels: open" $(FIGURE_WORK)/test/upper.5.out || \
 	    { cat $(FIGURE_WORK)/test/upper.5.out; echo "$@: a figure equal to its row did not stay open"; exit 1; }
-	@cat $(FIGURE_WORK)/test/rows.log $(FIGURE_WORK)/test/step.log $(FIGURE_WORK)/test/upper.6.out $(FIGURE_WORK)/test/upper.5.out
+	@rule=$(patsubst typical:%,%,$(filter typical:%,$(CLOCK_ROOT_PHASE))); out=$(FIGURE_WORK)/test/at_rule; \
+	[ -n "$$rule" ] || { echo "$@: clock-root-phase has no rule at typical"; exit 1; }; \
+	mkdir -p $$out; touch -d '1 minute ago' $$out/input; \
+	awk '$$1 != "clock-root-phase-typical"' $(FIGURE_ROWS) > $$out/rows; \
+	echo "mode_a typical: shortest phase at the root's output $${rule}0 ns, figure of a test" > $$out/clock_latency.mode_a.typical.log; \
+	if FIGURE_OPEN_MARKS= $(MAKE) --no-print-directory clock-root-phase FIGURE_ROWS=$$out/rows CLOCK_LOGS=$$out \
+	        CLOCK_DEF=$$out/input CLOCK_ROOT_PHASE=typical:$$rule > $$out.out 2>&1; then \
+	    cat $$out.out; echo "$@: a figure at its rule passed without a row"; exit 1; \
+	fi; \
+	grep -q "^clock-root-phase-typical: $${rule}0 ns .*, rule at least $$rule ns, .*: not shown to meet it, since 0\.0* ns over it is within the resolution, no row in $$out/rows: FAIL$$" $$out.out || \
+	    { cat $$out.out; echo "$@: the figure at its rule failed for another reason"; exit 1; }
+	@test=$(FIGURE_WORK)/test; status=0; \
+	sed 's/^\(switch-pulse-fast[[:space:]]*\)[0-9.]*/\14.62.40/' checks/figure_bars.tsv > $$test/bars.unread.tsv; \
+	grep -v '^clock-sink-phase-fast[[:space:]]' checks/figure_bars.tsv > $$test/bars.missing.tsv; \
+	python3 checks/figure.py --pending $(FIGURE_ROWS) --bars $$test/bars.none.tsv > $$test/bars.none.out 2>&1 && status=1; \
+	python3 checks/figure.py --pending $(FIGURE_ROWS) --bars $$test/bars.unread.tsv > $$test/bars.unread.out 2>&1 && status=1; \
+	python3 checks/figure.py clock-sink-phase-fast --log $$test/figure.log --pattern '^clock-sink-phase-fast: figure of a step ([0-9.]+) ns' \
+	    --at-least 4.5708 --pending $$test/upper_rows --bars $$test/bars.missing.tsv > $$test/bars.missing.out 2>&1 && status=1; \
+	grep -q "^rows: no bars file $$test/bars.none.tsv: FAIL$$" $$test/bars.none.out || status=1; \
+	grep -q "^rows: $$test/bars.unread.tsv line [0-9]*: bar of switch-pulse-fast does not read (4.62.40 ns .*): FAIL$$" $$test/bars.unread.out || status=1; \
+	grep -q "^clock-sink-phase-fast: no bar for clock-sink-phase-fast in $$test/bars.missing.tsv: FAIL$$" $$test/bars.missing.out || status=1; \
+	[ $$status = 0 ] || { cat $$test/bars.none.out $$test/bars.unread.out $$test/bars.missing.out; echo "$@: a bad bars file did not fail as expected"; exit 1; }
+	@cat $(FIGURE_WORK)/test/rows.log $(FIGURE_WORK)/test/step.log $(FIGURE_WORK)/test/upper.6.out $(FIGURE_WORK)/test/upper.5.out \
+	    $(FIGURE_WORK)/test/bars.none.out $(FIGURE_WORK)/test/bars.unread.out $(FIGURE_WORK)/test/bars.missing.out
+	@grep -h '^clock-root-phase-typical: ' $(FIGURE_WORK)/test/at_rule.out
 	@echo "$@: pass, a row without a readable figure fails the reader and a step, and a figure above its row fails the upper bound"
 
 # The slow-corner figures of the release 1.1 layout (tests/cases/release_1_1)
