@@ -194,16 +194,18 @@ endef
 # signoff/pending and the corner rule of the written constraints. The depth
 # step reads the gate check's log, so it follows it. ECO 1 follows with the
 # lock, design and bench checks of its configuration, its layout on the
-# base's, the equivalence of its routed netlist, and the patched bench on
-# the base RTL, each with its bad input. The clock check, the hand-off
-# views, the layout simulations and the timed switch runs of both layouts
-# belong to make signoff.
+# base's with the flow gate, the splice cases, the equivalence of its routed
+# netlist, the patched bench on the base RTL and on a wrong stray condition,
+# and the port-arc comparison's bad inputs. The clock check, the hand-off
+# views and their port-arc comparison, the layout simulations and the timed
+# switch runs of both layouts belong to make signoff.
 CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows test-figure-bars test-handoff-corner bench \
             check-invariants test-invariants synth \
             check-gate-enables gate-enable-depth test-gate-enables \
             flow-final flow-parasitics early check-floorplan test-floorplan-check flow-gate test-flow-gate \
             test-fold-clock-gates equiv-layout test-equiv-layout \
-            eco-bench eco-layout eco-equiv-layout test-eco-equiv-layout eco-bench-base test-eco-bench-base
+            eco-bench eco-layout eco-flow-gate test-eco-splice test-eco-route-markers eco-equiv-layout test-eco-equiv-layout \
+            eco-bench-base test-eco-bench-base test-eco-arc-compare
 
 ci:
 	$(call run_steps,$(CI_STEPS),,ci)
@@ -281,7 +283,7 @@ ECO_SIGNOFF_CHECKS := $(subst sim-layout,sim,$(SIGNOFF_CHECKS))
 # words above, under which the base's stages would be built in the ECO's
 # folder
 ECO_OWN_CHECKS := eco-equiv-layout test-eco-equiv-layout eco-bench-base test-eco-bench-base \
-                  eco-clock-delta test-eco-clock-delta
+                  eco-clock-delta test-eco-clock-delta eco-arc-compare test-eco-arc-compare
 
 eco-handoff: eco-parasitics
 	$(MAKE) -o flow-parasitics handoff HANDOFF_CHECKS= FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_DIR=$(ECO_HANDOFF)

@@ -93,6 +93,8 @@ proc buffer_chain {net} {
 
 # Whether a net has wires or vias on met4 or above
 proc above_met3 {net} {
+    global db
+    set top_level [[[$db getTech] findLayer met3] getRoutingLevel]
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return 0
@@ -107,7 +109,7 @@ proc above_met3 {net} {
         } else {
             set layer [$shape getTechLayer]
         }
-        if {[$layer getRoutingLevel] > 3} {
+        if {[$layer getRoutingLevel] > $top_level} {
             return 1
         }
     }
@@ -125,36 +127,55 @@ foreach bit {0 1 2 3} {
 set outstanding_1 [pin_net [register $writer.outstanding\[1\]] Q]
 set outstanding_2 [pin_net [register $writer.outstanding\[2\]] Q]
 
-# m_axi_bvalid enters through one input buffer
+# The detector takes m_axi_bvalid from the port net, ahead of the input
+# buffer, so that the buffer's load and the port's paths stay as they were
 set bvalid_port [[$block findBTerm m_axi_bvalid] getNet]
 set port_loads  [$bvalid_port getITerms]
 if {[llength $port_loads] != 1} {
     error "m_axi_bvalid has [llength $port_loads] loads, one input buffer expected"
 }
-set bvalid [output_net [[lindex $port_loads 0] getInst]]
+set bvalid_buffer [[lindex $port_loads 0] getInst]
 
 # The response FIFO holds an entry and bready is high: (count != 0) && bready
 lassign [gate_of $count_nets] occupied_gate bready_name
 set occupied [output_net $occupied_gate]
 
-# bready reaches that gate through buffers. The new gate takes the copy
-# nearest to it whose wiring stays on met3 and below, since the layers above
-# are frozen and a rerouted net keeps to met1 to met3.
+# bready reaches that gate through buffers whose last copy also drives the
+# port's output buffer and is wired on met4, which the ECO keeps. The
+# detector takes bready at the port's end, through a buffer of its own on
+# the port net, so that the register and its buffers drive what they did.
 set chain [buffer_chain [$block findNet $bready_name]]
 if {[lindex $chain 0] ne [pin_net $bready_flop Q]} {
     error "[plain_name $occupied_gate] takes $bready_name, which m_axi_bready does not drive"
 }
-set bready {}
-foreach net [lreverse $chain] {
-    if {![above_met3 $net]} {
-        set bready $net
-        break
+set bready_port [[$block findBTerm m_axi_bready] getNet]
+set bready_buffer {}
+foreach iterm [$bready_port getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set bready_buffer [$iterm getInst]
     }
 }
-if {$bready eq ""} {
-    error "every copy of m_axi_bready is wired above met3"
+if {$bready_buffer eq "" || [llength [$bready_port getITerms]] != 1} {
+    error "m_axi_bready is not driven by an output buffer alone"
 }
-stage_log "bready taken from [$bready getName], [llength $chain] nets from the register"
+if {[pin_net $bready_buffer A] ne [lindex $chain end]} {
+    error "[plain_name $bready_buffer] does not take the copy of m_axi_bready that feeds [plain_name $occupied_gate]"
+}
+
+# The error register's next value reaches it through a hold buffer. The OR
+# takes that buffer's place in the path, since any gate in series would move
+# the m_axi_bresp arcs, and the buffer's output is left open.
+set error_net    [pin_net $error_flop D]
+set error_driver {}
+foreach iterm [$error_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set error_driver [$iterm getInst]
+    }
+}
+if {$error_driver eq "" || ![string match *buf_* [[$error_driver getMaster] getName]]} {
+    error "the D pin of [plain_name $error_flop] is not driven by a buffer"
+}
+stage_log "error_pulse taken from the input of [plain_name $error_driver]"
 
 # ----------------------------------------------------------------------------
 # Free sites
@@ -211,11 +232,12 @@ proc covered {cover x1 y1 x2 y2} {
     return $count
 }
 
-# A new cell replaces a run of abutting fillers in one row whose widths add
-# up to its own, the nearest to the given point with the fewest fillers. The
+# A new cell replaces a run of abutting fillers in one row at least as wide
+# as itself, the nearest to the given point with the fewest fillers, and the
+# final stage fills what is left of the run. The
 # router keeps every other wire, so each met1 or li1 shape over the run,
-# which may shut a pin in, counts as a few microns more distance.
-set shape_cost [um 8]
+# which may shut a pin in, counts as 30 um more distance.
+set shape_cost [um 30]
 proc filler_run {master x y cover} {
     global block shape_cost
     set width  [$master getWidth]
@@ -241,25 +263,22 @@ proc filler_run {master x y cover} {
             set start [lindex $fillers $first 0]
             set end $start
             set run {}
-            for {set next $first} {$next < $count && [llength $run] < 3} {incr next} {
+            for {set next $first} {$next < $count && [llength $run] < 5} {incr next} {
                 lassign [lindex $fillers $next] fx fw inst
                 if {$fx != $end} {
                     break
                 }
                 lappend run $inst
                 set end [expr {$fx + $fw}]
-                if {$end - $start == $width} {
+                if {$end - $start >= $width} {
                     set centre [expr {$start + $width / 2}]
-                    set shapes [covered $cover $start $fy $end [expr {$fy + $height}]]
+                    set shapes [covered $cover $start $fy [expr {$start + $width}] [expr {$fy + $height}]]
                     set score [list [expr {abs($centre - $x) + abs($fy - $y) + $shapes * $shape_cost}] \
                                     [llength $run] $shapes]
                     if {$best eq "" || [score_less $score $best_score]} {
                         set best [list $start $fy $run]
                         set best_score $score
                     }
-                    break
-                }
-                if {$end - $start > $width} {
                     break
                 }
             }
@@ -286,16 +305,24 @@ proc score_less {score best} {
     return 0
 }
 
-# Centre of the cells on the given nets
-proc centre_of {nets} {
+# Centre of the given cells and of the cells on the given nets
+proc centre_of {objects} {
+    set insts {}
+    foreach object $objects {
+        if {[$object getTypeName] eq "dbNet"} {
+            foreach iterm [$object getITerms] {
+                lappend insts [$iterm getInst]
+            }
+        } else {
+            lappend insts $object
+        }
+    }
     set xs {}
     set ys {}
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
@@ -315,7 +342,7 @@ foreach inst [$block getInsts] {
 
 set target_x {}
 set target_y {}
-foreach flop [list $candidate $error_flop $bready_flop] {
+foreach flop [list $candidate $error_flop $bready_buffer $bvalid_buffer] {
     lassign [$flop getLocation] x y
     lappend target_x $x
     lappend target_y $y
@@ -369,38 +396,60 @@ proc output_net_mterm {master} {
     error "[$master getName] has no output"
 }
 
-# The flop's D pin moves to a new net that the gate will drive
-proc split_d_pin {flop} {
+# The cell's input pin moves to a new net that the gate will drive
+proc split_pin {inst pin_name} {
     global block changed_nets
-    set pin [$flop findITerm D]
+    set pin [$inst findITerm $pin_name]
     set old [$pin getNet]
-    set kept [$flop isDoNotTouch]
-    $flop setDoNotTouch 0
-    set new [odb::dbNet_create $block eco_[string map {. _ \[ _ \] _ $ _} [plain_name $flop]]_d]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set name [string map {. _ \[ _ \] _ $ _} [plain_name $inst]]_[string tolower $pin_name]
+    set new [odb::dbNet_create $block eco_$name]
     $pin disconnect
     $pin connect $new
-    $flop setDoNotTouch $kept
+    $inst setDoNotTouch $kept
     dict set changed_nets [$old getName] $old
     return [list $old $new]
 }
 
 # Issue limit: candidate_valid is also held while outstanding >= 6
-lassign [split_d_pin $candidate] held_before held_after
-# Each gate stands by the cells of its slowest input, so that the counters
-# and bready, whose registers have time to spare, take the longer wires
+lassign [split_pin $candidate D] held_before held_after
+# Each gate stands by the cells of its slowest input, so that the counters,
+# whose registers have time to spare, take the longer wires
 add_gate eco_issue_limit sky130_fd_sc_hd__a21boi_1 \
     [list A1 $outstanding_2 A2 $outstanding_1 B1_N $held_before] $held_after \
     [list $held_before $held_after]
 
-# Stray response: bvalid && bready with the response FIFO empty
-set stray [odb::dbNet_create $block eco_response_stray]
-add_gate eco_stray_detect sky130_fd_sc_hd__and3b_1 \
-    [list A_N $occupied B $bvalid C $bready] $stray \
-    [list $bvalid]
-lassign [split_d_pin $error_flop] error_before error_after
-add_gate eco_stray_error sky130_fd_sc_hd__or2_1 \
-    [list A $error_before B $stray] $error_after \
-    [list $error_before $error_after]
+# Stray response: bvalid && bready with the response FIFO empty. The bvalid
+# copy goes through a delay cell, because a path from the port shorter than
+# its others would raise the port's hold requirement.
+set bvalid_copy [odb::dbNet_create $block eco_bvalid]
+add_gate eco_bvalid_tap sky130_fd_sc_hd__dlygate4sd3_1 \
+    [list A $bvalid_port] $bvalid_copy \
+    [list $bvalid_buffer]
+set bready_copy [odb::dbNet_create $block eco_bready]
+add_gate eco_bready_tap sky130_fd_sc_hd__buf_2 \
+    [list A $bready_port] $bready_copy \
+    [list $bready_buffer]
+set unanswered [odb::dbNet_create $block eco_response_unanswered]
+add_gate eco_stray_detect sky130_fd_sc_hd__and2b_1 \
+    [list A_N $occupied B $bvalid_copy] $unanswered \
+    [list $occupied_gate $bvalid_buffer]
+
+# Error: the old next value ORed with unanswered && bready. The A21O takes
+# the hold buffer's place in the path, since a gate in series would move the
+# m_axi_bresp arcs by its whole delay. The buffer is left as a load on the D
+# net with its output open, because the patch removes no cell.
+set error_before [pin_net $error_driver A]
+set kept [$error_driver isDoNotTouch]
+$error_driver setDoNotTouch 0
+[$error_driver findITerm X] disconnect
+[$error_driver findITerm A] disconnect
+[$error_driver findITerm A] connect $error_net
+$error_driver setDoNotTouch $kept
+add_gate eco_stray_error sky130_fd_sc_hd__a21o_1 \
+    [list A1 $unanswered A2 $bready_copy B1 $error_before] $error_net \
+    [list $error_flop]
 close $report
 
 # Start cells return to their own status, but for the fillers that gave way

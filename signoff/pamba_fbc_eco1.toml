@@ -122,15 +122,15 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["via3", "met4", "via4", "met5"]
 
 # Bounds set from the patch of release 1.2.1 before its first session. Five
-# cells: the issue-limit gate, the stray detector, its two input buffers and
-# the OR gate ahead of the error register's hold buffer. The routing session
-# may add one diode on each of the twelve nets that it routes, and fails on
-# any fault left after that. The patch removes and resizes no cell and moves
+# cells: the issue-limit gate, the stray detector, a buffer of its own on
+# each of the m_axi_bvalid and m_axi_bready port nets, and the A21O that
+# takes the error register's hold buffer's place. The routing session may
+# add one diode on each of the twelve nets that it routes, and fails on any
+# fault left after that. The patch removes and resizes no cell and moves
 # none; the fillers that give way are not cells to this check. Twelve nets
-# change pins: the port net of m_axi_bvalid, the register net of
-# m_axi_bready, the FIFO gate's output, the net into the hold buffer, the
-# counter bits outstanding[2] and outstanding[1], the old D net of
-# candidate_valid, and five new nets.
+# change pins: the two port nets, the FIFO gate's output, the error path's
+# old net and the register's D net, the counter bits outstanding[2] and
+# outstanding[1], the old D net of candidate_valid, and four new nets.
 [[goal]]
 figure = "cells_added"
 max    = 17
@@ -155,18 +155,18 @@ max    = 12
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views of release 1.2 are the hand-off; make eco-handoff builds them
+# The views of release 1.2.1 are the hand-off; make eco-handoff builds them
 # again from the ECO's layout.
 [[rebuilt]]
-committed = "handoff/release_1.2/pamba_fbc.lef"
+committed = "handoff/release_1.2.1/pamba_fbc.lef"
 built     = "build/eco/handoff/pamba_fbc.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1.2/*.lib"
+committed = "handoff/release_1.2.1/*.lib"
 built     = "build/eco/handoff/*.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1.2/*.sdc"
+committed = "handoff/release_1.2.1/*.sdc"
 built     = "build/eco/handoff/*.sdc"
 
 # ----------------------------------------------------------------------------

@@ -9,8 +9,8 @@ if {![info exists pamba_fbc_corner]} {
     error "pamba_fbc.mode_b.sdc: set pamba_fbc_corner to slow, typical or fast first"
 }
 set pamba_fbc_reference_pins {
-    slow     {g_lane[1].u_lane.tile_store[927]$_DFF_P_/CLK}
-    typical  {g_lane[3].u_lane.code_buffer[95]$_DFF_P_/CLK}
+    slow     {g_lane[2].u_lane.tile_store[978]$_DFF_P_/CLK}
+    typical  {u_verify.g_slice[3].u_slice.held[88]$_DFF_P_/CLK}
     fast     {g_lane[0].u_lane.code_buffer[813]$_DFF_P_/CLK}
 }
 if {![dict exists $pamba_fbc_reference_pins $pamba_fbc_corner]} {

@@ -9,7 +9,7 @@ if {![info exists pamba_fbc_corner]} {
     error "pamba_fbc.mode_a.sdc: set pamba_fbc_corner to slow, typical or fast first"
 }
 set pamba_fbc_reference_pins {
-    slow     {g_lane[1].u_lane.tile_store[927]$_DFF_P_/CLK}
+    slow     {g_lane[2].u_lane.tile_store[978]$_DFF_P_/CLK}
     typical  {u_verify.g_slice[3].u_slice.held[88]$_DFF_P_/CLK}
     fast     {g_lane[0].u_lane.u_coder.stage_first[0]$_DFF_PP0_/CLK}
 }

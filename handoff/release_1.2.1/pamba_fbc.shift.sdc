@@ -9,7 +9,7 @@ if {![info exists pamba_fbc_corner]} {
     error "pamba_fbc.shift.sdc: set pamba_fbc_corner to slow, typical or fast first"
 }
 set pamba_fbc_reference_pins {
-    slow     {g_lane[2].u_lane.tile_store[364]$_DFF_P_/CLK}
+    slow     {g_lane[2].u_lane.tile_store[978]$_DFF_P_/CLK}
     typical  {g_lane[3].u_lane.code_buffer[95]$_DFF_P_/CLK}
     fast     {g_lane[0].u_lane.code_buffer[166]$_DFF_P_/CLK}
 }
