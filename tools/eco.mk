@@ -69,10 +69,10 @@ eco-patch: flow-final
 	    $(ECO_ENV) FLOW_BUILD=$(FLOW_BUILD) $(PNR) -exit eco/patch.tcl,$(ECO_FLOW)/eco_patched.def)
 
 eco-route: eco-patch
-	$(call eco_step,eco_route,eco/hold_nets.py eco/route.tcl eco/splice.py flow/settings.tcl $(ECO_FLOW)/eco_patched.def $(ECO_FLOW)/eco_nets.txt,\
+	$(call eco_step,eco_route,eco/hold_nets.py eco/route.tcl eco/markers.tcl eco/splice.py flow/settings.tcl $(ECO_FLOW)/eco_patched.def $(ECO_FLOW)/eco_nets.txt $(KIT_TECH_LEF),\
 	    python3 eco/hold_nets.py $(ECO_FLOW)/eco_patched.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_scratch.def && \
 	    $(ECO_ENV) $(PNR) -exit eco/route.tcl && \
-	    python3 eco/splice.py $(ECO_FLOW)/eco_patched.def $(ECO_FLOW)/eco_scratch_routed.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_spliced.def && \
+	    python3 eco/splice.py --tech-lef $(KIT_TECH_LEF) $(ECO_FLOW)/eco_patched.def $(ECO_FLOW)/eco_scratch_routed.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_spliced.def && \
 	    rm -f $(ECO_FLOW)/eco_scratch.def $(ECO_FLOW)/eco_scratch_routed.def,$(ECO_FLOW)/eco_spliced.def)
 
 # After the splice only the final stage's fill and checks and the
@@ -104,12 +104,17 @@ eco-equiv-layout: eco-final
 	$(MAKE) -o $(ECO_SYNTH_NETLIST) eqcheck-synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    EQCHECK_NETLIST=$(ECO_DIR)/eqcheck/fold/7_final.v EQCHECK_DIR=$(ECO_DIR)/eqcheck/layout $(EQUIV_LAYOUT_WORDS)
 
-# Bad input: the base's routed netlist, without the ECO's gates, must be
+# Bad inputs: the base's routed netlist, without the ECO's gates, and the
+# ECO's routed netlist with its issue-limit gate bypassed must both be
 # refuted against the copy's RTL
 .PHONY: test-eco-equiv-layout
 
 test-eco-equiv-layout: eco-final
-	@mkdir -p $(ECO_DIR)/eqcheck/fold_base
+	@mkdir -p $(ECO_DIR)/eqcheck/fold_base $(ECO_DIR)/eqcheck/fold_bypass
 	python3 checks/fold_clock_gates.py $(FLOW_BUILD)/7_final.v $(ECO_DIR)/eqcheck/fold_base/7_final.v
 	$(MAKE) -o $(ECO_SYNTH_NETLIST) eqcheck-synth SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_EXPECT=different \
 	    EQCHECK_NETLIST=$(ECO_DIR)/eqcheck/fold_base/7_final.v EQCHECK_DIR=$(ECO_DIR)/eqcheck/layout_base $(EQUIV_LAYOUT_WORDS)
+	python3 tests/cases/eco_bypass_issue_limit.py $(ECO_FLOW)/7_final.v $(ECO_DIR)/eqcheck/fold_bypass/bypassed.v
+	python3 checks/fold_clock_gates.py $(ECO_DIR)/eqcheck/fold_bypass/bypassed.v $(ECO_DIR)/eqcheck/fold_bypass/7_final.v
+	$(MAKE) -o $(ECO_SYNTH_NETLIST) eqcheck-synth SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_EXPECT=different \
+	    EQCHECK_NETLIST=$(ECO_DIR)/eqcheck/fold_bypass/7_final.v EQCHECK_DIR=$(ECO_DIR)/eqcheck/layout_bypass $(EQUIV_LAYOUT_WORDS)
