@@ -44,7 +44,7 @@ model-test:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py build/cases > /dev/null
-	diff -r -q build/cases tests/cases --exclude='*.py' --exclude='*.patch' --exclude=__pycache__ --exclude=release_1_1
+	diff -r -q build/cases tests/cases --exclude='*.py' --exclude='*.patch' --exclude='*.tcl' --exclude=__pycache__ --exclude=release_1_1
 
 # ----------------------------------------------------------------------------
 # Bench, coverage and mutants
