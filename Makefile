@@ -283,7 +283,7 @@ ECO_SIGNOFF_CHECKS := $(subst sim-layout,sim,$(SIGNOFF_CHECKS))
 # words above, under which the base's stages would be built in the ECO's
 # folder
 ECO_OWN_CHECKS := eco-equiv-layout test-eco-equiv-layout eco-bench-base test-eco-bench-base \
-                  eco-clock-delta test-eco-clock-delta eco-arc-compare test-eco-arc-compare
+                  test-eco-equiv-bypass eco-clock-delta test-eco-clock-delta eco-arc-compare test-eco-arc-compare
 
 eco-handoff: eco-parasitics
 	$(MAKE) -o flow-parasitics handoff HANDOFF_CHECKS= FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_DIR=$(ECO_HANDOFF)
