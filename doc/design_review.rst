@@ -22,7 +22,9 @@ the clock duty work for that release gave L1 to L5. Release 1.1.1 was read
 in the same way, which gave findings M1 to M8. M1, M2, M5 and M7 are fixed in
 release 1.2, and M3, M4 and M6 change the base layout, which ECO 1 keeps
 frozen, so they stay open for the next base release. The plan of ECO 1 for
-release 1.2 gave P1 to P5, which stand at the end of the table. Testbench
+release 1.2 gave P1 to P5. Release 1.2 was read again as an integrator
+reads a hand-off, which gave Q1 to Q8 for release 1.2.1. Q8 joins M3, M4, M6
+and M8 for the next base release. Testbench
 runs are named by their ``+test=NAME`` argument, and the project's own
 scripts by their folder or file. The fix column gives the design as built, or the planned fix where a
 finding is open.
@@ -806,3 +808,86 @@ finding is open.
        which are the hand-off. The base's ``[[rebuilt]]`` entries point at
        the views of release 1.1.1 in ``handoff/release_1.1.1/``.
      - The ``rebuilt`` check of both configurations, run 017
+   * - Q1
+     - An output arc moved without notice. The stray detector took
+       ``m_axi_bready`` from the register's own net, which then ran about
+       250 um and carried 50 fF, so the clock-to-output grew by 0.74 ns at
+       ss, and the net had the new worst signal slew (0.688 ns). The
+       ``m_axi_bvalid`` tap loaded its input buffer, and the new short path
+       to ``error_pulse`` raised the port's hold value by 0.215 ns at ss.
+     - High
+     - The detector takes each port net through a buffer of its own, a
+       delay cell beside the ``m_axi_bvalid`` input buffer and a buffer
+       beside the ``m_axi_bready`` output buffer. ``make eco-arc-compare``
+       compares every port arc of the ECO's models with release 1.1.1's and
+       fails on a move over 50 ps. The ``m_axi_bresp`` arcs stay over it,
+       since the stray must be ORed into their only path (Pamba-FBC
+       Specification, section 16.2).
+     - ``make eco-arc-compare`` and ``make test-eco-arc-compare``, run 018;
+       on the views of release 1.2 the comparison fails at 740.43 ps
+   * - Q2
+     - Only the first stray was checked. ``stat_error`` holds until reset,
+       and the switch run had no reset between its nine strays, so the
+       issue-cycle stray, the stray held in SWITCH and every SLVERR stray
+       were never shown to set it, and no stray was offered in reset. The
+       interface gave no latency.
+     - High
+     - Interface section 4.3 gives a latency of two cycles and the rules
+       around reset. The switch run has six parts, each opened by a reset,
+       whose first stray is of one kind, the issue-cycle stray forced by
+       the memory model, and each must give ``stat_error`` exactly at the
+       latency.
+     - The ``switch`` run, ``make eco-bench-base`` (each kind fails on the
+       base RTL, the issue-cycle stray on the wrong stray condition), run
+       018
+   * - Q3
+     - The six-burst limit was checked as a ceiling only, and the
+       equivalence's bad input differed first at ``stat_error``.
+     - Medium
+     - Every run prints its peak of outstanding bursts, and ``latency100``
+       must reach exactly six. The ECO's netlist with its issue-limit gate
+       bypassed is a second bad input of the equivalence. The proof ends
+       undecided on it, since the two differ only with six bursts
+       outstanding, so that step fails and stays listed.
+     - ``latency100``, ``make test-eco-equiv-bypass`` (fails, undecided),
+       run 018
+   * - Q4
+     - The ECO's layout was built in CI and never gated. The routing step
+       wrote its marker report and never read it, the splice carried no
+       generated vias, and the routing session could not add a diode.
+     - Medium
+     - CI runs the flow gate on the ECO's layout. The routing step stops on
+       any marker that names an ECO net or cell, mends an antenna fault with
+       a diode once, and the splice carries generated vias and diodes or
+       stops.
+     - ``make eco-flow-gate``, ``make test-eco-splice``, ``make
+       test-eco-route-markers``, CI
+   * - Q5
+     - The goals were not set as written, and the clock nets' wires on met1
+       to met3 were held only by the ``nets_rerouted`` count.
+     - Medium
+     - The goals of 1.2.1 were committed on their own before its first
+       session, with ``cells_removed`` 0. The routing step stops if a clock
+       net is among the nets it routes, and specification section 16.3
+       says what holds the clock wires.
+     - The frozen and goal checks of the ECO's sign-off, run 018
+   * - Q6
+     - The interface change of release 1.2 landed after the release runs,
+       and the review table listed N1 to N3 twice.
+     - Medium
+     - The interface change of 1.2.1 landed in its own commit ahead of the
+       patches, and the plan-14 rows are P1 to P5.
+     - None
+   * - Q7
+     - A figure step branch had no bad input, and the bars sat in the
+       figure script.
+     - Low to medium
+     - A figure at its rule with no row must fail, and the bars are in
+       ``checks/figure_bars.tsv``, which the specification's table of run
+       013 figures cites.
+     - ``make test-figure-rows``, CI
+   * - Q8
+     - None of the eight clock rows can move while the tree is frozen.
+     - Note
+     - The next base release starts at the leaves, as M3, M4 and M8 give.
+     - Note

@@ -16,24 +16,23 @@ in scan shift. Its function, ports and protocols are specified in Pamba-FBC
 Specification and Pamba-FBC Interface, and these notes give only what the
 chip needs at the boundary.
 
-These notes are of release 1.2, which is the routed layout of release 1.1.1
-with ECO 1 on the memory write port (Pamba-FBC Specification, section 16).
-ECO 1 adds three gates in filler sites and routes ten nets again on met1 to
-met3. Every other cell keeps its place, and the clock tree and every other
-wire are kept.
+These notes are of release 1.2.1, which is the routed layout of release
+1.1.1 with ECO 1 on the memory write port (Pamba-FBC Specification, section
+16). ECO 1 adds five cells in filler sites and routes twelve nets again on
+met1 to met3. Every other cell keeps its place, and the clock tree and every
+other wire are kept.
 
-Every measured figure below names the run that made it. Run 017 signed off
-the layout of release 1.2 and, beside it, the base of release 1.1.1, which
+Every measured figure below names the run that made it. Run 018 signed off
+the layout of release 1.2.1 and, beside it, the base of release 1.1.1, which
 it rebuilt with the figures of run 016 exactly. Figures named by run 016 are
-those of the 1.1.1 layout; the ECO changes none of them, as run 017 showed
-for the clock, power, drop and port skew, except the port timing of
-``m_axi_bvalid`` given in section 4.2.
-Section 8 gives what changed for the chip in release 1.2 and in release 1.1.1.
+those of the 1.1.1 layout; the ECO changes none of them but the port arcs of
+``m_axi_bresp`` and the few others listed in section 8.1.
+Section 8 gives what changed for the chip in releases 1.2.1, 1.2 and 1.1.1.
 
 2 Deliverables
 ==============
 
-The hand-off of release 1.2 is ``handoff/release_1.2/``, which holds the
+The hand-off of release 1.2.1 is ``handoff/release_1.2.1/``, which holds the
 abstract, the nine timing models and the constraints built from the ECO's
 routed layout. ``make eco-handoff`` builds every view below from that layout
 into ``build/eco/handoff/``, the GDS, netlists and parasitics included, and
@@ -42,8 +41,7 @@ committed ones. The views of release 1.1.1 stay in ``handoff/release_1.1.1/``,
 and ``make handoff`` builds them again from the base's layout into
 ``build/handoff/`` for the base's sign-off. ``make signoff`` builds both sets
 before the two sign-off runs. The two sets must not be mixed, since the timing
-arcs of ``m_axi_bvalid`` and ``m_axi_bresp`` differ between them (section
-8.1).
+arcs of ``m_axi_bresp`` differ between them (section 8.1).
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +75,7 @@ arcs of ``m_axi_bvalid`` and ``m_axi_bresp`` differ between them (section
        (``make test-model-check-async``).
    * - Netlist
      - Verilog of the routed block, with and without supply pins
-     - Equivalence with the RTL, of release 1.2 with the patched RTL
+     - Equivalence with the RTL, of release 1.2.1 with the patched RTL
        (``make eco-equiv-layout``). Release 1.1.1 (``make equiv-layout``)
        gave no difference at any of its 1740 compare points, with the tree's
        5,511 gate copies folded into the 300 RTL gates and its 1,562
@@ -180,7 +178,7 @@ conditions at the boundary:
   combiner, every leaf of the clock tree is a clock gate, and the balance
   reads both edges. The steady phases of ``core_clk`` from ``sys_clk`` at
   the combiner's output and the shortest phase at a register clock pin are
-  given below (``make check-clock`` on the ECO's layout, run 017, read at
+  given below (``make check-clock`` on the ECO's layout, run 018, read at
   0.01 ps, which equal the base's), with those of release 1.1 beside them
   (run 011).
 
@@ -198,10 +196,10 @@ including switches where an edge of one source falls within 0.5 ns of an edge
 of the other. With the layout's delays, the switch runs hold every switch
 phase to the steady phase of its source, and their shortest ``core_clk``
 phase is 4.6242 ns at ss and 4.6243 ns at ff
-(run 017, on both layouts).
+(run 018, on both layouts).
 A phase under 4.6295 ns at the combiner's output, at a register or in a timed
 switch run is an open item of the release, given with its figure in
-Pamba-FBC Release Notes, sections 1.5 and 2.2.
+Pamba-FBC Release Notes, sections 1.4 and 3.2.
 
 3.2 Reset
 ---------
@@ -419,22 +417,22 @@ Mode        Clock         ss          tt          ff
 
 Every output comes straight from a register, and no ready signal depends
 combinationally on a valid. The worst slack of the routed block of release
-1.2, from the ECO's sign-off report of run 017, and the worst slack at an
+1.2.1, from the ECO's sign-off report of run 018, and the worst slack at an
 input and an output port against these budgets, from the constraints check
 of the same run, are given below.
 
 ======  =========  ===============  ================  =========
 Mode    Setup, ss  Input setup, ss  Output setup, ss  Hold, ff
 ======  =========  ===============  ================  =========
-mode_a  +0.799 ns  +0.799 ns        +1.385 ns         +0.086 ns
-mode_b  +2.502 ns  +3.201 ns        +3.369 ns         +0.084 ns
+mode_a  +0.844 ns  +0.862 ns        +1.386 ns         +0.086 ns
+mode_b  +2.502 ns  +3.264 ns        +3.370 ns         +0.084 ns
 shift   +6.353 ns  +15.952 ns       +16.036 ns        +0.085 ns
 ======  =========  ===============  ================  =========
 
-The worst input setup in modes A and B is at ``m_axi_bvalid``, whose input
-buffer also drives the ECO's stray detector; on release 1.1.1 it was
-+0.875 and +3.277 ns (run 016). The paths behind the worst slacks are named
-in the records of runs 016 and 017. In
+The worst input setup in modes A and B is at ``m_axi_bvalid``, +0.875 and
++3.277 ns on release 1.1.1 (run 016) and +0.799 and +3.201 ns on release
+1.2, whose stray detector loaded the input buffer. The paths behind the worst
+slacks are named in the records of runs 016 and 018. In
 ``shift`` the input setup includes ``rst_n``, which is a ``scan_clk`` input
 there (section 4.3). In release 1.0.1 the worst setup slack of ``shift`` was
 the one-period bound of ``rst_n``, which ``shift`` no longer has.
@@ -619,7 +617,38 @@ pulse.
 8 Changes
 =========
 
-8.1 Release 1.2
+8.1 Release 1.2.1
+-----------------
+
+Release 1.2.1 keeps the logic of release 1.2 and the pins, their sides, spans
+and layers, the outline, the supply feed points, the clocks, the modes and
+the port budgets of release 1.1.1. ECO 1 now takes ``m_axi_bvalid`` and
+``m_axi_bready`` from their port nets through buffers of its own, and
+``make eco-arc-compare`` compares every arc of the models of
+``handoff/release_1.2.1/`` with those of release 1.1.1 (run 018). Every arc
+is within 50 ps but the setup and hold arcs of ``m_axi_bresp``, whose only
+path into the block now passes the OR of the stray response (Pamba-FBC
+Specification, section 16.2). The arcs that move by more than 10 ps are given
+below, in ps; each figure holds for ``mode_a``, ``mode_b`` and ``shift``
+alike, and for both bits of ``m_axi_bresp`` within 0.03 ps.
+
+=====================  ===============  ===============  ========  ========  ========
+Pin                    Arc              Table            ss        tt        ff
+=====================  ===============  ===============  ========  ========  ========
+``m_axi_bresp[1:0]``   setup, rising    fall_constraint  +196.20   +105.53   +39.14
+``m_axi_bresp[1:0]``   hold, rising     fall_constraint  -177.39   -95.89    -33.78
+``m_axi_wdata[55]``    clock to output  cell_rise        +10.77    under 10  under 10
+clock pin              minimum period   fall_constraint  under 10  +19.16    under 10
+=====================  ===============  ===============  ========  ========  ========
+
+A chip that budgeted ``m_axi_bresp`` on release 1.1.1 must allow for the
+larger setup value at ss and tt. The hold values fall, which leaves more
+hold margin. The ``m_axi_bvalid`` and ``m_axi_bready`` arcs are within
+10 ps of release 1.1.1, where release 1.2 moved them by up to 0.215 and
+0.74 ns. The models, the abstract and the constraints of
+``handoff/release_1.2.1/`` replace those of release 1.2 together.
+
+8.2 Release 1.2
 ---------------
 
 Release 1.2 keeps the pins, their sides, spans and layers, the outline, the
@@ -638,19 +667,20 @@ supply feed points, the clocks, the modes and the port budgets of release
   into the AXI writer's registers. The setup and hold arcs of those pins in
   the timing models of release 1.2 therefore differ from those of release
   1.1.1, and the models, the abstract and the constraints of
-  ``handoff/release_1.2/`` must replace those of release 1.1.1 together.
+  ``handoff/release_1.2/`` (no longer kept, built by commit e333036) had to
+  replace those of release 1.1.1 together.
 * The clock tree and its wiring are those of release 1.1.1. ``make signoff``
   holds every clock figure of the ECO's layout within 1 ps of the base's, so
   the neighbouring trees are balanced against the latencies of section 5 as
   before.
 
-8.2 Release 1.1.1
+8.3 Release 1.1.1
 -----------------
 
 The ports, their protocols, the outline, the pin sides and spans and the
 supply feed points were those of release 1.1, and the RTL was unchanged. What
 changed for the chip is listed below. The changes of release 1.1 from 1.0.1
-are given in Pamba-FBC Release Notes, section 3.1.
+are given in Pamba-FBC Release Notes, section 4.1.
 
 * The clock tree is built again, with the root driver beside the combiner
   and a part of the small leaf gates made larger. The latency in mode A at

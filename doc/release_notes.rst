@@ -6,16 +6,138 @@
 Pamba-FBC Release Notes
 ==========================
 
-1 Release 1.2
+1 Release 1.2.1
+===============
+
+Release 1.2.1 is ECO 1 of release 1.2 made again on the same base, release
+1.1.1, with the same logic. The revision keeps the port timing of release
+1.1.1 that the integrator budgeted on, checks every kind of stray response,
+and gates the ECO's layout in CI. The RTL, the flow and the constraints of
+release 1.1.1 are unchanged and frozen, and ``make`` still builds that
+release as the base. Release 1.2 (section 2) is the previous release.
+
+1.1 Changes from release 1.2
+----------------------------
+
+The logic, the ports, registers, clock gates, scan cells and SRAMs, the
+pins, the outline and the clocks are those of release 1.2. The changes are
+listed below.
+
+* The stray detector takes ``m_axi_bvalid`` and ``m_axi_bready`` from their
+  port nets through a buffer of its own each, beside the input and the
+  output buffer. In release 1.2 it took ``m_axi_bready`` from the
+  register's own net, whose 250 um of new wire added 0.74 ns at ss to the
+  clock-to-output, and ``m_axi_bvalid`` from the input buffer's output.
+* The OR of the stray into ``error_pulse`` takes the place of that
+  register's hold buffer instead of following it. The buffer stays as a
+  load on the D net with its output open, since the patch removes no cell.
+* ``make eco-arc-compare`` compares every port arc of the ECO's timing
+  models with release 1.1.1's and fails on a move over 50 ps. Every arc is
+  within it but those of ``m_axi_bresp`` (section 1.4).
+* Pamba-FBC Interface, section 4.3, gives ``stat_error`` two cycles after a
+  stray is taken and the rules of strays around reset. The ``switch`` run
+  opens six parts with a reset each, and the first stray of each part is of
+  its own kind, each held to that latency. ``latency100`` must reach exactly
+  six outstanding bursts.
+* The routing step of the ECO stops on a clock net among its nets, on any
+  router marker of its own nets or cells and on an antenna fault that one
+  diode does not mend, and the splice carries generated vias and diodes or
+  stops. CI runs the flow gate on the ECO's layout.
+* The goals were set from the revised patch and committed before its first
+  session: at most 17 cells added (five cells and a diode on each routed
+  net), none removed, resized or moved, and 12 nets routed again.
+* The figure steps read their bars from ``checks/figure_bars.tsv``, and a
+  figure at its rule with no row must fail.
+* The views of release 1.2.1 are kept in ``handoff/release_1.2.1/``. Those of
+  release 1.2 are removed, since no configuration builds them; commit
+  e333036 builds them.
+
+The ECO is given in Pamba-FBC Specification, section 16.
+
+1.2 ECO revision
+----------------
+
+``eco/patch.tcl`` adds five cells to a copy of the base's final database,
+each in a filler run beside the cells of its critical side, with every start
+cell locked. An ``a21boi_1`` at the D pin of ``candidate_valid`` holds the
+issue limit, as in release 1.2. A ``dlygate4sd3_1`` beside the input buffer
+takes ``m_axi_bvalid`` from the port net, so that the stray's path is not the
+shortest from the port, and a ``buf_2`` beside the output buffer takes
+``m_axi_bready`` from the port net. An ``and2b_1`` beside the response FIFO's
+gate gives ``m_axi_bvalid`` with no FIFO entry answered, and an ``a21o_1``
+beside ``error_pulse`` ORs it, with ``m_axi_bready``, into the old next value
+in the place of the hold buffer. Twelve nets change pins and are routed
+again on met1 to met3 while every other wire is held.
+
+1.3 Sign-off run
+----------------
+
+Release 1.2.1 is the commit whose message begins "Release 1.2.1". Its
+figures come from run 018, made from the built commit 5612f6c, from which
+the release commit differs in ``doc/``, ``runs/`` and ``README.md`` only.
+
+A clean checkout of 5612f6c with an empty build folder ran ``make signoff
+SIGNOFF_ARGS=--record`` in an empty environment. It ended SIGNOFF PASS for
+``pamba_fbc`` (30 checks) and for ``pamba_fbc-eco1`` (31 checks, ``frozen``
+and ``goals`` among them). The own checks closed with ``signoff: 15 passed,
+0 failed, 4 open`` and ``eco: 15 passed, 0 failed, 4 open`` on the two
+layouts, ``eco: 7 passed, 2 failed, 0 open`` for the ECO's own steps, and
+``4 passed, 0 failed, 0 open`` after each sign-off, and the run exited with
+status 2 after 7616 s. The two failed steps are those of section 1.4.
+
+The ECO added 5 cells, removed, resized and moved none, and routed 12 nets
+again, with no diode and no generated via; the goals allow 17, 0, 0, 0 and
+12. Every clock figure of the ECO's layout was within 0.01 ps of the base's.
+The worst setup slack at ss is +0.844 / +2.502 / +6.353 ns in modes A, B and
+``shift``, the base's, and the worst hold slack +0.084 ns at ff. Every port
+arc of the ECO's models is within 10 ps of release 1.1.1 but the
+``m_axi_bresp`` arcs and three others under 20 ps (Pamba-FBC Integration
+Notes, section 8.1). The ``switch`` run took its six strays, each the first
+after a reset and each setting ``stat_error`` two cycles after it was taken,
+and ``latency100`` reached a peak of 6 outstanding bursts. ``make
+eco-bench-base`` saw every stray kind's check and the six-burst limit fail
+on the base RTL, and the issue-cycle stray's check fail on the wrong stray
+condition.
+
+The same checkout then ran the release runs. ``signoff run
+signoff/pamba_fbc_eco1.toml --release`` ended SIGNOFF PASS (32 checks, with
+its 17 recorded figures, ``frozen`` and its goals) and exited with status 0
+after 2668 s. ``signoff run signoff/pamba_fbc.toml --release`` then ended SIGNOFF
+PASS (31 checks, with the 17 recorded figures) and exited with status 0
+after 2995 s.
+
+1.4 Open items
+--------------
+
+Release 1.2.1 is not signed off. Two of the ECO's own steps fail.
+
+* The ``m_axi_bresp`` setup and hold arcs move by +196.20 / -177.39 ps at
+  ss, +105.53 / -95.89 ps at tt and +39.14 / -33.78 ps at ff against release
+  1.1.1, over the 50 ps of ``make eco-arc-compare``. The stray must be ORed
+  into the only path from ``m_axi_bresp`` to ``error_pulse``, and no single
+  cell that ORs two signals falls as fast as the hold buffer it replaces;
+  merging the OR into the response-error gate would change 15 nets against
+  the goal of 12 set before the first session (Pamba-FBC Specification,
+  section 16.2).
+* The ECO's netlist with its issue-limit gate bypassed is not refuted by the
+  equivalence (``make test-eco-equiv-bypass``), which ends undecided: the two
+  differ only with six bursts outstanding, and the proof finds no run that
+  reaches that state.
+
+The eight clock figures of release 1.2 (section 2.5) stay open under their
+rows, since ECO 1 keeps the clock tree and its wiring.
+
+
+2 Release 1.2
 =============
 
 Release 1.2 of Pamba-FBC is release 1.1.1 with ECO 1, which changes two rules
 of the memory write port on the routed database of release 1.1.1. The RTL,
 the flow and the constraints of release 1.1.1 are unchanged and frozen, and
 ``make`` still builds that release as the base of the ECO. Release 1.1.1
-(section 2) is the previous release.
+(section 3) is the previous release.
 
-1.1 Changes from release 1.1.1
+2.1 Changes from release 1.1.1
 ------------------------------
 
 The ports, registers, clock gates, scan cells and SRAMs are those of release
@@ -49,7 +171,7 @@ below.
 The port rules are given in Pamba-FBC Interface, section 4.3, and the ECO in
 Pamba-FBC Specification, section 16.
 
-1.2 ECO method
+2.2 ECO method
 --------------
 
 ``eco/rtl.patch`` and ``eco/tb.patch`` apply to a copy of ``rtl/`` and
@@ -72,7 +194,7 @@ the base's own final stage, with its fill and checks, and the base's
 extraction runs at every corner. ``make eco-equiv-layout`` proves the ECO's
 routed netlist equal to the patched RTL.
 
-1.3 Sign-off configuration
+2.3 Sign-off configuration
 --------------------------
 
 The ECO is signed off with ``signoff/pamba_fbc_eco1.toml`` (name
@@ -100,7 +222,7 @@ bursts open. ``make eco-bench-base`` runs the patched testbench on the base
 RTL and passes only when ``switch`` fails on the ``stat_error`` check and
 ``latency100`` on the six-burst limit.
 
-1.4 Sign-off run
+2.4 Sign-off run
 ----------------
 
 Release 1.2 is the commit whose message begins "Release 1.2". Its figures
@@ -148,11 +270,11 @@ run signoff/pamba_fbc_eco1.toml --release`` ended SIGNOFF PASS (32 checks,
 with its 17 recorded figures, ``frozen`` and its goals) and exited with
 status 0 after 3115 s.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 Release 1.2 is not signed off. The clock figures that release 1.1.1 left
-open (section 2.2) stay open in release 1.2, each under its row of
+open (section 3.2) stay open in release 1.2, each under its row of
 ``signoff/pending``, since ECO 1 keeps the clock tree and its wiring. At the
 finer resolution the root's phase at tt, 4.62945 ns, is 0.05 ps short of
 4.6295 ns and has a row too, so eight figures are open: the timed switch
@@ -167,13 +289,13 @@ leaf ECO's choice at one corner, the clock-pin slew at tt and the hand-sized
 removal fix) wait for the next base release (Pamba-FBC Design Review,
 findings M3, M4 and M6).
 
-2 Release 1.1.1
+3 Release 1.1.1
 ===============
 
 Release 1.1.1 of Pamba-FBC is commit 7dfb74b of the repository. It differs
 from the built commit 144ffdc in ``doc/``, ``runs/`` and ``README.md``, which
 hold the records and documents of the release, in
-commit 21b968b, which changes only CI's case check (section 2.2), and in
+commit 21b968b, which changes only CI's case check (section 3.2), and in
 commit 35141f1, which adds a row to ``tools/README.rst``. A clean
 checkout of the built commit, built from an empty folder with
 ``make signoff SIGNOFF_ARGS=--record``, gave the routed block and its views,
@@ -187,12 +309,12 @@ with the 17 recorded figures) and exited with status 0. Both runs are recorded a
 016, and the clock work behind the release as run 015.
 
 Release 1.1.1 is not signed off, because seven figures of the project's own
-are open, each under its row (section 2.2). Every one of them is no worse
+are open, each under its row (section 3.2). Every one of them is no worse
 than the layout of run 013, which was the bar of this release, and the
 steady phase at the combiner's output meets half a ``sys_clk`` period at tt.
 Release 1.1 remained the previous release.
 
-2.1 Changes from release 1.1
+3.1 Changes from release 1.1
 ----------------------------
 
 Release 1.1.1 differs from release 1.1 (commit 1ba289f, built 3b6cceb) in the
@@ -228,11 +350,11 @@ outline are unchanged, and so are the RTL, the testbench and the case data.
   need.
 * The flow logs the tree's latest register clock pin at global route
   against a trial bar of 3.80 ns. The line is logged and is not a stop, and
-  the placement estimate was not calibrated (section 1.1).
+  the placement estimate was not calibrated (section 2.1).
   ``make report-clock-root`` sweeps the combiner's input stage with the
   phases at the registers and the insertion delay in mode B.
 
-2.2 Open items
+3.2 Open items
 --------------
 
 Each open item is a row of ``signoff/pending``, which holds the figure of the
@@ -266,7 +388,7 @@ of release 1.1 figures that the figure steps' bad input reads, since the
 case generator does not make it. Commit 21b968b leaves that folder out of the
 comparison; CI of a clean checkout of it passed 24 of 24 steps in 1312 s.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of Pamba-FBC is commit 1ba289f of the repository. It
@@ -296,7 +418,7 @@ Release 1.1 gates the core's register groups, 300 latch clock gates for
 corner the block draws 312.7 mW, against 432.2 mW for release
 1.0.1 and a goal of 330 mW.
 
-3.1 Changes from release 1.0.1
+4.1 Changes from release 1.0.1
 ------------------------------
 
 Release 1.1 differs from release 1.0.1 (commit e41f351) in the items below.
@@ -353,7 +475,7 @@ unchanged on the gated RTL.
 * The equivalence check of the routed netlist has a second bad input, a gate
   next to an output register, which it must refute.
 
-3.2 Open items
+4.2 Open items
 --------------
 
 Each open item is a row of ``signoff/pending``. A row of the project's own
@@ -420,7 +542,7 @@ equiv-layout`` in the CI run of the built commit). The sign-off's ``rtl``
 check compares the routed netlist with the RTL, and its ``equiv`` check
 the routed netlist with the synthesized one.
 
-4 Release 1.0.1
+5 Release 1.0.1
 ===============
 
 Release 1.0.1 of Pamba-FBC is commit e41f351 of the repository. A clean
@@ -438,7 +560,7 @@ fail on this rule and pass every other check. Two of the project's own checks
 therefore failed, and by the rule of release 1.1 the block was not signed off
 on this release.
 
-4.1 Changes from release 1.0
+5.1 Changes from release 1.0
 ----------------------------
 
 Release 1.0 (commit 9e78205) lacked the items below. The timed switch run at
@@ -464,15 +586,16 @@ release run.
   handshake assertion, and every bad input of the project's own checks that
   CI leaves out.
 
-5 Views
+6 Views
 =======
 
 The release delivers the views below. The abstract, the nine timing models,
 the three constraint files and the asynchronous inputs' constraints of
-release 1.2 are kept in ``handoff/release_1.2/`` in the repository, and
+release 1.2.1 are kept in ``handoff/release_1.2.1/`` in the repository, and
 those of release 1.1.1 in ``handoff/release_1.1.1/``. ``make eco-handoff``
-builds every view of release 1.2 again from the committed files, and
-``make handoff`` every view of release 1.1.1.
+builds every view of release 1.2.1 again from the committed files, and
+``make handoff`` every view of release 1.1.1. The views of release 1.2 are
+no longer kept; commit e333036 builds them.
 
 .. list-table::
    :header-rows: 1
@@ -502,11 +625,12 @@ builds every view of release 1.2 again from the committed files, and
 Each view is checked against its own routed layout as Pamba-FBC Integration
 Notes, section 2, describes.
 
-6 Main figures
+7 Main figures
 ==============
 
 The figures of run 016 are given below beside those of release 1.1 (run
-011). Sign-off figures are the sign-off report's own, and the power by group
+011). The layout of release 1.2.1 gives the same figures (run 018) except its port
+arcs and the items of section 1.4. Sign-off figures are the sign-off report's own, and the power by group
 comes from ``make report-power`` on the same build.
 
 .. list-table::
@@ -610,7 +734,7 @@ The mutant figures of release 1.1.1 are those of the release RTL, which is that 
 survivors and the reason neither can change an output are given in Pamba-FBC
 Specification, section 15.1.
 
-7 Integration
+8 Integration
 =============
 
 The chip must balance its clock tree against the measured latency of Pamba-FBC
@@ -622,17 +746,17 @@ block's instance, mode and corner. In ``shift`` it times ``rst_n`` as a
 ``pamba_fbc_corner`` before it reads the block's constraints, which stop with
 an error otherwise. Its supply grid must reach the feed points on the west and
 east edges for the current of section 6 of those notes, 185.8 mA in mode A at
-the fast corner. It must take the views of release 1.2 from
-``handoff/release_1.2/`` together, since the arcs of ``m_axi_bvalid`` and
-``m_axi_bresp`` differ from those of release 1.1.1, allow for at most 6
-outstanding write bursts, and read ``stat_error`` as also flagging a stray
-write response. Section 8 of those notes lists what changed for the chip in
-releases 1.2 and 1.1.1.
+the fast corner. It must take the views of release 1.2.1 from
+``handoff/release_1.2.1/`` together, and allow for the ``m_axi_bresp`` arcs,
+which differ from those of release 1.1.1 by up to 196 ps (section 1.4). It
+must allow for at most 6 outstanding write bursts, and read ``stat_error``
+as also flagging a stray write response. Section 8 of those notes lists what
+changed for the chip in releases 1.2.1, 1.2 and 1.1.1.
 
-8 Open items and limitations
+9 Open items and limitations
 ============================
 
-The rows of section 1.5 are open. The limitations below apply.
+The items of section 1.4 are open. The limitations below apply.
 
 * The SRAM macros have a typical view only, so every figure that touches an
   SRAM at ss or ff is an estimate.

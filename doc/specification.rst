@@ -520,7 +520,9 @@ Every steady phase, at the combiner's output and at the registers, is held
 to half a ``sys_clk`` period. A phase under it is open, with a row in
 ``signoff/pending`` that holds the best figure that one built layout has
 reached, and may not fall under that row. The rows may not fall under the
-layout of run 013. Release 1.1.1 meets the rule at the combiner's output at
+layout of run 013. Those figures are the bars of the figure steps, which
+read them from ``checks/figure_bars.tsv`` with the bars of the timed switch
+runs (4.6049 ns at ss and 4.6240 ns at ff). Release 1.1.1 meets the rule at the combiner's output at
 tt. The other five phases and the timed switch runs at ss and ff are open.
 
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
@@ -1586,8 +1588,8 @@ a reset with no ``scan_clk`` edge keeps the pulse, and the frozen frame of the
 simulator runs both variants of the RTL in ``make sim-bad``, and each must
 fail the ``reset`` run.
 
-16 ECO 1 (release 1.2)
-======================
+16 ECO 1 (releases 1.2 and 1.2.1)
+==================================
 
 16.1 Changes
 ------------
@@ -1620,52 +1622,84 @@ ECO's sign-off configuration. ``make eco-synth`` synthesizes the copy with
 the base's script and settings.
 
 The layout starts from a copy of the base's final database.
-``eco/patch.tcl`` finds its registers, nets and the response FIFO's gate
-by query, locks every cell that it finds placed, and adds the three gates
-listed below. Each gate takes the place of a run of abutting fillers whose
-widths add up to its own, beside the cells of its slowest input: the old
-driver of the D pin and the register for the two gates at D pins, and the
-input buffer of ``m_axi_bvalid`` for the stray detector. Every met1 or li1
-shape over a run counts as 8 um more distance, since the router keeps that
-wiring and it can shut a pin in. Registers with time to spare take the
-longer wires: ``outstanding[2]``, ``outstanding[1]`` and ``m_axi_bready``.
-The buffered copy of ``m_axi_bready`` that feeds the FIFO's gate reaches
-met4 on its way to the port, so the detector takes the register's own net,
-which stays on met1, and the patch stops if any net that it changes is
-wired above met3.
+``eco/patch.tcl`` finds its registers, nets, buffers and the response FIFO's
+gate by query, locks every cell that it finds placed, and adds the five
+cells listed below. Each takes a run of abutting fillers at least as wide as
+itself, beside the cells of its critical side, and the final stage fills
+what is left of the run. Every met1 or li1 shape over a run counts as 30 um
+more distance, since the router keeps that wiring and it can shut a pin in.
+The patch stops if any net that it changes is wired above met3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 58
+   :widths: 20 24 56
 
    * - Instance
      - Cell
-     - Function
+     - Function and place
    * - ``eco_issue_limit``
      - ``sky130_fd_sc_hd__a21boi_1``
      - At the D pin of ``candidate_valid``. It passes the old next value and
        holds the register low while ``outstanding[2]`` and
        ``outstanding[1]`` are both set.
+   * - ``eco_bvalid_tap``
+     - ``sky130_fd_sc_hd__dlygate4sd3_1``
+     - ``m_axi_bvalid`` from the port net, beside the input buffer
+   * - ``eco_bready_tap``
+     - ``sky130_fd_sc_hd__buf_2``
+     - ``m_axi_bready`` from the port net, beside the output buffer
    * - ``eco_stray_detect``
-     - ``sky130_fd_sc_hd__and3b_1``
-     - ``m_axi_bvalid`` and ``m_axi_bready`` with the response FIFO empty
+     - ``sky130_fd_sc_hd__and2b_1``
+     - ``m_axi_bvalid`` with no FIFO entry taken in the cycle, beside the
+       FIFO's gate
    * - ``eco_stray_error``
-     - ``sky130_fd_sc_hd__or2_1``
-     - At the D pin of ``error_pulse``, the stray ORed with the old next
-       value
+     - ``sky130_fd_sc_hd__a21o_1``
+     - The old next value of ``error_pulse`` ORed with the detector's output
+       and ``m_axi_bready``, beside the register, in the place of its hold
+       buffer
 
-The gates change the pins of ten nets, and only those ten are routed again.
-``eco/hold_nets.py`` writes a scratch DEF in which every other net is special
-wiring, which the router keeps. ``eco/route.tcl`` routes the ten nets on met1
-to met3 and checks their antennas in that session, where a repair can move
-nothing else, and the step fails on any antenna fault. ``eco/splice.py``
-writes their wiring into the patched DEF, and ``eco/load.tcl`` makes it the
-database of the base's own final stage (``flow/final.tcl``, with fill and
-checks). No other layout stage runs after the splice, because the antenna
-repair of the base's route stage ends in a detailed route of the whole
-design, which would move held wiring on met3 and met4. The base's extraction
-then runs at every corner. ``make eco-equiv-layout`` proves the ECO's routed
-netlist equal to the copy's RTL, as section 15 gives for the base.
+The port nets are tapped, not the nets behind their buffers, so that the
+ports keep the timing of release 1.1.1. In release 1.2 the detector took
+``m_axi_bready`` from the register's own net, which grew to about 250 um and
+50 fF, and the clock-to-output at ss grew by 0.74 ns; its ``m_axi_bvalid``
+tap loaded the input buffer, and its short path into ``error_pulse`` raised
+the port's hold value by 0.215 ns at ss. The ``m_axi_bvalid`` copy now goes
+through a delay cell, so that the stray's path is not the shortest from the
+port.
+
+The stray must be ORed into the only path from ``m_axi_bresp`` to
+``error_pulse``. In release 1.1.1 that path ends in a hold buffer
+(``clkbuf_1``), and the A21O takes its place, so that the OR replaces the
+buffer's delay rather than adding to it. The buffer stays as a load on the D
+net with its output open, since the patch removes no cell. No single cell
+that ORs two signals falls as fast as the buffer at ss: the A21O's B1 input
+is about 0.1 ns slower on a falling edge, so the ``m_axi_bresp`` setup and
+hold arcs move by more than 50 ps at ss and tt (Pamba-FBC Integration Notes,
+section 8.1). An OR in series with the buffer moved them by 0.57 ns, and a
+NAND3B or NAND4B in its place by 0.32 ns and 0.70 ns, in the layout sessions
+of release 1.2.1.
+
+The cells change the pins of twelve nets, and only those twelve are routed
+again. ``eco/hold_nets.py`` writes a scratch DEF in which every other net is
+special wiring, which the router keeps. ``eco/route.tcl`` stops if a clock
+net is among the nets to route, routes the twelve nets on met1 to met3 and
+checks their antennas in that session. A fault is mended once with a
+diode in free sites, with the fillers nearby giving way and every other cell
+locked, and the step stops on any fault left. It then reads the router's
+marker report (``eco/markers.tcl``). Markers between held nets alone come
+from their wiring drawn as special shapes off the router's grid and are
+counted apart; a marker that names an ECO net or cell, or names nothing,
+stops the step. ``eco/splice.py`` writes the nets' wiring into the patched
+DEF with any generated via and diode of the session, and stops on a via that
+the patched DEF defines otherwise or that is defined nowhere, and on any new
+cell that is not a diode. ``eco/load.tcl`` makes the result the database of
+the base's own final stage (``flow/final.tcl``, with fill and checks). No
+other layout stage runs after the splice, because the antenna repair of the
+base's route stage ends in a detailed route of the whole design, which would
+move held wiring on met3 and met4. The base's extraction then runs at every
+corner, and ``make eco-flow-gate`` holds the result to the base's flow gate.
+``make eco-equiv-layout`` proves the ECO's routed netlist equal to the copy's
+RTL, as section 15 gives for the base.
 
 16.3 Sign-off configuration
 ---------------------------
@@ -1723,33 +1757,48 @@ and timed switch runs with the base's, and fails on a difference of more than
 1 ps. The figure steps and their rows apply to the ECO's layout as they do to
 the base's.
 
-The views of release 1.2 are the hand-off. ``make eco-handoff`` builds them
-from the ECO's layout in ``build/eco/handoff``, and the configuration's
+The views of release 1.2.1 are the hand-off. ``make eco-handoff`` builds
+them from the ECO's layout in ``build/eco/handoff``, and the configuration's
 ``[[rebuilt]]`` entries compare them with those committed in
-``handoff/release_1.2/``. The base configuration's ``[[rebuilt]]`` entries
+``handoff/release_1.2.1/``. The base configuration's ``[[rebuilt]]`` entries
 compare the base's views with those of release 1.1.1 in
-``handoff/release_1.1.1/``. The new gates lie on the paths from
-``m_axi_bvalid`` and ``m_axi_bresp``, so the timing arcs of those pins differ
-between the two sets.
+``handoff/release_1.1.1/``. ``make eco-arc-compare`` compares every arc of
+the ECO's timing models with those of release 1.1.1, at the release's index
+points, and fails on one that moves by more than 50 ps. The views of
+release 1.2 are no longer kept, since no configuration builds them; commit
+e333036 builds them.
 
 16.4 Testbench
 --------------
 
 The ECO's testbench keeps its twelve runs, the most that the sign-off
-allows. The strays are offered in the ``switch`` run, in RUN, DRAIN
-and DRAINED with OKAY and SLVERR codes, and one is offered in SWITCH and
-taken when ``m_axi_bready`` rises in DRAINED. A stray is offered only in a
-cycle with ``m_axi_awvalid`` low and every burst answered, and the run fails
-unless one of them is taken in an issue cycle. The run checks that
-``stat_error`` is low before the first stray and high within 8 cycles after
-it, and then checks every count and every frame as before. The memory model
-fails a run with more than 6 bursts open.
+allows. The ``switch`` run has six parts, each opened by a reset and
+followed by a whole case with every count and frame checked. The first stray
+after each reset is of one kind, given below, and the run fails if it is of
+another or never comes. Each must leave ``stat_error`` low in the cycle
+after it is taken and high in the second, as Pamba-FBC Interface, section
+4.3, gives.
 
-The count and completion checks pass on the base RTL too, since it already
-discards a stray without changing a count or a frame. Only the changed
-behaviour must fail on the base. ``make eco-bench-base`` runs the patched
-testbench on the base RTL, and passes only when ``switch`` fails on the
-``stat_error`` check and ``latency100`` on the six-burst limit.
+==============  ================================================================
+Kind            How it is offered
+==============  ================================================================
+switch-drained  after ``m_axi_bready`` falls in SWITCH, taken in DRAINED
+in-reset        while ``rst_n`` is low, taken when ``m_axi_bready`` first rises
+after-reset     after ``rst_n`` rises, before the ports open
+run             in RUN with the stream paused, so that no burst is issued
+slverr          as ``run``, with SLVERR
+issue-cycle     timed by the memory model into the cycle that issues a burst
+==============  ================================================================
+
+The memory model fails a run with more than 6 bursts open and prints each
+run's peak. ``latency100``, the run that opens the most, must reach exactly
+6. The count and completion checks pass on the base RTL too, since it
+already discards a stray without changing a count or a frame. ``make
+eco-bench-base`` runs the patched testbench on the base RTL and passes only
+when every stray kind's check in ``switch`` and the six-burst limit in
+``latency100`` fail with no other error, and when ``switch`` fails at the
+issue-cycle stray on a copy of the patched RTL whose stray condition leaves
+out the issue cycle.
 
 16.5 Build
 ----------

@@ -152,6 +152,24 @@ where neither did.
      - the base's; the ten nets routed alone
      - 0
      - 51.4% / 60.5%
+   * - 018 base
+     - release 1.1.1 rebuilt, clean checkout
+     - sign-off and release, PASS
+     - +0.844
+     - 0
+     - +0.084
+     - the layout of run 017, not read again
+     - 0
+     - 51.4% / 60.5%
+   * - 018 ECO
+     - ECO 1 revised on the base's final database, 5 cells, 12 nets
+     - sign-off and release, PASS; 2 own steps failed
+     - +0.844
+     - 0
+     - +0.084
+     - the base's; the twelve nets routed alone
+     - 0
+     - 51.4% / 60.5%
 
 Runs 007 and 008 are analyses and reached no new stage: SRAM paths with the
 macro scaled by the standard cells' corner ratio, on the layout of run 009,
@@ -183,3 +201,10 @@ again from a clean checkout.
 Run 017 is the release run of 1.2 at commit e333036. It rebuilt the base,
 which gave the figures and views of run 016 exactly, applied ECO 1 to a copy
 of its final database, and signed off both configurations.
+
+Run 018 is the release run of 1.2.1 at commit 5612f6c. It rebuilt the base
+again, applied the revised ECO 1, which takes the port nets of
+``m_axi_bvalid`` and ``m_axi_bready`` through buffers of its own and puts
+the error OR in the hold buffer's place, and signed off both configurations.
+The port-arc comparison failed on ``m_axi_bresp`` and the bypassed
+issue-limit case of the equivalence ended undecided.

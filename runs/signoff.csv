@@ -16,7 +16,7 @@ pamba_fbc,timed_endpoints,258486
 pamba_fbc,wire_length_um,6.13856e+06
 pamba_fbc-eco1,bench_cycles,6310
 pamba_fbc-eco1,bench_pixels_per_cycle,4
-pamba_fbc-eco1,cell_area_um2,1.53107e+06
+pamba_fbc-eco1,cell_area_um2,1.53108e+06
 pamba_fbc-eco1,core_area_um2,6.72998e+06
 pamba_fbc-eco1,die_area_um2,6.78645e+06
 pamba_fbc-eco1,excepted_endpoints,82
@@ -25,7 +25,7 @@ pamba_fbc-eco1,hold_slack_ns,0.084003
 pamba_fbc-eco1,max_delays_ns,9.259
 pamba_fbc-eco1,period_ns,9.259
 pamba_fbc-eco1,power_mw,311.284
-pamba_fbc-eco1,setup_slack_ns,0.799472
+pamba_fbc-eco1,setup_slack_ns,0.843708
 pamba_fbc-eco1,synth_cells,76034
 pamba_fbc-eco1,timed_endpoints,258486
-pamba_fbc-eco1,wire_length_um,6.13925e+06
+pamba_fbc-eco1,wire_length_um,6.13917e+06

@@ -11,98 +11,103 @@ runs in three modes on one layout and one clock tree: `mode_a` (core on
 `sys_clk`, 108 MHz), `mode_b` (core on `vid_clk`, 74.25 MHz) and `shift`
 (`scan_clk`, 25 MHz).
 
-![Routed layout of release 1.2, 2970 x 2285 um](doc/images/layout.png)
+![Routed layout of release 1.2.1, 2970 x 2285 um](doc/images/layout.png)
 
-## Release 1.2
+## Release 1.2.1
 
-Release 1.2 is release 1.1.1 with ECO 1, a functional change of the memory
-write port made on the routed database of 1.1.1. At most 6 bursts are now
-outstanding (8 before), and a write response taken while no burst is open
-(`m_axi_awvalid` low and every issued burst answered, the issue cycle
-included) is discarded and sets `stat_error` (Pamba-FBC Interface, section
+Release 1.2.1 is ECO 1 of release 1.2 made again on the same base, release
+1.1.1, with the same logic. At most 6 bursts are outstanding (8 in 1.1.1),
+and a write response taken while no burst is open (`m_axi_awvalid` low and
+every issued burst answered, the issue cycle included) is discarded and sets
+`stat_error` two cycles after it is taken (Pamba-FBC Interface, section
 4.3). The RTL, constraints and flow of 1.1.1 are frozen, and `make` still
 builds that release as the base. `eco/` holds the RTL and testbench patches,
-which `make` applies to a copy, and the scripts that add three gates to a
-copy of the base's final database and route only the ten nets whose pins
+which `make` applies to a copy, and the scripts that add five cells to a
+copy of the base's final database and route only the twelve nets whose pins
 changed, on met1 to met3, with every other wire held (Pamba-FBC
 Specification, section 16). The ECO is signed off with
 `signoff/pamba_fbc_eco1.toml`, whose `[frozen]` table holds it to the base's
-ports, pins, outline, clock tree, placement and the layers above met3. The
-previous release is 1.1.1 (commit 7dfb74b, built 144ffdc, run 016).
+ports, pins, outline, clock tree, placement and the layers above met3.
 
-![ECO 1 gates and their ten nets at the east edge, 180 x 370 um](doc/images/eco1_gates.png)
+The revision takes `m_axi_bvalid` and `m_axi_bready` from their port nets
+through buffers of its own, so that their arcs stay within 10 ps of 1.1.1,
+where release 1.2 moved them by up to 0.74 ns, and puts the OR of the stray
+into `error_pulse` in the place of that register's hold buffer. Every kind
+of stray is now the first after a reset of its own in the `switch` run and
+must set `stat_error` exactly at the stated latency, `latency100` must reach
+six outstanding bursts, and the ECO's layout is gated in CI. The previous
+release is 1.2 (commit d87a3cd, built e333036, run 017), whose views are no
+longer kept; commit e333036 builds them.
 
-The figures of this README come from run 017, made from the built commit
-e333036. The release commit, whose message begins "Release 1.2", differs from
-it in `doc/`, `runs/` and this README only.
+![ECO 1 cells and their twelve nets at the east edge, 180 x 370 um](doc/images/eco1_gates.png)
 
-A clean checkout of e333036 with an empty build folder ran
+The figures of this README come from run 018, made from the built commit
+5612f6c. The release commit, whose message begins "Release 1.2.1", differs
+from it in `doc/`, `runs/` and this README only.
+
+A clean checkout of 5612f6c with an empty build folder ran
 `make signoff SIGNOFF_ARGS=--record` in an empty environment. It built the
 base, applied the ECO, and signed off both configurations, each with the
 project's own checks beside and after it. It ended **SIGNOFF PASS** for
-`pamba_fbc` (30 checks) and for `pamba_fbc-eco1` (31 checks, the frozen
-check among them), closed its own checks with `signoff: 15 passed, 0 failed,
-4 open`, `eco: 15 passed, 0 failed, 4 open`, `eco: 6 passed, 0 failed, 0
-open`, `signoff: 4 passed, 0 failed, 0 open` and `eco: 4 passed, 0 failed,
-0 open`, and exited with status 0 after 134 minutes. The release runs of
-both configurations then ended SIGNOFF PASS (see Status).
+`pamba_fbc` (30 checks) and for `pamba_fbc-eco1` (31 checks, frozen and
+goals among them), closed its own checks with `signoff: 15 passed, 0
+failed, 4 open`, `eco: 15 passed, 0 failed, 4 open`, `eco: 7 passed, 2
+failed, 0 open`, `signoff: 4 passed, 0 failed, 0 open` and `eco: 4 passed,
+0 failed, 0 open`, and exited with status 2 after 127 minutes, since two of
+the ECO's own steps failed (see Status). The release runs of both
+configurations then followed (see Status).
 
-The ECO added 3 cells and removed, resized and moved none, and routed 10
-nets again, within its goals (5, 15, 0, 0 and 10). Every clock figure of
+The ECO added 5 cells and removed, resized and moved none, and routed 12
+nets again, within the goals committed before its first session (17, 0, 0,
+0 and 12). No diode and no generated via were needed. Every clock figure of
 the ECO's layout is within 0.01 ps of the base's (92 figures compared). The
-worst setup path in mode A at ss is now `m_axi_bvalid` to
-`u_axi_writer.idle`, +0.799 ns against the base's +0.844 ns on another path.
-On the base RTL the patched testbench fails `switch` on the `stat_error`
-check and `latency100` on the six-burst limit (`make eco-bench-base`).
+worst setup path in mode A at ss is the base's own, +0.844 ns, and the worst
+signal slew of the ECO's nets at ss is 0.633 ns, under the base's 0.675 ns.
 
 ## Status
 
-Release 1.2 is not signed off. Both configurations passed the sign-off
-command, and every step of the project's own passed on both layouts, but
-eight figures of the project's own stand open under their rows. The ECO
-keeps every clock cell and wire of 1.1.1, so they are the figures of 1.1.1,
-the best built layout that met every bar, and they are the same on both
-layouts. Their rule is 4.6295 ns or more, half a `sys_clk` period, and each
-row is held to its bar, the figure of the layout of run 013.
+Release 1.2.1 is **not signed off**. Both configurations passed the sign-off
+command in the record run and in the release runs, but two of the ECO's own
+steps failed and eight figures of the project's own stand open under their
+rows.
 
-| Row | Figure | Bar | Cause |
-|---|---|---|---|
-| `switch-pulse-slow`, `switch-pulse-fast` | 4.6242 / 4.6243 ns (0.1 ps resolution) | 4.6049 / 4.6240 ns | the combiner's phases below, in the timed runs at ss and ff |
-| `clock-root-phase-slow`, `-typical`, `-fast` | 4.62388 / 4.62945 / 4.62408 ns | 4.6036 / 4.6265 / 4.6236 ns | the NAND3's falling edge lags at ss and its rising edge at ff; at tt the phase is 0.05 ps short, which the clock check of 1.1.1 printed as 4.6295 ns |
-| `clock-sink-phase-slow`, `-typical`, `-fast` | 4.55966 / 4.59239 / 4.59976 ns | 4.5491 / 4.5908 / 4.5970 ns | the leaf gates and balancing cells spread the root's phase by -84.4 to +37.4 ps over the corners, and no kit cell pairs them |
+| Item | Best figure | Cause |
+|---|---|---|
+| `make eco-arc-compare`, `m_axi_bresp` setup and hold arcs | +196.20 / -177.39 ps at ss, +105.53 / -95.89 ps at tt, +39.14 / -33.78 ps at ff, against 50 ps | the stray must be ORed into the only path from `m_axi_bresp` to `error_pulse`; the A21O in the hold buffer's place falls about 0.1 ns slower than the buffer at ss, and merging the OR into the response-error gate changes 15 nets against the goal of 12 |
+| `make test-eco-equiv-bypass` | undecided after 192 s, not refuted | the ECO's netlist with the issue-limit gate bypassed differs only with six bursts outstanding, and the proof finds no run that reaches it |
+| `switch-pulse-slow`, `switch-pulse-fast` | 4.6242 / 4.6243 ns (0.1 ps resolution), bars 4.6049 / 4.6240 ns | the combiner's phases below, in the timed runs at ss and ff |
+| `clock-root-phase-slow`, `-typical`, `-fast` | 4.62388 / 4.62945 / 4.62408 ns, bars 4.6036 / 4.6265 / 4.6236 ns | the NAND3's falling edge lags at ss and its rising edge at ff; at tt the phase is 0.05 ps short |
+| `clock-sink-phase-slow`, `-typical`, `-fast` | 4.55966 / 4.59239 / 4.59976 ns, bars 4.5491 / 4.5908 / 4.5970 ns | the leaf gates and balancing cells spread the root's phase by -84.4 to +37.4 ps over the corners, and no kit cell pairs them |
 
-The layout of commit 19d662a reached better figures at five of these (root
-at ss 4.6250 ns, registers 4.5604 / 4.5964 / 4.6009 ns, pulse at ss
-4.6254 ns), but its timed run at ff gave 4.6239 ns, under that row's bar of
-4.6240 ns, so no row holds its figures. The fixes that the review of 1.1.1
-asks of the leaves, the clock-pin slew and the reset removal change the base
-layout, which ECO 1 keeps frozen, and wait for the next base release.
+The rule of the clock figures is 4.6295 ns or more, half a `sys_clk` period,
+and each row is held to its bar, the figure of the layout of run 013, in
+`checks/figure_bars.tsv`. The ECO keeps every clock cell and wire of 1.1.1,
+so they are the figures of 1.1.1, the best built layout that met every bar.
+The fixes that the reviews of 1.1.1 and 1.2 ask of the leaves, the clock-pin
+slew and the reset removal change the base layout, which ECO 1 keeps
+frozen, and wait for the next base release.
 
 The same checkout then ran `signoff run --release` on each configuration.
-`pamba_fbc` ended **SIGNOFF PASS** (31 checks, the 17 recorded figures
-among them) and exited with status 0 after 47 minutes, and `pamba_fbc-eco1`
-ended **SIGNOFF PASS** (32 checks, its 17 recorded figures, the frozen check
-and its goals among them) and exited with status 0 after 52 minutes.
+`pamba_fbc-eco1` ended **SIGNOFF PASS** (32 checks, its 17 recorded figures,
+the frozen check and its goals among them) and exited with status 0 after
+45 minutes, and `pamba_fbc` ended **SIGNOFF PASS** (31 checks, the 17
+recorded figures among them) and exited with status 0 after 50 minutes.
 
-CI (`make ci`) of the built commit e333036, from a clean checkout in an empty
-environment, passed 30 of 30 steps in 1755 s (29 minutes) while the record
-run used the machine. It now also runs the ECO configuration's lock, design
-and bench checks, the ECO's layout on the base's, the equivalence of the
-ECO's routed netlist with its bad input, and the patched bench on the base
-RTL with its bad input.
+CI (`make ci`) of the built commit 5612f6c, from a clean checkout in an
+empty environment on an otherwise idle machine, after the release runs,
+passed 34 of 34 steps in 1480 s (25 minutes). It now also runs the flow gate
+on the ECO's layout, the splice and marker-reader cases and the port-arc
+comparison's bad inputs.
 
-The items below were closed in run 017 on both layouts. They are every
-check of the sign-off command, the clock check (9 of 9 sessions within the
-insertion and skew limits), the hand-off views and every one of their
-checks, the model arcs among them, the zero-delay switch, scan and
-four-state simulations of the routed netlist, every rule of the timed switch
-runs but the half period, the power and SRAM-corner reports, the
-constraints check, and the bad inputs of every check that CI and `make
-signoff` run. The ECO's routed netlist was proved equal to the copy's RTL at
-1740 compare points (`make eco-equiv-layout`), and the base's routed netlist
-is refuted against it. The clock gates' enable depth (2 levels) and the
-induction proofs of the enable copies (7 of 7) passed in CI on the base's
-synthesized netlist, which the ECO does not change.
+Every other item was closed in run 018 on both layouts: every check of the
+sign-off command, the clock check, the hand-off views and every one of their
+checks, the zero-delay switch, scan and four-state simulations of the routed
+netlist, every rule of the timed switch runs but the half period, the power
+and SRAM-corner reports, the constraints check, the ECO's equivalence (1740
+compare points, the base's netlist refuted against it), the patched bench on
+the base RTL and on the wrong stray condition, the clock figures against the
+base's, the port-arc comparison's bad inputs, and the bad inputs of every
+check that CI and `make signoff` run.
 
 The clock gates clock every group of 16 or more registers with a common
 enable except the ingress skid and head registers and `m_axi_wdata`, whose
@@ -112,49 +117,50 @@ groups with a reset or FIFO entries under 16 bits wide.
 ## Targets and results
 
 The targets of the specification and the measured results are listed below.
-They are the figures of the ECO's layout, the hand-off of release 1.2, from
-run 017: sign-off figures from its whole run of `pamba_fbc-eco1`
-(`build/signoff/eco1` of the clean checkout of e333036) and the project's
+They are the figures of the ECO's layout, the hand-off of release 1.2.1, from
+run 018: sign-off figures from its whole run of `pamba_fbc-eco1`
+(`build/signoff/eco1` of the clean checkout of 5612f6c) and the project's
 own from `make signoff` in the same checkout. Where the base's figure
 differs, it is given beside it. Figures that CI measures on the base's
 synthesized netlist name the CI run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, mode A (108 MHz), ss | >= 0 ns with 0.28 ns uncertainty | +0.799 ns (base +0.844 ns) | sign-off, run 017 |
-| Setup, mode B (74.25 MHz), ss | >= 0 ns with 0.40 ns | +2.502 ns | sign-off, run 017 |
-| Setup, shift (25 MHz), ss | >= 0 ns with 1.0 ns | +6.353 ns | sign-off, run 017 |
-| Hold, every mode, ff and ss | >= 0 ns with 50 ps | +0.084 ns (ff), +0.380 ns (ss) | sign-off, run 017 |
-| Clock gate enables, setup and hold, every mode and corner | >= 0 ns | met on both layouts; +2.502 ns setup at the `sys_clk` gate (mode B, ss) in run 017; +2.573 ns among the core gates (mode A, ss) and +0.203 ns hold (ff) on the base in run 016 | sign-off, runs 016 and 017 |
+| Setup, mode A (108 MHz), ss | >= 0 ns with 0.28 ns uncertainty | +0.844 ns (release 1.2 +0.799 ns) | sign-off, run 018 |
+| Setup, mode B (74.25 MHz), ss | >= 0 ns with 0.40 ns | +2.502 ns | sign-off, run 018 |
+| Setup, shift (25 MHz), ss | >= 0 ns with 1.0 ns | +6.353 ns | sign-off, run 018 |
+| Hold, every mode, ff and ss | >= 0 ns with 50 ps | +0.084 ns (ff), +0.380 ns (ss) | sign-off, run 018 |
+| Clock gate enables, setup and hold, every mode and corner | >= 0 ns | met on both layouts; +2.502 ns setup at the `sys_clk` gate (mode B, ss) in run 018; +2.573 ns among the core gates (mode A, ss) and +0.203 ns hold (ff) on the base in run 016 | sign-off, runs 016 and 017 |
 | Core reset synchronizer in shift, removal and recovery | >= 0 ns | met on both layouts; +0.325 ns removal (ff) and +20.882 ns recovery (ss) on the base in run 016 | sign-off, runs 016 and 017 |
-| Insertion delay, `sys_clk` in mode A, ss, late derate | <= 4.0 ns | 3.762 ns (min 3.375, mean 3.558) | `make check-clock`, run 017 |
-| Insertion delay, `vid_clk` in mode B, ss, late derate | <= 4.0 ns | 3.799 ns (min 3.412, mean 3.595) | `make check-clock`, run 017 |
-| Skew within `core_clk`, mode A, ss / tt / ff | <= 0.6 ns | 0.387 / 0.246 / 0.183 ns | `make check-clock`, run 017 |
-| Insertion delay, `scan_clk` in shift, ss | reported only | 3.779 ns (min 3.392, mean 3.575) | `make check-clock`, run 017 |
-| Port register skew, modes A and B / shift, ss | <= 0.5 / 1.2 ns | 0.155 / 0.195 ns | sign-off, run 017 |
-| Clock-pin slew at tt | <= 150 ps | 148.5 ps | sign-off, run 017 |
-| Static IR drop per rail | <= 3% | 0.72% (12.9 mV) on VPWR and on VGND | sign-off, run 017 |
-| Power, workload, mode A, tt | goal <= 330 mW | 311.3 mW | sign-off, run 017 |
-| Power and supply current, mode A / mode B, tt | reported | 311.3 / 241.6 mW (172.9 / 134.2 mA at 1.8 V) | `make report-power`, run 017 |
-| Power and supply current, mode A / mode B, ff | reported | 362.4 / 281.5 mW (185.8 / 144.3 mA at 1.95 V) | `make report-power`, run 017 |
-| Throughput, workload | >= 4.0 pixels a cycle | 4.0, with 6 bursts at most | bench, run 017 |
-| Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 017 |
-| Starting utilization | 55% within one point, on the netlist the outline was frozen on | 54.82% (gated netlist 51.43%) | `make check-floorplan`, CI of commit e333036 |
-| Synthesized cells | <= 152,000 | 76,034 for the ECO's copy (base 75,871) | sign-off, run 017 |
-| Clock gates | groups of 16 or more with a common enable, but those listed under Status | 300 gates, 23,407 of 31,825 registers | `make check-gate-enables`, CI of commit e333036 |
-| Clock gate enable depth | <= 2 levels | 2 levels (0 of 300 gates deeper) | `make gate-enable-depth`, CI of commit e333036 |
-| Registers behind the gate enables | equal to the decodes they stand for | 7 of 7 induction proofs | `make check-invariants`, CI of commit e333036 |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 017 |
-| `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 12 switches | `make sim`, run 017 |
-| `core_clk` phases of the timed switch runs, ss / ff | >= 4.6295 ns | **open**, 4.6242 / 4.6243 ns | `make switch-pulse-slow`, `make switch-pulse-fast`, run 017 |
-| `core_clk` phases at the clock root's output, ss / tt / ff | >= 4.6295 ns | **open**, 4.62388 / 4.62945 / 4.62408 ns | `make clock-root-phase`, run 017 |
-| `core_clk` phases at the register clock pins, ss / tt / ff | >= 4.6295 ns | **open**, 4.55966 / 4.59239 / 4.59976 ns | `make clock-sink-phase`, run 017 |
-| Switch phases with the layout's delays, ss and ff | >= the source's steady phase | 12 switches, no phase short, every gate closed 2.5 cycles after `hold_sel` | `make switch-sim-slow`, `make switch-sim-fast`, run 017 |
-| Coverage, lines and branches | >= 90% | 99.8% (1155 of 1157), 98.8% (424 of 429) on the copy | sign-off, run 017 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on the copy | sign-off, run 017 |
-| Timing models against flat timing, every arc | max(20 ps, 2%) | within it, +10.6 ps worst (shift, ss) | `make check-models`, run 017 |
-| Written constraints against sign-off, every port | 2 ps | within 1.5 ps on every port, excepted endpoints equal | `make check-constraints`, run 017 |
-| SRAM paths with the cells' ratio (1.575 ss, 0.693 ff) | analysis | +1.774 ns setup, +0.155 ns hold, least | `make report-sram-corners`, run 017 |
+| Insertion delay, `sys_clk` in mode A, ss, late derate | <= 4.0 ns | 3.762 ns (min 3.375, mean 3.558) | `make check-clock`, run 018 |
+| Insertion delay, `vid_clk` in mode B, ss, late derate | <= 4.0 ns | 3.799 ns (min 3.412, mean 3.595) | `make check-clock`, run 018 |
+| Skew within `core_clk`, mode A, ss / tt / ff | <= 0.6 ns | 0.387 / 0.246 / 0.183 ns | `make check-clock`, run 018 |
+| Insertion delay, `scan_clk` in shift, ss | reported only | 3.779 ns (min 3.392, mean 3.575) | `make check-clock`, run 018 |
+| Port register skew, modes A and B / shift, ss | <= 0.5 / 1.2 ns | 0.155 / 0.195 ns | sign-off, run 018 |
+| Clock-pin slew at tt | <= 150 ps | 148.5 ps | sign-off, run 018 |
+| Static IR drop per rail | <= 3% | 0.72% (12.9 mV) on VPWR and on VGND | sign-off, run 018 |
+| Power, workload, mode A, tt | goal <= 330 mW | 311.3 mW | sign-off, run 018 |
+| Power and supply current, mode A / mode B, tt | reported | 311.3 / 241.6 mW (172.9 / 134.2 mA at 1.8 V) | `make report-power`, run 018 |
+| Power and supply current, mode A / mode B, ff | reported | 362.4 / 281.5 mW (185.8 / 144.3 mA at 1.95 V) | `make report-power`, run 018 |
+| Throughput, workload | >= 4.0 pixels a cycle | 4.0, with 6 bursts at most | bench, run 018 |
+| Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 018 |
+| Starting utilization | 55% within one point, on the netlist the outline was frozen on | 54.82% (gated netlist 51.43%) | `make check-floorplan`, CI of commit 5612f6c |
+| Synthesized cells | <= 152,000 | 76,034 for the ECO's copy (base 75,871) | sign-off, run 018 |
+| Clock gates | groups of 16 or more with a common enable, but those listed under Status | 300 gates, 23,407 of 31,825 registers | `make check-gate-enables`, CI of commit 5612f6c |
+| Clock gate enable depth | <= 2 levels | 2 levels (0 of 300 gates deeper) | `make gate-enable-depth`, CI of commit 5612f6c |
+| Registers behind the gate enables | equal to the decodes they stand for | 7 of 7 induction proofs | `make check-invariants`, CI of commit 5612f6c |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 018 |
+| `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 12 switches | `make sim`, run 018 |
+| `core_clk` phases of the timed switch runs, ss / ff | >= 4.6295 ns | **open**, 4.6242 / 4.6243 ns | `make switch-pulse-slow`, `make switch-pulse-fast`, run 018 |
+| `core_clk` phases at the clock root's output, ss / tt / ff | >= 4.6295 ns | **open**, 4.62388 / 4.62945 / 4.62408 ns | `make clock-root-phase`, run 018 |
+| `core_clk` phases at the register clock pins, ss / tt / ff | >= 4.6295 ns | **open**, 4.55966 / 4.59239 / 4.59976 ns | `make clock-sink-phase`, run 018 |
+| Switch phases with the layout's delays, ss and ff | >= the source's steady phase | 12 switches, no phase short, every gate closed 2.5 cycles after `hold_sel` | `make switch-sim-slow`, `make switch-sim-fast`, run 018 |
+| Coverage, lines and branches | >= 90% | 99.8% (1155 of 1157), 98.8% (424 of 429) on the copy | sign-off, run 018 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on the copy | sign-off, run 018 |
+| Port arcs of the models against release 1.1.1, every mode and corner | 50 ps | **unmet** on `m_axi_bresp`, +196.20 ps (setup, ss); every other arc within 19.2 ps | `make eco-arc-compare`, run 018 |
+| Timing models against flat timing, every arc | max(20 ps, 2%) | within it, +10.6 ps worst (shift, ss) | `make check-models`, run 018 |
+| Written constraints against sign-off, every port | 2 ps | within 1.5 ps on every port, excepted endpoints equal | `make check-constraints`, run 018 |
+| SRAM paths with the cells' ratio (1.575 ss, 0.693 ff) | analysis | +1.774 ns setup, +0.155 ns hold, least | `make report-sram-corners`, run 018 |
 
 ## Mutant survivors
 
@@ -230,24 +236,30 @@ unchanged. The reasons hold with `scan_en` at 0.
   inserts no metal fill (the kit's fill rules draw on mask layers), so density
   is left to the chip's fill.
 * The two mutant survivors rest on reasoning, and on port traces taken on the
-  RTL of the second attempt at release 1.1. The mutant draw of run 017 on the
-  ECO's copy caught 29 of 30 and 19 of 20, as on the base.
-* The ECO's stray detector takes `m_axi_bready` from the register's own net,
-  since the buffered copy reaches met4, which the ECO keeps. That net now runs
-  about 250 um to the detector, and its input has the worst signal slew at
-  ss, 0.688 ns against the 0.75 ns limit (run 017).
-* The ECO's routing session checks the antennas of its ten nets but has no
-  repair. None broke the rule, and a fault would stop the step rather than
-  add a diode, for which the `cells_added` goal leaves room.
-* The ECO's goals were written before the first session of the patch and
-  route scripts and committed, unchanged, right after those first sessions
-  (commit 87a5053); no bound was changed afterwards.
-* The switch run finds a stray in an issue cycle with a train of strays, not
-  by forcing one, and fails if none lands there. A stray offered in reset is
-  not exercised.
+  RTL of the second attempt at release 1.1. The mutant draw of run 018 on the
+  ECO's copy kept the same two survivors.
+* The `m_axi_bresp` arcs of the ECO's models move by more than 50 ps at ss
+  and tt (see Status). The revision was bound by goals committed before its
+  first session, with no cell removed and twelve nets, and the four forms of
+  the error path tried in its layout sessions are recorded in run 018.
+* The ECO's error register keeps its old hold buffer as a load on its D net
+  with the buffer's output open, since the patch removes no cell.
+* The routing session's diode repair and the splice's via and diode
+  branches were not exercised on the layout, since no antenna fault and no
+  generated via arose. The splice and the marker reader are held to small
+  cases only. The routing step counts 34,581 markers between held nets apart,
+  which come from their wiring drawn as special shapes in the scratch
+  session; the real rule check is that of the final stage.
+* The goals of 1.2.1 were committed (b012f90) after the interface commit and
+  before the first layout session; the comment above them was later worded
+  for the built cells (an A21O where it first named an OR ahead of the hold
+  buffer, the port net of `m_axi_bready` where it named the register's net),
+  and no bound was changed.
+* The issue-cycle stray is placed by the memory model two cycles after
+  `drain_req` falls, a figure taken from the RTL's mode control; the run
+  fails if the stray lands in another kind of cycle.
 * The figure rows hold the base's figures, which the ECO's layout repeats to
-  0.01 ps. The root's phase at tt is 0.05 ps short of the rule and now has a
-  row; release 1.1.1 counted it as met on a figure rounded to 0.1 ps.
+  0.01 ps. The root's phase at tt is 0.05 ps short of the rule and has a row.
 
 ## Building and testing
 
@@ -264,13 +276,17 @@ stage measures the small clock gate leaves on the routed layout's own
 extraction at tt, makes those that lag larger, and puts delay cells ahead of
 the core reset synchronizer. Each of those
 checks runs once more on its bad inputs, on which it must fail, and so does
-the reader of the rows in `signoff/pending`. It then runs the ECO's lock,
-design and bench checks on the patched copy, builds the ECO on the base's
-layout, proves its routed netlist equal to the copy's RTL and refutes the
-base's netlist against it, and runs the patched bench on the base RTL, which
-must fail, and on the patched RTL, where that step must fail. The run closes
-with a line `N passed, N failed, N open`, and took 29 minutes on the build
-machine (CI of commit e333036, beside the record run).
+the reader of the rows in `signoff/pending`, with a figure at its rule and
+no row among its bad inputs. It then runs the ECO's lock, design and bench
+checks on the patched copy, builds the ECO on the base's layout and holds it
+to the flow gate, runs the splice's and the marker reader's cases, proves
+the ECO's routed netlist equal to the copy's RTL and refutes the base's
+netlist against it, runs the patched bench on the base RTL and on the wrong
+stray condition, which must fail, and on the patched RTL, where that step
+must fail, and runs the port-arc comparison's bad inputs. The run closes
+with a line `N passed, N failed, N open`. It took 25
+minutes on the build machine (CI of commit 5612f6c, on an otherwise idle
+machine).
 
 `make signoff` runs the rest for the base and then for the ECO: it builds
 both layouts and their hand-off views, starts each configuration's whole
@@ -279,8 +295,10 @@ abstract and clock checks, the zero-delay and timed switch runs, the scan
 shift and four-state simulations of the routed netlist, the figure steps of
 the clock and the switch runs, the SRAM-corner report and every bad input of
 those. On the ECO it also runs the ECO's own steps: the equivalence of its
-routed netlist, the patched bench on the base RTL and the comparison of its
-clock figures with the base's (`make eco-clock-delta`, 1 ps at most), each
+routed netlist with both bad inputs (`make test-eco-equiv-bypass` is the
+second), the patched bench on the base RTL, the comparison of its clock
+figures with the base's (`make eco-clock-delta`, 1 ps at most) and of its
+port arcs with release 1.1.1 (`make eco-arc-compare`, 50 ps at most), each
 with its bad input. The constraints check and its bad inputs follow each
 sign-off's report, and the power report takes its activity. A step passes,
 stays open (it passed only because a row excused its figure) or fails, each
@@ -307,7 +325,7 @@ passes, and the step asks for the removal of a row that still stands for
 it. A figure that misses its rule, or meets it within its resolution,
 passes as open only where `signoff/pending` has a row for the key and the
 figure is no worse than the row's. A figure worse than its row, a missing
-row, a row under its bar (the run 013 figure, held in `checks/figure.py`)
+row, a row under its bar (the run 013 figure, held in `checks/figure_bars.tsv`)
 or a figure that cannot be read fails the step. A row holds the figure of
 the best built layout that met every bar, and is never lowered to let a step
 pass. `make test-figure-bars` feeds the release 1.1 figures to the
@@ -338,10 +356,11 @@ Every such row must read. Keys with a colon belong to the sign-off command.
 | `make bench` | bench, coverage and mutants through the sign-off command |
 | `make eco-source`, `make eco-synth` | the patched copy of `rtl/` and `tb/` in `build/eco/src`, and its netlist |
 | `make eco-layout` | ECO 1 on a copy of the base's final database, its final views and parasitics in `build/eco/flow` |
-| `make eco-handoff` | the views of release 1.2 in `build/eco/handoff` |
+| `make eco-handoff` | the views of release 1.2.1 in `build/eco/handoff` |
+| `make eco-flow-gate`, `make eco-arc-compare` | the flow gate on the ECO's layout, its port arcs against release 1.1.1 |
 | `make eco-bench` | the ECO configuration's lock, design and bench checks |
-| `make eco-equiv-layout`, `make eco-bench-base`, `make eco-clock-delta` | the ECO's own steps |
-| `make eco-image` | picture of the ECO's gates and nets |
+| `make eco-equiv-layout`, `make test-eco-equiv-bypass`, `make eco-bench-base`, `make eco-clock-delta` | the ECO's own steps |
+| `make eco-image` | picture of the ECO's cells and nets |
 
 Every result is rebuilt from the committed files, and `build/` is never
 committed. The project needs the installed sign-off command `signoff`, whose
@@ -362,7 +381,7 @@ Python 3. The invariant proofs run in Yosys.
 | `constraints/` | SDC of `mode_a`, `mode_b`, `shift` and the layout flow |
 | `flow/` | layout stages in OpenROAD Tcl and their settings |
 | `checks/` | floorplan, clock, abstract, model, constraints, SRAM and power checks, invariant proofs, flow gate |
-| `handoff/` | abstract, timing models and constraints of release 1.2 in `release_1.2/` and of release 1.1.1 in `release_1.1.1/` |
+| `handoff/` | abstract, timing models and constraints of release 1.2.1 in `release_1.2.1/` and of release 1.1.1 in `release_1.1.1/`; those of release 1.2 are built by commit e333036 |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, release notes, design review |
 | `runs/` | run table and records |
