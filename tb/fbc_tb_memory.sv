@@ -51,7 +51,7 @@ module fbc_tb_memory
   output logic         error_response_sent
 );
 
-  localparam int MAX_OUTSTANDING = 8;
+  localparam int MAX_OUTSTANDING = 6;
 
   // ---------------------------------------------------------------------------
   // Expected writes
@@ -170,6 +170,28 @@ module fbc_tb_memory
   int        beat_in_burst;
 
   // ---------------------------------------------------------------------------
+  // Stray responses
+  // ---------------------------------------------------------------------------
+
+  // A stray is a response that answers no burst. The bench asks for them
+  // with offer_strays, and each one goes out only in a cycle in which
+  // awvalid is low and every burst has had its response. It may still be
+  // taken in the cycle that issues the next burst. stray_offered marks
+  // that m_axi_bvalid carries a stray.
+  int         strays_wanted  = 0;
+  logic [1:0] stray_response = 2'b00;
+  logic       stray_offered  = 1'b0;
+
+  task automatic offer_strays(input int count, input logic [1:0] response);
+    strays_wanted  += count;
+    stray_response  = response;
+  endtask
+
+  task automatic withdraw_strays();
+    strays_wanted = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Port samples of the previous tick
   // ---------------------------------------------------------------------------
 
@@ -202,6 +224,36 @@ module fbc_tb_memory
   logic [15:0] last_strobe;
   logic        reset_seen = 1'b0;
 
+  // Most bursts open at once over the whole run, resets included
+  int          peak_bursts = 0;
+
+  // A run that keeps every slot busy must reach the limit itself
+  task automatic check_peak();
+    if (peak_bursts != MAX_OUTSTANDING)
+      report_error("memory", $sformatf("peak of %0d bursts outstanding, %0d expected", peak_bursts, MAX_OUTSTANDING));
+  endtask
+
+  // A timed stray goes out at the tick DELAY ticks after the current one,
+  // so that the block takes it at the core edge that follows that tick.
+  // The caller must act after the memory's own process for this tick has
+  // run, or the count starts one tick late.
+  logic [63:0] stray_due      = '1;
+  logic [1:0]  timed_response = 2'b00;
+
+  task automatic time_stray(input int delay, input logic [1:0] response);
+    stray_due      = cycle + 64'(delay);
+    timed_response = response;
+  endtask
+
+  // A stray asked for in reset is driven from the next tick in reset and
+  // stays on m_axi_bvalid until the block takes it
+  logic reset_stray = 1'b0;
+
+  task automatic offer_stray_in_reset(input logic [1:0] response);
+    reset_stray    = 1'b1;
+    stray_response = response;
+  endtask
+
   // The link is reset by rst_n at both ends, so the memory forgets every
   // burst in progress when rst_n falls.
   always @(posedge model_clk or negedge rst_n) begin
@@ -215,6 +267,7 @@ module fbc_tb_memory
     response_t response;
     logic [31:0] address;
     int latency;
+    logic timed;
 
     resync   = (model_sel != sel_seen);
     sel_seen = model_sel;
@@ -238,8 +291,10 @@ module fbc_tb_memory
       last_strobe      = 16'h0000;
       m_axi_awready       <= 1'b1;
       m_axi_wready        <= 1'b1;
-      m_axi_bvalid        <= 1'b0;
-      m_axi_bresp         <= 2'b00;
+      m_axi_bvalid        <= reset_stray;
+      m_axi_bresp         <= reset_stray ? stray_response : 2'b00;
+      stray_offered       <= reset_stray;
+      stray_due            = '1;
       outstanding            <= 0;
       handshakes             <= 0;
       unpaired_beats         <= 0;
@@ -248,6 +303,7 @@ module fbc_tb_memory
       error_response_sent    <= 1'b0;
     end else if (reset_seen) begin
       cycle++;
+      reset_stray = 1'b0;
 
       aw_fire = awvalid_seen && m_axi_awready && !resync;
       w_fire  = wvalid_seen && m_axi_wready && !resync;
@@ -267,8 +323,8 @@ module fbc_tb_memory
           report_error("memory", "write data changed while m_axi_wvalid waited");
       end
 
-      // Write responses
-      if (b_fire) begin
+      // Write responses, a stray leaves the queue alone
+      if (b_fire && !stray_offered) begin
         if (m_axi_bresp != 2'b00)
           error_response_sent <= 1'b1;
         void'(response_queue.pop_front());
@@ -305,8 +361,11 @@ module fbc_tb_memory
         burst_queue.push_back(burst);
         bursts_accepted++;
         open_bursts++;
-        if (open_bursts > MAX_OUTSTANDING)
-          report_error("memory", $sformatf("%0d bursts outstanding", open_bursts));
+        if (open_bursts > peak_bursts) begin
+          peak_bursts = open_bursts;
+          if (open_bursts > MAX_OUTSTANDING)
+            report_error("memory", $sformatf("%0d bursts outstanding, at most %0d allowed", open_bursts, MAX_OUTSTANDING));
+        end
       end
 
       // Write data
@@ -347,16 +406,41 @@ module fbc_tb_memory
         end
       end
 
-      // Response channel
+      // Timed stray, only into an empty response channel
+      timed = 1'b0;
+      if (cycle == stray_due) begin
+        stray_due = '1;
+        if ((m_axi_bvalid && !b_fire) || response_queue.size() > 0 || open_bursts > 0 || m_axi_awvalid !== 1'b0 || resync)
+          report_error("memory", $sformatf("timed stray at cycle %0d not sent, a response or burst is open", cycle));
+        else
+          timed = 1'b1;
+      end
+
+      // Response channel. A stray that waits for bready must not meet a new
+      // burst, since a response ahead of its address and last beat breaks
+      // AXI4. The block issues none while bready is low.
       if (!m_axi_bvalid || b_fire) begin
-        if (response_queue.size() > 0 && response_queue[0].due <= cycle) begin
-          m_axi_bvalid <= 1'b1;
-          m_axi_bresp  <= response_queue[0].response;
+        if (timed) begin
+          m_axi_bvalid  <= 1'b1;
+          m_axi_bresp   <= timed_response;
+          stray_offered <= 1'b1;
+        end else if (response_queue.size() > 0 && response_queue[0].due <= cycle) begin
+          m_axi_bvalid  <= 1'b1;
+          m_axi_bresp   <= response_queue[0].response;
+          stray_offered <= 1'b0;
           if (response_queue[0].response != 2'b00)
             error_response_offered <= 1'b1;
+        end else if (strays_wanted > 0 && open_bursts == 0 && m_axi_awvalid === 1'b0 && !resync) begin
+          m_axi_bvalid  <= 1'b1;
+          m_axi_bresp   <= stray_response;
+          stray_offered <= 1'b1;
+          strays_wanted--;
         end else begin
-          m_axi_bvalid <= 1'b0;
+          m_axi_bvalid  <= 1'b0;
+          stray_offered <= 1'b0;
         end
+      end else if (stray_offered && (open_bursts > 0 || m_axi_awvalid !== 1'b0)) begin
+        report_error("memory", "stray response still offered after a burst was issued");
       end
 
       // Ready pattern
