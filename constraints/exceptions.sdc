@@ -41,8 +41,8 @@ if {$constraint_mode ne "shift"} {
 # In mode A (mode B) the core runs on sys_clk (vid_clk), so some of the hold
 # false paths below lie inside one clock. They are safe because each source is
 # a level of the switch handshake that changes at most once and then holds for
-# at least 16 core_clk cycles (start-up or settle count), and each target is
-# the first stage of a two-stage synchronizer. A capture one edge early or late
+# at least 16 core_clk cycles (start-up, settle count or the hold count ahead of
+# a switch), and each target is the first stage of a two-stage synchronizer. A capture one edge early or late
 # only moves the handshake by one cycle, which every side of it waits out: the
 # gate enables close before the other side opens them, and the core waits for
 # the new enable before it counts the settle cycles. The switch testbench's
@@ -60,6 +60,16 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $hold_source -to $hold
 # take no hold check. Checked by the switch testbench in make sim-layout,
 # switch-sim-slow and switch-sim-fast.
 set_false_path -hold -from $hold_source -to $hold_targets
+
+set target_source  [get_cells {u_mode_control.target_sel* u_mode_control.target_valid*}]
+set select_targets [get_pins {u_clock_root.u_sys_select.stage1*/D u_clock_root.u_vid_select.stage1*/D}]
+
+# From the end of start-up the select synchronizers take the core's committed target
+set_max_delay $crossing_bound -ignore_clock_latency -from $target_source -to $select_targets
+# target_sel and target_valid hold for at least 16 core_clk cycles after each change, so
+# the select synchronizers take no hold check from them. Checked by the switch testbench
+# in make sim-layout, switch-sim-slow and switch-sim-fast.
+set_false_path -hold -from $target_source -to $select_targets
 
 set sys_enable         [get_cells {u_clock_root.sys_enable*}]
 set sys_enable_targets [get_pins {u_clock_root.u_vid_other.stage1*/D u_mode_control.u_sys_enable_sync.stage1*/D}]

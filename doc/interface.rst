@@ -504,8 +504,9 @@ sources running during a switch and use the following sequence:
 
 The core's state machine is given in Pamba-FBC Specification, section 8.2. A
 partly received tile resumes after the switch, and no tile, word or response is
-lost. ``drain_req`` must be held through steps 3 and 4, and ``clk_sel`` must
-stay stable from its change until ``stat_clock_sel`` equals it.
+lost. ``drain_req`` must be held through steps 3 and 4. A change of
+``clk_sel`` in step 3 that is withdrawn before ``stat_clock_sel`` equals it
+has the outcome that section 6.3 gives.
 
 6.2 Drain without a switch
 --------------------------
@@ -523,9 +524,57 @@ states, at any load. The block stops the input, completes and collects its
 bursts on the old clock, switches, waits 16 cycles of the new source and opens
 its ports again, and ``stat_drained`` stays 0 throughout. The neighbours cannot
 see when the ports are idle, so this use is safe only when they offer no
-transfer across the switch and run on the new clock before the ports reopen. A
-change of ``clk_sel`` that is withdrawn before the drain ends gives a drain
-without a switch.
+transfer across the switch and run on the new clock before the ports reopen.
+
+A change of ``clk_sel`` is withdrawn when ``clk_sel`` returns to the value of
+``stat_clock_sel`` before ``stat_clock_sel`` has followed it. The block takes
+``clk_sel`` through a two-stage synchronizer and acts on the value that it
+had two cycles before. Cycles are counted as in section 4.3, and ``clk_sel``
+has a value in cycle n if it has it at the rising edge of ``core_clk`` that
+ends cycle n. A change within a setup time of that edge can count for cycle
+n + 1 instead. Below, s is the first cycle in which ``stat_clock_sel`` has its
+present value, which is the first cycle after start-up or after the last
+switch. The block begins no switch before the end of cycle s + 15, so that
+each step of the clock root's handshake holds for 16 cycles.
+
+Let ``clk_sel`` change in cycle c while the block is in RUN with
+``drain_req`` at 0. The input closes and the block drains. Let e be the first
+cycle from c + 4 on at whose end no burst is outstanding. It is c + 4 if no
+burst is outstanding then, and otherwise the cycle in which the block takes
+the response of its last outstanding burst. Let f be the later of the cycles
+e and s + 13. The outcome is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - ``clk_sel`` in cycles e to f
+     - Outcome
+   * - The old value in one of them
+     - A drain without a switch. ``stat_clock_sel`` keeps its value, and the
+       ports reopen on the old source.
+   * - The new value in each
+     - A switch, which begins at the end of cycle f + 2 and always completes.
+       ``stat_clock_sel`` takes the new value at its end.
+
+With ``drain_req`` at 1 and ``stat_drained`` at 1, a change of ``clk_sel``
+in cycle c has the same outcome, with e = c. ``stat_drained`` is 0 from
+cycle c + 3 and rises again in a drain without a switch.
+
+After a switch, with s the first cycle in which ``stat_clock_sel`` shows the
+new value, the block compares ``clk_sel`` with it in each cycle from s - 2 to
+s + 13. If ``clk_sel`` has the old value in every one of them, the block
+switches back at the end of cycle s + 15 with its ports closed, and
+``stat_clock_sel`` returns to the old value at the end of that switch.
+Otherwise the block goes on as after any switch, and a later change of
+``clk_sel`` is a new change as above. With nothing outstanding and c at least
+s + 9, e and f are both c + 4. A change withdrawn in cycle c + 4 or earlier then gives a drain
+without a switch, and one withdrawn later a switch and a switch back.
+
+However ``clk_sel`` moves, the block ends with ``stat_clock_sel`` equal to
+``clk_sel`` once ``clk_sel`` is stable, and then with its ports open on the
+source that ``stat_clock_sel`` names, unless ``drain_req`` is 1. Both sources
+must run until ``stat_clock_sel`` equals ``clk_sel``.
 
 7 Reset and start-up
 ====================

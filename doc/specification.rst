@@ -528,14 +528,22 @@ tt. The other five phases and the timed switch runs at ss and ff are open.
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
 reset by the domain's own reset synchronizer:
 
-* ``sel_X``, a two-stage synchronizer of ``clk_sel``, which resets to 1 on the
-  ``sys_clk`` side and to 0 on the ``vid_clk`` side, so that each side asks for
-  the other source until it has sampled ``clk_sel``,
+* ``sel_X``, a two-stage synchronizer of the root's select, which resets to 1
+  on the ``sys_clk`` side and to 0 on the ``vid_clk`` side, so that each side
+  asks for the other source until it has sampled the select,
 * ``hold_X``, a two-stage synchronizer of the core's ``hold_sel``,
 * ``other_X``, a two-stage synchronizer of the other domain's enable,
 * ``en_X``, which keeps its value while ``hold_X`` is 1 and otherwise becomes
   ``want_X & ~other_X``, with ``want_sys = ~sel_sys`` and
   ``want_vid = sel_vid``.
+
+The root's select is ``clk_sel`` until ``target_valid`` rises, shortly after
+start-up, and the core's ``target_sel`` from then on. The core and the root
+therefore act on one decision, and a switch that the core has begun always
+completes, however ``clk_sel`` moves. The two inputs of the select are equal
+when ``target_valid`` rises, because ``clk_sel`` is held through start-up, and
+``hold_X`` is then 1 on the running side, so a glitch of the select reaches
+no enable.
 
 A gate's enable is ``en_X & ~test_mode``, and the scan gate's enable is
 ``test_mode``. The core receives ``en_sys`` and ``en_vid`` through two-stage
@@ -570,8 +578,8 @@ new source and a count of 16 cycles.
      - Leaves
    * - STARTUP
      - Every port closed
-     - For RUN after 16 cycles, with ``stat_clock_sel`` loaded and
-       ``hold_sel`` = 1
+     - For RUN after 16 cycles, with ``stat_clock_sel`` and ``target_sel``
+       loaded and ``hold_sel`` = 1
    * - RUN
      - Open
      - For DRAIN when ``drain_req`` is 1 or the synchronized ``clk_sel``
@@ -586,13 +594,23 @@ new source and a count of 16 cycles.
      - ``s_axis_tready`` and the valids low, ``m_axi_bready`` high.
        ``stat_drained`` is 1 while ``drain_req`` is 1 and the synchronized
        ``clk_sel`` equals ``stat_clock_sel``.
-     - For SWITCH with ``hold_sel`` = 0 if the synchronized ``clk_sel``
-       differs from ``stat_clock_sel``, else for RUN when ``drain_req`` is 0
+     - For SWITCH with ``target_sel`` loaded and ``hold_sel`` = 0 if the
+       synchronized ``clk_sel`` differs from ``stat_clock_sel`` and
+       ``hold_sel`` has been 1 for 16 cycles, else for RUN when ``drain_req``
+       is 0 and the synchronized ``clk_sel`` equals ``stat_clock_sel``
    * - SWITCH
      - Every port closed
      - For DRAINED when the core sees the new source's enable at 1 and the
        old source's at 0 and 16 more cycles have passed, with
        ``stat_clock_sel`` updated and ``hold_sel`` = 1
+
+A count of the cycles since ``hold_sel`` rose holds each level of the clock
+root's handshake for 16 cycles at least, and ``target_valid`` rises one
+cycle before the first switch can begin. A change of
+``clk_sel`` that is withdrawn after the core has begun the switch shows as a
+changed ``clk_sel`` in DRAINED once the switch has ended, and the core
+switches back. The outcome of every withdrawal, counted at the ports, is
+given in Pamba-FBC Interface, section 6.3.
 
 The port enables and ``stat_drained`` are registered from the state. The
 input enable also falls at once with ``drain_req`` or a changed ``clk_sel`` in

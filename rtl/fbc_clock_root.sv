@@ -10,10 +10,25 @@ module fbc_clock_root (
   input  logic test_mode,
   input  logic clk_sel,
   input  logic hold_sel,
+  input  logic target_sel,
+  input  logic target_valid,
   output logic core_clk,
   output logic sys_enable,
   output logic vid_enable
 );
+
+  // ==========================================================================
+  // Source select
+  // ==========================================================================
+
+  // Until the end of start-up both sides take clk_sel, since the core has no
+  // clock yet. From then on they take the core's committed target, so that
+  // the core and the root act on one decision however clk_sel moves. The
+  // two are equal when target_valid rises, because clk_sel is held from
+  // reset until the ports open.
+  logic root_select;
+
+  assign root_select = target_valid ? target_sel : clk_sel;
 
   // ==========================================================================
   // sys_clk side
@@ -32,14 +47,14 @@ module fbc_clock_root (
   );
 
   // Leaves reset asking for vid_clk, so the sys_clk gate stays closed until
-  // clk_sel has really been sampled
+  // the select has really been sampled
   fbc_sync2 #(
     .FALLING     (1'b1),
     .RESET_VALUE (1'b1)
   ) u_sys_select (
     .clk   (sys_clk),
     .rst_n (sys_rst_n),
-    .d     (clk_sel),
+    .d     (root_select),
     .q     (sys_select)
   );
 
@@ -85,7 +100,7 @@ module fbc_clock_root (
   fbc_sync2 #(.FALLING(1'b1)) u_vid_select (
     .clk   (vid_clk),
     .rst_n (vid_rst_n),
-    .d     (clk_sel),
+    .d     (root_select),
     .q     (vid_select)
   );
 

@@ -11,6 +11,8 @@ module fbc_mode_control (
   input  logic vid_enable,
   input  logic axi_idle,
   output logic hold_sel,
+  output logic target_sel,
+  output logic target_valid,
   output logic input_open,
   output logic axi_open,
   output logic axi_hold,
@@ -64,13 +66,36 @@ module fbc_mode_control (
 
   state_t     state;
   logic [4:0] settle_count;
-  logic       target_sel;
+  logic [3:0] hold_count;
+  logic       hold_settled;
   logic       target_running;
   logic       select_changed;
 
   assign target_running = target_sel ? (vid_enable_sync && !sys_enable_sync)
                                      : (sys_enable_sync && !vid_enable_sync);
   assign select_changed = select_sync != stat_clock_sel;
+  assign hold_settled   = hold_count == 4'(SETTLE_CYCLES - 1);
+
+  // Every handshake level into the clock root holds for 16 cycles at least,
+  // so a switch begins only once hold_sel has been high that long.
+  // target_valid rises a cycle before that, while the root is held, so a
+  // glitch of the root's select as it changes source reaches no gate enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count   <= '0;
+      target_valid <= 1'b0;
+    end else begin
+      if (!hold_sel) begin
+        hold_count <= '0;
+      end else if (!hold_settled) begin
+        hold_count <= hold_count + 4'd1;
+      end
+
+      if (hold_count == 4'(SETTLE_CYCLES - 2)) begin
+        target_valid <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,6 +110,7 @@ module fbc_mode_control (
           settle_count <= settle_count + 5'd1;
           if (settle_count == 5'(SETTLE_CYCLES - 1)) begin
             stat_clock_sel <= vid_enable_sync;
+            target_sel     <= vid_enable_sync;
             hold_sel       <= 1'b1;
             state          <= STATE_RUN;
           end
@@ -106,12 +132,17 @@ module fbc_mode_control (
           end
         end
 
+        // The clock root follows target_sel, so a switch once begun always
+        // completes. A clk_sel withdrawn after that shows as select_changed
+        // again and gives a second switch back.
         STATE_DRAINED: begin
           if (select_changed) begin
-            target_sel   <= select_sync;
-            hold_sel     <= 1'b0;
-            settle_count <= '0;
-            state        <= STATE_SWITCH_WAIT;
+            if (hold_settled) begin
+              target_sel   <= select_sync;
+              hold_sel     <= 1'b0;
+              settle_count <= '0;
+              state        <= STATE_SWITCH_WAIT;
+            end
           end else if (!drain_req) begin
             state <= STATE_RUN;
           end

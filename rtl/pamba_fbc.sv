@@ -60,6 +60,8 @@ module pamba_fbc
   (* keep *) logic core_clk;
   logic core_rst_n;
   logic hold_sel;
+  logic target_sel;
+  logic target_valid;
   logic sys_enable;
   logic vid_enable;
   logic input_open;
@@ -68,16 +70,18 @@ module pamba_fbc
   logic axi_idle;
 
   fbc_clock_root u_clock_root (
-    .sys_clk    (sys_clk),
-    .vid_clk    (vid_clk),
-    .scan_clk   (scan_clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .clk_sel    (clk_sel),
-    .hold_sel   (hold_sel),
-    .core_clk   (core_clk),
-    .sys_enable (sys_enable),
-    .vid_enable (vid_enable)
+    .sys_clk      (sys_clk),
+    .vid_clk      (vid_clk),
+    .scan_clk     (scan_clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .clk_sel      (clk_sel),
+    .hold_sel     (hold_sel),
+    .target_sel   (target_sel),
+    .target_valid (target_valid),
+    .core_clk     (core_clk),
+    .sys_enable   (sys_enable),
+    .vid_enable   (vid_enable)
   );
 
   fbc_reset_sync u_core_reset (
@@ -96,6 +100,8 @@ module pamba_fbc
     .vid_enable     (vid_enable),
     .axi_idle       (axi_idle),
     .hold_sel       (hold_sel),
+    .target_sel     (target_sel),
+    .target_valid   (target_valid),
     .input_open     (input_open),
     .axi_open       (axi_open),
     .axi_hold       (axi_hold),
