@@ -9,13 +9,6 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/pamba_fbc.toml
 SIGNOFF_OUT    := build/signoff
 
-# ECO 1 builds in a folder of its own from patched copies of rtl/ and tb/
-ECO_CONFIG     := signoff/pamba_fbc_eco1.toml
-ECO_DIR        := build/eco
-ECO_SRC        := $(ECO_DIR)/src
-ECO_DESIGN     := $(ECO_DIR)/design.json
-ECO_PATCHES    := eco/rtl.patch eco/tb.patch
-
 .PHONY: all test ci model-test cases-check bench early signoff signoff-slack
 .PHONY: layout clean sim-layout flow-parasitics flow-leaf-edges
 
@@ -28,7 +21,6 @@ all: layout
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
-include tools/eco.mk
 include $(sort $(wildcard checks/*.mk))
 
 # ----------------------------------------------------------------------------
@@ -52,42 +44,6 @@ cases-check:
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
-
-# The ECO's bench on its copy of the RTL; its coverage and mutants run in
-# make signoff
-.PHONY: eco-bench
-
-eco-bench: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
-
-# ----------------------------------------------------------------------------
-# ECO 1 sources
-# ----------------------------------------------------------------------------
-
-# The patches in eco/ apply to a copy of rtl/ and tb/ in build/eco/src, and
-# the copy's design file names it. The copy is replaced only when its content
-# changes.
-
-.PHONY: eco-source
-
-eco-source:
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -s -p1 -d $(ECO_SRC).new < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
-	done
-	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
-	    rm -rf $(ECO_SRC).new; echo "eco-source: up to date"; \
-	else \
-	    rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "eco-source: $(ECO_PATCHES) applied in $(ECO_SRC)"; \
-	fi
-	@python3 -c 'import json, sys; \
-	d = json.load(open("design.json")); \
-	d["files"] = ["$(ECO_SRC)/" + f for f in d["files"]]; \
-	d["bench"]["files"] = ["$(ECO_SRC)/" + f for f in d["bench"]["files"]]; \
-	print(json.dumps(d, indent=2))' > $(ECO_DESIGN).new
-	@if cmp -s $(ECO_DESIGN).new $(ECO_DESIGN); then rm $(ECO_DESIGN).new; else mv $(ECO_DESIGN).new $(ECO_DESIGN); fi
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -192,31 +148,24 @@ endef
 # detailed routing with its gate, the early sign-off, the floorplan check and
 # the routed netlist's equivalence, each with its bad inputs, the rows of
 # signoff/pending and the corner rule of the written constraints. The depth
-# step reads the gate check's log, so it follows it. ECO 1 follows with the
-# lock, design and bench checks of its configuration, its layout on the
-# base's with the flow gate, the splice cases, the equivalence of its routed
-# netlist, the patched bench on the base RTL and on a wrong stray condition,
-# and the port-arc comparison's bad inputs. The clock check, the hand-off
-# views and their port-arc comparison, the layout simulations and the timed
-# switch runs of both layouts belong to make signoff.
+# step reads the gate check's log, so it follows it. The clock check, the
+# hand-off views, the layout simulations and the timed switch runs belong to
+# make signoff.
 CI_STEPS := tools-present model-test cases-check check-figure-rows test-figure-rows test-figure-bars test-handoff-corner bench \
             check-invariants test-invariants synth \
             check-gate-enables gate-enable-depth test-gate-enables \
             flow-final flow-parasitics early check-floorplan test-floorplan-check flow-gate test-flow-gate \
-            test-fold-clock-gates equiv-layout test-equiv-layout \
-            eco-bench eco-layout eco-flow-gate test-eco-splice test-eco-route-markers eco-equiv-layout test-eco-equiv-layout \
-            eco-bench-base test-eco-bench-base test-eco-arc-compare
+            test-fold-clock-gates equiv-layout test-equiv-layout
 
 ci:
 	$(call run_steps,$(CI_STEPS),,ci)
 
 # The views go first, since the sign-off compares them with the committed
-# ones. Each configuration's sign-off runs in the background while the
-# checks that do not need its report run one at a time on its layout: the
-# base's first, then ECO 1's, since one sign-off at a time fits in memory.
-# The figure steps follow the run that prints their figure. The constraints
-# check compares each mode with the report afterwards, and the power report
-# takes the sign-off's activity.
+# ones. The sign-off runs in the background while the checks that do not
+# need its report run one at a time on the layout. The figure steps follow
+# the run that prints their figure. The constraints check compares each mode
+# with the report afterwards, and the power report takes the sign-off's
+# activity.
 SIGNOFF_ARGS   ?=
 SIGNOFF_CHECKS := check-models model-arc-excess test-model-arc-excess test-model-check test-model-check-async \
                   check-abstract test-abstract-check \
@@ -226,87 +175,27 @@ SIGNOFF_CHECKS := check-models model-arc-excess test-model-arc-excess test-model
                   report-sram-corners
 SIGNOFF_AFTER  := check-constraints test-constraints-check test-constraints-check-exception report-power
 
-# $(1) configuration, $(2) output folder, $(3) make target of its checks
-define signoff_run
-	@mkdir -p $(2)
-	@echo "signoff: $(1) running in the background, log $(2).log"
-	@( $(SIGNOFF) run $(1) --out $(2) $(SIGNOFF_ARGS) > $(2).log 2>&1; \
-	   echo $$? > $(2).status ) & \
-	status=0; \
-	$(MAKE) --no-print-directory $(3) || status=1; \
-	wait; \
-	tail -40 $(2).log; \
-	[ "$$(cat $(2).status)" = 0 ] && grep -q '^SIGNOFF PASS' $(2).log || \
-	    { echo "signoff: the sign-off run of $(1) did not pass"; status=1; }; \
-	exit $$status
-endef
+.PHONY: signoff-base signoff-checks signoff-after
 
-signoff: flow-parasitics eco-parasitics
+signoff: flow-parasitics
 	$(MAKE) handoff HANDOFF_CHECKS=
-	$(MAKE) eco-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-after || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-after || status=1; \
 	exit $$status
-
-.PHONY: signoff-base signoff-eco eco-handoff eco-signoff-checks eco-signoff-after
 
 signoff-base:
-	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT)/full,signoff-checks)
-
-signoff-eco:
-	$(call signoff_run,$(ECO_CONFIG),$(SIGNOFF_OUT)/eco1,eco-signoff-checks)
-
-# ----------------------------------------------------------------------------
-# ECO 1 hand-off and checks
-# ----------------------------------------------------------------------------
-
-# The same steps as the base's, on the ECO's layout, views and bench copy,
-# with the ECO's own steps after them: the equivalence of its routed
-# netlist, the patched bench on the base RTL, and its clock figures against
-# the base's.
-ECO_HANDOFF     := $(ECO_DIR)/handoff
-ECO_CHECK_WORDS  = FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_DIR=$(ECO_HANDOFF) \
-                   SIM_BUILD=$(ECO_DIR)/sim NETLIST=$(ECO_FLOW)/7_final.v XPROP_NETLIST=$(ECO_FLOW)/7_final.v \
-                   SCAN_NETLIST=$(ECO_FLOW)/7_final.v SCAN_CHAINS=$(ECO_FLOW)/7_final.chains.txt \
-                   SWITCH_TIMED_NETLIST=$(ECO_FLOW)/7_final.v SWITCH_TIMED_VIEWS=$(FLOW_VIEWS) \
-                   BENCH_MODELS="$(BENCH_MODELS:tb/%=$(ECO_SRC)/tb/%)" \
-                   MODEL_CHECK_WORK=$(ECO_DIR)/models/check MODEL_LOG=$(ECO_DIR)/models/check.log \
-                   MODEL_TEST_WORK=$(ECO_DIR)/models CLOCK_TEST_DIR=$(ECO_DIR)/clock/bad_layout \
-                   FIGURE_WORK=$(ECO_DIR)/figures POWER_OUT=$(ECO_DIR)/power VIEWS_BUILD=$(ECO_DIR)/views \
-                   SRAM_REPORT=$(ECO_DIR)/analysis/sram
-ECO_SIGNOFF_CHECKS := $(subst sim-layout,sim,$(SIGNOFF_CHECKS))
-
-# The ECO's own steps name both layouts themselves, so they run without the
-# words above, under which the base's stages would be built in the ECO's
-# folder
-ECO_OWN_CHECKS := eco-equiv-layout test-eco-equiv-layout eco-bench-base test-eco-bench-base \
-                  test-eco-equiv-bypass eco-clock-delta test-eco-clock-delta eco-arc-compare test-eco-arc-compare
-
-eco-handoff: eco-parasitics
-	$(MAKE) -o flow-parasitics handoff HANDOFF_CHECKS= FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_DIR=$(ECO_HANDOFF)
-
-eco-signoff-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory eco-layout-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	@mkdir -p $(SIGNOFF_OUT)/full
+	@echo "signoff: $(SIGNOFF_CONFIG) running in the background, log $(SIGNOFF_OUT)/full.log"
+	@( $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/full.log 2>&1; \
+	   echo $$? > $(SIGNOFF_OUT)/full.status ) & \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	wait; \
+	tail -40 $(SIGNOFF_OUT)/full.log; \
+	[ "$$(cat $(SIGNOFF_OUT)/full.status)" = 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || \
+	    { echo "signoff: the sign-off run of $(SIGNOFF_CONFIG) did not pass"; status=1; }; \
 	exit $$status
-
-.PHONY: eco-layout-checks eco-own-checks
-
-eco-layout-checks:
-	$(call run_steps,$(ECO_SIGNOFF_CHECKS),$(ECO_CHECK_WORDS),eco)
-
-eco-own-checks:
-	$(call run_steps,$(ECO_OWN_CHECKS),,eco)
-
-eco-signoff-after:
-	$(call run_steps,$(SIGNOFF_AFTER),$(ECO_CHECK_WORDS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/eco1/report.json \
-	    POWER_ACTIVITY=$(SIGNOFF_OUT)/eco1/activity/activity.tcl,eco)
-
-.PHONY: signoff-checks signoff-after
 
 signoff-checks:
 	$(call run_steps,$(SIGNOFF_CHECKS),,signoff)
