@@ -525,6 +525,23 @@ def case_switch():
     return Case("switch", [stream])
 
 
+# One-tile frames for the withdrawn clock changes. A glyph codes to two
+# words, so every frame makes the same three writes, and a row of one tile
+# can never copy, so a frame codes alike whatever went before it.
+WITHDRAW_FRAMES = 54
+
+
+def case_withdraw():
+    rng = Random(0x5EED000D)
+    stream = Stream()
+    stream.config(1, 1, True, 0x62000000, 0x63000000)
+    for _ in range(WITHDRAW_FRAMES):
+        stream.frame([glyph_tile(rng, pixel(0, 0, 0), pixel(255, 255, 255))])
+    if len(model.encode(stream.beats).data_writes) != 2 * WITHDRAW_FRAMES:
+        raise RuntimeError("withdraw: a frame does not code to two words")
+    return Case("withdraw", [stream])
+
+
 # Frames of 35 tiles on one configuration, which do not line up with the lanes
 def case_odd_frames():
     rng = Random(0x5EED0008)
@@ -664,7 +681,8 @@ CASES = [case_workload,
          case_wide,
          case_config_twice,
          case_verify_order,
-         case_replay]
+         case_replay,
+         case_withdraw]
 
 
 def build_cases():

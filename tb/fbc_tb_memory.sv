@@ -191,6 +191,19 @@ module fbc_tb_memory
     strays_wanted = 0;
   endtask
 
+  // Held responses wait in the queue until the bench releases them. A
+  // release made after this tick's process has run offers the first one at
+  // the next tick.
+  logic responses_held = 1'b0;
+
+  task automatic hold_responses();
+    responses_held = 1'b1;
+  endtask
+
+  task automatic release_responses();
+    responses_held = 1'b0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Port samples of the previous tick
   // ---------------------------------------------------------------------------
@@ -424,7 +437,7 @@ module fbc_tb_memory
           m_axi_bvalid  <= 1'b1;
           m_axi_bresp   <= timed_response;
           stray_offered <= 1'b1;
-        end else if (response_queue.size() > 0 && response_queue[0].due <= cycle) begin
+        end else if (!responses_held && response_queue.size() > 0 && response_queue[0].due <= cycle) begin
           m_axi_bvalid  <= 1'b1;
           m_axi_bresp   <= response_queue[0].response;
           stray_offered <= 1'b0;

@@ -1418,6 +1418,398 @@ module pamba_fbc_tb;
     tick();
   endtask
 
+  // ===========================================================================
+  // Withdrawn clock changes
+  // ===========================================================================
+
+  // Registers from the mode control state to a port. Start-up opens the
+  // ports with the 20th core edge, after two edges of the reset
+  // synchronizer, 16 counted cycles and these two.
+  localparam int ENABLE_STAGES = 2;
+
+  localparam int SWITCH_HOLD     = 16;
+  localparam int WITHDRAW_FRAMES = 54;
+  localparam int WITHDRAW_WAIT   = 2000;
+  localparam int WITHDRAW_SETTLE = 32;
+  localparam int WITHDRAW_QUIET  = 20;
+  localparam int WATCH_AFTER     = 24;
+  localparam int TILE_BEATS      = 8;
+
+  // First cycle, counted from the change, in which the memory offers the
+  // held responses. Two responses then end the drain at c + 6 on sys_clk and
+  // c + 7 on vid_clk, so the withdrawals fall on both sides of it.
+  localparam int HELD_OFFER_SYS = 5;
+  localparam int HELD_OFFER_VID = 6;
+
+  // Last tick with m_axi_bready low or a new stat_clock_sel. It is no
+  // earlier than s, because bready is low through start-up and every switch.
+  int   select_tick = 0;
+  logic select_seen = 1'b0;
+
+  always @(posedge model_clk) begin
+    if (m_axi_bready !== 1'b1 || stat_clock_sel !== select_seen)
+      select_tick = ticks;
+    select_seen = stat_clock_sel;
+  end
+
+  // Port events while a change is watched. The clock root adds no delay in
+  // the functional model, so an output registered at a core edge changes at
+  // exactly a rising edge of the source.
+  logic watch_on      = 1'b0;
+  real  select_times  [$];
+  logic select_values [$];
+  real  bready_rises  [$];
+  real  bready_falls  [$];
+  real  tready_rise   = -1.0;
+  real  tready_gap    [2];
+  real  source_edge   [2] = '{-100.0, -100.0};
+  real  source_period [2] = '{1.0, 1.0};
+
+  always @(posedge sys_clk) begin
+    source_period[0] = $realtime - source_edge[0];
+    source_edge[0]   = $realtime;
+  end
+
+  always @(posedge vid_clk) begin
+    source_period[1] = $realtime - source_edge[1];
+    source_edge[1]   = $realtime;
+  end
+
+  always @(stat_clock_sel) begin
+    if (watch_on) begin
+      select_times.push_back($realtime);
+      select_values.push_back(stat_clock_sel);
+    end
+  end
+
+  always @(m_axi_bready) begin
+    if (watch_on) begin
+      if (m_axi_bready === 1'b1)
+        bready_rises.push_back($realtime);
+      else
+        bready_falls.push_back($realtime);
+    end
+  end
+
+  always @(posedge s_axis_tready) begin
+    if (watch_on && tready_rise < 0.0) begin
+      tready_rise   = $realtime;
+      tready_gap[0] = $realtime - source_edge[0];
+      tready_gap[1] = $realtime - source_edge[1];
+    end
+  end
+
+  function automatic int cycles_between(input real from, input real to, input logic select);
+    return int'((to - from) / source_period[select]);
+  endfunction
+
+  task automatic withdraw_stuck(input string text);
+    report_error("withdraw", text);
+    show_state();
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Frame counts
+  int withdraw_sent  = 0;
+  int withdraw_data  = 0;
+  int withdraw_table = 0;
+
+  // One frame of one tile, with the source held before and after it
+  task automatic send_frame();
+    int start;
+    int waited;
+
+    start       = source_accepted;
+    source_hold = 1'b0;
+    waited      = 0;
+    while (source_accepted == start) begin
+      tick();
+      waited++;
+      if (waited > WITHDRAW_WAIT)
+        withdraw_stuck($sformatf("frame %0d: no beat taken within %0d cycles", withdraw_sent + 1, WITHDRAW_WAIT));
+    end
+    source_hold = 1'b1;
+    while (source_accepted < start + TILE_BEATS) begin
+      tick();
+      waited++;
+      if (waited > WITHDRAW_WAIT)
+        withdraw_stuck($sformatf("frame %0d: %0d of %0d beats taken within %0d cycles", withdraw_sent + 1,
+                                 source_accepted - start, TILE_BEATS, WITHDRAW_WAIT));
+    end
+    withdraw_sent++;
+  endtask
+
+  task automatic wait_frame_writes();
+    int waited;
+
+    waited = 0;
+    while (memory_data_count < withdraw_sent * withdraw_data || memory_table_count < withdraw_sent * withdraw_table) begin
+      tick();
+      waited++;
+      if (waited > WITHDRAW_WAIT)
+        withdraw_stuck($sformatf("frame %0d: writes not made within %0d cycles", withdraw_sent, WITHDRAW_WAIT));
+    end
+  endtask
+
+  // Every write of the frames sent so far made, answered and matched
+  task automatic wait_frame_done();
+    int waited;
+
+    waited = 0;
+    while (frames_done() < withdraw_sent || memory_outstanding != 0) begin
+      tick();
+      waited++;
+      if (waited > WITHDRAW_WAIT)
+        withdraw_stuck($sformatf("frame %0d: not written within %0d cycles", withdraw_sent, WITHDRAW_WAIT));
+    end
+    if (frames_done() != withdraw_sent || memory_data_count != withdraw_sent * withdraw_data
+        || memory_table_count != withdraw_sent * withdraw_table)
+      report_error("withdraw", $sformatf("after frame %0d: %0d stat_frame_done pulses, %0d data and %0d table writes",
+                                         withdraw_sent, frames_done(), memory_data_count, memory_table_count));
+  endtask
+
+  // A change of clk_sel in cycle c, withdrawn in cycle c + delay. With held
+  // set, a frame's responses are held from its writes until the drain.
+  // Cycles below count from c.
+  task automatic withdraw_change(input logic held, input int delay);
+    logic  old_sel;
+    logic  new_sel;
+    logic  switch_expected;
+    string source_name;
+    string kind;
+    string label;
+    string last_text;
+    string outcome;
+    int    waited;
+    int    cycle;
+    int    offer;
+    int    open_bursts;
+    int    last_taken;
+    int    s;
+    int    e;
+    int    f;
+    int    count;
+
+    // A ?: between strings of unequal length comes out padded in one
+    // simulator, so these are chosen by if
+    old_sel     = clk_sel;
+    new_sel     = !old_sel;
+    source_name = old_sel ? "vid_clk" : "sys_clk";
+    if (held)
+      kind = "responses held";
+    else
+      kind = "idle";
+    label = $sformatf("%s, %s, withdrawn at c + %0d", source_name, kind, delay);
+
+    // Idle and long after the last switch
+    waited = 0;
+    while (!(stat_idle === 1'b1 && memory_outstanding == 0 && s_axis_tvalid === 1'b0 && s_axis_tready === 1'b1
+             && ticks - select_tick >= WITHDRAW_SETTLE)) begin
+      tick();
+      waited++;
+      if (waited > WITHDRAW_WAIT)
+        withdraw_stuck($sformatf("%s: block not idle within %0d cycles", label, WITHDRAW_WAIT));
+    end
+
+    // Held frame
+    offer = -1;
+    if (held) begin
+      u_memory.hold_responses();
+      send_frame();
+      wait_frame_writes();
+      wait_ticks(WITHDRAW_QUIET);
+      offer = old_sel ? HELD_OFFER_VID : HELD_OFFER_SYS;
+    end
+    open_bursts = memory_outstanding;
+    if (held && open_bursts == 0)
+      report_error("withdraw", $sformatf("%s: no burst outstanding at the change", label));
+
+    select_times.delete();
+    select_values.delete();
+    bready_rises.delete();
+    bready_falls.delete();
+    tready_rise = -1.0;
+    watch_on    = 1'b1;
+    switching   = 1'b1;
+
+    // Each pass samples the ports after the models have acted on this tick,
+    // so a response seen with m_axi_bready high is taken at the coming edge.
+    #(0.5);
+    s               = select_tick - ticks;
+    cycle           = 0;
+    last_taken      = -1;
+    e               = -1;
+    f               = -1;
+    switch_expected = 1'b0;
+    forever begin
+      clk_sel = (cycle < delay) ? new_sel : old_sel;
+      if (held && cycle == offer - 1)
+        u_memory.release_responses();
+
+      if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1) begin
+        open_bursts--;
+        last_taken = cycle;
+      end
+      if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)
+        report_error("withdraw", $sformatf("%s: write offered in cycle c + %0d", label, cycle));
+      if (cycle >= 4 && (e < 0 || cycle < f + 3 + ENABLE_STAGES) && s_axis_tready !== 1'b0)
+        report_error("withdraw", $sformatf("%s: s_axis_tready %b in cycle c + %0d", label, s_axis_tready, cycle));
+      if (stat_drained !== 1'b0)
+        report_error("withdraw", $sformatf("%s: stat_drained %b in cycle c + %0d", label, stat_drained, cycle));
+
+      // e, f and the outcome. The settling wait puts s + 13 before c + 4.
+      if (e < 0 && cycle >= 4 && open_bursts <= 0) begin
+        e = cycle;
+        f = (s + 13 > e) ? s + 13 : e;
+        switch_expected = (f < delay);
+        if (last_taken < 0)
+          last_text = "none";
+        else
+          last_text = $sformatf("at c + %0d", last_taken);
+        if (switch_expected)
+          outcome = "a switch and a switch back";
+        else
+          outcome = "a drain without a switch";
+        $display("withdraw: %s, e = c + %0d, f = c + %0d, last response %s, %s expected", label, e, f, last_text,
+                 outcome);
+      end
+
+      // m_axi_bready is high in RUN, DRAIN and DRAINED and follows the state
+      // through the enable registers, so a switch begun at the end of f + 2
+      // lowers it from f + 3 + ENABLE_STAGES on
+      if (e >= 0 && cycle == f + 3 + ENABLE_STAGES) begin
+        if (switch_expected && m_axi_bready !== 1'b0)
+          report_error("withdraw", $sformatf("%s: m_axi_bready %b in cycle c + %0d, the switch begun at the end of c + %0d closes it",
+                                             label, m_axi_bready, cycle, f + 2));
+        break;
+      end
+      if (m_axi_bready !== 1'b1)
+        report_error("withdraw", $sformatf("%s: m_axi_bready %b in cycle c + %0d, before a switch could begin",
+                                           label, m_axi_bready, cycle));
+      if (cycle > WITHDRAW_WAIT)
+        withdraw_stuck($sformatf("%s: bursts still outstanding %0d cycles after the change", label, cycle));
+
+      tick();
+      #(0.5);
+      cycle++;
+    end
+
+    // Switch and switch back, the models following stat_clock_sel
+    if (switch_expected) begin
+      tick();
+      waited = 0;
+      while (stat_clock_sel !== new_sel && s_axis_tready !== 1'b1) begin
+        tick();
+        waited++;
+        if (waited > WITHDRAW_WAIT)
+          withdraw_stuck($sformatf("%s: stat_clock_sel still %b %0d cycles after the switch began at the end of c + %0d",
+                                   label, stat_clock_sel, WITHDRAW_WAIT, f + 2));
+      end
+      if (stat_clock_sel === new_sel) begin
+        model_sel      <= new_sel;
+        clock_expected <= new_sel;
+        waited = 0;
+        while (stat_clock_sel !== old_sel) begin
+          tick();
+          waited++;
+          if (waited > WITHDRAW_WAIT)
+            withdraw_stuck($sformatf("%s: no switch back to %b within %0d cycles of the switch", label, old_sel,
+                                     WITHDRAW_WAIT));
+        end
+        model_sel      <= old_sel;
+        clock_expected <= old_sel;
+      end
+    end
+
+    // Ports open again
+    waited = 0;
+    while (s_axis_tready !== 1'b1) begin
+      tick();
+      waited++;
+      if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || stat_drained !== 1'b0)
+        report_error("withdraw", $sformatf("%s: awvalid %b wvalid %b stat_drained %b before the ports reopened", label,
+                                           m_axi_awvalid, m_axi_wvalid, stat_drained));
+      if (waited > WITHDRAW_WAIT)
+        withdraw_stuck($sformatf("%s: s_axis_tready still low %0d cycles after the drain", label, WITHDRAW_WAIT));
+    end
+    wait_ticks(WATCH_AFTER);
+    watch_on  = 1'b0;
+    switching = 1'b0;
+
+    // Outcome
+    if (!switch_expected) begin
+      if (select_times.size() != 0 || bready_falls.size() != 0)
+        report_error("withdraw", $sformatf("%s: drain without a switch expected, stat_clock_sel changed %0d times and m_axi_bready fell %0d times",
+                                           label, select_times.size(), bready_falls.size()));
+    end else if (select_times.size() != 2 || select_values[0] !== new_sel || select_values[1] !== old_sel) begin
+      report_error("withdraw", $sformatf("%s: switch and switch back expected, stat_clock_sel changed %0d times", label,
+                                         select_times.size()));
+    end else if (bready_rises.size() != 2 || bready_falls.size() != 2) begin
+      report_error("withdraw", $sformatf("%s: m_axi_bready rose %0d and fell %0d times, twice each expected", label,
+                                         bready_rises.size(), bready_falls.size()));
+    end else begin
+      // After a switch the block is in DRAINED from s on and switches back
+      // at the end of s + 15, so bready is high from s + ENABLE_STAGES and
+      // low from s + 16 + ENABLE_STAGES, and high again after the switch back
+      count = cycles_between(select_times[0], bready_rises[0], new_sel);
+      if (count != ENABLE_STAGES)
+        report_error("withdraw", $sformatf("%s: m_axi_bready rose %0d cycles after the switch, %0d expected", label,
+                                           count, ENABLE_STAGES));
+      count = cycles_between(select_times[0], bready_falls[1], new_sel);
+      if (count != SWITCH_HOLD + ENABLE_STAGES)
+        report_error("withdraw", $sformatf("%s: m_axi_bready fell %0d cycles after the switch, %0d expected for a switch back at the end of s + %0d",
+                                           label, count, SWITCH_HOLD + ENABLE_STAGES, SWITCH_HOLD - 1));
+      count = cycles_between(select_times[1], bready_rises[1], old_sel);
+      if (count != ENABLE_STAGES)
+        report_error("withdraw", $sformatf("%s: m_axi_bready rose %0d cycles after the switch back, %0d expected", label,
+                                           count, ENABLE_STAGES));
+    end
+    if (stat_clock_sel !== old_sel || clk_sel !== old_sel)
+      report_error("withdraw", $sformatf("%s: stat_clock_sel %b, clk_sel %b at the end", label, stat_clock_sel, clk_sel));
+    if (tready_rise < 0.0 || tready_gap[old_sel] > 0.5)
+      report_error("withdraw", $sformatf("%s: s_axis_tready rose %0.3f ns after a rising edge of %s, at one expected",
+                                         label, tready_gap[old_sel], source_name));
+    $display("withdraw: %s, stat_clock_sel changed %0d times, ports open on %s", label, select_times.size(),
+             source_name);
+
+    // The held frame, then a new one
+    if (held)
+      wait_frame_done();
+    send_frame();
+    wait_frame_done();
+  endtask
+
+  task automatic run_withdraw();
+    gap_percent = 0;
+    set_memory(0, 0, 0, 0);
+    load_case("withdraw");
+    if (case_frames != WITHDRAW_FRAMES || case_data % case_frames != 0 || case_table % case_frames != 0) begin
+      report_error("withdraw", $sformatf("case withdraw has %0d frames, %0d data and %0d table writes, %0d frames of equal writes expected",
+                                         case_frames, case_data, case_table, WITHDRAW_FRAMES));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    withdraw_data  = case_data / case_frames;
+    withdraw_table = case_table / case_frames;
+    set_limit(WITHDRAW_FRAMES * 600);
+    source_hold = 1'b1;
+    release_block();
+
+    // Both sources, the one that runs first
+    for (int part = 0; part < 2; part++) begin
+      if (part == 1)
+        switch_by_select(!clk_sel, "idle block");
+      for (int delay = 1; delay <= 9; delay++)
+        withdraw_change(1'b0, delay);
+      for (int delay = 1; delay <= 9; delay++)
+        withdraw_change(1'b1, delay);
+    end
+
+    source_hold = 1'b0;
+    finish_case(case_error);
+  endtask
+
   // Switches and drains at points spread over the stream, each one at the
   // first cycle where its stream or memory condition holds
   task automatic run_switch();
@@ -1548,6 +1940,11 @@ module pamba_fbc_tb;
     issue_cycle_stray();
     finish_case(case_error);
     close_stray_plan();
+
+    // Withdrawn changes of clk_sel, from vid_clk first
+    $display("reset, withdrawn clock changes");
+    reset_block(8);
+    run_withdraw();
   endtask
 
   initial begin
@@ -1578,6 +1975,7 @@ module pamba_fbc_tb;
       "wide"         : begin set_memory(0, 10, 0, 4); run_phases("wide", 0); end
       "config_twice" : begin gap_percent = 20; set_memory(20, 20, 0, 20); run_phases("config_twice", 0); end
       "verify_order" : begin set_memory(0, 0, 0, 0); run_phases("verify_order", 0); end
+      "withdraw"     : run_withdraw();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
