@@ -24,6 +24,12 @@
 `ifndef VID_ENABLE_NET
 `define VID_ENABLE_NET dut.\u_clock_root.vid_enable 
 `endif
+`ifndef TARGET_SEL_NET
+`define TARGET_SEL_NET dut.\u_mode_control.target_sel 
+`endif
+`ifndef TARGET_VALID_NET
+`define TARGET_VALID_NET dut.\u_mode_control.target_valid 
+`endif
 
 module switch_tb;
 
@@ -215,6 +221,7 @@ module switch_tb;
   // Stream source and memory
   // ==========================================================================
 
+  logic stream_hold = 1'b0;
   int   source_accepted;
   logic source_done;
   logic [2:0] source_tile_position;
@@ -235,7 +242,7 @@ module switch_tb;
     .model_sel     (models_sel),
     .rst_n         (rst_n),
     .gap_percent   (25),
-    .hold          (1'b0),
+    .hold          (stream_hold),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
@@ -362,6 +369,9 @@ module switch_tb;
   realtime drained_fall  = -1.0;
   realtime hold_fall     = -1.0;
 
+  // Set through a drain without a switch, in which core_clk must not stop
+  logic    watch_kept    = 1'b0;
+
   function automatic realtime stop_limit();
     return 1.5 * ((clock_period(1'b0) > clock_period(1'b1)) ? clock_period(1'b0) : clock_period(1'b1));
   endfunction
@@ -383,6 +393,8 @@ module switch_tb;
                                                core_clk ? "low" : "high", width, $realtime, PULSE_LIMIT));
         end
 
+        if (watch_kept && core_clk === 1'b1 && width > stop_limit())
+          report_error("withdraw", $sformatf("core_clk stopped for %0.4f ns in a drain without a switch", width));
         if (in_switch) begin
           if (core_clk === 1'b1 && width > stop_limit()) begin
             window_stops++;
@@ -420,31 +432,49 @@ module switch_tb;
   // Handshake levels under cut hold checks
   // ==========================================================================
 
-  // The constraints cut the hold checks from hold_sel, sys_enable and
-  // vid_enable into the first stages of their synchronizers, some of which run
-  // on the same clock. That holds only while each level, once changed, stays
-  // for at least HANDSHAKE_HOLD core_clk cycles.
-  localparam int HANDSHAKE_HOLD = 16;
+  // The constraints cut the hold checks from hold_sel, target_sel,
+  // target_valid, sys_enable and vid_enable into the first stages of their
+  // synchronizers, some of which run on the same clock. That holds only while
+  // each level, once changed, stays for at least HANDSHAKE_HOLD core_clk
+  // cycles. Changes are followed from the first tick after the release of
+  // reset, so that those of start-up count too, while a probe moved to rst_n
+  // shows no change.
+  localparam int HANDSHAKE_HOLD   = 16;
+  localparam int HANDSHAKE_LEVELS = 5;
 
   // A space must follow each escaped name
-  wire [2:0] handshake_level = {`VID_ENABLE_NET , `SYS_ENABLE_NET , `HOLD_SEL_NET };
+  wire [HANDSHAKE_LEVELS-1:0] handshake_level = {`TARGET_VALID_NET , `TARGET_SEL_NET , `VID_ENABLE_NET ,
+                                                 `SYS_ENABLE_NET , `HOLD_SEL_NET };
 
   int   handshake_hold       = HANDSHAKE_HOLD;
   int   handshake_changes    = 0;
   int   handshake_checked    = 0;
   int   handshake_shortest   = 1 << 30;
-  logic [2:0] handshake_seen = 3'bxxx;
-  int   handshake_last [3];
+  logic [HANDSHAKE_LEVELS-1:0] handshake_seen = 'x;
+  int   handshake_last       [HANDSHAKE_LEVELS];
+  int   handshake_count      [HANDSHAKE_LEVELS] = '{default: 0};
+  logic handshake_armed      = 1'b0;
+
+  always @(posedge model_clk)
+    if (rst_n === 1'b1)
+      handshake_armed <= 1'b1;
 
   function automatic string handshake_name(input int index);
-    return (index == 0) ? "hold_sel" : (index == 1) ? "sys_enable" : "vid_enable";
+    case (index)
+      0:       return "hold_sel";
+      1:       return "sys_enable";
+      2:       return "vid_enable";
+      3:       return "target_sel";
+      default: return "target_valid";
+    endcase
   endfunction
 
-  always @(handshake_level or rst_n) begin
-    for (int index = 0; index < 3; index++) begin
-      if (rst_n !== 1'b1 || !started) begin
-        handshake_seen[index] = handshake_level[index];
-        handshake_last[index] = -1;
+  always @(handshake_level or handshake_armed) begin
+    for (int index = 0; index < HANDSHAKE_LEVELS; index++) begin
+      if (!handshake_armed) begin
+        handshake_seen[index]  = handshake_level[index];
+        handshake_last[index]  = -1;
+        handshake_count[index] = 0;
       end else if (handshake_level[index] !== handshake_seen[index]) begin
         if (handshake_level[index] !== 1'b0 && handshake_level[index] !== 1'b1)
           report_error("handshake", $sformatf("%s is %b", handshake_name(index), handshake_level[index]));
@@ -458,6 +488,7 @@ module switch_tb;
                                                 handshake_hold));
         end
         handshake_changes++;
+        handshake_count[index]++;
         handshake_seen[index] = handshake_level[index];
         handshake_last[index] = core_rises;
       end
@@ -473,9 +504,18 @@ module switch_tb;
   // The handshake probes can be moved for a bad input, this one stays.
   wire hold_sel = dut.\u_mode_control.hold_sel ;
 
-  always @(hold_sel)
+  // Cycles that hold_sel was high before its last fall
+  int hold_rise_cycle  = -1;
+  int hold_high_cycles = -1;
+
+  always @(hold_sel) begin
+    if (hold_sel === 1'b1)
+      hold_rise_cycle = core_rises;
+    if (hold_sel === 1'b0 && hold_rise_cycle >= 0)
+      hold_high_cycles = core_rises - hold_rise_cycle;
     if (in_switch && hold_sel === 1'b0 && hold_fall < 0.0)
       hold_fall = $realtime;
+  end
 
   // ==========================================================================
   // Port monitor
@@ -614,14 +654,14 @@ module switch_tb;
   always @(posedge model_clk)
     ticks++;
 
-  task automatic follow_clock_sel(input logic target);
+  task automatic follow_clock_sel(input logic target, input int limit, input string bound);
     int start;
 
     start = ticks;
     while (stat_clock_sel !== target) begin
       @(stat_clock_sel or posedge model_clk);
-      if (ticks - start > WAIT_LIMIT)
-        stop_run($sformatf("stat_clock_sel did not become %b", target));
+      if (ticks - start > limit)
+        stop_run($sformatf("stat_clock_sel did not become %b%s", target, bound));
     end
   endtask
 
@@ -635,13 +675,29 @@ module switch_tb;
   // Switches
   // ==========================================================================
 
-  localparam int SWITCH_COUNT = 12;
-  localparam int SWITCH_MAX   = 16;
+  localparam int SWITCH_COUNT = 16;
+  localparam int SWITCH_MAX   = 20;
 
   // Cycles of the old source after a clk_sel change on its falling edge, with
   // the block drained, until the core lowers hold_sel after its two
   // synchronizer stages and the state register
   localparam real HOLD_CYCLES = 2.5;
+
+  // The same for a change by clk_sel alone with nothing outstanding: the two
+  // stages, the RUN cycle that sees the change, three cycles of DRAIN and the
+  // DRAINED cycle that samples clk_sel again
+  localparam real SELECT_HOLD_CYCLES = 6.5;
+
+  // A change by clk_sel alone with nothing outstanding is decided on its value
+  // in the fourth cycle after the change. Withdrawn by then it gives a drain
+  // without a switch, withdrawn later a switch and a switch back. The switch
+  // back begins once hold_sel has been high for BACK_CYCLES.
+  localparam int DECISION_CYCLES = 4;
+  localparam int BACK_CYCLES     = 16;
+
+  // Bound on each wait for stat_clock_sel after a withdrawn change, in ticks.
+  // A switch with its 16 settling cycles takes some 45.
+  localparam int WITHDRAW_LIMIT = 200;
 
   // Cycles of the old source from the rising edge that lowers hold_sel to the
   // falling edge that closes the old gate: two falling-edge stages and the
@@ -655,12 +711,19 @@ module switch_tb;
   // closing edge, and hold_sel after the rising edge that launched it.
   typedef enum int {EDGE_CLOSE, EDGE_HOLD, EDGE_NONE} edge_kind_t;
 
+  // Switches with drain_req, by clk_sel alone, of a withdrawn change of
+  // clk_sel, and the switch back that follows the last
+  typedef enum int {KIND_DRAIN, KIND_SELECT, KIND_WITHDRAWN, KIND_BACK} switch_kind_t;
+
   localparam realtime CLOSE_LIMIT = 0.5;
   localparam int      AIM_TICKS   = 160;
 
   int         switch_count     = 0;
   int         drained_switches = 0;
   int         select_switches  = 0;
+  int         withdrawn_from   [2] = '{0, 0};
+  int         back_switches    = 0;
+  int         kept_drains      = 0;
   int         mid_tile         = 0;
   int         mid_frame        = 0;
   int         with_outstanding = 0;
@@ -669,7 +732,7 @@ module switch_tb;
   logic       expected_sel     = 1'b0;
 
   logic       switch_target    [SWITCH_MAX];
-  logic       switch_drain     [SWITCH_MAX];
+  switch_kind_t switch_kind    [SWITCH_MAX];
   edge_kind_t aim_edge         [SWITCH_MAX];
   realtime    aim_offset       [SWITCH_MAX];
   realtime    switch_high      [SWITCH_MAX][2];
@@ -791,6 +854,7 @@ module switch_tb;
     realtime hold_offset;
     realtime open_offset;
     realtime aimed;
+    real     hold_cycles;
     string   aim_text;
 
     in_switch          = 1'b0;
@@ -828,17 +892,26 @@ module switch_tb;
         gate_expected[old_source] = gate_cycles[index];
     end
 
-    if (switch_drain[index]) begin
+    if (switch_kind[index] == KIND_DRAIN) begin
       if (drained_fall < 0.0)
         report_error("switch", $sformatf("stat_drained did not fall in switch %0d", index + 1));
       else if (hold_fall >= 0.0 && magnitude(latest_edge(old_source, 1'b0, drained_fall) - hold_edge) > ROUNDING)
         report_error("switch", $sformatf("switch %0d: stat_drained fell after the %s rise at %0.4f ns, hold_sel after the one at %0.4f ns",
                                          index + 1, source_name(old_source), latest_edge(old_source, 1'b0, drained_fall),
                                          hold_edge));
-      if (hold_fall >= 0.0 && magnitude(hold_edge - switch_start[index] - HOLD_CYCLES * period) > ROUNDING)
-        report_error("switch", $sformatf("switch %0d: hold_sel fell %0.2f cycles after clk_sel changed, %0.1f expected",
-                                         index + 1, (hold_edge - switch_start[index]) / period, HOLD_CYCLES));
     end
+
+    // Start of the switch after the clk_sel change, or after the end of the
+    // switch that a switch back follows
+    if (switch_kind[index] == KIND_DRAIN || switch_kind[index] == KIND_WITHDRAWN) begin
+      hold_cycles = (switch_kind[index] == KIND_DRAIN) ? HOLD_CYCLES : SELECT_HOLD_CYCLES;
+      if (hold_fall >= 0.0 && magnitude(hold_edge - switch_start[index] - hold_cycles * period) > ROUNDING)
+        report_error("switch", $sformatf("switch %0d: hold_sel fell %0.2f cycles after clk_sel changed, %0.1f expected",
+                                         index + 1, (hold_edge - switch_start[index]) / period, hold_cycles));
+    end
+    if (switch_kind[index] == KIND_BACK && hold_fall >= 0.0 && hold_high_cycles != BACK_CYCLES)
+      report_error("switch", $sformatf("switch %0d: hold_sel fell %0d core_clk cycles after the switch before it ended, %0d expected",
+                                       index + 1, hold_high_cycles, BACK_CYCLES));
 
     close_offset = nearest_edge(target, 1'b1, close_edge) - close_edge;
     hold_offset  = nearest_edge(target, 1'b1, hold_edge) - hold_edge;
@@ -867,6 +940,12 @@ module switch_tb;
                                          signed_ns(aimed)));
     end
 
+    if (hold_fall >= 0.0 && switch_kind[index] == KIND_BACK)
+      $display("switch %0d start: hold_sel fell %0d core_clk cycles after switch %0d ended", index + 1,
+               hold_high_cycles, index);
+    else if (hold_fall >= 0.0 && switch_start[index] >= 0.0)
+      $display("switch %0d start: hold_sel fell %0.1f cycles of %s after clk_sel changed", index + 1,
+               (hold_edge - switch_start[index]) / period, source_name(old_source));
     if (gate_cycles[index] > 0.0)
       $display("switch %0d gate: the %s gate closed %0.1f cycles after hold_sel fell", index + 1,
                source_name(old_source), gate_cycles[index]);
@@ -881,7 +960,25 @@ module switch_tb;
              phase_text(target, window_high[target], window_low[target]), aim_text);
   endtask
 
-  task automatic note_switch(input logic target, input logic drained, input string point);
+  function automatic string kind_text(input switch_kind_t kind);
+    case (kind)
+      KIND_DRAIN:     return "with drain_req";
+      KIND_SELECT:    return "by clk_sel alone";
+      KIND_WITHDRAWN: return "by a withdrawn change of clk_sel";
+      default:        return "back";
+    endcase
+  endfunction
+
+  function automatic string kind_label(input switch_kind_t kind);
+    case (kind)
+      KIND_DRAIN:     return "drain_req";
+      KIND_SELECT:    return "clk_sel";
+      KIND_WITHDRAWN: return "withdrawn";
+      default:        return "back";
+    endcase
+  endfunction
+
+  task automatic note_switch(input logic target, input switch_kind_t kind, input string point);
     logic inside_tile;
     logic inside_frame;
 
@@ -892,13 +989,13 @@ module switch_tb;
     with_outstanding += int'(memory_outstanding > 0);
     writes_before[switch_count] = memory_data_count;
     switch_target[switch_count] = target;
-    switch_drain[switch_count]  = drained;
+    switch_kind[switch_count]   = kind;
     aim_edge[switch_count]      = EDGE_NONE;
     switch_start[switch_count]  = -1.0;
     gate_assumed[switch_count]  = gate_expected[!target];
     gate_cycles[switch_count]   = 0.0;
     $display("switch %0d to %s %s at %0.3f ns, %s: beat %0d, tile beat %0d, frames started %0d done %0d, %0d bursts outstanding, %0d data writes checked",
-             switch_count + 1, source_name(target), drained ? "with drain_req" : "by clk_sel alone",
+             switch_count + 1, source_name(target), kind_text(kind),
              $realtime, point, source_accepted, source_tile_position, frames_started, frames_done,
              memory_outstanding, memory_data_count);
   endtask
@@ -907,7 +1004,7 @@ module switch_tb;
                                 input realtime wanted);
     realtime predicted;
 
-    note_switch(target, 1'b1, point);
+    note_switch(target, KIND_DRAIN, point);
     drain_req = 1'b1;
     wait_drained(1'b1, "stat_drained did not rise");
 
@@ -939,10 +1036,10 @@ module switch_tb;
   // The models move once stat_clock_sel shows the new clock, at least two
   // cycles before the ports reopen.
   task automatic switch_by_select(input logic target, input string point);
-    note_switch(target, 1'b0, point);
+    note_switch(target, KIND_SELECT, point);
     open_window();
     clk_sel = target;
-    follow_clock_sel(target);
+    follow_clock_sel(target, WAIT_LIMIT, "");
     close_window(switch_count);
     move_models(target);
     expected_sel = target;
@@ -950,6 +1047,116 @@ module switch_tb;
     writes_after_end[switch_count] = memory_data_count;
     switch_count++;
     select_switches++;
+  endtask
+
+  // Stream held at a tile boundary until no burst has been outstanding or
+  // offered for QUIET_TICKS ticks
+  localparam int QUIET_TICKS = 32;
+
+  task automatic hold_stream();
+    int quiet;
+
+    stream_hold = 1'b1;
+    quiet       = 0;
+    for (int waited = 0; quiet < QUIET_TICKS; waited++) begin
+      tick();
+      if (memory_outstanding == 0 && m_axi_awvalid === 1'b0 && m_axi_wvalid === 1'b0 && s_axis_tvalid === 1'b0)
+        quiet++;
+      else
+        quiet = 0;
+      if (waited > WAIT_LIMIT)
+        stop_run("the ports did not go quiet with the stream held");
+    end
+  endtask
+
+  // A change of clk_sel by itself, withdrawn after more than DECISION_CYCLES
+  // cycles of the old source with nothing outstanding. The block switches,
+  // and then switches back with its ports closed. Both switches take the
+  // checks of any other switch.
+  task automatic switch_withdrawn(input logic target, input string point, input int cycles);
+    logic old_sel;
+    string bound;
+
+    old_sel = !target;
+    bound   = $sformatf(" within %0d cycles of a change withdrawn after %0d", WITHDRAW_LIMIT, cycles);
+    hold_stream();
+    note_switch(target, KIND_WITHDRAWN, $sformatf("%s, withdrawn after %0d cycles", point, cycles));
+    switch_start[switch_count] = $realtime;
+    open_window();
+    clk_sel = target;
+
+    // A burst issued up to the decision would move it later
+    for (int cycle = 1; cycle <= cycles; cycle++) begin
+      tick();
+      if (memory_outstanding != 0 || m_axi_awvalid !== 1'b0)
+        report_error("withdraw", $sformatf("a burst is outstanding or offered %0d cycles after the change of clk_sel, none expected",
+                                           cycle));
+    end
+    clk_sel = old_sel;
+
+    follow_clock_sel(target, WITHDRAW_LIMIT, bound);
+    close_window(switch_count);
+    expected_sel = target;
+    writes_after_end[switch_count] = memory_data_count;
+    switch_count++;
+    withdrawn_from[old_sel]++;
+
+    // Switch back
+    note_switch(old_sel, KIND_BACK, "clk_sel withdrawn");
+    open_window();
+    move_models(target);
+    follow_clock_sel(old_sel, WITHDRAW_LIMIT, bound);
+    close_window(switch_count);
+    move_models(old_sel);
+    expected_sel = old_sel;
+    writes_after_end[switch_count] = memory_data_count;
+    switch_count++;
+    back_switches++;
+    stream_hold = 1'b0;
+  endtask
+
+  // While a drain without a switch is watched, hold_sel and stat_clock_sel
+  // must keep their levels
+  always @(stat_clock_sel or hold_sel) begin
+    if (watch_kept && (stat_clock_sel !== expected_sel || hold_sel !== 1'b1)) begin
+      report_error("withdraw", $sformatf("stat_clock_sel %b and hold_sel %b in a drain without a switch, %b and 1 expected",
+                                         stat_clock_sel, hold_sel, expected_sel));
+      watch_kept = 1'b0;
+    end
+  end
+
+  // Consecutive ticks with the input closed that show the drain
+  localparam int DRAIN_CLOSED = 4;
+
+  // A change of clk_sel by itself, withdrawn after at most DECISION_CYCLES
+  // cycles. The block drains, keeps its clock and reopens its input.
+  task automatic drain_withdrawn(input logic target, input string point, input int cycles);
+    int closed;
+    int longest;
+    int waited;
+
+    $display("drain %0d toward %s by clk_sel alone at %0.3f ns, %s, withdrawn after %0d cycles: beat %0d, tile beat %0d, %0d bursts outstanding, %0d data writes checked",
+             kept_drains + 1, source_name(target), $realtime, point, cycles, source_accepted, source_tile_position,
+             memory_outstanding, memory_data_count);
+    watch_kept = 1'b1;
+    clk_sel    = target;
+    closed     = 0;
+    longest    = 0;
+    for (waited = 1; waited <= cycles || longest < DRAIN_CLOSED || s_axis_tready !== 1'b1; waited++) begin
+      tick();
+      if (waited == cycles)
+        clk_sel = !target;
+      closed  = (s_axis_tready === 1'b0) ? closed + 1 : 0;
+      longest = (closed > longest) ? closed : longest;
+      if (waited > WAIT_LIMIT)
+        stop_run("the input did not reopen after a withdrawn change of clk_sel");
+    end
+    repeat (2 * BACK_CYCLES) tick();
+    if (watch_kept)
+      $display("drain %0d: input closed for %0d cycles, reopened %0d cycles after the change, stat_clock_sel kept at %b",
+               kept_drains + 1, longest, waited - 1, stat_clock_sel);
+    watch_kept = 1'b0;
+    kept_drains++;
   endtask
 
   // ==========================================================================
@@ -1061,7 +1268,11 @@ module switch_tb;
 
     // Eleven switches on request, each placed on a close edge pair, and one
     // by clk_sel alone. Every pair is taken with each source first in both
-    // directions, at the gate closing also 0.05 ns and 0.4 ns apart.
+    // directions, at the gate closing also 0.05 ns and 0.4 ns apart. Between
+    // them come two withdrawn changes of clk_sel that each give a switch and
+    // a switch back, one from each source, withdrawn in the first cycle after
+    // the decision and after the switch has begun. A third change, withdrawn
+    // in the last cycle before the decision, gives a drain without a switch.
     wait_beats(8);
     wait_new_write();
     wait_tile_beat(3, 6);
@@ -1071,6 +1282,10 @@ module switch_tb;
     wait_new_write();
     wait_outstanding(2);
     switch_drained(1'b0, "bursts outstanding", EDGE_CLOSE, 0.05);
+
+    wait_beats(20);
+    wait_new_write();
+    switch_withdrawn(1'b1, "stream held at a tile boundary", DECISION_CYCLES + 1);
 
     wait_beats(24);
     wait_new_write();
@@ -1082,10 +1297,19 @@ module switch_tb;
     wait_mid_burst();
     switch_by_select(1'b0, "W beats in progress");
 
+    wait_beats(36);
+    wait_new_write();
+    wait_outstanding(2);
+    drain_withdrawn(1'b1, "bursts outstanding", DECISION_CYCLES);
+
     wait_beats(40);
     wait_new_write();
     wait_tile_beat(1, 1);
     switch_drained(1'b1, "after the first beat of a tile", EDGE_HOLD, 0.25);
+
+    wait_beats(44);
+    wait_new_write();
+    switch_withdrawn(1'b0, "stream held at a tile boundary", 8);
 
     wait_beats(48);
     wait_new_write();
@@ -1146,8 +1370,8 @@ module switch_tb;
       report_error("end", $sformatf("stat_error %b, expected %b", stat_error, case_error));
     if (stat_idle !== 1'b1)
       report_error("end", "stat_idle is low at the end");
-    if (stat_clock_sel !== expected_sel)
-      report_error("end", $sformatf("stat_clock_sel %b, expected %b", stat_clock_sel, expected_sel));
+    if (stat_clock_sel !== expected_sel || stat_clock_sel !== clk_sel)
+      report_error("end", $sformatf("stat_clock_sel %b, expected %b, clk_sel %b", stat_clock_sel, expected_sel, clk_sel));
     if (short_pulses > SHORT_REPORTS && !timed)
       report_error("core_clk", $sformatf("%0d phases shorter than %0.4f ns in all, the shortest %0.4f ns",
                                          short_pulses, PULSE_LIMIT,
@@ -1157,6 +1381,10 @@ module switch_tb;
     if (switch_count != SWITCH_COUNT || select_switches < 1)
       report_error("coverage", $sformatf("%0d switches, %0d without drain_req, %0d expected",
                                          switch_count, select_switches, SWITCH_COUNT));
+    if (withdrawn_from[0] < 1 || withdrawn_from[1] < 1 || back_switches != withdrawn_from[0] + withdrawn_from[1]
+        || kept_drains < 1)
+      report_error("coverage", $sformatf("switches of a withdrawn change from sys_clk %0d, from vid_clk %0d, back %0d, drains without a switch %0d",
+                                         withdrawn_from[0], withdrawn_from[1], back_switches, kept_drains));
     if (mid_tile < 1 || mid_frame < 1 || with_outstanding < 1)
       report_error("coverage", $sformatf("switches mid-tile %0d, mid-frame %0d, with bursts outstanding %0d",
                                          mid_tile, mid_frame, with_outstanding));
@@ -1239,6 +1467,8 @@ module switch_tb;
     string   pulse_text;
     string   steady_text;
     string   closings;
+    string   levels_text;
+    int      handshake_least [HANDSHAKE_LEVELS];
 
     shortest   = (shortest_high < shortest_low) ? shortest_high : shortest_low;
     pairs_seen = 0;
@@ -1276,20 +1506,22 @@ module switch_tb;
     end
     steady_faults = phase_faults;
 
-    $display("switches %0d (%0d with drain_req, %0d by clk_sel), mid-tile %0d, mid-frame %0d, with bursts outstanding %0d",
-             switch_count, drained_switches, select_switches, mid_tile, mid_frame, with_outstanding);
+    $display("switches %0d (%0d with drain_req, %0d by clk_sel, %0d of withdrawn changes, %0d back), drains without a switch %0d, mid-tile %0d, mid-frame %0d, with bursts outstanding %0d",
+             switch_count, drained_switches, select_switches, withdrawn_from[0] + withdrawn_from[1], back_switches,
+             kept_drains, mid_tile, mid_frame, with_outstanding);
     $display("frames %0d of %0d, data writes %0d of %0d, table writes %0d of %0d, core_clk cycles %0d",
              frames_done, case_frames, memory_data_count, case_data, memory_table_count, case_table, core_rises);
     $display("cycles of the old source from the hold_sel rise to the closing fall");
     $display("offsets of the other source's nearest falling edge from the closing fall, the hold_sel rise and the opening fall");
     $display("shortest phases of the old and the new source in each switch, and the least margin to their steady phases");
-    $display("switch  from     closes  gate closing   hold_sel       gate opening   stopped     old high   old low    new high   new low    margin");
+    $display("switch  kind       from     closes  gate closing   hold_sel       gate opening   stopped     old high   old low    new high   new low    margin");
     for (int index = 0; index < switch_count; index++) begin
       if (switch_stop[index] < 0.0)
-        $display("%6d  %s  no single stop of core_clk", index + 1, source_name(!switch_target[index]));
+        $display("%6d  %-9s  %s  no single stop of core_clk", index + 1, kind_label(switch_kind[index]),
+                 source_name(!switch_target[index]));
       else
-        $display("%6d  %s  %-6s  %-13s  %-13s  %-13s  %7.3f ns  %-9s  %-9s  %-9s  %-9s  %s", index + 1,
-                 source_name(!switch_target[index]),
+        $display("%6d  %-9s  %s  %-6s  %-13s  %-13s  %-13s  %7.3f ns  %-9s  %-9s  %-9s  %-9s  %s", index + 1,
+                 kind_label(switch_kind[index]), source_name(!switch_target[index]),
                  (gate_cycles[index] > 0.0) ? $sformatf("%0.1f", gate_cycles[index]) : "-",
                  signed_ns(close_offsets[index]), signed_ns(hold_offsets[index]),
                  signed_ns(open_offsets[index]), switch_stop[index],
@@ -1339,6 +1571,23 @@ module switch_tb;
       $display("ERROR, handshake: %0d of %0d changes of the handshake levels checked, at least %0d expected",
                handshake_checked, handshake_changes, 2 * SWITCH_COUNT);
     end
+
+    // Changes of each level from the release of reset. hold_sel falls and
+    // rises in each switch, and target_valid rises once after start-up.
+    handshake_least = '{2 * SWITCH_COUNT, SWITCH_COUNT, SWITCH_COUNT, SWITCH_COUNT, 1};
+    levels_text     = "";
+    for (int index = 0; index < HANDSHAKE_LEVELS; index++)
+      levels_text = {levels_text, $sformatf("%s %s %0d", (index == 0) ? "" : ",", handshake_name(index),
+                                            handshake_count[index])};
+    $display("handshake changes:%s", levels_text);
+    for (int index = 0; index < HANDSHAKE_LEVELS; index++) begin
+      if (handshake_count[index] < handshake_least[index] ||
+          (index == HANDSHAKE_LEVELS - 1 && handshake_count[index] != 1)) begin
+        phase_faults++;
+        $display("ERROR, handshake: %s changed %0d times, %s%0d expected", handshake_name(index),
+                 handshake_count[index], (index == HANDSHAKE_LEVELS - 1) ? "" : "at least ", handshake_least[index]);
+      end
+    end
     for (int source = 0; source < 2; source++)
       $display("shortest switch phases of %s: high %s, low %s", source_name(source), phase_ns(fewest_high[source]),
                phase_ns(fewest_low[source]));
@@ -1367,8 +1616,9 @@ module switch_tb;
              (steady_faults == 0) ? "pass" : "FAIL");
     $display("handshakes while drained %0d", window_handshakes);
     if (errors == 0 && phase_faults == 0 && switch_count == SWITCH_COUNT) begin
-      $display("SWITCH PASS: %0d switches, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns%s",
-               switch_count, pairs_seen, frames_done, shortest, timed ? ", switch phases within the steady ones" : "");
+      $display("SWITCH PASS: %0d switches, %0d of them back from withdrawn changes, drains without a switch %0d, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns%s",
+               switch_count, back_switches, kept_drains, pairs_seen, frames_done, shortest,
+               timed ? ", switch phases within the steady ones" : "");
     end else begin
       $display("SWITCH FAIL: %0d errors, %0d phase faults, %0d switches, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns",
                errors, phase_faults, switch_count, pairs_seen, frames_done, shortest);
