@@ -77,7 +77,7 @@ endef
 .PHONY: sim switch-sim scan-sim xprop-rtl xprop-netlist
 .PHONY: switch-sim-slow switch-sim-fast switch-root-slow switch-root-fast switch-root-bad
 .PHONY: sim-bad switch-sim-bad switch-sim-phase-bad switch-sim-handshake-bad switch-sim-handshake-idle-bad
-.PHONY: switch-sim-hold-bad
+.PHONY: switch-sim-hold-bad switch-sim-withdraw-bad
 .PHONY: switch-timing-bad switch-pulse-or3 switch-pulse-bad scan-sim-bad xprop-bad
 
 sim: switch-sim scan-sim xprop-rtl xprop-netlist
@@ -116,14 +116,25 @@ switch-sim-hold-bad:
 	$(call sim_run,$(SIM_BUILD)/switch-hold-bad,$(call SWITCH_SOURCES,$(SIM_BUILD)/switch-hold-bad/netlist.v),switch_tb,$(SWITCH_ARGS),SWITCH)
 
 # The handshake levels asked to hold one core_clk cycle longer than the
-# shortest hold that the design gives (21 cycles)
+# shortest hold that the design gives (16 cycles, hold_sel high before a
+# switch back)
 switch-sim-handshake-bad:
-	$(call sim_run,$(SIM_BUILD)/switch-handshake-bad,$(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS) +handshake_hold=22,SWITCH)
+	$(call sim_run,$(SIM_BUILD)/switch-handshake-bad,$(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS) +handshake_hold=17,SWITCH)
 
 # The handshake probes moved to rst_n, which never changes after reset, so
 # that no change is checked
+HANDSHAKE_IDLE = -DHOLD_SEL_NET=rst_n -DSYS_ENABLE_NET=rst_n -DVID_ENABLE_NET=rst_n \
+                 -DTARGET_SEL_NET=rst_n -DTARGET_VALID_NET=rst_n
+
 switch-sim-handshake-idle-bad:
-	$(call sim_run,$(SIM_BUILD)/switch-handshake-idle-bad,-DHOLD_SEL_NET=rst_n -DSYS_ENABLE_NET=rst_n -DVID_ENABLE_NET=rst_n $(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS),SWITCH)
+	$(call sim_run,$(SIM_BUILD)/switch-handshake-idle-bad,$(HANDSHAKE_IDLE) $(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS),SWITCH)
+
+# Both select synchronizers of the clock root take clk_sel itself rather
+# than the core's committed target, so a withdrawn change hangs its switch
+switch-sim-withdraw-bad:
+	@mkdir -p $(SIM_BUILD)/switch-withdraw-bad
+	python3 tests/switch/select_from_port.py $(NETLIST) $(SIM_BUILD)/switch-withdraw-bad/netlist.v
+	$(call sim_run,$(SIM_BUILD)/switch-withdraw-bad,$(call SWITCH_SOURCES,$(SIM_BUILD)/switch-withdraw-bad/netlist.v),switch_tb,$(SWITCH_ARGS),SWITCH)
 
 # ----------------------------------------------------------------------------
 # Clock switches with the routed layout's delays
@@ -326,13 +337,17 @@ sim-bad:
 	    $(SIM_BUILD)/switch-hold-bad/run.log || \
 	    { echo "switch-sim-hold-bad: failed without a gate closing 4.5 cycles after hold_sel"; exit 1; }
 	$(call expect_fail,switch-sim-handshake-bad,$(SIM_BUILD)/switch-handshake-bad,SWITCH)
-	@grep -q 'handshake: .* changed 21 core_clk cycles after its last change, 22 required' \
+	@grep -q 'handshake: .* changed 16 core_clk cycles after its last change, 17 required' \
 	    $(SIM_BUILD)/switch-handshake-bad/run.log || \
 	    { echo "switch-sim-handshake-bad: failed without a short handshake hold"; exit 1; }
 	$(call expect_fail,switch-sim-handshake-idle-bad,$(SIM_BUILD)/switch-handshake-idle-bad,SWITCH)
 	@grep -q '^ERROR, handshake: 0 of 0 changes of the handshake levels checked' \
 	    $(SIM_BUILD)/switch-handshake-idle-bad/run.log || \
 	    { echo "switch-sim-handshake-idle-bad: failed without a missing handshake check"; exit 1; }
+	$(call expect_fail,switch-sim-withdraw-bad,$(SIM_BUILD)/switch-withdraw-bad,SWITCH)
+	@grep -q 'stat_clock_sel did not become . within [0-9]* cycles of a change withdrawn' \
+	    $(SIM_BUILD)/switch-withdraw-bad/run.log || \
+	    { echo "switch-sim-withdraw-bad: failed without a hung switch"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-timing-bad
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-pulse-bad
 	$(call expect_fail,scan-sim-bad,$(SIM_BUILD)/scan-bad,SCAN)
