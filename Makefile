@@ -172,7 +172,7 @@ SIGNOFF_CHECKS := check-models model-arc-excess test-model-arc-excess test-model
                   check-clock \
                   clock-sink-phase clock-root-phase test-clock-check test-clock-sink-phase \
                   sim-layout switch-sim-slow switch-pulse-slow switch-sim-fast switch-pulse-fast sim-bad \
-                  report-sram-corners
+                  report-sram-corners report-reset-pulse test-reset-pulse
 SIGNOFF_AFTER  := check-constraints test-constraints-check test-constraints-check-exception report-power
 
 .PHONY: signoff-base signoff-checks signoff-after

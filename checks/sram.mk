@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sram.mk : SRAM path slack at the slow and fast corners
+# sram.mk : SRAM path slack and the shortest reset pulse
 # ----------------------------------------------------------------------------
 
 .PHONY: report-sram-corners test-sram-corners
@@ -44,3 +44,30 @@ report-sram-corners:
 
 test-sram-corners:
 	python3 tests/cases/sram_bad_inputs.py --def $(SRAM_DEF) --work build/analysis/sram_tests
+
+# ----------------------------------------------------------------------------
+# Shortest reset pulse
+# ----------------------------------------------------------------------------
+
+.PHONY: report-reset-pulse test-reset-pulse
+
+# The reset pins that rst_n reaches in modes A and B: the three reset
+# synchronizers, the core's behind its delay cells
+RESET_PINS ?= u_clock_root.u_sys_reset.u_sync.*/RESET_B u_clock_root.u_vid_reset.u_sync.*/RESET_B \
+              u_core_reset.u_sync.*/RESET_B
+
+report-reset-pulse:
+	@FLOW_VIEWS=$(FLOW_VIEWS) RESET_DEF=$(SRAM_DEF) RESET_SPEF=$(SRAM_DEF:.def=).slow.spef RESET_CORNER=slow \
+	    RESET_PINS="$(RESET_PINS)" timeout 900 $(OPENROAD) -no_init -threads 4 -exit checks/reset_pulse.tcl \
+	    > $(FLOW_BUILD)/logs/reset_pulse.log 2>&1; \
+	grep '^\(reset pulse\|FAIL\)' $(FLOW_BUILD)/logs/reset_pulse.log; \
+	grep -q '^reset pulse: slow, [0-9]* reset pins, shortest' $(FLOW_BUILD)/logs/reset_pulse.log
+
+# A pin name that matches no pin must fail
+test-reset-pulse:
+	@if $(MAKE) --no-print-directory report-reset-pulse RESET_PINS=u_clock_root.u_no_reset/RESET_B > /dev/null 2>&1; then \
+	    echo "$@: a missing reset pin passed"; exit 1; \
+	fi; \
+	grep -q '^FAIL: no pin matches u_clock_root.u_no_reset/RESET_B' $(FLOW_BUILD)/logs/reset_pulse.log || \
+	    { echo "$@: failed without the missing pin"; exit 1; }; \
+	echo "$@: pass, a missing reset pin fails"
