@@ -167,11 +167,14 @@ conditions at the boundary:
 * The source that ``clk_sel`` names must run when ``rst_n`` rises.
 * ``clk_sel`` must be stable from the assertion of ``rst_n`` until the ports
   open, which is at the 25th rising edge of the selected source after
-  ``rst_n`` rises (one edge later if ``rst_n`` rises within a setup time of a
-  falling edge of the source). The block then runs on the clock that
-  ``clk_sel`` names, and no edge of the other source reaches the core.
+  ``rst_n`` rises if ``rst_n`` rises while the source is low, and the 24th if
+  it rises while the source is high (one edge later if ``rst_n`` rises within
+  a setup time of a falling edge of the source). The block then runs on the
+  clock that ``clk_sel`` names, and no edge of the other source reaches the
+  core.
 * Both ``sys_clk`` and ``vid_clk`` must run during a switch, from the change
-  of ``clk_sel`` until ``stat_clock_sel`` equals it.
+  of ``clk_sel`` until ``stat_clock_sel`` equals it. Outside a switch the
+  other source may stop.
 * ``sys_clk`` and ``vid_clk`` may run in scan test. They never clock the core
   while ``test_mode`` is 1.
 * The source clocks should have a 50% duty cycle. The root driver abuts the
@@ -234,7 +237,9 @@ core clock source:
 
 ``drain_req`` must be held through steps 3 and 4. A change of ``clk_sel``
 without ``drain_req`` is also carried out, but then the neighbours cannot see
-when the ports are idle (Pamba-FBC Interface, section 6.3).
+when the ports are idle. A change that is withdrawn before ``stat_clock_sel``
+equals it gives either a drain without a switch or a switch and a switch
+back, as Pamba-FBC Interface, section 6.3 gives.
 
 4 Ports
 =======
@@ -456,13 +461,16 @@ constraints drive it, so the first cells see a real transition. The chip sets
 sources the file, which stops with an error where one of them is missing or
 unknown. OpenSTA warns that the model pin is no valid endpoint, since the model
 has no arc there, and still ends the bound at the pin. The internal delays of
-the routed layout are given below.
+the fragment handed off with release 1.3 are given below. ``clk_sel`` ends at
+the ``vid_clk`` side's select synchronizer, behind the root's select
+multiplexer, and ``rst_n`` at the core reset synchronizer, behind its two
+delay cells.
 
 ========================  ==========  ==========  ==========
 Pin and modes             ss          tt          ff
 ========================  ==========  ==========  ==========
-``clk_sel``, every mode   0.2452 ns   0.1330 ns   0.0881 ns
-``rst_n``, modes A and B  0.5552 ns   0.3099 ns   0.2063 ns
+``clk_sel``, every mode   0.8102 ns   0.4400 ns   0.2644 ns
+``rst_n``, modes A and B  2.1697 ns   1.2668 ns   0.8452 ns
 ========================  ==========  ==========  ==========
 
 In test mode ``rst_n`` acts on the core flops directly. In ``shift`` it is

@@ -218,7 +218,7 @@ are not defined while that valid is 0.
      - core
      - 0
      - Clock in use, 0 ``sys_clk`` and 1 ``vid_clk``, valid from the end of
-       start-up
+       start-up. Not defined in test mode.
    * - ``stat_drained``
      - out
      - 1
@@ -317,8 +317,8 @@ configuration is available, pending or active, and becomes beat 0 of the
 frame's first tile. Every other data beat while waiting is accepted and
 discarded, and sets ``stat_error``.
 
-Inside a frame, ``tuser[0]`` = 1 on any beat is ignored, the beat is taken as
-data and ``stat_error`` is set. The frame ends after ``width * height`` tiles,
+Inside a frame, ``tuser[0]`` = 1 on any data beat is ignored, the beat is taken
+as data and ``stat_error`` is set. The frame ends after ``width * height`` tiles,
 and the ingress then waits again. Tiles are numbered in raster order, columns 0
 to ``width - 1`` within tile rows 0 to ``height - 1``. A source that sends more
 tiles than the frame holds therefore has the surplus discarded, and a start of
@@ -344,7 +344,8 @@ Inside a frame the beats of a tile are counted 0 to 7. Beat b carries pixels
 
 A beat with ``tuser[1]`` = 1 at a tile boundary, with no tile partly received,
 is a configuration beat, whether the ingress is waiting or inside a frame. It
-is a packet of one beat and never starts a frame. It should carry ``tlast`` = 1.
+is a packet of one beat and never starts a frame. Its ``tuser[0]`` is ignored
+and sets no ``stat_error``. It should carry ``tlast`` = 1.
 With ``tlast`` = 0 it is still taken, and ``stat_error`` is set. A beat with
 ``tuser[1]`` = 1 in the middle of a tile is pixel data, and ``stat_error`` is
 set. A packet applies from the next start of frame after it.
@@ -381,13 +382,16 @@ A burst is issued in the cycle at whose end the block raises
 until its response is taken. The block issues a burst only while fewer than
 6 are outstanding, so at most 6 bursts, data and row-table writes together,
 are outstanding at once. The W beats of the bursts follow the order of their
-addresses, as AXI4 requires. A burst's first W beat is offered after its ``m_axi_awvalid`` has risen and
-does not wait for ``m_axi_awready``, so the memory side must accept W beats
-before their address is accepted.
+addresses, as AXI4 requires. A burst's first W beat is offered at the earliest in the cycle in which its
+``m_axi_awvalid`` is first high, and does not wait for ``m_axi_awready``, so
+the memory side must accept W beats before their address is accepted.
 
 The responses come back in burst order, because the block uses one ID.
 ``m_axi_bready`` is high from the end of start-up in RUN, DRAIN and DRAINED,
-and low in reset, during start-up and in SWITCH, when nothing is outstanding. A
+and low in reset, during start-up and in SWITCH, when nothing is outstanding.
+It follows the state two cycles late, one cycle after ``stat_drained``. It
+is still high in the first two cycles of SWITCH, and it rises in the cycle
+after ``stat_drained`` at the end of a switch. A
 response other than OKAY sets ``stat_error``. The write is not repeated, and
 it counts as done for its frame.
 
@@ -441,7 +445,9 @@ Release 1.1.1 differs from this behaviour in the two points below.
 
 A frame is written when every data and row-table write of the frame has its
 response. ``stat_frame_done`` then pulses for one cycle, once per frame, and the
-frame's bank is no longer counted as in use by that frame. Two frames never
+frame's bank is no longer counted as in use by that frame. If the frame's last
+response is taken in cycle n, ``stat_frame_done`` is high in cycle n + 2
+alone. Two frames never
 complete in one cycle, because at most one response is taken a cycle.
 
 5 Status outputs
@@ -459,23 +465,29 @@ The status outputs behave as given below.
      - 1 when no tile is partly received, no tile is in the lanes, verify,
        commit unit or staging, no frame has started without its last write
        response, no burst is open and no response is awaited. It falls at the
-       edge after a beat is taken and rises two cycles after the
+       edge after any beat is taken and rises two cycles after the
        ``stat_frame_done`` pulse of the last open frame. A pending or active
-       configuration does not make the block busy.
+       configuration does not make the block busy, so a configuration beat,
+       or a data beat discarded while waiting for a frame, taken in cycle n
+       makes it 0 in cycles n + 2 and n + 3 only.
    * - ``stat_frame_done``
      - One-cycle pulse per written frame (section 4.4)
    * - ``stat_clock_sel``
-     - Loaded at the end of start-up and at the end of each switch (section 6)
+     - Loaded at the end of start-up and at the end of each switch (section 6).
+       Not defined in test mode.
    * - ``stat_drained``
      - 1 in DRAINED while ``drain_req`` is 1 and no switch is requested, 0 in
        every other state, SWITCH included
    * - ``stat_error``
      - Set by any cause below and held until reset
 
-``stat_error`` is set by:
+``stat_error`` is set by any cause below. An input fault of a beat taken in
+cycle n sets it from cycle n + 3, or later while the beat waits in the
+ingress (section 3.1). A stray or an error response sets it with the latency
+of section 4.3. The causes are:
 
 * a data beat while waiting for a frame,
-* ``tuser[0]`` = 1 inside a frame,
+* ``tuser[0]`` = 1 on a data beat inside a frame,
 * ``tuser[1]`` = 1 in the middle of a tile,
 * a configuration beat with ``tlast`` = 0,
 * a configuration packet with ``width`` or ``height`` of 0,
@@ -533,8 +545,8 @@ had two cycles before. Cycles are counted as in section 4.3, and ``clk_sel``
 has a value in cycle n if it has it at the rising edge of ``core_clk`` that
 ends cycle n. A change within a setup time of that edge can count for cycle
 n + 1 instead. Below, s is the first cycle in which ``stat_clock_sel`` has its
-present value, which is the first cycle after start-up or after the last
-switch. The block begins no switch before the end of cycle s + 15, so that
+present value, which is two cycles before the ports open after start-up, or
+the first cycle after the end of the last switch. The block begins no switch before the end of cycle s + 15, so that
 each step of the clock root's handshake holds for 16 cycles.
 
 Let ``clk_sel`` change in cycle c while the block is in RUN with
@@ -564,7 +576,7 @@ cycle c + 3 and rises again in a drain without a switch.
 After a switch, with s the first cycle in which ``stat_clock_sel`` shows the
 new value, the block compares ``clk_sel`` with it in each cycle from s - 2 to
 s + 13. If ``clk_sel`` has the old value in every one of them, the block
-switches back at the end of cycle s + 15 with its ports closed, and
+switches back at the end of cycle s + 15 with its input and valids low, and
 ``stat_clock_sel`` returns to the old value at the end of that switch.
 Otherwise the block goes on as after any switch, and a later change of
 ``clk_sel`` is a new change as above. With nothing outstanding and c at least
@@ -579,9 +591,12 @@ must run until ``stat_clock_sel`` equals ``clk_sel``.
 7 Reset and start-up
 ====================
 
-``rst_n`` may assert at any time, and its effects are immediate. It is the reset
-of the memory link at both ends, so the memory side must be reset by the same
-``rst_n``. While it is low:
+``rst_n`` may assert at any time, and its effects are immediate. It must stay
+low for at least 1 ns, since the reset synchronizers' flops need a low pulse
+of up to 0.87 ns at their reset pins at ss, after the reset tree's own
+delays (``make report-reset-pulse`` on the layout of release 1.3). It is the
+reset of the memory link at both ends, so the memory side must be reset by
+the same ``rst_n``. While it is low:
 
 * ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``
   are 0,
@@ -601,9 +616,10 @@ low instead while ``drain_req`` is 1 (section 6.2).
 has released its own reset, sampled ``clk_sel`` and opened the gate of the
 source that it names, which takes five falling edges of that source. Neither
 gate opens before ``clk_sel`` has been sampled, so no edge of the other source
-reaches the core. With ``rst_n`` rising while the source is low,
-``s_axis_tready`` and ``m_axi_bready`` therefore rise with the 25th rising edge
-of ``sys_clk`` (``clk_sel`` = 0) or of ``vid_clk`` (``clk_sel`` = 1). A rise
+reaches the core. ``s_axis_tready`` and ``m_axi_bready`` therefore rise with
+a rising edge of ``sys_clk`` (``clk_sel`` = 0) or of ``vid_clk``
+(``clk_sel`` = 1), the 25th if ``rst_n`` rises while the source is low, and
+the 24th if it rises while the source is high. A rise
 of ``rst_n`` within a setup time of a falling edge of the source can delay the
 start of ``core_clk`` by one source cycle. ``clk_sel`` must be stable from the
 assertion of ``rst_n`` until the ports open.
@@ -697,6 +713,9 @@ every order.
    * - Data writes of two frames to one address
      - The later frame's word is written last, because data words keep frame
        order and the memory completes writes of one ID in order.
+   * - Row-table writes of two frames to one address
+     - The later frame's entry is written last, because row-table writes keep
+       frame order and the memory completes writes of one ID in order.
    * - A row table that overlaps data, in one frame or two
      - The order is free, so the final contents are not defined. The regions
        must not overlap.

@@ -65,9 +65,8 @@ The main figures are listed below.
   handshake.
 * Sixteen scan chains stitched by location.
 
-The ports and their protocols are specified in Pamba-FBC Interface. Release
-1.2 is the routed layout of release 1.1.1 with ECO 1, which limits the memory
-port to 6 outstanding bursts and flags stray write responses (section 16).
+The ports and their protocols are specified in Pamba-FBC Interface. The memory
+port keeps at most 6 bursts outstanding and flags stray write responses.
 
 2 Units and pipeline
 ====================
@@ -612,7 +611,9 @@ changed ``clk_sel`` in DRAINED once the switch has ended, and the core
 switches back. The outcome of every withdrawal, counted at the ports, is
 given in Pamba-FBC Interface, section 6.3.
 
-The port enables and ``stat_drained`` are registered from the state. The
+The port enables and ``stat_drained`` are registered from the state, and the
+ports from the enables, so ``m_axi_bready`` follows ``stat_drained`` by a
+cycle. The
 input enable also falls at once with ``drain_req`` or a changed ``clk_sel`` in
 RUN, so ``s_axis_tready`` falls at the rising edge after the one that first
 samples the request. ``stat_drained`` is 0 in SWITCH and returns to 1 in
@@ -1213,8 +1214,6 @@ by which the global-route estimate came under the extracted tree and for the
 under the extracted tree, since the branch nets extract at several times the
 estimate's resistance (runs 013 and 015), and it was not calibrated. The
 insertion limit is held on the extracted layout by the clock latency check.
-The flow is frozen for ECO 1 (section 16), so a stop on the bar waits for the
-next base release.
 
 The flow's leaf slew limit of 0.18 ns at ss stands for the sign-off's 150 ps
 at tt. A leaf that leaves in 177 ps at ss leaves in 106 ps at tt, and the rest
@@ -1410,9 +1409,14 @@ selected by ``+test=NAME`` and are listed below.
        only ``scan_clk`` may clock the core, its first reset has no clock edge
        and the ports open at its 18th edge, and a last phase in operation.
    * - ``switch``
-     - Switches with ``drain_req`` in mid-tile, at a tile boundary and with
-       bursts outstanding, one switch by ``clk_sel`` alone, drains without a
-       switch on either clock, then a reset with ``clk_sel`` = 1
+     - Six parts, each opened by a reset, with switches with ``drain_req`` in
+       mid-tile, at a tile boundary and with bursts outstanding, one switch
+       by ``clk_sel`` alone, drains without a switch on either clock, a reset
+       with ``clk_sel`` = 1, and one stray response of each kind below. It
+       ends with the withdrawals of the ``withdraw`` run.
+   * - ``withdraw``
+     - The 36 withdrawn changes of ``clk_sel`` alone, also run at the end of
+       ``switch``, so that the sign-off's twelve runs include them
    * - ``latency100``
      - The ``noise`` cases with every write answered 100 cycles late
    * - ``odd_frames``
@@ -1428,11 +1432,47 @@ selected by ``+test=NAME`` and are listed below.
        collisions, a bucket eviction, and tile pairs of one bucket and tag that
        differ only in one dictionary macro's share of one row
 
+The ``withdraw`` run is not among the twelve runs of the sign-off, which
+allows no more, and its stimulus runs there at the end of ``switch``. From
+each source it withdraws a change of ``clk_sel`` 1 to 9 cycles after the
+change, on an idle block and on one whose drain two held write responses
+keep open, 36 cases in all. For each it works out the cycles e and f of
+Pamba-FBC Interface, section 6.3, from what it sees at the ports, and expects
+either a drain without a switch or a switch and a switch back, with
+``stat_clock_sel`` changing at the stated ends of the switches and
+``m_axi_bready`` following it. Each case ends with the input open at a rising
+edge of the source that ``clk_sel`` names, ``stat_clock_sel`` equal to
+``clk_sel``, and a one-tile frame checked word by word.
+
+The first stray response after each reset of ``switch`` is of one kind,
+given below, and the run fails if it is of another or never comes. Each must
+leave ``stat_error`` low in the cycle after it is taken and high in the
+second, as Pamba-FBC Interface, section 4.3, gives.
+
+==============  ================================================================
+Kind            How it is offered
+==============  ================================================================
+switch-drained  after ``m_axi_bready`` falls in SWITCH, taken in DRAINED
+in-reset        while ``rst_n`` is low, taken when ``m_axi_bready`` first rises
+after-reset     after ``rst_n`` rises, before the ports open
+run             in RUN with the stream paused, so that no burst is issued
+slverr          as ``run``, with SLVERR
+issue-cycle     timed by the memory model into the cycle that issues a burst
+==============  ================================================================
+
+The memory model fails a run with more than 6 bursts open and prints each
+run's peak. ``latency100``, the run that opens the most, must reach exactly
+6.
+
 The project's own scripts cover the rest:
 
 * ``tests/switch`` simulates the synthesized and the routed netlist through
-  twelve clock switches under traffic, with ``drain_req`` and by ``clk_sel``
-  alone. Eight of them are placed where an edge of one source falls within
+  16 clock switches under traffic, with ``drain_req`` and by ``clk_sel``
+  alone. Two of them follow changes of ``clk_sel`` withdrawn after the core
+  has begun the switch, 5 cycles after the change from ``sys_clk`` and 8
+  from ``vid_clk``, and two are the switches back, and one change withdrawn
+  after 4 cycles under traffic must give a drain without a switch, with
+  ``hold_sel`` and ``stat_clock_sel`` still. Eight switches are placed where an edge of one source falls within
   0.5 ns of an edge of the other, one for each order of the two edges at the
   gate closing and at ``hold_sel``, from either source. A switch placed at the
   gate closing assumes the closing last seen on its old source, and the
@@ -1441,13 +1481,16 @@ The project's own scripts cover the rest:
   gate closed, and fails on a closing outside the two edges of section 8.1, on
   any ``core_clk`` phase shorter than half a ``sys_clk`` period (4.6295 ns)
   and on any switch phase shorter than the steady phase of its source. It also
-  asserts that ``hold_sel``, ``sys_enable`` and ``vid_enable``, whose hold
-  checks into their synchronizers the constraints cut, each hold for at least
-  16 ``core_clk`` cycles after every change (the shortest seen is 21). Source
-  clocks whose edges never come within 2 ns of each other must fail its
-  coverage, a run that asks for 22 cycles of hold must fail, and so must a
-  netlist with four stages in the ``sys_clk`` side's ``hold_sel``
-  synchronizer, whose gate closes 4.5 cycles after ``hold_sel`` falls.
+  asserts that ``hold_sel``, ``target_sel``, ``target_valid``,
+  ``sys_enable`` and ``vid_enable``, whose hold checks into their
+  synchronizers the constraints cut, each hold for at least 16 ``core_clk``
+  cycles after every change (the shortest seen is 16, ``hold_sel`` before a
+  switch back). Source clocks whose edges never come within 2 ns of each
+  other must fail its coverage, a run that asks for 17 cycles of hold must
+  fail, and so must a netlist with four stages in the ``sys_clk`` side's
+  ``hold_sel`` synchronizer, whose gate closes 4.5 cycles after ``hold_sel``
+  falls, and a netlist whose select synchronizers take ``clk_sel`` itself,
+  which hangs at the first late withdrawal.
 * The same bench also runs the routed netlist with the layout's delays, written
   as SDF by the timing tool from the extracted parasitics of the slow or the
   fast corner. The SRAM models then give read data after the derated read arc
@@ -1606,223 +1649,13 @@ a reset with no ``scan_clk`` edge keeps the pulse, and the frozen frame of the
 simulator runs both variants of the RTL in ``make sim-bad``, and each must
 fail the ``reset`` run.
 
-16 ECO 1 (releases 1.2 and 1.2.1)
-==================================
+16 ECO 1
+========
 
-16.1 Changes
-------------
-
-Release 1.2 changes two rules of the memory write port by a functional ECO
-on the routed database of release 1.1.1. The rules as they stand at the ports
-are given in Pamba-FBC Interface, section 4.3.
-
-* At most 6 bursts are outstanding, data and row-table writes together, in
-  place of 8. The response FIFO keeps its 8 entries, and only the issue
-  condition changes, to fewer than 6 outstanding. Section 13.3 gives the
-  bandwidth that remains.
-* A write response taken while the response FIFO is empty at the start of
-  its cycle is a stray. It is discarded and sets ``stat_error``, changes no
-  count and completes no frame. The FIFO takes a burst's entry at the end of
-  its issue cycle, so a response in that cycle with the FIFO empty is a stray
-  too, and the burst gets its own response later.
-
-``m_axi_bready`` keeps its rules, so a stray offered in SWITCH or in reset
-waits until ``m_axi_bready`` rises in DRAINED or RUN. No port, register,
-clock gate, scan cell or SRAM is added or removed.
-
-16.2 Patch
-----------
-
-The RTL and testbench of release 1.1.1 stay as they are. ``eco/rtl.patch``
-and ``eco/tb.patch`` apply to a copy of ``rtl/`` and ``tb/`` in
-``build/eco/src`` (``make eco-source``), and that copy is the design of the
-ECO's sign-off configuration. ``make eco-synth`` synthesizes the copy with
-the base's script and settings.
-
-The layout starts from a copy of the base's final database.
-``eco/patch.tcl`` finds its registers, nets, buffers and the response FIFO's
-gate by query, locks every cell that it finds placed, and adds the five
-cells listed below. Each takes a run of abutting fillers at least as wide as
-itself, beside the cells of its critical side, and the final stage fills
-what is left of the run. Every met1 or li1 shape over a run counts as 30 um
-more distance, since the router keeps that wiring and it can shut a pin in.
-The patch stops if any net that it changes is wired above met3.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 24 56
-
-   * - Instance
-     - Cell
-     - Function and place
-   * - ``eco_issue_limit``
-     - ``sky130_fd_sc_hd__a21boi_1``
-     - At the D pin of ``candidate_valid``. It passes the old next value and
-       holds the register low while ``outstanding[2]`` and
-       ``outstanding[1]`` are both set.
-   * - ``eco_bvalid_tap``
-     - ``sky130_fd_sc_hd__dlygate4sd3_1``
-     - ``m_axi_bvalid`` from the port net, beside the input buffer
-   * - ``eco_bready_tap``
-     - ``sky130_fd_sc_hd__buf_2``
-     - ``m_axi_bready`` from the port net, beside the output buffer
-   * - ``eco_stray_detect``
-     - ``sky130_fd_sc_hd__and2b_1``
-     - ``m_axi_bvalid`` with no FIFO entry taken in the cycle, beside the
-       FIFO's gate
-   * - ``eco_stray_error``
-     - ``sky130_fd_sc_hd__a21o_1``
-     - The old next value of ``error_pulse`` ORed with the detector's output
-       and ``m_axi_bready``, beside the register, in the place of its hold
-       buffer
-
-The port nets are tapped, not the nets behind their buffers, so that the
-ports keep the timing of release 1.1.1. In release 1.2 the detector took
-``m_axi_bready`` from the register's own net, which grew to about 250 um and
-50 fF, and the clock-to-output at ss grew by 0.74 ns; its ``m_axi_bvalid``
-tap loaded the input buffer, and its short path into ``error_pulse`` raised
-the port's hold value by 0.215 ns at ss. The ``m_axi_bvalid`` copy now goes
-through a delay cell, so that the stray's path is not the shortest from the
-port.
-
-The stray must be ORed into the only path from ``m_axi_bresp`` to
-``error_pulse``. In release 1.1.1 that path ends in a hold buffer
-(``clkbuf_1``), and the A21O takes its place, so that the OR replaces the
-buffer's delay rather than adding to it. The buffer stays as a load on the D
-net with its output open, since the patch removes no cell. No single cell
-that ORs two signals falls as fast as the buffer at ss: the A21O's B1 input
-is about 0.1 ns slower on a falling edge, so the ``m_axi_bresp`` setup and
-hold arcs move by more than 50 ps at ss and tt (Pamba-FBC Integration Notes,
-section 8.1). An OR in series with the buffer moved them by 0.57 ns, and a
-NAND3B or NAND4B in its place by 0.32 ns and 0.70 ns, in the layout sessions
-of release 1.2.1.
-
-The cells change the pins of twelve nets, and only those twelve are routed
-again. ``eco/hold_nets.py`` writes a scratch DEF in which every other net is
-special wiring, which the router keeps. ``eco/route.tcl`` stops if a clock
-net is among the nets to route, routes the twelve nets on met1 to met3 and
-checks their antennas in that session. A fault is mended once with a
-diode in free sites, with the fillers nearby giving way and every other cell
-locked, and the step stops on any fault left. It then reads the router's
-marker report (``eco/markers.tcl``). Markers between held nets alone come
-from their wiring drawn as special shapes off the router's grid and are
-counted apart; a marker that names an ECO net or cell, or names nothing,
-stops the step. ``eco/splice.py`` writes the nets' wiring into the patched
-DEF with any generated via and diode of the session, and stops on a via that
-the patched DEF defines otherwise or that is defined nowhere, and on any new
-cell that is not a diode. ``eco/load.tcl`` makes the result the database of
-the base's own final stage (``flow/final.tcl``, with fill and checks). No
-other layout stage runs after the splice, because the antenna repair of the
-base's route stage ends in a detailed route of the whole design, which would
-move held wiring on met3 and met4. The base's extraction then runs at every
-corner, and ``make eco-flow-gate`` holds the result to the base's flow gate.
-``make eco-equiv-layout`` proves the ECO's routed netlist equal to the copy's
-RTL, as section 15 gives for the base.
-
-16.3 Sign-off configuration
----------------------------
-
-The ECO is signed off with ``signoff/pamba_fbc_eco1.toml`` (name
-``pamba_fbc-eco1``). It includes the locked limits unchanged and keeps the
-base's modes, corners, crossings and exceptions. Its ``[frozen]`` table holds
-the ECO's layout to the base's, as given below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Key
-     - Value
-   * - ``start``
-     - The base's final DEF, ``build/flow/7_final.def``, built in the same
-       checkout
-   * - ``keep``
-     - Ports, pins, pin order, outline, clock tree and placement
-   * - ``layers``
-     - ``via3``, ``met4``, ``via4`` and ``met5`` unchanged
-
-The frozen check does not count fillers as cells, so the fillers that give
-way to the new gates need no ``except`` entry. The patch lists them in
-``build/eco/flow/eco_removed.txt``.
-
-The goals of release 1.2.1 were set from its patch and committed before its
-first layout session. They allow the five cells of the patch and one diode
-on each of the twelve nets whose pins change, which the routing session may
-place in free sites to mend an antenna fault. The patch removes, resizes and
-moves no cell.
-
-==================  =====
-Goal                Bound
-==================  =====
-``cells_added``     17
-``cells_removed``   0
-``cells_resized``   0
-``cells_moved``     0
-``nets_rerouted``   12
-==================  =====
-
-The clock nets' wires on met4 and met5 are held by the frozen layers, and
-the ``clock_tree`` item holds the clock cells, their places and their sinks.
-Their wires on met1 to met3 are held in the routing session, where every net
-but the ECO's is special wiring that the router keeps, and the routing step
-fails if a clock net is among the nets that it routes. The
-``nets_rerouted`` goal then counts only the nets of the patch.
-
-The clock tree is judged by the ``[frozen]`` items. Coupling in the
-extraction can still move a clock figure slightly with every wire held, so
-``make eco-clock-delta`` compares every clock figure of the ECO's clock check
-and timed switch runs with the base's, and fails on a difference of more than
-1 ps. The figure steps and their rows apply to the ECO's layout as they do to
-the base's.
-
-The views of release 1.2.1 are the hand-off. ``make eco-handoff`` builds
-them from the ECO's layout in ``build/eco/handoff``, and the configuration's
-``[[rebuilt]]`` entries compare them with those committed in
-``handoff/release_1.2.1/``. The base configuration's ``[[rebuilt]]`` entries
-compare the base's views with those of release 1.1.1 in
-``handoff/release_1.1.1/``. ``make eco-arc-compare`` compares every arc of
-the ECO's timing models with those of release 1.1.1, at the release's index
-points, and fails on one that moves by more than 50 ps. The views of
-release 1.2 are no longer kept, since no configuration builds them; commit
-e333036 builds them.
-
-16.4 Testbench
---------------
-
-The ECO's testbench keeps its twelve runs, the most that the sign-off
-allows. The ``switch`` run has six parts, each opened by a reset and
-followed by a whole case with every count and frame checked. The first stray
-after each reset is of one kind, given below, and the run fails if it is of
-another or never comes. Each must leave ``stat_error`` low in the cycle
-after it is taken and high in the second, as Pamba-FBC Interface, section
-4.3, gives.
-
-==============  ================================================================
-Kind            How it is offered
-==============  ================================================================
-switch-drained  after ``m_axi_bready`` falls in SWITCH, taken in DRAINED
-in-reset        while ``rst_n`` is low, taken when ``m_axi_bready`` first rises
-after-reset     after ``rst_n`` rises, before the ports open
-run             in RUN with the stream paused, so that no burst is issued
-slverr          as ``run``, with SLVERR
-issue-cycle     timed by the memory model into the cycle that issues a burst
-==============  ================================================================
-
-The memory model fails a run with more than 6 bursts open and prints each
-run's peak. ``latency100``, the run that opens the most, must reach exactly
-6. The count and completion checks pass on the base RTL too, since it
-already discards a stray without changing a count or a frame. ``make
-eco-bench-base`` runs the patched testbench on the base RTL and passes only
-when every stray kind's check in ``switch`` and the six-burst limit in
-``latency100`` fail with no other error, and when ``switch`` fails at the
-issue-cycle stray on a copy of the patched RTL whose stray condition leaves
-out the issue cycle.
-
-16.5 Build
-----------
-
-The base is still built by ``make`` from ``rtl/``, ``constraints/`` and
-``flow/``, which are frozen, into ``build/flow``. ``make signoff`` builds the
-base, applies the ECO to it, and signs off both configurations one after the
-other, each with its own checks beside it. A change to the base's RTL, flow
-or constraints waits for the next base release.
+Releases 1.2 and 1.2.1 added the issue limit of 6 bursts and the stray rule
+of Pamba-FBC Interface, section 4.3, to the routed layout of release 1.1.1
+as a scripted change of its final database, ECO 1. Release 1.3 carries both
+in ``fbc_axi_writer`` and in the testbench, and is laid out again. The ECO's
+patches, layout scripts, make steps and sign-off configuration stay in
+``eco/`` and ``tools/eco.mk``, outside the build and CI, and run at commit
+5612f6c, which builds release 1.1.1 and ECO 1 on it.
