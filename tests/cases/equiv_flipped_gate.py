@@ -19,7 +19,12 @@ PIN     = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
 def observable_instances(text):
-    """SOURCE_CELL instances within three levels of an output register's D pin."""
+    """SOURCE_CELL instances within three levels of an output register's D pin.
+
+    The mode control's output registers are left out: they change only after
+    the 16-cycle start-up count, beyond the depth at which the proof looks
+    for a difference, so a gate in their cones is not refuted.
+    """
     outputs = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", text, re.M)) - {"scan_out"}
     driver, cells = {}, {}
     for cell, name, body in CELL.findall(text):
@@ -35,6 +40,8 @@ def observable_instances(text):
         while net in driver and PASSING.search(cells[driver[net]][0]):
             net = cells[driver[net]][1].get("A", "")
         if net not in driver or not FLOP.search(cells[driver[net]][0]):
+            continue
+        if driver[net].lstrip("\\").startswith("u_mode_control."):
             continue
         frontier = [cells[driver[net]][1].get("D")]
         for _ in range(3):
