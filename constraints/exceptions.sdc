@@ -61,15 +61,15 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $hold_source -to $hold
 # switch-sim-slow and switch-sim-fast.
 set_false_path -hold -from $hold_source -to $hold_targets
 
-set target_source  [get_cells {u_mode_control.target_sel* u_mode_control.target_valid*}]
-set select_targets [get_pins {u_clock_root.u_sys_select.stage1*/D u_clock_root.u_vid_select.stage1*/D}]
+set target_source  [get_cells {u_mode_control.target_sel*}]
+set target_targets [get_pins {u_clock_root.u_sys_target.stage1*/D u_clock_root.u_vid_target.stage1*/D}]
 
-# From the end of start-up the select synchronizers take the core's committed target
-set_max_delay $crossing_bound -ignore_clock_latency -from $target_source -to $select_targets
-# target_sel and target_valid hold for at least 16 core_clk cycles after each change, so
-# the select synchronizers take no hold check from them. Checked by the switch testbench
-# in make sim-layout, switch-sim-slow and switch-sim-fast.
-set_false_path -hold -from $target_source -to $select_targets
+# target_sel leaves the core and is synchronized on the falling edges of sys_clk and vid_clk
+set_max_delay $crossing_bound -ignore_clock_latency -from $target_source -to $target_targets
+# target_sel holds for at least 16 core_clk cycles after each change, so its synchronizers
+# take no hold check. Checked by the switch testbench in make sim-layout,
+# switch-sim-slow and switch-sim-fast.
+set_false_path -hold -from $target_source -to $target_targets
 
 set sys_enable         [get_cells {u_clock_root.sys_enable*}]
 set sys_enable_targets [get_pins {u_clock_root.u_vid_other.stage1*/D u_mode_control.u_sys_enable_sync.stage1*/D}]

@@ -11,24 +11,16 @@ module fbc_clock_root (
   input  logic clk_sel,
   input  logic hold_sel,
   input  logic target_sel,
-  input  logic target_valid,
   output logic core_clk,
   output logic sys_enable,
   output logic vid_enable
 );
 
-  // ==========================================================================
-  // Source select
-  // ==========================================================================
-
-  // Until the end of start-up both sides take clk_sel, since the core has no
-  // clock yet. From then on they take the core's committed target, so that
-  // the core and the root act on one decision however clk_sel moves. The
-  // two are equal when target_valid rises, because clk_sel is held from
-  // reset until the ports open.
-  logic root_select;
-
-  assign root_select = target_valid ? target_sel : clk_sel;
+  // Each side takes clk_sel until it first sees hold_sel high, since the
+  // core has no clock before start-up ends, and the core's committed
+  // target_sel from then on. The core and the root then act on one decision
+  // however clk_sel moves, and a switch once begun always completes. The
+  // choice is made behind both synchronizers, on the side's own clock.
 
   // ==========================================================================
   // sys_clk side
@@ -36,6 +28,8 @@ module fbc_clock_root (
 
   logic sys_rst_n;
   logic sys_select;
+  logic sys_target;
+  logic sys_started;
   logic sys_hold;
   logic sys_other;
 
@@ -47,15 +41,25 @@ module fbc_clock_root (
   );
 
   // Leaves reset asking for vid_clk, so the sys_clk gate stays closed until
-  // the select has really been sampled
+  // clk_sel has really been sampled
   fbc_sync2 #(
     .FALLING     (1'b1),
     .RESET_VALUE (1'b1)
   ) u_sys_select (
     .clk   (sys_clk),
     .rst_n (sys_rst_n),
-    .d     (root_select),
+    .d     (clk_sel),
     .q     (sys_select)
+  );
+
+  fbc_sync2 #(
+    .FALLING     (1'b1),
+    .RESET_VALUE (1'b1)
+  ) u_sys_target (
+    .clk   (sys_clk),
+    .rst_n (sys_rst_n),
+    .d     (target_sel),
+    .q     (sys_target)
   );
 
   fbc_sync2 #(.FALLING(1'b1)) u_sys_hold (
@@ -72,12 +76,21 @@ module fbc_clock_root (
     .q     (sys_other)
   );
 
+  // Start-up ends with the first hold
+  always_ff @(negedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      sys_started <= 1'b0;
+    end else if (sys_hold) begin
+      sys_started <= 1'b1;
+    end
+  end
+
   // Opens only once the vid_clk gate is seen closed
   always_ff @(negedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       sys_enable <= 1'b0;
     end else if (!sys_hold) begin
-      sys_enable <= !sys_select && !sys_other;
+      sys_enable <= !(sys_started ? sys_target : sys_select) && !sys_other;
     end
   end
 
@@ -87,6 +100,8 @@ module fbc_clock_root (
 
   logic vid_rst_n;
   logic vid_select;
+  logic vid_target;
+  logic vid_started;
   logic vid_hold;
   logic vid_other;
 
@@ -100,8 +115,15 @@ module fbc_clock_root (
   fbc_sync2 #(.FALLING(1'b1)) u_vid_select (
     .clk   (vid_clk),
     .rst_n (vid_rst_n),
-    .d     (root_select),
+    .d     (clk_sel),
     .q     (vid_select)
+  );
+
+  fbc_sync2 #(.FALLING(1'b1)) u_vid_target (
+    .clk   (vid_clk),
+    .rst_n (vid_rst_n),
+    .d     (target_sel),
+    .q     (vid_target)
   );
 
   fbc_sync2 #(.FALLING(1'b1)) u_vid_hold (
@@ -118,12 +140,20 @@ module fbc_clock_root (
     .q     (vid_other)
   );
 
+  always_ff @(negedge vid_clk or negedge vid_rst_n) begin
+    if (!vid_rst_n) begin
+      vid_started <= 1'b0;
+    end else if (vid_hold) begin
+      vid_started <= 1'b1;
+    end
+  end
+
   // Opens only once the sys_clk gate is seen closed
   always_ff @(negedge vid_clk or negedge vid_rst_n) begin
     if (!vid_rst_n) begin
       vid_enable <= 1'b0;
     end else if (!vid_hold) begin
-      vid_enable <= vid_select && !vid_other;
+      vid_enable <= (vid_started ? vid_target : vid_select) && !vid_other;
     end
   end
 

@@ -12,7 +12,6 @@ module fbc_mode_control (
   input  logic axi_idle,
   output logic hold_sel,
   output logic target_sel,
-  output logic target_valid,
   output logic input_open,
   output logic axi_open,
   output logic axi_hold,
@@ -77,23 +76,14 @@ module fbc_mode_control (
   assign hold_settled   = hold_count == 4'(SETTLE_CYCLES - 1);
 
   // Every handshake level into the clock root holds for 16 cycles at least,
-  // so a switch begins only once hold_sel has been high that long.
-  // target_valid rises a cycle before that, while the root is held, so a
-  // glitch of the root's select as it changes source reaches no gate enable.
+  // so a switch begins only once hold_sel has been high that long
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_count   <= '0;
-      target_valid <= 1'b0;
-    end else begin
-      if (!hold_sel) begin
-        hold_count <= '0;
-      end else if (!hold_settled) begin
-        hold_count <= hold_count + 4'd1;
-      end
-
-      if (hold_count == 4'(SETTLE_CYCLES - 2)) begin
-        target_valid <= 1'b1;
-      end
+      hold_count <= '0;
+    end else if (!hold_sel) begin
+      hold_count <= '0;
+    end else if (!hold_settled) begin
+      hold_count <= hold_count + 4'd1;
     end
   end
 

@@ -61,7 +61,6 @@ module pamba_fbc
   logic core_rst_n;
   logic hold_sel;
   logic target_sel;
-  logic target_valid;
   logic sys_enable;
   logic vid_enable;
   logic input_open;
@@ -78,7 +77,6 @@ module pamba_fbc
     .clk_sel      (clk_sel),
     .hold_sel     (hold_sel),
     .target_sel   (target_sel),
-    .target_valid (target_valid),
     .core_clk     (core_clk),
     .sys_enable   (sys_enable),
     .vid_enable   (vid_enable)
@@ -101,7 +99,6 @@ module pamba_fbc
     .axi_idle       (axi_idle),
     .hold_sel       (hold_sel),
     .target_sel     (target_sel),
-    .target_valid   (target_valid),
     .input_open     (input_open),
     .axi_open       (axi_open),
     .axi_hold       (axi_hold),
