@@ -27,9 +27,6 @@
 `ifndef TARGET_SEL_NET
 `define TARGET_SEL_NET dut.\u_mode_control.target_sel 
 `endif
-`ifndef TARGET_VALID_NET
-`define TARGET_VALID_NET dut.\u_mode_control.target_valid 
-`endif
 
 module switch_tb;
 
@@ -433,18 +430,18 @@ module switch_tb;
   // ==========================================================================
 
   // The constraints cut the hold checks from hold_sel, target_sel,
-  // target_valid, sys_enable and vid_enable into the first stages of their
+  // sys_enable and vid_enable into the first stages of their
   // synchronizers, some of which run on the same clock. That holds only while
   // each level, once changed, stays for at least HANDSHAKE_HOLD core_clk
   // cycles. Changes are followed from the first tick after the release of
   // reset, so that those of start-up count too, while a probe moved to rst_n
   // shows no change.
   localparam int HANDSHAKE_HOLD   = 16;
-  localparam int HANDSHAKE_LEVELS = 5;
+  localparam int HANDSHAKE_LEVELS = 4;
 
   // A space must follow each escaped name
-  wire [HANDSHAKE_LEVELS-1:0] handshake_level = {`TARGET_VALID_NET , `TARGET_SEL_NET , `VID_ENABLE_NET ,
-                                                 `SYS_ENABLE_NET , `HOLD_SEL_NET };
+  wire [HANDSHAKE_LEVELS-1:0] handshake_level = {`TARGET_SEL_NET , `VID_ENABLE_NET , `SYS_ENABLE_NET ,
+                                                 `HOLD_SEL_NET };
 
   int   handshake_hold       = HANDSHAKE_HOLD;
   int   handshake_changes    = 0;
@@ -464,8 +461,7 @@ module switch_tb;
       0:       return "hold_sel";
       1:       return "sys_enable";
       2:       return "vid_enable";
-      3:       return "target_sel";
-      default: return "target_valid";
+      default: return "target_sel";
     endcase
   endfunction
 
@@ -1573,19 +1569,18 @@ module switch_tb;
     end
 
     // Changes of each level from the release of reset. hold_sel falls and
-    // rises in each switch, and target_valid rises once after start-up.
-    handshake_least = '{2 * SWITCH_COUNT, SWITCH_COUNT, SWITCH_COUNT, SWITCH_COUNT, 1};
+    // rises in each switch.
+    handshake_least = '{2 * SWITCH_COUNT, SWITCH_COUNT, SWITCH_COUNT, SWITCH_COUNT};
     levels_text     = "";
     for (int index = 0; index < HANDSHAKE_LEVELS; index++)
       levels_text = {levels_text, $sformatf("%s %s %0d", (index == 0) ? "" : ",", handshake_name(index),
                                             handshake_count[index])};
     $display("handshake changes:%s", levels_text);
     for (int index = 0; index < HANDSHAKE_LEVELS; index++) begin
-      if (handshake_count[index] < handshake_least[index] ||
-          (index == HANDSHAKE_LEVELS - 1 && handshake_count[index] != 1)) begin
+      if (handshake_count[index] < handshake_least[index]) begin
         phase_faults++;
-        $display("ERROR, handshake: %s changed %0d times, %s%0d expected", handshake_name(index),
-                 handshake_count[index], (index == HANDSHAKE_LEVELS - 1) ? "" : "at least ", handshake_least[index]);
+        $display("ERROR, handshake: %s changed %0d times, at least %0d expected", handshake_name(index),
+                 handshake_count[index], handshake_least[index]);
       end
     end
     for (int source = 0; source < 2; source++)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# select_from_port.py : netlist whose clock root samples clk_sel itself
+# target_from_port.py : netlist whose clock root follows clk_sel after start-up
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -11,14 +11,14 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
 def fail(text):
-    print(f"select from port: FAIL: {text}")
+    print(f"target from port: FAIL: {text}")
     sys.exit(1)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source", help="netlist of the block")
-    parser.add_argument("target", help="netlist with both select synchronizers on the clk_sel port")
+    parser.add_argument("target", help="netlist with both target synchronizers on the clk_sel port")
     arguments = parser.parse_args()
 
     try:
@@ -26,9 +26,9 @@ def main():
     except OSError as error:
         fail(f"cannot read {arguments.source}: {error.strerror}")
 
-    # First stage of each side's select synchronizer, by the net it drives
+    # First stage of each side's target synchronizer, by the net it drives
     for side in ("sys", "vid"):
-        net = rf"\u_clock_root.u_{side}_select.stage1 "
+        net = rf"\u_clock_root.u_{side}_target.stage1 "
         found = [match for match in STATEMENT.finditer(text) if f".Q({net})" in match.group(3)]
         if len(found) != 1:
             fail(f"{len(found)} cells drive {net.strip()}, one expected")
@@ -38,7 +38,7 @@ def main():
             fail(f"{cell.group(2)} has D {pins.get('D')}, a net other than clk_sel expected")
         start, end = cell.span(3)
         text = text[:start] + cell.group(3).replace(f".D({pins['D']})", ".D(clk_sel)", 1) + text[end:]
-        print(f"select from port: {cell.group(2)} takes clk_sel in place of {pins['D'].strip()}")
+        print(f"target from port: {cell.group(2)} takes clk_sel in place of {pins['D'].strip()}")
 
     with open(arguments.target, "w") as target:
         target.write(text)
