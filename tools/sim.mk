@@ -124,16 +124,16 @@ switch-sim-handshake-bad:
 # The handshake probes moved to rst_n, which never changes after reset, so
 # that no change is checked
 HANDSHAKE_IDLE = -DHOLD_SEL_NET=rst_n -DSYS_ENABLE_NET=rst_n -DVID_ENABLE_NET=rst_n \
-                 -DTARGET_SEL_NET=rst_n -DTARGET_VALID_NET=rst_n
+                 -DTARGET_SEL_NET=rst_n
 
 switch-sim-handshake-idle-bad:
 	$(call sim_run,$(SIM_BUILD)/switch-handshake-idle-bad,$(HANDSHAKE_IDLE) $(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS),SWITCH)
 
-# Both select synchronizers of the clock root take clk_sel itself rather
-# than the core's committed target, so a withdrawn change hangs its switch
+# Both target synchronizers of the clock root take clk_sel in place of the
+# core's committed target, so a withdrawn change hangs its switch
 switch-sim-withdraw-bad:
 	@mkdir -p $(SIM_BUILD)/switch-withdraw-bad
-	python3 tests/switch/select_from_port.py $(NETLIST) $(SIM_BUILD)/switch-withdraw-bad/netlist.v
+	python3 tests/switch/target_from_port.py $(NETLIST) $(SIM_BUILD)/switch-withdraw-bad/netlist.v
 	$(call sim_run,$(SIM_BUILD)/switch-withdraw-bad,$(call SWITCH_SOURCES,$(SIM_BUILD)/switch-withdraw-bad/netlist.v),switch_tb,$(SWITCH_ARGS),SWITCH)
 
 # ----------------------------------------------------------------------------
