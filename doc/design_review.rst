@@ -24,7 +24,10 @@ release 1.2, and M3, M4 and M6 change the base layout, which ECO 1 keeps
 frozen, so they stay open for the next base release. The plan of ECO 1 for
 release 1.2 gave P1 to P5. Release 1.2 was read again as an integrator
 reads a hand-off, which gave Q1 to Q8 for release 1.2.1. Q8 joins M3, M4, M6
-and M8 for the next base release. Testbench
+and M8 for a later base release. A change of ``clk_sel`` withdrawn during a
+switch hung release 1.2.1, and the plan of its repair, which lays the block
+out again as release 1.3, gave W1 to W5. Release 1.3 makes no other change,
+so M3, M4, M6, M8 and Q8 stay open. Testbench
 runs are named by their ``+test=NAME`` argument, and the project's own
 scripts by their folder or file. The fix column gives the design as built, or the planned fix where a
 finding is open.
@@ -891,3 +894,55 @@ finding is open.
      - Note
      - The next base release starts at the leaves, as M3, M4 and M8 give.
      - Note
+   * - W1
+     - A change of ``clk_sel`` withdrawn after the core had decided to switch
+       (5 cycles after the change on an idle block, or a cycle after the last
+       response of a drain) left both clock root halves on the old select
+       with ``hold_sel`` low. The old gate stayed open, the new one closed,
+       and the core waited in SWITCH until ``rst_n``.
+     - High
+     - From the end of start-up the root's select synchronizers take the
+       core's committed ``target_sel``, so a switch once begun completes, and
+       the withdrawn change then gives a switch back.
+     - ``withdraw`` and ``switch``, the netlist switch run with two withdrawn
+       changes, ``make switch-sim-withdraw-bad`` (the root on ``clk_sel``
+       hangs), run 019
+   * - W2
+     - With the switch back in place, ``hold_sel`` would rise at the end of
+       one switch and fall a cycle later for the next, and after start-up it
+       could fall 5 cycles after rising. The cut hold checks into the root's
+       synchronizers rest on each level holding 16 cycles.
+     - Medium
+     - The core begins a switch only once ``hold_sel`` has been high for 16
+       cycles. The constraints' reasons name the hold count.
+     - The netlist switch run's handshake check, shortest hold 16 cycles,
+       ``make switch-sim-handshake-bad`` (17 asked, fails)
+   * - W3
+     - The repair's first form (commit 90cce8b) took the root's select from a
+       multiplexer of ``clk_sel`` and ``target_sel`` ahead of each select
+       synchronizer. Two asynchronous
+       signals then joined ahead of one first stage, and a change of the
+       multiplexer's select could glitch into it. The sign-off's crossing
+       check failed it on the first layout.
+     - Medium
+     - ``clk_sel`` and ``target_sel`` have two-stage synchronizers of their
+       own on each side, and each side chooses between them behind the
+       synchronizers, on its own clock, from the first ``hold_sel`` it sees.
+     - The sign-off's crossing check, the netlist switch runs, run 019
+   * - W4
+     - Interface 6.3 stated the outcome of a withdrawal by the end of the
+       drain, which a neighbour cannot see without ``drain_req``.
+     - Medium
+     - Interface 6.3 gives the outcome by cycles at the ports: the change, the
+       cycle of the last outstanding response, and the last change of
+       ``stat_clock_sel``.
+     - ``withdraw``, which computes the outcome from the ports
+   * - W5
+     - A new layout moves every wire, and the eight clock rows hold the
+       figures of release 1.1.1's layout to 0.01 ps.
+     - Medium
+     - The flow and the root's placement rules are unchanged. The figures of
+       the new layout are held to the rows, and those that fall under them
+       stay listed.
+     - ``make clock-root-phase``, ``make clock-sink-phase``, the pulse
+       steps, run 019

@@ -527,22 +527,28 @@ tt. The other five phases and the timed switch runs at ss and ff are open.
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
 reset by the domain's own reset synchronizer:
 
-* ``sel_X``, a two-stage synchronizer of the root's select, which resets to 1
-  on the ``sys_clk`` side and to 0 on the ``vid_clk`` side, so that each side
-  asks for the other source until it has sampled the select,
+* ``sel_X``, a two-stage synchronizer of ``clk_sel``, and ``target_X``, one of
+  the core's ``target_sel``, which reset to 1 on the ``sys_clk`` side and to 0
+  on the ``vid_clk`` side, so that each side asks for the other source until
+  it has sampled them,
 * ``hold_X``, a two-stage synchronizer of the core's ``hold_sel``,
 * ``other_X``, a two-stage synchronizer of the other domain's enable,
+* ``started_X``, which is set when ``hold_X`` is first 1 and is held until
+  reset,
 * ``en_X``, which keeps its value while ``hold_X`` is 1 and otherwise becomes
-  ``want_X & ~other_X``, with ``want_sys = ~sel_sys`` and
-  ``want_vid = sel_vid``.
+  ``want_X & ~other_X``, with ``want_sys = ~choice_sys`` and
+  ``want_vid = choice_vid``, where ``choice_X`` is ``target_X`` once
+  ``started_X`` is 1 and ``sel_X`` before.
 
-The root's select is ``clk_sel`` until ``target_valid`` rises, shortly after
-start-up, and the core's ``target_sel`` from then on. The core and the root
-therefore act on one decision, and a switch that the core has begun always
-completes, however ``clk_sel`` moves. The two inputs of the select are equal
-when ``target_valid`` rises, because ``clk_sel`` is held through start-up, and
-``hold_X`` is then 1 on the running side, so a glitch of the select reaches
-no enable.
+Each side follows ``clk_sel`` through start-up, when the core has no clock,
+and the core's committed ``target_sel`` from the end of start-up, when it
+first sees ``hold_sel`` high. The core and the root therefore act on one
+decision, and a switch that the core has begun always completes, however
+``clk_sel`` moves. Each of the two is synchronized on its own and the choice
+is made behind the synchronizers on the side's own clock, so no logic joins
+two asynchronous signals ahead of a first stage. ``target_sel`` is loaded
+with the running source at the end of start-up, together with the rise of
+``hold_sel``, so the choice changes while ``en_X`` is held.
 
 A gate's enable is ``en_X & ~test_mode``, and the scan gate's enable is
 ``test_mode``. The core receives ``en_sys`` and ``en_vid`` through two-stage
@@ -604,8 +610,7 @@ new source and a count of 16 cycles.
        ``stat_clock_sel`` updated and ``hold_sel`` = 1
 
 A count of the cycles since ``hold_sel`` rose holds each level of the clock
-root's handshake for 16 cycles at least, and ``target_valid`` rises one
-cycle before the first switch can begin. A change of
+root's handshake for 16 cycles at least. A change of
 ``clk_sel`` that is withdrawn after the core has begun the switch shows as a
 changed ``clk_sel`` in DRAINED once the switch has ended, and the core
 switches back. The outcome of every withdrawal, counted at the ports, is
@@ -1481,16 +1486,16 @@ The project's own scripts cover the rest:
   gate closed, and fails on a closing outside the two edges of section 8.1, on
   any ``core_clk`` phase shorter than half a ``sys_clk`` period (4.6295 ns)
   and on any switch phase shorter than the steady phase of its source. It also
-  asserts that ``hold_sel``, ``target_sel``, ``target_valid``,
-  ``sys_enable`` and ``vid_enable``, whose hold checks into their
-  synchronizers the constraints cut, each hold for at least 16 ``core_clk``
+  asserts that ``hold_sel``, ``target_sel``, ``sys_enable`` and
+  ``vid_enable``, whose hold checks into their synchronizers the constraints
+  cut, each hold for at least 16 ``core_clk``
   cycles after every change (the shortest seen is 16, ``hold_sel`` before a
   switch back). Source clocks whose edges never come within 2 ns of each
   other must fail its coverage, a run that asks for 17 cycles of hold must
   fail, and so must a netlist with four stages in the ``sys_clk`` side's
   ``hold_sel`` synchronizer, whose gate closes 4.5 cycles after ``hold_sel``
-  falls, and a netlist whose select synchronizers take ``clk_sel`` itself,
-  which hangs at the first late withdrawal.
+  falls, and a netlist whose target synchronizers take ``clk_sel``, which
+  hangs at the first late withdrawal.
 * The same bench also runs the routed netlist with the layout's delays, written
   as SDF by the timing tool from the extracted parasitics of the slow or the
   fast corner. The SRAM models then give read data after the derated read arc
