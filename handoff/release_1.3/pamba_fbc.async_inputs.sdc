@@ -21,37 +21,37 @@ set pamba_fbc_async_bound 9.2590
 # RESET_B), derated, with the pin driven as the block's constraints drive it
 # (sky130_fd_sc_hd__buf_4), as sign-off times the routed layout
 #   pin      mode    corner     delay    slew  register
-#   clk_sel  mode_a  slow      0.8102  0.0619  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
-#   clk_sel  mode_a  typical   0.4400  0.0349  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
-#   clk_sel  mode_a  fast      0.2644  0.0247  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
-#   clk_sel  mode_b  slow      0.8102  0.0619  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
-#   clk_sel  mode_b  typical   0.4400  0.0349  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
-#   clk_sel  mode_b  fast      0.2644  0.0247  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
-#   clk_sel  shift   slow      0.8102  0.0619  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
-#   clk_sel  shift   typical   0.4400  0.0349  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
-#   clk_sel  shift   fast      0.2644  0.0247  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
-#   rst_n    mode_a  slow      2.1697  0.0419  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
-#   rst_n    mode_a  typical   1.2668  0.0236  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
-#   rst_n    mode_a  fast      0.8452  0.0173  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
-#   rst_n    mode_b  slow      2.1697  0.0419  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
-#   rst_n    mode_b  typical   1.2668  0.0236  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
-#   rst_n    mode_b  fast      0.8452  0.0173  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   clk_sel  mode_a  slow      0.2466  0.0541  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  mode_a  typical   0.1354  0.0312  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  mode_a  fast      0.0894  0.0224  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  mode_b  slow      0.2466  0.0541  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  mode_b  typical   0.1354  0.0312  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  mode_b  fast      0.0894  0.0224  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  shift   slow      0.2466  0.0541  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  shift   typical   0.1354  0.0312  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  shift   fast      0.0894  0.0224  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   rst_n    mode_a  slow      2.4086  0.0455  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   rst_n    mode_a  typical   1.3813  0.0257  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   rst_n    mode_a  fast      0.9141  0.0183  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   rst_n    mode_b  slow      2.4086  0.0455  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   rst_n    mode_b  typical   1.3813  0.0257  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   rst_n    mode_b  fast      0.9141  0.0183  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
 array set pamba_fbc_internal_delay {
-    clk_sel,mode_a,slow      0.8102
-    clk_sel,mode_a,typical   0.4400
-    clk_sel,mode_a,fast      0.2644
-    clk_sel,mode_b,slow      0.8102
-    clk_sel,mode_b,typical   0.4400
-    clk_sel,mode_b,fast      0.2644
-    clk_sel,shift,slow       0.8102
-    clk_sel,shift,typical    0.4400
-    clk_sel,shift,fast       0.2644
-    rst_n,mode_a,slow        2.1697
-    rst_n,mode_a,typical     1.2668
-    rst_n,mode_a,fast        0.8452
-    rst_n,mode_b,slow        2.1697
-    rst_n,mode_b,typical     1.2668
-    rst_n,mode_b,fast        0.8452
+    clk_sel,mode_a,slow      0.2466
+    clk_sel,mode_a,typical   0.1354
+    clk_sel,mode_a,fast      0.0894
+    clk_sel,mode_b,slow      0.2466
+    clk_sel,mode_b,typical   0.1354
+    clk_sel,mode_b,fast      0.0894
+    clk_sel,shift,slow       0.2466
+    clk_sel,shift,typical    0.1354
+    clk_sel,shift,fast       0.0894
+    rst_n,mode_a,slow        2.4086
+    rst_n,mode_a,typical     1.3813
+    rst_n,mode_a,fast        0.9141
+    rst_n,mode_b,slow        2.4086
+    rst_n,mode_b,typical     1.3813
+    rst_n,mode_b,fast        0.9141
 }
 
 set pamba_fbc_async_modes   {mode_a mode_b shift}
