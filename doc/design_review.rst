@@ -824,8 +824,7 @@ finding is open.
        beside the ``m_axi_bready`` output buffer. ``make eco-arc-compare``
        compares every port arc of the ECO's models with release 1.1.1's and
        fails on a move over 50 ps. The ``m_axi_bresp`` arcs stay over it,
-       since the stray must be ORed into their only path (Pamba-FBC
-       Specification, section 16.2).
+       since the stray must be ORed into their only path (run 018).
      - ``make eco-arc-compare`` and ``make test-eco-arc-compare``, run 018;
        on the views of release 1.2 the comparison fails at 740.43 ps
    * - Q2
@@ -871,8 +870,8 @@ finding is open.
      - Medium
      - The goals of 1.2.1 were committed on their own before its first
        session, with ``cells_removed`` 0. The routing step stops if a clock
-       net is among the nets it routes, and specification section 16.3
-       says what holds the clock wires.
+       net is among the nets it routes, and run 018 records what held the
+       clock wires.
      - The frozen and goal checks of the ECO's sign-off, run 018
    * - Q6
      - The interface change of release 1.2 landed after the release runs,
@@ -941,8 +940,10 @@ finding is open.
      - A new layout moves every wire, and the eight clock rows hold the
        figures of release 1.1.1's layout to 0.01 ps.
      - Medium
-     - The flow and the root's placement rules are unchanged. The figures of
-       the new layout are held to the rows, and those that fall under them
-       stay listed.
+     - The flow and the root's placement rules are unchanged, and the new
+       layout's figures are held to the rows. The first layout fell under
+       three rows by up to 0.1 ps; the layout of release 1.3 meets all eight,
+       and the rows were raised to its figures. No rule of the flow holds the
+       loads that move the root's phases.
      - ``make clock-root-phase``, ``make clock-sink-phase``, the pulse
        steps, run 019

@@ -16,32 +16,28 @@ in scan shift. Its function, ports and protocols are specified in Pamba-FBC
 Specification and Pamba-FBC Interface, and these notes give only what the
 chip needs at the boundary.
 
-These notes are of release 1.2.1, which is the routed layout of release
-1.1.1 with ECO 1 on the memory write port (Pamba-FBC Specification, section
-16). ECO 1 adds five cells in filler sites and routes twelve nets again on
-met1 to met3. Every other cell keeps its place, and the clock tree and every
-other wire are kept.
+These notes are of release 1.3, whose clock root follows the core's
+committed target after start-up, so that a withdrawn change of ``clk_sel``
+cannot hang a switch, and which carries the memory-port rules of release
+1.2.1 in its RTL. It is laid out again with the flow, floorplan, outline and
+pins of release 1.1.1, so every wire and cell place is new and every timing
+arc of the views moves.
 
-Every measured figure below names the run that made it. Run 018 signed off
-the layout of release 1.2.1 and, beside it, the base of release 1.1.1, which
-it rebuilt with the figures of run 016 exactly. Figures named by run 016 are
-those of the 1.1.1 layout; the ECO changes none of them but the port arcs of
-``m_axi_bresp`` and the few others listed in section 8.1.
-Section 8 gives what changed for the chip in releases 1.2.1, 1.2 and 1.1.1.
+Every measured figure below names the run that made it. Run 019 signed off
+the layout of release 1.3. Figures named by an earlier run are of an earlier
+layout and are given as such. Section 8 gives what changed for the chip in
+releases 1.3, 1.2.1, 1.2 and 1.1.1.
 
 2 Deliverables
 ==============
 
-The hand-off of release 1.2.1 is ``handoff/release_1.2.1/``, which holds the
-abstract, the nine timing models and the constraints built from the ECO's
-routed layout. ``make eco-handoff`` builds every view below from that layout
-into ``build/eco/handoff/``, the GDS, netlists and parasitics included, and
-the ECO's sign-off compares the abstract, models and constraints with the
-committed ones. The views of release 1.1.1 stay in ``handoff/release_1.1.1/``,
-and ``make handoff`` builds them again from the base's layout into
-``build/handoff/`` for the base's sign-off. ``make signoff`` builds both sets
-before the two sign-off runs. The two sets must not be mixed, since the timing
-arcs of ``m_axi_bresp`` differ between them (section 8.1).
+The hand-off of release 1.3 is ``handoff/release_1.3/``, which holds the
+abstract, the nine timing models and the constraints built from the routed
+layout. ``make handoff`` builds every view below from that layout into
+``build/handoff/``, the GDS, netlists and parasitics included, and the
+sign-off compares the abstract, models and constraints with the committed
+ones. The views of release 1.2.1 stay in ``handoff/release_1.2.1/``. The two
+sets must not be mixed, since every arc moved with the new layout.
 
 .. list-table::
    :header-rows: 1
@@ -75,11 +71,9 @@ arcs of ``m_axi_bresp`` differ between them (section 8.1).
        (``make test-model-check-async``).
    * - Netlist
      - Verilog of the routed block, with and without supply pins
-     - Equivalence with the RTL, of release 1.2.1 with the patched RTL
-       (``make eco-equiv-layout``). Release 1.1.1 (``make equiv-layout``)
-       gave no difference at any of its 1740 compare points, with the tree's
-       5,511 gate copies folded into the 300 RTL gates and its 1,562
-       tied-high leaves made wires (CI run of commit 21b968b).
+     - Equivalence with the RTL (``make equiv-layout``), with the tree's
+       gate copies folded into the 300 RTL gates and its tied-high leaves
+       made wires (1740 compare points, 5,725 gate copies and 1,588 leaves, CI of commit dd9bbb5).
    * - SPEF
      - Parasitics of the routed block at each corner, extracted with the
        kit's maximum RC rules for the slow corner, nominal for the typical and
@@ -108,15 +102,15 @@ The model check compares input setup and hold, clock to output and the clock
 latency that each model carries, within 20 ps or 2% of the flat figure,
 whichever is larger, and the internal delays of the asynchronous inputs'
 fragment. It lists the path ends of ``clk_sel`` and ``rst_n`` in each mode
-with the fragment applied. The results on the release 1.1.1 layout are given
-below (run 016).
+with the fragment applied. The results on the release 1.3 layout are given
+below (run 019).
 
 ======  ====  ====================  ===========================
 Mode    Arcs  Worst difference, ss  Worst difference, tt and ff
 ======  ====  ====================  ===========================
-mode_a  688   +10.5 ps              +6.0 ps (tt), +3.2 ps (ff)
-mode_b  688   +10.5 ps              +6.0 ps (tt), +3.2 ps (ff)
-shift   693   +10.6 ps              +5.9 ps (tt), +3.3 ps (ff)
+mode_a  688   +9.7 ps               +6.2 ps (tt), +3.3 ps (ff)
+mode_b  688   +9.7 ps               +6.2 ps (tt), +3.2 ps (ff)
+shift   693   +9.8 ps               +6.2 ps (tt), +3.3 ps (ff)
 ======  ====  ====================  ===========================
 
 Every arc of the nine models is within the tolerance of 20 ps. The models
@@ -181,25 +175,25 @@ conditions at the boundary:
   combiner, every leaf of the clock tree is a clock gate, and the balance
   reads both edges. The steady phases of ``core_clk`` from ``sys_clk`` at
   the combiner's output and the shortest phase at a register clock pin are
-  given below (``make check-clock`` on the ECO's layout, run 018, read at
-  0.01 ps, which equal the base's), with those of release 1.1 beside them
-  (run 011).
+  given below (``make check-clock`` on the layout of release 1.3, run 019,
+  read at 0.01 ps), with the shortest at a register of release 1.2.1 beside
+  them (run 018).
 
-======  =========================  ======================  =============================
-Corner  Root output, high / low    Shortest at a register  Shortest at a register, 1.1
-======  =========================  ======================  =============================
-ss      4.63512 / 4.62388 ns       4.55966 ns              4.5317 ns
-tt      4.62955 / 4.62945 ns       4.59239 ns              4.5862 ns
-ff      4.62408 / 4.63492 ns       4.59976 ns              4.6037 ns
-======  =========================  ======================  =============================
+======  =========================  ======================  ===============================
+Corner  Root output, high / low    Shortest at a register  Shortest at a register, 1.2.1
+======  =========================  ======================  ===============================
+ss      4.63479 / 4.62421 ns       4.56312 ns              4.55966 ns
+tt      4.62950 / 4.62950 ns       4.59285 ns              4.59239 ns
+ff      4.62423 / 4.63477 ns       4.60294 ns              4.59976 ns
+======  =========================  ======================  ===============================
 
-Without delays, the shortest ``core_clk`` pulse in twelve switches is
-4.6295 ns against half a ``sys_clk`` period (4.6295 ns),
-including switches where an edge of one source falls within 0.5 ns of an edge
-of the other. With the layout's delays, the switch runs hold every switch
-phase to the steady phase of its source, and their shortest ``core_clk``
-phase is 4.6242 ns at ss and 4.6243 ns at ff
-(run 018, on both layouts).
+Without delays, the shortest ``core_clk`` pulse in 16 switches, two of them
+after withdrawn changes and two switches back, is 4.6295 ns against half a
+``sys_clk`` period (4.6295 ns), including switches where an edge of one
+source falls within 0.5 ns of an edge of the other. With the layout's
+delays, the switch runs hold every switch phase to the steady phase of its
+source, and their shortest ``core_clk`` phase is 4.6245 ns at ss and at ff
+(run 019).
 A phase under 4.6295 ns at the combiner's output, at a register or in a timed
 switch run is an open item of the release, given with its figure in
 Pamba-FBC Release Notes, sections 1.4 and 3.2.
@@ -415,31 +409,30 @@ over every register.
 ==========  ============  ==========  ==========  ==========
 Mode        Clock         ss          tt          ff
 ==========  ============  ==========  ==========  ==========
-``mode_a``  ``sys_clk``   3.380 ns    1.918 ns    1.316 ns
-``mode_b``  ``vid_clk``   3.415 ns    1.940 ns    1.332 ns
-``shift``   ``scan_clk``  3.397 ns    1.931 ns    1.327 ns
+``mode_a``  ``sys_clk``   3.380 ns    1.920 ns    1.317 ns
+``mode_b``  ``vid_clk``   3.416 ns    1.943 ns    1.334 ns
+``shift``   ``scan_clk``  3.395 ns    1.932 ns    1.328 ns
 ==========  ============  ==========  ==========  ==========
 
 Every output comes straight from a register, and no ready signal depends
 combinationally on a valid. The worst slack of the routed block of release
-1.2.1, from the ECO's sign-off report of run 018, and the worst slack at an
-input and an output port against these budgets, from the constraints check
-of the same run, are given below.
+1.3, from the sign-off report of run 019, and the worst slack at an input
+and an output port against these budgets, from the constraints check of the
+same run, are given below.
 
 ======  =========  ===============  ================  =========
 Mode    Setup, ss  Input setup, ss  Output setup, ss  Hold, ff
 ======  =========  ===============  ================  =========
-mode_a  +0.844 ns  +0.862 ns        +1.386 ns         +0.086 ns
-mode_b  +2.502 ns  +3.264 ns        +3.370 ns         +0.084 ns
-shift   +6.353 ns  +15.952 ns       +16.036 ns        +0.085 ns
+mode_a  +0.700 ns  +0.975 ns        +1.449 ns         +0.093 ns
+mode_b  +2.531 ns  +3.377 ns        +3.433 ns         +0.093 ns
+shift   +5.782 ns  +8.652 ns        +16.099 ns        +0.093 ns
 ======  =========  ===============  ================  =========
 
-The worst input setup in modes A and B is at ``m_axi_bvalid``, +0.875 and
-+3.277 ns on release 1.1.1 (run 016) and +0.799 and +3.201 ns on release
-1.2, whose stray detector loaded the input buffer. The paths behind the worst
-slacks are named in the records of runs 016 and 018. In
-``shift`` the input setup includes ``rst_n``, which is a ``scan_clk`` input
-there (section 4.3). In release 1.0.1 the worst setup slack of ``shift`` was
+The worst input setup in modes A and B is at ``m_axi_wready``, and in
+``shift`` at ``clk_sel``, whose bound there is the one-period bound of
+section 4.3. The paths behind the worst slacks are named in the record of
+run 019. In ``shift`` the input setup includes ``rst_n``, which is a
+``scan_clk`` input there (section 4.3). In release 1.0.1 the worst setup slack of ``shift`` was
 the one-period bound of ``rst_n``, which ``shift`` no longer has.
 
 4.3 Asynchronous inputs
@@ -462,15 +455,14 @@ sources the file, which stops with an error where one of them is missing or
 unknown. OpenSTA warns that the model pin is no valid endpoint, since the model
 has no arc there, and still ends the bound at the pin. The internal delays of
 the fragment handed off with release 1.3 are given below. ``clk_sel`` ends at
-the ``vid_clk`` side's select synchronizer, behind the root's select
-multiplexer, and ``rst_n`` at the core reset synchronizer, behind its two
-delay cells.
+the ``vid_clk`` side's select synchronizer, and ``rst_n`` at the core reset
+synchronizer, behind its two delay cells.
 
 ========================  ==========  ==========  ==========
 Pin and modes             ss          tt          ff
 ========================  ==========  ==========  ==========
-``clk_sel``, every mode   0.8102 ns   0.4400 ns   0.2644 ns
-``rst_n``, modes A and B  2.1697 ns   1.2668 ns   0.8452 ns
+``clk_sel``, every mode   0.2466 ns   0.1354 ns   0.0894 ns
+``rst_n``, modes A and B  2.4086 ns   1.3813 ns   0.9141 ns
 ========================  ==========  ==========  ==========
 
 In test mode ``rst_n`` acts on the core flops directly. In ``shift`` it is
@@ -482,8 +474,8 @@ core's, so the recovery and removal arcs of the ``sys_clk`` and ``vid_clk``
 synchronizers, whose gates ``test_mode`` closes, are disabled in that mode
 only. The core's synchronizer runs on ``scan_clk`` in ``shift`` and its reset
 pins are timed, each behind two delay cells that meet removal. On
-the routed layout of run 016 ``rst_n`` keeps +15.95 ns of
-recovery slack at the core flops at ss and +0.32 ns of removal slack at ff,
+the routed layout of run 019 ``rst_n`` keeps +15.74 ns of
+recovery slack at the core flops at ss and +0.40 ns of removal slack at ff,
 at the core synchronizer (``make check-constraints``). ``test_mode`` is static and has no arc. ``scan_en`` and ``scan_clk`` have
 no arc in the models of modes A and B, where case analysis holds them.
 
@@ -493,22 +485,22 @@ no arc in the models of modes A and B, where case analysis holds them.
 The tree of each neighbouring block is balanced against the latency below,
 not against the 4.0 ns cap. The clock latency check measured the late arrival
 at every register and SRAM clock pin with the 5% late derate, each mode and
-corner on its own extracted parasitics (run 016). The check reports the clock
+corner on its own extracted parasitics (run 019). The check reports the clock
 pins of the clock gates apart from the registers. The cap binds in modes A and
 B, and skew within ``core_clk`` is limited to 0.6 ns in every mode.
 
 ======  ======  ========  ========  ========  ========
 Mode    Corner  Minimum   Mean      Maximum   Skew
 ======  ======  ========  ========  ========  ========
-mode_a  ss      3.375 ns  3.558 ns  3.762 ns  0.387 ns
-mode_a  tt      1.893 ns  2.020 ns  2.139 ns  0.246 ns
-mode_a  ff      1.287 ns  1.386 ns  1.470 ns  0.183 ns
-mode_b  ss      3.412 ns  3.595 ns  3.799 ns  0.387 ns
-mode_b  tt      1.917 ns  2.044 ns  2.163 ns  0.246 ns
-mode_b  ff      1.304 ns  1.403 ns  1.487 ns  0.183 ns
-shift   ss      3.392 ns  3.575 ns  3.779 ns  0.387 ns
-shift   tt      1.907 ns  2.033 ns  2.152 ns  0.246 ns
-shift   ff      1.298 ns  1.397 ns  1.481 ns  0.183 ns
+mode_a  ss      3.389 ns  3.558 ns  3.745 ns  0.355 ns
+mode_a  tt      1.893 ns  2.022 ns  2.129 ns  0.236 ns
+mode_a  ff      1.288 ns  1.387 ns  1.460 ns  0.172 ns
+mode_b  ss      3.427 ns  3.596 ns  3.783 ns  0.355 ns
+mode_b  tt      1.918 ns  2.047 ns  2.154 ns  0.236 ns
+mode_b  ff      1.306 ns  1.405 ns  1.478 ns  0.172 ns
+shift   ss      3.403 ns  3.572 ns  3.759 ns  0.355 ns
+shift   tt      1.905 ns  2.034 ns  2.141 ns  0.236 ns
+shift   ff      1.299 ns  1.398 ns  1.470 ns  0.172 ns
 ======  ======  ========  ========  ========  ========
 
 The latencies of release 1.1 were 3.472, 3.655 and 3.845 ns (minimum, mean
@@ -536,8 +528,8 @@ edge.
 ------------------
 
 The power of the block on the testbench's workload is given below for the
-release 1.1.1 layout at the typical and fast corners, from ``make report-power``
-on the release build (run 016), with the totals of release 1.0.1 (run 008)
+release 1.3 layout at the typical and fast corners, from ``make report-power``
+on the release build (run 019), with the totals of release 1.0.1 (run 008)
 beneath. The activity is that of the release sign-off's power check, a
 gate-level simulation of the workload test in mode A at 108 MHz on the
 release netlist. Mode B was not simulated. It carries the same work in every
@@ -562,27 +554,25 @@ Group                            Mode A tt  Mode B tt  Mode A ff  Mode B ff
 ===============================  =========  =========  =========  =========
 Supply                           1.80 V     1.80 V     1.95 V     1.95 V
 SRAMs, views and 8 mW allowance  141.0      124.5      165.4      146.0
-Clock tree and clock root        41.7       28.7       47.6       32.7
-Clock gates                      43.8       30.1       53.3       36.6
-Registers                        54.8       37.7       63.3       43.5
-Other logic                      30.0       20.6       32.8       22.5
-Total                            311.3      241.6      362.4      281.5
-Supply current                   172.9 mA   134.2 mA   185.8 mA   144.3 mA
+Clock tree and clock root        43.7       30.0       49.8       34.2
+Clock gates                      44.6       30.7       54.3       37.3
+Registers                        54.9       37.7       63.4       43.6
+Other logic                      30.2       20.7       32.9       22.7
+Total                            314.3      243.6      365.7      283.8
+Supply current                   174.6 mA   135.4 mA   187.6 mA   145.5 mA
 Total, release 1.0.1             432.2      325.1      499.3      376.1
 Supply current, release 1.0.1    240.1 mA   180.6 mA   256.0 mA   192.9 mA
 ===============================  =========  =========  =========  =========
 
 The typical corner is ``tt_025C_1v80`` with ``7_final.typical.spef``, and the
 fast corner ``ff_n40C_1v95`` (-40 C) with ``7_final.fast.spef``. The chip grid
-must be sized for 185.8 mA, mode A at the fast corner, through
+must be sized for 187.6 mA, mode A at the fast corner, through
 the feed points of section 6.1.
 
 Static IR drop on each rail is limited to 3% of 1.8 V, which is 54 mV. The
 block is flat, so it owns the whole of that share, from its feed points to its
-cells and macros. At the mode A typical power of the release 1.1.1 layout
-(311.3 mW), run 016 measured 12.9 mV
-(0.72%) on ``VPWR`` and 12.9 mV (0.72%) on
-``VGND``. Release 1.0.1 gave 19.0 mV on ``VPWR`` at 432.1 mW. The drop was not
+cells and macros. At the mode A typical power of the release 1.3 layout
+(314.3 mW), run 019 measured 13.2 mV (0.73%) on ``VPWR`` and on ``VGND``. Release 1.0.1 gave 19.0 mV on ``VPWR`` at 432.1 mW. The drop was not
 analysed at the fast corner's current. The drop of the chip grid up to the
 feed points adds to it and must be budgeted at the chip level.
 
@@ -611,9 +601,9 @@ be 0, and ``scan_in`` is ignored.
      - 25 MHz shift clock
 
 The chains are stitched by location after placement, and their order is
-written with the final views. The 16 chains hold 31,799
+written with the final views. The 16 chains hold 31,803
 registers, 1987 to 1988 each, and the scan shift simulation of the routed
-netlist passes all of them (run 016). Every core clock gate is open while
+netlist passes all of them (run 019). Every core clock gate is open while
 ``scan_en`` is 1, so a shift clocks every register on the chains, and in
 capture each gate follows its own enable. The registers of the clock root and both stages of every synchronizer
 into the core are off the chains, and the SRAMs are not reached by scan. In
@@ -625,7 +615,35 @@ pulse.
 8 Changes
 =========
 
-8.1 Release 1.2.1
+8.1 Release 1.3
+---------------
+
+Release 1.3 keeps the ports, pins, their sides, spans and layers, the
+outline, the supply feed points, the clocks, the modes, the port budgets and
+the memory-port rules of release 1.2.1. The layout is new, so every arc of
+the views differs from release 1.2.1's, and the chip takes the views of
+``handoff/release_1.3/`` together. For the chip:
+
+* A change of ``clk_sel`` withdrawn before ``stat_clock_sel`` has followed it
+  gives a drain without a switch or a switch and a switch back, as Pamba-FBC
+  Interface, section 6.3, gives by cycles at the ports. Release 1.2.1 could
+  hang in a switch there until ``rst_n``.
+* A switch begins no earlier than 16 cycles after the end of start-up or of
+  the last switch. In the sequence of Interface 6.1, a change of ``clk_sel``
+  made as soon as ``stat_drained`` rises after a switch waits 12
+  cycles more before its switch begins.
+* Both sources must run from a change of ``clk_sel`` until
+  ``stat_clock_sel`` equals it, also through a switch back.
+* ``rst_n`` must stay low for at least 1 ns (Interface, section 7).
+* The internal delays of the asynchronous inputs are those of section 4.3,
+  and ``pamba_fbc.async_inputs.sdc`` of release 1.3 carries them.
+* The clock latency of section 5 moves by up to 0.02 ns, and every figure of
+  section 3.1 is at least that of release 1.2.1.
+* Power in mode A at the typical corner is 314.3 mW, against 311.3 mW, and
+  the largest current, mode A's at the fast corner, is 187.6 mA, against
+  185.8 mA.
+
+8.2 Release 1.2.1
 -----------------
 
 Release 1.2.1 keeps the logic of release 1.2 and the pins, their sides, spans
@@ -635,8 +653,7 @@ the port budgets of release 1.1.1. ECO 1 now takes ``m_axi_bvalid`` and
 ``make eco-arc-compare`` compares every arc of the models of
 ``handoff/release_1.2.1/`` with those of release 1.1.1 (run 018). Every arc
 is within 50 ps but the setup and hold arcs of ``m_axi_bresp``, whose only
-path into the block now passes the OR of the stray response (Pamba-FBC
-Specification, section 16.2). The arcs that move by more than 10 ps are given
+path into the block now passes the OR of the stray response (run 018). The arcs that move by more than 10 ps are given
 below, in ps; each figure holds for ``mode_a``, ``mode_b`` and ``shift``
 alike, and for both bits of ``m_axi_bresp`` within 0.03 ps.
 
@@ -656,7 +673,7 @@ hold margin. The ``m_axi_bvalid`` and ``m_axi_bready`` arcs are within
 0.74 ns. The models, the abstract and the constraints of
 ``handoff/release_1.2.1/`` replace those of release 1.2 together.
 
-8.2 Release 1.2
+8.3 Release 1.2
 ---------------
 
 Release 1.2 keeps the pins, their sides, spans and layers, the outline, the
@@ -682,7 +699,7 @@ supply feed points, the clocks, the modes and the port budgets of release
   the neighbouring trees are balanced against the latencies of section 5 as
   before.
 
-8.3 Release 1.1.1
+8.4 Release 1.1.1
 -----------------
 
 The ports, their protocols, the outline, the pin sides and spans and the
@@ -716,16 +733,16 @@ The limitations below apply to every view and figure of the release.
   corners read it with a 10% derate, so every path into or out of an SRAM, in
   the block and in its models, is an estimate at those corners. Timed again
   with the macro scaled by the standard cells' own ratio between corners
-  (1.575 at ss, 0.693 at ff), the SRAM paths of the release 1.1.1 layout keep a
-  least setup margin of +1.774 ns and a least hold margin of
-  +0.155 ns (run 016), an analysis beside the sign-off.
+  (1.653 at ss, 0.681 at ff), the SRAM paths of the release 1.3 layout keep a
+  least setup margin of +2.331 ns and a least hold margin of
+  +0.171 ns (run 019), an analysis beside the sign-off.
 * Power rests on the workload of the testbench in mode A and on the typical
   SRAM view. The mode B figure carries the same activity per ``core_clk``
   cycle at the lower frequency, and the SRAMs' share at ff is scaled from
   their typical figure. Glitch power and the slow corner are not counted.
 * With the layout's delays the steady ``core_clk`` phases fall short of
-  half a ``sys_clk`` period (section 3.1), by up to 5.6 ps at the clock
-  root's output and up to 70 ps at a register. Each shortfall is an open item
+  half a ``sys_clk`` period (section 3.1), by up to 5.3 ps at the clock
+  root's output and up to 66.4 ps at a register. Each shortfall is an open item
   of the release with its figure.
 * In ``shift`` the reset synchronizers of the ``sys_clk`` and ``vid_clk``
   halves of the clock root take ``rst_n`` with no bound and no recovery or

@@ -6,7 +6,97 @@
 Pamba-FBC Release Notes
 ==========================
 
-1 Release 1.2.1
+1 Release 1.3
+=============
+
+Release 1.3 repairs the clock switch of release 1.2.1, which hung when a
+change of ``clk_sel`` was withdrawn after the core had begun the switch. The
+repair changes the RTL of the clock root and mode control, so the block is
+laid out again from release 1.2.1's RTL with ECO 1's logic in it and the
+flow, floorplan and constraints of release 1.1.1. Release 1.2.1 (section 2)
+is the previous release.
+
+1.1 Changes from release 1.2.1
+------------------------------
+
+The ports, the memory-port rules of release 1.2.1 and the start-up timing
+are unchanged. The changes are listed below.
+
+* Each side of the clock root synchronizes the core's committed
+  ``target_sel`` beside ``clk_sel``, and follows ``clk_sel`` through
+  start-up and ``target_sel`` from the first ``hold_sel`` it sees. The core
+  and the root act on one decision, so a switch once begun completes, and a
+  withdrawn change then gives a switch back (Pamba-FBC Interface, section
+  6.3, and Specification, section 8.1).
+* The core begins a switch only once ``hold_sel`` has been high for 16
+  cycles, so every level of the root's handshake holds for 16 cycles, as the
+  reasons of the constraints' cut hold checks say. A switch can therefore
+  begin no earlier than 16 cycles after start-up or the last switch.
+* ``target_sel`` reaches its synchronizers with the same bound and cut hold
+  check as ``hold_sel``, and joins the handshake's crossing entry.
+* The issue limit of 6 bursts and the stray rule stand in
+  ``fbc_axi_writer``, and the stray runs in the testbench. ECO 1's patches,
+  scripts, make steps and configuration stay in ``eco/`` and
+  ``tools/eco.mk`` outside the build and CI, and run at commit 5612f6c.
+* The testbench adds the ``withdraw`` run, also run at the end of
+  ``switch``, and the netlist switch run takes 16 switches, two of them after
+  withdrawn changes and two switches back.
+* ``make report-reset-pulse`` gives the shortest ``rst_n`` pulse that the
+  reset tree passes at ss, and Interface 7 asks for 1 ns.
+* The documents correct or complete twelve points found when release 1.2.1
+  was read at its ports: the lag of ``m_axi_bready`` behind ``stat_drained``,
+  the start-up edge by the source's phase, the asynchronous inputs' delays,
+  ``stat_clock_sel`` in test mode, ``tuser`` on a configuration beat,
+  ``stat_idle`` after a beat that starts no tile, the latencies of
+  ``stat_error`` and ``stat_frame_done``, the stopped source outside a
+  switch, the shortest ``rst_n`` pulse, the first W beat and row-table writes
+  of two frames to one address.
+* The views of release 1.3 are kept in ``handoff/release_1.3/``, and those
+  of release 1.2.1 in ``handoff/release_1.2.1/``. Those of release 1.1.1
+  served ECO 1 alone and are no longer kept; commit 5612f6c holds them.
+
+1.2 Layout
+----------
+
+The repaired RTL is laid out with the flow, floorplan and constraints of
+release 1.1.1. Its clock figures meet every row that held release 1.1.1's
+figures, and each improves on them: the root's phases 4.62421 / 4.62950 /
+4.62423 ns and the registers' 4.56312 / 4.59285 / 4.60294 ns at ss / tt /
+ff, and 4.6245 ns in the timed switch runs at ss and ff. The rows now hold
+these figures. Insertion at ss is 3.745 / 3.783 ns in modes A and B and skew
+0.355 / 0.236 / 0.172 ns, each under release 1.2.1's. The first form of the
+repair, with a multiplexer ahead of the select synchronizers, fell under
+three rows by up to 0.1 ps and failed the sign-off's crossing check; run 019
+records it.
+
+1.3 Sign-off run
+----------------
+
+Release 1.3 is the commit whose message begins "Release 1.3". Its figures
+come from run 019, made from the built commit dd9bbb5, from which the
+release commit differs in ``doc/``, ``runs/`` and ``README.md`` only.
+
+A clean checkout of dd9bbb5 with an empty build folder ran ``make signoff
+SIGNOFF_ARGS=--record`` in an empty environment. It ended SIGNOFF PASS for
+``pamba_fbc`` (30 checks), the own checks closed with ``signoff: 17 passed,
+0 failed, 4 open`` and ``signoff: 4 passed, 0 failed, 0 open``, and the run
+exited with status 0 after 3901 s. The four open steps are the figure steps
+of the eight clock rows. The same checkout then ran ``signoff run signoff/pamba_fbc.toml
+--release``, which ended SIGNOFF PASS (31 checks, with the 17 recorded
+figures) and exited with status 0 after 2325 s. CI of dd9bbb5 passed 24 of 24 steps in
+1580 s.
+
+1.4 Open items
+--------------
+
+Release 1.3 is not signed off. The eight clock figures stay open under their
+rows: the timed switch runs at 4.6245 ns at ss and ff, the root's phases at
+4.62421 / 4.62950 / 4.62423 ns and the registers' at 4.56312 / 4.59285 /
+4.60294 ns, against half a ``sys_clk`` period (4.6295 ns). The fixes of the
+leaves, the clock-pin slew and the reset removal that the reviews of
+releases 1.1.1 and 1.2 ask for were not part of this release.
+
+2 Release 1.2.1
 ===============
 
 Release 1.2.1 is ECO 1 of release 1.2 made again on the same base, release
@@ -14,9 +104,9 @@ Release 1.2.1 is ECO 1 of release 1.2 made again on the same base, release
 1.1.1 that the integrator budgeted on, checks every kind of stray response,
 and gates the ECO's layout in CI. The RTL, the flow and the constraints of
 release 1.1.1 are unchanged and frozen, and ``make`` still builds that
-release as the base. Release 1.2 (section 2) is the previous release.
+release as the base. Release 1.2 (section 3) is the previous release.
 
-1.1 Changes from release 1.2
+2.1 Changes from release 1.2
 ----------------------------
 
 The logic, the ports, registers, clock gates, scan cells and SRAMs, the
@@ -33,7 +123,7 @@ listed below.
   load on the D net with its output open, since the patch removes no cell.
 * ``make eco-arc-compare`` compares every port arc of the ECO's timing
   models with release 1.1.1's and fails on a move over 50 ps. Every arc is
-  within it but those of ``m_axi_bresp`` (section 1.4).
+  within it but those of ``m_axi_bresp`` (section 2.4).
 * Pamba-FBC Interface, section 4.3, gives ``stat_error`` two cycles after a
   stray is taken and the rules of strays around reset. The ``switch`` run
   opens six parts with a reset each, and the first stray of each part is of
@@ -52,9 +142,9 @@ listed below.
   release 1.2 are removed, since no configuration builds them; commit
   e333036 builds them.
 
-The ECO is given in Pamba-FBC Specification, section 16.
+The ECO is recorded in run 018, and its scripts run at commit 5612f6c.
 
-1.2 ECO revision
+2.2 ECO revision
 ----------------
 
 ``eco/patch.tcl`` adds five cells to a copy of the base's final database,
@@ -69,7 +159,7 @@ beside ``error_pulse`` ORs it, with ``m_axi_bready``, into the old next value
 in the place of the hold buffer. Twelve nets change pins and are routed
 again on met1 to met3 while every other wire is held.
 
-1.3 Sign-off run
+2.3 Sign-off run
 ----------------
 
 Release 1.2.1 is the commit whose message begins "Release 1.2.1". Its
@@ -83,7 +173,7 @@ and ``goals`` among them). The own checks closed with ``signoff: 15 passed,
 0 failed, 4 open`` and ``eco: 15 passed, 0 failed, 4 open`` on the two
 layouts, ``eco: 7 passed, 2 failed, 0 open`` for the ECO's own steps, and
 ``4 passed, 0 failed, 0 open`` after each sign-off, and the run exited with
-status 2 after 7616 s. The two failed steps are those of section 1.4.
+status 2 after 7616 s. The two failed steps are those of section 2.4.
 
 The ECO added 5 cells, removed, resized and moved none, and routed 12 nets
 again, with no diode and no generated via; the goals allow 17, 0, 0, 0 and
@@ -92,7 +182,7 @@ The worst setup slack at ss is +0.844 / +2.502 / +6.353 ns in modes A, B and
 ``shift``, the base's, and the worst hold slack +0.084 ns at ff. Every port
 arc of the ECO's models is within 10 ps of release 1.1.1 but the
 ``m_axi_bresp`` arcs and three others under 20 ps (Pamba-FBC Integration
-Notes, section 8.1). The ``switch`` run took its six strays, each the first
+Notes, section 8.2). The ``switch`` run took its six strays, each the first
 after a reset and each setting ``stat_error`` two cycles after it was taken,
 and ``latency100`` reached a peak of 6 outstanding bursts. ``make
 eco-bench-base`` saw every stray kind's check and the six-burst limit fail
@@ -106,7 +196,7 @@ after 2668 s. ``signoff run signoff/pamba_fbc.toml --release`` then ended SIGNOF
 PASS (31 checks, with the 17 recorded figures) and exited with status 0
 after 2995 s.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Release 1.2.1 is not signed off. Two of the ECO's own steps fail.
@@ -117,18 +207,17 @@ Release 1.2.1 is not signed off. Two of the ECO's own steps fail.
   into the only path from ``m_axi_bresp`` to ``error_pulse``, and no single
   cell that ORs two signals falls as fast as the hold buffer it replaces;
   merging the OR into the response-error gate would change 15 nets against
-  the goal of 12 set before the first session (Pamba-FBC Specification,
-  section 16.2).
+  the goal of 12 set before the first session (run 018).
 * The ECO's netlist with its issue-limit gate bypassed is not refuted by the
   equivalence (``make test-eco-equiv-bypass``), which ends undecided: the two
   differ only with six bursts outstanding, and the proof finds no run that
   reaches that state.
 
-The eight clock figures of release 1.2 (section 2.5) stay open under their
+The eight clock figures of release 1.2 (section 3.5) stay open under their
 rows, since ECO 1 keeps the clock tree and its wiring.
 
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 of Pamba-FBC is release 1.1.1 with ECO 1, which changes two rules
@@ -137,7 +226,7 @@ the flow and the constraints of release 1.1.1 are unchanged and frozen, and
 ``make`` still builds that release as the base of the ECO. Release 1.1.1
 (section 3) is the previous release.
 
-2.1 Changes from release 1.1.1
+3.1 Changes from release 1.1.1
 ------------------------------
 
 The ports, registers, clock gates, scan cells and SRAMs are those of release
@@ -168,10 +257,10 @@ below.
   calibrated. The flow is frozen for ECO 1, so the stop waits for the next
   base release.
 
-The port rules are given in Pamba-FBC Interface, section 4.3, and the ECO in
-Pamba-FBC Specification, section 16.
+The port rules are given in Pamba-FBC Interface, section 4.3. The ECO is
+recorded in run 017, and commit e333036 runs its scripts.
 
-2.2 ECO method
+3.2 ECO method
 --------------
 
 ``eco/rtl.patch`` and ``eco/tb.patch`` apply to a copy of ``rtl/`` and
@@ -194,7 +283,7 @@ the base's own final stage, with its fill and checks, and the base's
 extraction runs at every corner. ``make eco-equiv-layout`` proves the ECO's
 routed netlist equal to the patched RTL.
 
-2.3 Sign-off configuration
+3.3 Sign-off configuration
 --------------------------
 
 The ECO is signed off with ``signoff/pamba_fbc_eco1.toml`` (name
@@ -222,7 +311,7 @@ bursts open. ``make eco-bench-base`` runs the patched testbench on the base
 RTL and passes only when ``switch`` fails on the ``stat_error`` check and
 ``latency100`` on the six-burst limit.
 
-2.4 Sign-off run
+3.4 Sign-off run
 ----------------
 
 Release 1.2 is the commit whose message begins "Release 1.2". Its figures
@@ -238,7 +327,7 @@ The sign-off ended SIGNOFF PASS for ``pamba_fbc`` (30 checks) and for
 with ``signoff: 15 passed, 0 failed, 4 open`` and ``eco: 15 passed, 0
 failed, 4 open`` on the two layouts, ``eco: 6 passed, 0 failed, 0 open`` for
 the ECO's own steps, and ``4 passed, 0 failed, 0 open`` after each sign-off.
-The open steps are the figure steps of section 1.5.
+The open steps are the figure steps of section 3.5.
 
 The ECO added 3 cells, removed, resized and moved none, and routed 10 nets
 again, and the ``[frozen]`` check passed 10 of 10 items. Every clock figure
@@ -270,7 +359,7 @@ run signoff/pamba_fbc_eco1.toml --release`` ended SIGNOFF PASS (32 checks,
 with its 17 recorded figures, ``frozen`` and its goals) and exited with
 status 0 after 3115 s.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 Release 1.2 is not signed off. The clock figures that release 1.1.1 left
@@ -289,13 +378,13 @@ leaf ECO's choice at one corner, the clock-pin slew at tt and the hand-sized
 removal fix) wait for the next base release (Pamba-FBC Design Review,
 findings M3, M4 and M6).
 
-3 Release 1.1.1
+4 Release 1.1.1
 ===============
 
 Release 1.1.1 of Pamba-FBC is commit 7dfb74b of the repository. It differs
 from the built commit 144ffdc in ``doc/``, ``runs/`` and ``README.md``, which
 hold the records and documents of the release, in
-commit 21b968b, which changes only CI's case check (section 3.2), and in
+commit 21b968b, which changes only CI's case check (section 4.2), and in
 commit 35141f1, which adds a row to ``tools/README.rst``. A clean
 checkout of the built commit, built from an empty folder with
 ``make signoff SIGNOFF_ARGS=--record``, gave the routed block and its views,
@@ -309,12 +398,12 @@ with the 17 recorded figures) and exited with status 0. Both runs are recorded a
 016, and the clock work behind the release as run 015.
 
 Release 1.1.1 is not signed off, because seven figures of the project's own
-are open, each under its row (section 3.2). Every one of them is no worse
+are open, each under its row (section 4.2). Every one of them is no worse
 than the layout of run 013, which was the bar of this release, and the
 steady phase at the combiner's output meets half a ``sys_clk`` period at tt.
 Release 1.1 remained the previous release.
 
-3.1 Changes from release 1.1
+4.1 Changes from release 1.1
 ----------------------------
 
 Release 1.1.1 differs from release 1.1 (commit 1ba289f, built 3b6cceb) in the
@@ -350,11 +439,11 @@ outline are unchanged, and so are the RTL, the testbench and the case data.
   need.
 * The flow logs the tree's latest register clock pin at global route
   against a trial bar of 3.80 ns. The line is logged and is not a stop, and
-  the placement estimate was not calibrated (section 2.1).
+  the placement estimate was not calibrated (section 5.1).
   ``make report-clock-root`` sweeps the combiner's input stage with the
   phases at the registers and the insertion delay in mode B.
 
-3.2 Open items
+4.2 Open items
 --------------
 
 Each open item is a row of ``signoff/pending``, which holds the figure of the
@@ -388,7 +477,7 @@ of release 1.1 figures that the figure steps' bad input reads, since the
 case generator does not make it. Commit 21b968b leaves that folder out of the
 comparison; CI of a clean checkout of it passed 24 of 24 steps in 1312 s.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 of Pamba-FBC is commit 1ba289f of the repository. It
@@ -418,7 +507,7 @@ Release 1.1 gates the core's register groups, 300 latch clock gates for
 corner the block draws 312.7 mW, against 432.2 mW for release
 1.0.1 and a goal of 330 mW.
 
-4.1 Changes from release 1.0.1
+5.1 Changes from release 1.0.1
 ------------------------------
 
 Release 1.1 differs from release 1.0.1 (commit e41f351) in the items below.
@@ -475,7 +564,7 @@ unchanged on the gated RTL.
 * The equivalence check of the routed netlist has a second bad input, a gate
   next to an output register, which it must refute.
 
-4.2 Open items
+5.2 Open items
 --------------
 
 Each open item is a row of ``signoff/pending``. A row of the project's own
@@ -542,7 +631,7 @@ equiv-layout`` in the CI run of the built commit). The sign-off's ``rtl``
 check compares the routed netlist with the RTL, and its ``equiv`` check
 the routed netlist with the synthesized one.
 
-5 Release 1.0.1
+6 Release 1.0.1
 ===============
 
 Release 1.0.1 of Pamba-FBC is commit e41f351 of the repository. A clean
@@ -560,7 +649,7 @@ fail on this rule and pass every other check. Two of the project's own checks
 therefore failed, and by the rule of release 1.1 the block was not signed off
 on this release.
 
-5.1 Changes from release 1.0
+6.1 Changes from release 1.0
 ----------------------------
 
 Release 1.0 (commit 9e78205) lacked the items below. The timed switch run at
@@ -586,16 +675,16 @@ release run.
   handshake assertion, and every bad input of the project's own checks that
   CI leaves out.
 
-6 Views
+7 Views
 =======
 
 The release delivers the views below. The abstract, the nine timing models,
 the three constraint files and the asynchronous inputs' constraints of
-release 1.2.1 are kept in ``handoff/release_1.2.1/`` in the repository, and
-those of release 1.1.1 in ``handoff/release_1.1.1/``. ``make eco-handoff``
-builds every view of release 1.2.1 again from the committed files, and
-``make handoff`` every view of release 1.1.1. The views of release 1.2 are
-no longer kept; commit e333036 builds them.
+release 1.3 are kept in ``handoff/release_1.3/`` in the repository, and
+those of release 1.2.1 in ``handoff/release_1.2.1/``. ``make handoff``
+builds every view of release 1.3 again from the committed files. Commit
+5612f6c builds the views of releases 1.2.1 and 1.1.1, and commit e333036
+those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -625,12 +714,12 @@ no longer kept; commit e333036 builds them.
 Each view is checked against its own routed layout as Pamba-FBC Integration
 Notes, section 2, describes.
 
-7 Main figures
+8 Main figures
 ==============
 
-The figures of run 016 are given below beside those of release 1.1 (run
-011). The layout of release 1.2.1 gives the same figures (run 018) except its port
-arcs and the items of section 1.4. Sign-off figures are the sign-off report's own, and the power by group
+The figures of release 1.3 (run 019) are given below beside those of
+release 1.1.1 (run 016), which the layout of release 1.2.1 repeats (run
+018) but for its port arcs. Sign-off figures are the sign-off report's own, and the power by group
 comes from ``make report-power`` on the same build.
 
 .. list-table::
@@ -639,88 +728,88 @@ comes from ``make report-power`` on the same build.
 
    * - Figure
      - Limit
-     - Release 1.1 (run 011)
-     - Release 1.1.1 (run 016)
+     - Release 1.1.1 and 1.2.1 (runs 016, 018)
+     - Release 1.3 (run 019)
    * - Setup slack at ss, mode A / B / shift
      - 0 ns or more
-     - +0.508 / +2.480 / +6.288 ns
      - +0.844 / +2.502 / +6.353 ns
+     - +0.700 / +2.531 / +5.782 ns
    * - Hold slack at ff / ss, every mode
      - 0 ns or more
-     - +0.074 / +0.348 ns
      - +0.084 / +0.380 ns
+     - +0.093 / +0.412 ns
    * - Clock gate enables, setup at ss / hold at ff
      - 0 ns or more
-     - +2.866 (mode A) / +0.232 ns
      - +2.502 (mode B, ``sys_clk`` gate), +2.573 (mode A, core gates) / +0.203 ns
+     - +2.531 (mode B, ``sys_clk`` gate); met at ff in every mode
    * - Clock latency at ss, mode A, min / mean / max
      - 4.0 ns or less
-     - 3.472 / 3.655 / 3.845 ns
      - 3.375 / 3.558 / 3.762 ns
+     - 3.389 / 3.558 / 3.745 ns
    * - Clock latency at ss, mode B, min / mean / max
      - 4.0 ns or less
-     - 3.523 / 3.707 / 3.897 ns
      - 3.412 / 3.595 / 3.799 ns
+     - 3.427 / 3.596 / 3.783 ns
    * - Skew within ``core_clk``, ss / tt / ff
      - 0.6 ns or less
-     - 0.373 / 0.242 / 0.176 ns
      - 0.387 / 0.246 / 0.183 ns
+     - 0.355 / 0.236 / 0.172 ns
    * - Clock-pin slew at tt
      - 150 ps or less
-     - 142.1 ps
      - 148.5 ps
+     - 132.9 ps
    * - Shorter ``core_clk`` phase at the root's output, ss / tt / ff
      - 4.6295 ns or more
-     - 4.5956 / 4.6251 / 4.6233 ns
      - 4.6239 (open) / 4.6295 / 4.6241 ns (open)
+     - 4.62421 / 4.62950 / 4.62423 ns (open)
    * - Shortest ``core_clk`` phase at a register, ss / tt / ff
      - 4.6295 ns or more (1.1: the 1.0.1 figure)
-     - 4.5317 / 4.5862 / 4.6037 ns
      - 4.5597 / 4.5924 / 4.5998 ns (open)
+     - 4.56312 / 4.59285 / 4.60294 ns (open)
    * - Shortest ``core_clk`` phase of the timed switch runs, ss / ff
      - 4.6295 ns or more
-     - 4.5974 / 4.6236 ns
      - 4.6242 / 4.6243 ns (open)
+     - 4.6245 / 4.6245 ns (open)
    * - Timing models, largest excess over the tolerance
      - 0 ps
-     - 1.064 ps (open)
+     - 0 ps
      - 0 ps
    * - Power, mode A, tt, sign-off
      - 330 mW or less (goal)
-     - 312.7 mW
      - 311.3 mW
+     - 314.3 mW
    * - Power, mode A / mode B, tt (workload)
      - reported
-     - 312.7 / 242.5 mW
      - 311.3 / 241.6 mW
+     - 314.3 / 243.6 mW
    * - Supply current, mode A / mode B, tt
      - reported
-     - 173.7 / 134.7 mA
      - 172.9 / 134.2 mA
+     - 174.6 / 135.4 mA
    * - Power and current, mode A / mode B, ff
      - reported
-     - 363.9 / 282.5 mW, 186.6 / 144.9 mA
      - 362.4 / 281.5 mW, 185.8 / 144.3 mA
+     - 365.7 / 283.8 mW, 187.6 / 145.5 mA
    * - Static drop, VPWR / VGND
      - 3% or less
-     - 0.72% / 0.71% (13.0 / 12.7 mV)
      - 0.72% / 0.72% (12.9 / 12.9 mV)
+     - 0.73% / 0.73% (13.2 / 13.2 mV)
    * - Clock gates in the tree
      - reported
-     - 7,498 on 340 taps
      - 7,373 on 347 taps
+     - 7,613 on 355 taps
    * - Synthesized cells
      - 152,000 or fewer
      - 75,871
-     - 75,871
+     - 75,694
    * - Cell area, sign-off, and final utilization
      - reported
-     - 1,551,244 um2, 60.8%
      - 1,531,043 um2, 60.5%
+     - 1,542,534 um2, 60.7%
    * - Coverage, lines / branches
      - 90% or more
      - 99.8% / 98.8%
-     - 99.8% / 98.8%
+     - 99.8% / 98.9%
    * - Mutants caught, all / control
      - 26 of 30 / 14 of 20
      - 29 of 30 / 19 of 20
@@ -730,11 +819,10 @@ comes from ``make report-power`` on the same build.
      - 0 markers, LVS clean
      - 0 markers, LVS clean
 
-The mutant figures of release 1.1.1 are those of the release RTL, which is that of release 1.1. The two
-survivors and the reason neither can change an output are given in Pamba-FBC
+The two mutant survivors and the reason neither can change an output are given in Pamba-FBC
 Specification, section 15.1.
 
-8 Integration
+9 Integration
 =============
 
 The chip must balance its clock tree against the measured latency of Pamba-FBC
@@ -745,16 +833,16 @@ block's instance, mode and corner. In ``shift`` it times ``rst_n`` as a
 ``scan_clk`` input against the block's 40% budget. It must set
 ``pamba_fbc_corner`` before it reads the block's constraints, which stop with
 an error otherwise. Its supply grid must reach the feed points on the west and
-east edges for the current of section 6 of those notes, 185.8 mA in mode A at
-the fast corner. It must take the views of release 1.2.1 from
-``handoff/release_1.2.1/`` together, and allow for the ``m_axi_bresp`` arcs,
-which differ from those of release 1.1.1 by up to 196 ps (section 1.4). It
-must allow for at most 6 outstanding write bursts, and read ``stat_error``
-as also flagging a stray write response. Section 8 of those notes lists what
-changed for the chip in releases 1.2.1, 1.2 and 1.1.1.
+east edges for the current of section 6 of those notes. It must take the
+views of release 1.3 from ``handoff/release_1.3/`` together, since every arc
+moved with the new layout, allow for at most 6 outstanding write bursts, read
+``stat_error`` as also flagging a stray write response, keep ``rst_n`` low
+for at least 1 ns, and keep both sources running from a change of ``clk_sel``
+until ``stat_clock_sel`` equals it. Section 8 of those notes lists what
+changed for the chip in releases 1.3, 1.2.1, 1.2 and 1.1.1.
 
-9 Open items and limitations
-============================
+10 Open items and limitations
+=============================
 
 The items of section 1.4 are open. The limitations below apply.
 
@@ -770,10 +858,17 @@ The items of section 1.4 are open. The limitations below apply.
   148 of 806 ``sdlclkp_2`` leaves larger and took the shortest register
   phase at tt from 4.5864 to 4.5964 ns, but put 0.083 ns on the latest
   register and took the skew at ss from 0.347 to 0.430 ns (run 015). On the
-  release 1.1.1 layout it made 88 of 635 larger, and that layout was not
+  release 1.3 layout it made 184 of 963 larger, and that layout was not
   timed without it. The placement of the combiner's input stages was judged
   on the release 1.1.1 layout alone, and the register phase at tt keeps
-  1.6 ps over its bar.
+  2.0 ps over its bar.
+* The root's steady phases move by a few tenths of a picosecond with the
+  loads of the ``sys_clk`` port net and the combiner's output net, which the
+  placement of nearby cells sets (run 019). The layout of release 1.3 met
+  every row of release 1.1.1's layout, and no rule of the flow holds those
+  loads.
+* No run stops a source before a switch to it, and no simulation puts a
+  change of ``clk_sel`` within a setup time of an edge.
 * The trial bar of the clock tree at global route is logged and is not a
   stop, and the placement estimate was not calibrated. The clock latency
   check holds the insertion limit on the extracted layout.

@@ -503,17 +503,17 @@ input at its natural load (``make report-clock-root``, run 015). No variant
 was at least as good as ``clkinv_2`` on ``A`` at all three corners, so the
 root keeps it. The steady phases from ``sys_clk`` at the combiner's output and
 the shortest at a register clock pin are given below for the layout of run
-013, release 1.1 and release 1.1.1 (``make check-clock``, runs 013, 011 and
-016).
+013, release 1.1, release 1.1.1 and release 1.3 (``make check-clock``, runs
+013, 011, 016 and 019).
 
-======  ==================  ==================  ==================
-Corner  Run 013             Release 1.1         Release 1.1.1
-        (root / register)   (root / register)   (root / register)
-======  ==================  ==================  ==================
-ss      4.6036 / 4.5491 ns  4.5956 / 4.5317 ns  4.6239 / 4.5597 ns
-tt      4.6265 / 4.5908 ns  4.6251 / 4.5862 ns  4.6295 / 4.5924 ns
-ff      4.6236 / 4.5970 ns  4.6233 / 4.6037 ns  4.6241 / 4.5998 ns
-======  ==================  ==================  ==================
+======  ==================  ==================  ==================  ==================
+Corner  Run 013             Release 1.1         Release 1.1.1       Release 1.3
+        (root / register)   (root / register)   (root / register)   (root / register)
+======  ==================  ==================  ==================  ==================
+ss      4.6036 / 4.5491 ns  4.5956 / 4.5317 ns  4.6239 / 4.5597 ns  4.6242 / 4.5631 ns
+tt      4.6265 / 4.5908 ns  4.6251 / 4.5862 ns  4.6295 / 4.5924 ns  4.6295 / 4.5929 ns
+ff      4.6236 / 4.5970 ns  4.6233 / 4.6037 ns  4.6241 / 4.5998 ns  4.6242 / 4.6029 ns
+======  ==================  ==================  ==================  ==================
 
 Every steady phase, at the combiner's output and at the registers, is held
 to half a ``sys_clk`` period. A phase under it is open, with a row in
@@ -521,8 +521,10 @@ to half a ``sys_clk`` period. A phase under it is open, with a row in
 reached, and may not fall under that row. The rows may not fall under the
 layout of run 013. Those figures are the bars of the figure steps, which
 read them from ``checks/figure_bars.tsv`` with the bars of the timed switch
-runs (4.6049 ns at ss and 4.6240 ns at ff). Release 1.1.1 meets the rule at the combiner's output at
-tt. The other five phases and the timed switch runs at ss and ff are open.
+runs (4.6049 ns at ss and 4.6240 ns at ff). On the layout of release 1.3 the
+combiner's output at tt meets the rule only within the clock check's
+0.01 ps resolution, and every phase and the timed switch runs at ss and ff
+are open, each at its row.
 
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
 reset by the domain's own reset synchronizer:
@@ -873,9 +875,9 @@ Hold into a macro at ff keeps +0.202 ns, and would fail only if the macro's
 true hold time at ff exceeded +0.164 ns. The block needs no change for either
 figure, but they rest on the standard cells' ratio and not on a view of the
 macro at those corners. Those figures are of the release 1.0 layout. The
-analysis is now a step of ``make signoff``, and on the release 1.1.1 layout its
-least setup margin is +1.774 ns and its least hold margin
-+0.155 ns, with the cells' ratio of 1.575 at ss and 0.693 at ff (run 016).
+analysis is now a step of ``make signoff``, and on the release 1.3 layout its
+least setup margin is +2.331 ns and its least hold margin
++0.171 ns, with the cells' ratio of 1.653 at ss and 0.681 at ff (run 019).
 
 11.5 Clock gating
 -----------------
@@ -1205,10 +1207,10 @@ ECO stage therefore measures every ``sdlclkp_2`` leaf on the routed layout's
 own extraction at tt and makes those that lag by more than 10 ps
 ``sdlclkp_4`` (88 of 635 on the release layout).
 
-The tree of the release 1.1.1 layout holds 7,373 clock gates on 347 taps of
-at most 28 leaves each. In mode A at ss its insertion delay is 3.762 ns
-(minimum 3.375 ns, mean 3.558 ns), in mode B 3.799 ns, and the skew 0.387,
-0.246 and 0.183 ns at ss, tt and ff (``make check-clock``, run 016).
+The tree of the release 1.3 layout holds 7,613 clock gates on 355 taps. In
+mode A at ss its insertion delay is 3.745 ns
+(minimum 3.389 ns, mean 3.558 ns), in mode B 3.783 ns, and the skew 0.355,
+0.236 and 0.172 ns at ss, tt and ff (``make check-clock``, run 019).
 
 At global route the flow logs the latest register clock pin of the tree
 against a trial bar of 3.80 ns. The line is logged and is not a stop, since
@@ -1249,9 +1251,9 @@ every edge. Release 1.1 therefore gates the core's register groups (section
 the sign-off configuration and not a locked limit.
 
 The power measured on the testbench's workload is given below for the release
-1.1.1 layout at the typical corner (``tt_025C_1v80``, 1.80 V) and the fast corner
+1.3 layout at the typical corner (``tt_025C_1v80``, 1.80 V) and the fast corner
 (``ff_n40C_1v95``, 1.95 V, -40 C), from ``make report-power`` on the release
-build (run 016), beside the figures of the 1.0.1 layout (run 008). The
+build (run 019), beside the figures of the 1.0.1 layout (run 008). The
 activity comes from the same build's sign-off, a gate-level simulation of the
 workload test in mode A at 108 MHz. Mode B was not simulated. Its figures are
 scaled from the mode A workload, with the same work in every ``core_clk``
@@ -1271,13 +1273,13 @@ the typical corner.
 Group                            Mode A       Mode A, 1.0.1  Mode B       Mode B, 1.0.1
 ===============================  ===========  =============  ===========  =============
 SRAMs, views and 8 mW allowance  141.0        141.0          124.5        124.5
-Clock tree and clock root        41.7         81.4           28.7         56.1
-Clock gates                      43.8         0.0            30.1         0.0
-Registers                        54.8         175.9          37.7         121.2
-Registers, at their clock pins   46.3         162.9          31.9         112.2
-Other logic                      30.0         33.9           20.6         23.3
-Total                            311.3        432.2          241.6        325.1
-Supply current                   172.9 mA     240.1 mA       134.2 mA     180.6 mA
+Clock tree and clock root        43.7         81.4           30.0         56.1
+Clock gates                      44.6         0.0            30.7         0.0
+Registers                        54.9         175.9          37.7         121.2
+Registers, at their clock pins   46.4         162.9          31.9         112.2
+Other logic                      30.2         33.9           20.7         23.3
+Total                            314.3        432.2          243.6        325.1
+Supply current                   174.6 mA     240.1 mA       135.4 mA     180.6 mA
 ===============================  ===========  =============  ===========  =============
 
 The following table gives the same figures at the fast corner.
@@ -1286,28 +1288,27 @@ The following table gives the same figures at the fast corner.
 Group                            Mode A       Mode A, 1.0.1  Mode B       Mode B, 1.0.1
 ===============================  ===========  =============  ===========  =============
 SRAMs, views and 8 mW allowance  165.4        165.4          146.0        146.1
-Clock tree and clock root        47.6         93.5           32.7         64.5
-Clock gates                      53.3         0.0            36.6         0.0
-Registers                        63.3         203.2          43.5         140.0
-Registers, at their clock pins   53.7         188.1          37.0         129.6
-Other logic                      32.8         37.1           22.5         25.5
-Total                            362.4        499.3          281.5        376.1
-Supply current                   185.8 mA     256.0 mA       144.3 mA     192.9 mA
+Clock tree and clock root        49.8         93.5           34.2         64.5
+Clock gates                      54.3         0.0            37.3         0.0
+Registers                        63.4         203.2          43.6         140.0
+Registers, at their clock pins   53.8         188.1          37.0         129.6
+Other logic                      32.9         37.1           22.7         25.5
+Total                            365.7        499.3          283.8        376.1
+Supply current                   187.6 mA     256.0 mA       145.5 mA     192.9 mA
 ===============================  ===========  =============  ===========  =============
 
 The SRAMs have a typical view only. At the fast corner their share is the
 view's figure at 1.8 V with its dynamic power and the 8 mW allowance scaled by
 (1.95 / 1.8)^2, and it is an estimate. The current of mode A at the fast
-corner, 185.8 mA, is the largest of the four. Mode B draws 25.7% less than
-release 1.0.1 at the typical corner and 25.2% less at the fast corner. The
-sign-off's own figure for mode A at the typical corner is 311.3 mW (run 016),
+corner, 187.6 mA, is the largest of the four. Mode B draws 25.1% less than
+release 1.0.1 at the typical corner and 24.5% less at the fast corner. The
+sign-off's own figure for mode A at the typical corner is 314.3 mW (run 019),
 against 432.1 mW for release 1.0.1 (run 010) and the goal of 330 mW.
 
 Static drop must be 3% or less on each rail, which is 54 mV. The block is one
 level, so the whole limit applies to its own grid from the feed points. At the
-mode A typical power of the release 1.1.1 layout the sign-off measured
-12.9 mV (0.72%) on ``VPWR`` and 12.9 mV
-(0.72%) on ``VGND`` (run 016), against 19.0 mV (1.06%) on
+mode A typical power of the release 1.3 layout the sign-off measured
+13.2 mV (0.73%) on ``VPWR`` and on ``VGND`` (run 019), against 19.0 mV (1.06%) on
 ``VPWR`` at 432.1 mW on the 1.0.1 layout (run 010). The drop was not analysed
 at the fast corner's current. The macro figures rest on the typical-only views
 and are estimates.
@@ -1518,9 +1519,8 @@ The project's own scripts cover the rest:
   ``vid_clk``. The models then drive the inputs half a period after the core
   clock edge, which leaves the block less time than its input budget. The
   handshake assertion runs in these runs too, and a run in which it checks
-  fewer than 24 changes fails. On the release 1.1.1 layout the shortest
-  ``core_clk`` phase is 4.6242 ns at ss and
-  4.6243 ns at ff (run 016). The SRAM read delay of these runs
+  fewer than 32 changes fails. On the release 1.3 layout the shortest
+  ``core_clk`` phase is 4.6245 ns at ss and at ff (run 019). The SRAM read delay of these runs
   is the typical arc with the 10% derate, not the ratio of section 11.4.
 * ``tests/scan`` shifts patterns through all 16 chains of the stitched
   netlist.
@@ -1583,10 +1583,10 @@ this proof. Two routed netlists with one gate changed must each fail it: the
 first NAND2 in file order, which on the release layout feeds a lane coder's
 state and ends the search with no answer, and the first NAND2 within three
 levels of an output register, which the proof must refute with a trace. The
-routed netlist of the release 1.1.1 layout gave no difference at any of its
-1740 compare points, with the tree's 5,511 gate copies folded into the 300
-RTL gates and its 1,562 tied-high leaves made wires (``make equiv-layout`` in
-the CI run of commit 21b968b, whose layout is that of the built commit).
+routed netlist of the release 1.3 layout gave no difference at any of its
+1740 compare points, with the tree's 5,725 gate copies folded into the 300
+RTL gates and its 1,588 tied-high leaves made wires (``make equiv-layout`` in
+the CI run of the built commit dd9bbb5).
 
 15.1 Mutant survivors
 ---------------------

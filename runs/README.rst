@@ -170,6 +170,24 @@ where neither did.
      - the base's; the twelve nets routed alone
      - 0
      - 51.4% / 60.5%
+   * - 019 first
+     - repaired RTL with a multiplexer ahead of the select synchronizers
+     - sign-off record run stopped at the crossing failure
+     - +0.411
+     - 0
+     - +0.076
+     - not recorded
+     - 0
+     - 51.4% / 60.6%
+   * - 019
+     - release 1.3, target synchronizers, clean checkout
+     - sign-off and release, PASS
+     - +0.700
+     - 0
+     - +0.093
+     - not recorded
+     - 0
+     - 51.4% / 60.7%
 
 Runs 007 and 008 are analyses and reached no new stage: SRAM paths with the
 macro scaled by the standard cells' corner ratio, on the layout of run 009,
@@ -208,3 +226,9 @@ again, applied the revised ECO 1, which takes the port nets of
 the error OR in the hold buffer's place, and signed off both configurations.
 The port-arc comparison failed on ``m_axi_bresp`` and the bypassed
 issue-limit case of the equivalence ended undecided.
+
+Run 019 is the release run of 1.3 at commit dd9bbb5. The first layout of
+the clock switch repair fell under three clock rows by up to 0.1 ps and
+failed the sign-off's crossing check; the second, with the core's target
+synchronized on its own in each side of the clock root, met every row and
+was signed off.

@@ -6,108 +6,89 @@ AXI4-Stream input, four pixels a beat, codes each tile as a copy of an earlier
 tile in its tile row, a Golomb-Rice residual code or a raw escape, and writes
 the rows and a row table through a 128-bit AXI4 write master. It is one flat
 sky130hd block with eleven SRAM macros and six coding lanes, whose
-synthesized netlist has 75,871 cells, 300 of them clock gates. It
+synthesized netlist has 75,694 cells, 300 of them clock gates. It
 runs in three modes on one layout and one clock tree: `mode_a` (core on
 `sys_clk`, 108 MHz), `mode_b` (core on `vid_clk`, 74.25 MHz) and `shift`
 (`scan_clk`, 25 MHz).
 
-![Routed layout of release 1.2.1, 2970 x 2285 um](doc/images/layout.png)
+![Routed layout of release 1.3, 2970 x 2285 um](doc/images/layout.png)
 
-## Release 1.2.1
+## Release 1.3
 
-Release 1.2.1 is ECO 1 of release 1.2 made again on the same base, release
-1.1.1, with the same logic. At most 6 bursts are outstanding (8 in 1.1.1),
-and a write response taken while no burst is open (`m_axi_awvalid` low and
-every issued burst answered, the issue cycle included) is discarded and sets
-`stat_error` two cycles after it is taken (Pamba-FBC Interface, section
-4.3). The RTL, constraints and flow of 1.1.1 are frozen, and `make` still
-builds that release as the base. `eco/` holds the RTL and testbench patches,
-which `make` applies to a copy, and the scripts that add five cells to a
-copy of the base's final database and route only the twelve nets whose pins
-changed, on met1 to met3, with every other wire held (Pamba-FBC
-Specification, section 16). The ECO is signed off with
-`signoff/pamba_fbc_eco1.toml`, whose `[frozen]` table holds it to the base's
-ports, pins, outline, clock tree, placement and the layers above met3.
+Release 1.3 repairs the clock switch. In release 1.2.1 a change of `clk_sel`
+withdrawn after the core had begun its switch left the block hung in SWITCH
+with every port closed. Each side of the clock root now synchronizes the
+core's committed `target_sel` beside `clk_sel` and follows it from the end of
+start-up, so the core and the root act on one decision: a switch once begun
+completes, and a withdrawn change then gives a switch back. A switch begins
+only once `hold_sel` has been high for 16 cycles, so every level of the
+root's handshake holds for 16 cycles, as the reasons of the cut hold checks
+say. Pamba-FBC Interface, section 6.3, gives the outcome of every withdrawal
+by cycles at the ports. The block is laid out again with the flow, floorplan,
+outline and pins of release 1.1.1, and carries the memory-port rules of
+release 1.2.1 (at most 6 bursts outstanding, stray responses flagged) in its
+RTL.
 
-The revision takes `m_axi_bvalid` and `m_axi_bready` from their port nets
-through buffers of its own, so that their arcs stay within 10 ps of 1.1.1,
-where release 1.2 moved them by up to 0.74 ns, and puts the OR of the stray
-into `error_pulse` in the place of that register's hold buffer. Every kind
-of stray is now the first after a reset of its own in the `switch` run and
-must set `stat_error` exactly at the stated latency, `latency100` must reach
-six outstanding bursts, and the ECO's layout is gated in CI. The previous
-release is 1.2 (commit d87a3cd, built e333036, run 017), whose views are no
-longer kept; commit e333036 builds them.
+The scripts, patches, make steps and sign-off configuration of ECO 1, which
+built release 1.2.1 on the routed release 1.1.1, stay in `eco/` and
+`tools/eco.mk`, outside the build and CI. They run at commit 5612f6c. The
+previous release is 1.2.1 (commit 0ccf9eb, built 5612f6c, run 018), whose
+views stay in `handoff/release_1.2.1/`.
 
-![ECO 1 cells and their twelve nets at the east edge, 180 x 370 um](doc/images/eco1_gates.png)
-
-The figures of this README come from run 018, made from the built commit
-5612f6c. The release commit, whose message begins "Release 1.2.1", differs
+The figures of this README come from run 019, made from the built commit
+dd9bbb5. The release commit, whose message begins "Release 1.3", differs
 from it in `doc/`, `runs/` and this README only.
 
-A clean checkout of 5612f6c with an empty build folder ran
-`make signoff SIGNOFF_ARGS=--record` in an empty environment. It built the
-base, applied the ECO, and signed off both configurations, each with the
-project's own checks beside and after it. It ended **SIGNOFF PASS** for
-`pamba_fbc` (30 checks) and for `pamba_fbc-eco1` (31 checks, frozen and
-goals among them), closed its own checks with `signoff: 15 passed, 0
-failed, 4 open`, `eco: 15 passed, 0 failed, 4 open`, `eco: 7 passed, 2
-failed, 0 open`, `signoff: 4 passed, 0 failed, 0 open` and `eco: 4 passed,
-0 failed, 0 open`, and exited with status 2 after 127 minutes, since two of
-the ECO's own steps failed (see Status). The release runs of both
-configurations then followed (see Status).
+A clean checkout of dd9bbb5 with an empty build folder ran `make signoff
+SIGNOFF_ARGS=--record` in an empty environment. It built the
+layout and its views, signed it off with the project's own checks beside
+and after the run, and exited with status 0 after 3901 s (65 minutes). It
+ended **SIGNOFF PASS** for `pamba_fbc` (30 checks), and the own checks closed
+with `signoff: 17 passed, 0 failed, 4 open` beside the run and `signoff: 4
+passed, 0 failed, 0 open` after it. The four open steps are the figure steps
+whose rows hold the eight clock figures. The record run wrote the new
+figures into `runs/signoff.csv` (setup slack 0.844 to 0.700 ns, power 311.3
+to 314.3 mW).
 
-The ECO added 5 cells and removed, resized and moved none, and routed 12
-nets again, within the goals committed before its first session (17, 0, 0,
-0 and 12). No diode and no generated via were needed. Every clock figure of
-the ECO's layout is within 0.01 ps of the base's (92 figures compared). The
-worst setup path in mode A at ss is the base's own, +0.844 ns, and the worst
-signal slew of the ECO's nets at ss is 0.633 ns, under the base's 0.675 ns.
+The same checkout then ran `signoff run signoff/pamba_fbc.toml --release`,
+which ended **SIGNOFF PASS** (31 checks, the 17 recorded figures among them)
+and exited with status 0 after 2325 s (39 minutes).
+
+The bench runs the 36 withdrawals of Interface 6.3 from both sources, in its
+`withdraw` run and at the end of `switch`, and each ends with the ports open
+on the clock that `clk_sel` names and a frame checked word by word. The
+netlist switch runs, without delays and with the layout's delays at ss and
+ff, take 16 switches, two after withdrawn changes and two switches back, with
+every phase and handshake check. On the RTL of release 1.2.1 the bench hangs
+at the first late withdrawal, and so does the netlist switch run on a
+netlist whose target synchronizers take `clk_sel`.
+
+CI (`make ci`) of the built commit dd9bbb5, from a clean checkout in an
+empty environment, passed 24 of 24 steps in 1580 s (26 minutes), beside the
+record run's first hour.
 
 ## Status
 
-Release 1.2.1 is **not signed off**. Both configurations passed the sign-off
-command in the record run and in the release runs, but two of the ECO's own
-steps failed and eight figures of the project's own stand open under their
-rows.
+Release 1.3 is **not signed off**. The sign-off command passed in the record
+run and in the release run, and every step of `make signoff` passed, but
+eight clock figures of the project's own stand open under their rows.
 
 | Item | Best figure | Cause |
 |---|---|---|
-| `make eco-arc-compare`, `m_axi_bresp` setup and hold arcs | +196.20 / -177.39 ps at ss, +105.53 / -95.89 ps at tt, +39.14 / -33.78 ps at ff, against 50 ps | the stray must be ORed into the only path from `m_axi_bresp` to `error_pulse`; the A21O in the hold buffer's place falls about 0.1 ns slower than the buffer at ss, and merging the OR into the response-error gate changes 15 nets against the goal of 12 |
-| `make test-eco-equiv-bypass` | undecided after 192 s, not refuted | the ECO's netlist with the issue-limit gate bypassed differs only with six bursts outstanding, and the proof finds no run that reaches it |
-| `switch-pulse-slow`, `switch-pulse-fast` | 4.6242 / 4.6243 ns (0.1 ps resolution), bars 4.6049 / 4.6240 ns | the combiner's phases below, in the timed runs at ss and ff |
-| `clock-root-phase-slow`, `-typical`, `-fast` | 4.62388 / 4.62945 / 4.62408 ns, bars 4.6036 / 4.6265 / 4.6236 ns | the NAND3's falling edge lags at ss and its rising edge at ff; at tt the phase is 0.05 ps short |
-| `clock-sink-phase-slow`, `-typical`, `-fast` | 4.55966 / 4.59239 / 4.59976 ns, bars 4.5491 / 4.5908 / 4.5970 ns | the leaf gates and balancing cells spread the root's phase by -84.4 to +37.4 ps over the corners, and no kit cell pairs them |
+| `switch-pulse-slow`, `switch-pulse-fast` | 4.6245 / 4.6245 ns (0.1 ps resolution), bars 4.6049 / 4.6240 ns | the combiner's phases below, in the timed runs at ss and ff |
+| `clock-root-phase-slow`, `-typical`, `-fast` | 4.62421 / 4.62950 / 4.62423 ns, bars 4.6036 / 4.6265 / 4.6236 ns | the NAND3's falling edge lags at ss and its rising edge at ff; at tt the phase meets the rule only within the check's 0.01 ps resolution |
+| `clock-sink-phase-slow`, `-typical`, `-fast` | 4.56312 / 4.59285 / 4.60294 ns, bars 4.5491 / 4.5908 / 4.5970 ns | the leaf gates and balancing cells spread the root's phase by -84.4 to +37.4 ps over the corners, and no kit cell pairs them |
 
 The rule of the clock figures is 4.6295 ns or more, half a `sys_clk` period,
 and each row is held to its bar, the figure of the layout of run 013, in
-`checks/figure_bars.tsv`. The ECO keeps every clock cell and wire of 1.1.1,
-so they are the figures of 1.1.1, the best built layout that met every bar.
+`checks/figure_bars.tsv`. Every one of the eight figures of release 1.3 is
+at least that of release 1.2.1, and the rows now hold them, since this is the
+best built layout that meets every bar. The first layout of the repair
+(commit ca079a1) fell under three of release 1.2.1's figures by up to
+0.1 ps and failed the sign-off's crossing check, and was replaced (run 019).
 The fixes that the reviews of 1.1.1 and 1.2 ask of the leaves, the clock-pin
-slew and the reset removal change the base layout, which ECO 1 keeps
-frozen, and wait for the next base release.
-
-The same checkout then ran `signoff run --release` on each configuration.
-`pamba_fbc-eco1` ended **SIGNOFF PASS** (32 checks, its 17 recorded figures,
-the frozen check and its goals among them) and exited with status 0 after
-45 minutes, and `pamba_fbc` ended **SIGNOFF PASS** (31 checks, the 17
-recorded figures among them) and exited with status 0 after 50 minutes.
-
-CI (`make ci`) of the built commit 5612f6c, from a clean checkout in an
-empty environment on an otherwise idle machine, after the release runs,
-passed 34 of 34 steps in 1480 s (25 minutes). It now also runs the flow gate
-on the ECO's layout, the splice and marker-reader cases and the port-arc
-comparison's bad inputs.
-
-Every other item was closed in run 018 on both layouts: every check of the
-sign-off command, the clock check, the hand-off views and every one of their
-checks, the zero-delay switch, scan and four-state simulations of the routed
-netlist, every rule of the timed switch runs but the half period, the power
-and SRAM-corner reports, the constraints check, the ECO's equivalence (1740
-compare points, the base's netlist refuted against it), the patched bench on
-the base RTL and on the wrong stray condition, the clock figures against the
-base's, the port-arc comparison's bad inputs, and the bad inputs of every
-check that CI and `make signoff` run.
+slew and the reset removal were not part of this release and stay open
+(Pamba-FBC Design Review, M3, M4, M6, M8 and Q8).
 
 The clock gates clock every group of 16 or more registers with a common
 enable except the ingress skid and head registers and `m_axi_wdata`, whose
@@ -117,50 +98,46 @@ groups with a reset or FIFO entries under 16 bits wide.
 ## Targets and results
 
 The targets of the specification and the measured results are listed below.
-They are the figures of the ECO's layout, the hand-off of release 1.2.1, from
-run 018: sign-off figures from its whole run of `pamba_fbc-eco1`
-(`build/signoff/eco1` of the clean checkout of 5612f6c) and the project's
-own from `make signoff` in the same checkout. Where the base's figure
-differs, it is given beside it. Figures that CI measures on the base's
-synthesized netlist name the CI run.
+They are the figures of the layout of release 1.3 from run 019: sign-off
+figures from its whole run (`build/signoff/full` of the clean checkout of
+dd9bbb5) and the project's own from `make signoff` in the same checkout.
+Release 1.2.1's figure is given beside each clock figure, which the release
+may not make worse. Figures that CI measures on the synthesized netlist name
+the CI run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, mode A (108 MHz), ss | >= 0 ns with 0.28 ns uncertainty | +0.844 ns (release 1.2 +0.799 ns) | sign-off, run 018 |
-| Setup, mode B (74.25 MHz), ss | >= 0 ns with 0.40 ns | +2.502 ns | sign-off, run 018 |
-| Setup, shift (25 MHz), ss | >= 0 ns with 1.0 ns | +6.353 ns | sign-off, run 018 |
-| Hold, every mode, ff and ss | >= 0 ns with 50 ps | +0.084 ns (ff), +0.380 ns (ss) | sign-off, run 018 |
-| Clock gate enables, setup and hold, every mode and corner | >= 0 ns | met on both layouts; +2.502 ns setup at the `sys_clk` gate (mode B, ss) in run 018; +2.573 ns among the core gates (mode A, ss) and +0.203 ns hold (ff) on the base in run 016 | sign-off, runs 016 and 017 |
-| Core reset synchronizer in shift, removal and recovery | >= 0 ns | met on both layouts; +0.325 ns removal (ff) and +20.882 ns recovery (ss) on the base in run 016 | sign-off, runs 016 and 017 |
-| Insertion delay, `sys_clk` in mode A, ss, late derate | <= 4.0 ns | 3.762 ns (min 3.375, mean 3.558) | `make check-clock`, run 018 |
-| Insertion delay, `vid_clk` in mode B, ss, late derate | <= 4.0 ns | 3.799 ns (min 3.412, mean 3.595) | `make check-clock`, run 018 |
-| Skew within `core_clk`, mode A, ss / tt / ff | <= 0.6 ns | 0.387 / 0.246 / 0.183 ns | `make check-clock`, run 018 |
-| Insertion delay, `scan_clk` in shift, ss | reported only | 3.779 ns (min 3.392, mean 3.575) | `make check-clock`, run 018 |
-| Port register skew, modes A and B / shift, ss | <= 0.5 / 1.2 ns | 0.155 / 0.195 ns | sign-off, run 018 |
-| Clock-pin slew at tt | <= 150 ps | 148.5 ps | sign-off, run 018 |
-| Static IR drop per rail | <= 3% | 0.72% (12.9 mV) on VPWR and on VGND | sign-off, run 018 |
-| Power, workload, mode A, tt | goal <= 330 mW | 311.3 mW | sign-off, run 018 |
-| Power and supply current, mode A / mode B, tt | reported | 311.3 / 241.6 mW (172.9 / 134.2 mA at 1.8 V) | `make report-power`, run 018 |
-| Power and supply current, mode A / mode B, ff | reported | 362.4 / 281.5 mW (185.8 / 144.3 mA at 1.95 V) | `make report-power`, run 018 |
-| Throughput, workload | >= 4.0 pixels a cycle | 4.0, with 6 bursts at most | bench, run 018 |
-| Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 018 |
-| Starting utilization | 55% within one point, on the netlist the outline was frozen on | 54.82% (gated netlist 51.43%) | `make check-floorplan`, CI of commit 5612f6c |
-| Synthesized cells | <= 152,000 | 76,034 for the ECO's copy (base 75,871) | sign-off, run 018 |
-| Clock gates | groups of 16 or more with a common enable, but those listed under Status | 300 gates, 23,407 of 31,825 registers | `make check-gate-enables`, CI of commit 5612f6c |
-| Clock gate enable depth | <= 2 levels | 2 levels (0 of 300 gates deeper) | `make gate-enable-depth`, CI of commit 5612f6c |
-| Registers behind the gate enables | equal to the decodes they stand for | 7 of 7 induction proofs | `make check-invariants`, CI of commit 5612f6c |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 018 |
-| `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 12 switches | `make sim`, run 018 |
-| `core_clk` phases of the timed switch runs, ss / ff | >= 4.6295 ns | **open**, 4.6242 / 4.6243 ns | `make switch-pulse-slow`, `make switch-pulse-fast`, run 018 |
-| `core_clk` phases at the clock root's output, ss / tt / ff | >= 4.6295 ns | **open**, 4.62388 / 4.62945 / 4.62408 ns | `make clock-root-phase`, run 018 |
-| `core_clk` phases at the register clock pins, ss / tt / ff | >= 4.6295 ns | **open**, 4.55966 / 4.59239 / 4.59976 ns | `make clock-sink-phase`, run 018 |
-| Switch phases with the layout's delays, ss and ff | >= the source's steady phase | 12 switches, no phase short, every gate closed 2.5 cycles after `hold_sel` | `make switch-sim-slow`, `make switch-sim-fast`, run 018 |
-| Coverage, lines and branches | >= 90% | 99.8% (1155 of 1157), 98.8% (424 of 429) on the copy | sign-off, run 018 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on the copy | sign-off, run 018 |
-| Port arcs of the models against release 1.1.1, every mode and corner | 50 ps | **unmet** on `m_axi_bresp`, +196.20 ps (setup, ss); every other arc within 19.2 ps | `make eco-arc-compare`, run 018 |
-| Timing models against flat timing, every arc | max(20 ps, 2%) | within it, +10.6 ps worst (shift, ss) | `make check-models`, run 018 |
-| Written constraints against sign-off, every port | 2 ps | within 1.5 ps on every port, excepted endpoints equal | `make check-constraints`, run 018 |
-| SRAM paths with the cells' ratio (1.575 ss, 0.693 ff) | analysis | +1.774 ns setup, +0.155 ns hold, least | `make report-sram-corners`, run 018 |
+| Setup, mode A (108 MHz), ss | >= 0 ns with 0.28 ns uncertainty | +0.700 ns (1.2.1 +0.844 ns) | sign-off, run 019 |
+| Setup, mode B (74.25 MHz), ss | >= 0 ns with 0.40 ns | +2.531 ns | sign-off, run 019 |
+| Setup, shift (25 MHz), ss | >= 0 ns with 1.0 ns | +5.782 ns | sign-off, run 019 |
+| Hold, every mode, ff and ss | >= 0 ns with 50 ps | +0.093 ns (ff), +0.412 ns (ss) | sign-off, run 019 |
+| Insertion delay, `sys_clk` in mode A, ss, late derate | <= 4.0 ns | 3.745 ns (min 3.389, mean 3.558; 1.2.1 3.762 ns) | `make check-clock`, run 019 |
+| Insertion delay, `vid_clk` in mode B, ss, late derate | <= 4.0 ns | 3.783 ns (min 3.427, mean 3.596; 1.2.1 3.799 ns) | `make check-clock`, run 019 |
+| Skew within `core_clk`, mode A, ss / tt / ff | <= 0.6 ns | 0.355 / 0.236 / 0.172 ns (1.2.1 0.387 / 0.246 / 0.183 ns) | `make check-clock`, run 019 |
+| Port register skew, modes A and B / shift, ss | <= 0.5 / 1.2 ns | 0.148 / 0.178 ns | sign-off, run 019 |
+| Clock-pin slew at tt | <= 150 ps | 132.9 ps | sign-off, run 019 |
+| Static IR drop per rail | <= 3% | 0.73% (13.2 mV) on VPWR and on VGND | sign-off, run 019 |
+| Power, workload, mode A, tt | goal <= 330 mW | 314.3 mW (1.2.1 311.3 mW) | sign-off, run 019 |
+| Power and supply current, mode A / mode B, tt and ff | reported | 314.3 / 243.6 mW (174.6 / 135.4 mA at 1.8 V) at tt, 365.7 / 283.8 mW (187.6 / 145.5 mA at 1.95 V) at ff | `make report-power`, run 019 |
+| Throughput, workload | >= 4.0 pixels a cycle | 4.0, with 6 bursts at most | bench, run 019 |
+| Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 019 |
+| Starting utilization | 55% within one point, on the netlist the outline was frozen on | 54.82% (gated netlist 51.39%) | `make check-floorplan`, CI of commit dd9bbb5 |
+| Synthesized cells | <= 152,000 | 75,694 | sign-off, run 019 |
+| Clock gates | groups of 16 or more with a common enable, but those listed under Status | 300 gates, 23,407 of 31,835 registers | `make check-gate-enables`, CI of commit dd9bbb5 |
+| Clock gate enable depth | <= 2 levels | 2 levels (0 of 300 gates deeper) | `make gate-enable-depth`, CI of commit dd9bbb5 |
+| Registers behind the gate enables | equal to the decodes they stand for | 7 of 7 induction proofs | `make check-invariants`, CI of commit dd9bbb5 |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 019 |
+| Shortest `rst_n` pulse that the reset tree passes, ss | reported (Interface asks 1 ns) | 0.84 ns | `make report-reset-pulse`, run 019 |
+| `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 16 switches, two after withdrawn changes and two back | `make sim`, run 019 |
+| `core_clk` phases of the timed switch runs, ss / ff | >= 4.6295 ns | **open**, 4.6245 / 4.6245 ns (1.2.1 4.6242 / 4.6243 ns) | `make switch-pulse-slow`, `make switch-pulse-fast`, run 019 |
+| `core_clk` phases at the clock root's output, ss / tt / ff | >= 4.6295 ns | **open**, 4.62421 / 4.62950 / 4.62423 ns (1.2.1 4.62388 / 4.62945 / 4.62408 ns) | `make clock-root-phase`, run 019 |
+| `core_clk` phases at the register clock pins, ss / tt / ff | >= 4.6295 ns | **open**, 4.56312 / 4.59285 / 4.60294 ns (1.2.1 4.55966 / 4.59239 / 4.59976 ns) | `make clock-sink-phase`, run 019 |
+| Switch phases with the layout's delays, ss and ff | >= the source's steady phase | 16 switches, no phase short | `make switch-sim-slow`, `make switch-sim-fast`, run 019 |
+| Coverage, lines and branches | >= 90% | 99.8% (1174 of 1176), 98.9% (436 of 441) | sign-off, run 019 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, run 019 |
+| Timing models against flat timing, every arc | max(20 ps, 2%) | within it, +9.8 ps worst (shift, ss) | `make check-models`, run 019 |
+| Written constraints against sign-off, every port | 2 ps | within 1.7 ps on every port, excepted endpoints equal | `make check-constraints`, run 019 |
+| SRAM paths with the cells' corner ratio | analysis | +2.331 ns setup, +0.171 ns hold, least (ratio 1.653 ss, 0.681 ff) | `make report-sram-corners`, run 019 |
 
 ## Mutant survivors
 
@@ -173,7 +150,7 @@ the reason for each survivor.
 
 | Mutant | Change | Why it survives |
 |---|---|---|
-| 14 | In `fbc_hash`, bit 7 of the fold inverted where it is rotated by 19 | Every tag is its true value XOR 0x008, stored and compared alike, and the bucket is the same |
+| 15 | In `fbc_hash`, bit 7 of the fold inverted where it is rotated by 19 | Every tag is its true value XOR 0x008, stored and compared alike, and the bucket is the same |
 | 104 | In the commit unit, `first_pending` not reset | After reset no word is emitted before the first chunk of a frame's first tile, whose mark replaces the kept value |
 
 The same two changes survived on the RTL of the second attempt at the
@@ -197,12 +174,13 @@ unchanged. The reasons hold with `scan_en` at 0.
   corner are not counted, and the drop was not analysed at the fast corner's
   current.
 * The steady `core_clk` phases with the layout's delays fall short of half a
-  `sys_clk` period wherever a row above stands open, by up to 5.6 ps at the
-  combiner's output and 70 ps at a register.
-* The timed switch runs at ss and ff gave 4.6242 and 4.6243 ns, 0.3 ps over
-  the bar of 4.6240 ns at ff. A figure of the simulator is quantized to
-  0.1 ps per delay, and the layout before the input stages moved gave
-  4.6239 ns there (run 015).
+  `sys_clk` period wherever a row above stands open, by up to 5.3 ps at the
+  combiner's output and 66.4 ps at a register. The root's phases move by a
+  few tenths of a picosecond with the load of the `sys_clk` port net and of
+  the combiner's output net, which the placement of nearby cells sets
+  (run 019). The layout of release 1.3 meets every row of release 1.1.1's
+  layout, and the rows now hold its own figures.
+* A figure of the timed switch runs is quantized to 0.1 ps per delay.
 * On the sys_clk-on-`B` layout at ss the first switch from each source was
   aimed for a gate closing at 2.5 cycles and closed at 3.5, so the close edge
   pair it aimed at was reached only at 0.379 ns. The bench aims each later
@@ -211,11 +189,11 @@ unchanged. The reasons hold with `scan_en` at 0.
   release layout alone. There it made 148 of 806 `sdlclkp_2` leaves larger
   and took the shortest register phase at tt from 4.5864 to 4.5964 ns, and
   put 0.083 ns on the latest register and took the skew at ss from 0.347 to
-  0.430 ns (run 015). On the release layout it made 88 of 635 larger, and
-  that layout was not timed without it. The combiner's input placement was
-  judged on the release layout alone. The leaf threshold of 10 ps at tt was
-  taken from one layout's measured edges, and the register phase at tt keeps
-  1.6 ps over its bar.
+  0.430 ns (run 015). On the layout of release 1.3 it made 184 of 963
+  larger, and that layout was not timed without it. The combiner's input
+  placement was judged on the release 1.1.1 layout alone. The leaf threshold
+  of 10 ps at tt was taken from one layout's measured edges, and the register
+  phase at tt keeps 2.0 ps over its bar.
 * The timing models take the slews at the clock combiner's output from its
   three input arcs by an assigned transition in the hand-off session. A
   second cell with held inputs on a clock path would need the same, and the
@@ -236,30 +214,23 @@ unchanged. The reasons hold with `scan_en` at 0.
   inserts no metal fill (the kit's fill rules draw on mask layers), so density
   is left to the chip's fill.
 * The two mutant survivors rest on reasoning, and on port traces taken on the
-  RTL of the second attempt at release 1.1. The mutant draw of run 018 on the
-  ECO's copy kept the same two survivors.
-* The `m_axi_bresp` arcs of the ECO's models move by more than 50 ps at ss
-  and tt (see Status). The revision was bound by goals committed before its
-  first session, with no cell removed and twelve nets, and the four forms of
-  the error path tried in its layout sessions are recorded in run 018.
-* The ECO's error register keeps its old hold buffer as a load on its D net
-  with the buffer's output open, since the patch removes no cell.
-* The routing session's diode repair and the splice's via and diode
-  branches were not exercised on the layout, since no antenna fault and no
-  generated via arose. The splice and the marker reader are held to small
-  cases only. The routing step counts 34,581 markers between held nets apart,
-  which come from their wiring drawn as special shapes in the scratch
-  session; the real rule check is that of the final stage.
-* The goals of 1.2.1 were committed (b012f90) after the interface commit and
-  before the first layout session; the comment above them was later worded
-  for the built cells (an A21O where it first named an OR ahead of the hold
-  buffer, the port net of `m_axi_bready` where it named the register's net),
-  and no bound was changed.
+  RTL of the second attempt at release 1.1.
 * The issue-cycle stray is placed by the memory model two cycles after
   `drain_req` falls, a figure taken from the RTL's mode control; the run
   fails if the stray lands in another kind of cycle.
-* The figure rows hold the base's figures, which the ECO's layout repeats to
-  0.01 ps. The root's phase at tt is 0.05 ps short of the rule and has a row.
+* The `withdraw` run is not one of the sign-off's twelve runs, which allow no
+  more; its 36 withdrawals run in the sign-off at the end of `switch`.
+* No simulation drives an asynchronous `clk_sel` change within a setup time
+  of an edge, where Interface 6.3 lets it count for the next cycle; the
+  bench changes `clk_sel` between edges.
+* The netlist switch runs take two withdrawals after the core's decision and
+  one before it, from chosen sources, not every withdrawal cycle; the RTL
+  bench takes 1 to 9 cycles from both sources.
+* A side of the clock root marks the end of start-up when it first sees
+  `hold_sel` high. A source that stops from start-up until a switch to it,
+  as Integration Notes 3.1 allows outside a switch, must run from the change
+  of `clk_sel`, as it must for any switch, so that its side sees `hold_sel`
+  before the core lowers it. No run stops a source.
 
 ## Building and testing
 
@@ -274,36 +245,22 @@ runs the early sign-off on the placed design, the floorplan check, the flow
 gate and the equivalence of the routed netlist with the RTL. The layout's ECO
 stage measures the small clock gate leaves on the routed layout's own
 extraction at tt, makes those that lag larger, and puts delay cells ahead of
-the core reset synchronizer. Each of those
-checks runs once more on its bad inputs, on which it must fail, and so does
-the reader of the rows in `signoff/pending`, with a figure at its rule and
-no row among its bad inputs. It then runs the ECO's lock, design and bench
-checks on the patched copy, builds the ECO on the base's layout and holds it
-to the flow gate, runs the splice's and the marker reader's cases, proves
-the ECO's routed netlist equal to the copy's RTL and refutes the base's
-netlist against it, runs the patched bench on the base RTL and on the wrong
-stray condition, which must fail, and on the patched RTL, where that step
-must fail, and runs the port-arc comparison's bad inputs. The run closes
-with a line `N passed, N failed, N open`. It took 25
-minutes on the build machine (CI of commit 5612f6c, on an otherwise idle
-machine).
+the core reset synchronizer. Each of those checks runs once more on its bad
+inputs, on which it must fail, and so does the reader of the rows in
+`signoff/pending`, with a figure at its rule and no row among its bad
+inputs. The run closes with a line `N passed, N failed, N open`. It took
+26 minutes on the build machine (CI of commit dd9bbb5).
 
-`make signoff` runs the rest for the base and then for the ECO: it builds
-both layouts and their hand-off views, starts each configuration's whole
-sign-off in the background, and meanwhile runs on that layout the model,
-abstract and clock checks, the zero-delay and timed switch runs, the scan
-shift and four-state simulations of the routed netlist, the figure steps of
-the clock and the switch runs, the SRAM-corner report and every bad input of
-those. On the ECO it also runs the ECO's own steps: the equivalence of its
-routed netlist with both bad inputs (`make test-eco-equiv-bypass` is the
-second), the patched bench on the base RTL, the comparison of its clock
-figures with the base's (`make eco-clock-delta`, 1 ps at most) and of its
-port arcs with release 1.1.1 (`make eco-arc-compare`, 50 ps at most), each
-with its bad input. The constraints check and its bad inputs follow each
-sign-off's report, and the power report takes its activity. A step passes,
-stays open (it passed only because a row excused its figure) or fails, each
-closing line reads `N passed, N failed, N open`, and `make signoff` exits
-with a failure if any step or either sign-off failed.
+`make signoff` runs the rest: it builds the layout and its hand-off views,
+starts the whole sign-off in the background, and meanwhile runs on the
+layout the model, abstract and clock checks, the zero-delay and timed switch
+runs, the scan shift and four-state simulations of the routed netlist, the
+figure steps of the clock and the switch runs, the SRAM-corner and
+reset-pulse reports and every bad input of those. The constraints check and
+its bad inputs follow the sign-off's report, and the power report takes its
+activity. A step passes, stays open (it passed only because a row excused
+its figure) or fails, each closing line reads `N passed, N failed, N open`,
+and `make signoff` exits with a failure if any step or the sign-off failed.
 
 A figure step judges one measured figure against a bound, given in the
 following table.
@@ -354,13 +311,7 @@ Every such row must read. Keys with a colon belong to the sign-off command.
 | `make switch-pulse-slow`, `make clock-sink-phase`, ... | one figure step, after the run that prints its figure |
 | `make report-sram-corners`, `make report-power` | SRAM paths with the cells' corner ratio, power by group per mode at tt and ff |
 | `make bench` | bench, coverage and mutants through the sign-off command |
-| `make eco-source`, `make eco-synth` | the patched copy of `rtl/` and `tb/` in `build/eco/src`, and its netlist |
-| `make eco-layout` | ECO 1 on a copy of the base's final database, its final views and parasitics in `build/eco/flow` |
-| `make eco-handoff` | the views of release 1.2.1 in `build/eco/handoff` |
-| `make eco-flow-gate`, `make eco-arc-compare` | the flow gate on the ECO's layout, its port arcs against release 1.1.1 |
-| `make eco-bench` | the ECO configuration's lock, design and bench checks |
-| `make eco-equiv-layout`, `make test-eco-equiv-bypass`, `make eco-bench-base`, `make eco-clock-delta` | the ECO's own steps |
-| `make eco-image` | picture of the ECO's cells and nets |
+| `make report-reset-pulse` | shortest `rst_n` low pulse that the reset tree passes at ss |
 
 Every result is rebuilt from the committed files, and `build/` is never
 committed. The project needs the installed sign-off command `signoff`, whose
@@ -381,7 +332,8 @@ Python 3. The invariant proofs run in Yosys.
 | `constraints/` | SDC of `mode_a`, `mode_b`, `shift` and the layout flow |
 | `flow/` | layout stages in OpenROAD Tcl and their settings |
 | `checks/` | floorplan, clock, abstract, model, constraints, SRAM and power checks, invariant proofs, flow gate |
-| `handoff/` | abstract, timing models and constraints of release 1.2.1 in `release_1.2.1/` and of release 1.1.1 in `release_1.1.1/`; those of release 1.2 are built by commit e333036 |
+| `handoff/` | abstract, timing models and constraints of release 1.3 in `release_1.3/` and of release 1.2.1 in `release_1.2.1/`; commit 5612f6c builds those of 1.2.1 and 1.1.1 |
+| `eco/` | ECO 1 of release 1.2.1, outside the build; it runs at commit 5612f6c |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, release notes, design review |
 | `runs/` | run table and records |
