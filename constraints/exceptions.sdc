@@ -71,6 +71,18 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $target_source -to $ta
 # switch-sim-slow and switch-sim-fast.
 set_false_path -hold -from $target_source -to $target_targets
 
+set started_source  [get_cells {u_mode_control.started*}]
+set started_targets [get_pins {u_clock_root.u_sys_started.stage1*/D u_clock_root.u_vid_started.stage1*/D}]
+
+# The core's start-up level leaves the core and is synchronized on the falling edges of
+# sys_clk and vid_clk
+set_max_delay $crossing_bound -ignore_clock_latency -from $started_source -to $started_targets
+# The start-up level rises once, 8 core_clk cycles into the first hold and 7 before a switch
+# can lower hold_sel, and holds until reset. A side that runs sees it while its enable
+# holds, so its synchronizers take no hold check. Checked by the switch testbench in make
+# sim-layout, switch-sim-slow and switch-sim-fast.
+set_false_path -hold -from $started_source -to $started_targets
+
 set sys_enable         [get_cells {u_clock_root.sys_enable*}]
 set sys_enable_targets [get_pins {u_clock_root.u_vid_other.stage1*/D u_mode_control.u_sys_enable_sync.stage1*/D}]
 

@@ -11,16 +11,19 @@ module fbc_clock_root (
   input  logic clk_sel,
   input  logic hold_sel,
   input  logic target_sel,
+  input  logic core_started,
   output logic core_clk,
   output logic sys_enable,
   output logic vid_enable
 );
 
-  // Each side takes clk_sel until it first sees hold_sel high, since the
-  // core has no clock before start-up ends, and the core's committed
-  // target_sel from then on. The core and the root then act on one decision
-  // however clk_sel moves, and a switch once begun always completes. The
-  // choice is made behind both synchronizers, on the side's own clock.
+  // Each side takes clk_sel until it sees core_started, since the core has no
+  // clock before start-up ends, and the core's committed target_sel from then
+  // on. core_started rises while hold_sel is high and stays high until reset,
+  // so a side whose clock starts late takes the target from its first sampled
+  // cycles. The core and the root then act on one decision however clk_sel
+  // moves, and a switch once begun always completes. The choice is made
+  // behind the synchronizers, on the side's own clock.
 
   // ==========================================================================
   // sys_clk side
@@ -76,14 +79,12 @@ module fbc_clock_root (
     .q     (sys_other)
   );
 
-  // Start-up ends with the first hold
-  always_ff @(negedge sys_clk or negedge sys_rst_n) begin
-    if (!sys_rst_n) begin
-      sys_started <= 1'b0;
-    end else if (sys_hold) begin
-      sys_started <= 1'b1;
-    end
-  end
+  fbc_sync2 #(.FALLING(1'b1)) u_sys_started (
+    .clk   (sys_clk),
+    .rst_n (sys_rst_n),
+    .d     (core_started),
+    .q     (sys_started)
+  );
 
   // Opens only once the vid_clk gate is seen closed
   always_ff @(negedge sys_clk or negedge sys_rst_n) begin
@@ -140,13 +141,12 @@ module fbc_clock_root (
     .q     (vid_other)
   );
 
-  always_ff @(negedge vid_clk or negedge vid_rst_n) begin
-    if (!vid_rst_n) begin
-      vid_started <= 1'b0;
-    end else if (vid_hold) begin
-      vid_started <= 1'b1;
-    end
-  end
+  fbc_sync2 #(.FALLING(1'b1)) u_vid_started (
+    .clk   (vid_clk),
+    .rst_n (vid_rst_n),
+    .d     (core_started),
+    .q     (vid_started)
+  );
 
   // Opens only once the sys_clk gate is seen closed
   always_ff @(negedge vid_clk or negedge vid_rst_n) begin

@@ -12,6 +12,7 @@ module fbc_mode_control (
   input  logic axi_idle,
   output logic hold_sel,
   output logic target_sel,
+  output logic started,
   output logic input_open,
   output logic axi_open,
   output logic axi_hold,
@@ -84,6 +85,16 @@ module fbc_mode_control (
       hold_count <= '0;
     end else if (!hold_settled) begin
       hold_count <= hold_count + 4'd1;
+    end
+  end
+
+  // Raised halfway through the first hold, so that the clock root's sides
+  // see it only while hold_sel is high, and held until reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (hold_count == 4'(SETTLE_CYCLES / 2 - 1)) begin
+      started <= 1'b1;
     end
   end
 

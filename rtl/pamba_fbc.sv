@@ -61,6 +61,7 @@ module pamba_fbc
   logic core_rst_n;
   logic hold_sel;
   logic target_sel;
+  logic core_started;
   logic sys_enable;
   logic vid_enable;
   logic input_open;
@@ -77,6 +78,7 @@ module pamba_fbc
     .clk_sel      (clk_sel),
     .hold_sel     (hold_sel),
     .target_sel   (target_sel),
+    .core_started (core_started),
     .core_clk     (core_clk),
     .sys_enable   (sys_enable),
     .vid_enable   (vid_enable)
@@ -99,6 +101,7 @@ module pamba_fbc
     .axi_idle       (axi_idle),
     .hold_sel       (hold_sel),
     .target_sel     (target_sel),
+    .started        (core_started),
     .input_open     (input_open),
     .axi_open       (axi_open),
     .axi_hold       (axi_hold),

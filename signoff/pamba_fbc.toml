@@ -70,8 +70,8 @@ reason = "mode select from the subsystem, asynchronous to every clock of the blo
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mode_control.hold_sel", "u_mode_control.target_sel", "u_clock_root.sys_enable",
-          "u_clock_root.vid_enable"]
+from   = ["u_mode_control.hold_sel", "u_mode_control.target_sel", "u_mode_control.started",
+          "u_clock_root.sys_enable", "u_clock_root.vid_enable"]
 reason = "clock root handshake between the core clock and the falling edges of sys_clk and vid_clk"
 
 # ----------------------------------------------------------------------------
