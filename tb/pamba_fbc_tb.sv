@@ -18,16 +18,49 @@ module pamba_fbc_tb;
   logic vid_clk  = 1'b0;
   logic scan_clk = 1'b0;
 
+  // sys_clk and vid_clk run free except in the late-start part, which holds
+  // one of them low from before rst_n rises. A stopped source stays low at
+  // its next rising slot and restarts with a whole high phase at the moment
+  // its run flag rises, so the bench picks the new phase.
+  logic sys_run    = 1'b1;
+  logic vid_run    = 1'b1;
+  logic sys_halted = 1'b0;
+  logic vid_halted = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", sys_period))
       sys_period = 9.259;
-    forever #(sys_period / 2.0) sys_clk = ~sys_clk;
+    forever begin
+      #(sys_period / 2.0);
+      if (sys_clk) begin
+        sys_clk = 1'b0;
+      end else if (sys_run) begin
+        sys_clk = 1'b1;
+      end else begin
+        sys_halted = 1'b1;
+        wait (sys_run);
+        sys_halted = 1'b0;
+        sys_clk    = 1'b1;
+      end
+    end
   end
 
   // Offset so that the edges of the two sources rarely meet
   initial begin
     #(2.1);
-    forever #(vid_period / 2.0) vid_clk = ~vid_clk;
+    forever begin
+      #(vid_period / 2.0);
+      if (vid_clk) begin
+        vid_clk = 1'b0;
+      end else if (vid_run) begin
+        vid_clk = 1'b1;
+      end else begin
+        vid_halted = 1'b1;
+        wait (vid_run);
+        vid_halted = 1'b0;
+        vid_clk    = 1'b1;
+      end
+    end
   end
 
   // scan_clk runs free except in the test-mode checks, which stop it low
@@ -1569,6 +1602,35 @@ module pamba_fbc_tb;
                                          withdraw_sent, frames_done(), memory_data_count, memory_table_count));
   endtask
 
+  // Port events of a switch and a switch back, as watched
+  task automatic check_switch_back(input string unit, input string label, input logic new_sel, input logic old_sel);
+    int count;
+
+    if (select_times.size() != 2 || select_values[0] !== new_sel || select_values[1] !== old_sel) begin
+      report_error(unit, $sformatf("%s: switch and switch back expected, stat_clock_sel changed %0d times", label,
+                                   select_times.size()));
+    end else if (bready_rises.size() != 2 || bready_falls.size() != 2) begin
+      report_error(unit, $sformatf("%s: m_axi_bready rose %0d and fell %0d times, twice each expected", label,
+                                   bready_rises.size(), bready_falls.size()));
+    end else begin
+      // After a switch the block is in DRAINED from s on and switches back
+      // at the end of s + 15, so bready is high from s + ENABLE_STAGES and
+      // low from s + 16 + ENABLE_STAGES, and high again after the switch back
+      count = cycles_between(select_times[0], bready_rises[0], new_sel);
+      if (count != ENABLE_STAGES)
+        report_error(unit, $sformatf("%s: m_axi_bready rose %0d cycles after the switch, %0d expected", label,
+                                     count, ENABLE_STAGES));
+      count = cycles_between(select_times[0], bready_falls[1], new_sel);
+      if (count != SWITCH_HOLD + ENABLE_STAGES)
+        report_error(unit, $sformatf("%s: m_axi_bready fell %0d cycles after the switch, %0d expected for a switch back at the end of s + %0d",
+                                     label, count, SWITCH_HOLD + ENABLE_STAGES, SWITCH_HOLD - 1));
+      count = cycles_between(select_times[1], bready_rises[1], old_sel);
+      if (count != ENABLE_STAGES)
+        report_error(unit, $sformatf("%s: m_axi_bready rose %0d cycles after the switch back, %0d expected", label,
+                                     count, ENABLE_STAGES));
+    end
+  endtask
+
   // A change of clk_sel in cycle c, withdrawn in cycle c + delay. With held
   // set, a frame's responses are held from its writes until the drain.
   // Cycles below count from c.
@@ -1589,7 +1651,6 @@ module pamba_fbc_tb;
     int    s;
     int    e;
     int    f;
-    int    count;
 
     // A ?: between strings of unequal length comes out padded in one
     // simulator, so these are chosen by if
@@ -1742,28 +1803,8 @@ module pamba_fbc_tb;
       if (select_times.size() != 0 || bready_falls.size() != 0)
         report_error("withdraw", $sformatf("%s: drain without a switch expected, stat_clock_sel changed %0d times and m_axi_bready fell %0d times",
                                            label, select_times.size(), bready_falls.size()));
-    end else if (select_times.size() != 2 || select_values[0] !== new_sel || select_values[1] !== old_sel) begin
-      report_error("withdraw", $sformatf("%s: switch and switch back expected, stat_clock_sel changed %0d times", label,
-                                         select_times.size()));
-    end else if (bready_rises.size() != 2 || bready_falls.size() != 2) begin
-      report_error("withdraw", $sformatf("%s: m_axi_bready rose %0d and fell %0d times, twice each expected", label,
-                                         bready_rises.size(), bready_falls.size()));
     end else begin
-      // After a switch the block is in DRAINED from s on and switches back
-      // at the end of s + 15, so bready is high from s + ENABLE_STAGES and
-      // low from s + 16 + ENABLE_STAGES, and high again after the switch back
-      count = cycles_between(select_times[0], bready_rises[0], new_sel);
-      if (count != ENABLE_STAGES)
-        report_error("withdraw", $sformatf("%s: m_axi_bready rose %0d cycles after the switch, %0d expected", label,
-                                           count, ENABLE_STAGES));
-      count = cycles_between(select_times[0], bready_falls[1], new_sel);
-      if (count != SWITCH_HOLD + ENABLE_STAGES)
-        report_error("withdraw", $sformatf("%s: m_axi_bready fell %0d cycles after the switch, %0d expected for a switch back at the end of s + %0d",
-                                           label, count, SWITCH_HOLD + ENABLE_STAGES, SWITCH_HOLD - 1));
-      count = cycles_between(select_times[1], bready_rises[1], old_sel);
-      if (count != ENABLE_STAGES)
-        report_error("withdraw", $sformatf("%s: m_axi_bready rose %0d cycles after the switch back, %0d expected", label,
-                                           count, ENABLE_STAGES));
+      check_switch_back("withdraw", label, new_sel, old_sel);
     end
     if (stat_clock_sel !== old_sel || clk_sel !== old_sel)
       report_error("withdraw", $sformatf("%s: stat_clock_sel %b, clk_sel %b at the end", label, stat_clock_sel, clk_sel));
@@ -1808,6 +1849,249 @@ module pamba_fbc_tb;
 
     source_hold = 1'b0;
     finish_case(case_error);
+  endtask
+
+  // ===========================================================================
+  // Switches to a source stopped through start-up
+  // ===========================================================================
+
+  // The new source starts LATE_START_AHEAD before the pass of its cycle, so
+  // that in cycle c it already runs when clk_sel changes
+  localparam real LATE_START_AHEAD = 0.25;
+  localparam int  LATE_LEADS       = 3;
+  localparam int  LATE_DELAYS      = 3;
+
+  int late_scenarios = 0;
+  int late_failed    = 0;
+
+  task automatic start_source(input logic select);
+    if (select)
+      vid_run = 1'b1;
+    else
+      sys_run = 1'b1;
+  endtask
+
+  // Returns with the source held low
+  task automatic stop_source(input logic select);
+    if (select) begin
+      vid_run = 1'b0;
+      wait (vid_halted === 1'b1);
+    end else begin
+      sys_run = 1'b0;
+      wait (sys_halted === 1'b1);
+    end
+  endtask
+
+  // A hang ends the scenario with one error, and the next one starts from
+  // its own reset
+  task automatic late_stuck(input string text);
+    report_error("late start", text);
+    show_state();
+  endtask
+
+  // Reset with clk_sel at old_sel and the other source stopped low before
+  // rst_n rises, then start-up and one checked frame
+  task automatic late_reset(input logic old_sel);
+    tick();
+    #(1.0);
+    clk_sel   = old_sel;
+    rst_n     = 1'b0;
+    drain_req = 1'b0;
+    start_source(1'b0);
+    start_source(1'b1);
+    drain_window = 1'b0;
+    watch_on     = 1'b0;
+    switching    = 1'b0;
+
+    // Models on the start-up source, moved at a tick
+    wait_ticks(2);
+    model_sel      <= old_sel;
+    clock_expected <= old_sel;
+    wait_ticks(2);
+    stop_source(!old_sel);
+    wait_ticks(4);
+
+    load_case("withdraw");
+    withdraw_data  = case_data / case_frames;
+    withdraw_table = case_table / case_frames;
+    withdraw_sent  = 0;
+    set_limit(0);
+    source_hold = 1'b1;
+    release_block();
+
+    send_frame();
+    wait_frame_done();
+  endtask
+
+  // With drain_req at 1 and stat_drained at 1, clk_sel changes in cycle c
+  // and returns in cycle c + delay. The new source starts in cycle c - lead.
+  // Interface 6.3 gives e = f = c here, so a switch begins at the end of
+  // c + 2, completes, and is followed by a switch back.
+  task automatic late_change(input logic old_sel, input int lead, input int delay);
+    logic  new_sel;
+    string new_name;
+    string old_name;
+    string start_text;
+    string label;
+    int    errors_before;
+    int    waited;
+    int    s;
+
+    new_sel  = !old_sel;
+    new_name = new_sel ? "vid_clk" : "sys_clk";
+    old_name = old_sel ? "vid_clk" : "sys_clk";
+    if (lead == 0)
+      start_text = "at c";
+    else
+      start_text = $sformatf("at c - %0d", lead);
+    label = $sformatf("%s stopped through start-up, started %s, withdrawn at c + %0d", new_name, start_text, delay);
+    errors_before = errors;
+    late_scenarios++;
+
+    late_reset(old_sel);
+
+    // Drained, long after the last switch
+    drain_req <= 1'b1;
+    waited = 0;
+    while (!(stat_drained === 1'b1 && ticks - select_tick >= WITHDRAW_SETTLE)) begin
+      tick();
+      waited++;
+      if (waited > WITHDRAW_WAIT) begin
+        late_stuck($sformatf("%s: stat_drained %b after %0d cycles of drain_req", label, stat_drained, WITHDRAW_WAIT));
+        late_failed++;
+        return;
+      end
+    end
+    drain_window <= 1'b1;
+    s = select_tick - ticks;
+    if (s + 13 >= 0)
+      report_error("late start", $sformatf("%s: s = c - %0d, the change comes before s + 13", label, -s));
+
+    select_times.delete();
+    select_values.delete();
+    bready_rises.delete();
+    bready_falls.delete();
+    tready_rise = -1.0;
+    watch_on    = 1'b1;
+    switching   = 1'b1;
+
+    // One pass a cycle, from the start of the new source to the cycle in
+    // which the switch has closed m_axi_bready
+    #(0.5 - LATE_START_AHEAD);
+    for (int cycle = -lead; cycle <= 3 + ENABLE_STAGES; cycle++) begin
+      if (cycle == -lead)
+        start_source(new_sel);
+      #(LATE_START_AHEAD);
+      if (cycle >= 0)
+        clk_sel = (cycle < delay) ? new_sel : old_sel;
+
+      if (cycle <= 0 && stat_drained !== 1'b1)
+        report_error("late start", $sformatf("%s: stat_drained %b in cycle c + %0d, 1 expected up to the change", label,
+                                             stat_drained, cycle));
+      if (cycle >= 3 && stat_drained !== 1'b0)
+        report_error("late start", $sformatf("%s: stat_drained %b in cycle c + %0d, 0 expected from c + 3", label,
+                                             stat_drained, cycle));
+      if (cycle < 3 + ENABLE_STAGES && m_axi_bready !== 1'b1)
+        report_error("late start", $sformatf("%s: m_axi_bready %b in cycle c + %0d, before the switch could close it",
+                                             label, m_axi_bready, cycle));
+      if (cycle == 3 + ENABLE_STAGES && m_axi_bready !== 1'b0)
+        report_error("late start", $sformatf("%s: m_axi_bready %b in cycle c + %0d, the switch begun at the end of c + 2 closes it",
+                                             label, m_axi_bready, cycle));
+
+      tick();
+      #(0.5 - LATE_START_AHEAD);
+    end
+
+    // Switch and switch back, the models following stat_clock_sel
+    waited = 0;
+    while (stat_clock_sel !== new_sel) begin
+      tick();
+      waited++;
+      if (waited > WITHDRAW_WAIT) begin
+        late_stuck($sformatf("%s: stat_clock_sel still %b %0d cycles after the switch began at the end of c + 2", label,
+                             stat_clock_sel, WITHDRAW_WAIT));
+        late_failed++;
+        return;
+      end
+    end
+    model_sel      <= new_sel;
+    clock_expected <= new_sel;
+    waited = 0;
+    while (stat_clock_sel !== old_sel) begin
+      tick();
+      waited++;
+      if (waited > WITHDRAW_WAIT) begin
+        late_stuck($sformatf("%s: no switch back to %s within %0d cycles of the switch", label, old_name, WITHDRAW_WAIT));
+        late_failed++;
+        return;
+      end
+    end
+    model_sel      <= old_sel;
+    clock_expected <= old_sel;
+
+    // Drained again, then open on the old source
+    waited = 0;
+    while (stat_drained !== 1'b1) begin
+      tick();
+      waited++;
+      if (waited > WITHDRAW_WAIT) begin
+        late_stuck($sformatf("%s: stat_drained still 0 %0d cycles after the switch back", label, WITHDRAW_WAIT));
+        late_failed++;
+        return;
+      end
+    end
+    wait_ticks(2);
+    drain_req    <= 1'b0;
+    drain_window <= 1'b0;
+    waited = 0;
+    while (s_axis_tready !== 1'b1) begin
+      tick();
+      waited++;
+      if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)
+        report_error("late start", $sformatf("%s: awvalid %b wvalid %b before the ports reopened", label, m_axi_awvalid,
+                                             m_axi_wvalid));
+      if (waited > WITHDRAW_WAIT) begin
+        late_stuck($sformatf("%s: s_axis_tready still low %0d cycles after drain_req fell", label, WITHDRAW_WAIT));
+        late_failed++;
+        return;
+      end
+    end
+    wait_ticks(WATCH_AFTER);
+    watch_on  = 1'b0;
+    switching = 1'b0;
+
+    // Outcome
+    check_switch_back("late start", label, new_sel, old_sel);
+    if (stat_clock_sel !== clk_sel || clk_sel !== old_sel)
+      report_error("late start", $sformatf("%s: stat_clock_sel %b, clk_sel %b at the end, %b expected", label,
+                                           stat_clock_sel, clk_sel, old_sel));
+    if (tready_rise < 0.0 || tready_gap[old_sel] > 0.5)
+      report_error("late start", $sformatf("%s: s_axis_tready rose %0.3f ns after a rising edge of %s, at one expected",
+                                           label, tready_gap[old_sel], old_name));
+
+    send_frame();
+    wait_frame_done();
+    if (errors > errors_before)
+      late_failed++;
+    $display("late start: %s, stat_clock_sel changed %0d times, frame %0d checked on %s", label, select_times.size(),
+             withdraw_sent, old_name);
+  endtask
+
+  task automatic run_late_start();
+    gap_percent = 0;
+    set_memory(0, 0, 0, 0);
+    late_scenarios = 0;
+    late_failed    = 0;
+
+    // sys_clk at start-up with vid_clk stopped, then the reverse
+    for (int old_sel = 0; old_sel < 2; old_sel++)
+      for (int lead = 0; lead < LATE_LEADS; lead++)
+        for (int delay = 1; delay <= LATE_DELAYS; delay++)
+          late_change(1'(old_sel), lead, delay);
+
+    start_source(1'b0);
+    start_source(1'b1);
+    $display("late start: %0d scenarios, %0d failed", late_scenarios, late_failed);
   endtask
 
   // Switches and drains at points spread over the stream, each one at the
@@ -1945,6 +2229,10 @@ module pamba_fbc_tb;
     $display("reset, withdrawn clock changes");
     reset_block(8);
     run_withdraw();
+
+    // Switches to a source stopped through start-up, each from a reset
+    $display("reset, switches to a source stopped through start-up");
+    run_late_start();
   endtask
 
   initial begin
@@ -1976,6 +2264,7 @@ module pamba_fbc_tb;
       "config_twice" : begin gap_percent = 20; set_memory(20, 20, 0, 20); run_phases("config_twice", 0); end
       "verify_order" : begin set_memory(0, 0, 0, 0); run_phases("verify_order", 0); end
       "withdraw"     : run_withdraw();
+      "late_start"   : run_late_start();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
