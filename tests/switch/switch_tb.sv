@@ -27,6 +27,9 @@
 `ifndef TARGET_SEL_NET
 `define TARGET_SEL_NET dut.\u_mode_control.target_sel 
 `endif
+`ifndef STARTED_NET
+`define STARTED_NET dut.\u_mode_control.started 
+`endif
 
 module switch_tb;
 
@@ -57,6 +60,11 @@ module switch_tb;
   logic vid_clk  = 1'b0;
   logic scan_clk = 1'b0;
 
+  // vid_clk stops low and restarts on the edges of its free-running wave,
+  // so that the edge arithmetic below holds across a stop
+  logic vid_wave    = 1'b0;
+  logic vid_running = 1'b1;
+
   initial forever #(SYS_HALF) sys_clk = ~sys_clk;
 
   initial begin
@@ -67,7 +75,11 @@ module switch_tb;
     if ($value$plusargs("vid_half_ns=%f", value))
       vid_half = value;
     #(vid_offset);
-    forever #(vid_half) vid_clk = ~vid_clk;
+    forever begin
+      #(vid_half);
+      vid_wave = ~vid_wave;
+      vid_clk  = vid_wave && vid_running;
+    end
   end
 
   initial forever #(SCAN_HALF) scan_clk = ~scan_clk;
@@ -430,47 +442,54 @@ module switch_tb;
   // ==========================================================================
 
   // The constraints cut the hold checks from hold_sel, target_sel,
-  // sys_enable and vid_enable into the first stages of their
+  // sys_enable, vid_enable and started into the first stages of their
   // synchronizers, some of which run on the same clock. That holds only while
   // each level, once changed, stays for at least HANDSHAKE_HOLD core_clk
-  // cycles. Changes are followed from the first tick after the release of
+  // cycles. Changes are followed from the first tick after each release of
   // reset, so that those of start-up count too, while a probe moved to rst_n
-  // shows no change.
+  // shows no change. The bench disarms the check before it asserts rst_n,
+  // because core_clk stops in reset while the levels take their reset values.
   localparam int HANDSHAKE_HOLD   = 16;
-  localparam int HANDSHAKE_LEVELS = 4;
+  localparam int HANDSHAKE_LEVELS = 5;
+  localparam int STARTED_LEVEL    = 4;
 
   // A space must follow each escaped name
-  wire [HANDSHAKE_LEVELS-1:0] handshake_level = {`TARGET_SEL_NET , `VID_ENABLE_NET , `SYS_ENABLE_NET ,
-                                                 `HOLD_SEL_NET };
+  wire [HANDSHAKE_LEVELS-1:0] handshake_level = {`STARTED_NET , `TARGET_SEL_NET , `VID_ENABLE_NET ,
+                                                 `SYS_ENABLE_NET , `HOLD_SEL_NET };
 
   int   handshake_hold       = HANDSHAKE_HOLD;
   int   handshake_changes    = 0;
   int   handshake_checked    = 0;
   int   handshake_shortest   = 1 << 30;
+  int   handshake_releases   = 0;
   logic [HANDSHAKE_LEVELS-1:0] handshake_seen = 'x;
   int   handshake_last       [HANDSHAKE_LEVELS];
   int   handshake_count      [HANDSHAKE_LEVELS] = '{default: 0};
+  int   handshake_since_reset [HANDSHAKE_LEVELS];
   logic handshake_armed      = 1'b0;
 
   always @(posedge model_clk)
-    if (rst_n === 1'b1)
+    if (rst_n === 1'b1 && !handshake_armed) begin
       handshake_armed <= 1'b1;
+      handshake_releases++;
+    end
 
   function automatic string handshake_name(input int index);
     case (index)
       0:       return "hold_sel";
       1:       return "sys_enable";
       2:       return "vid_enable";
-      default: return "target_sel";
+      3:       return "target_sel";
+      default: return "started";
     endcase
   endfunction
 
   always @(handshake_level or handshake_armed) begin
     for (int index = 0; index < HANDSHAKE_LEVELS; index++) begin
       if (!handshake_armed) begin
-        handshake_seen[index]  = handshake_level[index];
-        handshake_last[index]  = -1;
-        handshake_count[index] = 0;
+        handshake_seen[index]        = handshake_level[index];
+        handshake_last[index]        = -1;
+        handshake_since_reset[index] = 0;
       end else if (handshake_level[index] !== handshake_seen[index]) begin
         if (handshake_level[index] !== 1'b0 && handshake_level[index] !== 1'b1)
           report_error("handshake", $sformatf("%s is %b", handshake_name(index), handshake_level[index]));
@@ -485,6 +504,10 @@ module switch_tb;
         end
         handshake_changes++;
         handshake_count[index]++;
+        handshake_since_reset[index]++;
+        if (index == STARTED_LEVEL && handshake_since_reset[index] > 1)
+          report_error("handshake", $sformatf("started changed %0d times after the release of reset, once allowed",
+                                              handshake_since_reset[index]));
         handshake_seen[index] = handshake_level[index];
         handshake_last[index] = core_rises;
       end
@@ -572,6 +595,10 @@ module switch_tb;
   int           case_table;
   int           case_frames;
   logic         case_error;
+
+  // Two frames of eight tiles without a fault, for the switch from a stopped
+  // source
+  string        stopped_case = "malformed.p7";
 
   task automatic load_case();
     string path;
@@ -671,7 +698,7 @@ module switch_tb;
   // Switches
   // ==========================================================================
 
-  localparam int SWITCH_COUNT = 16;
+  localparam int SWITCH_COUNT = 18;
   localparam int SWITCH_MAX   = 20;
 
   // Cycles of the old source after a clk_sel change on its falling edge, with
@@ -708,8 +735,9 @@ module switch_tb;
   typedef enum int {EDGE_CLOSE, EDGE_HOLD, EDGE_NONE} edge_kind_t;
 
   // Switches with drain_req, by clk_sel alone, of a withdrawn change of
-  // clk_sel, and the switch back that follows the last
-  typedef enum int {KIND_DRAIN, KIND_SELECT, KIND_WITHDRAWN, KIND_BACK} switch_kind_t;
+  // clk_sel, the switch back that follows such a change, and a switch with
+  // drain_req to a source that starts with the change
+  typedef enum int {KIND_DRAIN, KIND_SELECT, KIND_WITHDRAWN, KIND_BACK, KIND_STOPPED} switch_kind_t;
 
   localparam realtime CLOSE_LIMIT = 0.5;
   localparam int      AIM_TICKS   = 160;
@@ -888,7 +916,7 @@ module switch_tb;
         gate_expected[old_source] = gate_cycles[index];
     end
 
-    if (switch_kind[index] == KIND_DRAIN) begin
+    if (switch_kind[index] inside {KIND_DRAIN, KIND_STOPPED}) begin
       if (drained_fall < 0.0)
         report_error("switch", $sformatf("stat_drained did not fall in switch %0d", index + 1));
       else if (hold_fall >= 0.0 && magnitude(latest_edge(old_source, 1'b0, drained_fall) - hold_edge) > ROUNDING)
@@ -899,8 +927,8 @@ module switch_tb;
 
     // Start of the switch after the clk_sel change, or after the end of the
     // switch that a switch back follows
-    if (switch_kind[index] == KIND_DRAIN || switch_kind[index] == KIND_WITHDRAWN) begin
-      hold_cycles = (switch_kind[index] == KIND_DRAIN) ? HOLD_CYCLES : SELECT_HOLD_CYCLES;
+    if (switch_kind[index] != KIND_SELECT && switch_kind[index] != KIND_BACK) begin
+      hold_cycles = (switch_kind[index] == KIND_WITHDRAWN) ? SELECT_HOLD_CYCLES : HOLD_CYCLES;
       if (hold_fall >= 0.0 && magnitude(hold_edge - switch_start[index] - hold_cycles * period) > ROUNDING)
         report_error("switch", $sformatf("switch %0d: hold_sel fell %0.2f cycles after clk_sel changed, %0.1f expected",
                                          index + 1, (hold_edge - switch_start[index]) / period, hold_cycles));
@@ -961,6 +989,7 @@ module switch_tb;
       KIND_DRAIN:     return "with drain_req";
       KIND_SELECT:    return "by clk_sel alone";
       KIND_WITHDRAWN: return "by a withdrawn change of clk_sel";
+      KIND_STOPPED:   return "stopped since reset, by a withdrawn change of clk_sel with drain_req";
       default:        return "back";
     endcase
   endfunction
@@ -970,6 +999,7 @@ module switch_tb;
       KIND_DRAIN:     return "drain_req";
       KIND_SELECT:    return "clk_sel";
       KIND_WITHDRAWN: return "withdrawn";
+      KIND_STOPPED:   return "stopped";
       default:        return "back";
     endcase
   endfunction
@@ -1155,6 +1185,68 @@ module switch_tb;
     kept_drains++;
   endtask
 
+  // A change of clk_sel to vid_clk with the block drained, vid_clk stopped
+  // since before the release of reset and started with the change, its
+  // first rise in the same sys_clk cycle. The core commits the change before
+  // the withdrawal reaches it, so the block switches to vid_clk and back.
+  // The vid_clk side of the clock root leaves its reset only after hold_sel
+  // has fallen, and must still follow the core's committed target.
+  task automatic switch_from_stop(input string point, input int cycles);
+    realtime rise;
+    string   bound;
+    int      waited;
+
+    bound = $sformatf(" within %0d cycles of a change withdrawn after %0d", WITHDRAW_LIMIT, cycles);
+    drain_req = 1'b1;
+    wait_drained(1'b1, "stat_drained did not rise");
+
+    // The first rise of vid_clk must come before the next rise of sys_clk
+    tick();
+    rise   = latest_edge(1'b1, 1'b0, $realtime) + clock_period(1'b1) - $realtime;
+    waited = 0;
+    while (rise <= ROUNDING || rise >= SYS_HALF - ROUNDING) begin
+      tick();
+      rise = latest_edge(1'b1, 1'b0, $realtime) + clock_period(1'b1) - $realtime;
+      waited++;
+      if (waited > AIM_TICKS)
+        stop_run("no sys_clk fall with a vid_clk rise in the half period after it");
+    end
+
+    note_switch(1'b1, KIND_STOPPED, $sformatf("%s, vid_clk rises %0.4f ns after the change, withdrawn after %0d cycles",
+                                             point, rise, cycles));
+    switch_start[switch_count] = $realtime;
+    open_window();
+    clk_sel     = 1'b1;
+    vid_running = 1'b1;
+    repeat (cycles) tick();
+    clk_sel = 1'b0;
+
+    follow_clock_sel(1'b1, WITHDRAW_LIMIT, bound);
+    close_window(switch_count);
+    expected_sel = 1'b1;
+    writes_after_end[switch_count] = memory_data_count;
+    switch_count++;
+    withdrawn_from[0]++;
+
+    // Switch back
+    note_switch(1'b0, KIND_BACK, "clk_sel withdrawn");
+    open_window();
+    move_models(1'b1);
+    follow_clock_sel(1'b0, WITHDRAW_LIMIT, bound);
+    close_window(switch_count);
+    move_models(1'b0);
+    expected_sel = 1'b0;
+    writes_after_end[switch_count] = memory_data_count;
+    switch_count++;
+    back_switches++;
+
+    wait_drained(1'b1, "stat_drained did not return after the switch back");
+    repeat (3) tick();
+    drain_req    = 1'b0;
+    drain_window = 1'b0;
+    wait_drained(1'b0, "stat_drained did not fall with drain_req");
+  endtask
+
   // ==========================================================================
   // Switch points
   // ==========================================================================
@@ -1204,12 +1296,107 @@ module switch_tb;
     end
   endtask
 
+  task automatic wait_frames(input int frames);
+    int waited;
+
+    waited = 0;
+    while (frames_done < frames) begin
+      tick();
+      waited++;
+      if (waited > 20 * WAIT_LIMIT)
+        stop_run($sformatf("%0d of %0d frames written", frames_done, frames));
+    end
+  endtask
+
   task automatic wait_mid_burst();
     for (int waited = 0; waited < POINT_LIMIT; waited++) begin
       if (memory_data_mid_burst && m_axi_wvalid === 1'b1)
         return;
       tick();
     end
+  endtask
+
+  // ==========================================================================
+  // Reset and case end
+  // ==========================================================================
+
+  // Totals of the cases before the current one
+  int earlier_frames      = 0;
+  int earlier_case_frames = 0;
+  int earlier_data        = 0;
+  int earlier_case_data   = 0;
+  int earlier_table       = 0;
+  int earlier_case_table  = 0;
+
+  // rst_n rises 1 ns after a falling edge of sys_clk, and the ports open on
+  // sys_clk
+  task automatic release_reset();
+    repeat (12) tick();
+    #(1.0);
+    rst_n = 1'b1;
+
+    for (int waited = 0; s_axis_tready !== 1'b1; waited++) begin
+      tick();
+      if (waited > 200)
+        stop_run("the ports did not open after reset");
+    end
+    started = 1'b1;
+    if (stat_clock_sel !== 1'b0)
+      report_error("start-up", "stat_clock_sel is not 0 after start-up on sys_clk");
+  endtask
+
+  task automatic finish_case();
+    for (int waited = 0;
+         !(source_done && memory_data_count >= case_data && memory_table_count >= case_table
+           && frames_done >= case_frames && memory_outstanding == 0);
+         waited++) begin
+      tick();
+      if (waited > 20 * WAIT_LIMIT)
+        stop_run("the case did not finish");
+    end
+    repeat (40) tick();
+
+    if (memory_data_count != case_data || memory_table_count != case_table)
+      report_error("end", $sformatf("%0d data and %0d table writes, expected %0d and %0d",
+                                    memory_data_count, memory_table_count, case_data, case_table));
+    if (frames_done != case_frames)
+      report_error("end", $sformatf("%0d stat_frame_done pulses, expected %0d", frames_done, case_frames));
+    if (memory_outstanding != 0 || memory_unpaired_beats != 0)
+      report_error("end", $sformatf("%0d bursts outstanding, %0d W beats without address",
+                                    memory_outstanding, memory_unpaired_beats));
+    if (stat_error !== case_error)
+      report_error("end", $sformatf("stat_error %b, expected %b", stat_error, case_error));
+    if (stat_idle !== 1'b1)
+      report_error("end", "stat_idle is low at the end");
+    if (stat_clock_sel !== expected_sel || stat_clock_sel !== clk_sel)
+      report_error("end", $sformatf("stat_clock_sel %b, expected %b, clk_sel %b", stat_clock_sel, expected_sel, clk_sel));
+    $display("case %s ends at %0.3f ns: %0d frames, %0d data writes, %0d table writes checked", case_name,
+             $realtime, frames_done, memory_data_count, memory_table_count);
+  endtask
+
+  // vid_clk stops low before rst_n falls. The handshake check is disarmed
+  // first and rearms at the first tick after the release.
+  task automatic reset_with_vid_stopped(input string name);
+    vid_running = 1'b0;
+    wait (vid_clk === 1'b0);
+    tick();
+    #(1.0);
+    started         = 1'b0;
+    handshake_armed = 1'b0;
+    rst_n           = 1'b0;
+
+    earlier_frames      += frames_done;
+    earlier_case_frames += case_frames;
+    earlier_data        += memory_data_count;
+    earlier_case_data   += case_data;
+    earlier_table       += memory_table_count;
+    earlier_case_table  += case_table;
+    frames_done    = 0;
+    frames_started = 0;
+    case_name      = name;
+    load_case();
+
+    release_reset();
   endtask
 
   // ==========================================================================
@@ -1248,19 +1435,7 @@ module switch_tb;
              clock_period(1'b1), vid_offset);
 
     // Reset with both sources running
-    repeat (12) tick();
-    #(1.0);
-    rst_n = 1'b1;
-
-    // Start-up
-    for (int waited = 0; s_axis_tready !== 1'b1; waited++) begin
-      tick();
-      if (waited > 200)
-        stop_run("the ports did not open after reset");
-    end
-    started = 1'b1;
-    if (stat_clock_sel !== 1'b0)
-      report_error("start-up", "stat_clock_sel is not 0 after start-up on sys_clk");
+    release_reset();
 
     // Eleven switches on request, each placed on a close edge pair, and one
     // by clk_sel alone. Every pair is taken with each source first in both
@@ -1341,33 +1516,17 @@ module switch_tb;
     wait_new_write();
     wait_outstanding(1);
     switch_drained(1'b0, "stream sent, last frame in flight", EDGE_CLOSE, 0.4);
+    finish_case();
 
-    // End of the case
-    for (int waited = 0;
-         !(source_done && memory_data_count >= case_data && memory_table_count >= case_table
-           && frames_done >= case_frames && memory_outstanding == 0);
-         waited++) begin
-      tick();
-      if (waited > 20 * WAIT_LIMIT)
-        stop_run("the case did not finish");
-    end
-    repeat (40) tick();
+    // A reset of its own with vid_clk stopped, a frame on sys_clk, then a
+    // change to vid_clk with the block drained. vid_clk starts with the
+    // change, which is withdrawn a cycle later.
+    reset_with_vid_stopped(stopped_case);
+    wait_frames(1);
+    switch_from_stop("after the first frame", 1);
+    finish_case();
 
     // Final checks
-    if (memory_data_count != case_data || memory_table_count != case_table)
-      report_error("end", $sformatf("%0d data and %0d table writes, expected %0d and %0d",
-                                    memory_data_count, memory_table_count, case_data, case_table));
-    if (frames_done != case_frames)
-      report_error("end", $sformatf("%0d stat_frame_done pulses, expected %0d", frames_done, case_frames));
-    if (memory_outstanding != 0 || memory_unpaired_beats != 0)
-      report_error("end", $sformatf("%0d bursts outstanding, %0d W beats without address",
-                                    memory_outstanding, memory_unpaired_beats));
-    if (stat_error !== case_error)
-      report_error("end", $sformatf("stat_error %b, expected %b", stat_error, case_error));
-    if (stat_idle !== 1'b1)
-      report_error("end", "stat_idle is low at the end");
-    if (stat_clock_sel !== expected_sel || stat_clock_sel !== clk_sel)
-      report_error("end", $sformatf("stat_clock_sel %b, expected %b, clk_sel %b", stat_clock_sel, expected_sel, clk_sel));
     if (short_pulses > SHORT_REPORTS && !timed)
       report_error("core_clk", $sformatf("%0d phases shorter than %0.4f ns in all, the shortest %0.4f ns",
                                          short_pulses, PULSE_LIMIT,
@@ -1506,7 +1665,9 @@ module switch_tb;
              switch_count, drained_switches, select_switches, withdrawn_from[0] + withdrawn_from[1], back_switches,
              kept_drains, mid_tile, mid_frame, with_outstanding);
     $display("frames %0d of %0d, data writes %0d of %0d, table writes %0d of %0d, core_clk cycles %0d",
-             frames_done, case_frames, memory_data_count, case_data, memory_table_count, case_table, core_rises);
+             earlier_frames + frames_done, earlier_case_frames + case_frames, earlier_data + memory_data_count,
+             earlier_case_data + case_data, earlier_table + memory_table_count, earlier_case_table + case_table,
+             core_rises);
     $display("cycles of the old source from the hold_sel rise to the closing fall");
     $display("offsets of the other source's nearest falling edge from the closing fall, the hold_sel rise and the opening fall");
     $display("shortest phases of the old and the new source in each switch, and the least margin to their steady phases");
@@ -1568,9 +1729,9 @@ module switch_tb;
                handshake_checked, handshake_changes, 2 * SWITCH_COUNT);
     end
 
-    // Changes of each level from the release of reset. hold_sel falls and
-    // rises in each switch.
-    handshake_least = '{2 * SWITCH_COUNT, SWITCH_COUNT, SWITCH_COUNT, SWITCH_COUNT};
+    // Changes of each level from the releases of reset. hold_sel falls and
+    // rises in each switch, and started rises once after each release.
+    handshake_least = '{2 * SWITCH_COUNT, SWITCH_COUNT, SWITCH_COUNT, SWITCH_COUNT, handshake_releases};
     levels_text     = "";
     for (int index = 0; index < HANDSHAKE_LEVELS; index++)
       levels_text = {levels_text, $sformatf("%s %s %0d", (index == 0) ? "" : ",", handshake_name(index),
@@ -1612,11 +1773,11 @@ module switch_tb;
     $display("handshakes while drained %0d", window_handshakes);
     if (errors == 0 && phase_faults == 0 && switch_count == SWITCH_COUNT) begin
       $display("SWITCH PASS: %0d switches, %0d of them back from withdrawn changes, drains without a switch %0d, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns%s",
-               switch_count, back_switches, kept_drains, pairs_seen, frames_done, shortest,
+               switch_count, back_switches, kept_drains, pairs_seen, earlier_frames + frames_done, shortest,
                timed ? ", switch phases within the steady ones" : "");
     end else begin
       $display("SWITCH FAIL: %0d errors, %0d phase faults, %0d switches, %0d of 8 close edge pairs, %0d frames, shortest pulse %0.4f ns",
-               errors, phase_faults, switch_count, pairs_seen, frames_done, shortest);
+               errors, phase_faults, switch_count, pairs_seen, earlier_frames + frames_done, shortest);
       $error("switch run failed");
     end
   end
