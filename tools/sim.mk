@@ -77,7 +77,7 @@ endef
 .PHONY: sim switch-sim scan-sim xprop-rtl xprop-netlist
 .PHONY: switch-sim-slow switch-sim-fast switch-root-slow switch-root-fast switch-root-bad
 .PHONY: sim-bad switch-sim-bad switch-sim-phase-bad switch-sim-handshake-bad switch-sim-handshake-idle-bad
-.PHONY: switch-sim-hold-bad switch-sim-withdraw-bad
+.PHONY: switch-sim-hold-bad switch-sim-withdraw-bad switch-sim-started-bad
 .PHONY: switch-timing-bad switch-pulse-or3 switch-pulse-bad scan-sim-bad xprop-bad
 
 sim: switch-sim scan-sim xprop-rtl xprop-netlist
@@ -121,10 +121,10 @@ switch-sim-hold-bad:
 switch-sim-handshake-bad:
 	$(call sim_run,$(SIM_BUILD)/switch-handshake-bad,$(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS) +handshake_hold=17,SWITCH)
 
-# The handshake probes moved to rst_n, which never changes after reset, so
-# that no change is checked
+# The handshake probes moved to rst_n, which changes only while the check is
+# disarmed around each reset, so that no change is checked
 HANDSHAKE_IDLE = -DHOLD_SEL_NET=rst_n -DSYS_ENABLE_NET=rst_n -DVID_ENABLE_NET=rst_n \
-                 -DTARGET_SEL_NET=rst_n
+                 -DTARGET_SEL_NET=rst_n -DSTARTED_NET=rst_n
 
 switch-sim-handshake-idle-bad:
 	$(call sim_run,$(SIM_BUILD)/switch-handshake-idle-bad,$(HANDSHAKE_IDLE) $(call SWITCH_SOURCES,$(NETLIST)),switch_tb,$(SWITCH_ARGS),SWITCH)
@@ -135,6 +135,14 @@ switch-sim-withdraw-bad:
 	@mkdir -p $(SIM_BUILD)/switch-withdraw-bad
 	python3 tests/switch/target_from_port.py $(NETLIST) $(SIM_BUILD)/switch-withdraw-bad/netlist.v
 	$(call sim_run,$(SIM_BUILD)/switch-withdraw-bad,$(call SWITCH_SOURCES,$(SIM_BUILD)/switch-withdraw-bad/netlist.v),switch_tb,$(SWITCH_ARGS),SWITCH)
+
+# Both started synchronizers of the clock root take hold_sel in place of the
+# core's started level, so a side forgets the start-up whenever hold_sel
+# falls and follows clk_sel, and a withdrawn change hangs its switch
+switch-sim-started-bad:
+	@mkdir -p $(SIM_BUILD)/switch-started-bad
+	python3 tests/switch/started_from_hold.py $(NETLIST) $(SIM_BUILD)/switch-started-bad/netlist.v
+	$(call sim_run,$(SIM_BUILD)/switch-started-bad,$(call SWITCH_SOURCES,$(SIM_BUILD)/switch-started-bad/netlist.v),switch_tb,$(SWITCH_ARGS),SWITCH)
 
 # ----------------------------------------------------------------------------
 # Clock switches with the routed layout's delays
@@ -348,6 +356,10 @@ sim-bad:
 	@grep -q 'stat_clock_sel did not become . within [0-9]* cycles of a change withdrawn' \
 	    $(SIM_BUILD)/switch-withdraw-bad/run.log || \
 	    { echo "switch-sim-withdraw-bad: failed without a hung switch"; exit 1; }
+	$(call expect_fail,switch-sim-started-bad,$(SIM_BUILD)/switch-started-bad,SWITCH)
+	@grep -q 'stat_clock_sel did not become . within [0-9]* cycles of a change withdrawn' \
+	    $(SIM_BUILD)/switch-started-bad/run.log || \
+	    { echo "switch-sim-started-bad: failed without a hung switch"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-timing-bad
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) switch-pulse-bad
 	$(call expect_fail,scan-sim-bad,$(SIM_BUILD)/scan-bad,SCAN)
