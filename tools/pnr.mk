@@ -8,15 +8,18 @@ FLOW_BUILD    ?= build/flow
 FLOW_VIEWS    ?= $(FLOW_BUILD)/views
 FLOW_HOOKS    ?= tools/pnr_hooks.tcl
 SYNTH_NETLIST ?= build/synth/pamba_fbc.v
-FLOW_NETLIST  ?= $(SYNTH_NETLIST)
+FLOW_NETLIST  ?= $(BASE_NETLIST)
 FLOW_SDC      ?= constraints/flow.sdc
+# The stages up to the ECO lay out release 1.3 under its own constraints;
+# the final stage and every later step take those of the RTL
+BASE_FLOW_SDC ?= $(BASE_SDC_DIR)/flow.sdc
 MODE_A_SDC    ?= constraints/mode_a.sdc
 MODE_B_SDC    ?= constraints/mode_b.sdc
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_HOOKS=$(FLOW_HOOKS) \
            FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
 
-FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)) $(FLOW_SDC)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS))
 SRAM_VIEWS  = $(sort $(wildcard $(FLOW_VIEWS)/*.lef $(FLOW_VIEWS)/*.lib))
 
 # ----------------------------------------------------------------------------
@@ -25,10 +28,13 @@ SRAM_VIEWS  = $(sort $(wildcard $(FLOW_VIEWS)/*.lef $(FLOW_VIEWS)/*.lib))
 
 # A stage runs only when the hash of its inputs' content differs from the one
 # in its stamp file; file dates play no part. $(1) stage, $(2) script,
-# $(3) further inputs.
+# $(3) further inputs, $(4) constraints (the base's when empty), whose
+# folder's files all count.
+stage_sdc = $(or $(4),$(BASE_FLOW_SDC))
+
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	@stamp=$$(cat $(FLOW_COMMON) $(2) $(3) | sha256sum | cut -d' ' -f1); \
+	@stamp=$$(cat $(FLOW_COMMON) $(2) $(3) $(dir $(stage_sdc))*.sdc | sha256sum | cut -d' ' -f1); \
 	if [ -f $(FLOW_BUILD)/$(1).odb ] && [ "$$stamp" = "$$(cat $(FLOW_BUILD)/$(1).stamp 2>/dev/null)" ]; then \
 	    echo "$(1): up to date"; \
 	else \
@@ -36,7 +42,7 @@ define run_stage
 	    log=$(FLOW_BUILD)/logs/$(1).$$(date +%Y%m%d-%H%M%S).log; \
 	    echo "$(1): running, log $$log"; \
 	    start=$$(date +%s); \
-	    if $(FLOW_ENV) $(PNR) -exit $(2) > $$log 2>&1; then \
+	    if $(FLOW_ENV) FLOW_SDC=$(stage_sdc) $(PNR) -exit $(2) > $$log 2>&1; then \
 	        seconds=$$(( $$(date +%s) - start )); \
 	        ln -sf $$(basename $$log) $(FLOW_BUILD)/logs/$(1).log; \
 	        printf '%s\t%s\t%d\t%s\n' "$$(date +%F.%T)" $(1) $$seconds $(FLOW_NETLIST) >> $(FLOW_BUILD)/logs/times.tsv; \
@@ -62,9 +68,9 @@ flow: flow-final
 flow-views:
 	@python3 flow/sram_views.py $(FLOW_VIEWS) > /dev/null
 
-# The synthesized netlist is made here when the flow takes it, so that a
-# clean checkout builds the layout with one make
-flow-floorplan: flow-views $(filter $(SYNTH_NETLIST),$(FLOW_NETLIST))
+# The netlist is made here when the flow takes it, so that a clean checkout
+# builds the layout with one make
+flow-floorplan: flow-views base-source $(filter $(SYNTH_NETLIST) $(BASE_NETLIST),$(FLOW_NETLIST))
 	@test -f $(FLOW_NETLIST) || { echo "1_floorplan: no netlist $(FLOW_NETLIST)"; exit 1; }
 	$(call run_stage,1_floorplan,flow/floorplan.tcl,$(FLOW_NETLIST) flow/sram_views.py $(SRAM_VIEWS))
 
@@ -80,12 +86,13 @@ flow-cts: flow-place
 flow-route: flow-cts
 	$(call run_stage,5_route,flow/route.tcl,$(FLOW_BUILD)/4_cts.odb)
 
-# ECO scripts act on the routed database, so that the final views follow them
+# ECO scripts act on the routed database, so that the final views follow
+# them; the last makes it the design of rtl/
 flow-eco: flow-route flow-leaf-edges
-	$(call run_stage,6_eco,flow/eco.tcl,$(wildcard flow/eco/*.tcl) $(FLOW_BUILD)/5_route.leaf_edges.txt $(FLOW_BUILD)/5_route.odb)
+	$(call run_stage,6_eco,flow/eco.tcl,$(wildcard flow/eco/*.tcl) $(FLOW_BUILD)/5_route.leaf_edges.txt $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/5_route.odb)
 
 flow-final: flow-eco
-	$(call run_stage,7_final,flow/final.tcl,flow/gds_merge.py flow/scan_chains.tcl $(FLOW_BUILD)/6_eco.odb)
+	$(call run_stage,7_final,flow/final.tcl,flow/gds_merge.py flow/scan_chains.tcl $(FLOW_BUILD)/6_eco.scan_chains.txt $(FLOW_BUILD)/6_eco.odb,$(FLOW_SDC))
 
 # ----------------------------------------------------------------------------
 # Hand-off views

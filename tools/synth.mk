@@ -84,6 +84,56 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SRAM_LIBS)
 	mv $@.part $@
 	@cat $(SYNTH_DIR)/reports/cells.txt
 
+# ----------------------------------------------------------------------------
+# Base of the layout
+# ----------------------------------------------------------------------------
+
+# The layout starts from release 1.3: its sources are copies of rtl/ and
+# constraints/ with flow/base.patch applied, synthesized alike, and the
+# layout's ECO stage makes the routed database the design of rtl/. Each step
+# follows its inputs by content.
+BASE_DIR      := build/base
+BASE_SRC      := $(BASE_DIR)/src
+BASE_PATCH    := flow/base.patch
+BASE_SYNTH    := $(BASE_DIR)/synth
+BASE_NETLIST  := $(BASE_SYNTH)/$(SYNTH_TOP).v
+BASE_SDC_DIR  := $(BASE_SRC)/constraints
+
+.PHONY: base-source base-synth
+
+base-source: $(BASE_SRC)/inputs.sha256
+
+$(BASE_SRC)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum rtl/* constraints/* $(BASE_PATCH) || echo missing; } | sha256sum > $@.new
+	@if cmp -s $@.new $@ && [ -f $(BASE_SRC)/design.f ]; then rm $@.new; exit 0; fi; \
+	rm -rf $(BASE_SRC)/rtl $(BASE_SRC)/constraints $(BASE_SRC)/design.f; \
+	cp -r rtl constraints $(BASE_SRC)/ && \
+	( cd $(BASE_SRC) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(BASE_PATCH) ) && \
+	python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' \
+	    $(BASE_SRC) > $(BASE_SRC)/design.f || { echo "base-source: $(BASE_PATCH) does not apply"; rm -f $@.new; exit 1; }; \
+	mv $@.new $@; echo "base-source: release 1.3 sources in $(BASE_SRC)"
+
+$(BASE_SYNTH)/inputs.sha256: $(BASE_SRC)/inputs.sha256
+	@mkdir -p $(@D)
+	@{ cat $(BASE_SRC)/design.f; \
+	   sha256sum $$(cat $(BASE_SRC)/design.f) $(BASE_SDC_DIR)/*.sdc tools/synth.tcl tools/synth.mk \
+	             $(SYNTH_SIGNOFF) $(KIT_LIB_SLOW) $(SRAM_KIT_LIBS) $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_CONFIG) || echo missing; \
+	   gatesyn --version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+base-synth: $(BASE_NETLIST)
+
+$(BASE_NETLIST): $(BASE_SYNTH)/inputs.sha256 $(SRAM_LIBS)
+	rm -rf $(BASE_SYNTH)/stages $@
+	gatesyn tools/synth.tcl out=$@.part reports=$(BASE_SYNTH)/reports files=$(BASE_SRC)/design.f \
+	        sdc=$(BASE_SDC_DIR)/$(notdir $(SYNTH_SDC)) lib=$(KIT_LIB_SLOW) sram_libs="$(SRAM_LIBS)" \
+	        tech_lef=$(KIT_TECH_LEF) cell_lef=$(KIT_CELL_LEF) platform_config=$(KIT_CONFIG) top=$(SYNTH_TOP) \
+	        threads=$(SYNTH_THREADS) stages=$(BASE_SYNTH)/stages > $(BASE_SYNTH)/synth.log 2>&1 \
+	    || { tail -20 $(BASE_SYNTH)/synth.log; exit 1; }
+	mv $@.part $@
+	@cat $(BASE_SYNTH)/reports/cells.txt
+
 # Trial sizes: make synth-lanes LANES=6 writes build/synth/lanes_6
 synth-lanes: $(SYNTH_DIR)/inputs.sha256 $(SRAM_LIBS)
 	@test -n "$(LANES)" || { echo "synth-lanes: give LANES=N"; exit 1; }
