@@ -84,23 +84,24 @@ flow-parasitics: flow-final
 LEAF_EDGES := $(FLOW_BUILD)/5_route.leaf_edges.txt
 
 flow-leaf-edges: flow-route
-	@stamp=$$(cat $(FLOW_BUILD)/5_route.def flow/extract.tcl flow/leaf_edges.tcl flow/settings.tcl constraints/*.sdc $(SRAM_VIEWS) | sha256sum | cut -d' ' -f1); \
+	@stamp=$$(cat $(FLOW_BUILD)/5_route.def flow/extract.tcl flow/leaf_edges.tcl flow/settings.tcl $(BASE_SDC_DIR)/*.sdc $(SRAM_VIEWS) | sha256sum | cut -d' ' -f1); \
 	if [ "$$stamp" = "$$(cat $(LEAF_EDGES).stamp 2>/dev/null)" ] && [ -f $(LEAF_EDGES) ]; then \
 	    echo "leaf edges: up to date"; exit 0; \
 	fi; \
 	rm -f $(LEAF_EDGES).stamp $(LEAF_EDGES); \
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) EXTRACT_STAGE=5_route EXTRACT_CORNER=typical \
 	    $(OPENROAD) -no_init -threads 4 -exit flow/extract.tcl > $(FLOW_BUILD)/logs/leaf_edges.log 2>&1 && \
-	FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) LEAF_STAGE=5_route LEAF_LIST=$(LEAF_EDGES) LEAF_SDC=$(MODE_A_SDC) \
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) LEAF_STAGE=5_route LEAF_LIST=$(LEAF_EDGES) LEAF_SDC=$(BASE_SDC_DIR)/$(notdir $(MODE_A_SDC)) \
 	    $(OPENROAD) -no_init -threads 4 -exit flow/leaf_edges.tcl >> $(FLOW_BUILD)/logs/leaf_edges.log 2>&1 && \
 	grep -q '^flow: .* leaves lag by more than' $(FLOW_BUILD)/logs/leaf_edges.log || \
 	    { tail -5 $(FLOW_BUILD)/logs/leaf_edges.log; echo "leaf edges: failed, log $(FLOW_BUILD)/logs/leaf_edges.log"; exit 1; }; \
 	grep '^flow: ' $(FLOW_BUILD)/logs/leaf_edges.log | sed 's/^/    /'; \
 	echo $$stamp > $(LEAF_EDGES).stamp
 
-# Constraints and taps of the placed design, before routing
-early: flow-place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
+# Constraints and taps of the placed design with ideal clocks, on the ECO
+# stage's database, the first that holds the design of rtl/
+early: flow-eco
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_eco.def --out $(SIGNOFF_OUT)/early
 
 # Slack and electrical checks of the routed design, between layouts
 signoff-slack: flow-final

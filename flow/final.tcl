@@ -29,7 +29,7 @@ save_stage 7_final
 write_verilog $build_dir/7_final.v
 write_verilog -include_pwr_gnd $build_dir/7_final.pwr.v
 write_sdc $build_dir/7_final.sdc
-set broken [write_built_chains $build_dir/scan_chains.txt $build_dir/7_final.chains.txt]
+set broken [write_built_chains $build_dir/6_eco.scan_chains.txt $build_dir/7_final.chains.txt]
 stage_log "scan chains as built in $build_dir/7_final.chains.txt, $broken links broken"
 if {$broken} {
     error "$broken scan chain links no longer join what the chain file names"

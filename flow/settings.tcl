@@ -292,4 +292,4 @@ set reset_delay_master  sky130_fd_sc_hd__clkdlybuf4s50_1
 set reset_delay_count   2
 
 # scripts applied in order to the routed database
-set eco_scripts {flow/eco/reset_removal.tcl flow/eco/leaf_gates.tcl}
+set eco_scripts {flow/eco/reset_removal.tcl flow/eco/leaf_gates.tcl flow/eco/start_level.tcl}
