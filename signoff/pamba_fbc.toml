@@ -117,15 +117,15 @@ max    = 330
 # The abstract, the nine timing models and the constraints of release 1.3
 # are committed; make handoff builds them again from the routed layout.
 [[rebuilt]]
-committed = "handoff/release_1.3/pamba_fbc.lef"
+committed = "handoff/release_1.4/pamba_fbc.lef"
 built     = "build/handoff/pamba_fbc.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1.3/*.lib"
+committed = "handoff/release_1.4/*.lib"
 built     = "build/handoff/*.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1.3/*.sdc"
+committed = "handoff/release_1.4/*.sdc"
 built     = "build/handoff/*.sdc"
 
 # ----------------------------------------------------------------------------

@@ -21,37 +21,37 @@ set pamba_fbc_async_bound 9.2590
 # RESET_B), derated, with the pin driven as the block's constraints drive it
 # (sky130_fd_sc_hd__buf_4), as sign-off times the routed layout
 #   pin      mode    corner     delay    slew  register
-#   clk_sel  mode_a  slow      0.2419  0.0542  u_clock_root.u_sys_select.stage1$_DFF_NN1_/D
-#   clk_sel  mode_a  typical   0.1324  0.0313  u_clock_root.u_sys_select.stage1$_DFF_NN1_/D
-#   clk_sel  mode_a  fast      0.0876  0.0225  u_clock_root.u_sys_select.stage1$_DFF_NN1_/D
-#   clk_sel  mode_b  slow      0.2419  0.0542  u_clock_root.u_sys_select.stage1$_DFF_NN1_/D
-#   clk_sel  mode_b  typical   0.1324  0.0313  u_clock_root.u_sys_select.stage1$_DFF_NN1_/D
-#   clk_sel  mode_b  fast      0.0876  0.0225  u_clock_root.u_sys_select.stage1$_DFF_NN1_/D
-#   clk_sel  shift   slow      0.2419  0.0542  u_clock_root.u_sys_select.stage1$_DFF_NN1_/D
-#   clk_sel  shift   typical   0.1324  0.0313  u_clock_root.u_sys_select.stage1$_DFF_NN1_/D
-#   clk_sel  shift   fast      0.0876  0.0225  u_clock_root.u_sys_select.stage1$_DFF_NN1_/D
-#   rst_n    mode_a  slow      2.3280  0.0546  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
-#   rst_n    mode_a  typical   1.3448  0.0314  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
-#   rst_n    mode_a  fast      0.8919  0.0225  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
-#   rst_n    mode_b  slow      2.3280  0.0546  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
-#   rst_n    mode_b  typical   1.3448  0.0314  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
-#   rst_n    mode_b  fast      0.8919  0.0225  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   clk_sel  mode_a  slow      0.2467  0.0541  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  mode_a  typical   0.1354  0.0312  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  mode_a  fast      0.0894  0.0224  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  mode_b  slow      0.2467  0.0541  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  mode_b  typical   0.1354  0.0312  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  mode_b  fast      0.0894  0.0224  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  shift   slow      0.2467  0.0541  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  shift   typical   0.1354  0.0312  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   clk_sel  shift   fast      0.0894  0.0224  u_clock_root.u_vid_select.stage1$_DFF_NN0_/D
+#   rst_n    mode_a  slow      2.4094  0.0455  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   rst_n    mode_a  typical   1.3817  0.0257  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   rst_n    mode_a  fast      0.9144  0.0183  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   rst_n    mode_b  slow      2.4094  0.0455  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   rst_n    mode_b  typical   1.3817  0.0257  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
+#   rst_n    mode_b  fast      0.9144  0.0183  u_core_reset.u_sync.q$_DFF_PN0_/RESET_B
 array set pamba_fbc_internal_delay {
-    clk_sel,mode_a,slow      0.2419
-    clk_sel,mode_a,typical   0.1324
-    clk_sel,mode_a,fast      0.0876
-    clk_sel,mode_b,slow      0.2419
-    clk_sel,mode_b,typical   0.1324
-    clk_sel,mode_b,fast      0.0876
-    clk_sel,shift,slow       0.2419
-    clk_sel,shift,typical    0.1324
-    clk_sel,shift,fast       0.0876
-    rst_n,mode_a,slow        2.3280
-    rst_n,mode_a,typical     1.3448
-    rst_n,mode_a,fast        0.8919
-    rst_n,mode_b,slow        2.3280
-    rst_n,mode_b,typical     1.3448
-    rst_n,mode_b,fast        0.8919
+    clk_sel,mode_a,slow      0.2467
+    clk_sel,mode_a,typical   0.1354
+    clk_sel,mode_a,fast      0.0894
+    clk_sel,mode_b,slow      0.2467
+    clk_sel,mode_b,typical   0.1354
+    clk_sel,mode_b,fast      0.0894
+    clk_sel,shift,slow       0.2467
+    clk_sel,shift,typical    0.1354
+    clk_sel,shift,fast       0.0894
+    rst_n,mode_a,slow        2.4094
+    rst_n,mode_a,typical     1.3817
+    rst_n,mode_a,fast        0.9144
+    rst_n,mode_b,slow        2.4094
+    rst_n,mode_b,typical     1.3817
+    rst_n,mode_b,fast        0.9144
 }
 
 set pamba_fbc_async_modes   {mode_a mode_b shift}

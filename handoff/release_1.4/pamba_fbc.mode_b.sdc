@@ -9,9 +9,9 @@ if {![info exists pamba_fbc_corner]} {
     error "pamba_fbc.mode_b.sdc: set pamba_fbc_corner to slow, typical or fast first"
 }
 set pamba_fbc_reference_pins {
-    slow     {g_lane[2].u_lane.tile_store[978]$_DFF_P_/CLK}
-    typical  {u_verify.g_slice[3].u_slice.held[88]$_DFF_P_/CLK}
-    fast     {g_lane[0].u_lane.code_buffer[813]$_DFF_P_/CLK}
+    slow     {g_lane[0].u_lane.code_buffer[472]$_DFF_P_/CLK}
+    typical  {u_commit.accumulator[90]$_DFF_P_/CLK}
+    fast     {g_lane[1].u_lane.tile_store[137]$_DFF_P_/CLK}
 }
 if {![dict exists $pamba_fbc_reference_pins $pamba_fbc_corner]} {
     error "pamba_fbc.mode_b.sdc: no corner $pamba_fbc_corner, set pamba_fbc_corner to slow, typical or fast"
@@ -718,6 +718,17 @@ set_max_delay -ignore_clock_latency\
     -from [get_cells {u_mode_control.hold_sel$_DFFE_PP0P_}]\
     -to [list [get_pins {u_clock_root.u_sys_hold.stage1$_DFF_NN0_/D}]\
            [get_pins {u_clock_root.u_vid_hold.stage1$_DFF_NN0_/D}]] 9.2590
+# The core's start-up level leaves the core and is synchronized on the falling edges of
+# sys_clk and vid_clk
+set_max_delay -ignore_clock_latency\
+    -from [get_cells {u_mode_control.started$_DFFE_PP0P_}]\
+    -to [list [get_pins {u_clock_root.u_sys_started.stage1$_DFF_NN0_/D}]\
+           [get_pins {u_clock_root.u_vid_started.stage1$_DFF_NN0_/D}]] 9.2590
+# target_sel leaves the core and is synchronized on the falling edges of sys_clk and vid_clk
+set_max_delay -ignore_clock_latency\
+    -from [get_cells {u_mode_control.target_sel$_DFFE_PP0P_}]\
+    -to [list [get_pins {u_clock_root.u_sys_target.stage1$_DFF_NN1_/D}]\
+           [get_pins {u_clock_root.u_vid_target.stage1$_DFF_NN0_/D}]] 9.2590
 # clk_sel changes at any time and reaches only the first stages of three synchronizers
 # (sys_clk and vid_clk sides of the clock root, and the core's mode control), so its wire
 # delay is bounded instead of timed against a clock.
@@ -747,6 +758,21 @@ set_false_path -hold\
     -from [get_cells {u_mode_control.hold_sel$_DFFE_PP0P_}]\
     -to [list [get_pins {u_clock_root.u_sys_hold.stage1$_DFF_NN0_/D}]\
            [get_pins {u_clock_root.u_vid_hold.stage1$_DFF_NN0_/D}]]
+# The start-up level rises once, 8 core_clk cycles into the first hold and 7 before a switch
+# can lower hold_sel, and holds until reset. A side that runs sees it while its enable
+# holds, so its synchronizers take no hold check. Checked by the switch testbench in make
+# sim-layout, switch-sim-slow and switch-sim-fast.
+set_false_path -hold\
+    -from [get_cells {u_mode_control.started$_DFFE_PP0P_}]\
+    -to [list [get_pins {u_clock_root.u_sys_started.stage1$_DFF_NN0_/D}]\
+           [get_pins {u_clock_root.u_vid_started.stage1$_DFF_NN0_/D}]]
+# target_sel holds for at least 16 core_clk cycles after each change, so its synchronizers
+# take no hold check. Checked by the switch testbench in make sim-layout,
+# switch-sim-slow and switch-sim-fast.
+set_false_path -hold\
+    -from [get_cells {u_mode_control.target_sel$_DFFE_PP0P_}]\
+    -to [list [get_pins {u_clock_root.u_sys_target.stage1$_DFF_NN1_/D}]\
+           [get_pins {u_clock_root.u_vid_target.stage1$_DFF_NN0_/D}]]
 # clk_sel is asynchronous and reaches only synchronizer first stages, so it takes no hold check
 # rst_n asserts asynchronously and its release is synchronized, so it takes no hold or
 # removal check
