@@ -178,7 +178,10 @@ SIGNOFF_AFTER  := check-constraints test-constraints-check test-constraints-chec
 
 .PHONY: signoff-base signoff-checks signoff-after
 
-signoff: flow-parasitics
+# The layout starts from the base's netlist, so the synthesized netlist of
+# rtl/, which the sign-off's equivalence and the switch runs' bad inputs
+# read, is made here
+signoff: flow-parasitics synth
 	$(MAKE) handoff HANDOFF_CHECKS=
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
