@@ -26,8 +26,11 @@ release 1.2 gave P1 to P5. Release 1.2 was read again as an integrator
 reads a hand-off, which gave Q1 to Q8 for release 1.2.1. Q8 joins M3, M4, M6
 and M8 for a later base release. A change of ``clk_sel`` withdrawn during a
 switch hung release 1.2.1, and the plan of its repair, which lays the block
-out again as release 1.3, gave W1 to W5. Release 1.3 makes no other change,
-so M3, M4, M6, M8 and Q8 stay open. Testbench
+out again as release 1.3, gave W1 to W5. A switch with drain to a source
+stopped since reset, withdrawn a cycle after the change, hung release 1.3,
+and the plan of its repair, an ECO on the routed layout of release 1.3
+released as 1.4, gave X1 to X3. Neither release makes another change, so
+M3, M4, M6, M8 and Q8 stay open. Testbench
 runs are named by their ``+test=NAME`` argument, and the project's own
 scripts by their folder or file. The fix column gives the design as built, or the planned fix where a
 finding is open.
@@ -926,7 +929,8 @@ finding is open.
      - Medium
      - ``clk_sel`` and ``target_sel`` have two-stage synchronizers of their
        own on each side, and each side chooses between them behind the
-       synchronizers, on its own clock, from the first ``hold_sel`` it sees.
+       synchronizers, on its own clock, once it sees the core's ``started``
+       (X1).
      - The sign-off's crossing check, the netlist switch runs, run 019
    * - W4
      - Interface 6.3 stated the outcome of a withdrawal by the end of the
@@ -947,3 +951,44 @@ finding is open.
        loads that move the root's phases.
      - ``make clock-root-phase``, ``make clock-sink-phase``, the pulse
        steps, run 019
+   * - X1
+     - A side of the clock root marked the end of start-up at the first
+       ``hold_sel`` it saw. With ``drain_req`` and ``stat_drained`` at 1, a
+       source stopped since reset and started in the cycle of a change of
+       ``clk_sel`` or one before left its reset synchronizer after the core
+       had lowered ``hold_sel``. The side then followed ``clk_sel`` while the
+       core followed ``target_sel``, and a change withdrawn 1 to 3 cycles
+       later hung the switch with every port closed.
+     - High
+     - The mode control raises ``started`` 8 cycles into its first hold and
+       holds it until reset. Each side synchronizes it beside ``target_sel``
+       and follows ``target_sel`` once it sees it, however late its source
+       starts.
+     - ``switch`` and ``late_start`` (18 cases, six hang on release 1.3),
+       switches 17 and 18 of the netlist switch run, ``make
+       switch-sim-started-bad`` (synchronizers on ``hold_sel`` hang), run 020
+   * - X2
+     - Raised together with ``hold_sel`` at the end of start-up, ``started``
+       could reach a running side before the new ``target_sel`` while the
+       side still saw ``hold_sel`` low, and close the gate of the running
+       source.
+     - Medium
+     - ``started`` rises 8 cycles after ``hold_sel`` and 7 before a switch
+       can lower it, so a side that runs sees it while its enable holds. The
+       reason of its cut hold check says so.
+     - The netlist switch run's handshake check (``started`` changes once
+       after each reset, every level holds 16 cycles), the sign-off's
+       crossing check
+   * - X3
+     - Laid out again, the repaired RTL fell under the root's rows at ss and
+       tt (4.62413 and 4.62942 ns) and took the skew at ss from 0.355 to
+       0.365 ns. A first ECO that routed each touched net again moved the
+       root's register clock branch 0.46 um from ``core_clk``, and the low
+       phase at ss fell to 4.62399 ns.
+     - Medium
+     - Release 1.4 is release 1.3's routed layout with a scripted ECO in the
+       flow's ECO stage: five cells, nets that only gain a pin keep their
+       wires, and each side's OR stays with its output open. The port nets,
+       gates, combiner and tree above the leaves keep cells and wires.
+     - ``make clock-root-phase``, ``make clock-sink-phase``, the pulse
+       steps, ``make equiv-layout``, run 020

@@ -16,28 +16,31 @@ in scan shift. Its function, ports and protocols are specified in Pamba-FBC
 Specification and Pamba-FBC Interface, and these notes give only what the
 chip needs at the boundary.
 
-These notes are of release 1.3, whose clock root follows the core's
-committed target after start-up, so that a withdrawn change of ``clk_sel``
-cannot hang a switch, and which carries the memory-port rules of release
-1.2.1 in its RTL. It is laid out again with the flow, floorplan, outline and
-pins of release 1.1.1, so every wire and cell place is new and every timing
-arc of the views moves.
+These notes are of release 1.4, whose clock root follows the core's
+committed target once the core has left start-up, however late a stopped
+source starts, so that a withdrawn change of ``clk_sel`` cannot hang a
+switch. Its layout is release 1.3's routed layout with an ECO of five cells:
+the clock tree, the clock root's gates and combiner and the pins are those
+of release 1.3, and the arcs of the views move only by what the ECO's cells
+and wires give (section 8.1).
 
-Every measured figure below names the run that made it. Run 019 signed off
-the layout of release 1.3. Figures named by an earlier run are of an earlier
-layout and are given as such. Section 8 gives what changed for the chip in
-releases 1.3, 1.2.1, 1.2 and 1.1.1.
+Every measured figure below names the run that made it. Run 020 signed off
+the layout of release 1.4. Figures named by run 019 are of release 1.3's
+layout before the ECO, and figures named by an earlier run are of an
+earlier layout and are given as such. Section 8 gives what changed for the
+chip in releases 1.4, 1.3, 1.2.1, 1.2 and 1.1.1.
 
 2 Deliverables
 ==============
 
-The hand-off of release 1.3 is ``handoff/release_1.3/``, which holds the
+The hand-off of release 1.4 is ``handoff/release_1.4/``, which holds the
 abstract, the nine timing models and the constraints built from the routed
 layout. ``make handoff`` builds every view below from that layout into
 ``build/handoff/``, the GDS, netlists and parasitics included, and the
 sign-off compares the abstract, models and constraints with the committed
-ones. The views of release 1.2.1 stay in ``handoff/release_1.2.1/``. The two
-sets must not be mixed, since every arc moved with the new layout.
+ones. The views of release 1.3 stay in ``handoff/release_1.3/``. The two
+sets must not be mixed: the abstract is the same, but the models and
+constraints of release 1.4 carry the start-up level's paths and exceptions.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +105,8 @@ The model check compares input setup and hold, clock to output and the clock
 latency that each model carries, within 20 ps or 2% of the flat figure,
 whichever is larger, and the internal delays of the asynchronous inputs'
 fragment. It lists the path ends of ``clk_sel`` and ``rst_n`` in each mode
-with the fragment applied. The results on the release 1.3 layout are given
-below (run 019).
+with the fragment applied. The results on the release 1.4 layout are given
+below (run 020).
 
 ======  ====  ====================  ===========================
 Mode    Arcs  Worst difference, ss  Worst difference, tt and ff
@@ -175,9 +178,9 @@ conditions at the boundary:
   combiner, every leaf of the clock tree is a clock gate, and the balance
   reads both edges. The steady phases of ``core_clk`` from ``sys_clk`` at
   the combiner's output and the shortest phase at a register clock pin are
-  given below (``make check-clock`` on the layout of release 1.3, run 019,
-  read at 0.01 ps), with the shortest at a register of release 1.2.1 beside
-  them (run 018).
+  given below (``make check-clock`` on the layout of release 1.4, run 020,
+  read at 0.01 ps, equal to release 1.3's of run 019), with the shortest at
+  a register of release 1.2.1 beside them (run 018).
 
 ======  =========================  ======================  ===============================
 Corner  Root output, high / low    Shortest at a register  Shortest at a register, 1.2.1
@@ -187,16 +190,17 @@ tt      4.62950 / 4.62950 ns       4.59285 ns              4.59239 ns
 ff      4.62423 / 4.63477 ns       4.60294 ns              4.59976 ns
 ======  =========================  ======================  ===============================
 
-Without delays, the shortest ``core_clk`` pulse in 16 switches, two of them
-after withdrawn changes and two switches back, is 4.6295 ns against half a
+Without delays, the shortest ``core_clk`` pulse in 18 switches, three of
+them after withdrawn changes and three switches back, the last two to a
+``vid_clk`` started at the change, is 4.6295 ns against half a
 ``sys_clk`` period (4.6295 ns), including switches where an edge of one
 source falls within 0.5 ns of an edge of the other. With the layout's
 delays, the switch runs hold every switch phase to the steady phase of its
 source, and their shortest ``core_clk`` phase is 4.6245 ns at ss and at ff
-(run 019).
+(run 020).
 A phase under 4.6295 ns at the combiner's output, at a register or in a timed
 switch run is an open item of the release, given with its figure in
-Pamba-FBC Release Notes, sections 1.4 and 3.2.
+Pamba-FBC Release Notes, section 1.4.
 
 3.2 Reset
 ---------
@@ -416,7 +420,7 @@ Mode        Clock         ss          tt          ff
 
 Every output comes straight from a register, and no ready signal depends
 combinationally on a valid. The worst slack of the routed block of release
-1.3, from the sign-off report of run 019, and the worst slack at an input
+1.4, from the sign-off report of run 020, and the worst slack at an input
 and an output port against these budgets, from the constraints check of the
 same run, are given below.
 
@@ -424,14 +428,14 @@ same run, are given below.
 Mode    Setup, ss  Input setup, ss  Output setup, ss  Hold, ff
 ======  =========  ===============  ================  =========
 mode_a  +0.700 ns  +0.975 ns        +1.449 ns         +0.093 ns
-mode_b  +2.531 ns  +3.377 ns        +3.433 ns         +0.093 ns
-shift   +5.782 ns  +8.652 ns        +16.099 ns        +0.093 ns
+mode_b  +2.518 ns  +3.377 ns        +3.433 ns         +0.093 ns
+shift   +5.779 ns  +8.653 ns        +16.099 ns        +0.093 ns
 ======  =========  ===============  ================  =========
 
 The worst input setup in modes A and B is at ``m_axi_wready``, and in
 ``shift`` at ``clk_sel``, whose bound there is the one-period bound of
-section 4.3. The paths behind the worst slacks are named in the record of
-run 019. In ``shift`` the input setup includes ``rst_n``, which is a
+section 4.3. The paths behind the worst slacks are named in the records of
+runs 019 and 020. In ``shift`` the input setup includes ``rst_n``, which is a
 ``scan_clk`` input there (section 4.3). In release 1.0.1 the worst setup slack of ``shift`` was
 the one-period bound of ``rst_n``, which ``shift`` no longer has.
 
@@ -454,15 +458,15 @@ constraints drive it, so the first cells see a real transition. The chip sets
 sources the file, which stops with an error where one of them is missing or
 unknown. OpenSTA warns that the model pin is no valid endpoint, since the model
 has no arc there, and still ends the bound at the pin. The internal delays of
-the fragment handed off with release 1.3 are given below. ``clk_sel`` ends at
+the fragment handed off with release 1.4 are given below. ``clk_sel`` ends at
 the ``vid_clk`` side's select synchronizer, and ``rst_n`` at the core reset
 synchronizer, behind its two delay cells.
 
 ========================  ==========  ==========  ==========
 Pin and modes             ss          tt          ff
 ========================  ==========  ==========  ==========
-``clk_sel``, every mode   0.2466 ns   0.1354 ns   0.0894 ns
-``rst_n``, modes A and B  2.4086 ns   1.3813 ns   0.9141 ns
+``clk_sel``, every mode   0.2467 ns   0.1354 ns   0.0894 ns
+``rst_n``, modes A and B  2.4094 ns   1.3817 ns   0.9144 ns
 ========================  ==========  ==========  ==========
 
 In test mode ``rst_n`` acts on the core flops directly. In ``shift`` it is
@@ -474,7 +478,7 @@ core's, so the recovery and removal arcs of the ``sys_clk`` and ``vid_clk``
 synchronizers, whose gates ``test_mode`` closes, are disabled in that mode
 only. The core's synchronizer runs on ``scan_clk`` in ``shift`` and its reset
 pins are timed, each behind two delay cells that meet removal. On
-the routed layout of run 019 ``rst_n`` keeps +15.74 ns of
+the routed layout of run 020 ``rst_n`` keeps +15.74 ns of
 recovery slack at the core flops at ss and +0.40 ns of removal slack at ff,
 at the core synchronizer (``make check-constraints``). ``test_mode`` is static and has no arc. ``scan_en`` and ``scan_clk`` have
 no arc in the models of modes A and B, where case analysis holds them.
@@ -485,7 +489,7 @@ no arc in the models of modes A and B, where case analysis holds them.
 The tree of each neighbouring block is balanced against the latency below,
 not against the 4.0 ns cap. The clock latency check measured the late arrival
 at every register and SRAM clock pin with the 5% late derate, each mode and
-corner on its own extracted parasitics (run 019). The check reports the clock
+corner on its own extracted parasitics (run 020). The check reports the clock
 pins of the clock gates apart from the registers. The cap binds in modes A and
 B, and skew within ``core_clk`` is limited to 0.6 ns in every mode.
 
@@ -528,8 +532,8 @@ edge.
 ------------------
 
 The power of the block on the testbench's workload is given below for the
-release 1.3 layout at the typical and fast corners, from ``make report-power``
-on the release build (run 019), with the totals of release 1.0.1 (run 008)
+release 1.4 layout at the typical and fast corners, from ``make report-power``
+on the release build (run 020), with the totals of release 1.0.1 (run 008)
 beneath. The activity is that of the release sign-off's power check, a
 gate-level simulation of the workload test in mode A at 108 MHz on the
 release netlist. Mode B was not simulated. It carries the same work in every
@@ -558,7 +562,7 @@ Clock tree and clock root        43.7       30.0       49.8       34.2
 Clock gates                      44.6       30.7       54.3       37.3
 Registers                        54.9       37.7       63.4       43.6
 Other logic                      30.2       20.7       32.9       22.7
-Total                            314.3      243.6      365.7      283.8
+Total                            314.3      243.6      365.8      283.8
 Supply current                   174.6 mA   135.4 mA   187.6 mA   145.5 mA
 Total, release 1.0.1             432.2      325.1      499.3      376.1
 Supply current, release 1.0.1    240.1 mA   180.6 mA   256.0 mA   192.9 mA
@@ -571,8 +575,8 @@ the feed points of section 6.1.
 
 Static IR drop on each rail is limited to 3% of 1.8 V, which is 54 mV. The
 block is flat, so it owns the whole of that share, from its feed points to its
-cells and macros. At the mode A typical power of the release 1.3 layout
-(314.3 mW), run 019 measured 13.2 mV (0.73%) on ``VPWR`` and on ``VGND``. Release 1.0.1 gave 19.0 mV on ``VPWR`` at 432.1 mW. The drop was not
+cells and macros. At the mode A typical power of the release 1.4 layout
+(314.3 mW), run 020 measured 13.2 mV (0.73%) on ``VPWR`` and on ``VGND``. Release 1.0.1 gave 19.0 mV on ``VPWR`` at 432.1 mW. The drop was not
 analysed at the fast corner's current. The drop of the chip grid up to the
 feed points adds to it and must be budgeted at the chip level.
 
@@ -601,9 +605,9 @@ be 0, and ``scan_in`` is ignored.
      - 25 MHz shift clock
 
 The chains are stitched by location after placement, and their order is
-written with the final views. The 16 chains hold 31,803
-registers, 1987 to 1988 each, and the scan shift simulation of the routed
-netlist passes all of them (run 019). Every core clock gate is open while
+written with the final views. The 16 chains hold 31,804
+registers, 1987 to 1989 each, and the scan shift simulation of the routed
+netlist passes all of them (run 020). Every core clock gate is open while
 ``scan_en`` is 1, so a shift clocks every register on the chains, and in
 capture each gate follows its own enable. The registers of the clock root and both stages of every synchronizer
 into the core are off the chains, and the SRAMs are not reached by scan. In
@@ -615,7 +619,36 @@ pulse.
 8 Changes
 =========
 
-8.1 Release 1.3
+8.1 Release 1.4
+---------------
+
+Release 1.4 keeps the ports, pins, their sides, spans and layers, the
+outline, the supply feed points, the clocks, the modes, the port budgets,
+the memory-port rules and the layout of release 1.3, with an ECO of five
+cells near the clock root and the mode control. For the chip:
+
+* A change of ``clk_sel`` withdrawn after the core has begun a switch gives
+  the switch and the switch back of Pamba-FBC Interface, section 6.3, also
+  when the new source was stopped until the change. Release 1.3 could hang
+  there until ``rst_n`` when that source started in the cycle of the change
+  or one cycle before, with ``drain_req`` and ``stat_drained`` at 1.
+* The conditions on the sources of section 3.1 are unchanged: both must run
+  from a change of ``clk_sel`` until ``stat_clock_sel`` equals it, also
+  through a switch back, and outside a switch the other source may stop.
+* The abstract of ``handoff/release_1.4/`` equals release 1.3's. The
+  models and constraints carry the paths of ``started`` and its bound and
+  cut hold check, and the chip takes them and
+  ``pamba_fbc.async_inputs.sdc`` of release 1.4 together. The internal delay
+  of ``rst_n`` at ss grows from 2.4086 to 2.4094 ns and that of ``clk_sel``
+  from 0.2466 to 0.2467 ns (section 4.3).
+* The clock latency of section 5, the port budgets of section 4.2 and the
+  clock figures of section 3.1 equal release 1.3's at the precision given
+  there; the latest register at ss is 0.02 ps later in mode A and 0.09 ps in
+  mode B (run 020).
+* Power in mode A at the typical corner is 314.3 mW and the largest current,
+  mode A's at the fast corner, 187.6 mA, as in release 1.3.
+
+8.2 Release 1.3
 ---------------
 
 Release 1.3 keeps the ports, pins, their sides, spans and layers, the
@@ -643,7 +676,7 @@ the views differs from release 1.2.1's, and the chip takes the views of
   the largest current, mode A's at the fast corner, is 187.6 mA, against
   185.8 mA.
 
-8.2 Release 1.2.1
+8.3 Release 1.2.1
 -----------------
 
 Release 1.2.1 keeps the logic of release 1.2 and the pins, their sides, spans
@@ -673,7 +706,7 @@ hold margin. The ``m_axi_bvalid`` and ``m_axi_bready`` arcs are within
 0.74 ns. The models, the abstract and the constraints of
 ``handoff/release_1.2.1/`` replace those of release 1.2 together.
 
-8.3 Release 1.2
+8.4 Release 1.2
 ---------------
 
 Release 1.2 keeps the pins, their sides, spans and layers, the outline, the
@@ -699,13 +732,13 @@ supply feed points, the clocks, the modes and the port budgets of release
   the neighbouring trees are balanced against the latencies of section 5 as
   before.
 
-8.4 Release 1.1.1
+8.5 Release 1.1.1
 -----------------
 
 The ports, their protocols, the outline, the pin sides and spans and the
 supply feed points were those of release 1.1, and the RTL was unchanged. What
 changed for the chip is listed below. The changes of release 1.1 from 1.0.1
-are given in Pamba-FBC Release Notes, section 4.1.
+are given in Pamba-FBC Release Notes, section 6.1.
 
 * The clock tree is built again, with the root driver beside the combiner
   and a part of the small leaf gates made larger. The latency in mode A at
@@ -733,9 +766,9 @@ The limitations below apply to every view and figure of the release.
   corners read it with a 10% derate, so every path into or out of an SRAM, in
   the block and in its models, is an estimate at those corners. Timed again
   with the macro scaled by the standard cells' own ratio between corners
-  (1.653 at ss, 0.681 at ff), the SRAM paths of the release 1.3 layout keep a
+  (1.653 at ss, 0.681 at ff), the SRAM paths of the release 1.4 layout keep a
   least setup margin of +2.331 ns and a least hold margin of
-  +0.171 ns (run 019), an analysis beside the sign-off.
+  +0.171 ns (run 020), an analysis beside the sign-off.
 * Power rests on the workload of the testbench in mode A and on the typical
   SRAM view. The mode B figure carries the same activity per ``core_clk``
   cycle at the lower frequency, and the SRAMs' share at ff is scaled from

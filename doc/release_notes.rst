@@ -6,17 +6,106 @@
 Pamba-FBC Release Notes
 ==========================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 repairs a hang of release 1.3 in a switch with drain to a source
+that had been stopped since reset, when the change of ``clk_sel`` was
+withdrawn a few cycles after it. The repair is an ECO on the routed layout of
+release 1.3, which the flow builds again from release 1.3's sources, so the
+clock tree, the clock root's gates and combiner and their wires are those of
+release 1.3, and the touched nets beside them only gain branches. Release 1.3 (section 2) is the previous release.
+
+1.1 Changes from release 1.3
+----------------------------
+
+The ports, the pins, the outline, the clocks, the modes, the port budgets and
+the memory-port rules are unchanged. The changes are listed below.
+
+* The mode control raises ``started`` 8 cycles into its first hold of
+  ``hold_sel`` and holds it until reset. Each side of the clock root
+  synchronizes it beside ``target_sel`` and follows ``target_sel`` once it
+  sees it, in place of the first ``hold_sel`` it saw. A side whose source
+  starts late then follows the core's target however late it starts, and a
+  change withdrawn after the core has begun a switch gives the switch and the
+  switch back of Pamba-FBC Interface, section 6.3, also to a source that was
+  stopped until the change (Specification, section 8.1).
+* ``started`` reaches its synchronizers with the bound and cut hold check of
+  the handshake, with its own reason, and joins the handshake's crossing
+  entry.
+* The testbench's ``switch`` run ends with 18 switches with drain to a
+  source stopped from before ``rst_n`` rises, started in the cycle of the
+  change or one or two cycles before it, each withdrawn 1 to 3 cycles after
+  the change; ``+test=late_start`` runs them alone. The netlist switch run
+  takes 18 switches, the last two to ``vid_clk`` started at the change, and
+  its handshake check watches ``started``.
+* The flow lays out release 1.3 from its own sources (``flow/base.patch``)
+  and its ECO stage's last script, ``flow/eco/start_level.tcl``, adds five
+  cells: ``started`` on the scan chain after ``hold_sel``, its decode and
+  hold OR, and a first stage ahead of each side's start-up register, which
+  becomes the second stage. Each side's OR of release 1.3 stays with its
+  output open. The scan chains hold 31,804 registers.
+* The views of release 1.4 are kept in ``handoff/release_1.4/``, and those
+  of release 1.3 in ``handoff/release_1.3/``. Those of release 1.2.1 are no
+  longer kept; commit 5612f6c builds them.
+
+1.2 Layout
+----------
+
+The flow rebuilds release 1.3's netlist and routed stages byte for byte from
+its own sources, and the ECO stage adds the five cells. Nets that only gain
+a pin keep their wires and the router adds the branches, so the root's
+phases 4.62421 / 4.62950 / 4.62423 ns, the registers' 4.56312 / 4.59285 /
+4.60294 ns at ss / tt / ff and the timed switch runs' 4.6245 ns at ss and ff
+equal release 1.3's, and the insertion at ss, 3.745 / 3.783 ns in modes A
+and B, and the skew, 0.355 / 0.236 / 0.172 ns, are equal at that precision
+(up to 0.09 ps longer in the fifth decimal). The routed netlist is proved
+equal to the RTL. Setup at ss is +0.700 / +2.518 / +5.779 ns in modes A, B
+and ``shift`` (+0.700 / +2.531 / +5.782 ns in release 1.3), and hold
++0.093 ns at ff. A new layout of the repaired RTL fell under the root's rows
+(4.62413 ns at ss, 4.62942 ns at tt) and raised the skew at ss to 0.365 ns,
+and a first form of the ECO that routed every touched net again lost 0.22 ps
+at ss; run 020 records both.
+
+1.3 Sign-off run
+----------------
+
+Release 1.4 is the commit whose message begins "Release 1.4". Its figures
+come from run 020, made from the built commit 779b514, from which the
+release commit differs in ``doc/``, ``runs/`` and ``README.md`` only.
+
+A clean checkout of 779b514 with an empty build folder ran ``make signoff
+SIGNOFF_ARGS=--record`` in an empty environment. It ended SIGNOFF PASS for
+``pamba_fbc`` (30 checks), the own checks closed with ``signoff: 17 passed,
+0 failed, 4 open`` and ``signoff: 4 passed, 0 failed, 0 open``, and the run
+exited with status 0 after 3432 s. The four open steps are the figure steps
+of the eight clock rows. The same checkout then ran ``signoff run
+signoff/pamba_fbc.toml --release``, which ended SIGNOFF PASS (31 checks,
+with the 17 recorded figures) and exited with status 0 after 2526 s. CI of
+779b514 passed 24 of 24 steps in 1281 s.
+
+1.4 Open items
+--------------
+
+Release 1.4 is not signed off. The eight clock figures stay open under their
+rows, each equal to its row: the timed switch runs at 4.6245 ns at ss and
+ff, the root's phases at 4.62421 / 4.62950 / 4.62423 ns and the registers'
+at 4.56312 / 4.59285 / 4.60294 ns, against half a ``sys_clk`` period
+(4.6295 ns). The fixes of the leaves, the clock-pin slew and the reset
+removal that the reviews of releases 1.1.1 and 1.2 ask for change the base
+layout and were not part of this release.
+
+2 Release 1.3
 =============
 
 Release 1.3 repairs the clock switch of release 1.2.1, which hung when a
 change of ``clk_sel`` was withdrawn after the core had begun the switch. The
 repair changes the RTL of the clock root and mode control, so the block is
 laid out again from release 1.2.1's RTL with ECO 1's logic in it and the
-flow, floorplan and constraints of release 1.1.1. Release 1.2.1 (section 2)
+flow, floorplan and constraints of release 1.1.1. Release 1.2.1 (section 3)
 is the previous release.
 
-1.1 Changes from release 1.2.1
+2.1 Changes from release 1.2.1
 ------------------------------
 
 The ports, the memory-port rules of release 1.2.1 and the start-up timing
@@ -55,7 +144,7 @@ are unchanged. The changes are listed below.
   of release 1.2.1 in ``handoff/release_1.2.1/``. Those of release 1.1.1
   served ECO 1 alone and are no longer kept; commit 5612f6c holds them.
 
-1.2 Layout
+2.2 Layout
 ----------
 
 The repaired RTL is laid out with the flow, floorplan and constraints of
@@ -69,7 +158,7 @@ repair, with a multiplexer ahead of the select synchronizers, fell under
 three rows by up to 0.1 ps and failed the sign-off's crossing check; run 019
 records it.
 
-1.3 Sign-off run
+2.3 Sign-off run
 ----------------
 
 Release 1.3 is the commit whose message begins "Release 1.3". Its figures
@@ -86,7 +175,7 @@ of the eight clock rows. The same checkout then ran ``signoff run signoff/pamba_
 figures) and exited with status 0 after 2325 s. CI of dd9bbb5 passed 24 of 24 steps in
 1580 s.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Release 1.3 is not signed off. The eight clock figures stay open under their
@@ -96,7 +185,7 @@ rows: the timed switch runs at 4.6245 ns at ss and ff, the root's phases at
 leaves, the clock-pin slew and the reset removal that the reviews of
 releases 1.1.1 and 1.2 ask for were not part of this release.
 
-2 Release 1.2.1
+3 Release 1.2.1
 ===============
 
 Release 1.2.1 is ECO 1 of release 1.2 made again on the same base, release
@@ -104,9 +193,9 @@ Release 1.2.1 is ECO 1 of release 1.2 made again on the same base, release
 1.1.1 that the integrator budgeted on, checks every kind of stray response,
 and gates the ECO's layout in CI. The RTL, the flow and the constraints of
 release 1.1.1 are unchanged and frozen, and ``make`` still builds that
-release as the base. Release 1.2 (section 3) is the previous release.
+release as the base. Release 1.2 (section 4) is the previous release.
 
-2.1 Changes from release 1.2
+3.1 Changes from release 1.2
 ----------------------------
 
 The logic, the ports, registers, clock gates, scan cells and SRAMs, the
@@ -123,7 +212,7 @@ listed below.
   load on the D net with its output open, since the patch removes no cell.
 * ``make eco-arc-compare`` compares every port arc of the ECO's timing
   models with release 1.1.1's and fails on a move over 50 ps. Every arc is
-  within it but those of ``m_axi_bresp`` (section 2.4).
+  within it but those of ``m_axi_bresp`` (section 3.4).
 * Pamba-FBC Interface, section 4.3, gives ``stat_error`` two cycles after a
   stray is taken and the rules of strays around reset. The ``switch`` run
   opens six parts with a reset each, and the first stray of each part is of
@@ -144,7 +233,7 @@ listed below.
 
 The ECO is recorded in run 018, and its scripts run at commit 5612f6c.
 
-2.2 ECO revision
+3.2 ECO revision
 ----------------
 
 ``eco/patch.tcl`` adds five cells to a copy of the base's final database,
@@ -159,7 +248,7 @@ beside ``error_pulse`` ORs it, with ``m_axi_bready``, into the old next value
 in the place of the hold buffer. Twelve nets change pins and are routed
 again on met1 to met3 while every other wire is held.
 
-2.3 Sign-off run
+3.3 Sign-off run
 ----------------
 
 Release 1.2.1 is the commit whose message begins "Release 1.2.1". Its
@@ -173,7 +262,7 @@ and ``goals`` among them). The own checks closed with ``signoff: 15 passed,
 0 failed, 4 open`` and ``eco: 15 passed, 0 failed, 4 open`` on the two
 layouts, ``eco: 7 passed, 2 failed, 0 open`` for the ECO's own steps, and
 ``4 passed, 0 failed, 0 open`` after each sign-off, and the run exited with
-status 2 after 7616 s. The two failed steps are those of section 2.4.
+status 2 after 7616 s. The two failed steps are those of section 3.4.
 
 The ECO added 5 cells, removed, resized and moved none, and routed 12 nets
 again, with no diode and no generated via; the goals allow 17, 0, 0, 0 and
@@ -182,7 +271,7 @@ The worst setup slack at ss is +0.844 / +2.502 / +6.353 ns in modes A, B and
 ``shift``, the base's, and the worst hold slack +0.084 ns at ff. Every port
 arc of the ECO's models is within 10 ps of release 1.1.1 but the
 ``m_axi_bresp`` arcs and three others under 20 ps (Pamba-FBC Integration
-Notes, section 8.2). The ``switch`` run took its six strays, each the first
+Notes, section 8.3). The ``switch`` run took its six strays, each the first
 after a reset and each setting ``stat_error`` two cycles after it was taken,
 and ``latency100`` reached a peak of 6 outstanding bursts. ``make
 eco-bench-base`` saw every stray kind's check and the six-burst limit fail
@@ -196,7 +285,7 @@ after 2668 s. ``signoff run signoff/pamba_fbc.toml --release`` then ended SIGNOF
 PASS (31 checks, with the 17 recorded figures) and exited with status 0
 after 2995 s.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Release 1.2.1 is not signed off. Two of the ECO's own steps fail.
@@ -213,20 +302,20 @@ Release 1.2.1 is not signed off. Two of the ECO's own steps fail.
   differ only with six bursts outstanding, and the proof finds no run that
   reaches that state.
 
-The eight clock figures of release 1.2 (section 3.5) stay open under their
+The eight clock figures of release 1.2 (section 4.5) stay open under their
 rows, since ECO 1 keeps the clock tree and its wiring.
 
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 of Pamba-FBC is release 1.1.1 with ECO 1, which changes two rules
 of the memory write port on the routed database of release 1.1.1. The RTL,
 the flow and the constraints of release 1.1.1 are unchanged and frozen, and
 ``make`` still builds that release as the base of the ECO. Release 1.1.1
-(section 3) is the previous release.
+(section 4) is the previous release.
 
-3.1 Changes from release 1.1.1
+4.1 Changes from release 1.1.1
 ------------------------------
 
 The ports, registers, clock gates, scan cells and SRAMs are those of release
@@ -260,7 +349,7 @@ below.
 The port rules are given in Pamba-FBC Interface, section 4.3. The ECO is
 recorded in run 017, and commit e333036 runs its scripts.
 
-3.2 ECO method
+4.2 ECO method
 --------------
 
 ``eco/rtl.patch`` and ``eco/tb.patch`` apply to a copy of ``rtl/`` and
@@ -283,7 +372,7 @@ the base's own final stage, with its fill and checks, and the base's
 extraction runs at every corner. ``make eco-equiv-layout`` proves the ECO's
 routed netlist equal to the patched RTL.
 
-3.3 Sign-off configuration
+4.3 Sign-off configuration
 --------------------------
 
 The ECO is signed off with ``signoff/pamba_fbc_eco1.toml`` (name
@@ -311,7 +400,7 @@ bursts open. ``make eco-bench-base`` runs the patched testbench on the base
 RTL and passes only when ``switch`` fails on the ``stat_error`` check and
 ``latency100`` on the six-burst limit.
 
-3.4 Sign-off run
+4.4 Sign-off run
 ----------------
 
 Release 1.2 is the commit whose message begins "Release 1.2". Its figures
@@ -327,7 +416,7 @@ The sign-off ended SIGNOFF PASS for ``pamba_fbc`` (30 checks) and for
 with ``signoff: 15 passed, 0 failed, 4 open`` and ``eco: 15 passed, 0
 failed, 4 open`` on the two layouts, ``eco: 6 passed, 0 failed, 0 open`` for
 the ECO's own steps, and ``4 passed, 0 failed, 0 open`` after each sign-off.
-The open steps are the figure steps of section 3.5.
+The open steps are the figure steps of section 4.5.
 
 The ECO added 3 cells, removed, resized and moved none, and routed 10 nets
 again, and the ``[frozen]`` check passed 10 of 10 items. Every clock figure
@@ -359,11 +448,11 @@ run signoff/pamba_fbc_eco1.toml --release`` ended SIGNOFF PASS (32 checks,
 with its 17 recorded figures, ``frozen`` and its goals) and exited with
 status 0 after 3115 s.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 Release 1.2 is not signed off. The clock figures that release 1.1.1 left
-open (section 3.2) stay open in release 1.2, each under its row of
+open (section 5.2) stay open in release 1.2, each under its row of
 ``signoff/pending``, since ECO 1 keeps the clock tree and its wiring. At the
 finer resolution the root's phase at tt, 4.62945 ns, is 0.05 ps short of
 4.6295 ns and has a row too, so eight figures are open: the timed switch
@@ -378,13 +467,13 @@ leaf ECO's choice at one corner, the clock-pin slew at tt and the hand-sized
 removal fix) wait for the next base release (Pamba-FBC Design Review,
 findings M3, M4 and M6).
 
-4 Release 1.1.1
+5 Release 1.1.1
 ===============
 
 Release 1.1.1 of Pamba-FBC is commit 7dfb74b of the repository. It differs
 from the built commit 144ffdc in ``doc/``, ``runs/`` and ``README.md``, which
 hold the records and documents of the release, in
-commit 21b968b, which changes only CI's case check (section 4.2), and in
+commit 21b968b, which changes only CI's case check (section 5.2), and in
 commit 35141f1, which adds a row to ``tools/README.rst``. A clean
 checkout of the built commit, built from an empty folder with
 ``make signoff SIGNOFF_ARGS=--record``, gave the routed block and its views,
@@ -398,12 +487,12 @@ with the 17 recorded figures) and exited with status 0. Both runs are recorded a
 016, and the clock work behind the release as run 015.
 
 Release 1.1.1 is not signed off, because seven figures of the project's own
-are open, each under its row (section 4.2). Every one of them is no worse
+are open, each under its row (section 5.2). Every one of them is no worse
 than the layout of run 013, which was the bar of this release, and the
 steady phase at the combiner's output meets half a ``sys_clk`` period at tt.
 Release 1.1 remained the previous release.
 
-4.1 Changes from release 1.1
+5.1 Changes from release 1.1
 ----------------------------
 
 Release 1.1.1 differs from release 1.1 (commit 1ba289f, built 3b6cceb) in the
@@ -439,11 +528,11 @@ outline are unchanged, and so are the RTL, the testbench and the case data.
   need.
 * The flow logs the tree's latest register clock pin at global route
   against a trial bar of 3.80 ns. The line is logged and is not a stop, and
-  the placement estimate was not calibrated (section 5.1).
+  the placement estimate was not calibrated (section 6.1).
   ``make report-clock-root`` sweeps the combiner's input stage with the
   phases at the registers and the insertion delay in mode B.
 
-4.2 Open items
+5.2 Open items
 --------------
 
 Each open item is a row of ``signoff/pending``, which holds the figure of the
@@ -477,7 +566,7 @@ of release 1.1 figures that the figure steps' bad input reads, since the
 case generator does not make it. Commit 21b968b leaves that folder out of the
 comparison; CI of a clean checkout of it passed 24 of 24 steps in 1312 s.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 of Pamba-FBC is commit 1ba289f of the repository. It
@@ -507,7 +596,7 @@ Release 1.1 gates the core's register groups, 300 latch clock gates for
 corner the block draws 312.7 mW, against 432.2 mW for release
 1.0.1 and a goal of 330 mW.
 
-5.1 Changes from release 1.0.1
+6.1 Changes from release 1.0.1
 ------------------------------
 
 Release 1.1 differs from release 1.0.1 (commit e41f351) in the items below.
@@ -564,7 +653,7 @@ unchanged on the gated RTL.
 * The equivalence check of the routed netlist has a second bad input, a gate
   next to an output register, which it must refute.
 
-5.2 Open items
+6.2 Open items
 --------------
 
 Each open item is a row of ``signoff/pending``. A row of the project's own
@@ -631,7 +720,7 @@ equiv-layout`` in the CI run of the built commit). The sign-off's ``rtl``
 check compares the routed netlist with the RTL, and its ``equiv`` check
 the routed netlist with the synthesized one.
 
-6 Release 1.0.1
+7 Release 1.0.1
 ===============
 
 Release 1.0.1 of Pamba-FBC is commit e41f351 of the repository. A clean
@@ -649,7 +738,7 @@ fail on this rule and pass every other check. Two of the project's own checks
 therefore failed, and by the rule of release 1.1 the block was not signed off
 on this release.
 
-6.1 Changes from release 1.0
+7.1 Changes from release 1.0
 ----------------------------
 
 Release 1.0 (commit 9e78205) lacked the items below. The timed switch run at
@@ -675,7 +764,7 @@ release run.
   handshake assertion, and every bad input of the project's own checks that
   CI leaves out.
 
-7 Views
+8 Views
 =======
 
 The release delivers the views below. The abstract, the nine timing models,
@@ -714,12 +803,12 @@ those of release 1.2.
 Each view is checked against its own routed layout as Pamba-FBC Integration
 Notes, section 2, describes.
 
-8 Main figures
+9 Main figures
 ==============
 
-The figures of release 1.3 (run 019) are given below beside those of
-release 1.1.1 (run 016), which the layout of release 1.2.1 repeats (run
-018) but for its port arcs. Sign-off figures are the sign-off report's own, and the power by group
+The figures of release 1.4 (run 020) are given below beside those of
+release 1.3 (run 019), whose layout release 1.4 keeps with the ECO of
+section 1. Sign-off figures are the sign-off report's own, and the power by group
 comes from ``make report-power`` on the same build.
 
 .. list-table::
@@ -728,47 +817,47 @@ comes from ``make report-power`` on the same build.
 
    * - Figure
      - Limit
-     - Release 1.1.1 and 1.2.1 (runs 016, 018)
      - Release 1.3 (run 019)
+     - Release 1.4 (run 020)
    * - Setup slack at ss, mode A / B / shift
      - 0 ns or more
-     - +0.844 / +2.502 / +6.353 ns
      - +0.700 / +2.531 / +5.782 ns
+     - +0.700 / +2.518 / +5.779 ns
    * - Hold slack at ff / ss, every mode
      - 0 ns or more
-     - +0.084 / +0.380 ns
+     - +0.093 / +0.412 ns
      - +0.093 / +0.412 ns
    * - Clock gate enables, setup at ss / hold at ff
      - 0 ns or more
-     - +2.502 (mode B, ``sys_clk`` gate), +2.573 (mode A, core gates) / +0.203 ns
      - +2.531 (mode B, ``sys_clk`` gate); met at ff in every mode
+     - +2.518 (mode B, ``sys_clk`` gate); met at ff in every mode
    * - Clock latency at ss, mode A, min / mean / max
      - 4.0 ns or less
-     - 3.375 / 3.558 / 3.762 ns
+     - 3.389 / 3.558 / 3.745 ns
      - 3.389 / 3.558 / 3.745 ns
    * - Clock latency at ss, mode B, min / mean / max
      - 4.0 ns or less
-     - 3.412 / 3.595 / 3.799 ns
+     - 3.427 / 3.596 / 3.783 ns
      - 3.427 / 3.596 / 3.783 ns
    * - Skew within ``core_clk``, ss / tt / ff
      - 0.6 ns or less
-     - 0.387 / 0.246 / 0.183 ns
+     - 0.355 / 0.236 / 0.172 ns
      - 0.355 / 0.236 / 0.172 ns
    * - Clock-pin slew at tt
      - 150 ps or less
-     - 148.5 ps
+     - 132.9 ps
      - 132.9 ps
    * - Shorter ``core_clk`` phase at the root's output, ss / tt / ff
      - 4.6295 ns or more
-     - 4.6239 (open) / 4.6295 / 4.6241 ns (open)
+     - 4.62421 / 4.62950 / 4.62423 ns (open)
      - 4.62421 / 4.62950 / 4.62423 ns (open)
    * - Shortest ``core_clk`` phase at a register, ss / tt / ff
      - 4.6295 ns or more (1.1: the 1.0.1 figure)
-     - 4.5597 / 4.5924 / 4.5998 ns (open)
+     - 4.56312 / 4.59285 / 4.60294 ns (open)
      - 4.56312 / 4.59285 / 4.60294 ns (open)
    * - Shortest ``core_clk`` phase of the timed switch runs, ss / ff
      - 4.6295 ns or more
-     - 4.6242 / 4.6243 ns (open)
+     - 4.6245 / 4.6245 ns (open)
      - 4.6245 / 4.6245 ns (open)
    * - Timing models, largest excess over the tolerance
      - 0 ps
@@ -776,39 +865,39 @@ comes from ``make report-power`` on the same build.
      - 0 ps
    * - Power, mode A, tt, sign-off
      - 330 mW or less (goal)
-     - 311.3 mW
+     - 314.3 mW
      - 314.3 mW
    * - Power, mode A / mode B, tt (workload)
      - reported
-     - 311.3 / 241.6 mW
+     - 314.3 / 243.6 mW
      - 314.3 / 243.6 mW
    * - Supply current, mode A / mode B, tt
      - reported
-     - 172.9 / 134.2 mA
+     - 174.6 / 135.4 mA
      - 174.6 / 135.4 mA
    * - Power and current, mode A / mode B, ff
      - reported
-     - 362.4 / 281.5 mW, 185.8 / 144.3 mA
      - 365.7 / 283.8 mW, 187.6 / 145.5 mA
+     - 365.8 / 283.8 mW, 187.6 / 145.5 mA
    * - Static drop, VPWR / VGND
      - 3% or less
-     - 0.72% / 0.72% (12.9 / 12.9 mV)
+     - 0.73% / 0.73% (13.2 / 13.2 mV)
      - 0.73% / 0.73% (13.2 / 13.2 mV)
    * - Clock gates in the tree
      - reported
-     - 7,373 on 347 taps
+     - 7,613 on 355 taps
      - 7,613 on 355 taps
    * - Synthesized cells
      - 152,000 or fewer
-     - 75,871
      - 75,694
+     - 75,962 (the layout: release 1.3's netlist, 75,694, and the ECO's five)
    * - Cell area, sign-off, and final utilization
      - reported
-     - 1,531,043 um2, 60.5%
      - 1,542,534 um2, 60.7%
+     - 1,542,632 um2, 60.7%
    * - Coverage, lines / branches
      - 90% or more
-     - 99.8% / 98.8%
+     - 99.8% / 98.9%
      - 99.8% / 98.9%
    * - Mutants caught, all / control
      - 26 of 30 / 14 of 20
@@ -822,7 +911,7 @@ comes from ``make report-power`` on the same build.
 The two mutant survivors and the reason neither can change an output are given in Pamba-FBC
 Specification, section 15.1.
 
-9 Integration
+10 Integration
 =============
 
 The chip must balance its clock tree against the measured latency of Pamba-FBC
@@ -841,7 +930,7 @@ for at least 1 ns, and keep both sources running from a change of ``clk_sel``
 until ``stat_clock_sel`` equals it. Section 8 of those notes lists what
 changed for the chip in releases 1.3, 1.2.1, 1.2 and 1.1.1.
 
-10 Open items and limitations
+11 Open items and limitations
 =============================
 
 The items of section 1.4 are open. The limitations below apply.

@@ -503,8 +503,8 @@ input at its natural load (``make report-clock-root``, run 015). No variant
 was at least as good as ``clkinv_2`` on ``A`` at all three corners, so the
 root keeps it. The steady phases from ``sys_clk`` at the combiner's output and
 the shortest at a register clock pin are given below for the layout of run
-013, release 1.1, release 1.1.1 and release 1.3 (``make check-clock``, runs
-013, 011, 016 and 019).
+013, release 1.1, release 1.1.1 and release 1.3, which release 1.4 keeps
+with equal figures (``make check-clock``, runs 013, 011, 016, 019 and 020).
 
 ======  ==================  ==================  ==================  ==================
 Corner  Run 013             Release 1.1         Release 1.1.1       Release 1.3
@@ -521,10 +521,10 @@ to half a ``sys_clk`` period. A phase under it is open, with a row in
 reached, and may not fall under that row. The rows may not fall under the
 layout of run 013. Those figures are the bars of the figure steps, which
 read them from ``checks/figure_bars.tsv`` with the bars of the timed switch
-runs (4.6049 ns at ss and 4.6240 ns at ff). On the layout of release 1.3 the
-combiner's output at tt meets the rule only within the clock check's
-0.01 ps resolution, and every phase and the timed switch runs at ss and ff
-are open, each at its row.
+runs (4.6049 ns at ss and 4.6240 ns at ff). On the layout of releases 1.3
+and 1.4 the combiner's output at tt meets the rule only within the clock
+check's 0.01 ps resolution, and every phase and the timed switch runs at ss
+and ff are open, each at its row.
 
 Each of the ``sys_clk`` and ``vid_clk`` domains has falling-edge registers,
 reset by the domain's own reset synchronizer:
@@ -535,22 +535,28 @@ reset by the domain's own reset synchronizer:
   it has sampled them,
 * ``hold_X``, a two-stage synchronizer of the core's ``hold_sel``,
 * ``other_X``, a two-stage synchronizer of the other domain's enable,
-* ``started_X``, which is set when ``hold_X`` is first 1 and is held until
-  reset,
+* ``started_X``, a two-stage synchronizer of the core's ``started``,
 * ``en_X``, which keeps its value while ``hold_X`` is 1 and otherwise becomes
   ``want_X & ~other_X``, with ``want_sys = ~choice_sys`` and
   ``want_vid = choice_vid``, where ``choice_X`` is ``target_X`` once
   ``started_X`` is 1 and ``sel_X`` before.
 
-Each side follows ``clk_sel`` through start-up, when the core has no clock,
-and the core's committed ``target_sel`` from the end of start-up, when it
-first sees ``hold_sel`` high. The core and the root therefore act on one
-decision, and a switch that the core has begun always completes, however
-``clk_sel`` moves. Each of the two is synchronized on its own and the choice
-is made behind the synchronizers on the side's own clock, so no logic joins
-two asynchronous signals ahead of a first stage. ``target_sel`` is loaded
-with the running source at the end of start-up, together with the rise of
-``hold_sel``, so the choice changes while ``en_X`` is held.
+The mode control raises ``started`` when ``hold_sel`` has been high for 8
+cycles after start-up, and holds it until reset. Each side follows
+``clk_sel`` through start-up, when the core has no clock, and the core's
+committed ``target_sel`` once it sees ``started``. A side whose source has
+been stopped since reset takes its first samples of ``started``,
+``target_sel`` and ``hold_sel`` together once its reset synchronizer lets it
+go, so it follows ``target_sel`` however late its source starts and whatever
+``hold_sel`` is then. The core and the root therefore act on one decision,
+and a switch that the core has begun always completes, however ``clk_sel``
+moves. Each input is synchronized on its own and the choice is made behind
+the synchronizers on the side's own clock, so no logic joins two
+asynchronous signals ahead of a first stage. ``target_sel`` is loaded with
+the running source at the end of start-up, together with the rise of
+``hold_sel``, and ``started`` rises 8 cycles later and 7 cycles before a
+switch can lower ``hold_sel``, so a side that runs sees the choice change
+while ``en_X`` is held.
 
 A gate's enable is ``en_X & ~test_mode``, and the scan gate's enable is
 ``test_mode``. The core receives ``en_sys`` and ``en_vid`` through two-stage
@@ -875,9 +881,9 @@ Hold into a macro at ff keeps +0.202 ns, and would fail only if the macro's
 true hold time at ff exceeded +0.164 ns. The block needs no change for either
 figure, but they rest on the standard cells' ratio and not on a view of the
 macro at those corners. Those figures are of the release 1.0 layout. The
-analysis is now a step of ``make signoff``, and on the release 1.3 layout its
+analysis is now a step of ``make signoff``, and on the release 1.4 layout its
 least setup margin is +2.331 ns and its least hold margin
-+0.171 ns, with the cells' ratio of 1.653 at ss and 0.681 at ff (run 019).
++0.171 ns, with the cells' ratio of 1.653 at ss and 0.681 at ff (run 020).
 
 11.5 Clock gating
 -----------------
@@ -1207,10 +1213,10 @@ ECO stage therefore measures every ``sdlclkp_2`` leaf on the routed layout's
 own extraction at tt and makes those that lag by more than 10 ps
 ``sdlclkp_4`` (88 of 635 on the release layout).
 
-The tree of the release 1.3 layout holds 7,613 clock gates on 355 taps. In
-mode A at ss its insertion delay is 3.745 ns
+The tree of the release 1.3 layout, which release 1.4 keeps, holds 7,613
+clock gates on 355 taps. In mode A at ss its insertion delay is 3.745 ns
 (minimum 3.389 ns, mean 3.558 ns), in mode B 3.783 ns, and the skew 0.355,
-0.236 and 0.172 ns at ss, tt and ff (``make check-clock``, run 019).
+0.236 and 0.172 ns at ss, tt and ff (``make check-clock``, run 020).
 
 At global route the flow logs the latest register clock pin of the tree
 against a trial bar of 3.80 ns. The line is logged and is not a stop, since
@@ -1251,9 +1257,9 @@ every edge. Release 1.1 therefore gates the core's register groups (section
 the sign-off configuration and not a locked limit.
 
 The power measured on the testbench's workload is given below for the release
-1.3 layout at the typical corner (``tt_025C_1v80``, 1.80 V) and the fast corner
+1.4 layout at the typical corner (``tt_025C_1v80``, 1.80 V) and the fast corner
 (``ff_n40C_1v95``, 1.95 V, -40 C), from ``make report-power`` on the release
-build (run 019), beside the figures of the 1.0.1 layout (run 008). The
+build (run 020), beside the figures of the 1.0.1 layout (run 008). The
 activity comes from the same build's sign-off, a gate-level simulation of the
 workload test in mode A at 108 MHz. Mode B was not simulated. Its figures are
 scaled from the mode A workload, with the same work in every ``core_clk``
@@ -1293,7 +1299,7 @@ Clock gates                      54.3         0.0            37.3         0.0
 Registers                        63.4         203.2          43.6         140.0
 Registers, at their clock pins   53.8         188.1          37.0         129.6
 Other logic                      32.9         37.1           22.7         25.5
-Total                            365.7        499.3          283.8        376.1
+Total                            365.8        499.3          283.8        376.1
 Supply current                   187.6 mA     256.0 mA       145.5 mA     192.9 mA
 ===============================  ===========  =============  ===========  =============
 
@@ -1302,13 +1308,13 @@ view's figure at 1.8 V with its dynamic power and the 8 mW allowance scaled by
 (1.95 / 1.8)^2, and it is an estimate. The current of mode A at the fast
 corner, 187.6 mA, is the largest of the four. Mode B draws 25.1% less than
 release 1.0.1 at the typical corner and 24.5% less at the fast corner. The
-sign-off's own figure for mode A at the typical corner is 314.3 mW (run 019),
+sign-off's own figure for mode A at the typical corner is 314.3 mW (run 020),
 against 432.1 mW for release 1.0.1 (run 010) and the goal of 330 mW.
 
 Static drop must be 3% or less on each rail, which is 54 mV. The block is one
 level, so the whole limit applies to its own grid from the feed points. At the
-mode A typical power of the release 1.3 layout the sign-off measured
-13.2 mV (0.73%) on ``VPWR`` and on ``VGND`` (run 019), against 19.0 mV (1.06%) on
+mode A typical power of the release 1.4 layout the sign-off measured
+13.2 mV (0.73%) on ``VPWR`` and on ``VGND`` (run 020), against 19.0 mV (1.06%) on
 ``VPWR`` at 432.1 mW on the 1.0.1 layout (run 010). The drop was not analysed
 at the fast corner's current. The macro figures rest on the typical-only views
 and are estimates.
@@ -1419,7 +1425,8 @@ selected by ``+test=NAME`` and are listed below.
        mid-tile, at a tile boundary and with bursts outstanding, one switch
        by ``clk_sel`` alone, drains without a switch on either clock, a reset
        with ``clk_sel`` = 1, and one stray response of each kind below. It
-       ends with the withdrawals of the ``withdraw`` run.
+       ends with the withdrawals of the ``withdraw`` run and the 18 switches
+       to a stopped source that ``+test=late_start`` runs alone.
    * - ``withdraw``
      - The 36 withdrawn changes of ``clk_sel`` alone, also run at the end of
        ``switch``, so that the sign-off's twelve runs include them
@@ -1450,6 +1457,17 @@ either a drain without a switch or a switch and a switch back, with
 edge of the source that ``clk_sel`` names, ``stat_clock_sel`` equal to
 ``clk_sel``, and a one-tile frame checked word by word.
 
+The switches to a stopped source, also run alone with ``+test=late_start``,
+are 18 switches with ``drain_req`` at 1 and ``stat_drained`` at 1, each from a
+reset of its own with the new source held low from before ``rst_n`` rises: from
+``sys_clk`` with ``vid_clk`` stopped and from ``vid_clk`` with ``sys_clk``
+stopped, the stopped source started in the cycle of the change of
+``clk_sel`` or one or two cycles before it, and the change withdrawn 1, 2 or 3
+cycles after it. Each must give the switch and the switch back of Interface
+6.3 with e = c, end with ``stat_clock_sel`` equal to ``clk_sel``, open the
+ports at a rising edge of that source once ``drain_req`` falls, and pass a
+frame checked word by word.
+
 The first stray response after each reset of ``switch`` is of one kind,
 given below, and the run fails if it is of another or never comes. Each must
 leave ``stat_error`` low in the cycle after it is taken and high in the
@@ -1473,12 +1491,15 @@ run's peak. ``latency100``, the run that opens the most, must reach exactly
 The project's own scripts cover the rest:
 
 * ``tests/switch`` simulates the synthesized and the routed netlist through
-  16 clock switches under traffic, with ``drain_req`` and by ``clk_sel``
+  18 clock switches under traffic, with ``drain_req`` and by ``clk_sel``
   alone. Two of them follow changes of ``clk_sel`` withdrawn after the core
   has begun the switch, 5 cycles after the change from ``sys_clk`` and 8
   from ``vid_clk``, and two are the switches back, and one change withdrawn
   after 4 cycles under traffic must give a drain without a switch, with
-  ``hold_sel`` and ``stat_clock_sel`` still. Eight switches are placed where an edge of one source falls within
+  ``hold_sel`` and ``stat_clock_sel`` still. The last two follow a reset with
+  ``vid_clk`` stopped: with ``drain_req`` at 1 and ``stat_drained`` at 1,
+  ``vid_clk`` starts in the cycle of a change of ``clk_sel`` that is withdrawn
+  a cycle later, and the block switches to ``vid_clk`` and back. Eight switches are placed where an edge of one source falls within
   0.5 ns of an edge of the other, one for each order of the two edges at the
   gate closing and at ``hold_sel``, from either source. A switch placed at the
   gate closing assumes the closing last seen on its old source, and the
@@ -1487,16 +1508,17 @@ The project's own scripts cover the rest:
   gate closed, and fails on a closing outside the two edges of section 8.1, on
   any ``core_clk`` phase shorter than half a ``sys_clk`` period (4.6295 ns)
   and on any switch phase shorter than the steady phase of its source. It also
-  asserts that ``hold_sel``, ``target_sel``, ``sys_enable`` and
+  asserts that ``hold_sel``, ``target_sel``, ``started``, ``sys_enable`` and
   ``vid_enable``, whose hold checks into their synchronizers the constraints
   cut, each hold for at least 16 ``core_clk``
   cycles after every change (the shortest seen is 16, ``hold_sel`` before a
-  switch back). Source clocks whose edges never come within 2 ns of each
+  switch back), and that ``started`` changes once after each reset. Source clocks whose edges never come within 2 ns of each
   other must fail its coverage, a run that asks for 17 cycles of hold must
   fail, and so must a netlist with four stages in the ``sys_clk`` side's
   ``hold_sel`` synchronizer, whose gate closes 4.5 cycles after ``hold_sel``
-  falls, and a netlist whose target synchronizers take ``clk_sel``, which
-  hangs at the first late withdrawal.
+  falls, a netlist whose target synchronizers take ``clk_sel``, which
+  hangs at the first late withdrawal, and a netlist whose ``started``
+  synchronizers take ``hold_sel``, which hangs there too.
 * The same bench also runs the routed netlist with the layout's delays, written
   as SDF by the timing tool from the extracted parasitics of the slow or the
   fast corner. The SRAM models then give read data after the derated read arc
@@ -1519,8 +1541,8 @@ The project's own scripts cover the rest:
   ``vid_clk``. The models then drive the inputs half a period after the core
   clock edge, which leaves the block less time than its input budget. The
   handshake assertion runs in these runs too, and a run in which it checks
-  fewer than 32 changes fails. On the release 1.3 layout the shortest
-  ``core_clk`` phase is 4.6245 ns at ss and at ff (run 019). The SRAM read delay of these runs
+  fewer than 32 changes fails. On the release 1.4 layout the shortest
+  ``core_clk`` phase is 4.6245 ns at ss and at ff (run 020). The SRAM read delay of these runs
   is the typical arc with the 10% derate, not the ratio of section 11.4.
 * ``tests/scan`` shifts patterns through all 16 chains of the stitched
   netlist.
@@ -1580,21 +1602,23 @@ handling for this, because its only unknowns are the unused default arms of
 if and else-if chains and the verify FIFO read past its last entry, which
 ``fbc_verify`` forces to zero. Glitches and clock-domain crossings are outside
 this proof. Two routed netlists with one gate changed must each fail it: the
-first NAND2 in file order, which on the release layout feeds a lane coder's
-state and ends the search with no answer, and the first NAND2 within three
-levels of an output register, which the proof must refute with a trace. The
-routed netlist of the release 1.3 layout gave no difference at any of its
-1740 compare points, with the tree's 5,725 gate copies folded into the 300
-RTL gates and its 1,588 tied-high leaves made wires (``make equiv-layout`` in
-the CI run of the built commit dd9bbb5).
+first NAND2 in file order, whose change reaches a port only many cycles
+later, so that the search may end with no answer, and the first NAND2 within
+three levels of an output register, which the proof must refute with a
+trace. The routed netlist of the release 1.4 layout gave no difference at
+any of its 1740 compare points, with the tree's 5,725 gate copies folded
+into the 300 RTL gates and its 1,588 tied-high leaves made wires, and the
+first bad input was refuted after 213 s (``make equiv-layout`` and ``make
+test-equiv-layout`` in the CI run of the built commit 779b514).
 
 15.1 Mutant survivors
 ---------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic. On the RTL of releases 1.1 and 1.1.1 the bench catches 29 and 19 of them,
-against bars of 26 and 14. The two survivors are listed below, and neither
-can change an output.
+logic. On the RTL of release 1.4, as on that of releases 1.1 and 1.1.1, the
+bench catches 29 and 19 of them, against bars of 26 and 14 (run 020). The
+two survivors are listed below with the numbers of release 1.4's draw, and
+neither can change an output.
 
 .. list-table::
    :header-rows: 1
@@ -1660,7 +1684,36 @@ fail the ``reset`` run.
 Releases 1.2 and 1.2.1 added the issue limit of 6 bursts and the stray rule
 of Pamba-FBC Interface, section 4.3, to the routed layout of release 1.1.1
 as a scripted change of its final database, ECO 1. Release 1.3 carries both
-in ``fbc_axi_writer`` and in the testbench, and is laid out again. The ECO's
-patches, layout scripts, make steps and sign-off configuration stay in
-``eco/`` and ``tools/eco.mk``, outside the build and CI, and run at commit
-5612f6c, which builds release 1.1.1 and ECO 1 on it.
+in ``fbc_axi_writer`` and in the testbench, and is laid out again, and
+release 1.4 keeps that layout (section 17). ECO 1's patches, layout
+scripts, make steps and sign-off configuration stay in ``eco/`` and
+``tools/eco.mk``, outside the build and CI, and run at commit 5612f6c, which
+builds release 1.1.1 and ECO 1 on it.
+
+17 Start-up level ECO
+=====================
+
+Release 1.4's layout is release 1.3's routed layout with the start-up level
+of section 8.1 added by a scripted change in the layout's ECO stage. The
+flow synthesizes release 1.3's sources, which ``flow/base.patch`` gives from
+copies of ``rtl/`` and ``constraints/``, and lays them out under their own
+constraints through the ECO stage, so that the netlist and every routed
+stage equal release 1.3's. The ECO stage's last script,
+``flow/eco/start_level.tcl``, then adds five cells:
+
+* ``started`` in the mode control, a scan flop on the chain after
+  ``hold_sel``, with its decode of ``hold_count`` = 7 and the OR that holds
+  it,
+* a first stage on each side of the clock root ahead of the side's
+  start-up register of release 1.3, which becomes the second stage of the
+  ``started`` synchronizer, renamed as synthesis of ``rtl/`` names it.
+
+The OR that set each side's register stays in place with its output open,
+since taking it out would route its input nets, which pass the combiner,
+again. The nets that only gain a pin keep their wires and the router adds
+the new branches; only the new nets and the scan link into ``started`` are
+routed from scratch. The final stage takes the constraints of ``rtl/``, and
+the routed netlist is proved equal to ``rtl/`` (``make equiv-layout``).
+The gates, the combiner, the source clock port nets and the tree above the
+leaves keep their cells and wires, so the clock root's phases are those of
+release 1.3.

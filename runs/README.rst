@@ -188,6 +188,33 @@ where neither did.
      - not recorded
      - 0
      - 51.4% / 60.7%
+   * - 020 layout
+     - repaired RTL with the start-up level, laid out again
+     - routed, dropped at the clock check
+     - +0.536 (flow)
+     - 0
+     - +0.079 (flow)
+     - not recorded
+     - not run
+     - 60.4% (flow)
+   * - 020 ECO first
+     - release 1.3's layout, ECO with every touched net routed again
+     - routed, dropped at the clock check
+     - +0.658 (flow)
+     - 0
+     - +0.106 (flow)
+     - the base's; 21 nets routed again
+     - not run
+     - 60.7% (flow)
+   * - 020
+     - release 1.4, release 1.3's layout with the start-up level ECO, clean checkout
+     - sign-off and release, PASS
+     - +0.700
+     - 0
+     - +0.093
+     - the base's; 6 nets routed, 11 extended
+     - 0
+     - 51.4% / 60.7%
 
 Runs 007 and 008 are analyses and reached no new stage: SRAM paths with the
 macro scaled by the standard cells' corner ratio, on the layout of run 009,
@@ -232,3 +259,11 @@ the clock switch repair fell under three clock rows by up to 0.1 ps and
 failed the sign-off's crossing check; the second, with the core's target
 synchronized on its own in each side of the clock root, met every row and
 was signed off.
+
+Run 020 is the release run of 1.4 at commit 779b514. A layout of the
+repaired RTL fell under the clock root's rows and was dropped; the release
+is release 1.3's routed layout, rebuilt from its own sources, with the
+start-up level added in the ECO stage. The first form of that ECO routed
+every touched net again and moved a wire beside the combiner's output; the
+second keeps the wires of the nets that only gain a pin and meets every
+row.

@@ -6,70 +6,79 @@ AXI4-Stream input, four pixels a beat, codes each tile as a copy of an earlier
 tile in its tile row, a Golomb-Rice residual code or a raw escape, and writes
 the rows and a row table through a 128-bit AXI4 write master. It is one flat
 sky130hd block with eleven SRAM macros and six coding lanes, whose
-synthesized netlist has 75,694 cells, 300 of them clock gates. It
+synthesized netlist has 75,962 cells, 300 of them clock gates. It
 runs in three modes on one layout and one clock tree: `mode_a` (core on
 `sys_clk`, 108 MHz), `mode_b` (core on `vid_clk`, 74.25 MHz) and `shift`
 (`scan_clk`, 25 MHz).
 
-![Routed layout of release 1.3, 2970 x 2285 um](doc/images/layout.png)
+![Routed layout of release 1.4, 2970 x 2285 um](doc/images/layout.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 repairs the clock switch. In release 1.2.1 a change of `clk_sel`
-withdrawn after the core had begun its switch left the block hung in SWITCH
-with every port closed. Each side of the clock root now synchronizes the
-core's committed `target_sel` beside `clk_sel` and follows it from the end of
-start-up, so the core and the root act on one decision: a switch once begun
-completes, and a withdrawn change then gives a switch back. A switch begins
-only once `hold_sel` has been high for 16 cycles, so every level of the
-root's handshake holds for 16 cycles, as the reasons of the cut hold checks
-say. Pamba-FBC Interface, section 6.3, gives the outcome of every withdrawal
-by cycles at the ports. The block is laid out again with the flow, floorplan,
-outline and pins of release 1.1.1, and carries the memory-port rules of
-release 1.2.1 (at most 6 bursts outstanding, stray responses flagged) in its
-RTL.
+Release 1.4 repairs the clock switch to a source that has been stopped since
+reset. In release 1.3, with `drain_req` and `stat_drained` at 1, a source
+started in the cycle of a change of `clk_sel` or one cycle before could see
+its first `hold_sel` only after the core had lowered it, so its side of the
+clock root followed `clk_sel` while the core followed `target_sel`, and a
+change withdrawn 1 to 3 cycles later hung the switch with every port closed.
+The mode control now raises a start-up level, `started`, 8 cycles into its
+first hold and holds it until reset. Each side of the root synchronizes it
+beside `target_sel` and follows `target_sel` once it sees it, however late
+its source starts. `started` rises while `hold_sel` is high and 7 cycles
+before a switch can lower it, and its cut hold check says so.
+
+The layout is release 1.3's with an ECO. The flow builds release 1.3 from
+its own sources (`flow/base.patch` on copies of `rtl/` and `constraints/`),
+which gives its netlist and its routed stages byte for byte, and the last
+script of the ECO stage, `flow/eco/start_level.tcl`, adds five cells and
+makes the routed database the design of `rtl/`, proved equivalent to it.
+The clock tree, the root's gates and combiner and the source clock port nets
+keep their cells and wires, and the touched nets beside them keep theirs
+and only gain branches, so the clock figures are those of release 1.3. A new layout of the repaired RTL was built and
+dropped: its root phases fell under the rows and its skew at ss rose
+(run 020).
 
 The scripts, patches, make steps and sign-off configuration of ECO 1, which
 built release 1.2.1 on the routed release 1.1.1, stay in `eco/` and
 `tools/eco.mk`, outside the build and CI. They run at commit 5612f6c. The
-previous release is 1.2.1 (commit 0ccf9eb, built 5612f6c, run 018), whose
-views stay in `handoff/release_1.2.1/`.
+previous release is 1.3 (commit 994c286, built dd9bbb5, run 019), whose
+views stay in `handoff/release_1.3/`.
 
-The figures of this README come from run 019, made from the built commit
-dd9bbb5. The release commit, whose message begins "Release 1.3", differs
+The figures of this README come from run 020, made from the built commit
+779b514. The release commit, whose message begins "Release 1.4", differs
 from it in `doc/`, `runs/` and this README only.
 
-A clean checkout of dd9bbb5 with an empty build folder ran `make signoff
-SIGNOFF_ARGS=--record` in an empty environment. It built the
-layout and its views, signed it off with the project's own checks beside
-and after the run, and exited with status 0 after 3901 s (65 minutes). It
-ended **SIGNOFF PASS** for `pamba_fbc` (30 checks), and the own checks closed
-with `signoff: 17 passed, 0 failed, 4 open` beside the run and `signoff: 4
-passed, 0 failed, 0 open` after it. The four open steps are the figure steps
-whose rows hold the eight clock figures. The record run wrote the new
-figures into `runs/signoff.csv` (setup slack 0.844 to 0.700 ns, power 311.3
-to 314.3 mW).
+A clean checkout of 779b514 with an empty build folder ran `make signoff
+SIGNOFF_ARGS=--record` in an empty environment. It rebuilt release 1.3's
+layout and the ECO on it, built the views, signed the layout off with the
+project's own checks beside and after the run, and exited with status 0
+after 3432 s (57 minutes). It ended **SIGNOFF PASS** for `pamba_fbc` (30
+checks), and the own checks closed with `signoff: 17 passed, 0 failed, 4
+open` beside the run and `signoff: 4 passed, 0 failed, 0 open` after it. The
+four open steps are the figure steps whose rows hold the eight clock
+figures. The record run wrote the new figures into `runs/signoff.csv`.
 
 The same checkout then ran `signoff run signoff/pamba_fbc.toml --release`,
 which ended **SIGNOFF PASS** (31 checks, the 17 recorded figures among them)
-and exited with status 0 after 2325 s (39 minutes).
+and exited with status 0 after 2526 s (42 minutes).
 
-The bench runs the 36 withdrawals of Interface 6.3 from both sources, in its
-`withdraw` run and at the end of `switch`, and each ends with the ports open
-on the clock that `clk_sel` names and a frame checked word by word. The
-netlist switch runs, without delays and with the layout's delays at ss and
-ff, take 16 switches, two after withdrawn changes and two switches back, with
-every phase and handshake check. On the RTL of release 1.2.1 the bench hangs
-at the first late withdrawal, and so does the netlist switch run on a
-netlist whose target synchronizers take `clk_sel`.
+The bench's `switch` run ends with the 36 withdrawals of Interface 6.3 and
+18 switches with drain to a source stopped from before `rst_n` rises,
+started in the cycle of the change or one or two cycles before and
+withdrawn 1 to 3 cycles after it; each ends with the ports open on the clock
+that `clk_sel` names and a frame checked word by word. On release 1.3's RTL
+six of the 18 hang. The netlist switch runs, without delays and with the
+layout's delays at ss and ff, take 18 switches, the last two to a `vid_clk`
+started at the change, with every phase and handshake check; a netlist whose
+`started` synchronizers take `hold_sel` hangs.
 
-CI (`make ci`) of the built commit dd9bbb5, from a clean checkout in an
-empty environment, passed 24 of 24 steps in 1580 s (26 minutes), beside the
-record run's first hour.
+CI (`make ci`) of the built commit 779b514, from a clean checkout in an
+empty environment, passed 24 of 24 steps in 1281 s (21 minutes), beside the
+record run.
 
 ## Status
 
-Release 1.3 is **not signed off**. The sign-off command passed in the record
+Release 1.4 is **not signed off**. The sign-off command passed in the record
 run and in the release run, and every step of `make signoff` passed, but
 eight clock figures of the project's own stand open under their rows.
 
@@ -81,14 +90,11 @@ eight clock figures of the project's own stand open under their rows.
 
 The rule of the clock figures is 4.6295 ns or more, half a `sys_clk` period,
 and each row is held to its bar, the figure of the layout of run 013, in
-`checks/figure_bars.tsv`. Every one of the eight figures of release 1.3 is
-at least that of release 1.2.1, and the rows now hold them, since this is the
-best built layout that meets every bar. The first layout of the repair
-(commit ca079a1) fell under three of release 1.2.1's figures by up to
-0.1 ps and failed the sign-off's crossing check, and was replaced (run 019).
-The fixes that the reviews of 1.1.1 and 1.2 ask of the leaves, the clock-pin
-slew and the reset removal were not part of this release and stay open
-(Pamba-FBC Design Review, M3, M4, M6, M8 and Q8).
+`checks/figure_bars.tsv`. The rows hold the figures of release 1.3's layout,
+and release 1.4, which keeps that layout, meets each of them exactly (run
+020). The fixes that the reviews of 1.1.1 and 1.2 ask of the leaves, the
+clock-pin slew and the reset removal change the base layout and were not
+part of this release (Pamba-FBC Design Review, M3, M4, M6, M8 and Q8).
 
 The clock gates clock every group of 16 or more registers with a common
 enable except the ingress skid and head registers and `m_axi_wdata`, whose
@@ -98,46 +104,46 @@ groups with a reset or FIFO entries under 16 bits wide.
 ## Targets and results
 
 The targets of the specification and the measured results are listed below.
-They are the figures of the layout of release 1.3 from run 019: sign-off
+They are the figures of the layout of release 1.4 from run 020: sign-off
 figures from its whole run (`build/signoff/full` of the clean checkout of
-dd9bbb5) and the project's own from `make signoff` in the same checkout.
-Release 1.2.1's figure is given beside each clock figure, which the release
-may not make worse. Figures that CI measures on the synthesized netlist name
-the CI run.
+779b514) and the project's own from `make signoff` in the same checkout.
+Release 1.3's figure is given beside each figure that moved and each clock
+figure, which the release may not make worse. Figures that CI measures on
+the synthesized netlist name the CI run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, mode A (108 MHz), ss | >= 0 ns with 0.28 ns uncertainty | +0.700 ns (1.2.1 +0.844 ns) | sign-off, run 019 |
-| Setup, mode B (74.25 MHz), ss | >= 0 ns with 0.40 ns | +2.531 ns | sign-off, run 019 |
-| Setup, shift (25 MHz), ss | >= 0 ns with 1.0 ns | +5.782 ns | sign-off, run 019 |
-| Hold, every mode, ff and ss | >= 0 ns with 50 ps | +0.093 ns (ff), +0.412 ns (ss) | sign-off, run 019 |
-| Insertion delay, `sys_clk` in mode A, ss, late derate | <= 4.0 ns | 3.745 ns (min 3.389, mean 3.558; 1.2.1 3.762 ns) | `make check-clock`, run 019 |
-| Insertion delay, `vid_clk` in mode B, ss, late derate | <= 4.0 ns | 3.783 ns (min 3.427, mean 3.596; 1.2.1 3.799 ns) | `make check-clock`, run 019 |
-| Skew within `core_clk`, mode A, ss / tt / ff | <= 0.6 ns | 0.355 / 0.236 / 0.172 ns (1.2.1 0.387 / 0.246 / 0.183 ns) | `make check-clock`, run 019 |
-| Port register skew, modes A and B / shift, ss | <= 0.5 / 1.2 ns | 0.148 / 0.178 ns | sign-off, run 019 |
-| Clock-pin slew at tt | <= 150 ps | 132.9 ps | sign-off, run 019 |
-| Static IR drop per rail | <= 3% | 0.73% (13.2 mV) on VPWR and on VGND | sign-off, run 019 |
-| Power, workload, mode A, tt | goal <= 330 mW | 314.3 mW (1.2.1 311.3 mW) | sign-off, run 019 |
-| Power and supply current, mode A / mode B, tt and ff | reported | 314.3 / 243.6 mW (174.6 / 135.4 mA at 1.8 V) at tt, 365.7 / 283.8 mW (187.6 / 145.5 mA at 1.95 V) at ff | `make report-power`, run 019 |
-| Throughput, workload | >= 4.0 pixels a cycle | 4.0, with 6 bursts at most | bench, run 019 |
-| Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 019 |
-| Starting utilization | 55% within one point, on the netlist the outline was frozen on | 54.82% (gated netlist 51.39%) | `make check-floorplan`, CI of commit dd9bbb5 |
-| Synthesized cells | <= 152,000 | 75,694 | sign-off, run 019 |
-| Clock gates | groups of 16 or more with a common enable, but those listed under Status | 300 gates, 23,407 of 31,835 registers | `make check-gate-enables`, CI of commit dd9bbb5 |
-| Clock gate enable depth | <= 2 levels | 2 levels (0 of 300 gates deeper) | `make gate-enable-depth`, CI of commit dd9bbb5 |
-| Registers behind the gate enables | equal to the decodes they stand for | 7 of 7 induction proofs | `make check-invariants`, CI of commit dd9bbb5 |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 019 |
-| Shortest `rst_n` pulse that the reset tree passes, ss | reported (Interface asks 1 ns) | 0.84 ns | `make report-reset-pulse`, run 019 |
-| `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 16 switches, two after withdrawn changes and two back | `make sim`, run 019 |
-| `core_clk` phases of the timed switch runs, ss / ff | >= 4.6295 ns | **open**, 4.6245 / 4.6245 ns (1.2.1 4.6242 / 4.6243 ns) | `make switch-pulse-slow`, `make switch-pulse-fast`, run 019 |
-| `core_clk` phases at the clock root's output, ss / tt / ff | >= 4.6295 ns | **open**, 4.62421 / 4.62950 / 4.62423 ns (1.2.1 4.62388 / 4.62945 / 4.62408 ns) | `make clock-root-phase`, run 019 |
-| `core_clk` phases at the register clock pins, ss / tt / ff | >= 4.6295 ns | **open**, 4.56312 / 4.59285 / 4.60294 ns (1.2.1 4.55966 / 4.59239 / 4.59976 ns) | `make clock-sink-phase`, run 019 |
-| Switch phases with the layout's delays, ss and ff | >= the source's steady phase | 16 switches, no phase short | `make switch-sim-slow`, `make switch-sim-fast`, run 019 |
-| Coverage, lines and branches | >= 90% | 99.8% (1174 of 1176), 98.9% (436 of 441) | sign-off, run 019 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, run 019 |
-| Timing models against flat timing, every arc | max(20 ps, 2%) | within it, +9.8 ps worst (shift, ss) | `make check-models`, run 019 |
-| Written constraints against sign-off, every port | 2 ps | within 1.7 ps on every port, excepted endpoints equal | `make check-constraints`, run 019 |
-| SRAM paths with the cells' corner ratio | analysis | +2.331 ns setup, +0.171 ns hold, least (ratio 1.653 ss, 0.681 ff) | `make report-sram-corners`, run 019 |
+| Setup, mode A (108 MHz), ss | >= 0 ns with 0.28 ns uncertainty | +0.700 ns | sign-off, run 020 |
+| Setup, mode B (74.25 MHz), ss | >= 0 ns with 0.40 ns | +2.518 ns (1.3 +2.531 ns) | sign-off, run 020 |
+| Setup, shift (25 MHz), ss | >= 0 ns with 1.0 ns | +5.779 ns (1.3 +5.782 ns) | sign-off, run 020 |
+| Hold, every mode, ff and ss | >= 0 ns with 50 ps | +0.093 ns (ff), +0.412 ns (ss) | sign-off, run 020 |
+| Insertion delay, `sys_clk` in mode A, ss, late derate | <= 4.0 ns | 3.745 ns (3.74457; min 3.389, mean 3.558; 1.3 3.74455 ns) | `make check-clock`, run 020 |
+| Insertion delay, `vid_clk` in mode B, ss, late derate | <= 4.0 ns | 3.783 ns (3.78274; min 3.427, mean 3.596; 1.3 3.78265 ns) | `make check-clock`, run 020 |
+| Skew within `core_clk`, mode A, ss / tt / ff | <= 0.6 ns | 0.355 / 0.236 / 0.172 ns (0.35536 at ss; 1.3 0.35535, equal at tt and ff) | `make check-clock`, run 020 |
+| Port register skew, modes A and B / shift, ss | <= 0.5 / 1.2 ns | 0.148 / 0.178 ns | sign-off, run 020 |
+| Clock-pin slew at tt | <= 150 ps | 132.9 ps | sign-off, run 020 |
+| Static IR drop per rail | <= 3% | 0.73% (13.2 mV) on VPWR and on VGND | sign-off, run 020 |
+| Power, workload, mode A, tt | goal <= 330 mW | 314.3 mW (314.291; 1.3 314.274 mW) | sign-off, run 020 |
+| Power and supply current, mode A / mode B, tt and ff | reported | 314.3 / 243.6 mW (174.6 / 135.4 mA at 1.8 V) at tt, 365.8 / 283.8 mW (187.6 / 145.5 mA at 1.95 V) at ff | `make report-power`, run 020 |
+| Throughput, workload | >= 4.0 pixels a cycle | 4.0, with 6 bursts at most | bench, run 020 |
+| Die area, 1.3:1 | <= 6,786,450 um2 (the frozen outline) | 6,786,450 um2 (2970 x 2285 um) | sign-off, run 020 |
+| Starting utilization | 55% within one point, on the netlist the outline was frozen on | 54.82% (gated netlist of the base 51.39%) | `make check-floorplan`, CI of commit 779b514 |
+| Synthesized cells | <= 152,000 | 75,962 for `rtl/`; the layout is release 1.3's netlist (75,694) with the ECO's five cells | sign-off, runs 019 and 020 |
+| Clock gates | groups of 16 or more with a common enable, but those listed under Status | 300 gates, 23,407 of 31,838 registers | `make check-gate-enables`, CI of commit 779b514 |
+| Clock gate enable depth | <= 2 levels | 2 levels (0 of 300 gates deeper) | `make gate-enable-depth`, CI of commit 779b514 |
+| Registers behind the gate enables | equal to the decodes they stand for | 7 of 7 induction proofs | `make check-invariants`, CI of commit 779b514 |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off, run 020 |
+| Shortest `rst_n` pulse that the reset tree passes, ss | reported (Interface asks 1 ns) | 0.84 ns | `make report-reset-pulse`, run 020 |
+| `core_clk` phases in the switch simulation, no delays | >= 4.6295 ns | 4.6295 ns over 18 switches, three after withdrawn changes and three back, the last two to a `vid_clk` started at the change | `make sim`, run 020 |
+| `core_clk` phases of the timed switch runs, ss / ff | >= 4.6295 ns | **open**, 4.6245 / 4.6245 ns (1.3 the same) | `make switch-pulse-slow`, `make switch-pulse-fast`, run 020 |
+| `core_clk` phases at the clock root's output, ss / tt / ff | >= 4.6295 ns | **open**, 4.62421 / 4.62950 / 4.62423 ns (1.3 the same) | `make clock-root-phase`, run 020 |
+| `core_clk` phases at the register clock pins, ss / tt / ff | >= 4.6295 ns | **open**, 4.56312 / 4.59285 / 4.60294 ns (1.3 the same) | `make clock-sink-phase`, run 020 |
+| Switch phases with the layout's delays, ss and ff | >= the source's steady phase | 18 switches, no phase short | `make switch-sim-slow`, `make switch-sim-fast`, run 020 |
+| Coverage, lines and branches | >= 90% | 99.8% (1169 of 1171), 98.9% (433 of 438) | sign-off, run 020 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, run 020 |
+| Timing models against flat timing, every arc | max(20 ps, 2%) | within it, +9.8 ps worst (shift, ss) | `make check-models`, run 020 |
+| Written constraints against sign-off, every port | 2 ps | within 1.8 ps on every port (1.3 1.7 ps), excepted endpoints equal | `make check-constraints`, run 020 |
+| SRAM paths with the cells' corner ratio | analysis | +2.331 ns setup, +0.171 ns hold, least (ratio 1.653 ss, 0.681 ff) | `make report-sram-corners`, run 020 |
 
 ## Mutant survivors
 
@@ -150,11 +156,11 @@ the reason for each survivor.
 
 | Mutant | Change | Why it survives |
 |---|---|---|
-| 15 | In `fbc_hash`, bit 7 of the fold inverted where it is rotated by 19 | Every tag is its true value XOR 0x008, stored and compared alike, and the bucket is the same |
+| 14 | In `fbc_hash`, bit 7 of the fold inverted where it is rotated by 19 | Every tag is its true value XOR 0x008, stored and compared alike, and the bucket is the same |
 | 104 | In the commit unit, `first_pending` not reset | After reset no word is emitted before the first chunk of a frame's first tile, whose mark replaces the kept value |
 
-The same two changes survived on the RTL of the second attempt at the
-release (commit c68118d), where each was compared with the unchanged RTL
+The same two changes survived on the RTL of the second attempt at
+release 1.1 (commit c68118d), where each was compared with the unchanged RTL
 at every port in 12 bench runs with equal traces. That comparison was not
 repeated on the release RTL, in which `fbc_hash` and `fbc_commit` are
 unchanged. The reasons hold with `scan_en` at 0.
@@ -165,7 +171,7 @@ unchanged. The reasons hold with `scan_en` at 0.
   and ff with the specification's 10% derate, so every figure that touches an
   SRAM (its paths, the timing models' arcs through it, its power and the IR
   drop) is an estimate. The SRAM-corner report scales the macro by the
-  standard cells' own ratio (1.575 at ss, 0.693 at ff), and no view of the
+  standard cells' own ratio (1.653 at ss, 0.681 at ff), and no view of the
   macro at those corners confirms the ratio.
 * Power rests on the testbench's workload in mode A. Mode B was not simulated,
   and its figure assumes the same work in every `core_clk` cycle, with each
@@ -177,9 +183,11 @@ unchanged. The reasons hold with `scan_en` at 0.
   `sys_clk` period wherever a row above stands open, by up to 5.3 ps at the
   combiner's output and 66.4 ps at a register. The root's phases move by a
   few tenths of a picosecond with the load of the `sys_clk` port net and of
-  the combiner's output net, which the placement of nearby cells sets
-  (run 019). The layout of release 1.3 meets every row of release 1.1.1's
-  layout, and the rows now hold its own figures.
+  the combiner's output net and with the wires beside them, which the
+  placement and routing of nearby cells set (runs 019 and 020). Release 1.4
+  keeps release 1.3's layout, whose figures the rows hold; an ECO that
+  routed the root's register clock branch again moved a wire 0.22 um nearer
+  the combiner's output and lost 0.22 ps at ss (run 020).
 * A figure of the timed switch runs is quantized to 0.1 ps per delay.
 * On the sys_clk-on-`B` layout at ss the first switch from each source was
   aimed for a gate closing at 2.5 cycles and closed at 3.5, so the close edge
@@ -198,9 +206,11 @@ unchanged. The reasons hold with `scan_en` at 0.
   three input arcs by an assigned transition in the hand-off session. A
   second cell with held inputs on a clock path would need the same, and the
   model check would show it.
-* The equivalence check's first bad input, a NAND2 in a lane coder, ends with
-  no answer rather than a refutation, and only fails the proof. The second,
-  next to an output register, is refuted.
+* The equivalence check's first bad input, the first NAND2 of the routed
+  netlist, only has to fail the proof: it ended with no answer in the CI of
+  dd9bbb5 (release 1.3) and was refuted after 213 s, at an SRAM data input
+  in frame 402, in the CI of 779b514. The second, next to an output
+  register, must be refuted, and was.
 * The induction proofs of the enable copies take each unit alone with free
   inputs. The distributor's proof models the clock gate as a latch and an
   AND, not with the kit's cell model.
@@ -224,13 +234,18 @@ unchanged. The reasons hold with `scan_en` at 0.
   of an edge, where Interface 6.3 lets it count for the next cycle; the
   bench changes `clk_sel` between edges.
 * The netlist switch runs take two withdrawals after the core's decision and
-  one before it, from chosen sources, not every withdrawal cycle; the RTL
-  bench takes 1 to 9 cycles from both sources.
-* A side of the clock root marks the end of start-up when it first sees
-  `hold_sel` high. A source that stops from start-up until a switch to it,
-  as Integration Notes 3.1 allows outside a switch, must run from the change
-  of `clk_sel`, as it must for any switch, so that its side sees `hold_sel`
-  before the core lowers it. No run stops a source.
+  one before it, from chosen sources, not every withdrawal cycle, and one
+  switch to `vid_clk` started in the cycle of the change; the RTL bench
+  takes 1 to 9 cycles from both sources, and starts a stopped source in the
+  cycle of the change and one and two cycles before it, from both sources.
+  No run stops a source during a switch, which Integration Notes 3.1 does
+  not allow.
+* Each side's OR of release 1.3, which set its start-up register, stays in
+  the layout with its output open. The ECO keeps it so that its input nets,
+  which pass the combiner, keep their wires.
+* That release 1.4's layout differs from release 1.3's only in the ECO's
+  cells and nets rests on a comparison of the final DEFs net by net (run
+  020). The sign-off's frozen check is not configured for it.
 
 ## Building and testing
 
@@ -241,15 +256,18 @@ mutant checks, proves the registers behind the gate enables equal to the
 decodes they stand for, synthesizes, checks the clock gates of the
 synthesized netlist and their enable depth, takes the full-size layout
 through detailed routing to the final views and extracts its parasitics, and
-runs the early sign-off on the placed design, the floorplan check, the flow
-gate and the equivalence of the routed netlist with the RTL. The layout's ECO
-stage measures the small clock gate leaves on the routed layout's own
-extraction at tt, makes those that lag larger, and puts delay cells ahead of
-the core reset synchronizer. Each of those checks runs once more on its bad
+runs the early sign-off on the ECO stage's database, the floorplan check, the
+flow gate and the equivalence of the routed netlist with the RTL. The layout
+starts from release 1.3's sources, synthesized alike, and its stages up to
+the ECO stage run under their constraints. The ECO stage measures the small
+clock gate leaves on the routed layout's own extraction at tt, makes those
+that lag larger, puts delay cells ahead of the core reset synchronizer and
+adds the start-up level of `rtl/`, and the final stage takes the
+constraints of `rtl/`. Each of those checks runs once more on its bad
 inputs, on which it must fail, and so does the reader of the rows in
 `signoff/pending`, with a figure at its rule and no row among its bad
 inputs. The run closes with a line `N passed, N failed, N open`. It took
-26 minutes on the build machine (CI of commit dd9bbb5).
+21 minutes on the build machine (CI of commit 779b514).
 
 `make signoff` runs the rest: it builds the layout and its hand-off views,
 starts the whole sign-off in the background, and meanwhile runs on the
@@ -298,6 +316,7 @@ Every such row must read. Keys with a colon belong to the sign-off command.
 | Command | Result |
 |---|---|
 | `make synth` | netlist in `build/synth/` |
+| `make base-synth` | release 1.3's sources in `build/base/src/` and their netlist, the base of the layout, in `build/base/synth/` |
 | `make flow-final` | floorplan to final DEF, GDS, netlist and router SPEF in `build/flow/` |
 | `make flow-parasitics` | SPEF of the final layout at each corner, extracted as the sign-off does |
 | `make handoff` | GDS, LEF, nine Liberty models, the asynchronous inputs' constraints, netlists, SPEF and SDC in `build/handoff/` |
@@ -330,9 +349,9 @@ Python 3. The invariant proofs run in Yosys.
 | `model/` | Python reference model, decoder and case generator |
 | `tests/` | generated cases, switch, scan and four-state simulations, bad inputs of the checks |
 | `constraints/` | SDC of `mode_a`, `mode_b`, `shift` and the layout flow |
-| `flow/` | layout stages in OpenROAD Tcl and their settings |
+| `flow/` | layout stages in OpenROAD Tcl and their settings, the ECO scripts of the ECO stage, and `base.patch`, which gives release 1.3's sources for the base of the layout |
 | `checks/` | floorplan, clock, abstract, model, constraints, SRAM and power checks, invariant proofs, flow gate |
-| `handoff/` | abstract, timing models and constraints of release 1.3 in `release_1.3/` and of release 1.2.1 in `release_1.2.1/`; commit 5612f6c builds those of 1.2.1 and 1.1.1 |
+| `handoff/` | abstract, timing models and constraints of release 1.4 in `release_1.4/` and of release 1.3 in `release_1.3/`; commit 5612f6c builds those of 1.2.1 and 1.1.1 |
 | `eco/` | ECO 1 of release 1.2.1, outside the build; it runs at commit 5612f6c |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, release notes, design review |
