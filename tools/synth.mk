@@ -224,11 +224,10 @@ equiv-layout: flow-final
 	    $(EQUIV_LAYOUT_WORDS)
 
 # Bad inputs: one gate changed in a copy of the routed netlist. The first
-# NAND2 in file order feeds lane 5's coder state, whose change reaches a
-# port only many cycles later, and there the search ends with no answer
-# (exit 2). That fails the proof but refutes nothing, so this case only has
-# to fail. The first NAND2 within three levels of an output register has to
-# be refuted.
+# NAND2 in file order must fail the proof, whether the proof refutes it or
+# the search ends with no answer (exit 2), so this case only has to fail.
+# The first NAND2 within three levels of an output register has to be
+# refuted.
 EQUIV_FLIPS := first:no-pass observable:different
 
 test-equiv-layout: flow-final
