@@ -809,10 +809,11 @@ finding is open.
        the ``[[rebuilt]]`` tolerance, so the two configurations could not
        both pass against one committed set.
      - Medium-high
-     - The ECO writes its views in ``build/eco/handoff`` and compares them
-       with the committed views of release 1.2 in ``handoff/release_1.2/``,
-       which are the hand-off. The base's ``[[rebuilt]]`` entries point at
-       the views of release 1.1.1 in ``handoff/release_1.1.1/``.
+     - At commit e333036, which builds release 1.2, the ECO writes its
+       views in ``build/eco/handoff`` and compares them with the committed
+       views of release 1.2 in ``handoff/release_1.2/``, which are its
+       hand-off, and the base's ``[[rebuilt]]`` entries point at the views
+       of release 1.1.1 in ``handoff/release_1.1.1/``.
      - The ``rebuilt`` check of both configurations, run 017
    * - Q1
      - An output arc moved without notice. The stray detector took

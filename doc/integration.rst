@@ -403,7 +403,8 @@ Mode           Core clock    Period     Input delay (40%)       Output delay (50
 ``shift``      ``scan_clk``  40.0 ns    16.0 ns                 20.0 ns
 =============  ============  =========  ======================  =======================
 
-The mean arrival of each mode and corner on the routed layout is given below.
+The mean arrival of each mode and corner on the routed layout of release 1.4
+is given below (sign-off, run 020).
 The timing models carry the block's clock latency, so a chip that times the
 block with them counts its own budget of a port from the same figure. Release
 1.0.1 documented the mean at its 441 port registers instead, 3.345 ns in mode
@@ -654,8 +655,8 @@ cells near the clock root and the mode control. For the chip:
 Release 1.3 keeps the ports, pins, their sides, spans and layers, the
 outline, the supply feed points, the clocks, the modes, the port budgets and
 the memory-port rules of release 1.2.1. The layout is new, so every arc of
-the views differs from release 1.2.1's, and the chip takes the views of
-``handoff/release_1.3/`` together. For the chip:
+the views of ``handoff/release_1.3/`` differs from release 1.2.1's, and they
+replace release 1.2.1's together. For the chip:
 
 * A change of ``clk_sel`` withdrawn before ``stat_clock_sel`` has followed it
   gives a drain without a switch or a switch and a switch back, as Pamba-FBC
@@ -668,8 +669,10 @@ the views differs from release 1.2.1's, and the chip takes the views of
 * Both sources must run from a change of ``clk_sel`` until
   ``stat_clock_sel`` equals it, also through a switch back.
 * ``rst_n`` must stay low for at least 1 ns (Interface, section 7).
-* The internal delays of the asynchronous inputs are those of section 4.3,
-  and ``pamba_fbc.async_inputs.sdc`` of release 1.3 carries them.
+* The internal delays of the asynchronous inputs, which
+  ``pamba_fbc.async_inputs.sdc`` of release 1.3 carries, are 2.4086 ns for
+  ``rst_n`` and 0.2466 ns for ``clk_sel`` at ss; section 4.3 gives those of
+  release 1.4.
 * The clock latency of section 5 moves by up to 0.02 ns, and every figure of
   section 3.1 is at least that of release 1.2.1.
 * Power in mode A at the typical corner is 314.3 mW, against 311.3 mW, and
@@ -683,8 +686,8 @@ Release 1.2.1 keeps the logic of release 1.2 and the pins, their sides, spans
 and layers, the outline, the supply feed points, the clocks, the modes and
 the port budgets of release 1.1.1. ECO 1 now takes ``m_axi_bvalid`` and
 ``m_axi_bready`` from their port nets through buffers of its own, and
-``make eco-arc-compare`` compares every arc of the models of
-``handoff/release_1.2.1/`` with those of release 1.1.1 (run 018). Every arc
+``make eco-arc-compare`` at commit 5612f6c compares every arc of the
+models of release 1.2.1 with those of release 1.1.1 (run 018). Every arc
 is within 50 ps but the setup and hold arcs of ``m_axi_bresp``, whose only
 path into the block now passes the OR of the stray response (run 018). The arcs that move by more than 10 ps are given
 below, in ps; each figure holds for ``mode_a``, ``mode_b`` and ``shift``
@@ -703,8 +706,9 @@ A chip that budgeted ``m_axi_bresp`` on release 1.1.1 must allow for the
 larger setup value at ss and tt. The hold values fall, which leaves more
 hold margin. The ``m_axi_bvalid`` and ``m_axi_bready`` arcs are within
 10 ps of release 1.1.1, where release 1.2 moved them by up to 0.215 and
-0.74 ns. The models, the abstract and the constraints of
-``handoff/release_1.2.1/`` replace those of release 1.2 together.
+0.74 ns. The models, the abstract and the constraints of release 1.2.1
+(no longer kept, built by commit 5612f6c) replace those of release 1.2
+together.
 
 8.4 Release 1.2
 ---------------

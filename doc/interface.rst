@@ -594,9 +594,9 @@ must run until ``stat_clock_sel`` equals ``clk_sel``.
 ``rst_n`` may assert at any time, and its effects are immediate. It must stay
 low for at least 1 ns, since the reset synchronizers' flops need a low pulse
 of up to 0.84 ns at their reset pins at ss, after the reset tree's own
-delays (``make report-reset-pulse`` on the layout of release 1.3). It is the
-reset of the memory link at both ends, so the memory side must be reset by
-the same ``rst_n``. While it is low:
+delays (``make report-reset-pulse`` on the layout of release 1.4, run 020).
+It is the reset of the memory link at both ends, so the memory side must be
+reset by the same ``rst_n``. While it is low:
 
 * ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``
   are 0,

@@ -140,9 +140,8 @@ are unchanged. The changes are listed below.
   ``stat_error`` and ``stat_frame_done``, the stopped source outside a
   switch, the shortest ``rst_n`` pulse, the first W beat and row-table writes
   of two frames to one address.
-* The views of release 1.3 are kept in ``handoff/release_1.3/``, and those
-  of release 1.2.1 in ``handoff/release_1.2.1/``. Those of release 1.1.1
-  served ECO 1 alone and are no longer kept; commit 5612f6c holds them.
+* The views of release 1.3 are kept in ``handoff/release_1.3/``. Those of
+  releases 1.2.1 and 1.1.1 are no longer kept; commit 5612f6c builds them.
 
 2.2 Layout
 ----------
@@ -227,9 +226,9 @@ listed below.
   net), none removed, resized or moved, and 12 nets routed again.
 * The figure steps read their bars from ``checks/figure_bars.tsv``, and a
   figure at its rule with no row must fail.
-* The views of release 1.2.1 are kept in ``handoff/release_1.2.1/``. Those of
-  release 1.2 are removed, since no configuration builds them; commit
-  e333036 builds them.
+* The views of release 1.2.1 are no longer kept; commit 5612f6c builds
+  them and holds them in ``handoff/release_1.2.1/``. Those of release 1.2
+  are built by commit e333036.
 
 The ECO is recorded in run 018, and its scripts run at commit 5612f6c.
 
@@ -331,8 +330,8 @@ below.
   its own response later. Release 1.1.1
   discarded a stray without a flag, and the outcome was not specified. A
   stray offered in SWITCH or in reset waits until ``m_axi_bready`` rises.
-* The views of release 1.2 are built from the ECO's layout and kept in
-  ``handoff/release_1.2/``, and those of release 1.1.1 move to
+* The views of release 1.2 are built from the ECO's layout. Commit e333036
+  holds them in ``handoff/release_1.2/`` and those of release 1.1.1 in
   ``handoff/release_1.1.1/``. The new gates lie on the paths from
   ``m_axi_bvalid`` and ``m_axi_bresp``, so the timing arcs of those pins
   differ between the two sets.
@@ -769,11 +768,11 @@ release run.
 
 The release delivers the views below. The abstract, the nine timing models,
 the three constraint files and the asynchronous inputs' constraints of
-release 1.3 are kept in ``handoff/release_1.3/`` in the repository, and
-those of release 1.2.1 in ``handoff/release_1.2.1/``. ``make handoff``
-builds every view of release 1.3 again from the committed files. Commit
-5612f6c builds the views of releases 1.2.1 and 1.1.1, and commit e333036
-those of release 1.2.
+release 1.4 are kept in ``handoff/release_1.4/`` in the repository, and
+those of release 1.3 in ``handoff/release_1.3/``. ``make handoff`` builds
+every view of release 1.4 again from the committed files. Commit 5612f6c
+builds the views of releases 1.2.1 and 1.1.1, and commit e333036 those of
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -912,7 +911,7 @@ The two mutant survivors and the reason neither can change an output are given i
 Specification, section 15.1.
 
 10 Integration
-=============
+==============
 
 The chip must balance its clock tree against the measured latency of Pamba-FBC
 Integration Notes, section 5, and not against the 4.0 ns cap or the latencies
@@ -923,12 +922,15 @@ block's instance, mode and corner. In ``shift`` it times ``rst_n`` as a
 ``pamba_fbc_corner`` before it reads the block's constraints, which stop with
 an error otherwise. Its supply grid must reach the feed points on the west and
 east edges for the current of section 6 of those notes. It must take the
-views of release 1.3 from ``handoff/release_1.3/`` together, since every arc
-moved with the new layout, allow for at most 6 outstanding write bursts, read
+views of release 1.4 from ``handoff/release_1.4/`` together, since their
+models and constraints carry the paths of ``started`` with its bound and cut
+hold check and their ``pamba_fbc.async_inputs.sdc`` the internal delays of
+``rst_n`` and ``clk_sel`` of release 1.4 (sections 2, 4.3 and 8.1 of those
+notes). It must allow for at most 6 outstanding write bursts, read
 ``stat_error`` as also flagging a stray write response, keep ``rst_n`` low
 for at least 1 ns, and keep both sources running from a change of ``clk_sel``
 until ``stat_clock_sel`` equals it. Section 8 of those notes lists what
-changed for the chip in releases 1.3, 1.2.1, 1.2 and 1.1.1.
+changed for the chip in releases 1.4, 1.3, 1.2.1, 1.2 and 1.1.1.
 
 11 Open items and limitations
 =============================
@@ -947,16 +949,17 @@ The items of section 1.4 are open. The limitations below apply.
   148 of 806 ``sdlclkp_2`` leaves larger and took the shortest register
   phase at tt from 4.5864 to 4.5964 ns, but put 0.083 ns on the latest
   register and took the skew at ss from 0.347 to 0.430 ns (run 015). On the
-  release 1.3 layout it made 184 of 963 larger, and that layout was not
-  timed without it. The placement of the combiner's input stages was judged
-  on the release 1.1.1 layout alone, and the register phase at tt keeps
-  2.0 ps over its bar.
+  layout of release 1.3, which release 1.4 keeps, it made 184 of 963
+  larger, and that layout was not timed without it. The placement of the
+  combiner's input stages was judged on the release 1.1.1 layout alone,
+  and the register phase at tt keeps 2.0 ps over its bar.
 * The root's steady phases move by a few tenths of a picosecond with the
   loads of the ``sys_clk`` port net and the combiner's output net, which the
-  placement of nearby cells sets (run 019). The layout of release 1.3 met
-  every row of release 1.1.1's layout, and no rule of the flow holds those
-  loads.
-* No run stops a source before a switch to it, and no simulation puts a
+  placement of nearby cells sets (runs 019 and 020). The rows hold the
+  figures of release 1.3's layout, which release 1.4 keeps, and no rule of
+  the flow holds those loads.
+* No run stops a source during a switch, the netlist switch run starts a
+  stopped source only in the cycle of the change, and no simulation puts a
   change of ``clk_sel`` within a setup time of an edge.
 * The trial bar of the clock tree at global route is logged and is not a
   stop, and the placement estimate was not calibrated. The clock latency

@@ -827,15 +827,16 @@ arrival with the derates of section 11.4, and the clock gates and SRAM macros
 are not counted. The constraints name the register whose arrival lies nearest
 that mean at each corner as the reference of their input and output delays,
 and the hand-off constraints stop with an error when the reader names no
-corner. The mean arrivals of the release layout are given below, each with
-the mode's own constraints and the corner's parasitics (sign-off, run 016).
+corner. The mean arrivals of the release 1.4 layout are given below, each
+with the mode's own constraints and the corner's parasitics (sign-off, run
+020).
 
 ==========  ============  ==========  ==========  ==========
 Mode        Clock         ss          tt          ff
 ==========  ============  ==========  ==========  ==========
-``mode_a``  ``sys_clk``   3.380 ns    1.918 ns    1.316 ns
-``mode_b``  ``vid_clk``   3.415 ns    1.940 ns    1.332 ns
-``shift``   ``scan_clk``  3.397 ns    1.931 ns    1.327 ns
+``mode_a``  ``sys_clk``   3.380 ns    1.920 ns    1.317 ns
+``mode_b``  ``vid_clk``   3.416 ns    1.943 ns    1.334 ns
+``shift``   ``scan_clk``  3.395 ns    1.932 ns    1.328 ns
 ==========  ============  ==========  ==========  ==========
 
 A port register therefore has about 60% of the period after the input delay
@@ -1211,7 +1212,8 @@ lags its falling one by more than 10 ps at tt shortens its registers' high
 phase there, and ``sdlclkp_4`` at that load lags the other way. The layout's
 ECO stage therefore measures every ``sdlclkp_2`` leaf on the routed layout's
 own extraction at tt and makes those that lag by more than 10 ps
-``sdlclkp_4`` (88 of 635 on the release layout).
+``sdlclkp_4`` (184 of 963 on the layout of release 1.3, which release 1.4
+keeps, run 020).
 
 The tree of the release 1.3 layout, which release 1.4 keeps, holds 7,613
 clock gates on 355 taps. In mode A at ss its insertion delay is 3.745 ns

@@ -114,7 +114,7 @@ max    = 330
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The abstract, the nine timing models and the constraints of release 1.3
+# The abstract, the nine timing models and the constraints of release 1.4
 # are committed; make handoff builds them again from the routed layout.
 [[rebuilt]]
 committed = "handoff/release_1.4/pamba_fbc.lef"

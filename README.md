@@ -46,7 +46,8 @@ views stay in `handoff/release_1.3/`.
 
 The figures of this README come from run 020, made from the built commit
 779b514. The release commit, whose message begins "Release 1.4", differs
-from it in `doc/`, `runs/` and this README only.
+from it in `doc/`, `runs/` and this README only, and the commits after the
+release commit change documents and comments only.
 
 A clean checkout of 779b514 with an empty build folder ran `make signoff
 SIGNOFF_ARGS=--record` in an empty environment. It rebuilt release 1.3's
@@ -207,10 +208,10 @@ unchanged. The reasons hold with `scan_en` at 0.
   second cell with held inputs on a clock path would need the same, and the
   model check would show it.
 * The equivalence check's first bad input, the first NAND2 of the routed
-  netlist, only has to fail the proof: it ended with no answer in the CI of
-  dd9bbb5 (release 1.3) and was refuted after 213 s, at an SRAM data input
-  in frame 402, in the CI of 779b514. The second, next to an output
-  register, must be refuted, and was.
+  netlist, only has to fail the proof, whether it is refuted or the search
+  ends with no answer; in the CI of 779b514 it was refuted after 213 s, at
+  an SRAM data input in frame 402. The second, next to an output register,
+  must be refuted, and was.
 * The induction proofs of the enable copies take each unit alone with free
   inputs. The distributor's proof models the clock gate as a latch and an
   AND, not with the kit's cell model.
